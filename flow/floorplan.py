@@ -18,11 +18,12 @@ CELL_AREA     = 705558.0  # um2, routed cells at RTL freeze
 UTILIZATION   = 0.53      # routed cells and macros over the core
 ASPECT        = 1.4       # width over height
 WEST_STRIP    = 100.0     # input registers of video and audio
-SPINE         = 170.0     # scheduler between the macro columns
+SPINE         = 270.0     # scheduler, and the wires around the macros' ends
 CHANNEL       = 150.0     # between the two macros of a single-port pair
 CHANNEL_DUAL  = 200.0     # two-port pair: three streams' channel logic
 SOUTH_MARGIN  = 20.0      # no pins here, only routing and the grid
-BAND_GAP      = 30.0      # between bands, where no macro pins face
+BAND_GAP      = 60.0      # between bands, where no macro pins face; carries
+                          # the wires that pass the macros' backs
 CORE_MARGIN   = 10.0      # die edge to core edge, room for pin access
 SITE_WIDTH    = 0.48
 ROW_HEIGHT    = 3.78

@@ -118,9 +118,13 @@ lassign $plan_core core_x0 core_y0 core_x1 core_y1
 lassign $plan_spine spine_x0 spine_x1
 
 # Scheduler in the spine at the middle band, where it widens beside the
-# two-port pair
+# two-port pair. The region keeps to the spine's east side, against the
+# pair; the spine's west 100 um stay free of it, so the wires out of the
+# vid1 channel and the band gaps can turn north and south there instead of
+# crossing the scheduler's cells at the channel's mouth.
+set scheduler_width 239.4
 lassign $plan_channel(tp) tp_x0 tp_y0 tp_x1 tp_y1
-add_guide scheduler [list [expr {$spine_x0 + $halo}] [expr {$tp_y0 - 120}] \
+add_guide scheduler [list [expr {$plan_tp_x - $halo - $scheduler_width}] [expr {$tp_y0 - 120}] \
                          [expr {$plan_tp_x - $halo}] [expr {$tp_y1 + 120}]] {u_sched.*}
 
 # Head and output buffer in the east strip, facing the link pins

@@ -24,7 +24,7 @@ set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
-global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+global_route -congestion_report_file $stage_dir/congestion_first.rpt -verbose
 
 # Antennas, slew and load, and setup and hold on the global routes
 # Nets that detour round the macros get their buffers here, under the same
@@ -39,8 +39,13 @@ set_max_transition $::env(MAX_TRANSITION) [current_design]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-global_route -start_incremental
-global_route -end_incremental
+
+# Global route of the repaired netlist
+# The repair adds about 2,500 buffers. An incremental update would route
+# only the nets that changed; a whole new global route lets every net give
+# way again around them, and takes about a second. Its report is the one
+# that the detailed route follows.
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 
 # Fill without decap
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
