@@ -173,8 +173,24 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
 # GDS, abstract, a timing model per corner, netlist, parasitics per corner and
 # constraints per mode, from the final database. Each timing model comes
 # from a session with only its corner's libraries, and from a copy of the
-# functional constraints without the port drivers.
-HANDOFF_CORNERS := slow fast
+# functional constraints without the port drivers. The kit's extraction
+# rules hold one process corner, so the slow and the typical models read the
+# same parasitics; the fast one reads the copy written for its corner.
+HANDOFF_CORNERS := slow typ fast
+SPEF_CORNERS    := slow fast
+
+# Timing models of one revision: $(1) final folder, $(2) hand-off folder
+define corner_models
+	for corner in $(HANDOFF_CORNERS); do \
+	    libs="$(SLOW_LIBS)"; spef=$(1)/$(DESIGN).slow.spef; \
+	    [ $$corner = typ ] && libs="$(TYP_LIBS)"; \
+	    [ $$corner = fast ] && { libs="$(FAST_LIBS)"; spef=$(1)/$(DESIGN).fast.spef; }; \
+	    env INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) CORNER=$$corner MODEL_SDC=$(1)/model.sdc \
+	        SPEF=$$spef "SLOW_LIBS=$$libs" FAST_LIBS= \
+	        $(RUN_PNR) flow/handoff.tcl > $(1)/handoff_$$corner.log 2>&1 || exit 1; \
+	done
+	for corner in $(SPEF_CORNERS); do cp $(1)/$(DESIGN).$$corner.spef $(2)/; done
+endef
 
 handoff: $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(HANDOFF_DIR)
@@ -184,14 +200,8 @@ handoff: $(FINAL_DIR)/$(DESIGN).gds
 	    env INPUT_ODB=$(FINAL_DIR)/$(DESIGN).odb HANDOFF_DIR=$(HANDOFF_DIR) MODE=$$mode MODE_SDC=$$sdc FAST_LIBS= \
 	        $(RUN_PNR) flow/handoff.tcl > $(FINAL_DIR)/handoff_$$mode.log 2>&1 || exit 1; \
 	done
-	env INPUT_ODB=$(FINAL_DIR)/$(DESIGN).odb HANDOFF_DIR=$(HANDOFF_DIR) CORNER=slow MODEL_SDC=$(FINAL_DIR)/model.sdc \
-	    SPEF=$(FINAL_DIR)/$(DESIGN).slow.spef FAST_LIBS= \
-	    $(RUN_PNR) flow/handoff.tcl > $(FINAL_DIR)/handoff_slow.log 2>&1
-	env INPUT_ODB=$(FINAL_DIR)/$(DESIGN).odb HANDOFF_DIR=$(HANDOFF_DIR) CORNER=fast MODEL_SDC=$(FINAL_DIR)/model.sdc \
-	    SPEF=$(FINAL_DIR)/$(DESIGN).fast.spef "SLOW_LIBS=$(FAST_LIBS)" FAST_LIBS= \
-	    $(RUN_PNR) flow/handoff.tcl > $(FINAL_DIR)/handoff_fast.log 2>&1
+	$(call corner_models,$(FINAL_DIR),$(HANDOFF_DIR))
 	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(HANDOFF_DIR)/
-	for corner in $(HANDOFF_CORNERS); do cp $(FINAL_DIR)/$(DESIGN).$$corner.spef $(HANDOFF_DIR)/; done
 	python3 flow/pin_order.py $(FINAL_DIR)/$(DESIGN).def $(HANDOFF_DIR)/$(DESIGN).pins.txt
 	ls -l $(HANDOFF_DIR)
 

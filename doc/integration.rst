@@ -192,12 +192,12 @@ listed below, with spans in um from the die's south-west corner.
    * - ``vid0_*``
      - west
      - Metal3
-     - y 952.8 to 1,340.4
+     - y 1,012.8 to 1,400.4
      - north to south
    * - ``vid1_*``, ``aud0_*``, ``aud1_*``
      - west
      - Metal3
-     - y 448.9 to 922.8
+     - y 478.9 to 952.8
      - north to south
    * - ``vid2_*``, ``vid3_*``
      - west
@@ -222,7 +222,7 @@ listed below, with spans in um from the die's south-west corner.
    * - ``eth_*``, base
      - north
      - Metal4
-     - x 1,456.8 to 2,208.5
+     - x 1,556.8 to 2,208.5
      - west to east
    * - ``eth_*``, ECO revision
      - east
@@ -285,6 +285,8 @@ layout if it is out of date. Both folders hold the same files, listed below.
                                    outline on Metal1 to Metal5 and TopMetal1
    ``lmx.slow.lib``                timing model of the routed design at the slow corner
                                    (1.08 V, 125 C), on the extracted parasitics
+   ``lmx.typ.lib``                 timing model at the typical corner (1.20 V, 25 C), on the
+                                   same parasitics as the slow model
    ``lmx.fast.lib``                timing model at the fast corner (1.32 V, -40 C; the SRAM
                                    models at 1.32 V, -55 C, the kit's nearest)
    ``lmx.v``                       routed netlist with scan chains and clock trees, fill

@@ -78,13 +78,7 @@ eco-handoff: $(ECO_FINAL_DIR)/$(DESIGN).gds
 	    env INPUT_ODB=$(ECO_FINAL_DIR)/$(DESIGN).odb HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODE=$$mode MODE_SDC=$$sdc \
 	        FAST_LIBS= $(RUN_PNR) flow/handoff.tcl > $(ECO_FINAL_DIR)/handoff_$$mode.log 2>&1 || exit 1; \
 	done
-	for corner in $(HANDOFF_CORNERS); do \
-	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-	    env INPUT_ODB=$(ECO_FINAL_DIR)/$(DESIGN).odb HANDOFF_DIR=$(ECO_HANDOFF_DIR) CORNER=$$corner \
-	        MODEL_SDC=$(ECO_FINAL_DIR)/model.sdc SPEF=$(ECO_FINAL_DIR)/$(DESIGN).$$corner.spef "SLOW_LIBS=$$libs" \
-	        FAST_LIBS= $(RUN_PNR) flow/handoff.tcl > $(ECO_FINAL_DIR)/handoff_$$corner.log 2>&1 || exit 1; \
-	done
+	$(call corner_models,$(ECO_FINAL_DIR),$(ECO_HANDOFF_DIR))
 	cp $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_HANDOFF_DIR)/
-	for corner in $(HANDOFF_CORNERS); do cp $(ECO_FINAL_DIR)/$(DESIGN).$$corner.spef $(ECO_HANDOFF_DIR)/; done
 	python3 flow/pin_order.py $(ECO_FINAL_DIR)/$(DESIGN).def $(ECO_HANDOFF_DIR)/$(DESIGN).pins.txt
 	ls -l $(ECO_HANDOFF_DIR)

@@ -33,6 +33,8 @@ SLOW_LIBS      := $(call view,lib,sg13g2_stdcell,sg13g2_stdcell_slow_1p08V_125C.
                   $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 FAST_LIBS      := $(call view,lib,sg13g2_stdcell,sg13g2_stdcell_fast_1p32V_m40C.lib) \
                   $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+TYP_LIBS       := $(call view,lib,sg13g2_stdcell,sg13g2_stdcell_typ_1p20V_25C.lib) \
+                  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 RCX_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
