@@ -53,5 +53,5 @@ PNR_DONT_USE   := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13
 PLACE_DENSITY  := 0.45
 MAX_TRANSITION := 0.75
 SETUP_MARGIN   := 0.30
-HOLD_MARGIN    := 0.15
+HOLD_MARGIN    := 0.05
 MACRO_LEAD     := 0.40

@@ -28,11 +28,10 @@ global_route -congestion_report_file $stage_dir/congestion_first.rpt -verbose
 
 # Antennas, slew and load, and setup and hold on the global routes
 # Nets that detour round the macros get their buffers here, under the same
-# transition limit as at placement. Hold into the SRAM inputs needs a margin
-# of 0.15 ns at the fast corner, since with 0.1 ns the extracted wires left
-# about 0.01 ns. Setup aims 0.3 ns past the global routes' estimate, which
-# read the refill paths into the two-port macros up to 0.5 ns better than the
-# extracted wires.
+# transition limit as at placement. Setup aims 0.3 ns past the global
+# routes' estimate, which read the refill paths into the two-port macros up
+# to 0.5 ns better than the extracted wires. Hold aims 0.05 ns past it; the
+# repair on the extracted wires after the detailed route settles the rest.
 repair_antennas -ratio_margin 30
 estimate_parasitics -global_routing
 set_max_transition $::env(MAX_TRANSITION) [current_design]
@@ -57,6 +56,17 @@ detailed_route \
     -top_routing_layer    Metal5 \
     -output_drc           $stage_dir/drc.rpt \
     -verbose              1
+check_antennas -report_file $stage_dir/antenna.rpt
+
+# Repair on the extracted wires
+# The global routes' estimate read the hold at the vid1 macros' data pins
+# about 0.14 ns better than the extracted layout: a hold margin of 0.15 ns
+# there left +0.003 ns at the fast corner in sign-off (run r09). This repair
+# extracts the routed layout, mends hold, setup and slew on it, routes the
+# cells that it adds or resizes, lays their fill again and extracts again,
+# and keeps a round only if it gains.
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
 check_antennas -report_file $stage_dir/antenna.rpt
 save_stage $stage_dir
 
