@@ -17,9 +17,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
+# Each rail reaches a strap through a via stack as wide as the strap, at
+# every row, so a strap's width is lost to vertical routing on Metal2 and
+# Metal4 all down the core. At 4 um the gcells under the straps kept a third
+# of their vertical tracks and held the last crowded edges of the global
+# route in the spine (run r09); 2 um straps halve that loss, and the static
+# drop stays far under its limit.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe  -grid core -layer TopMetal1 -width 4.00 -pitch 60.00 -spacing 26.00 -offset 14.00
+add_pdn_stripe  -grid core -layer TopMetal1 -width 2.00 -pitch 60.00 -spacing 28.00 -offset 14.00
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Macro grid
