@@ -41,7 +41,7 @@ define timed
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-depths floorplan place timing timing-cts cts route final handoff bench model early clean versions FORCE
+.PHONY: all synth synth-depths floorplan place timing timing-cts timing-final cts route final handoff bench model early clean versions FORCE
 all: timing
 
 # ----------------------------------------------------------------------------
@@ -109,6 +109,13 @@ $(TIMING_DIR)/summary.rpt: $(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/$(DESIGN).png
 
 # The same behind the clock tree and its repair
 timing-cts: $(CTS_DIR)/timing/summary.rpt
+
+timing-final: $(FINAL_DIR)/groups/summary.rpt
+
+$(FINAL_DIR)/groups/summary.rpt: $(FINAL_DIR)/$(DESIGN).def flow/timing.tcl $(SDC_FUNC)
+	$(call timed,$(FINAL_DIR)/groups,INPUT_ODB=$(FINAL_DIR)/$(DESIGN).odb REPORT_DIR=$(FINAL_DIR)/groups CLOCK_TREE=1 \
+	    SPEF=$(FINAL_DIR)/$(DESIGN).slow.spef FAST_LIBS= $(RUN_PNR) flow/timing.tcl)
+	@cat $@ $(FINAL_DIR)/groups/groups.rpt
 
 $(CTS_DIR)/timing/summary.rpt: $(CTS_DIR)/$(DESIGN).odb flow/timing.tcl $(SDC_FUNC)
 	$(call timed,$(CTS_DIR)/timing,INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb REPORT_DIR=$(CTS_DIR)/timing CLOCK_TREE=1 \

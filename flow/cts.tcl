@@ -13,6 +13,34 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
+# Clock gates beside their registers
+# The placer puts a gate where its enable logic pulls it, and the gated net
+# then runs to the registers across whatever lies between. In run r09 the
+# gate of a vid1 prefetch entry sat 250 um east of its registers, across the
+# scheduler, and the tree's root on that net saw 0.18 ns of slew at the
+# typical corner. Each gate moves to the centre of the registers that it
+# clocks; the enable is a timed data path and can take the distance.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+detailed_placement
+
 # Macro clock pins off the register trees
 # Only A_CLK and B_CLK: the BIST clock pins stay on their tie cells.
 set macros [dict create]
@@ -152,11 +180,14 @@ proc driver_point {net} {
 # feeds tried are those whose arrival, plus the chain's estimated delay,
 # comes nearest MACRO_LEAD ahead of the channel's mean arrival. Nets that
 # already drive eight pins are passed over, and so are nets driven farther
-# than tap_range from the macro where nearer ones serve.
+# than tap_range from the macro where nearer ones serve. The range reaches
+# the tree's upper levels from every macro: the vid3 pair, in the core's
+# south-east corner, lies 500 um and more from any net early enough, and
+# with a range of 700 um its leads stayed at 0.13 to 0.17 ns (run r09).
 set macro_lead  $::env(MACRO_LEAD)
 set lead_window {0.30 0.50}
 set tap_reach   250000
-set tap_range   700000
+set tap_range   2000000
 set tap_stage   0.17
 set tap_master  [[ord::get_db] findMaster sg13g2_buf_8]
 
@@ -215,7 +246,7 @@ proc macro_lead {entry} {
 # the first buffer; the chain that keeps the slew along it under
 # tap_max_slew and brings the lead nearest MACRO_LEAD is kept.
 set tap_max_slew  0.12
-set tap_tries     10
+set tap_tries     20
 set tap_extra     3
 set tap_masters [lmap name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
     [ord::get_db] findMaster $name

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing.tcl: slow-corner timing of a placed stage
+# timing.tcl: slow-corner timing of a placed or routed stage
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -12,7 +12,11 @@ load_stage $::env(INPUT_ODB)
 if {$::env(CLOCK_TREE)} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
 set report_dir $::env(REPORT_DIR)
 
 # Whole design
