@@ -21,11 +21,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # every row, so a strap's width is lost to vertical routing on Metal2 and
 # Metal4 all down the core. At 4 um the gcells under the straps kept a third
 # of their vertical tracks and held the last crowded edges of the global
-# route in the spine (run r09); 2 um straps halve that loss, and the static
-# drop stays far under its limit.
+# route in the spine (run r09). At 2.4 um the loss is 40% smaller; at 2 um
+# the macro grid's Metal5 straps found no room for a TopVia1 where they
+# cross, and the macros were cut off the grid.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe  -grid core -layer TopMetal1 -width 2.00 -pitch 60.00 -spacing 28.00 -offset 14.00
+add_pdn_stripe  -grid core -layer TopMetal1 -width 2.40 -pitch 60.00 -spacing 27.60 -offset 14.00
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Macro grid
