@@ -54,7 +54,4 @@ PLACE_DENSITY  := 0.45
 MAX_TRANSITION := 0.75
 SETUP_MARGIN   := 0.30
 HOLD_MARGIN    := 0.05
-# The macro tap chains are aimed at the placement estimate of the lead; the
-# extracted chains arrive up to 0.11 ns later (run r09), so the aim sits
-# above the middle of the 0.3 to 0.5 ns window.
-MACRO_LEAD     := 0.45
+MACRO_LEAD     := 0.41

@@ -62,14 +62,19 @@ foreach inst [$block getInsts] {
 # the edges at the clock gates and on the trunk well under the sign-off's
 # 150 ps, which the builder's own aim of about 85 ps at the registers alone
 # did not. A skew limit of 0 builds a balanced tree with no skew spent on
-# data paths, and has the timing repair below keep it.
+# data paths, and has the timing repair below keep it. The smallest buffer
+# is left out: a sg13g2_buf_2 that drove a 250 um branch gave its leaf a
+# 0.16 ns edge at the typical corner (run r09). Long clock nets then get
+# buffers of their own.
 clock_tree_synthesis \
-    -buf_list                     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -buf_list                     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size         8 \
     -sink_clustering_max_diameter 150 \
     -max_slew                     0.07 \
     -max_skew                     0
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
 estimate_parasitics -placement
 
 # Rising-edge clock arrival at a pin
@@ -184,12 +189,15 @@ proc driver_point {net} {
 # the tree's upper levels from every macro: the vid3 pair, in the core's
 # south-east corner, lies 500 um and more from any net early enough, and
 # with a range of 700 um its leads stayed at 0.13 to 0.17 ns (run r09).
-set macro_lead  $::env(MACRO_LEAD)
-set lead_window {0.30 0.50}
-set tap_reach   250000
-set tap_range   2000000
-set tap_stage   0.17
-set tap_master  [[ord::get_db] findMaster sg13g2_buf_8]
+# Chains of sg13g2_buf_16 with up to 350 um between them are fast enough to
+# reach the vid2 and vid3 pairs from there; with sg13g2_buf_8 every 250 um
+# no feed gave them more than about 0.37 ns.
+set macro_lead     $::env(MACRO_LEAD)
+set lead_tolerance 0.03
+set tap_reach      350000
+set tap_range      2000000
+set tap_stage      0.17
+set tap_master     [[ord::get_db] findMaster sg13g2_buf_16]
 
 proc chain_length {feed x y} {
     lassign [driver_point $feed] feed_x feed_y
@@ -246,7 +254,7 @@ proc macro_lead {entry} {
 # the first buffer; the chain that keeps the slew along it under
 # tap_max_slew and brings the lead nearest MACRO_LEAD is kept.
 set tap_max_slew  0.12
-set tap_tries     20
+set tap_tries     60
 set tap_extra     3
 set tap_masters [lmap name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
     [ord::get_db] findMaster $name
@@ -325,12 +333,14 @@ dict for {inst iterms} $macros {
 }
 
 # Taps placed early shift the arrivals that later ones were aimed at, so
-# a tap whose lead has left the window is searched again.
-for {set round 0} {$round < 3} {incr round} {
+# a tap whose lead is more than lead_tolerance off MACRO_LEAD is searched
+# again. The extracted chains land up to 0.07 ns either side of their
+# estimate, so the tolerance keeps the routed leads inside 0.3 to 0.5 ns.
+for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
     dict for {inst entry} $taps {
         set lead [macro_lead $entry]
-        if {$lead < [lindex $lead_window 0] || $lead > [lindex $lead_window 1]} {
+        if {abs($lead - $macro_lead) > $lead_tolerance} {
             lassign $entry buffers iterms
             destroy_chain $buffers $iterms
             dict set taps $inst [place_tap $inst $iterms]
