@@ -15,9 +15,12 @@ worked concrete cases through it step by step, recomputed its budgets and
 reported only the faults that they could show, each with its failing case.
 Findings R1 to R10 come from that review. Cases C1 to C4 come from a second
 review, which worked the credit and scheduling rules through again, and
-finding M1 comes from the model checks of the credit protocol. Every fix is
-now part of the LMX design specification or the LMX interface
-specification, and no requirement was eased.
+finding M1 comes from the model checks of the credit protocol. Findings P1
+to P8 come from a review of the floorplan change of run r09 (wider spine
+and gaps, narrower east and north strips), made the same way on the
+requirements and the changed design specification alone. Every fix is now
+part of the LMX design specification or the LMX interface specification,
+and no requirement was eased.
 
 A finding is rated high where a requirement fails or data is lost in
 ordinary operation. It is rated medium where it fails only in a limit case,
@@ -27,7 +30,7 @@ at risk.
 Runs of the testbench are named by their plusargs, and each check by its
 message or its task. A row is closed where the run that covers it passed.
 The testbench runs and the layout checks are those of the whole sign-off
-run r08 on the base layout (section 5). The first synthesis at
+run r09 on the base layout (section 6). The first synthesis at
 each depth and the model checks run outside it. Every other row is open,
 and its state gives the reason.
 
@@ -160,8 +163,8 @@ The findings of the first review are listed below.
      - Each segmenter and encoder sits at the west end of its own pair's
        channel, and the west strip keeps only the input registers. LMX
        design specification, section 10.
-     - The placement of r05 at commit 13c4cc9: the west strip is 42% full
-       over its length, 34% beside the top band, 55% beside the middle band
+     - The placement of r09 at commit be5ddc3: the west strip is 41% full
+       over its length, 32% beside the top band, 56% beside the middle band
        and 64% beside the bottom band (cell area over strip area, from the
        placed DEF). The estimated routing demand is in
        runs/lmx_congestion.png; the strip is not among the global router's
@@ -180,11 +183,11 @@ The findings of the first review are listed below.
        spine, and the hold cells are counted in the cell budget. LMX design
        specification, sections 7.2 and 12.
      - The routed timing of every path, the SRAM read, grant to ``REN``
-       and macro pin hold paths included, in the sign-off run r08: worst
-       setup slack +0.400 ns at the slow corner, worst hold slack +0.033 ns
-       at the fast corner. The clock report on the routed layout of r08
-       (``make clock-report``): macro lead 0.369 to 0.492 ns at the slow
-       corner.
+       and macro pin hold paths included, in the sign-off run r09: worst
+       setup slack +0.569 ns at the slow corner (an SRAM read), worst hold
+       slack +0.092 ns at the fast corner. The clock report on the routed
+       layout of r09 (``make clock-report``): macro lead 0.344 to 0.477 ns
+       at the slow corner.
      - closed
    * - R10
      - Choosing the prefetch depth by cell count alone could pick depth 1,
@@ -306,14 +309,114 @@ are described in the LMX credit and pipeline protocol models.
        rule taken out.
      - closed
 
-5. Sign-off run
+5. Floorplan review
+===================
+
+The findings of the review of the floorplan change are listed below. The
+reviewer worked the cases with the figures of the specification; where a
+run measured the figure, the measurement decides the state.
+
+.. list-table:: Findings of the floorplan review
+   :header-rows: 1
+   :widths: 5 24 8 24 31 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - P1
+     - The refill enable had no budget of its own. With the scheduler's
+       region against the two-port pair, the farthest ``REN`` (``vid0``
+       and ``vid2``) lies about 1.11 mm from the region's centre, against
+       0.98 mm before, while the budget table still planned about 5.0 ns.
+     - medium
+     - The specification gives the refill enable's wire length (section 5)
+       and the measured worst path of each group (section 12.1).
+     - ``make timing-final`` on the routed layout of r09: refill enable
+       worst slack +1.256 ns at the slow corner; the sign-off's setup slack
+       in section 6.
+     - closed
+   * - P2
+     - The link output budget was read as counting the launch clock's
+       insertion delay: at the 3.0 ns insertion limit a 3.6 ns output
+       budget would miss by 0.31 ns.
+     - medium
+     - No change to the design. The port budgets count from the mean clock
+       arrival at the block's registers, so the insertion delay does not
+       count against them; the specification says so (section 12.1).
+     - The PHY report of the final stage of r09: every PHY path keeps at
+       least +0.714 ns at the revised 3.6 ns budgets; the ECO revision's
+       sign-off in section 6.
+     - closed
+   * - P3
+     - The two-port channel is closed at both ends by the scheduler's and
+       the head's regions. On the planned counts its logic would fill 69 to
+       78% of its rows, and the audio and control writes cross the
+       scheduler's cells.
+     - medium
+     - No change. The narrow streams' segmenters and encoders are placed
+       outside the channel, so the channel holds only the two-port queue's
+       write and read sides and three prefetch buffers.
+     - The placement of r09: cells fill 27.6% of the two-port channel
+       (cell area over channel area, from the placed DEF), and the global
+       routes of r09 have no overflow.
+     - closed
+   * - P4
+     - The routing evidence stopped at the first global route, and the
+       repair worked on the parasitics of a route that the second global
+       route then replaced.
+     - medium
+     - The record of r09 gives the second global route too, and the route
+       stage repairs again on the extracted routed layout after the
+       detailed route. The global route's own log gives its time (0.5 s).
+     - Route stage of r09: 0 tracks over at both global routes; hold and
+       setup in section 6.
+     - closed
+   * - P5
+     - The 3% IR-drop limit was taken whole by the block, though the top
+       level's drop down to the block's straps adds to it.
+     - medium
+     - The block takes at most 1% of the 3% and leaves 2% to the top
+       level. LMX design specification, section 11.
+     - The sign-off's IR check on r09: 0.08% on ``VDD`` and ``VSS``.
+     - closed
+   * - P6
+     - The grant-loop wire lengths still measured from the old spine's
+       centre (0.70, 0.46 and 0.25 mm).
+     - low
+     - Measured again from the scheduler's region: 1.15 mm to the ``eth``
+       and ``vid3`` fill fields, 0.89 mm to the west column's. LMX design
+       specification, section 5.
+     - ``make timing-final`` on r09: grant loop worst slack +0.738 ns.
+     - closed
+   * - P7
+     - The head path was given as up to about 2 mm of wire; from the west
+       end of ``vid2`` to the head's region it is about 2.1 to 2.5 mm.
+     - low
+     - Given as up to about 2.5 mm. LMX design specification, section 12.1.
+     - ``make timing-final`` on r09: head path worst slack +0.921 ns.
+     - closed
+   * - P8
+     - The text said the bands' edges lie on the row grid (only the macros'
+       do), the two-port pair's east edge is 0.05 um off the column's, and
+       the strip table left out the credit input registers.
+     - low
+     - The text and the table were corrected. LMX design specification,
+       section 10.
+     - Read against the plan written by the floorplan script of r09.
+     - closed
+
+6. Sign-off run
 ===============
 
-The states above rest on the whole sign-off run r08 on the base layout of
-commit 2949db5, in both modes, at ``PREFETCH_DEPTH`` 2. It ended SIGNOFF
-PASS. The checks and figures are listed below.
+The states above rest on the whole sign-off run r09 on the base layout of
+commit be5ddc3, in both modes, at ``PREFETCH_DEPTH`` 2. It ended SIGNOFF
+PASS, and so did the ECO revision's. The checks and figures are listed
+below.
 
-.. table:: Whole sign-off run r08, base
+.. table:: Whole sign-off run r09, base
 
    =========================  ===================================================
    check or figure            result
@@ -326,18 +429,18 @@ PASS. The checks and figures are listed below.
    netlist equivalence        final netlist equal to the synthesized one and
                               to the RTL
    clock domain crossings     passed
-   setup slack                +0.400 ns at the slow corner
-   hold slack                 +0.033 ns at the fast corner
-   clock trees                insertion delay 1.90 ns, skew 0.46 ns
+   setup slack                +0.569 ns at the slow corner
+   hold slack                 +0.092 ns at the fast corner
+   clock trees                insertion delay 1.64 ns, skew 0.24 ns
    DRC, LVS                   0 DRC errors, LVS clean
-   static IR drop             0.05%
+   static IR drop             0.08%
    control latency            8 cycles
    grant loop                 1 cycle
    lone stream                100%
    link busy, eight streams   100%
    =========================  ===================================================
 
-6. Known weaknesses
+7. Known weaknesses
 ===================
 
 The weaknesses below were found while the design was built and checked.
@@ -364,12 +467,20 @@ None fails a check, and each is left as it is for the reason given.
        of 1 in the pipeline model, and no three-stream port B.
      - Written down in the protocol model document with what each
        reduction leaves out.
-   * - Global-route overflow of 151 tracks at the spine beside the top band.
-     - Open, with the experiments in runs/r07_experiments.rst. The detailed
-       route is clean.
-   * - The highest macro clock lead is 0.492 ns against the 0.5 ns bound.
-     - Within the window at the slow corner; a trim stage that brought it
-       to 0.393 ns was written and not adopted (runs/r07_experiments.rst).
+   * - On placement seeds other than the committed one, the global routes
+       leave up to 4 tracks over at single gcell edges in the spine and at
+       the east ends of the gaps (runs/r09_spine.rst).
+     - Every such edge has free tracks left and the detailed route is
+       clean; the committed seed has none.
+   * - The macro clock leads rest on a placement estimate that the
+       extracted chains miss by up to about 0.07 ns.
+     - The tap search keeps each estimate within 0.03 ns of its 0.41 ns
+       aim, and the clock report checks the routed leads at every corner
+       (0.344 to 0.477 ns at the slow corner in r09); a layout that left
+       the window would fail ``make signoff``.
+   * - The flow's placed-database check compares supply nets, not shapes,
+       and did not see the macros cut off the grid by 2 um straps.
+     - The sign-off's grid, IR and macro supply checks did (runs/r09_spine.rst).
    * - The two netlist benches under ``tests/`` repeat the top-level port
        connections of the design.
      - Kept apart so that each bench reads alone.

@@ -15,7 +15,7 @@ AXI4-Lite. Its function, ports and registers are given in the LMX interface
 specification, and its floorplan and clocking in the LMX design
 specification, sections 7 to 11. The facts that matter at the top level are
 listed below. The outline, pin and strap figures in these notes are those
-of the flow run at commit 13c4cc9.
+of the flow run at commit be5ddc3.
 
 .. table:: Block facts
 
@@ -251,7 +251,7 @@ should route each bus in the same order to avoid crossings at the boundary.
 6. Power
 ========
 
-The supply pins are the block's TopMetal1 straps, vertical, 4.0 um wide and
+The supply pins are the block's TopMetal1 straps, vertical, 2.4 um wide and
 60 um apart for each net, over the full height of the core. Their centre
 lines lie at x 24.08 + 60k for ``VSS`` and x 54.08 + 60k for ``VDD``. The
 top level connects to them from its own TopMetal2 straps, which may cross
@@ -260,10 +260,10 @@ free over the whole outline. The kit's rule TM2.bR then applies only to the
 top level's own lines (5 um between TopMetal2 lines where one is wider than
 5 um and they run side by side for over 50 um).
 
-The block's static IR drop is limited to 3% per rail, measured from its own
-TopMetal1 pins with the activity of the workload run. The drop of the top
-level's grid down to those pins adds to it, so the chip's IR drop budget
-must be shared between the two levels.
+The static IR drop is limited to 3% per rail for the chip. The block takes
+at most 1% of it, measured from its own TopMetal1 pins with the activity of
+the workload run, which leaves 2% to the top level's grid down to those
+pins.
 
 7. Hand-off views
 =================

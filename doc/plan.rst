@@ -300,10 +300,12 @@ A cycle t proceeds as follows.
 Because the grant also starts the refill read (section 6), its arrival time
 sets both the grant loop and the refill enable path. The longest wires of
 the loop run to the fill fields of ``eth`` and ``vid3``. In the floorplan
-of section 10 their ``DOUT`` pins 48 to 50 lie about 0.70 mm east of the
-spine's centre and 0.46 mm from the middle band's centre line, which gives
-about 1.15 mm of wire to the scheduler. The fill fields of the west
-column lie about 0.25 mm from the spine's centre.
+of section 10 their ``DOUT`` pins 48 to 50 lie about 0.66 mm east of the
+scheduler region's centre and 0.49 mm from the middle band's centre line,
+which gives about 1.15 mm of wire to the scheduler. The fill fields of the
+west column lie about 0.40 mm west of the region's centre, or 0.89 mm of
+wire. The longest refill enable runs to the ``REN`` pins of the ``vid0``
+and ``vid2`` macros, about 1.11 mm from the region's centre.
 
 6. Refill loop and head path
 ============================
@@ -401,25 +403,33 @@ macro clock pins (``A_CLK`` of each single-port macro, ``A_CLK`` and
 ``B_CLK`` of each two-port macro). The ``aclk`` tree reaches the register
 file with its 4 clock gates and the AXI4-Lite slave. Both trees are built to one target insertion
 delay of at most 3.0 ns, with skew of at most 0.6 ns within each tree and
-between them. The clock tree stage builds them in the three steps below.
+between them. The clock tree stage builds them in the four steps below.
 
-1. The register trees are built with the macro clock pins taken off. Sinks
+1. Each clock gate is moved to the centre of the flip-flops that it clocks
+   and legalised there, so the gated net stays short; its enable is a timed
+   data path and takes the distance instead.
+2. The register trees are built with the macro clock pins taken off. Sinks
    are clustered eight to a buffer within 150 um, which keeps the kit's
    fan-out limit of 8 on every clock net. The slew aim of 70 ps at the
    registers keeps the edges at the clock gates and on the trunk under
    150 ps, and a skew limit of zero gives a balanced tree that spends no
-   skew on data paths.
-2. Each macro gets a buffer chain of its own. The chain is fed from an
+   skew on data paths. The tree uses ``sg13g2_buf_4`` and larger, and long
+   clock nets get buffers of their own.
+3. Each macro gets a buffer chain of its own. The chain is fed from an
    ungated net of the tree above the macro's channel flip-flops (those that
-   write its data inputs or take its data outputs) and ends beside its clock
-   pins, on the channel side. The feed, the number of buffers and the size
-   of the first buffer are chosen so that the macro sees the clock 0.4 ns
-   before the mean arrival at its channel flip-flops, with at most 250 um
-   between buffers and a slew of at most 120 ps along the chain. Both clock
-   pins of a two-port macro hang on one chain. A chain whose lead has left
-   the window of 0.3 to 0.5 ns once the other chains are in place is chosen
-   again, for up to three rounds.
-3. Buffers are added at the ``aclk`` root, beside its port, until the mean
+   write its data inputs or take its data outputs), driven within 2 mm of
+   the macro, and ends beside its clock pins, on the channel side. The
+   chain is built of ``sg13g2_buf_16`` with at most 350 um between
+   buffers. The feed, the number of buffers and the size of the first
+   buffer are chosen, from the 60 best-ranked choices, so that the macro
+   sees the clock 0.41 ns before the mean arrival at its channel
+   flip-flops on the placement estimate, with a slew of at most 120 ps
+   along the chain. Both clock pins of a two-port macro hang on one chain.
+   A chain more than 0.03 ns off that aim once the other chains are in
+   place is chosen again, for up to five rounds. The extracted chains land
+   within about 0.07 ns of their estimate, which keeps the routed leads
+   inside the window of 0.3 to 0.5 ns.
+4. Buffers are added at the ``aclk`` root, beside its port, until the mean
    arrival at the ``aclk`` registers is within half a buffer delay of the
    mean arrival at the ``clk`` registers. The two ports can then be driven
    with coincident edges.
@@ -493,7 +503,7 @@ The floorplan is drawn by the floorplan script from the macro sizes, which
 it reads from the netlist's masters, and from the cell area frozen at RTL
 freeze. The macros are found by their master and by the stream named in
 their hierarchy. All coordinates below are in um from the die's south-west
-corner and are those of the flow run at commit 13c4cc9.
+corner and are those of the flow run at commit be5ddc3.
 
 10.1 Outline
 ------------
@@ -527,8 +537,9 @@ kit's LEF. The derivation is given below.
 The core starts at (10.08, 11.34), the 10 um margin rounded to the site and
 row grid, and the die edges lie on the routing tracks. The die area is
 3,527,777 um². At the freeze the cells and macros fill 53.06% of the core.
-In the final layout of the flow run at commit 13c4cc9 the cells, buffers
-included, and the macros fill 53.07% of the core, fill cells not counted.
+In the final layout of the flow run at commit be5ddc3 (run r09) the cells,
+buffers included, and the macros fill 52.46% of the core, fill cells not
+counted: that flow's repair adds fewer buffers than the first full pass.
 
 Before synthesis the outline was estimated at about 2,147 um by 1,535 um
 from the planned counts, 5,000 scan flip-flops and 25,000 other cells or
@@ -560,8 +571,8 @@ A single-port channel is 150 um high. It holds the stream's segmenter and
 encoder at its west end, then the write register, the bank select and the
 prefetch bits, each bit under its data pins. The two-port channel carries
 the write and read sides of three streams and is 200 um high (section 10.6).
-Each band's channel lies on the band's centre line, and the macros' lower
-edges are rounded to the row grid. The vertical layout from the core's south
+Each band's channel lies on the band's centre line, and each macro's lower
+edge is rounded to the row grid (the bands' own edges are not). The vertical layout from the core's south
 edge is given below.
 
 .. table:: Vertical layout
@@ -572,16 +583,19 @@ edge is given below.
    ================================  ==========  ====================  ====================
    south margin, no pins             20 um       0                     11.3 to 31.3
    bottom band                       387.56 um   20                    31.3 to 418.9
-   gap                               30 um       407.56                418.9 to 448.9
-   middle band                       473.94 um   437.56                448.9 to 922.8
-   gap                               30 um       911.50                922.8 to 952.8
-   top band                          387.56 um   941.50                952.8 to 1,340.4
-   north strip                       239.64 um   1,329.06              1,340.4 to 1,580.0
+   gap                               60 um       407.56                418.9 to 478.9
+   middle band                       473.94 um   467.56                478.9 to 952.8
+   gap                               60 um       941.50                952.8 to 1,012.8
+   top band                          387.56 um   1,001.50              1,012.8 to 1,400.4
+   north strip                       179.64 um   1,389.06              1,400.4 to 1,580.0
    ================================  ==========  ====================  ====================
 
 The ``vid1`` pair is centred in the taller middle band. The gaps face the
 backs of the macros, where no pins are, and carry cells, the grid and
-routing. Rows are cut 4 um clear of every macro, and row pieces shorter than
+routing. Over a macro only Metal5 is free for signals, and it runs
+horizontally, so a wire between a channel and the area beyond one of its
+macros must go round the macro's end through the spine, a strip or a gap.
+The gaps are 60 um high for these wires (section 10.6). Rows are cut 4 um clear of every macro, and row pieces shorter than
 20 um are dropped.
 
 The columns across the core are given below.
@@ -593,17 +607,17 @@ The columns across the core are given below.
    ==========================  ============  ====================
    west strip                  99.84 um      10.08 to 109.92
    west column                 784.48 um     109.92 to 894.40
-   spine                       169.76 um     894.40 to 1,064.16
-   east column, single-port    784.48 um     1,064.16 to 1,848.64
-   east column, two-port       702.83 um     1,145.76 to 1,848.59
-   east strip                  359.84 um     1,848.64 to 2,208.48
+   spine                       270.08 um     894.40 to 1,164.48
+   east column, single-port    784.48 um     1,164.48 to 1,948.96
+   east column, two-port       702.83 um     1,246.08 to 1,948.91
+   east strip                  259.52 um     1,948.96 to 2,208.48
    ==========================  ============  ====================
 
 The two-port macros are 81.6 um narrower than the single-port ones. Their
-pair keeps the east column's east edge, so the east strip has one straight
-west edge, and the spine widens to 251.4 um beside the pair, from x 894.40
-to 1,145.76. The scheduler sits there, at the middle band, between the eight
-prefetch buffers.
+pair keeps the east column's east edge, to within the 0.05 um that the site
+grid leaves, so the east strip has one straight west edge, and the spine widens to 351.7 um beside the pair, from x 894.40
+to 1,246.08. The scheduler sits there, at the middle band, between the eight
+prefetch buffers, against the pair's west edge.
 
 10.3 Strips, spine and regions
 ------------------------------
@@ -617,12 +631,13 @@ The logic outside the channels sits in the four areas listed below.
    ==============  ===================  ===================================================
    west strip      100 um               input registers of the video and audio streams,
                                         each at its band
-   spine           170 um, 251 um       ``lmx_sched`` beside the two-port pair, and the
+   spine           270 um, 352 um       ``lmx_sched`` beside the two-port pair, and the
                    beside the two-port  wires between the bands and the north strip
                    pair
-   east strip      360 um               ``lmx_head`` with the output buffer that drives
-                                        the link, facing the link pins
-   north strip     239.6 um             input registers of ``ctl`` (west end) and
+   east strip      260 um               ``lmx_head`` with the output buffer that drives
+                                        the link, facing the link pins, and the
+                                        ``crd_inc`` input registers below it
+   north strip     179.6 um             input registers of ``ctl`` (west end) and
                                         ``eth`` (north-east corner), ``lmx_axil``
    ==============  ===================  ===================================================
 
@@ -642,16 +657,19 @@ placer keeps every other cell out of it. The regions are listed below.
    =====================  ======================================  ==========================  ==========================
    region                 registers                               x                           y
    =====================  ======================================  ==========================  ==========================
-   scheduler              ``lmx_sched``                           900.4 to 1,139.8            466.8 to 906.2
-   head                   ``lmx_head``                            1,854.6 to 2,193.5          534.2 to 1,057.1
-   inputs, top band       input registers of ``vid0``             25.1 to 103.9               952.8 to 1,340.4
-   inputs, middle band    input registers of ``vid1``, ``aud0``,  25.1 to 103.9               448.9 to 922.8
+   scheduler              ``lmx_sched``                           1,000.7 to 1,240.1          497.0 to 936.5
+   head                   ``lmx_head``                            1,955.0 to 2,193.5          534.2 to 1,057.1
+   inputs, top band       input registers of ``vid0``             25.1 to 103.9               1,012.8 to 1,400.4
+   inputs, middle band    input registers of ``vid1``, ``aud0``,  25.1 to 103.9               478.9 to 952.8
                           ``aud1``
    inputs, bottom band    input registers of ``vid2``, ``vid3``   25.1 to 103.9               31.3 to 418.9
    =====================  ======================================  ==========================  ==========================
 
-The scheduler's region fills the widened spine beside the two-port pair and
-reaches 120 um beyond its channel to the north and south. The head's region
+The scheduler's region is 239.4 um wide and stands against the two-port
+pair's west edge, reaching 120 um beyond the pair's channel to the north and
+south. The spine's west 106 um stay outside it, so the wires out of the
+``vid1`` channel and the gaps turn north and south there rather than cross
+the scheduler's cells at the channel's mouth. The head's region
 covers the middle third of the core's height, which is where the link pins
 sit.
 
@@ -675,12 +693,12 @@ rising order. The pin groups are listed below.
    * - ``vid0_*``
      - west
      - Metal3
-     - top band, y 952.8 to 1,340.4
+     - top band, y 1,012.8 to 1,400.4
      - north to south
    * - ``vid1_*``, ``aud0_*``, ``aud1_*``
      - west
      - Metal3
-     - middle band, y 448.9 to 922.8
+     - middle band, y 478.9 to 952.8
      - north to south
    * - ``vid2_*``, ``vid3_*``
      - west
@@ -705,7 +723,7 @@ rising order. The pin groups are listed below.
    * - ``eth_*``
      - north
      - Metal4
-     - x 1,456.8 to 2,208.5
+     - x 1,556.8 to 2,208.5
      - west to east
    * - ``link_valid``, ``link_data``, ``phy_ready``
      - east
@@ -745,6 +763,13 @@ listed below.
                              0.10 on Metal2 to       routing, most on Metal2, which the cells' pins
                              Metal5                  crowd, and little on Metal4 and Metal5, which
                                                      carry the wires across the macros and the spine
+   global routes             one before repair, a    the repair after the first global route adds
+                             whole new one after     about 2,500 buffers, and a new route lets every
+                                                     net give way round them; it takes about a second
+   repair margins on the     setup 0.3 ns, hold      the global routes read the refill paths up to
+   global routes             0.05 ns                 0.5 ns better than the extracted wires
+   repair on the extracted   setup and hold 0.05 ns  the global routes read some macro-pin hold paths
+   routed layout                                     0.14 ns better than the extracted wires
    ========================  ======================  ==================================================
 
 Over the macros only Metal5 is free for signals, so every wire between the
@@ -771,12 +796,29 @@ in the points listed below.
      - reason
    * - spine
      - about 120 um
-     - 170 um, 251 um beside the two-port pair
-     - The frozen outline is 52 um wider than the estimate made before
-       synthesis, and the extra width went to the spine. The spine carries
-       the grant-loop wires and most wires between the north strip and the
-       middle band, and the global routes of the narrower spine overflowed
-       most there.
+     - 270 um, 352 um beside the two-port pair
+     - Over the macros only Metal5 (horizontal) is free for signals, so
+       every wire between a channel and the far side of one of its macros
+       goes round the macro's end, and at the west column that end is the
+       spine. With a 170 um spine and the scheduler's region 6 um from the
+       ``vid1`` macros, the first global route left 151 tracks over
+       capacity at the mouths of the ``vid1`` channel and the gap above it
+       (runs r05 to r08). A 270 um spine with the scheduler's region kept
+       against the two-port pair, the 60 um gaps below and the narrower
+       straps of section 11 leave none on the committed placement and at
+       most 4 tracks on two other placement seeds (run r09).
+   * - east strip
+     - about 350 um
+     - 260 um
+     - It gave the spine 100 um. It holds the head's region (239 um by
+       523 um, about 2,500 cells), the credit input registers and, in the
+       north-east corner, the Ethernet input registers.
+   * - gaps between the bands
+     - not given
+     - 60 um, from 30 um
+     - The gaps carry the wires that pass the macros' backs. The 60 um
+       come from the north strip, which the congestion map showed nearly
+       empty at 239.6 um and which keeps 179.6 um.
    * - two-port pair
      - in the east column, beside a spine of one width
      - aligned with the east column's east edge
@@ -822,7 +864,7 @@ The grid is built on three layers, as listed below.
    Metal1        horizontal   0.44 um   7.56 um        3.78 um          rails along every row
    Metal5        horizontal   1.8 um    25.2 um        10.8 um apart    over the macros, within a
                                                                         2 um halo
-   TopMetal1     vertical     4.0 um    60 um          26 um apart      whole core height, the supply
+   TopMetal1     vertical     2.4 um    60 um          27.6 um apart    whole core height, the supply
                                                                         pins
    ============  ===========  ========  =============  ===============  ==============================
 
@@ -831,7 +873,12 @@ lines lie at x 24.08 + 60k for ``VSS`` (37 straps) and at x 54.08 + 60k for
 ``VDD`` (36 straps). The net ``VDD`` joins the cells' ``VDD`` and the macros'
 ``VDD!`` and ``VDDARRAY!`` pins, and the net ``VSS`` joins ``VSS`` and
 ``VSS!``. The Metal1 rails reach the TopMetal1 straps through via stacks at
-every crossing. Over each macro the Metal5 straps cross its Metal4 supply
+every crossing. Each via stack is as wide as its strap and blocks Metal2
+to Metal5 there, so at every row the strap's width is lost to vertical
+routing. The straps are 2.4 um wide for that reason: at 4 um the gcells
+under them kept a third of their vertical tracks and held the last crowded
+edges of the global route in the spine (run r09). At 2 um no TopVia1 fits
+where the macros' Metal5 straps cross them. Over each macro the Metal5 straps cross its Metal4 supply
 pins and connect to them, and they join TopMetal1 where the two cross. At a
 pitch of 25.2 um at least one strap of each net crosses the 38.8 um ``VDD!``
 span and the 73.3 um ``VDDARRAY!`` span of every single-port macro, and the
@@ -842,10 +889,11 @@ run parallel to the rails and block their via stacks, and the channels need
 the Metal5 tracks. TopMetal2 carries nothing, so the kit's spacing rule for
 wide TopMetal2 lines (TM2.bR) concerns the top level's lines alone.
 
-The static IR drop is limited to 3% per rail, measured from the block's own
-TopMetal1 straps with the activity of the workload run. The drop of the top
-level's grid down to those straps adds to it, so the chip's budget must
-share the total between the two levels.
+The static IR drop is limited to 3% per rail. The drop of the top level's
+grid down to the block's TopMetal1 straps adds to the block's own, so the
+block takes at most 1% of the 3% and leaves 2% to the top level. The block's
+drop is measured from its own straps with the activity of the workload run,
+and is 0.08% (run r09).
 
 12. Budgets
 ===========
@@ -934,14 +982,35 @@ scheduler's registers. The refill enable path runs from the same registers
 through the grant to the farthest macro's ``REN``, ``WEN`` and address
 select. The SRAM read runs from the macro clock through ``DOUT`` and the
 bank select into the prefetch entry. The head path runs from the prefetch
-entry over up to about 2 mm of wire through the 8:1 select, the decoder and
-the header into the output buffer. Without the early macro clock the SRAM
-read would keep only about 0.5 ns, which is why the macros are clocked early.
+entry over up to about 2.5 mm of wire through the 8:1 select, the decoder
+and the header into the output buffer. Without the early macro clock the
+SRAM read would keep only about 0.5 ns, which is why the macros are clocked
+early.
 
-The ports' budgets are given in the LMX integration notes. The base layout
-closes the link output and ``phy_ready`` paths with 0.7 ns of slack and the
-``crd_inc`` paths with 0.4 ns, so that the revised budgets of the ECO
-revision can be met without moving logic.
+The routed layout of run r09 has the worst path of each group at the slow
+corner, on the extracted wires, as listed below (``make timing-final``).
+
+.. table:: Worst routed path of each group, slow corner, run r09
+
+   =================  ==========  ===================================================
+   group              slack (ns)  worst path
+   =================  ==========  ===================================================
+   grant loop         +0.738      scheduler token count to token count
+   refill enable      +1.256      scheduler credit flag to a two-port macro's
+                                  ``B_ADDR``
+   SRAM read          +0.611      ``eth`` macro ``DOUT`` to its prefetch entry
+   head path          +0.921      ``vid1`` prefetch slot to the output buffer
+   =================  ==========  ===================================================
+
+The ports' budgets are given in the LMX integration notes. They count from
+the mean clock arrival at the block's registers, so the insertion delay of
+the trees does not count against them: the top level drives the clock
+ports early by the insertion delay, which the timing models carry. The base
+layout closes the link output and ``phy_ready`` paths with 0.7 ns of slack
+and the ``crd_inc`` paths with 0.4 ns, so that the revised budgets of the
+ECO revision can be met without moving logic. On the routed layout of run
+r09 every one of these paths keeps at least +0.714 ns at the revised
+budgets, at the slow corner in the flow's own timing.
 
 12.2 Hold at the macro pins
 ---------------------------

@@ -115,6 +115,16 @@ from the flow's own reports; the others come from the sign-off command.
      - 0 deck
      - 53.07
      - 705,856
+   * - r09
+     - be5ddc3
+     - whole sign-off, base and ECO
+     - +0.569
+     - 0
+     - +0.092 (base and ECO)
+     - 0
+     - 0 deck
+     - 52.46
+     - 684,838
 
 The records:
 
@@ -131,6 +141,9 @@ The records:
   not adopted.
 * ``r08_supplies.rst``: the tie cells' supplies connected, and both revisions
   signed off again on the rebuilt layout.
+* ``r09_spine.rst``: the spine and the gaps widened and the global-route
+  overflow removed, with the grid, clock-tree and repair changes that
+  followed, and both revisions signed off on the new layout.
 
 Report excerpts kept beside the records:
 
@@ -141,10 +154,13 @@ Report excerpts kept beside the records:
   head path (placed setup slack +0.226 ns).
 * ``r06_clock_report.txt``: the project's clock report on the routed
   layout of r06 at the slow, typical and fast corners.
+* ``r09_clock_report.txt``: the same report on the routed layout of r09.
+* ``r09_signoff.txt``: the verdicts of ``make signoff`` on r09 and the worst
+  setup and hold path of each revision, mode and corner.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 revision; the sign-off command writes it with ``--record``. The pictures are
-of the base at r08: ``lmx_placed.png`` (placement), ``lmx_layout.png``
+of the base at r09: ``lmx_placed.png`` (placement), ``lmx_layout.png``
 (routed) and ``lmx_congestion.png`` (estimated routing demand over the
 routed layout). They were written by ``flow/image.tcl`` from the stages'
 DEF files.

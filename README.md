@@ -12,49 +12,46 @@ AXI4-Lite slave at 70 MHz sets weights, rates and limits.
 
 ## Status
 
-Signed off. `make signoff` on commit d8ffc1c (layout of commit 2949db5, run r08,
-[runs/r08_supplies.rst](runs/r08_supplies.rst)) rebuilt both revisions and their hand-off views, ended SIGNOFF PASS
-for the base on the current budgets and for the ECO revision on the revised ones, and passed every one of the
-project's own checks: clock report at every corner, scan flush, four-state check, equivalence of the final
-netlist, floorplan and scan targets and the protocol models (10 passed, 0 failed). The placed-database check,
-added to `make signoff` after that run, passed on the same layout. `runs/signoff.csv` holds the
-recorded figures. The RTL is frozen at commit 8dd50c9. Both revisions' GDS, LEF, Liberty, netlist, SPEF, SDC and
-pin order are built by `make handoff` and `make eco-handoff`.
+Signed off. `make signoff` on commit be5ddc3 (run r09, [runs/r09_spine.rst](runs/r09_spine.rst)) rebuilt both
+revisions and their hand-off views, ended SIGNOFF PASS for the base on the current budgets and for the ECO revision
+on the revised ones, and passed every one of the project's own checks: clock report at every corner, scan flush,
+four-state check, equivalence of the final netlist, floorplan and scan targets, the placed-database check and the
+protocol models (11 passed, 0 failed). `runs/signoff.csv` holds the recorded figures, and
+[runs/r09_signoff.txt](runs/r09_signoff.txt) the verdicts and worst paths. The RTL is frozen at commit 8dd50c9.
+Both revisions' GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF, SDC and pin order are built by
+`make handoff` and `make eco-handoff`.
 
-One figure of the flow is open:
-
-| open item | figure | reason |
-|---|---|---|
-| global-route overflow | 151 tracks at the first global route, 297 after repair (was 4,553) | encoder codewords and register-file traffic cross the spine beside the top band; the detailed route is clean, and the experiments are in [runs/r07_experiments.rst](runs/r07_experiments.rst) |
-
-It stands in [signoff/pending](signoff/pending) under a key of the project's own.
+Nothing is open. [signoff/pending](signoff/pending) lists no item. The global-route overflow that stayed open
+through run r08 (151 tracks) is gone since the spine and the gaps between the bands were widened; on placement
+seeds other than the committed one a few tracks (at most 4) can remain over at single gcell edges, as listed with
+the other known weaknesses in [doc/design_review.rst](doc/design_review.rst), section 7.
 
 ## Targets and results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock `clk`, 140 MHz, setup at 1.08 V 125 C with 5% OCV | slack >= 0 | +0.400 ns | r08 | 2949db5 |
-| hold, fast and slow corners | slack >= 0 | +0.033 ns fast, +0.090 ns slow | r08 | 2949db5 |
-| `aclk` 70 MHz, derived and synchronous | timed with `clk` | included in the slack above | r08 | 2949db5 |
-| scan shift, 25 MHz on both clocks | slack >= 0 | +13.615 ns setup, +0.033 ns hold | r08 | 2949db5 |
-| clock insertion delay | <= 3.0 ns | 1.90 ns mean arrival (sign-off); 2.05 ns latest flip-flop, slow corner (clock report) | r08 | 2949db5 |
-| clock skew | <= 0.6 ns | 0.46 ns (sign-off); 0.435 ns `clk`, 0.085 ns `aclk`, slow corner (clock report) | r08 | 2949db5 |
-| macro clock lead (plan) | 0.3 to 0.5 ns | 0.369 to 0.492 ns, slow corner | r08 | 2949db5 |
-| outline | rectangle 1.4:1, 53% utilization | die 2218.56 x 1590.12 um (3.528 mm2), core 2198.4 x 1568.7 um, 53.07% | r08 | 2949db5 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | r08 | 2949db5 |
-| static IR drop, per rail | <= 3% | 0.05% from the block's TopMetal1 pins | r08 | 2949db5 |
-| size | about 30,000 cells, `PREFETCH_DEPTH` nearest | 30,379 synthesized at depth 2; 41,986 placed with buffers and tie cells | r08 | 2949db5 |
-| control latency, idle link with credit | <= 12 cycles | 8 cycles | r08 | 2949db5 |
-| grant loop | 1 cycle | 1 cycle | r08 | 2949db5 |
-| lone backlogged stream | >= 99% of cycles | 100% | r08 | 2949db5 |
-| link busy, eight streams backlogged | >= 99% of cycles | 100% | r08 | 2949db5 |
-| coverage, lines and branches | >= 90% | 100%, 99.3% | r08 | 2949db5 |
-| mutants, all and control | >= 85% of 30, >= 70% of 20 | 100%, 100% | r08 | 2949db5 |
-| DRC, LVS, antennas | no marker | 0, clean, 0 | r08 | 2949db5 |
-| ECO: revised budgets (3.6 ns PHY) | slack >= 0 | +0.400 ns setup, +0.087 ns hold | r08 | 2949db5 |
-| ECO: changed instances | <= 1,500 | 148 (55 added, 12 resized, 81 moved) | r08 | 2949db5 |
-| ECO: clock tree, macros, grid, other pins | unchanged | frozen check passed on clock tree, outline, logic, pins and pin order; macros and grid are not in its comparison, passed the macro, grid and IR checks, and no ECO stage edits them | r08 | 2949db5 |
-| global-route overflow | none | 151 tracks (open) | r05 | 13c4cc9 |
+| core clock `clk`, 140 MHz, setup at 1.08 V 125 C with 5% OCV | slack >= 0 | +0.569 ns | r09 | be5ddc3 |
+| hold, fast and slow corners | slack >= 0 | +0.092 ns fast, +0.276 ns slow | r09 | be5ddc3 |
+| `aclk` 70 MHz, derived and synchronous | timed with `clk` | included in the slack above | r09 | be5ddc3 |
+| scan shift, 25 MHz on both clocks | slack >= 0 | +13.560 ns setup, +0.092 ns hold | r09 | be5ddc3 |
+| clock insertion delay | <= 3.0 ns | 1.64 ns mean arrival (sign-off); 1.74 ns latest flip-flop, slow corner (clock report) | r09 | be5ddc3 |
+| clock skew | <= 0.6 ns | 0.24 ns (sign-off); 0.242 ns `clk`, 0.093 ns `aclk`, slow corner (clock report) | r09 | be5ddc3 |
+| macro clock lead (plan) | 0.3 to 0.5 ns | 0.344 to 0.477 ns, slow corner | r09 | be5ddc3 |
+| outline | rectangle 1.4:1, 53% utilization | die 2218.56 x 1590.12 um (3.528 mm2), core 2198.4 x 1568.7 um; sized at RTL freeze for 53%, now 52.46% | r09 | be5ddc3 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | r09 | be5ddc3 |
+| static IR drop, per rail | <= 3% (the block's share 1%) | 0.08% from the block's TopMetal1 pins | r09 | be5ddc3 |
+| size | about 30,000 cells, `PREFETCH_DEPTH` nearest | 30,379 synthesized at depth 2; 40,931 placed with buffers and tie cells | r09 | be5ddc3 |
+| control latency, idle link with credit | <= 12 cycles | 8 cycles | r09 | be5ddc3 |
+| grant loop | 1 cycle | 1 cycle | r09 | be5ddc3 |
+| lone backlogged stream | >= 99% of cycles | 100% | r09 | be5ddc3 |
+| link busy, eight streams backlogged | >= 99% of cycles | 100% | r09 | be5ddc3 |
+| coverage, lines and branches | >= 90% | 100%, 99.3% | r09 | be5ddc3 |
+| mutants, all and control | >= 85% of 30, >= 70% of 20 | 100%, 100% | r09 | be5ddc3 |
+| DRC, LVS, antennas | no marker | 0, clean, 0 | r09 | be5ddc3 |
+| global-route overflow | none | 0 tracks at the first global route and at the one after repair | r09 | be5ddc3 |
+| ECO: revised budgets (3.6 ns PHY) | slack >= 0 | +0.569 ns setup, +0.092 ns hold | r09 | be5ddc3 |
+| ECO: changed instances | <= 1,500 | 77 (76 moved, 1 resized, 0 added) | r09 | be5ddc3 |
+| ECO: clock tree, macros, grid, other pins | unchanged | frozen check passed on clock tree, outline, logic, pins and pin order; macros and grid are not in its comparison, passed the macro, grid and IR checks, and no ECO stage edits them | r09 | be5ddc3 |
 
 Runs are described in [runs/README.rst](runs/README.rst); the sign-off figures of both revisions are in
 [runs/signoff.csv](runs/signoff.csv). The prefetch depth is 2: it is the depth nearest 30,000 cells at the first
@@ -73,11 +70,12 @@ SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: bench, the sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the placed-database check, the early constraint check, equivalence of the placed netlist and the floorplan and scan target check; ends with `N passed, N failed` |
 | `make bench` | the ten bench runs in Verilator (`tb/run_bench.sh simulator` for the event-driven simulator) |
 | `make final` | synthesis, floorplan, grid, scan, placement, clock trees, routing and GDS into `build/lmx/` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC by mode into `build/handoff/lmx/` |
+| `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC by mode into `build/handoff/lmx/` |
 | `make eco`, `make eco-handoff` | the ECO revision on the base's routed database, and its hand-off views |
 | `make signoff` | every level from a clean checkout to GDS, ECO included, then the sign-off command and the project's own checks |
 | `make model` | the Murphi models of the credit protocol and the refill pipeline |
 | `make clock-report`, `make scan-flush`, `make xcheck`, `make equiv-final` | the project's own checks of the clock trees, the scan chains, unknown outputs after reset, and equivalence of the final netlist |
+| `make timing-final` | the worst routed path of each path group of the plan (grant loop, refill enable, SRAM read, head path) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed; without it the
 flow writes into a plain `build/` folder.
