@@ -452,10 +452,10 @@ None fails a check, and each is left as it is for the reason given.
 
    * - weakness
      - state
-   * - The bench does not place a ``CREDIT_ERROR`` clear and a new
-       over-return in the same cycle, and does not wrap a 32-bit counter.
-     - Both outcomes are specified (interface specification, section 7);
-       no run shows them.
+   * - The bench does not wrap a 32-bit counter.
+     - The outcome is specified (interface specification, section 6); no
+       run reaches 2^32 events. The clear of ``CREDIT_ERROR`` against an
+       over-return in the same cycle is swept in ``+test=credit``.
    * - The bench keeps its own token bucket only in the saturated
        scheduling windows of ``+test=sched``.
      - Elsewhere control priority is checked through latency and order
