@@ -46,14 +46,15 @@ two-port queue between them, at the mouth.
 
 In the routed r08 layout, 596 nets had wires that cross x 890 um inside the
 ``vid1`` channel, and between y 420 and 960 um, 163 nets crossed it with
-every pin west of it: they left through a mouth and came back, because their pins lie on both sides of a ``vid1`` macro and
-no vertical layer crosses a macro (Metal2 to Metal4 are blocked, Metal5 runs
-horizontally). So every wire between a channel and the far side of one of
-its macros goes round the macro's end, and at the west column that end is
-the spine. The scheduler's region began 6 um east of the ``vid1`` macros and
-filled the spine beside the two-port pair, so those wires met the
-scheduler's cells at the channel's mouth, and the register file's and the
-scheduler's free gates were pushed into the mouth from the other side.
+every pin west of it: they left through a mouth and came back, because their
+pins lie on both sides of a ``vid1`` macro and no vertical layer crosses a
+macro (Metal2 to Metal4 are blocked, Metal5 runs horizontally). So every
+wire between a channel and the far side of one of its macros goes round the
+macro's end, and at the west column that end is the spine. The scheduler's
+region began 6 um east of the ``vid1`` macros and filled the spine beside
+the two-port pair, so those wires met the scheduler's cells at the channel's
+mouth, and the register file's and the scheduler's free gates were pushed
+into the mouth from the other side.
 
 Experiments
 ===========
@@ -224,6 +225,12 @@ pin order. ``make signoff`` ran both sign-offs with ``--record`` and the
 project's own checks, and ended 11 passed, 0 failed. ``r09_signoff.txt``
 holds the verdicts and the worst paths, and ``r09_clock_report.txt`` the
 clock report.
+
+After a bench change (commit 2e40f6b: the credit run also sweeps a
+``CREDIT_ERROR`` clear against an over-return), ``make signoff`` ran again
+on commit 53c1ce0 over the same layout and ended the same: both revisions
+SIGNOFF PASS, 11 passed, 0 failed, with coverage and mutants unchanged
+(100%/99.3%, 100%/100%) and no recorded figure changed.
 
 Sign-off runs on the way: on 67946ca both revisions passed (base setup
 +0.232 ns, hold +0.003 ns) and the clock report failed; on c869045 with

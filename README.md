@@ -12,7 +12,7 @@ AXI4-Lite slave at 70 MHz sets weights, rates and limits.
 
 ## Status
 
-Signed off. `make signoff` on commit be5ddc3 (run r09, [runs/r09_spine.rst](runs/r09_spine.rst)) rebuilt both
+Signed off. `make signoff` on commit 53c1ce0 (layout of commit be5ddc3, run r09, [runs/r09_spine.rst](runs/r09_spine.rst)) rebuilt both
 revisions and their hand-off views, ended SIGNOFF PASS for the base on the current budgets and for the ECO revision
 on the revised ones, and passed every one of the project's own checks: clock report at every corner, scan flush,
 four-state check, equivalence of the final netlist, floorplan and scan targets, the placed-database check and the
