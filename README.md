@@ -53,6 +53,18 @@ the other known weaknesses in [doc/design_review.rst](doc/design_review.rst), se
 | ECO: changed instances | <= 1,500 | 77 (76 moved, 1 resized, 0 added) | r09 | be5ddc3 |
 | ECO: clock tree, macros, grid, other pins | unchanged | frozen check passed on clock tree, outline, logic, pins and pin order; macros and grid are not in its comparison, passed the macro, grid and IR checks, and no ECO stage edits them | r09 | be5ddc3 |
 
+Worst slack by mode and corner, base, run r09 (commit be5ddc3; the ECO revision's are in
+[runs/r09_signoff.txt](runs/r09_signoff.txt)):
+
+| mode | corner | setup | hold |
+|---|---|---|---|
+| func | slow, 1.08 V 125 C | +0.569 ns | +0.276 ns |
+| func | typical, 1.20 V 25 C | +2.155 ns | +0.179 ns |
+| func | fast, 1.32 V -40 C | +2.727 ns | +0.092 ns |
+| shift | slow, 1.08 V 125 C | +13.560 ns | +0.276 ns |
+| shift | typical, 1.20 V 25 C | +16.023 ns | +0.179 ns |
+| shift | fast, 1.32 V -40 C | +17.447 ns | +0.092 ns |
+
 Runs are described in [runs/README.rst](runs/README.rst); the sign-off figures of both revisions are in
 [runs/signoff.csv](runs/signoff.csv). The prefetch depth is 2: it is the depth nearest 30,000 cells at the first
 synthesis (30,379; depth 3 gave 31,443 and depth 4 32,899) and the smallest that meets the lone-stream target.
