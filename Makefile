@@ -252,7 +252,7 @@ include eco/eco.mk
 SIGNOFF_JOBS   := 7
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CHECKS := signoff-base signoff-eco signoff-clocks scan-flush scan-flush-broken xcheck xcheck-broken \
-                  equiv-final signoff-targets check-place model
+                  equiv-final signoff-targets check-place model eco-frozen eco-frozen-broken
 
 .PHONY: signoff signoff-base signoff-eco signoff-clocks signoff-targets
 
@@ -269,6 +269,13 @@ signoff: final handoff eco eco-handoff
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The release bars: nothing may be open. RELEASE_FLAGS=--record renews
+# runs/signoff.csv from the run.
+RELEASE_FLAGS  ?=
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
 
 signoff-base:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)

@@ -82,3 +82,35 @@ eco-handoff: $(ECO_FINAL_DIR)/$(DESIGN).gds
 	cp $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_HANDOFF_DIR)/
 	python3 flow/pin_order.py $(ECO_FINAL_DIR)/$(DESIGN).def $(ECO_HANDOFF_DIR)/$(DESIGN).pins.txt
 	ls -l $(ECO_HANDOFF_DIR)
+
+# ----------------------------------------------------------------------------
+# 5. Frozen macros and supply wiring
+# ----------------------------------------------------------------------------
+# The sign-off's frozen check compares the clock tree, outline, logic, pins,
+# pin order and the grid-only layers TopVia1 and TopMetal1. The twelve macros
+# and the supply nets' special wiring on the layers shared with signal wires
+# are compared here, between the base's and the revision's final DEF.
+ECO_FROZEN_DIR    := $(ECO_BUILD)/frozen
+ECO_FROZEN_MASTER := $(firstword $(MACROS))
+
+.PHONY: eco-frozen eco-frozen-broken
+
+eco-frozen:
+	python3 eco/check_frozen.py $(ECO_BASE)/$(DESIGN).def $(ECO_FINAL_DIR)/$(DESIGN).def $(MACRO_LEFS)
+
+# The check's own test: it must fail on a copy of the revision's DEF with one
+# macro moved by one site, and on one with one Metal5 strap shortened by 1 um
+eco-frozen-broken:
+	@mkdir -p $(ECO_FROZEN_DIR)
+	@for change in macro strap; do \
+	    python3 tests/frozen_break.py $(ECO_FINAL_DIR)/$(DESIGN).def $(ECO_FROZEN_DIR)/$$change.def \
+	        $$change $(ECO_FROZEN_MASTER) || exit 1; \
+	    if python3 eco/check_frozen.py $(ECO_BASE)/$(DESIGN).def $(ECO_FROZEN_DIR)/$$change.def $(MACRO_LEFS) \
+	            > $(ECO_FROZEN_DIR)/$$change.log 2>&1; then \
+	        echo "eco-frozen-broken: FAIL: the comparison passes a $$change change"; exit 1; \
+	    fi; \
+	    grep "^eco-frozen: \(differs\|FAIL\)" $(ECO_FROZEN_DIR)/$$change.log; \
+	    grep -q "^eco-frozen: FAIL: [0-9]* differences" $(ECO_FROZEN_DIR)/$$change.log || \
+	        { echo "eco-frozen-broken: FAIL: no difference found for the $$change change"; exit 1; }; \
+	done
+	@echo "eco-frozen-broken: PASS: the comparison fails on a moved macro and on a shortened strap"

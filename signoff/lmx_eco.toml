@@ -73,10 +73,15 @@ output_ns = [0.0, 10.0]
 # Frozen base
 # ----------------------------------------------------------------------------
 # Only the Ethernet pins move; the clock tree, outline, logic and every other
-# pin stay as the base built them.
+# pin stay as the base built them. TopVia1 and TopMetal1 carry only the power
+# grid, so they are frozen whole. Metal1 and Metal5 also carry signal wires
+# that the ECO reroutes (the moved Ethernet nets), so the grid's rails and
+# straps there, and the twelve macros, are compared by the project's own
+# check (make eco-frozen, eco/check_frozen.py) in make signoff.
 [frozen]
 start  = "$base/6_final/lmx.def"
 keep   = ["clock_tree", "outline", "pins", "pin_order", "logic"]
+layers = ["TopVia1", "TopMetal1"]
 except = ["eth_*"]
 reason = "the revised top-level floorplan moves the Ethernet bus to the upper third of the east edge"
 
