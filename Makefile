@@ -117,6 +117,21 @@ $(FINAL_DIR)/groups/summary.rpt: $(FINAL_DIR)/$(DESIGN).def flow/timing.tcl $(SD
 	    SPEF=$(FINAL_DIR)/$(DESIGN).slow.spef FAST_LIBS= $(RUN_PNR) flow/timing.tcl)
 	@cat $@ $(FINAL_DIR)/groups/groups.rpt
 
+# Placed cells by origin, and the hold paths of the hold delay cells at the
+# fast corner, for both revisions
+.PHONY: cell-classes
+cell_classes = python3 flow/cell_classes.py $(1)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).v > $(1)/cells/classes.txt \
+	    && env INPUT_ODB=$(1)/$(DESIGN).odb SPEF=$(1)/$(DESIGN).fast.spef REPORT=$(1)/cells/hold.rpt \
+	       "SLOW_LIBS=$(FAST_LIBS)" FAST_LIBS= $(RUN_PNR) flow/hold_cells.tcl > $(1)/cells/hold.log 2>&1 \
+	    || { tail -5 $(1)/cells/hold.log; exit 1; }
+
+cell-classes:
+	@mkdir -p $(FINAL_DIR)/cells $(ECO_FINAL_DIR)/cells
+	$(call cell_classes,$(FINAL_DIR))
+	$(call cell_classes,$(ECO_FINAL_DIR))
+	@paste $(FINAL_DIR)/cells/classes.txt $(ECO_FINAL_DIR)/cells/classes.txt | awk -F'\t' '{printf "%-50s %s\n", $$1, substr($$2, 41)}'
+	@cat $(FINAL_DIR)/cells/hold.rpt
+
 $(CTS_DIR)/timing/summary.rpt: $(CTS_DIR)/$(DESIGN).odb flow/timing.tcl $(SDC_FUNC)
 	$(call timed,$(CTS_DIR)/timing,INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb REPORT_DIR=$(CTS_DIR)/timing CLOCK_TREE=1 \
 	    $(RUN_PNR) flow/timing.tcl)
