@@ -4,13 +4,17 @@
 # ============================================================================
 # Words: run folder, bench top, check name, sources, then -- and plusargs.
 # The kit's cell and SRAM models run without their specify blocks. A run
-# passes on exit 0 with the line "NAME: PASS" in its log.
+# passes on exit 0 with the line "NAME: PASS" in its log, or with a line that
+# matches SIM_PASS (a grep pattern) where the bench has a verdict of its own.
+# SIM_WALL sets the hard stop, 900 s unless given.
 
 set -uo pipefail
 dir=$1
 top=$2
 name=$3
 shift 3
+pass_line=${SIM_PASS:-"^$name: PASS"}
+wall=${SIM_WALL:-900}
 sources=()
 while [ $# -gt 0 ] && [ "$1" != -- ]; do
     sources+=("$1")
@@ -43,13 +47,13 @@ mkdir -p "$dir"
 
 # Run, with a hard stop
 status=0
-timeout 900 "$(dirname "$0")/sim.sh" "$dir/files.f" "$top" -nospecify --timescale 1ns/1ps "$@" \
+timeout "$wall" "$(dirname "$0")/sim.sh" "$dir/files.f" "$top" -nospecify --timescale 1ns/1ps "$@" \
     > "$dir/sim.log" 2>&1 || status=$?
 grep "^$name: " "$dir/sim.log" | grep -v "^$name: \(PASS\|FAIL\)" | head -24
-[ $status -eq 124 ] && fail "time-out after 900 s"
+[ $status -eq 124 ] && fail "time-out after $wall s"
 if [ $status -ne 0 ]; then
     grep -m 3 -E "^(FATAL|ERROR|error|$name: FAIL)" "$dir/sim.log"
     fail "simulation exit $status (see $dir/sim.log)"
 fi
-grep -q "^$name: PASS" "$dir/sim.log" || fail "no PASS line in $dir/sim.log"
+grep -q "$pass_line" "$dir/sim.log" || fail "no PASS line in $dir/sim.log"
 echo "$name: PASS"
