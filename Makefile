@@ -257,6 +257,7 @@ clock-report:
 
 include tools/checks.mk
 include eco/eco.mk
+include tools/netlist_bench.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of both revisions
