@@ -10,13 +10,17 @@
 # (section 1, main targets, and section 12.3, other budgets). The checks read
 # the final netlists and never rebuild the layout; a missing netlist fails.
 
-.PHONY: netlist-bench eco-netlist-bench
+.PHONY: netlist-bench eco-netlist-bench netlist-bench-broken
 
 NETLIST_BENCH_DIR     := build/netlist_bench
 NETLIST_BENCH_THREADS := 2
 NETLIST_BENCH_WALL    := 300
 NETLIST_LATENCY_MAX   := 12
 NETLIST_GRANT_LOOP    := 1
+
+# The fault of the check's own test: one link header bit, the top bit of the
+# stream number, tied low
+NETLIST_BENCH_FAULT   := link_data[63] 0
 
 NETLIST_BENCH_TOP     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 NETLIST_BENCH_FILES   := $(shell python3 -c 'import json; \
@@ -34,6 +38,7 @@ netlist_bench = tools/netlist_bench.sh $(1) $(2) $(3) $(4) $(NETLIST_BENCH_SETTI
 
 BASE_BENCH_DIR    := $(NETLIST_BENCH_DIR)/$(DESIGN)
 ECO_BENCH_DIR     := $(NETLIST_BENCH_DIR)/$(DESIGN)_eco
+BROKEN_BENCH_DIR  := $(NETLIST_BENCH_DIR)/broken
 
 BASE_BENCH_RUN    = $(call netlist_bench,netlist-bench,$(DESIGN),$(FINAL_DIR)/$(DESIGN).v,$(BASE_BENCH_DIR))
 ECO_BENCH_RUN     = $(call netlist_bench,eco-netlist-bench,$(DESIGN)_eco,$(ECO_FINAL_DIR)/$(DESIGN).v,$(ECO_BENCH_DIR))
@@ -43,3 +48,19 @@ netlist-bench:
 
 eco-netlist-bench:
 	$(call check_run,$(ECO_BENCH_DIR),$(ECO_BENCH_RUN))
+
+# The check's own tests: every bad outcome of a run fails (a stand-in for
+# the simulator writes them), and a copy of the base's final netlist with the
+# fault above fails on the bench's report of a wrong link word
+netlist-bench-broken:
+	python3 tests/test_netlist_bench.py
+	@test -s $(FINAL_DIR)/$(DESIGN).v || { echo "$@: FAIL: no $(FINAL_DIR)/$(DESIGN).v"; exit 1; }
+	@mkdir -p $(BROKEN_BENCH_DIR)
+	python3 tests/netlist_fault.py $(FINAL_DIR)/$(DESIGN).v $(BROKEN_BENCH_DIR)/$(DESIGN).v $(NETLIST_BENCH_FAULT)
+	! $(call netlist_bench,netlist-bench,$(DESIGN)_broken,$(BROKEN_BENCH_DIR)/$(DESIGN).v,$(BROKEN_BENCH_DIR)) \
+	    > $(BROKEN_BENCH_DIR)/log.txt 2>&1
+	@cat $(BROKEN_BENCH_DIR)/log.txt
+	@grep -q "^netlist-bench: FAIL: $(DESIGN)_broken: the run ended BENCH FAIL .* differs from the model" \
+	    $(BROKEN_BENCH_DIR)/log.txt
+	@echo "$@: PASS: the check fails on the netlist with $(firstword $(NETLIST_BENCH_FAULT)) tied to" \
+	      "$(lastword $(NETLIST_BENCH_FAULT))"
