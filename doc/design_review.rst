@@ -484,3 +484,10 @@ None fails a check, and each is left as it is for the reason given.
    * - The two netlist benches under ``tests/`` repeat the top-level port
        connections of the design.
      - Kept apart so that each bench reads alone.
+   * - ``make netlist-bench`` runs only the bench's workload run on the
+       final netlists, without cell delays (the kit's models without their
+       specify blocks), and its own test faults a port bit, not the
+       scheduler's grant, which has no named net after synthesis.
+     - The run gives the cycle figures, which do not depend on cell
+       delays; timing rests on the sign-off's static timing. A faulted
+       link header bit stops the run at the first word it changes.

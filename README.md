@@ -65,6 +65,10 @@ Worst slack by mode and corner, base, run r09 (commit be5ddc3; the ECO revision'
 | shift | typical, 1.20 V 25 C | +16.023 ns | +0.179 ns |
 | shift | fast, 1.32 V -40 C | +17.447 ns | +0.092 ns |
 
+On the final netlists of both revisions, from a clean build of commit deef442, the bench's workload run gives the same
+control latency (8 cycles) and grant loop (1 cycle) as on the RTL (`make netlist-bench`, `make eco-netlist-bench`,
+about 1 s each).
+
 Runs are described in [runs/README.rst](runs/README.rst); the sign-off figures of both revisions are in
 [runs/signoff.csv](runs/signoff.csv). The prefetch depth is 2: it is the depth nearest 30,000 cells at the first
 synthesis (30,379; depth 3 gave 31,443 and depth 4 32,899) and the smallest that meets the lone-stream target.
@@ -87,6 +91,7 @@ SIGNOFF PASS counts as signed off.
 | `make signoff` | every level from a clean checkout to GDS, ECO included, then the sign-off command and the project's own checks |
 | `make model` | the Murphi models of the credit protocol and the refill pipeline |
 | `make clock-report`, `make scan-flush`, `make xcheck`, `make equiv-final` | the project's own checks of the clock trees, the scan chains, unknown outputs after reset, and equivalence of the final netlist |
+| `make netlist-bench`, `make eco-netlist-bench` | the bench's workload run on the final netlist of each revision (four-state, the kit's cell and SRAM models): control latency and grant loop against their limits, written to `build/netlist_bench/<revision>/figures.txt`; `make netlist-bench-broken` shows the check failing on a copy with one link bit tied low |
 | `make timing-final` | the worst routed path of each path group of the plan (grant loop, refill enable, SRAM read, head path) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed; without it the
