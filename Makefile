@@ -268,7 +268,8 @@ include tools/netlist_bench.mk
 SIGNOFF_JOBS   := 7
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CHECKS := signoff-base signoff-eco signoff-clocks scan-flush scan-flush-broken xcheck xcheck-broken \
-                  equiv-final signoff-targets check-place model eco-frozen eco-frozen-broken
+                  equiv-final signoff-targets check-place model eco-frozen eco-frozen-broken \
+                  netlist-bench eco-netlist-bench netlist-bench-broken
 
 .PHONY: signoff signoff-base signoff-eco signoff-clocks signoff-targets
 

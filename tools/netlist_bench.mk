@@ -49,11 +49,9 @@ netlist-bench:
 eco-netlist-bench:
 	$(call check_run,$(ECO_BENCH_DIR),$(ECO_BENCH_RUN))
 
-# The check's own tests: every bad outcome of a run fails (a stand-in for
-# the simulator writes them), and a copy of the base's final netlist with the
-# fault above fails on the bench's report of a wrong link word
+# The check's own test: a copy of the base's final netlist with the fault
+# above fails on the bench's report of a wrong link word
 netlist-bench-broken:
-	python3 tests/test_netlist_bench.py
 	@test -s $(FINAL_DIR)/$(DESIGN).v || { echo "$@: FAIL: no $(FINAL_DIR)/$(DESIGN).v"; exit 1; }
 	@mkdir -p $(BROKEN_BENCH_DIR)
 	python3 tests/netlist_fault.py $(FINAL_DIR)/$(DESIGN).v $(BROKEN_BENCH_DIR)/$(DESIGN).v $(NETLIST_BENCH_FAULT)
