@@ -302,6 +302,7 @@ signoff-eco:
 
 signoff-clocks:
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=$(FINAL_DIR)
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=$(ECO_FINAL_DIR)
 
 signoff-targets:
 	python3 flow/check_targets.py $(PLACE_DIR)/$(DESIGN).def $(wildcard flow/*.tcl flow/*.mk)
