@@ -304,6 +304,13 @@ signoff-clocks:
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=$(FINAL_DIR)
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=$(ECO_FINAL_DIR)
 
+# Verdicts and worst paths of the last sign-off run, for runs/
+.PHONY: signoff-excerpt
+signoff-excerpt:
+	python3 flow/signoff_excerpt.py "make signoff at commit $$(git rev-parse --short HEAD)" \
+	    build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)_eco/report.json > build/signoff/excerpt.txt
+	@cat build/signoff/excerpt.txt
+
 signoff-targets:
 	python3 flow/check_targets.py $(PLACE_DIR)/$(DESIGN).def $(wildcard flow/*.tcl flow/*.mk)
 include constraints/ci.mk
