@@ -314,6 +314,7 @@ signoff-excerpt:
 signoff-targets:
 	python3 flow/check_targets.py $(PLACE_DIR)/$(DESIGN).def $(wildcard flow/*.tcl flow/*.mk)
 include constraints/ci.mk
+include flow/views.mk
 
 versions:
 	@$(TOOL_VERSIONS)
