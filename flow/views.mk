@@ -10,9 +10,10 @@
 #   func     functional constraints, netlist and each corner's SPEF, in sta
 #   shift    scan shift constraints, netlist and each corner's SPEF, in sta
 #   gds      the GDS in KLayout
+# handoff-read-broken runs the reader on faulty copies of the base views.
 # One session at a time, each with at most $(THREADS) threads.
 
-.PHONY: handoff-read eco-handoff-read
+.PHONY: handoff-read eco-handoff-read handoff-read-broken
 
 VIEWS_READ     := build/views_read
 VIEWS_PARTS    := lef liberty func shift gds
@@ -68,3 +69,110 @@ handoff-read:
 eco-handoff-read:
 	$(call read_views,$(DESIGN)_eco,$(ECO_HANDOFF_DIR),$(ECO_FINAL_DIR)/$(DESIGN).def)
 
+# ----------------------------------------------------------------------------
+# The reader's own test
+# ----------------------------------------------------------------------------
+# Copies of the base revision's views, each with one fault, beside links to
+# its other views. A case passes only if the reader's part fails on it and
+# prints the mismatch that the fault makes; the target passes only if every
+# case does. Each copy is compared with its original, so a case whose fault
+# no longer applies fails instead of passing unchanged views.
+VIEWS_BROKEN   := $(VIEWS_READ)/broken
+VIEWS_CASES    := lef-pin lef-obstruction liberty-pin liberty-corner liberty-cut sdc-port sdc-unconstrained \
+                  sdc-missing spef-net gds-top
+
+.PHONY: $(addprefix views-broken-,$(VIEWS_CASES))
+
+# The abstract without the pin link_valid
+VIEWS_FILE_lef-pin             := $(DESIGN).lef
+VIEWS_BREAK_lef-pin             = sed '/^  PIN link_valid$$/,/^  END link_valid$$/d' $$good > $$bad
+VIEWS_PART_lef-pin             := lef
+VIEWS_EXPECT_lef-pin           := mismatch: DEF pin missing from the LEF: link_valid$$
+
+# The abstract without its obstruction on Metal5
+VIEWS_FILE_lef-obstruction     := $(DESIGN).lef
+VIEWS_BREAK_lef-obstruction     = awk '/^  OBS/ { obs = 1 } obs && /LAYER Metal5 ;/ { skip = 1; next } \
+                                       skip && /LAYER|END/ { skip = 0 } !skip' $$good > $$bad
+VIEWS_PART_lef-obstruction     := lef
+VIEWS_EXPECT_lef-obstruction   := mismatch: Metal5: the DEF has shapes in .*, the LEF no obstruction on it
+
+# The fast model with the pin link_valid renamed
+VIEWS_FILE_liberty-pin         := $(DESIGN).fast.lib
+VIEWS_BREAK_liberty-pin         = sed 's/pin("link_valid")/pin("link_valid_n")/' $$good > $$bad
+VIEWS_PART_liberty-pin         := liberty
+VIEWS_EXPECT_liberty-pin       := mismatch: fast model port not in the netlist: link_valid_n
+
+# The fast model written with the slow corner's clock-to-output, the fault
+# of a model written with several corners loaded
+VIEWS_FILE_liberty-corner      := $(DESIGN).fast.lib
+VIEWS_BREAK_liberty-corner      = sed 's/^library ($(DESIGN)_slow)/library ($(DESIGN)_fast)/' $(HANDOFF_DIR)/$(DESIGN).slow.lib > $$bad
+VIEWS_PART_liberty-corner      := liberty
+VIEWS_EXPECT_liberty-corner    := mismatch: clock-to-output not fast < typical < slow: 
+
+# The typical model cut off in its middle, which the reader cannot read
+VIEWS_FILE_liberty-cut         := $(DESIGN).typ.lib
+VIEWS_BREAK_liberty-cut         = head -c 1000000 $$good > $$bad
+VIEWS_PART_liberty-cut         := liberty
+VIEWS_EXPECT_liberty-cut       := cannot run: reading .*$(DESIGN)\.typ\.lib stopped
+
+# The functional constraints with a delay on a port that the block lacks
+VIEWS_FILE_sdc-port            := $(DESIGN).func.sdc
+VIEWS_BREAK_sdc-port            = cat $$good tests/cases/handoff_missing_port.sdc > $$bad
+VIEWS_PART_sdc-port            := func
+VIEWS_EXPECT_sdc-port          := mismatch: reading .*$(DESIGN)\.func\.sdc: .*vid4_tvalid.* not found
+
+# The functional constraints without the output delays of link_valid
+VIEWS_FILE_sdc-unconstrained   := $(DESIGN).func.sdc
+VIEWS_BREAK_sdc-unconstrained   = grep -v '^set_output_delay .*\[get_ports {link_valid}\]$$' $$good > $$bad
+VIEWS_PART_sdc-unconstrained   := func
+VIEWS_EXPECT_sdc-unconstrained := mismatch: 1 unconstrained endpoints
+
+# No scan shift constraints at all
+VIEWS_FILE_sdc-missing         := $(DESIGN).shift.sdc
+VIEWS_BREAK_sdc-missing         = true
+VIEWS_PART_sdc-missing         := shift
+VIEWS_EXPECT_sdc-missing       := cannot run: no .*$(DESIGN)\.shift\.sdc
+
+# The slow SPEF without the net of link_valid
+VIEWS_FILE_spef-net            := $(DESIGN).slow.spef
+VIEWS_BREAK_spef-net            = awk '/^\*[0-9]+ link_valid$$/ { net = $$1 } $$1 == "*D_NET" && $$2 == net { skip = 1 } \
+                                       !skip { print } skip && $$1 == "*END" { skip = 0 }' $$good > $$bad
+VIEWS_PART_spef-net            := func
+VIEWS_EXPECT_spef-net          := mismatch: slow corner: SPEF slow leaves out a driver with loads: .*net link_valid 
+
+# The GDS with a second top cell
+VIEWS_FILE_gds-top             := $(DESIGN).gds
+VIEWS_BREAK_gds-top             = $(VIEWS_PYTHON) tests/gds_break.py $$good $$bad $(DESIGN)_spare
+VIEWS_PART_gds-top             := gds
+VIEWS_EXPECT_gds-top           := mismatch: 2 top cells, not one
+
+$(addprefix views-broken-,$(VIEWS_CASES)): views-broken-%:
+	@rm -rf $(VIEWS_BROKEN)/$* && mkdir -p $(VIEWS_BROKEN)/$*/views
+	@for file in $(abspath $(HANDOFF_DIR))/*; do ln -s $$file $(VIEWS_BROKEN)/$*/views/; done
+	@good=$(HANDOFF_DIR)/$(VIEWS_FILE_$*); bad=$(VIEWS_BROKEN)/$*/views/$(VIEWS_FILE_$*); \
+	test -s $$good || { echo "handoff-read-broken: $*: FAIL: no $$good"; exit 1; }; \
+	rm -f $$bad; $(VIEWS_BREAK_$*) || { echo "handoff-read-broken: $*: FAIL: no faulty copy"; exit 1; }; \
+	! cmp -s $$good $$bad || { echo "handoff-read-broken: $*: FAIL: the copy equals $$good"; exit 1; }
+	@$(VIEWS_READ_PART); \
+	report=$(VIEWS_BROKEN)/$*/report.txt; \
+	if read_part $(DESIGN) $(VIEWS_BROKEN)/$*/views $(FINAL_DIR)/$(DESIGN).def $(VIEWS_BROKEN)/$* \
+	       $(VIEWS_PART_$*) > $$report; then \
+	    cat $$report; echo "handoff-read-broken: $*: FAIL: the reader passed the faulty $(VIEWS_FILE_$*)"; exit 1; \
+	fi; \
+	if ! grep -Eq -- '$(VIEWS_EXPECT_$*)' $$report; then \
+	    cat $$report; echo "handoff-read-broken: $*: FAIL: the reader failed without the line '$(VIEWS_EXPECT_$*)'"; exit 1; \
+	fi; \
+	grep -E -- '$(VIEWS_EXPECT_$*)' $$report | head -1; \
+	echo "handoff-read-broken: $*: PASS: the reader fails on the faulty $(VIEWS_FILE_$*)"
+
+handoff-read-broken:
+	@passed=0; failed=0; \
+	for case in $(VIEWS_CASES); do \
+	    if $(MAKE) --no-print-directory views-broken-$$case; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "handoff-read-broken: $$passed cases passed, $$failed failed"; \
+	test $$failed -eq 0
