@@ -305,6 +305,19 @@ under each corner's name. The functional constraints of the ECO revision
 are those of the base with the revision's budgets of section 8 read over
 them. Both revisions share the shift constraints.
 
+``make handoff-read`` and ``make eco-handoff-read`` read each revision's
+views once as a top level reads them, and fail on any mismatch: the LEF in
+OpenROAD against the routed DEF (outline, pins with their direction and
+shapes, supply pins, obstructions over every routing layer the DEF uses)
+and the pin order against the LEF; the three Liberty models in OpenSTA
+against the netlist's ports, with each clock-to-output arc faster at the
+typical corner than at the slow one and faster again at the fast one; each
+mode's constraints in OpenSTA on the netlist with each corner's SPEF, with
+no unmatched object and no unconstrained endpoint; and the GDS in KLayout.
+The SPEF files leave out the 64 nets of the read data outputs ``A_DOUT`` of
+the two two-port SRAMs, whose port A only writes: they reach no load, so a
+timer reports 64 unannotated drivers there and none elsewhere.
+
 8. Revisions
 ============
 

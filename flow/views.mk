@@ -1,7 +1,8 @@
 # ============================================================================
 # views.mk: hand-off views of both revisions, read as the top level reads them
 # ============================================================================
-# Included at the end of the Makefile. Each target reads the views that
+# Included by the Makefile behind its list of sign-off checks, which this
+# file extends. Each target reads the views that
 # make handoff or make eco-handoff left in build/handoff and fails when one
 # is missing. A reading runs every part even after one fails, so one run
 # lists every mismatch:
@@ -14,6 +15,10 @@
 # One session at a time, each with at most $(THREADS) threads.
 
 .PHONY: handoff-read eco-handoff-read handoff-read-broken
+
+# make signoff writes both revisions' views before its checks, so it reads
+# them there too, behind the reader's own test
+SIGNOFF_CHECKS += handoff-read-broken handoff-read eco-handoff-read
 
 VIEWS_READ     := build/views_read
 VIEWS_PARTS    := lef liberty func shift gds
