@@ -710,8 +710,9 @@ proc check_liberty {} {
 # ----------------------------------------------------------------------------
 # Drivers that a corner's SPEF leaves out are allowed only where their net
 # reaches no other pin or port: such a net has no wire to extract. The
-# report follows the command's scene, whatever SPEF name it is given, and
-# this sta's set_scene stops on a missing command, hence its inner form.
+# report follows the command's scene, whatever SPEF name it is given; this
+# sta's set_scene command stops on a missing inner command, so the scene is
+# set with sta::set_cmd_scene.
 proc check_annotation {corner spef} {
     sta::set_cmd_scene [sta::find_scene $corner]
     set text [capture { report_parasitic_annotation -report_unannotated }]
@@ -797,6 +798,19 @@ proc check_timing {} {
     set open_ports [regexp -all -inline {(?n)^  (\S+)$} $text]
     say "$unconstrained unconstrained endpoints; ports without an input or output delay:\
          [expr {[llength $open_ports] ? [join [lmap {line name} $open_ports {set name}] {, }] : {none}}]"
+
+    # Registers without a clock or on several clocks, loops, generated clocks
+    set text [capture { check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks }]
+    set clock_faults {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^Warning: (.*)$} $line -> warning]} {
+            lappend clock_faults $warning
+        } elseif {[string trim $line] ne "" && ![string match "  *" $line]} {
+            error "check_setup: unparsed line: $line"
+        }
+    }
+    faults "check_setup" $clock_faults
+    say "[llength $clock_faults] warnings on clocks of registers, loops or generated clocks"
 
     # Worst setup and hold slack of each corner, for the sign-off figures
     foreach corner $corners {

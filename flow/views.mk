@@ -84,7 +84,7 @@ eco-handoff-read:
 # no longer applies fails instead of passing unchanged views.
 VIEWS_BROKEN   := $(VIEWS_READ)/broken
 VIEWS_CASES    := lef-pin lef-obstruction liberty-pin liberty-corner liberty-cut sdc-port sdc-unconstrained \
-                  sdc-missing spef-net gds-top
+                  sdc-clock sdc-missing spef-net gds-top
 
 .PHONY: $(addprefix views-broken-,$(VIEWS_CASES))
 
@@ -131,6 +131,12 @@ VIEWS_FILE_sdc-unconstrained   := $(DESIGN).func.sdc
 VIEWS_BREAK_sdc-unconstrained   = grep -v '^set_output_delay .*\[get_ports {link_valid}\]$$' $$good > $$bad
 VIEWS_PART_sdc-unconstrained   := func
 VIEWS_EXPECT_sdc-unconstrained := mismatch: 1 unconstrained endpoints
+
+# The functional constraints with a second clock on the port clk
+VIEWS_FILE_sdc-clock           := $(DESIGN).func.sdc
+VIEWS_BREAK_sdc-clock           = cat $$good tests/cases/handoff_second_clock.sdc > $$bad
+VIEWS_PART_sdc-clock           := func
+VIEWS_EXPECT_sdc-clock         := mismatch: check_setup: There are [0-9]+ register/latch pins with multiple clocks
 
 # No scan shift constraints at all
 VIEWS_FILE_sdc-missing         := $(DESIGN).shift.sdc
