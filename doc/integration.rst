@@ -313,7 +313,8 @@ and the pin order against the LEF; the three Liberty models in OpenSTA
 against the netlist's ports, with each clock-to-output arc faster at the
 typical corner than at the slow one and faster again at the fast one; each
 mode's constraints in OpenSTA on the netlist with each corner's SPEF, with
-no unmatched object and no unconstrained endpoint; and the GDS in KLayout.
+no unmatched object, no unconstrained endpoint and every register on one
+clock; and the GDS in KLayout.
 The SPEF files leave out the 64 nets of the read data outputs ``A_DOUT`` of
 the two two-port SRAMs, whose port A only writes: they reach no load, so a
 timer reports 64 unannotated drivers there and none elsewhere.

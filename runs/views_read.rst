@@ -28,9 +28,9 @@ build's.
 Reader
 ======
 
-The reader of commit 402ff4f, run as ``make handoff-read``,
+The reader of commit 6e69471, run as ``make handoff-read``,
 ``make eco-handoff-read`` and ``make handoff-read-broken`` in one make call
-(3 min 15 s in all, about 50 s a revision). Each revision's reading has
+(3 min 42 s in all, about 50 s a revision). Each revision's reading has
 five parts, one session each:
 
 .. table:: Parts of a reading
@@ -90,9 +90,11 @@ Routed DEF ``build/lmx/6_final/lmx.def``, views in ``build/handoff/lmx/``.
 - SPEF: in each scene 64 drivers unannotated, all 64 on nets that reach no
   other pin or port (the ``A_DOUT`` outputs of the two two-port SRAMs), and
   0 partially unannotated.
-- Constraints: 0 unconstrained endpoints in either mode. The only port
-  without an input or output delay is ``rst_n``, which the constraints
-  bound with ``set_max_delay`` (3.5 ns in func, 20 ns in shift).
+- Constraints: 0 unconstrained endpoints in either mode, and no warning
+  from ``check_setup`` on registers without a clock or on several clocks,
+  loops or generated clocks. The only port without an input or output
+  delay is ``rst_n``, which the constraints bound with ``set_max_delay``
+  (3.5 ns in func, 20 ns in shift).
 - GDS: 344 cells, one top cell ``lmx``, bounding box (0 0) (2218.560
   1590.120) um, the DEF's die. 10 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and 2
   ``RM_IHPSG13_2P_256x32_c2_bm_bist`` placed, as in the DEF, each cell with
@@ -151,9 +153,9 @@ included, add up to 3,308,767 um2. No check reads the area.
 Faulty copies
 =============
 
-``make handoff-read-broken`` ran the reader on ten copies of the base
+``make handoff-read-broken`` ran the reader on eleven copies of the base
 views, each with one fault beside links to the intact views. Each made its
-part fail, with the line below among the reader's output; 10 cases passed,
+part fail, with the line below among the reader's output; 11 cases passed,
 0 failed.
 
 .. table:: Faulty copies and the reader's line
@@ -174,6 +176,8 @@ part fail, with the line below among the reader's output; 10 cases passed,
                        ``vid4_tvalid``                   port 'vid4_tvalid' not found.
    sdc-unconstrained   func constraints without          1 unconstrained endpoints
                        ``link_valid``'s output delays
+   sdc-clock           func constraints with a second    check_setup: There are 5001 register/latch
+                       clock on ``clk``                  pins with multiple clocks.
    sdc-missing         no shift constraints              cannot run: no ... lmx.shift.sdc
    spef-net            slow SPEF without the net         slow corner: SPEF slow leaves out a driver
                        ``link_valid``                    with loads: output7021/X, net link_valid
