@@ -34,7 +34,7 @@ of the flow run at commit be5ddc3.
    free for the top level  TopMetal2 over the whole block
    ======================  ====================================================
 
-Both revisions of section 8 have the same outline and the same supply pins,
+Both revisions of section 9 have the same outline and the same supply pins,
 so either one fits the same place in the top level.
 
 2. Clocks
@@ -64,6 +64,40 @@ The ``aclk`` tree is delayed at its root to the insertion delay of the
 edges. The Liberty model carries the insertion delay, so the top level can
 balance the block against its neighbours. In scan shift both clock ports are
 driven at 25 MHz (40 ns) by the tester.
+
+The insertion delays below are the clock report's (``make clock-report``)
+on the extracted final layout of each revision, release run r10. They are
+rising-edge arrivals at the flip-flops' clock pins, from the clock port,
+with the 5% late derate. The macro clock pins are left out, since they are
+set to lead their channel's registers by 0.3 to 0.5 ns at the slow corner
+(0.344 to 0.477 ns in the base, 0.345 to 0.477 ns in the ECO revision).
+
+.. table:: Clock insertion delay by corner, run r10
+
+   ========  ========  =============  =====  =====  =====  =====
+   revision  clock     corner         min    mean   max    skew
+   ========  ========  =============  =====  =====  =====  =====
+   base      ``clk``   slow           1.494  1.605  1.736  0.242
+   base      ``aclk``  slow           1.568  1.629  1.661  0.093
+   base      ``clk``   typical        0.974  1.037  1.114  0.139
+   base      ``aclk``  typical        1.000  1.034  1.052  0.053
+   base      ``clk``   fast           0.671  0.711  0.763  0.092
+   base      ``aclk``  fast           0.689  0.704  0.717  0.028
+   ECO       ``clk``   slow           1.508  1.605  1.736  0.228
+   ECO       ``aclk``  slow           1.568  1.629  1.661  0.093
+   ECO       ``clk``   typical        0.974  1.038  1.114  0.139
+   ECO       ``aclk``  typical        1.000  1.034  1.052  0.053
+   ECO       ``clk``   fast           0.671  0.711  0.763  0.092
+   ECO       ``aclk``  fast           0.689  0.704  0.717  0.028
+   ========  ========  =============  =====  =====  =====  =====
+
+All figures are in ns. The slow corner is 1.08 V and 125 C, the typical
+1.20 V and 25 C and the fast 1.32 V and -40 C. The ECO revision's trees
+have the base's cells and places. On the revision's own extraction the
+base's earliest ``clk`` register at the slow corner, an Ethernet input
+register near the north-east corner, arrives 0.025 ns later, so the
+minimum rises by 0.014 ns and the skew falls by as much. No other figure
+of the table differs by more than 0.001 ns.
 
 3. Reset and test inputs
 ========================
@@ -265,7 +299,47 @@ at most 1% of it, measured from its own TopMetal1 pins with the activity of
 the workload run, which leaves 2% to the top level's grid down to those
 pins.
 
-7. Hand-off views
+7. Memory test
+==============
+
+The block has no memory built-in self-test and gives no access to the
+macros' own test ports. The wrappers tie every ``*_BIST_*`` input of the
+twelve macros to 0, so each macro runs on its functional ports alone, with
+``*_MEN`` and ``*_DLY`` at 1 and every bit-mask bit at 1 (LMX design
+specification, section 4.3). The macros are not in the scan chains and have
+no scan collar. What reaches them in test is listed below.
+
+.. table:: Macro pins in test
+
+   ==============================  ==============================================================
+   pins                            in scan shift and capture
+   ==============================  ==============================================================
+   ``A_CLK``, ``B_CLK``            ``clk`` through the macro clock taps, never gated, so the
+                                   macros are clocked at 25 MHz during shift
+   ``A_REN``, ``A_WEN``,           driven by the block's logic from scan flip-flops, so during
+   ``B_REN``, ``A_ADDR``,          shift the macros read and write at arbitrary addresses
+   ``B_ADDR``, ``A_DIN``
+   ``A_DOUT``, ``B_DOUT``          captured by the prefetch buffer registers and decoded there
+   ``*_BIST_*``, ``*_MEN``,        tied, as in operation
+   ``*_DLY``, ``*_BM``
+   ==============================  ==============================================================
+
+The top level must therefore accept three things. The memory arrays are
+not covered by the block's scan test. Their contents are lost whenever the
+chains shift. The registers that capture ``A_DOUT`` and ``B_DOUT`` take
+unknown data in a capture cycle unless the test generator models the
+macros, so they must be masked or the macros modelled.
+
+A memory test is left to the top level. It can be run through the
+functional ports: known payloads are written on each stream, so that every
+entry of every queue is filled, and read back from the link words. The
+SEC-DED code corrects a single-bit fault of a stored word, so the test
+reads the ``CORRECTED`` and ``UNCORRECTABLE`` counters (addresses
+``0x120`` and ``0x124``) after each pass, and ``ERROR_INJECT`` (``0x01C``)
+checks that the counters see a fault (LMX interface specification,
+sections 3.3 and 6).
+
+8. Hand-off views
 =================
 
 The views are built from the routed database of each revision by two make
@@ -302,7 +376,7 @@ The timing models are written without the port drivers of the constraints,
 which would otherwise be counted into every arc. The kit's extraction rules
 hold one process corner, so the two SPEF files carry the same extraction
 under each corner's name. The functional constraints of the ECO revision
-are those of the base with the revision's budgets of section 8 read over
+are those of the base with the revision's budgets of section 9 read over
 them. Both revisions share the shift constraints.
 
 ``make handoff-read`` and ``make eco-handoff-read`` read each revision's
@@ -319,7 +393,7 @@ The SPEF files leave out the 64 nets of the read data outputs ``A_DOUT`` of
 the two two-port SRAMs, whose port A only writes: they reach no load, so a
 timer reports 64 unannotated drivers there and none elsewhere.
 
-8. Revisions
+9. Revisions
 ============
 
 The top level's revised floorplan moves the Ethernet MAC. This moves the

@@ -35,7 +35,9 @@ The main targets are listed below.
    corners                     setup at the slow corner (1.08 V, 125 C) with 5% OCV,
                                hold at the slow and fast corners
    uncertainty                 200 ps setup, 50 ps hold
-   size                        about 30,000 placed cells and 12 SRAM macros
+   size                        about 30,000 cells at the first synthesis
+                               (30,379 at depth 2) and 12 SRAM macros; 40,931
+                               placed, fill excluded (section 13.1)
    grant loop                  one cycle
    control latency             12 cycles from input beat to link word, idle link
                                with credit
@@ -155,10 +157,12 @@ estimates made before synthesis.
    total                                                                                 25,300
    ===============================  ===================================================  =======
 
-Synthesis buffering adds to the total, and about 30,000 placed cells are
-expected. ``PREFETCH_DEPTH`` is 2 by default and accepted from 1 to 4. Each
-step of depth adds about 1,000 cells. The depth is set from the first
-synthesis as section 13 describes.
+Synthesis buffering brings the first synthesis to 30,379 cells at depth 2.
+Placement, the clock trees and timing repair bring the final layout to
+40,931 placed cells, fill excluded, as section 13.1 breaks down; the hold
+delay cells on the macro pins come to 1,020 of those. ``PREFETCH_DEPTH`` is
+2 by default and accepted from 1 to 4. Each step of depth adds about 1,000
+cells. The depth is set from the first synthesis as section 13 describes.
 
 4. Memories
 ===========
@@ -1033,8 +1037,8 @@ The remaining budgets are listed below.
    =========================  ======================================  ==================================
    budget                     plan                                    limit
    =========================  ======================================  ==================================
-   cells                      about 25,000 before buffering, about    60,000 on the synthesized count
-                              30,000 placed
+   cells                      about 25,000 before buffering, 30,379   60,000 on the synthesized count
+                              synthesized, 40,931 placed (13.1)
    control latency            8 cycles                                12 cycles
    grant loop                 1 cycle                                 1 cycle
    lone stream                every cycle at depth 2                  every cycle
@@ -1069,10 +1073,86 @@ about 1,100 to 1,500 cells, of which some 530 are the flip-flops of the
 added prefetch entries.
 
 The synthesized count is an estimate of the block's size. The placed count
-is taken from the layout of the first whole sign-off run and is higher,
-because placement and clock tree synthesis add the clock tree, the hold
-buffers, the port buffers, the repair buffers and 339 tie cells. Fill cells
-are not counted.
+of the table is that of the first whole sign-off run. Section 13.1 gives
+the final layout's count by class.
+
+13.1 Placed cells by class
+--------------------------
+
+The final layout of the base (run r10, commit 01a5762, the same layout as
+run r09 of commit be5ddc3) holds 40,931 placed cells and 12 macros, fill
+excluded. The table below lists them by origin, as ``make cell-classes``
+counts them from the final DEF: a cell that keeps its name from the
+synthesized netlist is logic from synthesis, and every other cell is named
+by the step that made it. The ECO revision has the same counts, since it
+moves and resizes cells but adds none.
+
+.. table:: Placed cells by class, base, run r10
+
+   ==================================  ========  ==============================================
+   class                               cells     made by
+   ==================================  ========  ==============================================
+   logic from synthesis                28,514    synthesis, with the scan flip-flops swapped in
+                                                 after the floorplan
+   of which scan flip-flops            5,385     every register of the RTL
+   of which clock gates                44        the RTL's clock gate wrappers
+   repair buffers and inverters        7,644     slew, fanout and setup repair at placement,
+                                                 after the clock trees and at global route
+   of which rebuffering                4,685     setup repair (``rebuffer``)
+   of which slew repair                1,855     0.75 ns transition limit (``load_slew``)
+   of which fanout repair              979       the kit's fanout limit of 8 (``fanout``)
+   of which remapped gates             124       setup repair (``remap``)
+   hold delay cells                    2,515     hold repair after the clock trees, at global
+                                                 route and on the extracted routes
+   clock tree buffers                  1,178     both clock trees
+   macro clock taps                    53        the macros' clock lead (section 8)
+   port buffers                        687       one buffer at each signal port
+   tie cells                           339       the macros' tied pins, shared by neighbours
+   antenna diodes                      1         antenna repair
+   placed cells                        40,931
+   fill cells                          128,914   not counted
+   ==================================  ========  ==============================================
+
+Logic from synthesis is 1,865 cells below the first synthesis: placement
+removes the 1,179 synthesis buffers and rebuffers the nets for the layout,
+and setup repair removes 608 inverters and remaps 78 gates.
+
+Three classes over 1,000 cells come from the layout and not from the RTL.
+
+- Repair buffers and inverters (7,644). The die is 2.2 mm wide, because
+  the twelve macros take 1.12 mm² of it, and the data of every stream runs
+  from its pins through the macros' channels to the queues, the prefetch
+  buffers at the spine and the head at the east edge. Slew repair at
+  placement, against the 0.75 ns transition limit at the slow corner, found
+  903 nets over the limit and put 3,403 buffers on 2,271 nets, and setup
+  repair then rebuffered the long paths (placement log of run r10). The
+  count follows from the die size and the transition limit.
+- Hold delay cells (2,515, 24,700 um² or 3.6% of the cell area).
+  ``make cell-classes`` also times the worst hold path through each of them
+  at the fast corner on the extracted layout (``flow/hold_cells.tcl``).
+  1,020 sit on the macros' ``A_DIN`` and ``A_ADDR`` paths, which need
+  0.39 ns and 0.32 ns of hold at that corner. These are the planned hold
+  cells, and 800 of them are still needed. The others sit on paths from the
+  input ports to the input registers (1,282), between neighbouring
+  flip-flops (145, most of them scan paths) and to output ports (68), and
+  every one of those paths meets hold without its delay cells on the
+  extracted layout. In all, the paths of 1,715 of the 2,515 cells meet hold
+  at the fast corner without them. They were put in by the hold repairs
+  after the clock trees (946 cells) and at global route (1,255 cells), on
+  wire estimates. On the path from ``vid3_tdata[32]``, for example, the
+  global-route estimate puts the input register's clock 0.158 ns after that
+  of the register to which the port budgets refer, against 0.095 ns on the
+  extracted layout, and the repair aims 0.05 ns past the 0.05 ns hold
+  uncertainty. The class is therefore out of proportion to its cause. It
+  would shrink if the hold repair of the port paths were left to the repair
+  on the extracted routes, or if an area recovery removed the delay cells
+  whose paths meet hold without them at both corners and timed the layout
+  again. That recovery is left to a later revision: the cells cost area
+  but no timing, and the layout is signed off with them.
+- Clock tree buffers and macro clock taps (1,231). The kit's fanout limit
+  of 8 binds the trees, so the 5,385 flip-flops and 44 clock gates need at
+  least 680 leaf buffers and the levels above them, and the twelve macro
+  tap chains take 53 ``sg13g2_buf_16``. The count is in proportion.
 
 14. RTL freeze
 ==============
