@@ -287,12 +287,15 @@ signoff: final handoff eco eco-handoff
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The release bars: nothing may be open. RELEASE_FLAGS=--record renews
-# runs/signoff.csv from the run.
-RELEASE_FLAGS  ?=
-.PHONY: release
+# The release bars: nothing may be open, and the figures are compared with
+# runs/signoff.csv. The sign-off command records figures only outside a
+# release, so make record renews that file from the layouts already built.
+.PHONY: release record
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+record:
+	$(MAKE) --no-print-directory signoff-base signoff-eco SIGNOFF_FLAGS=--record
 
 signoff-base:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
