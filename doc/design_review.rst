@@ -411,12 +411,15 @@ run measured the figure, the measurement decides the state.
 6. Sign-off run
 ===============
 
-The states above rest on the whole sign-off run r09 on the base layout of
-commit be5ddc3, in both modes, at ``PREFETCH_DEPTH`` 2. It ended SIGNOFF
-PASS, and so did the ECO revision's. The checks and figures are listed
-below.
+The states above rest on the release run r10 of commit 43e7995: one
+``make release`` from a clean checkout, which
+rebuilt both revisions from the RTL, ran the sign-off command at the
+release bars on each and ran the project's own checks. Both revisions ended
+SIGNOFF PASS, with nothing open. The checks and figures of the base are
+listed below; the layout is the same as that of run r09 (commit be5ddc3),
+and every figure below is the same.
 
-.. table:: Whole sign-off run r09, base
+.. table:: Release run r10, base
 
    =========================  ===================================================
    check or figure            result
@@ -432,12 +435,18 @@ below.
    setup slack                +0.569 ns at the slow corner
    hold slack                 +0.092 ns at the fast corner
    clock trees                insertion delay 1.64 ns, skew 0.24 ns
+   die area                   3,527,777 um², within the outline fixed at RTL
+                              freeze (3,528,000 um²)
    DRC, LVS                   0 DRC errors, LVS clean
    static IR drop             0.08%
-   control latency            8 cycles
-   grant loop                 1 cycle
+   control latency            8 cycles on the RTL and on the final netlist
+   grant loop                 1 cycle on the RTL and on the final netlist
    lone stream                100%
    link busy, eight streams   100%
+   ECO revision               77 changed instances; clock tree, outline,
+                              logic, pins, pin order, TopVia1 and TopMetal1
+                              unchanged (sign-off command); macros and supply
+                              wiring unchanged (``make eco-frozen``)
    =========================  ===================================================
 
 7. Known weaknesses
@@ -491,3 +500,23 @@ None fails a check, and each is left as it is for the reason given.
      - The run gives the cycle figures, which do not depend on cell
        delays; timing rests on the sign-off's static timing. A faulted
        link header bit stops the run at the first word it changes.
+   * - 1,715 of the 2,515 hold delay cells lie on paths that meet hold at
+       the fast corner without them on the extracted layout (LMX design
+       specification, section 13.1).
+     - They were put in by the hold repairs on wire estimates after the
+       clock trees and at global route. They cost area but no timing, and
+       their removal is left to a later area recovery.
+   * - The block has no memory self-test, and the macros are outside the
+       scan chains.
+     - The integration notes, section 7, say what reaches the macros in
+       test and what the top level must provide.
+   * - The hand-off views' own timing reads up to 0.154 ns of setup and
+       0.062 ns of hold away from the sign-off command's figures
+       (runs/views_read.rst).
+     - The fast-corner hold, which binds, reads 0.013 ns better from the
+       views. The two known differences, the SPEF that each reads and the
+       reference register of the port budgets, were not separated.
+   * - ``make eco-frozen`` compares the DEF statements of the supply wiring
+       and the macros, not the drawn shapes.
+     - A change of the GDS alone would pass it; the sign-off command holds
+       the GDS to the database in its DRC and LVS checks.

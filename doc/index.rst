@@ -31,6 +31,9 @@ a flat block in IHP SG13G2 at 140 MHz. Its documents are listed below.
    * - `LMX integration notes <integration.html>`_
      - clocks, reset, port budgets, pins, power, hand-off views and the ECO
        revision, for the chip's integrator
+   * - `LMX release 1.0 <release.html>`_
+     - both revisions' verdicts and figures, the project's checks, the
+       hand-off views and the known weaknesses of the release
 
 The documents are plain reStructuredText. ``python3 -m docutils FILE.rst
 FILE.html`` renders each one.

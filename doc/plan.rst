@@ -1079,7 +1079,7 @@ the final layout's count by class.
 13.1 Placed cells by class
 --------------------------
 
-The final layout of the base (run r10, commit 01a5762, the same layout as
+The final layout of the base (run r10, commit 43e7995, the same layout as
 run r09 of commit be5ddc3) holds 40,931 placed cells and 12 macros, fill
 excluded. The table below lists them by origin, as ``make cell-classes``
 counts them from the final DEF: a cell that keeps its name from the
@@ -1139,11 +1139,12 @@ Three classes over 1,000 cells come from the layout and not from the RTL.
   extracted layout. In all, the paths of 1,715 of the 2,515 cells meet hold
   at the fast corner without them. They were put in by the hold repairs
   after the clock trees (946 cells) and at global route (1,255 cells), on
-  wire estimates. On the path from ``vid3_tdata[32]``, for example, the
-  global-route estimate puts the input register's clock 0.158 ns after that
-  of the register to which the port budgets refer, against 0.095 ns on the
-  extracted layout, and the repair aims 0.05 ns past the 0.05 ns hold
-  uncertainty. The class is therefore out of proportion to its cause. It
+  wire estimates. On the path from ``vid3_tdata[32]``, for example, a
+  global route of the clock tree stage's database of run r10, timed at the
+  fast corner outside the flow, puts the input register's clock 0.158 ns
+  after that of the register to which the port budgets refer, against
+  0.095 ns on the extracted final layout, and the repair aims 0.05 ns past
+  the 0.05 ns hold uncertainty. The class is therefore out of proportion to its cause. It
   would shrink if the hold repair of the port paths were left to the repair
   on the extracted routes, or if an area recovery removed the delay cells
   whose paths meet hold without them at both corners and timed the layout

@@ -125,6 +125,16 @@ from the flow's own reports; the others come from the sign-off command.
      - 0 deck
      - 52.46
      - 684,838
+   * - r10
+     - 43e7995
+     - release run, base and ECO, release bars
+     - +0.569
+     - 0
+     - +0.092 (base and ECO)
+     - 0
+     - 0 deck
+     - 52.46
+     - 684,838
 
 The records:
 
@@ -145,6 +155,12 @@ The records:
   overflow removed, with the grid, clock-tree and repair changes that
   followed, and both revisions signed off on the new layout.
 
+* ``r10_release.rst``: release 1.0, one ``make release`` from a clean
+  checkout, both revisions SIGNOFF PASS at the release bars with the locked
+  outline, and the ECO's frozen macros and grid compared.
+* ``views_read.rst``: both revisions' hand-off views of run r10 read once
+  as the top level reads them.
+
 Report excerpts kept beside the records:
 
 * ``cell_counts.txt``: the first synthesis of the frozen RTL at depths 2, 3
@@ -157,10 +173,15 @@ Report excerpts kept beside the records:
 * ``r09_clock_report.txt``: the same report on the routed layout of r09.
 * ``r09_signoff.txt``: the verdicts of ``make signoff`` on r09 and the worst
   setup and hold path of each revision, mode and corner.
+* ``r10_clock_report.txt``: the clock report of both revisions at the slow,
+  typical and fast corners, run r10.
+* ``r10_signoff.txt``: the verdicts of run r10 and the worst setup, hold,
+  recovery, removal and output paths of each revision, mode and corner,
+  written by ``make signoff-excerpt``.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 revision; the sign-off command writes it with ``--record``. The pictures are
-of the base at r09: ``lmx_placed.png`` (placement), ``lmx_layout.png``
+of the base at r09, whose layout run r10 rebuilt unchanged: ``lmx_placed.png`` (placement), ``lmx_layout.png``
 (routed) and ``lmx_congestion.png`` (estimated routing demand over the
 routed layout). They were written by ``flow/image.tcl`` from the stages'
 DEF files.

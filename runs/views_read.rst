@@ -6,31 +6,22 @@
 Hand-off views of both revisions, read by the top level
 ==========================================================
 
-Draft.
-
 Views
 =====
 
-The views are those of a release build of commit deef442: ``make signoff``
-in a clean clone wrote both revisions' layouts and hand-off views, and the
-sign-off command passed both revisions (base: 30 passed; ECO revision: 31
-passed). The build's ``lmx``, ``lmx_eco`` and ``handoff`` folders were
-copied into this work tree's build folder unchanged.
-
-``make -n handoff eco-handoff`` lists every stage, since each stage's stamp
-has a forced prerequisite and ``-n`` cannot tell that its recipe leaves the
-stamp as it is. Running the seven stamp targets left all seven stamps
-unchanged (same sums, same times), and ``make -n`` with those stamps held
-old (``-o``) lists only the two hand-off recipes themselves: no stage would
-be rebuilt. The hand-off was not rerun; the views read are the release
-build's.
+The views are those of the release run r10: ``make release`` in a clean
+checkout of commit 43e7995, with an empty build folder, built both
+revisions' layouts and hand-off views with ``make handoff`` and ``make
+eco-handoff``, and the sign-off command passed both revisions at the
+release bars (base: 30 passed; ECO revision: 31 passed). The same run then
+read them as three of its project checks.
 
 Reader
 ======
 
-The reader of commit 6e69471, run as ``make handoff-read``,
-``make eco-handoff-read`` and ``make handoff-read-broken`` in one make call
-(3 min 42 s in all, about 50 s a revision). Each revision's reading has
+The reader is ``flow/read_views.tcl`` and ``flow/read_gds.py``, run by
+``make handoff-read``, ``make eco-handoff-read`` and ``make
+handoff-read-broken`` (about 55 s a revision). Each revision's reading has
 five parts, one session each:
 
 .. table:: Parts of a reading

@@ -12,62 +12,66 @@ AXI4-Lite slave at 70 MHz sets weights, rates and limits.
 
 ## Status
 
-Signed off. `make signoff` on commit 53c1ce0 (layout of commit be5ddc3, run r09, [runs/r09_spine.rst](runs/r09_spine.rst)) rebuilt both
-revisions and their hand-off views, ended SIGNOFF PASS for the base on the current budgets and for the ECO revision
-on the revised ones, and passed every one of the project's own checks: clock report at every corner, scan flush,
-four-state check, equivalence of the final netlist, floorplan and scan targets, the placed-database check and the
-protocol models (11 passed, 0 failed). `runs/signoff.csv` holds the recorded figures, and
-[runs/r09_signoff.txt](runs/r09_signoff.txt) the verdicts and worst paths. The RTL is frozen at commit 8dd50c9.
-Both revisions' GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF, SDC and pin order are built by
-`make handoff` and `make eco-handoff`.
+Release 1.0 is commit 43e7995. One `make release` from a clean checkout of that commit, with an empty build folder
+(run r10, [runs/r10_release.rst](runs/r10_release.rst)) rebuilt both revisions from the RTL to GDS and their
+hand-off views, and the sign-off command gave **SIGNOFF PASS at the release bars** for the base (`signoff/lmx.toml`,
+present budgets) and for the ECO revision (`signoff/lmx_eco.toml`, revised budgets), with nothing open. Every one of
+the project's own checks passed (19 passed, 0 failed): clock report of both revisions at every corner, scan flush,
+four-state check, equivalence of the final netlist, floorplan and scan targets, placed-database check, protocol
+models, the ECO's frozen macros and supply wiring, the netlist benches of both revisions and the reading of both
+revisions' hand-off views, each with its test on a faulty copy where it has one. The release note is
+[doc/release.rst](doc/release.rst); [runs/r10_signoff.txt](runs/r10_signoff.txt) holds the verdicts and worst paths,
+and `runs/signoff.csv` the figures that `make record` wrote from the same build after the release run. The RTL is frozen at commit 8dd50c9.
 
-Nothing is open. [signoff/pending](signoff/pending) lists no item. The global-route overflow that stayed open
-through run r08 (151 tracks) is gone since the spine and the gaps between the bands were widened; on placement
-seeds other than the committed one a few tracks (at most 4) can remain over at single gcell edges, as listed with
-the other known weaknesses in [doc/design_review.rst](doc/design_review.rst), section 7.
+Closed: every target below, both revisions signed off at the release bars, the outline held to the one fixed at
+RTL freeze, the ECO's frozen items compared in full, and both revisions' hand-off views built and read once.
+Open: nothing; [signoff/pending](signoff/pending) lists no item. Known weaknesses, none of which fails a check, are
+in [doc/design_review.rst](doc/design_review.rst), section 7; the largest is that 1,715 of the 2,515 hold delay
+cells lie on paths that meet hold without them (LMX design specification, section 13.1), left to a later area
+recovery.
 
 ## Targets and results
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| core clock `clk`, 140 MHz, setup at 1.08 V 125 C with 5% OCV | slack >= 0 | +0.569 ns | r09 | be5ddc3 |
-| hold, fast and slow corners | slack >= 0 | +0.092 ns fast, +0.276 ns slow | r09 | be5ddc3 |
-| `aclk` 70 MHz, derived and synchronous | timed with `clk` | included in the slack above | r09 | be5ddc3 |
-| scan shift, 25 MHz on both clocks | slack >= 0 | +13.560 ns setup, +0.092 ns hold | r09 | be5ddc3 |
-| clock insertion delay | <= 3.0 ns | 1.64 ns mean arrival (sign-off); 1.74 ns latest flip-flop, slow corner (clock report) | r09 | be5ddc3 |
-| clock skew | <= 0.6 ns | 0.24 ns (sign-off); 0.242 ns `clk`, 0.093 ns `aclk`, slow corner (clock report) | r09 | be5ddc3 |
-| macro clock lead (plan) | 0.3 to 0.5 ns | 0.344 to 0.477 ns, slow corner | r09 | be5ddc3 |
-| outline | rectangle 1.4:1, 53% utilization | die 2218.56 x 1590.12 um (3.528 mm2), core 2198.4 x 1568.7 um; sized at RTL freeze for 53%, now 52.46% | r09 | be5ddc3 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | r09 | be5ddc3 |
-| static IR drop, per rail | <= 3% (the block's share 1%) | 0.08% from the block's TopMetal1 pins | r09 | be5ddc3 |
-| size | about 30,000 cells, `PREFETCH_DEPTH` nearest | 30,379 synthesized at depth 2; 40,931 placed with buffers and tie cells | r09 | be5ddc3 |
-| control latency, idle link with credit | <= 12 cycles | 8 cycles | r09 | be5ddc3 |
-| grant loop | 1 cycle | 1 cycle | r09 | be5ddc3 |
-| lone backlogged stream | >= 99% of cycles | 100% | r09 | be5ddc3 |
-| link busy, eight streams backlogged | >= 99% of cycles | 100% | r09 | be5ddc3 |
-| coverage, lines and branches | >= 90% | 100%, 99.3% | r09 | be5ddc3 |
-| mutants, all and control | >= 85% of 30, >= 70% of 20 | 100%, 100% | r09 | be5ddc3 |
-| DRC, LVS, antennas | no marker | 0, clean, 0 | r09 | be5ddc3 |
-| global-route overflow | none | 0 tracks at the first global route and at the one after repair | r09 | be5ddc3 |
-| ECO: revised budgets (3.6 ns PHY) | slack >= 0 | +0.569 ns setup, +0.092 ns hold | r09 | be5ddc3 |
-| ECO: changed instances | <= 1,500 | 77 (76 moved, 1 resized, 0 added) | r09 | be5ddc3 |
-| ECO: clock tree, macros, grid, other pins | unchanged | frozen check passed on clock tree, outline, logic, pins and pin order; macros and grid are not in its comparison, passed the macro, grid and IR checks, and no ECO stage edits them | r09 | be5ddc3 |
+Every result is from run r10 at commit 43e7995 (the layout is that of run r09, commit be5ddc3, rebuilt unchanged).
 
-Worst slack by mode and corner, base, run r09 (commit be5ddc3; the ECO revision's are in
-[runs/r09_signoff.txt](runs/r09_signoff.txt)):
+| target | limit | base | ECO revision | run | commit |
+|---|---|---|---|---|---|
+| core clock `clk`, 140 MHz, setup at 1.08 V 125 C with 5% OCV | slack >= 0 | +0.569 ns | +0.569 ns | r10 | 43e7995 |
+| hold, fast and slow corners | slack >= 0 | +0.092 ns fast, +0.276 ns slow | +0.092 ns fast, +0.277 ns slow | r10 | 43e7995 |
+| `aclk` 70 MHz, derived and synchronous | timed with `clk` | in the slacks above | in the slacks above | r10 | 43e7995 |
+| scan shift, 25 MHz on both clocks | slack >= 0 | +27.141 ns setup, +13.560 ns recovery, +0.092 ns hold | the same, +27.140 ns setup | r10 | 43e7995 |
+| clock insertion delay | <= 3.0 ns | 1.64 ns mean arrival; 1.736 ns latest flip-flop, slow corner (clock report) | 1.64 ns; 1.736 ns | r10 | 43e7995 |
+| clock skew | <= 0.6 ns | 0.24 ns; 0.242 ns `clk`, 0.093 ns `aclk`, slow corner (clock report) | 0.24 ns; 0.228 ns `clk`, 0.093 ns `aclk` | r10 | 43e7995 |
+| macro clock lead (plan) | 0.3 to 0.5 ns | 0.344 to 0.477 ns, slow corner | 0.345 to 0.477 ns | r10 | 43e7995 |
+| outline | at most 3,528,000 um2 (locked), 1.4:1, 53% at RTL freeze | die 2218.56 x 1590.12 um = 3,527,777 um2; 52.46% utilization | the same | r10 | 43e7995 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | the same | r10 | 43e7995 |
+| static IR drop, per rail | <= 3% (the block's share 1%) | 0.08% from the block's TopMetal1 pins | 0.08% | r10 | 43e7995 |
+| size | about 30,000 cells, `PREFETCH_DEPTH` nearest | 30,379 synthesized at depth 2; 40,931 placed (by class in the specification, section 13.1) | 40,931 placed, none added | r10 | 43e7995 |
+| control latency, idle link with credit | <= 12 cycles | 8 cycles on the RTL; 8 cycles on the final netlist | 8 cycles on the final netlist | r10 | 43e7995 |
+| grant loop | 1 cycle | 1 cycle on the RTL; 1 cycle on the final netlist | 1 cycle on the final netlist | r10 | 43e7995 |
+| lone backlogged stream | >= 99% of cycles | 100% | 100% | r10 | 43e7995 |
+| link busy, eight streams backlogged | >= 99% of cycles | 100% | 100% | r10 | 43e7995 |
+| coverage, lines and branches | >= 90% | 100%, 99.3% | 100%, 99.3% | r10 | 43e7995 |
+| mutants, all and control | >= 85% of 30, >= 70% of 20 | 100%, 100% | 100%, 100% | r10 | 43e7995 |
+| DRC, LVS, antennas | no marker | 0, clean, 0 | 0, clean, 0 | r10 | 43e7995 |
+| global-route overflow | none | 0 tracks at the first global route and at the one after repair | incremental global route of the 153 changed nets; overflow not reported | r10 | 43e7995 |
+| ECO: revised budgets (3.6 ns PHY) | slack >= 0 | | +0.569 ns setup, +0.092 ns hold | r10 | 43e7995 |
+| ECO: changed instances | <= 1,500 | | 77 (76 moved, 1 resized, 0 added) | r10 | 43e7995 |
+| ECO: clock tree, macros, grid, other pins | unchanged | | clock tree, outline, logic, pins, pin order, TopVia1 and TopMetal1 by the sign-off command's frozen check; the twelve macros and every supply net's wiring by `make eco-frozen` | r10 | 43e7995 |
+| hand-off views | built by make, read once without error | `make handoff`, `make handoff-read`: passed | `make eco-handoff`, `make eco-handoff-read`: passed | r10 | 43e7995 |
+
+The netlist figures come from `make netlist-bench` and `make eco-netlist-bench`, which run the bench's workload run
+on each revision's final netlist (four-state, the kit's cell and SRAM models, no cell delays). Worst slack by mode
+and corner, base, run r10 (the ECO revision's are in [runs/r10_signoff.txt](runs/r10_signoff.txt)):
 
 | mode | corner | setup | hold |
 |---|---|---|---|
 | func | slow, 1.08 V 125 C | +0.569 ns | +0.276 ns |
 | func | typical, 1.20 V 25 C | +2.155 ns | +0.179 ns |
 | func | fast, 1.32 V -40 C | +2.727 ns | +0.092 ns |
-| shift | slow, 1.08 V 125 C | +13.560 ns | +0.276 ns |
-| shift | typical, 1.20 V 25 C | +16.023 ns | +0.179 ns |
-| shift | fast, 1.32 V -40 C | +17.447 ns | +0.092 ns |
-
-On the final netlists of both revisions, from a clean build of commit deef442, the bench's workload run gives the same
-control latency (8 cycles) and grant loop (1 cycle) as on the RTL (`make netlist-bench`, `make eco-netlist-bench`,
-about 1 s each).
+| shift | slow, 1.08 V 125 C | +27.141 ns (recovery of `rst_n` +13.560 ns) | +0.276 ns |
+| shift | typical, 1.20 V 25 C | +28.144 ns | +0.179 ns |
+| shift | fast, 1.32 V -40 C | +28.727 ns | +0.092 ns |
 
 Runs are described in [runs/README.rst](runs/README.rst); the sign-off figures of both revisions are in
 [runs/signoff.csv](runs/signoff.csv). The prefetch depth is 2: it is the depth nearest 30,000 cells at the first
@@ -90,6 +94,11 @@ SIGNOFF PASS counts as signed off.
 | `make eco`, `make eco-handoff` | the ECO revision on the base's routed database, and its hand-off views |
 | `make handoff-read`, `make eco-handoff-read` | each revision's hand-off views read as the top level reads them: LEF and pin order against the routed DEF in OpenROAD, the Liberty models against the netlist and against each other in OpenSTA, each mode's SDC with the netlist and each corner's SPEF in OpenSTA, the GDS in KLayout; `make handoff-read-broken` runs the reader on faulty copies |
 | `make signoff` | every level from a clean checkout to GDS, ECO included, then the sign-off command and the project's own checks |
+| `make release` | `make signoff` with the sign-off command at the release bars (`--release`), which compare the figures with `runs/signoff.csv` |
+| `make record` | the sign-off command on both revisions' built layouts with `--record`, which renews `runs/signoff.csv` |
+| `make eco-frozen`, `make eco-frozen-broken` | the ECO's twelve macros and supply wiring against the base's final DEF, and the same comparison failing on a macro moved by one site and on a shortened strap |
+| `make cell-classes` | both revisions' placed cells by origin, and the hold paths that the hold delay cells serve at the fast corner |
+| `make signoff-excerpt` | the verdicts and worst paths of the last sign-off run, as kept in `runs/` |
 | `make model` | the Murphi models of the credit protocol and the refill pipeline |
 | `make clock-report`, `make scan-flush`, `make xcheck`, `make equiv-final` | the project's own checks of the clock trees, the scan chains, unknown outputs after reset, and equivalence of the final netlist |
 | `make netlist-bench`, `make eco-netlist-bench` | the bench's workload run on the final netlist of each revision (four-state, the kit's cell and SRAM models): control latency and grant loop against their limits, written to `build/netlist_bench/<revision>/figures.txt`; `make netlist-bench-broken` shows the check failing on a copy with one link bit tied low |
@@ -102,7 +111,8 @@ flow writes into a plain `build/` folder.
 
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, pipeline and budgets
 - [doc/interface.rst](doc/interface.rst): ports, link word, registers and every conflict's outcome
-- [doc/integration.rst](doc/integration.rst): notes for the chip integrator and the hand-off views
+- [doc/integration.rst](doc/integration.rst): notes for the chip integrator, memory test and the hand-off views
+- [doc/release.rst](doc/release.rst): release 1.0, both revisions' verdicts and figures
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the runs that cover them
 - [doc/protocol_model.rst](doc/protocol_model.rst): the model-checked credit protocol
 - [runs/README.rst](runs/README.rst): the table of runs and the record of each run that decided something
