@@ -32,7 +32,8 @@ be open, and the kit's extra DRC rules are left out for a design of over
                                                                         and faults not applicable
    ECO revision    ``signoff/lmx_eco``   SIGNOFF PASS, release bars     31 passed; rebuilt, levels and
                    ``.toml``                                            faults not applicable
-   project checks  ``make signoff``      20 passed, 0 failed            listed in section 3
+   all steps       ``make release``      19 passed, 0 failed            the two sign-off runs and the
+                                                                        project checks of section 3
    ==============  ====================  =============================  ==================================
 
 2. Figures

@@ -15,8 +15,8 @@ AXI4-Lite slave at 70 MHz sets weights, rates and limits.
 Release 1.0 is commit 43e7995. One `make release` from a clean checkout of that commit, with an empty build folder
 (run r10, [runs/r10_release.rst](runs/r10_release.rst)) rebuilt both revisions from the RTL to GDS and their
 hand-off views, and the sign-off command gave **SIGNOFF PASS at the release bars** for the base (`signoff/lmx.toml`,
-present budgets) and for the ECO revision (`signoff/lmx_eco.toml`, revised budgets), with nothing open. Every one of
-the project's own checks passed (19 passed, 0 failed): clock report of both revisions at every corner, scan flush,
+present budgets) and for the ECO revision (`signoff/lmx_eco.toml`, revised budgets), with nothing open. All 19 steps
+of the run passed (19 passed, 0 failed): the two sign-off runs and the project's own checks, which are the clock report of both revisions at every corner, scan flush,
 four-state check, equivalence of the final netlist, floorplan and scan targets, placed-database check, protocol
 models, the ECO's frozen macros and supply wiring, the netlist benches of both revisions and the reading of both
 revisions' hand-off views, each with its test on a faulty copy where it has one. The release note is
