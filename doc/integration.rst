@@ -347,6 +347,10 @@ targets. ``make handoff`` writes the base revision into
 ``build/handoff/lmx/``, and ``make eco-handoff`` writes the ECO revision
 into ``build/handoff/lmx_eco/``. Each target first builds its revision's
 layout if it is out of date. Both folders hold the same files, listed below.
+The views of release 1.0 are those of both revisions built by the release
+run r10 from a clean checkout of commit 43e7995; the layout is that of
+commit be5ddc3, rebuilt unchanged, so views built from either commit are
+the same.
 
 .. table:: Hand-off views
 
@@ -365,7 +369,8 @@ layout if it is out of date. Both folders hold the same files, listed below.
                                    models at 1.32 V, -55 C, the kit's nearest)
    ``lmx.v``                       routed netlist with scan chains and clock trees, fill
                                    cells left out
-   ``lmx.slow.spef``               parasitics of the routed layout at the slow corner
+   ``lmx.slow.spef``               parasitics of the routed layout at the slow corner, which
+                                   the typical corner also uses
    ``lmx.fast.spef``               parasitics of the routed layout at the fast corner
    ``lmx.func.sdc``                constraints of the functional mode
    ``lmx.shift.sdc``               constraints of the scan shift mode
