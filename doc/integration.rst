@@ -348,9 +348,8 @@ targets. ``make handoff`` writes the base revision into
 into ``build/handoff/lmx_eco/``. Each target first builds its revision's
 layout if it is out of date. Both folders hold the same files, listed below.
 The views of release 1.0 are those of both revisions built by the release
-run r10 from a clean checkout of commit 43e7995; the layout is that of
-commit be5ddc3, rebuilt unchanged, so views built from either commit are
-the same.
+run r10 from a clean checkout of commit 43e7995, whose layout has the
+figures of run r09 (commit be5ddc3).
 
 .. table:: Hand-off views
 
