@@ -34,6 +34,11 @@ The verdict lines and the project's tally were::
     SIGNOFF PASS lmx_eco: 31 passed; not applicable: rebuilt, levels, faults
     19 passed, 0 failed
 
+``make record`` on the same build ended SIGNOFF PASS for both revisions
+(29 and 30 passed, the record check not applicable while recording) and
+wrote 18 figures a revision to ``runs/signoff.csv``; the file came out
+equal to the committed one, so it is unchanged.
+
 Nothing was open at the release bars, so no class of failure needed a fix,
 and the layout is that of run r09 (commit be5ddc3), rebuilt unchanged: the
 recorded figures of r09 were met within the record's 2%, and every figure
