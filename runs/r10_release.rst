@@ -36,7 +36,7 @@ The verdict lines and the project's tally were::
 
 ``make record`` on the same build ended SIGNOFF PASS for both revisions
 (29 and 30 passed, the record check not applicable while recording) and
-wrote 18 figures a revision to ``runs/signoff.csv``; the file came out
+wrote 18 and 19 figures to ``runs/signoff.csv``; the file came out
 equal to the committed one, so it is unchanged.
 
 Nothing was open at the release bars, so no class of failure needed a fix,
