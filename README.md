@@ -80,10 +80,19 @@ synthesis (30,379; depth 3 gave 31,443 and depth 4 32,899) and the smallest that
 ## Building
 
 The block builds from this checkout with the installed tools: the synthesis, place-and-route,
-simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout
-for pictures and the GDS merge, Verilator, Murphi (`rumur`, for `make model` only), the IHP SG13G2
-kit in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Only its verdict
-SIGNOFF PASS counts as signed off.
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenSTA and
+KLayout for pictures, the GDS merge and the reading of the hand-off views, Verilator, Murphi (`rumur`,
+for `make model`), the IHP SG13G2 kit in `$PDK_ROOT`, the flow platform in `$FLOW_HOME`, and the
+`signoff` command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
+
+Install step, once on a new build machine, before any make target:
+
+    tools/install.sh
+
+It installs from Debian's packages what the machine does not provide (`rumur`, `gcc`, `make`,
+`python3`, `time`, `git`), then checks that every tool above is on `PATH` and that the kit and the
+platform are there, and fails naming any that is missing (`tools/install.sh --check` only checks).
+`.ci/run` calls it before `make ci`.
 
 | command | what it does |
 |---|---|
