@@ -12,7 +12,10 @@
 #   shift    scan shift constraints, netlist and each corner's SPEF, in sta
 #   gds      the GDS in KLayout
 # handoff-read-broken runs the reader on faulty copies of the base views.
-# One session at a time, each with at most $(THREADS) threads.
+# views-gap splits the difference between the views' timing and the sign-off's
+# by cause; views-gap-broken runs it on faulty copies of its inputs.
+# The reader runs one session at a time, each with at most $(THREADS) threads;
+# views-gap runs $(THREADS) sessions at a time, one thread each.
 
 .PHONY: handoff-read eco-handoff-read handoff-read-broken
 
@@ -186,4 +189,98 @@ handoff-read-broken:
 	    fi; \
 	done; \
 	echo "handoff-read-broken: $$passed cases passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# The views' timing against the sign-off's, by cause
+# ----------------------------------------------------------------------------
+# Times each revision's hand-off netlist in sta from the reader's session to
+# the sign-off's, one input changed at a time (session, extraction, RC corner
+# scale, constraints), and splits the difference between the reader's worst
+# slacks and the sign-off command's into those parts and a remainder. Reads the
+# views, the reader's logs (make handoff-read, make eco-handoff-read), the
+# model sessions' logs beside each routed DEF, and the sign-off's outputs of
+# the same layout in VIEWS_GAP_SIGNOFF (make signoff-base and signoff-eco
+# write them to build/signoff). Fails on any input missing, stale or unread.
+# $(THREADS) sessions at a time, one thread each: 64 sessions, about 4 minutes
+# at THREADS=4.
+VIEWS_GAP         := build/views_gap
+VIEWS_GAP_SIGNOFF ?= build/signoff
+VIEWS_GAP_RUN      = $(VIEWS_PYTHON) flow/views_gap.py --design $(DESIGN) --jobs $(THREADS)
+VIEWS_GAP_BASE     = $(DESIGN) $(HANDOFF_DIR) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR) \
+                     $(VIEWS_GAP_SIGNOFF)/$(DESIGN) $(VIEWS_READ)/$(DESIGN)
+VIEWS_GAP_ECO      = $(DESIGN)_eco $(ECO_HANDOFF_DIR) $(ECO_FINAL_DIR)/$(DESIGN).def $(ECO_FINAL_DIR) \
+                     $(VIEWS_GAP_SIGNOFF)/$(DESIGN)_eco $(VIEWS_READ)/$(DESIGN)_eco
+
+.PHONY: views-gap views-gap-broken
+
+views-gap:
+	env $(VIEWS_SETTINGS) $(VIEWS_GAP_RUN) --work $(VIEWS_GAP) \
+	    --label "make views-gap at commit $$(git rev-parse --short HEAD), sign-off outputs of $(VIEWS_GAP_SIGNOFF)" \
+	    --revision $(VIEWS_GAP_BASE) --revision $(VIEWS_GAP_ECO)
+
+# The comparison's own test: copies of the base revision's inputs, each with
+# one fault, beside links to the intact ones. A case passes only if the
+# comparison fails on it with the line that the fault makes.
+VIEWS_GAP_BROKEN := $(VIEWS_GAP)/broken
+VIEWS_GAP_CASES  := effective-missing model-libs layout reader-figure spef-net
+
+# No effective constraints of the functional mode at the slow corner
+VIEWS_GAP_BREAK_effective-missing  = rm $$case/signoff/timing/func/slow_*/effective.sdc
+VIEWS_GAP_EXPECT_effective-missing := cannot run: no .*/timing/func/slow_[^/]*/effective\.sdc
+# The fast model's session log with a slow library read too
+VIEWS_GAP_BREAK_model-libs         = file=$$case/logs/handoff_fast.log; good=$$(readlink -f $$file); rm $$file; \
+                                     sed '/^read .*_fast_1p32V_m40C\.lib/{p;s/_fast_1p32V_m40C/_slow_1p08V_125C/}' \
+                                         $$good > $$file
+VIEWS_GAP_EXPECT_model-libs        := cannot run: model session fast .* of another corner or repeated
+# The sign-off report with another checksum of the routed DEF
+VIEWS_GAP_BREAK_layout             = file=$$case/signoff/report.json; good=$$(readlink -f $$file); rm $$file; \
+                                     sed 's/"$(subst /,\/,$(FINAL_DIR))\/$(DESIGN).def": "[0-9a-f]\{8\}/&0/' $$good > $$file
+VIEWS_GAP_EXPECT_layout            := cannot run: the sign-off timed another layout
+# The reader's log with its slow functional setup slack 0.010 ns higher
+VIEWS_GAP_BREAK_reader-figure      = file=$$case/read/func.log; good=$$(readlink -f $$file); rm $$file; \
+                                     perl -pe 's/(timing func: slow corner: worst setup )([-+][0-9.]+)/$$1.sprintf("%+.3f", $$2 + 0.01)/e' \
+                                         $$good > $$file
+VIEWS_GAP_EXPECT_reader-figure     := cannot run: $(DESIGN) func slow setup: the reader.s session here gives
+# The sign-off's slow SPEF without the net of link_valid
+VIEWS_GAP_BREAK_spef-net           = file=$$(echo $$case/signoff/parasitics/slow_*.spef); good=$$(readlink -f $$file); rm $$file; \
+                                     awk '/^\*[0-9]+ link_valid$$/ { net = $$1 } $$1 == "*D_NET" && $$2 == net { skip = 1 } \
+                                          !skip { print } skip && $$1 == "*END" { skip = 0 }' $$good > $$file
+VIEWS_GAP_EXPECT_spef-net          := cannot run: session .*: scene default: the SPEF leaves out the driver \S+ with [1-9]
+
+.PHONY: $(addprefix views-gap-broken-,$(VIEWS_GAP_CASES))
+
+$(addprefix views-gap-broken-,$(VIEWS_GAP_CASES)): views-gap-broken-%:
+	@case=$(VIEWS_GAP_BROKEN)/$*; rm -rf $$case && mkdir -p $$case/signoff $$case/logs $$case/read; \
+	signoff=$$(readlink -f $(VIEWS_GAP_SIGNOFF)/$(DESIGN)); \
+	test -d $$signoff || { echo "views-gap-broken: $*: FAIL: no $(VIEWS_GAP_SIGNOFF)/$(DESIGN)"; exit 1; }; \
+	ln -s $$signoff/report.json $$case/signoff/; \
+	cp -rsL $$signoff/parasitics $$signoff/timing $$case/signoff/; \
+	for corner in slow typ fast; do ln -s $(abspath $(FINAL_DIR))/handoff_$$corner.log $$case/logs/; done; \
+	for mode in func shift; do ln -s $(abspath $(VIEWS_READ))/$(DESIGN)/$$mode.log $$case/read/; done; \
+	before=$$(find -L $$case -type f | sort | xargs md5sum | md5sum); \
+	$(VIEWS_GAP_BREAK_$*) || { echo "views-gap-broken: $*: FAIL: no faulty copy"; exit 1; }; \
+	after=$$(find -L $$case -type f | sort | xargs md5sum | md5sum); \
+	test "$$before" != "$$after" || { echo "views-gap-broken: $*: FAIL: the copy equals its original"; exit 1; }; \
+	if env $(VIEWS_SETTINGS) $(VIEWS_GAP_RUN) --work $$case/work --label "views-gap-broken $*" \
+	       --revision $(DESIGN) $(HANDOFF_DIR) $(FINAL_DIR)/$(DESIGN).def $$case/logs $$case/signoff $$case/read \
+	       > $$case/report.txt 2>&1; then \
+	    tail -5 $$case/report.txt; echo "views-gap-broken: $*: FAIL: the comparison passed"; exit 1; \
+	fi; \
+	if ! grep -Eq -- '$(VIEWS_GAP_EXPECT_$*)' $$case/report.txt; then \
+	    tail -5 $$case/report.txt; echo "views-gap-broken: $*: FAIL: no line '$(VIEWS_GAP_EXPECT_$*)'"; exit 1; \
+	fi; \
+	grep -E -- '$(VIEWS_GAP_EXPECT_$*)' $$case/report.txt | head -1 | cut -c1-200; \
+	echo "views-gap-broken: $*: PASS: the comparison fails"
+
+views-gap-broken:
+	@passed=0; failed=0; \
+	for case in $(VIEWS_GAP_CASES); do \
+	    if $(MAKE) --no-print-directory views-gap-broken-$$case; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "views-gap-broken: $$passed cases passed, $$failed failed"; \
 	test $$failed -eq 0
