@@ -244,6 +244,43 @@ def spef_units(path):
     return units
 
 
+# Total capacitance (pF) and summed resistor values (ohm) over the nets that
+# two SPEF files both hold, each in its own units
+def spef_totals(paths):
+    nets = []
+    for path in paths:
+        units = spef_units(path)
+        c_scale = float(units["C"][0]) * {"PF": 1.0, "FF": 1e-3}[units["C"][1].upper()]
+        r_scale = float(units["R"][0]) * {"OHM": 1.0, "KOHM": 1e3}[units["R"][1].upper()]
+        names, found, net, section = {}, {}, None, None
+        with open(path) as handle:
+            for line in handle:
+                if section == "map" and re.match(r"^\*[0-9]+\s", line):
+                    key, name = line.split()
+                    names[key] = name
+                elif line.startswith("*NAME_MAP"):
+                    section = "map"
+                elif line.startswith("*D_NET"):
+                    words = line.split()
+                    net = names.get(words[1], words[1])
+                    found[net] = [float(words[2]) * c_scale, 0.0]
+                    section = "net"
+                elif line.startswith("*RES"):
+                    section = "res"
+                elif line.startswith("*"):
+                    section = "net" if net is not None and not line.startswith("*END") else None
+                elif section == "res" and line.strip():
+                    words = line.split()
+                    if len(words) != 4:
+                        raise Fault(f"{path}: unparsed resistor line: {line.strip()}")
+                    found[net][1] += float(words[3]) * r_scale
+        if not found:
+            raise Fault(f"{path}: no net")
+        nets.append(found)
+    common = sorted(set(nets[0]) & set(nets[1]))
+    return len(common), [(sum(found[net][0] for net in common), sum(found[net][1] for net in common)) for found in nets]
+
+
 # The sign-off's extraction with the hand-off SPEF's units: a copy whose header
 # names those units and whose body is the sign-off's own
 def unscaled_copy(source, units, target):
@@ -378,6 +415,19 @@ def main():
         for corner in CORNERS:
             units[revision.name, "signoff", corner] = spef_units(revision.signoff_spef[corner])
 
+    # What the two extractions hold, at the slow corner, before any C_UNIT scale
+    extraction_notes = []
+    for revision in revisions:
+        count, ((views_c, views_r), (signoff_c, signoff_r)) = spef_totals(
+            [revision.spef["slow"], revision.signoff_spef["typ"]])
+        signoff_c /= float(units[revision.name, "signoff", "typ"]["C"][0])
+        extraction_notes.append(
+            f"{revision.name}: {count} nets in both the hand-off slow SPEF and the sign-off's typical one "
+            f"(its scale set aside): total capacitance {views_c:.3f} pF and {signoff_c:.3f} pF "
+            f"({signoff_c / views_c - 1:+.1%}); resistor values summed {views_r / 1e3:.1f} kohm and "
+            f"{signoff_r / 1e3:.1f} kohm ({signoff_r / views_r:.2f} times)")
+        say(extraction_notes[-1])
+
     # The reader's own session first: it must give the reader's figures
     sessions = {}
     for revision in revisions:
@@ -509,6 +559,8 @@ def main():
             if (revision.name, *key) in units:
                 c_value, c_unit = units[revision.name, *key]["C"]
                 text.append(f"{revision.name}: {key[0]} SPEF {key[1]}: C_UNIT {c_value} {c_unit}")
+    text.append("")
+    text.extend(extraction_notes)
     text.append("")
     for revision in revisions:
         for mode in MODES:
