@@ -364,7 +364,7 @@ def run_all(sessions, work, design, jobs, timer):
 # Tables
 # ----------------------------------------------------------------------------
 def fmt(value):
-    return "-" if value is None else f"{value:+.3f}"
+    return "-" if value is None else f"{round(value, 3) + 0.0:+.3f}"
 
 
 def rst_table(title, header, rows):
@@ -547,8 +547,9 @@ def main():
             rst_table("The session's part: the reader's typical scene sharing the SPEF read as slow, "
                       "and the rest (ns)",
                       ["revision", "mode", "corner", "check", "session", "shared SPEF", "rest"], session_rows),
-            rst_table("Worst slack of port paths, hand-off inputs and sign-off inputs, in sta (ns)",
-                      ["revision", "mode", "corner", "check", "views", "sign-off inputs", "difference"], port_rows),
+            rst_table("Worst slack of port paths in sta, one corner a session, on the hand-off's inputs and on "
+                      "the sign-off's (ns)",
+                      ["revision", "mode", "corner", "check", "hand-off", "sign-off", "difference"], port_rows),
             rst_table("Reference registers of the port budgets and their clock arrival on the sign-off's SPEF (ns)",
                       ["revision", "mode", "corner", "clock", "hand-off register", "arrival", "sign-off register",
                        "arrival", "difference"], reference_rows)]
