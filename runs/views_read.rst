@@ -130,16 +130,297 @@ command's figures of the same build:
    ========  =====  =================  =================  =================  =================
 
 Total negative slack is 0 in every mode and corner. The reading and the
-sign-off differ by up to 0.154 ns in setup and 0.062 ns in hold; the
-fast-corner hold, which binds, reads 0.013 ns better from the views. The
-sign-off command times parasitics it extracts itself, not the hand-off
-SPEF, and its effective constraints take another reference register for
-the port budgets at each corner, where the hand-off constraints name one
-register a clock. Which of the two makes the difference was not measured.
+sign-off differ by up to 0.155 ns in setup and 0.063 ns in hold (0.154 and
+0.062 ns between the rounded figures above); the fast-corner hold, which
+binds, reads 0.013 ns better from the views. The next section splits each
+difference by cause.
 
 The models give the cell ``lmx`` an area of 3,309,950 um2, where the
 outline is 3,527,777 um2; the placed instances of the base DEF, fill
 included, add up to 3,308,767 um2. No check reads the area.
+
+Slack against the sign-off, by cause
+====================================
+
+Run
+---
+
+``make views-gap THREADS=4`` at commit 4f9ede9, with ``VIEWS_GAP_SIGNOFF``
+naming a link in the build folder to the sign-off outputs of release run
+r10, on the build of run r10: both revisions' routed layouts and hand-off
+views, and the reader's logs of ``make handoff-read`` and ``make
+eco-handoff-read`` run again at commit 2324b5b on that build (they gave the
+slacks of the table above). The sign-off reports name the routed DEFs with
+the checksums of the build's own files (base a72e1def6380, ECO revision
+3625a3892229), so both timed the same layout. 64 sta sessions (OpenSTA
+3.1.0), four at a time with one thread each, took about 9 minutes on the
+shared machine. ``make views-gap-broken`` at the same commit: 5 cases
+passed, 0 failed (below).
+
+Method
+------
+
+``flow/views_gap.tcl`` times the hand-off netlist ``lmx.v`` in sta with one
+set of constraints and one set of parasitics. ``flow/views_gap.py`` runs it
+from the reader's inputs to the sign-off's, one input changed at a time in
+the order below, so that the parts add up to the difference between the
+reader's worst slack and the sign-off command's:
+
+- session: the reader's own session (the libraries of all three corners,
+  each hand-off SPEF read once by name, a scene a corner), then a session
+  with only the corner's libraries and the corner's hand-off SPEF. The
+  script's copy of the reader's session gives the reader's logged slacks in
+  all 24 rows, or the script fails.
+- extraction: the hand-off SPEF, then the sign-off's own extraction with the
+  hand-off SPEF's units (C_UNIT 1 PF).
+- RC corner: the sign-off's SPEF of the corner with its own units. The
+  sign-off writes C_UNIT 1.12 PF at the slow corner, 1 PF at the typical
+  and 0.88 PF at the fast one; by ``cmp``, the base's three files differ
+  only in that line.
+- constraints: the hand-off SDC of the mode, then the sign-off's effective
+  SDC of the mode and corner. Compared line by line (2,675 lines each,
+  numbers to four decimals, loads in one unit), the two differ only in the
+  reference registers of the port budgets, in every mode and corner of
+  both revisions: clocks, uncertainty, derates, case analysis, the
+  ``sg13g2_buf_4`` drivers of all 576 input ports, loads and propagated
+  clocks are the same.
+- remainder: the sign-off command's figure (its ``report.json``) minus the
+  last step.
+
+The column "(alone)" is the constraints' part on the hand-off SPEF: the
+sign-off's effective SDC against the hand-off SDC, both timed on the
+hand-off SPEF in a session of the corner alone.
+
+.. table:: Worst slack, hand-off reading and sign-off, and the parts of the difference (ns), make views-gap at 4f9ede9
+
+   ========  =====  ======  =====  =======  =======  ==========  =========  ===========  =======  =========  ========  ==========
+   revision  mode   corner  check  views    session  extraction  RC corner  constraints  (alone)  remainder  sign-off  difference
+   ========  =====  ======  =====  =======  =======  ==========  =========  ===========  =======  =========  ========  ==========
+   lmx       func   slow    setup  +0.618   +0.000   +0.000      -0.049     +0.000       +0.000   +0.000     +0.569    -0.049
+   lmx       func   slow    hold   +0.214   +0.000   +0.033      +0.028     +0.000       +0.000   +0.000     +0.276    +0.062
+   lmx       func   typ     setup  +2.194   -0.028   -0.012      +0.000     +0.002       -0.016   +0.000     +2.155    -0.039
+   lmx       func   typ     hold   +0.151   +0.009   +0.020      +0.000     +0.000       +0.000   +0.000     +0.179    +0.028
+   lmx       func   fast    setup  +2.724   +0.000   -0.019      +0.033     -0.011       +0.001   +0.000     +2.727    +0.003
+   lmx       func   fast    hold   +0.105   +0.000   -0.003      -0.010     +0.000       -0.001   +0.000     +0.092    -0.013
+   lmx       shift  slow    setup  +13.714  +0.000   +0.004      -0.159     +0.000       +0.000   +0.000     +13.560   -0.155
+   lmx       shift  slow    hold   +0.214   +0.000   +0.033      +0.028     +0.000       +0.000   +0.000     +0.276    +0.062
+   lmx       shift  typ     setup  +16.109  -0.074   -0.012      +0.000     +0.000       +0.000   +0.000     +16.023   -0.086
+   lmx       shift  typ     hold   +0.151   +0.009   +0.020      +0.000     +0.000       +0.000   +0.000     +0.179    +0.028
+   lmx       shift  fast    setup  +17.406  +0.000   -0.021      +0.062     +0.000       +0.000   +0.000     +17.447   +0.042
+   lmx       shift  fast    hold   +0.105   +0.000   -0.003      -0.010     +0.000       -0.001   +0.000     +0.092    -0.013
+   lmx_eco   func   slow    setup  +0.618   +0.000   +0.000      -0.049     +0.000       +0.000   +0.000     +0.569    -0.049
+   lmx_eco   func   slow    hold   +0.214   +0.000   +0.033      +0.029     +0.000       +0.000   +0.000     +0.277    +0.063
+   lmx_eco   func   typ     setup  +1.721   -0.033   -0.004      +0.000     +0.001       +0.006   +0.000     +1.685    -0.035
+   lmx_eco   func   typ     hold   +0.151   +0.009   +0.020      +0.000     +0.000       +0.000   +0.000     +0.179    +0.028
+   lmx_eco   func   fast    setup  +2.268   +0.000   -0.010      +0.021     -0.011       +0.014   +0.000     +2.269    +0.001
+   lmx_eco   func   fast    hold   +0.105   +0.000   -0.003      -0.010     +0.000       -0.013   +0.000     +0.092    -0.013
+   lmx_eco   shift  slow    setup  +13.714  +0.000   +0.004      -0.159     +0.000       +0.000   +0.000     +13.560   -0.155
+   lmx_eco   shift  slow    hold   +0.214   +0.000   +0.033      +0.029     +0.000       +0.000   +0.000     +0.277    +0.063
+   lmx_eco   shift  typ     setup  +16.109  -0.074   -0.012      +0.000     +0.000       +0.000   +0.000     +16.023   -0.086
+   lmx_eco   shift  typ     hold   +0.151   +0.009   +0.020      +0.000     +0.000       +0.000   +0.000     +0.179    +0.028
+   lmx_eco   shift  fast    setup  +17.406  +0.000   -0.021      +0.062     +0.000       +0.000   +0.000     +17.447   +0.042
+   lmx_eco   shift  fast    hold   +0.105   +0.000   -0.003      -0.010     +0.000       -0.013   +0.000     +0.092    -0.013
+   ========  =====  ======  =====  =======  =======  ==========  =========  ===========  =======  =========  ========  ==========
+
+The remainder is 0.000000 ns in all 24 rows: sta on the hand-off netlist
+with the sign-off's SPEF and effective constraints gives the sign-off's own
+figures to 0.000001 ns, so no other cause (corner
+libraries, derates, port drivers, clock propagation, the sign-off's
+openroad session on its own database) is left. The settings that decide
+which checks count were the same in every session, as the sign-off sets
+them: on-chip variation, clock reconvergence pessimism removal, recovery
+and removal checks and clock gating checks on.
+
+RC corner
+---------
+
+The largest part. The hand-off's slow and fast SPEF carry one extraction at
+C_UNIT 1 PF; the sign-off scales every capacitance by 1.12 at the slow
+corner and by 0.88 at the fast one. The views therefore read the slow
+corner faster and the fast corner slower than the sign-off. In setup the
+part is -0.049 ns in func at the slow corner (an SRAM read into a prefetch
+entry), -0.159 ns in shift at the slow corner (the recovery path from
+``rst_n``, bound there by a 20 ns maximum delay), and +0.033 and +0.062 ns
+at the fast corner (ECO revision +0.021 and +0.062 ns). In hold it is
++0.028 ns (ECO revision +0.029 ns) at the slow corner and -0.010 ns at the
+fast corner, where hold binds.
+
+Extraction
+----------
+
+The flow extracts in its final stage with laypnr's ``extract_parasitics``;
+the sign-off extracts again with OpenROAD's, from the same rules file, with
+the cut layers' resistances set to those of the technology LEF. Over the
+42,205 nets both files hold, the script sums the capacitance and the
+resistor values of the hand-off slow SPEF and of the sign-off's typical one
+(C_UNIT 1 PF):
+
+- base: 566.420 pF and 557.771 pF (-1.5%); 2,328.9 kohm and 8,529.7 kohm
+  (3.66 times)
+- ECO revision: 570.918 pF and 562.261 pF (-1.5%); 2,348.2 kohm and
+  8,553.6 kohm (3.64 times)
+
+Read by hand in the two base files, the net ``link_valid``, whose route has
+one Via1 and one Via2 (20 ohm each in the technology LEF) and 10 um of
+Metal3, has one resistor of 8.643 ohm in the hand-off SPEF and of 44.796
+ohm in the sign-off's. Whether the flow's extractor leaves out the via
+resistance on every net was not checked. The part is +0.033 ns of hold at
+the slow corner and +0.020 ns at the typical one, -0.003 ns at the fast
+one, and -0.021 to +0.004 ns of setup.
+
+Constraints: reference registers
+--------------------------------
+
+The hand-off constraints take ``g_enc[5].u_enc.word[12]$_DFFE_PP0P_/CLK``
+for ``clk`` and ``u_regs.credit_limit[11]$_DFFE_PP0P_/CLK`` for ``aclk`` at
+every corner; the sign-off takes the register nearest the mean arrival of
+each corner on its own SPEF. Their arrivals on the sign-off's SPEF, func
+mode (shift takes the same registers, with the same arrivals):
+
+.. table:: Reference registers of the port budgets, func mode, and their clock arrival on the sign-off's SPEF (ns), make views-gap at 4f9ede9
+
+   ========  =====  ======  =====  =======================================  =======  ==========================================================  =======  ==========
+   revision  mode   corner  clock  hand-off register                        arrival  sign-off register                                           arrival  difference
+   ========  =====  ======  =====  =======================================  =======  ==========================================================  =======  ==========
+   lmx       func   slow    aclk   u_regs.credit_limit[11]$_DFFE_PP0P_/CLK  1.613    u_regs.credit_limit[37]$_DFFE_PP0P_/CLK                     1.611    +0.001
+   lmx       func   slow    clk    g_enc[5].u_enc.word[12]$_DFFE_PP0P_/CLK  1.665    g_wide[3].u_seg.held[101]$_DFF_PP0_/CLK                     1.638    +0.027
+   lmx       func   typ     aclk   u_regs.credit_limit[11]$_DFFE_PP0P_/CLK  1.023    u_regs.credit_limit[26]$_DFFE_PP0P_/CLK                     1.024    -0.002
+   lmx       func   typ     clk    g_enc[5].u_enc.word[12]$_DFFE_PP0P_/CLK  1.061    g_wide[1].u_seg.held[51]$_DFF_PP0_/CLK                      1.059    +0.002
+   lmx       func   fast    aclk   u_regs.credit_limit[11]$_DFFE_PP0P_/CLK  0.697    u_regs.token_rate[12]$_DFFE_PP0P_/CLK                       0.700    -0.003
+   lmx       func   fast    clk    g_enc[5].u_enc.word[12]$_DFFE_PP0P_/CLK  0.717    g_prefetch[3].u_prefetch.g_entry[1].data[57]$_DFF_PP0_/CLK  0.727    -0.010
+   lmx_eco   func   slow    aclk   u_regs.credit_limit[11]$_DFFE_PP0P_/CLK  1.613    u_regs.credit_limit[37]$_DFFE_PP0P_/CLK                     1.611    +0.001
+   lmx_eco   func   slow    clk    g_enc[5].u_enc.word[12]$_DFFE_PP0P_/CLK  1.665    g_words[3].u_words.count[19]$_DFFE_PP0P_/CLK                1.638    +0.026
+   lmx_eco   func   typ     aclk   u_regs.credit_limit[11]$_DFFE_PP0P_/CLK  1.023    u_regs.credit_limit[26]$_DFFE_PP0P_/CLK                     1.024    -0.002
+   lmx_eco   func   typ     clk    g_enc[5].u_enc.word[12]$_DFFE_PP0P_/CLK  1.061    g_narrow[5].u_skid.spare_beat[32]$_DFF_PP0_/CLK             1.059    +0.001
+   lmx_eco   func   fast    aclk   u_regs.credit_limit[11]$_DFFE_PP0P_/CLK  0.697    u_regs.token_rate[12]$_DFFE_PP0P_/CLK                       0.700    -0.003
+   lmx_eco   func   fast    clk    g_enc[5].u_enc.word[12]$_DFFE_PP0P_/CLK  0.717    g_queue_sp[4].u_queue.read_index[2]$_DFFE_PP0P_/CLK         0.727    -0.010
+   ========  =====  ======  =====  =======================================  =======  ==========================================================  =======  ==========
+
+A later reference register moves both the input and the output budgets
+later: at the slow corner the hand-off constraints take 0.027 ns from the
+setup slack of input paths and add it to that of output paths, and at the
+fast corner the reverse, by 0.010 ns. On the worst slack this is
++0.002 ns (ECO revision +0.001 ns) in func setup at the typical corner and
+-0.011 ns at the fast one, and nothing elsewhere. The port paths alone
+differ more, with the parasitics' parts included:
+
+.. table:: Worst slack of port paths in sta, one corner a session, on the hand-off's inputs and on the sign-off's (ns), make views-gap at 4f9ede9
+
+   ========  =====  ======  =====  ========  ========  ==========
+   revision  mode   corner  check  hand-off  sign-off  difference
+   ========  =====  ======  =====  ========  ========  ==========
+   lmx       func   slow    setup  +1.239    +1.174    -0.066
+   lmx       func   slow    hold   +0.358    +0.344    -0.014
+   lmx       func   typ     setup  +2.165    +2.155    -0.010
+   lmx       func   typ     hold   +0.201    +0.197    -0.004
+   lmx       func   fast    setup  +2.724    +2.727    +0.003
+   lmx       func   fast    hold   +0.105    +0.104    -0.001
+   lmx       shift  slow    setup  +13.714   +13.560   -0.155
+   lmx       shift  slow    hold   +0.358    +0.344    -0.014
+   lmx       shift  typ     setup  +16.035   +16.023   -0.012
+   lmx       shift  typ     hold   +0.201    +0.197    -0.004
+   lmx       shift  fast    setup  +17.406   +17.447   +0.042
+   lmx       shift  fast    hold   +0.105    +0.104    -0.001
+   lmx_eco   func   slow    setup  +0.687    +0.682    -0.005
+   lmx_eco   func   slow    hold   +0.358    +0.345    -0.014
+   lmx_eco   func   typ     setup  +1.688    +1.685    -0.003
+   lmx_eco   func   typ     hold   +0.201    +0.198    -0.004
+   lmx_eco   func   fast    setup  +2.268    +2.269    +0.001
+   lmx_eco   func   fast    hold   +0.105    +0.104    -0.001
+   lmx_eco   shift  slow    setup  +13.714   +13.560   -0.155
+   lmx_eco   shift  slow    hold   +0.358    +0.345    -0.014
+   lmx_eco   shift  typ     setup  +16.035   +16.023   -0.012
+   lmx_eco   shift  typ     hold   +0.201    +0.198    -0.004
+   lmx_eco   shift  fast    setup  +17.406   +17.447   +0.042
+   lmx_eco   shift  fast    hold   +0.105    +0.104    -0.001
+   ========  =====  ======  =====  ========  ========  ==========
+
+The hand-off constraints are written by ``flow/handoff.tcl`` in a laypnr
+session of their own (``build/lmx/6_final/handoff_func.log``), which reads
+the slow libraries and no SPEF, so the helper's laypnr branch ranked the
+registers on clock arrivals without wire parasitics, at the slow corner
+alone. A laypnr session run by hand, not part of ``make views-gap``, on the
+base's final database with the functional constraints' clocks, derates,
+case analysis, drivers and loads picked the same two registers; with the
+flow's slow SPEF read first it picked
+``g_prefetch[7].u_prefetch.g_entry[1].data[61]$_DFF_PP0_/CLK`` and
+``u_regs.region_size[25]$_DFFE_PP0P_/CLK`` instead.
+
+Session: the reader's typical scene
+-----------------------------------
+
+The reader reads ``lmx.slow.spef`` once, named ``slow``, and gives it to
+both the slow and the typical scene. In that session the typical scene's
+worst slacks differ from those of a session with the typical libraries
+alone; read a second time under a name of its own for the typical scene,
+the same file gives the one-corner figures exactly. The slow and fast
+scenes are not affected:
+
+.. table:: The session's part at the typical corner: the typical scene sharing the SPEF read as slow, and the rest (ns), make views-gap at 4f9ede9
+
+   ========  =====  ======  =====  =======  ===========  ======
+   revision  mode   corner  check  session  shared SPEF  rest
+   ========  =====  ======  =====  =======  ===========  ======
+   lmx       func   typ     setup  -0.028   -0.028       +0.000
+   lmx       func   typ     hold   +0.009   +0.009       +0.000
+   lmx       shift  typ     setup  -0.074   -0.074       +0.000
+   lmx       shift  typ     hold   +0.009   +0.009       +0.000
+   lmx_eco   func   typ     setup  -0.033   -0.033       +0.000
+   lmx_eco   func   typ     hold   +0.009   +0.009       +0.000
+   lmx_eco   shift  typ     setup  -0.074   -0.074       +0.000
+   lmx_eco   shift  typ     hold   +0.009   +0.009       +0.000
+   ========  =====  ======  =====  =======  ===========  ======
+
+The reader's typical-corner figures are therefore up to 0.074 ns low in
+setup and 0.009 ns high in hold from its own session. The reader was not
+changed.
+
+Timing models, one corner a session
+-----------------------------------
+
+Each corner's timing model is written in a session of its own with only
+that corner's libraries loaded: ``build/lmx/6_final/handoff_slow.log``,
+``handoff_typ.log`` and ``handoff_fast.log``, and the same three files in
+``build/lmx_eco/3_final/``, each list the three Liberty files of their
+corner (the cell library and the two SRAM models) and no other, and
+``make views-gap`` checks this in every run. The fast model's session reads
+``lmx.fast.spef``, the slow and typical ones ``lmx.slow.spef``, so the
+models carry the flow's extraction without the sign-off's corner scale of
+capacitance. How much that moves the models' arcs against the sign-off was
+not measured.
+
+The comparison's test
+---------------------
+
+``make views-gap-broken`` runs the comparison on copies of the base
+revision's inputs, each with one fault, beside links to the intact ones.
+Each made it fail with the line below; 5 cases passed, 0 failed.
+
+.. table:: Faulty inputs and the comparison's line
+
+   ==================  ====================================  ==============================================
+   case                fault                                 line (after ``views-gap: cannot run:``)
+   ==================  ====================================  ==============================================
+   effective-missing   no effective SDC of func at the slow  no ``.../timing/func/slow_1p08V_125C/``
+                       corner                                ``effective.sdc`` (sign-off constraints)
+   model-libs          the fast model's session log with a   model session fast (...) reads 4 libraries:
+                       slow library read too                 1 of another corner or repeated ...
+   layout              the sign-off report with another      the sign-off timed another layout: ...
+                       checksum of the routed DEF
+   reader-figure       the reader's func slow setup 0.010    lmx func slow setup: the reader's session
+                       ns higher                             here gives +0.617731 ns, the reader's log
+                                                             +0.628 ns
+   spef-net            the sign-off's slow SPEF without the  session lmx.func.slow.rc failed ...: scene
+                       net ``link_valid``                    default: the SPEF leaves out the driver ...
+   ==================  ====================================  ==============================================
+
+Not done
+--------
+
+The top level's timing with the Liberty models was not compared with the
+sign-off. ``make views-gap`` is not part of ``make signoff``; it needs the
+sign-off's outputs of the same layout and the reader's logs, and fails
+without them.
 
 Faulty copies
 =============
@@ -179,4 +460,8 @@ View faults
 ===========
 
 None found: no view was changed, and the flow's hand-off recipes were not
-edited.
+edited. The comparison by cause finds no fault in a view's content either,
+and names two weaknesses in how the views are made and read: the hand-off
+constraints' reference registers are picked without parasitics, at the
+slow corner alone, and the reader's typical scene shares the SPEF read for
+the slow one.
