@@ -397,6 +397,63 @@ The SPEF files leave out the 64 nets of the read data outputs ``A_DOUT`` of
 the two two-port SRAMs, whose port A only writes: they reach no load, so a
 timer reports 64 unannotated drivers there and none elsewhere.
 
+The views' timing is not the block's sign-off timing: the views carry the
+flow's own extraction and constraints written once for all corners, where
+the sign-off extracts the layout again and reads the constraints at each
+corner. ``make views-gap`` times the hand-off netlist from the views' inputs
+to the sign-off's, one input at a time, and splits the difference by cause;
+its tables are in the run record "Hand-off views of both revisions, read by
+the top level", section "Slack against the sign-off, by cause". On the views
+of release run r10 (``make views-gap`` at commit 4f9ede9), a top level that
+times ``lmx.v`` with ``lmx.func.sdc`` and each corner's SPEF, one corner to
+a session, should expect the worst slacks below.
+
+.. table:: Functional mode: worst slack from the views and at the block's sign-off, run r10 (ns)
+
+   ========  =============  ============  ===========  ===============  ==============
+   revision  corner         views setup   views hold   sign-off setup   sign-off hold
+   ========  =============  ============  ===========  ===============  ==============
+   base      slow           +0.618        +0.214       +0.569           +0.276
+   base      typical        +2.165        +0.160       +2.155           +0.179
+   base      fast           +2.724        +0.105       +2.727           +0.092
+   ECO       slow           +0.618        +0.214       +0.569           +0.277
+   ECO       typical        +1.688        +0.160       +1.685           +0.179
+   ECO       fast           +2.268        +0.105       +2.269           +0.092
+   ========  =============  ============  ===========  ===============  ==============
+
+In scan shift the views give +13.714, +16.035 and +17.406 ns of setup
+slack at the slow, typical and fast corners (the recovery of ``rst_n``
+included) against the sign-off's +13.560, +16.023 and +17.447 ns, and hold
+slacks within 0.001 ns of the functional mode's. Over both revisions,
+modes and corners the views differ from the sign-off by these causes, and
+by no other: with the sign-off's SPEF and constraints the same netlist
+gives the sign-off's figures to 0.000001 ns.
+
+- Corner scale of capacitance: the two SPEF files carry one extraction at
+  nominal capacitance, where the sign-off scales it by 1.12 at the slow
+  corner and by 0.88 at the fast one. -0.159 to +0.062 ns of setup, -0.010
+  to +0.029 ns of hold.
+- Extraction: the flow's extractor and the sign-off's give 1.5% more
+  capacitance and about a quarter of the summed resistance in the views.
+  -0.021 to +0.004 ns of setup, -0.003 to +0.033 ns of hold.
+- Reference registers of the port budgets: the views' constraints name one
+  register a clock for all corners, the sign-off the register nearest the
+  mean arrival at each corner. -0.011 to +0.002 ns of setup, none in hold;
+  on the port paths the ``clk`` reference arrives 0.027 ns later at the
+  slow corner and 0.010 ns earlier at the fast one than the sign-off's.
+
+The views are therefore up to 0.049 ns optimistic in functional setup at
+the slow corner (0.155 ns on the shift mode's recovery path) and 0.013 ns
+optimistic in hold at the fast corner, where hold binds: the block's
+figures are the sign-off's, +0.569 ns of setup and +0.092 ns of hold. A top
+level that reads all three corners in one sta session should read the slow
+SPEF a second time, under a name of its own, for the typical corner: where
+the typical corner shared the SPEF read for the slow one, it read 0.028 to
+0.074 ns less setup slack and 0.009 ns more hold slack in that run. The
+timing models are written from the same two SPEF files, each in a session
+with only its corner's libraries; how far their arcs differ from the
+sign-off's timing was not measured.
+
 9. Revisions
 ============
 
