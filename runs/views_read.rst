@@ -337,9 +337,9 @@ differ more, with the parasitics' parts included:
 
 The hand-off constraints are written by ``flow/handoff.tcl`` in a laypnr
 session of their own (``build/lmx/6_final/handoff_func.log``), which reads
-the slow libraries and no SPEF, so the helper's laypnr branch ranked the
-registers on clock arrivals without wire parasitics, at the slow corner
-alone. A laypnr session run by hand, not part of ``make views-gap``, on the
+the slow libraries and no SPEF, so the laypnr branch of the sign-off's
+procedure ``at_mean_arrival`` ranked the registers on clock arrivals
+without wire parasitics, at the slow corner alone. A laypnr session run by hand, not part of ``make views-gap``, on the
 base's final database with the functional constraints' clocks, derates,
 case analysis, drivers and loads picked the same two registers; with the
 flow's slow SPEF read first it picked
