@@ -260,13 +260,13 @@ resistor values of the hand-off slow SPEF and of the sign-off's typical one
 - ECO revision: 570.918 pF and 562.261 pF (-1.5%); 2,348.2 kohm and
   8,553.6 kohm (3.64 times)
 
-Read by hand in the two base files, the net ``link_valid``, whose route has
-one Via1 and one Via2 (20 ohm each in the technology LEF) and 10 um of
-Metal3, has one resistor of 8.643 ohm in the hand-off SPEF and of 44.796
-ohm in the sign-off's. Whether the flow's extractor leaves out the via
-resistance on every net was not checked. The part is +0.033 ns of hold at
-the slow corner and +0.020 ns at the typical one, -0.003 ns at the fast
-one, and -0.021 to +0.004 ns of setup.
+Read in the two base files outside the script, the net ``link_valid``,
+whose route has one Via1 and one Via2 (20 ohm each in the technology LEF)
+and 10 um of Metal3, has one resistor of 8.643 ohm in the hand-off SPEF and
+of 44.796 ohm in the sign-off's. Whether the flow's extractor leaves out
+the via resistance on every net was not checked. The part is +0.033 ns of
+hold at the slow corner and +0.020 ns at the typical one, -0.003 ns at the
+fast one, and -0.021 to +0.004 ns of setup.
 
 Constraints: reference registers
 --------------------------------
@@ -339,10 +339,10 @@ The hand-off constraints are written by ``flow/handoff.tcl`` in a laypnr
 session of their own (``build/lmx/6_final/handoff_func.log``), which reads
 the slow libraries and no SPEF, so the laypnr branch of the sign-off's
 procedure ``at_mean_arrival`` ranked the registers on clock arrivals
-without wire parasitics, at the slow corner alone. A laypnr session run by hand, not part of ``make views-gap``, on the
-base's final database with the functional constraints' clocks, derates,
-case analysis, drivers and loads picked the same two registers; with the
-flow's slow SPEF read first it picked
+without wire parasitics, at the slow corner alone. A laypnr session outside
+``make views-gap``, on the base's final database with the functional
+constraints' clocks, derates, case analysis, drivers and loads picked the
+same two registers; with the flow's slow SPEF read first it picked
 ``g_prefetch[7].u_prefetch.g_entry[1].data[61]$_DFF_PP0_/CLK`` and
 ``u_regs.region_size[25]$_DFFE_PP0P_/CLK`` instead.
 
