@@ -404,7 +404,7 @@ corner. ``make views-gap`` times the hand-off netlist from the views' inputs
 to the sign-off's, one input at a time, and splits the difference by cause;
 its tables are in the run record "Hand-off views of both revisions, read by
 the top level", section "Slack against the sign-off, by cause". On the views
-of release run r10 (``make views-gap`` at commit 4f9ede9), a top level that
+of release run r10 (``make views-gap`` at commit 2a8b7d2), a top level that
 times ``lmx.v`` with ``lmx.func.sdc`` and each corner's SPEF, one corner to
 a session, should expect the worst slacks below.
 

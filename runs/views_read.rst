@@ -145,7 +145,7 @@ Slack against the sign-off, by cause
 Run
 ---
 
-``make views-gap THREADS=4`` at commit 4f9ede9, with ``VIEWS_GAP_SIGNOFF``
+``make views-gap THREADS=4`` at commit 2a8b7d2, with ``VIEWS_GAP_SIGNOFF``
 naming a link in the build folder to the sign-off outputs of release run
 r10, on the build of run r10: both revisions' routed layouts and hand-off
 views, and the reader's logs of ``make handoff-read`` and ``make
@@ -191,7 +191,7 @@ The column "(alone)" is the constraints' part on the hand-off SPEF: the
 sign-off's effective SDC against the hand-off SDC, both timed on the
 hand-off SPEF in a session of the corner alone.
 
-.. table:: Worst slack, hand-off reading and sign-off, and the parts of the difference (ns), make views-gap at 4f9ede9
+.. table:: Worst slack, hand-off reading and sign-off, and the parts of the difference (ns), make views-gap at 2a8b7d2
 
    ========  =====  ======  =====  =======  =======  ==========  =========  ===========  =======  =========  ========  ==========
    revision  mode   corner  check  views    session  extraction  RC corner  constraints  (alone)  remainder  sign-off  difference
@@ -277,7 +277,7 @@ every corner; the sign-off takes the register nearest the mean arrival of
 each corner on its own SPEF. Their arrivals on the sign-off's SPEF, func
 mode (shift takes the same registers, with the same arrivals):
 
-.. table:: Reference registers of the port budgets, func mode, and their clock arrival on the sign-off's SPEF (ns), make views-gap at 4f9ede9
+.. table:: Reference registers of the port budgets, func mode, and their clock arrival on the sign-off's SPEF (ns), make views-gap at 2a8b7d2
 
    ========  =====  ======  =====  =======================================  =======  ==========================================================  =======  ==========
    revision  mode   corner  clock  hand-off register                        arrival  sign-off register                                           arrival  difference
@@ -304,7 +304,7 @@ fast corner the reverse, by 0.010 ns. On the worst slack this is
 -0.011 ns at the fast one, and nothing elsewhere. The port paths alone
 differ more, with the parasitics' parts included:
 
-.. table:: Worst slack of port paths in sta, one corner a session, on the hand-off's inputs and on the sign-off's (ns), make views-gap at 4f9ede9
+.. table:: Worst slack of port paths in sta, one corner a session, on the hand-off's inputs and on the sign-off's (ns), make views-gap at 2a8b7d2
 
    ========  =====  ======  =====  ========  ========  ==========
    revision  mode   corner  check  hand-off  sign-off  difference
@@ -356,7 +356,7 @@ alone; read a second time under a name of its own for the typical scene,
 the same file gives the one-corner figures exactly. The slow and fast
 scenes are not affected:
 
-.. table:: The session's part at the typical corner: the typical scene sharing the SPEF read as slow, and the rest (ns), make views-gap at 4f9ede9
+.. table:: The session's part at the typical corner: the typical scene sharing the SPEF read as slow, and the rest (ns), make views-gap at 2a8b7d2
 
    ========  =====  ======  =====  =======  ===========  ======
    revision  mode   corner  check  session  shared SPEF  rest
