@@ -768,12 +768,16 @@ proc check_timing {} {
         read_verilog $netlist
         link_design $design
     }
-    foreach spef [lsort -unique [lmap corner $corners {set corner_spef($corner)}]] {
-        set file [view_file $design.$spef.spef]
-        read_clean $file { read_spef -name $spef $file }
+    # Each scene reads its SPEF under its own name. A scene that shares a
+    # parasitics name with another (the typical one with the slow one) was
+    # timed up to 0.074 ns low in setup and 0.009 ns high in hold
+    # (make views-gap, release run r10).
+    foreach corner $corners {
+        set file [view_file $design.$corner_spef($corner).spef]
+        read_clean $file { read_spef -name $corner $file }
     }
     foreach corner $corners {
-        define_scene $corner -liberty $corner_libs($corner) -spef $corner_spef($corner)
+        define_scene $corner -liberty $corner_libs($corner) -spef $corner
     }
     set sdc [view_file $design.$mode.sdc]
     read_clean $sdc { read_sdc $sdc }
