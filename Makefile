@@ -219,7 +219,7 @@ handoff: $(FINAL_DIR)/$(DESIGN).gds
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(FINAL_DIR)/model.sdc
 	for mode in func shift; do \
 	    sdc=$(SDC_FUNC); [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
-	    env INPUT_ODB=$(FINAL_DIR)/$(DESIGN).odb HANDOFF_DIR=$(HANDOFF_DIR) MODE=$$mode MODE_SDC=$$sdc FAST_LIBS= \
+	    env INPUT_ODB=$(FINAL_DIR)/$(DESIGN).odb HANDOFF_DIR=$(HANDOFF_DIR) MODE=$$mode MODE_SDC=$$sdc SPEF=$(FINAL_DIR)/$(DESIGN).slow.spef FAST_LIBS= \
 	        $(RUN_PNR) flow/handoff.tcl > $(FINAL_DIR)/handoff_$$mode.log 2>&1 || exit 1; \
 	done
 	$(call corner_models,$(FINAL_DIR),$(HANDOFF_DIR))

@@ -75,7 +75,7 @@ eco-handoff: $(ECO_FINAL_DIR)/$(DESIGN).gds
 	cat $(SDC_FUNC) $(ECO_SDC) > $(ECO_FINAL_DIR)/func.sdc
 	for mode in func shift; do \
 	    sdc=$(ECO_FINAL_DIR)/func.sdc; [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
-	    env INPUT_ODB=$(ECO_FINAL_DIR)/$(DESIGN).odb HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODE=$$mode MODE_SDC=$$sdc \
+	    env INPUT_ODB=$(ECO_FINAL_DIR)/$(DESIGN).odb HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODE=$$mode MODE_SDC=$$sdc SPEF=$(ECO_FINAL_DIR)/$(DESIGN).slow.spef \
 	        FAST_LIBS= $(RUN_PNR) flow/handoff.tcl > $(ECO_FINAL_DIR)/handoff_$$mode.log 2>&1 || exit 1; \
 	done
 	$(call corner_models,$(ECO_FINAL_DIR),$(ECO_HANDOFF_DIR))

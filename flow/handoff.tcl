@@ -13,11 +13,15 @@ read_views
 read_db $::env(INPUT_ODB)
 set_layers
 
+# The parasitics are read ahead of the constraints: the port budgets name
+# the register nearest the mean clock arrival, and without wires that
+# register was picked on cell delays alone (make views-gap, release run r10).
+read_spef $::env(SPEF)
+
 if {[info exists ::env(CORNER)]} {
     # Port drivers stay out of the model, which would count them into every arc
     read_sdc $::env(MODEL_SDC)
     set_propagated_clock [all_clocks]
-    read_spef $::env(SPEF)
     write_timing_model -library_name ${design}_$::env(CORNER) $out/$design.$::env(CORNER).lib
 } else {
     read_sdc $::env(MODE_SDC)
