@@ -7,10 +7,13 @@
 # runs it once for each input that it changes (make views-gap).
 #
 #   GAP_SCENES reader   the hand-off reader's own session (flow/read_views.tcl,
-#                       part timing): the libraries of all three corners, each
-#                       SPEF read once by name, a scene a corner
-#   GAP_SCENES own      as reader, but the typical scene reads the slow SPEF
-#                       again under a name of its own instead of sharing it
+#                       part timing): the libraries of all three corners, a
+#                       scene a corner, each scene's SPEF read under the
+#                       scene's name (the typical scene reads the slow SPEF)
+#   GAP_SCENES own      the same session; the reader read the slow SPEF once
+#                       for the slow and typical scenes until commit ade0fd4,
+#                       and the comparison keeps the part that this made,
+#                       now 0
 #   GAP_SCENES single   one corner: only that corner's libraries, one SPEF
 #
 # Settings: GAP_NETLIST, GAP_SDC, GAP_SDC_CAP (the capacitance unit the SDC is
@@ -148,7 +151,7 @@ if {[catch {
         set libs(typ)  $::env(TYP_LIBS)
         set libs(fast) $::env(FAST_LIBS)
         set spef_of(slow) slow
-        set spef_of(typ)  slow
+        set spef_of(typ)  typ
         set spef_of(fast) fast
         foreach scene $scenes {
             foreach lib $libs($scene) {
@@ -159,11 +162,7 @@ if {[catch {
             read_verilog $netlist
             link_design $::env(DESIGN)
         }
-        set names {slow slow fast fast}
-        if {$::env(GAP_SCENES) eq "own"} {
-            set spef_of(typ) typ
-            lappend names typ slow
-        }
+        set names {slow slow fast fast typ slow}
         foreach {name file} $names {
             set spef [file_setting GAP_SPEF_[string toupper $file]]
             read_clean $spef { read_spef -name $name $spef }
