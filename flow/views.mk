@@ -20,8 +20,9 @@
 .PHONY: handoff-read eco-handoff-read handoff-read-broken
 
 # make signoff writes both revisions' views before its checks, so it reads
-# them there too, behind the reader's own test
-SIGNOFF_CHECKS += handoff-read-broken handoff-read eco-handoff-read
+# them there too, behind the reader's own test, and then splits the views'
+# timing difference from the sign-off's of the same run by cause
+SIGNOFF_CHECKS += handoff-read-broken handoff-read eco-handoff-read views-gap views-gap-broken
 
 VIEWS_READ     := build/views_read
 VIEWS_PARTS    := lef liberty func shift gds
