@@ -117,20 +117,63 @@ $(FINAL_DIR)/groups/summary.rpt: $(FINAL_DIR)/$(DESIGN).def flow/timing.tcl $(SD
 	    SPEF=$(FINAL_DIR)/$(DESIGN).slow.spef FAST_LIBS= $(RUN_PNR) flow/timing.tcl)
 	@cat $@ $(FINAL_DIR)/groups/groups.rpt
 
-# Placed cells by origin, and the hold paths of the hold delay cells at the
-# fast corner, for both revisions
-.PHONY: cell-classes
-cell_classes = python3 flow/cell_classes.py $(1)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).v > $(1)/cells/classes.txt \
-	    && env INPUT_ODB=$(1)/$(DESIGN).odb SPEF=$(1)/$(DESIGN).fast.spef REPORT=$(1)/cells/hold.rpt \
-	       "SLOW_LIBS=$(FAST_LIBS)" FAST_LIBS= $(RUN_PNR) flow/hold_cells.tcl > $(1)/cells/hold.log 2>&1 \
-	    || { tail -5 $(1)/cells/hold.log; exit 1; }
+# Placed cells by origin, and the hold paths of the hold delay cells at every
+# corner of both modes, for both revisions. The final stage's slow and fast
+# SPEF hold one extraction (the kit's rules hold one process corner), which
+# every corner reads with its own libraries.
+.PHONY: cell-classes cell-classes-broken
+HOLD_SCENES := func_slow func_typ func_fast shift_slow shift_typ shift_fast
+
+# Hold tables of a layout: $(1) database, $(2) extraction, $(3) folder.
+# The three corners of a mode run side by side, one thread each.
+define hold_tables
+	@mkdir -p $(3)
+	@for mode in func shift; do \
+	    sdc=$(SDC_FUNC); [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
+	    pids=""; \
+	    for corner in slow typ fast; do \
+	        libs="$(SLOW_LIBS)"; [ $$corner = typ ] && libs="$(TYP_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	        env INPUT_ODB=$(1) SPEF=$(2) "LIBS=$$libs" MODE_SDC=$$sdc SCENE=$${mode}_$$corner \
+	            REPORT=$(3)/$${mode}_$$corner.tsv $(PNR_TOOL) -threads 1 -no_init -exit flow/hold_cells.tcl \
+	            > $(3)/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || { tail -5 $(3)/*.log; exit 1; }; done; \
+	done
+endef
+hold_table_files = $(foreach scene,$(HOLD_SCENES),$(1)/$(scene).tsv)
+
+cell_classes = python3 flow/cell_classes.py $(1)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).v > $(1)/cells/classes.txt
+
+define hold_report
+	$(call hold_tables,$(1)/$(DESIGN).odb,$(1)/$(DESIGN).slow.spef,$(1)/cells/hold)
+	python3 flow/hold_cells.py $(call hold_table_files,$(1)/cells/hold) > $(1)/cells/hold.rpt \
+	    || { cat $(1)/cells/hold.rpt; exit 1; }
+endef
 
 cell-classes:
 	@mkdir -p $(FINAL_DIR)/cells $(ECO_FINAL_DIR)/cells
 	$(call cell_classes,$(FINAL_DIR))
 	$(call cell_classes,$(ECO_FINAL_DIR))
+	$(call hold_report,$(FINAL_DIR))
+	$(call hold_report,$(ECO_FINAL_DIR))
 	@paste $(FINAL_DIR)/cells/classes.txt $(ECO_FINAL_DIR)/cells/classes.txt | awk -F'\t' '{printf "%-50s %s\n", $$1, substr($$2, 41)}'
-	@cat $(FINAL_DIR)/cells/hold.rpt
+	@echo "base:"; cat $(FINAL_DIR)/cells/hold.rpt
+	@echo "ECO revision:"; cat $(ECO_FINAL_DIR)/cells/hold.rpt
+
+# The report's own test: it must fail on a set of tables with one cut short
+# and on one with a mode's tables missing
+HOLD_BROKEN_DIR := $(FINAL_DIR)/cells/broken
+cell-classes-broken:
+	@rm -rf $(HOLD_BROKEN_DIR); mkdir -p $(HOLD_BROKEN_DIR)/cut
+	@test -s $(FINAL_DIR)/cells/hold/func_fast.tsv || { echo "cell-classes-broken: FAIL: run make cell-classes first"; exit 1; }
+	@cp $(call hold_table_files,$(FINAL_DIR)/cells/hold) $(HOLD_BROKEN_DIR)/cut/
+	python3 tests/hold_table_break.py $(FINAL_DIR)/cells/hold/func_typ.tsv $(HOLD_BROKEN_DIR)/cut/func_typ.tsv cut
+	! python3 flow/hold_cells.py $(call hold_table_files,$(HOLD_BROKEN_DIR)/cut) > $(HOLD_BROKEN_DIR)/cut.log 2>&1
+	@grep "^hold_cells: FAIL" $(HOLD_BROKEN_DIR)/cut.log
+	! python3 flow/hold_cells.py $(filter $(FINAL_DIR)/cells/hold/func_%,$(call hold_table_files,$(FINAL_DIR)/cells/hold)) \
+	    > $(HOLD_BROKEN_DIR)/mode.log 2>&1
+	@grep "^hold_cells: FAIL: no table for shift_slow, shift_typ, shift_fast" $(HOLD_BROKEN_DIR)/mode.log
+	@echo "cell-classes-broken: PASS: the hold cell report fails on a cut table and on a missing mode"
 
 $(CTS_DIR)/timing/summary.rpt: $(CTS_DIR)/$(DESIGN).odb flow/timing.tcl $(SDC_FUNC)
 	$(call timed,$(CTS_DIR)/timing,INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb REPORT_DIR=$(CTS_DIR)/timing CLOCK_TREE=1 \

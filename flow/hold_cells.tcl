@@ -1,23 +1,38 @@
 # ============================================================================
-# hold_cells.tcl: the hold paths that the hold delay cells serve
+# hold_cells.tcl: hold paths of the hold delay cells at one corner and mode
 # ============================================================================
-# Fast corner alone, on the final database with its extracted parasitics
-# (SPEF), or the last corner loaded, on placement estimates.
-# Each hold delay cell (named hold* by the repair) is counted once, by the
-# start and end of the worst hold path through its input, with that path's
-# clock skew (capture minus launch) and the end's hold requirement.
+# One session times one corner of one mode on a routed layout and its
+# extracted parasitics (SPEF). The constraints are read after the
+# parasitics, so the port budgets refer to the register nearest this
+# corner's mean clock arrival on the extracted wires. For each hold delay
+# cell (named hold* by the repair) the session writes the worst hold path
+# through its input: its slack, the delay of the hold delay cells on it
+# (input to output), its clock skew (capture less launch), the end's hold
+# requirement, and the classes of its start and end. The path's slack less
+# that delay is its slack without them. flow/hold_cells.py reads the tables
+# of all corners and modes.
+#
+# The kit's extraction rules hold one process corner, so every corner reads
+# the same extraction with its own libraries.
+#
+# Environment: INPUT_ODB, SPEF, LIBS (the corner's Liberty files), MODE_SDC,
+# SCENE (mode_corner, for the table), REPORT (the table that it writes).
 
 source $::env(FLOW_DIR)/common.tcl
 
-set ::clock_tree_built 1
-load_stage $::env(INPUT_ODB)
-set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-} else {
-    estimate_parasitics -placement
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
 }
-set corner [lindex [lmap corner [sta::corners] {$corner name}] end]
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+set ::clock_tree_built 1
+read_db $::env(INPUT_ODB)
+read_spef $::env(SPEF)
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
 
 proc point_class {pin} {
     if {[get_property $pin is_port]} {
@@ -36,75 +51,46 @@ proc point_class {pin} {
     return "$master $name"
 }
 
-# Delay of the path's hold delay cells, input to output
+# Delay of the path's hold delay cells, input to output, and their count
 proc hold_delay {path} {
     set delay 0.0
+    set count 0
     set input_arrival ""
     foreach point [$path points] {
         set pin [$point pin]
-        set cell [get_cells -of_objects $pin]
-        if {![string match hold* [get_name $cell]]} {
+        if {![string match hold* [get_name [get_cells -of_objects $pin]]]} {
             continue
         }
         if {[get_property $pin direction] eq "input"} {
             set input_arrival [$point arrival]
         } elseif {$input_arrival ne ""} {
             set delay [expr {$delay + [$point arrival] - $input_arrival}]
+            set input_arrival ""
+            incr count
         }
     }
-    return $delay
+    return [list $delay $count]
 }
 
-set groups [dict create]
-set hold_cells [get_cells -filter "name =~ hold*" *]
+set hold_cells [get_cells -quiet -filter "name =~ hold*" *]
+set report [open $::env(REPORT) w]
+puts $report [format "# scene %s cells %d worst_hold_ns %.4f worst_setup_ns %.4f" $::env(SCENE) \
+    [llength $hold_cells] [worst_slack -min] [worst_slack -max]]
+puts $report [join {cell slack_ns hold_delay_ns hold_cells skew_ns hold_ns start_class end_class start end} "\t"]
 foreach cell $hold_cells {
     set input [get_pins -of_objects $cell -filter "direction == input"]
-    set path [lindex [find_timing_paths -corner $corner -path_delay min -through $input] 0]
+    set path [lindex [find_timing_paths -path_delay min -through $input] 0]
     if {$path eq ""} {
-        set key [list "no timed path" ""]
-        dict lappend groups $key {0 0 0 0}
+        puts $report [join [list [get_name $cell] untimed 0 0 0 0 - - - -] "\t"]
         continue
     }
-    set key [list [point_class [[$path startpoint] pin]] [point_class [[$path endpoint] pin]]]
-    dict lappend groups $key [list [$path clk_skew] [$path margin] [$path slack] \
-        [expr {[$path slack] - [hold_delay $path]}]]
+    lassign [hold_delay $path] delay count
+    puts $report [join [list [get_name $cell] \
+        [format %.4f [expr {[$path slack] * 1e9}]] [format %.4f [expr {$delay * 1e9}]] $count \
+        [format %.4f [expr {[$path clk_skew] * 1e9}]] [format %.4f [expr {[$path margin] * 1e9}]] \
+        [point_class [[$path startpoint] pin]] [point_class [[$path endpoint] pin]] \
+        [get_full_name [[$path startpoint] pin]] [get_full_name [[$path endpoint] pin]]] "\t"]
 }
-
-set report [open $::env(REPORT) w]
-puts $report [format "%-26s %-26s %6s %9s %9s %9s %9s %6s" start end cells "skew ns" "hold ns" "slack ns" \
-    "without" "spare"]
-set total 0
-set total_spare 0
-foreach key [lsort -command {apply {{a b} {expr {[llength [dict get $::groups $b]] - [llength [dict get $::groups $a]]}}}} \
-                 [dict keys $groups]] {
-    set entries [dict get $groups $key]
-    set count [llength $entries]
-    incr total $count
-    set skew 0.0
-    set margin 0.0
-    set slack 1.0
-    set bare 1.0
-    set spare 0
-    foreach entry $entries {
-        lassign $entry path_skew path_margin path_slack path_bare
-        set skew [expr {$skew + $path_skew}]
-        set margin [expr {$margin + $path_margin}]
-        set slack [expr {min($slack, $path_slack)}]
-        set bare [expr {min($bare, $path_bare)}]
-        if {$path_bare >= 0.0} {
-            incr spare
-        }
-    }
-    incr total_spare $spare
-    puts $report [format "%-26s %-26s %6d %9.3f %9.3f %9.3f %9.3f %6d" {*}$key $count \
-        [expr {$skew / $count * 1e9}] [expr {$margin / $count * 1e9}] [expr {$slack * 1e9}] \
-        [expr {$bare * 1e9}] $spare]
-}
-puts $report [format "%-53s %6d %39d" "hold delay cells" $total $total_spare]
-puts $report "skew and hold: the group's means; slack: the group's worst; without: the worst slack less the"
-puts $report "delay of the path's hold cells; spare: cells whose path meets hold at this corner without them"
+puts $report "# end"
 close $report
-if {$total != [llength $hold_cells] || $total == 0} {
-    puts "hold_cells: FAIL: $total of [llength $hold_cells] hold cells counted"
-    exit 1
-}
+puts "hold_cells: $::env(SCENE): [llength $hold_cells] hold delay cells"
