@@ -198,13 +198,13 @@ $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.md5
 route: $(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).png
 
 $(ROUTE_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb FORCE
-	$(call stamp,$(CTS_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/route.tcl flow/phy_margin.sdc,$(PNR_DONT_USE) \
-	        $(MAX_TRANSITION) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FAST_LIBS) $(RCX_RULES))
+	$(call stamp,$(CTS_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/route.tcl flow/hold_margin.tcl flow/phy_margin.sdc,$(PNR_DONT_USE) \
+	        $(MAX_TRANSITION) $(SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(FAST_LIBS) $(RCX_RULES))
 
 $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 	$(call timed,$(ROUTE_DIR),INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb STAGE_DIR=$(ROUTE_DIR) \
 	    "DONT_USE=$(PNR_DONT_USE)" MAX_TRANSITION=$(MAX_TRANSITION) SETUP_MARGIN=$(SETUP_MARGIN) \
-	    HOLD_MARGIN=$(HOLD_MARGIN) $(RUN_PNR) flow/route.tcl)
+	    HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) $(RUN_PNR) flow/route.tcl)
 	@cat $(ROUTE_DIR)/timing/summary.rpt
 
 $(ROUTE_DIR)/$(DESIGN).png: $(ROUTE_DIR)/$(DESIGN).odb flow/image.tcl

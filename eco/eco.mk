@@ -13,9 +13,11 @@ ECO_FINAL_DIR     := $(ECO_BUILD)/3_final
 ECO_HANDOFF_DIR   := build/handoff/$(DESIGN)_eco
 
 # Setup and hold aims of the repair on extracted parasitics, and the further
-# aim on the paths of the revised port budgets
+# aim on the paths of the revised port budgets. Hold aims as the base's
+# repair does (flow/config.mk), so that the revision's repair leaves the
+# base's ends, which keep those margins, as they are.
 ECO_SETUP_MARGIN  := 0.05
-ECO_HOLD_MARGIN   := 0.02
+ECO_HOLD_MARGIN   := $(HOLD_MARGIN)
 ECO_PORT_AIM      := 0.30
 
 ECO_ENV            = ECO_DIR=eco ECO_SDC=$(ECO_SDC) "DONT_USE=$(PNR_DONT_USE)" MAX_TRANSITION=$(MAX_TRANSITION)
@@ -39,13 +41,14 @@ $(ECO_PINS_DIR)/$(DESIGN).odb: $(ECO_PINS_DIR)/inputs.md5
 # 2. Timing repair, incremental routing and fill
 # ----------------------------------------------------------------------------
 $(ECO_REPAIR_DIR)/inputs.md5: $(ECO_PINS_DIR)/$(DESIGN).odb FORCE
-	$(call stamp,$(ECO_PINS_DIR)/$(DESIGN).odb $(SDC_FUNC) $(ECO_SDC) flow/common.tcl eco/common.tcl \
-	             eco/repair.tcl,$(PNR_DONT_USE) $(MAX_TRANSITION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PORT_AIM) \
-	             $(FAST_LIBS) $(RCX_RULES))
+	$(call stamp,$(ECO_PINS_DIR)/$(DESIGN).odb $(SDC_FUNC) $(ECO_SDC) flow/common.tcl flow/hold_margin.tcl eco/common.tcl \
+	             eco/repair.tcl,$(PNR_DONT_USE) $(MAX_TRANSITION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MACRO_HOLD_MARGIN) \
+	             $(ECO_PORT_AIM) $(FAST_LIBS) $(RCX_RULES))
 
 $(ECO_REPAIR_DIR)/$(DESIGN).odb: $(ECO_REPAIR_DIR)/inputs.md5
 	$(call timed,$(ECO_REPAIR_DIR),INPUT_ODB=$(ECO_PINS_DIR)/$(DESIGN).odb STAGE_DIR=$(ECO_REPAIR_DIR) $(ECO_ENV) \
-	    SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) PORT_AIM=$(ECO_PORT_AIM) \
+	    SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) \
+	    PORT_AIM=$(ECO_PORT_AIM) \
 	    $(RUN_PNR) eco/repair.tcl)
 
 # ----------------------------------------------------------------------------

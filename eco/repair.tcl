@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(ECO_DIR)/common.tcl
+source $::env(FLOW_DIR)/hold_margin.tcl
 load_eco_stage $::env(INPUT_ODB)
 set_dont_use $::env(DONT_USE)
 set stage_dir $::env(STAGE_DIR)
@@ -27,10 +28,16 @@ puts [format "before repair: setup %.3f ns, hold %.3f ns" [worst_slack -max] [wo
 
 # Repair, route and extract again
 # Only the paths of the revised budgets and of the moved pins are expected
-# to miss; the rounds repair them and route the changed nets.
+# to miss; the rounds repair them and route the changed nets. Hold pads only
+# the ends that miss the base's aims (flow/hold_margin.tcl): without
+# -hold_missed_only the repair would also pad the base's ends that meet
+# them narrowly.
+set macro_clock_pins [aim_macro_hold]
 repair_routed_timing \
     -setup_margin $::env(SETUP_MARGIN) \
-    -hold_margin  $::env(HOLD_MARGIN)
+    -hold_margin  $::env(HOLD_MARGIN) \
+    -hold_args    -hold_missed_only
+release_macro_hold $macro_clock_pins
 puts [format "after repair: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 
 # Fill without decap

@@ -53,5 +53,12 @@ PNR_DONT_USE   := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13
 PLACE_DENSITY  := 0.45
 MAX_TRANSITION := 0.75
 SETUP_MARGIN   := 0.30
-HOLD_MARGIN    := 0.05
+
+# Hold aims of the repair on the extracted routed layout, past the
+# constraints' 0.05 ns hold uncertainty: HOLD_MARGIN at every end, and
+# MACRO_HOLD_MARGIN at the macros' data and address pins
+# (flow/hold_margin.tcl). They cover how much lower the sign-off's
+# parasitics read hold than the flow's single extraction at the fast corner.
+HOLD_MARGIN       := 0.03
+MACRO_HOLD_MARGIN := 0.06
 MACRO_LEAD     := 0.41

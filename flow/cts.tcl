@@ -389,16 +389,19 @@ puts $window [format "%-48s %8s %8.3f" "aclk registers, [llength $delay_cells] r
     [mean_arrival [register_pins aclk]]]
 close $window
 
-# Constraints against the built tree, then repair
+# Constraints against the built tree, then setup repair
 # The macro taps and drivers and the aclk root buffers are kept out of the
-# repair's reach.
+# repair's reach. Hold is repaired on the extracted routed layout (route.tcl):
+# on the placement estimate a hold repair here put 946 delay cells in at
+# release 1.0, most of them on input-port paths that meet hold without them
+# on the extracted layout (LMX design specification, section 13.1).
 set_dont_touch [concat $delay_cells [get_cells macro_clock_*]]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 read_sdc $::env(FLOW_DIR)/phy_margin.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 0.05
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

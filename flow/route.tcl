@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/hold_margin.tcl
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
@@ -26,21 +27,24 @@ set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 global_route -congestion_report_file $stage_dir/congestion_first.rpt -verbose
 
-# Antennas, slew and load, and setup and hold on the global routes
+# Antennas, slew and load, and setup on the global routes
 # Nets that detour round the macros get their buffers here, under the same
 # transition limit as at placement. Setup aims 0.3 ns past the global
 # routes' estimate, which read the refill paths into the two-port macros up
-# to 0.5 ns better than the extracted wires. Hold aims 0.05 ns past it; the
-# repair on the extracted wires after the detailed route settles the rest.
+# to 0.5 ns better than the extracted wires. Hold is left to the repair on
+# the extracted wires below: the estimates here read the clock at the input
+# registers later, and the hold at the macros' data pins better, than the
+# extracted layout does, so no one margin serves both (LMX design
+# specification, section 13.1).
 repair_antennas -ratio_margin 30
 estimate_parasitics -global_routing
 set_max_transition $::env(MAX_TRANSITION) [current_design]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 
 # Global route of the repaired netlist
-# The repair adds about 2,500 buffers. An incremental update would route
+# The repair adds about 750 buffers. An incremental update would route
 # only the nets that changed; a whole new global route lets every net give
 # way again around them, and takes about a second. Its report is the one
 # that the detailed route follows.
@@ -59,14 +63,20 @@ detailed_route \
 check_antennas -report_file $stage_dir/antenna.rpt
 
 # Repair on the extracted wires
-# The global routes' estimate read the hold at the vid1 macros' data pins
-# about 0.14 ns better than the extracted layout: a hold margin of 0.15 ns
-# there left +0.003 ns at the fast corner in sign-off (run r09). This repair
-# extracts the routed layout, mends hold, setup and slew on it, routes the
-# cells that it adds or resizes, lays their fill again and extracts again,
-# and keeps a round only if it gains.
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 \
+# This repair extracts the routed layout, mends hold, setup and slew on it,
+# routes the cells that it adds or resizes, lays their fill again and
+# extracts again, and keeps a round only if it gains. It puts in the hold
+# delay cells of the block, but for the few that setup repair adds before it
+# for ends that it finds failing hold. Hold aims HOLD_MARGIN past the
+# uncertainty, MACRO_HOLD_MARGIN at the macros' pins (flow/config.mk), and
+# only ends that miss their aim are padded: without -hold_missed_only the
+# repair also pads ends that meet it narrowly, as in run r10, where this
+# repair found 13 ends failing and put in 312 delay cells.
+set macro_clock_pins [aim_macro_hold]
+repair_routed_timing -setup_margin 0.05 -hold_margin $::env(HOLD_MARGIN) \
+    -hold_args -hold_missed_only \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
+release_macro_hold $macro_clock_pins
 check_antennas -report_file $stage_dir/antenna.rpt
 save_stage $stage_dir
 
