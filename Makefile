@@ -20,6 +20,7 @@ PLACE_DIR      := $(BUILD)/3_place
 TIMING_DIR     := $(PLACE_DIR)/timing
 CTS_DIR        := $(BUILD)/4_cts
 ROUTE_DIR      := $(BUILD)/5_route
+RECOVER_DIR    := $(BUILD)/5_recover
 FINAL_DIR      := $(BUILD)/6_final
 HANDOFF_DIR    := build/handoff/$(DESIGN)
 
@@ -41,7 +42,7 @@ define timed
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-depths floorplan place timing timing-cts timing-final cts route final handoff bench model early clean versions FORCE
+.PHONY: all synth synth-depths floorplan place timing timing-cts timing-final cts route recover final handoff bench model early clean versions FORCE
 all: timing
 
 # ----------------------------------------------------------------------------
@@ -160,20 +161,28 @@ cell-classes:
 	@echo "base:"; cat $(FINAL_DIR)/cells/hold.rpt
 	@echo "ECO revision:"; cat $(ECO_FINAL_DIR)/cells/hold.rpt
 
-# The report's own test: it must fail on a set of tables with one cut short
-# and on one with a mode's tables missing
+# The report's and the recovery's own tests: the hold cell report must fail
+# on a set of tables with one cut short and on one with a mode's tables
+# missing, and the recovery's report on a layout with a hold miss at the
+# fast corner in shift mode
 HOLD_BROKEN_DIR := $(FINAL_DIR)/cells/broken
 cell-classes-broken:
-	@rm -rf $(HOLD_BROKEN_DIR); mkdir -p $(HOLD_BROKEN_DIR)/cut
+	@rm -rf $(HOLD_BROKEN_DIR); mkdir -p $(HOLD_BROKEN_DIR)/cut $(HOLD_BROKEN_DIR)/miss
 	@test -s $(FINAL_DIR)/cells/hold/func_fast.tsv || { echo "cell-classes-broken: FAIL: run make cell-classes first"; exit 1; }
 	@cp $(call hold_table_files,$(FINAL_DIR)/cells/hold) $(HOLD_BROKEN_DIR)/cut/
+	@cp $(call hold_table_files,$(FINAL_DIR)/cells/hold) $(HOLD_BROKEN_DIR)/miss/
 	python3 tests/hold_table_break.py $(FINAL_DIR)/cells/hold/func_typ.tsv $(HOLD_BROKEN_DIR)/cut/func_typ.tsv cut
+	python3 tests/hold_table_break.py $(FINAL_DIR)/cells/hold/shift_fast.tsv $(HOLD_BROKEN_DIR)/miss/shift_fast.tsv miss
 	! python3 flow/hold_cells.py $(call hold_table_files,$(HOLD_BROKEN_DIR)/cut) > $(HOLD_BROKEN_DIR)/cut.log 2>&1
 	@grep "^hold_cells: FAIL" $(HOLD_BROKEN_DIR)/cut.log
 	! python3 flow/hold_cells.py $(filter $(FINAL_DIR)/cells/hold/func_%,$(call hold_table_files,$(FINAL_DIR)/cells/hold)) \
 	    > $(HOLD_BROKEN_DIR)/mode.log 2>&1
 	@grep "^hold_cells: FAIL: no table for shift_slow, shift_typ, shift_fast" $(HOLD_BROKEN_DIR)/mode.log
-	@echo "cell-classes-broken: PASS: the hold cell report fails on a cut table and on a missing mode"
+	@touch $(HOLD_BROKEN_DIR)/none.txt
+	! python3 flow/recover.py report $(HOLD_BROKEN_DIR)/none.txt $(call hold_table_files,$(FINAL_DIR)/cells/hold) \
+	    -- $(call hold_table_files,$(HOLD_BROKEN_DIR)/miss) > $(HOLD_BROKEN_DIR)/miss.log 2>&1
+	@grep "^recover: FAIL: the recovered layout misses hold -0.010 ns at shift_fast" $(HOLD_BROKEN_DIR)/miss.log
+	@echo "cell-classes-broken: PASS: the hold cell report fails on a cut table and a missing mode, the recovery's report on a hold miss"
 
 $(CTS_DIR)/timing/summary.rpt: $(CTS_DIR)/$(DESIGN).odb flow/timing.tcl $(SDC_FUNC)
 	$(call timed,$(CTS_DIR)/timing,INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb REPORT_DIR=$(CTS_DIR)/timing CLOCK_TREE=1 \
@@ -211,12 +220,44 @@ $(ROUTE_DIR)/$(DESIGN).png: $(ROUTE_DIR)/$(DESIGN).odb flow/image.tcl
 	IMAGE_DEF=$(ROUTE_DIR)/$(DESIGN).def IMAGE_PNG=$@ IMAGE_CONGESTION=1 $(RUN_VIEW) flow/image.tcl > $(ROUTE_DIR)/image.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Hold delay cells recovered on the routed layout
+# ----------------------------------------------------------------------------
+# The hold paths of every hold delay cell are timed at each corner of both
+# modes on the routed layout's extraction (flow/hold_cells.tcl, one session
+# each), the cells whose paths keep the repair's aims without them
+# everywhere are removed, the changed nets are routed again and any hold
+# miss is mended on the extracted wires (flow/recover.tcl), and the result
+# is timed again.
+# report.txt gives the counts and slacks; the stage fails if the recovered
+# layout misses hold or setup at any corner in either mode.
+recover: $(RECOVER_DIR)/$(DESIGN).odb
+
+$(RECOVER_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).spef $(SDC_FUNC) $(SDC_SHIFT) flow/common.tcl \
+	             flow/phy_margin.sdc flow/hold_margin.tcl flow/hold_cells.tcl flow/hold_cells.py flow/recover.py \
+	             flow/recover.tcl,$(PNR_DONT_USE) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) \
+	             $(RCX_RULES))
+
+$(RECOVER_DIR)/$(DESIGN).odb: $(RECOVER_DIR)/inputs.md5
+	rm -rf $(RECOVER_DIR)/before $(RECOVER_DIR)/after
+	$(call hold_tables,$(ROUTE_DIR)/$(DESIGN).odb,$(ROUTE_DIR)/$(DESIGN).spef,$(RECOVER_DIR)/before)
+	python3 flow/recover.py choose $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(call hold_table_files,$(RECOVER_DIR)/before) \
+	    > $(RECOVER_DIR)/remove.txt
+	$(call timed,$(RECOVER_DIR),INPUT_ODB=$(ROUTE_DIR)/$(DESIGN).odb STAGE_DIR=$(RECOVER_DIR) REMOVE=$(RECOVER_DIR)/remove.txt \
+	    "DONT_USE=$(PNR_DONT_USE)" HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) \
+	    $(RUN_PNR) flow/recover.tcl)
+	$(call hold_tables,$@,$(RECOVER_DIR)/$(DESIGN).spef,$(RECOVER_DIR)/after)
+	python3 flow/recover.py report $(RECOVER_DIR)/remove.txt $(call hold_table_files,$(RECOVER_DIR)/before) \
+	    -- $(call hold_table_files,$(RECOVER_DIR)/after) > $(RECOVER_DIR)/report.txt || { cat $(RECOVER_DIR)/report.txt; exit 1; }
+	@cat $(RECOVER_DIR)/report.txt
+
+# ----------------------------------------------------------------------------
 # 6. Final DEF, netlist and GDS
 # ----------------------------------------------------------------------------
 final: $(FINAL_DIR)/$(DESIGN).gds $(ROUTE_DIR)/$(DESIGN).png
 
-$(FINAL_DIR)/$(DESIGN).def: $(ROUTE_DIR)/$(DESIGN).odb flow/final.tcl flow/common.tcl flow/phy_margin.sdc
-	$(call timed,$(FINAL_DIR),INPUT_ODB=$(ROUTE_DIR)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) $(RUN_PNR) flow/final.tcl)
+$(FINAL_DIR)/$(DESIGN).def: $(RECOVER_DIR)/$(DESIGN).odb flow/final.tcl flow/common.tcl flow/phy_margin.sdc
+	$(call timed,$(FINAL_DIR),INPUT_ODB=$(RECOVER_DIR)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) $(RUN_PNR) flow/final.tcl)
 	@cat $(FINAL_DIR)/timing/summary.rpt $(FINAL_DIR)/timing/phy.rpt
 
 # The kit's cell and macro GDS are merged in by KLayout, with a run-time

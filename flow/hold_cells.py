@@ -102,12 +102,14 @@ def worst_without(tables, cell):
     return path.without, scene
 
 
-def spare_cells(tables):
-    """Cells whose paths meet hold without them at every scene"""
+def spare_cells(tables, margin=0.0, macro_margin=None):
+    """Cells whose paths keep margin without them at every scene, or macro_margin where a path ends at a macro"""
     spare = []
     for cell in tables[SCENES[0]].paths:
         value, _ = worst_without(tables, cell)
-        if value is not None and value >= 0.0:
+        at_macro = any(tables[scene].paths[cell].end_class.startswith("macro ") for scene in SCENES)
+        aim = macro_margin if macro_margin is not None and at_macro else margin
+        if value is not None and value >= aim:
             spare.append(cell)
     return spare
 
