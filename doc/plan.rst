@@ -438,9 +438,10 @@ between them. The clock tree stage builds them in the four steps below.
    mean arrival at the ``clk`` registers. The two ports can then be driven
    with coincident edges.
 
-The macro chains and the ``aclk`` root buffers are kept out of the timing
-repair that follows, which works on the built trees with a hold margin of
-0.05 ns. The stage writes the lead of every macro in a report.
+The macro chains and the ``aclk`` root buffers are kept out of the setup
+repair that follows, which works on the built trees. Hold is repaired later,
+on the extracted routed layout (section 10.5). The stage writes the lead of
+every macro in a report.
 
 The early clock adds its lead to the SRAM read path and takes it from the
 hold requirement at the address and data pins. The refill enable path, from
@@ -770,10 +771,17 @@ listed below.
    global routes             one before repair, a    the repair after the first global route adds
                              whole new one after     about 2,500 buffers, and a new route lets every
                                                      net give way round them; it takes about a second
-   repair margins on the     setup 0.3 ns, hold      the global routes read the refill paths up to
-   global routes             0.05 ns                 0.5 ns better than the extracted wires
-   repair on the extracted   setup and hold 0.05 ns  the global routes read some macro-pin hold paths
-   routed layout                                     0.14 ns better than the extracted wires
+   repair margins on the     setup 0.3 ns, no hold   the global routes read the refill paths up to
+   global routes             repair                  0.5 ns better than the extracted wires; their
+                                                     hold reads err both ways (section 13.1)
+   repair on the extracted   setup 0.05 ns; hold     the sign-off's parasitics read hold up to 0.022 ns
+   routed layout             0.03 ns, 0.06 ns at     lower than the flow's extraction at the fast
+                             the macros' pins, and   corner on register and port ends, up to 0.056 ns
+                             only at ends that miss  at the macros' pins (make final at commit
+                             it                      4c42bfe and the sign-off's slack run on it)
+   recovery of hold delay    cells whose paths keep  every corner of both modes, on the routed
+   cells                     the repair's aims       layout's extraction (``make recover``)
+                             without them
    ========================  ======================  ==================================================
 
 Over the macros only Metal5 is free for signals, so every wire between the
@@ -1127,29 +1135,48 @@ Three classes over 1,000 cells come from the layout and not from the RTL.
   903 nets over the limit and put 3,403 buffers on 2,271 nets, and setup
   repair then rebuffered the long paths (placement log of run r10). The
   count follows from the die size and the transition limit.
-- Hold delay cells (2,515, 24,700 um² or 3.6% of the cell area).
-  ``make cell-classes`` also times the worst hold path through each of them
-  at the fast corner on the extracted layout (``flow/hold_cells.tcl``).
-  1,020 sit on the macros' ``A_DIN`` and ``A_ADDR`` paths, which need
-  0.39 ns and 0.32 ns of hold at that corner. These are the planned hold
-  cells, and 800 of them are still needed. The others sit on paths from the
-  input ports to the input registers (1,282), between neighbouring
-  flip-flops (145, most of them scan paths) and to output ports (68), and
-  every one of those paths meets hold without its delay cells on the
-  extracted layout. In all, the paths of 1,715 of the 2,515 cells meet hold
-  at the fast corner without them. They were put in by the hold repairs
-  after the clock trees (946 cells) and at global route (1,255 cells), on
-  wire estimates. On the path from ``vid3_tdata[32]``, for example, a
-  global route of the clock tree stage's database of run r10, timed at the
-  fast corner outside the flow, puts the input register's clock 0.158 ns
-  after that of the register to which the port budgets refer, against
-  0.095 ns on the extracted final layout, and the repair aims 0.05 ns past
-  the 0.05 ns hold uncertainty. The class is therefore out of proportion to its cause. It
-  would shrink if the hold repair of the port paths were left to the repair
-  on the extracted routes, or if an area recovery removed the delay cells
-  whose paths meet hold without them at both corners and timed the layout
-  again. That recovery is left to a later revision: the cells cost area
-  but no timing, and the layout is signed off with them.
+- Hold delay cells (2,515, 24,700 um² or 3.6% of the cell area, run r10).
+  ``make cell-classes`` times the worst hold path through each of them at
+  every corner (slow, typical, fast) of both modes on the extracted layout
+  (``flow/hold_cells.tcl``); the kit's extraction rules hold one process
+  corner, so every corner reads the one extraction with its own libraries.
+  In run r10, 1,020 sat on the macros' ``A_DIN`` and ``A_ADDR`` paths,
+  which need 0.39 ns and 0.32 ns of hold at the fast corner. These are the
+  planned hold cells. The others sat on paths from the input ports to the
+  input registers (1,282), between neighbouring flip-flops (145, most of
+  them scan paths) and to output ports (68). The paths of 1,679 of the 2,515
+  cells meet hold without them at every corner in both modes (``make
+  cell-classes`` at commit e8093cd on run r10's final databases; 1,715 at
+  the fast corner alone). They were put in by the hold repairs after the
+  clock trees (946 cells) and at global route (1,255 cells), on wire
+  estimates. On the path from ``vid3_tdata[32]``, for example, a global
+  route of the clock tree stage's database of run r10, timed at the fast
+  corner outside the flow, puts the input register's clock 0.158 ns after
+  that of the register to which the port budgets refer, against 0.095 ns on
+  the extracted final layout, and the repair aimed 0.05 ns past the 0.05 ns
+  hold uncertainty.
+
+  Since commit 9ae8f89 hold is repaired on the extracted routed layout
+  alone, and only at ends that miss the repair's aim (section 10.5); a
+  recovery stage after routing (``make recover``, since commit 4c42bfe)
+  removes the cells whose paths keep that aim without them at every corner
+  of both modes, routes the changed nets again and mends any hold miss on
+  the extracted wires. The build of ``make final`` and ``make eco`` at
+  commit 4c42bfe holds 653 hold delay cells in each revision, counted in
+  the stages' DEF: 19 after the clock trees and 19 more at global route,
+  which setup repair adds at ends that it finds failing hold, 621 from the
+  repair on the extracted layout, less the 9 that the recovery removed and
+  with the 3 that its repair added. 611 sit on ``A_DIN`` paths, 30 on
+  ``A_ADDR`` paths and 12 on input-port paths; 68 of them (37, 19 and 12)
+  are spare, their paths meeting hold without them at every corner in both
+  modes; all but 4 of these would fall short of the repair's aim without
+  them. The placed cells fall to
+  39,044. The sign-off command's slack check on that build gives, in both
+  modes, hold slack of +0.021 ns at the fast corner, +0.079 ns at the
+  typical and +0.180 ns at the slow one, and setup slack of +0.523 ns at the
+  slow corner (+0.569 ns in run r10, on the same SRAM read path, whose
+  output wire now has a slower edge); the ECO revision gives +0.021 ns and
+  +0.523 ns, with 76 instances moved and none added or resized.
 - Clock tree buffers and macro clock taps (1,231). The kit's fanout limit
   of 8 binds the trees, so the 5,385 flip-flops and 44 clock gates need at
   least 680 leaf buffers and the levels above them, and the twelve macro

@@ -54,11 +54,20 @@ PLACE_DENSITY  := 0.45
 MAX_TRANSITION := 0.75
 SETUP_MARGIN   := 0.30
 
-# Hold aims of the repair on the extracted routed layout, past the
-# constraints' 0.05 ns hold uncertainty: HOLD_MARGIN at every end, and
-# MACRO_HOLD_MARGIN at the macros' data and address pins
-# (flow/hold_margin.tcl). They cover how much lower the sign-off's
-# parasitics read hold than the flow's single extraction at the fast corner.
+# Hold aims of the repair on the extracted routed layout (route.tcl, and
+# the recovery stage's mending), past the constraints' 0.05 ns hold
+# uncertainty: HOLD_MARGIN at every end, and MACRO_HOLD_MARGIN at the
+# macros' data and address pins (flow/hold_margin.tcl). Every corner of the
+# flow reads one extraction, with nominal wire capacitance and the via
+# resistances that setRC.tcl sets; the sign-off extracts its fast corner
+# with 0.88 of that capacitance and the kit's via resistances, and reads
+# hold lower there. The build of make final at commit 4c42bfe, timed at each
+# corner once on the flow's SPEF and once on the SPEF of the sign-off's
+# slack run of it: of the hold ends under 0.1 ns on the flow's extraction at
+# the fast corner, register and port ends read at most 0.022 ns lower in
+# the sign-off's, the macros' pins at most 0.051 ns lower (0.056 ns on ends
+# under 0.2 ns). That run's worst hold was +0.021 ns, at the fast corner on
+# an input-port path, where the flow's tables read +0.035 ns.
 HOLD_MARGIN       := 0.03
 MACRO_HOLD_MARGIN := 0.06
 MACRO_LEAD     := 0.41

@@ -391,10 +391,11 @@ close $window
 
 # Constraints against the built tree, then setup repair
 # The macro taps and drivers and the aclk root buffers are kept out of the
-# repair's reach. Hold is repaired on the extracted routed layout (route.tcl):
-# on the placement estimate a hold repair here put 946 delay cells in at
-# release 1.0, most of them on input-port paths that meet hold without them
-# on the extracted layout (LMX design specification, section 13.1).
+# repair's reach. Hold is repaired on the extracted routed layout
+# (route.tcl). In run r10 the hold repairs on wire estimates, here (946
+# delay cells) and at global route (1,255), put in at least 1,367 of the
+# 1,679 cells whose paths meet hold without them at every corner of the
+# extracted layout (LMX design specification, section 13.1).
 set_dont_touch [concat $delay_cells [get_cells macro_clock_*]]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

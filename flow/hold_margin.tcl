@@ -5,9 +5,10 @@
 # every end. At the macros' data and address pins they aim MACRO_HOLD_MARGIN
 # instead: at the fast corner the sign-off's parasitics read those ends
 # further below the flow's extraction than any other (flow/config.mk gives
-# the figures). The extra aim is a hold uncertainty on the macros' A_CLK and
-# B_CLK pins, which stands for the clock's own there while it is set. It is
-# for repair sessions alone and is taken off before any report.
+# the figures and the run). The extra aim is a hold uncertainty on the
+# macros' A_CLK and B_CLK pins, which stands for the clock's own there while
+# it is set. It is for repair sessions alone and is taken off before any
+# report.
 
 proc macro_clock_pins {} {
     return [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "lib_pin_name =~ ?_CLK"]

@@ -98,7 +98,7 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 |---|---|
 | `make ci` | the test command: bench, the sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the placed-database check, the early constraint check, equivalence of the placed netlist and the floorplan and scan target check; ends with `N passed, N failed` |
 | `make bench` | the ten bench runs in Verilator (`tb/run_bench.sh simulator` for the event-driven simulator) |
-| `make final` | synthesis, floorplan, grid, scan, placement, clock trees, routing and GDS into `build/lmx/` |
+| `make final` | synthesis, floorplan, grid, scan, placement, clock trees, routing, recovery of hold delay cells (`make recover`, `build/lmx/5_recover/report.txt`) and GDS into `build/lmx/` |
 | `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC by mode into `build/handoff/lmx/` |
 | `make eco`, `make eco-handoff` | the ECO revision on the base's routed database, and its hand-off views |
 | `make handoff-read`, `make eco-handoff-read` | each revision's hand-off views read as the top level reads them: LEF and pin order against the routed DEF in OpenROAD, the Liberty models against the netlist and against each other in OpenSTA, each mode's SDC with the netlist and each corner's SPEF in OpenSTA, the GDS in KLayout; `make handoff-read-broken` runs the reader on faulty copies |
