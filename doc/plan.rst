@@ -778,7 +778,7 @@ listed below.
    routed layout             0.03 ns, 0.06 ns at     lower than the flow's extraction at the fast
                              the macros' pins, and   corner on register and port ends, up to 0.056 ns
                              only at ends that miss  at the macros' pins (make final at commit
-                             it                      4c42bfe and the sign-off's slack run on it)
+                             it                      780b3cb and the sign-off's slack run on it)
    recovery of hold delay    cells whose paths keep  every corner of both modes, on the routed
    cells                     the repair's aims       layout's extraction (``make recover``)
                              without them
@@ -1146,7 +1146,7 @@ Three classes over 1,000 cells come from the layout and not from the RTL.
   input registers (1,282), between neighbouring flip-flops (145, most of
   them scan paths) and to output ports (68). The paths of 1,679 of the 2,515
   cells meet hold without them at every corner in both modes (``make
-  cell-classes`` at commit e8093cd on run r10's final databases; 1,715 at
+  cell-classes`` at commit 8895335 on run r10's final databases; 1,715 at
   the fast corner alone). They were put in by the hold repairs after the
   clock trees (946 cells) and at global route (1,255 cells), on wire
   estimates. On the path from ``vid3_tdata[32]``, for example, a global
@@ -1156,13 +1156,13 @@ Three classes over 1,000 cells come from the layout and not from the RTL.
   the extracted final layout, and the repair aimed 0.05 ns past the 0.05 ns
   hold uncertainty.
 
-  Since commit 9ae8f89 hold is repaired on the extracted routed layout
+  Since commit abe20d4 hold is repaired on the extracted routed layout
   alone, and only at ends that miss the repair's aim (section 10.5); a
-  recovery stage after routing (``make recover``, since commit 4c42bfe)
+  recovery stage after routing (``make recover``, since commit 780b3cb)
   removes the cells whose paths keep that aim without them at every corner
   of both modes, routes the changed nets again and mends any hold miss on
   the extracted wires. The build of ``make final`` and ``make eco`` at
-  commit 4c42bfe holds 653 hold delay cells in each revision, counted in
+  commit 780b3cb holds 653 hold delay cells in each revision, counted in
   the stages' DEF: 19 after the clock trees and 19 more at global route,
   which setup repair adds at ends that it finds failing hold, 621 from the
   repair on the extracted layout, less the 9 that the recovery removed and

@@ -61,7 +61,7 @@ SETUP_MARGIN   := 0.30
 # flow reads one extraction, with nominal wire capacitance and the via
 # resistances that setRC.tcl sets; the sign-off extracts its fast corner
 # with 0.88 of that capacitance and the kit's via resistances, and reads
-# hold lower there. The build of make final at commit 4c42bfe, timed at each
+# hold lower there. The build of make final at commit 780b3cb, timed at each
 # corner once on the flow's SPEF and once on the SPEF of the sign-off's
 # slack run of it: of the hold ends under 0.1 ns on the flow's extraction at
 # the fast corner, register and port ends read at most 0.022 ns lower in
