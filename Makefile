@@ -184,6 +184,34 @@ cell-classes-broken:
 	@grep "^recover: FAIL: the recovered layout misses hold -0.010 ns at shift_fast" $(HOLD_BROKEN_DIR)/miss.log
 	@echo "cell-classes-broken: PASS: the hold cell report fails on a cut table and a missing mode, the recovery's report on a hold miss"
 
+# Repair buffers of the final database by the net that each serves: reset
+# and scan-enable trees, ports, SRAM pins and the datapath of each unit, with
+# count, area, loads, distance, slack and slew of each class. The broken
+# target shows the count failing on figures with a repair cell left out and
+# on figures with a line that cannot be read.
+.PHONY: repair-classes repair-classes-broken
+REPAIR_DIR  ?= $(FINAL_DIR)/repair
+repair_classes = python3 flow/repair_classes.py $(FINAL_DIR)/$(DESIGN).def $(1) $(CELL_LEF) $(MACRO_LEFS)
+
+repair-classes:
+	@mkdir -p $(REPAIR_DIR)
+	env INPUT_ODB=$(FINAL_DIR)/$(DESIGN).odb SPEF=$(FINAL_DIR)/$(DESIGN).slow.spef FIGURES=$(REPAIR_DIR)/figures.tsv \
+	    FAST_LIBS= $(RUN_PNR) flow/repair_nets.tcl > $(REPAIR_DIR)/figures.log 2>&1 || { tail -5 $(REPAIR_DIR)/figures.log; exit 1; }
+	$(call repair_classes,$(REPAIR_DIR)/figures.tsv) > $(REPAIR_DIR)/classes.txt
+	@cat $(REPAIR_DIR)/classes.txt
+
+repair-classes-broken:
+	@mkdir -p $(REPAIR_DIR)/broken
+	@test -s $(REPAIR_DIR)/figures.tsv || { echo "repair-classes-broken: run make repair-classes first"; exit 1; }
+	head -n -1 $(REPAIR_DIR)/figures.tsv > $(REPAIR_DIR)/broken/missing.tsv
+	sed '2s/\t[^\t]*$$/\tnone/' $(REPAIR_DIR)/figures.tsv > $(REPAIR_DIR)/broken/unread.tsv
+	@for copy in missing unread; do \
+	    if $(call repair_classes,$(REPAIR_DIR)/broken/$$copy.tsv) > $(REPAIR_DIR)/broken/$$copy.txt 2>&1; then \
+	        echo "repair-classes-broken: $$copy passed"; exit 1; \
+	    fi; \
+	    echo "$$copy: $$(tail -1 $(REPAIR_DIR)/broken/$$copy.txt)"; \
+	done
+
 $(CTS_DIR)/timing/summary.rpt: $(CTS_DIR)/$(DESIGN).odb flow/timing.tcl $(SDC_FUNC)
 	$(call timed,$(CTS_DIR)/timing,INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb REPORT_DIR=$(CTS_DIR)/timing CLOCK_TREE=1 \
 	    $(RUN_PNR) flow/timing.tcl)
