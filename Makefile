@@ -212,6 +212,17 @@ repair-classes-broken:
 	    echo "$$copy: $$(tail -1 $(REPAIR_DIR)/broken/$$copy.txt)"; \
 	done
 
+# Growth of the slews from placement estimates to an extraction of the final
+# database, by default the sign-off's at the slow corner; MAX_TRANSITION is
+# set from it
+.PHONY: slew-growth
+GROWTH_SPEF ?= build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+slew-growth:
+	@mkdir -p $(REPAIR_DIR)
+	env INPUT_ODB=$(FINAL_DIR)/$(DESIGN).odb SPEF=$(GROWTH_SPEF) REPORT=$(REPAIR_DIR)/slew_growth.rpt \
+	    FAST_LIBS= $(RUN_PNR) flow/slew_growth.tcl > $(REPAIR_DIR)/slew_growth.log 2>&1 || { tail -5 $(REPAIR_DIR)/slew_growth.log; exit 1; }
+	@cat $(REPAIR_DIR)/slew_growth.rpt
+
 $(CTS_DIR)/timing/summary.rpt: $(CTS_DIR)/$(DESIGN).odb flow/timing.tcl $(SDC_FUNC)
 	$(call timed,$(CTS_DIR)/timing,INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb REPORT_DIR=$(CTS_DIR)/timing CLOCK_TREE=1 \
 	    $(RUN_PNR) flow/timing.tcl)

@@ -51,7 +51,9 @@ SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_dl[hl]* sg13g2_ebufn_* sg13g2
 # ----------------------------------------------------------------------------
 PNR_DONT_USE   := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
 PLACE_DENSITY  := 0.45
-MAX_TRANSITION := 0.75
+# The kit's 2.5 ns over the largest growth of a slew from its placement
+# estimate to the sign-off's extraction, 1.64 (flow/place.tcl)
+MAX_TRANSITION := 1.5
 SETUP_MARGIN   := 0.30
 
 # Hold aims of the repair on the extracted routed layout (route.tcl, and

@@ -19,10 +19,15 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/tie_share.tcl
 
 # Port buffers and electrical repair
-# The kit's own transition limit of 2.5 ns lets repair leave long wires on
-# weak gates; the flow holds every net to 0.75 ns at the slow corner, about a
-# tenth of the clock period. The scan enable gets its buffer tree here, from
-# the fan-out limit of 8.
+# The sign-off's electrical check holds every pin to its Liberty limit, 2.5 ns
+# at the cells' inputs and 0.595 ns at the macros' inputs; the constraints
+# set none of their own. MAX_TRANSITION is the flow's limit on placement
+# estimates, with the margin that routing takes: on the netlist of release
+# 1.0 the sign-off's extraction at the slow corner gave slews up to 1.64
+# times their placement estimates, and 2.5 ns / 1.64 is 1.5 ns. At 0.75 ns,
+# half of that, repair buffered nets that met both the kit's limit and setup
+# (LMX design specification, section 13.2). The scan enable gets its buffer
+# tree here, from the fan-out limit of 8.
 set_max_transition $::env(MAX_TRANSITION) [current_design]
 estimate_parasitics -placement
 buffer_ports
