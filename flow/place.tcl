@@ -18,6 +18,9 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # Shared tie cells at the macro pins
 source $::env(FLOW_DIR)/tie_share.tcl
 
+# Balanced buffer tree on the scan-enable net, kept from repair
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+
 # Port buffers and electrical repair
 # The sign-off's electrical check holds every pin to its Liberty limit, 2.5 ns
 # at the cells' inputs and 0.595 ns at the macros' inputs; the constraints
@@ -26,8 +29,7 @@ source $::env(FLOW_DIR)/tie_share.tcl
 # 1.0 the sign-off's extraction at the slow corner gave slews up to 1.64
 # times their placement estimates, and 2.5 ns / 1.64 is 1.5 ns. At 0.75 ns,
 # half of that, repair buffered nets that met both the kit's limit and setup
-# (LMX design specification, section 13.2). The scan enable gets its buffer
-# tree here, from the fan-out limit of 8.
+# (LMX design specification, section 13.2).
 set_max_transition $::env(MAX_TRANSITION) [current_design]
 estimate_parasitics -placement
 buffer_ports

@@ -9,7 +9,8 @@
 #
 # A repair cell is a cell named by the repair step that made it (rebuffer,
 # load_slew, fanout, max_cap, remap and the like; flow/cell_classes.py
-# counts the same cells). Each buffer or inverter among them belongs to one
+# counts the same cells), or a buffer of the scan-enable tree that the
+# placement stage builds (flow/scan_enable_tree.tcl). Each buffer or inverter among them belongs to one
 # buffer tree: the chain of buffers, inverters and delay cells between one
 # driver (a gate, flip-flop, macro output, tie cell or input port) and the
 # pins that it serves (gate and flip-flop inputs, macro inputs, output
@@ -43,9 +44,10 @@ import re
 import statistics
 import sys
 
-STEP = r"(rebuffer|load_slew|fanout|max_cap|max_length|split|wire|clone|remap)\d+$"
+STEP = r"(rebuffer|load_slew|fanout|max_cap|max_length|split|wire|clone|remap)\d+$|(scan_enable_tree)_\d+_\d+$"
 REPAIR = re.compile(STEP)
-PASS_THROUGH = re.compile(r"(rebuffer|load_slew|fanout|max_cap|max_length|split|wire|clone|input|output|hold)\d+$")
+PASS_THROUGH = re.compile(r"(rebuffer|load_slew|fanout|max_cap|max_length|split|wire|clone|input|output|hold)\d+$"
+                          r"|scan_enable_tree_\d+_\d+$")
 BUFFER_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 
 # Units of section 3, by the hierarchy in an instance name
@@ -374,7 +376,7 @@ def main():
         entry["area"] += sum(areas[cells[name][0]] for name in members)
         for name in members:
             match = REPAIR.match(name)
-            entry["steps"][match.group(1)] += 1
+            entry["steps"][match.group(1) or match.group(2)] += 1
         entry["sinks"].append(len(sinks))
         if len(sinks) > FANOUT:
             entry["wide"] += len(members)

@@ -15,7 +15,7 @@ load_stage $::env(INPUT_ODB)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-set pattern {^(rebuffer|load_slew|fanout|max_cap|max_length|split|wire|clone|remap)\d+$}
+set pattern {^(rebuffer|load_slew|fanout|max_cap|max_length|split|wire|clone|remap)\d+$|^scan_enable_tree_\d+_\d+$}
 set figures [open $::env(FIGURES) w]
 puts $figures [join {cell master slack_ns input_slew_ns output_slew_ns load_pf} "\t"]
 set count 0
