@@ -498,7 +498,8 @@ flip-flops are stitched by location into eight chains. Chain k runs from
 flip-flops, balanced in length, and chain 7 holds the ``aclk`` flip-flops
 alone. No chain ends on the first stage of a synchronizer. ``scan_en``
 reaches every scan enable and every clock gate's test enable through a
-buffer tree. ``scan_out`` is tied low in the RTL until the chains are
+balanced tree of 777 buffers in 4 levels, which the placement stage builds
+and keeps from repair (section 13.2). ``scan_out`` is tied low in the RTL until the chains are
 stitched.
 
 10. Floorplan
@@ -760,9 +761,10 @@ listed below.
    placement density         0.45                    the cells fill about 30% of the core outside the
                                                      macros, and spreading them leaves tracks for the
                                                      wires between the bands
-   transition limit          0.75 ns                 about a tenth of the period, on every net, since
-                                                     the kit's 2.5 ns lets repair leave long wires on
-                                                     weak gates
+   transition limit          1.5 ns                  the kit's 2.5 ns, which the sign-off's electrical
+                                                     check holds, over 1.64, the largest growth of a
+                                                     slew from its placement estimate to the
+                                                     sign-off's extraction (section 13.2)
    signal routing layers     Metal2 to Metal5        Metal1 is left to the cells and the rails
    global-route adjustments  0.25, 0.20, 0.10 and    tracks held back for pin access and detailed
                              0.10 on Metal2 to       routing, most on Metal2, which the cells' pins
@@ -1134,7 +1136,8 @@ Three classes over 1,000 cells come from the layout and not from the RTL.
   placement, against the 0.75 ns transition limit at the slow corner, found
   903 nets over the limit and put 3,403 buffers on 2,271 nets, and setup
   repair then rebuffered the long paths (placement log of run r10). The
-  count follows from the die size and the transition limit.
+  count follows from the die size and the transition limit. Section 13.2
+  breaks the class down by the nets that its cells serve.
 - Hold delay cells (2,515, 24,700 um² or 3.6% of the cell area, run r10).
   ``make cell-classes`` times the worst hold path through each of them at
   every corner (slow, typical, fast) of both modes on the extracted layout
@@ -1181,6 +1184,469 @@ Three classes over 1,000 cells come from the layout and not from the RTL.
   of 8 binds the trees, so the 5,385 flip-flops and 44 clock gates need at
   least 680 leaf buffers and the levels above them, and the twelve macro
   tap chains take 53 ``sg13g2_buf_16``. The count is in proportion.
+
+13.2 Repair buffers by net class
+--------------------------------
+
+``make repair-classes`` sorts the repair buffers and inverters of a final
+database by the net that each serves. ``flow/repair_nets.tcl`` times every
+repair cell at the slow corner on the extracted parasitics, and
+``flow/repair_classes.py`` follows each buffer tree from its driver to the
+pins that it serves, through port buffers and hold delay cells. A tree whose
+loads are mostly reset pins, or mostly scan-enable pins, belongs to the
+reset or scan-enable trees; otherwise a tree driven by an input port, or
+serving an output port, belongs to the ports, one that serves a macro pin to
+the SRAM class of that pin, and the rest to the datapath of the driver's
+unit (section 3). Synthesis flattens the netlist, so a gate takes the unit
+of most of the pins that it drives. The table below is the count on the
+final database of run r10 (commit 43e7995), made at commit 0fd49c1. Loads
+and span are medians over the class's nets of the pins that each serves and
+of the longest distance from its driver to one of them; slack is the worst
+setup slack through the class's cells.
+
+.. list-table:: Repair cells by net class, base, run r10
+   :header-rows: 1
+   :widths: 30 8 8 10 10 8 8 8 10
+
+   * - class
+     - nets
+     - cells
+     - area um²
+     - on nets of over 8 loads
+     - loads
+     - span um
+     - max span um
+     - slack ns
+   * - reset trees
+     - 3
+     - 1,256
+     - 11,316
+     - 1,255
+     - 396
+     - 1,230
+     - 2,605
+     - +0.979
+   * - scan-enable tree
+     - 1
+     - 1,012
+     - 6,953
+     - 1,012
+     - 5,430
+     - 2,651
+     - 2,651
+     - not timed
+   * - scan chains
+     - 4
+     - 4
+     - 29
+     - 0
+     - 1
+     - 889
+     - 1,240
+     - +2.256
+   * - input ports
+     - 7
+     - 16
+     - 240
+     - 0
+     - 3
+     - 1,534
+     - 1,818
+     - +1.239
+   * - output ports
+     - 11
+     - 13
+     - 93
+     - 2
+     - 3
+     - 630
+     - 1,303
+     - +2.510
+   * - SRAM data out
+     - 83
+     - 83
+     - 1,029
+     - 0
+     - 6
+     - 718
+     - 1,191
+     - +0.611
+   * - SRAM address
+     - 80
+     - 111
+     - 1,072
+     - 0
+     - 1
+     - 559
+     - 699
+     - +1.013
+   * - SRAM data in
+     - 66
+     - 191
+     - 1,537
+     - 0
+     - 1
+     - 352
+     - 621
+     - +1.116
+   * - SRAM controls
+     - 14
+     - 20
+     - 247
+     - 7
+     - 4
+     - 558
+     - 781
+     - +1.055
+   * - datapath, ``lmx_secded_enc``
+     - 286
+     - 828
+     - 5,911
+     - 478
+     - 5
+     - 458
+     - 1,388
+     - +1.010
+   * - datapath, ``lmx_seg``
+     - 561
+     - 713
+     - 4,926
+     - 159
+     - 8
+     - 138
+     - 894
+     - +0.841
+   * - datapath, ``lmx_axil``, ``lmx_regs``
+     - 355
+     - 695
+     - 4,799
+     - 443
+     - 7
+     - 291
+     - 1,719
+     - +0.747
+   * - datapath, ``lmx_in_skid``
+     - 391
+     - 689
+     - 4,915
+     - 428
+     - 8
+     - 286
+     - 1,036
+     - +0.848
+   * - datapath, ``lmx_prefetch``
+     - 472
+     - 610
+     - 5,766
+     - 67
+     - 2
+     - 854
+     - 1,971
+     - +0.623
+   * - datapath, ``lmx_queue_sp``
+     - 96
+     - 511
+     - 3,382
+     - 432
+     - 5
+     - 272
+     - 982
+     - +0.901
+   * - datapath, ``lmx_head``
+     - 221
+     - 511
+     - 3,910
+     - 319
+     - 3
+     - 201
+     - 1,671
+     - +0.730
+   * - datapath, ``lmx_sched``
+     - 156
+     - 228
+     - 1,533
+     - 119
+     - 7
+     - 89
+     - 867
+     - +0.711
+   * - datapath, ``lmx_queue_tp``
+     - 41
+     - 94
+     - 664
+     - 55
+     - 7
+     - 163
+     - 1,009
+     - +0.747
+   * - datapath, ``lmx`` top level
+     - 31
+     - 58
+     - 463
+     - 23
+     - 3
+     - 293
+     - 1,263
+     - +0.441
+   * - datapath, reset synchronizers
+     - 1
+     - 1
+     - 7
+     - 0
+     - 2
+     - 353
+     - 353
+     - +13.009
+   * - repair cells
+     - 2,880
+     - 7,644
+     - 58,792
+     - 4,799
+     -
+     -
+     -
+     -
+
+No repair cell lies on a net whose worst setup slack is under 0.44 ns, and
+1,862 of the 4,685 rebuffering cells have more than 3 ns of setup slack
+through them. The cells are there for the electrical limits, the kit's
+fan-out limit of 8 and the flow's transition limit, more than for setup.
+The causes of the classes of over 500 cells, read from the same run, are
+these.
+
+- Reset trees (1,256). Two nets, from the two reset synchronizers' test-mode
+  selects, reach 4,985 and 396 reset pins over spans of up to 2.6 mm. The
+  fan-out limit needs at least 771 buffers (714 and 57 in balanced trees).
+  The rest are the repair's cure for coupling noise on nets ahead of reset
+  pins (RSZ-9970 found 122 nets ahead of reset pins or into macros at
+  placement): it cuts the long upper levels into chains, up to 33 levels
+  deep. Worst recovery slack +0.835 ns in the sign-off of run r10.
+- Scan-enable tree (1,012). One net from ``scan_en`` to 5,429 scan-enable
+  pins. The fan-out limit needs 777 buffers in 4 levels; repair made up to
+  20 levels of mostly ``sg13g2_buf_1`` and ``sg13g2_inv_1``, though the net
+  is constant in the functional mode and timed only at 25 MHz in the shift
+  mode.
+- ``lmx_secded_enc`` (828). The plan puts the write register under the
+  data pins of its pair of macros, 784 um wide (section 10.2), and the
+  encoder's nets reach along the channel: median span 458 um, up to
+  1.4 mm. 478 cells lie on nets of over 8 loads, the largest being the
+  selects that load the write register, with 106 to 130 loads each. Slack
+  +1.0 ns or more: the transition limit and the fan-out limit set the
+  count.
+- ``lmx_seg`` (713). Short nets (median 138 um) at the fan-out limit
+  (median 8 loads): the selects of the compaction multiplexers. Slack
+  +0.84 ns or more.
+- ``lmx_axil``, ``lmx_regs`` (695). The write enables (up to 396 loads) and
+  the write data bits (33 to 39 loads each) reach the registers of the map,
+  443 cells on nets of over 8 loads, and the register file's outputs run to
+  the scheduler (266 loads) and the two-port queue (156) over up to 1.7 mm.
+- ``lmx_in_skid`` (689). The input registers in the west strip drive the
+  segmenters at the channels' west ends (2,705 of their 4,075 loads), over
+  a median 286 um, and the select between the held and the spare beat
+  reaches every bit of the beat (up to 149 loads; 428 cells on nets of over
+  8 loads).
+- ``lmx_prefetch`` (610). Two-pin nets (median 2 loads) over a median
+  854 um, up to 2.0 mm: the head path from the prefetch entries to the head
+  at the east edge (374 loads) and the scheduler (110). Worst slack
+  +0.623 ns; 307 rebuffering and 66 remapped cells are setup repair's.
+- ``lmx_queue_sp`` (511). Each queue's read bank select reaches the 64-bit
+  select of its two banks' outputs (129 loads), and the prefetch entries
+  take 495 of the class's loads; 432 cells lie on nets of over 8 loads.
+- ``lmx_head`` (511). The selects of the output buffer, from its held
+  flags, reach 48 to 67 loads each (319 cells on nets of over 8 loads), and
+  setup repair remapped 44 gates of the head.
+
+Of the settings and placement choices that could cause these, two were
+found and changed.
+
+- Transition limit. The sign-off's electrical check holds each pin to its
+  Liberty limit, 2.5 ns at the cells' inputs and 0.595 ns at the macros'
+  inputs, and fanout to 8; the constraints set no limit of their own
+  (``signoff help timing``, electrical). The flow's limit on placement
+  estimates needs only the margin that routing takes. ``make slew-growth``
+  on the final database of run r10 with that run's sign-off parasitics at
+  the slow corner gives, over the 5,545 nets estimated at 0.3 ns or more,
+  extracted slews 0.98 times their estimates at the median, 1.36 at the
+  99th percentile and 1.64 at most; with the flow's own extraction the
+  largest is 1.41. 2.5 ns / 1.64 gives the limit of 1.5 ns (commit
+  6a47d62). At 0.75 ns, repair had buffered nets that met both the kit's
+  limit and setup by a wide margin. The flow run at commit 6a47d62 has
+  6,625 repair cells (50,339 um²), 1,019 fewer than run r10.
+- Scan-enable tree. ``flow/scan_enable_tree.tcl`` groups the placed
+  scan-enable pins by eight, halving the longer side of each group's
+  bounding box at multiples of eight, drives each group by a buffer at its
+  centre, and groups the buffers the same way up to the port: 777 buffers
+  in 4 levels. Each buffer is sized until the pins that it drives see at
+  most 0.6 times the transition limit (0.9 ns) on placement estimates, so
+  that the routed tree meets the limit at the largest growth measured, and
+  the tree is then kept from repair (commit 2ace819). At the same
+  transition limit, repair had made 988 cells of the net (7,067 um²); the
+  tree has 777 (5,804 um²).
+
+The others were looked at and kept.
+
+- Reset trees. In trial runs of the placement stage outside the committed
+  flow, at a transition limit of 1.75 ns, the same balanced trees on both
+  reset nets (771 buffers) kept from repair left 34 nets that the repair
+  flags as open to coupling noise (RSZ-9971). Keeping only the lowest level
+  from repair let the repair cure the upper levels with 346 more buffers,
+  and still left 2 nets flagged after the electrical repair and 5 after
+  setup repair. The reset trees stay with repair: the die's 2.6 mm spans
+  and the noise cure set them.
+- Placement density (0.45). The classes over 500 cells are set by the
+  fan-out limit (4,799 of the 7,644 cells lie on nets of over 8 loads) and
+  by distances between units that the floorplan places apart (median spans
+  of 138 um to 2.7 mm). The density was not changed, and no run was made
+  with another; section 10.5 holds it for the wires between the bands.
+- Registers away from their pins or channels. The input registers sit in
+  regions at their pins (16 port cells). The prefetch entries sit between
+  their macros' data outputs and the head: 83 cells buffer the data outputs
+  over a median 718 um, against the macros' load limit of 0.064 pF, and the
+  worst of those paths is the block's worst in run r10 (+0.611 ns in the
+  flow, +0.569 ns in sign-off). The same entries drive the head path, whose
+  610 cells are the larger class. They were left where timing-driven
+  placement put them, and no run moved them.
+- Buffer sizing. Repair's choice of sizes was not changed; the scan-enable
+  tree sizes its own buffers.
+
+The flow run at commit 2ace819 gives the count below (``make
+repair-classes``), with 6,600 repair cells and tree buffers (49,972 um²),
+1,044 fewer and 8,820 um² less than run r10. The reset trees are 31 cells
+more and the head's datapath 19 more; each other class is 37 to 263 cells
+less.
+
+.. list-table:: Repair cells by net class, flow run at commit 2ace819
+   :header-rows: 1
+   :widths: 40 12 12 12 12
+
+   * - class
+     - cells
+     - area um²
+     - run r10
+     - change
+   * - reset trees
+     - 1,287
+     - 11,088
+     - 1,256
+     - +31
+   * - scan-enable tree
+     - 777
+     - 5,804
+     - 1,012
+     - -235
+   * - ports, scan chains and SRAM pins
+     - 401
+     - 3,364
+     - 438
+     - -37
+   * - datapath, ``lmx_secded_enc``
+     - 565
+     - 3,767
+     - 828
+     - -263
+   * - datapath, ``lmx_seg``
+     - 576
+     - 3,919
+     - 713
+     - -137
+   * - datapath, ``lmx_axil``, ``lmx_regs``
+     - 538
+     - 3,645
+     - 695
+     - -157
+   * - datapath, ``lmx_in_skid``
+     - 607
+     - 4,362
+     - 689
+     - -82
+   * - datapath, ``lmx_prefetch``
+     - 521
+     - 4,202
+     - 610
+     - -89
+   * - datapath, ``lmx_queue_sp``
+     - 462
+     - 2,950
+     - 511
+     - -49
+   * - datapath, ``lmx_head``
+     - 530
+     - 4,483
+     - 511
+     - +19
+   * - datapath, other units
+     - 336
+     - 2,388
+     - 381
+     - -45
+   * - repair cells and tree buffers
+     - 6,600
+     - 49,972
+     - 7,644
+     - -1,044
+
+The sign-off's slack, electrical and placement checks pass on that layout
+(``signoff run signoff/lmx.toml --only slack,electrical,placement``): setup
++0.514 ns at the slow corner (run r10: +0.569 ns), from a register-file
+injection bit to an encoder's write register, and hold +0.088 ns at the fast
+corner (+0.092 ns). The ECO revision built on it passes the slack and
+electrical checks with the same figures. Its totals are 40,390 placed cells
+and 680,093 um², against 40,931 and 684,838 um²: the hold delay cells rose
+to 3,055 and the clock tree buffers and taps fell to 1,213, both made after
+placement (``make cell-classes``, which also finds 2,134 hold delay cells on
+paths that meet hold without them). The sign-off's power on the workload is
+43.645 mW against 43.300 mW: the macro clock taps (67 buffers against 53)
+add 0.353 mW and the hold delay cells 0.189 mW, the clock tree buffers save
+0.256 mW, and the rest together add 0.058 mW; among them the flip-flops'
+switching rises by 0.123 mW, as they now drive wires that buffers drove,
+and the repair cells' power falls by 0.096 mW (``power/instances.tsv`` of
+both runs).
+
+The clock trees and the hold repair respond to any change of the
+placement. The flow was therefore run also at placement seeds 2 and 3, in
+copies outside the repository, with the settings of run r10 (commit
+2324b5b) and of commit 2ace819, and the power checked in sign-off for each:
+
+.. list-table:: Three placement seeds, settings of run r10 and of commit 2ace819
+   :header-rows: 1
+   :widths: 10 18 18 16 16 14 14
+
+   * - seed
+     - repair cells and tree buffers
+     - area um²
+     - placed cells
+     - cell area um²
+     - setup slack ns (flow)
+     - power mW
+   * - 1
+     - 7,644 to 6,600
+     - 58,792 to 49,972
+     - 40,931 to 40,390
+     - 684,838 to 680,093
+     - +0.611 to +0.575
+     - 43.300 to 43.645
+   * - 2
+     - 7,869 to 6,515
+     - 62,051 to 50,435
+     - 40,671 to 39,858
+     - 683,887 to 681,648
+     - +0.637 to +0.465
+     - 42.279 to 43.621
+   * - 3
+     - 9,817 to 6,411
+     - 76,519 to 49,435
+     - 42,931 to 39,120
+     - 701,670 to 669,428
+     - +0.474 to +0.682
+     - 43.270 to 42.699
+
+The repair cells fall by 1,044 to 3,406 and 8,820 to 27,084 um² at every
+seed, and vary by 189 cells between seeds against 2,173 at the settings of
+run r10. Setup slack and power move both ways: in all three pairs the
+flip-flops' switching rises by 0.11 to 0.15 mW and the repair cells' power
+falls by 0.10 to 0.36 mW, while the clock trees, taps and hold delay cells
+move by -0.36 to +1.22 mW. At seed 2 the worst setup path, a token count
+of the scheduler, passes two hold delay cells before its register.
 
 14. RTL freeze
 ==============
