@@ -24,7 +24,7 @@ RECOVER_DIR    := $(BUILD)/5_recover
 FINAL_DIR      := $(BUILD)/6_final
 HANDOFF_DIR    := build/handoff/$(DESIGN)
 
-export DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RCX_RULES SDC_FUNC
+export DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RCX_RULES RC_SCALES SDC_FUNC
 export FLOW_DIR := flow
 
 # Stamp: sums of the inputs and the settings, rewritten only on a change
@@ -146,7 +146,7 @@ hold_table_files = $(foreach scene,$(HOLD_SCENES),$(1)/$(scene).tsv)
 cell_classes = python3 flow/cell_classes.py $(1)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).v > $(1)/cells/classes.txt
 
 define hold_report
-	$(call hold_tables,$(1)/$(DESIGN).odb,$(1)/$(DESIGN).slow.spef,$(1)/cells/hold)
+	$(call hold_tables,$(1)/$(DESIGN).odb,$(1)/$(DESIGN).typ.spef,$(1)/cells/hold)
 	python3 flow/hold_cells.py $(call hold_table_files,$(1)/cells/hold) > $(1)/cells/hold.rpt \
 	    || { cat $(1)/cells/hold.rpt; exit 1; }
 endef
@@ -247,11 +247,11 @@ route: $(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).png
 
 $(ROUTE_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(CTS_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/route.tcl flow/hold_margin.tcl flow/phy_margin.sdc,$(PNR_DONT_USE) \
-	        $(MAX_TRANSITION) $(SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(FAST_LIBS) $(RCX_RULES))
+	        $(MAX_TRANSITION) $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(FAST_LIBS) $(RCX_RULES) $(RC_SCALES))
 
 $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 	$(call timed,$(ROUTE_DIR),INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb STAGE_DIR=$(ROUTE_DIR) \
-	    "DONT_USE=$(PNR_DONT_USE)" MAX_TRANSITION=$(MAX_TRANSITION) SETUP_MARGIN=$(SETUP_MARGIN) \
+	    "DONT_USE=$(PNR_DONT_USE)" MAX_TRANSITION=$(MAX_TRANSITION) SETUP_MARGIN=$(SETUP_MARGIN) ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
 	    HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) $(RUN_PNR) flow/route.tcl)
 	@cat $(ROUTE_DIR)/timing/summary.rpt
 
@@ -274,7 +274,7 @@ recover: $(RECOVER_DIR)/$(DESIGN).odb
 $(RECOVER_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).spef $(SDC_FUNC) $(SDC_SHIFT) flow/common.tcl \
 	             flow/phy_margin.sdc flow/hold_margin.tcl flow/hold_cells.tcl flow/hold_cells.py flow/recover.py \
-	             flow/recover.tcl,$(PNR_DONT_USE) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) \
+	             flow/recover.tcl,$(PNR_DONT_USE) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(ROUTED_SETUP_MARGIN) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(RC_SCALES) \
 	             $(RCX_RULES))
 
 $(RECOVER_DIR)/$(DESIGN).odb: $(RECOVER_DIR)/inputs.md5
@@ -283,7 +283,7 @@ $(RECOVER_DIR)/$(DESIGN).odb: $(RECOVER_DIR)/inputs.md5
 	python3 flow/recover.py choose $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(call hold_table_files,$(RECOVER_DIR)/before) \
 	    > $(RECOVER_DIR)/remove.txt
 	$(call timed,$(RECOVER_DIR),INPUT_ODB=$(ROUTE_DIR)/$(DESIGN).odb STAGE_DIR=$(RECOVER_DIR) REMOVE=$(RECOVER_DIR)/remove.txt \
-	    "DONT_USE=$(PNR_DONT_USE)" HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) \
+	    "DONT_USE=$(PNR_DONT_USE)" ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) \
 	    $(RUN_PNR) flow/recover.tcl)
 	$(call hold_tables,$@,$(RECOVER_DIR)/$(DESIGN).spef,$(RECOVER_DIR)/after)
 	python3 flow/recover.py report $(RECOVER_DIR)/remove.txt $(call hold_table_files,$(RECOVER_DIR)/before) \
@@ -295,7 +295,7 @@ $(RECOVER_DIR)/$(DESIGN).odb: $(RECOVER_DIR)/inputs.md5
 # ----------------------------------------------------------------------------
 final: $(FINAL_DIR)/$(DESIGN).gds $(ROUTE_DIR)/$(DESIGN).png
 
-$(FINAL_DIR)/$(DESIGN).def: $(RECOVER_DIR)/$(DESIGN).odb flow/final.tcl flow/common.tcl flow/phy_margin.sdc
+$(FINAL_DIR)/$(DESIGN).def: $(RECOVER_DIR)/$(DESIGN).odb flow/final.tcl flow/common.tcl flow/phy_margin.sdc flow/config.mk
 	$(call timed,$(FINAL_DIR),INPUT_ODB=$(RECOVER_DIR)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) $(RUN_PNR) flow/final.tcl)
 	@cat $(FINAL_DIR)/timing/summary.rpt $(FINAL_DIR)/timing/phy.rpt
 
@@ -318,18 +318,18 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
 # GDS, abstract, a timing model per corner, netlist, parasitics per corner and
 # constraints per mode, from the final database. Each timing model comes
 # from a session with only its corner's libraries, and from a copy of the
-# functional constraints without the port drivers. The kit's extraction
-# rules hold one process corner, so the slow and the typical models read the
-# same parasitics; the fast one reads the copy written for its corner.
+# functional constraints without the port drivers. Each corner reads its own
+# parasitics: the nominal extraction at the typical corner, and that
+# extraction at maximum and minimum RC at the slow and fast corners.
 HANDOFF_CORNERS := slow typ fast
-SPEF_CORNERS    := slow fast
+SPEF_CORNERS    := slow typ fast
 
 # Timing models of one revision: $(1) final folder, $(2) hand-off folder
 define corner_models
 	for corner in $(HANDOFF_CORNERS); do \
-	    libs="$(SLOW_LIBS)"; spef=$(1)/$(DESIGN).slow.spef; \
+	    libs="$(SLOW_LIBS)"; spef=$(1)/$(DESIGN).$$corner.spef; \
 	    [ $$corner = typ ] && libs="$(TYP_LIBS)"; \
-	    [ $$corner = fast ] && { libs="$(FAST_LIBS)"; spef=$(1)/$(DESIGN).fast.spef; }; \
+	    [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
 	    env INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) CORNER=$$corner MODEL_SDC=$(1)/model.sdc \
 	        SPEF=$$spef "SLOW_LIBS=$$libs" FAST_LIBS= \
 	        $(RUN_PNR) flow/handoff.tcl > $(1)/handoff_$$corner.log 2>&1 || exit 1; \

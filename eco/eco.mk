@@ -54,7 +54,7 @@ $(ECO_REPAIR_DIR)/$(DESIGN).odb: $(ECO_REPAIR_DIR)/inputs.md5
 # ----------------------------------------------------------------------------
 # 3. Final DEF, netlist and GDS
 # ----------------------------------------------------------------------------
-$(ECO_FINAL_DIR)/$(DESIGN).def: $(ECO_REPAIR_DIR)/$(DESIGN).odb eco/final.tcl eco/common.tcl flow/common.tcl $(ECO_SDC)
+$(ECO_FINAL_DIR)/$(DESIGN).def: $(ECO_REPAIR_DIR)/$(DESIGN).odb eco/final.tcl eco/common.tcl flow/common.tcl $(ECO_SDC) flow/config.mk
 	$(call timed,$(ECO_FINAL_DIR),INPUT_ODB=$(ECO_REPAIR_DIR)/$(DESIGN).odb STAGE_DIR=$(ECO_FINAL_DIR) $(ECO_ENV) \
 	    $(RUN_PNR) eco/final.tcl)
 	@cat $(ECO_FINAL_DIR)/timing/summary.rpt

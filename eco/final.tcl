@@ -10,11 +10,14 @@ save_stage $stage_dir
 write_verilog -remove_cells {sg13g2_fill_*} $stage_dir/$::env(DESIGN).v
 
 # Parasitics for each corner, and timing on them
-# The kit's rules hold one process corner, so both files carry the same
-# extraction under the corner's name.
+# The kit's rules hold the nominal process: the typical file is that
+# extraction, and the slow and fast files carry it at the maximum and
+# minimum RC corners, as the sign-off times them (corner_spef).
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set nominal $stage_dir/$::env(DESIGN).typ.spef
+write_spef $nominal
 foreach corner [lmap corner [sta::corners] {$corner name}] {
-    write_spef $stage_dir/$::env(DESIGN).$corner.spef
+    corner_spef $nominal $corner $stage_dir/$::env(DESIGN).$corner.spef
     read_spef -corner $corner $stage_dir/$::env(DESIGN).$corner.spef
 }
 report_corners $stage_dir/timing

@@ -66,12 +66,13 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 # The extraction reaches the timer only through a SPEF: without the write and
-# read below, every arrival would be timed with no wire at all.
+# read below, every arrival would be timed with no wire at all. The corner
+# reads it at its RC corner (corner_spef in flow/common.tcl).
 if {$routed} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(REPORT).spef
-    read_spef $::env(REPORT).spef
-    set parasitics extracted
+    write_spef $::env(REPORT).nominal.spef
+    read_spef [corner_spef $::env(REPORT).nominal.spef $::env(CORNER) $::env(REPORT).spef]
+    set parasitics "extracted, at the corner's RC"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"

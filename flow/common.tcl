@@ -25,9 +25,81 @@ proc read_views {} {
     }
 }
 
+# Cut resistance of each via layer, in ohms, from the technology LEF
+proc lef_cut_resistances {lef} {
+    set resistances {}
+    set layer ""
+    set cut 0
+    set file [open $lef r]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set resistances $layer $ohms
+        } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $file
+    if {[dict size $resistances] == 0} {
+        error "set_layers: no cut layer with a resistance in $lef"
+    }
+    return $resistances
+}
+
+# Wire values and routing layers
+# The platform's setRC.tcl gives the cut layers Via1 to TopVia2 a resistance
+# of 0.002 to 0.00022 ohm, the technology LEF's figures written in
+# kilohms, where the LEF gives 20 ohm a cut on Via1 to Via4, 4 on TopVia1
+# and 2.2 on TopVia2. The sign-off's extraction takes the LEF's figures, so
+# the flow's estimates and extraction take them as well.
 proc set_layers {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [lef_cut_resistances $::env(TECH_LEF)] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+# Parasitics of an RC corner
+# The kit's extraction rules hold the nominal process. The sign-off times the
+# slow corner at maximum RC and the fast one at minimum RC, with the
+# capacitance of the nominal extraction scaled by the spread of the kit's
+# other rule sets (1.12 and 0.88; 'signoff help timing', and the C_UNIT of
+# the sign-off's SPEF files). RC_SCALES holds each corner's factor; the copy
+# carries it in its capacitance unit.
+proc corner_spef {nominal corner out} {
+    set scale [dict get $::env(RC_SCALES) $corner]
+    set in [open $nominal r]
+    set to [open $out w]
+    fconfigure $in -translation binary
+    fconfigure $to -translation binary
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {$line eq "*C_UNIT 1 PF"} {
+            puts $to "*C_UNIT $scale PF"
+            set found 1
+            break
+        }
+        if {[string match {\*D_NET*} $line]} {
+            break
+        }
+        puts $to $line
+    }
+    if {!$found} {
+        close $in
+        close $to
+        error "corner_spef: no *C_UNIT 1 PF line in the header of $nominal"
+    }
+    fcopy $in $to
+    close $in
+    close $to
+    return $out
 }
 
 proc load_stage {odb} {

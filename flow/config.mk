@@ -36,6 +36,10 @@ FAST_LIBS      := $(call view,lib,sg13g2_stdcell,sg13g2_stdcell_fast_1p32V_m40C.
 TYP_LIBS       := $(call view,lib,sg13g2_stdcell,sg13g2_stdcell_typ_1p20V_25C.lib) \
                   $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 RCX_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
+# RC corners: the factor on the nominal extraction's capacitance at each
+# corner, as the sign-off times them (maximum RC at the slow corner, minimum
+# at the fast one; the spread of the kit's other extraction rule sets)
+RC_SCALES      := slow 1.12 typ 1.0 fast 0.88
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -56,20 +60,25 @@ PLACE_DENSITY  := 0.45
 MAX_TRANSITION := 1.5
 SETUP_MARGIN   := 0.30
 
-# Hold aims of the repair on the extracted routed layout (route.tcl, and
-# the recovery stage's mending), past the constraints' 0.05 ns hold
-# uncertainty: HOLD_MARGIN at every end, and MACRO_HOLD_MARGIN at the
-# macros' data and address pins (flow/hold_margin.tcl). Every corner of the
-# flow reads one extraction, with nominal wire capacitance and the via
-# resistances that setRC.tcl sets; the sign-off extracts its fast corner
-# with 0.88 of that capacitance and the kit's via resistances, and reads
-# hold lower there. The build of make final at commit 780b3cb, timed at each
-# corner once on the flow's SPEF and once on the SPEF of the sign-off's
-# slack run of it: of the hold ends under 0.1 ns on the flow's extraction at
-# the fast corner, register and port ends read at most 0.022 ns lower in
-# the sign-off's, the macros' pins at most 0.051 ns lower (0.056 ns on ends
-# under 0.2 ns). That run's worst hold was +0.021 ns, at the fast corner on
-# an input-port path, where the flow's tables read +0.035 ns.
-HOLD_MARGIN       := 0.03
-MACRO_HOLD_MARGIN := 0.06
+# Aims of the repair on the extracted routed layout (route.tcl, and the
+# recovery stage's mending). That repair extracts the nominal process; the
+# sign-off times the slow corner at maximum RC and the fast one at minimum RC
+# (RC_SCALES), and the flow's final timing and hold tables read those corners
+# as well. On the build of make final at commit 6b1c0e0 (flow extraction with
+# the technology LEF's via resistances):
+# - setup: the worst slow-corner path, from an aclk register through a weak
+#   slew buffer to a macro's A_WEN, read +0.616 ns nominal and +0.424 ns at
+#   maximum RC, 0.19 ns apart, so setup aims ROUTED_SETUP_MARGIN past zero on
+#   the nominal extraction;
+# - hold, past the constraints' 0.05 ns uncertainty: per hold delay cell's
+#   worst path, the minimum-RC fast corner read register and port ends at
+#   most 0.006 ns below nominal and the macros' data and address pins at most
+#   0.038 ns below, so hold aims HOLD_MARGIN at every end and
+#   MACRO_HOLD_MARGIN at the macros' pins (flow/hold_margin.tcl).
+# At release 1.0 hold aimed 0.05 ns on wire estimates after the clock trees
+# and at global route, and 0.05 ns on the extraction, and 1,679 of the 2,515
+# hold delay cells lay on paths that met hold without them.
+ROUTED_SETUP_MARGIN := 0.25
+HOLD_MARGIN         := 0.01
+MACRO_HOLD_MARGIN   := 0.06
 MACRO_LEAD     := 0.41

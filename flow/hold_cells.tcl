@@ -12,11 +12,14 @@
 # that delay is its slack without them. flow/hold_cells.py reads the tables
 # of all corners and modes.
 #
-# The kit's extraction rules hold one process corner, so every corner reads
-# the same extraction with its own libraries.
+# SPEF is the layout's nominal extraction (the kit's rules hold the nominal
+# process); each corner reads it at its RC corner, as the sign-off does: the
+# slow corner at maximum RC and the fast one at minimum RC (corner_spef in
+# flow/common.tcl, factors RC_SCALES), beside the table.
 #
 # Environment: INPUT_ODB, SPEF, LIBS (the corner's Liberty files), MODE_SDC,
-# SCENE (mode_corner, for the table), REPORT (the table that it writes).
+# SCENE (mode_corner, for the table), REPORT (the table that it writes),
+# RC_SCALES.
 
 source $::env(FLOW_DIR)/common.tcl
 
@@ -30,7 +33,10 @@ foreach lib $::env(LIBS) {
 }
 set ::clock_tree_built 1
 read_db $::env(INPUT_ODB)
-read_spef $::env(SPEF)
+set corner [lindex [split $::env(SCENE) _] end]
+set spef [corner_spef $::env(SPEF) $corner [file rootname $::env(REPORT)].spef]
+read_spef $spef
+file delete $spef
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 

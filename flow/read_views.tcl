@@ -24,15 +24,15 @@ set views    $::env(VIEWS_DIR)
 set label    [expr {$part eq "timing" ? "timing $::env(VIEWS_MODE)" : $part}]
 set faults   0
 
-# Corners, their libraries and the parasitics that the hand-off gives each.
-# The kit's extraction rules hold one process corner: the hand-off has a slow
-# and a fast SPEF, and the typical timing model was written from the slow one.
+# Corners, their libraries and the parasitics that the hand-off gives each:
+# a SPEF a corner, the typical one the nominal extraction and the slow and
+# fast ones that extraction at maximum and minimum RC.
 set corners  {slow typ fast}
 set corner_libs(slow) $::env(SLOW_LIBS)
 set corner_libs(typ)  $::env(TYP_LIBS)
 set corner_libs(fast) $::env(FAST_LIBS)
 set corner_spef(slow) slow
-set corner_spef(typ)  slow
+set corner_spef(typ)  typ
 set corner_spef(fast) fast
 
 # ----------------------------------------------------------------------------
@@ -768,10 +768,10 @@ proc check_timing {} {
         read_verilog $netlist
         link_design $design
     }
-    # Each scene reads its SPEF under its own name. A scene that shares a
-    # parasitics name with another (the typical one with the slow one) was
-    # timed up to 0.074 ns low in setup and 0.009 ns high in hold
-    # (make views-gap, release run r10).
+    # Each scene reads its SPEF under its own name. A scene that shared a
+    # parasitics name with another (the typical one with the slow one, in
+    # release 1.0) was timed up to 0.074 ns low in setup and 0.009 ns high
+    # in hold (make views-gap, release run r10).
     foreach corner $corners {
         set file [view_file $design.$corner_spef($corner).spef]
         read_clean $file { read_spef -name $corner $file }

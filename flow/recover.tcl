@@ -55,7 +55,7 @@ if {[llength $cells] > 0} {
     # the repair extracts them and pads any end that now falls short of its
     # margin, as route.tcl's repair does.
     set macro_clock_pins [aim_macro_hold]
-    repair_routed_timing -setup_margin 0.05 -hold_margin $::env(HOLD_MARGIN) \
+    repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
         -hold_args -hold_missed_only \
         -extract_args [list -ext_model_file $::env(RCX_RULES)]
     release_macro_hold $macro_clock_pins

@@ -73,7 +73,7 @@ check_antennas -report_file $stage_dir/antenna.rpt
 # repair also pads ends that meet it narrowly, as in run r10, where this
 # repair found 13 ends failing and put in 312 delay cells.
 set macro_clock_pins [aim_macro_hold]
-repair_routed_timing -setup_margin 0.05 -hold_margin $::env(HOLD_MARGIN) \
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
     -hold_args -hold_missed_only \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 release_macro_hold $macro_clock_pins

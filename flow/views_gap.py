@@ -20,9 +20,10 @@
 #                is what this comparison leaves unexplained
 #
 # It also times the sign-off's constraints on the hand-off SPEF, so that the
-# constraints' part is shown on both parasitics, and the reader's session with
-# the typical scene reading the slow SPEF under a name of its own, which splits
-# the session's part into the shared SPEF and the rest. Before any timing it checks
+# constraints' part is shown on both parasitics, and the reader's session a
+# second time (until commit ade0fd4 the reader's typical scene shared the
+# slow SPEF, and this second session split that part off; it now equals the
+# first, so that part is 0). Before any timing it checks
 # that the sign-off timed the same layout, compares the two SDC files line by
 # line, and reads the hand-off's model session logs for the libraries each
 # read. Every input must exist and read clean; anything missing, unparsed or
@@ -42,8 +43,8 @@ import time
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 CHECKS = (("setup", "max"), ("hold", "min"))
-# The hand-off SPEF of each corner: the typical corner has none of its own
-VIEWS_SPEF = {"slow": "slow", "typ": "slow", "fast": "fast"}
+# The hand-off SPEF of each corner
+VIEWS_SPEF = {"slow": "slow", "typ": "typ", "fast": "fast"}
 STEPS = ("views", "extraction", "rc", "signoff", "constraints_alone")
 
 
@@ -415,14 +416,14 @@ def main():
         for corner in CORNERS:
             units[revision.name, "signoff", corner] = spef_units(revision.signoff_spef[corner])
 
-    # What the two extractions hold, at the slow corner, before any C_UNIT scale
+    # What the two nominal extractions hold, before any C_UNIT scale
     extraction_notes = []
     for revision in revisions:
         count, ((views_c, views_r), (signoff_c, signoff_r)) = spef_totals(
-            [revision.spef["slow"], revision.signoff_spef["typ"]])
+            [revision.spef["typ"], revision.signoff_spef["typ"]])
         signoff_c /= float(units[revision.name, "signoff", "typ"]["C"][0])
         extraction_notes.append(
-            f"{revision.name}: {count} nets in both the hand-off slow SPEF and the sign-off's typical one "
+            f"{revision.name}: {count} nets in both the hand-off typical SPEF and the sign-off's typical one "
             f"(its scale set aside): total capacitance {views_c:.3f} pF and {signoff_c:.3f} pF "
             f"({signoff_c / views_c - 1:+.1%}); resistor values summed {views_r / 1e3:.1f} kohm and "
             f"{signoff_r / 1e3:.1f} kohm ({signoff_r / views_r:.2f} times)")
@@ -438,7 +439,8 @@ def main():
                 sessions[revision.name, mode, scenes] = Session(f"{revision.name}.{mode}.{scenes}", {
                     "GAP_SCENES": scenes, "GAP_NETLIST": revision.netlist, "GAP_SDC": revision.sdc[mode],
                     "GAP_SDC_CAP": "pF", "GAP_REFERENCES": references,
-                    "GAP_SPEF_SLOW": revision.spef["slow"], "GAP_SPEF_FAST": revision.spef["fast"]})
+                    "GAP_SPEF_SLOW": revision.spef["slow"], "GAP_SPEF_TYP": revision.spef["typ"],
+                    "GAP_SPEF_FAST": revision.spef["fast"]})
     run_all(list(sessions.values()), args.work, args.design, args.jobs, timer)
     for revision in revisions:
         for mode in MODES:

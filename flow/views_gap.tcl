@@ -9,7 +9,7 @@
 #   GAP_SCENES reader   the hand-off reader's own session (flow/read_views.tcl,
 #                       part timing): the libraries of all three corners, a
 #                       scene a corner, each scene's SPEF read under the
-#                       scene's name (the typical scene reads the slow SPEF)
+#                       scene's name
 #   GAP_SCENES own      the same session; the reader read the slow SPEF once
 #                       for the slow and typical scenes until commit ade0fd4,
 #                       and the comparison keeps the part that this made,
@@ -20,7 +20,8 @@
 # written in: pF or fF), GAP_FACTS (the table written), GAP_REFERENCES (a Tcl
 # list of clock and register clock pin whose clock arrival is reported), and
 #   single: GAP_CORNER, GAP_LIBS, GAP_SPEF
-#   reader, own: SLOW_LIBS, TYP_LIBS, FAST_LIBS, GAP_SPEF_SLOW, GAP_SPEF_FAST
+#   reader, own: SLOW_LIBS, TYP_LIBS, FAST_LIBS, GAP_SPEF_SLOW, GAP_SPEF_TYP,
+#                GAP_SPEF_FAST
 # A read that warns or stops, or a SPEF that leaves out a driver with loads,
 # ends the session with exit status 1 before any slack is written.
 
@@ -162,7 +163,7 @@ if {[catch {
             read_verilog $netlist
             link_design $::env(DESIGN)
         }
-        set names {slow slow fast fast typ slow}
+        set names {slow slow fast fast typ typ}
         foreach {name file} $names {
             set spef [file_setting GAP_SPEF_[string toupper $file]]
             read_clean $spef { read_spef -name $name $spef }
