@@ -381,6 +381,7 @@ clock-report:
 include tools/checks.mk
 include eco/eco.mk
 include tools/netlist_bench.mk
+include flow/clock_power.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of both revisions
