@@ -18,6 +18,7 @@
 CLOCK_POWER_SIGNOFF ?= build/signoff/$(DESIGN)
 CLOCK_POWER_LAYOUT  ?= $(FINAL_DIR)/$(DESIGN).odb
 CLOCK_POWER_DIR     ?= build/clock_power/$(notdir $(CLOCK_POWER_SIGNOFF))
+CLOCK_POWER_TITLE   ?= make clock-power at commit $(shell git rev-parse --short HEAD)
 # The sign-off's power corner, whose parasitics and Liberty the walk reads
 CLOCK_POWER_CORNER  := typ_1p20V_25C
 CLOCK_POWER_LIBS    := $(TYP_LIBS)
@@ -29,7 +30,8 @@ clock_power_network = env INPUT_ODB=$(1) SPEF=$(2)/parasitics/$(CLOCK_POWER_CORN
 clock-power:
 	@mkdir -p $(CLOCK_POWER_DIR)
 	$(call clock_power_network,$(CLOCK_POWER_LAYOUT),$(CLOCK_POWER_SIGNOFF),$(CLOCK_POWER_DIR))
-	python3 flow/clock_power.py $(CLOCK_POWER_DIR)/network.tsv $(CLOCK_POWER_SIGNOFF) $(CLOCK_POWER_DIR) $(RTL)
+	python3 flow/clock_power.py "$(CLOCK_POWER_TITLE)" $(CLOCK_POWER_DIR)/network.tsv $(CLOCK_POWER_SIGNOFF) \
+	    $(CLOCK_POWER_DIR) $(RTL)
 
 # The reconciliation failing on copies of the sign-off's output: one with a
 # clock buffer's power doubled, one with a clock buffer left out of the
@@ -40,12 +42,12 @@ clock-power-broken: clock-power
 	@rm -rf $(CLOCK_POWER_BROKEN)
 	python3 tests/clock_power_break.py power $(CLOCK_POWER_SIGNOFF) $(CLOCK_POWER_DIR)/network.tsv \
 	    $(CLOCK_POWER_BROKEN)/power
-	! python3 flow/clock_power.py $(CLOCK_POWER_DIR)/network.tsv $(CLOCK_POWER_BROKEN)/power \
+	! python3 flow/clock_power.py broken $(CLOCK_POWER_DIR)/network.tsv $(CLOCK_POWER_BROKEN)/power \
 	    $(CLOCK_POWER_BROKEN)/power/out $(RTL) > $(CLOCK_POWER_BROKEN)/power.log 2>&1
 	@grep -q '^FAIL the parts add up to' $(CLOCK_POWER_BROKEN)/power.log
 	python3 tests/clock_power_break.py group $(CLOCK_POWER_SIGNOFF) $(CLOCK_POWER_DIR)/network.tsv \
 	    $(CLOCK_POWER_BROKEN)/group
-	! python3 flow/clock_power.py $(CLOCK_POWER_DIR)/network.tsv $(CLOCK_POWER_BROKEN)/group \
+	! python3 flow/clock_power.py broken $(CLOCK_POWER_DIR)/network.tsv $(CLOCK_POWER_BROKEN)/group \
 	    $(CLOCK_POWER_BROKEN)/group/out $(RTL) > $(CLOCK_POWER_BROKEN)/group.log 2>&1
 	@grep -q "^FAIL the sign-off's clock group .* and the network 1 outside the group" \
 	    $(CLOCK_POWER_BROKEN)/group.log

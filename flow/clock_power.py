@@ -2,13 +2,15 @@
 # clock_power.py: power of the clock network by part, and the registers that
 # no clock gate serves
 # ============================================================================
-# Usage: clock_power.py NETWORK.tsv SIGNOFF_DIR OUT_DIR RTL.sv ...
+# Usage: clock_power.py TITLE NETWORK.tsv SIGNOFF_DIR OUT_DIR RTL.sv ...
 #
-# NETWORK.tsv is the table of flow/clock_network.tcl for a layout, and
+# TITLE names the run and commit in the head of both outputs. NETWORK.tsv is the table of flow/clock_network.tcl for a layout, and
 # SIGNOFF_DIR the sign-off command's output folder for the same layout, with
 # power/instances.tsv (power of each instance in the workload),
-# power/clocks.log (its groups) and report.json (its figures). Writes
-# OUT_DIR/report.txt (the tables below) and OUT_DIR/ungated_registers.tsv.
+# power/clocks.log (its groups), activity/activity.tcl (the workload's
+# toggle rate of every pin) and report.json (its figures). Writes
+# OUT_DIR/report.txt (the tables below) and OUT_DIR/ungated_registers.txt
+# (every register that no clock gate serves, by unit and register name).
 #
 # The sign-off puts an instance in its clock group when one of its output
 # pins carries a clock, and in its sequential group when the timer counts it
@@ -106,6 +108,28 @@ def read_groups(path):
     return groups, periods
 
 
+# Transitions per second of each register output, from the workload
+def read_activity(path):
+    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    outputs = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for line in lines:
+        if not line.startswith('set "::so::activity('):
+            continue
+        match = pattern.match(line)
+        if not match:
+            fail(f"{path}: unparsed line: {line}")
+        name = match.group(1).replace("\\", "")
+        if name.endswith(".Q"):
+            outputs[name[:-2]] = float(match.group(2))
+    if not outputs:
+        fail(f"{path} gives no register output")
+    return outputs
+
+
 def read_figures(path):
     try:
         figures = json.load(open(path))["figures"]
@@ -169,10 +193,12 @@ def examples(names):
 
 def table(rows, header, formats):
     widths = [max(len(header[i]), *(len(format_cell(row[i], formats[i])) for row in rows)) for i in range(len(header))]
-    lines = ["  ".join(h.ljust(w) if i == 0 else h.rjust(w) for i, (h, w) in enumerate(zip(header, widths)))]
+    lines = ["  ".join(h.ljust(w) if formats[i] is None else h.rjust(w)
+                       for i, (h, w) in enumerate(zip(header, widths))).rstrip()]
     for row in rows:
-        lines.append("  ".join(format_cell(value, formats[i]).ljust(widths[i]) if i == 0
-                               else format_cell(value, formats[i]).rjust(widths[i]) for i, value in enumerate(row)))
+        lines.append("  ".join(format_cell(value, formats[i]).ljust(widths[i]) if formats[i] is None
+                               else format_cell(value, formats[i]).rjust(widths[i])
+                               for i, value in enumerate(row)).rstrip())
     return "\n".join(lines)
 
 
@@ -181,10 +207,10 @@ def format_cell(value, form):
 
 
 def main():
-    if len(sys.argv) < 5:
-        fail("usage: clock_power.py NETWORK.tsv SIGNOFF_DIR OUT_DIR RTL.sv ...")
-    network_path, signoff_dir, out_dir = sys.argv[1:4]
-    rtl = sys.argv[4:]
+    if len(sys.argv) < 6:
+        fail("usage: clock_power.py TITLE NETWORK.tsv SIGNOFF_DIR OUT_DIR RTL.sv ...")
+    title, network_path, signoff_dir, out_dir = sys.argv[1:5]
+    rtl = sys.argv[5:]
 
     network = read_tsv(network_path, ["kind", "instance", "cell", "clock", "gate", "level", "parent", "net",
                                       "pin_cap_ff", "wire_cap_ff", "loads_register", "loads_gate", "loads_macro",
@@ -192,6 +218,7 @@ def main():
     power = read_power(os.path.join(signoff_dir, "power", "instances.tsv"))
     groups, periods = read_groups(os.path.join(signoff_dir, "power", "clocks.log"))
     figures = read_figures(os.path.join(signoff_dir, "report.json"))
+    toggles = read_activity(os.path.join(signoff_dir, "activity", "activity.tcl"))
     try:
         layout = {plain(line) for line in open(network_path + ".instances").read().split()}
     except OSError as error:
@@ -285,7 +312,8 @@ def main():
                       f"(V^2 from {scale[0]:.4f} to {scale[-1]:.4f}): the parasitics are not those of the power")
 
     # Power by part
-    out = []
+    head = [f"# {title}", "# Written by flow/clock_power.py (make clock-power) from the sign-off's power output", ""]
+    out = list(head)
     write = out.append
     clock_figure = figures["clock_power_mw"]
     sequential_figure = figures["sequential_power_mw"]
@@ -393,8 +421,12 @@ def main():
         units[module][key] += 1
         units[module][key + "_mw"] += power[name]["total"]
         if key == "ungated":
+            if name not in toggles:
+                errors.append(f"the workload gives no activity for {name}.Q")
+                continue
             names[(module, register, row["clock"])]["bits"] += 1
             names[(module, register, row["clock"])]["mw"] += power[name]["total"]
+            names[(module, register, row["clock"])]["changes"] += toggles[name] * periods[row["clock"]] * 1e-9
     write("Registers that no clock gate serves, by unit (module)")
     write("")
     rows = []
@@ -409,10 +441,20 @@ def main():
     write("")
 
     # Every ungated register by name, for the table file
-    listing = ["unit\tregister\tclock\tbits\tpower_mw\tshare_of_sequential_pct\tuw_per_bit"]
-    for (module, register, clock), counts in sorted(names.items(), key=lambda item: -item[1]["mw"]):
-        listing.append(f"{module}\t{register}\t{clock}\t{counts['bits']}\t{counts['mw']:.4f}\t"
-                       f"{100 * counts['mw'] / sequential_figure:.2f}\t{counts['mw'] / counts['bits'] * 1e3:.2f}")
+    listing = list(head)
+    listing.append(f"Registers that no clock gate serves, by unit and register, largest power first: "
+                   f"{sum(c['bits'] for c in names.values())} bits, "
+                   f"{sum(c['mw'] for c in names.values()):.3f} mW of the sign-off's sequential "
+                   f"{sequential_figure:.3f} mW")
+    listing.append("")
+    listing.append("Q changes: transitions of the register's output per 100 cycles of its clock, mean over its bits, "
+                   "in the workload")
+    listing.append("")
+    rows = [[module, register, clock, counts["bits"], counts["mw"], 100 * counts["mw"] / sequential_figure,
+             counts["mw"] / counts["bits"] * 1e3, 100 * counts["changes"] / counts["bits"]]
+            for (module, register, clock), counts in sorted(names.items(), key=lambda item: (-item[1]["mw"], item[0]))]
+    listing.append(table(rows, ["unit", "register", "clock", "bits", "mW", "% of seq.", "uW per bit", "Q changes"],
+                         [None, None, None, "{}", "{:.4f}", "{:.2f}", "{:.2f}", "{:.2f}"]))
 
     for error in errors:
         write(f"FAIL {error}")
@@ -420,7 +462,7 @@ def main():
     os.makedirs(out_dir, exist_ok=True)
     with open(os.path.join(out_dir, "report.txt"), "w") as report:
         report.write("\n".join(out) + "\n")
-    with open(os.path.join(out_dir, "ungated_registers.tsv"), "w") as listing_file:
+    with open(os.path.join(out_dir, "ungated_registers.txt"), "w") as listing_file:
         listing_file.write("\n".join(listing) + "\n")
     print("\n".join(out))
     if errors:

@@ -58,19 +58,26 @@ foreach inst [$block getInsts] {
 
 # Register trees
 # Eight sinks a cluster keep the kit's fan-out limit of 8 on every clock net.
-# Clusters of at most 150 um and a slew aim of 70 ps at the registers keep
-# the edges at the clock gates and on the trunk well under the sign-off's
-# 150 ps, which the builder's own aim of about 85 ps at the registers alone
-# did not. A skew limit of 0 builds a balanced tree with no skew spent on
-# data paths, and has the timing repair below keep it. The smallest buffer
-# is left out: a sg13g2_buf_2 that drove a 250 um branch gave its leaf a
-# 0.16 ns edge at the typical corner (run r09). Long clock nets then get
-# buffers of their own.
+# A skew limit of 0 builds a balanced tree with no skew spent on data paths,
+# and has the timing repair below keep it. The smallest buffer is left out:
+# a sg13g2_buf_2 that drove a 250 um branch gave its leaf a 0.16 ns edge at
+# the typical corner (run r09). Long clock nets then get buffers of their
+# own.
+# The slew aim of 100 ps at the registers is taken at the slow corner, where
+# the builder times the tree; the sign-off holds clock edges to 150 ps at the
+# typical corner. An aim of 70 ps made 311 of the 327 ungated clk leaf
+# drivers sg13g2_buf_8, whose internal power is twice that of a sg13g2_buf_4
+# and which alone met 70 ps at a leaf's load of about 35 fF; the leaf buffers
+# drew 5.6 mW and the trunk above them 4.1 mW of the 12.0 mW of clock power
+# in the release 1.0 workload. At 100 ps most leaves are sg13g2_buf_4. The
+# registers' own clock-pin power barely moves with the edge: every internal
+# power table of the clock pin of the kit's scan flip-flops stays within 5%
+# over input slews from 19 to 330 ps at the typical corner.
 clock_tree_synthesis \
     -buf_list                     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size         8 \
     -sink_clustering_max_diameter 150 \
-    -max_slew                     0.07 \
+    -max_slew                     0.10 \
     -max_skew                     0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -189,9 +196,9 @@ proc driver_point {net} {
 # the tree's upper levels from every macro: the vid3 pair, in the core's
 # south-east corner, lies 500 um and more from any net early enough, and
 # with a range of 700 um its leads stayed at 0.13 to 0.17 ns (run r09).
-# Chains of sg13g2_buf_16 with up to 350 um between them are fast enough to
-# reach the vid2 and vid3 pairs from there; with sg13g2_buf_8 every 250 um
-# no feed gave them more than about 0.37 ns.
+# Buffers are placed at most 350 um apart; chains of sg13g2_buf_16 at that
+# spacing are fast enough to reach the vid2 and vid3 pairs from there, and
+# each chain is then sized down stage by stage (tap search below).
 set macro_lead     $::env(MACRO_LEAD)
 set lead_tolerance 0.03
 set tap_reach      350000
@@ -250,15 +257,89 @@ proc macro_lead {entry} {
 # Tap search
 # A chain may hold up to tap_extra buffers more than its length needs, which
 # fills the gap between two levels of the tree. The feeds and lengths whose
-# estimated arrival comes nearest are tried in turn, each with every size of
-# the first buffer; the chain that keeps the slew along it under
-# tap_max_slew and brings the lead nearest MACRO_LEAD is kept.
+# estimated arrival comes nearest are tried in turn. Each chain is first
+# sized by load, from the macro back to the feed: every stage gets the
+# smallest buffer that keeps the edge at the pins it drives under
+# tap_max_slew. In release 1.0 every stage but the first was a sg13g2_buf_16,
+# also where it drove a few microns of wire as a delay stage, and the 53 tap
+# buffers drew 1.5 mW, 13% of the clock power, in the workload. A chain that
+# then comes too late is sped up by its slowest stage, one size at a time,
+# until its lead reaches the band. Of the chains that keep the slew along
+# them under tap_max_slew and bring the lead within tap_band of MACRO_LEAD,
+# the one with the least power at the clock's own activity (placement
+# estimate, slow corner) is kept; where none does, the one with the lead
+# nearest MACRO_LEAD.
 set tap_max_slew  0.12
+set tap_band      0.02
 set tap_tries     60
 set tap_extra     3
-set tap_masters [lmap name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+set tap_masters [lmap name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
     [ord::get_db] findMaster $name
 }]
+
+proc max_slew {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+}
+
+# Pins that stage index of a chain drives
+proc stage_loads {buffers iterms index} {
+    if {$index == [llength $buffers] - 1} {
+        return [lmap iterm $iterms {timing_pin $iterm}]
+    }
+    return [list [timing_pin [[lindex $buffers [expr {$index + 1}]] findITerm A]]]
+}
+
+proc size_chain {buffers iterms} {
+    for {set index [expr {[llength $buffers] - 1}]} {$index >= 0} {incr index -1} {
+        set buffer [lindex $buffers $index]
+        set loads [stage_loads $buffers $iterms $index]
+        foreach master $::tap_masters {
+            $buffer swapMaster $master
+            estimate_parasitics -placement
+            if {[max_slew $loads] <= $::tap_max_slew} {
+                break
+            }
+        }
+    }
+}
+
+# Lead of a chain against a channel's mean arrival taken once: a larger
+# first stage loads the feed by a few fF more, which moves the channel by
+# far less than the band.
+proc tune_chain {buffers iterms mean} {
+    set lead [expr {$mean - [clock_arrival [timing_pin [lindex $iterms 0]]]}]
+    while {$lead < $::macro_lead - $::tap_band} {
+        set slowest -1
+        set worst -1.0
+        for {set index 0} {$index < [llength $buffers]} {incr index} {
+            if {[[lindex $buffers $index] getMaster] eq [lindex $::tap_masters end]} {
+                continue
+            }
+            set slew [max_slew [stage_loads $buffers $iterms $index]]
+            if {$slew > $worst} {
+                set worst $slew
+                set slowest $index
+            }
+        }
+        if {$slowest < 0} {
+            break
+        }
+        set buffer [lindex $buffers $slowest]
+        $buffer swapMaster [lindex $::tap_masters [expr {[lsearch $::tap_masters [$buffer getMaster]] + 1}]]
+        estimate_parasitics -placement
+        set lead [expr {$mean - [clock_arrival [timing_pin [lindex $iterms 0]]]}]
+    }
+    return $lead
+}
+
+proc chain_power {buffers} {
+    set total 0.0
+    foreach buffer $buffers {
+        set total [expr {$total + [lindex [sta::instance_power [get_cells [$buffer getName]] [sta::cmd_scene]] 3]}]
+    }
+    return $total
+}
+
 proc place_tap {inst iterms} {
     set box [[lindex $iterms 0] getBBox]
     set macro_box [$inst getBBox]
@@ -306,24 +387,31 @@ proc place_tap {inst iterms} {
     foreach candidate [lrange $ranked 0 [expr {$::tap_tries - 1}]] {
         lassign $candidate feed extra
         set buffers [build_chain $name $feed $extra $iterms $pin_x $pin_y]
+        size_chain $buffers $iterms
+        set mean [mean_arrival $channel]
+        set lead [tune_chain $buffers $iterms $mean]
         set chain_pins [concat [lmap buffer $buffers {timing_pin [$buffer findITerm A]}] \
                                [timing_pin [lindex $iterms 0]]]
-        foreach master $::tap_masters {
-            [lindex $buffers 0] swapMaster $master
-            estimate_parasitics -placement
-            set slew [tcl::mathfunc::max {*}[lmap pin $chain_pins {get_property $pin slew_max}]]
-            set lead [macro_lead [list $buffers $iterms $channel]]
-            set score [expr {abs($lead - $::macro_lead) + ($slew > $::tap_max_slew ? 1.0 + $slew : 0.0)}]
-            if {$score < $best_score} {
-                set best_score $score
-                set best [list $feed $extra $master]
-            }
+        set slew [max_slew $chain_pins]
+        set error [expr {abs($lead - $::macro_lead)}]
+        if {$slew > $::tap_max_slew} {
+            set score [expr {2.0 + $slew}]
+        } elseif {$error <= $::tap_band} {
+            set score [chain_power $buffers]
+        } else {
+            set score [expr {1.0 + $error}]
+        }
+        if {$score < $best_score} {
+            set best_score $score
+            set best [list $feed $extra [lmap buffer $buffers {$buffer getMaster}]]
         }
         destroy_chain $buffers $iterms
     }
-    lassign $best feed extra master
+    lassign $best feed extra masters
     set buffers [build_chain $name $feed $extra $iterms $pin_x $pin_y]
-    [lindex $buffers 0] swapMaster $master
+    foreach buffer $buffers master $masters {
+        $buffer swapMaster $master
+    }
     return [list $buffers $iterms $channel]
 }
 
