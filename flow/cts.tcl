@@ -185,8 +185,9 @@ proc driver_point {net} {
 }
 
 # Macro taps
-# Each macro hangs on a chain of buffers from beside the driver of an ungated
-# tree net above the channel's flip-flops to beside the macro's clock pins,
+# Each macro, or each group of macros with the same channel (macro groups
+# below), hangs on a chain of buffers from beside the driver of an ungated
+# tree net above the channel's flip-flops to beside the macros' clock pins,
 # on the channel side, with a buffer every tap_reach at most. The tree net
 # gains one input pin and no wire, and every stage keeps a sharp edge. The
 # feeds tried are those whose arrival, plus the chain's estimated delay,
@@ -249,9 +250,18 @@ proc destroy_chain {buffers iterms} {
     }
 }
 
-proc macro_lead {entry} {
+# Leads of the macro clock pins on a chain over their channel's mean arrival
+proc pin_leads {iterms mean} {
+    return [lmap iterm $iterms {expr {$mean - [clock_arrival [timing_pin $iterm]]}}]
+}
+
+proc lead_error {leads} {
+    return [tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $::macro_lead)}}]]
+}
+
+proc macro_leads {entry} {
     lassign $entry buffers iterms channel
-    return [expr {[mean_arrival $channel] - [clock_arrival [timing_pin [lindex $iterms 0]]]}]
+    return [pin_leads $iterms [mean_arrival $channel]]
 }
 
 # Tap search
@@ -307,8 +317,8 @@ proc size_chain {buffers iterms} {
 # first stage loads the feed by a few fF more, which moves the channel by
 # far less than the band.
 proc tune_chain {buffers iterms mean} {
-    set lead [expr {$mean - [clock_arrival [timing_pin [lindex $iterms 0]]]}]
-    while {$lead < $::macro_lead - $::tap_band} {
+    set leads [pin_leads $iterms $mean]
+    while {[tcl::mathfunc::min {*}$leads] < $::macro_lead - $::tap_band} {
         set slowest -1
         set worst -1.0
         for {set index 0} {$index < [llength $buffers]} {incr index} {
@@ -327,9 +337,9 @@ proc tune_chain {buffers iterms mean} {
         set buffer [lindex $buffers $slowest]
         $buffer swapMaster [lindex $::tap_masters [expr {[lsearch $::tap_masters [$buffer getMaster]] + 1}]]
         estimate_parasitics -placement
-        set lead [expr {$mean - [clock_arrival [timing_pin [lindex $iterms 0]]]}]
+        set leads [pin_leads $iterms $mean]
     }
-    return $lead
+    return $leads
 }
 
 proc chain_power {buffers} {
@@ -340,15 +350,24 @@ proc chain_power {buffers} {
     return $total
 }
 
-proc place_tap {inst iterms} {
-    set box [[lindex $iterms 0] getBBox]
-    set macro_box [$inst getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {([$box yMin] + [$box yMax]) / 2 < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
-        set pin_y [expr {[$macro_box yMin] - 5000}]
-    } else {
-        set pin_y [expr {[$macro_box yMax] + 5000}]
+proc place_tap {members} {
+    set iterms {}
+    set xs {}
+    set ys {}
+    foreach inst $members {
+        set box [[lindex [dict get $::macros $inst] 0] getBBox]
+        set macro_box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {([$box yMin] + [$box yMax]) / 2 < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+            lappend ys [expr {[$macro_box yMin] - 5000}]
+        } else {
+            lappend ys [expr {[$macro_box yMax] + 5000}]
+        }
+        lappend iterms {*}[dict get $::macros $inst]
     }
+    set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set inst [lindex $members 0]
     set channel [channel_pins $inst]
     if {[llength $channel] == 0} {
         error "cts: no channel flip-flops at [$inst getName]"
@@ -381,7 +400,7 @@ proc place_tap {inst iterms} {
         }
     }
     set ranked [lsort -real -index 2 $ranked]
-    set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
+    set name [string map {\\ "" [ _ ] _ . _} [common_prefix [lmap member $members {$member getName}]]]
     set best {}
     set best_score 1e30
     foreach candidate [lrange $ranked 0 [expr {$::tap_tries - 1}]] {
@@ -389,11 +408,10 @@ proc place_tap {inst iterms} {
         set buffers [build_chain $name $feed $extra $iterms $pin_x $pin_y]
         size_chain $buffers $iterms
         set mean [mean_arrival $channel]
-        set lead [tune_chain $buffers $iterms $mean]
+        set error [lead_error [tune_chain $buffers $iterms $mean]]
         set chain_pins [concat [lmap buffer $buffers {timing_pin [$buffer findITerm A]}] \
-                               [timing_pin [lindex $iterms 0]]]
+                               [lmap iterm $iterms {timing_pin $iterm}]]
         set slew [max_slew $chain_pins]
-        set error [expr {abs($lead - $::macro_lead)}]
         if {$slew > $::tap_max_slew} {
             set score [expr {2.0 + $slew}]
         } elseif {$error <= $::tap_band} {
@@ -415,9 +433,36 @@ proc place_tap {inst iterms} {
     return [list $buffers $iterms $channel]
 }
 
-set taps [dict create]
+# Hierarchical name that a group's members share, up to a whole level
+proc common_prefix {names} {
+    set parts [split [lindex $names 0] .]
+    foreach name [lrange $names 1 end] {
+        set other [split $name .]
+        set length 0
+        while {$length < [llength $parts] && [lindex $parts $length] eq [lindex $other $length]} {
+            incr length
+        }
+        set parts [lrange $parts 0 [expr {$length - 1}]]
+    }
+    return [join $parts .]
+}
+
+# Macro groups
+# Macros whose channels are the same flip-flops share one chain, which ends
+# halfway between their clock pins, and each macro's lead is held to the
+# band. The two banks of a single-port queue face each other across their
+# channel, 150 um apart, and in release 1.0 each bank had a chain of its own
+# from the same feed or one beside it: the vid3 pair's two chains ran from
+# the root of the tree side by side, with seven sg13g2_buf_16 each. The
+# halves of the two-port queue have channels of their own.
+set groups [dict create]
 dict for {inst iterms} $macros {
-    dict set taps $inst [place_tap $inst $iterms]
+    dict lappend groups [lsort [lmap pin [channel_pins $inst] {get_full_name $pin}]] $inst
+}
+
+set taps [dict create]
+foreach members [dict values $groups] {
+    dict set taps $members [place_tap $members]
 }
 
 # Taps placed early shift the arrivals that later ones were aimed at, so
@@ -426,12 +471,11 @@ dict for {inst iterms} $macros {
 # estimate, so the tolerance keeps the routed leads inside 0.3 to 0.5 ns.
 for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
-    dict for {inst entry} $taps {
-        set lead [macro_lead $entry]
-        if {abs($lead - $macro_lead) > $lead_tolerance} {
+    dict for {members entry} $taps {
+        if {[lead_error [macro_leads $entry]] > $lead_tolerance} {
             lassign $entry buffers iterms
             destroy_chain $buffers $iterms
-            dict set taps $inst [place_tap $inst $iterms]
+            dict set taps $members [place_tap $members]
             estimate_parasitics -placement
         }
     }
@@ -467,10 +511,14 @@ detailed_placement
 estimate_parasitics -placement
 set window [open $report_dir/macro_clock.rpt w]
 puts $window [format "%-48s %8s %8s %8s" "macro" macro channel lead]
-dict for {inst entry} $taps {
+dict for {members entry} $taps {
     lassign $entry buffers iterms channel
-    puts $window [format "%-48s %8.3f %8.3f %8.3f" [$inst getName] [clock_arrival [timing_pin [lindex $iterms 0]]] \
-        [mean_arrival $channel] [macro_lead $entry]]
+    set mean [mean_arrival $channel]
+    foreach inst $members {
+        set pin [timing_pin [lindex [dict get $macros $inst] 0]]
+        puts $window [format "%-48s %8.3f %8.3f %8.3f" [$inst getName] [clock_arrival $pin] $mean \
+            [expr {$mean - [clock_arrival $pin]}]]
+    }
 }
 puts $window [format "%-48s %8s %8.3f" "clk registers" "" [mean_arrival [register_pins clk]]]
 puts $window [format "%-48s %8s %8.3f" "aclk registers, [llength $delay_cells] root buffers" "" \
