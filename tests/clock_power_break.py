@@ -2,8 +2,8 @@
 # clock_power_break.py: a broken copy of a sign-off run's power output
 # ============================================================================
 # Usage: clock_power_break.py power|group SIGNOFF_DIR NETWORK.tsv OUT_DIR
-# Copies report.json, power/instances.tsv and power/clocks.log of a sign-off
-# run into OUT_DIR, then breaks the copy for make clock-power-broken:
+# Copies report.json, power/instances.tsv, power/clocks.log and
+# activity/activity.tcl of a sign-off run into OUT_DIR, then breaks the copy for make clock-power-broken:
 #   power  doubles the power of the first clock buffer of NETWORK.tsv
 #   group  leaves that buffer out of the clock group of clocks.log
 # Exits 1 if a file is missing or the buffer is not found.
@@ -22,7 +22,8 @@ def main():
         fail("usage: clock_power_break.py power|group SIGNOFF_DIR NETWORK.tsv OUT_DIR")
     mode, signoff_dir, network, out_dir = sys.argv[1:]
     os.makedirs(os.path.join(out_dir, "power"), exist_ok=True)
-    for name in ("report.json", "power/instances.tsv", "power/clocks.log"):
+    os.makedirs(os.path.join(out_dir, "activity"), exist_ok=True)
+    for name in ("report.json", "power/instances.tsv", "power/clocks.log", "activity/activity.tcl"):
         try:
             shutil.copy(os.path.join(signoff_dir, name), os.path.join(out_dir, name))
         except OSError as error:
