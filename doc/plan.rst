@@ -414,25 +414,35 @@ between them. The clock tree stage builds them in the four steps below.
    data path and takes the distance instead.
 2. The register trees are built with the macro clock pins taken off. Sinks
    are clustered eight to a buffer within 150 um, which keeps the kit's
-   fan-out limit of 8 on every clock net. The slew aim of 70 ps at the
-   registers keeps the edges at the clock gates and on the trunk under
-   150 ps, and a skew limit of zero gives a balanced tree that spends no
-   skew on data paths. The tree uses ``sg13g2_buf_4`` and larger, and long
-   clock nets get buffers of their own.
-3. Each macro gets a buffer chain of its own. The chain is fed from an
-   ungated net of the tree above the macro's channel flip-flops (those that
-   write its data inputs or take its data outputs), driven within 2 mm of
-   the macro, and ends beside its clock pins, on the channel side. The
-   chain is built of ``sg13g2_buf_16`` with at most 350 um between
-   buffers. The feed, the number of buffers and the size of the first
-   buffer are chosen, from the 60 best-ranked choices, so that the macro
-   sees the clock 0.41 ns before the mean arrival at its channel
-   flip-flops on the placement estimate, with a slew of at most 120 ps
-   along the chain. Both clock pins of a two-port macro hang on one chain.
-   A chain more than 0.03 ns off that aim once the other chains are in
-   place is chosen again, for up to five rounds. The extracted chains land
-   within about 0.07 ns of their estimate, which keeps the routed leads
-   inside the window of 0.3 to 0.5 ns.
+   fan-out limit of 8 on every clock net. The slew aim is 100 ps at the
+   registers at the slow corner, where the tree builder times the tree,
+   against the sign-off's limit of 150 ps at the typical corner; at this
+   aim most leaf buffers are ``sg13g2_buf_4`` (section 7.4 gives the
+   power that the aim of 70 ps of release 1.0 cost). A skew limit of zero
+   gives a balanced tree that spends no skew on data paths. The tree uses
+   ``sg13g2_buf_4`` and larger, and long clock nets get buffers of their
+   own.
+3. Each macro, or each set of macros whose channel flip-flops (those that
+   write their data inputs or take their data outputs) are the same, gets
+   a buffer chain of its own. The two banks of a single-port queue share
+   one chain, which ends halfway between their clock pins across their
+   channel; each half of the two-port queue has its own channel and chain,
+   and both clock pins of a two-port macro hang on that chain. The chain is
+   fed from an ungated net of the tree above the channel flip-flops, driven
+   within 2 mm of the macros, and ends beside their clock pins, on the
+   channel side, with at most 350 um between buffers. Each candidate chain
+   is sized by load: from the macros back to the feed, every stage gets the
+   smallest of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+   that keeps the edge at the pins it drives under 120 ps on the placement
+   estimate. A chain that comes too late then has its slowest stage made
+   one size larger at a time. Of the 60 best-ranked feeds and lengths, the
+   chain whose macros all see the clock within 0.02 ns of 0.41 ns before
+   the mean arrival at the channel flip-flops, and that draws the least
+   power at the clock's activity, is kept; where none comes within
+   0.02 ns, the nearest. A chain more than 0.03 ns off that aim once the
+   other chains are in place is chosen again, for up to five rounds. The
+   extracted chains land within about 0.07 ns of their estimate, which
+   keeps the routed leads inside the window of 0.3 to 0.5 ns.
 4. Buffers are added at the ``aclk`` root, beside its port, until the mean
    arrival at the ``aclk`` registers is within half a buffer delay of the
    mean arrival at the ``clk`` registers. The two ports can then be driven
@@ -470,6 +480,146 @@ gated groups are listed below.
 A gate sees the clock earlier than the flip-flops behind it, so its enable
 has less than a full cycle. The gates are sinks of the register trees, and
 their enable paths are timed and repaired against that earlier clock.
+
+7.4 Clock power
+---------------
+
+``make clock-power`` breaks the clock network's power down by part from a
+sign-off run's power output and that build's final database.
+``flow/clock_network.tcl`` walks each clock from its port through buffers
+and clock gates to the pins that they clock, with the capacitance of each
+driven net in the parasitics that the power was computed with, and
+``flow/clock_power.py`` adds the sign-off's power of each cell in the
+workload (typical corner) and sorts the cells into the parts below. It
+fails unless the cells of the walk are the sign-off's clock group, the
+registers that the walk reaches are its sequential group, and the parts
+add up to its clock and sequential figures; ``make clock-power-broken``
+shows it failing on a copy with one clock buffer's power doubled and on one
+with that buffer left out of the group.
+
+The sign-off's power check puts an instance in its clock group when one of
+its output pins carries a clock, and in its sequential group when the timer
+counts it as a register; the macros are counted apart, and every other cell
+is combinational. The clock group therefore holds the clock buffers and the
+clock gates, each with its internal power and the switching of the net that
+it drives: the wire and every pin on it, the registers' clock pins included.
+The registers' own internal power at their clock pins counts as
+sequential, and so does every register behind a clock gate. The net from a
+clock port to the first buffer has no driving cell and is in no group
+(about 6 uW for ``clk``).
+
+.. table:: Clock power by part in the workload, base, sign-off runs of r10 and r11
+
+   ==========================  ===========  ===========  ===========  ===========
+   part                        r10 cells    r10 mW       r11 cells    r11 mW
+   ==========================  ===========  ===========  ===========  ===========
+   trunk                       157          4.100        93           3.012
+   leaf buffers                342          5.614        342          4.149
+   macro tap chains            53           1.535        26           0.484
+   ``aclk`` root buffers       0            0.000        3            0.009
+   clock gates                 44           0.109        44           0.108
+   buffers behind clock gates  679          0.607        640          0.486
+   clock power                 1,275        11.964       1,148        8.249
+   ==========================  ===========  ===========  ===========  ===========
+
+The trunk is the ungated buffers that drive only buffers and clock gates,
+and the leaf buffers are the ungated buffers that drive register clock
+pins; the buffers of a macro tap chain reach macro clock pins only.
+
+Run r10 is the release (commit 43e7995); run r11 is commit 2a09527, with
+``signoff run signoff/lmx.toml --only power,clocks`` and ``--only slack`` on
+its build. The workload's power fell from 43.30 to 39.64 mW. Of the
+clock power of r10, 6.63 mW was the cells' internal power and 5.33 mW the
+switching of the clock nets, 2.72 mW of it in wire and 2.62 mW in pins.
+Two changes to the clock tree stage (section 7.2) made the difference.
+
+- The slew aim of the register trees went from 70 to 100 ps at the slow
+  corner. At 70 ps, 311 of the 327 ungated ``clk`` leaf drivers were
+  ``sg13g2_buf_8``, the smallest buffer that met the aim at a leaf's load of
+  about 35 fF; a ``sg13g2_buf_4`` draws half its internal power and puts
+  less than half its input load on the trunk. At 100 ps, 304 of them are
+  ``sg13g2_buf_4``; the leaves' internal power fell from 3.34 to 1.88 mW and
+  the trunk's from 1.83 to 1.15 mW, with 93 trunk buffers in place of 157.
+  The registers' clock-pin power does not follow the edge: every internal
+  power table of the clock pin of the kit's scan flip-flops stays within
+  5% from 19 to 330 ps of input slew, and sequential power went from
+  16.53 to 16.47 mW. The worst edge at a register clock pin is 64 ps at the
+  typical corner (45 ps in r10), and the worst on the trees 122 ps, at a
+  buffer behind a clock gate (93 ps in r10), against 150 ps.
+- The macro tap chains are sized stage by stage and chosen for power, and
+  the banks of a single-port queue share a chain. In r10 every stage but
+  the first was a ``sg13g2_buf_16``, also where it drove only a short wire
+  to add delay, and the two banks of each queue had chains of their own;
+  the ``vid3`` pair's two chains ran from the root side by side with seven
+  ``sg13g2_buf_16`` each. In r11
+  seven chains of 26 buffers (10 ``sg13g2_buf_4``, 13 ``sg13g2_buf_8``,
+  3 ``sg13g2_buf_16``) serve the twelve macros.
+
+Two other settings of the register trees were tried and not taken. Their
+figures are the ungated parts of the clock power on the routed layout,
+timed outside the flow at the typical corner on the slow corner's
+extraction with every clock net switching each cycle: 8.06 mW with the
+slew aim of 100 ps and chains sized by load but not yet shared (11.34 mW
+for r10). Leaving ``sg13g2_buf_16`` out of the register trees gave
+8.25 mW, with 414 leaf buffers in place of 342 and a latency of up to
+2.12 ns on the tree builder's estimate. A cluster diameter of 200 um in
+place of 150 um gave 8.00 mW, of which the macro chains took 0.17 mW less
+by another choice of feeds, while the leaves took 0.09 mW more: they fell
+from 342 to 333 and eleven of them needed a ``sg13g2_buf_16``.
+
+The changes cost the following, all within their limits (clock report of
+r11, ``make clock-report CLOCK_STAGE=build/lmx/6_final``, and the sign-off
+run above). The latest register clock arrives at 1.856 ns at the slow
+corner (1.736 ns in r10), with 0.226 ns of skew (0.242 ns); at the fast
+corner the skew is 0.108 ns (0.092 ns). The macro leads are 0.369 to
+0.454 ns at the slow corner. Setup slack is +0.736 ns at the slow corner
+and hold slack +0.073 ns at the fast corner (+0.569 and +0.092 ns in r10).
+The layout holds 41,775 placed cells, 844 more than r10 (``make
+cell-classes``). There are 187 more hold delay cells: the paths from the
+input ports take 1,566 of them (1,282 in r10), and, as in r10, every one of
+those paths meets hold at the fast corner on the extracted layout without
+them (section 13.1); in all, 1,927 of the 2,702 are on such paths. There
+are 1,060 more repair buffers and remapped gates, which the timing repair
+after the clock trees and on the global routes put in while no path was
+under its margin (clock tree and routing logs of r11: worst slack against
+the repair's margin +0.170 and +0.598 ns at their start). The clock trees themselves have 100
+buffers and 27 tap buffers fewer. Combinational power rose from 3.63 to
+3.74 mW.
+
+The registers that no clock gate serves draw most of the sequential power,
+as listed below by unit (module) for r11. A register behind a gate draws
+1.28 uW in the workload, one without a gate 5.72 uW (``clk``); the clock
+gating of the RTL is left as it is in this release. The run record of r11
+("Run r11: clock network power") lists every such register by name, with
+its bits, power and the share of cycles in which its output changes.
+
+.. table:: Registers that no clock gate serves, by unit, run r11
+
+   ====================  ==========  ==========  ===============  ==========
+   unit                  ungated     mW          % of sequential  gated
+   ====================  ==========  ==========  ===============  ==========
+   ``lmx_queue_sp``      585         3.239       19.7             0
+   ``lmx_secded_enc``    520         2.871       17.4             0
+   ``lmx_head``          327         2.009       12.2             0
+   ``lmx_counter``       320         1.861       11.3             0
+   ``lmx_sched``         236         1.379       8.4              0
+   ``lmx_queue_tp``      86          0.484       2.9              0
+   ``lmx_prefetch``      64          0.379       2.3              1,024
+   ``lmx_axil``          97          0.285       1.7              0
+   ``lmx`` (top)         40          0.241       1.5              0
+   ``lmx_in_skid``       24          0.124       0.8              962
+   ``lmx_toggle_pulse``  4           0.024       0.1              0
+   ``lmx_rst_sync``      4           0.018       0.1              0
+   ``lmx_seg``           0           0.000       0.0              793
+   ``lmx_regs``          0           0.000       0.0              299
+   all                   2,307       12.915      78.4             3,078
+   ====================  ==========  ==========  ===============  ==========
+
+The largest are the encoders' word registers (512 bits, 2.83 mW), the
+event counters (320 bits, 1.86 mW), the single-port queues' write holding
+registers (320 bits, 1.79 mW) and the head's output buffer (256 bits,
+1.61 mW); in the workload their outputs change in 3.6, 0.4, 4.2 and 8.4 of
+every 100 cycles.
 
 8. Reset
 ========
@@ -1183,7 +1333,9 @@ Three classes over 1,000 cells come from the layout and not from the RTL.
 - Clock tree buffers and macro clock taps (1,231). The kit's fanout limit
   of 8 binds the trees, so the 5,385 flip-flops and 44 clock gates need at
   least 680 leaf buffers and the levels above them, and the twelve macro
-  tap chains take 53 ``sg13g2_buf_16``. The count is in proportion.
+  tap chains take 53 buffers, 49 of them ``sg13g2_buf_16``. The count is in
+  proportion. Run r11 has 1,078 clock tree buffers and 26 tap buffers
+  (section 7.4).
 
 13.2 Repair buffers by net class
 --------------------------------

@@ -271,7 +271,7 @@ proc macro_leads {entry} {
 # sized by load, from the macro back to the feed: every stage gets the
 # smallest buffer that keeps the edge at the pins it drives under
 # tap_max_slew. In release 1.0 every stage but the first was a sg13g2_buf_16,
-# also where it drove a few microns of wire as a delay stage, and the 53 tap
+# also where it drove only a short wire as a delay stage, and the 53 tap
 # buffers drew 1.5 mW, 13% of the clock power, in the workload. A chain that
 # then comes too late is sped up by its slowest stage, one size at a time,
 # until its lead reaches the band. Of the chains that keep the slew along
@@ -451,10 +451,10 @@ proc common_prefix {names} {
 # Macros whose channels are the same flip-flops share one chain, which ends
 # halfway between their clock pins, and each macro's lead is held to the
 # band. The two banks of a single-port queue face each other across their
-# channel, 150 um apart, and in release 1.0 each bank had a chain of its own
-# from the same feed or one beside it: the vid3 pair's two chains ran from
-# the root of the tree side by side, with seven sg13g2_buf_16 each. The
-# halves of the two-port queue have channels of their own.
+# channel, 150 um apart, and in release 1.0 each bank had a chain of its
+# own: the vid3 pair's two chains ran from the root of the tree side by
+# side, with seven sg13g2_buf_16 each. The halves of the two-port queue
+# have channels of their own.
 set groups [dict create]
 dict for {inst iterms} $macros {
     dict lappend groups [lsort [lmap pin [channel_pins $inst] {get_full_name $pin}]] $inst

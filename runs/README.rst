@@ -135,6 +135,16 @@ from the flow's own reports; the others come from the sign-off command.
      - 0 deck
      - 52.46
      - 684,838
+   * - r11
+     - 2a09527
+     - power, clocks and slack sign-off groups, base
+     - +0.736
+     - 0
+     - +0.073
+     - not read
+     - not run
+     - not read
+     - not read
 
 The records:
 
@@ -160,6 +170,9 @@ The records:
   outline, and the ECO's frozen macros and grid compared.
 * ``views_read.rst``: both revisions' hand-off views of run r10 read once
   as the top level reads them.
+* ``r11_clock_power.rst``: the clock network's power broken down by part,
+  and reduced from 11.96 to 8.25 mW by the slew aim of the register trees
+  and the sizing and sharing of the macro tap chains.
 
 Report excerpts kept beside the records:
 
@@ -178,6 +191,15 @@ Report excerpts kept beside the records:
 * ``r10_signoff.txt``: the verdicts of run r10 and the worst setup, hold,
   recovery, removal and output paths of each revision, mode and corner,
   written by ``make signoff-excerpt``.
+* ``r10_clock_power.txt`` and ``r11_clock_power.txt``: the clock network's
+  power by part in the workload, and the registers with and without a clock
+  gate, written by ``make clock-power`` from the sign-off output of runs r10
+  and r11.
+* ``r11_ungated_registers.txt``: every register of run r11 that no clock
+  gate serves, by unit and register name, with its power and the share of
+  cycles in which its output changes, written by ``make clock-power``.
+* ``r11_clock_report.txt``: the clock report of the base at the slow,
+  typical and fast corners, run r11.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 revision; the sign-off command writes it with ``--record``. The pictures are

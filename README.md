@@ -109,6 +109,7 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | `make cell-classes`, `make cell-classes-broken` | both revisions' placed cells by origin, and the hold paths that the hold delay cells serve at every corner of both modes, with the cells whose paths meet hold without them everywhere (spare); the test shows the hold report failing on a table cut short and on a missing mode |
 | `make repair-classes` | the base's repair buffers by the net that each serves (reset and scan-enable trees, ports, SRAM pins, each unit's datapath), with count, area, loads, distance, slack and slew; `make repair-classes-broken` shows it failing on figures with a cell left out or a line that cannot be read |
 | `make slew-growth` | the growth of the slews from placement estimates to an extraction of the final database (by default the sign-off's at the slow corner), from which the flow's transition limit is set |
+| `make clock-power`, `make clock-power-broken` | the clock network's power by part (trunk, leaf buffers, macro tap chains, `aclk` root buffers, clock gates, buffers behind them) and the registers that no clock gate serves, from a sign-off run's power output (`CLOCK_POWER_SIGNOFF`, default `build/signoff/lmx`) and the final layout; fails unless the parts add up to the sign-off's clock and sequential power, and `make clock-power-broken` shows it failing on two broken copies |
 | `make signoff-excerpt` | the verdicts and worst paths of the last sign-off run, as kept in `runs/` |
 | `make model` | the Murphi models of the credit protocol and the refill pipeline |
 | `make clock-report`, `make scan-flush`, `make xcheck`, `make equiv-final` | the project's own checks of the clock trees, the scan chains, unknown outputs after reset, and equivalence of the final netlist |
