@@ -526,7 +526,8 @@ The trunk is the ungated buffers that drive only buffers and clock gates,
 and the leaf buffers are the ungated buffers that drive register clock
 pins; the buffers of a macro tap chain reach macro clock pins only.
 
-Run r10 is the release (commit 43e7995); run r11 is commit 2a09527, with
+Run r10 is the release (commit 43e7995); run r11 is commit 2a09527 (tag
+``r11``: release 1.0's flow with only these clock tree changes), with
 ``signoff run signoff/lmx.toml --only power,clocks`` and ``--only slack`` on
 its build. The workload's power fell from 43.30 to 39.64 mW. Of the
 clock power of r10, 6.63 mW was the cells' internal power and 5.33 mW the
@@ -1351,7 +1352,10 @@ serving an output port, belongs to the ports, one that serves a macro pin to
 the SRAM class of that pin, and the rest to the datapath of the driver's
 unit (section 3). Synthesis flattens the netlist, so a gate takes the unit
 of most of the pins that it drives. The table below is the count on the
-final database of run r10 (commit 43e7995), made at commit 7618b96. Loads
+final database of run r10 (commit 43e7995), made at commit 0fd49c1. The
+commits of this study (0fd49c1 to 3e2cd62, tag ``study-repair-buffers``)
+change release 1.0's flow alone, without the hold repair and clock tree
+changes of release 1.1, and their figures are of that flow. Loads
 and span are medians over the class's nets of the pins that each serves and
 of the longest distance from its driver to one of them; slack is the worst
 setup slack through the class's cells.
@@ -1621,8 +1625,8 @@ found and changed.
   extracted slews 0.98 times their estimates at the median, 1.36 at the
   99th percentile and 1.64 at most; with the flow's own extraction the
   largest is 1.41. 2.5 ns / 1.64 gives the limit of 1.5 ns (commit
-  da94471). At 0.75 ns, repair had buffered nets that met both the kit's
-  limit and setup by a wide margin. The flow run at commit da94471 has
+  6a47d62). At 0.75 ns, repair had buffered nets that met both the kit's
+  limit and setup by a wide margin. The flow run at commit 6a47d62 has
   6,625 repair cells (50,339 um²), 1,019 fewer than run r10.
 - Scan-enable tree. ``flow/scan_enable_tree.tcl`` groups the placed
   scan-enable pins by eight, halving the longer side of each group's
@@ -1631,7 +1635,7 @@ found and changed.
   in 4 levels. Each buffer is sized until the pins that it drives see at
   most 0.6 times the transition limit (0.9 ns) on placement estimates, so
   that the routed tree meets the limit at the largest growth measured, and
-  the tree is then kept from repair (commit 061f5e4). At the same
+  the tree is then kept from repair (commit 2ace819). At the same
   transition limit, repair had made 988 cells of the net (7,067 um²); the
   tree has 777 (5,804 um²).
 
@@ -1661,13 +1665,13 @@ The others were looked at and kept.
 - Buffer sizing. Repair's choice of sizes was not changed; the scan-enable
   tree sizes its own buffers.
 
-The flow run at commit 061f5e4 gives the count below (``make
+The flow run at commit 2ace819 gives the count below (``make
 repair-classes``), with 6,600 repair cells and tree buffers (49,972 um²),
 1,044 fewer and 8,820 um² less than run r10. The reset trees are 31 cells
 more and the head's datapath 19 more; each other class is 37 to 263 cells
 less.
 
-.. list-table:: Repair cells by net class, flow run at commit 061f5e4
+.. list-table:: Repair cells by net class, flow run at commit 2ace819
    :header-rows: 1
    :widths: 40 12 12 12 12
 
@@ -1757,9 +1761,9 @@ both runs).
 The clock trees and the hold repair respond to any change of the
 placement. The flow was therefore run also at placement seeds 2 and 3, in
 copies outside the repository, with the settings of run r10 (commit
-2324b5b) and of commit 061f5e4, and the power checked in sign-off for each:
+2324b5b) and of commit 2ace819, and the power checked in sign-off for each:
 
-.. list-table:: Three placement seeds, settings of run r10 and of commit 061f5e4
+.. list-table:: Three placement seeds, settings of run r10 and of commit 2ace819
    :header-rows: 1
    :widths: 10 18 18 16 16 14 14
 
