@@ -387,13 +387,17 @@ include flow/clock_power.mk
 # Sign-off of both revisions
 # ----------------------------------------------------------------------------
 # Every level from its sources to GDS and hand-off views, then the sign-off
-# command on both revisions and the project's own checks. Each step runs even
-# after an earlier one fails, so one run lists every miss.
+# command on both revisions and the project's own checks, with the reports of
+# the cells by class, the repair buffers by net class and the clock
+# network's power by part, each behind its test on faulty copies. Each step
+# runs even after an earlier one fails, so one run lists every miss.
 SIGNOFF_JOBS   := 7
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CHECKS := signoff-base signoff-eco signoff-clocks scan-flush scan-flush-broken xcheck xcheck-broken \
                   equiv-final signoff-targets check-place model eco-frozen eco-frozen-broken \
-                  netlist-bench eco-netlist-bench netlist-bench-broken
+                  netlist-bench eco-netlist-bench netlist-bench-broken \
+                  cell-classes cell-classes-broken repair-classes repair-classes-broken \
+                  clock-power clock-power-broken
 
 .PHONY: signoff signoff-base signoff-eco signoff-clocks signoff-targets
 
