@@ -927,14 +927,22 @@ listed below.
    repair margins on the     setup 0.3 ns, no hold   the global routes read the refill paths up to
    global routes             repair                  0.5 ns better than the extracted wires; their
                                                      hold reads err both ways (section 13.1)
-   repair on the extracted   setup 0.05 ns; hold     the sign-off's parasitics read hold up to 0.022 ns
-   routed layout             0.03 ns, 0.06 ns at     lower than the flow's extraction at the fast
-                             the macros' pins, and   corner on register and port ends, up to 0.056 ns
-                             only at ends that miss  at the macros' pins (make final at commit
-                             it                      780b3cb and the sign-off's slack run on it)
-   recovery of hold delay    cells whose paths keep  every corner of both modes, on the routed
-   cells                     the repair's aims       layout's extraction (``make recover``)
-                             without them
+   extraction                the technology LEF's    the sign-off extracts so; the platform's wire
+                             cut resistances; each   settings give the cuts 0.002 ohm, and its
+                             corner at its RC        extraction rules the nominal process. The slow
+                             corner                  corner reads 1.12 and the fast 0.88 times the
+                                                     nominal capacitance, as the sign-off's corners
+   repair on the extracted   setup 0.25 ns; hold     that repair extracts the nominal process: on
+   routed layout             0.01 ns, 0.06 ns at     a build of commit d13a16a with the earlier aims
+                             the macros' pins, and   (setup 0.05 ns, hold 0.03 ns), the worst slow path
+                             only at ends that miss  read 0.19 ns lower at maximum RC than nominal,
+                             it                      and per hold delay cell's worst path the
+                                                     minimum-RC fast corner read register and port
+                                                     ends at most 0.006 ns lower, the macros' pins
+                                                     at most 0.038 ns lower
+   recovery of hold delay    cells whose paths keep  every corner of both modes, each at its RC
+   cells                     the repair's aims       corner, on the routed layout's extraction
+                             without them            (``make recover``)
    ========================  ======================  ==================================================
 
 Over the macros only Metal5 is free for signals, so every wire between the
@@ -1240,103 +1248,95 @@ the final layout's count by class.
 13.1 Placed cells by class
 --------------------------
 
-The final layout of the base (run r10, commit 43e7995, the same layout as
-run r09 of commit be5ddc3) holds 40,931 placed cells and 12 macros, fill
-excluded. The table below lists them by origin, as ``make cell-classes``
-counts them from the final DEF: a cell that keeps its name from the
-synthesized netlist is logic from synthesis, and every other cell is named
-by the step that made it. The ECO revision has the same counts, since it
-moves and resizes cells but adds none.
+The table below lists the placed cells of the base by origin, fill
+excluded, as ``make cell-classes`` counts them from the final DEF: a cell
+that keeps its name from the synthesized netlist is logic from synthesis,
+and every other cell is named by the step that made it. Release 1.0 is run
+r10 (commit 43e7995); release 1.1 is run r12 (commit fcd1a43). The ECO
+revision has the same counts in both releases, since it moves cells but
+adds none.
 
-.. table:: Placed cells by class, base, run r10
+.. table:: Placed cells by class, base, releases 1.0 and 1.1
 
-   ==================================  ========  ==============================================
-   class                               cells     made by
-   ==================================  ========  ==============================================
-   logic from synthesis                28,514    synthesis, with the scan flip-flops swapped in
-                                                 after the floorplan
-   of which scan flip-flops            5,385     every register of the RTL
-   of which clock gates                44        the RTL's clock gate wrappers
-   repair buffers and inverters        7,644     slew, fanout and setup repair at placement,
-                                                 after the clock trees and at global route
-   of which rebuffering                4,685     setup repair (``rebuffer``)
-   of which slew repair                1,855     0.75 ns transition limit (``load_slew``)
-   of which fanout repair              979       the kit's fanout limit of 8 (``fanout``)
-   of which remapped gates             124       setup repair (``remap``)
-   hold delay cells                    2,515     hold repair after the clock trees, at global
-                                                 route and on the extracted routes
-   clock tree buffers                  1,178     both clock trees
-   macro clock taps                    53        the macros' clock lead (section 8)
-   port buffers                        687       one buffer at each signal port
-   tie cells                           339       the macros' tied pins, shared by neighbours
-   antenna diodes                      1         antenna repair
-   placed cells                        40,931
-   fill cells                          128,914   not counted
-   ==================================  ========  ==============================================
+   ==================================  ========  ========  ==============================================
+   class                               1.0       1.1       made by
+   ==================================  ========  ========  ==============================================
+   logic from synthesis                28,514    28,429    synthesis, with the scan flip-flops swapped in
+                                                           after the floorplan
+   of which scan flip-flops            5,385     5,385     every register of the RTL
+   of which clock gates                44        44        the RTL's clock gate wrappers
+   repair buffers and inverters        7,644     5,857     slew, fanout and setup repair at placement,
+                                                           after the clock trees and at global route
+   of which rebuffering                4,685     4,118     setup repair (``rebuffer``)
+   of which slew repair                1,855     1,024     the transition limit (``load_slew``)
+   of which fanout repair              979       394       the kit's fanout limit of 8 (``fanout``)
+   of which remapped gates             124       320       setup repair (``remap``)
+   scan-enable tree buffers            0         777       the scan-enable tree of placement (section 9)
+   hold delay cells                    2,515     645       hold repair (section 10.5)
+   clock tree buffers                  1,178     1,099     both clock trees
+   macro clock taps                    53        25        the macros' clock lead (section 7.2)
+   port buffers                        687       687       one buffer at each signal port
+   tie cells                           339       339       the macros' tied pins, shared by neighbours
+   antenna diodes                      1         1         antenna repair
+   placed cells                        40,931    37,859
+   cell area, sign-off                 684,838   650,364   um²
+   fill cells                          128,914   131,247   not counted
+   ==================================  ========  ========  ==============================================
 
-Logic from synthesis is 1,865 cells below the first synthesis: placement
-removes the 1,179 synthesis buffers and rebuffers the nets for the layout,
-and setup repair removes 608 inverters and remaps 78 gates.
+Logic from synthesis lies below the first synthesis (30,379 cells):
+placement removes the 1,179 synthesis buffers and rebuffers the nets for
+the layout, and setup repair removes inverters and remaps gates.
 
-Three classes over 1,000 cells come from the layout and not from the RTL.
+Release 1.1 changed four things, each at a measured cause.
 
-- Repair buffers and inverters (7,644). The die is 2.2 mm wide, because
-  the twelve macros take 1.12 mm² of it, and the data of every stream runs
-  from its pins through the macros' channels to the queues, the prefetch
-  buffers at the spine and the head at the east edge. Slew repair at
-  placement, against the 0.75 ns transition limit at the slow corner, found
-  903 nets over the limit and put 3,403 buffers on 2,271 nets, and setup
-  repair then rebuffered the long paths (placement log of run r10). The
-  count follows from the die size and the transition limit. Section 13.2
-  breaks the class down by the nets that its cells serve.
-- Hold delay cells (2,515, 24,700 um² or 3.6% of the cell area, run r10).
-  ``make cell-classes`` times the worst hold path through each of them at
-  every corner (slow, typical, fast) of both modes on the extracted layout
-  (``flow/hold_cells.tcl``); the kit's extraction rules hold one process
-  corner, so every corner reads the one extraction with its own libraries.
-  In run r10, 1,020 sat on the macros' ``A_DIN`` and ``A_ADDR`` paths,
-  which need 0.39 ns and 0.32 ns of hold at the fast corner. These are the
-  planned hold cells. The others sat on paths from the input ports to the
-  input registers (1,282), between neighbouring flip-flops (145, most of
-  them scan paths) and to output ports (68). The paths of 1,679 of the 2,515
-  cells meet hold without them at every corner in both modes (``make
-  cell-classes`` at commit 8895335 on run r10's final databases; 1,715 at
-  the fast corner alone). They were put in by the hold repairs after the
-  clock trees (946 cells) and at global route (1,255 cells), on wire
-  estimates. On the path from ``vid3_tdata[32]``, for example, a global
-  route of the clock tree stage's database of run r10, timed at the fast
-  corner outside the flow, puts the input register's clock 0.158 ns after
-  that of the register to which the port budgets refer, against 0.095 ns on
-  the extracted final layout, and the repair aimed 0.05 ns past the 0.05 ns
-  hold uncertainty.
-
-  Since commit abe20d4 hold is repaired on the extracted routed layout
-  alone, and only at ends that miss the repair's aim (section 10.5); a
-  recovery stage after routing (``make recover``, since commit 780b3cb)
-  removes the cells whose paths keep that aim without them at every corner
-  of both modes, routes the changed nets again and mends any hold miss on
-  the extracted wires. The build of ``make final`` and ``make eco`` at
-  commit 780b3cb holds 653 hold delay cells in each revision, counted in
-  the stages' DEF: 19 after the clock trees and 19 more at global route,
-  which setup repair adds at ends that it finds failing hold, 621 from the
-  repair on the extracted layout, less the 9 that the recovery removed and
-  with the 3 that its repair added. 611 sit on ``A_DIN`` paths, 30 on
-  ``A_ADDR`` paths and 12 on input-port paths; 68 of them (37, 19 and 12)
-  are spare, their paths meeting hold without them at every corner in both
-  modes; all but 4 of these would fall short of the repair's aim without
-  them. The placed cells fall to
-  39,044. The sign-off command's slack check on that build gives, in both
-  modes, hold slack of +0.021 ns at the fast corner, +0.079 ns at the
-  typical and +0.180 ns at the slow one, and setup slack of +0.523 ns at the
-  slow corner (+0.569 ns in run r10, on the same SRAM read path, whose
-  output wire now has a slower edge); the ECO revision gives +0.021 ns and
-  +0.523 ns, with 76 instances moved and none added or resized.
-- Clock tree buffers and macro clock taps (1,231). The kit's fanout limit
-  of 8 binds the trees, so the 5,385 flip-flops and 44 clock gates need at
-  least 680 leaf buffers and the levels above them, and the twelve macro
-  tap chains take 53 buffers, 49 of them ``sg13g2_buf_16``. The count is in
-  proportion. Run r11 has 1,078 clock tree buffers and 26 tap buffers
-  (section 7.4).
+- Hold delay cells (2,515 to 645). In release 1.0 they were put in by the
+  hold repairs after the clock trees (946 cells) and at global route
+  (1,255), on wire estimates, aiming 0.05 ns past the 0.05 ns hold
+  uncertainty, and on the extracted routes. ``make cell-classes`` times
+  the worst hold path through each of them at every corner (slow, typical,
+  fast) of both modes on the extracted layout (``flow/hold_cells.tcl``);
+  on run r10's final databases, the paths of 1,679 of the 2,515 cells meet
+  hold without them everywhere (1,715 at the fast corner alone; 1,282 of
+  the cells sat on paths from the input ports). On the path from
+  ``vid3_tdata[32]``, for example, a global route of run r10's clock tree
+  stage, timed at the fast corner outside the flow, puts the input
+  register's clock 0.158 ns after that of the register to which the port
+  budgets refer, against 0.095 ns on the extracted final layout. Since
+  release 1.1 hold is repaired on the extracted routed layout alone, and
+  only at ends that miss the repair's aim (section 10.5); setup repair
+  still puts in a few delay cells where it finds an end failing hold. A
+  recovery stage after routing (``make recover``) times the hold delay
+  cells' paths at every corner of both modes, removes the cells whose
+  paths keep the aim without them, routes the changed nets again, mends
+  any hold miss on the extracted wires and fails if the layout then misses
+  hold or setup anywhere. In run r12 it examined 649 cells and removed 4.
+  Of the 645 that stay, 622 sit on ``A_DIN`` paths and 23 on ``A_ADDR``
+  paths, which need about 0.39 ns and 0.32 ns of hold at the fast corner,
+  and none on port or register paths; the paths of 36 of them meet hold
+  without them at every corner in both modes (``make cell-classes``, run
+  r12), all within the repair's 0.06 ns aim at the macros' pins.
+- The flow's extraction and corners. The platform's wire settings give the
+  cut layers 0.002 ohm a cut where the technology LEF gives 20 ohm, and
+  the flow read one nominal extraction at every corner, where the sign-off
+  times the slow corner at maximum RC and the fast one at minimum RC
+  (capacitance 1.12 and 0.88 times nominal). Since release 1.1 the flow
+  keeps the LEF's cut resistances, and its final timing, hold tables,
+  clock report and hand-off SPEF read each corner at its RC corner
+  (``corner_spef`` in ``flow/common.tcl``). Its hold at the fast corner
+  then reads as the sign-off's: +0.016 ns in the hold tables of run r12,
+  +0.017 ns by the sign-off command.
+- Repair buffers and inverters (7,644 to 5,857, and 777 in the scan-enable
+  tree). Section 13.2 breaks the class down by the nets that its cells
+  serve, with the cause of each class of over 500 cells. The transition
+  limit went from 0.75 ns to 1.5 ns (section 10.5), and the scan-enable
+  net gets a balanced tree of its own, kept from repair.
+- Clock tree buffers and macro clock taps (1,231 to 1,124). The kit's
+  fanout limit of 8 binds the trees, so the 5,385 flip-flops and 44 clock
+  gates need at least 680 leaf buffers and the levels above them. The
+  register trees aim at 100 ps slew at the registers in place of 70 ps, so
+  most leaves take ``sg13g2_buf_4`` in place of ``sg13g2_buf_8``, and macros
+  with the same channel flip-flops share one tap chain, each stage sized by
+  its load (sections 7.2 and 7.4).
 
 13.2 Repair buffers by net class
 --------------------------------

@@ -64,8 +64,9 @@ SETUP_MARGIN   := 0.30
 # recovery stage's mending). That repair extracts the nominal process; the
 # sign-off times the slow corner at maximum RC and the fast one at minimum RC
 # (RC_SCALES), and the flow's final timing and hold tables read those corners
-# as well. On the build of make final at commit 6b1c0e0 (flow extraction with
-# the technology LEF's via resistances):
+# as well. On a build of make final with the flow of commit d13a16a but the
+# earlier aims (setup 0.05 ns, hold 0.03 ns), the first with the technology
+# LEF's via resistances and the RC corners:
 # - setup: the worst slow-corner path, from an aclk register through a weak
 #   slew buffer to a macro's A_WEN, read +0.616 ns nominal and +0.424 ns at
 #   maximum RC, 0.19 ns apart, so setup aims ROUTED_SETUP_MARGIN past zero on
