@@ -1,10 +1,128 @@
 .. ===========================================================================
-.. release.rst: release 1.0 of both revisions
+.. release.rst: releases of both revisions
 .. ===========================================================================
 
-=====================
-LMX release 1.0
-=====================
+=============
+LMX releases
+=============
+
+.. table:: Releases
+
+   =======  ========  =====  ==========================================================
+   release  commit    run    what it is
+   =======  ========  =====  ==========================================================
+   1.1      fcd1a43   r12    area and power recovery of both revisions, RTL unchanged
+   1.0      43e7995   r10    first release of both revisions
+   =======  ========  =====  ==========================================================
+
+Each release is built from a clean checkout of its commit, after the
+install step (``tools/install.sh``), by one ``make release`` with an empty
+build folder. The flow of each commit builds its own release: a checkout of
+43e7995 rebuilt with ``make final eco`` on this machine gave final DEF files
+of both revisions equal, byte for byte, to those of run r10.
+
+Release 1.1
+===========
+
+Release 1.1 is commit fcd1a43. It rebuilds both revisions from the same
+RTL (frozen at commit 8dd50c9) and the same testbench, which the sign-off
+command's lock now compares with its locked copy, with a flow that spends
+less area and power (section 3). The ECO revision is built on the new base
+with the same ECO scripts and limits as in release 1.0. The run record is
+``runs/r12_release.rst``.
+
+1. Verdicts
+-----------
+
+.. table:: Verdicts of run r12
+
+   ==============  ====================  =============================  ==================================
+   revision        configuration         verdict                        checks
+   ==============  ====================  =============================  ==================================
+   base            ``signoff/lmx.toml``  SIGNOFF PASS, release bars     VERDICT_BASE
+   ECO revision    ``signoff/lmx_eco``   SIGNOFF PASS, release bars     VERDICT_ECO
+                   ``.toml``
+   all steps       ``make release``      STEPS_LINE                     the two sign-off runs and the
+                                                                        project checks
+   ==============  ====================  =============================  ==================================
+
+2. Figures
+----------
+
+Every figure of release 1.1 below comes from run r12 at commit fcd1a43,
+from the sign-off command's report unless another source is named; those of
+release 1.0 from run r10.
+
+.. table:: Figures of both revisions, releases 1.0 and 1.1
+
+   ======================================  ==================  ============  ============  ============  ============
+   figure                                  limit               base 1.0      base 1.1      ECO 1.0       ECO 1.1
+   ======================================  ==================  ============  ============  ============  ============
+   setup slack, slow corner                >= 0 (1.1: +0.45)   +0.569 ns     +0.538 ns     +0.569 ns     +0.539 ns
+   hold slack, fast corner                 >= 0                +0.092 ns     +0.017 ns     +0.092 ns     +0.017 ns
+   hold slack, typical corner              >= 0                +0.179 ns     +0.070 ns     +0.179 ns     +0.070 ns
+   hold slack, slow corner                 >= 0                +0.276 ns     +0.130 ns     +0.277 ns     +0.130 ns
+   clock latency, mean, slow corner        <= 3.0 ns           1.64 ns       1.83 ns       1.64 ns       1.83 ns
+   clock skew                              <= 0.6 ns           0.24 ns       0.22 ns       0.24 ns       0.22 ns
+   placed cells, fill excluded             <= 39,200 (1.1)     40,931        37,859        40,931        37,859
+   hold delay cells                        <= 1,000 (1.1)      2,515         645           2,515         645
+   of which on paths that meet hold        <= 100 (1.1)        1,679         36            not counted   36
+   without them
+   cell area                               <= 668,000 um²      684,838 um²   650,364 um²   684,840 um²   650,364 um²
+                                           (1.1)
+   utilization                             53% at RTL freeze   52.46%        51.46%        52.46%        51.46%
+   power, workload                         below 1.0           43.30 mW      38.73 mW      43.44 mW      38.87 mW
+   of which clock network                                      11.96 mW      8.01 mW       11.96 mW      8.01 mW
+   of which sequential                                         16.53 mW      16.57 mW      16.53 mW      16.57 mW
+   of which macros                                             11.17 mW      11.17 mW      11.17 mW      11.17 mW
+   of which combinational                                      3.63 mW       2.98 mW       3.78 mW       3.11 mW
+   static IR drop                          <= 3% (block 1%)    0.08%         0.06%         0.08%         0.06%
+   die area                                <= 3,528,000 um²    3,527,777     3,527,777     3,527,777     3,527,777
+   DRC, LVS, antennas                      no marker           0, clean, 0   0, clean, 0   0, clean, 0   0, clean, 0
+   control latency, final netlist          <= 12 cycles        8             8             8             8
+   grant loop, final netlist               1 cycle             1             1             1             1
+   changed instances against the base      <= 1,500                                        77            76 (moved)
+   ======================================  ==================  ============  ============  ============  ============
+
+The hold delay cell counts come from ``make cell-classes``. Run r10's
+count of cells on paths that meet hold without them was made at commit
+8895335 on r10's base database, with one nominal extraction at every
+corner; release 1.1 counts each corner at its RC corner. Power is the sign-off's workload power at the
+typical corner; the groups are the sign-off command's.
+
+3. What changed
+---------------
+
+- Hold repair: only on the extracted routed layout, only at ends that miss
+  the aim, and a recovery stage after routing that removes the delay cells
+  whose paths keep the aim without them at every corner of both modes
+  (LMX design specification, sections 10.5 and 13.1).
+- Extraction: the technology LEF's cut resistances in place of the flow
+  platform's, and every corner timed at its RC corner as the sign-off
+  times it, in the flow's final timing, hold tables, clock report and
+  hand-off SPEF (specification, section 13.1).
+- Repair buffers: transition limit 1.5 ns in place of 0.75 ns, a balanced
+  scan-enable tree kept from repair (specification, section 13.2).
+- Clock trees: register trees aimed at 100 ps slew in place of 70 ps, macro
+  tap chains shared by macros with the same channel flip-flops and sized
+  stage by stage (specification, sections 7.2 and 7.4).
+- Hand-off views: a typical SPEF of its own, the slow and fast SPEF at
+  their RC corners, the port budgets' reference registers picked on the
+  extracted wires; the reader reads each corner's SPEF under its own name,
+  and ``make views-gap`` splits the views' timing difference from the
+  sign-off's by cause (LMX integration notes, section 8).
+- Install step: ``tools/install.sh`` installs what ``make signoff`` needs
+  and the machine does not provide (Murphi's ``rumur`` among them).
+
+Power fell by 4.57 mW in the base: the clock network by 3.96 mW (smaller
+leaf buffers at the 100 ps aim, 28 fewer tap buffers, 50 fewer trunk
+buffers), the combinational group by 0.66 mW (1,870 fewer hold delay cells
+and 1,787 fewer repair buffers and inverters), the sequential group rose by
+0.04 mW (slower clock edges at the registers and registers that now drive
+wires that buffers drove), and the macros are unchanged.
+
+Release 1.0
+===========
 
 Release 1.0 of LMX is commit 43e7995. It holds two revisions of the block,
 the base on the present top-level budgets and the ECO revision on the
@@ -17,7 +135,7 @@ bars compare the figures with the record; ``make record`` then renewed the
 record from the same build.
 
 1. Verdicts
-===========
+-----------
 
 The verdicts of run r10 are listed below. At the release bars nothing may
 be open, and the kit's extra DRC rules are left out for a design of over
@@ -37,7 +155,7 @@ be open, and the kit's extra DRC rules are left out for a design of over
    ==============  ====================  =============================  ==================================
 
 2. Figures
-==========
+----------
 
 Every figure below comes from run r10 at commit 43e7995, from the sign-off
 command's report unless another source is named.
@@ -74,7 +192,7 @@ final netlist. The base places 40,931 cells and 12 macros, fill excluded
 (LMX design specification, section 13.1).
 
 3. Project checks
-=================
+-----------------
 
 ``make signoff`` runs the checks below after the sign-off command.
 
@@ -113,7 +231,7 @@ because Metal1 and Metal5 also carry signal wires that the revision
 reroutes.
 
 4. Hand-off views
-=================
+-----------------
 
 ``make handoff`` and ``make eco-handoff`` build each revision's views from
 its routed database: GDS, LEF, Liberty at the slow, typical and fast
@@ -123,7 +241,7 @@ both sets once as a top level reads them, without error; the record is
 ``runs/views_read.rst``.
 
 5. Known weaknesses
-===================
+-------------------
 
 The known weaknesses are listed in the LMX design review, section 7. The
 main ones for a user of this release are these.
