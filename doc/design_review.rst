@@ -500,12 +500,46 @@ None fails a check, and each is left as it is for the reason given.
      - The run gives the cycle figures, which do not depend on cell
        delays; timing rests on the sign-off's static timing. A faulted
        link header bit stops the run at the first word it changes.
-   * - 1,715 of the 2,515 hold delay cells lie on paths that meet hold at
-       the fast corner without them on the extracted layout (LMX design
-       specification, section 13.1).
-     - They were put in by the hold repairs on wire estimates after the
-       clock trees and at global route. They cost area but no timing, and
-       their removal is left to a later area recovery.
+   * - Hold slack at the fast corner is +0.017 ns in release 1.1 (+0.092 ns
+       in release 1.0).
+     - The repair on the extracted layout aims 0.01 ns past the 0.05 ns hold
+       uncertainty at register and port ends and 0.06 ns at the macros'
+       pins (LMX design specification, section 10.5), and pads no end that
+       meets its aim. The flow's hold tables read the sign-off's figure
+       within 0.001 ns in release run r12, so the aim holds, but a layout
+       change that moves a clock leaf late needs the repair run again.
+   * - The repair on the extracted layout extracts the nominal process,
+       while the sign-off times the slow corner at maximum and the fast at
+       minimum RC.
+     - Its aims (0.25 ns setup; 0.01 and 0.06 ns hold) cover the gaps
+       measured on one build (specification, section 10.5); the recovery
+       stage and the final timing read each corner at its RC corner and
+       fail on a miss.
+   * - Setup repair after the clock trees and at global route still puts
+       a few hold delay cells in on wire estimates (27 after the clock
+       trees and 12 at global route in the build of release 1.1; stage
+       DEF files and route log).
+     - The recovery stage judges them on the extracted layout like every
+       other hold delay cell; no option of the repair was found to stop it.
+   * - The transition limit of 1.5 ns rests on the growth of slews from
+       placement estimate to the sign-off's extraction measured on one
+       netlist (1.64, ``make slew-growth`` on run r10).
+     - The sign-off's electrical check holds the kit's own limits, so a
+       larger growth would show there.
+   * - The reset trees keep 1,256 repair cells (specification, section
+       13.2).
+     - A balanced reset tree kept from repair left nets that the router's
+       repair flags as open to coupling on reset pins; the trees are left to
+       repair.
+   * - 2,307 registers have no clock gate and draw 78% of the sequential
+       power in the workload (``make clock-power``, specification, section
+       7.4).
+     - The list by unit is the input to a clock gating change of the RTL,
+       which release 1.1 does not make.
+   * - The macro tap search ranks its chains by power at the slow corner on
+       placement estimates, not by the sign-off's workload power.
+     - The clock report checks every routed lead, and the sign-off's power
+       check measures the result.
    * - The block has no memory self-test, and the macros are outside the
        scan chains.
      - The integration notes, section 7, say what reaches the macros in
