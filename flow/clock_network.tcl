@@ -12,6 +12,8 @@
 # Environment: INPUT_ODB (layout), SPEF (its parasitics), LIBS (Liberty, one
 # corner), CLOCK_PORTS (the clock ports), REPORT (the table to write).
 
+source $::env(FLOW_DIR)/common.tcl
+
 foreach name {INPUT_ODB SPEF LIBS CLOCK_PORTS REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "clock_network: $name is not set"
@@ -23,14 +25,7 @@ foreach file [concat $::env(INPUT_ODB) $::env(SPEF) $::env(LIBS)] {
     }
 }
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(LIBS) {
-    read_liberty $lib
-}
+read_corner_views $::env(LIBS)
 read_db $::env(INPUT_ODB)
 read_spef $::env(SPEF)
 set block [ord::get_db_block]

@@ -109,6 +109,30 @@ proc load_stage {odb} {
     set_layers
 }
 
+# A stage behind the clock trees that repairs: the port budgets follow the
+# built tree, and repair reads the PHY budgets of the ECO revision over the
+# functional constraints
+proc load_repair_stage {odb} {
+    set ::clock_tree_built 1
+    load_stage $odb
+    read_sdc $::env(FLOW_DIR)/phy_margin.sdc
+    set_dont_use $::env(DONT_USE)
+    set_propagated_clock [all_clocks]
+}
+
+# Views of one corner for a timing session: the LEFs and the corner's
+# Liberty files (a Tcl list)
+proc read_corner_views {libs} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    foreach lib $libs {
+        read_liberty $lib
+    }
+}
+
 proc save_stage {dir} {
     write_db  $dir/$::env(DESIGN).odb
     write_def $dir/$::env(DESIGN).def

@@ -23,14 +23,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(LIBS) {
-    read_liberty $lib
-}
+read_corner_views $::env(LIBS)
 set ::clock_tree_built 1
 read_db $::env(INPUT_ODB)
 set corner [lindex [split $::env(SCENE) _] end]

@@ -44,3 +44,14 @@ proc aim_macro_hold {} {
 proc release_macro_hold {pins} {
     unset_clock_uncertainty -hold $pins
 }
+
+# Repair on the extracted routed layout with the flow's aims: setup
+# ROUTED_SETUP_MARGIN, hold HOLD_MARGIN and MACRO_HOLD_MARGIN at the macros'
+# pins, padding only the ends that miss their aim
+proc repair_on_extraction {} {
+    set pins [aim_macro_hold]
+    repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+        -hold_args -hold_missed_only \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)]
+    release_macro_hold $pins
+}

@@ -12,11 +12,7 @@ source $::env(FLOW_DIR)/hold_margin.tcl
 
 # The port budgets follow the built tree, and repair reads the PHY budgets
 # of the ECO revision, as in route.tcl
-set ::clock_tree_built 1
-load_stage $::env(INPUT_ODB)
-read_sdc $::env(FLOW_DIR)/phy_margin.sdc
-set_dont_use $::env(DONT_USE)
-set_propagated_clock [all_clocks]
+load_repair_stage $::env(INPUT_ODB)
 set stage_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
@@ -54,11 +50,7 @@ if {[llength $cells] > 0} {
     # before the removal, but the merged nets carry other wires than before;
     # the repair extracts them and pads any end that now falls short of its
     # margin, as route.tcl's repair does.
-    set macro_clock_pins [aim_macro_hold]
-    repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-        -hold_args -hold_missed_only \
-        -extract_args [list -ext_model_file $::env(RCX_RULES)]
-    release_macro_hold $macro_clock_pins
+    repair_on_extraction
 }
 check_antennas -report_file $stage_dir/antenna.rpt
 save_stage $stage_dir

@@ -5,14 +5,9 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/hold_margin.tcl
 
-# Port budgets follow the built tree
-set ::clock_tree_built 1
-load_stage $::env(INPUT_ODB)
-
-# Repair to the PHY budgets of the ECO revision
-read_sdc $::env(FLOW_DIR)/phy_margin.sdc
-set_dont_use $::env(DONT_USE)
-set_propagated_clock [all_clocks]
+# Port budgets follow the built tree; repair to the PHY budgets of the ECO
+# revision
+load_repair_stage $::env(INPUT_ODB)
 set stage_dir $::env(STAGE_DIR)
 
 # Global route
@@ -72,11 +67,7 @@ check_antennas -report_file $stage_dir/antenna.rpt
 # only ends that miss their aim are padded: without -hold_missed_only the
 # repair also pads ends that meet it narrowly, as in run r10, where this
 # repair found 13 ends failing and put in 312 delay cells.
-set macro_clock_pins [aim_macro_hold]
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -hold_args -hold_missed_only \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
-release_macro_hold $macro_clock_pins
+repair_on_extraction
 check_antennas -report_file $stage_dir/antenna.rpt
 save_stage $stage_dir
 
