@@ -63,21 +63,28 @@ foreach inst [$block getInsts] {
 # a sg13g2_buf_2 that drove a 250 um branch gave its leaf a 0.16 ns edge at
 # the typical corner (run r09). Long clock nets then get buffers of their
 # own.
-# The slew aim of 100 ps at the registers is taken at the slow corner, where
-# the builder times the tree; the sign-off holds clock edges to 150 ps at the
-# typical corner. An aim of 70 ps made 311 of the 327 ungated clk leaf
-# drivers sg13g2_buf_8, whose internal power is twice that of a sg13g2_buf_4
-# and which alone met 70 ps at a leaf's load of about 35 fF; the leaf buffers
-# drew 5.6 mW and the trunk above them 4.1 mW of the 12.0 mW of clock power
-# in the release 1.0 workload. At 100 ps most leaves are sg13g2_buf_4. The
-# registers' own clock-pin power barely moves with the edge: every internal
-# power table of the clock pin of the kit's scan flip-flops stays within 5%
-# over input slews from 19 to 330 ps at the typical corner.
+# The leaf buffers are sg13g2_buf_4, and the tree aims at 70 ps at the
+# slow corner, where the builder times it; the sign-off holds register clock
+# edges to 150 ps at the typical corner, and the clock report every pin of
+# the trees. In release 1.0 the 70 ps aim with the builder's own choice of
+# leaf driver made 311 of the 327 ungated clk leaf drivers sg13g2_buf_8,
+# whose internal power is twice that of a sg13g2_buf_4 and which alone met
+# 70 ps at a leaf's load of about 35 fF; the leaf buffers drew 5.6 mW and the
+# trunk above them 4.1 mW of the 12.0 mW of clock power in the workload. An
+# aim of 100 ps made most leaves sg13g2_buf_4 but also weakened the trunk:
+# with the technology LEF's cut resistances two trunk nets gave their loads
+# 0.169 and 0.159 ns at the typical corner (first release run of 1.1, commit
+# fcd1a43). Naming the leaf buffer keeps the leaves small and the trunk at
+# the sharper aim. The registers' own clock-pin power barely moves with the
+# edge: every internal power table of the clock pin of the kit's scan
+# flip-flops stays within 5% over input slews from 19 to 330 ps at the
+# typical corner.
 clock_tree_synthesis \
     -buf_list                     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_buffer       sg13g2_buf_4 \
     -sink_clustering_size         8 \
     -sink_clustering_max_diameter 150 \
-    -max_slew                     0.10 \
+    -max_slew                     0.07 \
     -max_skew                     0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
