@@ -414,11 +414,12 @@ between them. The clock tree stage builds them in the four steps below.
    data path and takes the distance instead.
 2. The register trees are built with the macro clock pins taken off. Sinks
    are clustered eight to a buffer within 150 um, which keeps the kit's
-   fan-out limit of 8 on every clock net. The slew aim is 100 ps at the
+   fan-out limit of 8 on every clock net. The slew aim is 70 ps at the
    registers at the slow corner, where the tree builder times the tree,
-   against the sign-off's limit of 150 ps at the typical corner; at this
-   aim most leaf buffers are ``sg13g2_buf_4`` (section 7.4 gives the
-   power that the aim of 70 ps of release 1.0 cost). A skew limit of zero
+   against the sign-off's limit of 150 ps at the typical corner, and the
+   leaf buffers are ``sg13g2_buf_4`` by name: left to the builder at this
+   aim they were ``sg13g2_buf_8``, and at an aim of 100 ps the trunk's
+   edges passed 150 ps (section 7.4). A skew limit of zero
    gives a balanced tree that spends no skew on data paths. The tree uses
    ``sg13g2_buf_4`` and larger, and long clock nets get buffers of their
    own.
@@ -508,19 +509,34 @@ sequential, and so does every register behind a clock gate. The net from a
 clock port to the first buffer has no driving cell and is in no group
 (about 6 uW for ``clk``).
 
-.. table:: Clock power by part in the workload, base, sign-off runs of r10 and r11
+.. table:: Clock power by part in the workload, base, sign-off runs of r10, r11 and r13
 
-   ==========================  ===========  ===========  ===========  ===========
-   part                        r10 cells    r10 mW       r11 cells    r11 mW
-   ==========================  ===========  ===========  ===========  ===========
-   trunk                       157          4.100        93           3.012
-   leaf buffers                342          5.614        342          4.149
-   macro tap chains            53           1.535        26           0.484
-   ``aclk`` root buffers       0            0.000        3            0.009
-   clock gates                 44           0.109        44           0.108
-   buffers behind clock gates  679          0.607        640          0.486
-   clock power                 1,275        11.964       1,148        8.249
-   ==========================  ===========  ===========  ===========  ===========
+   ==========================  =========  =========  =========  =========  =========  =========
+   part                        r10 cells  r10 mW     r11 cells  r11 mW     r13 cells  r13 mW
+   ==========================  =========  =========  =========  =========  =========  =========
+   trunk                       157        4.100      93         3.012      259        4.470
+   leaf buffers                342        5.614      342        4.149      535        4.933
+   macro tap chains            53         1.535      26         0.484      22         0.299
+   ``aclk`` root buffers       0          0.000      3          0.009      2          0.006
+   clock gates                 44         0.109      44         0.108      44         0.109
+   buffers behind clock gates  679        0.607      640        0.486      975        0.556
+   clock power                 1,275      11.964     1,148      8.249      1,837      10.374
+   ==========================  =========  =========  =========  =========  =========  =========
+
+Run r13 is release 1.1 (commit 7d1df4b). Its register trees aim at 70 ps,
+as in r10, with ``sg13g2_buf_4`` named as the leaf buffer; the tap chains
+are those of r11's scheme. The 100 ps aim of r11 was not kept: with the
+technology LEF's cut resistances, which the flow takes since release 1.1
+(section 13.1), a trunk net driven by a ``sg13g2_buf_16`` to three trunk
+buffers 258 to 343 um away gave them a 0.169 ns edge at the typical corner,
+and one driven by a ``sg13g2_buf_8`` to six leaf buffers 0.159 ns, over the
+clock report's 0.15 ns on every pin of the trees (first release run of
+1.1, commit fcd1a43, run r12). Release 1.1 draws 10.37 mW in its clock
+network, 1.59 mW less than release 1.0: the leaves and the trunk draw
+0.31 mW less together though they have 295 more buffers (each leaf is a
+``sg13g2_buf_4``, with half the internal power of a ``sg13g2_buf_8``), and
+the tap chains draw 1.24 mW less. Its worst edge is 0.107 ns on the trees and 56 ps at a
+register clock pin, at the typical corner.
 
 The trunk is the ungated buffers that drive only buffers and clock gates,
 and the leaf buffers are the ungated buffers that drive register clock
@@ -1252,7 +1268,8 @@ The table below lists the placed cells of the base by origin, fill
 excluded, as ``make cell-classes`` counts them from the final DEF: a cell
 that keeps its name from the synthesized netlist is logic from synthesis,
 and every other cell is named by the step that made it. Release 1.0 is run
-r10 (commit 43e7995); release 1.1 is run r12 (commit fcd1a43). The ECO
+r10 (commit 43e7995); release 1.1 is run
+r13 (commit 7d1df4b). The ECO
 revision has the same counts in both releases, since it moves cells but
 adds none.
 
@@ -1261,26 +1278,26 @@ adds none.
    ==================================  ========  ========  ==============================================
    class                               1.0       1.1       made by
    ==================================  ========  ========  ==============================================
-   logic from synthesis                28,514    28,429    synthesis, with the scan flip-flops swapped in
+   logic from synthesis                28,514    28,437    synthesis, with the scan flip-flops swapped in
                                                            after the floorplan
    of which scan flip-flops            5,385     5,385     every register of the RTL
    of which clock gates                44        44        the RTL's clock gate wrappers
-   repair buffers and inverters        7,644     5,857     slew, fanout and setup repair at placement,
+   repair buffers and inverters        7,644     5,771     slew, fanout and setup repair at placement,
                                                            after the clock trees and at global route
-   of which rebuffering                4,685     4,118     setup repair (``rebuffer``)
-   of which slew repair                1,855     1,024     the transition limit (``load_slew``)
-   of which fanout repair              979       394       the kit's fanout limit of 8 (``fanout``)
-   of which remapped gates             124       320       setup repair (``remap``)
+   of which rebuffering                4,685     4,114     setup repair (``rebuffer``)
+   of which slew repair                1,855     1,029     the transition limit (``load_slew``)
+   of which fanout repair              979       317       the kit's fanout limit of 8 (``fanout``)
+   of which remapped gates             124       310       setup repair (``remap``)
    scan-enable tree buffers            0         777       the scan-enable tree of placement (section 9)
-   hold delay cells                    2,515     645       hold repair (section 10.5)
-   clock tree buffers                  1,178     1,099     both clock trees
-   macro clock taps                    53        25        the macros' clock lead (section 7.2)
+   hold delay cells                    2,515     642       hold repair (section 10.5)
+   clock tree buffers                  1,178     1,771     both clock trees
+   macro clock taps                    53        22        the macros' clock lead (section 7.2)
    port buffers                        687       687       one buffer at each signal port
    tie cells                           339       339       the macros' tied pins, shared by neighbours
-   antenna diodes                      1         1         antenna repair
-   placed cells                        40,931    37,859
-   cell area, sign-off                 684,838   650,364   um²
-   fill cells                          128,914   131,247   not counted
+   antenna diodes                      1         0         antenna repair
+   placed cells                        40,931    38,446
+   cell area, sign-off                 684,838   659,233   um²
+   fill cells                          128,914   130,950   not counted
    ==================================  ========  ========  ==============================================
 
 Logic from synthesis lies below the first synthesis (30,379 cells):
@@ -1309,12 +1326,15 @@ Release 1.1 changed four things, each at a measured cause.
   cells' paths at every corner of both modes, removes the cells whose
   paths keep the aim without them, routes the changed nets again, mends
   any hold miss on the extracted wires and fails if the layout then misses
-  hold or setup anywhere. In run r12 it examined 649 cells and removed 4.
-  Of the 645 that stay, 622 sit on ``A_DIN`` paths and 23 on ``A_ADDR``
-  paths, which need about 0.39 ns and 0.32 ns of hold at the fast corner,
-  and none on port or register paths; the paths of 36 of them meet hold
-  without them at every corner in both modes (``make cell-classes``, run
-  r12), all within the repair's 0.06 ns aim at the macros' pins.
+  hold or setup anywhere. In run r13 setup repair put 36 delay cells in
+  after the clock trees and 24 at global route, and the repair on the
+  extracted layout 600; the recovery examined those 660 cells and removed
+  18. Of the 642 that stay, 629 sit on ``A_DIN`` paths and 12 on
+  ``A_ADDR`` paths, which need about 0.39 ns and 0.33 ns of hold at the
+  fast corner, and one on an input-port path; the paths of 46 of them meet
+  hold without them at every corner in both modes (``make cell-classes``,
+  run r13), each within the repair's aim (0.06 ns at the macros' pins,
+  0.01 ns elsewhere).
 - The flow's extraction and corners. The platform's wire settings give the
   cut layers 0.002 ohm a cut where the technology LEF gives 20 ohm, and
   the flow read one nominal extraction at every corner, where the sign-off
@@ -1323,20 +1343,22 @@ Release 1.1 changed four things, each at a measured cause.
   keeps the LEF's cut resistances, and its final timing, hold tables,
   clock report and hand-off SPEF read each corner at its RC corner
   (``corner_spef`` in ``flow/common.tcl``). Its hold at the fast corner
-  then reads as the sign-off's: +0.016 ns in the hold tables of run r12,
-  +0.017 ns by the sign-off command.
+  then reads nearly as the sign-off's: +0.006 ns in the hold tables of
+  run r13, +0.009 ns by the sign-off command.
 - Repair buffers and inverters (7,644 to 5,857, and 777 in the scan-enable
   tree). Section 13.2 breaks the class down by the nets that its cells
   serve, with the cause of each class of over 500 cells. The transition
   limit went from 0.75 ns to 1.5 ns (section 10.5), and the scan-enable
   net gets a balanced tree of its own, kept from repair.
-- Clock tree buffers and macro clock taps (1,231 to 1,124). The kit's
+- Clock tree buffers and macro clock taps (1,231 to 1,793). The kit's
   fanout limit of 8 binds the trees, so the 5,385 flip-flops and 44 clock
-  gates need at least 680 leaf buffers and the levels above them. The
-  register trees aim at 100 ps slew at the registers in place of 70 ps, so
-  most leaves take ``sg13g2_buf_4`` in place of ``sg13g2_buf_8``, and macros
-  with the same channel flip-flops share one tap chain, each stage sized by
-  its load (sections 7.2 and 7.4).
+  gates need at least 680 leaf buffers and the levels above them. The leaf
+  buffers are now ``sg13g2_buf_4`` in place of ``sg13g2_buf_8``; at the
+  same 70 ps aim each drives fewer registers, so there are more of them
+  (535 ungated leaf buffers against 342) and the tree's clock power is
+  lower all the same (section 7.4). Macros with the same channel
+  flip-flops share one tap chain, each stage sized by its load
+  (section 7.2).
 
 13.2 Repair buffers by net class
 --------------------------------
