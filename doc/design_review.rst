@@ -500,13 +500,13 @@ None fails a check, and each is left as it is for the reason given.
      - The run gives the cycle figures, which do not depend on cell
        delays; timing rests on the sign-off's static timing. A faulted
        link header bit stops the run at the first word it changes.
-   * - Hold slack at the fast corner is +0.017 ns in release 1.1 (+0.092 ns
+   * - Hold slack at the fast corner is +0.009 ns in release 1.1 (+0.092 ns
        in release 1.0).
      - The repair on the extracted layout aims 0.01 ns past the 0.05 ns hold
        uncertainty at register and port ends and 0.06 ns at the macros'
        pins (LMX design specification, section 10.5), and pads no end that
        meets its aim. The flow's hold tables read the sign-off's figure
-       within 0.001 ns in release run r12, so the aim holds, but a layout
+       within 0.003 ns in release run r13, so the aim holds, but a layout
        change that moves a clock leaf late needs the repair run again.
    * - The repair on the extracted layout extracts the nominal process,
        while the sign-off times the slow corner at maximum and the fast at
@@ -516,8 +516,8 @@ None fails a check, and each is left as it is for the reason given.
        stage and the final timing read each corner at its RC corner and
        fail on a miss.
    * - Setup repair after the clock trees and at global route still puts
-       a few hold delay cells in on wire estimates (27 after the clock
-       trees and 12 at global route in the build of release 1.1; stage
+       a few hold delay cells in on wire estimates (36 after the clock
+       trees and 24 at global route in the build of release 1.1; stage
        DEF files and route log).
      - The recovery stage judges them on the extracted layout like every
        other hold delay cell; no option of the repair was found to stop it.

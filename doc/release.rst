@@ -11,7 +11,7 @@ LMX releases
    =======  ========  =====  ==========================================================
    release  commit    run    what it is
    =======  ========  =====  ==========================================================
-   1.1      fcd1a43   r12    area and power recovery of both revisions, RTL unchanged
+   1.1      7d1df4b   r13    area and power recovery of both revisions, RTL unchanged
    1.0      43e7995   r10    first release of both revisions
    =======  ========  =====  ==========================================================
 
@@ -24,17 +24,17 @@ of both revisions equal, byte for byte, to those of run r10.
 Release 1.1
 ===========
 
-Release 1.1 is commit fcd1a43. It rebuilds both revisions from the same
+Release 1.1 is commit 7d1df4b. It rebuilds both revisions from the same
 RTL (frozen at commit 8dd50c9) and the same testbench, which the sign-off
 command's lock now compares with its locked copy, with a flow that spends
 less area and power (section 3). The ECO revision is built on the new base
 with the same ECO scripts and limits as in release 1.0. The run record is
-``runs/r12_release.rst``.
+``runs/r13_release.rst``.
 
 1. Verdicts
 -----------
 
-.. table:: Verdicts of run r12
+.. table:: Verdicts of run r13
 
    ==============  ====================  =============================  ==================================
    revision        configuration         verdict                        checks
@@ -49,7 +49,7 @@ with the same ECO scripts and limits as in release 1.0. The run record is
 2. Figures
 ----------
 
-Every figure of release 1.1 below comes from run r12 at commit fcd1a43,
+Every figure of release 1.1 below comes from run r13 at commit 7d1df4b,
 from the sign-off command's report unless another source is named; those of
 release 1.0 from run r10.
 
@@ -58,25 +58,25 @@ release 1.0 from run r10.
    ======================================  ==================  ============  ============  ============  ============
    figure                                  limit               base 1.0      base 1.1      ECO 1.0       ECO 1.1
    ======================================  ==================  ============  ============  ============  ============
-   setup slack, slow corner                >= 0 (1.1: +0.45)   +0.569 ns     +0.538 ns     +0.569 ns     +0.539 ns
-   hold slack, fast corner                 >= 0                +0.092 ns     +0.017 ns     +0.092 ns     +0.017 ns
-   hold slack, typical corner              >= 0                +0.179 ns     +0.070 ns     +0.179 ns     +0.070 ns
-   hold slack, slow corner                 >= 0                +0.276 ns     +0.130 ns     +0.277 ns     +0.130 ns
-   clock latency, mean, slow corner        <= 3.0 ns           1.64 ns       1.83 ns       1.64 ns       1.83 ns
-   clock skew                              <= 0.6 ns           0.24 ns       0.22 ns       0.24 ns       0.22 ns
-   placed cells, fill excluded             <= 39,200 (1.1)     40,931        37,859        40,931        37,859
-   hold delay cells                        <= 1,000 (1.1)      2,515         645           2,515         645
-   of which on paths that meet hold        <= 100 (1.1)        1,679         36            not counted   36
+   setup slack, slow corner                >= 0 (1.1: +0.45)   +0.569 ns     +0.564 ns     +0.569 ns     +0.564 ns
+   hold slack, fast corner                 >= 0                +0.092 ns     +0.009 ns     +0.092 ns     +0.009 ns
+   hold slack, typical corner              >= 0                +0.179 ns     +0.065 ns     +0.179 ns     +0.065 ns
+   hold slack, slow corner                 >= 0                +0.276 ns     +0.107 ns     +0.277 ns     +0.107 ns
+   clock latency, mean, slow corner        <= 3.0 ns           1.64 ns       1.90 ns       1.64 ns       1.90 ns
+   clock skew                              <= 0.6 ns           0.24 ns       0.29 ns       0.24 ns       0.28 ns
+   placed cells, fill excluded             <= 39,200 (1.1)     40,931        38,446        40,931        38,446
+   hold delay cells                        <= 1,000 (1.1)      2,515         642           2,515         642
+   of which on paths that meet hold        <= 100 (1.1)        1,679         46            not counted   46
    without them
-   cell area                               <= 668,000 um²      684,838 um²   650,364 um²   684,840 um²   650,364 um²
+   cell area                               <= 668,000 um²      684,838 um²   659,233 um²   684,840 um²   659,233 um²
                                            (1.1)
-   utilization                             53% at RTL freeze   52.46%        51.46%        52.46%        51.46%
-   power, workload                         below 1.0           43.30 mW      38.73 mW      43.44 mW      38.87 mW
-   of which clock network                                      11.96 mW      8.01 mW       11.96 mW      8.01 mW
-   of which sequential                                         16.53 mW      16.57 mW      16.53 mW      16.57 mW
+   utilization                             53% at RTL freeze   52.46%        51.72%        52.46%        51.72%
+   power, workload                         below 1.0           43.30 mW      41.12 mW      43.44 mW      41.26 mW
+   of which clock network                                      11.96 mW      10.37 mW      11.96 mW      10.38 mW
+   of which sequential                                         16.53 mW      16.62 mW      16.53 mW      16.62 mW
    of which macros                                             11.17 mW      11.17 mW      11.17 mW      11.17 mW
-   of which combinational                                      3.63 mW       2.98 mW       3.78 mW       3.11 mW
-   static IR drop                          <= 3% (block 1%)    0.08%         0.06%         0.08%         0.06%
+   of which combinational                                      3.63 mW       2.96 mW       3.78 mW       3.09 mW
+   static IR drop                          <= 3% (block 1%)    0.08%         0.08%         0.08%         0.08%
    die area                                <= 3,528,000 um²    3,527,777     3,527,777     3,527,777     3,527,777
    DRC, LVS, antennas                      no marker           0, clean, 0   0, clean, 0   0, clean, 0   0, clean, 0
    control latency, final netlist          <= 12 cycles        8             8             8             8
@@ -103,9 +103,9 @@ typical corner; the groups are the sign-off command's.
   hand-off SPEF (specification, section 13.1).
 - Repair buffers: transition limit 1.5 ns in place of 0.75 ns, a balanced
   scan-enable tree kept from repair (specification, section 13.2).
-- Clock trees: register trees aimed at 100 ps slew in place of 70 ps, macro
-  tap chains shared by macros with the same channel flip-flops and sized
-  stage by stage (specification, sections 7.2 and 7.4).
+- Clock trees: ``sg13g2_buf_4`` named as the leaf buffer at the 70 ps
+  aim, macro tap chains shared by macros with the same channel flip-flops
+  and sized stage by stage (specification, sections 7.2 and 7.4).
 - Hand-off views: a typical SPEF of its own, the slow and fast SPEF at
   their RC corners, the port budgets' reference registers picked on the
   extracted wires; the reader reads each corner's SPEF under its own name,
@@ -114,12 +114,19 @@ typical corner; the groups are the sign-off command's.
 - Install step: ``tools/install.sh`` installs what ``make signoff`` needs
   and the machine does not provide (Murphi's ``rumur`` among them).
 
-Power fell by 4.57 mW in the base: the clock network by 3.96 mW (smaller
-leaf buffers at the 100 ps aim, 28 fewer tap buffers, 50 fewer trunk
-buffers), the combinational group by 0.66 mW (1,870 fewer hold delay cells
-and 1,787 fewer repair buffers and inverters), the sequential group rose by
-0.04 mW (slower clock edges at the registers and registers that now drive
-wires that buffers drove), and the macros are unchanged.
+Power fell by 2.18 mW in the base: the clock network by 1.59 mW (tap
+chains 1.24 mW, with 22 buffers in place of 53; leaf and trunk buffers
+0.31 mW, with ``sg13g2_buf_4`` leaves), the combinational group by
+0.68 mW (1,873 fewer hold delay cells and 1,873 fewer repair buffers and
+inverters, with 777 buffers of the scan-enable tree added), and the
+sequential group rose by 0.09 mW, with the macros unchanged. The
+sequential group's rise was not traced to a cause.
+
+A first release run of 1.1, of commit fcd1a43 (run r12), ended SIGNOFF PASS
+at the release bars for both revisions, with 26 of its 27 steps passed:
+the project's clock report failed on a trunk pin with a 0.169 ns edge at
+the typical corner, over its 0.15 ns. Commit 7d1df4b mends the cause
+(specification, section 7.4), and run r13 is the release.
 
 Release 1.0
 ===========
