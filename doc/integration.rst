@@ -347,9 +347,9 @@ targets. ``make handoff`` writes the base revision into
 ``build/handoff/lmx/``, and ``make eco-handoff`` writes the ECO revision
 into ``build/handoff/lmx_eco/``. Each target first builds its revision's
 layout if it is out of date. Both folders hold the same files, listed below.
-The views of release 1.0 are those of both revisions built by the release
-run r10 from a clean checkout of commit 43e7995, whose layout has the
-figures of run r09 (commit be5ddc3).
+The views of release 1.1 are those of both revisions built by the release
+run r13 from a clean checkout of commit 7d1df4b; those of release 1.0 were
+built by run r10 from commit 43e7995.
 
 .. table:: Hand-off views
 
@@ -363,14 +363,17 @@ figures of run r09 (commit be5ddc3).
    ``lmx.slow.lib``                timing model of the routed design at the slow corner
                                    (1.08 V, 125 C), on the extracted parasitics
    ``lmx.typ.lib``                 timing model at the typical corner (1.20 V, 25 C), on the
-                                   same parasitics as the slow model
+                                   typical (nominal) parasitics
    ``lmx.fast.lib``                timing model at the fast corner (1.32 V, -40 C; the SRAM
                                    models at 1.32 V, -55 C, the kit's nearest)
    ``lmx.v``                       routed netlist with scan chains and clock trees, fill
                                    cells left out
-   ``lmx.slow.spef``               parasitics of the routed layout at the slow corner, which
-                                   the typical corner also uses
-   ``lmx.fast.spef``               parasitics of the routed layout at the fast corner
+   ``lmx.slow.spef``               parasitics of the routed layout at the slow corner, at
+                                   maximum RC (capacitance 1.12 times nominal)
+   ``lmx.typ.spef``                parasitics of the routed layout at the typical corner,
+                                   nominal
+   ``lmx.fast.spef``               parasitics of the routed layout at the fast corner, at
+                                   minimum RC (capacitance 0.88 times nominal)
    ``lmx.func.sdc``                constraints of the functional mode
    ``lmx.shift.sdc``               constraints of the scan shift mode
    ``lmx.pins.txt``                signal pin order by edge, with layer and position
@@ -378,8 +381,11 @@ figures of run r09 (commit be5ddc3).
 
 The timing models are written without the port drivers of the constraints,
 which would otherwise be counted into every arc. The kit's extraction rules
-hold one process corner, so the two SPEF files carry the same extraction
-under each corner's name. The functional constraints of the ECO revision
+hold the nominal process; the three SPEF files carry one extraction, with
+the technology LEF's cut resistances, at each corner's RC as the sign-off
+times it (``*C_UNIT`` 1.12, 1 and 0.88 pF), since release 1.1. Release
+1.0's two SPEF files carried the nominal extraction under both names, with
+the flow platform's cut resistances of 0.002 ohm. The functional constraints of the ECO revision
 are those of the base with the revision's budgets of section 9 read over
 them. Both revisions share the shift constraints.
 
