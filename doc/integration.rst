@@ -66,38 +66,39 @@ balance the block against its neighbours. In scan shift both clock ports are
 driven at 25 MHz (40 ns) by the tester.
 
 The insertion delays below are the clock report's (``make clock-report``)
-on the extracted final layout of each revision, release run r10. They are
+on the extracted final layout of each revision, release run r13. They are
 rising-edge arrivals at the flip-flops' clock pins, from the clock port,
-with the 5% late derate. The macro clock pins are left out, since they are
-set to lead their channel's registers by 0.3 to 0.5 ns at the slow corner
-(0.344 to 0.477 ns in the base, 0.345 to 0.477 ns in the ECO revision).
+with the 5% late derate, each corner at its RC corner. The macro clock pins
+are left out, since they are set to lead their channel's registers by 0.3
+to 0.5 ns at the slow corner (0.365 to 0.496 ns in both revisions).
 
-.. table:: Clock insertion delay by corner, run r10
+.. table:: Clock insertion delay by corner, run r13
 
    ========  ========  =============  =====  =====  =====  =====
    revision  clock     corner         min    mean   max    skew
    ========  ========  =============  =====  =====  =====  =====
-   base      ``clk``   slow           1.494  1.605  1.736  0.242
-   base      ``aclk``  slow           1.568  1.629  1.661  0.093
-   base      ``clk``   typical        0.974  1.037  1.114  0.139
-   base      ``aclk``  typical        1.000  1.034  1.052  0.053
-   base      ``clk``   fast           0.671  0.711  0.763  0.092
-   base      ``aclk``  fast           0.689  0.704  0.717  0.028
-   ECO       ``clk``   slow           1.508  1.605  1.736  0.228
-   ECO       ``aclk``  slow           1.568  1.629  1.661  0.093
-   ECO       ``clk``   typical        0.974  1.038  1.114  0.139
-   ECO       ``aclk``  typical        1.000  1.034  1.052  0.053
-   ECO       ``clk``   fast           0.671  0.711  0.763  0.092
-   ECO       ``aclk``  fast           0.689  0.704  0.717  0.028
+   base      ``clk``   slow           1.826  1.977  2.126  0.300
+   base      ``aclk``  slow           1.947  2.000  2.035  0.088
+   base      ``clk``   typical        1.187  1.271  1.356  0.169
+   base      ``aclk``  typical        1.239  1.267  1.289  0.050
+   base      ``clk``   fast           0.821  0.872  0.928  0.107
+   base      ``aclk``  fast           0.849  0.864  0.875  0.027
+   ECO       ``clk``   slow           1.832  1.977  2.126  0.295
+   ECO       ``aclk``  slow           1.947  2.000  2.035  0.088
+   ECO       ``clk``   typical        1.191  1.272  1.356  0.165
+   ECO       ``aclk``  typical        1.239  1.267  1.289  0.050
+   ECO       ``clk``   fast           0.823  0.873  0.928  0.104
+   ECO       ``aclk``  fast           0.849  0.864  0.875  0.027
    ========  ========  =============  =====  =====  =====  =====
 
 All figures are in ns. The slow corner is 1.08 V and 125 C, the typical
 1.20 V and 25 C and the fast 1.32 V and -40 C. The ECO revision's trees
-have the base's cells and places. On the revision's own extraction the
-base's earliest ``clk`` register at the slow corner, an Ethernet input
-register near the north-east corner, arrives 0.025 ns later, so the
-minimum rises by 0.014 ns and the skew falls by as much. No other figure
-of the table differs by more than 0.001 ns.
+have the base's cells and places; on its own extraction the base's
+earliest ``clk`` register at the slow corner arrives 0.006 ns later. The
+insertion delays of release 1.0 (run r10) were 0.15 to 0.39 ns shorter.
+Release 1.1 changed the leaf buffers, the tap chains and the corners'
+parasitics (LMX design specification, sections 7.4 and 13.1); how much
+each change added was not separated.
 
 3. Reset and test inputs
 ========================

@@ -145,6 +145,26 @@ from the flow's own reports; the others come from the sign-off command.
      - not run
      - not read
      - not read
+   * - r12
+     - fcd1a43
+     - release run, base and ECO, release bars; project clock report failed
+     - +0.538
+     - 0
+     - +0.017 (base and ECO)
+     - 1 track on 1 edge (second route), 0 short
+     - 0 deck
+     - 51.46
+     - 650,364
+   * - r13
+     - 7d1df4b
+     - release run, base and ECO, release bars (release 1.1)
+     - +0.564
+     - 0
+     - +0.009 (base and ECO)
+     - 1 track on 1 edge (second route), 0 short
+     - 0 deck
+     - 51.72
+     - 659,233
 
 The records:
 
@@ -173,6 +193,10 @@ The records:
 * ``r11_clock_power.rst``: the clock network's power broken down by part,
   and reduced from 11.96 to 8.25 mW by the slew aim of the register trees
   and the sizing and sharing of the macro tap chains.
+* ``r13_release.rst``: release 1.1, one ``make release`` from a clean
+  checkout after the install step alone, both revisions SIGNOFF PASS at the
+  release bars with ``tb/`` locked; placed cells by class and power by
+  group against release 1.0, and the first release run r12.
 
 Report excerpts kept beside the records:
 
@@ -198,12 +222,23 @@ Report excerpts kept beside the records:
 * ``r11_ungated_registers.txt``: every register of run r11 that no clock
   gate serves, by unit and register name, with its power and the share of
   cycles in which its output changes, written by ``make clock-power``.
+* ``r13_signoff.txt``, ``r13_clock_report.txt``: the verdicts and worst
+  paths of run r13 (``make signoff-excerpt``), and the clock report of both
+  revisions at every corner.
+* ``r13_cell_classes.txt``: both revisions' placed cells by class and the
+  hold delay cells' paths at every corner of both modes, run r13 (``make
+  cell-classes``).
+* ``r13_repair_classes.txt``: the base's repair buffers by net class, run
+  r13 (``make repair-classes``).
+* ``r13_clock_power.txt`` and ``r13_ungated_registers.txt``: the clock
+  network's power by part, and every register that no clock gate serves
+  with its power, run r13 (``make clock-power``).
 * ``r11_clock_report.txt``: the clock report of the base at the slow,
   typical and fast corners, run r11.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 revision; the sign-off command writes it with ``--record``. The pictures are
-of the base at r09, whose layout run r10 rebuilt unchanged: ``lmx_placed.png`` (placement), ``lmx_layout.png``
+of the base of run r13: ``lmx_placed.png`` (placement), ``lmx_layout.png``
 (routed) and ``lmx_congestion.png`` (estimated routing demand over the
 routed layout). They were written by ``flow/image.tcl`` from the stages'
 DEF files.

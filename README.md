@@ -43,9 +43,9 @@ commit 43e7995.
 | hold, every corner, both modes | slack >= 0 | +0.009 ns fast, +0.065 ns typical, +0.107 ns slow | the same | r13 | 7d1df4b |
 | `aclk` 70 MHz, derived and synchronous | timed with `clk` | in the slacks above | in the slacks above | r13 | 7d1df4b |
 | scan shift, 25 MHz on both clocks | slack >= 0 | +27.119 ns setup, +14.432 ns recovery, +0.009 ns hold | the same | r13 | 7d1df4b |
-| clock insertion delay | <= 3.0 ns | 1.90 ns mean arrival; CLK_MAX latest flip-flop, slow corner (clock report) | CLK_MAX_ECO | r13 | 7d1df4b |
-| clock skew | <= 0.6 ns | 0.29 ns; CLK_SKEW `clk`, ACLK_SKEW `aclk`, slow corner (clock report) | CLK_SKEW_ECO `clk` | r13 | 7d1df4b |
-| macro clock lead (plan) | 0.3 to 0.5 ns | LEAD_RANGE, slow corner | LEAD_RANGE_ECO | r13 | 7d1df4b |
+| clock insertion delay | <= 3.0 ns | 1.90 ns mean arrival (sign-off); 2.126 ns latest flip-flop, slow corner (clock report) | 1.90 ns; 2.126 ns | r13 | 7d1df4b |
+| clock skew | <= 0.6 ns | 0.29 ns (sign-off); 0.300 ns `clk`, 0.088 ns `aclk`, slow corner (clock report) | 0.28 ns; 0.295 ns `clk`, 0.088 ns `aclk` | r13 | 7d1df4b |
+| macro clock lead (plan) | 0.3 to 0.5 ns | 0.365 to 0.496 ns, slow corner | 0.365 to 0.496 ns | r13 | 7d1df4b |
 | hold delay cells (release 1.1) | at most 1,000, of which at most 100 on paths that meet hold without them | 642, 46 (1.0: 2,515, 1,679) | 642, 46 | r13 | 7d1df4b |
 | placed cells, fill excluded (release 1.1) | at most 39,200 | 38,446 (1.0: 40,931; by class in the specification, section 13.1) | 38,446, none added | r13 | 7d1df4b |
 | cell area (release 1.1) | at most 668,000 um2 | 659,233 um2 (1.0: 684,838) | 659,233 um2 | r13 | 7d1df4b |
