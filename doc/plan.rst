@@ -1285,9 +1285,9 @@ adds none.
    repair buffers and inverters        7,644     5,771     slew, fanout and setup repair at placement,
                                                            after the clock trees and at global route
    of which rebuffering                4,685     4,114     setup repair (``rebuffer``)
-   of which slew repair                1,855     1,029     the transition limit (``load_slew``)
-   of which fanout repair              979       317       the kit's fanout limit of 8 (``fanout``)
-   of which remapped gates             124       310       setup repair (``remap``)
+   of which slew repair                1,855     310       the transition limit (``load_slew``)
+   of which fanout repair              979       1,029       the kit's fanout limit of 8 (``fanout``)
+   of which remapped gates             124       317       setup repair (``remap``)
    scan-enable tree buffers            0         777       the scan-enable tree of placement (section 9)
    hold delay cells                    2,515     642       hold repair (section 10.5)
    clock tree buffers                  1,178     1,771     both clock trees
