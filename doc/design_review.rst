@@ -411,20 +411,20 @@ run measured the figure, the measurement decides the state.
 6. Sign-off run
 ===============
 
-The states above rest on the release run r10 of commit 43e7995: one
-``make release`` from a clean checkout, which
-rebuilt both revisions from the RTL, ran the sign-off command at the
-release bars on each and ran the project's own checks. Both revisions ended
-SIGNOFF PASS, with nothing open. The checks and figures of the base are
-listed below; the layout is the same as that of run r09 (commit be5ddc3),
-and every figure below is the same.
+The states above rest on the release run r13 of commit 7d1df4b (release
+1.1): one ``make release`` from a clean checkout after the install step
+alone, which rebuilt both revisions from the RTL, ran the sign-off command
+at the release bars on each and ran the project's own checks. Both
+revisions ended SIGNOFF PASS, with nothing open. The checks and figures of
+the base are listed below; release 1.0's run r10 had the same results but
+for the figures given beside them.
 
-.. table:: Release run r10, base
+.. table:: Release run r13, base
 
    =========================  ===================================================
    check or figure            result
    =========================  ===================================================
-   testbench                  10 runs passed
+   testbench                  10 runs passed; ``tb/`` equal to its locked copy
    coverage                   100% of lines, 99.3% of branches
    mutants                    100% caught over all modules and 100% in control
                               logic
@@ -432,18 +432,21 @@ and every figure below is the same.
    netlist equivalence        final netlist equal to the synthesized one and
                               to the RTL
    clock domain crossings     passed
-   setup slack                +0.569 ns at the slow corner
-   hold slack                 +0.092 ns at the fast corner
-   clock trees                insertion delay 1.64 ns, skew 0.24 ns
+   setup slack                +0.564 ns at the slow corner (r10: +0.569 ns)
+   hold slack                 +0.009 ns at the fast corner (r10: +0.092 ns)
+   clock trees                insertion delay 1.90 ns, skew 0.29 ns (r10: 1.64
+                              and 0.24 ns)
    die area                   3,527,777 um², within the outline fixed at RTL
                               freeze (3,528,000 um²)
+   cell area, placed cells    659,233 um², 38,446 (r10: 684,838 um², 40,931)
+   power in the workload      41.12 mW (r10: 43.30 mW)
    DRC, LVS                   0 DRC errors, LVS clean
    static IR drop             0.08%
    control latency            8 cycles on the RTL and on the final netlist
    grant loop                 1 cycle on the RTL and on the final netlist
    lone stream                100%
    link busy, eight streams   100%
-   ECO revision               77 changed instances; clock tree, outline,
+   ECO revision               76 changed instances; clock tree, outline,
                               logic, pins, pin order, TopVia1 and TopMetal1
                               unchanged (sign-off command); macros and supply
                               wiring unchanged (``make eco-frozen``)
