@@ -547,12 +547,14 @@ None fails a check, and each is left as it is for the reason given.
        scan chains.
      - The integration notes, section 7, say what reaches the macros in
        test and what the top level must provide.
-   * - The hand-off views' own timing reads up to 0.154 ns of setup and
-       0.062 ns of hold away from the sign-off command's figures
-       (runs/views_read.rst).
-     - The fast-corner hold, which binds, reads 0.013 ns better from the
-       views. The two known differences, the SPEF that each reads and the
-       reference register of the port budgets, were not separated.
+   * - The base's hand-off views read -0.007 ns of hold at the fast corner
+       on input paths (total -0.073 ns), where the sign-off reads +0.009 ns
+       (run r13, ``make views-gap``).
+     - 0.012 ns of it is the views' constraints, which name one reference
+       register a clock for all corners where the sign-off takes one at
+       each corner, and 0.004 ns the extraction. The integration notes,
+       section 8, give the figure a top level should expect;
+       ``make handoff-read`` reports slack but does not judge it.
    * - ``make eco-frozen`` compares the DEF statements of the supply wiring
        and the macros, not the drawn shapes.
      - A change of the GDS alone would pass it; the sign-off command holds

@@ -410,56 +410,49 @@ the sign-off extracts the layout again and reads the constraints at each
 corner. ``make views-gap`` times the hand-off netlist from the views' inputs
 to the sign-off's, one input at a time, and splits the difference by cause;
 its tables are in the run record "Hand-off views of both revisions, read by
-the top level", section "Slack against the sign-off, by cause". On the views
-of release run r10 (``make views-gap`` at commit 2a8b7d2), a top level that
-times ``lmx.v`` with ``lmx.func.sdc`` and each corner's SPEF, one corner to
-a session, should expect the worst slacks below.
+the top level". On the views of release run r13 (commit 7d1df4b), a top
+level that times ``lmx.v`` with ``lmx.func.sdc`` and each corner's SPEF,
+one corner to a session, should expect the worst slacks below.
 
-.. table:: Functional mode: worst slack from the views and at the block's sign-off, run r10 (ns)
+.. table:: Functional mode: worst slack from the views and at the block's sign-off, run r13 (ns)
 
    ========  =============  ============  ===========  ===============  ==============
    revision  corner         views setup   views hold   sign-off setup   sign-off hold
    ========  =============  ============  ===========  ===============  ==============
-   base      slow           +0.618        +0.214       +0.569           +0.276
-   base      typical        +2.165        +0.160       +2.155           +0.179
-   base      fast           +2.724        +0.105       +2.727           +0.092
-   ECO       slow           +0.618        +0.214       +0.569           +0.277
-   ECO       typical        +1.688        +0.160       +1.685           +0.179
-   ECO       fast           +2.268        +0.105       +2.269           +0.092
+   base      slow           +0.499        +0.131       +0.564           +0.107
+   base      typical        +2.104        +0.051       +2.109           +0.065
+   base      fast           +2.685        -0.007       +2.678           +0.009
+   ECO       slow           +0.499        +0.131       +0.564           +0.107
+   ECO       typical        +1.651        +0.067       +1.673           +0.065
+   ECO       fast           +2.235        +0.016       +2.255           +0.009
    ========  =============  ============  ===========  ===============  ==============
 
-In scan shift the views give +13.714, +16.035 and +17.406 ns of setup
-slack at the slow, typical and fast corners (the recovery of ``rst_n``
-included) against the sign-off's +13.560, +16.023 and +17.447 ns, and hold
-slacks within 0.001 ns of the functional mode's. Over both revisions,
-modes and corners the views differ from the sign-off by these causes, and
-by no other: with the sign-off's SPEF and constraints the same netlist
-gives the sign-off's figures to 0.000001 ns.
+In scan shift the views give the same hold slacks and +14.399, +16.555 and
++17.787 ns of setup slack at the slow, typical and fast corners (the
+recovery of ``rst_n``) against the sign-off's +14.432, +16.573 and
++17.796 ns. With the sign-off's SPEF and constraints the same netlist gives
+the sign-off's figures to 0.000001 ns; the difference has two causes, and
+no other:
 
-- Corner scale of capacitance: the two SPEF files carry one extraction at
-  nominal capacitance, where the sign-off scales it by 1.12 at the slow
-  corner and by 0.88 at the fast one. -0.159 to +0.062 ns of setup, -0.010
-  to +0.029 ns of hold.
-- Extraction: the flow's extractor and the sign-off's give 1.5% more
-  capacitance and about a quarter of the summed resistance in the views.
-  -0.021 to +0.004 ns of setup, -0.003 to +0.033 ns of hold.
+- Extraction: the flow's and the sign-off's extraction of the same layout,
+  with the same cut resistances and RC corners, differ by 1.2% in
+  capacitance. -0.024 to +0.065 ns of setup and hold.
 - Reference registers of the port budgets: the views' constraints name one
-  register a clock for all corners, the sign-off the register nearest the
-  mean arrival at each corner. -0.011 to +0.002 ns of setup, none in hold;
-  on the port paths the ``clk`` reference arrives 0.027 ns later at the
-  slow corner and 0.010 ns earlier at the fast one than the sign-off's.
+  register a clock, picked on the slow corner's wires, the sign-off the
+  register nearest the mean arrival at each corner. -0.013 to +0.012 ns,
+  at the typical and fast corners only.
 
-The views are therefore up to 0.049 ns optimistic in functional setup at
-the slow corner (0.155 ns on the shift mode's recovery path) and 0.013 ns
-optimistic in hold at the fast corner, where hold binds: the block's
-figures are the sign-off's, +0.569 ns of setup and +0.092 ns of hold. A top
-level that reads all three corners in one sta session should read the slow
-SPEF a second time, under a name of its own, for the typical corner: where
-the typical corner shared the SPEF read for the slow one, it read 0.028 to
-0.074 ns less setup slack and 0.009 ns more hold slack in that run. The
-timing models are written from the same two SPEF files, each in a session
-with only its corner's libraries; how far their arcs differ from the
-sign-off's timing was not measured.
+The base's views therefore read -0.007 ns of hold at the fast corner, on
+the path from ``vid3_tdata[57]`` to its input register (total -0.073 ns
+over the input paths), where the block's sign-off reads +0.009 ns: 0.012 ns
+of it is the earlier reference register of the views' constraints, which
+moves every input budget of ``clk`` 0.012 ns earlier at that corner. The
+block's figure is the sign-off's, +0.009 ns against the budgets at each
+corner's mean clock arrival; a top level that keeps ``lmx.func.sdc``'s
+budgets should expect -0.007 ns at the fast corner. Release
+1.0's views differed from its sign-off by up to 0.154 ns of setup and
+0.062 ns of hold, mostly from the two SPEF files carrying the nominal
+extraction at every corner.
 
 9. Revisions
 ============

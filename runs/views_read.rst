@@ -6,8 +6,79 @@
 Hand-off views of both revisions, read by the top level
 ==========================================================
 
+Release 1.1, run r13
+====================
+
+The views of release 1.1 were built and read by the release run r13
+(``make release`` in a clean checkout of commit 7d1df4b, with an empty build
+folder): ``make handoff-read-broken`` (11 cases passed, 0 failed), ``make
+handoff-read`` and ``make eco-handoff-read`` (5 parts passed, 0 failed in
+each revision), then ``make views-gap`` and ``make views-gap-broken`` (5
+cases passed, 0 failed), all in that run. Since release 1.1 the hand-off
+carries a SPEF for each corner, with the technology LEF's cut resistances
+and each corner at its RC corner as the sign-off times it; the reader reads
+each corner's SPEF under its own name; and the hand-off constraints pick
+their reference registers on the extracted wires.
+
+The parts of the difference, from ``make views-gap`` of run r13 (its
+``gap.txt``; the remainder is 0 in every row):
+
+.. table:: Worst slack, hand-off reading and sign-off, and the parts of the difference (ns), run r13
+
+   ========  =====  ======  =====  =======  =======  ==========  =========  ===========  =======  =========  ========  ==========
+   revision  mode   corner  check  views    session  extraction  RC corner  constraints  (alone)  remainder  sign-off  difference
+   ========  =====  ======  =====  =======  =======  ==========  =========  ===========  =======  =========  ========  ==========
+   lmx       func   slow    setup  +0.499   +0.000   +0.065      +0.000     +0.000       +0.000   +0.000     +0.564    +0.065
+   lmx       func   slow    hold   +0.131   +0.000   -0.024      +0.000     +0.000       +0.000   +0.000     +0.107    -0.024
+   lmx       func   typ     setup  +2.104   +0.000   +0.014      +0.000     -0.009       -0.014   +0.000     +2.109    +0.006
+   lmx       func   typ     hold   +0.051   +0.000   +0.006      +0.000     +0.008       +0.013   +0.000     +0.065    +0.014
+   lmx       func   fast    setup  +2.685   +0.000   +0.005      +0.000     -0.013       -0.013   +0.000     +2.678    -0.008
+   lmx       func   fast    hold   -0.007   +0.000   +0.004      +0.000     +0.012       +0.012   +0.000     +0.009    +0.015
+   lmx       shift  slow    setup  +14.399  +0.000   +0.033      +0.000     +0.000       +0.000   +0.000     +14.432   +0.033
+   lmx       shift  slow    hold   +0.131   +0.000   -0.024      +0.000     +0.000       +0.000   +0.000     +0.107    -0.024
+   lmx       shift  typ     setup  +16.555  +0.000   +0.018      +0.000     +0.000       +0.000   +0.000     +16.573   +0.018
+   lmx       shift  typ     hold   +0.051   +0.000   +0.006      +0.000     +0.008       +0.013   +0.000     +0.065    +0.014
+   lmx       shift  fast    setup  +17.787  +0.000   +0.009      +0.000     +0.000       +0.000   +0.000     +17.796   +0.009
+   lmx       shift  fast    hold   -0.007   +0.000   +0.004      +0.000     +0.012       +0.012   +0.000     +0.009    +0.015
+   lmx_eco   func   slow    setup  +0.499   +0.000   +0.065      +0.000     +0.000       +0.000   +0.000     +0.564    +0.065
+   lmx_eco   func   slow    hold   +0.131   +0.000   -0.024      +0.000     +0.000       +0.000   +0.000     +0.107    -0.024
+   lmx_eco   func   typ     setup  +1.651   +0.000   +0.021      +0.000     +0.002       +0.002   +0.000     +1.673    +0.022
+   lmx_eco   func   typ     hold   +0.067   +0.000   +0.000      +0.000     -0.001       -0.002   +0.000     +0.065    -0.002
+   lmx_eco   func   fast    setup  +2.235   +0.000   +0.013      +0.000     +0.007       +0.008   +0.000     +2.255    +0.020
+   lmx_eco   func   fast    hold   +0.016   +0.000   +0.000      +0.000     -0.007       -0.007   +0.000     +0.009    -0.007
+   lmx_eco   shift  slow    setup  +14.399  +0.000   +0.033      +0.000     +0.000       +0.000   +0.000     +14.432   +0.033
+   lmx_eco   shift  slow    hold   +0.131   +0.000   -0.024      +0.000     +0.000       +0.000   +0.000     +0.107    -0.024
+   lmx_eco   shift  typ     setup  +16.555  +0.000   +0.018      +0.000     +0.000       +0.000   +0.000     +16.573   +0.018
+   lmx_eco   shift  typ     hold   +0.067   +0.000   +0.000      +0.000     -0.001       -0.002   +0.000     +0.065    -0.002
+   lmx_eco   shift  fast    setup  +17.787  +0.000   +0.009      +0.000     +0.000       +0.000   +0.000     +17.796   +0.009
+   lmx_eco   shift  fast    hold   +0.016   +0.000   +0.000      +0.000     -0.007       -0.007   +0.000     +0.009    -0.007
+   ========  =====  ======  =====  =======  =======  ==========  =========  ===========  =======  =========  ========  ==========
+
+- RC corner and session: 0 in every row, since the hand-off SPEF carry the
+  sign-off's corner scale and the reader reads each corner's own SPEF.
+- Extraction: -0.024 to +0.065 ns. Over 39,721 nets the hand-off typical
+  SPEF holds 1.2% more capacitance than the sign-off's, with the same
+  summed resistance (1.00 times).
+- Constraints: -0.013 to +0.012 ns, only at the typical and fast corners.
+  The hand-off SDC names one reference register a clock, picked at the slow
+  corner; the sign-off picks the register nearest the mean arrival at each
+  corner. In the base the hand-off's ``clk`` register arrives 0.012 ns
+  before the sign-off's at the fast corner, which moves the input budgets
+  0.012 ns earlier.
+
+The base's views read -0.007 ns of hold at the fast corner in both modes
+(total -0.073 ns), on the input path from ``vid3_tdata[57]``, where the
+sign-off reads +0.009 ns: 0.004 ns from the extraction and 0.012 ns from
+the reference register. The ECO revision's views read +0.016 ns there.
+``make handoff-read`` reports slack but does not judge it.
+
+Release 1.0, run r10
+====================
+
+The sections below record the reading of release 1.0's views.
+
 Views
-=====
+-----
 
 The views are those of the release run r10: ``make release`` in a clean
 checkout of commit 43e7995, with an empty build folder, built both
@@ -17,7 +88,7 @@ release bars (base: 30 passed; ECO revision: 31 passed). The same run then
 read them as three of its project checks.
 
 Reader
-======
+------
 
 The reader is ``flow/read_views.tcl`` and ``flow/read_gds.py``, run by
 ``make handoff-read``, ``make eco-handoff-read`` and ``make
@@ -46,7 +117,7 @@ The slow and typical scenes read ``lmx.slow.spef`` and the fast scene
 gave no warning and no error, in both revisions.
 
 Base revision
-=============
+-------------
 
 Routed DEF ``build/lmx/6_final/lmx.def``, views in ``build/handoff/lmx/``.
 
@@ -93,7 +164,7 @@ Routed DEF ``build/lmx/6_final/lmx.def``, views in ``build/handoff/lmx/``.
   the GDS, placed as often.
 
 ECO revision
-============
+------------
 
 Routed DEF ``build/lmx_eco/3_final/lmx.def``, views in
 ``build/handoff/lmx_eco/``. The same findings as the base, except:
@@ -105,7 +176,7 @@ Routed DEF ``build/lmx_eco/3_final/lmx.def``, views in
 - GDS: 169,684 components of 62 masters, all placed in the GDS as often.
 
 Slack
-=====
+-----
 
 Worst slack in ns read from the hand-off views, beside the sign-off
 command's figures of the same build:
@@ -140,10 +211,10 @@ outline is 3,527,777 um2; the placed instances of the base DEF, fill
 included, add up to 3,308,767 um2. No check reads the area.
 
 Slack against the sign-off, by cause
-====================================
+------------------------------------
 
 Run
----
+~~~
 
 ``make views-gap THREADS=4`` at commit 2a8b7d2, with ``VIEWS_GAP_SIGNOFF``
 naming a link in the build folder to the sign-off outputs of release run
@@ -158,7 +229,7 @@ shared machine. ``make views-gap-broken`` at the same commit: 5 cases
 passed, 0 failed (below).
 
 Method
-------
+~~~~~~
 
 ``flow/views_gap.tcl`` times the hand-off netlist ``lmx.v`` in sta with one
 set of constraints and one set of parasitics. ``flow/views_gap.py`` runs it
@@ -232,7 +303,7 @@ them: on-chip variation, clock reconvergence pessimism removal, recovery
 and removal checks and clock gating checks on.
 
 RC corner
----------
+~~~~~~~~~
 
 The largest part. The hand-off's slow and fast SPEF carry one extraction at
 C_UNIT 1 PF; the sign-off scales every capacitance by 1.12 at the slow
@@ -246,7 +317,7 @@ at the fast corner (ECO revision +0.021 and +0.062 ns). In hold it is
 fast corner, where hold binds.
 
 Extraction
-----------
+~~~~~~~~~~
 
 The flow extracts in its final stage with laypnr's ``extract_parasitics``;
 the sign-off extracts again with OpenROAD's, from the same rules file, with
@@ -269,7 +340,7 @@ hold at the slow corner and +0.020 ns at the typical one, -0.003 ns at the
 fast one, and -0.021 to +0.004 ns of setup.
 
 Constraints: reference registers
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hand-off constraints take ``g_enc[5].u_enc.word[12]$_DFFE_PP0P_/CLK``
 for ``clk`` and ``u_regs.credit_limit[11]$_DFFE_PP0P_/CLK`` for ``aclk`` at
@@ -347,7 +418,7 @@ same two registers; with the flow's slow SPEF read first it picked
 ``u_regs.region_size[25]$_DFFE_PP0P_/CLK`` instead.
 
 Session: the reader's typical scene
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reader reads ``lmx.slow.spef`` once, named ``slow``, and gives it to
 both the slow and the typical scene. In that session the typical scene's
@@ -376,7 +447,7 @@ setup and 0.009 ns high in hold from its own session. The reader was not
 changed.
 
 Timing models, one corner a session
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each corner's timing model is written in a session of its own with only
 that corner's libraries loaded: ``build/lmx/6_final/handoff_slow.log``,
@@ -390,7 +461,7 @@ capacitance. How much that moves the models' arcs against the sign-off was
 not measured.
 
 The comparison's test
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make views-gap-broken`` runs the comparison on copies of the base
 revision's inputs, each with one fault, beside links to the intact ones.
@@ -415,7 +486,7 @@ Each made it fail with the line below; 5 cases passed, 0 failed.
    ==================  ====================================  ==============================================
 
 Not done
---------
+~~~~~~~~
 
 The top level's timing with the Liberty models was not compared with the
 sign-off. ``make views-gap`` is not part of ``make signoff``; it needs the
@@ -423,7 +494,7 @@ sign-off's outputs of the same layout and the reader's logs, and fails
 without them.
 
 Faulty copies
-=============
+-------------
 
 ``make handoff-read-broken`` ran the reader on eleven copies of the base
 views, each with one fault beside links to the intact views. Each made its
@@ -457,7 +528,7 @@ part fail, with the line below among the reader's output; 11 cases passed,
    ==================  ================================  =============================================
 
 View faults
-===========
+-----------
 
 None found: no view was changed, and the flow's hand-off recipes were not
 edited. The comparison by cause finds no fault in a view's content either,
