@@ -39,11 +39,12 @@ with the same ECO scripts and limits as in release 1.0. The run record is
    ==============  ====================  =============================  ==================================
    revision        configuration         verdict                        checks
    ==============  ====================  =============================  ==================================
-   base            ``signoff/lmx.toml``  SIGNOFF PASS, release bars     VERDICT_BASE
-   ECO revision    ``signoff/lmx_eco``   SIGNOFF PASS, release bars     VERDICT_ECO
-                   ``.toml``
-   all steps       ``make release``      STEPS_LINE                     the two sign-off runs and the
-                                                                        project checks
+   base            ``signoff/lmx.toml``  SIGNOFF PASS, release bars     30 passed; frozen, rebuilt, levels
+                                                                        and faults not applicable
+   ECO revision    ``signoff/lmx_eco``   SIGNOFF PASS, release bars     31 passed; rebuilt, levels and
+                   ``.toml``                                            faults not applicable
+   all steps       ``make release``      27 passed, 0 failed            the two sign-off runs and the
+                                                                        project checks and reports
    ==============  ====================  =============================  ==================================
 
 2. Figures

@@ -28,9 +28,16 @@ Result
 
 The verdict lines and the project's tally were::
 
-VERDICT_LINES
+    SIGNOFF PASS lmx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS lmx_eco: 31 passed; not applicable: rebuilt, levels, faults
+    27 passed, 0 failed
 
-RECORD_SENTENCE
+The run took 1,925 s. Its 27 steps are the two sign-off runs and the
+project's checks and reports, each report behind its test on faulty
+copies. Nothing was open at the release bars, which compare the figures
+with ``runs/signoff.csv`` (renewed by ``make record`` on a build of the
+same flow before the run) and leave out the kit's extra DRC rules, as they
+do for a design of over 10,000 cells. RECORD_RESULT
 
 The worst paths of each revision, mode and corner are in
 ``r13_signoff.txt``, written by ``make signoff-excerpt``; the clock report of

@@ -18,7 +18,8 @@ power from the same RTL (frozen at commit 8dd50c9) and testbench: one `make rele
 [runs/r13_release.rst](runs/r13_release.rst)), rebuilt both revisions from the RTL to GDS and their hand-off views,
 and the sign-off command gave **SIGNOFF PASS at the release bars** for the base (`signoff/lmx.toml`, present budgets)
 and for the ECO revision (`signoff/lmx_eco.toml`, revised budgets), with nothing open and `tb/` equal to its locked
-copy. STEPS_SENTENCE The release note is [doc/release.rst](doc/release.rst);
+copy. All 27 steps of the run passed (27 passed, 0 failed): the two sign-off runs and the project's own checks and
+reports, each with its test on faulty copies where it has one. The release note is [doc/release.rst](doc/release.rst);
 [runs/r13_signoff.txt](runs/r13_signoff.txt) holds the verdicts and worst paths, and `runs/signoff.csv` the figures
 that `make record` wrote.
 
