@@ -37,7 +37,11 @@ project's checks and reports, each report behind its test on faulty
 copies. Nothing was open at the release bars, which compare the figures
 with ``runs/signoff.csv`` (renewed by ``make record`` on a build of the
 same flow before the run) and leave out the kit's extra DRC rules, as they
-do for a design of over 10,000 cells. RECORD_RESULT
+do for a design of over 10,000 cells. ``make record`` on the
+same build then ended SIGNOFF PASS for both revisions (29 and 30 passed,
+the record check not applicable while recording) and wrote 18 and 19
+figures to ``runs/signoff.csv``; the file came out equal to the committed
+one, so it is unchanged.
 
 The worst paths of each revision, mode and corner are in
 ``r13_signoff.txt``, written by ``make signoff-excerpt``; the clock report of
