@@ -132,7 +132,7 @@ flow writes into a plain `build/` folder.
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, pipeline and budgets
 - [doc/interface.rst](doc/interface.rst): ports, link word, registers and every conflict's outcome
 - [doc/integration.rst](doc/integration.rst): notes for the chip integrator, memory test and the hand-off views
-- [doc/release.rst](doc/release.rst): release 1.0, both revisions' verdicts and figures
+- [doc/release.rst](doc/release.rst): releases 1.0 and 1.1, both revisions' verdicts and figures, and what changed
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the runs that cover them
 - [doc/protocol_model.rst](doc/protocol_model.rst): the model-checked credit protocol
 - [runs/README.rst](runs/README.rst): the table of runs and the record of each run that decided something
