@@ -12,7 +12,8 @@ AXI4-Lite slave at 70 MHz sets weights, rates and limits.
 
 ## Status
 
-Release 1.1 is commit 7d1df4b; release 1.0 (commit 43e7995) stays as it was built. Release 1.1 recovers area and
+Release 1.1 is commit 7d1df4b. Release 1.0 is commit 43e7995; a checkout of it rebuilt with `make final eco` on this
+machine gave the final DEF files of its release run r10 byte for byte. Release 1.1 recovers area and
 power from the same RTL (frozen at commit 8dd50c9) and testbench: one `make release` from a clean checkout of
 7d1df4b, after the install step alone and with an empty build folder (run r13,
 [runs/r13_release.rst](runs/r13_release.rst)), rebuilt both revisions from the RTL to GDS and their hand-off views,
