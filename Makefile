@@ -50,7 +50,8 @@ all: timing
 # ----------------------------------------------------------------------------
 SYNTH_SETTINGS = "LIBS=$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) "MACRO_LEFS=$(MACRO_LEFS)" \
                  "DONT_USE=$(SYNTH_DONT_USE)" THREADS=$(THREADS) TOP=$(DESIGN) \
-                 PARAMETERS=PREFETCH_DEPTH=$(PREFETCH_DEPTH) "RTL=$(RTL)" SDC=$(SDC_FUNC) SDC_DIR=$(SDC_HELPER_DIR)
+                 PARAMETERS=PREFETCH_DEPTH=$(PREFETCH_DEPTH) "RTL=$(RTL)" SDC=$(SDC_FUNC) SDC_DIR=$(SDC_HELPER_DIR) \
+                 $(if $(SYNTH_DEFINES),"DEFINES=$(SYNTH_DEFINES)")
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -247,12 +248,12 @@ route: $(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).png
 
 $(ROUTE_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(CTS_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/route.tcl flow/hold_margin.tcl flow/phy_margin.sdc,$(PNR_DONT_USE) \
-	        $(MAX_TRANSITION) $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(FAST_LIBS) $(RCX_RULES) $(RC_SCALES))
+	        $(MAX_TRANSITION) $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) $(FAST_LIBS) $(RCX_RULES) $(RC_SCALES))
 
 $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 	$(call timed,$(ROUTE_DIR),INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb STAGE_DIR=$(ROUTE_DIR) \
 	    "DONT_USE=$(PNR_DONT_USE)" MAX_TRANSITION=$(MAX_TRANSITION) SETUP_MARGIN=$(SETUP_MARGIN) ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
-	    HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) $(RUN_PNR) flow/route.tcl)
+	    HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) $(RUN_PNR) flow/route.tcl)
 	@cat $(ROUTE_DIR)/timing/summary.rpt
 
 $(ROUTE_DIR)/$(DESIGN).png: $(ROUTE_DIR)/$(DESIGN).odb flow/image.tcl
@@ -274,16 +275,16 @@ recover: $(RECOVER_DIR)/$(DESIGN).odb
 $(RECOVER_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).spef $(SDC_FUNC) $(SDC_SHIFT) flow/common.tcl \
 	             flow/phy_margin.sdc flow/hold_margin.tcl flow/hold_cells.tcl flow/hold_cells.py flow/recover.py \
-	             flow/recover.tcl,$(PNR_DONT_USE) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(ROUTED_SETUP_MARGIN) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(RC_SCALES) \
+	             flow/recover.tcl,$(PNR_DONT_USE) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) $(ROUTED_SETUP_MARGIN) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(RC_SCALES) \
 	             $(RCX_RULES))
 
 $(RECOVER_DIR)/$(DESIGN).odb: $(RECOVER_DIR)/inputs.md5
 	rm -rf $(RECOVER_DIR)/before $(RECOVER_DIR)/after
 	$(call hold_tables,$(ROUTE_DIR)/$(DESIGN).odb,$(ROUTE_DIR)/$(DESIGN).spef,$(RECOVER_DIR)/before)
-	python3 flow/recover.py choose $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(call hold_table_files,$(RECOVER_DIR)/before) \
+	python3 flow/recover.py choose $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) $(call hold_table_files,$(RECOVER_DIR)/before) \
 	    > $(RECOVER_DIR)/remove.txt
 	$(call timed,$(RECOVER_DIR),INPUT_ODB=$(ROUTE_DIR)/$(DESIGN).odb STAGE_DIR=$(RECOVER_DIR) REMOVE=$(RECOVER_DIR)/remove.txt \
-	    "DONT_USE=$(PNR_DONT_USE)" ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) \
+	    "DONT_USE=$(PNR_DONT_USE)" ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
 	    $(RUN_PNR) flow/recover.tcl)
 	$(call hold_tables,$@,$(RECOVER_DIR)/$(DESIGN).spef,$(RECOVER_DIR)/after)
 	python3 flow/recover.py report $(RECOVER_DIR)/remove.txt $(call hold_table_files,$(RECOVER_DIR)/before) \

@@ -42,12 +42,12 @@ $(ECO_PINS_DIR)/$(DESIGN).odb: $(ECO_PINS_DIR)/inputs.md5
 # ----------------------------------------------------------------------------
 $(ECO_REPAIR_DIR)/inputs.md5: $(ECO_PINS_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(ECO_PINS_DIR)/$(DESIGN).odb $(SDC_FUNC) $(ECO_SDC) flow/common.tcl flow/hold_margin.tcl eco/common.tcl \
-	             eco/repair.tcl,$(PNR_DONT_USE) $(MAX_TRANSITION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MACRO_HOLD_MARGIN) \
+	             eco/repair.tcl,$(PNR_DONT_USE) $(MAX_TRANSITION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) \
 	             $(ECO_PORT_AIM) $(FAST_LIBS) $(RCX_RULES))
 
 $(ECO_REPAIR_DIR)/$(DESIGN).odb: $(ECO_REPAIR_DIR)/inputs.md5
 	$(call timed,$(ECO_REPAIR_DIR),INPUT_ODB=$(ECO_PINS_DIR)/$(DESIGN).odb STAGE_DIR=$(ECO_REPAIR_DIR) $(ECO_ENV) \
-	    SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) \
+	    SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
 	    PORT_AIM=$(ECO_PORT_AIM) \
 	    $(RUN_PNR) eco/repair.tcl)
 

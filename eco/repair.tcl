@@ -32,12 +32,12 @@ puts [format "before repair: setup %.3f ns, hold %.3f ns" [worst_slack -max] [wo
 # the ends that miss the base's aims (flow/hold_margin.tcl): without
 # -hold_missed_only the repair would also pad the base's ends that meet
 # them narrowly.
-set macro_clock_pins [aim_macro_hold]
+set further_hold_pins [aim_further_hold]
 repair_routed_timing \
     -setup_margin $::env(SETUP_MARGIN) \
     -hold_margin  $::env(HOLD_MARGIN) \
     -hold_args    -hold_missed_only
-release_macro_hold $macro_clock_pins
+release_further_hold $further_hold_pins
 puts [format "after repair: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 
 # Fill without decap

@@ -79,7 +79,18 @@ SETUP_MARGIN   := 0.30
 # At release 1.0 hold aimed 0.05 ns on wire estimates after the clock trees
 # and at global route, and 0.05 ns on the extraction, and 1,679 of the 2,515
 # hold delay cells lay on paths that met hold without them.
+# - hold at the registers that the data input ports feed: the hand-off views
+#   time the port paths from one reference register a clock, picked over all
+#   corners, where the sign-off picks the register nearest the mean arrival
+#   at each corner. In release run r13 (make views-gap) the views read hold
+#   0.016 ns below the sign-off at the fast corner and 0.014 ns at the
+#   typical one (base revision), 0.012 ns of it from the reference register,
+#   whose part ranged from -0.013 to +0.012 ns over the corners of both
+#   revisions. Those ends aim PORT_HOLD_MARGIN: HOLD_MARGIN, the 0.016 ns
+#   gap, and 0.014 ns for the reference register of another build, which
+#   the constraints pick anew on each layout.
 ROUTED_SETUP_MARGIN := 0.25
 HOLD_MARGIN         := 0.01
 MACRO_HOLD_MARGIN   := 0.06
+PORT_HOLD_MARGIN    := 0.04
 MACRO_LEAD     := 0.41

@@ -5,7 +5,7 @@
 # Reads the tables that flow/hold_cells.tcl writes, one for each corner
 # (slow, typ, fast) of each mode (func, shift), and prints the hold delay
 # cells grouped by the start and end of the worst hold path through each.
-# A cell is spare if its path meets hold without the path's hold delay cells
+# A cell is surplus if its path meets hold without the path's hold delay cells
 # (slack less their delay at least 0) at every corner in both modes.
 # Exits 1 if a table is missing, cut short or unreadable, if a corner or
 # mode is missing, if the tables disagree on the cells, or if no cell is
@@ -102,16 +102,21 @@ def worst_without(tables, cell):
     return path.without, scene
 
 
-def spare_cells(tables, margin=0.0, macro_margin=None):
-    """Cells whose paths keep margin without them at every scene, or macro_margin where a path ends at a macro"""
-    spare = []
+def surplus_cells(tables, margin=0.0, macro_margin=None, port_margin=None):
+    """Cells whose paths keep margin without them at every scene, macro_margin where a path ends at a
+    macro, or port_margin where it starts at an input port"""
+    surplus = []
     for cell in tables[SCENES[0]].paths:
         value, _ = worst_without(tables, cell)
-        at_macro = any(tables[scene].paths[cell].end_class.startswith("macro ") for scene in SCENES)
-        aim = macro_margin if macro_margin is not None and at_macro else margin
+        paths = [tables[scene].paths[cell] for scene in SCENES]
+        aim = margin
+        if macro_margin is not None and any(path.end_class.startswith("macro ") for path in paths):
+            aim = max(aim, macro_margin)
+        if port_margin is not None and any(path.start_class == "input port" for path in paths):
+            aim = max(aim, port_margin)
         if value is not None and value >= aim:
-            spare.append(cell)
-    return spare
+            surplus.append(cell)
+    return surplus
 
 
 def report(tables, out):
@@ -121,9 +126,9 @@ def report(tables, out):
         key = (path.start_class, path.end_class) if path.timed else ("no timed path", "")
         groups[key].append(cell)
     out.write(f"{'start':<26} {'end':<26} {'cells':>6} {'skew ns':>9} {'hold ns':>9} {'slack ns':>9} "
-              f"{'without':>9} {'spare':>6}\n")
-    spare = set(spare_cells(tables))
-    total_spare = 0
+              f"{'without':>9} {'surplus':>7}\n")
+    surplus = set(surplus_cells(tables))
+    total_surplus = 0
     for key, cells in sorted(groups.items(), key=lambda item: (-len(item[1]), item[0])):
         timed = [cell for cell in cells if fast.paths[cell].timed]
         skew = sum(fast.paths[cell].skew for cell in timed) / len(timed) if timed else 0.0
@@ -131,21 +136,21 @@ def report(tables, out):
         slack = min((tables[scene].paths[cell].slack for cell in timed for scene in SCENES), default=0.0)
         withouts = [worst_without(tables, cell)[0] for cell in cells]
         bare = min((value for value in withouts if value is not None), default=0.0)
-        count = sum(1 for cell in cells if cell in spare)
-        total_spare += count
+        count = sum(1 for cell in cells if cell in surplus)
+        total_surplus += count
         out.write(f"{key[0]:<26} {key[1]:<26} {len(cells):>6} {skew:>9.3f} {hold:>9.3f} {slack:>9.3f} "
-                  f"{bare:>9.3f} {count:>6}\n")
-    out.write(f"{'hold delay cells':<53} {len(fast.paths):>6} {total_spare:>39}\n")
+                  f"{bare:>9.3f} {count:>7}\n")
+    out.write(f"{'hold delay cells':<53} {len(fast.paths):>6} {total_surplus:>40}\n")
     out.write("skew and hold: the group's means at the fast corner in func mode; slack: the group's worst at\n"
               "any corner and mode; without: the worst slack less the delay of the path's hold delay cells;\n"
-              "spare: cells whose path meets hold without them at every corner (slow, typ, fast) in both\n"
+              "surplus: cells whose path meets hold without them at every corner (slow, typ, fast) in both\n"
               "modes (func, shift), on one extraction of the layout read with each corner's libraries\n")
     deciding = collections.Counter(worst_without(tables, cell)[1] for cell in fast.paths)
     out.write(f"{'mode_corner':<14} {'worst hold ns':>14} {'worst setup ns':>15} {'cells decided here':>19}\n")
     for scene in SCENES:
         table = tables[scene]
         out.write(f"{scene:<14} {table.worst_hold:>14.3f} {table.worst_setup:>15.3f} {deciding[scene]:>19}\n")
-    return total_spare
+    return total_surplus
 
 
 def main():

@@ -1,57 +1,113 @@
 # ============================================================================
-# hold_margin.tcl: a further hold aim at the macros' data pins, for repair
+# hold_margin.tcl: further hold aims at the macros' pins and at the input
+# ports' registers, for repair
 # ============================================================================
 # The repairs aim HOLD_MARGIN past the constraints' hold uncertainty at
-# every end. At the macros' data and address pins they aim MACRO_HOLD_MARGIN
-# instead: at the fast corner the sign-off's parasitics read those ends
-# further below the flow's extraction than any other (flow/config.mk gives
-# the figures and the run). The extra aim is a hold uncertainty on the
-# macros' A_CLK and B_CLK pins, which stands for the clock's own there while
-# it is set. It is for repair sessions alone and is taken off before any
-# report.
+# every end, with two further aims:
+# - MACRO_HOLD_MARGIN at the macros' data and address pins: at the fast
+#   corner the sign-off's parasitics read those ends further below the
+#   flow's extraction than any other (flow/config.mk gives the figures and
+#   the run);
+# - PORT_HOLD_MARGIN at the registers that data input ports feed: the
+#   hand-off views time those paths from one reference register a clock,
+#   and read them below the sign-off (flow/config.mk).
+# Each further aim is a hold uncertainty on the clock pins of the ends that
+# carry it, which stands for the clock's own there while it is set. It is
+# for repair sessions alone and is taken off before any report.
 
 proc macro_clock_pins {} {
     return [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "lib_pin_name =~ ?_CLK"]
 }
 
-# Hold uncertainty of the clock at a macro's data pins, from the worst hold
-# check there: required time less the clock's arrival, the hold time and
-# the reconvergence credit
-proc macro_hold_uncertainty {} {
-    set macros [get_cells -filter "ref_name =~ RM_IHPSG13*" *]
-    set ends [get_pins -of_objects $macros -filter "lib_pin_name =~ A_DIN*"]
+# Hold uncertainty of the clock at the ends given, from the worst hold check
+# there: required time less the clock's arrival, the hold time and the
+# reconvergence credit
+proc clock_hold_uncertainty {ends what} {
     set end [lindex [find_timing_paths -path_delay min -to $ends] 0]
     if {$end eq ""} {
-        error "hold_margin: no timed hold check at the macros' data pins"
+        error "hold_margin: no timed hold check at $what"
     }
     return [expr {([$end required] - [$end target_clk_arrival] - [$end margin] - [$end check_crpr]) * 1e9}]
 }
 
-# Sets the further aim; returns the pins that carry it
-proc aim_macro_hold {} {
-    set extra [expr {$::env(MACRO_HOLD_MARGIN) - $::env(HOLD_MARGIN)}]
-    if {$extra < 0.0} {
-        error "hold_margin: MACRO_HOLD_MARGIN is below HOLD_MARGIN"
+proc macro_hold_uncertainty {} {
+    set macros [get_cells -filter "ref_name =~ RM_IHPSG13*" *]
+    set ends [get_pins -of_objects $macros -filter "lib_pin_name =~ A_DIN*"]
+    return [clock_hold_uncertainty $ends "the macros' data pins"]
+}
+
+# Data pins of the registers that the data input ports feed, in the mode of
+# the constraints read: the ports other than the clocks' sources, through
+# what the case analysis leaves, to the D pins of flip-flops
+proc port_register_ends {} {
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend sources [get_full_name $source]
+        }
     }
+    set ports {}
+    foreach port [get_ports -filter "direction == input" *] {
+        if {[get_full_name $port] ni $sources} {
+            lappend ports $port
+        }
+    }
+    set ends {}
+    foreach pin [get_fanout -from $ports -endpoints_only -trace_arcs timing] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend ends $pin
+        }
+    }
+    return $ends
+}
+
+# Sets the further aims; returns the clock pins that carry them
+proc aim_further_hold {} {
+    foreach {name low} {MACRO_HOLD_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN HOLD_MARGIN} {
+        if {$::env($name) < $::env($low)} {
+            error "hold_margin: $name is below $low"
+        }
+    }
+    set pins {}
+
+    # Registers of the input ports first, so that a macro's own aim stands
+    set ends [port_register_ends]
+    if {[llength $ends] == 0} {
+        error "hold_margin: no register data pin behind the input ports"
+    }
+    set extra [expr {$::env(PORT_HOLD_MARGIN) - $::env(HOLD_MARGIN)}]
+    set uncertainty [clock_hold_uncertainty $ends "the input ports' registers"]
+    set clock_pins [get_pins -of_objects [get_cells -of_objects $ends] -filter "lib_pin_name == CLK"]
+    set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $clock_pins
+    puts [format "hold_margin: %.3f ns of hold uncertainty at %d input ports' register clock pins (the clock's %.3f ns and %.3f ns more)" \
+        [expr {$uncertainty + $extra}] [llength $clock_pins] $uncertainty $extra]
+    lappend pins {*}$clock_pins
+
+    set extra [expr {$::env(MACRO_HOLD_MARGIN) - $::env(HOLD_MARGIN)}]
     set uncertainty [macro_hold_uncertainty]
-    set pins [macro_clock_pins]
-    set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $pins
+    set clock_pins [macro_clock_pins]
+    set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $clock_pins
     puts [format "hold_margin: %.3f ns of hold uncertainty at %d macro clock pins (the clock's %.3f ns and %.3f ns more)" \
-        [expr {$uncertainty + $extra}] [llength $pins] $uncertainty $extra]
+        [expr {$uncertainty + $extra}] [llength $clock_pins] $uncertainty $extra]
+    lappend pins {*}$clock_pins
     return $pins
 }
 
-proc release_macro_hold {pins} {
+proc release_further_hold {pins} {
     unset_clock_uncertainty -hold $pins
 }
 
 # Repair on the extracted routed layout with the flow's aims: setup
-# ROUTED_SETUP_MARGIN, hold HOLD_MARGIN and MACRO_HOLD_MARGIN at the macros'
-# pins, padding only the ends that miss their aim
+# ROUTED_SETUP_MARGIN, hold HOLD_MARGIN, MACRO_HOLD_MARGIN at the macros'
+# pins and PORT_HOLD_MARGIN at the input ports' registers, padding only the
+# ends that miss their aim
 proc repair_on_extraction {} {
-    set pins [aim_macro_hold]
+    set pins [aim_further_hold]
     repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
         -hold_args -hold_missed_only \
         -extract_args [list -ext_model_file $::env(RCX_RULES)]
-    release_macro_hold $pins
+    release_further_hold $pins
 }

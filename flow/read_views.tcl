@@ -816,7 +816,8 @@ proc check_timing {} {
     faults "check_setup" $clock_faults
     say "[llength $clock_faults] warnings on clocks of registers, loops or generated clocks"
 
-    # Worst setup and hold slack of each corner, for the sign-off figures
+    # Worst setup and hold slack of each corner: a top level that times the
+    # block with these views must see no miss, so a negative slack fails
     foreach corner $corners {
         set setup [sta::worst_slack -scene $corner -max]
         set hold [sta::worst_slack -scene $corner -min]
@@ -824,6 +825,18 @@ proc check_timing {} {
         set hold_tns [sta::total_negative_slack -scene $corner -min]
         say [format "%s corner: worst setup %+.3f ns (TNS %.3f), worst hold %+.3f ns (TNS %.3f)" \
                  $corner $setup $setup_tns $hold $hold_tns]
+        foreach check {setup hold} slack [list $setup $hold] min_max {max min} {
+            if {$slack < 0.0} {
+                set worst ""
+                foreach end [find_timing_paths -path_delay $min_max -scene $corner -sort_by_slack] {
+                    if {$worst eq "" || [$end slack] < [$worst slack]} {
+                        set worst $end
+                    }
+                }
+                fault [format "%s corner: negative %s slack %+.3f ns at %s" $corner $check $slack \
+                           [get_full_name [$worst pin]]]
+            }
+        }
     }
 }
 

@@ -1,12 +1,13 @@
 # ============================================================================
 # recover.py: hold delay cells to remove, and the recovery stage's report
 # ============================================================================
-# Usage: recover.py choose MARGIN MACRO_MARGIN TABLE...
+# Usage: recover.py choose MARGIN MACRO_MARGIN PORT_MARGIN TABLE...
 #        recover.py report REMOVED BEFORE_TABLES... -- AFTER_TABLES...
 # The tables are flow/hold_cells.tcl's, one for each corner of each mode.
 #
 # choose: prints the hold delay cells whose paths keep MARGIN (ns) of hold
-# slack, or MACRO_MARGIN where they end at a macro, without the path's hold
+# slack, MACRO_MARGIN where they end at a macro or PORT_MARGIN where they
+# start at an input port (the larger where both hold), without the path's hold
 # delay cells at every corner in both modes, one name a line, and a count on
 # standard error. These are the repair's own aims (flow/config.mk).
 #
@@ -35,19 +36,19 @@ def tables_of(paths):
 
 
 def choose(arguments):
-    if len(arguments) < 3:
-        fail("usage: recover.py choose MARGIN MACRO_MARGIN TABLE...")
+    if len(arguments) < 4:
+        fail("usage: recover.py choose MARGIN MACRO_MARGIN PORT_MARGIN TABLE...")
     try:
-        margin, macro_margin = float(arguments[0]), float(arguments[1])
+        margin, macro_margin, port_margin = (float(value) for value in arguments[:3])
     except ValueError:
-        fail(f"margins {arguments[0]} and {arguments[1]} are not numbers")
-    tables = tables_of(arguments[2:])
-    cells = hold_cells.spare_cells(tables, margin, macro_margin)
+        fail(f"margins {' '.join(arguments[:3])} are not all numbers")
+    tables = tables_of(arguments[3:])
+    cells = hold_cells.surplus_cells(tables, margin, macro_margin, port_margin)
     for cell in cells:
         print(cell)
     examined = len(tables[hold_cells.SCENES[0]].paths)
     sys.stderr.write(f"recover: {len(cells)} of {examined} hold delay cells keep {margin:.3f} ns ({macro_margin:.3f} ns "
-                     f"at the macros' pins) without them at every corner in both modes\n")
+                     f"at the macros' pins, {port_margin:.3f} ns from the input ports) without them at every corner in both modes\n")
 
 
 def report(arguments):
@@ -70,14 +71,14 @@ def report(arguments):
     if left:
         fail(f"{len(left)} removed cells are still there, first {left[0]}")
     added = cells_after - cells_before
-    spare_before = len(hold_cells.spare_cells(before))
-    spare_after = len(hold_cells.spare_cells(after))
+    surplus_before = len(hold_cells.surplus_cells(before))
+    surplus_after = len(hold_cells.surplus_cells(after))
     print(f"{'hold delay cells examined':<44} {len(cells_before):>6}")
-    print(f"{'  spare (meet hold without them everywhere)':<44} {spare_before:>6}")
+    print(f"{'  surplus (meet hold without them everywhere)':<44} {surplus_before:>6}")
     print(f"{'removed':<44} {len(removed):>6}")
     print(f"{'added by the hold repair after the removal':<44} {len(added):>6}")
     print(f"{'hold delay cells after':<44} {len(cells_after):>6}")
-    print(f"{'  spare':<44} {spare_after:>6}")
+    print(f"{'  surplus':<44} {surplus_after:>6}")
     print()
     print(f"{'mode_corner':<14} {'hold before':>12} {'hold after':>11} {'setup before':>13} {'setup after':>12}  ns")
     misses = []

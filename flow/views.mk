@@ -8,8 +8,10 @@
 # lists every mismatch:
 #   lef      abstract and pin order against the routed DEF, in openroad
 #   liberty  timing model of each corner against the netlist, in sta
-#   func     functional constraints, netlist and each corner's SPEF, in sta
-#   shift    scan shift constraints, netlist and each corner's SPEF, in sta
+#   func     functional constraints, netlist and each corner's SPEF, in sta;
+#            fails on a negative setup or hold slack at any corner
+#   shift    scan shift constraints, netlist and each corner's SPEF, in sta;
+#            fails on a negative slack as func does
 #   gds      the GDS in KLayout
 # handoff-read-broken runs the reader on faulty copies of the base views.
 # views-gap splits the difference between the views' timing and the sign-off's
@@ -88,7 +90,7 @@ eco-handoff-read:
 # no longer applies fails instead of passing unchanged views.
 VIEWS_BROKEN   := $(VIEWS_READ)/broken
 VIEWS_CASES    := lef-pin lef-obstruction liberty-pin liberty-corner liberty-cut sdc-port sdc-unconstrained \
-                  sdc-clock sdc-missing spef-net gds-top
+                  sdc-clock sdc-hold sdc-missing spef-net gds-top
 
 .PHONY: $(addprefix views-broken-,$(VIEWS_CASES))
 
@@ -141,6 +143,13 @@ VIEWS_FILE_sdc-clock           := $(DESIGN).func.sdc
 VIEWS_BREAK_sdc-clock           = cat $$good tests/cases/handoff_second_clock.sdc > $$bad
 VIEWS_PART_sdc-clock           := func
 VIEWS_EXPECT_sdc-clock         := mismatch: check_setup: There are [0-9]+ register/latch pins with multiple clocks
+
+# The functional constraints with the earliest arrival at one video input
+# 1 ns before the clock, a hold miss that a top level would see
+VIEWS_FILE_sdc-hold            := $(DESIGN).func.sdc
+VIEWS_BREAK_sdc-hold            = sed -E '/ -min .*\[get_ports \{vid3_tdata\[57\]\}\]$$/s/^set_input_delay [-0-9.]+ /set_input_delay -1.0000 /' $$good > $$bad
+VIEWS_PART_sdc-hold            := func
+VIEWS_EXPECT_sdc-hold          := mismatch: slow corner: negative hold slack -[0-9.]+ ns at 
 
 # No scan shift constraints at all
 VIEWS_FILE_sdc-missing         := $(DESIGN).shift.sdc

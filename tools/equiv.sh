@@ -44,7 +44,12 @@ parameter_words=()
 for parameter in $setting_PARAMETERS; do
     parameter_words+=(-G "$parameter")
 done
-gatesyn ref --top "$setting_TOP" "${parameter_words[@]}" "${lib_words[@]}" --remove-port scan_out \
+# Defines that select a function of the RTL (DEFINES, optional)
+define_words=()
+for define in ${setting_DEFINES:-}; do
+    define_words+=(-D "$define")
+done
+gatesyn ref --top "$setting_TOP" "${parameter_words[@]}" "${define_words[@]}" "${lib_words[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" $setting_RTL > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; fail "no reference"; }
 

@@ -36,7 +36,15 @@ set parameters {}
 foreach parameter $setting(PARAMETERS) {
     lappend parameters -parameter $parameter
 }
-read_rtl -top $setting(TOP) {*}$parameters {*}$setting(RTL)
+# Defines select a function that the RTL holds behind a switch (DEFINES,
+# optional: the fixed levels set the reload check)
+set defines {}
+if {[info exists setting(DEFINES)]} {
+    foreach define $setting(DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $setting(TOP) {*}$parameters {*}$defines {*}$setting(RTL)
 read_sdc -read_dir $setting(SDC_DIR) $setting(SDC)
 
 synthesize -effort medium -stages $out_dir/stages
