@@ -1,0 +1,93 @@
+# ============================================================================
+# lmx.common.toml: sign-off settings shared by every level of lmx
+# ============================================================================
+# Included by lmx.toml, lmx_eco.toml, lmx_fix1.toml and lmx_eco_fix1.toml,
+# beside the locked limits and the modes of their revision.
+
+# clk and aclk share one source and keep a fixed phase; every crossing between
+# them is a timed synchronous path with no synchronizer
+related_clocks = [["clk", "aclk"]]
+
+# ----------------------------------------------------------------------------
+# Test port budgets
+# ----------------------------------------------------------------------------
+# The scan chains are stitched to functional flip-flops, so the scan ports
+# carry live paths in functional mode too. They get the stream ports' budget.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+# In shift mode the tester holds every other data port to the scan ports'
+# budget, so no endpoint is left unconstrained.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Reset crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n asserts asynchronously and is released by a two-stage lmx_rst_sync in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so rst_n drives every register's reset directly; the tester holds it steady while the chains shift"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the registers after the floorplan, and the eight chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0 (LMX interface specification, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]"]
+reason = "no register of the map holds write data bits 29 to 25, and writes ignore unlisted bits (LMX interface specification, section 6)"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The flow platform's copy of the single-port Liberty gives A_DOUT a load limit
+# of 6.4e-14 pF, the kit's 0.064 pF written in farads; the kit's own files
+# are taken for both macros.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+mode     = "func"
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules run on one core and take most of an hour on a die of
+# this size; a release run of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
