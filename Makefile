@@ -381,6 +381,7 @@ clock-report:
 
 include tools/checks.mk
 include eco/eco.mk
+include eco/metal_route.mk
 include tools/netlist_bench.mk
 include flow/clock_power.mk
 
