@@ -132,7 +132,7 @@ gds-layers-broken:
 # net losing three inputs. Each patched layout's GDS is compared with the
 # GDS of the layout it started from and with the scratch copy's own.
 ECO_TEST_DEF ?= $(FINAL_DIR)/$(DESIGN).def
-ECO_TEST_DIR := build/eco_route_test
+ECO_TEST_DIR ?= build/eco_route_test
 
 eco-route-test:
 	@test -s $(ECO_TEST_DEF) || { echo "eco-route-test: FAIL: no $(ECO_TEST_DEF)"; exit 1; }
