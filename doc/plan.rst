@@ -1853,3 +1853,147 @@ is given below.
 
 The outline joins the specification's limits. The final die size is given
 in the README with the run that measured it.
+
+15. Metal-only ECO
+==================
+
+Release 1.2 changes the function in metal only, on each revision's routed
+layout (LMX architecture plan, section 10): spare cells are rewired, and no
+cell is added, removed, moved or resized. The stage ``make eco-route``
+(``eco/metal_route.mk``) takes a routed DEF (``START_DEF``), a patch
+(``PATCH``, a JSON file of pin connections, described in
+``eco/metal_patch.py``) and an output folder (``ECO_ROUTE_DIR``), and writes
+there the patched DEF, the database, the netlist without fill cells, the
+SPEF of each RC corner, the timing at the corners and the GDS by the flow's
+own DEF-to-GDS step. For the ECO revision, ``ECO_ROUTE_SDC`` adds its
+budgets to the functional constraints.
+
+15.1 Method
+-----------
+
+Each net that the patch touches is one of three kinds.
+
+- A new net is routed whole.
+- A net that loses a pin (a register's D pin taken over, a spare input that
+  leaves its tie net) is routed again whole if all its wiring lies on
+  Metal1 to Metal4. Otherwise only the branch that led to the lost pin is
+  removed: starting at the pin, each wiring statement goes that touches no
+  remaining pin and without which the remaining pins stay joined. Where
+  that leaves a via's pad below the layer's minimum area, the part of the
+  removed wire next to it stays. The stage stops if the branch reaches
+  Metal5 or above, or if what stays still touches the lost pin.
+- A net that gains a load keeps its wiring, and a branch is routed from
+  the anchor, its instance pin nearest to the new pins that its wiring
+  reaches through vias on Metal1 to Metal4 alone.
+
+The router moves wires of other nets and of the clock trunks, and neither
+the FIXED wire type nor dont_touch stops it. So the routing session reads
+the DEF, turns the wiring of every net that is not routed into special
+wiring of the same shapes (from the database's own shape iterator, so the
+shapes are exact) and marks those nets special. A net that gains a branch
+keeps its wiring as special wiring of its own, and in that session only its
+anchor and its new pins stay connected; the anchor's vias stay regular
+wiring, through which the branch reaches the pin. The routed nets then get
+global and detailed routing on Metal2 to Metal4 (``ECO_ROUTE_LAYERS``); pins
+are reached on Metal1 below. The new wiring of the routed nets is taken
+from that session's DEF and spliced into the patched DEF as text, so every
+other line of the start DEF stays byte for byte.
+
+The stage stops when:
+
+- the router's report holds a violation that was not in the routed areas
+  before it ran. Those that were there are pairs of held wiring and the
+  pins that the session left out of a net that gains a branch (the held
+  via still lands on the pin, which has no net in that session);
+- the router's checker finds a violation of the new wiring against any
+  shape in those areas, or ``check_wiring`` an open;
+- the patched DEF differs from the start DEF outside the touched nets, a
+  touched net lacks a pin that the patch gives it, or any removed or added
+  wiring lies outside Metal1 to Metal4 (``verify.txt``);
+- the router's checker, run on the start DEF and on the patched DEF over
+  the areas within 2 um of the changed wiring, finds a violation in the
+  patched DEF that the start did not have, or ``check_antennas`` finds a
+  violation on a touched net; no diode is added (``checks_report.txt``).
+
+``eco/gds_layers.py`` (``make gds-layers GDS_A= GDS_B=``) then lists the
+masks that changed between two GDS files. KLayout's LayoutDiff compares the
+files cell by cell; every cell and its place must be the same, and each
+layer that the top cell's own shapes or its via cells touch is judged by
+the XOR of those shapes. The layer names are the kit's, from the layer
+properties of its KLayout technology; every purpose of a layer (drawing,
+pin, text) counts for it. The comparison fails if a layer outside the
+allowed list (Metal1 to Metal4, Via1 to Via3) changed.
+
+15.2 Limits
+-----------
+
+- A lost pin that its net reaches on Metal5 or above, from a trunk that the
+  other pins need, can't be freed: the stage stops, and the patch has to
+  take another register or leave the pin on its net.
+- The new wiring keeps the kit's spacing to the clock nets, not their
+  non-default rule: the held special wiring carries no rule.
+- A branch starts at a pin, not at a point of the trunk, so it can be
+  longer than needed; its length is in the routing log.
+- A spare input that another net's wire covers can't be reached: the
+  router stops with DRT-0073. The base's spare cells are placed, tied and
+  routed with the rest of the layout; the test's gates, put in place of
+  fill cells after routing, needed fill sites that no Metal1 or Metal2
+  wire crosses (at the first sites chosen the router stopped so).
+- The design rules are compared near the changed wiring only; the
+  sign-off's routing check reads the whole die.
+- The stage times the result and repairs nothing: the patch has to meet
+  setup and hold.
+- Ports can't be reconnected; the patch names instance pins only.
+
+15.3 Test on release run r13
+----------------------------
+
+Release run r13's routed layouts have no spare cells. ``make
+eco-route-test`` therefore makes a scratch copy of the base's DEF in which
+four fill cells near the register ``g_prefetch[7].u_prefetch.g_entry[0]
+.data[25]`` are replaced by a NAND, a NOR, an inverter and a tie cell
+(``tests/cases/ecoroute_spares.json``). A first patch ties the gates'
+inputs to the tie cell (a new net). A second patch then gives the NAND's
+output to the register's D pin, whose net (with Metal5 wiring) loses the
+pin and gains the inverter's input; connects the NAND's A input to
+``net726``, an eight-pin net with Metal5 wiring; and joins the NAND's B
+input and the inverter's output by a second new net. The tie net loses
+three inputs and is routed again. ``make eco-route-broken`` shows the
+stage stopping on a patch whose lost pin hangs on a Metal5 branch, on an
+untouched net moved, on a touched net short of a pin, on a short added
+near the change and on a spare input covered by another net's wire;
+``make gds-layers-broken`` shows the comparison failing on a Metal5 shape
+moved by one track and on a cell moved by one site.
+
+The figures below are of a build of commit 1397ba5 with four threads, on
+the base and on the ECO revision of run r13.
+
+.. table:: Metal-only ECO test on run r13
+
+   ==================================  ==================  ==================
+   item                                base                ECO revision
+   ==================================  ==================  ==================
+   tie patch: stage, of it routing     35.9 s, 5.6 s       41.0 s, 6.1 s
+   second patch: stage, of it routing  70.2 s, 29.7 s      80.2 s, 39.6 s
+   whole test, three GDS included      121.2 s             137.1 s
+   nets held as special wiring         39,788              39,788
+   router violations of its own        0                   0
+   pairs of held wiring and left-out   14                  14
+   pins in the router's report
+   new violations near the change      0                   0
+   antenna violations, touched nets    0                   0
+   masks changed against the copy      Metal1, Via1,       Metal1, Via1,
+                                       Metal2, Via2,       Metal2, Via2,
+                                       Metal3              Metal3
+   worst setup and hold slack          +0.499, +0.014 ns   +0.499, +0.014 ns
+   ==================================  ==================  ==================
+
+The second patch removed 4 wiring statements of the register's old D net
+and kept one Metal3 wire in part for the minimum area, and added 22.4 um of
+branch to ``net726`` from the D pin of
+``g_prefetch[6].u_prefetch.g_entry[0].data[45]``. Cont and every layer from
+Via4 up are unchanged. The sign-off's ``routing``, ``antenna`` and ``lvs``
+checks (``make eco-route-signoff``, the project's configuration with
+``files.def``, ``gds`` and ``synth`` at the patched base) passed on the
+base's patched layout, in 183 s, 30 s and 406 s with four jobs (the
+whole run 6 min 48 s); the other checks were not run.
