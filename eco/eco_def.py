@@ -304,7 +304,7 @@ def transform(rect, origin, orient, size):
 # DEF
 # ----------------------------------------------------------------------------
 WIRE_LINE = re.compile(
-    r"^(?P<indent>\s+)(?P<lead>\+ ROUTED|\+ FIXED|\+ COVER|NEW) (?P<layer>\S+)(?P<taper> TAPER)?"
+    r"^(?P<indent>\s+)(?P<opener>\+ ROUTED|\+ FIXED|\+ COVER|NEW) (?P<layer>\S+)(?P<taper> TAPER)?"
     r" \( (?P<x>-?\d+) (?P<y>-?\d+) \)"
     r"(?:"
     r" \( (?P<x2>\*|-?\d+) (?P<y2>\*|-?\d+) \)"

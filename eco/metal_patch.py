@@ -395,11 +395,11 @@ def grow_stub(geometry, wire, island, least):
 # DEF text of a net
 # ----------------------------------------------------------------------------
 def wire_body(line):
-    """A wiring line without its lead (+ ROUTED or NEW) and end."""
+    """A wiring line without its opening words (+ ROUTED or NEW) and end."""
     text = line.strip().rstrip(";").rstrip()
-    for lead in ("+ ROUTED ", "NEW "):
-        if text.startswith(lead):
-            return text[len(lead):]
+    for opener in ("+ ROUTED ", "NEW "):
+        if text.startswith(opener):
+            return text[len(opener):]
     raise EcoError(f"wiring line without + ROUTED or NEW: {text[:80]}")
 
 
@@ -422,15 +422,15 @@ def net_text(name, connections, attributes, wire_lines):
         parts[-1] += " " + attributes
     lines = list(parts)
     for position, text in enumerate(wire_lines):
-        lead = "+ ROUTED " if position == 0 else "NEW "
+        opener = "+ ROUTED " if position == 0 else "NEW "
         body = wire_body(text)
         stripped = text.lstrip()
         indent = text[:len(text) - len(stripped)] or "      "
-        if stripped.startswith(lead) and not text.rstrip().endswith(";"):
+        if stripped.startswith(opener) and not text.rstrip().endswith(";"):
             # the line as it was
             lines.append(text)
         else:
-            lines.append(f"{indent}{lead}{body}")
+            lines.append(f"{indent}{opener}{body}")
     lines[-1] = lines[-1].rstrip() + " ;"
     return lines
 
