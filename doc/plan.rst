@@ -1965,7 +1965,7 @@ near the change and on a spare input covered by another net's wire;
 ``make gds-layers-broken`` shows the comparison failing on a Metal5 shape
 moved by one track and on a cell moved by one site.
 
-The figures below are of a build of commit 1397ba5 with four threads, on
+The figures below are of a build of commit 7ee58ee with four threads, on
 the base and on the ECO revision of run r13.
 
 .. table:: Metal-only ECO test on run r13
