@@ -243,23 +243,53 @@ cycle leave the count unchanged. A return that would take the count above
 ``CREDIT_ERROR``. A stream with a count of 0 is never granted.
 
 After reset every count is 0. ``CREDIT_RELOAD`` loads a stream's count with
-its limit. Software must issue it only while the stream's part of the
-receive buffer is empty, no return is in flight, and no word of the stream
-waits in the output buffer, in the PHY or on the link. A reload while a
-granted word is still on its way overflows the receive buffer by that word.
-Enabling or disabling a stream leaves the count unchanged, so words still
-held by the receive buffer are never sent twice into it.
+its limit. A reload is safe only while no word of the stream is on its way:
+the stream's part of the receive buffer is empty, no return is in flight,
+and no word of the stream waits in the output buffer, in the PHY or on the
+link. A reload while a granted word is still on its way overflows the
+receive buffer by that word. Enabling or disabling a stream leaves the count
+unchanged, so words still held by the receive buffer are never sent twice
+into it.
+
+How that rule is kept depends on the level:
+
+* Levels built with the reload check, release 1.2's fixed levels
+  ``lmx_fix1`` and ``lmx_eco_fix1``, refuse a reload of an enabled stream.
+  A write to ``CREDIT_RELOAD`` that has bit N set while bit N of
+  ``STREAM_ENABLE`` is set answers SLVERR and reloads no stream: a mask
+  that names enabled and disabled streams is refused whole (section 6.1).
+  The check reads ``STREAM_ENABLE`` as the writes before it left it, so a
+  reload that follows at once a write enabling the stream is refused. The
+  rule above stays with software for a disabled stream, whose words granted
+  before the disable may still be on their way.
+* Levels without it, release 1.1's function in the base levels ``lmx`` and
+  ``lmx_eco``, take every reload, and the whole rule is left to software: a
+  reload of an enabled stream loads its count like any other.
+
+The restart order of a stream is the same on every level:
+
+1. Clear the stream's bit of ``STREAM_ENABLE``. Grants of the stream stop;
+   words already granted still go to the link.
+2. Wait until the stream has drained: no word of the stream waits in the
+   output buffer, in the PHY or on the link, the stream's part of the
+   receive buffer is empty, and every return of its words has arrived.
+3. Clear the stream's bit of ``CREDIT_ERROR`` (write 1 to bit N).
+4. Write ``CREDIT_LIMIT_N`` where the stream's part of the receive buffer
+   is new or has changed in size.
+5. Write ``CREDIT_RELOAD`` with bit N set, and with no bit of an enabled
+   stream.
+6. Set the stream's bit of ``STREAM_ENABLE``.
 
 A limit written below the present count leaves the count as it is. The next
 return then sets the count to the new limit and sets the error bit.
 
 After a reset of LMX alone, returns for words sent before the reset arrive
 while the count and the limit are 0. They are dropped and set
-``CREDIT_ERROR``. The restart order is: wait until the receive buffer has
-drained, clear ``CREDIT_ERROR``, write ``CREDIT_LIMIT_N``, issue
-``CREDIT_RELOAD``, then set the stream's bit of ``STREAM_ENABLE``. Sequence
-numbers restart at 0 with no mark in the link word, so the deserializer must
-learn of the reset from the system, not from the link.
+``CREDIT_ERROR``. Every stream is disabled after the reset, so the restart
+begins at step 2 of the order above: the wait at step 2 takes in those
+returns, and steps 3 to 6 follow. Sequence numbers restart at 0 with no
+mark in the link word, so the deserializer must learn of the reset from the
+system, not from the link.
 
 4. Link word
 ============
@@ -396,7 +426,10 @@ word-aligned byte addresses. Bits not listed read as 0 and ignore writes.
    0x000      ``ID``                  RO      0x4C4D5801    block and version
    0x004      ``STREAM_ENABLE``       RW      0x00          bit N enables stream N
    0x008      ``CREDIT_RELOAD``       WO      0x00          bit N written 1 loads stream N's count
-                                                            with its limit; reads 0
+                                                            with its limit; reads 0; with the
+                                                            reload check, a write that names an
+                                                            enabled stream answers SLVERR and loads
+                                                            no stream (sections 3.5 and 6.1)
    0x00C      ``COUNTER_CLEAR``       WO      0             bit 0 written 1 clears every counter at
                                                             0x100 to 0x128; reads 0
    0x010      ``CREDIT_ERROR``        RW1C    0x00          bit N: a return beyond stream N's limit
@@ -435,6 +468,12 @@ A write answers SLVERR and changes nothing when:
 * ``TOKEN_RATE`` is 0, ``TOKEN_CAP`` is below 6, or a ``QUANTUM_N`` is 1
   to 5;
 * a ``CREDIT_LIMIT_N`` is written while stream N is enabled;
+* ``CREDIT_RELOAD`` is written with bit N set while stream N is enabled,
+  on levels built with the reload check (release 1.2's fixed levels
+  ``lmx_fix1`` and ``lmx_eco_fix1``, section 3.5). No stream is reloaded,
+  not even a disabled one that the same write names. On levels without the
+  check (release 1.1's function, base levels ``lmx`` and ``lmx_eco``) such
+  a write answers OKAY and reloads every stream that it names;
 * a region is written while its stream is enabled or not empty, or with a
   size of 0, a base plus size above 256, or an overlap with another
   stream's region.
@@ -497,10 +536,23 @@ follows.
      - the bit stays set
    * - ``CREDIT_LIMIT_N`` or a region written while the stream is enabled
      - SLVERR, nothing changes
+   * - ``CREDIT_RELOAD`` that names a stream whose bit of
+       ``STREAM_ENABLE`` is set
+     - with the reload check (``lmx_fix1``, ``lmx_eco_fix1``): SLVERR, and
+       no stream is reloaded, the disabled streams that the write names
+       included; without it (release 1.1's function, ``lmx``,
+       ``lmx_eco``): OKAY, and every named stream is reloaded (section 3.5)
+   * - ``STREAM_ENABLE`` write that sets bit N, followed at once by a
+       ``CREDIT_RELOAD`` write with bit N set
+     - with the reload check: SLVERR, because the check reads
+       ``STREAM_ENABLE`` as the earlier write left it; without it: OKAY,
+       stream N reloaded
    * - ``CREDIT_RELOAD`` and a return or grant of the same stream in the
        same cycle
      - the count becomes the limit less that cycle's grant; a return of
-       that cycle is ignored
+       that cycle is ignored. With the reload check a reload names only
+       disabled streams, so no grant of the same stream can meet it; a
+       return can, where software breaks the rule of section 3.5
    * - ``STREAM_ENABLE`` cleared with words queued
      - grants stop; the input still fills the queue; words stay queued
        until the stream is enabled
