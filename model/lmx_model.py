@@ -394,6 +394,29 @@ def injection_mask(first, second, two):
 
 
 # ============================================================================
+# Credit reload (interface specification, sections 3.5 and 6.1)
+# ============================================================================
+
+# The function switch: False is release 1.1's function (base levels lmx and
+# lmx_eco), True the reload check of the fixed levels lmx_fix1 and
+# lmx_eco_fix1, which the RTL builds with the define LMX_RELOAD_CHECK.
+RELOAD_CHECK_BASE  = False
+RELOAD_CHECK_FIXED = True
+
+
+def credit_reload(mask, enable, reload_check):
+    """Outcome of a CREDIT_RELOAD write of mask with STREAM_ENABLE at enable.
+
+    Returns (response, streams loaded). With the reload check a mask that
+    names an enabled stream is refused whole; without it every named stream
+    is loaded.
+    """
+    if reload_check and mask & enable:
+        return "SLVERR", 0
+    return "OKAY", mask
+
+
+# ============================================================================
 # Scheduler (interface specification, section 5)
 # ============================================================================
 
@@ -515,11 +538,17 @@ ORDER_END     = 0xFF
 PREFILL_CYCLES = 400
 
 
-def schedule_order(case, fills):
+def schedule_order(case, fills, reload_check=RELOAD_CHECK_BASE):
     """Grant order of a directed case for saturated streams (heads always valid, room always).
 
     fills: per stream, the scheduling byte count of each word of the part
-    that the case runs.
+    that the case runs. Where every waiting stream is out of credit, the
+    order holds ORDER_RELOAD and the bench writes CREDIT_RELOAD with the
+    case's enable mask. Release 1.1's function loads the counts in place.
+    The reload check refuses that write, since it names enabled streams, and
+    leaves every count at 0, so no stream can be granted; the bench then
+    restarts the streams in the order of section 3.5: disable, reload,
+    enable. Returns the order and, per reload, the responses of the writes.
     """
     scheduler = Scheduler(case["quantum"], case["limit"], case["rate"], case["cap"], case["enable"])
     scheduler.tokens = case["cap"] * 256
@@ -527,6 +556,7 @@ def schedule_order(case, fills):
         scheduler.credit[stream] = case["limit"][stream]
     position = [0] * 8
     order    = []
+    reloads  = []
     grants   = 0
     while grants < case["grants"]:
         head = [fills[stream][position[stream]] if position[stream] < len(fills[stream]) else None
@@ -537,13 +567,26 @@ def schedule_order(case, fills):
             if any(scheduler.credit[stream] > 0 for stream in waiting) or not waiting:
                 raise SystemExit(f"case {case['name']}: no grant with credit left")
             order.append(ORDER_RELOAD)
+            response, loaded = credit_reload(case["enable"], scheduler.enable, reload_check)
+            responses = [response]
+            if response == "SLVERR":
+                if any(scheduler.eligible(stream, head, True) for stream in range(8)):
+                    raise SystemExit(f"case {case['name']}: a stream is eligible after a refused reload")
+                scheduler.enable = 0
+                response, loaded = credit_reload(case["enable"], scheduler.enable, reload_check)
+                responses.append(response)
+                if response != "OKAY":
+                    raise SystemExit(f"case {case['name']}: reload of disabled streams refused")
             for stream in waiting:
-                scheduler.credit[stream] = case["limit"][stream]
+                if (loaded >> stream) & 1:
+                    scheduler.credit[stream] = case["limit"][stream]
+            scheduler.enable = case["enable"]
+            reloads.append(responses)
             continue
         order.append(grant)
         position[grant] += 1
         grants += 1
-    return order
+    return order, reloads
 
 
 # Words of a shared two-port queue stream are written at a third of the
@@ -689,7 +732,13 @@ def build_vectors(out_dir, seed, command):
     schedule_entries = []
     for number, case in enumerate(SCHEDULE_CASES):
         mixed = case.get("part") == "mixed"
-        order = schedule_order(case, mixed_fills if mixed else bulk_fills)
+        fills = mixed_fills if mixed else bulk_fills
+        order, base_reloads = schedule_order(case, fills, RELOAD_CHECK_BASE)
+        fixed_order, fixed_reloads = schedule_order(case, fills, RELOAD_CHECK_FIXED)
+        # One order file serves both functions: the restart after a refused
+        # reload must give the grants of the reload in place.
+        if fixed_order != order:
+            raise SystemExit(f"case {case['name']}: the reload check changes the grant order")
         if mixed:
             check_backlog(case, order, mixed_arrival)
         order_sections.append((number * ORDER_STRIDE, order + [ORDER_END]))
@@ -699,6 +748,10 @@ def build_vectors(out_dir, seed, command):
         counts = [order.count(stream) for stream in range(8)]
         summary.append(f"case {number} {case['name']}: {len(order)} entries, grants per stream {counts}, "
                        f"reloads {order.count(ORDER_RELOAD)}")
+        if order.count(ORDER_RELOAD):
+            summary.append(f"case {number} reload writes: release 1.1 {'/'.join(r[0] for r in base_reloads)}; "
+                           f"reload check {'/'.join(','.join(r) for r in fixed_reloads)} "
+                           f"(refused, then disable, reload, enable)")
 
     os.makedirs(out_dir, exist_ok=True)
     write_hex(os.path.join(out_dir, "lmx_beats.hex"), generator + "; {tuser, tlast, tkeep, tdata} per beat",
@@ -752,6 +805,27 @@ def self_check(seed):
     assert scheduler.credit[0] == 2 and scheduler.credit_error == 0x01
     scheduler.step([None] * 8, reload=0x02, returns=0x02)
     assert scheduler.credit[1] == 2
+
+    # CREDIT_RELOAD on both functions: an enabled stream named, a mixed mask,
+    # disabled streams only, and an empty mask
+    for mask in range(256):
+        for enable in (0x00, 0x01, 0x80, 0x5A, 0xFF):
+            assert credit_reload(mask, enable, RELOAD_CHECK_BASE) == ("OKAY", mask)
+            fixed = credit_reload(mask, enable, RELOAD_CHECK_FIXED)
+            assert fixed == (("SLVERR", 0) if mask & enable else ("OKAY", mask))
+    assert credit_reload(0x03, 0x01, RELOAD_CHECK_FIXED) == ("SLVERR", 0)
+    assert credit_reload(0x02, 0x01, RELOAD_CHECK_FIXED) == ("OKAY", 0x02)
+    assert credit_reload(0x00, 0xFF, RELOAD_CHECK_FIXED) == ("OKAY", 0x00)
+
+    # credit_exhaust_and_reload reloads enabled streams: loaded in place on
+    # release 1.1's function, refused and restarted with the reload check
+    case  = next(case for case in SCHEDULE_CASES if case["name"] == "credit_exhaust_and_reload")
+    fills = [[6] * 400 for _ in range(8)]
+    base_order, base_reloads = schedule_order(case, fills, RELOAD_CHECK_BASE)
+    fixed_order, fixed_reloads = schedule_order(case, fills, RELOAD_CHECK_FIXED)
+    assert base_reloads and all(responses == ["OKAY"] for responses in base_reloads)
+    assert fixed_reloads and all(responses == ["SLVERR", "OKAY"] for responses in fixed_reloads)
+    assert fixed_order == base_order
 
     assert lone_stream_share(2) == 100.0 and lone_stream_share(1) == 50.0
     assert link_busy_share(2) == 100.0
