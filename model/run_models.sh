@@ -96,6 +96,14 @@ check credit_enable_loads_overflow credit 'receive buffer overflow'  ENABLE_LOAD
 check credit_reload_in_flight      credit 'receive buffer overflow'  RELOAD_RULE=0 RETURN_CHECK=0
 check credit_lost_return           credit 'invariant "no credit leak" failed' FAULT=1
 
+# Release 1.2's reload check: software that reloads enabled streams at any
+# time, with and without the check, and the drain rule left out for
+# disabled streams
+check credit_reload_check          credit pass                       RELOAD_CHECK=1 RELOAD_ENABLED=1
+check credit_reload_enabled        credit 'receive buffer overflow'  RELOAD_ENABLED=1 RETURN_CHECK=0
+check credit_reload_check_in_flight  credit 'receive buffer overflow' \
+                                   RELOAD_CHECK=1 RELOAD_ENABLED=1 RELOAD_RULE=0 RETURN_CHECK=0
+
 # Grant pipeline, each prefetch depth and queue read port
 for depth in 1 2; do
   check pipeline_depth${depth}_own_queues  pipeline pass DEPTH=$depth PORT=0

@@ -15,6 +15,10 @@ const
   RETURN_CHECK  : 1;
   FAULT         : 0;
 
+  -- Function switches of release 1.2
+  RELOAD_CHECK   : 0;
+  RELOAD_ENABLED : 0;
+
 -- BUFFER is a stream's part of the receive buffer, and software writes it
 -- to CREDIT_LIMIT. ENABLE_LOADS 1 is the earlier rule, in which enabling a
 -- stream loads its count with its limit. RELOAD_RULE 0 allows CREDIT_RELOAD
@@ -24,6 +28,14 @@ const
 -- saturate without an error, as the hardware does, so that a wrong count
 -- shows as an overflow. FAULT 1 drops a return that meets a grant of its
 -- stream.
+--
+-- RELOAD_CHECK 0 is release 1.1's function, in which every reload loads the
+-- count; 1 is the reload check of the fixed levels, which refuses a reload
+-- of an enabled stream and leaves the count unchanged. RELOAD_ENABLED 1
+-- adds software that writes CREDIT_RELOAD for an enabled stream at any
+-- time, with no regard to the reload rule; for a disabled stream software
+-- still keeps RELOAD_RULE. With both switches at 0 the model is release
+-- 1.1's.
 
 type
   stream_t   : 0..STREAMS-1;
@@ -247,15 +259,32 @@ ruleset s : stream_t do
     limit[s] := BUFFER;
   end;
 
+  -- With the reload check a reload of an enabled stream answers SLVERR and
+  -- changes nothing
   rule "reload"
     reload_allowed(s)
   ==>
   begin
-    credit[s] := limit[s];
-    loaded[s] := limit[s] = BUFFER;
+    if RELOAD_CHECK = 0 | !enabled[s] then
+      credit[s] := limit[s];
+      loaded[s] := limit[s] = BUFFER;
+    end;
   end;
 
+  rule "reload of an enabled stream"
+    RELOAD_ENABLED = 1 & enabled[s]
+  ==>
+  begin
+    if RELOAD_CHECK = 0 then
+      credit[s] := limit[s];
+      loaded[s] := limit[s] = BUFFER;
+    end;
+  end;
+
+  -- With the reload check a reload never meets a grant of its stream,
+  -- because it loads only a disabled stream
   rule "reload and grant in one cycle"
+    RELOAD_CHECK = 0 &
     reload_allowed(s) & enabled[s] & credit[s] > 0 & limit[s] > 0 &
     output_count < OUTPUT_DEPTH
   ==>
