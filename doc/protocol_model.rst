@@ -44,8 +44,15 @@ before the last reset. The events are listed in the table below.
    grant and return in one cycle     count unchanged, word into the output buffer
    disable, enable                   ``STREAM_ENABLE`` bit, count unchanged
    write limit                       ``CREDIT_LIMIT`` from 0 to the buffer size, only while disabled
-   reload                            count loaded with the limit, only when the reload rule allows
-   reload and grant in one cycle     count becomes the limit less 1, word into the output buffer
+   reload                            count loaded with the limit, only when the reload rule allows;
+                                     with the reload check, a reload of an enabled stream changes
+                                     nothing
+   reload of an enabled stream       only with ``RELOAD_ENABLED`` 1: software reloads an enabled
+                                     stream at any time, with no regard to the reload rule; the
+                                     count is loaded, or with the reload check nothing changes
+   reload and grant in one cycle     count becomes the limit less 1, word into the output buffer;
+                                     not with the reload check, which reloads only a disabled
+                                     stream
    reset of LMX alone                every LMX register as after reset, output buffer emptied; the
                                      link, the receive buffer and returns in flight keep their words
    ================================  ===============================================================
@@ -53,6 +60,15 @@ before the last reset. The events are listed in the table below.
 A word that a state does not expect is an error: a word whose sequence
 number is not the next one, a word for a full part of the receive buffer,
 and a return at the limit of a word sent since the last reset.
+
+Two switches model release 1.2's function change (LMX interface
+specification, section 3.5). ``RELOAD_CHECK`` 1 is the reload check of the
+fixed levels: a reload of an enabled stream answers SLVERR and leaves the
+count as it was. ``RELOAD_ENABLED`` 1 adds software that reloads an enabled
+stream at any time, whatever is on its way; for a disabled stream software
+still keeps the reload rule. With both at 0 the model is release 1.1's, and
+its run ``credit`` explores the same 608,372 states as before the switches
+were added.
 
 1.2 Pipeline model
 ------------------
@@ -173,6 +189,9 @@ load.
    ``credit_enable_loads_overflow``     counterexample, section 5       6,971        1
    ``credit_reload_in_flight``          counterexample, section 5       5,226        2
    ``credit_lost_return``               counterexample, section 5         240        2
+   ``credit_reload_check``              no error                      608,372        9
+   ``credit_reload_enabled``            counterexample, section 5       6,092        2
+   ``credit_reload_check_in_flight``    counterexample, section 5       8,968        1
    ``pipeline_room_fault``              counterexample, section 5      33,792        4
    ``pipeline_read_fault``              counterexample, section 5       1,664        2
    ``pipeline_head_fault``              counterexample, section 5       1,040        2
@@ -181,6 +200,14 @@ load.
 
 The cover point in the credit model, a return at the limit of a word sent
 before a reset, was hit 59,680 times: section 4.1 gives the consequence.
+
+The three ``credit_reload_*`` runs model the reload check of release 1.2.
+They and the ``credit`` run beside them were run at commit 2a8e23b of
+branch ``func`` with ``model/run_models.sh``, in which every one of the 18
+runs above ended as expected. ``credit_reload_check`` reaches the same
+608,372 states as ``credit``: a refused reload changes no state, so the
+software that reloads enabled streams at any time adds no state to the
+ones that the reload rule reaches.
 
 4. Decisions for the specification
 ==================================
@@ -228,6 +255,16 @@ Each rule below had to be decided to write the models. The ones marked
 * *New.* Writing ``CREDIT_LIMIT_N`` leaves the count unchanged. The models
   write the limit only while the count is 0, so a count above a new, lower
   limit is not covered.
+* Release 1.2. With the reload check (``RELOAD_CHECK`` 1), software that
+  reloads an enabled stream at any time (``RELOAD_ENABLED`` 1) never
+  overflows the receive buffer, no credit is lost and every stream can
+  still get back full credit (``credit_reload_check``). The same software
+  on release 1.1's function overflows it (``credit_reload_enabled``). The
+  check does not cover a disabled stream: a reload after the disable while
+  a word granted before it is still on its way overflows the receive buffer
+  on the fixed levels too (``credit_reload_check_in_flight``), so the
+  drain rule of the LMX interface specification, section 3.5, stays with
+  software for disabled streams.
 
 4.2 Grant pipeline
 ------------------
@@ -313,48 +350,96 @@ while ``phy_ready`` is low and a word waits in the output buffer.
    10-12  three words arrive; the third overflows     0       0            2
    =====  ==========================================  ======  ===========  ====
 
+Release 1.2's reload check gives the two traces in the following tables.
+``credit_reload_enabled`` has no check: the reload at step 6 loads an
+enabled stream that has two words in the output buffer.
+
+.. table:: Overflow when an enabled stream is reloaded without the check
+
+   =====  ==========================================  ======  ===========  ====
+   step   event                                       count   on its way   held
+   =====  ==========================================  ======  ===========  ====
+   1      ``CREDIT_LIMIT_0`` written with 2           0       0            0
+   2      enable, count unchanged                     0       0            0
+   3      ``CREDIT_RELOAD``                           2       0            0
+   4-5    two grants; both words wait to be sent      0       2            0
+   6      ``CREDIT_RELOAD`` of the enabled stream     2       2            0
+   7      grant                                       1       3            0
+   8-10   three words sent on the link                1       3            0
+   11-13  three words arrive; the third overflows     1       0            2
+   =====  ==========================================  ======  ===========  ====
+
+``credit_reload_check_in_flight`` has the check, and software that leaves
+out the drain rule for a disabled stream: the disable at step 6 and the
+reload at step 7 come while two words wait in the output buffer.
+
+.. table:: Overflow when a disabled stream is reloaded with words on their way
+
+   =====  ==========================================  ======  ===========  ====
+   step   event                                       count   on its way   held
+   =====  ==========================================  ======  ===========  ====
+   1      ``CREDIT_LIMIT_0`` written with 2           0       0            0
+   2      ``CREDIT_RELOAD`` of the disabled stream    2       0            0
+   3      enable, count unchanged                     2       0            0
+   4-5    two grants; both words wait to be sent      0       2            0
+   6      disable                                     0       2            0
+   7      ``CREDIT_RELOAD``, taken: stream disabled   2       2            0
+   8      enable, then grant                          1       3            0
+   9-11   three words sent on the link                1       3            0
+   12-14  three words arrive; the third overflows     1       0            2
+   =====  ==========================================  ======  ===========  ====
+
 The faults switched in on purpose show that each group of properties
 catches an error. They and the directed tests that the counterexamples
 call for are listed in the table below.
 
 .. table:: Counterexamples and directed tests
 
-   ================================  ==========================================  ===========================================
-   run                               counterexample                              directed test
-   ================================  ==========================================  ===========================================
-   ``credit_enable_loads``           ``ENABLE_LOADS`` 1: enable loads the limit  Send a stream's full credit, hold the far
-                                     with a word on its way, and a return then   end's drain, disable and enable again: no
-                                     meets the limit (with ``RETURN_CHECK`` 0,   grant until returns come, the count equals
-                                     ``credit_enable_loads_overflow``, three     the returns, ``CREDIT_ERROR`` stays 0.
-                                     words reach a two-word part)
-   ``credit_reload_in_flight``       ``RELOAD_RULE`` 0: reload with a word in    Hold ``phy_ready`` low after a grant,
-                                     the output buffer, and three words reach    disable, raise ``phy_ready`` until the
-                                     a two-word part                             output buffer is empty, drain the far end,
-                                                                                 reload: the count equals the limit, and
-                                                                                 the far-end model never holds more.
-   ``credit`` (cover point)          returns of words sent before a reset of     Reset LMX mid-traffic with words held at
-                                     LMX meet a limit of 0                       the far end: the count stays 0,
-                                                                                 ``CREDIT_ERROR`` is set, and after the
-                                                                                 restart order of section 4.1 traffic
-                                                                                 resumes at sequence 0 with no overflow.
-   ``credit_lost_return``            deliberate ``FAULT`` 1: a return in the     Grant and ``crd_inc`` of one stream in one
-                                     cycle of a grant of its stream is           cycle at a count of 1 and at the limit:
-                                     dropped, and credit is lost                 count unchanged, no ``CREDIT_ERROR``.
-   ``pipeline_room_fault``           deliberate ``FAULT`` 1: room from the       One stream backlogged with ``phy_ready``
-                                     words held only, so a lone stream at        low: grants stop with four words held and
-                                     depth 2 is granted in five cycles in a      none in flight, and every word leaves in
-                                     row into a four-word buffer                 order when ``phy_ready`` rises.
-   ``pipeline_read_fault``           deliberate ``FAULT`` 2: the landing read    Backlogged stream at zero credit, depth 1
-                                     left out of the request, so reads in        and 2: the prefetch buffer fills to its
-                                     three cycles in a row at depth 2 find the   depth and reads stop.
-                                     buffer full
-   ``pipeline_head_fault``           deliberate ``FAULT`` 3: the head stage      Depth 2, grants of one stream in
-                                     reads the slot at the new head pointer,     consecutive cycles then a gap: words in
-                                     which is empty                              order, none twice.
-   ``pipeline_bypass_fault``         deliberate ``FAULT`` 4: a grant in the      Entry into an empty queue with credit and
-                                     cycle in which the entry lands, before it   room: the first grant comes in the cycle
-                                     is in its slot                              after ``rd_valid``, never in it.
-   ================================  ==========================================  ===========================================
+   ==================================  ==========================================  ===========================================
+   run                                 counterexample                              directed test
+   ==================================  ==========================================  ===========================================
+   ``credit_enable_loads``             ``ENABLE_LOADS`` 1: enable loads the limit  Send a stream's full credit, hold the far
+                                       with a word on its way, and a return then   end's drain, disable and enable again: no
+                                       meets the limit (with ``RETURN_CHECK`` 0,   grant until returns come, the count equals
+                                       ``credit_enable_loads_overflow``, three     the returns, ``CREDIT_ERROR`` stays 0.
+                                       words reach a two-word part)
+   ``credit_reload_in_flight``         ``RELOAD_RULE`` 0: reload with a word in    Hold ``phy_ready`` low after a grant,
+                                       the output buffer, and three words reach    disable, raise ``phy_ready`` until the
+                                       a two-word part                             output buffer is empty, drain the far end,
+                                                                                   reload: the count equals the limit, and
+                                                                                   the far-end model never holds more.
+   ``credit`` (cover point)            returns of words sent before a reset of     Reset LMX mid-traffic with words held at
+                                       LMX meet a limit of 0                       the far end: the count stays 0,
+                                                                                   ``CREDIT_ERROR`` is set, and after the
+                                                                                   restart order of section 4.1 traffic
+                                                                                   resumes at sequence 0 with no overflow.
+   ``credit_lost_return``              deliberate ``FAULT`` 1: a return in the     Grant and ``crd_inc`` of one stream in one
+                                       cycle of a grant of its stream is           cycle at a count of 1 and at the limit:
+                                       dropped, and credit is lost                 count unchanged, no ``CREDIT_ERROR``.
+   ``credit_reload_enabled``           ``RELOAD_ENABLED`` 1 without the check: a   Fixed function (``+test=reload``): a reload
+                                       reload of an enabled stream with two words  of an enabled stream in mid-traffic answers
+                                       on their way, and three words reach a       SLVERR, the count is unchanged and the
+                                       two-word part                               stream sends exactly its limit.
+   ``credit_reload_check_in_flight``   ``RELOAD_CHECK`` 1, ``RELOAD_RULE`` 0: a    Both functions (``+test=reload``): the
+                                       disable and a reload at once while words    restart order, disable, wait for the
+                                       of the stream wait in the output buffer     stream to drain, reload, enable, loads the
+                                                                                   count with the limit and sends no word
+                                                                                   without credit.
+   ``pipeline_room_fault``             deliberate ``FAULT`` 1: room from the       One stream backlogged with ``phy_ready``
+                                       words held only, so a lone stream at        low: grants stop with four words held and
+                                       depth 2 is granted in five cycles in a      none in flight, and every word leaves in
+                                       row into a four-word buffer                 order when ``phy_ready`` rises.
+   ``pipeline_read_fault``             deliberate ``FAULT`` 2: the landing read    Backlogged stream at zero credit, depth 1
+                                       left out of the request, so reads in        and 2: the prefetch buffer fills to its
+                                       three cycles in a row at depth 2 find the   depth and reads stop.
+                                       buffer full
+   ``pipeline_head_fault``             deliberate ``FAULT`` 3: the head stage      Depth 2, grants of one stream in
+                                       reads the slot at the new head pointer,     consecutive cycles then a gap: words in
+                                       which is empty                              order, none twice.
+   ``pipeline_bypass_fault``           deliberate ``FAULT`` 4: a grant in the      Entry into an empty queue with credit and
+                                       cycle in which the entry lands, before it   room: the first grant comes in the cycle
+                                       is in its slot                              after ``rd_valid``, never in it.
+   ==================================  ==========================================  ===========================================
 
 6. Limits of the models
 =======================
@@ -376,6 +461,9 @@ which the testbench covers:
 * the register on the ``crd_inc`` inputs, which only delays a return;
 * the ``CREDIT_ERROR`` register and its clear, limits other than the part
   size, and a limit written while the count is above it;
+* a reload mask of several streams: each reload names one stream, so the
+  refusal of a whole mask that names an enabled stream beside disabled ones
+  is left to the testbench (``+test=reload``);
 * the timing of the credit model: its events interleave one at a time,
   and only the same-cycle cases of the LMX interface specification,
   section 7, are single events;
