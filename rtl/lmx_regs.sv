@@ -63,6 +63,15 @@ module lmx_regs (
   localparam logic [9:0] ADDR_UNCORRECTABLE = 10'h049;
   localparam logic [9:0] ADDR_NULL_BEATS    = 10'h04A;
 
+  // Release 1.2's reload check (LMX interface specification, sections 3.5
+  // and 6.1): the fixed levels set LMX_RELOAD_CHECK, and without it the
+  // block keeps release 1.1's function
+`ifdef LMX_RELOAD_CHECK
+  localparam bit RELOAD_CHECK = 1'b1;
+`else
+  localparam bit RELOAD_CHECK = 1'b0;
+`endif
+
   // Reset values
   localparam logic [31:0]     ID_VALUE      = 32'h4C4D_5801;
   localparam logic [15:0]     RATE_RESET    = 16'h0100;
@@ -89,6 +98,7 @@ module lmx_regs (
   logic       cap_err;
   logic       quantum_err;
   logic       limit_err;
+  logic       reload_err;
   logic       region_err;
   logic       write;
 
@@ -127,6 +137,7 @@ module lmx_regs (
   assign cap_err     = hit_cap & wr_data[11:0] < 12'd6;
   assign quantum_err = hit_quantum & wr_data[11:0] != 12'd0 & wr_data[11:0] < 12'd6;
   assign limit_err   = hit_limit & enable[wr_index];
+  assign reload_err  = RELOAD_CHECK & hit_reload & |(wr_data[7:0] & enable);
 
   // Region checks against the other two regions
   assign new_base    = wr_data[7:0];
@@ -152,7 +163,7 @@ module lmx_regs (
                       (region_busy | new_size == 9'd0 | new_end > 10'd256 | region_overlap);
 
   assign wr_err = wr_addr[1:0] != 2'b00 | wr_strb != 4'hF | ~writable |
-                  rate_err | cap_err | quantum_err | limit_err | region_err;
+                  rate_err | cap_err | quantum_err | limit_err | reload_err | region_err;
 
   assign write = wr_en & ~wr_err;
 
