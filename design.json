@@ -63,7 +63,8 @@
       "+test=credit",
       "+test=errors",
       "+test=registers",
-      "+test=reset"
+      "+test=reset",
+      "+test=reload"
     ]
   },
   "spec": "doc/interface.rst",
