@@ -559,3 +559,16 @@ None fails a check, and each is left as it is for the reason given.
        and the macros, not the drawn shapes.
      - A change of the GDS alone would pass it; the sign-off command holds
        the GDS to the database in its DRC and LVS checks.
+   * - Release 1.2's reload check refuses only reloads of enabled streams. A
+       reload that follows the disable of a stream while words of the
+       stream still wait in the output buffer, in the PHY or on the link is
+       taken, and overflows the receive buffer on the fixed levels too
+       (credit model run ``credit_reload_check_in_flight``). No register
+       shows words in the output buffer: ``STATUS`` covers the queue, the
+       prefetch buffer and pending reads.
+     - The interface specification, section 3.5, leaves the wait for a
+       disabled stream to drain (step 2 of the restart order) to software.
+       With the count loaded and no return lost, the count reads the limit
+       again once every granted word has returned its credit, which
+       ``+test=reload`` checks after the drain of ``vid3`` ("vid3 count
+       once drained") on both functions.
