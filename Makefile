@@ -338,18 +338,25 @@ define corner_models
 	for corner in $(SPEF_CORNERS); do cp $(1)/$(DESIGN).$$corner.spef $(2)/; done
 endef
 
-handoff: $(FINAL_DIR)/$(DESIGN).gds
-	@mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(FINAL_DIR)/model.sdc
+# Every view of one level: $(1) final folder, $(2) hand-off folder, $(3) the
+# functional mode's constraint files; the shift mode's are shared
+define handoff_views
+	@mkdir -p $(2)
+	cat $(3) | grep -v '^set_driving_cell' > $(1)/model.sdc
+	cat $(3) > $(1)/func.sdc
 	for mode in func shift; do \
-	    sdc=$(SDC_FUNC); [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
-	    env INPUT_ODB=$(FINAL_DIR)/$(DESIGN).odb HANDOFF_DIR=$(HANDOFF_DIR) MODE=$$mode MODE_SDC=$$sdc SPEF=$(FINAL_DIR)/$(DESIGN).slow.spef FAST_LIBS= \
-	        $(RUN_PNR) flow/handoff.tcl > $(FINAL_DIR)/handoff_$$mode.log 2>&1 || exit 1; \
+	    sdc=$(1)/func.sdc; [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
+	    env INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) MODE=$$mode MODE_SDC=$$sdc SPEF=$(1)/$(DESIGN).slow.spef FAST_LIBS= \
+	        $(RUN_PNR) flow/handoff.tcl > $(1)/handoff_$$mode.log 2>&1 || exit 1; \
 	done
-	$(call corner_models,$(FINAL_DIR),$(HANDOFF_DIR))
-	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(HANDOFF_DIR)/
-	python3 flow/pin_order.py $(FINAL_DIR)/$(DESIGN).def $(HANDOFF_DIR)/$(DESIGN).pins.txt
-	ls -l $(HANDOFF_DIR)
+	$(call corner_models,$(1),$(2))
+	cp $(1)/$(DESIGN).gds $(1)/$(DESIGN).v $(2)/
+	python3 flow/pin_order.py $(1)/$(DESIGN).def $(2)/$(DESIGN).pins.txt
+	ls -l $(2)
+endef
+
+handoff: $(FINAL_DIR)/$(DESIGN).gds
+	$(call handoff_views,$(FINAL_DIR),$(HANDOFF_DIR),$(SDC_FUNC))
 
 # ----------------------------------------------------------------------------
 # Checks and benches
@@ -403,7 +410,7 @@ SIGNOFF_CHECKS := signoff-base signoff-eco signoff-clocks scan-flush scan-flush-
 
 .PHONY: signoff signoff-base signoff-eco signoff-clocks signoff-targets
 
-signoff: final handoff eco eco-handoff
+signoff: final handoff eco eco-handoff fix fix-handoff eco-fix eco-fix-handoff
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: $$step"; \
@@ -425,7 +432,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 record:
-	$(MAKE) --no-print-directory signoff-base signoff-eco SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-base signoff-eco signoff-fix signoff-eco-fix SIGNOFF_FLAGS=--record
 
 signoff-base:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
@@ -448,6 +455,7 @@ signoff-targets:
 	python3 flow/check_targets.py $(PLACE_DIR)/$(DESIGN).def $(wildcard flow/*.tcl flow/*.mk)
 include constraints/ci.mk
 include flow/views.mk
+include eco/fix.mk
 
 versions:
 	@$(TOOL_VERSIONS)

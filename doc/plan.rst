@@ -950,12 +950,19 @@ listed below.
                                                      nominal capacitance, as the sign-off's corners
    repair on the extracted   setup 0.25 ns; hold     that repair extracts the nominal process: on
    routed layout             0.01 ns, 0.06 ns at     a build of commit d13a16a with the earlier aims
-                             the macros' pins, and   (setup 0.05 ns, hold 0.03 ns), the worst slow path
-                             only at ends that miss  read 0.19 ns lower at maximum RC than nominal,
-                             it                      and per hold delay cell's worst path the
-                                                     minimum-RC fast corner read register and port
-                                                     ends at most 0.006 ns lower, the macros' pins
-                                                     at most 0.038 ns lower
+                             the macros' pins, 0.04  (setup 0.05 ns, hold 0.03 ns), the worst slow path
+                             ns at the registers     read 0.19 ns lower at maximum RC than nominal,
+                             that data input ports   and per hold delay cell's worst path the
+                             feed, and only at ends  minimum-RC fast corner read register and port
+                             that miss it            ends at most 0.006 ns lower, the macros' pins
+                                                     at most 0.038 ns lower. The input ports'
+                                                     registers: the hand-off views time the port
+                                                     paths from one reference register a clock and
+                                                     read hold 0.016 ns below the sign-off at the
+                                                     fast corner in release run r13 (make
+                                                     views-gap); 0.04 ns is the 0.01 ns aim, that
+                                                     gap, and 0.014 ns for the reference register
+                                                     of another build
    recovery of hold delay    cells whose paths keep  every corner of both modes, each at its RC
    cells                     the repair's aims       corner, on the routed layout's extraction
                              without them            (``make recover``)

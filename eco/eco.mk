@@ -73,18 +73,7 @@ $(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_FINAL_DIR)/$(DESIGN).def
 # As for the base: the functional constraints are the base's with the
 # revision's budgets, written as one file by the mode's session.
 eco-handoff: $(ECO_FINAL_DIR)/$(DESIGN).gds
-	@mkdir -p $(ECO_HANDOFF_DIR)
-	cat $(SDC_FUNC) $(ECO_SDC) | grep -v '^set_driving_cell' > $(ECO_FINAL_DIR)/model.sdc
-	cat $(SDC_FUNC) $(ECO_SDC) > $(ECO_FINAL_DIR)/func.sdc
-	for mode in func shift; do \
-	    sdc=$(ECO_FINAL_DIR)/func.sdc; [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
-	    env INPUT_ODB=$(ECO_FINAL_DIR)/$(DESIGN).odb HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODE=$$mode MODE_SDC=$$sdc SPEF=$(ECO_FINAL_DIR)/$(DESIGN).slow.spef \
-	        FAST_LIBS= $(RUN_PNR) flow/handoff.tcl > $(ECO_FINAL_DIR)/handoff_$$mode.log 2>&1 || exit 1; \
-	done
-	$(call corner_models,$(ECO_FINAL_DIR),$(ECO_HANDOFF_DIR))
-	cp $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_HANDOFF_DIR)/
-	python3 flow/pin_order.py $(ECO_FINAL_DIR)/$(DESIGN).def $(ECO_HANDOFF_DIR)/$(DESIGN).pins.txt
-	ls -l $(ECO_HANDOFF_DIR)
+	$(call handoff_views,$(ECO_FINAL_DIR),$(ECO_HANDOFF_DIR),$(SDC_FUNC) $(ECO_SDC))
 
 # ----------------------------------------------------------------------------
 # 5. Frozen macros and supply wiring

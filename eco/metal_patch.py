@@ -736,8 +736,12 @@ def verify(start_path, final_path, out_dir, lef_paths):
                 layer_count[(sign, layer)] += 1
             if not layers <= allowed:
                 faults.append(f"net {name}: {sign} wiring on {', '.join(sorted(layers - allowed))}: {text}")
-        if entry["route_pins"] and not new:
-            faults.append(f"net {name} was to be routed but gained no wiring")
+        # A net routed again over the pins that it keeps can come out as a
+        # part of its old wiring: only its removed branch then differs
+        if entry["route_pins"] and not net.wire_lines:
+            faults.append(f"net {name} was to be routed but has no wiring")
+        elif entry["route_pins"] and not new:
+            say(f"note: net {name}, routed again, kept part of its old wiring and gained none", report)
         say(f"{entry['kind']:<14} {name}: {len(net.connections)} pins as planned, "
             f"{sum(removed.values())} wiring lines removed, {sum(new.values())} added", report)
     for layer in tech.layers:

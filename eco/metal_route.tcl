@@ -242,11 +242,48 @@ dict for {area box} $areas {
 }
 puts "metal-route: [dict size $before] violations in the checked areas before routing"
 
+# The macros' footprints are closed to the new wires on the ECO's layers.
+# Over a macro only Metal5 carries signals (LMX design specification,
+# section 10.3), and Metal5 stays as it is; without these obstructions of
+# this session alone the global route sent wires across a single-port
+# SRAM on Metal4, where the router then left shorts with the macro's own
+# Metal4 supply and obstruction shapes. They go again after the route, so
+# that the checks see the layout as the DEF gives it.
+set tech [[ord::get_db_block] getDataBase]
+set tech [$tech getTech]
+lassign [split $::env(ECO_ROUTE_LAYERS) -] first_layer last_layer
+set closing 0
+set closed [list]
+set on 0
+foreach layer [$tech getLayers] {
+    if {[$layer getName] eq $first_layer} {
+        set on 1
+    }
+    if {$on && [$layer getType] eq "ROUTING"} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getType] ne "BLOCK"} {
+                continue
+            }
+            set box [$inst getBBox]
+            lappend closed [odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] [$box yMin] \
+                                [$box xMax] [$box yMax]]
+            incr closing
+        }
+    }
+    if {[$layer getName] eq $last_layer} {
+        set on 0
+    }
+}
+puts "metal-route: $closing macro footprints closed on $::env(ECO_ROUTE_LAYERS) for the new wires"
+
 set_routing_layers -signal $::env(ECO_ROUTE_LAYERS) -clock $::env(ECO_ROUTE_LAYERS)
 set_net_routing -layers $::env(ECO_ROUTE_LAYERS) [get_nets $routed_names]
 global_route -guide_file $dir/route.guide -verbose
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $dir/route_drc.rpt -no_timing -verbose 1
+foreach obstruction $closed {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # The router's violations: those that were there before it ran are pairs of
 # held shapes and left-out pins of this session; any other is its own

@@ -5,8 +5,11 @@
 # Words: check name, revision, netlist, run folder, then NAME=VALUE settings
 # (see tools/netlist_bench.mk). The run goes through tools/sim_check.sh, in
 # poppy with the kit's cell and SRAM models. It passes when the run ends
-# BENCH PASS and both figures are present and within their limits. The
-# figures, the wall time and the verdict go to figures.txt in the run folder.
+# BENCH PASS and, in the workload run, both figures are present and within
+# their limits. The figures, the wall time and the verdict go to figures.txt
+# in the run folder. Optional settings: TEST, the bench's run (workload
+# unless given), and DEFINES, the bench's defines (the reload check of the
+# fixed levels).
 
 set -uo pipefail
 name=$1
@@ -16,6 +19,11 @@ dir=$4
 shift 4
 for word in "$@"; do
     declare "setting_${word%%=*}=${word#*=}"
+done
+test_name=${setting_TEST:-workload}
+define_words=()
+for define in ${setting_DEFINES:-}; do
+    define_words+=("-D$define")
 done
 
 log=$dir/sim.log
@@ -33,7 +41,7 @@ report() {
 # The figures file, written on every outcome
 write_figures() {
     {
-        echo "# $name: +test=workload of ${setting_BENCH} on $netlist"
+        echo "# $name: +test=$test_name of ${setting_BENCH} on $netlist${setting_DEFINES:+, with ${setting_DEFINES}}"
         echo "revision             $revision"
         echo "netlist              $netlist"
         echo "netlist_md5          $( (md5sum "$netlist" 2> /dev/null || echo missing) | cut -d' ' -f1)"
@@ -65,7 +73,7 @@ read -r -a bench_files <<< "$setting_BENCH"
 start=$(date +%s%N)
 SIM_PASS='^BENCH PASS$' SIM_WALL=$setting_WALL "$(dirname "$0")/sim_check.sh" "$dir" "$setting_TOP" "$name" \
     "$netlist" "${bench_files[@]}" -- --threads "$setting_THREADS" --build-threads "$setting_THREADS" \
-    +test=workload +period_ns="$setting_PERIOD_NS" > "$dir/sim_check.txt" 2>&1
+    "${define_words[@]}" +test="$test_name" +period_ns="$setting_PERIOD_NS" > "$dir/sim_check.txt" 2>&1
 status=$?
 tenths=$(( ($(date +%s%N) - start) / 100000000 ))
 wall="$((tenths / 10)).$((tenths % 10))"
@@ -98,20 +106,24 @@ if [ $status -ne 0 ]; then
 fi
 [ -n "$bench_verdict" ] && problems+=("$bench_verdict")
 
-# The figures against the limits of the specification
-if [ -z "$latency" ]; then
+# The figures against the limits of the specification, from the workload run
+if [ "$test_name" != workload ]; then
+    :
+elif [ -z "$latency" ]; then
     problems+=("no figure ctrl_latency_cycles")
 elif [ "$latency" -gt "$setting_LATENCY_MAX" ]; then
     problems+=("ctrl_latency_cycles $latency above $setting_LATENCY_MAX")
 fi
-if [ -z "$grant_loop" ]; then
+if [ "$test_name" != workload ]; then
+    :
+elif [ -z "$grant_loop" ]; then
     problems+=("no figure grant_loop_cycles")
 elif [ "$grant_loop" -ne "$setting_GRANT_LOOP" ]; then
     problems+=("grant_loop_cycles $grant_loop, not $setting_GRANT_LOOP")
 fi
 
 report "ctrl_latency_cycles ${latency:-missing}, grant_loop_cycles ${grant_loop:-missing}"
-report "workload run: ${cycles:-no} bench cycles, $wall s wall"
+report "$test_name run: ${cycles:-no} bench cycles, $wall s wall"
 if [ ${#problems[@]} -gt 0 ]; then
     fail "$(printf '%s; ' "${problems[@]}" | sed 's/; $//')"
 fi

@@ -1,0 +1,136 @@
+# ============================================================================
+# fix.mk: the metal-only fixed levels lmx_fix1 and lmx_eco_fix1
+# ============================================================================
+# Release 1.2's reload check (LMX interface specification, section 3.5) made
+# on each revision's routed database by rewiring its spare cells, with no
+# cell added, removed, moved or resized:
+#   1_synth   the fixed RTL (LMX_RELOAD_CHECK set), synthesized as the base;
+#             the equivalence check of both fixed levels compares with it
+#   1_patch   the patch of each revision: eco/fix1_patch.py maps the check's
+#             gates onto the nearest spare cells of the revision's final DEF
+#   2_final   the patch routed on Metal1 to Metal4 alone, every other wire
+#             kept; DEF, GDS, netlist, database and parasitics
+# Included at the end of the Makefile, behind eco/eco.mk.
+
+FIX_NAME          := fix1
+FIX_DEFINES       := LMX_RELOAD_CHECK
+FIX_DESIGN_JSON   := design_fix1.json
+FIX_SYNTH_DIR     := build/$(DESIGN)_$(FIX_NAME)/1_synth
+FIX_BASE_BUILD    := build/$(DESIGN)_$(FIX_NAME)
+FIX_ECO_BUILD     := build/$(DESIGN)_eco_$(FIX_NAME)
+FIX_BASE_START    := $(FINAL_DIR)
+FIX_ECO_START     := $(ECO_FINAL_DIR)
+
+.PHONY: fix-synth fix eco-fix fix-handoff eco-fix-handoff fix-handoff-read eco-fix-handoff-read fix-masks \
+        eco-fix-masks fix-netlist-bench eco-fix-netlist-bench signoff-fix signoff-eco-fix
+
+# ----------------------------------------------------------------------------
+# 1. The fixed RTL's synthesis, shared by both revisions
+# ----------------------------------------------------------------------------
+fix-synth:
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(FIX_SYNTH_DIR) SYNTH_DEFINES=$(FIX_DEFINES)
+
+
+# ----------------------------------------------------------------------------
+# 2. The patch of each revision on its spare cells
+# ----------------------------------------------------------------------------
+# $(1) fixed level's build folder, $(2) the revision's final folder
+define fix_patch
+$(1)/1_patch/inputs.md5: $(2)/$(DESIGN).def FORCE
+	$$(call stamp,$(2)/$(DESIGN).def eco/fix1_patch.py eco/eco_def.py,$(ECO_LEFS))
+
+$(1)/1_patch/patch.json: $(1)/1_patch/inputs.md5
+	python3 eco/fix1_patch.py $(2)/$(DESIGN).def $$@ $(1)/1_patch/mapping.txt $(ECO_LEFS)
+	@cat $(1)/1_patch/mapping.txt
+endef
+
+$(eval $(call fix_patch,$(FIX_BASE_BUILD),$(FIX_BASE_START)))
+$(eval $(call fix_patch,$(FIX_ECO_BUILD),$(FIX_ECO_START)))
+
+# ----------------------------------------------------------------------------
+# 3. The patch routed on the revision's layout (eco/metal_route.mk)
+# ----------------------------------------------------------------------------
+# $(1) fixed level's build folder, $(2) the revision's final folder, $(3) the
+# functional mode's constraint files
+FIX_ROUTE_SCRIPTS := eco/metal_patch.py eco/eco_def.py eco/metal_route.tcl eco/metal_check.tcl eco/metal_final.tcl \
+                     eco/metal_route.mk flow/common.tcl
+define fix_route
+$(1)/route_inputs.md5: $(1)/1_patch/patch.json FORCE
+	$$(call stamp,$(1)/1_patch/patch.json $(2)/$(DESIGN).def $(FIX_ROUTE_SCRIPTS) $(3),$(ECO_ROUTE_LAYERS) $(ECO_LAYERS))
+
+$(1)/2_final/$(DESIGN).gds: $(1)/route_inputs.md5
+	$$(MAKE) --no-print-directory eco-route START_DEF=$(2)/$(DESIGN).def PATCH=$(1)/1_patch/patch.json \
+	    ECO_ROUTE_DIR=$(1)/2_final "ECO_ROUTE_SDC=$(3)"
+endef
+
+$(eval $(call fix_route,$(FIX_BASE_BUILD),$(FIX_BASE_START),$(SDC_FUNC)))
+$(eval $(call fix_route,$(FIX_ECO_BUILD),$(FIX_ECO_START),$(SDC_FUNC) $(ECO_SDC)))
+
+fix: fix-synth $(FIX_BASE_BUILD)/2_final/$(DESIGN).gds
+
+eco-fix: fix-synth $(FIX_ECO_BUILD)/2_final/$(DESIGN).gds
+
+# ----------------------------------------------------------------------------
+# 4. Hand-off views, read as the top level reads them
+# ----------------------------------------------------------------------------
+FIX_HANDOFF_DIR     := build/handoff/$(DESIGN)_$(FIX_NAME)
+ECO_FIX_HANDOFF_DIR := build/handoff/$(DESIGN)_eco_$(FIX_NAME)
+
+fix-handoff: fix
+	$(call handoff_views,$(FIX_BASE_BUILD)/2_final,$(FIX_HANDOFF_DIR),$(SDC_FUNC))
+
+eco-fix-handoff: eco-fix
+	$(call handoff_views,$(FIX_ECO_BUILD)/2_final,$(ECO_FIX_HANDOFF_DIR),$(SDC_FUNC) $(ECO_SDC))
+
+fix-handoff-read:
+	$(call read_views,$(DESIGN)_$(FIX_NAME),$(FIX_HANDOFF_DIR),$(FIX_BASE_BUILD)/2_final/$(DESIGN).def)
+
+eco-fix-handoff-read:
+	$(call read_views,$(DESIGN)_eco_$(FIX_NAME),$(ECO_FIX_HANDOFF_DIR),$(FIX_ECO_BUILD)/2_final/$(DESIGN).def)
+
+# ----------------------------------------------------------------------------
+# 5. Changed masks: each fixed level's GDS against its revision's
+# ----------------------------------------------------------------------------
+# Fails if a cell or its place differs, or if a layer changed outside Metal1
+# to Metal4 and Via1 to Via3 (eco/gds_layers.py); the list is kept beside
+# the level's GDS.
+fix-masks:
+	$(PYTHON_EXE) eco/gds_layers.py $(FIX_BASE_START)/$(DESIGN).gds $(FIX_BASE_BUILD)/2_final/$(DESIGN).gds \
+	    $(KIT_LYP) $(ECO_MASKS) | tee $(FIX_BASE_BUILD)/masks.txt; exit $${PIPESTATUS[0]}
+
+eco-fix-masks:
+	$(PYTHON_EXE) eco/gds_layers.py $(FIX_ECO_START)/$(DESIGN).gds $(FIX_ECO_BUILD)/2_final/$(DESIGN).gds \
+	    $(KIT_LYP) $(ECO_MASKS) | tee $(FIX_ECO_BUILD)/masks.txt; exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# 6. The bench on the fixed levels' final netlists
+# ----------------------------------------------------------------------------
+# The workload run gives control latency and grant loop, and the reload run,
+# with the bench's reload check, the refused reload among its cases.
+FIX_BENCH_DIR     := $(NETLIST_BENCH_DIR)/$(DESIGN)_$(FIX_NAME)
+ECO_FIX_BENCH_DIR := $(NETLIST_BENCH_DIR)/$(DESIGN)_eco_$(FIX_NAME)
+
+# $(1) check name, $(2) level, $(3) netlist, $(4) folder
+define fix_bench
+	$(call check_run,$(4)/workload,$(call netlist_bench,$(1),$(2),$(3),$(4)/workload) DEFINES=$(FIX_DEFINES))
+	$(call check_run,$(4)/reload,$(call netlist_bench,$(1),$(2),$(3),$(4)/reload) DEFINES=$(FIX_DEFINES) TEST=reload)
+endef
+
+fix-netlist-bench:
+	$(call fix_bench,fix-netlist-bench,$(DESIGN)_$(FIX_NAME),$(FIX_BASE_BUILD)/2_final/$(DESIGN).v,$(FIX_BENCH_DIR))
+
+eco-fix-netlist-bench:
+	$(call fix_bench,eco-fix-netlist-bench,$(DESIGN)_eco_$(FIX_NAME),$(FIX_ECO_BUILD)/2_final/$(DESIGN).v,$(ECO_FIX_BENCH_DIR))
+
+# ----------------------------------------------------------------------------
+# 7. Sign-off of the fixed levels
+# ----------------------------------------------------------------------------
+signoff-fix:
+	signoff run signoff/$(DESIGN)_$(FIX_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(FIX_NAME)
+
+signoff-eco-fix:
+	signoff run signoff/$(DESIGN)_eco_$(FIX_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/$(DESIGN)_eco_$(FIX_NAME)
+
+SIGNOFF_CHECKS += signoff-fix signoff-eco-fix fix-masks eco-fix-masks fix-handoff-read eco-fix-handoff-read \
+                  fix-netlist-bench eco-fix-netlist-bench eco-route-test eco-route-broken gds-layers-broken
