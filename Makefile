@@ -89,7 +89,7 @@ place: $(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/$(DESIGN).png
 
 $(PLACE_DIR)/inputs.md5: $(FLOORPLAN_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(FLOORPLAN_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl \
-	             flow/tie_share.tcl flow/scan_enable_tree.tcl flow/phy_margin.sdc,$(PLACE_DENSITY) $(MAX_TRANSITION) $(PNR_DONT_USE) $(FAST_LIBS))
+	             flow/tie_share.tcl flow/scan_enable_tree.tcl flow/spares.py flow/phy_margin.sdc,$(PLACE_DENSITY) $(MAX_TRANSITION) $(PNR_DONT_USE) $(FAST_LIBS))
 
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.md5
 	$(call timed,$(PLACE_DIR),INPUT_ODB=$(FLOORPLAN_DIR)/$(DESIGN).odb STAGE_DIR=$(PLACE_DIR) \

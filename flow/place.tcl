@@ -21,6 +21,34 @@ source $::env(FLOW_DIR)/tie_share.tcl
 # Balanced buffer tree on the scan-enable net, kept from repair
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
 
+# Spare cell groups
+# After the scan stitching, so that no spare flip-flop joins a chain, and
+# after the tie sharing, which would take over their tie cells. flow/spares.py
+# reads the globally placed layout and writes spares.tcl, which creates,
+# connects and places the groups (LMX design specification, section 10.7).
+# The spare gates, their tie cells and tie nets are kept from every later
+# repair and removal. The spare flip-flops are not: a dont_touch flip-flop
+# stops the clock tree builder (ODB-0370), and the tree is to reach them.
+# The detailed placement after the electrical repair legalizes them.
+set spare_def $::env(STAGE_DIR)/spares_in.def
+write_def $spare_def
+exec python3 $::env(FLOW_DIR)/spares.py $spare_def $::env(STAGE_DIR)/spares.tcl \
+    $::env(CELL_LEF) {*}$::env(MACRO_LEFS) >@ stdout
+file delete $spare_def
+source $::env(STAGE_DIR)/spares.tcl
+set spare_gates {}
+foreach name $spare_cells {
+    if {$name ni $spare_flops} {
+        lappend spare_gates $name
+    }
+}
+set_dont_touch [get_cells $spare_gates]
+foreach name $spare_tie_nets {
+    [[ord::get_db_block] findNet $name] setDoNotTouch 1
+}
+puts "spares: [llength $spare_cells] cells, [llength $spare_gates] of them kept from optimisation,\
+      [llength $spare_flops] flip-flops left to the clock tree, [llength $spare_tie_nets] tie nets kept"
+
 # Port buffers and electrical repair
 # The sign-off's electrical check holds every pin to its Liberty limit, 2.5 ns
 # at the cells' inputs and 0.595 ns at the macros' inputs; the constraints
