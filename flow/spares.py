@@ -17,8 +17,8 @@
 #
 # Where the groups go:
 # - a base grid over the core: rows of groups at most BASE_PITCH_Y apart,
-#   the first and last half that from the core's south and north edges,
-#   the groups of a row twice as far apart as the rows, and every other row
+#   the first and last on the core's south and north edges, the groups of
+#   a row twice as far apart as the rows, and every other row
 #   set off by half of that, so that each point of the core lies within
 #   about BASE_PITCH_Y (Manhattan) of a grid point; of two column phases,
 #   the one that needs fewer groups in all is taken;
@@ -32,10 +32,16 @@
 # - each point is moved to the nearest place where the group's cells fit
 #   in GROUP_ROWS rows, clear of the macros, whose rows the floorplan cut;
 #   points that come closer than MERGE_DISTANCE become one group;
-# - a group is added where a standard cell still lies farther than
-#   PLAN_REACH from every group, at the uncovered cell that covers the most
-#   others, until none does. PLAN_REACH keeps 15 um of the 250 um aim for
-#   the group's own extent and for the moves of legalization.
+# - a group is added where a standard cell, or a point of the core's edges
+#   (every EDGE_STEP), still lies farther than PLAN_REACH from every group,
+#   at the uncovered point that covers the most others, until none does.
+#   The edge points stand for cells that come after the spares: the port
+#   cells, which the stage adds beside the pins and which the ECO revision
+#   moves with the Ethernet pins to the east edge's upper third, where the
+#   base has no cell, and repair buffers, which the routing stage put in
+#   the south margin in a build of this flow. PLAN_REACH keeps 15 um of
+#   the 250 um aim for the group's own extent and for the moves of
+#   legalization.
 #
 # The clock of a group's flip-flop: the register file's (aclk) in a tile of
 # the register file's dense grid, and where at least OWN_CLOCK_SHARE of the
@@ -90,19 +96,19 @@ HIGH_PINS   = {"RESET_B"}            # tied to their inactive level
 TIE_LOADS   = 8                      # the kit's fan-out limit
 PREFIX      = "spare_g"
 CELL_NAME   = re.compile(r"spare_g(\d+)_([a-z0-9]+)_(\d+)$")
-NET_NAME    = re.compile(r"spare_g(\d+)_(lo|hi)_(\d+)$")
 GROUP_ROWS  = 3                      # rows that a group's cells take
 
 # ----------------------------------------------------------------------------
 # Grid
 # ----------------------------------------------------------------------------
 BASE_PITCH_Y    = 240.0              # um, at most, between rows of groups
-DENSE_PITCH_Y   = 150.0              # the same in the units' areas
+DENSE_PITCH_Y   = 180.0              # the same in the units' areas
 UNIT_TILE_CELLS = 10                 # a unit's registers that make a tile its own
 PLAN_REACH      = 235.0              # um, cell centre to group centre, Manhattan
 CLOCK_NEIGHBOURS = 16
 MERGE_DISTANCE  = 40.0               # um: closer grid points become one group
 OWN_CLOCK_SHARE = 1.0 / 3.0          # of the nearest flip-flops, for the register file's clock
+EDGE_STEP       = 20.0               # um between the points of the core's edges that the groups must reach
 FLOP_REACH      = 100.0              # um, group centre to the flip-flop beside which its own goes
 
 # Units with a dense grid: name, instance name prefixes of their registers,
@@ -174,7 +180,7 @@ def read_def(path, with_nets=True):
     """Outline, rows, components, port nets, nets, regions and groups of a DEF.
 
     Nets are read up to their first '+', so routed wires are skipped."""
-    design = {"units": None, "die": None, "rows": [], "components": {}, "ports": {}, "nets": {},
+    design = {"units": None, "die": None, "rows": [], "components": {}, "ports": {}, "pin_at": {}, "nets": {},
               "regions": {}, "groups": {}}
     try:
         handle = open(path)
@@ -250,6 +256,9 @@ def read_def(path, with_nets=True):
             elif section == "PINS":
                 found = re.search(r"\+ NET (\S+)", whole)
                 design["ports"][name] = found.group(1).replace("\\", "") if found else name
+                place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", whole)
+                if place:
+                    design["pin_at"][name] = (int(place.group(1)), int(place.group(2)))
             elif section == "REGIONS":
                 numbers = [int(value) for value in re.findall(r"\( (-?\d+) (-?\d+) \)", whole) for value in value]
                 design["regions"][name] = [tuple(numbers[i:i + 4]) for i in range(0, len(numbers) - 3, 4)]
@@ -360,21 +369,21 @@ def core_of(layout):
 def lattice(core, pitch_y, phase):
     """Staggered grid over the core: (points, pitch_x, pitch_y).
 
-    Rows lie half a pitch in from the core's south and north edges and a
-    pitch apart; the points of a row lie twice that apart, and every other
-    row is set off by half of that. phase shifts the columns by a share of
-    their pitch."""
+    Rows lie a pitch apart at most, the first and last on the core's south
+    and north edges; the points of a row lie twice that apart, and every
+    other row is set off by half of that. phase shifts the columns by a
+    share of their pitch."""
     x0, y0, x1, y1 = core
     rows = max(1, math.ceil((y1 - y0) / pitch_y))
     step_y = (y1 - y0) / rows
     columns = max(1, math.ceil((x1 - x0) / (2 * step_y)))
     step_x = (x1 - x0) / columns
     points = []
-    for j in range(rows):
-        y = y0 + (j + 0.5) * step_y
-        shift = (0.25 + phase + 0.5 * (j % 2)) % 1.0
+    for j in range(rows + 1):
+        y = y0 + j * step_y
+        shift = (phase + 0.5 * (j % 2)) % 1.0
         i = 0
-        while x0 + (i + shift) * step_x <= x1:
+        while x0 + (i + shift) * step_x <= x1 + 1e-6:
             points.append((x0 + (i + shift) * step_x, y))
             i += 1
     return points, step_x, step_y
@@ -437,6 +446,19 @@ def plan(layout, rows):
     if not standard:
         raise InputError("the layout has no placed standard cell")
     centres = [layout.centre(name) for name in standard]
+
+    # The core's edges, where port cells sit beside the pins in either
+    # revision, and where repair buffers may go on long wires past the
+    # macros' backs
+    edges = ["west", "east", "south", "north"]
+    x0, y0, x1, y1 = core
+    for edge in edges:
+        if edge in ("west", "east"):
+            x = x0 if edge == "west" else x1
+            centres += [(x, y0 + k * EDGE_STEP) for k in range(int((y1 - y0) / EDGE_STEP) + 1)]
+        else:
+            y = y0 if edge == "south" else y1
+            centres += [(x0 + k * EDGE_STEP, y) for k in range(int((x1 - x0) / EDGE_STEP) + 1)]
 
     # Flip-flops, their clocks, and whether the clock port's own net reaches
     # them (no clock gate between)
@@ -538,6 +560,7 @@ def plan(layout, rows):
     figures = {
         "core": core, "phase": phase, "base_steps": base_steps, "dense_steps": dense_steps,
         "grid_worst": grid_worst, "added": added, "worst": max(reach), "cells": len(standard),
+        "edge_points": len(centres) - len(standard), "edges": edges,
         "unit_clock": unit_clock,
     }
     return anchors, figures
@@ -745,7 +768,7 @@ def main():
           f"root net, the others in their group")
     print(f"spares: base grid {figures['base_steps'][0]:.1f} by {figures['base_steps'][1]:.1f} um, dense grid "
           f"{figures['dense_steps'][0]:.1f} by {figures['dense_steps'][1]:.1f} um; farthest of {figures['cells']} "
-          f"cells from a group centre {figures['grid_worst']:.1f} um on the grids, {figures['worst']:.1f} um after "
+          f"cells and {figures['edge_points']} points on the {', '.join(figures['edges'])} edges from a group centre {figures['grid_worst']:.1f} um on the grids, {figures['worst']:.1f} um after "
           f"{figures['added']} added groups")
 
 
