@@ -188,8 +188,9 @@ cell-classes-broken:
 # Repair buffers of the final database by the net that each serves: reset
 # and scan-enable trees, ports, SRAM pins and the datapath of each unit, with
 # count, area, loads, distance, slack and slew of each class. The broken
-# target shows the count failing on figures with a repair cell left out and
-# on figures with a line that cannot be read.
+# target shows the count failing on figures with a repair cell left out, on
+# figures with a line that cannot be read, and on a layout with a spare
+# cell's input on a repair buffer's net.
 .PHONY: repair-classes repair-classes-broken
 REPAIR_DIR  ?= $(FINAL_DIR)/repair
 repair_classes = python3 flow/repair_classes.py $(FINAL_DIR)/$(DESIGN).def $(1) $(CELL_LEF) $(MACRO_LEFS)
@@ -212,6 +213,10 @@ repair-classes-broken:
 	    fi; \
 	    echo "$$copy: $$(tail -1 $(REPAIR_DIR)/broken/$$copy.txt)"; \
 	done
+	python3 tests/spare_break.py $(FINAL_DIR)/$(DESIGN).def $(REPAIR_DIR)/broken/spare.def repair $(CELL_LEF) $(MACRO_LEFS)
+	! python3 flow/repair_classes.py $(REPAIR_DIR)/broken/spare.def $(REPAIR_DIR)/figures.tsv $(CELL_LEF) $(MACRO_LEFS) \
+	    > $(REPAIR_DIR)/broken/spare.txt 2>&1
+	@grep "^repair_classes: FAIL: the repair tree of .* serves the spare cell" $(REPAIR_DIR)/broken/spare.txt
 
 # Growth of the slews from placement estimates to an extraction of the final
 # database, by default the sign-off's at the slow corner; MAX_TRANSITION is
@@ -391,14 +396,15 @@ include eco/eco.mk
 include eco/metal_route.mk
 include tools/netlist_bench.mk
 include flow/clock_power.mk
+include flow/spares.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of both revisions
 # ----------------------------------------------------------------------------
 # Every level from its sources to GDS and hand-off views, then the sign-off
 # command on both revisions and the project's own checks, with the reports of
-# the cells by class, the repair buffers by net class and the clock
-# network's power by part, each behind its test on faulty copies. Each step
+# the cells by class, the repair buffers by net class, the clock network's
+# power by part and the spare cells, each behind its test on faulty copies. Each step
 # runs even after an earlier one fails, so one run lists every miss.
 SIGNOFF_JOBS   := 7
 SIGNOFF_FLAGS  ?=
@@ -406,7 +412,7 @@ SIGNOFF_CHECKS := signoff-base signoff-eco signoff-clocks scan-flush scan-flush-
                   equiv-final signoff-targets check-place model eco-frozen eco-frozen-broken \
                   netlist-bench eco-netlist-bench netlist-bench-broken \
                   cell-classes cell-classes-broken repair-classes repair-classes-broken \
-                  clock-power clock-power-broken
+                  clock-power clock-power-broken spares spares-broken
 
 .PHONY: signoff signoff-base signoff-eco signoff-clocks signoff-targets
 

@@ -35,9 +35,14 @@
 # gate takes the unit that most of the pins it drives have, and a gate whose
 # loads have none takes that of most of its inputs' drivers.
 #
+# The spare cells (flow/spares.py, spare_g<NN>_<type>_<k>) are kept from
+# repair: no repair tree may start at one or reach one, and the report
+# counts them apart.
+#
 # Exits 1 if a file is missing or has no data, if a line of FIGURES.tsv
-# cannot be read, if a repair cell has no figures or fits no tree, or if the
-# classes do not add up to the repair cells.
+# cannot be read, if a repair cell has no figures or fits no tree, if a
+# repair tree starts at or reaches a spare cell, or if the classes do not
+# add up to the repair cells.
 
 import collections
 import re
@@ -49,6 +54,7 @@ REPAIR = re.compile(STEP)
 PASS_THROUGH = re.compile(r"(rebuffer|load_slew|fanout|max_cap|max_length|split|wire|clone|input|output|hold)\d+$"
                           r"|scan_enable_tree_\d+_\d+$")
 BUFFER_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+SPARE = re.compile(r"spare_g\d+_[a-z0-9]+_\d+$")
 
 # Units of section 3, by the hierarchy in an instance name
 UNITS = [
@@ -337,6 +343,11 @@ def main():
         sinks, passed = layout.sinks(net)
         if any(layout.is_pass_through(name) and name not in passed for name in members):
             fail(f"the tree of {driver} does not hold its cells")
+        spare = [instance for instance, _ in sinks if instance and SPARE.match(instance)]
+        if driver[0] and SPARE.match(driver[0]):
+            spare.insert(0, driver[0])
+        if spare:
+            fail(f"the repair tree of {members[0]} serves the spare cell {spare[0]}")
         sink_pins = [pin for _, pin in sinks]
         sink_masters = [layout.cells[instance][0] if instance else "port" for instance, _ in sinks]
         macro_pins = [pin for (instance, pin), master in zip(sinks, sink_masters) if master.startswith("RM_IHPSG13")]
@@ -410,6 +421,9 @@ def main():
               f"{max(entry['spans']):>8.0f} {worst} {near:>7} {max(entry['slews']):>7.3f}  {steps}")
     print(f"{'repair cells':<34} {sum(e['trees'] for e in classes.values()):>6} {total_cells:>6} "
           f"{sum(e['area'] for e in classes.values()):>9.0f} {sum(e['wide'] for e in classes.values()):>6}")
+    spares = [name for name in cells if SPARE.match(name)]
+    print(f"{'spare cells, on no repair tree':<34} {'':>6} {len(spares):>6} "
+          f"{sum(areas[cells[name][0]] for name in spares):>9.0f}")
     print()
     print("nets: buffer trees (or remapped gates); >8 ld: cells on nets of more than 8 loads, the kit's")
     print("fan-out limit; loads, span: median over the class's nets of the pins served and of the longest")

@@ -116,7 +116,8 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | `make record` | the sign-off command on both revisions' built layouts with `--record`, which renews `runs/signoff.csv` |
 | `make eco-frozen`, `make eco-frozen-broken` | the ECO's twelve macros and supply wiring against the base's final DEF, and the same comparison failing on a macro moved by one site and on a shortened strap |
 | `make cell-classes`, `make cell-classes-broken` | both revisions' placed cells by origin, and the hold paths that the hold delay cells serve at every corner of both modes, with the cells whose paths meet hold without them everywhere (spare); the test shows the hold report failing on a table cut short and on a missing mode |
-| `make repair-classes` | the base's repair buffers by the net that each serves (reset and scan-enable trees, ports, SRAM pins, each unit's datapath), with count, area, loads, distance, slack and slew; `make repair-classes-broken` shows it failing on figures with a cell left out or a line that cannot be read |
+| `make repair-classes` | the base's repair buffers by the net that each serves (reset and scan-enable trees, ports, SRAM pins, each unit's datapath), with count, area, loads, distance, slack and slew; fails if a repair tree reaches a spare cell; `make repair-classes-broken` shows it failing on figures with a cell left out or a line that cannot be read, and on a layout with a spare input on a repair buffer's net |
+| `make spares`, `make spares-broken` | both revisions' spare cells by type with their area and share of the standard-cell area, the farthest standard cell from a spare gate or flip-flop, and the checks of the groups, their tied inputs, open outputs and clocks, and of the cell count and area bars (`build/lmx/6_final/spares.txt`, `build/lmx_eco/3_final/spares.txt`); the test shows it failing on a layout without one group, with a spare input open, with a spare input on a net of the design, and on a missing DEF |
 | `make slew-growth` | the growth of the slews from placement estimates to an extraction of the final database (by default the sign-off's at the slow corner), from which the flow's transition limit is set |
 | `make clock-power`, `make clock-power-broken` | the clock network's power by part (trunk, leaf buffers, macro tap chains, `aclk` root buffers, clock gates, buffers behind them) and the registers that no clock gate serves, from a sign-off run's power output (`CLOCK_POWER_SIGNOFF`, default `build/signoff/lmx`) and the final layout; fails unless the parts add up to the sign-off's clock and sequential power, and `make clock-power-broken` shows it failing on two broken copies |
 | `make views-gap`, `make views-gap-broken` | the hand-off views' worst slacks against the last sign-off run's, split by cause (the SPEF that each reads, its RC corner, the port budgets' reference registers), timing the hand-off netlist with one input changed at a time; fails on a missing or unread input, and the test shows it failing on five faulty copies |
