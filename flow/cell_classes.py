@@ -3,8 +3,10 @@
 # ============================================================================
 # Usage: cell_classes.py FINAL.def SYNTH.v
 # A cell whose name is an instance of the synthesized netlist is logic from
-# synthesis; the others are named by the step that made them. Exits 1 if a
-# cell fits no class. flow/hold_cells.tcl gives the paths of the hold cells.
+# synthesis; the others are named by the step that made them. The spare
+# cells (flow/spares.py, spare_g<NN>_<type>_<k>) are a class of their own,
+# with their flip-flops and tie cells counted apart. Exits 1 if a cell fits
+# no class. flow/hold_cells.tcl gives the paths of the hold cells.
 
 import collections
 import re
@@ -20,8 +22,10 @@ CLASSES = [
     ("port buffers", r"(input|output)\d+$"),
     ("tie cells", r"tie_(hi|lo)_\d+$"),
     ("antenna diodes", r"ANTENNA_.*"),
+    ("spare cells", r"spare_g\d+_[a-z0-9]+_\d+$"),
 ]
-ORDER = ["logic from synthesis", "  of which scan flip-flops", "  of which clock gates"] + [name for name, _ in CLASSES]
+ORDER = ["logic from synthesis", "  of which scan flip-flops", "  of which clock gates"] + \
+    [name for name, _ in CLASSES] + ["  of which spare flip-flops", "  of which spare tie cells"]
 
 
 def fail(message):
@@ -87,6 +91,10 @@ def main():
             counts["  of which clock gates"] += 1
         elif label == "repair buffers and inverters":
             steps["  " + re.sub(r"\d+$", "", name)] += 1
+        elif label == "spare cells" and master.startswith("sg13g2_dfrbpq"):
+            counts["  of which spare flip-flops"] += 1
+        elif label == "spare cells" and master.startswith("sg13g2_tie"):
+            counts["  of which spare tie cells"] += 1
     if unknown:
         fail(f"{len(unknown)} cells fit no class, first: {', '.join(unknown[:5])}")
 

@@ -25,6 +25,8 @@ MACROS           = {SINGLE_PORT: 10, TWO_PORT: 2}
 CHAINS           = 8
 ACLK_CHAIN       = 7
 SIGNAL_LAYERS    = ("Metal2", "Metal5")
+# Spare flip-flops (flow/spares.py) stay out of the chains
+SPARE            = re.compile(r"spare_g\d+_[a-z0-9]+_\d+$")
 
 # Pin sides: name patterns, edge, and the span along the edge (west to east
 # on north, south to north on east and west) as fractions of the die side
@@ -537,6 +539,9 @@ def check_chains(layout):
             for pin in outputs_of(master):
                 if (name, pin) in net_of:
                     stops += next_stops(layout, net_of[name, pin], loads, net_of, scan_flops)
+        spare = [plain(name) for name in members if SPARE.match(plain(name))]
+        if spare:
+            faults.append("chain %d holds the spare flip-flop %s" % (chain, spare[0]))
         chained.update(members)
         lengths.append(len(members))
         if not ended:
@@ -546,12 +551,14 @@ def check_chains(layout):
         if strangers:
             faults.append("chain %d holds %s not clocked by %s, such as %s"
                           % (chain, count(len(strangers), "flip-flop"), wanted, " ".join(strangers[:3])))
-    left = sorted(plain(name) for name in flops - chained)
+    spares = {name for name in flops - chained if SPARE.match(plain(name))}
+    left = sorted(plain(name) for name in flops - chained - spares)
     if left:
         faults.append("%s on no chain, such as %s" % (count(len(left), "flip-flop"), " ".join(left[:3])))
     if faults:
         return False, "; ".join(faults[:6])
-    return True, "%d chains of %s flip-flops, chain %d on aclk alone" % (CHAINS, "/".join(map(str, lengths)), ACLK_CHAIN)
+    return True, "%d chains of %s flip-flops, chain %d on aclk alone; %s on none" \
+        % (CHAINS, "/".join(map(str, lengths)), ACLK_CHAIN, count(len(spares), "spare flip-flop"))
 
 
 def routing_settings(paths):

@@ -21,6 +21,14 @@
 # pins counts as sequential. The net from a clock port to the first buffer
 # has no driving instance and is in no group.
 #
+# The spare flip-flops (flow/spares.py, spare_g<NN>_dfrbpq_0) count as the
+# sign-off counts them: as registers in its sequential group, and their
+# leaf and branch buffers in its clock group. The report gives them apart:
+# their own power by clock, the clock cells that serve them alone, and
+# their share, by count of clock pins, of the pin switching of the leaf
+# nets that they share with other registers; they are left out of the
+# tables of ungated registers.
+#
 # Exits 1 when a file is missing or unparsed, when the layout and the power
 # table hold different instances, when the cells of the network are not the
 # sign-off's clock group, when the registers are not its sequential group,
@@ -42,6 +50,7 @@ PARTS = [
     ("gated buffers", "buffers behind a clock gate"),
 ]
 TOLERANCE_MW = 1e-6
+SPARE = re.compile(r"spare_g\d+_[a-z0-9]+_\d+$")
 
 
 def fail(message):
@@ -400,22 +409,57 @@ def main():
         errors.append(f"the registers add up to {sequential:.6f} mW, the sign-off's sequential power is "
                       f"{sequential_figure:.6f} mW")
     rows = []
+    spare_registers = {name: row for name, row in registers.items() if SPARE.match(name)}
     for clock in sorted({row["clock"] for row in registers.values()}):
-        for gated in (False, True):
+        for gated in (False, True, None):
             members = [name for name, row in registers.items()
-                       if row["clock"] == clock and (row["gate"] != "-") == gated]
+                       if row["clock"] == clock and (row["gate"] != "-") == gated and name not in spare_registers] \
+                if gated is not None else [name for name, row in spare_registers.items() if row["clock"] == clock]
             if members:
                 mw = sum(power[name]["total"] for name in members)
-                rows.append([clock, "gated" if gated else "ungated", len(members), mw, 100 * mw / sequential_figure,
+                label = "spare" if gated is None else "gated" if gated else "ungated"
+                rows.append([clock, label, len(members), mw, 100 * mw / sequential_figure,
                              mw / len(members) * 1e3])
     write(table(rows, ["clock", "clock gate", "registers", "total mW", "% of seq.", "uW each"],
                 [None, None, "{}", "{:.3f}", "{:.1f}", "{:.2f}"]))
+    write("spare: the spare flip-flops (flow/spares.py), ungated, on the root nets of their clocks")
+    write("")
+
+    # Spare flip-flops and the clock cells that serve them
+    write("Spare flip-flops")
+    write("")
+    spare_below = collections.Counter()
+    direct = collections.Counter()
+    for name, row in spare_registers.items():
+        direct[row["parent"]] += 1
+        node = row["parent"]
+        while node in parent_of:
+            spare_below[node] += 1
+            node = parent_of[node]
+    alone = [row for row in drivers if spare_below[row["instance"]]
+             and spare_below[row["instance"]] == below[row["instance"]]["register"] + below[row["instance"]]["macro"]]
+    alone_names = {row["instance"] for row in alone}
+    shared = [row for row in drivers if direct[row["instance"]] and row["instance"] not in alone_names]
+    alone_mw = sum(power[row["instance"]]["total"] for row in alone)
+    shared_mw = sum(row["pin_switching"] * direct[row["instance"]] / int(row["loads_register"]) for row in shared)
+    own_mw = sum(power[name]["total"] for name in spare_registers)
+    write(f"spare flip-flops: {len(spare_registers)} ("
+          + ", ".join(f"{sum(1 for row in spare_registers.values() if row['clock'] == clock)} on {clock}"
+                      for clock in sorted({row["clock"] for row in spare_registers.values()}))
+          + f"), {own_mw:.3f} mW of their own in the sign-off's sequential group")
+    write(f"clock cells that serve spare flip-flops alone: {len(alone)}, {alone_mw:.3f} mW in the clock group"
+          + examples(sorted(alone_names)))
+    write(f"share of the pin switching of {len(shared)} leaf nets shared with other registers, by count of clock "
+          f"pins: {shared_mw:.3f} mW")
+    write(f"spare flip-flops in all: {own_mw + alone_mw + shared_mw:.3f} mW")
     write("")
 
     # Ungated registers by unit and by register
     units = collections.defaultdict(lambda: collections.Counter())
     names = collections.defaultdict(lambda: collections.Counter())
     for name, row in registers.items():
+        if name in spare_registers:
+            continue
         module, register = unit_of(name, children, "lmx")
         key = "gated" if row["gate"] != "-" else "ungated"
         units[module][key] += 1
@@ -427,7 +471,7 @@ def main():
             names[(module, register, row["clock"])]["bits"] += 1
             names[(module, register, row["clock"])]["mw"] += power[name]["total"]
             names[(module, register, row["clock"])]["changes"] += toggles[name] * periods[row["clock"]] * 1e-9
-    write("Registers that no clock gate serves, by unit (module)")
+    write("Registers that no clock gate serves, by unit (module), spare flip-flops apart")
     write("")
     rows = []
     for module, counts in sorted(units.items(), key=lambda item: -item[1]["ungated_mw"]):

@@ -5,6 +5,9 @@
 # the next scan flip-flop, and on from its Q, until scan_out[k]. Writes the
 # chain lengths as plusargs for the flush bench and fails on a chain that
 # does not reach its output, an inverted link or a scan flip-flop left out.
+# The spare cells (flow/spares.py, spare_g<NN>_<type>_<k>) stay out of the
+# chains: it fails if a chain passes through one, and if a flip-flop is
+# neither a scan flip-flop nor a spare.
 
 import os
 import re
@@ -12,6 +15,8 @@ import sys
 
 CHAINS       = 8
 SCAN_FLOP    = re.compile(r"sg13g2_sdf")
+FLOP         = re.compile(r"sg13g2_s?df")
+SPARE        = re.compile(r"spare_g\d+_[a-z0-9]+_\d+$")
 PASS_CELL    = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER     = re.compile(r"sg13g2_inv")
 INSTANCE     = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
@@ -39,9 +44,10 @@ def read_netlist(path):
     return instances, loads
 
 
-def next_links(net, instances, loads, inverted=False, seen=None):
-    """SCD pins and scan outputs reached from a net, through buffers and inverters."""
+def next_links(net, instances, loads, inverted=False, seen=None, passed=None):
+    """SCD pins and scan outputs reached from a net, through buffers and inverters, which go into passed."""
     seen = set() if seen is None else seen
+    passed = [] if passed is None else passed
     if net in seen:
         return []
     seen.add(net)
@@ -53,9 +59,11 @@ def next_links(net, instances, loads, inverted=False, seen=None):
         if SCAN_FLOP.match(master) and pin == "SCD":
             found.append(("flop", name, inverted))
         elif PASS_CELL.match(master) and "X" in pins:
-            found += next_links(pins["X"], instances, loads, inverted, seen)
+            passed.append(name)
+            found += next_links(pins["X"], instances, loads, inverted, seen, passed)
         elif INVERTER.match(master) and "Y" in pins:
-            found += next_links(pins["Y"], instances, loads, not inverted, seen)
+            passed.append(name)
+            found += next_links(pins["Y"], instances, loads, not inverted, seen, passed)
     return found
 
 
@@ -67,7 +75,11 @@ def trace(instances, loads):
         net = f"scan_in[{k}]"
         chain = []
         while True:
-            links = next_links(net, instances, loads)
+            passed = []
+            links = next_links(net, instances, loads, passed=passed)
+            spares = [name for name in passed if SPARE.match(name)]
+            if spares:
+                faults.append(f"chain {k}: passes through the spare cell {spares[0]}")
             flops = [link for link in links if link[0] == "flop"]
             ports = [link for link in links if link[0] == "port"]
             if any(link[2] for link in links):
@@ -106,7 +118,15 @@ def main():
     left_out = sorted(flops - stitched)
     if left_out:
         faults.append(f"{len(left_out)} scan flip-flops in no chain, such as {left_out[0]}")
-    print(f"scan-chains: {len(stitched)} of {len(flops)} scan flip-flops in {CHAINS} chains")
+    spares_in = sorted(name for name in stitched if SPARE.match(name))
+    if spares_in:
+        faults.append(f"{len(spares_in)} spare cells in a chain, such as {spares_in[0]}")
+    plain = sorted(name for name, (master, _) in instances.items() if FLOP.match(master) and not SCAN_FLOP.match(master))
+    strangers = [name for name in plain if not SPARE.match(name)]
+    if strangers:
+        faults.append(f"{len(strangers)} flip-flops are neither scan flip-flops nor spares, such as {strangers[0]}")
+    print(f"scan-chains: {len(stitched)} of {len(flops)} scan flip-flops in {CHAINS} chains; "
+          f"{len(plain) - len(strangers)} spare flip-flops in none")
     with open(plusargs, "w") as handle:
         for k, chain in chains.items():
             handle.write(f"+length{k}={len(chain)}\n")

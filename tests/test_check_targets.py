@@ -5,6 +5,7 @@
 import os
 import subprocess
 import sys
+import tempfile
 import unittest
 
 ROOT   = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -61,6 +62,22 @@ class BadLayout(unittest.TestCase):
             self.assertIn(words, self.verdicts[name][1], name)
         self.assertIn("upper third of the east edge, such as crd_inc[0]", self.verdicts["pins"][1])
         self.assertIn("such as link_valid", self.verdicts["layers"][1])
+
+
+class SpareInChain(unittest.TestCase):
+    """A flip-flop named as a spare (flow/spares.py) may not sit in a chain."""
+
+    def test_spare_in_chain(self):
+        with open(os.path.join(CASES, "check_targets_bad.def")) as handle:
+            text = handle.read().replace("u_first", "spare_g01_dfrbpq_0")
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "spare_in_chain.def")
+            with open(path, "w") as handle:
+                handle.write(text)
+            result, verdicts = run(path, os.path.join(CASES, "check_targets_bad.tcl"))
+        self.assertEqual(result.returncode, 1)
+        self.assertEqual(verdicts["chains"][0], "FAIL")
+        self.assertIn("chain 0 holds the spare flip-flop spare_g01_dfrbpq_0", verdicts["chains"][1])
 
 
 class MissingInput(unittest.TestCase):

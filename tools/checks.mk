@@ -40,7 +40,14 @@ endef
 # Equivalence against the RTL
 # ----------------------------------------------------------------------------
 # The placed, scan-stitched netlist is the last one of the CI flow; the final
-# netlist has the clock trees and hold buffers on top.
+# netlist has the clock trees and hold buffers on top. Both hold the spare
+# cells (flow/spares.py), which need no setting of their own: their outputs
+# are open, so no output or macro pin that the check compares sees them, and
+# the spare flip-flops are registers that the RTL lacks, which the job's
+# free registers (mode replace) allow where nothing reads them. eqcheck
+# drops no instance for them and counts them among the netlist's stores.
+# On a copy of the final netlist of commit f3820b1 with a spare NAND2's
+# output on a register's data input, eqcheck answered NOT-EQUIVALENT.
 EQUIV_SETTINGS = "LIBS=$(SLOW_LIBS)" "RTL=$(RTL)" TOP=$(DESIGN) PARAMETERS=PREFETCH_DEPTH=$(PREFETCH_DEPTH) \
                  "CLOCKS=$(CHECK_CLOCKS)" HINTS=$(SYNTH_DIR)/stages WALL=$(EQUIV_WALL) THREADS=$(THREADS)
 
@@ -66,7 +73,9 @@ scan-flush:
 	$(call check_run,$(SCAN_DIR)/final,$(call scan_flush,$(FINAL_DIR)/$(DESIGN).v,$(SCAN_DIR)/final))
 
 # The bench's own test: a copy of the final netlist with one flip-flop cut
-# out of chain 3, against the lengths of the intact netlist, must fail
+# out of chain 3, against the lengths of the intact netlist, must fail; and
+# the chain trace must fail on a copy whose chain 3 runs through a spare
+# buffer
 scan-flush-broken:
 	@mkdir -p $(SCAN_DIR)/broken
 	python3 tests/scan_chains.py $(FINAL_DIR)/$(DESIGN).v $(SCAN_DIR)/broken/lengths.txt > $(SCAN_DIR)/broken/trace.log
@@ -74,7 +83,10 @@ scan-flush-broken:
 	! tools/sim_check.sh $(SCAN_DIR)/broken scan_flush_tb scan-flush $(SCAN_DIR)/broken/$(DESIGN).v \
 	    tests/scan_flush_tb.sv -- $$(cat $(SCAN_DIR)/broken/lengths.txt)
 	@grep -q "^scan-flush: both clocks: chain $(firstword $(SCAN_BREAK)): length" $(SCAN_DIR)/broken/sim.log
-	@echo "scan-flush-broken: PASS: the flush test fails on the broken chain"
+	python3 tests/scan_break.py $(FINAL_DIR)/$(DESIGN).v $(SCAN_DIR)/broken/spare.v $(SCAN_BREAK) spare
+	! python3 tests/scan_chains.py $(SCAN_DIR)/broken/spare.v $(SCAN_DIR)/broken/spare_lengths.txt > $(SCAN_DIR)/broken/spare.log
+	@grep "^scan-chains: FAIL: chain $(firstword $(SCAN_BREAK)): passes through the spare cell" $(SCAN_DIR)/broken/spare.log
+	@echo "scan-flush-broken: PASS: the flush test fails on the broken chain, the chain trace on a chain through a spare cell"
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs
