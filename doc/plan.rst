@@ -509,6 +509,13 @@ sequential, and so does every register behind a clock gate. The net from a
 clock port to the first buffer has no driving cell and is in no group
 (about 6 uW for ``clk``).
 
+The spare flip-flops of section 10.7 count as the sign-off counts them: as
+registers in the sequential group, with their leaf and branch buffers in
+the clock group. The report gives their own power by clock, the clock
+buffers that serve them alone and their share of the leaf nets that they
+share with other registers, and leaves them out of the tables of ungated
+registers.
+
 .. table:: Clock power by part in the workload, base, sign-off runs of r10, r11 and r13
 
    ==========================  =========  =========  =========  =========  =========  =========
@@ -668,6 +675,16 @@ reaches every scan enable and every clock gate's test enable through a
 balanced tree of 777 buffers in 4 levels, which the placement stage builds
 and keeps from repair (section 13.2). ``scan_out`` is tied low in the RTL until the chains are
 stitched.
+
+The spare flip-flops (section 10.7) stay out of the chains. They are
+inserted after the stitching, as the plain ``sg13g2_dfrbpq_1``, which has
+no scan input, and their outputs are open. A spare flip-flop in a chain
+would shift a bit that no logic reads, and a metal-only change that takes it
+into use would change that chain's length and order after the tester's
+patterns were written. ``tests/scan_chains.py`` fails if a chain runs
+through a spare cell or a flip-flop is neither a scan flip-flop nor a
+spare, and the floorplan and scan target check (``flow/check_targets.py``)
+fails if a chain holds a spare flip-flop.
 
 10. Floorplan
 =============
@@ -1047,6 +1064,144 @@ in the points listed below.
        arrival, with no lead. The chain's feed and length set the lead of
        0.3 to 0.5 ns (section 7.2).
 
+10.7 Spare cells
+----------------
+
+Both revisions carry groups of spare cells from placement on, so that a
+later functional change can be made in metal only (LMX architecture plan,
+section 10). A group holds the cells listed below, 21 cells and 219.5 um².
+
+.. table:: Cells of a spare group
+
+   ==========  ====================  =====  ==================================================
+   type        master                cells  connections
+   ==========  ====================  =====  ==================================================
+   nand2       ``sg13g2_nand2_1``    2      inputs tied low, output open
+   nor2        ``sg13g2_nor2_1``     2      inputs tied low, output open
+   and2        ``sg13g2_and2_1``     2      inputs tied low, output open
+   or2         ``sg13g2_or2_1``      1      inputs tied low, output open
+   inv         ``sg13g2_inv_1``      2      input tied low, output open
+   buf         ``sg13g2_buf_1``      1      input tied low, output open
+   mux2        ``sg13g2_mux2_1``     1      inputs and select tied low, output open
+   a21oi       ``sg13g2_a21oi_1``    2      inputs tied low, output open
+   o21ai       ``sg13g2_o21ai_1``    1      inputs tied low, output open
+   xor2        ``sg13g2_xor2_1``     1      inputs tied low, output open
+   dfrbpq      ``sg13g2_dfrbpq_1``   1      ``D`` tied low, ``RESET_B`` tied high (inactive,
+                                            not on ``rst_n``), ``Q`` open, ``CLK`` on the root
+                                            net of its clock
+   tielo       ``sg13g2_tielo``      4      the 32 low inputs, at most 8 a cell (the kit's
+                                            fan-out limit)
+   tiehi       ``sg13g2_tiehi``      1      the flip-flop's reset
+   ==========  ====================  =====  ==================================================
+
+Two neighbouring groups hold the gates of a change of about 20 gates, such
+as the one planned for the ``aclk`` register block. The cells are named
+``spare_g<NN>_<type>_<k>`` and their tie nets ``spare_g<NN>_lo_<k>`` and
+``spare_g<NN>_hi_0``, so that scripts find them by name.
+
+The placement stage inserts the groups after the first global placement,
+the scan stitching, the tie sharing and the scan-enable tree, and before the
+port buffers, the repair and the detailed placement, which legalizes them
+(``flow/place.tcl``). ``flow/spares.py`` reads the globally placed layout,
+with the macros found by their LEF class, the rows, the placement regions
+and the units' registers by their instance names, and writes a Tcl file
+into the stage folder that creates, connects and places the groups. The
+stage sets dont_touch on the spare gates and tie cells and on the tie nets,
+which keeps them from repair, buffer removal, hold repair and the recovery
+of hold delay cells; the flip-flops are left free, since a dont_touch
+flip-flop stops the clock tree builder (ODB-0370). A group that lies in a
+placement region joins the region's group. The scan chains are stitched
+before, and no spare flip-flop joins one (section 9).
+
+The groups lie on the grids below.
+
+- Base grid over the core: rows at most 240 um apart, the first and last on
+  the core's south and north edges, the groups of a row twice as far apart
+  as the rows, and every other row set off by half of that; on this core
+  the rows are 224.1 um apart and the groups of a row 439.7 um, so that
+  every point of the core lies within 222 um (Manhattan) of a grid point
+  before the points move off the macros. Of two column phases, the one
+  that needs fewer groups in all is taken.
+- Dense grid over the register file with the AXI4-Lite slave
+  (``u_regs``, ``u_axil``), the scheduler (``u_sched``) and the head
+  (``u_head``), where a later change is most likely: the same form with
+  rows at most 180 um apart (174.3 um, groups 314.1 um apart in a row). A
+  dense point is kept where its tile holds at least 10 registers of one of
+  these units; a base point within 180 um of a kept dense point is dropped.
+- Each point moves to the nearest place where three rows hold the group's
+  footprint (about 20 um wide), clear of the macros; points that come
+  closer than 40 um become one group.
+- A group is added where a standard cell, or a point of the core's edges
+  every 20 um, still lies over 235 um from every group. The edge points
+  stand for the cells that come after the spares: the port buffers, which
+  the ECO revision moves with the Ethernet pins to the upper third of the
+  east edge, where the base has no cell, and repair buffers in the south
+  margin. The 15 um below the 250 um aim leave room for the group's own
+  extent and the moves of legalization.
+
+A spare flip-flop takes ``aclk`` in a tile of the register file's dense grid
+and where at least a third of the 16 flip-flops nearest its group take
+``aclk``, and otherwise the clock of most of them. It is placed beside the
+nearest flip-flop on the root net of its clock (no clock gate between)
+where one lies within 100 um of the group's centre, so that the clock tree
+reaches it from a leaf that it builds anyway, and with the group's gates
+otherwise. In a first build of the groups, on the netlist of commit
+7d1df4b, with every spare flip-flop among its group's gates, 25 of 58
+spare flip-flops had a leaf buffer of their own and the ``clk`` tree drew
+0.53 mW more than in run r13.
+
+``make spares`` reports the spare cells of both revisions' final DEF
+(``flow/spare_report.py``): count and area by type, their share of the
+standard-cell area, the farthest standard cell from a spare gate or
+flip-flop (Manhattan and Euclidean, cell centre to cell centre, tie cells
+not counted as spares), and checks that fail it: the share from 1% to 3%,
+every standard cell within 250 um, every group complete, every spare input
+on a spare tie cell of its level and every tie net serving spare cells
+alone, every spare output open, every spare flip-flop on a clock tree, and
+the release's bars on the other cells (39,200 placed, 668,000 um²) and on
+all cells (680,000 um²). ``make spares-broken`` shows it failing on a copy
+without the group whose removal leaves a cell farthest from the spares, on
+copies with a spare input open or on a net of the design, and on a missing
+DEF. The figures of the build of commit f3820b1 follow; both revisions
+have the same spare cells, and the ECO revision's farthest cell is the
+base's.
+
+.. table:: Spare cells, base, build of commit f3820b1
+
+   ==================================================  ============================
+   figure                                              value
+   ==================================================  ============================
+   groups                                              58: 36 on the base grid, 17
+                                                       on the dense grid (8 register
+                                                       file, 5 head, 4 scheduler), 5
+                                                       added for reach
+   groups whose gates lie in the scheduler's and the   3 and 3
+   head's placement regions
+   spare cells                                         1,218, of which 290 tie cells
+   spare area                                          12,733.5 um², 1.88% of the
+                                                       standard-cell area
+   standard cells, fill apart                          40,335, 678,497 um²
+   cells other than spares                             39,117, 665,763 um²
+   spare flip-flops                                    48 on ``clk``, 10 on ``aclk``;
+                                                       33 beside a flip-flop on their
+                                                       clock's root net
+   farthest standard cell from a spare gate or         221.9 um Manhattan
+   flip-flop                                           (``input6772``, a port buffer
+                                                       on the west edge); 211.0 um
+                                                       Euclidean
+   ==================================================  ============================
+
+The sign-off run of that build gives 41.565 mW in the workload, against
+41.124 mW in run r13. The sequential group rose by 0.430 mW, of which the
+58 spare flip-flops draw 0.393 mW (7.42 uW each on ``clk``, 3.72 uW on
+``aclk``, with their data, reset and output steady); the clock group fell
+by 0.136 mW, to 10.237 mW, with a tree of another placement, in which 33
+clock buffers serve spare flip-flops alone (0.218 mW) and the spare clock
+pins take 0.019 mW of the leaf nets that they share (``make clock-power``);
+the combinational group rose by 0.146 mW. ``make clock-power`` gives the
+spare flip-flops' own power apart from the other registers, and leaves them
+out of the tables of ungated registers.
+
 11. Power grid
 ==============
 
@@ -1310,6 +1465,12 @@ adds none.
 Logic from synthesis lies below the first synthesis (30,379 cells):
 placement removes the 1,179 synthesis buffers and rebuffers the nets for
 the layout, and setup repair removes inverters and remaps gates.
+
+The spare cells of section 10.7 are a class of their own in ``make
+cell-classes``, with their flip-flops and tie cells counted apart; the
+placed cells, fill apart, include them. In the build of commit f3820b1 the
+base holds 1,218 spare cells (58 flip-flops, 290 tie cells) among 40,335
+placed cells, and 39,117 other cells.
 
 Release 1.1 changed four things, each at a measured cause.
 
