@@ -1162,11 +1162,11 @@ the release's bars on the other cells (39,200 placed, 668,000 um²) and on
 all cells (680,000 um²). ``make spares-broken`` shows it failing on a copy
 without the group whose removal leaves a cell farthest from the spares, on
 copies with a spare input open or on a net of the design, and on a missing
-DEF. The figures of the build of commit f3820b1 follow; both revisions
+DEF. The figures of the build of commit f3820b1 (tag study-spares) follow; both revisions
 have the same spare cells, and the ECO revision's farthest cell is the
 base's.
 
-.. table:: Spare cells, base, build of commit f3820b1
+.. table:: Spare cells, base, build of commit f3820b1 (tag study-spares)
 
    ==================================================  ============================
    figure                                              value
@@ -1468,7 +1468,7 @@ the layout, and setup repair removes inverters and remaps gates.
 
 The spare cells of section 10.7 are a class of their own in ``make
 cell-classes``, with their flip-flops and tie cells counted apart; the
-placed cells, fill apart, include them. In the build of commit f3820b1 the
+placed cells, fill apart, include them. In the build of commit f3820b1 (tag study-spares) the
 base holds 1,218 spare cells (58 flip-flops, 290 tie cells) among 40,335
 placed cells, and 39,117 other cells.
 

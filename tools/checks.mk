@@ -46,7 +46,7 @@ endef
 # the spare flip-flops are registers that the RTL lacks, which the job's
 # free registers (mode replace) allow where nothing reads them. eqcheck
 # drops no instance for them and counts them among the netlist's stores.
-# On a copy of the final netlist of commit f3820b1 with a spare NAND2's
+# On a copy of the final netlist of commit f3820b1 (tag study-spares) with a spare NAND2's
 # output on a register's data input, eqcheck answered NOT-EQUIVALENT.
 EQUIV_SETTINGS = "LIBS=$(SLOW_LIBS)" "RTL=$(RTL)" TOP=$(DESIGN) PARAMETERS=PREFETCH_DEPTH=$(PREFETCH_DEPTH) \
                  "CLOCKS=$(CHECK_CLOCKS)" HINTS=$(SYNTH_DIR)/stages WALL=$(EQUIV_WALL) THREADS=$(THREADS)
