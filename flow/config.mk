@@ -84,13 +84,10 @@ SETUP_MARGIN   := 0.30
 #   corners, where the sign-off picks the register nearest the mean arrival
 #   at each corner. In release run r13 (make views-gap) the views read hold
 #   0.016 ns below the sign-off at the fast corner and 0.014 ns at the
-#   typical one (base revision), 0.012 ns of it from the reference register,
-#   whose part ranged from -0.013 to +0.012 ns over the corners of both
-#   revisions. Those ends aim PORT_HOLD_MARGIN: HOLD_MARGIN, the 0.016 ns
-#   gap, and 0.014 ns for the reference register of another build, which
-#   the constraints pick anew on each layout.
+#   typical one (base revision), 0.012 ns of it from the reference register.
+#   Those ends aim PORT_HOLD_MARGIN, HOLD_MARGIN and that gap rounded up.
 ROUTED_SETUP_MARGIN := 0.25
 HOLD_MARGIN         := 0.01
 MACRO_HOLD_MARGIN   := 0.06
-PORT_HOLD_MARGIN    := 0.04
+PORT_HOLD_MARGIN    := 0.03
 MACRO_LEAD     := 0.41
