@@ -56,6 +56,28 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spare flip-flops off the register trees
+# They join a leaf of their clock's ungated tree after it is built (below):
+# built with the tree, 33 of 58 had clock buffers of their own, which drew
+# 0.218 mW in the workload (make clock-power on a build of commit 2e06358).
+# Each keeps the clock port that it was given (flow/spares.py).
+set spare_flops [dict create]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set root [$clock_pin getNet]
+    if {[llength [$root getBTerms]] == 0} {
+        error "cts: [$inst getName] is not on a clock port's net"
+    }
+    dict set spare_flops $inst [$root getName]
+    $clock_pin disconnect
+}
+
 # Register trees
 # Eight sinks a cluster keep the kit's fan-out limit of 8 on every clock net.
 # A skew limit of 0 builds a balanced tree with no skew spent on data paths,
@@ -513,6 +535,49 @@ while {$clk_mean - $aclk_mean > $stage_delay / 2} {
 }
 set delay_cells [get_cells -quiet aclk_delay*]
 detailed_placement
+
+# Spare flip-flops onto the nearest leaf of their clock's ungated tree that
+# has room under the kit's fan-out limit of 8
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set leaf [$clock_pin getNet]
+    if {[dict exists $leaves [$leaf getName]]} {
+        continue
+    }
+    set nets [ungated_nets_above $clock_pin]
+    if {[llength $nets] < 2 || [driver_of $leaf] eq "NULL"} {
+        continue
+    }
+    lassign [[[driver_of $leaf] getInst] getLocation] x y
+    dict set leaves [$leaf getName] [list $leaf [[lindex $nets end] getName] $x $y]
+}
+dict for {inst root} $spare_flops {
+    lassign [$inst getLocation] x y
+    set best ""
+    dict for {name entry} $leaves {
+        lassign $entry leaf leaf_root lx ly
+        if {$leaf_root ne $root || [load_count $leaf] >= 8} {
+            continue
+        }
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf of $root with room for [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $best
+}
+puts "cts: [dict size $spare_flops] spare flip-flops on leaves of their clocks' ungated trees"
 
 # Clock window at the macros
 estimate_parasitics -placement
