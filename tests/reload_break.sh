@@ -16,7 +16,10 @@
 #            refuses every reload that names a stream
 # Each runs +test=reload, +test=credit and +test=sched +first=4 +last=8
 # with +max_failures=200, so that one failed check does not hide the next.
-# A fourth run, short, takes the fixed bench and block unchanged and allows
+#   alias    the fixed bench against a block whose CREDIT_RELOAD decode
+#            ignores address bit 10, so that 0x408 reloads too (+test=reload
+#            alone)
+# A last run, short, takes the fixed bench and block unchanged and allows
 # the random part of +test=reload 4 pairs, too few for its coverage goal.
 # Every run must fail, and the logs must hold each message listed below on
 # a BENCH FAIL line, one for each check that the bad input must trip. Exits
@@ -85,6 +88,9 @@ make_copy base design.json "s/localparam bit RELOAD_CHECK = 1'b0;/localparam bit
     "${runs[@]}" || exit 1
 make_copy blind design_fix1.json "s/hit_reload & |(wr_data\[7:0\] & enable);/hit_reload \& |wr_data[7:0];/" \
     "${runs[@]}" || exit 1
+make_copy alias design_fix1.json \
+    "s/assign hit_reload  = wr_word == ADDR_CREDIT_RELOAD;/assign hit_reload  = {wr_word[9], 1'b0, wr_word[7:0]} == ADDR_CREDIT_RELOAD;/" \
+    "+test=reload +max_failures=200" || exit 1
 make_copy short design_fix1.json "" "+test=reload +reload_pairs=4" || exit 1
 
 expect_fail unfixed \
@@ -122,6 +128,10 @@ expect_fail blind \
     "vid3 after its restart: vid3 sent 0 words, expected 24" \
     "reload at once after the disable of eth: count of eth after a taken reload of 10"
 
+expect_fail alias \
+    "write 408 = 000000fe strobe 1111 answered OKAY, expected SLVERR" \
+    "count of vid1 after writes one address bit away from CREDIT_RELOAD"
+
 expect_fail short \
     "coverage bins not reached in 4 pairs"
 
@@ -129,5 +139,5 @@ if [ $status -ne 0 ]; then
     echo "reload-break: FAIL: a bad input passed a check that it must fail; logs in $out"
     exit 1
 fi
-echo "reload-break: PASS: the reload checks fail on the unfixed, the base and the blind register block," \
-     "and the coverage goal on 4 random pairs"
+echo "reload-break: PASS: the reload checks fail on the unfixed, the base, the blind and the alias" \
+     "register block, and the coverage goal on 4 random pairs"
