@@ -967,7 +967,7 @@ listed below.
                                                      nominal capacitance, as the sign-off's corners
    repair on the extracted   setup 0.25 ns; hold     that repair extracts the nominal process: on
    routed layout             0.01 ns, 0.06 ns at     a build of commit d13a16a with the earlier aims
-                             the macros' pins, 0.04  (setup 0.05 ns, hold 0.03 ns), the worst slow path
+                             the macros' pins, 0.03  (setup 0.05 ns, hold 0.03 ns), the worst slow path
                              ns at the registers     read 0.19 ns lower at maximum RC than nominal,
                              that data input ports   and per hold delay cell's worst path the
                              feed, and only at ends  minimum-RC fast corner read register and port
@@ -977,9 +977,8 @@ listed below.
                                                      paths from one reference register a clock and
                                                      read hold 0.016 ns below the sign-off at the
                                                      fast corner in release run r13 (make
-                                                     views-gap); 0.04 ns is the 0.01 ns aim, that
-                                                     gap, and 0.014 ns for the reference register
-                                                     of another build
+                                                     views-gap); 0.03 ns is the 0.01 ns aim and
+                                                     that gap, rounded up
    recovery of hold delay    cells whose paths keep  every corner of both modes, each at its RC
    cells                     the repair's aims       corner, on the routed layout's extraction
                              without them            (``make recover``)

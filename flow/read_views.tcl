@@ -734,8 +734,13 @@ proc check_annotation {corner spef} {
             if {[llength $pin] != 1} {
                 error "report_parasitic_annotation names $name, which is no pin"
             }
+            # A driver on no net (the open output of a spare cell) has no load
             set net [get_nets -quiet -of_objects $pin]
-            set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+            if {[llength $net] == 0} {
+                set others 0
+            } else {
+                set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+            }
             if {$listing eq "whole" && $others == 0} {
                 incr unloaded
             } else {
@@ -749,8 +754,8 @@ proc check_annotation {corner spef} {
         error "report_parasitic_annotation gave no counts"
     }
     faults "$corner corner: SPEF $spef leaves out a driver with loads" $loaded
-    say "$corner corner: SPEF $spef: $unannotated drivers unannotated, $unloaded of them on nets with no load;\
-         $partial partially unannotated"
+    say "$corner corner: SPEF $spef: $unannotated drivers unannotated, $unloaded of them with no load\
+         (on no net or on a net with no load); $partial partially unannotated"
 }
 
 proc check_timing {} {
