@@ -736,7 +736,7 @@ proc check_annotation {corner spef} {
             }
             # A driver on no net (the open output of a spare cell) has no load
             set net [get_nets -quiet -of_objects $pin]
-            if {[llength $net] == 0} {
+            if {[llength $net] == 0 || $net eq "NULL"} {
                 set others 0
             } else {
                 set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
