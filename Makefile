@@ -351,7 +351,8 @@ define handoff_views
 	cat $(3) > $(1)/func.sdc
 	for mode in func shift; do \
 	    sdc=$(1)/func.sdc; [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
-	    env INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) MODE=$$mode MODE_SDC=$$sdc SPEF=$(1)/$(DESIGN).slow.spef FAST_LIBS= \
+	    env INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) MODE=$$mode MODE_SDC=$$sdc SPEF=$(1)/$(DESIGN).slow.spef \
+	        FAST_SPEF=$(1)/$(DESIGN).fast.spef \
 	        $(RUN_PNR) flow/handoff.tcl > $(1)/handoff_$$mode.log 2>&1 || exit 1; \
 	done
 	$(call corner_models,$(1),$(2))

@@ -3,7 +3,8 @@
 # ============================================================================
 # One session writes one view: the timing model of one corner (only that
 # corner's libraries loaded, so its clock-to-output stays its own), or the
-# constraints of one mode, with the abstract beside the functional mode.
+# constraints of one mode, with the abstract beside the functional mode
+# (the slow and fast corners loaded, for the port budgets' reference).
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
@@ -16,7 +17,17 @@ set_layers
 # The parasitics are read ahead of the constraints: the port budgets name
 # the register nearest the mean clock arrival, and without wires that
 # register was picked on cell delays alone (make views-gap, release run r10).
-read_spef $::env(SPEF)
+# A mode's session reads the slow and the fast corner, each with its SPEF,
+# so that the register is the one nearest the mean at both: picked at the
+# slow corner alone, it moved the input budgets of clk 0.012 ns earlier at
+# the fast corner in release run r13, and the ECO revision's views of a build
+# with spare cells read hold -0.004 ns there.
+if {[info exists ::env(FAST_SPEF)]} {
+    read_spef -corner slow $::env(SPEF)
+    read_spef -corner fast $::env(FAST_SPEF)
+} else {
+    read_spef $::env(SPEF)
+}
 
 if {[info exists ::env(CORNER)]} {
     # Port drivers stay out of the model, which would count them into every arc
