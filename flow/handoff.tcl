@@ -38,6 +38,18 @@ if {[info exists ::env(CORNER)]} {
     read_sdc $::env(MODE_SDC)
     set_propagated_clock [all_clocks]
     write_sdc -digits 4 $out/$design.$::env(MODE).sdc
+    # With two corners loaded the port drivers are written with the slow
+    # library's name, which a session of another corner can't read; the
+    # constraints name the cell alone, as the block's own do
+    set sdc_file $out/$design.$::env(MODE).sdc
+    set file [open $sdc_file r]
+    set text [read $file]
+    close $file
+    set count [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text]
+    set file [open $sdc_file w]
+    puts -nonewline $file $text
+    close $file
+    puts "handoff: $count port drivers written without a library"
     if {$::env(MODE) eq "func"} {
         write_abstract_lef -bloat_occupied_layers $out/$design.lef
     }
