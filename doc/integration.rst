@@ -410,49 +410,53 @@ the sign-off extracts the layout again and reads the constraints at each
 corner. ``make views-gap`` times the hand-off netlist from the views' inputs
 to the sign-off's, one input at a time, and splits the difference by cause;
 its tables are in the run record "Hand-off views of both revisions, read by
-the top level". On the views of release run r13 (commit 7d1df4b), a top
-level that times ``lmx.v`` with ``lmx.func.sdc`` and each corner's SPEF,
-one corner to a session, should expect the worst slacks below.
+the top level". Since release 1.2, ``make handoff-read`` and ``make
+eco-handoff-read`` (and the fixed levels' readings, section 10) fail on any
+negative setup or hold slack at any corner in either mode, so that a top
+level that times the block with its views sees no miss. Two changes close
+hold in the views:
 
-.. table:: Functional mode: worst slack from the views and at the block's sign-off, run r13 (ns)
+- The repair on the extracted layout aims hold 0.03 ns past the uncertainty
+  at the registers that data input ports feed (LMX design specification,
+  section 10.5): the flow's 0.01 ns and the views' 0.016 ns below the
+  sign-off at the fast corner in release run r13, rounded up.
+- The constraints' reference registers, one a clock, are picked with the
+  slow and the fast corner loaded, as the register nearest the mean
+  arrival at both. Picked at the slow corner alone they moved every input
+  budget of ``clk`` 0.012 ns earlier at the fast corner in run r13, and on
+  a development build of release 1.2 the ECO revision's views read -0.004 ns
+  of hold there.
+
+On a build of commit dbb824b, whose layouts release 1.2 keeps, a top level
+that times ``lmx.v`` with ``lmx.func.sdc`` and each corner's SPEF, one
+corner to a session, should expect the worst slacks below (``make
+views-gap``; the release run's own figures are in its run record).
+
+.. table:: Functional mode: worst slack from the views and at the block's sign-off, build of commit dbb824b (ns)
 
    ========  =============  ============  ===========  ===============  ==============
    revision  corner         views setup   views hold   sign-off setup   sign-off hold
    ========  =============  ============  ===========  ===============  ==============
-   base      slow           +0.499        +0.131       +0.564           +0.107
-   base      typical        +2.104        +0.051       +2.109           +0.065
-   base      fast           +2.685        -0.007       +2.678           +0.009
-   ECO       slow           +0.499        +0.131       +0.564           +0.107
-   ECO       typical        +1.651        +0.067       +1.673           +0.065
-   ECO       fast           +2.235        +0.016       +2.255           +0.009
+   base      slow           +0.477        +0.098       +0.532           +0.098
+   base      typical        +2.016        +0.045       +2.037           +0.044
+   base      fast           +2.611        +0.008       +2.623           +0.007
+   ECO       slow           +0.477        +0.098       +0.532           +0.099
+   ECO       typical        +1.609        +0.045       +1.625           +0.044
+   ECO       fast           +2.211        +0.008       +2.223           +0.008
    ========  =============  ============  ===========  ===============  ==============
 
-In scan shift the views give the same hold slacks and +14.399, +16.555 and
-+17.787 ns of setup slack at the slow, typical and fast corners (the
-recovery of ``rst_n``) against the sign-off's +14.432, +16.573 and
-+17.796 ns. With the sign-off's SPEF and constraints the same netlist gives
-the sign-off's figures to 0.000001 ns; the difference has two causes, and
-no other:
-
-- Extraction: the flow's and the sign-off's extraction of the same layout,
-  with the same cut resistances and RC corners, differ by 1.2% in
-  capacitance. -0.024 to +0.065 ns of setup and hold.
-- Reference registers of the port budgets: the views' constraints name one
-  register a clock, picked on the slow corner's wires, the sign-off the
-  register nearest the mean arrival at each corner. -0.013 to +0.012 ns,
-  at the typical and fast corners only.
-
-The base's views therefore read -0.007 ns of hold at the fast corner, on
-the path from ``vid3_tdata[57]`` to its input register (total -0.073 ns
-over the input paths), where the block's sign-off reads +0.009 ns: 0.012 ns
-of it is the earlier reference register of the views' constraints, which
-moves every input budget of ``clk`` 0.012 ns earlier at that corner. The
-block's figure is the sign-off's, +0.009 ns against the budgets at each
-corner's mean clock arrival; a top level that keeps ``lmx.func.sdc``'s
-budgets should expect -0.007 ns at the fast corner. Release
-1.0's views differed from its sign-off by up to 0.154 ns of setup and
-0.062 ns of hold, mostly from the two SPEF files carrying the nominal
-extraction at every corner.
+In scan shift the views give the same hold slacks and +13.756, +16.183 and
++17.532 ns of setup slack at the slow, typical and fast corners (the
+recovery of ``rst_n``) against the sign-off's +13.801, +16.209 and
++17.545 ns. The remaining difference is the flow's and the sign-off's
+extraction of the same layout (up to 0.056 ns of setup at the slow corner,
+0.005 ns of hold) and the reference registers (-0.005 to +0.005 ns). The
+worst hold of the views is now on internal paths, which the views time as
+the sign-off does. In release 1.1 (run r13) the base's views read -0.007 ns
+of hold at the fast corner on the path from ``vid3_tdata[57]``, where its
+sign-off read +0.009 ns; release 1.0's views differed from its sign-off by
+up to 0.154 ns of setup and 0.062 ns of hold, mostly from the two SPEF
+files carrying the nominal extraction at every corner.
 
 9. Revisions
 ============
