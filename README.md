@@ -106,7 +106,7 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 |---|---|
 | `make ci` | the test command: bench, the sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the placed-database check, the early constraint check, equivalence of the placed netlist and the floorplan and scan target check; ends with `N passed, N failed` |
 | `make bench` | the eleven bench runs of `design.json` in Verilator (`tb/run_bench.sh simulator` for the event-driven simulator; `DESIGN=design_fix1.json tb/run_bench.sh` for the fixed levels' function, release 1.2's reload check) |
-| `tests/reload_break.sh` | the bench's own test of release 1.2's reload check: the fixed bench on the register block with the check switched off, the base bench on the block with it switched on, and the fixed bench on a check that ignores `STREAM_ENABLE`, must each fail with every reload check named in the script; so must a reload run allowed too few random pairs for its coverage goal |
+| `tests/reload_break.sh` | the bench's own test of release 1.2's reload check: the fixed bench on the register block with the check switched off, the base bench on the block with it switched on, the fixed bench on a check that ignores `STREAM_ENABLE` and on a `CREDIT_RELOAD` decode that also answers at 0x408, must each fail with every reload check named in the script; so must a reload run allowed too few random pairs for its coverage goal |
 | `make final` | synthesis, floorplan, grid, scan, placement, clock trees, routing, recovery of hold delay cells (`make recover`, `build/lmx/5_recover/report.txt`) and GDS into `build/lmx/` |
 | `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC by mode into `build/handoff/lmx/` |
 | `make eco`, `make eco-handoff` | the ECO revision on the base's routed database, and its hand-off views |
