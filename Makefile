@@ -370,6 +370,15 @@ handoff: $(FINAL_DIR)/$(DESIGN).gds
 bench:
 	tb/run_bench.sh
 
+# The bench on the fixed levels' function (design_fix1.json, with the reload
+# check), and the bench's reload checks failing on the wrong function
+.PHONY: bench-fix reload-broken
+bench-fix:
+	DESIGN=design_fix1.json tb/run_bench.sh
+
+reload-broken:
+	tests/reload_break.sh
+
 model:
 	model/run_models.sh
 

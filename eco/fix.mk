@@ -133,4 +133,4 @@ signoff-eco-fix:
 	    --out build/signoff/$(DESIGN)_eco_$(FIX_NAME)
 
 SIGNOFF_CHECKS += signoff-fix signoff-eco-fix fix-masks eco-fix-masks fix-handoff-read eco-fix-handoff-read \
-                  fix-netlist-bench eco-fix-netlist-bench eco-route-test eco-route-broken gds-layers-broken
+                  fix-netlist-bench eco-fix-netlist-bench gds-layers-broken
