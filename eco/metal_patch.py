@@ -22,8 +22,11 @@
 #         branch   an existing net that gains a pin: its wiring stays, and
 #                  a branch is routed to the new pins from the anchor, the
 #                  instance pin of the net nearest to them that its wiring
-#                  reaches through vias on the ECO layers alone. A net that
-#                  loses and gains is pruned first where it is not rerouted.
+#                  reaches through vias on the ECO layers alone, or the
+#                  net's driver where it is at most ANCHOR_DRIVER_UM further
+#                  (a branch from the driver puts no antenna on the gates).
+#                  A net that loses and gains is pruned first where it is
+#                  not rerouted.
 #       Writes OUT_DIR/unrouted.def (the start DEF with the new connections
 #       and the pruned or removed wiring; every other line as it was),
 #       OUT_DIR/plan.json, OUT_DIR/plan.tcl for the routing session, and
@@ -38,9 +41,14 @@
 #       Compares the final DEF with the start DEF: every line outside the
 #       NETS section is the same but the net count, every net that the plan
 #       does not name is the same text, each touched net has the planned
-#       connections, and every wiring line that was removed or added lies
-#       on the ECO layers. Writes OUT_DIR/verify.txt, and OUT_DIR/checks.txt
-#       for eco/metal_check.tcl: the areas around the changed wiring, the
+#       connections, every wiring line that was removed or added lies on
+#       the ECO layers, no added shape lies over a macro (LEF class BLOCK)
+#       but where it touches a pin of that macro on its own net, and each
+#       touched net's pins are joined by its metal in one piece (wires,
+#       vias and pins that touch on a layer), with no piece of wiring that
+#       reaches no pin, unless the start had the net so.
+#       Writes OUT_DIR/verify.txt, and OUT_DIR/checks.txt for
+#       eco/metal_check.tcl: the areas around the changed wiring, the
 #       touched nets and their pins.
 #
 #   checks OUT_DIR
@@ -74,7 +82,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_def import (Def, EcoError, Geometry, Wire, centre, parse_wire, read_lef, shapes_touch,  # noqa: E402
-                     touches, union_area)
+                     touches, transform, union_area)
 
 NAME = "metal-eco"
 ECO_LAYERS = os.environ.get("ECO_LAYERS", "Metal1-Metal4")
@@ -522,7 +530,7 @@ def prepare(start_path, patch_path, out_dir, lef_paths):
                 def cost(pin):
                     x, y = centre([r for _, r in geometry.pin_shapes(*pin)])
                     return sum(abs(x - tx) + abs(y - ty) for tx, ty in targets)
-                anchor, vias = choose_anchor(geometry, design, kept, originals, cost, allowed, name)
+                anchor, vias = choose_anchor(geometry, design, kept, originals, cost, allowed, name, len(targets))
                 entry["anchor"] = list(anchor)
                 entry["anchor_distance_um"] = round(cost(anchor) / 1000.0, 2)
                 entry["anchor_vias"] = vias
@@ -589,14 +597,25 @@ def prepare(start_path, patch_path, out_dir, lef_paths):
         handle.write("\n".join(report) + "\n")
 
 
-def choose_anchor(geometry, design, kept, originals, cost, allowed, name):
-    """The pin of a net that a new branch starts from: the instance pin
-    nearest to the new pins whose wiring reaches it through vias on the ECO
-    layers alone.
+# A branch from a load pin, whose driver the net reaches only above the
+# branch's layers, puts the branch's whole metal on the gates that it joins
+# while those layers are made (the antenna ratio); from the driver's pin the
+# driver's diffusion takes it. The driver's pin is therefore the anchor
+# where it lies at most this much further from each new pin than the
+# nearest pin that can be an anchor.
+ANCHOR_DRIVER_UM = 100
+
+
+def choose_anchor(geometry, design, kept, originals, cost, allowed, name, targets=1):
+    """The pin of a net that a new branch starts from: of the instance pins
+    whose wiring reaches them through vias on the ECO layers alone, the
+    driver's output if it lies within ANCHOR_DRIVER_UM for each of the
+    targets (new pins) of the nearest, else the nearest to the new pins.
     Those vias stay regular wiring in the routing session, so that the
     router reaches the pin through them; the rest of the net is held.
     Returns the pin and its vias as [via, x, y, line]."""
     wires = [(index, parse_wire(design.lines[index])[0]) for index in kept]
+    eligible = []
     for pin in sorted(originals, key=lambda p: (cost(p), p)):
         if pin[0] == "PIN":
             continue
@@ -606,9 +625,16 @@ def choose_anchor(geometry, design, kept, originals, cost, allowed, name):
         if not touching:
             continue
         if all(wire.kind == "via" and geometry.wire_layers(wire) <= allowed for _, wire in touching):
-            return pin, [[wire.via, wire.points[0][0], wire.points[0][1], wire_body(design.lines[index])]
-                         for index, wire in touching]
-    raise EcoError(f"net {name}: no pin of the net is reached by vias on {ECO_LAYERS} alone to start a branch from")
+            eligible.append((pin, [[wire.via, wire.points[0][0], wire.points[0][1], wire_body(design.lines[index])]
+                                   for index, wire in touching]))
+    if not eligible:
+        raise EcoError(f"net {name}: no pin of the net is reached by vias on {ECO_LAYERS} alone to start a branch "
+                       f"from")
+    nearest = cost(eligible[0][0])
+    for pin, vias in eligible:
+        if geometry.pin_direction(*pin) == "OUTPUT" and cost(pin) <= nearest + ANCHOR_DRIVER_UM * 1000 * targets:
+            return pin, vias
+    return eligible[0]
 
 
 def tcl_word(text):
@@ -697,6 +723,10 @@ def verify(start_path, final_path, out_dir, lef_paths):
     expected_count = len(start.nets) + sum(1 for e in plan["nets"].values() if e["kind"] == "new")
     if len(final.nets) != expected_count:
         faults.append(f"{len(final.nets)} nets, expected {expected_count}")
+    footprints = macro_footprints(tech, final)
+    say(f"{len(footprints)} macro footprints, closed to added wiring", report)
+    start_geometry = Geometry(tech, start)
+    joined = 0
     untouched = 0
     for name, net in start.nets.items():
         if name in plan["nets"]:
@@ -732,10 +762,30 @@ def verify(start_path, final_path, out_dir, lef_paths):
                 continue
             changed.extend(r for _, r in geometry.wire_shapes(wire[0]))
             layers = geometry.wire_layers(wire[0])
+            if sign == "added":
+                for layer, rect, macro in over_macros(geometry, footprints, wire[0], net.connections):
+                    faults.append(f"net {name}: added wiring on {layer} lies over macro {macro} "
+                                  f"({rect[0]} {rect[1]} {rect[2]} {rect[3]}): {text}")
             for layer in layers:
                 layer_count[(sign, layer)] += 1
             if not layers <= allowed:
                 faults.append(f"net {name}: {sign} wiring on {', '.join(sorted(layers - allowed))}: {text}")
+        # Every pin of the net joined by its metal, as a trace of wires, vias
+        # and pins finds it; the start's state where it was not
+        groups, floating = pieces(geometry, final, net)
+        if len(groups) > 1 or floating:
+            text = (f"net {name}: its pins are in {len(groups)} pieces "
+                    f"({'; '.join(' '.join('/'.join(pin) for pin in sorted(group)) for group in groups)}), "
+                    f"{floating} pieces of wiring reach no pin")
+            start_groups, start_floating = ((None, None) if name not in start.nets
+                                            else pieces(start_geometry, start, start.nets[name]))
+            if start_groups is not None and (len(start_groups) > 1 or start_floating):
+                say(f"note: {text}, as at the start ({len(start_groups)} pieces, {start_floating} reach no pin)",
+                    report)
+            else:
+                faults.append(text)
+        else:
+            joined += 1
         # A net routed again over the pins that it keeps can come out as a
         # part of its old wiring: only its removed branch then differs
         if entry["route_pins"] and not net.wire_lines:
@@ -744,6 +794,7 @@ def verify(start_path, final_path, out_dir, lef_paths):
             say(f"note: net {name}, routed again, kept part of its old wiring and gained none", report)
         say(f"{entry['kind']:<14} {name}: {len(net.connections)} pins as planned, "
             f"{sum(removed.values())} wiring lines removed, {sum(new.values())} added", report)
+    say(f"{joined} of {len(plan['nets'])} touched nets have all their pins joined by their metal", report)
     for layer in tech.layers:
         if layer_count[("removed", layer)] or layer_count[("added", layer)]:
             say(f"shapes on {layer}: {layer_count[('removed', layer)]} removed, {layer_count[('added', layer)]} added",
@@ -757,6 +808,65 @@ def verify(start_path, final_path, out_dir, lef_paths):
         fail(f"{len(faults)} faults in {final_path} against {start_path}")
     say(f"PASS: {final_path} differs from {start_path} only in the {len(plan['nets'])} touched nets, "
         f"on {ECO_LAYERS}")
+
+
+def pieces(geometry, design, net):
+    """A net's metal in pieces that touch: the groups of pins that its wiring
+    and the pins' own shapes join, and the number of pieces of wiring that
+    reach no pin"""
+    graph = WireGraph(geometry, design, net)
+    parent = {}
+
+    def root(item):
+        while parent.setdefault(item, item) != item:
+            parent[item] = parent[parent[item]]
+            item = parent[item]
+        return item
+
+    for node in range(len(graph.wires)):
+        root(("node", node))
+        for other in graph.neighbours[node]:
+            parent[root(("node", node))] = root(("node", other))
+    for pin in net.connections:
+        root(("pin", pin))
+        for node in graph.touching(geometry.pin_shapes(*pin)):
+            parent[root(("pin", pin))] = root(("node", node))
+    groups = collections.defaultdict(set)
+    for pin in net.connections:
+        groups[root(("pin", pin))].add(pin)
+    floating = {root(("node", node)) for node in range(len(graph.wires))} - set(groups)
+    return list(groups.values()), len(floating)
+
+
+def macro_footprints(tech, design):
+    """{instance: box} of every placed block (LEF class BLOCK): over a macro
+    only Metal5, above the ECO layers, is free for signals (LMX design
+    specification, section 10.2), so no added wire may lie over one."""
+    boxes = {}
+    for inst, (master, origin, orient) in design.components.items():
+        macro = tech.macros.get(master)
+        if macro is None or not macro.cls.startswith("BLOCK"):
+            continue
+        if origin is None:
+            raise EcoError(f"macro {inst} is not placed")
+        boxes[inst] = transform((0, 0, macro.size[0], macro.size[1]), origin, orient, macro.size)
+    return boxes
+
+
+def over_macros(geometry, footprints, wire, connections):
+    """(layer, rect, macro) of each shape of a wiring statement that overlaps
+    a macro's footprint by more than its edge, but for a shape that touches
+    a pin of that macro on the same net"""
+    found = []
+    for layer, rect in geometry.wire_shapes(wire):
+        for inst, box in footprints.items():
+            if not (rect[0] < box[2] and box[0] < rect[2] and rect[1] < box[3] and box[1] < rect[3]):
+                continue
+            own = [shape for other, pin in connections if other == inst for shape in geometry.pin_shapes(other, pin)]
+            if shapes_touch([(layer, rect)], own):
+                continue
+            found.append((layer, rect, inst))
+    return found
 
 
 def write_checks(path, changed, plan):

@@ -41,7 +41,8 @@ ECO_LEFS          = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 # Seconds since the time in file $(1), in a recipe
 elapsed = $$(echo "$$(date +%s.%N) - $$(cat $(1))" | bc | xargs printf '%.1f')
 
-.PHONY: eco-route eco-route-test eco-route-signoff eco-route-broken gds-layers gds-layers-broken
+.PHONY: eco-route eco-route-test eco-route-signoff eco-route-broken eco-route-checks-broken gds-layers \
+        gds-layers-broken
 
 # The flow's DEF-to-GDS step: $(1) DEF, $(2) GDS; the technology file is
 # written beside the DEF
@@ -203,3 +204,40 @@ eco-route-broken:
 	    ECO_ROUTE_DIR=$(ECO_BROKEN_DIR)/shut > $(ECO_BROKEN_DIR)/shut.log 2>&1
 	@grep -E "DRT-0073|^metal-route: FAIL" $(ECO_BROKEN_DIR)/shut.log
 	@echo "eco-route-broken: PASS: the stage stops on a Metal5 branch, an untouched net moved, a pin missing, a short and a spare input shut in"
+
+# The checks that the reload check's route brought, on the output of a
+# finished make eco-route (ECO_CHECKED_DIR, started from ECO_CHECKED_START):
+#   - verify, on a copy of its DEF in which a touched net has a Metal4 wire
+#     across a macro, and on one in which the first net that gained a
+#     branch has lost its anchor vias (its old wiring no longer reaches the
+#     anchor pin: its pins are in two pieces);
+#   - the routing session's guide check, with the held wiring of the nets
+#     that gain a branch made special before global routing
+#     (ECO_ROUTE_FAULT), as the stage did at first.
+ECO_CHECKED_DIR   ?= $(ECO_TEST_DIR)/patched
+ECO_CHECKED_START ?= $(ECO_TEST_DIR)/tied/$(DESIGN).def
+ECO_CHECKS_BROKEN_DIR := build/eco_route_checks_broken
+
+eco-route-checks-broken:
+	@test -s $(ECO_CHECKED_DIR)/$(DESIGN).def -a -s $(ECO_CHECKED_DIR)/plan.json || \
+	    { echo "eco-route-checks-broken: FAIL: no finished make eco-route in $(ECO_CHECKED_DIR)"; exit 1; }
+	@rm -rf $(ECO_CHECKS_BROKEN_DIR); mkdir -p $(ECO_CHECKS_BROKEN_DIR)/macro $(ECO_CHECKS_BROKEN_DIR)/open \
+	    $(ECO_CHECKS_BROKEN_DIR)/guides
+	@for change in macro open; do \
+	    python3 tests/eco_route_break.py $$change $(ECO_CHECKED_DIR)/$(DESIGN).def $(ECO_CHECKS_BROKEN_DIR)/$$change.def \
+	        $(ECO_CHECKED_DIR)/plan.json $(ECO_LEFS) || exit 1; \
+	    cp $(ECO_CHECKED_DIR)/plan.json $(ECO_CHECKS_BROKEN_DIR)/$$change/; \
+	    if ECO_LAYERS=$(ECO_LAYERS) python3 eco/metal_patch.py verify $(ECO_CHECKED_START) \
+	            $(ECO_CHECKS_BROKEN_DIR)/$$change.def $(ECO_CHECKS_BROKEN_DIR)/$$change $(ECO_LEFS) \
+	            > $(ECO_CHECKS_BROKEN_DIR)/$$change.log 2>&1; then \
+	        echo "eco-route-checks-broken: FAIL: verify passes a copy with a $$change fault"; exit 1; \
+	    fi; \
+	done
+	@grep "^metal-eco: fault: net .*: added wiring on Metal4 lies over macro" $(ECO_CHECKS_BROKEN_DIR)/macro.log
+	@grep "^metal-eco: fault: net .*: its pins are in 2 pieces" $(ECO_CHECKS_BROKEN_DIR)/open.log
+	@cp $(ECO_CHECKED_DIR)/unrouted.def $(ECO_CHECKED_DIR)/plan.tcl $(ECO_CHECKS_BROKEN_DIR)/guides/
+	! ECO_DIR=$(ECO_CHECKS_BROKEN_DIR)/guides ECO_ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) ECO_ROUTE_FAULT=hold_before_global_route \
+	    $(RUN_PNR) eco/metal_route.tcl > $(ECO_CHECKS_BROKEN_DIR)/guides.log 2>&1
+	@grep "^metal-route: FAIL: global routing gave no guides to" $(ECO_CHECKS_BROKEN_DIR)/guides.log
+	@echo "eco-route-checks-broken: PASS: verify fails on a wire across a macro and on an anchor cut off," \
+	    "the session on nets without guides"

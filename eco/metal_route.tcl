@@ -13,13 +13,33 @@
 #     session, so that the new branch joins the anchor and is checked
 #     against the held wiring as the same net;
 #   - the supply nets are special already.
-# The routed nets get global and detailed routing on ECO_ROUTE_LAYERS. The
-# session fails on any violation left by the router, and on a routed net
-# left with a pin it did not reach. It then drops the held special wires
-# and writes the DEF, from which metal_patch.py splice takes the new wiring
-# of the routed nets.
+# The routed nets get global and detailed routing on ECO_ROUTE_LAYERS.
+# Global routing leaves out every net that has special wires of its own,
+# and the detailed router then routes such a net without guides, straight
+# across whatever lies between its pins (a single-port SRAM, on Metal4, in
+# the first route of the reload check's patch). So a net that gains a
+# branch carries only its anchor vias while global routing runs, and its
+# held wiring is made special after it; the session fails if a routed net
+# has no guides. The guides keep off the macros, whose footprints the
+# global router counts as blocked on these layers; eco/metal_patch.py
+# verify fails on any new wire over a macro.
+# The router may also rip up the anchor vias and reach the anchor pin by a
+# via of its own, which cuts the held wiring off the pin in the patched DEF
+# (the minimum area violation on Metal2 of the first route was the held
+# pad left without its via, and the net was open). An anchor via that the
+# router dropped is put back after the route and judged with the new
+# wiring, unless the router's own via stands on its place; verify then
+# finds the net's pins joined by its metal, or fails.
+# The session fails on any violation left by the router (but for those that
+# it reported at an anchor via put back, where the checks of the areas,
+# run after it, judge the place again), on a violation of the new wiring
+# in the areas around the routed nets' pins, and on a routed net left with
+# a pin it did not reach.
+# It then drops the held special wires and writes the DEF, from which
+# metal_patch.py splice takes the new wiring of the routed nets.
 # Environment: ECO_DIR (plan.tcl, unrouted.def; the outputs go there too),
-# TECH_LEF, CELL_LEF, MACRO_LEFS, ECO_ROUTE_LAYERS (e.g. Metal2-Metal4).
+# TECH_LEF, CELL_LEF, MACRO_LEFS, ECO_ROUTE_LAYERS (e.g. Metal2-Metal4);
+# ECO_ROUTE_FAULT for the stage's own test alone (see below).
 
 proc eco_fail {message} {
     puts "metal-route: FAIL: $message"
@@ -37,18 +57,21 @@ source $dir/plan.tcl
 set block [ord::get_db_block]
 lassign [split $::env(ECO_ROUTE_LAYERS) -] bottom_layer top_layer
 
-# Special wires with the shapes of a net's regular wiring; the wiring itself
-# is removed, but for the vias of the list {{VIA X Y} ...}, which stay
-# regular wiring. Returns the number of shapes held.
-proc hold_wiring {net {keep {}}} {
+# The shapes of a net's regular wiring, from the database's own shape
+# iterator, as {via VIA X Y} and {box LAYER X0 Y0 X1 Y1} in database units.
+# The wiring is removed, but for the vias of the list keep ({VIA X Y} ...),
+# which stay regular wiring.
+proc take_wiring {net {keep {}}} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return 0
+        if {[llength $keep] > 0} {
+            eco_fail "net [$net getName]: no wiring, but [llength $keep] anchor vias"
+        }
+        return [list]
     }
-    set swire [odb::dbSWire_create $net ROUTED]
     set itr [odb::dbWireShapeItr]
     set shape [odb::dbShape]
-    set count 0
+    set shapes [list]
     set regular [list]
     $itr begin $wire
     while {[$itr next $shape]} {
@@ -62,12 +85,11 @@ proc hold_wiring {net {keep {}}} {
                 lappend regular [list $via $x $y]
                 continue
             }
-            odb::dbSBox_create $swire $via $x $y NONE
+            lappend shapes [list via $via $x $y]
         } else {
             set box [$shape getBox]
-            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            lappend shapes [list box [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
-        incr count
     }
     odb::dbWire_destroy $wire
     if {[llength $regular] != [llength $keep]} {
@@ -85,7 +107,26 @@ proc hold_wiring {net {keep {}}} {
         }
         $encoder end
     }
-    return $count
+    return $shapes
+}
+
+# Special wires of a net with the shapes that take_wiring gave; returns
+# their number
+proc hold_shapes {net shapes} {
+    if {[llength $shapes] == 0} {
+        return 0
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $shapes {
+        if {[lindex $item 0] eq "via"} {
+            lassign $item - via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            lassign $item - layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+        }
+    }
+    return [llength $shapes]
 }
 
 # ----------------------------------------------------------------------------
@@ -104,17 +145,30 @@ foreach net [$block getNets] {
         lappend routed $net
         continue
     }
-    incr held_shapes [hold_wiring $net]
+    incr held_shapes [hold_shapes $net [take_wiring $net]]
     $net setSpecial
     lappend held $net
     incr held_nets
 }
 puts "metal-route: held $held_nets nets with $held_shapes shapes as special wiring"
+foreach name [dict keys $::eco_plan] {
+    if {[llength [dict get $::eco_plan $name route_pins]] == 0} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        eco_fail "net $name of the plan is not in unrouted.def"
+    }
+    if {[lsearch -exact $routed $net] < 0} {
+        eco_fail "net $name of the plan is special in unrouted.def, and this session routes signal nets alone"
+    }
+}
 
 # Routed nets: held wiring of their own, and only the pins to join
 set routed_names [list]
 set detached 0
 set detached_boxes [list]
+set pending [dict create]
 
 # The box of an instance pin or a port, in database units
 proc term_box {term} {
@@ -145,7 +199,9 @@ foreach net $routed {
         }
     }
     if {[dict get $entry held]} {
-        set shapes [hold_wiring $net [dict get $entry anchor_vias]]
+        # held after global routing, which leaves out nets with special wires
+        dict set pending $name [take_wiring $net [dict get $entry anchor_vias]]
+        set shapes [llength [dict get $pending $name]]
         foreach iterm [$net getITerms] {
             set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             if {![dict exists $keep $key]} {
@@ -173,6 +229,41 @@ if {[llength $routed] == 0} {
     eco_fail "the plan has no net to route"
 }
 puts "metal-route: [llength $routed] nets to route; $detached pins of nets that gain a branch left out of this session"
+
+# ----------------------------------------------------------------------------
+# Global route, while the nets that gain a branch carry their anchor vias
+# alone; then their wiring is held as special wires
+# ----------------------------------------------------------------------------
+# ECO_ROUTE_FAULT=hold_before_global_route holds that wiring before global
+# routing, as the stage did at first; make eco-route-checks-broken uses it to
+# see the guide check fail
+set fault [expr {[info exists ::env(ECO_ROUTE_FAULT)] ? $::env(ECO_ROUTE_FAULT) : ""}]
+if {$fault ni {"" hold_before_global_route}} {
+    eco_fail "unknown ECO_ROUTE_FAULT $fault"
+}
+if {$fault eq "hold_before_global_route"} {
+    puts "metal-route: ECO_ROUTE_FAULT: the held wiring of nets that gain a branch is made special before global routing"
+    dict for {name shapes} $pending {
+        hold_shapes [$block findNet $name] $shapes
+    }
+    set pending [dict create]
+}
+set_routing_layers -signal $::env(ECO_ROUTE_LAYERS) -clock $::env(ECO_ROUTE_LAYERS)
+set_net_routing -layers $::env(ECO_ROUTE_LAYERS) [get_nets $routed_names]
+global_route -guide_file $dir/route.guide -verbose
+set unguided [list]
+foreach net $routed {
+    if {[llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided] > 0} {
+    eco_fail "global routing gave no guides to [llength $unguided] routed nets: [lrange $unguided 0 9]"
+}
+puts "metal-route: global routing gave guides to all [llength $routed] routed nets"
+dict for {name shapes} $pending {
+    hold_shapes [$block findNet $name] $shapes
+}
 
 # ----------------------------------------------------------------------------
 # Route, and check
@@ -242,66 +333,183 @@ dict for {area box} $areas {
 }
 puts "metal-route: [dict size $before] violations in the checked areas before routing"
 
-# The macros' footprints are closed to the new wires on the ECO's layers.
-# Over a macro only Metal5 carries signals (LMX design specification,
-# section 10.3), and Metal5 stays as it is; without these obstructions of
-# this session alone the global route sent wires across a single-port
-# SRAM on Metal4, where the router then left shorts with the macro's own
-# Metal4 supply and obstruction shapes. They go again after the route, so
-# that the checks see the layout as the DEF gives it.
-set tech [[ord::get_db_block] getDataBase]
-set tech [$tech getTech]
-lassign [split $::env(ECO_ROUTE_LAYERS) -] first_layer last_layer
-set closing 0
-set closed [list]
-set on 0
-foreach layer [$tech getLayers] {
-    if {[$layer getName] eq $first_layer} {
-        set on 1
-    }
-    if {$on && [$layer getType] eq "ROUTING"} {
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[[$inst getMaster] getType] ne "BLOCK"} {
-                continue
-            }
-            set box [$inst getBBox]
-            lappend closed [odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] [$box yMin] \
-                                [$box xMax] [$box yMax]]
-            incr closing
-        }
-    }
-    if {[$layer getName] eq $last_layer} {
-        set on 0
-    }
-}
-puts "metal-route: $closing macro footprints closed on $::env(ECO_ROUTE_LAYERS) for the new wires"
-
-set_routing_layers -signal $::env(ECO_ROUTE_LAYERS) -clock $::env(ECO_ROUTE_LAYERS)
-set_net_routing -layers $::env(ECO_ROUTE_LAYERS) [get_nets $routed_names]
-global_route -guide_file $dir/route.guide -verbose
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $dir/route_drc.rpt -no_timing -verbose 1
-foreach obstruction $closed {
-    odb::dbObstruction_destroy $obstruction
+
+# Opens, dead ends and rings in the routed nets' wiring as the router left
+# it (the held wiring is special here, so an anchor via put back below
+# would read as a dead end; eco/metal_patch.py verify judges its joint)
+set opens [check_wiring]
+puts "metal-route: check_wiring: $opens faults in the routed nets"
+
+# ----------------------------------------------------------------------------
+# Anchor vias that the router dropped
+# ----------------------------------------------------------------------------
+# The router may rip up the anchor vias, which are regular wiring here, and
+# reach the anchor pin by a via of its own; the held wiring would then lose
+# its joint to the pin. A dropped anchor via is put back in the net's
+# wiring, and judged below with the new wiring, unless a cut of the net's
+# new wiring lies within the cut layer's spacing of its cut: that via then
+# takes the anchor via's place, and its pads overlap the held wiring's
+# (eco/metal_patch.py verify finds the net's pins joined by its metal, or
+# fails).
+proc box_touches {a b} {
+    expr {[lindex $a 0] <= [lindex $b 2] && [lindex $b 0] <= [lindex $a 2] &&
+          [lindex $a 1] <= [lindex $b 3] && [lindex $b 1] <= [lindex $a 3]}
+}
+
+# The shapes of a via placed at (x, y): {LAYER {X0 Y0 X1 Y1} TYPE} each
+proc via_shapes {via x y} {
+    set shapes [list]
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} {
+            continue
+        }
+        lappend shapes [list [$layer getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                                   [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] \
+                            [$layer getType]]
+    }
+    return $shapes
+}
+
+set restored [list]
+set replaced 0
+foreach net $routed {
+    set name [$net getName]
+    set entry [dict get $::eco_plan $name]
+    if {![dict get $entry held] || [llength [dict get $entry anchor_vias]] == 0} {
+        continue
+    }
+    set present [dict create]
+    set cuts [list]
+    if {[$net getWire] ne "NULL"} {
+        set itr [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $itr begin [$net getWire]
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                dict set present [list [$via getName] $x $y] 1
+                foreach via_shape [via_shapes $via $x $y] {
+                    if {[lindex $via_shape 2] eq "CUT"} {
+                        lappend cuts $via_shape
+                    }
+                }
+            }
+        }
+    }
+    set missing [list]
+    foreach item [dict get $entry anchor_vias] {
+        if {[dict exists $present $item]} {
+            continue
+        }
+        lassign $item via_name x y
+        set via [[[ord::get_db] getTech] findVia $via_name]
+        if {$via eq "NULL"} {
+            eco_fail "net $name: anchor via $via_name is no via of the technology"
+        }
+        set taken_by ""
+        foreach anchor_shape [via_shapes $via $x $y] {
+            lassign $anchor_shape layer box type
+            if {$type ne "CUT"} {
+                continue
+            }
+            set space [[[[ord::get_db] getTech] findLayer $layer] getSpacing]
+            set grown [list [expr {[lindex $box 0] - $space}] [expr {[lindex $box 1] - $space}] \
+                           [expr {[lindex $box 2] + $space}] [expr {[lindex $box 3] + $space}]]
+            foreach cut $cuts {
+                if {[lindex $cut 0] eq $layer && [box_touches $grown [lindex $cut 1]]} {
+                    set taken_by [lindex $cut 1]
+                }
+            }
+        }
+        if {$taken_by ne ""} {
+            puts "metal-route: $name: the router dropped the anchor via $via_name at ($x $y) for a via of its own\
+                  with a cut at ($taken_by); that via takes its place"
+            incr replaced
+            continue
+        }
+        lappend missing [list $via $x $y]
+    }
+    if {[llength $missing] == 0} {
+        continue
+    }
+    set encoder [odb::dbWireEncoder]
+    if {[$net getWire] eq "NULL"} {
+        $encoder begin [odb::dbWire_create $net]
+    } else {
+        $encoder append [$net getWire]
+    }
+    foreach item $missing {
+        lassign $item via x y
+        $encoder newPath [$via getBottomLayer] ROUTED
+        $encoder addPoint $x $y
+        $encoder addTechVia $via
+        foreach shape [via_shapes $via $x $y] {
+            lassign $shape layer box type
+            if {$type ne "ROUTING"} {
+                continue
+            }
+            if {![box_touches $box [dict get $areas $name]]} {
+                eco_fail "net $name: restored anchor via [$via getName] at ($x $y) lies outside the checked area of the net"
+            }
+            lappend restored [list $name $layer $box]
+        }
+        puts "metal-route: $name: the router dropped the anchor via [$via getName] at ($x $y); it is put back"
+    }
+    $encoder end
+}
+puts "metal-route: [llength [lsort -unique [lmap item $restored {lindex $item 0}]]] nets with anchor vias put back\
+      after the route, $replaced anchor vias in whose place the router put a via of its own"
+
+# A violation of the report, "TYPE: (X0, Y0) - (X1, Y1) on Layer LAYER", at
+# a restored anchor via: the router reported it without the via
+proc at_restored {item restored} {
+    if {![regexp {^[^:]+: \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $item \
+              -> x0 y0 x1 y1 layer]} {
+        eco_fail "violation not understood: $item"
+    }
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}]
+    foreach entry $restored {
+        lassign $entry name via_layer shape
+        if {$via_layer eq $layer && [box_touches $box $shape]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # The router's violations: those that were there before it ran are pairs of
-# held shapes and left-out pins of this session; any other is its own
+# held shapes and left-out pins of this session; those at a restored anchor
+# via were found without it, and the area checks below judge the place
+# again; any other is its own
 set faults 0
 set session 0
+set again 0
 set own [list]
 foreach item [report_violations $dir/route_drc.rpt] {
     if {[dict exists $before $item]} {
         incr session
+    } elseif {[at_restored $item $restored]} {
+        puts "metal-route: router violation at a restored anchor via, judged again below: $item"
+        incr again
     } else {
         lappend own $item
     }
 }
-puts "metal-route: the router reports [expr {$session + [llength $own]}] violations: [llength $own] of its own wiring, $session that the session's held wiring and left-out pins made before it ran"
+puts "metal-route: the router reports [expr {$session + $again + [llength $own]}] violations: [llength $own] of its own wiring, $again at restored anchor vias, $session that the session's held wiring and left-out pins made before it ran"
 foreach item $own {
     puts "metal-route: router violation: $item"
 }
 if {[llength $own] > 0} {
+    incr faults
+}
+if {$opens > 0} {
     incr faults
 }
 
@@ -329,11 +537,6 @@ foreach net $routed {
         continue
     }
     puts "metal-route: [$net getName]: [format %.1f [expr {[[$net getWire] getLength] / 1000.0}]] um of new wiring"
-}
-set opens [check_wiring]
-puts "metal-route: check_wiring: $opens faults in the routed nets"
-if {$opens > 0} {
-    incr faults
 }
 if {$faults > 0} {
     eco_fail "$faults checks of the routed wiring failed (reports in $dir/drc and $dir/route_drc.rpt)"

@@ -14,15 +14,27 @@
 #                             covers the pin with a Metal2 patch of the
 #                             first net of the DEF that has wiring, so that
 #                             no via can reach the pin
+#   macro      PLAN.json LEF...
+#                             gives the first touched net of the plan a
+#                             Metal4 wire across the first macro of the DEF
+#                             (LEF class BLOCK), from 1 um inside its lower
+#                             edge to 1 um inside its upper edge
+#   open       PLAN.json LEF...
+#                             takes the anchor vias off the first net of the
+#                             plan that gained a branch and that they cut
+#                             in two, so that its old wiring no longer
+#                             reaches its anchor pin
 # Writes OUT.def; every other line is copied as it is.
 
+import copy
 import json
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
-from eco_def import Def, Geometry, parse_wire, read_lef  # noqa: E402
+from eco_def import Def, Geometry, parse_wire, read_lef, transform  # noqa: E402
+from metal_patch import pieces  # noqa: E402
 
 NAME = "eco-route-break"
 
@@ -118,6 +130,54 @@ def main(argv):
                 write(lines, target)
                 return
         fail("no net with wiring")
+    if mode == "macro":
+        plan = json.load(open(argv[4]))
+        tech = read_lef(argv[5:])
+        victim = design.nets[sorted(plan["nets"])[0]]
+        for inst, (master, origin, orient) in design.components.items():
+            macro = tech.macros.get(master)
+            if macro is None or not macro.cls.startswith("BLOCK"):
+                continue
+            box = transform((0, 0, macro.size[0], macro.size[1]), origin, orient, macro.size)
+            x = (box[0] + box[2]) // 2 // 480 * 480
+            wire = f"      NEW Metal4 ( {x} {box[1] + 1000} ) ( * {box[3] - 1000} ) ;"
+            last = victim.last
+            lines[last] = lines[last].rstrip(" ;")
+            lines.insert(last + 1, wire)
+            print(f"{NAME}: net {victim.name} gets a Metal4 wire across macro {inst}: {wire.strip()}")
+            write(lines, target)
+            return
+        fail("no macro in the DEF")
+    if mode == "open":
+        plan = json.load(open(argv[4]))
+        geometry = Geometry(read_lef(argv[5:]), design)
+        for name, entry in sorted(plan["nets"].items()):
+            if not entry.get("anchor_vias"):
+                continue
+            net = design.nets[name]
+            bodies = {via[3] for via in entry["anchor_vias"]}
+            removed = []
+            for index in net.wire_lines:
+                text = lines[index].strip().rstrip(";").strip()
+                for opener in ("+ ROUTED ", "NEW "):
+                    if text.startswith(opener) and text[len(opener):] in bodies:
+                        removed.append(index)
+            if len(removed) != len(bodies) or net.wire_lines[0] in removed:
+                continue
+            cut = copy.copy(net)
+            cut.wire_lines = [index for index in net.wire_lines if index not in removed]
+            groups, _ = pieces(geometry, design, cut)
+            if len(groups) < 2:
+                continue
+            for index in sorted(removed, reverse=True):
+                print(f"{NAME}: net {name}: {lines[index].strip()} taken off")
+                del lines[index]
+            last = net.last - len(removed)
+            if not lines[last].rstrip().endswith(";"):
+                lines[last] = lines[last].rstrip() + " ;"
+            write(lines, target)
+            return
+        fail("no net of the plan that gained a branch is cut in two without its anchor vias")
     fail(f"unknown mode {mode}")
 
 
