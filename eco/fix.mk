@@ -7,7 +7,9 @@
 #   1_synth   the fixed RTL (LMX_RELOAD_CHECK set), synthesized as the base;
 #             the equivalence check of both fixed levels compares with it
 #   1_patch   the patch of each revision: eco/fix1_patch.py maps the check's
-#             gates onto the nearest spare cells of the revision's final DEF
+#             gates onto the spare cells of the revision's final DEF, by
+#             route length around the macros; tests/fix1_function.py proves
+#             it equal to the check's formula (function.txt)
 #   2_final   the patch routed on Metal1 to Metal4 alone, every other wire
 #             kept; DEF, GDS, netlist, database and parasitics
 # Included at the end of the Makefile, behind eco/eco.mk.
@@ -21,7 +23,7 @@ FIX_ECO_BUILD     := build/$(DESIGN)_eco_$(FIX_NAME)
 FIX_BASE_START    := $(FINAL_DIR)
 FIX_ECO_START     := $(ECO_FINAL_DIR)
 
-.PHONY: fix-synth fix eco-fix fix-handoff eco-fix-handoff fix-handoff-read eco-fix-handoff-read fix-masks \
+.PHONY: fix-synth fix eco-fix fix-patch-function fix-patch-function-broken fix-handoff eco-fix-handoff fix-handoff-read eco-fix-handoff-read fix-masks \
         eco-fix-masks fix-netlist-bench eco-fix-netlist-bench signoff-fix signoff-eco-fix
 
 # ----------------------------------------------------------------------------
@@ -37,15 +39,48 @@ fix-synth:
 # $(1) fixed level's build folder, $(2) the revision's final folder
 define fix_patch
 $(1)/1_patch/inputs.md5: $(2)/$(DESIGN).def FORCE
-	$$(call stamp,$(2)/$(DESIGN).def eco/fix1_patch.py eco/eco_def.py,$(ECO_LEFS))
+	$$(call stamp,$(2)/$(DESIGN).def eco/fix1_patch.py eco/eco_def.py tests/fix1_function.py,$(ECO_LEFS))
 
 $(1)/1_patch/patch.json: $(1)/1_patch/inputs.md5
-	python3 eco/fix1_patch.py $(2)/$(DESIGN).def $$@ $(1)/1_patch/mapping.txt $(ECO_LEFS)
+	python3 eco/fix1_patch.py $(2)/$(DESIGN).def $(1)/1_patch/patch.new.json $(1)/1_patch/mapping.txt $(ECO_LEFS)
 	@cat $(1)/1_patch/mapping.txt
+	$$(call fix_function,$(2)/$(DESIGN).def,$(1)/1_patch/patch.new.json) > $(1)/1_patch/function.txt 2>&1 || \
+	    { cat $(1)/1_patch/function.txt; exit 1; }
+	@cat $(1)/1_patch/function.txt
+	@mv $(1)/1_patch/patch.new.json $$@
 endef
+
+# The patch proved equal to the reload check's formula over every value of
+# its 20 signals, with the cells' functions from the typical Liberty
+# (tests/fix1_function.py); each patch is proved as it is made
+FIX_CELL_LIB = $(firstword $(TYP_LIBS))
+fix_function = python3 tests/fix1_function.py $(1) $(2) $(FIX_CELL_LIB)
 
 $(eval $(call fix_patch,$(FIX_BASE_BUILD),$(FIX_BASE_START)))
 $(eval $(call fix_patch,$(FIX_ECO_BUILD),$(FIX_ECO_START)))
+
+# The proof on a given patch (default: the base's), and its own test: it
+# must fail on a copy of the patch with two signals exchanged between two
+# gates and on one with a spare input left on its tie net
+FIX_FUNCTION_DEF   ?= $(FIX_BASE_START)/$(DESIGN).def
+FIX_FUNCTION_PATCH ?= $(FIX_BASE_BUILD)/1_patch/patch.json
+FIX_FUNCTION_BROKEN_DIR := build/fix_function_broken
+
+fix-patch-function:
+	$(call fix_function,$(FIX_FUNCTION_DEF),$(FIX_FUNCTION_PATCH))
+
+fix-patch-function-broken:
+	@test -s $(FIX_FUNCTION_PATCH) || { echo "fix-patch-function-broken: FAIL: no $(FIX_FUNCTION_PATCH)"; exit 1; }
+	@rm -rf $(FIX_FUNCTION_BROKEN_DIR); mkdir -p $(FIX_FUNCTION_BROKEN_DIR)
+	@for change in swap tie; do \
+	    python3 tests/fix1_patch_break.py $$change $(FIX_FUNCTION_PATCH) $(FIX_FUNCTION_BROKEN_DIR)/$$change.json || exit 1; \
+	    if $(call fix_function,$(FIX_FUNCTION_DEF),$(FIX_FUNCTION_BROKEN_DIR)/$$change.json) \
+	            > $(FIX_FUNCTION_BROKEN_DIR)/$$change.log 2>&1; then \
+	        echo "fix-patch-function-broken: FAIL: the proof passes a patch with a $$change fault"; exit 1; \
+	    fi; \
+	    grep "^fix1-function: FAIL: .* taken pins differ from the reload check" $(FIX_FUNCTION_BROKEN_DIR)/$$change.log || exit 1; \
+	done
+	@echo "fix-patch-function-broken: PASS: the proof fails on exchanged signals and on an input left tied"
 
 # ----------------------------------------------------------------------------
 # 3. The patch routed on the revision's layout (eco/metal_route.mk)
@@ -133,4 +168,4 @@ signoff-eco-fix:
 	    --out build/signoff/$(DESIGN)_eco_$(FIX_NAME)
 
 SIGNOFF_CHECKS += signoff-fix signoff-eco-fix fix-masks eco-fix-masks fix-handoff-read eco-fix-handoff-read \
-                  fix-netlist-bench eco-fix-netlist-bench gds-layers-broken
+                  fix-netlist-bench eco-fix-netlist-bench gds-layers-broken fix-patch-function-broken
