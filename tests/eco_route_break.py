@@ -26,7 +26,7 @@
 #                             reaches its anchor pin
 # Writes OUT.def; every other line is copied as it is.
 
-import copy
+from copy import copy as shallow_copy
 import json
 import os
 import re
@@ -164,7 +164,7 @@ def main(argv):
                         removed.append(index)
             if len(removed) != len(bodies) or net.wire_lines[0] in removed:
                 continue
-            cut = copy.copy(net)
+            cut = shallow_copy(net)
             cut.wire_lines = [index for index in net.wire_lines if index not in removed]
             groups, _ = pieces(geometry, design, cut)
             if len(groups) < 2:
