@@ -2066,17 +2066,51 @@ are reached on Metal1 below. The new wiring of the routed nets is taken
 from that session's DEF and spliced into the patched DEF as text, so every
 other line of the start DEF stays byte for byte.
 
+Global routing leaves out every net that has special wiring of its own, and
+the detailed router then routes such a net without guides, straight across
+whatever lies between its pins. In the first route of the reload check's
+patch (section 15.4) the branches of ``u_axil.w_data[6]`` and ``[7]`` so
+crossed a single-port SRAM on Metal4 and shorted to its supply stripes;
+obstructions over the macros' footprints, tried next, did not keep them off
+and shorted the held wires that enter the macros' pins. A net that gains a
+branch therefore carries only its anchor vias while global routing runs,
+and its held wiring is made special after it; the session stops if a routed
+net has no guides. The global router counts the macros' footprints as
+blocked on Metal2 to Metal4, so the guides go round them.
+
+The detailed router may also rip up an anchor via and reach the anchor pin
+by a via of its own, which cuts the held wiring off the pin. The first
+route left a minimum area violation on Metal2 at the Q pin of
+``u_regs.enable[1]$_DFFE_PP0P_``; routed again with guides, the same patch
+left it at the same place, and the session's DEF showed its cause: the
+router had dropped the anchor's Via1 there and reached the pin by a Via1
+of its own, so the held via pad stood alone. ``drt::check_drc`` finds the
+violation in the spliced DEF too, where the net is in two pieces (the
+register and the new load in one, its five old loads in the other). A
+dropped anchor via is put back after the route and judged
+with the new wiring, unless a cut of the router's own wiring lies within
+the cut spacing of its place; that via then takes the anchor via's place,
+and its pads overlap the held wiring's. Whether the net is in one piece is
+judged on the patched DEF.
+
 The stage stops when:
 
+- global routing gives a routed net no guides;
 - the router's report holds a violation that was not in the routed areas
   before it ran. Those that were there are pairs of held wiring and the
   pins that the session left out of a net that gains a branch (the held
-  via still lands on the pin, which has no net in that session);
+  via still lands on the pin, which has no net in that session); those at
+  an anchor via put back are judged again by the next check;
 - the router's checker finds a violation of the new wiring against any
-  shape in those areas, or ``check_wiring`` an open;
+  shape in those areas, or ``check_wiring`` an open in the routed wiring
+  as the router left it;
 - the patched DEF differs from the start DEF outside the touched nets, a
-  touched net lacks a pin that the patch gives it, or any removed or added
-  wiring lies outside Metal1 to Metal4 (``verify.txt``);
+  touched net lacks a pin that the patch gives it, any removed or added
+  wiring lies outside Metal1 to Metal4, an added shape lies over a macro
+  (LEF class BLOCK) but where it touches a pin of that macro on its own
+  net, or a touched net's pins are not joined in one piece by its wires,
+  vias and pins that touch on a layer, or a piece of its wiring reaches no
+  pin (``verify.txt``);
 - the router's checker, run on the start DEF and on the patched DEF over
   the areas within 2 um of the changed wiring, finds a violation in the
   patched DEF that the start did not have, or ``check_antennas`` finds a
@@ -2101,6 +2135,17 @@ allowed list (Metal1 to Metal4, Via1 to Via3) changed.
   non-default rule: the held special wiring carries no rule.
 - A branch starts at a pin, not at a point of the trunk, so it can be
   longer than needed; its length is in the routing log.
+- An anchor via in whose place the router put a via of its own is not put
+  back (it would overlap or crowd that via's cut); the joint of the held
+  wiring then rests on the overlap of their pads.
+- ``eco/fix1_patch.py`` knows no drive strength and no timing beyond its
+  weights; the spare cells are all of size 1, and the stage's timing at
+  the corners is the judge of a patch.
+- A branch that meets the net's held wiring joins it by overlapping metal,
+  not at a wire's end: the piece check of ``verify`` follows such joints,
+  as a trace of the metal does, while the router's ``check_wiring`` counts
+  them as faults and is therefore run on the routing session's wiring
+  alone, not on the patched DEF.
 - A spare input that another net's wire covers can't be reached: the
   router stops with DRT-0073. The base's spare cells are placed, tied and
   routed with the rest of the layout; the test's gates, put in place of
@@ -2164,3 +2209,97 @@ checks (``make eco-route-signoff``, the project's configuration with
 ``files.def``, ``gds`` and ``synth`` at the patched base) passed on the
 base's patched layout, in 183 s, 30 s and 406 s with four jobs (the
 whole run 6 min 48 s); the other checks were not run.
+
+15.4 Reload check of release 1.2 on spare cells
+-----------------------------------------------
+
+``eco/fix1_patch.py`` writes the patch of the reload check (LMX interface
+specification, section 3.5) for a routed layout with spare cells: with
+``conflict`` the OR over the eight streams of ``w_data[i] & enable[i]`` and
+``refused = (toggle_d ^ toggle_q) & conflict``, the control group's clock
+gate enable becomes ``gate_en & ~refused`` and the response flag's D input
+``b_error_d | refused``. Each pair of terms is made in one of three ways
+(an and with an aoi21, two nands with an and, or two ands with a nor), and
+each gate function in one or more forms on the spare masters: an and also
+as a mux2 with A0 left on its tie-low net, a nand also as an a21oi or an
+o21ai with one input left low, an inverter also as a nor2 or an a21oi. A
+signal may be taken from a net that a chain of buffers drives from its
+own, so the write data bits, whose registers lie in the north strip, come
+from their buffered copies in the register block. Lengths are route lengths
+around the macros on a 10 um grid; the nets of the late reload path (from
+the toggle register's D net to the two taken pins) weigh four times for
+each taken pin that they reach. The gates go one by one to the free spare
+cell, in any form, that adds least, and are then moved, swapped and moved
+in joined pairs while the estimate falls; each pair's way is changed while
+that lowers it. ``tests/fix1_function.py`` proves the written patch equal
+to the formula over all 2^20 values of the check's 20 signals, from the
+cells' functions in the typical Liberty; make runs it on each patch as it
+is made (``function.txt``), and ``make fix-patch-function-broken`` shows it
+failing on a patch with two signals exchanged between two gates and on one
+with a spare input left on its tie net. ``make eco-route-checks-broken``
+shows ``verify`` failing on a wire across a macro and on a branch net whose
+anchor vias are taken off, and the routing session failing on nets left
+without guides.
+
+The figures below are of a build of commit bfa48d5 with four threads, on a
+routed base layout with spare cells from a development build of the flow
+(the fixture), beside those of an earlier patch, mapped by the first
+version of the script from an earlier DEF of the same flow, whose route
+with the obstructions of commit 36b3d11 stopped in the routing session. On
+the fixture that first version's mapping estimated 10,065 um.
+
+.. table:: Reload check on the fixture's spare cells
+
+   =====================================  ===================  ===================
+   item                                   earlier patch        commit bfa48d5
+   =====================================  ===================  ===================
+   spare cells rewired, new nets          15, 15               17, 17
+   pairs made as                          aoi21 (all)          nor, aoi21, nand,
+                                                               aoi21
+   estimate of the mapping                11,529 um            6,025 um (route
+                                          (Manhattan)          lengths)
+   nets routed, of them new               50, 15               48, 17
+   new wiring in the routing session      26,941 um            6,748 um
+   longest new net or branch              1,694 um             1,012 um
+                                          (refused_n)          (refused, to the
+                                                               response flag)
+   routing session, whole stage           stopped after the    362.8 s, 402.7 s
+                                          route
+   router violations of its own           2,640                0
+   anchor vias put back, replaced         no such step         4, 3
+   touched nets in one piece              not run              48 of 48
+   new violations near the change         not run              0
+   antenna violations, touched nets       not run              0
+   masks changed against the fixture      not run              Metal1, Via1,
+                                                               Metal2, Via2,
+                                                               Metal3, Via3,
+                                                               Metal4
+   worst setup and hold slack             not run              +0.473, +0.012 ns
+                                                               (fixture +0.485,
+                                                               +0.012 ns)
+   sign-off frozen, routing, antenna,     not run              passed in 78, 188,
+   equiv                                                       46 and 46 s
+   =====================================  ===================  ===================
+
+The sign-off (a scratch copy of ``signoff/lmx_fix1.toml`` with
+``files.def`` and ``gds`` at the result, ``frozen.start`` at the fixture
+and ``files.synth`` at the netlist of ``make fix-synth``; ``--only
+frozen,routing,antenna,equiv -j 4``, 3 min 10 s) found no cell added,
+removed, resized or moved, 48 nets rerouted and Metal5, Via4, TopVia1 and
+TopMetal1 unchanged; no router violation, no open among 40,768 signal nets
+and no short; no antenna violation; and the 114 outputs and 5,385
+registers' next states, clocks and resets equal to the fixed RTL's
+synthesis. The other checks were not run.
+
+Without the weights, in a route of the same stage from a working copy
+between commits 36b3d11 and 2f96767 (not kept), the reload path ran from
+the toggle register through three spare cells of size 1 that each drove
+300 um or more, and missed setup at the response flag by 0.826 ns and at
+the clock gate by 0.754 ns (slow corner). With the weights the exclusive
+or, the oai21, the and of the clock gate's enable and the inverter stand in
+group g22 beside the toggle register, and only the inverter's output runs
+to the response flag in the north strip. In that same working copy the
+branch of ``u_regs.enable[3]`` from the load pin ``_28910_/B1`` to a spare
+input 294 um away broke the antenna rule on Metal4 (cumulative area ratio
+205.7 against 200); the branch now starts at the driver where it lies at
+most 100 um further (``ANCHOR_DRIVER_UM`` in ``eco/metal_patch.py``).
