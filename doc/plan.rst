@@ -2241,7 +2241,7 @@ shows ``verify`` failing on a wire across a macro and on a branch net whose
 anchor vias are taken off, and the routing session failing on nets left
 without guides.
 
-The figures below are of a build of commit bfa48d5 with four threads, on a
+The figures below are of a build of commit bfa48d5 (tag study-ecofix; its content is that of commit bfee952) with four threads, on a
 routed base layout with spare cells from a development build of the flow
 (the fixture), beside those of an earlier patch, mapped by the first
 version of the script from an earlier DEF of the same flow, whose route
@@ -2251,7 +2251,7 @@ the fixture that first version's mapping estimated 10,065 um.
 .. table:: Reload check on the fixture's spare cells
 
    =====================================  ===================  ===================
-   item                                   earlier patch        commit bfa48d5
+   item                                   earlier patch        commit bfa48d5 
    =====================================  ===================  ===================
    spare cells rewired, new nets          15, 15               17, 17
    pairs made as                          aoi21 (all)          nor, aoi21, nand,
@@ -2292,7 +2292,7 @@ registers' next states, clocks and resets equal to the fixed RTL's
 synthesis. The other checks were not run.
 
 Without the weights, in a route of the same stage from a working copy
-between commits 36b3d11 and 2f96767 (not kept), the reload path ran from
+between commits 36b3d11 and 2f96767 (tag study-ecofix holds the latter; the working copies between were not kept), the reload path ran from
 the toggle register through three spare cells of size 1 that each drove
 300 um or more, and missed setup at the response flag by 0.826 ns and at
 the clock gate by 0.754 ns (slow corner). With the weights the exclusive
