@@ -547,14 +547,14 @@ None fails a check, and each is left as it is for the reason given.
        scan chains.
      - The integration notes, section 7, say what reaches the macros in
        test and what the top level must provide.
-   * - The base's hand-off views read -0.007 ns of hold at the fast corner
-       on input paths (total -0.073 ns), where the sign-off reads +0.009 ns
-       (run r13, ``make views-gap``).
-     - 0.012 ns of it is the views' constraints, which name one reference
-       register a clock for all corners where the sign-off takes one at
-       each corner, and 0.004 ns the extraction. The integration notes,
-       section 8, give the figure a top level should expect;
-       ``make handoff-read`` reports slack but does not judge it.
+   * - The views' constraints name one reference register a clock for all
+       corners, where the sign-off takes one at each corner.
+     - Release 1.1's base views read -0.007 ns of hold at the fast corner
+       for it (run r13). Since release 1.2 the register is picked with the
+       slow and fast corners loaded, the repair aims 0.03 ns at the input
+       ports' registers, and ``make handoff-read`` fails on a negative
+       slack; the views then read within 0.005 ns of the sign-off's hold
+       (integration notes, section 8).
    * - ``make eco-frozen`` compares the DEF statements of the supply wiring
        and the macros, not the drawn shapes.
      - A change of the GDS alone would pass it; the sign-off command holds
@@ -572,3 +572,29 @@ None fails a check, and each is left as it is for the reason given.
        again once every granted word has returned its credit, which
        ``+test=reload`` checks after the drain of ``vid3`` ("vid3 count
        once drained") on both functions.
+   * - Spare cells whose pins other nets' wires cover can't be used in a
+       metal-only change without moving those wires: 182 spare cells of the
+       patch's types in the base of release 1.2 (``eco/fix1_patch.py``).
+     - The patch takes only spare cells whose pins are reachable, and its
+       route holds every other wire as it is. Routing the base with the
+       spare cells' pins kept clear was not tried.
+   * - The reload check's patch is built of the spare cells' size-1 gates
+       and runs about 6 mm of new wire; one inverter drives a net of about
+       1 mm to the response flag's data input. Its mapping weighs the late
+       reload path 4 times and starts a branch at the net's driver within
+       100 um of the nearest pin, both settings tuned on one layout.
+     - The paths are in the 70 MHz ``aclk`` domain and the fixed levels'
+       sign-off times them; their slack is in the run record of release
+       1.2.
+   * - The metal-only ECO stage's test on release run r13's layout (``make
+       eco-route-test``, ``make eco-route-broken``: a branch on Metal5, an
+       untouched net moved, a pin missing, an added short, a spare input
+       shut in) needs that layout and is not in ``make signoff``.
+     - ``make fix-route-broken`` runs the route's checks on faulty copies of
+       the base's fixed level (a wire across a macro, an anchor cut off,
+       nets without guides), and the sign-off's frozen, routing, DRC and
+       LVS checks judge each fixed level.
+   * - Hold at the fast corner stays thin: +0.007 ns at the sign-off on
+       internal paths of release 1.2's base.
+     - As in release 1.1, the repair aims 0.01 ns past the uncertainty at
+       register ends; the views read it within 0.001 ns.

@@ -167,5 +167,13 @@ signoff-eco-fix:
 	signoff run signoff/$(DESIGN)_eco_$(FIX_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    --out build/signoff/$(DESIGN)_eco_$(FIX_NAME)
 
+# The metal-only route's checks failing on faulty copies of the base's fixed
+# level (eco/metal_route.mk)
+.PHONY: fix-route-broken
+fix-route-broken:
+	$(MAKE) --no-print-directory eco-route-checks-broken ECO_CHECKED_DIR=$(FIX_BASE_BUILD)/2_final \
+	    ECO_CHECKED_START=$(FIX_BASE_START)/$(DESIGN).def
+
 SIGNOFF_CHECKS += signoff-fix signoff-eco-fix fix-masks eco-fix-masks fix-handoff-read eco-fix-handoff-read \
-                  fix-netlist-bench eco-fix-netlist-bench gds-layers-broken fix-patch-function-broken
+                  fix-netlist-bench eco-fix-netlist-bench gds-layers-broken fix-patch-function-broken \
+                  fix-route-broken
