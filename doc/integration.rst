@@ -500,3 +500,55 @@ revision's 3.6 ns budgets for the link, ``phy_ready`` and ``crd_inc`` paths
 over the functional constraints, so those paths close with the margin for
 the longer external delays without moving logic, while the base's sign-off
 and hand-off keep the functional budgets.
+
+10. Levels of release 1.2
+=========================
+
+Release 1.2 delivers four levels, built from one checkout by one ``make
+release``. Each has its own sign-off configuration, hand-off folder and
+final layout:
+
+.. table:: Levels of release 1.2
+
+   ================  ===========  ===================  ===============================  ================================
+   level             revision     reload check         configuration                    hand-off folder
+   ================  ===========  ===================  ===============================  ================================
+   ``lmx``           base         no (release 1.1's)   ``signoff/lmx.toml``             ``build/handoff/lmx/``
+   ``lmx_eco``       ECO          no (release 1.1's)   ``signoff/lmx_eco.toml``         ``build/handoff/lmx_eco/``
+   ``lmx_fix1``      base         yes                  ``signoff/lmx_fix1.toml``        ``build/handoff/lmx_fix1/``
+   ``lmx_eco_fix1``  ECO          yes                  ``signoff/lmx_eco_fix1.toml``    ``build/handoff/lmx_eco_fix1/``
+   ================  ===========  ===================  ===============================  ================================
+
+The top level picks a level in two steps:
+
+1. The revision follows the top level's floorplan and the PHY owner's
+   budgets (section 9): the base on the present budgets, the ECO revision
+   on the revised ones.
+2. The function: the fixed levels carry the reload check of the LMX
+   interface specification, section 3.5. A write to ``CREDIT_RELOAD`` that
+   names a stream whose ``STREAM_ENABLE`` bit is set answers SLVERR and
+   reloads no stream; the other levels leave it to software not to reload
+   a stream whose words may still be on their way. Software written for the
+   restart order of section 3.5 (disable, drain, reload, enable) runs on
+   all four levels. A new chip takes the fixed level of its revision.
+
+A fixed level is its revision's layout with spare cells rewired, and
+nothing else: the same cells in the same places, the same clock trees,
+pins, pin order and outline, and Metal5, Via4, TopVia1 and TopMetal1 as in
+the revision (the sign-off command's frozen check), with Metal1 to Metal4
+and Via1 to Via3 changed (``make fix-masks``, ``make eco-fix-masks``). A
+chip whose masks of a revision are made already takes its fixed level with
+new Metal1 to Metal4 and Via1 to Via3 masks only. The fixed level's pin
+order equals its revision's, and its LEF holds the same lines in another
+order (the supply pins first; compared on the build of release 1.2's
+commit); its Liberty models, netlist, SPEF and constraints are its own,
+written and read as in section 8.
+
+Every level's layout holds 58 groups of spare cells (LMX design
+specification, section 10.7): gates with their inputs on tie cells of the
+group and their outputs open, and one resettable flip-flop a group on a
+leaf of its unit's clock tree. Their names begin with ``spare_``. A top
+level's netlist checks may list their open outputs; they are there for
+later metal-only changes and need nothing from the top level. The fixed
+levels use 18 of them.
+

@@ -105,18 +105,21 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, the sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the placed-database check, the early constraint check, equivalence of the placed netlist and the floorplan and scan target check; ends with `N passed, N failed` |
-| `make bench` | the eleven bench runs of `design.json` in Verilator (`tb/run_bench.sh simulator` for the event-driven simulator; `DESIGN=design_fix1.json tb/run_bench.sh` for the fixed levels' function, release 1.2's reload check) |
-| `tests/reload_break.sh` | the bench's own test of release 1.2's reload check: the fixed bench on the register block with the check switched off, the base bench on the block with it switched on, the fixed bench on a check that ignores `STREAM_ENABLE` and on a `CREDIT_RELOAD` decode that also answers at 0x408, must each fail with every reload check named in the script; so must a reload run allowed too few random pairs for its coverage goal |
+| `make bench` | the eleven bench runs of `design.json` in Verilator (`tb/run_bench.sh simulator` for the event-driven simulator; `make bench-fix` for the fixed levels' function, release 1.2's reload check) |
+| `make reload-broken` (`tests/reload_break.sh`) | the bench's own test of release 1.2's reload check: the fixed bench on the register block with the check switched off, the base bench on the block with it switched on, the fixed bench on a check that ignores `STREAM_ENABLE` and on a `CREDIT_RELOAD` decode that also answers at 0x408, must each fail with every reload check named in the script; so must a reload run allowed too few random pairs for its coverage goal |
 | `make final` | synthesis, floorplan, grid, scan, placement, clock trees, routing, recovery of hold delay cells (`make recover`, `build/lmx/5_recover/report.txt`) and GDS into `build/lmx/` |
 | `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC by mode into `build/handoff/lmx/` |
 | `make eco`, `make eco-handoff` | the ECO revision on the base's routed database, and its hand-off views |
-| `make fix`, `make eco-fix` | release 1.2's reload check in metal only on each revision's layout: the fixed RTL's synthesis, the patch on the spare cells (`eco/fix1_patch.py`, proved against the check's formula over all 2^20 values of its signals by `tests/fix1_function.py`) and its route (`make eco-route`); `make fix-patch-function-broken` shows the proof failing on two faulty copies of a patch, `make eco-route-checks-broken ECO_CHECKED_DIR= ECO_CHECKED_START=` the route's checks failing on a wire across a macro, on an anchor cut off and on nets left without global routing guides |
-| `make handoff-read`, `make eco-handoff-read` | each revision's hand-off views read as the top level reads them: LEF and pin order against the routed DEF in OpenROAD, the Liberty models against the netlist and against each other in OpenSTA, each mode's SDC with the netlist and each corner's SPEF in OpenSTA, the GDS in KLayout; `make handoff-read-broken` runs the reader on faulty copies |
-| `make signoff` | every level from a clean checkout to GDS, ECO included, then the sign-off command and the project's own checks and reports, each report behind its test on faulty copies |
+| `make fix`, `make eco-fix` | release 1.2's reload check in metal only on each revision's layout: the fixed RTL's synthesis, the patch on the spare cells (`eco/fix1_patch.py`, proved against the check's formula over all 2^20 values of its signals by `tests/fix1_function.py`) and its route (`make eco-route`); `make fix-patch-function-broken` shows the proof failing on two faulty copies of a patch, `make fix-route-broken` the route's checks failing on a wire across a macro, on an anchor cut off and on nets left without global routing guides |
+| `make fix-handoff`, `make eco-fix-handoff`, `make fix-handoff-read`, `make eco-fix-handoff-read` | the fixed levels' hand-off views into `build/handoff/lmx_fix1/` and `build/handoff/lmx_eco_fix1/`, and their reading as for the revisions |
+| `make fix-masks`, `make eco-fix-masks` | each fixed level's GDS against its revision's, layer by layer (`eco/gds_layers.py`): fails on a moved or changed cell or on a changed layer other than Metal1 to Metal4 and Via1 to Via3, and lists the changed masks; `make gds-layers-broken` shows it failing on a moved Metal5 shape and a moved cell |
+| `make fix-netlist-bench`, `make eco-fix-netlist-bench` | the bench's workload run (control latency, grant loop) and reload run (the refused reload among its cases) on each fixed level's final netlist, with the bench's reload check |
+| `make handoff-read`, `make eco-handoff-read` | each revision's hand-off views read as the top level reads them: LEF and pin order against the routed DEF in OpenROAD, the Liberty models against the netlist and against each other in OpenSTA, each mode's SDC with the netlist and each corner's SPEF in OpenSTA, failing on a negative slack, the GDS in KLayout; `make handoff-read-broken` runs the reader on faulty copies |
+| `make signoff` | every level from a clean checkout to GDS, the ECO revision and both fixed levels included, with their hand-off views, then the sign-off command on the four levels and the project's own checks and reports, each report behind its test on faulty copies |
 | `make release` | `make signoff` with the sign-off command at the release bars (`--release`), which compare the figures with `runs/signoff.csv` |
-| `make record` | the sign-off command on both revisions' built layouts with `--record`, which renews `runs/signoff.csv` |
+| `make record` | the sign-off command on the four levels' built layouts with `--record`, which renews `runs/signoff.csv` |
 | `make eco-frozen`, `make eco-frozen-broken` | the ECO's twelve macros and supply wiring against the base's final DEF, and the same comparison failing on a macro moved by one site and on a shortened strap |
-| `make cell-classes`, `make cell-classes-broken` | both revisions' placed cells by origin, and the hold paths that the hold delay cells serve at every corner of both modes, with the cells whose paths meet hold without them everywhere (spare); the test shows the hold report failing on a table cut short and on a missing mode |
+| `make cell-classes`, `make cell-classes-broken` | both revisions' placed cells by origin, and the hold paths that the hold delay cells serve at every corner of both modes, with the cells whose paths meet hold without them everywhere (surplus), and the spare cells as a class of their own; the test shows the hold report failing on a table cut short and on a missing mode |
 | `make repair-classes` | the base's repair buffers by the net that each serves (reset and scan-enable trees, ports, SRAM pins, each unit's datapath), with count, area, loads, distance, slack and slew; fails if a repair tree reaches a spare cell; `make repair-classes-broken` shows it failing on figures with a cell left out or a line that cannot be read, and on a layout with a spare input on a repair buffer's net |
 | `make spares`, `make spares-broken` | both revisions' spare cells by type with their area and share of the standard-cell area, the farthest standard cell from a spare gate or flip-flop, and the checks of the groups, their tied inputs, open outputs and clocks, and of the cell count and area bars (`build/lmx/6_final/spares.txt`, `build/lmx_eco/3_final/spares.txt`); the test shows it failing on a layout without one group, with a spare input open, with a spare input on a net of the design, and on a missing DEF |
 | `make slew-growth` | the growth of the slews from placement estimates to an extraction of the final database (by default the sign-off's at the slow corner), from which the flow's transition limit is set |
