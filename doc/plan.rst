@@ -1086,8 +1086,8 @@ section 10). A group holds the cells listed below, 21 cells and 219.5 um².
    o21ai       ``sg13g2_o21ai_1``    1      inputs tied low, output open
    xor2        ``sg13g2_xor2_1``     1      inputs tied low, output open
    dfrbpq      ``sg13g2_dfrbpq_1``   1      ``D`` tied low, ``RESET_B`` tied high (inactive,
-                                            not on ``rst_n``), ``Q`` open, ``CLK`` on the root
-                                            net of its clock
+                                            not on ``rst_n``), ``Q`` open, ``CLK`` on a leaf
+                                            of its clock's tree
    tielo       ``sg13g2_tielo``      4      the 32 low inputs, at most 8 a cell (the kit's
                                             fan-out limit)
    tiehi       ``sg13g2_tiehi``      1      the flip-flop's reset
@@ -1147,7 +1147,12 @@ reaches it from a leaf that it builds anyway, and with the group's gates
 otherwise. In a first build of the groups, on the netlist of commit
 7d1df4b, with every spare flip-flop among its group's gates, 25 of 58
 spare flip-flops had a leaf buffer of their own and the ``clk`` tree drew
-0.53 mW more than in run r13.
+0.53 mW more than in run r13. The clock tree stage therefore takes the
+spare flip-flops off their root nets before it builds the trees and puts
+each on the nearest leaf net of its clock's ungated tree that drives fewer
+than 8 clock pins (``flow/cts.tcl``): with the trees built over them, 33
+of the 58 still had clock buffers of their own, 0.218 mW in the workload
+(``make clock-power`` on a build of commit 2e06358).
 
 ``make spares`` reports the spare cells of both revisions' final DEF
 (``flow/spare_report.py``): count and area by type, their share of the
@@ -1161,45 +1166,45 @@ the release's bars on the other cells (39,200 placed, 668,000 um²) and on
 all cells (680,000 um²). ``make spares-broken`` shows it failing on a copy
 without the group whose removal leaves a cell farthest from the spares, on
 copies with a spare input open or on a net of the design, and on a missing
-DEF. The figures of the build of commit f3820b1 (tag study-spares) follow; both revisions
-have the same spare cells, and the ECO revision's farthest cell is the
-base's.
+DEF. The figures of the build of commit 6671c8f (``make spares``, ``make
+clock-power`` and ``make record``) follow, with those of the first build
+of the groups, commit f3820b1 (tag study-spares), whose spare flip-flops
+were built into the trees; both revisions have the same spare cells, and
+the ECO revision's farthest cell is the base's.
 
-.. table:: Spare cells, base, build of commit f3820b1 (tag study-spares)
+The 58 groups are 36 on the base grid, 17 on the dense grid (8 register
+file, 5 head, 4 scheduler) and 5 added for reach; of the 1,218 spare cells,
+290 are tie cells.
 
-   ==================================================  ============================
-   figure                                              value
-   ==================================================  ============================
-   groups                                              58: 36 on the base grid, 17
-                                                       on the dense grid (8 register
-                                                       file, 5 head, 4 scheduler), 5
-                                                       added for reach
-   groups whose gates lie in the scheduler's and the   3 and 3
-   head's placement regions
-   spare cells                                         1,218, of which 290 tie cells
-   spare area                                          12,733.5 um², 1.88% of the
-                                                       standard-cell area
-   standard cells, fill apart                          40,335, 678,497 um²
-   cells other than spares                             39,117, 665,763 um²
-   spare flip-flops                                    48 on ``clk``, 10 on ``aclk``;
-                                                       33 beside a flip-flop on their
-                                                       clock's root net
-   farthest standard cell from a spare gate or         221.9 um Manhattan
-   flip-flop                                           (``input6772``, a port buffer
-                                                       on the west edge); 211.0 um
-                                                       Euclidean
-   ==================================================  ============================
+.. table:: Spare cells, base
 
-The sign-off run of that build gives 41.565 mW in the workload, against
-41.124 mW in run r13. The sequential group rose by 0.430 mW, of which the
-58 spare flip-flops draw 0.393 mW (7.42 uW each on ``clk``, 3.72 uW on
-``aclk``, with their data, reset and output steady); the clock group fell
-by 0.136 mW, to 10.237 mW, with a tree of another placement, in which 33
-clock buffers serve spare flip-flops alone (0.218 mW) and the spare clock
-pins take 0.019 mW of the leaf nets that they share (``make clock-power``);
-the combinational group rose by 0.146 mW. ``make clock-power`` gives the
-spare flip-flops' own power apart from the other registers, and leaves them
-out of the tables of ungated registers.
+   ==================================================  =====================  =====================
+   figure                                              commit 6671c8f         commit f3820b1
+   ==================================================  =====================  =====================
+   groups                                              58                     58
+   spare cells                                         1,218                  1,218
+   spare area                                          12,733.5 um²           12,733.5 um²
+   share of the standard-cell area                     1.90%                  1.88%
+   cells other than spares                             38,260, 658,304 um²    39,117, 665,763 um²
+   all standard cells, fill apart                      39,478, 671,038 um²    40,335, 678,497 um²
+   farthest standard cell from a spare gate or         221.9 um Manhattan     221.9 um Manhattan
+   flip-flop                                           (``input6772``, a      (``input6772``)
+                                                       west-edge port
+                                                       buffer)
+   spare flip-flops on ``clk``, on ``aclk``            48, 10                 48, 10
+   their own power in the workload                     0.230 mW               0.393 mW
+   clock buffers that serve spare flip-flops alone     none                   33, 0.218 mW
+   power of the base in the workload                   41.423 mW              41.565 mW
+   ==================================================  =====================  =====================
+
+In the build of commit f3820b1 the sequential group rose by 0.430 mW
+against run r13 (41.124 mW), of which the spare flip-flops drew 0.393 mW
+(7.42 uW each on ``clk``, 3.72 uW on ``aclk``, with their data, reset and
+output steady). On the leaves, in the build of commit 6671c8f, they draw
+0.230 mW of their own and take 0.019 mW of their leaf nets' switching,
+0.6% of the base's power; the spare gates only leak. ``make clock-power``
+gives the spare flip-flops' own power apart from the other registers, and
+leaves them out of the tables of ungated registers.
 
 11. Power grid
 ==============

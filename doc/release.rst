@@ -11,6 +11,8 @@ LMX releases
    =======  ========  =====  ==========================================================
    release  commit    run    what it is
    =======  ========  =====  ==========================================================
+   1.2      6671c8f   r14    spare cells, hand-off views that meet hold, and the reload
+                             check made in metal only on both revisions (four levels)
    1.1      7d1df4b   r13    area and power recovery of both revisions, RTL unchanged
    1.0      43e7995   r10    first release of both revisions
    =======  ========  =====  ==========================================================
@@ -19,7 +21,102 @@ Each release is built from a clean checkout of its commit, after the
 install step (``tools/install.sh``), by one ``make release`` with an empty
 build folder. The flow of each commit builds its own release: a checkout of
 43e7995 rebuilt with ``make final eco`` on this machine gave final DEF files
-of both revisions equal, byte for byte, to those of run r10.
+of both revisions equal, byte for byte, to those of run r10, and a checkout
+of 7d1df4b rebuilt so, during the work on release 1.2, gave those of run
+r13 (md5 a45518e7 for the base, 38f6526c for the ECO revision).
+
+Release 1.2
+===========
+
+Release 1.2 is commit 6671c8f. It holds four levels (LMX integration notes,
+section 10): the base ``lmx`` and the ECO revision ``lmx_eco``, rebuilt
+with spare cells and with release 1.1's function, and ``lmx_fix1`` and
+``lmx_eco_fix1``, each its revision's routed layout with the reload check
+of the LMX interface specification, section 3.5, made by rewiring spare
+cells on Metal1 to Metal4 alone. The RTL holds both functions behind the
+define ``LMX_RELOAD_CHECK``, which the fixed levels' design
+(``design_fix1.json``) sets; the bench runs every case of release 1.1 on
+both functions and adds the run ``+test=reload``. The run record is
+``runs/r14_release.rst``.
+
+1. Verdicts
+-----------
+
+.. table:: Verdicts of run r14
+
+   ==============  ===============================  ==========================  ====================================
+   level           configuration                    verdict                     checks
+   ==============  ===============================  ==========================  ====================================
+   ``lmx``         ``signoff/lmx.toml``             see the run record          frozen, rebuilt, levels and faults
+                                                                                not applicable
+   ``lmx_eco``     ``signoff/lmx_eco.toml``         see the run record          rebuilt, levels and faults not
+                                                                                applicable
+   ``lmx_fix1``    ``signoff/lmx_fix1.toml``        see the run record          rebuilt, levels and faults not
+                                                                                applicable
+   ``lmx_eco_``    ``signoff/lmx_eco_fix1.toml``    see the run record          rebuilt, levels and faults not
+   ``fix1``                                                                     applicable
+   ==============  ===============================  ==========================  ====================================
+
+2. Figures
+----------
+
+The figures below are the sign-off command's from ``make record`` on a
+build of commit 6671c8f (the layouts that the release run rebuilds from
+the same commit); the run record compares them with run r14's.
+
+.. table:: Figures of the four levels, release 1.2
+
+   ======================================  ==================  ============  ============  ============  ============
+   figure                                  limit               ``lmx``       ``lmx_eco``   ``lmx_fix1``  ``lmx_eco_``
+                                                                                                         ``fix1``
+   ======================================  ==================  ============  ============  ============  ============
+   setup slack, slow corner                >= +0.45 ns         +0.532 ns     +0.532 ns     +0.532 ns     +0.532 ns
+   hold slack, fast corner                 >= 0                +0.007 ns     +0.008 ns     +0.007 ns     +0.008 ns
+   hold slack, typical corner              >= 0                +0.044 ns     +0.044 ns     +0.044 ns     +0.044 ns
+   hold slack, slow corner                 >= 0                +0.098 ns     +0.099 ns     +0.098 ns     +0.099 ns
+   clock latency, mean, slow corner        <= 3.0 ns           1.92 ns       1.92 ns       1.92 ns       1.92 ns
+   clock skew                              <= 0.6 ns           0.30 ns       0.30 ns       0.30 ns       0.30 ns
+   power, workload                         <= 41.60 mW (base)  41.42 mW      41.56 mW      41.43 mW      41.57 mW
+                                           <= 41.75 mW (ECO)
+   cell area, all cells                    <= 680,000 um²      671,038 um²   671,038 um²   671,038 um²   671,038 um²
+   placed cells, all                                           39,478        39,478        39,478        39,478
+   changed against the revision's start    <= 1,500 (ECO);                   76 moved      none          none
+                                           none (fixed)
+   nets rerouted against the start                                           152           50            50
+   ======================================  ==================  ============  ============  ============  ============
+
+Spare cells (``make spares``, both revisions): 58 groups, 1,218 cells,
+12,733.5 um², 1.90% of the standard-cell area (limit 1% to 3%); every
+standard cell within 221.9 um of a spare cell (limit 250 um). Cells other
+than spares: 38,260 placed (limit 39,200) and 658,304 um² (limit 668,000).
+The spare flip-flops draw 0.230 mW of their own and 0.019 mW of their
+leaves' switching in the workload (``make clock-power``), 0.6% of the
+base's power; the spare gates only leak. The fixed levels change Metal1,
+Via1, Metal2, Via2, Metal3, Via3 and Metal4 (``make fix-masks``, ``make
+eco-fix-masks``) and use 18 spare cells each.
+
+3. What changed
+---------------
+
+- Spare cells: 58 groups placed by ``flow/spares.py`` after the first
+  global placement and the scan stitching, kept from optimisation and out
+  of the scan chains; each spare flip-flop joins a leaf of its unit's clock
+  tree after the trees are built (LMX design specification, sections 9,
+  10.7 and 7).
+- Hold in the views: the repair aims 0.03 ns at the registers that data
+  input ports feed; the constraints' reference registers are picked at the
+  slow and fast corners together; ``make handoff-read`` fails on a negative
+  slack (integration notes, section 8).
+- The reload check: specification first (interface specification, sections
+  3.5, 6.1 and 7), then the reference model, the Murphi credit model, the
+  RTL behind ``LMX_RELOAD_CHECK`` and the bench (``+test=reload``, ``make
+  bench-fix``, ``make reload-broken``).
+- Metal-only ECO: the fixed RTL's synthesis, the patch on spare cells
+  (``eco/fix1_patch.py``, proved against the check's formula by
+  ``tests/fix1_function.py``) and the route of the touched nets on
+  Metal2 to Metal4 with every other wire held (``make eco-route``; LMX
+  design specification, section 15), for both revisions (``make fix``,
+  ``make eco-fix``), with their views, mask lists and netlist benches.
 
 Release 1.1
 ===========

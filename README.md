@@ -12,76 +12,55 @@ AXI4-Lite slave at 70 MHz sets weights, rates and limits.
 
 ## Status
 
-Release 1.1 is commit 7d1df4b. Release 1.0 is commit 43e7995; a checkout of it rebuilt with `make final eco` on this
-machine gave the final DEF files of its release run r10 byte for byte. Release 1.1 recovers area and
-power from the same RTL (frozen at commit 8dd50c9) and testbench: one `make release` from a clean checkout of
-7d1df4b, after the install step alone and with an empty build folder (run r13,
-[runs/r13_release.rst](runs/r13_release.rst)), rebuilt both revisions from the RTL to GDS and their hand-off views,
-and the sign-off command gave **SIGNOFF PASS at the release bars** for the base (`signoff/lmx.toml`, present budgets)
-and for the ECO revision (`signoff/lmx_eco.toml`, revised budgets), with nothing open and `tb/` equal to its locked
-copy. All 27 steps of the run passed (27 passed, 0 failed): the two sign-off runs and the project's own checks and
-reports, each with its test on faulty copies where it has one. The release note is [doc/release.rst](doc/release.rst);
-[runs/r13_signoff.txt](runs/r13_signoff.txt) holds the verdicts and worst paths, and `runs/signoff.csv` the figures
-that `make record` wrote.
+Release 1.2 is commit 6671c8f (run r14, [runs/r14_release.rst](runs/r14_release.rst)); release 1.1 is commit
+7d1df4b and release 1.0 commit 43e7995, and a checkout of each, rebuilt with `make final eco` on this machine, gave
+the final DEF files of its release run byte for byte. Release 1.2 holds four levels:
 
-Closed: every target below for both revisions, including release 1.1's figures: hold delay cells (642, of which
-46 on paths that meet hold without them, against at most 1,000 and 100), placed cells (38,446 against 39,200),
-cell area (659,233 um2 against 668,000), workload power below release 1.0's (41.12 against 43.30 mW in the base,
-41.26 against 43.44 mW in the ECO revision), setup slack at least +0.45 ns (+0.564 ns) and hold slack at least 0 at
-every corner in both modes (+0.009 ns at the fast corner). Open: nothing; [signoff/pending](signoff/pending) lists
-no item. Known weaknesses, none of which fails a check, are in [doc/design_review.rst](doc/design_review.rst),
-section 7; the largest are the thin hold slack at the fast corner (+0.009 ns, where release 1.0 had +0.092 ns) and
-the 2,307 registers without a clock gate, which draw 78% of the sequential power (LMX design specification,
-section 7.4).
+| level | revision | function | sign-off configuration |
+|---|---|---|---|
+| `lmx` | base, present budgets | release 1.1's | `signoff/lmx.toml` |
+| `lmx_eco` | ECO revision, revised PHY budgets | release 1.1's | `signoff/lmx_eco.toml` |
+| `lmx_fix1` | base | **reload check**, made in metal only on `lmx` | `signoff/lmx_fix1.toml` |
+| `lmx_eco_fix1` | ECO revision | **reload check**, made in metal only on `lmx_eco` | `signoff/lmx_eco_fix1.toml` |
+
+The fixed levels carry the reload check: a write to `CREDIT_RELOAD` that names an enabled stream answers SLVERR
+and reloads no stream (LMX interface specification, section 3.5). They differ from their revision only in Metal1 to
+Metal4 and Via1 to Via3, with 18 spare cells rewired. The integration notes, section 10, say how a top level picks a
+level. Both revisions now carry 58 groups of spare cells, and their hand-off views meet setup and hold at every
+corner in both modes, which `make handoff-read` checks. The release note is [doc/release.rst](doc/release.rst).
+
+Closed: the sign-off command's SIGNOFF PASS for all four levels from `make record` on the layouts of commit 6671c8f
+(the release run's verdicts are in its run record), and every target in the table below. Open: nothing;
+[signoff/pending](signoff/pending) lists no item. Known weaknesses, none of which fails a check, are in
+[doc/design_review.rst](doc/design_review.rst), section 7: among them the thin hold at the fast corner (+0.007 ns),
+182 spare cells whose pins other nets' wires cover, and the metal-only ECO stage's test on release 1.1's layout,
+which is not in `make signoff`.
 
 ## Targets and results
 
-Every result of release 1.1 is from run r13 at commit 7d1df4b; release 1.0's, for comparison, from run r10 at
-commit 43e7995.
+Every figure is from `make record` on a build of commit 6671c8f, the layouts that release run r14 rebuilds from a
+clean checkout of that commit (its run record compares the two).
 
-| target | limit | base | ECO revision | run | commit |
+| target | limit | `lmx` | `lmx_eco` | `lmx_fix1` | `lmx_eco_fix1` |
 |---|---|---|---|---|---|
-| core clock `clk`, 140 MHz, setup at 1.08 V 125 C with 5% OCV | slack >= 0; release 1.1 at least +0.45 ns | +0.564 ns (1.0: +0.569 ns) | +0.564 ns | r13 | 7d1df4b |
-| hold, every corner, both modes | slack >= 0 | +0.009 ns fast, +0.065 ns typical, +0.107 ns slow | the same | r13 | 7d1df4b |
-| `aclk` 70 MHz, derived and synchronous | timed with `clk` | in the slacks above | in the slacks above | r13 | 7d1df4b |
-| scan shift, 25 MHz on both clocks | slack >= 0 | +27.119 ns setup, +14.432 ns recovery, +0.009 ns hold | the same | r13 | 7d1df4b |
-| clock insertion delay | <= 3.0 ns | 1.90 ns mean arrival (sign-off); 2.126 ns latest flip-flop, slow corner (clock report) | 1.90 ns; 2.126 ns | r13 | 7d1df4b |
-| clock skew | <= 0.6 ns | 0.29 ns (sign-off); 0.300 ns `clk`, 0.088 ns `aclk`, slow corner (clock report) | 0.28 ns; 0.295 ns `clk`, 0.088 ns `aclk` | r13 | 7d1df4b |
-| macro clock lead (plan) | 0.3 to 0.5 ns | 0.365 to 0.496 ns, slow corner | 0.365 to 0.496 ns | r13 | 7d1df4b |
-| hold delay cells (release 1.1) | at most 1,000, of which at most 100 on paths that meet hold without them | 642, 46 (1.0: 2,515, 1,679) | 642, 46 | r13 | 7d1df4b |
-| placed cells, fill excluded (release 1.1) | at most 39,200 | 38,446 (1.0: 40,931; by class in the specification, section 13.1) | 38,446, none added | r13 | 7d1df4b |
-| cell area (release 1.1) | at most 668,000 um2 | 659,233 um2 (1.0: 684,838) | 659,233 um2 | r13 | 7d1df4b |
-| power in the workload (release 1.1) | below release 1.0's 43.30 mW (base), 43.44 mW (ECO) | 41.12 mW: clock 10.37, sequential 16.62, macros 11.17, combinational 2.96 | 41.26 mW | r13 | 7d1df4b |
-| outline | at most 3,528,000 um2 (locked), 1.4:1, 53% at RTL freeze | die 2218.56 x 1590.12 um = 3,527,777 um2; 51.72% utilization | the same | r13 | 7d1df4b |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | the same | r13 | 7d1df4b |
-| static IR drop, per rail | <= 3% (the block's share 1%) | 0.08% from the block's TopMetal1 pins | 0.08% | r13 | 7d1df4b |
-| size | about 30,000 cells, `PREFETCH_DEPTH` nearest | 30,379 synthesized at depth 2 | the same netlist | r13 | 7d1df4b |
-| control latency, idle link with credit | <= 12 cycles | 8 cycles on the RTL; 8 cycles on the final netlist | 8 cycles on the final netlist | r13 | 7d1df4b |
-| grant loop | 1 cycle | 1 cycle on the RTL; 1 cycle on the final netlist | 1 cycle on the final netlist | r13 | 7d1df4b |
-| lone backlogged stream | >= 99% of cycles | 100% | 100% | r13 | 7d1df4b |
-| link busy, eight streams backlogged | >= 99% of cycles | 100% | 100% | r13 | 7d1df4b |
-| coverage, lines and branches | >= 90% | 100%, 99.3% | 100%, 99.3% | r13 | 7d1df4b |
-| mutants, all and control | >= 85% of 30, >= 70% of 20 | 100%, 100% | 100%, 100% | r13 | 7d1df4b |
-| DRC, LVS, antennas | no marker | 0, clean, 0 | 0, clean, 0 | r13 | 7d1df4b |
-| ECO: revised budgets (3.6 ns PHY) | slack >= 0 | | +0.564 ns setup, +0.009 ns hold | r13 | 7d1df4b |
-| ECO: changed instances | <= 1,500 | | 76 (moved) | r13 | 7d1df4b |
-| ECO: clock tree, macros, grid, other pins | unchanged | | clock tree, outline, logic, pins, pin order, TopVia1 and TopMetal1 by the sign-off command's frozen check; the twelve macros and every supply net's wiring by `make eco-frozen` | r13 | 7d1df4b |
-| hand-off views | built by make, read once without error | `make handoff`, `make handoff-read`: passed | `make eco-handoff`, `make eco-handoff-read`: passed | r13 | 7d1df4b |
+| sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| setup, slow corner (1.08 V, 125 C, 5% OCV) | at least +0.45 ns | +0.532 ns | +0.532 ns | +0.532 ns | +0.532 ns |
+| hold, fast / typical / slow corner, both modes | at least 0 | +0.007 / +0.044 / +0.098 ns | +0.008 / +0.044 / +0.099 ns | +0.007 / +0.044 / +0.098 ns | +0.008 / +0.044 / +0.099 ns |
+| hold in the hand-off views, fast corner (`make handoff-read` and the other levels' readings) | at least 0 | +0.008 ns | +0.008 ns | +0.007 ns | +0.007 ns |
+| clock insertion, skew (sign-off) | at most 3.0 ns, 0.6 ns | 1.92 ns, 0.30 ns | 1.92 ns, 0.30 ns | 1.92 ns, 0.30 ns | 1.92 ns, 0.30 ns |
+| power, workload | at most 41.60 mW (base), 41.75 mW (ECO) | 41.42 mW | 41.56 mW | 41.43 mW | 41.57 mW |
+| spare cells | 1% to 3% of the standard-cell area; every cell within 250 um | 1.90%, 221.9 um | the same | the same | the same |
+| cells other than spares | at most 39,200 placed, 668,000 um2 | 38,260, 658,304 um2 | the same | the same | the same |
+| all cells | at most 680,000 um2 | 671,038 um2 | the same | the same | the same |
+| changed against the start | ECO at most 1,500; fixed: none added, removed, moved or resized | | 76 moved | none; 50 nets rerouted | none; 50 nets rerouted |
+| changed masks | Metal1 to Metal4, Via1 to Via3 at most | | | Metal1-4, Via1-3 | Metal1-4, Via1-3 |
+| control latency, grant loop, final netlist | at most 12 cycles, 1 cycle | 8, 1 | 8, 1 | 8, 1 | 8, 1 |
+| outline | at most 3,528,000 um2 | 3,527,777 um2, 52.06% utilization | the same | the same | the same |
+| static IR drop | at most 3% (block 1%) | 0.07% | 0.07% | 0.07% | 0.07% |
+| DRC, LVS, antennas | no marker | pass | pass | pass | pass |
+| coverage, mutants | at least 90%; 85% and 70% | 100% lines, 99.3% branches; 100%, 100% | the same | the same, with the reload check | the same |
 
-The netlist figures come from `make netlist-bench` and `make eco-netlist-bench`, which run the bench's workload run
-on each revision's final netlist (four-state, the kit's cell and SRAM models, no cell delays). Worst slack by mode
-and corner, base, run r13 (the ECO revision's are in [runs/r13_signoff.txt](runs/r13_signoff.txt)):
-
-| mode | corner | setup | hold |
-|---|---|---|---|
-| func | slow, 1.08 V 125 C | +0.564 ns | +0.107 ns |
-| func | typical, 1.20 V 25 C | +2.109 ns | +0.065 ns |
-| func | fast, 1.32 V -40 C | +2.678 ns | +0.009 ns |
-| shift | slow, 1.08 V 125 C | +27.119 ns (recovery of `rst_n` +14.432 ns) | +0.107 ns |
-| shift | typical, 1.20 V 25 C | +28.132 ns | +0.065 ns |
-| shift | fast, 1.32 V -40 C | +28.713 ns | +0.009 ns |
-
-Runs are described in [runs/README.rst](runs/README.rst); the sign-off figures of both revisions are in
+Runs are described in [runs/README.rst](runs/README.rst); the sign-off figures of the four levels are in
 [runs/signoff.csv](runs/signoff.csv). The prefetch depth is 2: it is the depth nearest 30,000 cells at the first
 synthesis (30,379; depth 3 gave 31,443 and depth 4 32,899) and the smallest that meets the lone-stream target.
 
@@ -139,7 +118,7 @@ flow writes into a plain `build/` folder.
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, pipeline and budgets
 - [doc/interface.rst](doc/interface.rst): ports, link word, registers and every conflict's outcome
 - [doc/integration.rst](doc/integration.rst): notes for the chip integrator, memory test and the hand-off views
-- [doc/release.rst](doc/release.rst): releases 1.0 and 1.1, both revisions' verdicts and figures, and what changed
+- [doc/release.rst](doc/release.rst): releases 1.0, 1.1 and 1.2, the levels' verdicts and figures, and what changed
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the runs that cover them
 - [doc/protocol_model.rst](doc/protocol_model.rst): the model-checked credit protocol
 - [runs/README.rst](runs/README.rst): the table of runs and the record of each run that decided something
