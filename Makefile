@@ -464,7 +464,8 @@ signoff-clocks:
 .PHONY: signoff-excerpt
 signoff-excerpt:
 	python3 flow/signoff_excerpt.py "make signoff at commit $$(git rev-parse --short HEAD)" \
-	    build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)_eco/report.json > build/signoff/excerpt.txt
+	    build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)_eco/report.json \
+	    build/signoff/$(DESIGN)_fix1/report.json build/signoff/$(DESIGN)_eco_fix1/report.json > build/signoff/excerpt.txt
 	@cat build/signoff/excerpt.txt
 
 signoff-targets:

@@ -594,7 +594,10 @@ None fails a check, and each is left as it is for the reason given.
        the base's fixed level (a wire across a macro, an anchor cut off,
        nets without guides), and the sign-off's frozen, routing, DRC and
        LVS checks judge each fixed level.
-   * - Hold at the fast corner stays thin: +0.007 ns at the sign-off on
-       internal paths of release 1.2's base.
-     - As in release 1.1, the repair aims 0.01 ns past the uncertainty at
-       register ends; the views read it within 0.001 ns.
+   * - Hold at the fast corner stays thin: +0.007 ns at the sign-off in
+       release 1.2's base, on the input path from ``vid1_tdata[49]``,
+       where the repair aims 0.03 ns and the flow's final timing reads
+       +0.027 ns at the fast corner (build of commit 6671c8f).
+     - The views read +0.008 ns, within 0.001 ns of the sign-off. The
+       0.02 ns between the flow's final timing and the sign-off on this
+       path was not traced to a cause.

@@ -451,8 +451,8 @@ recovery of ``rst_n``) against the sign-off's +13.801, +16.209 and
 +17.545 ns. The remaining difference is the flow's and the sign-off's
 extraction of the same layout (up to 0.056 ns of setup at the slow corner,
 0.005 ns of hold) and the reference registers (-0.005 to +0.005 ns). The
-worst hold of the views is now on internal paths, which the views time as
-the sign-off does. In release 1.1 (run r13) the base's views read -0.007 ns
+worst hold of the views and of the sign-off at the fast corner is on the
+input path from ``vid1_tdata[49]`` to its input register. In release 1.1 (run r13) the base's views read -0.007 ns
 of hold at the fast corner on the path from ``vid3_tdata[57]``, where its
 sign-off read +0.009 ns; release 1.0's views differed from its sign-off by
 up to 0.154 ns of setup and 0.062 ns of hold, mostly from the two SPEF
