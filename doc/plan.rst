@@ -1472,9 +1472,15 @@ the layout, and setup repair removes inverters and remaps gates.
 
 The spare cells of section 10.7 are a class of their own in ``make
 cell-classes``, with their flip-flops and tie cells counted apart; the
-placed cells, fill apart, include them. In the build of commit f3820b1 (tag study-spares) the
-base holds 1,218 spare cells (58 flip-flops, 290 tie cells) among 40,335
-placed cells, and 39,117 other cells.
+placed cells, fill apart, include them. In the build of commit 6671c8f,
+whose layouts release 1.2 keeps, the base holds 39,478 placed cells: 1,218
+spare cells (58 flip-flops, 290 tie cells) and 38,260 others, of which
+28,204 logic from synthesis, 741 hold delay cells, 5,754 repair buffers
+and inverters (3,856 rebuffering, 1,049 fanout, 479 remapped, 369 slew,
+1 capacitance), 777 scan-enable tree buffers, 1,739 clock tree buffers,
+19 macro clock taps, 687 port buffers and 339 tie cells. In the build of
+commit f3820b1 (tag study-spares), with the spare flip-flops built into
+the trees, there were 39,117 other cells.
 
 Release 1.1 changed four things, each at a measured cause.
 
