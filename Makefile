@@ -374,7 +374,7 @@ bench:
 # check), and the bench's reload checks failing on the wrong function
 .PHONY: bench-fix reload-broken
 bench-fix:
-	DESIGN=design_fix1.json tb/run_bench.sh
+	BENCH_DESIGN=design_fix1.json tb/run_bench.sh
 
 reload-broken:
 	tests/reload_break.sh

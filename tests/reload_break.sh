@@ -61,7 +61,7 @@ expect_fail() {
     # the runs of every copy go to build/bench/design/verilator, so each
     # copy's logs are kept beside it
     local logs=build/bench/design/verilator
-    if DESIGN=$out/$name/design.json JOBS=${JOBS:-4} tb/run_bench.sh verilator > "$out/$name/bench.txt" 2>&1; then
+    if BENCH_DESIGN=$out/$name/design.json JOBS=${JOBS:-4} tb/run_bench.sh verilator > "$out/$name/bench.txt" 2>&1; then
         echo "reload-break: FAIL: $name: every run passed"
         status=1
         return
