@@ -11,7 +11,7 @@ LMX releases
    =======  ========  =====  ==========================================================
    release  commit    run    what it is
    =======  ========  =====  ==========================================================
-   1.2      6671c8f   r14    spare cells, hand-off views that meet hold, and the reload
+   1.2      d66b583   r14    spare cells, hand-off views that meet hold, and the reload
                              check made in metal only on both revisions (four levels)
    1.1      7d1df4b   r13    area and power recovery of both revisions, RTL unchanged
    1.0      43e7995   r10    first release of both revisions
@@ -28,7 +28,7 @@ r13 (md5 a45518e7 for the base, 38f6526c for the ECO revision).
 Release 1.2
 ===========
 
-Release 1.2 is commit 6671c8f. It holds four levels (LMX integration notes,
+Release 1.2 is commit d66b583. It holds four levels (LMX integration notes,
 section 10): the base ``lmx`` and the ECO revision ``lmx_eco``, rebuilt
 with spare cells and with release 1.1's function, and ``lmx_fix1`` and
 ``lmx_eco_fix1``, each its revision's routed layout with the reload check

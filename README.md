@@ -12,7 +12,7 @@ AXI4-Lite slave at 70 MHz sets weights, rates and limits.
 
 ## Status
 
-Release 1.2 is commit 6671c8f (run r14, [runs/r14_release.rst](runs/r14_release.rst)); release 1.1 is commit
+Release 1.2 is commit d66b583 (run r14, [runs/r14_release.rst](runs/r14_release.rst)); release 1.1 is commit
 7d1df4b and release 1.0 commit 43e7995, and a checkout of each, rebuilt with `make final eco` on this machine, gave
 the final DEF files of its release run byte for byte. Release 1.2 holds four levels:
 
