@@ -47,22 +47,25 @@ both functions and adds the run ``+test=reload``. The run record is
    ==============  ===============================  ==========================  ====================================
    level           configuration                    verdict                     checks
    ==============  ===============================  ==========================  ====================================
-   ``lmx``         ``signoff/lmx.toml``             see the run record          frozen, rebuilt, levels and faults
-                                                                                not applicable
-   ``lmx_eco``     ``signoff/lmx_eco.toml``         see the run record          rebuilt, levels and faults not
-                                                                                applicable
-   ``lmx_fix1``    ``signoff/lmx_fix1.toml``        see the run record          rebuilt, levels and faults not
-                                                                                applicable
-   ``lmx_eco_``    ``signoff/lmx_eco_fix1.toml``    see the run record          rebuilt, levels and faults not
-   ``fix1``                                                                     applicable
+   ``lmx``         ``signoff/lmx.toml``             SIGNOFF PASS, release bars  30 passed; frozen, rebuilt, levels
+                                                                                and faults not applicable
+   ``lmx_eco``     ``signoff/lmx_eco.toml``         SIGNOFF PASS, release bars  31 passed; rebuilt, levels and
+                                                                                faults not applicable
+   ``lmx_fix1``    ``signoff/lmx_fix1.toml``        SIGNOFF PASS, release bars  31 passed; rebuilt, levels and
+                                                                                faults not applicable
+   ``lmx_eco_``    ``signoff/lmx_eco_fix1.toml``    SIGNOFF PASS, release bars  31 passed; rebuilt, levels and
+   ``fix1``                                                                     faults not applicable
+   all steps       ``make release``                 40 passed, 0 failed         the four sign-off runs and the
+                                                                                project checks and reports
    ==============  ===============================  ==========================  ====================================
 
 2. Figures
 ----------
 
 The figures below are the sign-off command's from ``make record`` on a
-build of commit 6671c8f (the layouts that the release run rebuilds from
-the same commit); the run record compares them with run r14's.
+build of commit 6671c8f, whose flow commit d66b583 keeps: run r14 rebuilt
+the four final DEF files byte for byte, and its sign-off gave the same
+figures (run record).
 
 .. table:: Figures of the four levels, release 1.2
 

@@ -165,6 +165,16 @@ from the flow's own reports; the others come from the sign-off command.
      - 0 deck
      - 51.72
      - 659,233
+   * - r14
+     - d66b583
+     - release run, four levels, release bars (release 1.2)
+     - +0.532
+     - 0
+     - +0.007 (base, fixed base), +0.008 (ECO, fixed ECO)
+     - 1 track on 1 edge, 0 short
+     - 0 deck
+     - 52.06
+     - 671,038
 
 The records:
 
@@ -197,6 +207,10 @@ The records:
   checkout after the install step alone, both revisions SIGNOFF PASS at the
   release bars with ``tb/`` locked; placed cells by class and power by
   group against release 1.0, and the first release run r12.
+* ``r14_release.rst``: release 1.2, one ``make release`` from a clean
+  checkout after the install step alone, four levels SIGNOFF PASS at the
+  release bars: both revisions with spare cells and views that meet hold,
+  and both fixed levels with the reload check made in metal only.
 
 Report excerpts kept beside the records:
 
@@ -233,12 +247,24 @@ Report excerpts kept beside the records:
 * ``r13_clock_power.txt`` and ``r13_ungated_registers.txt``: the clock
   network's power by part, and every register that no clock gate serves
   with its power, run r13 (``make clock-power``).
+* ``r14_signoff.txt``, ``r14_clock_report.txt``: the verdicts and worst
+  paths of the four levels in run r14 (``make signoff-excerpt``), and the
+  clock report of both revisions at every corner.
+* ``r14_cell_classes.txt``, ``r14_spares.txt``, ``r14_clock_power.txt``:
+  both revisions' placed cells by class with the hold delay cells' paths
+  (``make cell-classes``), the spare cells (``make spares``) and the clock
+  network's power by part with the spare flip-flops (``make clock-power``),
+  run r14.
+* ``r14_fix1.txt``: the reload check's mapping onto spare cells and the
+  changed masks of both fixed levels, run r14 (``eco/fix1_patch.py``,
+  ``make fix-masks``, ``make eco-fix-masks``).
 * ``r11_clock_report.txt``: the clock report of the base at the slow,
   typical and fast corners, run r11.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
-revision; the sign-off command writes it with ``--record``. The pictures are
-of the base of run r13: ``lmx_placed.png`` (placement), ``lmx_layout.png``
+level; the sign-off command writes it with ``--record``. The pictures are
+of the base of release 1.2 (the layouts of run r14, byte for byte those of
+the build they were drawn from): ``lmx_placed.png`` (placement), ``lmx_layout.png``
 (routed) and ``lmx_congestion.png`` (estimated routing demand over the
 routed layout). They were written by ``flow/image.tcl`` from the stages'
 DEF files.

@@ -6,6 +6,63 @@
 Hand-off views of both revisions, read by the top level
 ==========================================================
 
+Release 1.2, run r14
+====================
+
+The views of release 1.2 were built and read by the release run r14
+(``make release`` in a clean checkout of commit d66b583, with an empty
+build folder): ``make handoff-read-broken`` (12 cases passed, 0 failed, the
+new case ``sdc-hold`` among them), ``make handoff-read`` and ``make
+eco-handoff-read`` (5 parts passed, 0 failed in each revision), ``make
+views-gap`` and ``make views-gap-broken`` (5 cases passed, 0 failed), and
+the fixed levels' readings ``make fix-handoff-read`` and ``make
+eco-fix-handoff-read``, all in that run. Since release 1.2 the reading
+fails on any negative setup or hold slack; the hold aim at the input
+ports' registers and the reference registers picked at the slow and fast
+corners together close hold in the views (LMX integration notes, section
+8). The parts of the difference, from ``make views-gap`` of run r14 (its
+``gap.txt``; the remainder is 0 in every row):
+
+.. table:: Worst slack, hand-off reading and sign-off, and the parts of the difference (ns), run r14
+
+   ========  =====  ======  =====  =======  =======  ==========  =========  ===========  =======  =========  ========  ==========
+   revision  mode   corner  check  views    session  extraction  RC corner  constraints  (alone)  remainder  sign-off  difference
+   ========  =====  ======  =====  =======  =======  ==========  =========  ===========  =======  =========  ========  ==========
+   lmx       func   slow    setup  +0.477   +0.000   +0.056      +0.000     +0.000       +0.000   +0.000     +0.532    +0.056
+   lmx       func   slow    hold   +0.098   +0.000   +0.005      +0.000     -0.005       -0.009   +0.000     +0.098    +0.001
+   lmx       func   typ     setup  +2.016   +0.000   +0.017      +0.000     +0.005       +0.000   +0.000     +2.037    +0.021
+   lmx       func   typ     hold   +0.045   +0.000   +0.003      +0.000     -0.004       +0.000   +0.000     +0.044    -0.001
+   lmx       func   fast    setup  +2.611   +0.000   +0.010      +0.000     +0.002       +0.002   +0.000     +2.623    +0.012
+   lmx       func   fast    hold   +0.008   +0.000   +0.001      +0.000     -0.001       -0.002   +0.000     +0.007    +0.000
+   lmx       shift  slow    setup  +13.756  +0.000   +0.045      +0.000     +0.000       +0.000   +0.000     +13.801   +0.045
+   lmx       shift  slow    hold   +0.098   +0.000   +0.005      +0.000     -0.005       -0.009   +0.000     +0.098    +0.001
+   lmx       shift  typ     setup  +16.183  +0.000   +0.026      +0.000     +0.000       +0.000   +0.000     +16.209   +0.026
+   lmx       shift  typ     hold   +0.045   +0.000   +0.003      +0.000     -0.004       +0.000   +0.000     +0.044    -0.001
+   lmx       shift  fast    setup  +17.532  +0.000   +0.014      +0.000     +0.000       +0.000   +0.000     +17.545   +0.014
+   lmx       shift  fast    hold   +0.008   +0.000   +0.001      +0.000     -0.001       -0.002   +0.000     +0.007    +0.000
+   lmx_eco   func   slow    setup  +0.477   +0.000   +0.052      +0.000     +0.004       +0.000   +0.000     +0.532    +0.056
+   lmx_eco   func   slow    hold   +0.098   +0.000   +0.005      +0.000     -0.004       +0.000   +0.000     +0.099    +0.001
+   lmx_eco   func   typ     setup  +1.609   +0.000   +0.012      +0.000     +0.004       +0.000   +0.000     +1.625    +0.016
+   lmx_eco   func   typ     hold   +0.045   +0.000   +0.003      +0.000     -0.004       +0.000   +0.000     +0.044    -0.001
+   lmx_eco   func   fast    setup  +2.211   +0.000   +0.010      +0.000     +0.001       +0.001   +0.000     +2.223    +0.012
+   lmx_eco   func   fast    hold   +0.008   +0.000   +0.001      +0.000     -0.001       -0.001   +0.000     +0.008    +0.000
+   lmx_eco   shift  slow    setup  +13.756  +0.000   +0.045      +0.000     +0.000       +0.000   +0.000     +13.801   +0.045
+   lmx_eco   shift  slow    hold   +0.098   +0.000   +0.005      +0.000     -0.004       +0.000   +0.000     +0.099    +0.001
+   lmx_eco   shift  typ     setup  +16.183  +0.000   +0.026      +0.000     +0.000       +0.000   +0.000     +16.209   +0.026
+   lmx_eco   shift  typ     hold   +0.045   +0.000   +0.003      +0.000     -0.004       +0.000   +0.000     +0.044    -0.001
+   lmx_eco   shift  fast    setup  +17.532  +0.000   +0.014      +0.000     +0.000       +0.000   +0.000     +17.545   +0.014
+   lmx_eco   shift  fast    hold   +0.008   +0.000   +0.001      +0.000     -0.001       -0.001   +0.000     +0.008    +0.000
+   ========  =====  ======  =====  =======  =======  ==========  =========  ===========  =======  =========  ========  ==========
+
+- Extraction: +0.001 to +0.056 ns here (r13: -0.024 to +0.065 ns), the
+  flow's and the sign-off's extraction of the same layout.
+- Constraints: -0.005 to +0.005 ns, where r13 had -0.013 to +0.012 ns; the
+  views' reference registers are now picked with the slow and the fast
+  corner loaded.
+- Hold: the views read within 0.001 ns of the sign-off at every corner of
+  both revisions, +0.008 ns at the fast corner (r13: -0.007 ns in the
+  base).
+
 Release 1.1, run r13
 ====================
 

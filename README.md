@@ -29,8 +29,12 @@ Metal4 and Via1 to Via3, with 18 spare cells rewired. The integration notes, sec
 level. Both revisions now carry 58 groups of spare cells, and their hand-off views meet setup and hold at every
 corner in both modes, which `make handoff-read` checks. The release note is [doc/release.rst](doc/release.rst).
 
-Closed: the sign-off command's SIGNOFF PASS for all four levels from `make record` on the layouts of commit 6671c8f
-(the release run's verdicts are in its run record), and every target in the table below. Open: nothing;
+Closed: one `make release` from a clean checkout of d66b583, after the install step alone and with an empty build
+folder (run r14), rebuilt the four levels from the RTL to GDS and their hand-off views; the sign-off command gave
+**SIGNOFF PASS at the release bars** for `lmx` (30 passed), `lmx_eco`, `lmx_fix1` and `lmx_eco_fix1` (31 passed
+each), and all 40 steps of the run passed: the four sign-off runs and the project's own checks and reports, each
+with its test on faulty copies where it has one ([runs/r14_signoff.txt](runs/r14_signoff.txt)). Every target in the
+table below is met. Open: nothing;
 [signoff/pending](signoff/pending) lists no item. Known weaknesses, none of which fails a check, are in
 [doc/design_review.rst](doc/design_review.rst), section 7: among them the thin hold at the fast corner (+0.007 ns),
 182 spare cells whose pins other nets' wires cover, and the metal-only ECO stage's test on release 1.1's layout,
@@ -38,8 +42,8 @@ which is not in `make signoff`.
 
 ## Targets and results
 
-Every figure is from `make record` on a build of commit 6671c8f, the layouts that release run r14 rebuilds from a
-clean checkout of that commit (its run record compares the two).
+Every figure is from `make record` on a build of commit 6671c8f, whose flow release 1.2 (d66b583) keeps: run r14
+rebuilt the four final DEF files byte for byte and gave the same sign-off figures.
 
 | target | limit | `lmx` | `lmx_eco` | `lmx_fix1` | `lmx_eco_fix1` |
 |---|---|---|---|---|---|
