@@ -12,6 +12,15 @@
 # OUT_DIR/report.txt (the tables below) and OUT_DIR/ungated_registers.txt
 # (every register that no clock gate serves, by unit and register name).
 #
+# With the environment variable LOAD_RATES set to a table of make load-rate
+# (flow/load_rate.py: unit, register, clock, loads_per_100 and kind by
+# register group, from the bench's workload), the table of ungated
+# registers gets the columns "loads" (cycles in which the group loads, per
+# 100 cycles of its clock) and "kind" beside "Q changes", '-' for a group
+# under LOAD_RATE_BITS bits that the table does not give; a group of
+# LOAD_RATE_BITS bits or more without a rate fails, and so does a missing
+# or unparsed table.
+#
 # The sign-off puts an instance in its clock group when one of its output
 # pins carries a clock, and in its sequential group when the timer counts it
 # as a register; the rest is combinational, and the macros are counted apart
@@ -50,6 +59,7 @@ PARTS = [
     ("gated buffers", "buffers behind a clock gate"),
 ]
 TOLERANCE_MW = 1e-6
+LOAD_RATE_BITS = 8
 SPARE = re.compile(r"spare_g\d+_[a-z0-9]+_\d+$")
 
 
@@ -137,6 +147,39 @@ def read_activity(path):
     if not outputs:
         fail(f"{path} gives no register output")
     return outputs
+
+
+# Load rates by unit, register and clock, from make load-rate
+def read_load_rates(path):
+    try:
+        lines = [line for line in open(path).read().splitlines() if not line.startswith("#")]
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not lines:
+        fail(f"{path} holds no table")
+    header = lines[0].split("\t")
+    columns = ["unit", "register", "clock", "loads_per_100", "kind"]
+    missing = [column for column in columns if column not in header]
+    if missing:
+        fail(f"{path} has no column {', '.join(missing)}")
+    rates = {}
+    for number, line in enumerate(lines[1:], 2):
+        row = dict(zip(header, line.split("\t")))
+        if len(line.split("\t")) != len(header):
+            fail(f"{path}: unparsed line: {line}")
+        try:
+            loads = float(row["loads_per_100"])
+        except ValueError:
+            fail(f"{path}: unparsed rate: {line}")
+        if not 0 <= loads <= 100:
+            fail(f"{path}: a rate out of range: {line}")
+        key = (row["unit"], row["register"], row["clock"])
+        if key in rates:
+            fail(f"{path}: {' '.join(key)} appears twice")
+        rates[key] = (loads, row["kind"])
+    if not rates:
+        fail(f"{path} gives no rate")
+    return rates
 
 
 def read_figures(path):
@@ -233,6 +276,7 @@ def main():
     except OSError as error:
         fail(f"cannot read the layout's instances: {error}")
     children = read_modules(rtl)
+    load_rates = read_load_rates(os.environ["LOAD_RATES"]) if os.environ.get("LOAD_RATES") else None
     errors = []
 
     # The power table and the layout hold the same instances
@@ -497,8 +541,32 @@ def main():
     rows = [[module, register, clock, counts["bits"], counts["mw"], 100 * counts["mw"] / sequential_figure,
              counts["mw"] / counts["bits"] * 1e3, 100 * counts["changes"] / counts["bits"]]
             for (module, register, clock), counts in sorted(names.items(), key=lambda item: (-item[1]["mw"], item[0]))]
-    listing.append(table(rows, ["unit", "register", "clock", "bits", "mW", "% of seq.", "uW per bit", "Q changes"],
-                         [None, None, None, "{}", "{:.4f}", "{:.2f}", "{:.2f}", "{:.2f}"]))
+    header = ["unit", "register", "clock", "bits", "mW", "% of seq.", "uW per bit", "Q changes"]
+    formats = [None, None, None, "{}", "{:.4f}", "{:.2f}", "{:.2f}", "{:.2f}"]
+    if load_rates is not None:
+        listing.append(f"loads: cycles in which the group's enable or load condition is true, per 100 cycles of its "
+                       f"clock, mean over its bits, in the bench's workload (make load-rate, {os.environ['LOAD_RATES']}); "
+                       f"kind: enable (the condition of the RTL's if) or every-cycle (the RTL loads in every cycle; "
+                       f"the rate is that of the condition under which the value can change or is used); "
+                       f"'-': no rate, groups under {LOAD_RATE_BITS} bits only")
+        listing.append("")
+        for row in rows:
+            rate = load_rates.get(tuple(row[:3]))
+            if rate is None and row[3] >= LOAD_RATE_BITS:
+                errors.append(f"no load rate for {row[0]} {row[1]} {row[2]} ({row[3]} bits) in {os.environ['LOAD_RATES']}")
+            row.extend(rate if rate else ["-", "-"])
+        header += ["loads", "kind"]
+        formats += ["{}", None]
+        for row in rows:
+            if row[-2] != "-":
+                row[-2] = f"{row[-2]:.2f}"
+        listed = {tuple(row[:3]) for row in rows}
+        unlisted = sorted(key for key in load_rates if key not in listed)
+        if unlisted:
+            listing.append(f"rates for groups that this table does not list (gated, or renamed): "
+                           + ", ".join(" ".join(key) for key in unlisted))
+            listing.append("")
+    listing.append(table(rows, header, formats))
 
     for error in errors:
         write(f"FAIL {error}")
