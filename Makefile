@@ -408,6 +408,7 @@ include tools/netlist_bench.mk
 include flow/clock_power.mk
 include flow/load_rate.mk
 include flow/spares.mk
+include tests/lockstep.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of both revisions
