@@ -19,6 +19,7 @@ CLASSES = [
     ("scan-enable tree buffers", r"scan_enable_tree_\d+_\d+$"),
     ("clock tree buffers", r"(clkbuf|clkload|cts)_.*|aclk_delay.*"),
     ("macro clock taps", r"macro_clock_tap_.*"),
+    ("clock gate enable buffers", r"gate_enable\d+$"),
     ("port buffers", r"(input|output)\d+$"),
     ("tie cells", r"tie_(hi|lo)_\d+$"),
     ("antenna diodes", r"ANTENNA_.*"),

@@ -70,7 +70,12 @@ SETUP_MARGIN   := 0.30
 # - setup: the worst slow-corner path, from an aclk register through a weak
 #   slew buffer to a macro's A_WEN, read +0.616 ns nominal and +0.424 ns at
 #   maximum RC, 0.19 ns apart, so setup aims ROUTED_SETUP_MARGIN past zero on
-#   the nominal extraction;
+#   the nominal extraction. With the clock gates of release 1.3 the trees
+#   are about 0.5 ns deeper, and the worst path, from an aclk register of
+#   the register file to the head's no_room flip-flop, read +0.520 ns
+#   nominal and +0.297 ns at maximum RC, 0.22 ns apart, with a margin of
+#   0.45 ns; a margin of 0.75 ns gave +0.519 ns at maximum RC (builds of
+#   the gated RTL);
 # - hold, past the constraints' 0.05 ns uncertainty: per hold delay cell's
 #   worst path, the minimum-RC fast corner read register and port ends at
 #   most 0.006 ns below nominal and the macros' data and address pins at most
@@ -86,7 +91,7 @@ SETUP_MARGIN   := 0.30
 #   0.016 ns below the sign-off at the fast corner and 0.014 ns at the
 #   typical one (base revision), 0.012 ns of it from the reference register.
 #   Those ends aim PORT_HOLD_MARGIN, HOLD_MARGIN and that gap rounded up.
-ROUTED_SETUP_MARGIN := 0.25
+ROUTED_SETUP_MARGIN := 0.75
 HOLD_MARGIN         := 0.01
 MACRO_HOLD_MARGIN   := 0.06
 PORT_HOLD_MARGIN    := 0.03

@@ -39,6 +39,46 @@ foreach inst [$block getInsts] {
     }
     $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
+
+# Enable buffers
+# The enable logic stays where the placer put it, beside the logic that
+# shares its terms. Where that is far from the moved gate, a buffer beside
+# the enable's driver takes the long wire: on the gated RTL of release 1.3
+# the enable of a queue's write gate ran 420 um from an sg13g2_inv_1 with
+# two other loads, and its 1.04 ns edge left the path through that inverter
+# 0.171 ns of setup slack after routing (build before this change).
+set enable_reach 100.0
+set enable_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set net [[$inst findITerm GATE] getNet]
+    set driver "NULL"
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] dx dy
+    if {(abs($x - $dx) + abs($y - $dy)) / 1000.0 <= $enable_reach} {
+        continue
+    }
+    insert_buffer \
+        -buffer_cell sg13g2_buf_4 \
+        -load_pins   [get_pins [$inst getName]/GATE] \
+        -location    [list [expr {$dx / 1000.0}] [expr {$dy / 1000.0}]] \
+        -buffer_name gate_enable \
+        -net_name    gate_enable
+    incr enable_buffers
+}
+puts "cts: $enable_buffers clock gate enables buffered beside their drivers"
 detailed_placement
 
 # Macro clock pins off the register trees
@@ -60,8 +100,28 @@ foreach inst [$block getInsts] {
 # They join a leaf of their clock's ungated tree after it is built (below):
 # built with the tree, 33 of 58 had clock buffers of their own, which drew
 # 0.218 mW in the workload (make clock-power on a build of commit 2e06358).
-# Each keeps the clock port that it was given (flow/spares.py).
+# Each keeps the clock port that it was given (flow/spares.py). A spare
+# flip-flop with no ungated register of its clock within spare_reach stays on the clock
+# net and gets its branch from the tree builder: with the gates of release
+# 1.3 few registers are ungated, and a spare flip-flop hung on a leaf
+# 200 um away saw a 0.370 ns clock edge at the typical corner (build of the
+# gated RTL before this change).
+set spare_reach 100.0
+set ungated_points [dict create]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        continue
+    }
+    if {[llength [[$clock_pin getNet] getBTerms]] > 0} {
+        dict lappend ungated_points [[$clock_pin getNet] getName] [$inst getLocation]
+    }
+}
 set spare_flops [dict create]
+set spares_on_tree 0
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} {
         continue
@@ -74,9 +134,27 @@ foreach inst [$block getInsts] {
     if {[llength [$root getBTerms]] == 0} {
         error "cts: [$inst getName] is not on a clock port's net"
     }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set points {}
+    if {[dict exists $ungated_points [$root getName]]} {
+        set points [dict get $ungated_points [$root getName]]
+    }
+    foreach point $points {
+        lassign $point px py
+        set d [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]
+        if {$nearest eq "" || $d < $nearest} {
+            set nearest $d
+        }
+    }
+    if {$nearest eq "" || $nearest > $spare_reach} {
+        incr spares_on_tree
+        continue
+    }
     dict set spare_flops $inst [$root getName]
     $clock_pin disconnect
 }
+puts "cts: $spares_on_tree spare flip-flops left to the tree builder, no ungated register within $spare_reach um"
 
 # Register trees
 # Eight sinks a cluster keep the kit's fan-out limit of 8 on every clock net.
@@ -108,6 +186,33 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 150 \
     -max_slew                     0.07 \
     -max_skew                     0
+
+# Clock gates between their branches
+# A gate whose registers lie in two places gets a branch buffer at each,
+# and a gate at the registers' centre then sits beside the larger group and
+# drives the other branch alone: an sg13g2_slgcp_1 with a branch 244 um away
+# gave that buffer a 0.179 ns edge at the typical corner (build of the gated
+# RTL before this change). Each gate moves to the centre of the cells that
+# it now drives.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] > 1} {
+        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
@@ -538,7 +643,16 @@ detailed_placement
 
 # Spare flip-flops onto the nearest leaf of their clock's ungated tree that
 # has room under the kit's fan-out limit of 8
-set leaves [dict create]
+# A leaf is the net of an ungated register's clock pin. The distance to a
+# leaf is that to its nearest pin, which stands for the wire that the spare
+# adds. In release 1.2 it was measured from the leaf's driver; with the
+# gates of release 1.3 fewer leaves are ungated, and the nearest leaf
+# driver lay up to 330 um from a spare flip-flop, whose clock edge was then
+# 0.365 ns at the typical corner (build of the gated RTL before this
+# change). Nets higher up the tree are no candidates: on them a spare's
+# clock came up to 1.4 ns early, and their added wire made the whole tree
+# 0.4 ns later (the next build).
+set candidates [dict create]
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
         continue
@@ -548,27 +662,30 @@ foreach inst [$block getInsts] {
         continue
     }
     set leaf [$clock_pin getNet]
-    if {[dict exists $leaves [$leaf getName]]} {
-        continue
-    }
     set nets [ungated_nets_above $clock_pin]
-    if {[llength $nets] < 2 || [driver_of $leaf] eq "NULL"} {
+    if {[lindex $nets 0] ne $leaf || [llength $nets] < 2 || [driver_of $leaf] eq "NULL"} {
         continue
     }
-    lassign [[[driver_of $leaf] getInst] getLocation] x y
-    dict set leaves [$leaf getName] [list $leaf [[lindex $nets end] getName] $x $y]
+    dict set candidates [$leaf getName] [list $leaf [[lindex $nets end] getName]]
 }
 dict for {inst root} $spare_flops {
     lassign [$inst getLocation] x y
     set best ""
-    dict for {name entry} $leaves {
-        lassign $entry leaf leaf_root lx ly
-        if {$leaf_root ne $root || [load_count $leaf] >= 8} {
+    dict for {name entry} $candidates {
+        lassign $entry net net_root
+        if {$net_root ne $root || [load_count $net] >= 8} {
             continue
         }
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        set distance ""
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] px py
+            set d [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance eq "" || $d < $distance} {
+                set distance $d
+            }
+        }
         if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
+            set best $net
             set best_distance $distance
         }
     }

@@ -9,8 +9,37 @@ load_stage $::env(INPUT_ODB)
 read_sdc $::env(FLOW_DIR)/phy_margin.sdc
 set_dont_use $::env(DONT_USE)
 
+# Port nets kept as they are until the port buffers
+# The timing-driven placement buffers nets of its own accord. On the netlist
+# of release 1.3 it put a buffer between rst_n and the reset synchronizers,
+# so the scan stitching no longer saw their first stages as synchronizers
+# and ended two chains on them, and the later repairs left two of those
+# flip-flops on the port with no port buffer (sign-off of a build of the
+# gated RTL: crossings and port_buffers failed). Every port net but the
+# clocks' and the supplies' is kept from changes during the global placement, and again after
+# buffer_ports, so that each port meets its own buffer only. The scan
+# stitching and the trees in between connect to port nets on purpose.
+set block [ord::get_db_block]
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
+proc keep_port_nets {keep} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [lsearch -exact $::clock_sources [$bterm getName]] < 0
+            && [$net getSigType] ni {POWER GROUND}} {
+            $net setDoNotTouch $keep
+        }
+    }
+}
+keep_port_nets 1
+
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed 1
+keep_port_nets 0
 
 # Scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
@@ -61,6 +90,7 @@ puts "spares: [llength $spare_cells] cells, [llength $spare_gates] of them kept 
 set_max_transition $::env(MAX_TRANSITION) [current_design]
 estimate_parasitics -placement
 buffer_ports
+keep_port_nets 1
 repair_design
 detailed_placement
 

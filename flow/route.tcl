@@ -24,7 +24,11 @@ global_route -congestion_report_file $stage_dir/congestion_first.rpt -verbose
 
 # Antennas, slew and load, and setup on the global routes
 # Nets that detour round the macros get their buffers here, under the same
-# transition limit as at placement. Setup aims 0.3 ns past the global
+# transition limit as at placement, with 15% of slew in hand: the repair on
+# the extracted wires below reads nominal capacitance, 12% under the slow
+# corner's, and a sg13g2_buf_1 left 400 um from a two-port macro's data pin
+# gave it 0.602 ns against the pin's 0.595 ns at the slow corner (sign-off of
+# a build of the gated RTL). Setup aims 0.3 ns past the global
 # routes' estimate, which read the refill paths into the two-port macros up
 # to 0.5 ns better than the extracted wires. Hold is left to the repair on
 # the extracted wires below: the estimates here read the clock at the input
@@ -34,7 +38,7 @@ global_route -congestion_report_file $stage_dir/congestion_first.rpt -verbose
 repair_antennas -ratio_margin 30
 estimate_parasitics -global_routing
 set_max_transition $::env(MAX_TRANSITION) [current_design]
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 

@@ -9,7 +9,7 @@
 set block [ord::get_db_block]
 set chains 8
 
-# Clock port behind a clock pin, through clock gates and buffers
+# Port behind a clock or reset pin, through clock gates, buffers and inverters
 proc clock_port {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -59,11 +59,11 @@ foreach inst [$block getInsts] {
 }
 
 # Synchronizer stages, which no chain may end on
-# A stage is a flip-flop whose reset comes straight from rst_n or whose data
-# input is tied; chains end on neither kind.
+# A stage is a flip-flop whose reset comes from a port through buffers only
+# or whose data input is tied; chains end on neither kind.
 proc is_sync_stage {inst} {
     set reset [[$inst findITerm RESET_B] getNet]
-    if {$reset ne "NULL" && [llength [$reset getBTerms]] > 0} {
+    if {$reset ne "NULL" && [clock_port $reset] ne ""} {
         return 1
     }
     set data [[$inst findITerm D] getNet]

@@ -300,6 +300,8 @@ module lmx #(
   logic [7:0]  inject_pending;
   logic [63:0] inject_mask;
   logic        inject_pulse;
+  logic        inject_load;
+  logic        inject_clk;
 
   lmx_toggle_pulse u_inject_pulse (
     .clk    (clk),
@@ -310,8 +312,18 @@ module lmx #(
 
   assign inject_mask = (64'd1 << inject_bit_a) | ({64{inject_two}} & (64'd1 << inject_bit_b));
 
+  // The pending flags load only on a command or an injection done
+  assign inject_load = inject_pulse | (|inj_done);
+
+  lmx_clkgate u_inject_gate (
+    .clk     (clk),
+    .en      (inject_load),
+    .test_en (scan_en),
+    .gclk    (inject_clk)
+  );
+
   // A new command wins over the completion of an earlier one
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge inject_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       inject_pending <= 8'h00;
     end else begin
@@ -329,6 +341,7 @@ module lmx #(
     lmx_secded_enc u_enc (
       .clk       (clk),
       .rst_n     (clk_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (seg_valid[s]),
       .in_ready  (seg_ready[s]),
       .in_info   (seg_info[s]),
@@ -349,6 +362,7 @@ module lmx #(
     lmx_queue_sp u_queue (
       .clk      (clk),
       .rst_n    (clk_rst_n),
+      .scan_en  (scan_en),
       .wr_valid (enc_valid[s]),
       .wr_ready (enc_ready[s]),
       .wr_data  (enc_word[s]),
@@ -433,6 +447,7 @@ module lmx #(
   lmx_sched u_sched (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .enable        (enable),
     .quantum       (quantum),
     .credit_limit  (credit_limit),
@@ -453,6 +468,7 @@ module lmx #(
   lmx_head u_head (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .grant         (grant),
     .word          (head_word),
     .room          (room),
@@ -473,31 +489,36 @@ module lmx #(
   logic [31:0]      uncorrectable_count;
   logic [31:0]      null_count;
   logic [3:0]       null_sum;
+  logic             null_load;
+  logic             null_clk;
 
   for (genvar s = 0; s < 8; s++) begin : g_words
     lmx_counter u_words (
-      .clk   (clk),
-      .rst_n (clk_rst_n),
-      .clear (clear_pulse),
-      .inc   (sent[s]),
-      .count (words_count[s])
+      .clk     (clk),
+      .rst_n   (clk_rst_n),
+      .scan_en (scan_en),
+      .clear   (clear_pulse),
+      .inc     (sent[s]),
+      .count   (words_count[s])
     );
   end
 
   lmx_counter u_corrected (
-    .clk   (clk),
-    .rst_n (clk_rst_n),
-    .clear (clear_pulse),
-    .inc   (corrected_pulse),
-    .count (corrected_count)
+    .clk     (clk),
+    .rst_n   (clk_rst_n),
+    .scan_en (scan_en),
+    .clear   (clear_pulse),
+    .inc     (corrected_pulse),
+    .count   (corrected_count)
   );
 
   lmx_counter u_uncorrectable (
-    .clk   (clk),
-    .rst_n (clk_rst_n),
-    .clear (clear_pulse),
-    .inc   (uncorrectable_pulse),
-    .count (uncorrectable_count)
+    .clk     (clk),
+    .rst_n   (clk_rst_n),
+    .scan_en (scan_en),
+    .clear   (clear_pulse),
+    .inc     (uncorrectable_pulse),
+    .count   (uncorrectable_count)
   );
 
   // Null beats
@@ -510,7 +531,17 @@ module lmx #(
     end
   end
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  // The count loads only on a clear or a dropped beat
+  assign null_load = clear_pulse | (|null_beat);
+
+  lmx_clkgate u_null_gate (
+    .clk     (clk),
+    .en      (null_load),
+    .test_en (scan_en),
+    .gclk    (null_clk)
+  );
+
+  always_ff @(posedge null_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       null_count <= '0;
     end else if (clear_pulse) begin
@@ -536,6 +567,7 @@ module lmx #(
   lmx_axil u_axil (
     .aclk           (aclk),
     .rst_n          (aclk_rst_n),
+    .scan_en        (scan_en),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),

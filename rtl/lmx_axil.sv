@@ -5,6 +5,7 @@
 module lmx_axil (
   input  logic        aclk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
   input  logic [11:0] s_axil_awaddr,
@@ -61,6 +62,10 @@ module lmx_axil (
   logic        r_done;
   logic        ar_held_next;
   logic        r_valid_next;
+  logic        aw_clk;
+  logic        w_clk;
+  logic        ar_clk;
+  logic        r_clk;
 
   // Write address and data, in either order
   assign aw_take = s_axil_awvalid & aw_ready;
@@ -94,19 +99,36 @@ module lmx_axil (
     end
   end
 
-  always_ff @(posedge aclk or negedge rst_n) begin
+  // The address and data registers load only when their half is taken
+  lmx_clkgate u_aw_gate (
+    .clk     (aclk),
+    .en      (aw_take),
+    .test_en (scan_en),
+    .gclk    (aw_clk)
+  );
+
+  lmx_clkgate u_w_gate (
+    .clk     (aclk),
+    .en      (w_take),
+    .test_en (scan_en),
+    .gclk    (w_clk)
+  );
+
+  always_ff @(posedge aw_clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_addr <= '0;
-      w_data  <= '0;
-      w_strb  <= '0;
     end else begin
-      if (aw_take) begin
-        aw_addr <= s_axil_awaddr;
-      end
-      if (w_take) begin
-        w_data <= s_axil_wdata;
-        w_strb <= s_axil_wstrb;
-      end
+      aw_addr <= s_axil_awaddr;
+    end
+  end
+
+  always_ff @(posedge w_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_data <= '0;
+      w_strb <= '0;
+    end else begin
+      w_data <= s_axil_wdata;
+      w_strb <= s_axil_wstrb;
     end
   end
 
@@ -131,21 +153,44 @@ module lmx_axil (
     if (!rst_n) begin
       ar_ready <= 1'b0;
       ar_held  <= 1'b0;
-      ar_addr  <= '0;
       r_valid  <= 1'b0;
-      r_error  <= 1'b0;
-      r_data   <= '0;
     end else begin
       ar_ready <= ~ar_held_next & ~r_valid_next;
       ar_held  <= ar_held_next;
       r_valid  <= r_valid_next;
-      if (ar_take) begin
-        ar_addr <= s_axil_araddr;
-      end
-      if (ar_held) begin
-        r_error <= rd_err;
-        r_data  <= rd_err ? '0 : rd_data;
-      end
+    end
+  end
+
+  // The read address loads when taken, the read data in the cycle after
+  lmx_clkgate u_ar_gate (
+    .clk     (aclk),
+    .en      (ar_take),
+    .test_en (scan_en),
+    .gclk    (ar_clk)
+  );
+
+  lmx_clkgate u_r_gate (
+    .clk     (aclk),
+    .en      (ar_held),
+    .test_en (scan_en),
+    .gclk    (r_clk)
+  );
+
+  always_ff @(posedge ar_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_addr <= '0;
+    end else begin
+      ar_addr <= s_axil_araddr;
+    end
+  end
+
+  always_ff @(posedge r_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_error <= 1'b0;
+      r_data  <= '0;
+    end else begin
+      r_error <= rd_err;
+      r_data  <= rd_err ? '0 : rd_data;
     end
   end
 

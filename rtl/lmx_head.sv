@@ -5,6 +5,7 @@
 module lmx_head (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [7:0]       grant,
   input  logic [7:0][63:0] word,
   output logic             room,
@@ -62,13 +63,16 @@ module lmx_head (
   logic [7:0][5:0]  sequence_count;
   logic [63:0]      link_word;
 
-  // Output buffer, entry 0 drives the link
-  logic [3:0][63:0] buffer;
+  // Output buffer, entry 0 drives the link, and its entry 3
+  logic [2:0][63:0] buffer;
+  logic [63:0]      top_entry;
   logic [2:0]       held;
   logic [2:0]       held_next;
   logic [2:0]       place;
   logic             pop;
   logic             no_room;
+  logic             top_load;
+  logic             top_clk;
 
   // Registered grant
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,19 +171,40 @@ module lmx_head (
       link_valid <= 1'b0;
       no_room    <= 1'b0;
     end else begin
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 2; k++) begin
         if (push & (place == 3'(k))) begin
           buffer[k] <= link_word;
         end else if (pop) begin
           buffer[k] <= buffer[k + 1];
         end
       end
-      if (push & (place == 3'd3)) begin
-        buffer[3] <= link_word;
+      if (push & (place == 3'd2)) begin
+        buffer[2] <= link_word;
+      end else if (pop) begin
+        buffer[2] <= top_entry;
       end
       held       <= held_next;
       link_valid <= held_next != 3'd0;
       no_room    <= held_next[2] | ((|grant) & (held_next == 3'd3));
+    end
+  end
+
+  // Entry 3 loads only when a push finds three words held; entries 0 to 2 load with
+  // every pop as well and stay on the clock.
+  assign top_load = push & (place == 3'd3);
+
+  lmx_clkgate u_top_gate (
+    .clk     (clk),
+    .en      (top_load),
+    .test_en (scan_en),
+    .gclk    (top_clk)
+  );
+
+  always_ff @(posedge top_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_entry <= '0;
+    end else begin
+      top_entry <= link_word;
     end
   end
 

@@ -5,6 +5,7 @@
 module lmx_queue_sp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_valid,
   output logic        wr_ready,
   input  logic [63:0] wr_data,
@@ -28,6 +29,7 @@ module lmx_queue_sp (
   logic             hold_bank;
   logic [7:0]       hold_address;
   logic [63:0]      hold_data;
+  logic             write_clk;
 
   // Bank ports
   logic [1:0]       bank_ren;
@@ -86,16 +88,34 @@ module lmx_queue_sp (
     );
   end
 
-  // Holding register
-  // The data and address load every cycle; only the valid bit waits on the collision.
+  // Holding register and write index
+  // The valid bit loads every cycle and waits on the collision. The write index moves
+  // with each accepted word. The data, address and bank of the holding register load
+  // with each accepted word too: they are read only in the cycle after a collision,
+  // whose word was accepted, so the cycles without one need not load them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_valid   <= 1'b0;
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= accept & collision;
+    end
+  end
+
+  lmx_clkgate u_write_gate (
+    .clk     (clk),
+    .en      (accept),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index  <= '0;
       hold_bank    <= 1'b0;
       hold_address <= '0;
       hold_data    <= '0;
     end else begin
-      hold_valid   <= accept & collision;
+      write_index  <= write_index + 9'd1;
       hold_bank    <= write_index[0];
       hold_address <= write_index[8:1];
       hold_data    <= wr_data;
@@ -115,17 +135,13 @@ module lmx_queue_sp (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index <= '0;
-      read_index  <= '0;
-      stored      <= '0;
-      occupied    <= '0;
-      readable    <= 1'b0;
-      wr_ready    <= 1'b0;
-      empty       <= 1'b1;
+      read_index <= '0;
+      stored     <= '0;
+      occupied   <= '0;
+      readable   <= 1'b0;
+      wr_ready   <= 1'b0;
+      empty      <= 1'b1;
     end else begin
-      if (accept) begin
-        write_index <= write_index + 9'd1;
-      end
       if (rd_ack) begin
         read_index <= read_index + 9'd1;
         occupied   <= occupied_after - 10'd1;

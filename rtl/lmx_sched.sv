@@ -5,6 +5,7 @@
 module lmx_sched (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [7:0]       enable,
   input  logic [7:0][11:0] quantum,
   input  logic [7:0][9:0]  credit_limit,
@@ -80,6 +81,14 @@ module lmx_sched (
   logic [7:0]              competitor_pick;
   logic [7:0]              round_robin_grant;
   logic [7:0]              topup;
+
+  // Clock gate enables
+  logic [7:0]              stream_load;
+  logic                    tokens_full;
+  logic                    tokens_load;
+  logic                    tokens_clk;
+  logic                    error_load;
+  logic                    error_clk;
 
   // Lowest set bit, one-hot
   function automatic logic [7:0] first_set(input logic [7:0] request);
@@ -246,47 +255,94 @@ module lmx_sched (
   assign grant = priority_grant ? 8'(1 << CTL) : round_robin_grant;
 
   // Credits
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The error flags change only with a clear or a return at the limit. The return is
+  // an error only without a grant, which comes late in the cycle, so the gate opens on
+  // any return at the limit.
+  assign error_load = (|error_clear) | (|(crd_inc & at_limit));
+
+  lmx_clkgate u_error_gate (
+    .clk     (clk),
+    .en      (error_load),
+    .test_en (scan_en),
+    .gclk    (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit           <= '0;
-      credit_available <= '0;
-      credit_error     <= '0;
+      credit_error <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        credit[i]           <= grant[i] ? credit_if_grant[i] : credit_if_idle[i];
-        credit_available[i] <= grant[i] ? available_if_grant[i] : available_if_idle[i];
-        credit_error[i]     <= (credit_error[i] & ~error_clear[i])
-                             | (crd_inc[i] & ~credit_reload[i] & ~grant[i] & at_limit[i]);
+        credit_error[i] <= (credit_error[i] & ~error_clear[i])
+                         | (crd_inc[i] & ~credit_reload[i] & ~grant[i] & at_limit[i]);
       end
     end
+  end
+
+  // One clock gate per stream for its credit and deficit. The credit changes only with
+  // a reload, a return or a grant; the deficit only when an empty stream clears it, or
+  // with a grant or top-up. An empty stream's deficit is mostly 0 already, and a clear
+  // is needed only when it is not. The grant and the top-up come late in the cycle, at
+  // the end of the grant loop; each needs an eligible stream, which is known from
+  // flops, so the gate opens on that instead.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      stream_load[i] = credit_reload[i] | crd_inc[i] | eligible[i] | (stream_empty[i] & (|deficit[i]));
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_stream
+    logic        stream_clk;
+    logic [9:0]  count;
+    logic        available;
+    logic [12:0] value;
+    logic        value_positive;
+
+    lmx_clkgate u_gate (
+      .clk     (clk),
+      .en      (stream_load[i]),
+      .test_en (scan_en),
+      .gclk    (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count     <= '0;
+        available <= 1'b0;
+      end else begin
+        count     <= grant[i] ? credit_if_grant[i] : credit_if_idle[i];
+        available <= grant[i] ? available_if_grant[i] : available_if_idle[i];
+      end
+    end
+
+    // The sign test of each candidate is registered with it, so the next cycle starts
+    // the arbitration from a flop.
+    always_ff @(posedge stream_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value          <= '0;
+        value_positive <= 1'b0;
+      end else begin
+        if (stream_empty[i]) begin
+          value          <= '0;
+          value_positive <= 1'b0;
+        end else if (round_robin_grant[i]) begin
+          value          <= topup[i] ? topup_charged[i] : deficit_charged[i];
+          value_positive <= topup[i] ? topup_charged_positive[i] : charged_positive[i];
+        end else if (topup[i]) begin
+          value          <= deficit_topup[i];
+          value_positive <= topup_positive[i];
+        end
+      end
+    end
+
+    assign credit[i]           = count;
+    assign credit_available[i] = available;
+    assign deficit[i]          = value;
+    assign deficit_positive[i] = value_positive;
   end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       credit_count[i] = {1'b0, credit[i]};
-    end
-  end
-
-  // Deficits
-  // The sign test of each candidate is registered with it, so the next cycle starts
-  // the arbitration from a flop.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      deficit          <= '0;
-      deficit_positive <= '0;
-    end else begin
-      for (int i = 0; i < 8; i++) begin
-        if (stream_empty[i]) begin
-          deficit[i]          <= '0;
-          deficit_positive[i] <= 1'b0;
-        end else if (round_robin_grant[i]) begin
-          deficit[i]          <= topup[i] ? topup_charged[i] : deficit_charged[i];
-          deficit_positive[i] <= topup[i] ? topup_charged_positive[i] : charged_positive[i];
-        end else if (topup[i]) begin
-          deficit[i]          <= deficit_topup[i];
-          deficit_positive[i] <= topup_positive[i];
-        end
-      end
     end
   end
 
@@ -300,7 +356,21 @@ module lmx_sched (
   end
 
   // Token bucket
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The bucket changes only below its cap, where each cycle adds the rate, or with a
+  // priority grant. A full bucket with no grant stays full. The grant comes late in the
+  // cycle; it needs an eligible control stream, which is known from flops, so the gate
+  // opens on that instead.
+  assign tokens_full = tokens == {token_cap, 8'd0};
+  assign tokens_load = eligible[CTL] | ~tokens_full;
+
+  lmx_clkgate u_tokens_gate (
+    .clk     (clk),
+    .en      (tokens_load),
+    .test_en (scan_en),
+    .gclk    (tokens_clk)
+  );
+
+  always_ff @(posedge tokens_clk or negedge rst_n) begin
     if (!rst_n) begin
       tokens <= '0;
     end else if (priority_grant) begin

@@ -5,6 +5,7 @@
 module lmx_secded_enc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [55:0] in_info,
@@ -44,6 +45,7 @@ module lmx_secded_enc (
   logic        load;
   logic        word_valid;
   logic [63:0] word;
+  logic        word_clk;
 
   // Check bits
   always_comb begin
@@ -62,14 +64,26 @@ module lmx_secded_enc (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word       <= '0;
     end else begin
       if (in_ready) begin
         word_valid <= in_valid;
       end
-      if (load) begin
-        word <= inj_en ? codeword ^ inj_mask : codeword;
-      end
+    end
+  end
+
+  // The output word loads only with an accepted payload
+  lmx_clkgate u_word_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else begin
+      word <= inj_en ? codeword ^ inj_mask : codeword;
     end
   end
 
