@@ -109,9 +109,12 @@ LATE_SIGNALS = ("toggle_d", "gate_en", "b_error_d")
 WEIGHT_LATE = 4
 
 # Existing signals: name -> (instance, pin)
+# The write data registers sit behind a clock gate since release 1.3, so
+# synthesis names them as plain flip-flops ($_DFF_PP0_), not as flip-flops
+# with an enable ($_DFFE_PP0P_).
 SIGNALS = {}
 for bit in range(8):
-    SIGNALS[f"d{bit}"] = (f"u_axil.w_data[{bit}]$_DFFE_PP0P_", "Q")
+    SIGNALS[f"d{bit}"] = (f"u_axil.w_data[{bit}]$_DFF_PP0_", "Q")
     SIGNALS[f"e{bit}"] = (f"u_regs.enable[{bit}]$_DFFE_PP0P_", "Q")
 SIGNALS["toggle_q"] = ("u_regs.credit_reload_toggle$_DFFE_PP0P_", "Q")
 SIGNALS["toggle_d"] = ("u_regs.credit_reload_toggle$_DFFE_PP0P_", "D")

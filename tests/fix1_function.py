@@ -44,9 +44,11 @@ from eco_def import Def, EcoError  # noqa: E402
 NAME = "fix1-function"
 SPARE_PREFIX = "spare_"
 
+# The write data registers sit behind a clock gate since release 1.3, so
+# synthesis names them as plain flip-flops ($_DFF_PP0_).
 SIGNALS = {}
 for bit in range(8):
-    SIGNALS[f"d{bit}"] = ("u_axil.w_data[{}]$_DFFE_PP0P_".format(bit), "Q")
+    SIGNALS[f"d{bit}"] = ("u_axil.w_data[{}]$_DFF_PP0_".format(bit), "Q")
     SIGNALS[f"e{bit}"] = ("u_regs.enable[{}]$_DFFE_PP0P_".format(bit), "Q")
 SIGNALS["toggle_q"] = ("u_regs.credit_reload_toggle$_DFFE_PP0P_", "Q")
 SIGNALS["toggle_d"] = ("u_regs.credit_reload_toggle$_DFFE_PP0P_", "D")
