@@ -24,7 +24,8 @@
 #                  instance pin of the net nearest to them that its wiring
 #                  reaches through vias on the ECO layers alone, or the
 #                  net's driver where it is at most ANCHOR_DRIVER_UM further
-#                  (a branch from the driver puts no antenna on the gates).
+#                  or the nearest is over LONG_BRANCH_UM away (a branch from
+#                  the driver puts no antenna on the gates).
 #                  A net that loses and gains is pruned first where it is
 #                  not rerouted.
 #       Writes OUT_DIR/unrouted.def (the start DEF with the new connections
@@ -281,9 +282,13 @@ class WireGraph:
 def prune(geometry, design, net, lost, remaining, allowed):
     """Removes the wiring that led only to the lost pins. Starting at the
     lost pins, a statement is removed when it touches no remaining pin and
-    the remaining pins stay joined as they were without it. Returns the set
-    of removed line indices and whether the remaining pins were joined
-    before; raises EcoError where that can't be done within the allowed
+    the remaining pins stay joined as they were without it. A statement on a
+    layer outside the allowed ones stays, and so does the wiring beyond it:
+    the branch is cut below it, and the part left is a stub of the net that
+    keeps it (on the base layout of release 1.3 the branch to the control
+    gate's enable ran on Metal5 from the driver's side). Returns the set of
+    removed line indices and whether the remaining pins were joined before;
+    raises EcoError where a lost pin can't be cut off within the allowed
     layers."""
     graph = WireGraph(geometry, design, net)
     keep_pins = {pin: graph.touching(geometry.pin_shapes(*pin)) for pin in remaining}
@@ -295,11 +300,15 @@ def prune(geometry, design, net, lost, remaining, allowed):
         return sorted(sorted(group) for group in graph.components(nodes, keep_pins))
     joined_before = partition(live)
     removed = set()
+    held_outside = set()
     frontier = set().union(*lost_pins.values())
     while frontier:
         next_frontier = set()
         for node in sorted(frontier):
             if node in removed or node in anchored:
+                continue
+            if graph.layers[node] - allowed:
+                held_outside.add(node)
                 continue
             trial = live - {node}
             if partition(trial) == joined_before:
@@ -308,11 +317,6 @@ def prune(geometry, design, net, lost, remaining, allowed):
                 next_frontier |= graph.neighbours[node] & live
         frontier = next_frontier - removed
     name = net.name
-    for node in sorted(removed):
-        outside = graph.layers[node] - allowed
-        if outside:
-            raise EcoError(f"net {name}: the branch to {'/'.join(lost[0])} runs on {', '.join(sorted(outside))} "
-                           f"({design.lines[graph.lines[node]].strip()}); it can't be removed within {ECO_LAYERS}")
     for pin in lost:
         touching = graph.touching(geometry.pin_shapes(*pin)) & live
         if touching:
@@ -320,7 +324,8 @@ def prune(geometry, design, net, lost, remaining, allowed):
             raise EcoError(f"net {name}: wiring that stays still touches the lost pin {'/'.join(pin)}: {text}")
     was_joined = len(joined_before) == 1
     stubs = min_area_stubs(geometry, graph, removed, live, remaining, lost, allowed, name)
-    return {graph.lines[node] for node in removed}, was_joined, stubs
+    held = sorted({layer for node in held_outside for layer in graph.layers[node] - allowed})
+    return {graph.lines[node] for node in removed}, was_joined, stubs, held
 
 
 def min_area_stubs(geometry, graph, removed, live, remaining, lost, allowed, name):
@@ -514,7 +519,10 @@ def prepare(start_path, patch_path, out_dir, lef_paths):
             kinds = []
             if lost[name]:
                 remaining = [p for p in net.connections if p not in lost[name]]
-                removed, joined, stubs = prune(geometry, design, net, lost[name], remaining, allowed)
+                removed, joined, stubs, held = prune(geometry, design, net, lost[name], remaining, allowed)
+                if held:
+                    say(f"note: net {name}: the branch to {', '.join('/'.join(p) for p in lost[name])} is cut below "
+                        f"its wiring on {', '.join(held)}, which stays on the net as a stub", report)
                 kept = [index for index in kept if index not in removed]
                 entry["stubs"] = stubs
                 entry["removed_lines"] = len(removed)
@@ -604,13 +612,19 @@ def prepare(start_path, patch_path, out_dir, lef_paths):
 # where it lies at most this much further from each new pin than the
 # nearest pin that can be an anchor.
 ANCHOR_DRIVER_UM = 100
+# A branch longer than this from a load pin takes the driver's pin wherever
+# it lies: on the base layout of release 1.3 four branches of 420 to 880 um
+# from load pins of the write data nets broke the antenna ratio.
+LONG_BRANCH_UM = 200
 
 
 def choose_anchor(geometry, design, kept, originals, cost, allowed, name, targets=1):
     """The pin of a net that a new branch starts from: of the instance pins
     whose wiring reaches them through vias on the ECO layers alone, the
     driver's output if it lies within ANCHOR_DRIVER_UM for each of the
-    targets (new pins) of the nearest, else the nearest to the new pins.
+    targets (new pins) of the nearest, or wherever it lies when the nearest
+    is more than LONG_BRANCH_UM away for each target, else the nearest to
+    the new pins.
     Those vias stay regular wiring in the routing session, so that the
     router reaches the pin through them; the rest of the net is held.
     Returns the pin and its vias as [via, x, y, line]."""
@@ -632,7 +646,8 @@ def choose_anchor(geometry, design, kept, originals, cost, allowed, name, target
                        f"from")
     nearest = cost(eligible[0][0])
     for pin, vias in eligible:
-        if geometry.pin_direction(*pin) == "OUTPUT" and cost(pin) <= nearest + ANCHOR_DRIVER_UM * 1000 * targets:
+        if geometry.pin_direction(*pin) == "OUTPUT" and (cost(pin) <= nearest + ANCHOR_DRIVER_UM * 1000 * targets
+                                                         or nearest > LONG_BRANCH_UM * 1000 * targets):
             return pin, vias
     return eligible[0]
 

@@ -166,7 +166,10 @@ eco-route-signoff:
 
 # The stage's own tests, on the layouts of make eco-route-test: it must stop
 #   - on a patch whose lost pin hangs on a Metal5 branch (a register's D pin
-#     whose net reaches it on Metal5 from its only other pin);
+#     whose net reaches it on Metal5 from its only other pin), with the
+#     stage's layers cut to Metal3 and Metal4, so that nothing between the
+#     pin and the Metal5 wiring can go (with Metal1 to Metal4, the branch is
+#     cut below its Metal5 wiring, which stays as a stub);
 #   - in verify, on a copy of the patched DEF with one Metal5 wire of an
 #     untouched net moved and one pin taken off a touched net;
 #   - in the design rule comparison, on a copy of the patched DEF in which a
@@ -178,9 +181,9 @@ ECO_BROKEN_DIR := $(ECO_TEST_DIR)/broken
 eco-route-broken:
 	@test -s $(ECO_TEST_DIR)/patched/$(DESIGN).def || { echo "eco-route-broken: FAIL: run make eco-route-test first"; exit 1; }
 	@rm -rf $(ECO_BROKEN_DIR); mkdir -p $(ECO_BROKEN_DIR)/verify $(ECO_BROKEN_DIR)/checks
-	! python3 eco/metal_patch.py prepare $(ECO_TEST_DIR)/tied/$(DESIGN).def tests/cases/ecoroute_metal5.json \
-	    $(ECO_BROKEN_DIR)/metal5 $(ECO_LEFS) > $(ECO_BROKEN_DIR)/metal5.log 2>&1
-	@grep "^metal-eco: FAIL: .* runs on Metal5" $(ECO_BROKEN_DIR)/metal5.log
+	! ECO_LAYERS=Metal3-Metal4 python3 eco/metal_patch.py prepare $(ECO_TEST_DIR)/tied/$(DESIGN).def \
+	    tests/cases/ecoroute_metal5.json $(ECO_BROKEN_DIR)/metal5 $(ECO_LEFS) > $(ECO_BROKEN_DIR)/metal5.log 2>&1
+	@grep "^metal-eco: FAIL: .* still touches the lost pin" $(ECO_BROKEN_DIR)/metal5.log
 	python3 tests/eco_route_break.py untouched $(ECO_TEST_DIR)/patched/$(DESIGN).def $(ECO_BROKEN_DIR)/untouched.def \
 	    $(ECO_TEST_DIR)/patched/plan.json
 	python3 tests/eco_route_break.py pins $(ECO_BROKEN_DIR)/untouched.def $(ECO_BROKEN_DIR)/verify.def \
