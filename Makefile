@@ -415,8 +415,10 @@ include tests/lockstep.mk
 # ----------------------------------------------------------------------------
 # Every level from its sources to GDS and hand-off views, then the sign-off
 # command on both revisions and the project's own checks, with the reports of
-# the cells by class, the repair buffers by net class, the clock network's
-# power by part and the spare cells, each behind its test on faulty copies. Each step
+# the cells by class, the repair buffers by net class, the lockstep run
+# against release 1.2's RTL and the mutants on the clock gate enables, the
+# load and enable rates, the clock network's power by part and the spare
+# cells, each behind its test on faulty copies. Each step
 # runs even after an earlier one fails, so one run lists every miss.
 SIGNOFF_JOBS   := 7
 SIGNOFF_FLAGS  ?=
@@ -424,7 +426,8 @@ SIGNOFF_CHECKS := signoff-base signoff-eco signoff-clocks scan-flush scan-flush-
                   equiv-final signoff-targets check-place model eco-frozen eco-frozen-broken \
                   netlist-bench eco-netlist-bench netlist-bench-broken \
                   cell-classes cell-classes-broken repair-classes repair-classes-broken \
-                  clock-power clock-power-broken spares spares-broken
+                  lockstep lockstep-broken enable-mutants enable-mutants-broken \
+                  load-rate gate-rate clock-power clock-power-broken load-rate-broken spares spares-broken
 
 .PHONY: signoff signoff-base signoff-eco signoff-clocks signoff-targets
 

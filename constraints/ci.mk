@@ -4,7 +4,7 @@
 # Every step runs even after an earlier one fails, so one run shows all that
 # is broken; the target fails if any step failed.
 
-CI_STEPS        := bench ci-signoff place check-place early equiv ci-targets
+CI_STEPS        := bench lockstep ci-signoff place check-place early equiv ci-targets
 CI_MAKEFILE     := $(firstword $(MAKEFILE_LIST))
 CI_SIGNOFF_OUT  := build/signoff/ci
 TARGETS_DEF     := $(PLACE_DIR)/$(DESIGN).def

@@ -12,10 +12,10 @@
 # build/signoff/lmx, for example after
 #   signoff run signoff/lmx.toml --only power,clocks -j 3 --out build/signoff/lmx
 # Another pair: make clock-power CLOCK_POWER_SIGNOFF=build/signoff/NAME CLOCK_POWER_LAYOUT=...
-# With CLOCK_POWER_LOAD_RATES set (a table of make load-rate, such as
-# build/load_rate/groups.tsv; flow/load_rate.mk), the table of ungated
-# registers gets each group's load rate, and a group of 8 or more bits
-# without one fails.
+# CLOCK_POWER_LOAD_RATES names a table of make load-rate (by default
+# build/load_rate/groups.tsv; flow/load_rate.mk): the table of ungated
+# registers gets each group's load rate, and a missing table or a group of
+# 8 or more bits without a rate fails. Set it empty to leave the rates out.
 
 .PHONY: clock-power clock-power-broken
 
@@ -26,7 +26,7 @@ CLOCK_POWER_TITLE   ?= make clock-power at commit $(shell git rev-parse --short 
 # The sign-off's power corner, whose parasitics and Liberty the walk reads
 CLOCK_POWER_CORNER  := typ_1p20V_25C
 CLOCK_POWER_LIBS    := $(TYP_LIBS)
-CLOCK_POWER_LOAD_RATES ?=
+CLOCK_POWER_LOAD_RATES ?= build/load_rate/groups.tsv
 
 clock_power_network = env INPUT_ODB=$(1) SPEF=$(2)/parasitics/$(CLOCK_POWER_CORNER).spef "LIBS=$(CLOCK_POWER_LIBS)" \
 	"CLOCK_PORTS=$(CHECK_CLOCKS)" REPORT=$(3)/network.tsv $(RUN_PNR) flow/clock_network.tcl > $(3)/network.log 2>&1 \

@@ -71,18 +71,19 @@ load-rate-report:
 	    $(CLOCK_POWER_SIGNOFF) $(LOAD_RATE_OUT) $(LOAD_RATE_RTL)
 
 # The checks failing on bad copies: the rates of make load-rate with the line
-# of lmx_counter count left out, and with no rates file at all, in the report
-# of flow/clock_power.py; the probe lines with the line of a probe left out,
-# and with an aclk probe's period made that of clk, in load_rate.py's table
+# of lmx_head buffer left out (a group that no gate serves since release
+# 1.3), and with no rates file at all, in the report of flow/clock_power.py;
+# the probe lines with the line of a probe left out, and with an aclk
+# probe's period made that of clk, in load_rate.py's table
 LOAD_RATE_BROKEN := $(LOAD_RATE_BUILD)/broken
 
 load-rate-broken:
 	@rm -rf $(LOAD_RATE_BROKEN); mkdir -p $(LOAD_RATE_BROKEN)
 	@test -s $(LOAD_RATE_GROUPS) || { echo "load-rate-broken: FAIL: run make load-rate first"; exit 1; }
-	grep -v -P '^lmx_counter\tcount\t' $(LOAD_RATE_GROUPS) > $(LOAD_RATE_BROKEN)/groups.tsv
+	grep -v -P '^lmx_head\tbuffer\t' $(LOAD_RATE_GROUPS) > $(LOAD_RATE_BROKEN)/groups.tsv
 	! LOAD_RATES=$(LOAD_RATE_BROKEN)/groups.tsv python3 flow/clock_power.py broken $(LOAD_RATE_NETWORK) \
 	    $(CLOCK_POWER_SIGNOFF) $(LOAD_RATE_BROKEN)/out $(LOAD_RATE_RTL) > $(LOAD_RATE_BROKEN)/missing_row.log 2>&1
-	@grep '^FAIL no load rate for lmx_counter count clk (320 bits)' $(LOAD_RATE_BROKEN)/missing_row.log
+	@grep '^FAIL no load rate for lmx_head buffer clk (192 bits)' $(LOAD_RATE_BROKEN)/missing_row.log
 	! LOAD_RATES=$(LOAD_RATE_BROKEN)/none.tsv python3 flow/clock_power.py broken $(LOAD_RATE_NETWORK) \
 	    $(CLOCK_POWER_SIGNOFF) $(LOAD_RATE_BROKEN)/out $(LOAD_RATE_RTL) > $(LOAD_RATE_BROKEN)/missing_file.log 2>&1
 	@grep "^clock_power: cannot read $(LOAD_RATE_BROKEN)/none.tsv" $(LOAD_RATE_BROKEN)/missing_file.log

@@ -27,7 +27,8 @@
 LOCKSTEP_REF              ?= d66b583
 LOCKSTEP_REF_NAME         ?= release 1.2
 LOCKSTEP_FUNCTIONS        ?= base fix1
-LOCKSTEP_BREAK            ?= rtl/lmx_in_skid.sv:u_head_gate:spare_valid
+# An event counter's gate without the clear: a clear with no event is lost
+LOCKSTEP_BREAK            ?= rtl/lmx_counter.sv:u_count_gate:clear
 LOCKSTEP_BROKEN_FUNCTIONS ?= base
 ENABLE_MUTANT_FUNCTIONS   ?= base fix1
 LOCKSTEP_JOBS             ?= 4
