@@ -601,3 +601,114 @@ None fails a check, and each is left as it is for the reason given.
      - The views read +0.008 ns, within 0.001 ns of the sign-off. The
        0.02 ns between the flow's final timing and the sign-off on this
        path was not traced to a cause.
+
+   * - Seven mutants on release 1.3's gate enables change the function
+       and survive the locked bench (``make enable-mutants``, both
+       functions, build/enable_mutants/FUNCTION/summary.txt): the stream
+       gate of ``lmx_sched`` without its clear term (an empty stream that
+       is not eligible keeps its deficit, so it starts its next backlog with
+       it); the AXI4-Lite write address, write data and read address gates
+       inverted (the registers load in every cycle but the handshake); and
+       the same three gates without their ready term (a payload presented
+       while the slave is busy overwrites the held one).
+     - Cases for the bench's next unlocking: a stream that empties with a
+       deficit while another is granted, then refills, with its byte share
+       checked over the next window; AXI4-Lite masters that change
+       ``awaddr``, ``wdata`` and ``araddr`` in the cycle after each
+       handshake, and that present the next write's address and data while
+       the slave holds the previous one. The design and the draw are left
+       as they are. The other survivors widen an enable whose group keeps
+       its own load condition behind the gate or whose extra loads are
+       never read (a word loaded while the encoder holds none, the output
+       buffer's entry 3 while it is free, an AXI4-Lite register while its
+       channel is idle), or hold a gate open; they are equivalent.
+   * - Release 1.3's fixed levels are not a metal-only change of release
+       1.2's masks: the gated RTL gives a new base layout.
+     - A chip that has release 1.2's masks stays on release 1.2 or takes
+       release 1.3 as a new mask set (integration notes, section 11).
+
+8. Clock gating review (release 1.3)
+====================================
+
+Release 1.3 gates the register groups that load in a minority of the
+workload's cycles (specification, section 7.3). The change was worked
+through against the plan in the same way as the first review, with the
+faults below found on the RTL and on builds of it; each has its fix and
+the test or run that covers it.
+
+.. list-table:: Findings of the clock gating review
+   :header-rows: 1
+   :widths: 5 24 8 24 31 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - G1
+     - A gate whose enable misses one of its group's load conditions
+       drops that load, and the bench, locked for this release, might not
+       see it: the bench reads outputs, not registers.
+     - high
+     - Each enable is its group's load condition in the RTL, or a
+       condition that every such load needs.
+     - ``make lockstep``: release 1.3's RTL against release 1.2's
+       (commit d66b583) on every run of the bench, both functions, every
+       output compared at every falling ``clk`` edge; ``make
+       lockstep-broken``: a copy whose counter gate drops ``clear`` fails.
+     - closed
+   * - G2
+     - The grant and the read acknowledges settle at the end of the grant
+       loop; as a gate enable they would have to arrive about 0.7 ns
+       earlier than at a flip-flop, since the gate sees the clock before
+       the registers behind it (clock report of a build of commit 33e0bcc:
+       gate inputs at 1.259 ns mean, registers at 1.963 ns, slow corner).
+     - high
+     - Groups whose load follows the grant open on a flop-based
+       condition that every such load needs (an eligible stream, a bucket
+       below its cap); where that condition is true in most cycles (the
+       queues' read side, the round-robin pointer) the group stays
+       ungated, with its reason in section 7.3 of the specification.
+     - Sign-off timing with the gates' enable checks; the grant loop
+       stays one cycle (bench figure on the RTL and the final netlists).
+     - closed
+   * - G3
+     - Mutants on the new enables: a widened enable is equivalent where
+       the group keeps its own load condition behind the gate or its
+       extra loads are never read, but a narrowed one or a widened one on
+       a group without its own condition need not be seen by the locked
+       bench.
+     - medium
+     - None to the design; survivors are listed as weaknesses for the
+       bench's next unlocking (section 7).
+     - ``make enable-mutants``: stuck-at-0, stuck-at-1, inverted and each
+       term dropped, on every gate of both functions.
+     - open (section 7)
+   * - G4
+     - The spare-cell mapping of the fixed levels was tuned on release
+       1.2's layout, and a taken-over pin can hang on wiring that the
+       metal-only stage may not change: on the gated base, the control
+       gate's enable net reached the gate on Metal5.
+     - medium
+     - The stage cuts a lost pin's branch below the layers it may not
+       change and leaves that wiring on the old net as a stub.
+     - ``make fix`` and ``make eco-fix`` on the new bases, with the
+       patch proof, the route checks and the mask comparison; the
+       mapping and its wire lengths in the run record.
+     - closed
+   * - G5
+     - With most registers behind gates, few ungated leaves are left for
+       the spare flip-flops, and a gate at its registers' centre can sit
+       far from its enable logic: a spare flip-flop saw a 0.370 ns clock
+       edge, and an enable driven by an ``sg13g2_inv_1`` over 420 um left
+       a path +0.171 ns (typical and slow corners, builds of the gated
+       RTL).
+     - medium
+     - Spare flip-flops with no ungated register of their clock within
+       100 um are left to the tree builder; long enables get a buffer
+       beside their driver; gates move between their branches after the
+       tree (specification, section 7.2).
+     - Clock report at every corner (slew at every pin of the trees);
+       sign-off timing.
+     - closed

@@ -552,3 +552,49 @@ level's netlist checks may list their open outputs; they are there for
 later metal-only changes and need nothing from the top level. The fixed
 levels use 18 of them.
 
+
+11. Release 1.3 for the top level
+=================================
+
+Release 1.3 gates the clocks of the register groups that load in a
+minority of cycles (LMX design specification, section 7.3). The ports, the
+pin places and order, the outline, the supply straps, the function of
+every level and the bench are those of release 1.2; the layout of every
+level is new. What changes for the top level is listed below.
+
+- Power. The workload draws 31.71 mW in the base and 31.85 mW in the ECO
+  revision (sign-off runs of a build of commit 33e0bcc; release 1.2:
+  41.42 and 41.56 mW). The top level's power budget and IR drop analysis
+  take the new figures; the block's own drop stays within its 1%.
+- Clock gates. 84 gates (release 1.2: 44), 76 on ``clk`` and 8 on
+  ``aclk``, each an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
+  They are inside the block and need nothing from the top level but
+  ``scan_en`` high during shift, as before. Scan chains, ports and modes
+  are unchanged.
+- Clock trees. Insertion delay at the registers, from the clock ports, on
+  the extracted base layout of the build above (``make clock-report``):
+
+  .. table:: Clock insertion delay by corner, release 1.3, base
+
+     ========  =============  =====  =====  =====  =====
+     clock     corner         min    mean   max    skew
+     ========  =============  =====  =====  =====  =====
+     ``clk``   slow           1.827  1.963  2.147  0.320
+     ``aclk``  slow           1.856  1.958  2.005  0.149
+     ``clk``   typical        1.202  1.273  1.368  0.166
+     ``aclk``  typical        1.175  1.241  1.271  0.096
+     ``clk``   fast           0.824  0.875  0.945  0.121
+     ``aclk``  fast           0.803  0.841  0.861  0.057
+     ========  =============  =====  =====  =====  =====
+
+  All figures are in ns; the mean arrival is within 0.02 ns of release
+  1.1's (section 2), and the macro leads are 0.356 to 0.479 ns at the slow
+  corner. The two clock ports are still meant to be driven with coincident
+  edges. The hand-off Liberty models carry the new delays, and the top
+  level balances against them as before.
+- Hand-off views. Each level's views are written and read as in section 8;
+  their worst hold at the fast corner is +0.024 ns for both revisions (``make
+  handoff-read`` on the build above).
+- Masks. The fixed levels of release 1.3 are metal-only changes of release
+  1.3's revisions, not of release 1.2's: a chip that has release 1.2's
+  masks stays on release 1.2, or takes release 1.3 as a new mask set.

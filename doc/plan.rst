@@ -402,16 +402,23 @@ The two modes are set by the test inputs as listed below.
 7.2 Clock trees
 ---------------
 
-The ``clk`` tree reaches about 5,000 flip-flops, 40 clock gates and the 14
+The ``clk`` tree reaches about 5,000 flip-flops, 76 clock gates and the 14
 macro clock pins (``A_CLK`` of each single-port macro, ``A_CLK`` and
 ``B_CLK`` of each two-port macro). The ``aclk`` tree reaches the register
-file with its 4 clock gates and the AXI4-Lite slave. Both trees are built to one target insertion
+file with its 4 clock gates and the AXI4-Lite slave with its 4. Both trees are built to one target insertion
 delay of at most 3.0 ns, with skew of at most 0.6 ns within each tree and
 between them. The clock tree stage builds them in the four steps below.
 
 1. Each clock gate is moved to the centre of the flip-flops that it clocks
    and legalised there, so the gated net stays short; its enable is a timed
-   data path and takes the distance instead.
+   data path and takes the distance instead. Where the enable's driver is
+   then more than 100 um from the gate, an ``sg13g2_buf_4`` beside the
+   driver takes the long wire. Once the tree is built, each gate moves again
+   to the centre of the branch buffers and registers that it drives. Spare
+   flip-flops (section 10.7) with an ungated register of their clock within
+   100 um are taken off the clock and join the nearest ungated leaf with
+   room after the tree is built; the others stay on the clock and get their
+   branch from the tree builder.
 2. The register trees are built with the macro clock pins taken off. Sinks
    are clustered eight to a buffer within 150 um, which keeps the kit's
    fan-out limit of 8 on every clock net. The slew aim is 70 ps at the
@@ -463,24 +470,102 @@ the scheduler to ``REN``, loses the same time and has the margin for it
 ----------------
 
 Every clock gate is an ``lmx_clkgate`` around ``sg13g2_slgcp_1``, whose test
-enable is driven by ``scan_en``, so the gates are open during shift. The
-gated groups are listed below.
-
-.. table:: Clock gates
-
-   ==================================  ==============================================
-   gated registers                     gates
-   ==================================  ==============================================
-   input register storage              two per stream (head and spare entry), 16
-   segmenter holding register          one per stream, 8
-   prefetch entry storage              one per entry, 16 at ``PREFETCH_DEPTH`` 2
-   register file                       one per register group (control, quanta,
-                                       credit limits, regions), 4
-   ==================================  ==============================================
+enable is driven by ``scan_en``, so the gates are open during shift. A gate
+serves at least 8 bits. Release 1.3 gates every register group that loads
+in a minority of the workload's cycles, from its load condition in the RTL;
+the function, the flip-flops and the pipeline are those of release 1.2,
+which a lockstep run of both RTLs on every bench run shows (``make
+lockstep``, section 15). The reason is the clock power report of release
+1.2 (run r14, section 7.4): 2,307 registers without a gate drew 12.99 mW of
+the 16.89 mW of sequential power, about 5.7 uW each whatever their
+activity, against about 1.3 uW for a gated one. ``make load-rate`` measures
+each group's load rate, the cycles per 100 of its clock in which its load
+condition is true in the bench's workload, on release 1.2's RTL (the run
+record's "Release 1.2: load rates"); ``make gate-rate`` gives each gate's
+enable rate on the RTL of the checkout.
 
 A gate sees the clock earlier than the flip-flops behind it, so its enable
-has less than a full cycle. The gates are sinks of the register trees, and
-their enable paths are timed and repaired against that earlier clock.
+has less than a full cycle. The grant and the read acknowledges that follow
+it come late in the cycle, at the end of the grant loop (section 5); where
+a group's load condition holds them, its gate opens on the condition that
+every such load needs and that is known from flip-flops (an eligible
+stream, a readable queue), which loads the group in more cycles than it
+must, never in fewer. The gates are sinks of the register trees, and their
+enable paths are timed and repaired against that earlier clock.
+
+.. table:: Clock gates (enable rates per 100 cycles of the gate's clock, ``make gate-rate`` on commit 6add319's RTL)
+
+   ===================================  =====  ============================================  ===========
+   gated registers                      gates  enable                                        enable rate
+   ===================================  =====  ============================================  ===========
+   input register storage (head,        16     ``head_load``, ``spare_load``                 2.1 to 11.7
+   spare entry)
+   segmenter holding register           8      ``hold_load``                                 7.3 to 16.4
+   prefetch entry storage               16     ``rd_valid`` at the entry's write slot        2.8 to 7.8
+   register file groups (control,       4      a write that hits the group                   0.0 to 0.4
+   quanta, credit limits, regions)
+   encoder output word, 64 bits         8      ``load``: a payload accepted                  5.6 to 15.6
+   event counters, 32 bits              10     ``clear | inc``                               0.0 to 15.6
+   null-beat counter, 32 bits           1      ``clear_pulse`` or a dropped beat             0.0
+   injection flags, 8 bits              1      ``inject_pulse`` or an injection done         0.0
+   queue write index and holding        5      ``accept``: a word accepted                   7.3 to 15.6
+   register, 82 bits
+   output buffer entry 3, 64 bits       1      a push with three words held                  0.6
+   credit and deficit of a stream,      8      a reload, a return, an eligible stream,       20.3 to 56.1
+   25 bits                                     or an empty stream with a deficit             (mean 45.8)
+   token bucket, 20 bits                1      an eligible control stream or a bucket        33.1
+                                               below its cap
+   credit error flags, 8 bits           1      an error clear or a return at the limit       0.0
+   AXI4-Lite write address, 12 bits     1      ``aw_take``                                   1.0
+   AXI4-Lite write data and strobes,    1      ``w_take``                                    1.0
+   36 bits
+   AXI4-Lite read address, 12 bits      1      ``ar_take``                                   0.7
+   AXI4-Lite read data and response,    1      ``ar_held``                                   0.7
+   33 bits
+   all                                  84
+   ===================================  =====  ============================================  ===========
+
+The first four rows are release 1.2's 44 gates. The holding register of a
+queue loaded every cycle in release 1.2; it is read only in the cycle after
+a collision, whose word was accepted, so it now loads with each accepted
+word. The credit gates of streams 5 and 6 open in 56 cycles of 100: the
+group is gated as one, its mean rate being 45.8.
+
+Register groups of 8 bits or more that no gate serves are listed below
+with their load rate (``make load-rate``, release 1.2's groups) and their
+reason.
+
+.. table:: Register groups of 8 bits or more without a clock gate
+
+   ===============================  =====  ==========  ====================================================
+   registers                        bits   load rate   reason
+   ===============================  =====  ==========  ====================================================
+   output buffer entries 0 to 2     192    66          load with every push and every pop: most cycles
+   sequence counts                  48     8.3         6 bits a stream, under 8; one gate for all 48 would
+                                                       open with every push, 66 cycles of 100
+   grant of the cycle before        8      14.1        loads every cycle; its load condition is the grant
+                                                       itself, at the end of the grant loop
+   sent pulses                      8      67.4        load every cycle: most cycles
+   queue stored, occupied and       145    9.5 to      change with the read acknowledge, which follows the
+   read index                              16.3        grant; the flop-based condition (a readable queue)
+                                                       is true in 88 to 95 cycles of 100
+   two-port queue count and         75     6.2 to 8.7  the same: the read acknowledge follows the grant;
+   offsets                                             the write grant or a readable stream is true in 94,
+                                                       94 and 41 cycles of 100
+   round-robin pointer              8      62.1        moves with the round-robin grant; a competing
+                                                       stream, its flop-based condition, in 66 of 100
+   prefetch counts, slots and       64     0.2 to 9.9  1 or 2 bits a stream, under 8
+   head valid
+   input register flags             24     5.6 to 8.3  1 bit a stream, under 8
+   encoder valid flags              8      53.0        1 bit a stream, under 8
+   ===============================  =====  ==========  ====================================================
+
+The reset synchronizers and the toggle synchronizers of the register file's
+commands stay on the clock, and so do the spare flip-flops (section 10.7).
+In the sign-off of the base (``make clock-power`` on the sign-off run of
+``make record`` on a build of commit 33e0bcc) the 645 registers without a
+gate, spare flip-flops apart, draw 3.752 mW, against a limit of 4.0 mW
+(release 1.2: 2,307 registers, 12.99 mW).
 
 7.4 Clock power
 ---------------
@@ -610,10 +695,22 @@ the repair's margin +0.170 and +0.598 ns at their start). The clock trees themse
 buffers and 27 tap buffers fewer. Combinational power rose from 3.63 to
 3.74 mW.
 
-The registers that no clock gate serves draw most of the sequential power,
-as listed below by unit (module) for r11. A register behind a gate draws
-1.28 uW in the workload, one without a gate 5.72 uW (``clk``); the clock
-gating of the RTL is left as it is in this release. The run record of r11
+Release 1.3 gates the groups of section 7.3. On the build above the
+clock network draws 7.830 mW in the workload and the sequential group
+9.539 mW, against 10.418 and 16.892 mW in release 1.2 (run r14): the leaf
+buffers fell from 543 to 253 and from 5.020 to 1.998 mW, the buffers
+behind gates rose from 967 to 1,482 and from 0.555 to 1.312 mW, and the 84
+gates draw 0.216 mW. The workload draws 31.71 mW in all (release 1.2:
+41.42 mW). The spare flip-flops cost more than in release 1.2: 0.386 mW of
+their own and 0.529 mW in 91 clock buffers that serve them alone (0.230 and
+0 mW), since most spare flip-flops of ``aclk`` have no ungated ``aclk``
+register nearby and the tree builder reaches them with branches of their
+own (section 7.2).
+
+The registers that no clock gate serves drew most of the sequential power
+before release 1.3, as listed below by unit (module) for r11. A register
+behind a gate drew 1.28 uW in the workload, one without a gate 5.72 uW
+(``clk``); release 1.1 left the clock gating of the RTL as it was. The run record of r11
 ("Run r11: clock network power") lists every such register by name, with
 its bits, power and the share of cycles in which its output changes.
 

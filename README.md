@@ -87,9 +87,12 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, the sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the placed-database check, the early constraint check, equivalence of the placed netlist and the floorplan and scan target check; ends with `N passed, N failed` |
+| `make ci` | the test command: bench, the lockstep run against release 1.2's RTL, the sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the placed-database check, the early constraint check, equivalence of the placed netlist and the floorplan and scan target check; ends with `N passed, N failed` |
 | `make bench` | the eleven bench runs of `design.json` in Verilator (`tb/run_bench.sh simulator` for the event-driven simulator; `make bench-fix` for the fixed levels' function, release 1.2's reload check) |
 | `make reload-broken` (`tests/reload_break.sh`) | the bench's own test of release 1.2's reload check: the fixed bench on the register block with the check switched off, the base bench on the block with it switched on, the fixed bench on a check that ignores `STREAM_ENABLE` and on a `CREDIT_RELOAD` decode that also answers at 0x408, must each fail with every reload check named in the script; so must a reload run allowed too few random pairs for its coverage goal |
+| `make lockstep`, `make lockstep-broken` | the RTL of the checkout in lockstep with release 1.2's (commit d66b583) on every run of the bench, both functions, every output compared at every falling `clk` edge (`tests/lockstep.py`); the test drops the clear from an event counter's clock gate enable and must see the bench fail |
+| `make enable-mutants`, `make enable-mutants-broken` | mutants on every clock gate enable (stuck at 0 and 1, inverted, each term dropped), each run through the whole bench on both functions, with the survivors listed (`tests/enable_mutants.py`, `build/enable_mutants/`) |
+| `make load-rate`, `make gate-rate`, `make load-rate-broken` | the load rate of every register group of 8 bits or more in the workload, on release 1.2's RTL (`build/load_rate/groups.tsv`), and the enable rate of every clock gate of the checkout (`build/load_rate/gates.tsv`); `make clock-power` adds the load rates to its table of ungated registers |
 | `make final` | synthesis, floorplan, grid, scan, placement, clock trees, routing, recovery of hold delay cells (`make recover`, `build/lmx/5_recover/report.txt`) and GDS into `build/lmx/` |
 | `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC by mode into `build/handoff/lmx/` |
 | `make eco`, `make eco-handoff` | the ECO revision on the base's routed database, and its hand-off views |
