@@ -20,25 +20,28 @@ set report_dir $::env(STAGE_DIR)
 # scheduler, and the tree's root on that net saw 0.18 ns of slew at the
 # typical corner. Each gate moves to the centre of the registers that it
 # clocks; the enable is a timed data path and can take the distance.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
-    }
-    set xs {}
-    set ys {}
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$load isOutputSignal]} {
+proc centre_gates {min_loads} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
             continue
         }
-        lassign [[$load getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
+        set xs {}
+        set ys {}
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            lassign [[$load getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] >= $min_loads} {
+            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                              [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        }
     }
-    if {[llength $xs] == 0} {
-        continue
-    }
-    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
+centre_gates 1
 
 # Enable buffers
 # The enable logic stays where the placer put it, beside the logic that
@@ -194,24 +197,7 @@ clock_tree_synthesis \
 # gave that buffer a 0.179 ns edge at the typical corner (build of the gated
 # RTL before this change). Each gate moves to the centre of the cells that
 # it now drives.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
-    }
-    set xs {}
-    set ys {}
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$load isOutputSignal]} {
-            continue
-        }
-        lassign [[$load getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    if {[llength $xs] > 1} {
-        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    }
-}
+centre_gates 2
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
