@@ -12,6 +12,11 @@ AXI4-Lite slave at 70 MHz sets weights, rates and limits.
 
 ## Status
 
+Release 1.3, the clock gating of the registers without a gate, is built and signed off on a build of commit
+9293b2b (`make record`: SIGNOFF PASS for all four levels, power 31.71 mW for the base); its release run from a clean
+checkout has not yet been made, so release 1.2 below is the latest release. The gates and the groups left ungated, with
+their load rates and reasons, are in the specification, section 7.3.
+
 Release 1.2 is commit d66b583 (run r14, [runs/r14_release.rst](runs/r14_release.rst)); release 1.1 is commit
 7d1df4b and release 1.0 commit 43e7995, and a checkout of each, rebuilt with `make final eco` on this machine, gave
 the final DEF files of its release run byte for byte. Release 1.2 holds four levels:
