@@ -479,6 +479,9 @@ include constraints/ci.mk
 include flow/views.mk
 include eco/fix.mk
 
+# The power targets of the four levels, once their sign-off runs are done
+SIGNOFF_CHECKS += power-targets power-targets-broken
+
 versions:
 	@$(TOOL_VERSIONS)
 

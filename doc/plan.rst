@@ -695,6 +695,13 @@ the repair's margin +0.170 and +0.598 ns at their start). The clock trees themse
 buffers and 27 tap buffers fewer. Combinational power rose from 3.63 to
 3.74 mW.
 
+Release 1.3's power targets, in the sign-off's workload: at most 35.0 mW
+for the base and its fixed level and 35.15 mW for the ECO revision and its
+fixed level, and at most 4.0 mW for the registers that no clock gate
+serves, spare flip-flops apart. The sign-off command measures the power but
+holds it to no bar; ``make power-targets`` compares each level's figure and
+the clock power report's ungated total with them.
+
 Release 1.3 gates the groups of section 7.3. On the build above the
 clock network draws 7.830 mW in the workload and the sequential group
 9.539 mW, against 10.418 and 16.892 mW in release 1.2 (run r14): the leaf

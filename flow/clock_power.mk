@@ -57,3 +57,37 @@ clock-power-broken: clock-power
 	@grep -q "^FAIL the sign-off's clock group .* and the network 1 outside the group" \
 	    $(CLOCK_POWER_BROKEN)/group.log
 	@echo "clock-power-broken: PASS: the reconciliation fails on both broken copies"
+
+# The power targets of the LMX design specification, section 7.4, which the
+# sign-off command measures but holds to no bar: each level's power in the
+# workload, and the registers that no clock gate serves (spare flip-flops
+# apart) in the base, from make clock-power's table. make power-targets-broken
+# shows the check failing on a copy of the base's report with its power over
+# the limit and on a table whose head line can't be read.
+POWER_LIMIT_BASE_MW := 35.0
+POWER_LIMIT_ECO_MW  := 35.15
+UNGATED_LIMIT_MW    := 4.0
+POWER_LEVELS = $(DESIGN) build/signoff/$(DESIGN)/report.json $(POWER_LIMIT_BASE_MW) \
+               $(DESIGN)_eco build/signoff/$(DESIGN)_eco/report.json $(POWER_LIMIT_ECO_MW) \
+               $(DESIGN)_fix1 build/signoff/$(DESIGN)_fix1/report.json $(POWER_LIMIT_BASE_MW) \
+               $(DESIGN)_eco_fix1 build/signoff/$(DESIGN)_eco_fix1/report.json $(POWER_LIMIT_ECO_MW)
+POWER_BROKEN := build/clock_power/power_broken
+
+.PHONY: power-targets power-targets-broken
+
+power-targets:
+	python3 flow/power_targets.py build/clock_power/$(DESIGN)/ungated_registers.txt $(UNGATED_LIMIT_MW) $(POWER_LEVELS)
+
+power-targets-broken:
+	@rm -rf $(POWER_BROKEN); mkdir -p $(POWER_BROKEN)
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["power_mw"] = 35.2; \
+	    json.dump(r, open(sys.argv[2], "w"))' build/signoff/$(DESIGN)/report.json $(POWER_BROKEN)/report.json
+	! python3 flow/power_targets.py build/clock_power/$(DESIGN)/ungated_registers.txt $(UNGATED_LIMIT_MW) \
+	    $(DESIGN) $(POWER_BROKEN)/report.json $(POWER_LIMIT_BASE_MW) > $(POWER_BROKEN)/power.log 2>&1
+	@grep -q "^FAIL $(DESIGN): 35.20 mW" $(POWER_BROKEN)/power.log
+	sed 's/^Registers that no clock gate serves, /Registers without a gate, /' \
+	    build/clock_power/$(DESIGN)/ungated_registers.txt > $(POWER_BROKEN)/ungated.txt
+	! python3 flow/power_targets.py $(POWER_BROKEN)/ungated.txt $(UNGATED_LIMIT_MW) $(POWER_LEVELS) \
+	    > $(POWER_BROKEN)/ungated.log 2>&1
+	@grep -q "^power-targets: FAIL: .* 0 head lines" $(POWER_BROKEN)/ungated.log
+	@echo "power-targets-broken: PASS: the check fails on a power over its limit and on an unread table"

@@ -115,6 +115,7 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | `make spares`, `make spares-broken` | both revisions' spare cells by type with their area and share of the standard-cell area, the farthest standard cell from a spare gate or flip-flop, and the checks of the groups, their tied inputs, open outputs and clocks, and of the cell count and area bars (`build/lmx/6_final/spares.txt`, `build/lmx_eco/3_final/spares.txt`); the test shows it failing on a layout without one group, with a spare input open, with a spare input on a net of the design, and on a missing DEF |
 | `make slew-growth` | the growth of the slews from placement estimates to an extraction of the final database (by default the sign-off's at the slow corner), from which the flow's transition limit is set |
 | `make clock-power`, `make clock-power-broken` | the clock network's power by part (trunk, leaf buffers, macro tap chains, `aclk` root buffers, clock gates, buffers behind them) and the registers that no clock gate serves, from a sign-off run's power output (`CLOCK_POWER_SIGNOFF`, default `build/signoff/lmx`) and the final layout; fails unless the parts add up to the sign-off's clock and sequential power, and `make clock-power-broken` shows it failing on two broken copies |
+| `make power-targets`, `make power-targets-broken` | each level's power in the workload (the sign-off's figure) against its target and the registers without a clock gate against 4.0 mW (`flow/power_targets.py`); the test shows it failing on a power over its limit and on an unread table |
 | `make views-gap`, `make views-gap-broken` | the hand-off views' worst slacks against the last sign-off run's, split by cause (the SPEF that each reads, its RC corner, the port budgets' reference registers), timing the hand-off netlist with one input changed at a time; fails on a missing or unread input, and the test shows it failing on five faulty copies |
 | `make signoff-excerpt` | the verdicts and worst paths of the last sign-off run, as kept in `runs/` |
 | `make model` | the Murphi models of the credit protocol and the refill pipeline |
