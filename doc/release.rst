@@ -11,6 +11,8 @@ LMX releases
    =======  ========  =====  ==========================================================
    release  commit    run    what it is
    =======  ========  =====  ==========================================================
+   1.3      f70e388   r15    clock gating of the registers that load in a minority of
+                             cycles, all four levels re-closed on the gated RTL
    1.2      d66b583   r14    spare cells, hand-off views that meet hold, and the reload
                              check made in metal only on both revisions (four levels)
    1.1      7d1df4b   r13    area and power recovery of both revisions, RTL unchanged
@@ -24,6 +26,111 @@ build folder. The flow of each commit builds its own release: a checkout of
 of both revisions equal, byte for byte, to those of run r10, and a checkout
 of 7d1df4b rebuilt so, during the work on release 1.2, gave those of run
 r13 (md5 a45518e7 for the base, 38f6526c for the ECO revision).
+
+Release 1.3
+===========
+
+Release 1.3 is commit f70e388. It gates the clocks of the register groups
+that load in a minority of the workload's cycles, for power (LMX design
+specification, section 7.3): 40 clock gates more, 84 in all, with the
+function, flip-flops and pipeline of release 1.2, which ``make lockstep``
+shows on every bench run of both functions. The bench is release 1.2's,
+locked (``tb/`` equal to its locked copy, the sign-off's lock check). All
+four levels of release 1.2 are rebuilt on the gated RTL: ``lmx`` and
+``lmx_eco`` with the same flow, spare cells and ECO script, and
+``lmx_fix1`` and ``lmx_eco_fix1`` by the same metal-only stage on the new
+base layouts. The run record is ``runs/r15_release.rst``.
+
+1. Verdicts
+-----------
+
+.. table:: Verdicts of run r15
+
+   ==============  ===============================  ==========================  ====================================
+   level           configuration                    verdict                     checks
+   ==============  ===============================  ==========================  ====================================
+   ``lmx``         ``signoff/lmx.toml``             SIGNOFF PASS, release bars  30 passed; frozen, rebuilt, levels
+                                                                                and faults not applicable
+   ``lmx_eco``     ``signoff/lmx_eco.toml``         SIGNOFF PASS, release bars  31 passed; rebuilt, levels and
+                                                                                faults not applicable
+   ``lmx_fix1``    ``signoff/lmx_fix1.toml``        SIGNOFF PASS, release bars  31 passed; rebuilt, levels and
+                                                                                faults not applicable
+   ``lmx_eco_``    ``signoff/lmx_eco_fix1.toml``    SIGNOFF PASS, release bars  31 passed; rebuilt, levels and
+   ``fix1``                                                                     faults not applicable
+   all steps       ``make release``                 49 passed, 0 failed         the four sign-off runs and the
+                                                                                project checks and reports
+   ==============  ===============================  ==========================  ====================================
+
+The run took 5,174 s from a clean checkout of f70e388. Release 1.2's
+commit d66b583 stays named; a checkout of it rebuilt during this work gave
+run r14's four final DEF files byte for byte.
+
+2. Figures
+----------
+
+The figures below are the sign-off command's from ``make record`` on a
+build of commit 33e0bcc, whose layouts commit f70e388 builds byte for
+byte (run record), and ``make power-targets``, ``make clock-power`` and
+``make spares`` on that build.
+
+.. table:: Figures of the four levels, release 1.3 (release 1.2 in brackets)
+
+   ======================================  ==================  ============  ============  ============  ============
+   figure                                  limit               ``lmx``       ``lmx_eco``   ``lmx_fix1``  ``lmx_eco_``
+                                                                                                         ``fix1``
+   ======================================  ==================  ============  ============  ============  ============
+   power, workload                         <= 35.0 mW (base)   31.70 mW      31.85 mW      31.72 mW      31.86 mW
+                                           <= 35.15 mW (ECO)   (41.42)       (41.56)       (41.43)       (41.57)
+   registers without a gate, spares apart  <= 4.0 mW           3.752 mW
+                                                               (12.99)
+   setup slack, slow corner                >= +0.45 ns         +0.620 ns     +0.620 ns     +0.615 ns     +0.615 ns
+   hold slack, fast corner                 >= 0                +0.025 ns     +0.025 ns     +0.023 ns     +0.023 ns
+   hold slack, typical corner              >= 0                +0.073 ns     +0.073 ns     +0.071 ns     +0.071 ns
+   hold slack, slow corner                 >= 0                +0.112 ns     +0.112 ns     +0.112 ns     +0.112 ns
+   clock latency, mean, slow corner        <= 3.0 ns           1.86 ns       1.86 ns       1.90 ns       1.90 ns
+   clock skew                              <= 0.6 ns           0.30 ns       0.30 ns       0.30 ns       0.30 ns
+   cell area, all cells                    <= 680,000 um²      671,497 um²   671,497 um²   671,497 um²   671,497 um²
+   placed cells, all                                           39,067        39,067        39,067        39,067
+   changed against the revision's start    <= 1,500 (ECO);                   76 moved      none          none
+                                           none (fixed)
+   nets rerouted against the start                                           153           49            49
+   ======================================  ==================  ============  ============  ============  ============
+
+Spare cells (``make spares``, both revisions): 58 groups, 1,218 cells, 1.90%
+of the standard-cell area (limit 1% to 3%); every standard cell within
+222.5 um of a spare cell (limit 250 um). Cells other than spares: 37,849
+placed (limit 39,200) and 658,763 um² (limit 668,000). The spare flip-flops
+draw 0.386 mW of their own, and 91 clock buffers that serve them alone
+0.529 mW (release 1.2: 0.230 and 0 mW; specification, section 7.4). The
+fixed levels change Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 and
+use 17 spare cells each.
+
+3. What changed
+---------------
+
+- Measurement first: ``make load-rate`` gives each register group's load
+  rate in the workload on release 1.2's RTL (``runs/r14_load_rates.txt``),
+  and ``make clock-power`` lists it beside each ungated group's output
+  changes; ``make gate-rate`` gives each gate's enable rate.
+- Clock gates in the RTL, from the groups' load conditions or, where these
+  follow the grant, from a flop-based condition that every such load needs
+  (specification, section 7.3, with every gate and every ungated group of 8
+  bits or more and its reason).
+- ``make lockstep`` (release 1.2's RTL against the checkout's on every bench
+  run, both functions), ``make enable-mutants`` (mutants on every enable,
+  with the survivors listed in the design review, section 7), ``make
+  power-targets`` (the power targets, which the sign-off command does not
+  hold to a bar).
+- Flow: port nets kept during the global placement and after the port
+  buffers; long gate enables buffered beside their drivers; gates moved
+  between their branches after the tree; spare flip-flops without an
+  ungated register of their clock nearby left to the tree builder; 15% of
+  slew in hand at the global-route repair and a routed setup margin of
+  0.75 ns (specification, sections 7.2 and 10.5).
+- Metal-only stage: a lost pin's branch is cut below wiring on layers that
+  the stage may not change, which stays on the net as a stub, and a branch
+  longer than 200 um starts at the net's driver (LMX design specification,
+  section 15).
 
 Release 1.2
 ===========

@@ -175,6 +175,16 @@ from the flow's own reports; the others come from the sign-off command.
      - 0 deck
      - 52.06
      - 671,038
+   * - r15
+     - f70e388
+     - release run, four levels, release bars (release 1.3, clock gating)
+     - +0.620 (base, ECO), +0.615 (fixed)
+     - 0
+     - +0.025 (base, ECO), +0.023 (fixed base, fixed ECO)
+     - 6 tracks on 4 edges, 0 short
+     - 0 deck
+     - 52.07
+     - 671,497
 
 The records:
 
@@ -211,6 +221,10 @@ The records:
   checkout after the install step alone, four levels SIGNOFF PASS at the
   release bars: both revisions with spare cells and views that meet hold,
   and both fixed levels with the reload check made in metal only.
+* ``r15_release.rst``: release 1.3, one ``make release`` from a clean
+  checkout after the install step alone, four levels SIGNOFF PASS at the
+  release bars with the clock gates of the gated RTL; figures against
+  release 1.2, and the fixed levels' mapping on a new layout.
 
 Report excerpts kept beside the records:
 
@@ -258,6 +272,20 @@ Report excerpts kept beside the records:
 * ``r14_fix1.txt``: the reload check's mapping onto spare cells and the
   changed masks of both fixed levels, run r14 (``eco/fix1_patch.py``,
   ``make fix-masks``, ``make eco-fix-masks``).
+* ``r14_load_rates.txt``: the load rate of every register group of 8 bits
+  or more of release 1.2's RTL in the workload (``make load-rate``), with
+  the clock power table of run r14's layout and each group's rate; the
+  table that chose release 1.3's gates.
+* ``r15_signoff.txt``, ``r15_clock_report.txt``: the verdicts and worst
+  paths of the four levels in run r15 (``make signoff-excerpt``), and the
+  clock report of both revisions at every corner.
+* ``r15_cell_classes.txt``, ``r15_repair_classes.txt``, ``r15_spares.txt``,
+  ``r15_clock_power.txt``: both revisions' placed cells by class, the base's
+  repair buffers by net class, the spare cells, and the clock network's
+  power with the ungated registers' load rates and every gate's enable
+  rate, run r15.
+* ``r15_fix1.txt``: the reload check's mapping onto spare cells of both
+  fixed levels and the notes of the metal-only stage, run r15.
 * ``r11_clock_report.txt``: the clock report of the base at the slow,
   typical and fast corners, run r11.
 

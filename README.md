@@ -12,14 +12,10 @@ AXI4-Lite slave at 70 MHz sets weights, rates and limits.
 
 ## Status
 
-Release 1.3, the clock gating of the registers without a gate, is built and signed off on a build of commit
-9293b2b (`make record`: SIGNOFF PASS for all four levels, power 31.71 mW for the base); its release run from a clean
-checkout has not yet been made, so release 1.2 below is the latest release. The gates and the groups left ungated, with
-their load rates and reasons, are in the specification, section 7.3.
-
-Release 1.2 is commit d66b583 (run r14, [runs/r14_release.rst](runs/r14_release.rst)); release 1.1 is commit
-7d1df4b and release 1.0 commit 43e7995, and a checkout of each, rebuilt with `make final eco` on this machine, gave
-the final DEF files of its release run byte for byte. Release 1.2 holds four levels:
+Release 1.3 is commit f70e388 (run r15, [runs/r15_release.rst](runs/r15_release.rst)): the clock gating of the
+register groups that load in a minority of the workload's cycles, for power, with release 1.2's function, bench and
+four levels. Release 1.2 is commit d66b583, release 1.1 commit 7d1df4b and release 1.0 commit 43e7995; a checkout of
+each rebuilt on this machine gave the final DEF files of its release run byte for byte. Release 1.3 holds four levels:
 
 | level | revision | function | sign-off configuration |
 |---|---|---|---|
@@ -30,48 +26,53 @@ the final DEF files of its release run byte for byte. Release 1.2 holds four lev
 
 The fixed levels carry the reload check: a write to `CREDIT_RELOAD` that names an enabled stream answers SLVERR
 and reloads no stream (LMX interface specification, section 3.5). They differ from their revision only in Metal1 to
-Metal4 and Via1 to Via3, with 18 spare cells rewired. The integration notes, section 10, say how a top level picks a
-level. Both revisions now carry 58 groups of spare cells, and their hand-off views meet setup and hold at every
-corner in both modes, which `make handoff-read` checks. The release note is [doc/release.rst](doc/release.rst).
+Metal4 and Via1 to Via3, with 17 spare cells rewired. Release 1.3's layouts are new, so its fixed levels are not a
+metal-only change of release 1.2's masks (integration notes, section 11). The 84 clock gates, the groups left
+ungated with their load rates and reasons, and the lockstep run that shows the function unchanged are in the
+specification, section 7.3. The release note is [doc/release.rst](doc/release.rst).
 
-Closed: one `make release` from a clean checkout of d66b583, after the install step alone and with an empty build
-folder (run r14), rebuilt the four levels from the RTL to GDS and their hand-off views; the sign-off command gave
+Closed: one `make release` from a clean checkout of f70e388, after the install step alone and with an empty build
+folder (run r15), rebuilt the four levels from the RTL to GDS and their hand-off views; the sign-off command gave
 **SIGNOFF PASS at the release bars** for `lmx` (30 passed), `lmx_eco`, `lmx_fix1` and `lmx_eco_fix1` (31 passed
-each), and all 40 steps of the run passed: the four sign-off runs and the project's own checks and reports, each
-with its test on faulty copies where it has one ([runs/r14_signoff.txt](runs/r14_signoff.txt)). Every target in the
-table below is met. Open: nothing;
-[signoff/pending](signoff/pending) lists no item. Known weaknesses, none of which fails a check, are in
-[doc/design_review.rst](doc/design_review.rst), section 7: among them the thin hold at the fast corner (+0.007 ns),
-182 spare cells whose pins other nets' wires cover, and the metal-only ECO stage's test on release 1.1's layout,
-which is not in `make signoff`.
+each), and all 49 steps of the run passed: the four sign-off runs and the project's own checks and reports, each
+with its test on faulty copies where it has one ([runs/r15_signoff.txt](runs/r15_signoff.txt)). Every target in the
+table below is met. Open: nothing; [signoff/pending](signoff/pending) lists no item. Known weaknesses, none of which
+fails a check, are in [doc/design_review.rst](doc/design_review.rst), section 7: among them seven mutants on the new
+gate enables that the locked bench does not kill, the spare flip-flops' clock branches (0.53 mW), the thin hold at
+the fast corner (+0.023 ns), and the metal-only ECO stage's test on release 1.1's layout, which is not in
+`make signoff`.
 
 ## Targets and results
 
-Every figure is from `make record` on a build of commit 6671c8f, whose flow release 1.2 (d66b583) keeps: run r14
-rebuilt the four final DEF files byte for byte and gave the same sign-off figures.
+Every figure is from `make record` on a build of commit 33e0bcc, with `make power-targets`, `make clock-power` and
+`make spares` on it; run r15 (commit f70e388) rebuilt the four final DEF files byte for byte and its sign-off gave
+the same figures. Release 1.2's (run r14) are in brackets where release 1.3 changed them.
 
 | target | limit | `lmx` | `lmx_eco` | `lmx_fix1` | `lmx_eco_fix1` |
 |---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| setup, slow corner (1.08 V, 125 C, 5% OCV) | at least +0.45 ns | +0.532 ns | +0.532 ns | +0.532 ns | +0.532 ns |
-| hold, fast / typical / slow corner, both modes | at least 0 | +0.007 / +0.044 / +0.098 ns | +0.008 / +0.044 / +0.099 ns | +0.007 / +0.044 / +0.098 ns | +0.008 / +0.044 / +0.099 ns |
-| hold in the hand-off views, fast corner (`make handoff-read` and the other levels' readings) | at least 0 | +0.008 ns | +0.008 ns | +0.007 ns | +0.007 ns |
-| clock insertion, skew (sign-off) | at most 3.0 ns, 0.6 ns | 1.92 ns, 0.30 ns | 1.92 ns, 0.30 ns | 1.92 ns, 0.30 ns | 1.92 ns, 0.30 ns |
-| power, workload | at most 41.60 mW (base), 41.75 mW (ECO) | 41.42 mW | 41.56 mW | 41.43 mW | 41.57 mW |
-| spare cells | 1% to 3% of the standard-cell area; every cell within 250 um | 1.90%, 221.9 um | the same | the same | the same |
-| cells other than spares | at most 39,200 placed, 668,000 um2 | 38,260, 658,304 um2 | the same | the same | the same |
-| all cells | at most 680,000 um2 | 671,038 um2 | the same | the same | the same |
-| changed against the start | ECO at most 1,500; fixed: none added, removed, moved or resized | | 76 moved | none; 50 nets rerouted | none; 50 nets rerouted |
+| power, workload | at most 35.0 mW (base), 35.15 mW (ECO) | 31.70 mW (41.42) | 31.85 mW (41.56) | 31.72 mW (41.43) | 31.86 mW (41.57) |
+| registers without a clock gate, spare flip-flops apart | at most 4.0 mW | 645 bits, 3.75 mW (2,307, 12.99) | | | |
+| setup, slow corner (1.08 V, 125 C, 5% OCV), gate enable checks included | at least +0.45 ns | +0.620 ns | +0.620 ns | +0.615 ns | +0.615 ns |
+| hold, fast / typical / slow corner, both modes | at least 0 | +0.025 / +0.073 / +0.112 ns | +0.025 / +0.073 / +0.112 ns | +0.023 / +0.071 / +0.112 ns | +0.023 / +0.071 / +0.112 ns |
+| hold in the hand-off views, fast corner (`make handoff-read` and the fixed levels' readings) | at least 0 | +0.024 ns | +0.024 ns | +0.023 ns | +0.023 ns |
+| clock insertion, skew (sign-off) | at most 3.0 ns, 0.6 ns | 1.86 ns, 0.30 ns | 1.86 ns, 0.30 ns | 1.90 ns, 0.30 ns | 1.90 ns, 0.30 ns |
+| spare cells | 1% to 3% of the standard-cell area; every cell within 250 um | 1.90%, 222.5 um | the same | the same | the same |
+| cells other than spares | at most 39,200 placed, 668,000 um2 | 37,849, 658,763 um2 | the same | the same | the same |
+| all cells | at most 680,000 um2 | 671,497 um2 | the same | the same | the same |
+| changed against the start | ECO at most 1,500; fixed: none added, removed, moved or resized | | 76 moved | none; 49 nets rerouted | none; 49 nets rerouted |
 | changed masks | Metal1 to Metal4, Via1 to Via3 at most | | | Metal1-4, Via1-3 | Metal1-4, Via1-3 |
 | control latency, grant loop, final netlist | at most 12 cycles, 1 cycle | 8, 1 | 8, 1 | 8, 1 | 8, 1 |
-| outline | at most 3,528,000 um2 | 3,527,777 um2, 52.06% utilization | the same | the same | the same |
-| static IR drop | at most 3% (block 1%) | 0.07% | 0.07% | 0.07% | 0.07% |
+| outline | at most 3,528,000 um2 | 3,527,777 um2, 52.07% utilization | the same | the same | the same |
+| static IR drop | at most 3% (block 1%) | 0.09% | 0.09% | 0.09% | 0.09% |
 | DRC, LVS, antennas | no marker | pass | pass | pass | pass |
 | coverage, mutants | at least 90%; 85% and 70% | 100% lines, 99.3% branches; 100%, 100% | the same | the same, with the reload check | the same |
+| function against release 1.2 | no output differs | `make lockstep`: 11 of 11 runs, 72,591 cycles | | 11 of 11 runs, 72,751 cycles | |
 
 Runs are described in [runs/README.rst](runs/README.rst); the sign-off figures of the four levels are in
 [runs/signoff.csv](runs/signoff.csv). The prefetch depth is 2: it is the depth nearest 30,000 cells at the first
-synthesis (30,379; depth 3 gave 31,443 and depth 4 32,899) and the smallest that meets the lone-stream target.
+synthesis (30,379; depth 3 gave 31,443 and depth 4 32,899) and the smallest that meets the lone-stream target; the
+gated RTL synthesizes to 28,780 cells at depth 2.
 
 ## Building
 
