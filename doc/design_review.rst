@@ -600,28 +600,49 @@ None fails a check, and each is left as it is for the reason given.
        +0.027 ns at the fast corner (build of commit 6671c8f).
      - The views read +0.008 ns, within 0.001 ns of the sign-off. The
        0.02 ns between the flow's final timing and the sign-off on this
-       path was not traced to a cause.
+       path was not traced to a cause. In release 1.3 the sign-off reads
+       +0.025 ns (base, ECO) and +0.023 ns (fixed levels), and the views
+       +0.024 and +0.023 ns (run r15's build).
 
-   * - Seven mutants on release 1.3's gate enables change the function
+   * - Eleven mutants on release 1.3's gate enables change the function
        and survive the locked bench (``make enable-mutants``, both
        functions, build/enable_mutants/FUNCTION/summary.txt): the stream
        gate of ``lmx_sched`` without its clear term (an empty stream that
        is not eligible keeps its deficit, so it starts its next backlog with
        it); the AXI4-Lite write address, write data and read address gates
-       inverted (the registers load in every cycle but the handshake); and
-       the same three gates without their ready term (a payload presented
-       while the slave is busy overwrites the held one).
+       held open or inverted (the registers load in cycles other than the
+       handshake) or without their ready term (a payload presented while
+       the slave is busy overwrites the held one); and the read data gate
+       held open (the read data register follows the addressed register
+       until the response is taken).
      - Cases for the bench's next unlocking: a stream that empties with a
        deficit while another is granted, then refills, with its byte share
        checked over the next window; AXI4-Lite masters that change
        ``awaddr``, ``wdata`` and ``araddr`` in the cycle after each
-       handshake, and that present the next write's address and data while
-       the slave holds the previous one. The design and the draw are left
-       as they are. The other survivors widen an enable whose group keeps
-       its own load condition behind the gate or whose extra loads are
-       never read (a word loaded while the encoder holds none, the output
-       buffer's entry 3 while it is free, an AXI4-Lite register while its
-       channel is idle), or hold a gate open; they are equivalent.
+       handshake, that present the next write's address and data while the
+       slave holds the previous one, and that hold ``rready`` low while the
+       read register is written. The design and the draw are left as they
+       are. The other survivors widen an enable whose group keeps its own
+       load condition behind the gate or whose extra loads are never read
+       (a word loaded while the encoder holds none, the output buffer's
+       entry 3 while it is free, an AXI4-Lite register while its channel is
+       idle), or hold open a gate whose group holds its value itself (the
+       register file's groups, the stream, token and error gates of
+       ``lmx_sched``, the null-beat and injection gates); they are
+       equivalent. The script does not judge which held-open survivors are
+       equivalent; that is done here, by reading each group's RTL.
+   * - The spare flip-flops draw 0.926 mW in release 1.3 (0.386 mW of
+       their own, 0.529 mW in 91 clock buffers that serve them alone and
+       0.011 mW of shared leaves; release 1.2: 0.249 mW): with most
+       registers behind gates, 39 of the 58 spare flip-flops have no
+       ungated register of their clock within 100 um and get branches of
+       their own from the tree builder (``make clock-power`` on run r15's
+       build).
+     - Left as it is: the power targets are met with 3.3 mW in hand, and a
+       spare flip-flop hung on a leaf 200 um away broke the clock report's
+       150 ps edge (specification, section 7.2). Placing the spare groups'
+       flip-flops by the ungated leaves, or giving the ``aclk`` spares
+       ``clk``, was not tried.
    * - Release 1.3's fixed levels are not a metal-only change of release
        1.2's masks: the gated RTL gives a new base layout.
      - A chip that has release 1.2's masks stays on release 1.2 or takes

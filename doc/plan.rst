@@ -708,11 +708,11 @@ clock network draws 7.830 mW in the workload and the sequential group
 buffers fell from 543 to 253 and from 5.020 to 1.998 mW, the buffers
 behind gates rose from 967 to 1,482 and from 0.555 to 1.312 mW, and the 84
 gates draw 0.216 mW. The workload draws 31.71 mW in all (release 1.2:
-41.42 mW). The spare flip-flops cost more than in release 1.2: 0.386 mW of
-their own and 0.529 mW in 91 clock buffers that serve them alone (0.230 and
-0 mW), since most spare flip-flops of ``aclk`` have no ungated ``aclk``
-register nearby and the tree builder reaches them with branches of their
-own (section 7.2).
+41.42 mW). The spare flip-flops cost more than in release 1.2: 0.386 mW of their own
+and 0.529 mW in 91 clock buffers that serve them alone (0.230 and 0 mW),
+since 39 of the 58 have no ungated register of their clock within 100 um
+and the tree builder reaches them with branches of their own (section
+7.2).
 
 The registers that no clock gate serves drew most of the sequential power
 before release 1.3, as listed below by unit (module) for r11. A register

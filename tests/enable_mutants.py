@@ -286,7 +286,8 @@ def main():
         else:
             detail = ""
             if change == "stuck-at 1":
-                verdict = "survived (gate held open: equivalent when the register group holds its value itself)"
+                verdict = ("survived (gate held open: equivalent only where the register group holds its "
+                           "value itself, which this script does not judge)")
                 held_open.append((mid, g.label()))
             else:
                 # terms are ANDs and ORs of leaves: dropping an AND term can only

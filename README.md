@@ -37,8 +37,8 @@ folder (run r15), rebuilt the four levels from the RTL to GDS and their hand-off
 each), and all 49 steps of the run passed: the four sign-off runs and the project's own checks and reports, each
 with its test on faulty copies where it has one ([runs/r15_signoff.txt](runs/r15_signoff.txt)). Every target in the
 table below is met. Open: nothing; [signoff/pending](signoff/pending) lists no item. Known weaknesses, none of which
-fails a check, are in [doc/design_review.rst](doc/design_review.rst), section 7: among them seven mutants on the new
-gate enables that the locked bench does not kill, the spare flip-flops' clock branches (0.53 mW), the thin hold at
+fails a check, are in [doc/design_review.rst](doc/design_review.rst), section 7: among them eleven mutants on the new
+gate enables that the locked bench does not kill, the spare flip-flops' own clock branches (0.53 mW), the thin hold at
 the fast corner (+0.023 ns), and the metal-only ECO stage's test on release 1.1's layout, which is not in
 `make signoff`.
 
