@@ -47,7 +47,11 @@ targets (``make power-targets``: 31.70, 31.85, 31.72 and 31.86 mW against
 against 4.0 mW). Nothing was open at the release bars, which compare the
 figures with ``runs/signoff.csv`` (renewed by ``make record`` on a build of
 commit 33e0bcc before the run) and leave out the kit's extra DRC rules, as
-they do for a design of over 10,000 cells. RECORD_SENTENCE
+they do for a design of over 10,000 cells. ``make record``'s four sign-off runs then ran on the
+same build after the release run: SIGNOFF PASS for ``lmx`` (29 passed) and
+``lmx_eco``, ``lmx_fix1`` and ``lmx_eco_fix1`` (30 passed each), the record
+check not applicable while recording, and ``runs/signoff.csv`` came out
+equal to the committed file, so it is unchanged.
 
 The final DEF files of the four levels are byte for byte those of the build
 on which ``make record`` renewed ``runs/signoff.csv`` before the run (md5
