@@ -25,7 +25,10 @@ build folder. The flow of each commit builds its own release: a checkout of
 43e7995 rebuilt with ``make final eco`` on this machine gave final DEF files
 of both revisions equal, byte for byte, to those of run r10, and a checkout
 of 7d1df4b rebuilt so, during the work on release 1.2, gave those of run
-r13 (md5 a45518e7 for the base, 38f6526c for the ECO revision).
+r13 (md5 a45518e7 for the base, 38f6526c for the ECO revision), and a
+checkout of d66b583 rebuilt with ``make final eco fix eco-fix``, during the
+work on release 1.3, gave the four of run r14 (md5 cc14b73b, 113ab4d7,
+4a18e157 and df0ab4da).
 
 Release 1.3
 ===========
