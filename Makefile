@@ -8,6 +8,7 @@
 SHELL          := /bin/bash
 
 include flow/config.mk
+include constraints/grades.mk
 include tools/tools.mk
 
 BUILD          := build/$(DESIGN)

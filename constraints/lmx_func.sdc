@@ -5,8 +5,21 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set clk_period  7.142
-set aclk_period 14.284
+# The speed grade sets the clock periods and the bounds derived from them:
+# LMX_CLK_PERIOD, LMX_ACLK_PERIOD and LMX_RST_MAX_DELAY, in ns, are passed in
+# by the flow (constraints/grades.mk) and by each sign-off configuration's
+# mode variables. aclk runs at half clk in every grade.
+foreach grade_variable {LMX_CLK_PERIOD LMX_ACLK_PERIOD LMX_RST_MAX_DELAY} {
+    if {![info exists ::env($grade_variable)]} {
+        error "lmx_func.sdc: $grade_variable is not set; the speed grade gives it"
+    }
+}
+set clk_period    $::env(LMX_CLK_PERIOD)
+set aclk_period   $::env(LMX_ACLK_PERIOD)
+set rst_max_delay $::env(LMX_RST_MAX_DELAY)
+if {abs($aclk_period - 2.0 * $clk_period) > 0.001} {
+    error "lmx_func.sdc: aclk ($aclk_period ns) is not half the rate of clk ($clk_period ns)"
+}
 
 create_clock -name clk  -period $clk_period  [get_ports clk]
 
@@ -128,7 +141,8 @@ set_output_delay {*}$aclk_outside -min 0.0 $scan_aclk_out
 # Reset
 # ----------------------------------------------------------------------------
 # rst_n is asynchronous and reaches only the two reset synchronizers here.
-# Its release is bounded to half a clk cycle at both, so the clk domain never
-# leaves reset after the aclk domain; removal is left to the synchronizers.
-set_max_delay 3.5 -ignore_clock_latency -from [get_ports rst_n]
+# Its release is bounded to half a clk cycle at both (3.5 ns at 140 MHz,
+# 3.1 ns at 160 MHz, from the grade), so the clk domain never leaves reset
+# after the aclk domain; removal is left to the synchronizers.
+set_max_delay $rst_max_delay -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

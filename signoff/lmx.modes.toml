@@ -8,6 +8,7 @@
 [[mode]]
 name = "func"
 sdc  = ["constraints/lmx_func.sdc"]
+vars = { LMX_CLK_PERIOD = "7.142", LMX_ACLK_PERIOD = "14.284", LMX_RST_MAX_DELAY = "3.5" }
 
 [[mode]]
 name = "shift"
