@@ -407,6 +407,7 @@ include eco/eco.mk
 include eco/metal_route.mk
 include tools/netlist_bench.mk
 include flow/clock_power.mk
+include flow/path_table.mk
 include flow/load_rate.mk
 include flow/spares.mk
 include tests/lockstep.mk
