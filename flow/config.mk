@@ -95,4 +95,16 @@ ROUTED_SETUP_MARGIN := 0.75
 HOLD_MARGIN         := 0.01
 MACRO_HOLD_MARGIN   := 0.06
 PORT_HOLD_MARGIN    := 0.03
-MACRO_LEAD     := 0.41
+
+# Macro clock window (LMX specification, speed grade 160 MHz): every macro
+# input comes from a flip-flop beside its channel, so the macros are clocked
+# MACRO_LEAD ahead of their channel's mean arrival, and the clock report
+# holds each lead to CLOCK_MIN_LEAD to CLOCK_MAX_LEAD at the slow corner.
+# Release 1.3's routed layout, re-timed at 6.25 ns (runs/r15_paths_s160.txt):
+# the worst read, from a macro clocked 0.19 ns ahead of its prefetch entry,
+# missed by 0.131 ns; a lead of 0.85 ns leaves it about 0.5 ns, and the
+# registered inputs then have 6.25 - 0.85 ns less their setup (at most
+# 0.97 ns, slow Liberty) to reach the pins from beside the channel.
+MACRO_LEAD     := 0.85
+export CLOCK_MIN_LEAD := 0.75
+export CLOCK_MAX_LEAD := 0.95
