@@ -1,8 +1,10 @@
 # ============================================================================
 # lmx.common.toml: sign-off settings shared by every level of lmx
 # ============================================================================
-# Included by lmx.toml, lmx_eco.toml, lmx_fix1.toml and lmx_eco_fix1.toml,
-# beside the locked limits and the modes of their revision.
+# Included by the eight configurations, four levels in each speed grade
+# (lmx, lmx_eco, lmx_fix1, lmx_eco_fix1 at 140 MHz; lmx_s160, lmx_s160_eco,
+# lmx_s160_fix1, lmx_s160_eco_fix1 at 160 MHz), beside the grade's locked
+# limits, the modes of their grade and revision, and their layout.
 
 # clk and aclk share one source and keep a fixed phase; every crossing between
 # them is a timed synchronous path with no synchronizer
@@ -80,9 +82,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+# The workload run is named by the modes of each grade, since its name
+# carries the grade's period in the 160 MHz design descriptions.
 [power]
 mode     = "func"
-workload = "test=workload"
 
 # ----------------------------------------------------------------------------
 # Decks

@@ -1,7 +1,11 @@
 # ============================================================================
-# lmx_eco.modes.toml: modes and revised port budgets of the ECO revision's
-# levels (lmx_eco, lmx_eco_fix1)
+# lmx_eco.modes.toml: modes of the ECO revision's levels at 140 MHz (lmx_eco,
+# lmx_eco_fix1)
 # ============================================================================
+# The grade's clock periods and reset release bound (constraints/grades.mk,
+# grade s140) are passed to the functional constraints as mode variables;
+# the 160 MHz twin is lmx_s160_eco.modes.toml. The revision's port budgets
+# are the same in both grades (lmx_eco.ports.toml).
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -18,20 +22,8 @@ name = "shift"
 sdc  = ["constraints/lmx_shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Revised port budgets
+# Power
 # ----------------------------------------------------------------------------
-# The top level's revised floorplan moves the MAC and gives the PHY link and
-# the credit returns 3.6 ns outside the block.
-[[timing.port]]
-name      = ["link*"]
-modes     = ["func"]
-output_ns = [0.0, 3.6]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
-
-[[timing.port]]
-name      = ["phy_ready", "crd*"]
-modes     = ["func"]
-input_ns  = [0.0, 3.6]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
+# The workload run of design.json and design_fix1.json, at 7.142 ns
+[power]
+workload = "test=workload"

@@ -1,37 +1,10 @@
 # ============================================================================
-# lmx_eco.toml: sign-off configuration of the lmx ECO revision
+# lmx_eco.toml: sign-off configuration of the lmx ECO revision at 140 MHz
 # ============================================================================
+# The ECO revision, signed off at 140 MHz (clk 7.142 ns, aclk 14.284 ns) at
+# its revised port budgets. The same layout is signed off at 160 MHz by
+# lmx_s160_eco.toml.
 
-include = ["signoff/lmx.limits.toml", "signoff/lmx.common.toml", "signoff/lmx_eco.modes.toml"]
+include = ["signoff/lmx.limits.toml", "signoff/lmx.common.toml", "signoff/lmx_eco.modes.toml",
+           "signoff/lmx_eco.ports.toml", "signoff/lmx_eco.layout.toml"]
 design  = "design.json"
-
-# The routed base that the ECO starts from
-[vars]
-base = "build/lmx"
-
-[files]
-synth = "$base/1_synth/lmx.v"
-def   = "build/lmx_eco/3_final/lmx.def"
-gds   = "build/lmx_eco/3_final/lmx.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen base
-# ----------------------------------------------------------------------------
-# Only the Ethernet pins move; the clock tree, outline, logic and every other
-# pin stay as the base built them. TopVia1 and TopMetal1 carry only the power
-# grid, so they are frozen whole. Metal1 and Metal5 also carry signal wires
-# that the ECO reroutes (the moved Ethernet nets), so the grid's rails and
-# straps there, and the twelve macros, are compared by the project's own
-# check (make eco-frozen, eco/check_frozen.py) in make signoff.
-[frozen]
-start  = "$base/6_final/lmx.def"
-keep   = ["clock_tree", "outline", "pins", "pin_order", "logic"]
-layers = ["TopVia1", "TopMetal1"]
-except = ["eth_*"]
-reason = "the revised top-level floorplan moves the Ethernet bus to the upper third of the east edge"
-
-# Changed instances: added, resized, moved and removed
-[[goal]]
-figure = "eco_changed_cells"
-value  = "cells_added + cells_resized + cells_moved + cells_removed"
-max    = 1500

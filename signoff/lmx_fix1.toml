@@ -1,28 +1,11 @@
 # ============================================================================
-# lmx_fix1.toml: sign-off configuration of lmx_fix1, the base revision with
-# the reload check made in metal only
+# lmx_fix1.toml: sign-off configuration of lmx_fix1 at 140 MHz, the base
+# revision with the reload check made in metal only
 # ============================================================================
-# lmx_fix1 is lmx's routed layout with spare cells rewired to refuse a credit
-# reload of an enabled stream (LMX interface specification, section 3.5). Its
-# design sets the reload check (design_fix1.json); the equivalence check
-# compares the final netlist with the fixed RTL's synthesis.
+# lmx_fix1, signed off at 140 MHz (clk 7.142 ns, aclk 14.284 ns). Its design
+# sets the reload check (design_fix1.json). The same layout is signed off
+# at 160 MHz by lmx_s160_fix1.toml.
 
-include = ["signoff/lmx.limits.toml", "signoff/lmx.common.toml", "signoff/lmx.modes.toml"]
+include = ["signoff/lmx.limits.toml", "signoff/lmx.common.toml", "signoff/lmx.modes.toml",
+           "signoff/lmx_fix1.layout.toml"]
 design  = "design_fix1.json"
-
-[files]
-synth = "build/lmx_fix1/1_synth/lmx.v"
-def   = "build/lmx_fix1/2_final/lmx.def"
-gds   = "build/lmx_fix1/2_final/lmx.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen base
-# ----------------------------------------------------------------------------
-# A metal-only change: the same cells in the same places (fill too), the
-# clock tree, pins, pin order and outline as lmx, and the masks above Metal4
-# unchanged. Only Metal1 to Metal4 and Via1 to Via3 may change.
-[frozen]
-start  = "build/lmx/6_final/lmx.def"
-keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1"]
-reason = "the reload check is made by rewiring spare cells on Metal1 to Metal4, so that only the lower masks change"

@@ -1,0 +1,30 @@
+# ============================================================================
+# lmx_s160_eco.modes.toml: modes of the ECO revision's levels at 160 MHz
+# (lmx_s160_eco, lmx_s160_eco_fix1)
+# ============================================================================
+# The grade's clock periods and reset release bound (constraints/grades.mk,
+# grade s160) are passed to the functional constraints as mode variables;
+# the 140 MHz twin is lmx_eco.modes.toml. The revision's port budgets are
+# the same in both grades (lmx_eco.ports.toml).
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# The revision's budgets of the PHY and credit ports are read over the base
+# constraints of the functional mode.
+[[mode]]
+name = "func"
+sdc  = ["constraints/lmx_func.sdc", "eco/lmx_eco_func.sdc"]
+vars = { LMX_CLK_PERIOD = "6.25", LMX_ACLK_PERIOD = "12.5", LMX_RST_MAX_DELAY = "3.1" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lmx_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload run of design_s160.json and design_fix1_s160.json, at 6.25 ns:
+# its plusargs carry the period, so its name does too
+[power]
+workload = "test=workload,period_ns=6.25"
