@@ -57,7 +57,7 @@ SYNTH_SETTINGS = "LIBS=$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) "
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 $(SYNTH_DIR)/inputs.md5: FORCE
-	$(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS))
+	$(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS) $(GRADE_SETTINGS))
 
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.md5
 	$(call timed,$(SYNTH_DIR),$(RUN_SYNTH) $(SYNTH_DIR) $(SYNTH_SETTINGS))
@@ -77,7 +77,7 @@ floorplan: $(FLOORPLAN_DIR)/$(DESIGN).odb
 
 $(FLOORPLAN_DIR)/inputs.md5: $(SYNTH_DIR)/$(DESIGN).v FORCE
 	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v $(SDC_FUNC) flow/common.tcl flow/floorplan.tcl flow/floorplan.py \
-	             flow/scan_swap.tcl flow/guides.tcl flow/pdn.tcl,$(MACROS))
+	             flow/scan_swap.tcl flow/guides.tcl flow/pdn.tcl,$(MACROS) $(GRADE_SETTINGS))
 
 $(FLOORPLAN_DIR)/$(DESIGN).odb: $(FLOORPLAN_DIR)/inputs.md5
 	$(call timed,$(FLOORPLAN_DIR),NETLIST=$(SYNTH_DIR)/$(DESIGN).v STAGE_DIR=$(FLOORPLAN_DIR) \
@@ -90,7 +90,8 @@ place: $(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/$(DESIGN).png
 
 $(PLACE_DIR)/inputs.md5: $(FLOORPLAN_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(FLOORPLAN_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl \
-	             flow/tie_share.tcl flow/scan_enable_tree.tcl flow/spares.py flow/phy_margin.sdc,$(PLACE_DENSITY) $(MAX_TRANSITION) $(PNR_DONT_USE) $(FAST_LIBS))
+	             flow/tie_share.tcl flow/scan_enable_tree.tcl flow/spares.py flow/phy_margin.sdc,$(PLACE_DENSITY) $(MAX_TRANSITION) $(PNR_DONT_USE) $(FAST_LIBS) \
+	             $(GRADE_SETTINGS))
 
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.md5
 	$(call timed,$(PLACE_DIR),INPUT_ODB=$(FLOORPLAN_DIR)/$(DESIGN).odb STAGE_DIR=$(PLACE_DIR) \
@@ -241,7 +242,8 @@ $(CTS_DIR)/timing/summary.rpt: $(CTS_DIR)/$(DESIGN).odb flow/timing.tcl $(SDC_FU
 cts: $(CTS_DIR)/$(DESIGN).odb
 
 $(CTS_DIR)/inputs.md5: $(PLACE_DIR)/$(DESIGN).odb FORCE
-	$(call stamp,$(PLACE_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/cts.tcl flow/phy_margin.sdc,$(MACRO_LEAD) $(PNR_DONT_USE))
+	$(call stamp,$(PLACE_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/cts.tcl flow/phy_margin.sdc,$(MACRO_LEAD) $(PNR_DONT_USE) \
+	        $(GRADE_SETTINGS))
 
 $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.md5
 	$(call timed,$(CTS_DIR),INPUT_ODB=$(PLACE_DIR)/$(DESIGN).odb STAGE_DIR=$(CTS_DIR) \
@@ -254,7 +256,8 @@ route: $(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).png
 
 $(ROUTE_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(CTS_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/route.tcl flow/hold_margin.tcl flow/phy_margin.sdc,$(PNR_DONT_USE) \
-	        $(MAX_TRANSITION) $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) $(FAST_LIBS) $(RCX_RULES) $(RC_SCALES))
+	        $(MAX_TRANSITION) $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) $(FAST_LIBS) $(RCX_RULES) $(RC_SCALES) \
+	        $(GRADE_SETTINGS))
 
 $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 	$(call timed,$(ROUTE_DIR),INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb STAGE_DIR=$(ROUTE_DIR) \
@@ -282,7 +285,7 @@ $(RECOVER_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).spef $(SDC_FUNC) $(SDC_SHIFT) flow/common.tcl \
 	             flow/phy_margin.sdc flow/hold_margin.tcl flow/hold_cells.tcl flow/hold_cells.py flow/recover.py \
 	             flow/recover.tcl,$(PNR_DONT_USE) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) $(ROUTED_SETUP_MARGIN) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(RC_SCALES) \
-	             $(RCX_RULES))
+	             $(RCX_RULES) $(GRADE_SETTINGS))
 
 $(RECOVER_DIR)/$(DESIGN).odb: $(RECOVER_DIR)/inputs.md5
 	rm -rf $(RECOVER_DIR)/before $(RECOVER_DIR)/after

@@ -31,7 +31,7 @@ eco: $(ECO_FINAL_DIR)/$(DESIGN).gds
 # ----------------------------------------------------------------------------
 $(ECO_PINS_DIR)/inputs.md5: $(ECO_BASE)/$(DESIGN).odb FORCE
 	$(call stamp,$(ECO_BASE)/$(DESIGN).odb $(SDC_FUNC) $(ECO_SDC) flow/common.tcl eco/common.tcl eco/pins.tcl \
-	             eco/eth_pins.py,$(PNR_DONT_USE) $(MAX_TRANSITION) $(RCX_RULES))
+	             eco/eth_pins.py,$(PNR_DONT_USE) $(MAX_TRANSITION) $(RCX_RULES) $(GRADE_SETTINGS))
 
 $(ECO_PINS_DIR)/$(DESIGN).odb: $(ECO_PINS_DIR)/inputs.md5
 	$(call timed,$(ECO_PINS_DIR),INPUT_ODB=$(ECO_BASE)/$(DESIGN).odb STAGE_DIR=$(ECO_PINS_DIR) $(ECO_ENV) \
@@ -43,7 +43,7 @@ $(ECO_PINS_DIR)/$(DESIGN).odb: $(ECO_PINS_DIR)/inputs.md5
 $(ECO_REPAIR_DIR)/inputs.md5: $(ECO_PINS_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(ECO_PINS_DIR)/$(DESIGN).odb $(SDC_FUNC) $(ECO_SDC) flow/common.tcl flow/hold_margin.tcl eco/common.tcl \
 	             eco/repair.tcl,$(PNR_DONT_USE) $(MAX_TRANSITION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) \
-	             $(ECO_PORT_AIM) $(FAST_LIBS) $(RCX_RULES))
+	             $(ECO_PORT_AIM) $(FAST_LIBS) $(RCX_RULES) $(GRADE_SETTINGS))
 
 $(ECO_REPAIR_DIR)/$(DESIGN).odb: $(ECO_REPAIR_DIR)/inputs.md5
 	$(call timed,$(ECO_REPAIR_DIR),INPUT_ODB=$(ECO_PINS_DIR)/$(DESIGN).odb STAGE_DIR=$(ECO_REPAIR_DIR) $(ECO_ENV) \

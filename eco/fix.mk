@@ -91,7 +91,7 @@ FIX_ROUTE_SCRIPTS := eco/metal_patch.py eco/eco_def.py eco/metal_route.tcl eco/m
                      eco/metal_route.mk flow/common.tcl
 define fix_route
 $(1)/route_inputs.md5: $(1)/1_patch/patch.json FORCE
-	$$(call stamp,$(1)/1_patch/patch.json $(2)/$(DESIGN).def $(FIX_ROUTE_SCRIPTS) $(3),$(ECO_ROUTE_LAYERS) $(ECO_LAYERS))
+	$$(call stamp,$(1)/1_patch/patch.json $(2)/$(DESIGN).def $(FIX_ROUTE_SCRIPTS) $(3),$(ECO_ROUTE_LAYERS) $(ECO_LAYERS) $(GRADE_SETTINGS))
 
 $(1)/2_final/$(DESIGN).gds: $(1)/route_inputs.md5
 	$$(MAKE) --no-print-directory eco-route START_DEF=$(2)/$(DESIGN).def PATCH=$(1)/1_patch/patch.json \
