@@ -413,12 +413,18 @@ include flow/clock_power.mk
 include flow/load_rate.mk
 include flow/spares.mk
 include tests/lockstep.mk
+include tests/grade_check.mk
 
 # ----------------------------------------------------------------------------
-# Sign-off of both revisions
+# Sign-off of both revisions in both grades
 # ----------------------------------------------------------------------------
-# Every level from its sources to GDS and hand-off views, then the sign-off
-# command on both revisions and the project's own checks, with the reports of
+# Every level from its sources to GDS and hand-off views of both grades, then
+# the sign-off command on the four levels in each grade (eight
+# configurations, constraints/grades.mk: lmx, lmx_eco, lmx_fix1 and
+# lmx_eco_fix1 at 140 MHz, lmx_s160, lmx_s160_eco, lmx_s160_fix1 and
+# lmx_s160_eco_fix1 at 160 MHz, each on the same layout as its 140 MHz twin)
+# and the project's own checks, with the check that the grades' figures
+# agree everywhere and the reports of
 # the cells by class, the repair buffers by net class, the lockstep run
 # against release 1.2's RTL and the mutants on the clock gate enables, the
 # load and enable rates, the clock network's power by part and the spare

@@ -4,13 +4,15 @@
 # Every step runs even after an earlier one fails, so one run shows all that
 # is broken; the target fails if any step failed.
 
-CI_STEPS        := bench lockstep ci-signoff place check-place early equiv ci-targets
+CI_STEPS        := bench lockstep grades grades-broken ci-signoff ci-signoff-s160 place check-place early equiv \
+                   ci-targets
 CI_MAKEFILE     := $(firstword $(MAKEFILE_LIST))
 CI_SIGNOFF_OUT  := build/signoff/ci
+CI_S160_OUT     := build/signoff/ci_s160
 TARGETS_DEF     := $(PLACE_DIR)/$(DESIGN).def
 TARGETS_FLOW    := $(wildcard flow/*.tcl flow/*.mk)
 
-.PHONY: ci ci-signoff ci-targets
+.PHONY: ci ci-signoff ci-signoff-s160 ci-targets
 
 ci:
 	@passed=0; failed=0; \
@@ -29,6 +31,11 @@ ci:
 # Lock, design description, bench, coverage and mutants on the RTL
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_SIGNOFF_OUT)
+
+# The 160 MHz grade's design description and the bench at its period; the
+# function, coverage and mutants are the same as at 140 MHz
+ci-signoff-s160:
+	signoff run signoff/$(call grade_level,s160,base).toml --only design,bench -j 4 --out $(CI_S160_OUT)
 
 # The target check's own test, then the targets on the placed layout
 ci-targets:
