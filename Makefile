@@ -326,47 +326,61 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
 # 7. Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, abstract, a timing model per corner, netlist, parasitics per corner and
-# constraints per mode, from the final database. Each timing model comes
-# from a session with only its corner's libraries, and from a copy of the
-# functional constraints without the port drivers. Each corner reads its own
-# parasitics: the nominal extraction at the typical corner, and that
-# extraction at maximum and minimum RC at the slow and fast corners.
+# constraints per mode, from the final database, once for each speed grade:
+# one layout serves both, and each grade's folder holds the views that its
+# sign-off configuration signs (build/handoff/lmx at 140 MHz,
+# build/handoff/lmx_s160 at 160 MHz; constraints/grades.mk). Every session
+# that reads the functional constraints reads them at the grade's periods
+# and reset bound. Each timing model comes from a session of its own with
+# only its corner's libraries (with several corners loaded, the fast model
+# gets the slow corner's delays and hides hold misses at the top level), and
+# from a copy of the functional constraints without the port drivers. Each
+# corner reads its own parasitics: the nominal extraction at the typical
+# corner, and that extraction at maximum and minimum RC at the slow and fast
+# corners. The sessions' logs and constraint copies go to views_GRADE/
+# beside the final database.
 HANDOFF_CORNERS := slow typ fast
 SPEF_CORNERS    := slow typ fast
 
-# Timing models of one revision: $(1) final folder, $(2) hand-off folder
+# Timing models of one level in one grade: $(1) final folder, $(2) hand-off
+# folder, $(3) grade
 define corner_models
 	for corner in $(HANDOFF_CORNERS); do \
 	    libs="$(SLOW_LIBS)"; spef=$(1)/$(DESIGN).$$corner.spef; \
 	    [ $$corner = typ ] && libs="$(TYP_LIBS)"; \
 	    [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-	    env INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) CORNER=$$corner MODEL_SDC=$(1)/model.sdc \
-	        SPEF=$$spef "SLOW_LIBS=$$libs" FAST_LIBS= \
-	        $(RUN_PNR) flow/handoff.tcl > $(1)/handoff_$$corner.log 2>&1 || exit 1; \
+	    env $(call grade_env,$(3)) INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) CORNER=$$corner \
+	        MODEL_SDC=$(1)/views_$(3)/model.sdc SPEF=$$spef "SLOW_LIBS=$$libs" FAST_LIBS= \
+	        $(RUN_PNR) flow/handoff.tcl > $(1)/views_$(3)/handoff_$$corner.log 2>&1 || exit 1; \
 	done
 	for corner in $(SPEF_CORNERS); do cp $(1)/$(DESIGN).$$corner.spef $(2)/; done
 endef
 
-# Every view of one level: $(1) final folder, $(2) hand-off folder, $(3) the
-# functional mode's constraint files; the shift mode's are shared
+# Every view of one level in one grade: $(1) final folder, $(2) hand-off
+# folder, $(3) the functional mode's constraint files, $(4) grade; the
+# shift mode's constraints are shared
 define handoff_views
-	@mkdir -p $(2)
-	cat $(3) | grep -v '^set_driving_cell' > $(1)/model.sdc
-	cat $(3) > $(1)/func.sdc
+	@rm -rf $(2) $(1)/views_$(4); mkdir -p $(2) $(1)/views_$(4)
+	cat $(3) | grep -v '^set_driving_cell' > $(1)/views_$(4)/model.sdc
+	cat $(3) > $(1)/views_$(4)/func.sdc
 	for mode in func shift; do \
-	    sdc=$(1)/func.sdc; [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
-	    env INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) MODE=$$mode MODE_SDC=$$sdc SPEF=$(1)/$(DESIGN).slow.spef \
-	        FAST_SPEF=$(1)/$(DESIGN).fast.spef \
-	        $(RUN_PNR) flow/handoff.tcl > $(1)/handoff_$$mode.log 2>&1 || exit 1; \
+	    sdc=$(1)/views_$(4)/func.sdc; [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
+	    env $(call grade_env,$(4)) INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) MODE=$$mode MODE_SDC=$$sdc \
+	        SPEF=$(1)/$(DESIGN).slow.spef FAST_SPEF=$(1)/$(DESIGN).fast.spef \
+	        $(RUN_PNR) flow/handoff.tcl > $(1)/views_$(4)/handoff_$$mode.log 2>&1 || exit 1; \
 	done
-	$(call corner_models,$(1),$(2))
+	$(call corner_models,$(1),$(2),$(4))
 	cp $(1)/$(DESIGN).gds $(1)/$(DESIGN).v $(2)/
 	python3 flow/pin_order.py $(1)/$(DESIGN).def $(2)/$(DESIGN).pins.txt
 	ls -l $(2)
 endef
 
+# A level's hand-off folder in a grade: $(1) grade, $(2) level
+handoff_dir = build/handoff/$(call grade_level,$(1),$(2))
+
 handoff: $(FINAL_DIR)/$(DESIGN).gds
-	$(call handoff_views,$(FINAL_DIR),$(HANDOFF_DIR),$(SDC_FUNC))
+	$(call handoff_views,$(FINAL_DIR),$(call handoff_dir,s140,base),$(SDC_FUNC),s140)
+	$(call handoff_views,$(FINAL_DIR),$(call handoff_dir,s160,base),$(SDC_FUNC),s160)
 
 # ----------------------------------------------------------------------------
 # Checks and benches

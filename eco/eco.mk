@@ -70,10 +70,12 @@ $(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_FINAL_DIR)/$(DESIGN).def
 # ----------------------------------------------------------------------------
 # 4. Hand-off views of the revision
 # ----------------------------------------------------------------------------
-# As for the base: the functional constraints are the base's with the
-# revision's budgets, written as one file by the mode's session.
+# As for the base, once for each grade: the functional constraints are the
+# base's with the revision's budgets, written as one file by the mode's
+# session.
 eco-handoff: $(ECO_FINAL_DIR)/$(DESIGN).gds
-	$(call handoff_views,$(ECO_FINAL_DIR),$(ECO_HANDOFF_DIR),$(SDC_FUNC) $(ECO_SDC))
+	$(call handoff_views,$(ECO_FINAL_DIR),$(call handoff_dir,s140,eco),$(SDC_FUNC) $(ECO_SDC),s140)
+	$(call handoff_views,$(ECO_FINAL_DIR),$(call handoff_dir,s160,eco),$(SDC_FUNC) $(ECO_SDC),s160)
 
 # ----------------------------------------------------------------------------
 # 5. Frozen macros and supply wiring

@@ -108,20 +108,31 @@ eco-fix: fix-synth $(FIX_ECO_BUILD)/2_final/$(DESIGN).gds
 # ----------------------------------------------------------------------------
 # 4. Hand-off views, read as the top level reads them
 # ----------------------------------------------------------------------------
+# One folder for each grade, as for the revisions (the Makefile's handoff):
+# build/handoff/lmx_fix1 and lmx_eco_fix1 at 140 MHz, lmx_s160_fix1 and
+# lmx_s160_eco_fix1 at 160 MHz
 FIX_HANDOFF_DIR     := build/handoff/$(DESIGN)_$(FIX_NAME)
 ECO_FIX_HANDOFF_DIR := build/handoff/$(DESIGN)_eco_$(FIX_NAME)
 
 fix-handoff: fix
-	$(call handoff_views,$(FIX_BASE_BUILD)/2_final,$(FIX_HANDOFF_DIR),$(SDC_FUNC))
+	$(call handoff_views,$(FIX_BASE_BUILD)/2_final,$(call handoff_dir,s140,fix1),$(SDC_FUNC),s140)
+	$(call handoff_views,$(FIX_BASE_BUILD)/2_final,$(call handoff_dir,s160,fix1),$(SDC_FUNC),s160)
 
 eco-fix-handoff: eco-fix
-	$(call handoff_views,$(FIX_ECO_BUILD)/2_final,$(ECO_FIX_HANDOFF_DIR),$(SDC_FUNC) $(ECO_SDC))
+	$(call handoff_views,$(FIX_ECO_BUILD)/2_final,$(call handoff_dir,s140,eco_fix1),$(SDC_FUNC) $(ECO_SDC),s140)
+	$(call handoff_views,$(FIX_ECO_BUILD)/2_final,$(call handoff_dir,s160,eco_fix1),$(SDC_FUNC) $(ECO_SDC),s160)
 
 fix-handoff-read:
 	$(call read_views,$(DESIGN)_$(FIX_NAME),$(FIX_HANDOFF_DIR),$(FIX_BASE_BUILD)/2_final/$(DESIGN).def)
 
 eco-fix-handoff-read:
 	$(call read_views,$(DESIGN)_eco_$(FIX_NAME),$(ECO_FIX_HANDOFF_DIR),$(FIX_ECO_BUILD)/2_final/$(DESIGN).def)
+
+fix-handoff-read-s160:
+	$(call read_views,$(call grade_level,s160,fix1),$(call handoff_dir,s160,fix1),$(FIX_BASE_BUILD)/2_final/$(DESIGN).def)
+
+eco-fix-handoff-read-s160:
+	$(call read_views,$(call grade_level,s160,eco_fix1),$(call handoff_dir,s160,eco_fix1),$(FIX_ECO_BUILD)/2_final/$(DESIGN).def)
 
 # ----------------------------------------------------------------------------
 # 5. Changed masks: each fixed level's GDS against its revision's

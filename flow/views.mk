@@ -4,7 +4,9 @@
 # Included by the Makefile behind its list of sign-off checks, which this
 # file extends. Each target reads the views that
 # make handoff or make eco-handoff left in build/handoff and fails when one
-# is missing. A reading runs every part even after one fails, so one run
+# is missing: handoff-read and eco-handoff-read read the 140 MHz grade's
+# (build/handoff/lmx, lmx_eco), handoff-read-s160 and eco-handoff-read-s160
+# the 160 MHz grade's (build/handoff/lmx_s160, lmx_s160_eco). A reading runs every part even after one fails, so one run
 # lists every mismatch:
 #   lef      abstract and pin order against the routed DEF, in openroad
 #   liberty  timing model of each corner against the netlist, in sta
@@ -19,12 +21,14 @@
 # The reader runs one session at a time, each with at most $(THREADS) threads;
 # views-gap runs $(THREADS) sessions at a time, one thread each.
 
-.PHONY: handoff-read eco-handoff-read handoff-read-broken
+.PHONY: handoff-read eco-handoff-read handoff-read-s160 eco-handoff-read-s160 handoff-read-broken
 
-# make signoff writes both revisions' views before its checks, so it reads
-# them there too, behind the reader's own test, and then splits the views'
-# timing difference from the sign-off's of the same run by cause
-SIGNOFF_CHECKS += handoff-read-broken handoff-read eco-handoff-read views-gap views-gap-broken
+# make signoff writes both revisions' views in both grades before its
+# checks, so it reads them there too, behind the reader's own test, and then
+# splits the views' timing difference from the sign-off's of the same run by
+# cause
+SIGNOFF_CHECKS += handoff-read-broken handoff-read eco-handoff-read handoff-read-s160 eco-handoff-read-s160 \
+                  views-gap views-gap-broken
 
 VIEWS_READ     := build/views_read
 VIEWS_PARTS    := lef liberty func shift gds
@@ -79,6 +83,12 @@ handoff-read:
 
 eco-handoff-read:
 	$(call read_views,$(DESIGN)_eco,$(ECO_HANDOFF_DIR),$(ECO_FINAL_DIR)/$(DESIGN).def)
+
+handoff-read-s160:
+	$(call read_views,$(call grade_level,s160,base),$(call handoff_dir,s160,base),$(FINAL_DIR)/$(DESIGN).def)
+
+eco-handoff-read-s160:
+	$(call read_views,$(call grade_level,s160,eco),$(call handoff_dir,s160,eco),$(ECO_FINAL_DIR)/$(DESIGN).def)
 
 # ----------------------------------------------------------------------------
 # The reader's own test
@@ -204,30 +214,33 @@ handoff-read-broken:
 # ----------------------------------------------------------------------------
 # The views' timing against the sign-off's, by cause
 # ----------------------------------------------------------------------------
-# Times each revision's hand-off netlist in sta from the reader's session to
-# the sign-off's, one input changed at a time (session, extraction, RC corner
+# Times each revision's hand-off netlist, in each grade, in sta from the
+# reader's session to the sign-off's, one input changed at a time (session, extraction, RC corner
 # scale, constraints), and splits the difference between the reader's worst
 # slacks and the sign-off command's into those parts and a remainder. Reads the
-# views, the reader's logs (make handoff-read, make eco-handoff-read), the
-# model sessions' logs beside each routed DEF, and the sign-off's outputs of
-# the same layout in VIEWS_GAP_SIGNOFF (make signoff-base and signoff-eco
-# write them to build/signoff). Fails on any input missing, stale or unread.
-# $(THREADS) sessions at a time, one thread each: 64 sessions, about 4 minutes
-# at THREADS=4.
+# views, the reader's logs (make handoff-read, make eco-handoff-read and
+# their 160 MHz twins), the model sessions' logs beside each routed DEF
+# (views_GRADE/), and the sign-off's outputs of the same layout and grade in
+# VIEWS_GAP_SIGNOFF (make signoff-base, signoff-eco, signoff-base-s160 and
+# signoff-eco-s160 write them to build/signoff). Fails on any input missing,
+# stale or unread. $(THREADS) sessions at a time, one thread each: 64
+# sessions for each grade, about 4 minutes a grade at THREADS=4 (release 1.3's
+# run of the 140 MHz grade alone).
 VIEWS_GAP         := build/views_gap
 VIEWS_GAP_SIGNOFF ?= build/signoff
 VIEWS_GAP_RUN      = $(VIEWS_PYTHON) flow/views_gap.py --design $(DESIGN) --jobs $(THREADS)
-VIEWS_GAP_BASE     = $(DESIGN) $(HANDOFF_DIR) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR) \
-                     $(VIEWS_GAP_SIGNOFF)/$(DESIGN) $(VIEWS_READ)/$(DESIGN)
-VIEWS_GAP_ECO      = $(DESIGN)_eco $(ECO_HANDOFF_DIR) $(ECO_FINAL_DIR)/$(DESIGN).def $(ECO_FINAL_DIR) \
-                     $(VIEWS_GAP_SIGNOFF)/$(DESIGN)_eco $(VIEWS_READ)/$(DESIGN)_eco
+# One level in one grade: $(1) grade, $(2) level, $(3) final folder
+views_gap_level    = $(call grade_level,$(1),$(2)) $(call handoff_dir,$(1),$(2)) $(3)/$(DESIGN).def $(3)/views_$(1) \
+                     $(VIEWS_GAP_SIGNOFF)/$(call grade_level,$(1),$(2)) $(VIEWS_READ)/$(call grade_level,$(1),$(2))
+VIEWS_GAP_LEVELS   = $(foreach grade,$(GRADES),--revision $(call views_gap_level,$(grade),base,$(FINAL_DIR)) \
+                                               --revision $(call views_gap_level,$(grade),eco,$(ECO_FINAL_DIR)))
 
 .PHONY: views-gap views-gap-broken
 
 views-gap:
 	env $(VIEWS_SETTINGS) $(VIEWS_GAP_RUN) --work $(VIEWS_GAP) \
 	    --label "make views-gap at commit $$(git rev-parse --short HEAD), sign-off outputs of $(VIEWS_GAP_SIGNOFF)" \
-	    --revision $(VIEWS_GAP_BASE) --revision $(VIEWS_GAP_ECO)
+	    $(VIEWS_GAP_LEVELS)
 
 # The comparison's own test: copies of the base revision's inputs, each with
 # one fault, beside links to the intact ones. A case passes only if the
@@ -266,7 +279,7 @@ $(addprefix views-gap-broken-,$(VIEWS_GAP_CASES)): views-gap-broken-%:
 	test -d $$signoff || { echo "views-gap-broken: $*: FAIL: no $(VIEWS_GAP_SIGNOFF)/$(DESIGN)"; exit 1; }; \
 	ln -s $$signoff/report.json $$case/signoff/; \
 	cp -rsL $$signoff/parasitics $$signoff/timing $$case/signoff/; \
-	for corner in slow typ fast; do ln -s $(abspath $(FINAL_DIR))/handoff_$$corner.log $$case/logs/; done; \
+	for corner in slow typ fast; do ln -s $(abspath $(FINAL_DIR))/views_s140/handoff_$$corner.log $$case/logs/; done; \
 	for mode in func shift; do ln -s $(abspath $(VIEWS_READ))/$(DESIGN)/$$mode.log $$case/read/; done; \
 	before=$$(find -L $$case -type f | sort | xargs md5sum | md5sum); \
 	$(VIEWS_GAP_BREAK_$*) || { echo "views-gap-broken: $*: FAIL: no faulty copy"; exit 1; }; \
