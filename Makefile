@@ -390,9 +390,19 @@ bench:
 
 # The bench on the fixed levels' function (design_fix1.json, with the reload
 # check), and the bench's reload checks failing on the wrong function
-.PHONY: bench-fix reload-broken
+.PHONY: bench-fix bench-s160 bench-fix-s160 reload-broken
 bench-fix:
-	BENCH_DESIGN=design_fix1.json tb/run_bench.sh
+	BENCH_DESIGN=$(GRADE_FIX_DESIGN_s140) tb/run_bench.sh
+
+# Both functions at the 160 MHz grade's period: every run of
+# design_s160.json and design_fix1_s160.json carries +period_ns=6.25 ahead
+# of the 7.142 ns that the bench script appends, and the bench takes the
+# first (build/bench/design_s160/, build/bench/design_fix1_s160/)
+bench-s160:
+	BENCH_DESIGN=$(GRADE_DESIGN_s160) tb/run_bench.sh
+
+bench-fix-s160:
+	BENCH_DESIGN=$(GRADE_FIX_DESIGN_s160) tb/run_bench.sh
 
 reload-broken:
 	tests/reload_break.sh
@@ -446,14 +456,15 @@ include tests/grade_check.mk
 # runs even after an earlier one fails, so one run lists every miss.
 SIGNOFF_JOBS   := 7
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS := signoff-base signoff-eco signoff-clocks scan-flush scan-flush-broken xcheck xcheck-broken \
+SIGNOFF_CHECKS := signoff-base signoff-eco signoff-base-s160 signoff-eco-s160 grades grades-broken \
+                  signoff-clocks scan-flush scan-flush-broken xcheck xcheck-broken \
                   equiv-final signoff-targets check-place model eco-frozen eco-frozen-broken \
                   netlist-bench eco-netlist-bench netlist-bench-broken \
                   cell-classes cell-classes-broken repair-classes repair-classes-broken \
                   lockstep lockstep-broken enable-mutants enable-mutants-broken \
                   load-rate gate-rate clock-power clock-power-broken load-rate-broken spares spares-broken
 
-.PHONY: signoff signoff-base signoff-eco signoff-clocks signoff-targets
+.PHONY: signoff signoff-base signoff-eco signoff-base-s160 signoff-eco-s160 signoff-clocks signoff-targets
 
 signoff: final handoff eco eco-handoff fix fix-handoff eco-fix eco-fix-handoff
 	@passed=0; failed=0; \
@@ -471,19 +482,34 @@ signoff: final handoff eco eco-handoff fix fix-handoff eco-fix eco-fix-handoff
 
 # The release bars: nothing may be open, and the figures are compared with
 # runs/signoff.csv. The sign-off command records figures only outside a
-# release, so make record renews that file from the layouts already built.
+# release, so make record renews that file from the layouts already built,
+# one set of rows for each of the eight configurations.
 .PHONY: release record
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
+# The sign-off command on each configuration, the 140 MHz grade's first
+SIGNOFF_RUNS := signoff-base signoff-eco signoff-fix signoff-eco-fix \
+                signoff-base-s160 signoff-eco-s160 signoff-fix-s160 signoff-eco-fix-s160
+
 record:
-	$(MAKE) --no-print-directory signoff-base signoff-eco signoff-fix signoff-eco-fix SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory $(SIGNOFF_RUNS) SIGNOFF_FLAGS=--record
+
+# One configuration, its output in build/signoff/NAME: $(1) grade, $(2) level
+signoff_run = signoff run signoff/$(call grade_level,$(1),$(2)).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+              --out build/signoff/$(call grade_level,$(1),$(2))
 
 signoff-base:
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+	$(call signoff_run,s140,base)
 
 signoff-eco:
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco
+	$(call signoff_run,s140,eco)
+
+signoff-base-s160:
+	$(call signoff_run,s160,base)
+
+signoff-eco-s160:
+	$(call signoff_run,s160,eco)
 
 signoff-clocks:
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=$(FINAL_DIR)
@@ -493,8 +519,7 @@ signoff-clocks:
 .PHONY: signoff-excerpt
 signoff-excerpt:
 	python3 flow/signoff_excerpt.py "make signoff at commit $$(git rev-parse --short HEAD)" \
-	    build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)_eco/report.json \
-	    build/signoff/$(DESIGN)_fix1/report.json build/signoff/$(DESIGN)_eco_fix1/report.json > build/signoff/excerpt.txt
+	    $(foreach name,$(GRADE_CONFIGS),build/signoff/$(name)/report.json) > build/signoff/excerpt.txt
 	@cat build/signoff/excerpt.txt
 
 signoff-targets:

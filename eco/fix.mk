@@ -23,8 +23,10 @@ FIX_ECO_BUILD     := build/$(DESIGN)_eco_$(FIX_NAME)
 FIX_BASE_START    := $(FINAL_DIR)
 FIX_ECO_START     := $(ECO_FINAL_DIR)
 
-.PHONY: fix-synth fix eco-fix fix-patch-function fix-patch-function-broken fix-handoff eco-fix-handoff fix-handoff-read eco-fix-handoff-read fix-masks \
-        eco-fix-masks fix-netlist-bench eco-fix-netlist-bench signoff-fix signoff-eco-fix
+.PHONY: fix-synth fix eco-fix fix-patch-function fix-patch-function-broken fix-handoff eco-fix-handoff fix-handoff-read eco-fix-handoff-read fix-handoff-read-s160 \
+        eco-fix-handoff-read-s160 fix-masks \
+        eco-fix-masks fix-netlist-bench eco-fix-netlist-bench signoff-fix signoff-eco-fix signoff-fix-s160 \
+        signoff-eco-fix-s160
 
 # ----------------------------------------------------------------------------
 # 1. The fixed RTL's synthesis, shared by both revisions
@@ -171,12 +173,18 @@ eco-fix-netlist-bench:
 # ----------------------------------------------------------------------------
 # 7. Sign-off of the fixed levels
 # ----------------------------------------------------------------------------
+# Each fixed level in both grades: its masks are the same silicon in either
 signoff-fix:
-	signoff run signoff/$(DESIGN)_$(FIX_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(FIX_NAME)
+	$(call signoff_run,s140,fix1)
 
 signoff-eco-fix:
-	signoff run signoff/$(DESIGN)_eco_$(FIX_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    --out build/signoff/$(DESIGN)_eco_$(FIX_NAME)
+	$(call signoff_run,s140,eco_fix1)
+
+signoff-fix-s160:
+	$(call signoff_run,s160,fix1)
+
+signoff-eco-fix-s160:
+	$(call signoff_run,s160,eco_fix1)
 
 # The metal-only route's checks failing on faulty copies of the base's fixed
 # level (eco/metal_route.mk)
@@ -185,6 +193,7 @@ fix-route-broken:
 	$(MAKE) --no-print-directory eco-route-checks-broken ECO_CHECKED_DIR=$(FIX_BASE_BUILD)/2_final \
 	    ECO_CHECKED_START=$(FIX_BASE_START)/$(DESIGN).def
 
-SIGNOFF_CHECKS += signoff-fix signoff-eco-fix fix-masks eco-fix-masks fix-handoff-read eco-fix-handoff-read \
+SIGNOFF_CHECKS += signoff-fix signoff-eco-fix signoff-fix-s160 signoff-eco-fix-s160 fix-masks eco-fix-masks \
+                  fix-handoff-read eco-fix-handoff-read fix-handoff-read-s160 eco-fix-handoff-read-s160 \
                   fix-netlist-bench eco-fix-netlist-bench gds-layers-broken fix-patch-function-broken \
                   fix-route-broken
