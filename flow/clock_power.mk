@@ -60,18 +60,34 @@ clock-power-broken: clock-power
 
 # The power targets of the LMX design specification, section 7.4, which the
 # sign-off command measures but holds to no bar: each level's power in the
-# workload, and the registers that no clock gate serves (spare flip-flops
-# apart) in the base, from make clock-power's table. make power-targets-broken
-# shows the check failing on a copy of the base's report with its power over
-# the limit and on a table whose head line can't be read.
-POWER_LIMIT_BASE_MW := 35.0
-POWER_LIMIT_ECO_MW  := 35.15
-UNGATED_LIMIT_MW    := 4.0
-POWER_LEVELS = $(DESIGN) build/signoff/$(DESIGN)/report.json $(POWER_LIMIT_BASE_MW) \
-               $(DESIGN)_eco build/signoff/$(DESIGN)_eco/report.json $(POWER_LIMIT_ECO_MW) \
-               $(DESIGN)_fix1 build/signoff/$(DESIGN)_fix1/report.json $(POWER_LIMIT_BASE_MW) \
-               $(DESIGN)_eco_fix1 build/signoff/$(DESIGN)_eco_fix1/report.json $(POWER_LIMIT_ECO_MW)
+# workload of its grade, and the registers that no clock gate serves (spare
+# flip-flops apart) in the base at 140 MHz, from make clock-power's table.
+# Power scales with the clock, so the 160 MHz grade's bars are the 140 MHz
+# grade's times 160/140, rounded (LMX architecture plan, section 12): 40.0 mW
+# for the base and its fixed level, 40.17 mW for the ECO revision and its
+# fixed level. make power-targets-broken shows the check failing on a copy
+# of the base's report with its power over the limit, on a table whose head
+# line can't be read, and once, on the base's bar alone, on one power above
+# the 160 MHz base's bar and under the ECO revision's.
+POWER_LIMIT_BASE_MW      := 35.0
+POWER_LIMIT_ECO_MW       := 35.15
+POWER_LIMIT_S160_BASE_MW := 40.0
+POWER_LIMIT_S160_ECO_MW  := 40.17
+UNGATED_LIMIT_MW         := 4.0
+# A level's entry: $(1) grade, $(2) level, $(3) limit in mW
+power_level   = $(call grade_level,$(1),$(2)) build/signoff/$(call grade_level,$(1),$(2))/report.json $(3)
+POWER_LEVELS  = $(call power_level,s140,base,$(POWER_LIMIT_BASE_MW)) \
+                $(call power_level,s140,eco,$(POWER_LIMIT_ECO_MW)) \
+                $(call power_level,s140,fix1,$(POWER_LIMIT_BASE_MW)) \
+                $(call power_level,s140,eco_fix1,$(POWER_LIMIT_ECO_MW)) \
+                $(call power_level,s160,base,$(POWER_LIMIT_S160_BASE_MW)) \
+                $(call power_level,s160,eco,$(POWER_LIMIT_S160_ECO_MW)) \
+                $(call power_level,s160,fix1,$(POWER_LIMIT_S160_BASE_MW)) \
+                $(call power_level,s160,eco_fix1,$(POWER_LIMIT_S160_ECO_MW))
 POWER_BROKEN := build/clock_power/power_broken
+# The 160 MHz case: the base's report at 160 MHz with this power, given as
+# the base's and as the ECO revision's
+POWER_BROKEN_S160_MW := 40.10
 
 .PHONY: power-targets power-targets-broken
 
@@ -90,4 +106,15 @@ power-targets-broken:
 	! python3 flow/power_targets.py $(POWER_BROKEN)/ungated.txt $(UNGATED_LIMIT_MW) $(POWER_LEVELS) \
 	    > $(POWER_BROKEN)/ungated.log 2>&1
 	@grep -q "^power-targets: FAIL: .* 0 head lines" $(POWER_BROKEN)/ungated.log
-	@echo "power-targets-broken: PASS: the check fails on a power over its limit and on an unread table"
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["power_mw"] = float(sys.argv[3]); \
+	    json.dump(r, open(sys.argv[2], "w"))' build/signoff/$(DESIGN)_s160/report.json $(POWER_BROKEN)/s160.json \
+	    $(POWER_BROKEN_S160_MW)
+	! python3 flow/power_targets.py build/clock_power/$(DESIGN)/ungated_registers.txt $(UNGATED_LIMIT_MW) \
+	    $(DESIGN)_s160 $(POWER_BROKEN)/s160.json $(POWER_LIMIT_S160_BASE_MW) \
+	    $(DESIGN)_s160_eco $(POWER_BROKEN)/s160.json $(POWER_LIMIT_S160_ECO_MW) > $(POWER_BROKEN)/s160.log 2>&1
+	@cat $(POWER_BROKEN)/s160.log
+	@grep -q "^FAIL $(DESIGN)_s160: $(POWER_BROKEN_S160_MW) mW in the workload (at most 40.00 mW" $(POWER_BROKEN)/s160.log
+	@grep -q "^PASS $(DESIGN)_s160_eco: $(POWER_BROKEN_S160_MW) mW in the workload (at most 40.17 mW" $(POWER_BROKEN)/s160.log
+	@grep -q "^power-targets: FAIL: 1 target(s) missed" $(POWER_BROKEN)/s160.log
+	@echo "power-targets-broken: PASS: the check fails on a power over its limit, on an unread table, and once on" \
+	      "$(POWER_BROKEN_S160_MW) mW at 160 MHz, at the base's bar and not the ECO revision's"

@@ -5,8 +5,10 @@
 #
 # The sign-off command measures the workload's power (figure power_mw of
 # each level's report.json) but holds it to no bar; the targets are the
-# specification's (LMX design specification, section 7.4): at most
-# LIMIT_MW for each level, and at most UNGATED_LIMIT_MW for the registers
+# specification's (LMX design specification, section 7.4, and for the
+# 160 MHz grade the LMX architecture plan, section 12): at most LIMIT_MW
+# for each level in each grade, each configuration's report giving the
+# power at its grade's period, and at most UNGATED_LIMIT_MW for the registers
 # that no clock gate serves, spare flip-flops apart, as flow/clock_power.py
 # (make clock-power) gives them in the head line of UNGATED.txt. Prints one
 # line for each target and exits 1 when one is missed, or when a file is
