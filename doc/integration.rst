@@ -40,7 +40,9 @@ so either one fits the same place in the top level.
 2. Clocks
 =========
 
-The block has two functional clocks, listed below.
+The block has two functional clocks, listed below at the 140 MHz grade.
+Release 1.4 adds a 160 MHz grade on the same layouts (section 12), with
+``aclk`` at 80 MHz, again half ``clk``.
 
 .. table:: Clocks
 
@@ -54,8 +56,8 @@ The block has two functional clocks, listed below.
 
 The crossings between the two clocks are timed as synchronous paths and
 carry no synchronizers, so the top level must keep this phase relation at
-the block's ports. Any skew between the two ports takes margin from those
-paths and counts against the 0.2 ns setup uncertainty.
+the block's ports, in either grade. Any skew between the two ports takes
+margin from those paths and counts against the 0.2 ns setup uncertainty.
 
 Each clock has its own tree inside the block, and both trees are built to
 one target insertion delay of at most 3.0 ns with skew of at most 0.6 ns.
@@ -346,7 +348,8 @@ sections 3.3 and 6).
 The views are built from the routed database of each revision by two make
 targets. ``make handoff`` writes the base revision into
 ``build/handoff/lmx/``, and ``make eco-handoff`` writes the ECO revision
-into ``build/handoff/lmx_eco/``. Each target first builds its revision's
+into ``build/handoff/lmx_eco/``; since release 1.4 each also writes the
+160 MHz grade's views of the same layout (section 12). Each target first builds its revision's
 layout if it is out of date. Both folders hold the same files, listed below.
 The views of release 1.1 are those of both revisions built by the release
 run r13 from a clean checkout of commit 7d1df4b; those of release 1.0 were
@@ -598,3 +601,125 @@ level is new. What changes for the top level is listed below.
 - Masks. The fixed levels of release 1.3 are metal-only changes of release
   1.3's revisions, not of release 1.2's: a chip that has release 1.2's
   masks stays on release 1.2, or takes release 1.3 as a new mask set.
+
+
+12. Speed grades
+================
+
+Release 1.4 adds a 160 MHz speed grade. Each level keeps one layout, which
+the flow closes at 160 MHz; the same final DEF and GDS of each level is
+signed off in both grades, so a chip takes either grade from the same
+masks.
+
+.. table:: Speed grades
+
+   =====  =====================  =====================  ===================  ============
+   grade  ``clk``                ``aclk``               ``rst_n`` release    scan shift
+   =====  =====================  =====================  ===================  ============
+   s140   140 MHz, 7.142 ns      70 MHz, 14.284 ns      at most 3.5 ns       25 MHz
+   s160   160 MHz, 6.25 ns       80 MHz, 12.5 ns        at most 3.1 ns       25 MHz
+   =====  =====================  =====================  ===================  ============
+
+``aclk`` must run at exactly half ``clk`` in both grades, from the same
+source and in the phase of section 2. The crossings between the two clocks
+carry no synchronizers and are timed as synchronous paths, so the block
+works only with that relation. A 70 MHz ``aclk`` beside a 160 MHz ``clk``
+would make every crossing an asynchronous one, which the block does not
+have: that combination is no grade, is not signed off, and the functional
+constraints refuse it (they stop when the ``aclk`` period is not twice the
+``clk`` period). The ``rst_n`` release bound is half a ``clk`` cycle at the
+reset synchronizers, rounded down, so that the ``clk`` domain never leaves
+reset after the ``aclk`` domain. The clock uncertainties, derates, corners
+and every port budget of sections 4 and 9 are the same in both grades, in
+nanoseconds: the neighbours' budgets do not follow this block's clock.
+
+Constraints of each grade
+-------------------------
+
+The grades share the constraint files; three variables carry a grade's
+figures into them, in ns.
+
+.. list-table:: Constraints by grade
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - use
+   * - ``constraints/lmx_func.sdc``
+     - functional mode of every level; reads ``LMX_CLK_PERIOD``,
+       ``LMX_ACLK_PERIOD`` and ``LMX_RST_MAX_DELAY`` from the environment
+       and stops when one is missing or the ``aclk`` period is not twice the
+       ``clk`` period
+   * - ``eco/lmx_eco_func.sdc``
+     - the ECO revision's budgets (section 9), read after it in both grades
+   * - ``constraints/lmx_shift.sdc``
+     - scan shift, the same in both grades
+   * - ``constraints/grades.mk``
+     - each grade's three values; the flow's grade (``GRADE``, ``s160`` by
+       default) sets them for every flow stage
+   * - ``signoff/lmx.modes.toml``, ``signoff/lmx_eco.modes.toml``
+     - the three values of the 140 MHz grade, as mode variables of the
+       sign-off's functional mode
+   * - ``signoff/lmx_s160.modes.toml``, ``signoff/lmx_s160_eco.modes.toml``
+     - the same for the 160 MHz grade
+
+A top level that reads ``constraints/lmx_func.sdc`` itself sets the three
+variables of its grade. The hand-off folders hold each grade's functional
+constraints written out with its numbers (``lmx.func.sdc``), which need no
+variables. ``make grades`` checks that a grade's figures are the same in
+``constraints/grades.mk``, the mode variables, the locked limits and the
+design descriptions, with every bench run at the grade's period.
+
+Which configuration signs what
+------------------------------
+
+Each level has one configuration in each grade, on the same layout. Both
+include the settings shared by every level (``signoff/lmx.common.toml``)
+and the level's layout file (``signoff/LEVEL.layout.toml``: its files, its
+frozen table against its start and its goals); each includes its grade's
+locked limits (``signoff/lmx.limits.toml`` or
+``signoff/lmx_s160.limits.toml``) and its grade's modes, and the ECO
+revision's levels the revised budgets (``signoff/lmx_eco.ports.toml``). A
+140 MHz configuration times the layout at 7.142 ns, never at the flow's
+6.25 ns.
+
+.. table:: Configurations, design descriptions and hand-off folders by grade
+
+   ================  ==================================  =============================================  ==================================
+   level             140 MHz                             160 MHz                                        layout
+   ================  ==================================  =============================================  ==================================
+   ``lmx``           ``signoff/lmx.toml``,               ``signoff/lmx_s160.toml``,                     ``build/lmx/6_final/``
+                     ``design.json``,                    ``design_s160.json``,
+                     ``build/handoff/lmx/``              ``build/handoff/lmx_s160/``
+   ``lmx_eco``       ``signoff/lmx_eco.toml``,           ``signoff/lmx_s160_eco.toml``,                 ``build/lmx_eco/3_final/``
+                     ``design.json``,                    ``design_s160.json``,
+                     ``build/handoff/lmx_eco/``          ``build/handoff/lmx_s160_eco/``
+   ``lmx_fix1``      ``signoff/lmx_fix1.toml``,          ``signoff/lmx_s160_fix1.toml``,                ``build/lmx_fix1/2_final/``
+                     ``design_fix1.json``,               ``design_fix1_s160.json``,
+                     ``build/handoff/lmx_fix1/``         ``build/handoff/lmx_s160_fix1/``
+   ``lmx_eco_fix1``  ``signoff/lmx_eco_fix1.toml``,      ``signoff/lmx_s160_eco_fix1.toml``,            ``build/lmx_eco_fix1/2_final/``
+                     ``design_fix1.json``,               ``design_fix1_s160.json``,
+                     ``build/handoff/lmx_eco_fix1/``     ``build/handoff/lmx_s160_eco_fix1/``
+   ================  ==================================  =============================================  ==================================
+
+The 160 MHz design descriptions are the 140 MHz ones with the clocks at
+6.25 and 12.5 ns and ``+period_ns=6.25`` in every bench run, so that the
+bench (``make bench-s160``, ``make bench-fix-s160``), the sign-off's runs on
+the netlists and its power workload run at the grade's period. The fixed
+levels are signed off in both grades since their masks are the same
+silicon in either. The power targets are 35.0 mW (base, fixed base) and
+35.15 mW (ECO revision, fixed ECO) in the 140 MHz workload, and 40.0 and
+40.17 mW in the 160 MHz workload (``make power-targets``).
+
+Each grade's hand-off folder holds the same GDS, LEF, netlist, SPEF and pin
+list; its Liberty models and constraints are written with the grade's
+figures, each timing model in a session of its own with only its corner's
+libraries loaded (with several corners loaded, the fast model would get
+the slow corner's delays and hide hold misses at the top level). A top
+level takes the folder of its grade. Written by ``make handoff`` from a
+copy of release run r15's base layout, the 140 MHz views are byte for byte
+that run's, and the 160 MHz constraints differ from them only in the two
+periods and the ``rst_n`` bound; the Liberty models of the two grades agree
+to within 0.00001 ns. The figures of the 160 MHz grade (slack, insertion
+delay, power) are given here once a layout closed at 160 MHz has been
+signed off.

@@ -93,32 +93,33 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, the lockstep run against release 1.2's RTL, the sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the placed-database check, the early constraint check, equivalence of the placed netlist and the floorplan and scan target check; ends with `N passed, N failed` |
-| `make bench` | the eleven bench runs of `design.json` in Verilator (`tb/run_bench.sh simulator` for the event-driven simulator; `make bench-fix` for the fixed levels' function, release 1.2's reload check) |
+| `make ci` | the test command: bench, the lockstep run against release 1.2's RTL, the speed grades' check and its test, the sign-off's lock, design, bench, coverage and mutant checks (design and bench of `lmx_s160` too), the flow through placement, the placed-database check, the early constraint check, equivalence of the placed netlist and the floorplan and scan target check; ends with `N passed, N failed` |
+| `make bench` | the eleven bench runs of `design.json` in Verilator (`tb/run_bench.sh simulator` for the event-driven simulator; `make bench-fix` for the fixed levels' function, release 1.2's reload check; `make bench-s160` and `make bench-fix-s160` run both functions at the 160 MHz grade's 6.25 ns, from `design_s160.json` and `design_fix1_s160.json`) |
+| `make grades`, `make grades-broken` | each speed grade's clock periods and reset bound (`constraints/grades.mk`) against its locked limits, mode variables, design descriptions and bench run periods, and each configuration's grade files and power workload (`tests/grades.py`); the test shows it failing on six faulty copies |
 | `make reload-broken` (`tests/reload_break.sh`) | the bench's own test of release 1.2's reload check: the fixed bench on the register block with the check switched off, the base bench on the block with it switched on, the fixed bench on a check that ignores `STREAM_ENABLE` and on a `CREDIT_RELOAD` decode that also answers at 0x408, must each fail with every reload check named in the script; so must a reload run allowed too few random pairs for its coverage goal |
 | `make lockstep`, `make lockstep-broken` | the RTL of the checkout in lockstep with release 1.2's (commit d66b583) on every run of the bench, both functions, every output compared at every falling `clk` edge (`tests/lockstep.py`); the test drops the clear from an event counter's clock gate enable and must see the bench fail |
 | `make enable-mutants`, `make enable-mutants-broken` | mutants on every clock gate enable (stuck at 0 and 1, inverted, each term dropped), each run through the whole bench on both functions, with the survivors listed (`tests/enable_mutants.py`, `build/enable_mutants/`) |
 | `make load-rate`, `make gate-rate`, `make load-rate-broken` | the load rate of every register group of 8 bits or more in the workload, on release 1.2's RTL (`build/load_rate/groups.tsv`), and the enable rate of every clock gate of the checkout (`build/load_rate/gates.tsv`); `make clock-power` adds the load rates to its table of ungated registers |
 | `make final` | synthesis, floorplan, grid, scan, placement, clock trees, routing, recovery of hold delay cells (`make recover`, `build/lmx/5_recover/report.txt`) and GDS into `build/lmx/` |
-| `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC by mode into `build/handoff/lmx/` |
-| `make eco`, `make eco-handoff` | the ECO revision on the base's routed database, and its hand-off views |
+| `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC by mode into `build/handoff/lmx/` (140 MHz) and `build/handoff/lmx_s160/` (160 MHz), each with its grade's constraints |
+| `make eco`, `make eco-handoff` | the ECO revision on the base's routed database, and its hand-off views in both grades |
 | `make fix`, `make eco-fix` | release 1.2's reload check in metal only on each revision's layout: the fixed RTL's synthesis, the patch on the spare cells (`eco/fix1_patch.py`, proved against the check's formula over all 2^20 values of its signals by `tests/fix1_function.py`) and its route (`make eco-route`); `make fix-patch-function-broken` shows the proof failing on two faulty copies of a patch, `make fix-route-broken` the route's checks failing on a wire across a macro, on an anchor cut off and on nets left without global routing guides |
-| `make fix-handoff`, `make eco-fix-handoff`, `make fix-handoff-read`, `make eco-fix-handoff-read` | the fixed levels' hand-off views into `build/handoff/lmx_fix1/` and `build/handoff/lmx_eco_fix1/`, and their reading as for the revisions |
+| `make fix-handoff`, `make eco-fix-handoff`, `make fix-handoff-read`, `make eco-fix-handoff-read` | the fixed levels' hand-off views into `build/handoff/lmx_fix1/` and `build/handoff/lmx_eco_fix1/` (`lmx_s160_fix1/`, `lmx_s160_eco_fix1/` at 160 MHz), and their reading as for the revisions (`make fix-handoff-read-s160`, `make eco-fix-handoff-read-s160`) |
 | `make fix-masks`, `make eco-fix-masks` | each fixed level's GDS against its revision's, layer by layer (`eco/gds_layers.py`): fails on a moved or changed cell or on a changed layer other than Metal1 to Metal4 and Via1 to Via3, and lists the changed masks; `make gds-layers-broken` shows it failing on a moved Metal5 shape and a moved cell |
 | `make fix-netlist-bench`, `make eco-fix-netlist-bench` | the bench's workload run (control latency, grant loop) and reload run (the refused reload among its cases) on each fixed level's final netlist, with the bench's reload check |
-| `make handoff-read`, `make eco-handoff-read` | each revision's hand-off views read as the top level reads them: LEF and pin order against the routed DEF in OpenROAD, the Liberty models against the netlist and against each other in OpenSTA, each mode's SDC with the netlist and each corner's SPEF in OpenSTA, failing on a negative slack, the GDS in KLayout; `make handoff-read-broken` runs the reader on faulty copies |
-| `make signoff` | every level from a clean checkout to GDS, the ECO revision and both fixed levels included, with their hand-off views, then the sign-off command on the four levels and the project's own checks and reports, each report behind its test on faulty copies |
+| `make handoff-read`, `make eco-handoff-read` (`make handoff-read-s160`, `make eco-handoff-read-s160`) | each revision's hand-off views of the 140 MHz (160 MHz) grade read as the top level reads them: LEF and pin order against the routed DEF in OpenROAD, the Liberty models against the netlist and against each other in OpenSTA, each mode's SDC with the netlist and each corner's SPEF in OpenSTA, failing on a negative slack, the GDS in KLayout; `make handoff-read-broken` runs the reader on faulty copies |
+| `make signoff` | every level from a clean checkout to GDS, the ECO revision and both fixed levels included, with their hand-off views in both grades, then the sign-off command on the four levels in each grade (eight configurations: `lmx`, `lmx_eco`, `lmx_fix1`, `lmx_eco_fix1` at 140 MHz, `lmx_s160`, `lmx_s160_eco`, `lmx_s160_fix1`, `lmx_s160_eco_fix1` at 160 MHz; `make signoff-base`, `signoff-base-s160` and so on run one) and the project's own checks and reports, each report behind its test on faulty copies |
 | `make release` | `make signoff` with the sign-off command at the release bars (`--release`), which compare the figures with `runs/signoff.csv` |
-| `make record` | the sign-off command on the four levels' built layouts with `--record`, which renews `runs/signoff.csv` |
+| `make record` | the sign-off command on the eight configurations of the built layouts with `--record`, which renews their rows of `runs/signoff.csv` |
 | `make eco-frozen`, `make eco-frozen-broken` | the ECO's twelve macros and supply wiring against the base's final DEF, and the same comparison failing on a macro moved by one site and on a shortened strap |
 | `make cell-classes`, `make cell-classes-broken` | both revisions' placed cells by origin, and the hold paths that the hold delay cells serve at every corner of both modes, with the cells whose paths meet hold without them everywhere (surplus), and the spare cells as a class of their own; the test shows the hold report failing on a table cut short and on a missing mode |
 | `make repair-classes` | the base's repair buffers by the net that each serves (reset and scan-enable trees, ports, SRAM pins, each unit's datapath), with count, area, loads, distance, slack and slew; fails if a repair tree reaches a spare cell; `make repair-classes-broken` shows it failing on figures with a cell left out or a line that cannot be read, and on a layout with a spare input on a repair buffer's net |
 | `make spares`, `make spares-broken` | both revisions' spare cells by type with their area and share of the standard-cell area, the farthest standard cell from a spare gate or flip-flop, and the checks of the groups, their tied inputs, open outputs and clocks, and of the cell count and area bars (`build/lmx/6_final/spares.txt`, `build/lmx_eco/3_final/spares.txt`); the test shows it failing on a layout without one group, with a spare input open, with a spare input on a net of the design, and on a missing DEF |
 | `make slew-growth` | the growth of the slews from placement estimates to an extraction of the final database (by default the sign-off's at the slow corner), from which the flow's transition limit is set |
 | `make clock-power`, `make clock-power-broken` | the clock network's power by part (trunk, leaf buffers, macro tap chains, `aclk` root buffers, clock gates, buffers behind them) and the registers that no clock gate serves, from a sign-off run's power output (`CLOCK_POWER_SIGNOFF`, default `build/signoff/lmx`) and the final layout; fails unless the parts add up to the sign-off's clock and sequential power, and `make clock-power-broken` shows it failing on two broken copies |
-| `make power-targets`, `make power-targets-broken` | each level's power in the workload (the sign-off's figure) against its target and the registers without a clock gate against 4.0 mW (`flow/power_targets.py`); the test shows it failing on a power over its limit and on an unread table |
-| `make views-gap`, `make views-gap-broken` | the hand-off views' worst slacks against the last sign-off run's, split by cause (the SPEF that each reads, its RC corner, the port budgets' reference registers), timing the hand-off netlist with one input changed at a time; fails on a missing or unread input, and the test shows it failing on five faulty copies |
-| `make signoff-excerpt` | the verdicts and worst paths of the last sign-off run, as kept in `runs/` |
+| `make power-targets`, `make power-targets-broken` | each level's power in its grade's workload (the sign-off's figure) against its target (35.0 and 35.15 mW at 140 MHz, 40.0 and 40.17 mW at 160 MHz) and the registers without a clock gate against 4.0 mW (`flow/power_targets.py`); the test shows it failing on a power over its limit, on an unread table and on the 160 MHz base's bar |
+| `make views-gap`, `make views-gap-broken` | both revisions' hand-off views' worst slacks in each grade against the last sign-off run's of that grade, split by cause (the SPEF that each reads, its RC corner, the port budgets' reference registers), timing the hand-off netlist with one input changed at a time; fails on a missing or unread input, and the test shows it failing on five faulty copies |
+| `make signoff-excerpt` | the verdicts and worst paths of the last sign-off run of the eight configurations, as kept in `runs/` |
 | `make model` | the Murphi models of the credit protocol and the refill pipeline |
 | `make clock-report`, `make scan-flush`, `make xcheck`, `make equiv-final` | the project's own checks of the clock trees, the scan chains, unknown outputs after reset, and equivalence of the final netlist |
 | `make netlist-bench`, `make eco-netlist-bench` | the bench's workload run on the final netlist of each revision (four-state, the kit's cell and SRAM models): control latency and grant loop against their limits, written to `build/netlist_bench/<revision>/figures.txt`; `make netlist-bench-broken` shows the check failing on a copy with one link bit tied low |
