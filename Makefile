@@ -413,6 +413,12 @@ model:
 early: $(PLACE_DIR)/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def --out build/signoff/$(DESIGN).early
 
+# The same placed layout's constraints held to the 160 MHz grade's limits
+.PHONY: early-s160
+early-s160: $(PLACE_DIR)/$(DESIGN).def
+	signoff run signoff/$(call grade_level,s160,base).toml --early $(PLACE_DIR)/$(DESIGN).def \
+	    --out build/signoff/$(call grade_level,s160,base).early
+
 # Legal placement, fixed macros and connected supplies of the placed stage
 .PHONY: check-place
 check-place: $(PLACE_DIR)/$(DESIGN).odb

@@ -4,8 +4,8 @@
 # Every step runs even after an earlier one fails, so one run shows all that
 # is broken; the target fails if any step failed.
 
-CI_STEPS        := bench lockstep grades grades-broken ci-signoff ci-signoff-s160 place check-place early equiv \
-                   ci-targets
+CI_STEPS        := bench lockstep grades grades-broken ci-signoff ci-signoff-s160 place check-place early early-s160 \
+                   equiv ci-targets
 CI_MAKEFILE     := $(firstword $(MAKEFILE_LIST))
 CI_SIGNOFF_OUT  := build/signoff/ci
 CI_S160_OUT     := build/signoff/ci_s160
