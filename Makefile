@@ -57,7 +57,7 @@ SYNTH_SETTINGS = "LIBS=$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) "
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 $(SYNTH_DIR)/inputs.md5: FORCE
-	$(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS))
+	$(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS) $(GRADE_SETTINGS))
 
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.md5
 	$(call timed,$(SYNTH_DIR),$(RUN_SYNTH) $(SYNTH_DIR) $(SYNTH_SETTINGS))
@@ -77,7 +77,7 @@ floorplan: $(FLOORPLAN_DIR)/$(DESIGN).odb
 
 $(FLOORPLAN_DIR)/inputs.md5: $(SYNTH_DIR)/$(DESIGN).v FORCE
 	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v $(SDC_FUNC) flow/common.tcl flow/floorplan.tcl flow/floorplan.py \
-	             flow/scan_swap.tcl flow/guides.tcl flow/pdn.tcl,$(MACROS))
+	             flow/scan_swap.tcl flow/guides.tcl flow/pdn.tcl,$(MACROS) $(GRADE_SETTINGS))
 
 $(FLOORPLAN_DIR)/$(DESIGN).odb: $(FLOORPLAN_DIR)/inputs.md5
 	$(call timed,$(FLOORPLAN_DIR),NETLIST=$(SYNTH_DIR)/$(DESIGN).v STAGE_DIR=$(FLOORPLAN_DIR) \
@@ -90,7 +90,8 @@ place: $(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/$(DESIGN).png
 
 $(PLACE_DIR)/inputs.md5: $(FLOORPLAN_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(FLOORPLAN_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl \
-	             flow/tie_share.tcl flow/scan_enable_tree.tcl flow/spares.py flow/phy_margin.sdc,$(PLACE_DENSITY) $(MAX_TRANSITION) $(PNR_DONT_USE) $(FAST_LIBS))
+	             flow/tie_share.tcl flow/scan_enable_tree.tcl flow/spares.py flow/phy_margin.sdc,$(PLACE_DENSITY) $(MAX_TRANSITION) $(PNR_DONT_USE) $(FAST_LIBS) \
+	             $(GRADE_SETTINGS))
 
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.md5
 	$(call timed,$(PLACE_DIR),INPUT_ODB=$(FLOORPLAN_DIR)/$(DESIGN).odb STAGE_DIR=$(PLACE_DIR) \
@@ -241,7 +242,8 @@ $(CTS_DIR)/timing/summary.rpt: $(CTS_DIR)/$(DESIGN).odb flow/timing.tcl $(SDC_FU
 cts: $(CTS_DIR)/$(DESIGN).odb
 
 $(CTS_DIR)/inputs.md5: $(PLACE_DIR)/$(DESIGN).odb FORCE
-	$(call stamp,$(PLACE_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/cts.tcl flow/phy_margin.sdc,$(MACRO_LEAD) $(PNR_DONT_USE))
+	$(call stamp,$(PLACE_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/cts.tcl flow/phy_margin.sdc,$(MACRO_LEAD) $(PNR_DONT_USE) \
+	        $(GRADE_SETTINGS))
 
 $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.md5
 	$(call timed,$(CTS_DIR),INPUT_ODB=$(PLACE_DIR)/$(DESIGN).odb STAGE_DIR=$(CTS_DIR) \
@@ -254,7 +256,8 @@ route: $(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).png
 
 $(ROUTE_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(CTS_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/route.tcl flow/hold_margin.tcl flow/phy_margin.sdc,$(PNR_DONT_USE) \
-	        $(MAX_TRANSITION) $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) $(FAST_LIBS) $(RCX_RULES) $(RC_SCALES))
+	        $(MAX_TRANSITION) $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) $(FAST_LIBS) $(RCX_RULES) $(RC_SCALES) \
+	        $(GRADE_SETTINGS))
 
 $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 	$(call timed,$(ROUTE_DIR),INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb STAGE_DIR=$(ROUTE_DIR) \
@@ -282,7 +285,7 @@ $(RECOVER_DIR)/inputs.md5: $(ROUTE_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).spef $(SDC_FUNC) $(SDC_SHIFT) flow/common.tcl \
 	             flow/phy_margin.sdc flow/hold_margin.tcl flow/hold_cells.tcl flow/hold_cells.py flow/recover.py \
 	             flow/recover.tcl,$(PNR_DONT_USE) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) $(ROUTED_SETUP_MARGIN) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(RC_SCALES) \
-	             $(RCX_RULES))
+	             $(RCX_RULES) $(GRADE_SETTINGS))
 
 $(RECOVER_DIR)/$(DESIGN).odb: $(RECOVER_DIR)/inputs.md5
 	rm -rf $(RECOVER_DIR)/before $(RECOVER_DIR)/after
@@ -323,47 +326,61 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
 # 7. Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, abstract, a timing model per corner, netlist, parasitics per corner and
-# constraints per mode, from the final database. Each timing model comes
-# from a session with only its corner's libraries, and from a copy of the
-# functional constraints without the port drivers. Each corner reads its own
-# parasitics: the nominal extraction at the typical corner, and that
-# extraction at maximum and minimum RC at the slow and fast corners.
+# constraints per mode, from the final database, once for each speed grade:
+# one layout serves both, and each grade's folder holds the views that its
+# sign-off configuration signs (build/handoff/lmx at 140 MHz,
+# build/handoff/lmx_s160 at 160 MHz; constraints/grades.mk). Every session
+# that reads the functional constraints reads them at the grade's periods
+# and reset bound. Each timing model comes from a session of its own with
+# only its corner's libraries (with several corners loaded, the fast model
+# gets the slow corner's delays and hides hold misses at the top level), and
+# from a copy of the functional constraints without the port drivers. Each
+# corner reads its own parasitics: the nominal extraction at the typical
+# corner, and that extraction at maximum and minimum RC at the slow and fast
+# corners. The sessions' logs and constraint copies go to views_GRADE/
+# beside the final database.
 HANDOFF_CORNERS := slow typ fast
 SPEF_CORNERS    := slow typ fast
 
-# Timing models of one revision: $(1) final folder, $(2) hand-off folder
+# Timing models of one level in one grade: $(1) final folder, $(2) hand-off
+# folder, $(3) grade
 define corner_models
 	for corner in $(HANDOFF_CORNERS); do \
 	    libs="$(SLOW_LIBS)"; spef=$(1)/$(DESIGN).$$corner.spef; \
 	    [ $$corner = typ ] && libs="$(TYP_LIBS)"; \
 	    [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-	    env INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) CORNER=$$corner MODEL_SDC=$(1)/model.sdc \
-	        SPEF=$$spef "SLOW_LIBS=$$libs" FAST_LIBS= \
-	        $(RUN_PNR) flow/handoff.tcl > $(1)/handoff_$$corner.log 2>&1 || exit 1; \
+	    env $(call grade_env,$(3)) INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) CORNER=$$corner \
+	        MODEL_SDC=$(1)/views_$(3)/model.sdc SPEF=$$spef "SLOW_LIBS=$$libs" FAST_LIBS= \
+	        $(RUN_PNR) flow/handoff.tcl > $(1)/views_$(3)/handoff_$$corner.log 2>&1 || exit 1; \
 	done
 	for corner in $(SPEF_CORNERS); do cp $(1)/$(DESIGN).$$corner.spef $(2)/; done
 endef
 
-# Every view of one level: $(1) final folder, $(2) hand-off folder, $(3) the
-# functional mode's constraint files; the shift mode's are shared
+# Every view of one level in one grade: $(1) final folder, $(2) hand-off
+# folder, $(3) the functional mode's constraint files, $(4) grade; the
+# shift mode's constraints are shared
 define handoff_views
-	@mkdir -p $(2)
-	cat $(3) | grep -v '^set_driving_cell' > $(1)/model.sdc
-	cat $(3) > $(1)/func.sdc
+	@rm -rf $(2) $(1)/views_$(4); mkdir -p $(2) $(1)/views_$(4)
+	cat $(3) | grep -v '^set_driving_cell' > $(1)/views_$(4)/model.sdc
+	cat $(3) > $(1)/views_$(4)/func.sdc
 	for mode in func shift; do \
-	    sdc=$(1)/func.sdc; [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
-	    env INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) MODE=$$mode MODE_SDC=$$sdc SPEF=$(1)/$(DESIGN).slow.spef \
-	        FAST_SPEF=$(1)/$(DESIGN).fast.spef \
-	        $(RUN_PNR) flow/handoff.tcl > $(1)/handoff_$$mode.log 2>&1 || exit 1; \
+	    sdc=$(1)/views_$(4)/func.sdc; [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
+	    env $(call grade_env,$(4)) INPUT_ODB=$(1)/$(DESIGN).odb HANDOFF_DIR=$(2) MODE=$$mode MODE_SDC=$$sdc \
+	        SPEF=$(1)/$(DESIGN).slow.spef FAST_SPEF=$(1)/$(DESIGN).fast.spef \
+	        $(RUN_PNR) flow/handoff.tcl > $(1)/views_$(4)/handoff_$$mode.log 2>&1 || exit 1; \
 	done
-	$(call corner_models,$(1),$(2))
+	$(call corner_models,$(1),$(2),$(4))
 	cp $(1)/$(DESIGN).gds $(1)/$(DESIGN).v $(2)/
 	python3 flow/pin_order.py $(1)/$(DESIGN).def $(2)/$(DESIGN).pins.txt
 	ls -l $(2)
 endef
 
+# A level's hand-off folder in a grade: $(1) grade, $(2) level
+handoff_dir = build/handoff/$(call grade_level,$(1),$(2))
+
 handoff: $(FINAL_DIR)/$(DESIGN).gds
-	$(call handoff_views,$(FINAL_DIR),$(HANDOFF_DIR),$(SDC_FUNC))
+	$(call handoff_views,$(FINAL_DIR),$(call handoff_dir,s140,base),$(SDC_FUNC),s140)
+	$(call handoff_views,$(FINAL_DIR),$(call handoff_dir,s160,base),$(SDC_FUNC),s160)
 
 # ----------------------------------------------------------------------------
 # Checks and benches
@@ -373,9 +390,19 @@ bench:
 
 # The bench on the fixed levels' function (design_fix1.json, with the reload
 # check), and the bench's reload checks failing on the wrong function
-.PHONY: bench-fix reload-broken
+.PHONY: bench-fix bench-s160 bench-fix-s160 reload-broken
 bench-fix:
-	BENCH_DESIGN=design_fix1.json tb/run_bench.sh
+	BENCH_DESIGN=$(GRADE_FIX_DESIGN_s140) tb/run_bench.sh
+
+# Both functions at the 160 MHz grade's period: every run of
+# design_s160.json and design_fix1_s160.json carries +period_ns=6.25 ahead
+# of the 7.142 ns that the bench script appends, and the bench takes the
+# first (build/bench/design_s160/, build/bench/design_fix1_s160/)
+bench-s160:
+	BENCH_DESIGN=$(GRADE_DESIGN_s160) tb/run_bench.sh
+
+bench-fix-s160:
+	BENCH_DESIGN=$(GRADE_FIX_DESIGN_s160) tb/run_bench.sh
 
 reload-broken:
 	tests/reload_break.sh
@@ -385,6 +412,12 @@ model:
 
 early: $(PLACE_DIR)/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def --out build/signoff/$(DESIGN).early
+
+# The same placed layout's constraints held to the 160 MHz grade's limits
+.PHONY: early-s160
+early-s160: $(PLACE_DIR)/$(DESIGN).def
+	signoff run signoff/$(call grade_level,s160,base).toml --early $(PLACE_DIR)/$(DESIGN).def \
+	    --out build/signoff/$(call grade_level,s160,base).early
 
 # Legal placement, fixed macros and connected supplies of the placed stage
 .PHONY: check-place
@@ -411,12 +444,18 @@ include flow/path_table.mk
 include flow/load_rate.mk
 include flow/spares.mk
 include tests/lockstep.mk
+include tests/grade_check.mk
 
 # ----------------------------------------------------------------------------
-# Sign-off of both revisions
+# Sign-off of both revisions in both grades
 # ----------------------------------------------------------------------------
-# Every level from its sources to GDS and hand-off views, then the sign-off
-# command on both revisions and the project's own checks, with the reports of
+# Every level from its sources to GDS and hand-off views of both grades, then
+# the sign-off command on the four levels in each grade (eight
+# configurations, constraints/grades.mk: lmx, lmx_eco, lmx_fix1 and
+# lmx_eco_fix1 at 140 MHz, lmx_s160, lmx_s160_eco, lmx_s160_fix1 and
+# lmx_s160_eco_fix1 at 160 MHz, each on the same layout as its 140 MHz twin)
+# and the project's own checks, with the check that the grades' figures
+# agree everywhere and the reports of
 # the cells by class, the repair buffers by net class, the lockstep run
 # against release 1.2's RTL and the mutants on the clock gate enables, the
 # load and enable rates, the clock network's power by part and the spare
@@ -424,14 +463,15 @@ include tests/lockstep.mk
 # runs even after an earlier one fails, so one run lists every miss.
 SIGNOFF_JOBS   := 7
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS := signoff-base signoff-eco signoff-clocks scan-flush scan-flush-broken xcheck xcheck-broken \
+SIGNOFF_CHECKS := signoff-base signoff-eco signoff-base-s160 signoff-eco-s160 grades grades-broken \
+                  signoff-clocks scan-flush scan-flush-broken xcheck xcheck-broken \
                   equiv-final signoff-targets check-place model eco-frozen eco-frozen-broken \
                   netlist-bench eco-netlist-bench netlist-bench-broken \
                   cell-classes cell-classes-broken repair-classes repair-classes-broken \
                   lockstep lockstep-broken enable-mutants enable-mutants-broken \
                   load-rate gate-rate clock-power clock-power-broken load-rate-broken spares spares-broken
 
-.PHONY: signoff signoff-base signoff-eco signoff-clocks signoff-targets
+.PHONY: signoff signoff-base signoff-eco signoff-base-s160 signoff-eco-s160 signoff-clocks signoff-targets
 
 signoff: final handoff eco eco-handoff fix fix-handoff eco-fix eco-fix-handoff
 	@passed=0; failed=0; \
@@ -449,19 +489,34 @@ signoff: final handoff eco eco-handoff fix fix-handoff eco-fix eco-fix-handoff
 
 # The release bars: nothing may be open, and the figures are compared with
 # runs/signoff.csv. The sign-off command records figures only outside a
-# release, so make record renews that file from the layouts already built.
+# release, so make record renews that file from the layouts already built,
+# one set of rows for each of the eight configurations.
 .PHONY: release record
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
+# The sign-off command on each configuration, the 140 MHz grade's first
+SIGNOFF_RUNS := signoff-base signoff-eco signoff-fix signoff-eco-fix \
+                signoff-base-s160 signoff-eco-s160 signoff-fix-s160 signoff-eco-fix-s160
+
 record:
-	$(MAKE) --no-print-directory signoff-base signoff-eco signoff-fix signoff-eco-fix SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory $(SIGNOFF_RUNS) SIGNOFF_FLAGS=--record
+
+# One configuration, its output in build/signoff/NAME: $(1) grade, $(2) level
+signoff_run = signoff run signoff/$(call grade_level,$(1),$(2)).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+              --out build/signoff/$(call grade_level,$(1),$(2))
 
 signoff-base:
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+	$(call signoff_run,s140,base)
 
 signoff-eco:
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco
+	$(call signoff_run,s140,eco)
+
+signoff-base-s160:
+	$(call signoff_run,s160,base)
+
+signoff-eco-s160:
+	$(call signoff_run,s160,eco)
 
 signoff-clocks:
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=$(FINAL_DIR)
@@ -471,8 +526,7 @@ signoff-clocks:
 .PHONY: signoff-excerpt
 signoff-excerpt:
 	python3 flow/signoff_excerpt.py "make signoff at commit $$(git rev-parse --short HEAD)" \
-	    build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)_eco/report.json \
-	    build/signoff/$(DESIGN)_fix1/report.json build/signoff/$(DESIGN)_eco_fix1/report.json > build/signoff/excerpt.txt
+	    $(foreach name,$(GRADE_CONFIGS),build/signoff/$(name)/report.json) > build/signoff/excerpt.txt
 	@cat build/signoff/excerpt.txt
 
 signoff-targets:

@@ -23,8 +23,10 @@ FIX_ECO_BUILD     := build/$(DESIGN)_eco_$(FIX_NAME)
 FIX_BASE_START    := $(FINAL_DIR)
 FIX_ECO_START     := $(ECO_FINAL_DIR)
 
-.PHONY: fix-synth fix eco-fix fix-patch-function fix-patch-function-broken fix-handoff eco-fix-handoff fix-handoff-read eco-fix-handoff-read fix-masks \
-        eco-fix-masks fix-netlist-bench eco-fix-netlist-bench signoff-fix signoff-eco-fix
+.PHONY: fix-synth fix eco-fix fix-patch-function fix-patch-function-broken fix-handoff eco-fix-handoff fix-handoff-read eco-fix-handoff-read fix-handoff-read-s160 \
+        eco-fix-handoff-read-s160 fix-masks \
+        eco-fix-masks fix-netlist-bench eco-fix-netlist-bench signoff-fix signoff-eco-fix signoff-fix-s160 \
+        signoff-eco-fix-s160
 
 # ----------------------------------------------------------------------------
 # 1. The fixed RTL's synthesis, shared by both revisions
@@ -91,7 +93,7 @@ FIX_ROUTE_SCRIPTS := eco/metal_patch.py eco/eco_def.py eco/metal_route.tcl eco/m
                      eco/metal_route.mk flow/common.tcl
 define fix_route
 $(1)/route_inputs.md5: $(1)/1_patch/patch.json FORCE
-	$$(call stamp,$(1)/1_patch/patch.json $(2)/$(DESIGN).def $(FIX_ROUTE_SCRIPTS) $(3),$(ECO_ROUTE_LAYERS) $(ECO_LAYERS))
+	$$(call stamp,$(1)/1_patch/patch.json $(2)/$(DESIGN).def $(FIX_ROUTE_SCRIPTS) $(3),$(ECO_ROUTE_LAYERS) $(ECO_LAYERS) $(GRADE_SETTINGS))
 
 $(1)/2_final/$(DESIGN).gds: $(1)/route_inputs.md5
 	$$(MAKE) --no-print-directory eco-route START_DEF=$(2)/$(DESIGN).def PATCH=$(1)/1_patch/patch.json \
@@ -108,20 +110,31 @@ eco-fix: fix-synth $(FIX_ECO_BUILD)/2_final/$(DESIGN).gds
 # ----------------------------------------------------------------------------
 # 4. Hand-off views, read as the top level reads them
 # ----------------------------------------------------------------------------
+# One folder for each grade, as for the revisions (the Makefile's handoff):
+# build/handoff/lmx_fix1 and lmx_eco_fix1 at 140 MHz, lmx_s160_fix1 and
+# lmx_s160_eco_fix1 at 160 MHz
 FIX_HANDOFF_DIR     := build/handoff/$(DESIGN)_$(FIX_NAME)
 ECO_FIX_HANDOFF_DIR := build/handoff/$(DESIGN)_eco_$(FIX_NAME)
 
 fix-handoff: fix
-	$(call handoff_views,$(FIX_BASE_BUILD)/2_final,$(FIX_HANDOFF_DIR),$(SDC_FUNC))
+	$(call handoff_views,$(FIX_BASE_BUILD)/2_final,$(call handoff_dir,s140,fix1),$(SDC_FUNC),s140)
+	$(call handoff_views,$(FIX_BASE_BUILD)/2_final,$(call handoff_dir,s160,fix1),$(SDC_FUNC),s160)
 
 eco-fix-handoff: eco-fix
-	$(call handoff_views,$(FIX_ECO_BUILD)/2_final,$(ECO_FIX_HANDOFF_DIR),$(SDC_FUNC) $(ECO_SDC))
+	$(call handoff_views,$(FIX_ECO_BUILD)/2_final,$(call handoff_dir,s140,eco_fix1),$(SDC_FUNC) $(ECO_SDC),s140)
+	$(call handoff_views,$(FIX_ECO_BUILD)/2_final,$(call handoff_dir,s160,eco_fix1),$(SDC_FUNC) $(ECO_SDC),s160)
 
 fix-handoff-read:
 	$(call read_views,$(DESIGN)_$(FIX_NAME),$(FIX_HANDOFF_DIR),$(FIX_BASE_BUILD)/2_final/$(DESIGN).def)
 
 eco-fix-handoff-read:
 	$(call read_views,$(DESIGN)_eco_$(FIX_NAME),$(ECO_FIX_HANDOFF_DIR),$(FIX_ECO_BUILD)/2_final/$(DESIGN).def)
+
+fix-handoff-read-s160:
+	$(call read_views,$(call grade_level,s160,fix1),$(call handoff_dir,s160,fix1),$(FIX_BASE_BUILD)/2_final/$(DESIGN).def)
+
+eco-fix-handoff-read-s160:
+	$(call read_views,$(call grade_level,s160,eco_fix1),$(call handoff_dir,s160,eco_fix1),$(FIX_ECO_BUILD)/2_final/$(DESIGN).def)
 
 # ----------------------------------------------------------------------------
 # 5. Changed masks: each fixed level's GDS against its revision's
@@ -160,12 +173,18 @@ eco-fix-netlist-bench:
 # ----------------------------------------------------------------------------
 # 7. Sign-off of the fixed levels
 # ----------------------------------------------------------------------------
+# Each fixed level in both grades: its masks are the same silicon in either
 signoff-fix:
-	signoff run signoff/$(DESIGN)_$(FIX_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_$(FIX_NAME)
+	$(call signoff_run,s140,fix1)
 
 signoff-eco-fix:
-	signoff run signoff/$(DESIGN)_eco_$(FIX_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    --out build/signoff/$(DESIGN)_eco_$(FIX_NAME)
+	$(call signoff_run,s140,eco_fix1)
+
+signoff-fix-s160:
+	$(call signoff_run,s160,fix1)
+
+signoff-eco-fix-s160:
+	$(call signoff_run,s160,eco_fix1)
 
 # The metal-only route's checks failing on faulty copies of the base's fixed
 # level (eco/metal_route.mk)
@@ -174,6 +193,7 @@ fix-route-broken:
 	$(MAKE) --no-print-directory eco-route-checks-broken ECO_CHECKED_DIR=$(FIX_BASE_BUILD)/2_final \
 	    ECO_CHECKED_START=$(FIX_BASE_START)/$(DESIGN).def
 
-SIGNOFF_CHECKS += signoff-fix signoff-eco-fix fix-masks eco-fix-masks fix-handoff-read eco-fix-handoff-read \
+SIGNOFF_CHECKS += signoff-fix signoff-eco-fix signoff-fix-s160 signoff-eco-fix-s160 fix-masks eco-fix-masks \
+                  fix-handoff-read eco-fix-handoff-read fix-handoff-read-s160 eco-fix-handoff-read-s160 \
                   fix-netlist-bench eco-fix-netlist-bench gds-layers-broken fix-patch-function-broken \
                   fix-route-broken
