@@ -14,6 +14,8 @@
     "rtl/lmx_queue_tp.sv",
     "rtl/lmx_prefetch.sv",
     "rtl/lmx_sched.sv",
+    "rtl/lmx_head_decode.sv",
+    "rtl/lmx_link_fifo.sv",
     "rtl/lmx_head.sv",
     "rtl/lmx_axil.sv",
     "rtl/lmx_regs.sv",

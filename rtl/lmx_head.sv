@@ -1,5 +1,5 @@
 // ============================================================================
-// lmx_head.sv: head select, SEC-DED correction, header and output buffer
+// lmx_head.sv: head select, head stage, decode and output FIFO
 // ============================================================================
 
 module lmx_head (
@@ -17,62 +17,40 @@ module lmx_head (
   output logic             uncorrectable
 );
 
-  // Hsiao columns: the 8-bit values of weight three in ascending order
-  function automatic logic [55:0][7:0] hsiao_columns();
-    int j;
-    j = 0;
-    hsiao_columns = '0;
-    for (int value = 0; value < 256; value++) begin
-      if ($countones(8'(value)) == 3) begin
-        hsiao_columns[j] = 8'(value);
-        j++;
-      end
-    end
-  endfunction
-
-  // Data bits covered by each check bit
-  function automatic logic [7:0][55:0] check_masks(input logic [55:0][7:0] columns);
-    for (int k = 0; k < 8; k++) begin
-      for (int j = 0; j < 56; j++) begin
-        check_masks[k][j] = columns[j][k];
-      end
-    end
-  endfunction
-
-  localparam logic [55:0][7:0] COLUMN = hsiao_columns();
-  localparam logic [7:0][55:0] MASK   = check_masks(COLUMN);
+  // Words that may be held at once: the output register and four FIFO entries
+  localparam int CAPACITY = 5;
 
   // Grant of the cycle before
   logic [7:0]       granted;
-  logic             push;
+  logic             selecting;
+
+  // Head select
+  logic [63:0]      selected;
+  logic [2:0]       selected_stream;
+  logic [5:0]       selected_sequence;
+  logic [7:0][5:0]  sequence_count;
+
+  // Head stage
+  logic             stage_valid;
+  logic [63:0]      stage_codeword;
+  logic [2:0]       stage_stream;
+  logic [5:0]       stage_sequence;
+  logic             stage_clk;
 
   // Decode
-  logic [63:0]      selected;
-  logic [55:0]      stored_data;
-  logic [7:0]       stored_check;
-  logic [7:0]       syndrome;
-  logic [55:0]      match;
-  logic [53:0]      data;
-  logic             pair_set;
+  logic [63:0]      link_word;
   logic             single_error;
   logic             multiple_error;
 
-  // Header
-  logic [2:0]       stream;
-  logic [5:0]       sequence_number;
-  logic [7:0][5:0]  sequence_count;
-  logic [63:0]      link_word;
-
-  // Output buffer, entry 0 drives the link, and its entry 3
-  logic [2:0][63:0] buffer;
-  logic [63:0]      top_entry;
-  logic [2:0]       held;
-  logic [2:0]       held_next;
-  logic [2:0]       place;
+  // Output FIFO and room
   logic             pop;
-  logic             no_room;
-  logic             top_load;
-  logic             top_clk;
+  logic [2:0]       held;
+  logic [3:0]       owned;
+  logic             full;
+
+  // Event pulses
+  logic             sent_pulse;
+  logic [2:0]       sent_stream;
 
   // Registered grant
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,69 +61,19 @@ module lmx_head (
     end
   end
 
-  assign push = |granted;
+  assign selecting = |granted;
 
   // Head select
   always_comb begin
-    selected = '0;
+    selected          = '0;
+    selected_stream   = '0;
+    selected_sequence = '0;
     for (int i = 0; i < 8; i++) begin
-      selected = selected | ({64{granted[i]}} & word[i]);
+      selected          = selected | ({64{granted[i]}} & word[i]);
+      selected_stream   = selected_stream | ({3{granted[i]}} & 3'(i));
+      selected_sequence = selected_sequence | ({6{granted[i]}} & sequence_count[i]);
     end
   end
-
-  assign stored_data  = selected[55:0];
-  assign stored_check = selected[63:56];
-
-  // Syndrome
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      syndrome[k] = stored_check[k] ^ (^(stored_data & MASK[k]));
-    end
-  end
-
-  // Correction
-  // The spare bits [55:54] do not reach the link word, but a syndrome that names them
-  // still counts as a single error.
-  always_comb begin
-    for (int j = 0; j < 56; j++) begin
-      match[j] = syndrome == COLUMN[j];
-    end
-  end
-
-  assign data = stored_data[53:0] ^ match[53:0];
-
-  // Error class
-  // A syndrome of weight one names a check bit, one of weight three a data bit.
-  always_comb begin
-    pair_set = 1'b0;
-    for (int a = 0; a < 8; a++) begin
-      for (int b = a + 1; b < 8; b++) begin
-        pair_set = pair_set | (syndrome[a] & syndrome[b]);
-      end
-    end
-  end
-
-  assign single_error   = (|match) | ((|syndrome) & ~pair_set);
-  assign multiple_error = (|syndrome) & ~single_error;
-
-  // Header
-  always_comb begin
-    stream          = '0;
-    sequence_number = '0;
-    for (int i = 0; i < 8; i++) begin
-      stream          = stream | ({3{granted[i]}} & 3'(i));
-      sequence_number = sequence_number | ({6{granted[i]}} & sequence_count[i]);
-    end
-  end
-
-  assign link_word = {stream,
-                      sequence_number,
-                      data[51],
-                      data[52],
-                      data[53],
-                      multiple_error,
-                      data[50:48],
-                      data[47:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,69 +87,90 @@ module lmx_head (
     end
   end
 
-  // Output buffer
-  assign pop       = link_valid & phy_ready;
-  assign place     = held - {2'd0, pop};
-  assign held_next = place + {2'd0, push};
+  // Head stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= selecting;
+    end
+  end
+
+  lmx_clkgate u_stage_gate (
+    .clk     (clk),
+    .en      (selecting),
+    .test_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_codeword <= '0;
+      stage_stream   <= '0;
+      stage_sequence <= '0;
+    end else begin
+      stage_codeword <= selected;
+      stage_stream   <= selected_stream;
+      stage_sequence <= selected_sequence;
+    end
+  end
+
+  // Decode and header
+  lmx_head_decode u_decode (
+    .codeword        (stage_codeword),
+    .stream          (stage_stream),
+    .sequence_number (stage_sequence),
+    .link_word       (link_word),
+    .single_error    (single_error),
+    .multiple_error  (multiple_error)
+  );
+
+  // Output FIFO
+  lmx_link_fifo u_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (stage_valid),
+    .push_word  (link_word),
+    .phy_ready  (phy_ready),
+    .link_valid (link_valid),
+    .link_data  (link_data),
+    .pop        (pop),
+    .held       (held)
+  );
+
+  // Room
+  // The grant of this cycle is not counted: room for the next cycle assumes it
+  // was made, which keeps the grant and phy_ready off this register. Words
+  // held, in the head stage and selected, plus this cycle's and the next
+  // cycle's grant, never exceed the capacity.
+  assign owned = {1'b0, held} + {3'd0, stage_valid} + {3'd0, selecting};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer     <= '0;
-      held       <= '0;
-      link_valid <= 1'b0;
-      no_room    <= 1'b0;
+      full <= 1'b0;
     end else begin
-      for (int k = 0; k < 2; k++) begin
-        if (push & (place == 3'(k))) begin
-          buffer[k] <= link_word;
-        end else if (pop) begin
-          buffer[k] <= buffer[k + 1];
-        end
-      end
-      if (push & (place == 3'd2)) begin
-        buffer[2] <= link_word;
-      end else if (pop) begin
-        buffer[2] <= top_entry;
-      end
-      held       <= held_next;
-      link_valid <= held_next != 3'd0;
-      no_room    <= held_next[2] | ((|grant) & (held_next == 3'd3));
+      full <= owned > 4'(CAPACITY - 2);
     end
   end
 
-  // Entry 3 loads only when a push finds three words held; entries 0 to 2 load with
-  // every pop as well and stay on the clock.
-  assign top_load = push & (place == 3'd3);
-
-  lmx_clkgate u_top_gate (
-    .clk     (clk),
-    .en      (top_load),
-    .test_en (scan_en),
-    .gclk    (top_clk)
-  );
-
-  always_ff @(posedge top_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      top_entry <= '0;
-    end else begin
-      top_entry <= link_word;
-    end
-  end
-
-  assign link_data = buffer[0];
-  assign room      = ~no_room;
+  assign room = ~full;
 
   // Event pulses, one cycle after the event
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent          <= '0;
+      sent_pulse    <= 1'b0;
+      sent_stream   <= '0;
       corrected     <= 1'b0;
       uncorrectable <= 1'b0;
     end else begin
-      sent          <= {8{pop}} & (8'd1 << link_data[63:61]);
-      corrected     <= push & single_error;
-      uncorrectable <= push & multiple_error;
+      sent_pulse    <= pop;
+      sent_stream   <= link_data[63:61];
+      corrected     <= stage_valid & single_error;
+      uncorrectable <= stage_valid & multiple_error;
     end
   end
+
+  assign sent = {8{sent_pulse}} & (8'd1 << sent_stream);
 
 endmodule
