@@ -648,6 +648,28 @@ None fails a check, and each is left as it is for the reason given.
      - A chip that has release 1.2's masks stays on release 1.2 or takes
        release 1.3 as a new mask set (integration notes, section 11).
 
+   * - The sign-off's mutant draw on the head of release 1.4 (``signoff run
+       signoff/lmx.toml --only design,bench,coverage,mutants`` on commit
+       30e5b57) leaves one survivor, which changes the function: in
+       ``lmx_head_decode``, bit 0 of the syndrome stuck at 0 in the
+       comparison with the column of spare bit 55 (0xE0). A syndrome of
+       0xE1, which only an error of even weight gives (codeword bits 55
+       and 56, for example), then reads as a single error in bit 55: the
+       word goes out without its uncorrectable flag and counts as
+       corrected. No run of the locked bench gives that syndrome.
+     - Case for the bench's next unlocking: a word of each stream with
+       codeword bits 55 and 56 flipped, whose link word must carry the
+       uncorrectable flag and count one uncorrectable error, not a
+       corrected one. The design and the draw are left as they are; the
+       draw still catches 29 of 30 and 20 of 20 control mutants.
+   * - The held-open mutant of the head stage's clock gate (``make
+       enable-mutants``, both functions) survives.
+     - It is equivalent: the head stage then loads the select's zero in
+       cycles without a grant, and ``stage_valid`` is low in the cycle
+       that would read it, so no FIFO entry, output register or event
+       pulse takes it. The seven other mutants of the head's five gates
+       are caught.
+
 8. Clock gating review (release 1.3)
 ====================================
 

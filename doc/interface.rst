@@ -226,11 +226,15 @@ counted.
 3.4 Link
 --------
 
-``link_valid`` and ``link_data`` come from flip-flops. Once ``link_valid``
-is high it stays high, with ``link_data`` unchanged, until the cycle in
-which ``phy_ready`` is high. ``phy_ready`` reaches only the output buffer's
-read side, so its level never delays a grant in the same cycle. The output
-buffer holds four words.
+``link_valid`` and ``link_data`` come from flip-flops, the output
+register. Once ``link_valid`` is high it stays high, with ``link_data``
+unchanged, until the cycle in which ``phy_ready`` is high. A word can
+follow in the next cycle, so the link carries one word in every cycle with
+``phy_ready`` high while words are waiting. ``phy_ready`` reaches only the
+output register's load, the read pointer of the output FIFO and the word
+count pulse, so its level never delays a grant in the same cycle. The
+output buffer holds five words: the output register and a FIFO of four
+entries.
 
 3.5 Credits
 -----------
@@ -331,8 +335,10 @@ A stream is eligible in a cycle when all of the following hold:
 * its bit of ``STREAM_ENABLE`` is set;
 * its prefetch buffer holds a valid head word;
 * its credit count is above 0;
-* the output buffer has room, counted as the words it holds plus the
-  grant of the cycle before, which is still on its way, less than four.
+* the output buffer has room: the words that it held in the cycle before,
+  plus the grants of the second and third cycles before, which are still
+  in the head, are at most three. The grant of the cycle before is not
+  counted, and the buffer's five places leave room for it.
 
 The head's byte count for scheduling is the fill field read from the stored
 codeword without correction, taken as 1 if it reads 0 and as 6 if it reads
@@ -388,7 +394,7 @@ cycle, and the word can be granted again two cycles later. With
 On an idle link with credit, a control payload leaves ``link_data`` (the
 cycle in which ``link_valid`` and ``phy_ready`` are high) at most 12 cycles
 after the rising edge at which the input beat that completes it (its sixth
-byte or its ``tlast`` beat) transfers. The pipeline gives 8.
+byte or its ``tlast`` beat) transfers. The pipeline gives 9.
 
 5.5 Shared queue arbitration
 ----------------------------

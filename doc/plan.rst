@@ -79,7 +79,7 @@ The write side of one stream has four stages.
 2.2 Read side
 -------------
 
-The read side has five stages.
+The read side has six stages.
 
 1. The refill read is requested by the prefetch buffer whenever the entries
    it holds and the reads it has outstanding, less the grant of this cycle,
@@ -93,11 +93,14 @@ The read side has five stages.
    (section 5). The grant is combinational, and it is registered at the
    edge that ends the cycle by the head and by the granted prefetch buffer.
 4. In the cycle after the grant, the head (``lmx_head``) selects the granted
-   entry among the eight prefetch buffers, decodes and corrects it, builds
-   the header and writes the word into the four-word output buffer.
-5. The oldest entry of the output buffer drives ``link_valid`` and
-   ``link_data`` from its flip-flops. The word stays there until a cycle
-   with ``phy_ready`` high.
+   entry among the eight prefetch buffers, with its stream and sequence
+   numbers, and stores them in the head stage register.
+5. In the next cycle the head decodes and corrects the word and builds the
+   header (``lmx_head_decode``), and pushes the link word into the output
+   buffer (``lmx_link_fifo``).
+6. The output register drives ``link_valid`` and ``link_data`` from its
+   flip-flops. The word stays there until a cycle with ``phy_ready`` high.
+   A FIFO of four entries holds the words behind it (section 16.1).
 
 2.3 Latency
 -----------
@@ -120,17 +123,18 @@ loaded at that edge.
                            edge
    5     prefetch          prefetch entry, head valid
    6     grant             grant register of the head
-   7     decode            output buffer, whose oldest entry drives the link,
+   7     select            head stage register
+   8     decode            output register, which drives the link,
                            ``link_valid`` high
-   8     link              none, the word transfers with ``link_valid`` and
+   9     link              none, the word transfers with ``link_valid`` and
                            ``phy_ready`` high
    ====  ================  ====================================================
 
-The word transfers at edge 8, 8 cycles after the input beat, against the
-limit of 12. The workload run measures 8 cycles, the longest over its three
-phases (idle link, empty token bucket and saturating audio). The remaining
-4 cycles cover a port B read that waits behind a read that lost the cycle
-before.
+The word transfers at edge 9, 9 cycles after the input beat, against the
+limit of 12. The workload run measures 9 cycles, the longest over its three
+phases (idle link, empty token bucket and saturating audio). One of the
+remaining 3 cycles covers a port B read that waits behind a read that lost
+the cycle before.
 
 3. Units
 ========
@@ -257,8 +261,9 @@ LMX interface specification, section 7.
                                                                            write has completed
    prefetch entry                   head read of a granted entry and its   the head reads the old word in the cycle after the
                                     refill                                 grant, and the refill lands at the edge that ends it
-   output buffer                    grant and ``phy_ready``                the grant counts against the room, ``phy_ready``
-                                                                           reaches only the read side
+   output buffer                    grant and ``phy_ready``                every grant counts against the room until its word is
+                                                                           in the buffer, ``phy_ready`` reaches only the output
+                                                                           register and the read pointer (section 16.1)
    ===============================  =====================================  ====================================================
 
 5. Grant loop
@@ -353,8 +358,8 @@ The head path starts at the granted entry. The prefetch buffer presents the
 entry granted in the cycle before through a registered slot index, and the
 entry keeps its word for that whole cycle, since its refill lands only at the
 edge that ends it. In that cycle the head selects the word by its registered
-grant, decodes and corrects it, builds the header and writes the output
-buffer.
+grant and stores it in the head stage register. The decode, the correction
+and the header follow in the next cycle (section 16.1).
 
 7. Clocks
 =========
@@ -2418,3 +2423,130 @@ branch of ``u_regs.enable[3]`` from the load pin ``_28910_/B1`` to a spare
 input 294 um away broke the antenna rule on Metal4 (cumulative area ratio
 205.7 against 200); the branch now starts at the driver where it lies at
 most 100 um further (``ANCHOR_DRIVER_UM`` in ``eco/metal_patch.py``).
+
+16. Speed grade 160 MHz
+=======================
+
+The 160 MHz grade (``clk`` 6.25 ns, ``aclk`` 12.5 ns) runs on the layout of
+the 140 MHz grade, with every port budget unchanged in nanoseconds. The
+paths of release 1.3's routed layout re-timed at 6.25 ns (run r15's path
+table, ``make path-table GRADE=s160``) set the changes below.
+
+16.1 Head stage and output FIFO
+-------------------------------
+
+In release 1.3 the head path ran from the granted prefetch entry, over up
+to 2 mm of wire, through the 8:1 select, the syndrome and the correction
+into the output buffer: 26 cells and about 5.2 ns, -0.303 ns at 6.25 ns on
+run r15's layout. ``phy_ready`` selected the next state of all 192 bits of
+the buffer's entries 0 to 2: +0.591 ns at the base's 2.9 ns budget and
+-0.109 ns at the ECO revision's 3.6 ns. The head is therefore split by a
+head stage register, and the output buffer becomes a FIFO of four entries
+behind an output register that drives the link.
+
+The table below follows a word granted in cycle t on an idle link.
+
+.. table:: Head pipeline
+
+   =====  ===========  =============================================  ==============================================
+   cycle  stage        logic                                          registers loaded at the end of the cycle
+   =====  ===========  =============================================  ==============================================
+   t      grant        scheduler (section 5)                          ``granted``, one bit per stream
+   t+1    select       8:1 AND-OR select of the prefetch words by     head stage: codeword, stream and sequence
+                       ``granted``, stream and sequence numbers       numbers (73 bits), ``stage_valid``; the
+                                                                      stream's sequence count
+   t+2    decode       syndrome, correction, error class, header      output register (``link_valid``,
+                       (``lmx_head_decode``), push                    ``link_data``), or a FIFO entry when the
+                                                                      output register holds a word; event pulses
+   t+3    link         none                                           the word transfers if ``phy_ready`` is high
+   =====  ===========  =============================================  ==============================================
+
+The output register takes its next word from the FIFO's oldest entry when
+the FIFO holds one, and otherwise from the word pushed in that cycle. Which
+word that is, and whether one exists, is known from registers at the start
+of the cycle. ``phy_ready`` only chooses between holding the output
+register and advancing it: the register loads when it is empty or its word
+transfers, and the read pointer moves when a word transfers and a next
+word exists. ``phy_ready`` therefore reaches ``link_valid``, the load of
+the 64 bits of ``link_data``, the 3-bit read pointer and the word count
+pulse, and no FIFO entry.
+
+A pushed word is written into the entry at the write pointer whenever the
+output register holds a word, also in a cycle in which that word
+transfers. If the FIFO was empty in that cycle, the output register takes
+the pushed word directly, and the read pointer passes over its entry in
+the same cycle. The entries' clock gates open on the write alone, so
+``phy_ready`` reaches no gate enable. An empty output register with an
+empty FIFO takes the pushed word without a write.
+
+The room that the scheduler reads (section 5) is a register. With H the
+words held in the output register and the FIFO, V2 the head stage's valid
+bit and V1 the registered grant, all in cycle t, room in cycle t+1 is
+
+   H + V2 + V1 <= 3.
+
+The grant of cycle t is not counted, and room assumes it was made, so
+neither the grant nor ``phy_ready`` reaches the room register. The buffer
+holds five words, and no word is lost: the words owned, S = H + V2 + V1,
+grow at most by the grant of each cycle, so S(t+1) <= S(t) + 1, and a grant
+in cycle t needs S(t-1) <= 3, which gives S(t+1) <= 5. A push with the
+output register full therefore finds at most three entries used. With
+``phy_ready`` high the FIFO stays empty, H is at most 1 and S at most 3, so
+room never falls and a backlogged link carries a word in every cycle
+(``link_busy_pct`` 100.0 in the workload run at both clock periods).
+
+The head stage adds one cycle: the control latency of section 2.3 is 9
+cycles. The sequence count of a stream still advances with its registered
+grant, and the corrected and uncorrectable pulses follow the push by one
+cycle, as the word count pulses follow the transfer.
+
+The head stage register and each FIFO entry have their own clock gate, and
+release 1.3's gate of entry 3 is gone. The table below gives their enable
+rates in the workload run (``make gate-rate`` on commit 30e5b57's RTL).
+
+.. table:: Clock gates of the head
+
+   ============================  =====  =====================================  ===========
+   gated registers               gates  enable                                 enable rate
+   ============================  =====  =====================================  ===========
+   head stage, 73 bits           1      a grant in the cycle before            65.5
+   FIFO entry, 64 bits           4      a push with the output register full   16.1 each
+                                        at the entry's write pointer
+   ============================  =====  =====================================  ===========
+
+The head stage loads in most cycles of the workload, but is gated because
+an ungated stage would load zeros in every cycle without a grant and
+toggle twice for each word on a lightly loaded link. The output register
+(65 bits) stays ungated: it loads in most cycles of a busy link, and its
+load follows ``phy_ready``, which arrives too late for a gate's enable. The
+registered grant (8 bits), the sequence counts (6 bits a stream) and the
+pointers stay ungated as in release 1.3, and the word count pulses are
+decoded from a 1-bit pulse and the 3-bit stream number of the word that
+transferred.
+
+The worst paths of a build of commit 30e5b57 (``make timing``, placement at
+6.25 ns with ideal clocks, and ``make timing-cts``, with the built clock
+tree; slow corner, base budgets) are listed below, read from the stages'
+databases under the flow's constraints. Release 1.3's RTL placed by the
+same flow (checkout of commit f0333d8) and run r15's routed layout are
+given beside them.
+
+.. table:: Head and PHY port paths at 6.25 ns, slack in ns
+
+   ==================================  ============  ============  ============  ============
+   path                                release 1.3,  release 1.3,  30e5b57,      30e5b57,
+                                       routed (r15)  placed        placed        clock tree
+   ==================================  ============  ============  ============  ============
+   prefetch entry to the head stage                                +1.269        +1.124
+   head stage to the output register                               +1.068        +0.876
+   prefetch entry to the output        -0.303        +0.025
+   buffer (release 1.3)
+   ``phy_ready``, 2.9 ns               +0.591        +0.563        +0.972        +1.025
+   ``link_*``, 2.9 ns                  +1.676        +1.877        +2.031        +1.626
+   ==================================  ============  ============  ============  ============
+
+At the ECO revision's 3.6 ns the port slacks fall by 0.7 ns, which leaves
++0.325 ns on ``phy_ready`` and +0.926 ns on ``link_*`` after the clock tree
+stage. The ``head_path`` group of the flow's timing report now ends at the
+head stage register and at ``granted``; its worst path is a grant loop path
+into ``granted`` (+0.705 ns after the clock tree stage).
