@@ -13,6 +13,7 @@
     "rtl/lmx_queue_sp.sv",
     "rtl/lmx_queue_tp.sv",
     "rtl/lmx_prefetch.sv",
+    "rtl/lmx_settings.sv",
     "rtl/lmx_sched.sv",
     "rtl/lmx_head.sv",
     "rtl/lmx_axil.sv",

@@ -170,8 +170,11 @@ module lmx #(
   logic             uncorrectable_pulse;
 
   // Register file outputs
+  logic             control_toggle;
   logic [7:0]       enable;
+  logic             quantum_toggle;
   logic [7:0][11:0] quantum;
+  logic             limit_toggle;
   logic [7:0][9:0]  credit_limit;
   logic [15:0]      token_rate;
   logic [11:0]      token_cap;
@@ -418,24 +421,8 @@ module lmx #(
 
   assign stream_empty = queue_empty & prefetch_empty;
 
-  // Commands from the register file
-  logic reload_pulse;
-  logic error_pulse;
+  // Counter clear from the register file
   logic clear_pulse;
-
-  lmx_toggle_pulse u_reload_pulse (
-    .clk    (clk),
-    .rst_n  (clk_rst_n),
-    .toggle (credit_reload_toggle),
-    .pulse  (reload_pulse)
-  );
-
-  lmx_toggle_pulse u_error_pulse (
-    .clk    (clk),
-    .rst_n  (clk_rst_n),
-    .toggle (error_clear_toggle),
-    .pulse  (error_pulse)
-  );
 
   lmx_toggle_pulse u_clear_pulse (
     .clk    (clk),
@@ -444,25 +431,41 @@ module lmx #(
     .pulse  (clear_pulse)
   );
 
+  // Credit returns, registered at the east edge
+  logic [7:0] credit_return;
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      credit_return <= 8'h00;
+    end else begin
+      credit_return <= crd_inc;
+    end
+  end
+
   lmx_sched u_sched (
-    .clk           (clk),
-    .rst_n         (clk_rst_n),
-    .scan_en       (scan_en),
-    .enable        (enable),
-    .quantum       (quantum),
-    .credit_limit  (credit_limit),
-    .credit_reload ({8{reload_pulse}} & credit_reload_mask),
-    .token_rate    (token_rate),
-    .token_cap     (token_cap),
-    .crd_inc       (crd_inc),
-    .head_valid    (head_valid),
-    .head_fill     (head_fill),
-    .stream_empty  (stream_empty),
-    .room          (room),
-    .error_clear   ({8{error_pulse}} & error_clear_mask),
-    .grant         (grant),
-    .credit_count  (credit_count),
-    .credit_error  (credit_error)
+    .clk                  (clk),
+    .rst_n                (clk_rst_n),
+    .scan_en              (scan_en),
+    .control_toggle       (control_toggle),
+    .enable_reg           (enable),
+    .token_rate_reg       (token_rate),
+    .token_cap_reg        (token_cap),
+    .quantum_toggle       (quantum_toggle),
+    .quantum_reg          (quantum),
+    .limit_toggle         (limit_toggle),
+    .credit_limit_reg     (credit_limit),
+    .credit_reload_toggle (credit_reload_toggle),
+    .credit_reload_mask   (credit_reload_mask),
+    .error_clear_toggle   (error_clear_toggle),
+    .error_clear_mask     (error_clear_mask),
+    .credit_return        (credit_return),
+    .head_valid           (head_valid),
+    .head_fill            (head_fill),
+    .stream_empty         (stream_empty),
+    .room                 (room),
+    .grant                (grant),
+    .credit_count         (credit_count),
+    .credit_error         (credit_error)
   );
 
   lmx_head u_head (
@@ -607,8 +610,11 @@ module lmx #(
     .rd_addr              (rd_addr),
     .rd_data              (rd_data),
     .rd_err               (rd_err),
+    .control_toggle       (control_toggle),
     .enable               (enable),
+    .quantum_toggle       (quantum_toggle),
     .quantum              (quantum),
+    .limit_toggle         (limit_toggle),
     .credit_limit         (credit_limit),
     .token_rate           (token_rate),
     .token_cap            (token_cap),

@@ -17,8 +17,11 @@ module lmx_regs (
   input  logic [11:0]        rd_addr,
   output logic [31:0]        rd_data,
   output logic               rd_err,
+  output logic               control_toggle,
   output logic [7:0]         enable,
+  output logic               quantum_toggle,
   output logic [7:0][11:0]   quantum,
+  output logic               limit_toggle,
   output logic [7:0][9:0]    credit_limit,
   output logic [15:0]        token_rate,
   output logic [11:0]        token_cap,
@@ -178,6 +181,7 @@ module lmx_regs (
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
+      control_toggle       <= 1'b0;
       enable               <= 8'h00;
       token_rate           <= RATE_RESET;
       token_cap            <= CAP_RESET;
@@ -192,6 +196,9 @@ module lmx_regs (
       inject_bit_b         <= 6'd0;
       inject_two           <= 1'b0;
     end else begin
+      if (write && (hit_enable || hit_rate || hit_cap)) begin
+        control_toggle <= ~control_toggle;
+      end
       if (write && hit_enable) begin
         enable <= wr_data[7:0];
       end
@@ -234,10 +241,14 @@ module lmx_regs (
 
   always_ff @(posedge quantum_clk or negedge rst_n) begin
     if (!rst_n) begin
+      quantum_toggle <= 1'b0;
       for (int n = 0; n < 8; n++) begin
         quantum[n] <= QUANTUM_RESET;
       end
     end else begin
+      if (write && hit_quantum) begin
+        quantum_toggle <= ~quantum_toggle;
+      end
       for (int n = 0; n < 8; n++) begin
         if (write && hit_quantum && wr_index == 3'(n)) begin
           quantum[n] <= wr_data[11:0];
@@ -256,10 +267,14 @@ module lmx_regs (
 
   always_ff @(posedge limit_clk or negedge rst_n) begin
     if (!rst_n) begin
+      limit_toggle <= 1'b0;
       for (int n = 0; n < 8; n++) begin
         credit_limit[n] <= 10'd0;
       end
     end else begin
+      if (write && hit_limit) begin
+        limit_toggle <= ~limit_toggle;
+      end
       for (int n = 0; n < 8; n++) begin
         if (write && hit_limit && wr_index == 3'(n)) begin
           credit_limit[n] <= wr_data[9:0];

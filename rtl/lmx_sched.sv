@@ -6,24 +6,39 @@ module lmx_sched (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic [7:0]       enable,
-  input  logic [7:0][11:0] quantum,
-  input  logic [7:0][9:0]  credit_limit,
-  input  logic [7:0]       credit_reload,
-  input  logic [15:0]      token_rate,
-  input  logic [11:0]      token_cap,
-  input  logic [7:0]       crd_inc,
+  input  logic             control_toggle,
+  input  logic [7:0]       enable_reg,
+  input  logic [15:0]      token_rate_reg,
+  input  logic [11:0]      token_cap_reg,
+  input  logic             quantum_toggle,
+  input  logic [7:0][11:0] quantum_reg,
+  input  logic             limit_toggle,
+  input  logic [7:0][9:0]  credit_limit_reg,
+  input  logic             credit_reload_toggle,
+  input  logic [7:0]       credit_reload_mask,
+  input  logic             error_clear_toggle,
+  input  logic [7:0]       error_clear_mask,
+  input  logic [7:0]       credit_return,
   input  logic [7:0]       head_valid,
   input  logic [7:0][2:0]  head_fill,
   input  logic [7:0]       stream_empty,
   input  logic             room,
-  input  logic [7:0]       error_clear,
   output logic [7:0]       grant,
   output logic [7:0][10:0] credit_count,
   output logic [7:0]       credit_error
 );
 
   localparam int CTL = 7;
+
+  // Settings, clk-side copies
+  logic [7:0]              enable;
+  logic [15:0]             token_rate;
+  logic [11:0]             token_cap;
+  logic [7:0][11:0]        quantum;
+  logic [7:0]              quantum_set;
+  logic [7:0][9:0]         credit_limit;
+  logic [7:0]              credit_reload;
+  logic [7:0]              error_clear;
 
   // Grant loop state
   logic [7:0][9:0]         credit;
@@ -34,7 +49,6 @@ module lmx_sched (
   logic [7:0]              pointer_mask;
 
   // Values precomputed from flops
-  logic [7:0]              quantum_set;
   logic [7:0]              topup_positive;
   logic [7:0]              charged_positive;
   logic [7:0]              topup_charged_positive;
@@ -119,10 +133,35 @@ module lmx_sched (
     end
   endfunction
 
+  lmx_settings u_settings (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .control_toggle       (control_toggle),
+    .enable_reg           (enable_reg),
+    .token_rate_reg       (token_rate_reg),
+    .token_cap_reg        (token_cap_reg),
+    .quantum_toggle       (quantum_toggle),
+    .quantum_reg          (quantum_reg),
+    .limit_toggle         (limit_toggle),
+    .credit_limit_reg     (credit_limit_reg),
+    .credit_reload_toggle (credit_reload_toggle),
+    .credit_reload_mask   (credit_reload_mask),
+    .error_clear_toggle   (error_clear_toggle),
+    .error_clear_mask     (error_clear_mask),
+    .enable               (enable),
+    .token_rate           (token_rate),
+    .token_cap            (token_cap),
+    .quantum              (quantum),
+    .quantum_set          (quantum_set),
+    .credit_limit         (credit_limit),
+    .credit_reload        (credit_reload),
+    .error_clear          (error_clear)
+  );
+
   // Deficit candidates
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      quantum_set[i]         = |quantum[i];
       deficit_high_less[i]   = deficit[i][12:3] - 10'd1;
       deficit_topup[i]       = deficit[i] + {1'b0, quantum[i]};
       topup_less_eight[i]    = deficit[i] + {1'b0, quantum[i]} - 13'd8;
@@ -153,7 +192,7 @@ module lmx_sched (
       if (credit_reload[i]) begin
         credit_if_idle[i]  = credit_limit[i];
         credit_if_grant[i] = (credit_limit[i] == 10'd0) ? 10'd0 : credit_limit[i] - 10'd1;
-      end else if (crd_inc[i]) begin
+      end else if (credit_return[i]) begin
         credit_if_idle[i]  = at_limit[i] ? credit_limit[i] : credit[i] + 10'd1;
         credit_if_grant[i] = credit[i];
       end else begin
@@ -258,7 +297,7 @@ module lmx_sched (
   // The error flags change only with a clear or a return at the limit. The return is
   // an error only without a grant, which comes late in the cycle, so the gate opens on
   // any return at the limit.
-  assign error_load = (|error_clear) | (|(crd_inc & at_limit));
+  assign error_load = (|error_clear) | (|(credit_return & at_limit));
 
   lmx_clkgate u_error_gate (
     .clk     (clk),
@@ -273,7 +312,7 @@ module lmx_sched (
     end else begin
       for (int i = 0; i < 8; i++) begin
         credit_error[i] <= (credit_error[i] & ~error_clear[i])
-                         | (crd_inc[i] & ~credit_reload[i] & ~grant[i] & at_limit[i]);
+                         | (credit_return[i] & ~credit_reload[i] & ~grant[i] & at_limit[i]);
       end
     end
   end
@@ -283,10 +322,13 @@ module lmx_sched (
   // with a grant or top-up. An empty stream's deficit is mostly 0 already, and a clear
   // is needed only when it is not. The grant and the top-up come late in the cycle, at
   // the end of the grant loop; each needs an eligible stream, which is known from
-  // flops, so the gate opens on that instead.
+  // flops, so the gate opens on that instead. A deficit is not 0 when it is above 0,
+  // which its stored sign test gives, or below 0, which its sign bit gives; that
+  // replaces a 13-input OR in front of the gate's early enable.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      stream_load[i] = credit_reload[i] | crd_inc[i] | eligible[i] | (stream_empty[i] & (|deficit[i]));
+      stream_load[i] = credit_reload[i] | credit_return[i] | eligible[i]
+                     | (stream_empty[i] & (deficit_positive[i] | deficit[i][12]));
     end
   end
 
