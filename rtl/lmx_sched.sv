@@ -34,6 +34,8 @@ module lmx_sched (
   logic [7:0]              enable;
   logic [15:0]             token_rate;
   logic [11:0]             token_cap;
+  logic [21:0]             cap_less_rate;
+  logic [10:0]             cap_less_rate_high_next;
   logic [7:0][11:0]        quantum;
   logic [7:0]              quantum_set;
   logic [7:0][9:0]         credit_limit;
@@ -62,19 +64,19 @@ module lmx_sched (
   logic [7:0]              at_limit;
   logic [6:1]              tokens_cover;
   logic [8:0]              fraction_sum;
-  logic                    fraction_zero;
   logic [3:0]              bytes_low_sum;
   logic [8:0]              bytes_high_sum;
   logic [8:0]              bytes_high_more;
   logic [8:0]              bytes_high_less;
-  logic [10:0]             cap_gap;
-  logic                    gap_at_least_two;
-  logic                    gap_positive;
-  logic                    gap_not_negative;
-  logic                    gap_is_one;
-  logic                    gap_is_zero;
-  logic                    gap_is_minus_one;
-  logic [7:0]              candidate_clamped;
+  logic                    excess_borrow;
+  logic                    excess_fraction;
+  logic                    high_above;
+  logic                    high_next;
+  logic                    high_level;
+  logic [4:0]              low_difference;
+  logic [4:0]              low_more;
+  logic [7:0]              excess_above;
+  logic [6:0]              clamped;
   logic [7:0][11:0]        candidate_bytes;
   logic [6:0][19:0]        tokens_next;
 
@@ -134,29 +136,31 @@ module lmx_sched (
   endfunction
 
   lmx_settings u_settings (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .scan_en              (scan_en),
-    .control_toggle       (control_toggle),
-    .enable_reg           (enable_reg),
-    .token_rate_reg       (token_rate_reg),
-    .token_cap_reg        (token_cap_reg),
-    .quantum_toggle       (quantum_toggle),
-    .quantum_reg          (quantum_reg),
-    .limit_toggle         (limit_toggle),
-    .credit_limit_reg     (credit_limit_reg),
-    .credit_reload_toggle (credit_reload_toggle),
-    .credit_reload_mask   (credit_reload_mask),
-    .error_clear_toggle   (error_clear_toggle),
-    .error_clear_mask     (error_clear_mask),
-    .enable               (enable),
-    .token_rate           (token_rate),
-    .token_cap            (token_cap),
-    .quantum              (quantum),
-    .quantum_set          (quantum_set),
-    .credit_limit         (credit_limit),
-    .credit_reload        (credit_reload),
-    .error_clear          (error_clear)
+    .clk                     (clk),
+    .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
+    .control_toggle          (control_toggle),
+    .enable_reg              (enable_reg),
+    .token_rate_reg          (token_rate_reg),
+    .token_cap_reg           (token_cap_reg),
+    .quantum_toggle          (quantum_toggle),
+    .quantum_reg             (quantum_reg),
+    .limit_toggle            (limit_toggle),
+    .credit_limit_reg        (credit_limit_reg),
+    .credit_reload_toggle    (credit_reload_toggle),
+    .credit_reload_mask      (credit_reload_mask),
+    .error_clear_toggle      (error_clear_toggle),
+    .error_clear_mask        (error_clear_mask),
+    .enable                  (enable),
+    .token_rate              (token_rate),
+    .token_cap               (token_cap),
+    .cap_less_rate           (cap_less_rate),
+    .cap_less_rate_high_next (cap_less_rate_high_next),
+    .quantum                 (quantum),
+    .quantum_set             (quantum_set),
+    .credit_limit            (credit_limit),
+    .credit_reload           (credit_reload),
+    .error_clear             (error_clear)
   );
 
   // Deficit candidates
@@ -186,21 +190,28 @@ module lmx_sched (
   end
 
   // Credit candidates
+  // Whether a candidate is above 0 is found from the count before the add or subtract:
+  // the count less one is above 0 unless the count is 1, the count plus one unless it
+  // is 1,023, and the limit less one unless the limit is 0 or 1.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       at_limit[i] = credit[i] >= credit_limit[i];
       if (credit_reload[i]) begin
-        credit_if_idle[i]  = credit_limit[i];
-        credit_if_grant[i] = (credit_limit[i] == 10'd0) ? 10'd0 : credit_limit[i] - 10'd1;
+        credit_if_idle[i]     = credit_limit[i];
+        credit_if_grant[i]    = (credit_limit[i] == 10'd0) ? 10'd0 : credit_limit[i] - 10'd1;
+        available_if_idle[i]  = |credit_limit[i];
+        available_if_grant[i] = |credit_limit[i][9:1];
       end else if (credit_return[i]) begin
-        credit_if_idle[i]  = at_limit[i] ? credit_limit[i] : credit[i] + 10'd1;
-        credit_if_grant[i] = credit[i];
+        credit_if_idle[i]     = at_limit[i] ? credit_limit[i] : credit[i] + 10'd1;
+        credit_if_grant[i]    = credit[i];
+        available_if_idle[i]  = at_limit[i] ? |credit_limit[i] : credit[i] != 10'h3FF;
+        available_if_grant[i] = |credit[i];
       end else begin
-        credit_if_idle[i]  = credit[i];
-        credit_if_grant[i] = credit[i] - 10'd1;
+        credit_if_idle[i]     = credit[i];
+        credit_if_grant[i]    = credit[i] - 10'd1;
+        available_if_idle[i]  = |credit[i];
+        available_if_grant[i] = credit[i] != 10'd1;
       end
-      available_if_grant[i] = |credit_if_grant[i];
-      available_if_idle[i]  = |credit_if_idle[i];
     end
   end
 
@@ -209,53 +220,61 @@ module lmx_sched (
   // byte part of each candidate is built from three sums of bits [19:11] (carry in of
   // -1, 0 and +1), chosen by a short sum of bits [10:8], and the fraction carry only
   // picks between neighbouring candidates. No carry runs through all 20 bits.
+  // The cap test needs no sum: the count plus the rate less a charge of f bytes is
+  // above the cap exactly when the count less cap_less_rate (256 * cap - rate, kept
+  // with the settings) is above 256 * f. The fraction's borrow moves the test by one
+  // byte. Bits [19:11] of the count are compared with bits [21:11] of cap_less_rate and
+  // with those plus one (also kept with the settings), so no carry runs through the
+  // test: above by two or more is above any charge, and equal or above by one leaves
+  // a 3-bit difference to compare.
   always_comb begin
-    fraction_sum     = {1'b0, tokens[7:0]} + {1'b0, token_rate[7:0]};
-    fraction_zero    = tokens[7:0] == 8'(8'd0 - token_rate[7:0]);
-    bytes_low_sum    = {1'b0, tokens[10:8]} + {1'b0, token_rate[10:8]};
-    bytes_high_sum   = tokens[19:11] + {4'd0, token_rate[15:11]};
-    bytes_high_more  = tokens[19:11] + {4'd0, token_rate[15:11]} + 9'd1;
-    bytes_high_less  = tokens[19:11] + {4'd0, token_rate[15:11]} - 9'd1;
-    cap_gap          = {2'd0, tokens[19:11]} + {6'd0, token_rate[15:11]} - {2'd0, token_cap[11:3]};
-    gap_at_least_two = ~cap_gap[10] & (|cap_gap[9:1]);
-    gap_positive     = ~cap_gap[10] & (|cap_gap[9:0]);
-    gap_not_negative = ~cap_gap[10];
-    gap_is_one       = cap_gap == 11'd1;
-    gap_is_zero      = cap_gap == 11'd0;
-    gap_is_minus_one = &cap_gap;
+    fraction_sum    = {1'b0, tokens[7:0]} + {1'b0, token_rate[7:0]};
+    bytes_low_sum   = {1'b0, tokens[10:8]} + {1'b0, token_rate[10:8]};
+    bytes_high_sum  = tokens[19:11] + {4'd0, token_rate[15:11]};
+    bytes_high_more = tokens[19:11] + {4'd0, token_rate[15:11]} + 9'd1;
+    bytes_high_less = tokens[19:11] + {4'd0, token_rate[15:11]} - 9'd1;
+
+    // Count less cap_less_rate, by parts
+    excess_borrow   = tokens[7:0] < cap_less_rate[7:0];
+    excess_fraction = tokens[7:0] != cap_less_rate[7:0];
+    high_above      = $signed({3'd0, tokens[19:11]}) > $signed({cap_less_rate_high_next[10], cap_less_rate_high_next});
+    high_next       = {2'd0, tokens[19:11]} == cap_less_rate_high_next;
+    high_level      = {2'd0, tokens[19:11]} == cap_less_rate[21:11];
+    low_difference  = {2'd0, tokens[10:8]} - {2'd0, cap_less_rate[10:8]};
+    low_more        = low_difference + 5'd8;
+
+    // Excess above j bytes, j = f plus the borrow
+    for (int j = 0; j < 8; j++) begin
+      excess_above[j] = high_above
+                      | (high_next & ((low_more > 5'(j)) | ((low_more == 5'(j)) & excess_fraction)))
+                      | (high_level & ~low_difference[4]
+                         & ((low_difference > 5'(j)) | ((low_difference == 5'(j)) & excess_fraction)));
+    end
 
     // Candidate n charges n - 1 bytes before the fraction carry
     for (int n = 0; n < 8; n++) begin
       logic [4:0] low;
       logic [8:0] high;
-      logic       above;
-      logic       level;
-      logic       low_above;
       low = {1'b0, bytes_low_sum} + 5'd1 - 5'(n);
       if (low[4]) begin
-        high  = bytes_high_less;
-        above = gap_at_least_two;
-        level = gap_is_one;
+        high = bytes_high_less;
       end else if (low[3]) begin
-        high  = bytes_high_more;
-        above = gap_not_negative;
-        level = gap_is_minus_one;
+        high = bytes_high_more;
       end else begin
-        high  = bytes_high_sum;
-        above = gap_positive;
-        level = gap_is_zero;
+        high = bytes_high_sum;
       end
-      low_above            = (low[2:0] > token_cap[2:0]) | ((low[2:0] == token_cap[2:0]) & ~fraction_zero);
-      candidate_clamped[n] = above | (level & low_above);
-      candidate_bytes[n]   = candidate_clamped[n] ? token_cap : {high, low[2:0]};
+      candidate_bytes[n] = {high, low[2:0]};
     end
 
     // Charge of f bytes
     for (int f = 0; f <= 6; f++) begin
-      if (fraction_sum[8]) begin
-        tokens_next[f] = {candidate_bytes[f], candidate_clamped[f] ? 8'd0 : fraction_sum[7:0]};
+      clamped[f] = excess_borrow ? excess_above[f + 1] : excess_above[f];
+      if (clamped[f]) begin
+        tokens_next[f] = {token_cap, 8'd0};
+      end else if (fraction_sum[8]) begin
+        tokens_next[f] = {candidate_bytes[f], fraction_sum[7:0]};
       end else begin
-        tokens_next[f] = {candidate_bytes[f + 1], candidate_clamped[f + 1] ? 8'd0 : fraction_sum[7:0]};
+        tokens_next[f] = {candidate_bytes[f + 1], fraction_sum[7:0]};
       end
     end
 

@@ -21,6 +21,8 @@ module lmx_settings (
   output logic [7:0]       enable,
   output logic [15:0]      token_rate,
   output logic [11:0]      token_cap,
+  output logic [21:0]      cap_less_rate,
+  output logic [10:0]      cap_less_rate_high_next,
   output logic [7:0][11:0] quantum,
   output logic [7:0]       quantum_set,
   output logic [7:0][9:0]  credit_limit,
@@ -32,6 +34,10 @@ module lmx_settings (
   localparam logic [15:0] RATE_RESET    = 16'h0100;
   localparam logic [11:0] CAP_RESET     = 12'h030;
   localparam logic [11:0] QUANTUM_RESET = 12'h060;
+  localparam logic [21:0] EXCESS_RESET  = {2'd0, CAP_RESET, 8'd0} - {6'd0, RATE_RESET};
+
+  logic [21:0] cap_less_rate_reg;
+  logic [10:0] cap_less_rate_high_next_reg;
 
   logic control_load;
   logic quantum_load;
@@ -83,7 +89,11 @@ module lmx_settings (
     .pulse  (error_pulse)
   );
 
-  // Enable, token rate and cap
+  // Enable, token rate and cap, and the cap less the rate for the bucket's cap test
+  // Bits [21:11] plus one, as one sum: 2,048 more than the difference
+  assign cap_less_rate_reg           = {2'd0, token_cap_reg, 8'd0} - {6'd0, token_rate_reg};
+  assign cap_less_rate_high_next_reg = 11'(({2'd0, token_cap_reg, 8'd0} + 22'h800 - {6'd0, token_rate_reg}) >> 11);
+
   lmx_clkgate u_control_gate (
     .clk     (clk),
     .en      (control_load),
@@ -93,13 +103,17 @@ module lmx_settings (
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable     <= 8'h00;
-      token_rate <= RATE_RESET;
-      token_cap  <= CAP_RESET;
+      enable                  <= 8'h00;
+      token_rate              <= RATE_RESET;
+      token_cap               <= CAP_RESET;
+      cap_less_rate           <= EXCESS_RESET;
+      cap_less_rate_high_next <= EXCESS_RESET[21:11] + 11'd1;
     end else begin
-      enable     <= enable_reg;
-      token_rate <= token_rate_reg;
-      token_cap  <= token_cap_reg;
+      enable                  <= enable_reg;
+      token_rate              <= token_rate_reg;
+      token_cap               <= token_cap_reg;
+      cap_less_rate           <= cap_less_rate_reg;
+      cap_less_rate_high_next <= cap_less_rate_high_next_reg;
     end
   end
 
