@@ -128,7 +128,8 @@ clock except where stated.
    ``link_data[63:0]``  out    clk       the link word, section 4
    ``phy_ready``        in     clk       a word transfers in a cycle with ``link_valid`` high
    ``crd_inc[7:0]``     in     clk       bit N high for one cycle returns one word of credit
-                                         to stream N
+                                         to stream N, counted one cycle after it is sampled
+                                         (section 3.5)
    ``clk``              in               core clock
    ``aclk``             in               register clock
    ``rst_n``            in               reset, active low
@@ -237,10 +238,14 @@ buffer holds four words.
 
 Each stream has a credit count, the number of link words that the receive
 buffer can still take for it. A grant takes one credit. ``crd_inc[N]`` high
-in a cycle returns one. A grant and a return of the same stream in the same
-cycle leave the count unchanged. A return that would take the count above
-``CREDIT_LIMIT`` leaves the count at the limit and sets the stream's bit of
-``CREDIT_ERROR``. A stream with a count of 0 is never granted.
+in a cycle returns one. The return is registered at the port, so it counts
+one cycle after the edge that samples it: a return sampled at rising edge k
+takes part in the cycle that edge k+1 ends and changes the count, and the
+eligibility of section 5.1, from edge k+1 on. A grant and a return of the
+same stream that count in the same cycle leave the count unchanged. A return
+that would take the count above ``CREDIT_LIMIT`` leaves the count at the
+limit and sets the stream's bit of ``CREDIT_ERROR``. A stream with a count
+of 0 is never granted.
 
 After reset every count is 0. ``CREDIT_RELOAD`` loads a stream's count with
 its limit. A reload is safe only while no word of the stream is on its way:
@@ -490,6 +495,38 @@ arming of ``ERROR_INJECT`` are commands from ``aclk`` to ``clk``. Each is a
 toggle in ``aclk`` that ``clk`` turns into a pulse of exactly one cycle, so
 a command issued once acts once.
 
+The scheduler reads ``clk`` copies of its settings (``STREAM_ENABLE``,
+``TOKEN_RATE``, ``TOKEN_CAP``, ``QUANTUM_N`` and ``CREDIT_LIMIT_N``), and
+the credit reload and error clear reach it through ``clk`` registers. The
+table below gives the ``clk`` edge at which each write first changes the
+block's state, counted from the rising edge E (an edge of both clocks) at
+which the register file takes the write. A setting is used by the decisions
+of the cycle that ends at E+2, one cycle later than the register that
+software reads, which holds the new value from E. The reload and the error
+clear act one cycle after their pulse, the same delay that a credit return
+has (section 3.5), so a return sampled at edge E+1 meets a reload or a clear
+at E+2 in the same cycle (section 7), and one sampled at E or earlier counts
+before it.
+
+.. table:: Edge at which a write first acts
+
+   =====================================  =====================================================
+   write                                  first changes state at
+   =====================================  =====================================================
+   ``STREAM_ENABLE``, ``TOKEN_RATE``,     E+2: grants, token refill, top-ups and credit
+   ``TOKEN_CAP``, ``QUANTUM_N``,          limit of the cycle that ends at E+2
+   ``CREDIT_LIMIT_N``
+   ``CREDIT_RELOAD``                      E+2: the count takes the limit
+   ``CREDIT_ERROR`` clear                 E+2: the error bit falls
+   ``COUNTER_CLEAR``                      E+1
+   ``ERROR_INJECT`` arm                   E+1: the injection is pending
+   =====================================  =====================================================
+
+The write response is valid from edge E, so it transfers at E+2 at the
+earliest. Every write has therefore acted by the edge at which its response
+can transfer, and a read issued after the response returns the state that
+the write left.
+
 ``ERROR_INJECT`` flips the named bits of the next codeword that the
 stream's encoder writes into its queue after the command arrives. Bits are
 numbered 0 to 63 in the codeword ``{c, d}``. ``STATUS[8]`` is high from the
@@ -516,7 +553,8 @@ follows.
      - ``ctl`` write first, audio writes in turn
    * - two-port queue, port B
      - waited read, ``ctl`` fill, granted refill, other fills in turn
-   * - ``crd_inc`` and a grant of one stream
+   * - ``crd_inc`` and a grant of one stream that count in the same
+       cycle (the return sampled one edge earlier, section 3.5)
      - both apply; the count is unchanged
    * - ``crd_inc`` at the limit
      - count stays at the limit, error bit set
@@ -533,6 +571,7 @@ follows.
    * - counter clear and an event in the same cycle
      - the counter becomes 1 (the event counts after the clear)
    * - ``CREDIT_ERROR`` clear and a new over-return in the same cycle
+       (the return sampled at E+1, section 6.2)
      - the bit stays set
    * - ``CREDIT_LIMIT_N`` or a region written while the stream is enabled
      - SLVERR, nothing changes
@@ -548,7 +587,8 @@ follows.
        ``STREAM_ENABLE`` as the earlier write left it; without it: OKAY,
        stream N reloaded
    * - ``CREDIT_RELOAD`` and a return or grant of the same stream in the
-       same cycle
+       same cycle (the reload's cycle ends at E+2, the return is sampled
+       at E+1, section 6.2)
      - the count becomes the limit less that cycle's grant; a return of
        that cycle is ignored. With the reload check a reload names only
        disabled streams, so no grant of the same stream can meet it; a

@@ -2418,3 +2418,112 @@ branch of ``u_regs.enable[3]`` from the load pin ``_28910_/B1`` to a spare
 input 294 um away broke the antenna rule on Metal4 (cumulative area ratio
 205.7 against 200); the branch now starts at the driver where it lies at
 most 100 um further (``ANCHOR_DRIVER_UM`` in ``eco/metal_patch.py``).
+
+16. Speed grade 160 MHz
+=======================
+
+16.1 Scheduler settings, credit returns and grant-loop arithmetic
+-----------------------------------------------------------------
+
+At 6.25 ns three groups of scheduler paths lose their margin on release
+1.3's layout: the ``aclk`` settings that run about 0.7 mm from the register
+file into the grant loop, ``crd_inc`` from its pins to the stream clock
+gates' enables, and the token bucket's arithmetic inside the loop. The path
+table of release 1.3's routed layout re-timed at 6.25 ns (run r15, slow
+corner) gives the figures below.
+
+.. table:: Scheduler paths of release 1.3 at 6.25 ns (run r15)
+
+   ==============================  ===========  ===============================================
+   group                           slack        worst path
+   ==============================  ===========  ===============================================
+   grant loop                      -0.009 ns    token count bit 12 to itself, 30 cells
+   register file to scheduler      -0.103 ns    a quantum bit (``aclk``) to the pointer mask
+   refill to macro inputs          -0.286 ns    a quantum bit (``aclk``) through the grant to
+                                                a bank's ``A_WEN``
+   clock gate enables              -0.243 ns    a deficit, its 13-input OR, a stream gate
+   ``crd_inc``, base (3.2 ns)      +0.194 ns    to a stream gate's enable
+   ``crd_inc``, ECO (3.6 ns)       -0.206 ns    to a stream gate's enable
+   ==============================  ===========  ===============================================
+
+Credit returns are registered at the block's edge. A return sampled at edge
+k stays in its register through the cycle that edge k+1 ends. In that cycle
+it selects the credit candidates and opens the stream's clock gate, and the
+count takes it at edge k+1, one cycle later than in release 1.3. The port
+paths end at the register's ``D`` pin and nothing else.
+
+The scheduler reads ``clk`` copies of its settings, kept in ``lmx_settings``
+inside the scheduler region. A write proceeds as follows.
+
+1. At edge E, an edge of both clocks, the register file takes the write and
+   flips the toggle of the register's group: one for ``STREAM_ENABLE``,
+   ``TOKEN_RATE`` and ``TOKEN_CAP``, one for the quanta and one for the
+   credit limits.
+2. In the cycle that ends at E+1 the toggle differs from its ``clk``
+   register, and that difference is the enable of the group's clock gate.
+   The copies load at E+1 from the register file, which holds the new
+   value for the whole cycle.
+3. The decisions of the cycle that ends at E+2 use the new values, one
+   cycle later than in release 1.3.
+
+Along with the copies, each quantum's test for 0 and two values of the
+token bucket's cap test are loaded: 256 times the cap less the rate, and
+bits 21 to 11 of that value plus one. These are functions of the settings
+alone, so loading them with the copies keeps the one-cycle delay of every
+setting. ``CREDIT_RELOAD`` and the clear of ``CREDIT_ERROR`` keep their
+toggle and pulse (the pulse fills the cycle that ends at E+1) and then load
+a register of eight bits each at E+1, which acts in the cycle that ends at
+E+2. Those registers have a clock gate that opens for the pulse and for
+the cycle after it. The reload and the clear are thus delayed exactly as
+much as a credit return, and a return and a command meet in the same cycle
+as in release 1.3. The counter clear and the error injection are not
+scheduler inputs and keep their timing.
+
+The grant loop stays one cycle, and its arithmetic is shortened without
+change of function.
+
+* Token bucket. The count plus the rate less a charge of f bytes is above
+  the cap exactly when the count less 256 times the cap, plus the rate, is
+  above 256 times f.
+  Bits 19 to 11 of the count are compared with bits 21 to 11 of that value
+  and with those plus one, both from flip-flops, and a 3-bit difference
+  and the fraction's borrow decide the rest. No sum of the rate lies on the
+  cap test, and the count's next value is built as before.
+* Credits. Whether a candidate count is above 0 is found before the add or
+  subtract: the count less one is above 0 unless the count is 1, the count
+  plus one unless it is 1,023, the limit less one unless the limit is 0 or 1.
+* Stream gate enable. A deficit is not 0 when its stored sign test shows it
+  above 0 or its sign bit shows it below 0, which replaces the 13-input OR
+  in front of the gate.
+
+Each of the three is equal to the logic it replaces for every input value,
+as SAT proofs of the token candidates, the credit candidates and the two
+cap values showed; each proof failed on a changed select. The top-up
+candidates of the deficits and the refill of the bucket were not registered
+a cycle ahead: a registered sum of a state and a setting would use a
+setting's old value for one cycle after its copy loads, so the rate or a
+quantum would act two cycles late.
+
+Placed timing at 6.25 ns (``make timing``, ideal clocks, placement
+parasitics) after these changes gives the figures below; the placement of
+the same netlist varies by about 0.1 ns from run to run.
+
+.. table:: Scheduler paths placed at 6.25 ns
+
+   ==============================  ===========  ===============================================
+   group                           slack        worst path
+   ==============================  ===========  ===============================================
+   grant loop, token count         +0.166 ns    token count bit 1 to bit 17 through the
+                                                fraction borrow and the charge select
+   credit count                    +0.490 ns    output buffer room to a count
+   credit available                +1.070 ns    output buffer room to an available bit
+   deficit                         +0.429 ns    output buffer room to a deficit
+   round-robin pointer             +0.621 ns    output buffer room to the pointer mask
+   register file to copies         +0.636 ns    ``TOKEN_RATE`` to the cap less the rate
+   ``crd_inc`` to its register     +1.209 ns    3.2 ns input delay
+   return register onward          +2.662 ns    to a credit count
+   ==============================  ===========  ===============================================
+
+The registers add 283 flip-flops and 4 clock gates to the synthesized
+netlist (5,668 flip-flops and 88 gates against 5,385 and 84 for release
+1.3's RTL synthesized for 6.25 ns), with 28,968 cells against 28,927.
