@@ -2487,8 +2487,8 @@ change of function.
   above 256 times f.
   Bits 19 to 11 of the count are compared with bits 21 to 11 of that value
   and with those plus one, both from flip-flops, and a 3-bit difference
-  and the fraction's borrow decide the rest. No sum of the rate lies on the
-  cap test, and the count's next value is built as before.
+  and a comparison of the two fractions decide the rest. No sum of the rate
+  lies on the cap test, and the count's next value is built as before.
 * Credits. Whether a candidate count is above 0 is found before the add or
   subtract: the count less one is above 0 unless the count is 1, the count
   plus one unless it is 1,023, the limit less one unless the limit is 0 or 1.
@@ -2505,23 +2505,26 @@ setting's old value for one cycle after its copy loads, so the rate or a
 quantum would act two cycles late.
 
 Placed timing at 6.25 ns (``make timing``, ideal clocks, placement
-parasitics) after these changes gives the figures below; the placement of
-the same netlist varies by about 0.1 ns from run to run.
+parasitics) after these changes gives the figures below; placements of
+nearly the same netlist differ by about 0.1 ns on these paths. The token
+count's worst path was +0.204 ns with the copies alone and +0.166 ns with
+the first form of the cap test, which took the fraction's borrow as a
+select. The grant loop's worst paths now start at the ``ctl`` head's fill
+field and at the output buffer's room, outside the scheduler.
 
 .. table:: Scheduler paths placed at 6.25 ns
 
    ==============================  ===========  ===============================================
    group                           slack        worst path
    ==============================  ===========  ===============================================
-   grant loop, token count         +0.166 ns    token count bit 1 to bit 17 through the
-                                                fraction borrow and the charge select
-   credit count                    +0.490 ns    output buffer room to a count
-   credit available                +1.070 ns    output buffer room to an available bit
-   deficit                         +0.429 ns    output buffer room to a deficit
-   round-robin pointer             +0.621 ns    output buffer room to the pointer mask
-   register file to copies         +0.636 ns    ``TOKEN_RATE`` to the cap less the rate
-   ``crd_inc`` to its register     +1.209 ns    3.2 ns input delay
-   return register onward          +2.662 ns    to a credit count
+   token count                     +0.409 ns    token count bit 0 to bit 17
+   credit count                    +0.365 ns    ``ctl`` head fill to a count
+   credit available                +0.903 ns    ``ctl`` head fill to an available bit
+   deficit                         +0.278 ns    ``ctl`` head fill to a deficit
+   round-robin pointer             +0.308 ns    output buffer room to the pointer mask
+   register file to copies         +0.549 ns    ``TOKEN_RATE`` to the cap less the rate
+   ``crd_inc`` to its register     +1.093 ns    3.2 ns input delay
+   return register onward          +2.850 ns    to a credit count
    ==============================  ===========  ===============================================
 
 The registers add 283 flip-flops and 4 clock gates to the synthesized

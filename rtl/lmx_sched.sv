@@ -68,14 +68,14 @@ module lmx_sched (
   logic [8:0]              bytes_high_sum;
   logic [8:0]              bytes_high_more;
   logic [8:0]              bytes_high_less;
-  logic                    excess_borrow;
-  logic                    excess_fraction;
+  logic                    fraction_above;
   logic                    high_above;
   logic                    high_next;
   logic                    high_level;
   logic [4:0]              low_difference;
   logic [4:0]              low_more;
-  logic [7:0]              excess_above;
+  logic [6:0]              bytes_over;
+  logic [6:0]              bytes_at;
   logic [6:0]              clamped;
   logic [7:0][11:0]        candidate_bytes;
   logic [6:0][19:0]        tokens_next;
@@ -222,11 +222,11 @@ module lmx_sched (
   // picks between neighbouring candidates. No carry runs through all 20 bits.
   // The cap test needs no sum: the count plus the rate less a charge of f bytes is
   // above the cap exactly when the count less cap_less_rate (256 * cap - rate, kept
-  // with the settings) is above 256 * f. The fraction's borrow moves the test by one
-  // byte. Bits [19:11] of the count are compared with bits [21:11] of cap_less_rate and
-  // with those plus one (also kept with the settings), so no carry runs through the
-  // test: above by two or more is above any charge, and equal or above by one leaves
-  // a 3-bit difference to compare.
+  // with the settings) is above 256 * f: its bytes are above f, or at f with the
+  // count's fraction above that of cap_less_rate. Bits [19:11] of the count are
+  // compared with bits [21:11] of cap_less_rate and with those plus one (also kept
+  // with the settings), so no carry runs through the test: above by two or more is
+  // above any charge, and equal or above by one leaves a 3-bit difference to compare.
   always_comb begin
     fraction_sum    = {1'b0, tokens[7:0]} + {1'b0, token_rate[7:0]};
     bytes_low_sum   = {1'b0, tokens[10:8]} + {1'b0, token_rate[10:8]};
@@ -235,20 +235,21 @@ module lmx_sched (
     bytes_high_less = tokens[19:11] + {4'd0, token_rate[15:11]} - 9'd1;
 
     // Count less cap_less_rate, by parts
-    excess_borrow   = tokens[7:0] < cap_less_rate[7:0];
-    excess_fraction = tokens[7:0] != cap_less_rate[7:0];
-    high_above      = $signed({3'd0, tokens[19:11]}) > $signed({cap_less_rate_high_next[10], cap_less_rate_high_next});
-    high_next       = {2'd0, tokens[19:11]} == cap_less_rate_high_next;
-    high_level      = {2'd0, tokens[19:11]} == cap_less_rate[21:11];
-    low_difference  = {2'd0, tokens[10:8]} - {2'd0, cap_less_rate[10:8]};
-    low_more        = low_difference + 5'd8;
+    fraction_above = tokens[7:0] > cap_less_rate[7:0];
+    high_above     = $signed({3'd0, tokens[19:11]}) > $signed({cap_less_rate_high_next[10], cap_less_rate_high_next});
+    high_next      = {2'd0, tokens[19:11]} == cap_less_rate_high_next;
+    high_level     = {2'd0, tokens[19:11]} == cap_less_rate[21:11];
+    low_difference = {2'd0, tokens[10:8]} - {2'd0, cap_less_rate[10:8]};
+    low_more       = low_difference + 5'd8;
 
-    // Excess above j bytes, j = f plus the borrow
-    for (int j = 0; j < 8; j++) begin
-      excess_above[j] = high_above
-                      | (high_next & ((low_more > 5'(j)) | ((low_more == 5'(j)) & excess_fraction)))
-                      | (high_level & ~low_difference[4]
-                         & ((low_difference > 5'(j)) | ((low_difference == 5'(j)) & excess_fraction)));
+    // Bytes above or at f; at f, the fraction decides
+    for (int f = 0; f <= 6; f++) begin
+      bytes_over[f] = high_above
+                    | (high_next & (low_more > 5'(f)))
+                    | (high_level & ~low_difference[4] & (low_difference > 5'(f)));
+      bytes_at[f]   = (high_next & (low_more == 5'(f)))
+                    | (high_level & (low_difference == 5'(f)));
+      clamped[f]    = bytes_over[f] | (bytes_at[f] & fraction_above);
     end
 
     // Candidate n charges n - 1 bytes before the fraction carry
@@ -268,7 +269,6 @@ module lmx_sched (
 
     // Charge of f bytes
     for (int f = 0; f <= 6; f++) begin
-      clamped[f] = excess_borrow ? excess_above[f + 1] : excess_above[f];
       if (clamped[f]) begin
         tokens_next[f] = {token_cap, 8'd0};
       end else if (fraction_sum[8]) begin
