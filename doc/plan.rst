@@ -2446,11 +2446,13 @@ corner) gives the figures below.
    ``crd_inc``, ECO (3.6 ns)       -0.206 ns    to a stream gate's enable
    ==============================  ===========  ===============================================
 
-Credit returns are registered at the block's edge. A return sampled at edge
+Credit returns are registered at the ports. A return sampled at edge
 k stays in its register through the cycle that edge k+1 ends. In that cycle
 it selects the credit candidates and opens the stream's clock gate, and the
 count takes it at edge k+1, one cycle later than in release 1.3. The port
-paths end at the register's ``D`` pin and nothing else.
+paths end at the register's ``D`` pin and nothing else. No region holds the
+eight registers, and the placement puts them between the pins and the
+scheduler, 0.47 to 0.90 mm west of the east edge.
 
 The scheduler reads ``clk`` copies of its settings, kept in ``lmx_settings``
 inside the scheduler region. A write proceeds as follows.

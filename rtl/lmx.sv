@@ -431,7 +431,7 @@ module lmx #(
     .pulse  (clear_pulse)
   );
 
-  // Credit returns, registered at the east edge
+  // Credit returns, registered at the ports
   logic [7:0] credit_return;
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
