@@ -647,6 +647,25 @@ None fails a check, and each is left as it is for the reason given.
        1.2's masks: the gated RTL gives a new base layout.
      - A chip that has release 1.2's masks stays on release 1.2 or takes
        release 1.3 as a new mask set (integration notes, section 11).
+   * - Two mutants in the scheduler's token bucket change the function and
+       survive the locked bench (``signoff run signoff/lmx.toml --only
+       design,bench,coverage,mutants`` on commit d67d98e, 27 of 30 caught):
+       bit 4 of ``TOKEN_CAP`` inverted in the settings' 256 times the cap
+       less the rate (the bucket is clamped to its cap once it passes the
+       cap less or plus 16 bytes), and bit 6 of the byte sum with a carry
+       held at 1 (a count between 512 and 1,023 bytes gains 512 bytes on a
+       refill whose low bytes carry). A third, the control settings'
+       toggle held at 1, loads the copies in every cycle; they then hold
+       the register file's values one cycle late, as with the gate, so it
+       is equivalent.
+     - Cases for the bench's next unlocking: ``TOKEN_CAP`` 48 and
+       ``TOKEN_RATE`` 256 with the bucket emptied by a ``ctl`` burst, 40
+       idle cycles, then a burst of 6-byte ``ctl`` payloads with ``vid0``
+       backlogged, where the model gives 6 priority grants before the
+       round-robin and the first mutant 8; ``TOKEN_CAP`` 1,000 and a rate
+       just below ``ctl``'s use (1,510) from a full bucket with ``ctl`` and
+       ``vid0`` backlogged, whose priority run ends when the model's count
+       falls under 6 bytes and runs on with the second mutant.
 
 8. Clock gating review (release 1.3)
 ====================================
