@@ -653,19 +653,18 @@ None fails a check, and each is left as it is for the reason given.
        bit 4 of ``TOKEN_CAP`` inverted in the settings' 256 times the cap
        less the rate (the bucket is clamped to its cap once it passes the
        cap less or plus 16 bytes), and bit 6 of the byte sum with a carry
-       held at 1 (a count between 512 and 1,023 bytes gains 512 bytes on a
-       refill whose low bytes carry). A third, the control settings'
-       toggle held at 1, loads the copies in every cycle; they then hold
-       the register file's values one cycle late, as with the gate, so it
-       is equivalent.
-     - Cases for the bench's next unlocking: ``TOKEN_CAP`` 48 and
-       ``TOKEN_RATE`` 256 with the bucket emptied by a ``ctl`` burst, 40
-       idle cycles, then a burst of 6-byte ``ctl`` payloads with ``vid0``
-       backlogged, where the model gives 6 priority grants before the
-       round-robin and the first mutant 8; ``TOKEN_CAP`` 1,000 and a rate
-       just below ``ctl``'s use (1,510) from a full bucket with ``ctl`` and
-       ``vid0`` backlogged, whose priority run ends when the model's count
-       falls under 6 bytes and runs on with the second mutant.
+       held at 1 (a count below 512 bytes that crosses a multiple of 8
+       bytes upward gains 512 bytes, and the next refill clamps it to the
+       cap). A third, the control settings' toggle held at 1, loads the
+       copies in every cycle; they then hold the register file's values
+       one cycle late, as with the gate, so it is equivalent.
+     - Case for the bench's next unlocking, for both: ``TOKEN_CAP`` 48 and
+       ``TOKEN_RATE`` 256 (one byte per cycle), the bucket emptied by a
+       ``ctl`` burst, 40 idle cycles, then a burst of 6-byte ``ctl``
+       payloads with ``vid0`` backlogged. The model gives 7 priority grants
+       before ``ctl`` falls back to the round-robin. The first mutant holds
+       the bucket at 48 bytes and gives every payload priority, the second
+       fills it to 48 bytes by the ninth idle cycle and gives 9.
 
 8. Clock gating review (release 1.3)
 ====================================
