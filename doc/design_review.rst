@@ -661,8 +661,9 @@ None fails a check, and each is left as it is for the reason given.
      - Case for the bench's next unlocking, for both: ``TOKEN_CAP`` 48 and
        ``TOKEN_RATE`` 256 (one byte per cycle), the bucket emptied by a
        ``ctl`` burst, 40 idle cycles, then a burst of 6-byte ``ctl``
-       payloads with ``vid0`` backlogged. The model gives 7 priority grants
-       before ``ctl`` falls back to the round-robin. The first mutant holds
+       payloads with ``vid0`` backlogged. The model's count is then 40 to 45
+       bytes, and it gives 7 or 8 priority grants before ``ctl`` falls back
+       to the round-robin. The first mutant holds
        the bucket at 48 bytes and gives every payload priority, the second
        fills it to 48 bytes by the ninth idle cycle and gives 9.
 
