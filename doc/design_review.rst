@@ -647,6 +647,25 @@ None fails a check, and each is left as it is for the reason given.
        1.2's masks: the gated RTL gives a new base layout.
      - A chip that has release 1.2's masks stays on release 1.2 or takes
        release 1.3 as a new mask set (integration notes, section 11).
+   * - Two mutants in the scheduler's token bucket change the function and
+       survive the locked bench (``signoff run signoff/lmx.toml --only
+       design,bench,coverage,mutants`` on commit d67d98e, 27 of 30 caught):
+       bit 4 of ``TOKEN_CAP`` inverted in the settings' 256 times the cap
+       less the rate (the bucket is clamped to its cap once it passes the
+       cap less or plus 16 bytes), and bit 6 of the byte sum with a carry
+       held at 1 (a count below 512 bytes that crosses a multiple of 8
+       bytes upward gains 512 bytes, and the next refill clamps it to the
+       cap). A third, the control settings' toggle held at 1, loads the
+       copies in every cycle; they then hold the register file's values
+       one cycle late, as with the gate, so it is equivalent.
+     - Case for the bench's next unlocking, for both: ``TOKEN_CAP`` 48 and
+       ``TOKEN_RATE`` 256 (one byte per cycle), the bucket emptied by a
+       ``ctl`` burst, 40 idle cycles, then a burst of 6-byte ``ctl``
+       payloads with ``vid0`` backlogged. The model's count is then 40 to 45
+       bytes, and it gives 7 or 8 priority grants before ``ctl`` falls back
+       to the round-robin. The first mutant holds
+       the bucket at 48 bytes and gives every payload priority, the second
+       fills it to 48 bytes by the ninth idle cycle and gives 9.
 
    * - The sign-off's mutant draw on the head of release 1.4 (``signoff run
        signoff/lmx.toml --only design,bench,coverage,mutants`` on commit
