@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 DESIGN         := lmx
 THREADS        := 8
-PREFETCH_DEPTH ?= 2
+PREFETCH_DEPTH ?= 3
 SDC_FUNC       := constraints/lmx_func.sdc
 SDC_SHIFT      := constraints/lmx_shift.sdc
 SDC_HELPER_DIR := /opt/signoff

@@ -30,8 +30,9 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3               
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3    > $report_dir/electrical.rpt
 
 # Path groups of the plan
-# Start and end points by unit: prefetch buffers, scheduler, head and the
-# SRAM macros, which are found by their masters.
+# Start and end points by unit: prefetch buffers, scheduler, queues, head and
+# the SRAM macros, which are found by their masters. The grant reaches the
+# queues' registers, which drive every macro input pin.
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13*" *]
 proc macro_pins {filter} {
     return [get_pins -of_objects $::macros -filter $filter]
@@ -41,10 +42,12 @@ proc register_pins {pattern pin} {
 }
 set prefetch_clocks [register_pins *u_prefetch* CLK]
 set sched_clocks    [register_pins u_sched* CLK]
+set queue_clocks    [register_pins *u_queue* CLK]
 set path_groups [list \
     grant_loop    [concat $prefetch_clocks $sched_clocks] [register_pins u_sched* D] \
-    refill_enable $sched_clocks [concat [macro_pins "lib_pin_name =~ *_REN"] [macro_pins "lib_pin_name =~ *_WEN"] \
-                                        [macro_pins "lib_pin_name =~ *_ADDR*"]] \
+    refill_enable $sched_clocks [register_pins *u_queue* D] \
+    macro_inputs  $queue_clocks [concat [macro_pins "lib_pin_name =~ *_REN"] [macro_pins "lib_pin_name =~ *_WEN"] \
+                                        [macro_pins "lib_pin_name =~ *_ADDR*"] [macro_pins "lib_pin_name =~ *_DIN*"]] \
     sram_read     [concat [macro_pins "lib_pin_name == A_CLK"] [macro_pins "lib_pin_name == B_CLK"]] \
                   [register_pins *u_prefetch* D] \
     head_path     $prefetch_clocks [register_pins u_head* D]]

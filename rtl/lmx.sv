@@ -3,7 +3,8 @@
 // ============================================================================
 
 module lmx #(
-  parameter int PREFETCH_DEPTH = 2
+  parameter int PREFETCH_DEPTH          = 3,
+  parameter int TWO_PORT_PREFETCH_DEPTH = 3
 ) (
   input  logic        clk,
   input  logic        aclk,
@@ -377,6 +378,7 @@ module lmx #(
   lmx_queue_tp u_queue_tp (
     .clk         (clk),
     .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
     .wr_valid    (enc_valid[7:5]),
     .wr_ready    (enc_ready[7:5]),
     .wr_data     (enc_word[7:5]),
@@ -397,9 +399,14 @@ module lmx #(
   // Read side: prefetch buffers, scheduler, head
   // ==========================================================================
 
+  // The refill loop takes three cycles, so a stream needs three entries to be
+  // granted in every cycle. That holds for the two-port streams too: their
+  // 32-bit inputs fill at most two cycles in three, but a backlog already in
+  // the shared queue is read once per cycle, and at two entries a backlogged
+  // audio or control stream would get at most two cycles in three.
   for (genvar s = 0; s < 8; s++) begin : g_prefetch
     lmx_prefetch #(
-      .DEPTH (PREFETCH_DEPTH)
+      .DEPTH ((s < 5) ? PREFETCH_DEPTH : TWO_PORT_PREFETCH_DEPTH)
     ) u_prefetch (
       .clk        (clk),
       .rst_n      (clk_rst_n),

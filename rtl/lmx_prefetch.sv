@@ -19,20 +19,22 @@ module lmx_prefetch #(
   output logic        empty
 );
 
-  localparam int SLOT_BITS  = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  localparam logic [SLOT_BITS-1:0]  LAST_SLOT = SLOT_BITS'(DEPTH - 1);
-  localparam logic [COUNT_BITS-1:0] FULL      = COUNT_BITS'(DEPTH);
-  localparam logic [COUNT_BITS-1:0] ONE       = COUNT_BITS'(1);
+  localparam logic [DEPTH-1:0]      FIRST_SLOT = DEPTH'(1);
+  localparam logic [COUNT_BITS-1:0] FULL       = COUNT_BITS'(DEPTH);
+  localparam logic [COUNT_BITS-1:0] ONE        = COUNT_BITS'(1);
 
   // Entry storage and pointers
+  // The slot pointers are one-hot, so each entry select is one AND-OR level.
   logic [DEPTH-1:0][63:0]  entry;
   logic [DEPTH-1:0]        entry_load;
   logic [DEPTH-1:0]        entry_clock;
-  logic [SLOT_BITS-1:0]    write_slot;
-  logic [SLOT_BITS-1:0]    read_slot;
-  logic [SLOT_BITS-1:0]    out_slot;
+  logic [DEPTH-1:0]        write_slot;
+  logic [DEPTH-1:0]        read_slot;
+  logic [DEPTH-1:0]        out_slot;
+  logic [DEPTH-1:0]        write_slot_next;
+  logic [DEPTH-1:0]        read_slot_next;
 
   // Entries held, and entries held plus reads outstanding
   logic [COUNT_BITS-1:0]   held;
@@ -43,17 +45,15 @@ module lmx_prefetch #(
   logic [2:0]              stored_fill;
 
   // Refill request
-  // A grant frees its entry in this cycle, so the read that refills it is issued now.
+  // A grant frees its entry in this cycle, so the read that refills it is
+  // requested now. The queue registers the read at the edge that ends the
+  // cycle, and the word arrives two cycles after the request.
   assign rd_req = grant | (occupied != FULL);
 
   // Entry load, one clock gate per entry
   // The SRAM output reaches the entry flops through the bank select only: the entry
   // enable is the gate, not a multiplexer in front of the flops.
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      entry_load[k] = rd_valid & (write_slot == SLOT_BITS'(k));
-    end
-  end
+  assign entry_load = {DEPTH{rd_valid}} & write_slot;
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic [63:0] data;
@@ -76,18 +76,25 @@ module lmx_prefetch #(
     assign entry[k] = data;
   end
 
-  // Slot pointers
+  // Slot pointers, each a ring of one-hot bits
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      write_slot_next[k] = write_slot[(k + DEPTH - 1) % DEPTH];
+      read_slot_next[k]  = read_slot[(k + DEPTH - 1) % DEPTH];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_slot <= '0;
-      read_slot  <= '0;
-      out_slot   <= '0;
+      write_slot <= FIRST_SLOT;
+      read_slot  <= FIRST_SLOT;
+      out_slot   <= FIRST_SLOT;
     end else begin
       if (rd_valid) begin
-        write_slot <= (write_slot == LAST_SLOT) ? '0 : write_slot + SLOT_BITS'(1);
+        write_slot <= write_slot_next;
       end
       if (grant) begin
-        read_slot <= (read_slot == LAST_SLOT) ? '0 : read_slot + SLOT_BITS'(1);
+        read_slot <= read_slot_next;
       end
       out_slot <= read_slot;
     end
@@ -120,9 +127,17 @@ module lmx_prefetch #(
     end
   end
 
-  // Head fill for scheduling, raw codeword bits clamped to 1 to 6
-  assign stored_fill = entry[read_slot][50:48];
+  // Head fill, and the word granted in the cycle before
+  always_comb begin
+    stored_fill = '0;
+    out_word    = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      stored_fill = stored_fill | ({3{read_slot[k]}} & entry[k][50:48]);
+      out_word    = out_word | ({64{out_slot[k]}} & entry[k]);
+    end
+  end
 
+  // Fill for scheduling, raw codeword bits clamped to 1 to 6
   always_comb begin
     case (stored_fill)
       3'd0:    head_fill = 3'd1;
@@ -130,9 +145,6 @@ module lmx_prefetch #(
       default: head_fill = stored_fill;
     endcase
   end
-
-  // Word granted in the cycle before
-  assign out_word = entry[out_slot];
 
   assign empty = occupied == '0;
 

@@ -16,11 +16,11 @@ module lmx_queue_sp (
   output logic        empty
 );
 
-  // Pointers and counts
+  // Pointers and count
   logic [8:0]       write_index;
   logic [8:0]       read_index;
-  logic [9:0]       stored;
   logic [9:0]       occupied;
+  logic [9:0]       occupied_after;
   logic             readable;
   logic             read_bank;
 
@@ -28,56 +28,108 @@ module lmx_queue_sp (
   logic             hold_valid;
   logic             hold_bank;
   logic [7:0]       hold_address;
-  logic [63:0]      hold_data;
   logic             write_clk;
 
-  // Bank ports
+  // Macro input registers and their next values
   logic [1:0]       bank_ren;
   logic [1:0]       bank_wen;
   logic [1:0][7:0]  bank_addr;
-  logic [1:0][7:0]  bank_write_addr;
   logic [1:0][63:0] bank_din;
   logic [1:0][63:0] bank_dout;
+  logic [1:0]       ren_next;
+  logic [1:0]       wen_next;
+  logic [1:0][7:0]  addr_next;
+  logic [1:0]       din_load;
+  logic [1:0]       din_clock;
+  logic [1:0]       addr_load;
+  logic [1:0]       addr_clock;
 
   // Write and read events
   logic             accept;
-  logic             direct_write;
   logic             collision;
-  logic             bank_match;
-  logic [1:0]       writes_if_idle;
-  logic [1:0]       writes_if_read;
-  logic [9:0]       stored_if_idle;
-  logic [9:0]       stored_if_read;
-  logic [9:0]       occupied_after;
 
   // Read acknowledge
   assign rd_ack = rd_req & readable;
 
   // Bank use
-  // Entry n sits in bank n mod 2 at address n / 2. A refill read takes its bank; an
-  // accepted word that needs the same bank goes to the holding register and is written
-  // in the next cycle, when the next read (if any) uses the other bank.
-  assign accept       = wr_valid & wr_ready;
-  assign collision    = rd_ack & bank_match;
-  assign direct_write = accept & ~collision;
+  // Entry n sits in bank n mod 2 at address n / 2. The read and write decided
+  // in a cycle are loaded into the banks' input registers at the edge that
+  // ends it, and the macros act on them at the next edge. A refill read takes
+  // its bank; an accepted word that needs the same bank stays in its bank's
+  // data register and is written one cycle later, when the next read (if any)
+  // uses the other bank.
+  assign accept    = wr_valid & wr_ready;
+  assign collision = rd_ack & (read_index[0] == write_index[0]);
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      bank_ren[k] = rd_ack & (read_index[0] == 1'(k));
+      ren_next[k] = rd_ack & (read_index[0] == 1'(k));
       if (hold_valid & (hold_bank == 1'(k))) begin
-        bank_wen[k]        = 1'b1;
-        bank_write_addr[k] = hold_address;
-        bank_din[k]        = hold_data;
+        wen_next[k]  = 1'b1;
+        addr_next[k] = hold_address;
       end else begin
-        bank_wen[k]        = direct_write & (write_index[0] == 1'(k));
-        bank_write_addr[k] = write_index[8:1];
-        bank_din[k]        = wr_data;
+        wen_next[k]  = accept & ~ren_next[k] & (write_index[0] == 1'(k));
+        addr_next[k] = ren_next[k] ? read_index[8:1] : write_index[8:1];
       end
-      bank_addr[k] = bank_ren[k] ? read_index[8:1] : bank_write_addr[k];
+      din_load[k]  = accept & (write_index[0] == 1'(k));
+      addr_load[k] = (readable & (read_index[0] == 1'(k))) | din_load[k] | (hold_valid & (hold_bank == 1'(k)));
     end
   end
 
+  // Enables load every cycle. They follow the grant, which arrives too late
+  // for a clock gate's enable, and they must fall to 0 after each access.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_ren <= '0;
+      bank_wen <= '0;
+    end else begin
+      bank_ren <= ren_next;
+      bank_wen <= wen_next;
+    end
+  end
+
+  // Address and data registers of each bank
+  // The address loads in any cycle that can start an access of its bank: a
+  // read, which needs a readable word on that bank, or a write. The data
+  // register loads only with a word accepted for its bank, and holds that
+  // word while its write waits.
   for (genvar k = 0; k < 2; k++) begin : g_bank
+    logic [7:0]  address;
+    logic [63:0] data;
+
+    lmx_clkgate addr_gate (
+      .clk     (clk),
+      .en      (addr_load[k]),
+      .test_en (scan_en),
+      .gclk    (addr_clock[k])
+    );
+
+    always_ff @(posedge addr_clock[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        address <= '0;
+      end else begin
+        address <= addr_next[k];
+      end
+    end
+
+    lmx_clkgate din_gate (
+      .clk     (clk),
+      .en      (din_load[k]),
+      .test_en (scan_en),
+      .gclk    (din_clock[k])
+    );
+
+    always_ff @(posedge din_clock[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= wr_data;
+      end
+    end
+
+    assign bank_addr[k] = address;
+    assign bank_din[k]  = data;
+
     lmx_sram_sp256x64 bank (
       .clk  (clk),
       .ren  (bank_ren[k]),
@@ -89,10 +141,9 @@ module lmx_queue_sp (
   end
 
   // Holding register and write index
-  // The valid bit loads every cycle and waits on the collision. The write index moves
-  // with each accepted word. The data, address and bank of the holding register load
-  // with each accepted word too: they are read only in the cycle after a collision,
-  // whose word was accepted, so the cycles without one need not load them.
+  // The valid bit loads every cycle. The write index, and the bank and
+  // address of the holding register, move with each accepted word: they are
+  // read only in the cycle after a collision, whose word was accepted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
@@ -113,60 +164,52 @@ module lmx_queue_sp (
       write_index  <= '0;
       hold_bank    <= 1'b0;
       hold_address <= '0;
-      hold_data    <= '0;
     end else begin
       write_index  <= write_index + 9'd1;
       hold_bank    <= write_index[0];
       hold_address <= write_index[8:1];
-      hold_data    <= wr_data;
     end
   end
 
-  // Counts with and without this cycle's read
-  // The read acknowledge arrives late in the cycle, so it only selects between values
-  // and flags computed before it. A read also decides whether an accepted word is
-  // written now or held, so the stored count has one sum for each case.
-  assign bank_match      = read_index[0] == write_index[0];
-  assign writes_if_idle  = {1'b0, hold_valid} + {1'b0, accept};
-  assign writes_if_read  = {1'b0, hold_valid} + {1'b0, accept & ~bank_match};
-  assign stored_if_idle  = stored + {8'd0, writes_if_idle};
-  assign stored_if_read  = stored + {8'd0, writes_if_read} - 10'd1;
-  assign occupied_after  = occupied + {9'd0, accept};
+  // Count
+  // A word accepted in one cycle can be read from the next: its write reaches
+  // the macro one edge before that read. A word that waits in its data
+  // register shares its bank's parity with the read that made it wait, so it
+  // is at least two entries past that read and is not read before its write.
+  // The read acknowledge arrives late in the cycle, so it only selects
+  // between values computed before it.
+  assign occupied_after = occupied + {9'd0, accept};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_index <= '0;
-      stored     <= '0;
       occupied   <= '0;
       readable   <= 1'b0;
       wr_ready   <= 1'b0;
-      empty      <= 1'b1;
     end else begin
       if (rd_ack) begin
         read_index <= read_index + 9'd1;
         occupied   <= occupied_after - 10'd1;
+        readable   <= occupied_after > 10'd1;
         wr_ready   <= 1'b1;
-        empty      <= occupied_after < 10'd2;
       end else begin
         occupied   <= occupied_after;
+        readable   <= |occupied_after;
         wr_ready   <= occupied_after != 10'd512;
-        empty      <= ~|occupied_after;
       end
-
-      // An AND-OR select keeps synthesis from moving the acknowledge in front of the adders
-      stored   <= ({10{rd_ack}} & stored_if_read) | ({10{~rd_ack}} & stored_if_idle);
-      readable <= (rd_ack & (|stored_if_read)) | (~rd_ack & (|stored_if_idle));
     end
   end
 
-  // Read data, one cycle after the acknowledge
+  assign empty = ~readable;
+
+  // Read data, two cycles after the acknowledge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_valid  <= 1'b0;
       read_bank <= 1'b0;
     end else begin
-      rd_valid  <= rd_ack;
-      read_bank <= read_index[0];
+      rd_valid  <= |bank_ren;
+      read_bank <= bank_ren[1];
     end
   end
 

@@ -5,6 +5,7 @@
 module lmx_queue_tp (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [2:0]       wr_valid,
   output logic [2:0]       wr_ready,
   input  logic [2:0][63:0] wr_data,
@@ -32,6 +33,10 @@ module lmx_queue_tp (
   logic [2:0]       drained_if_read;
   logic [2:0][7:0]  write_offset_step;
   logic [2:0][7:0]  read_offset_step;
+  logic [2:0][7:0]  write_offset_if_idle;
+  logic [2:0][7:0]  write_offset_if_read;
+  logic [2:0][7:0]  read_offset_if_idle;
+  logic [2:0][7:0]  read_offset_if_read;
   logic [2:0][8:0]  region_last;
   logic [2:0]       readable;
   logic [2:0]       has_room;
@@ -40,9 +45,10 @@ module lmx_queue_tp (
   logic [2:0]       write_request;
   logic [2:0]       write_grant;
   logic             write_turn;
-  logic             a_wen;
-  logic [7:0]       a_addr;
-  logic [63:0]      a_din;
+  logic             write_load;
+  logic             write_clk;
+  logic [7:0]       addr_a_next;
+  logic [63:0]      din_a_next;
 
   // Port B
   logic [2:0]       read_active;
@@ -50,6 +56,13 @@ module lmx_queue_tp (
   logic [2:0]       waited_active;
   logic [2:0]       read_candidates;
   logic             read_turn;
+  logic [7:0]       addr_b_next;
+  logic [2:0]       read_stream;
+
+  // Macro input registers
+  logic             a_wen;
+  logic [7:0]       a_addr;
+  logic [63:0]      a_din;
   logic             b_ren;
   logic [7:0]       b_addr;
 
@@ -83,12 +96,42 @@ module lmx_queue_tp (
   assign wr_ready = write_grant;
 
   always_comb begin
-    a_wen  = |write_grant;
-    a_addr = '0;
-    a_din  = '0;
+    addr_a_next = '0;
+    din_a_next  = '0;
     for (int i = 0; i < 3; i++) begin
-      a_addr = a_addr | ({8{write_grant[i]}} & write_address[i]);
-      a_din  = a_din | ({64{write_grant[i]}} & wr_data[i]);
+      addr_a_next = addr_a_next | ({8{write_grant[i]}} & write_address[i]);
+      din_a_next  = din_a_next | ({64{write_grant[i]}} & wr_data[i]);
+    end
+  end
+
+  // Port A registers
+  // The write decided in a cycle is loaded at the edge that ends it, and the
+  // macros write it at the next edge. Address and data load only with a
+  // write.
+  assign write_load = |write_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_wen <= 1'b0;
+    end else begin
+      a_wen <= write_load;
+    end
+  end
+
+  lmx_clkgate u_write_gate (
+    .clk     (clk),
+    .en      (write_load),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_addr <= '0;
+      a_din  <= '0;
+    end else begin
+      a_addr <= addr_a_next;
+      a_din  <= din_a_next;
     end
   end
 
@@ -117,10 +160,28 @@ module lmx_queue_tp (
   end
 
   always_comb begin
-    b_ren  = |read_active;
-    b_addr = '0;
+    addr_b_next = '0;
     for (int i = 0; i < 3; i++) begin
-      b_addr = b_addr | ({8{rd_ack[i]}} & read_address[i]);
+      addr_b_next = addr_b_next | ({8{rd_ack[i]}} & read_address[i]);
+    end
+  end
+
+  // Port B registers
+  // They load every cycle. The read follows the grant, which arrives too
+  // late for a clock gate's enable, and the one condition known from
+  // flip-flops, a readable stream, holds in 94 of 100 cycles of the bench's
+  // workload. The read data is valid two cycles after the acknowledge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_ren       <= 1'b0;
+      b_addr      <= '0;
+      read_stream <= '0;
+      rd_valid    <= '0;
+    end else begin
+      b_ren       <= |read_active;
+      b_addr      <= addr_b_next;
+      read_stream <= rd_ack;
+      rd_valid    <= read_stream;
     end
   end
 
@@ -146,6 +207,8 @@ module lmx_queue_tp (
   );
 
   // Counts and offsets with and without this cycle's read
+  // A word written in one cycle can be read from the next: its write reaches
+  // the macros one edge before that read.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       count_if_idle[i]   = count[i] + {8'd0, write_grant[i]};
@@ -157,6 +220,10 @@ module lmx_queue_tp (
       if (write_grant[i]) begin
         write_offset_step[i] = ({1'b0, write_offset[i]} == region_last[i]) ? 8'd0 : write_offset[i] + 8'd1;
       end
+      write_offset_if_idle[i] = drained_if_idle[i] ? 8'd0 : write_offset_step[i];
+      write_offset_if_read[i] = drained_if_read[i] ? 8'd0 : write_offset_step[i];
+      read_offset_if_idle[i]  = drained_if_idle[i] ? 8'd0 : read_offset[i];
+      read_offset_if_read[i]  = drained_if_read[i] ? 8'd0 : read_offset_step[i];
     end
   end
 
@@ -170,18 +237,12 @@ module lmx_queue_tp (
       count        <= '0;
       readable     <= '0;
     end else begin
+      // An AND-OR select keeps synthesis from moving the acknowledge in front of the adders
       for (int i = 0; i < 3; i++) begin
-        if (rd_ack[i]) begin
-          count[i]        <= count_if_read[i];
-          readable[i]     <= ~drained_if_read[i];
-          write_offset[i] <= drained_if_read[i] ? 8'd0 : write_offset_step[i];
-          read_offset[i]  <= drained_if_read[i] ? 8'd0 : read_offset_step[i];
-        end else begin
-          count[i]        <= count_if_idle[i];
-          readable[i]     <= ~drained_if_idle[i];
-          write_offset[i] <= drained_if_idle[i] ? 8'd0 : write_offset_step[i];
-          read_offset[i]  <= drained_if_idle[i] ? 8'd0 : read_offset[i];
-        end
+        count[i]        <= ({9{rd_ack[i]}} & count_if_read[i]) | ({9{~rd_ack[i]}} & count_if_idle[i]);
+        readable[i]     <= (rd_ack[i] & ~drained_if_read[i]) | (~rd_ack[i] & ~drained_if_idle[i]);
+        write_offset[i] <= ({8{rd_ack[i]}} & write_offset_if_read[i]) | ({8{~rd_ack[i]}} & write_offset_if_idle[i]);
+        read_offset[i]  <= ({8{rd_ack[i]}} & read_offset_if_read[i]) | ({8{~rd_ack[i]}} & read_offset_if_idle[i]);
       end
     end
   end
@@ -192,7 +253,6 @@ module lmx_queue_tp (
       write_turn <= 1'b0;
       read_turn  <= 1'b0;
       waited     <= '0;
-      rd_valid   <= '0;
     end else begin
       if (write_grant[0] | write_grant[1]) begin
         write_turn <= write_grant[0];
@@ -201,7 +261,6 @@ module lmx_queue_tp (
         read_turn <= rd_ack[0];
       end
       waited   <= read_active & ~rd_ack;
-      rd_valid <= rd_ack;
     end
   end
 
