@@ -2418,3 +2418,82 @@ branch of ``u_regs.enable[3]`` from the load pin ``_28910_/B1`` to a spare
 input 294 um away broke the antenna rule on Metal4 (cumulative area ratio
 205.7 against 200); the branch now starts at the driver where it lies at
 most 100 um further (``ANCHOR_DRIVER_UM`` in ``eco/metal_patch.py``).
+
+16. Speed grade 160 MHz
+=======================
+
+16.1 Refill pipeline
+--------------------
+
+At the slow corner the macros' clock to output is 5.04 to 5.57 ns in the
+kit's Liberty, before derate, so at 6.25 ns a refill cannot both reach the macro pins in the grant's
+cycle and take ``DOUT`` into the prefetch entry in the next. Every macro
+input is therefore driven by a register of its queue, with no logic between
+the register and the pin, and the refill loop takes three cycles. This
+pipeline replaces the two-cycle refill of sections 2.2 and 6 in both
+grades. The steps of a refill started by a grant in cycle t are listed
+below.
+
+.. table:: Refill pipeline
+
+   ==============  ================  ============================================================
+   edge or cycle   step              action
+   ==============  ================  ============================================================
+   cycle t         grant             The scheduler grants the stream. Its prefetch buffer
+                                     requests the refill, and the queue acknowledges it and
+                                     selects bank, enables and address.
+   edge t+1        request register  The queue loads its macro input registers: ``REN``,
+                                     ``WEN``, address and write data of each single-port bank,
+                                     port A and port B registers of the shared queue.
+   cycle t+1       macro inputs      The registers drive the macro pins.
+   before edge     macro read        The macro clock runs 0.75 to 0.95 ns ahead of the
+   t+2                               channel's flip-flops, and the macro reads at its edge.
+   cycle t+2                         ``DOUT`` is valid and is selected by the queue's registered
+                                     bank bit and ``rd_valid``.
+   edge t+3        entry load        The prefetch entry stores the word. The head valid bit and
+                                     fill field follow, and the entry can be granted in cycle t+3.
+   ==============  ================  ============================================================
+
+Writes go through the same registers and reach the macro one edge after
+the cycle in which they are accepted. Each single-port bank has its own
+write data register. A word whose bank is taken by a read stays in that
+register for one more cycle, while the holding register keeps its address,
+and the next read then uses the other bank. A word accepted in one cycle
+can be read from the next, because its write reaches the macro one edge
+before that read. A word that waits is at least two entries past the read
+that made it wait, so it is never read before it is written.
+
+A lone stream is granted in every cycle only when it holds three entries,
+so ``PREFETCH_DEPTH`` (video and Ethernet) and ``TWO_PORT_PREFETCH_DEPTH``
+(audio and control) are both 3. The 32-bit inputs of the two-port streams
+fill at most two cycles in three, but a backlog already held in the shared
+queue is read once per cycle, and at depth 2 such a stream is granted in at
+most two cycles in three. The bench's results at each pair of depths are
+listed below (``tb/run_bench.sh``, 7.142 ns).
+
+.. table:: Bench results by prefetch depth
+
+   ===============  ===============  ===============================================================
+   single-port      two-port         result
+   ===============  ===============  ===============================================================
+   3                3                11 of 11 runs pass, ``lone_stream_pct`` 100.0,
+                                     ``link_busy_pct`` 100.0, ``ctrl_latency_cycles`` 9
+   2                3                ``lone_stream_pct`` 66.7, and the scheduling runs see ``eth``
+                                     granted where the model gives ``vid0`` and ``vid3``
+   3                2                the scheduling runs see ``vid0`` granted where the model
+                                     gives ``ctl`` and ``aud1``
+   ===============  ===============  ===============================================================
+
+At depths 3 and 3 every run also passes at 6.25 ns with the same figures,
+and so does every run of the fixed function (``design_fix1.json``). A
+control payload takes 9 cycles from input to link, one more than in section
+2.3, through the port A and port B registers.
+
+The enable registers load every cycle, since they follow the grant, which
+comes too late for a clock gate's enable, and they must return to 0 after
+each access. Each single-port bank's address register is gated on a
+readable word on its bank, a write or a held write, and its data register
+on a word accepted for it. The port A address and data are gated on a
+write. The port B address loads every cycle, since its only condition known
+from flip-flops, a readable stream, holds in 94 of 100 cycles of the
+workload.
