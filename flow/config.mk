@@ -91,10 +91,21 @@ SETUP_MARGIN   := 0.30
 #   0.016 ns below the sign-off at the fast corner and 0.014 ns at the
 #   typical one (base revision), 0.012 ns of it from the reference register.
 #   Those ends aim PORT_HOLD_MARGIN, HOLD_MARGIN and that gap rounded up.
-ROUTED_SETUP_MARGIN := 0.75
+# - at the 160 MHz grade, which the flow closes, the sign-off bar is 0 and
+#   the 140 MHz grade has 0.892 ns more. On the first build of release
+#   1.4's RTL with the margin of 0.75 ns, the repair stopped at +0.374 ns
+#   nominal (+0.212 ns at maximum RC) and, with setup under its aim at
+#   1,610 ends, kept only 0.007 ns of hold at some ends: the fast corner at
+#   minimum RC then read -0.003 ns from the Ethernet data inputs. Setup
+#   aims 0.35 ns, over the 0.22 ns gap from nominal to maximum RC.
+ROUTED_SETUP_MARGIN := 0.35
 HOLD_MARGIN         := 0.01
 MACRO_HOLD_MARGIN   := 0.06
-PORT_HOLD_MARGIN    := 0.03
+# At the 160 MHz grade the Ethernet data inputs' registers sit on a branch
+# 0.107 ns behind the mean arrival at the fast corner, and with 0.03 ns
+# they read -0.003 ns at minimum RC (first build of release 1.4's RTL,
+# eth_tdata[35] to its input register): port ends aim 0.06 ns.
+PORT_HOLD_MARGIN    := 0.06
 
 # Macro clock window (LMX specification, speed grade 160 MHz): every macro
 # input comes from a flip-flop beside its channel, so the macros are clocked

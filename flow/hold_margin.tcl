@@ -104,7 +104,28 @@ proc release_further_hold {pins} {
 # ROUTED_SETUP_MARGIN, hold HOLD_MARGIN, MACRO_HOLD_MARGIN at the macros'
 # pins and PORT_HOLD_MARGIN at the input ports' registers, padding only the
 # ends that miss their aim
+#
+# The port budgets count from a reference register near the mean clock
+# arrival, which the constraints pick when they are read (at_mean_arrival).
+# Read before any extraction, they picked a register that the fast corner
+# at minimum RC clocks 0.107 ns behind its mean, where this session's pick
+# read 0.014 ns (first build of release 1.4's RTL, eth_tdata[35]), and the
+# repair passed a hold miss of 0.003 ns. The constraints are therefore read
+# again on this layout's extraction before the repair, so that the
+# reference is picked from the routed wires, as the sign-off picks it.
+proc constraints_on_extraction {} {
+    set spef [file join $::env(STAGE_DIR) reference.spef]
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    read_sdc $::env(SDC_FUNC)
+    read_sdc $::env(FLOW_DIR)/phy_margin.sdc
+    set_propagated_clock [all_clocks]
+}
+
 proc repair_on_extraction {} {
+    constraints_on_extraction
     set pins [aim_further_hold]
     repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
         -hold_args -hold_missed_only \
