@@ -45,9 +45,10 @@ import spares  # noqa: E402
 SHARE_MIN       = 1.0          # percent of the standard-cell area
 SHARE_MAX       = 3.0
 REACH           = 250.0        # um, Manhattan
-OTHER_CELLS_MAX = 39200        # placed cells other than spares, fill apart
-OTHER_AREA_MAX  = 668000.0     # um2
-ALL_AREA_MAX    = 680000.0     # um2, spares included
+# Release 1.4's bars, for the layout that serves both speed grades
+OTHER_CELLS_MAX = 45000        # placed cells other than spares, fill apart
+OTHER_AREA_MAX  = 745000.0     # um2
+ALL_AREA_MAX    = 760000.0     # um2, spares included
 TIE_TYPES       = (spares.TIE_LOW[0], spares.TIE_HIGH[0])
 
 
