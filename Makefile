@@ -463,7 +463,7 @@ include tests/grade_check.mk
 # runs even after an earlier one fails, so one run lists every miss.
 SIGNOFF_JOBS   := 7
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS := signoff-base signoff-eco signoff-base-s160 signoff-eco-s160 grades grades-broken \
+SIGNOFF_CHECKS := signoff-runs grades grades-broken \
                   signoff-clocks scan-flush scan-flush-broken xcheck xcheck-broken \
                   equiv-final signoff-targets check-place model eco-frozen eco-frozen-broken \
                   netlist-bench eco-netlist-bench netlist-bench-broken \
@@ -501,6 +501,19 @@ SIGNOFF_RUNS := signoff-base signoff-eco signoff-fix signoff-eco-fix \
 
 record:
 	$(MAKE) --no-print-directory $(SIGNOFF_RUNS) SIGNOFF_FLAGS=--record
+
+# The eight sign-off runs of make signoff, SIGNOFF_PARALLEL at a time, each
+# with SIGNOFF_JOBS jobs, every one run even after another fails; each run's
+# output goes to build/signoff/NAME.log, and its verdict line is printed.
+SIGNOFF_PARALLEL := 2
+.PHONY: signoff-runs $(addsuffix -logged,$(SIGNOFF_RUNS))
+signoff-runs:
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) $(addsuffix -logged,$(SIGNOFF_RUNS))
+
+$(addsuffix -logged,$(SIGNOFF_RUNS)): %-logged:
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory $* > build/signoff/$*.log 2>&1; status=$$?; \
+	echo "$*: $$(grep '^SIGNOFF ' build/signoff/$*.log | tail -1 || echo 'no verdict line')"; exit $$status
 
 # One configuration, its output in build/signoff/NAME: $(1) grade, $(2) level
 signoff_run = signoff run signoff/$(call grade_level,$(1),$(2)).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \

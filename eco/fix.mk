@@ -193,7 +193,7 @@ fix-route-broken:
 	$(MAKE) --no-print-directory eco-route-checks-broken ECO_CHECKED_DIR=$(FIX_BASE_BUILD)/2_final \
 	    ECO_CHECKED_START=$(FIX_BASE_START)/$(DESIGN).def
 
-SIGNOFF_CHECKS += signoff-fix signoff-eco-fix signoff-fix-s160 signoff-eco-fix-s160 fix-masks eco-fix-masks \
+SIGNOFF_CHECKS += fix-masks eco-fix-masks \
                   fix-handoff-read eco-fix-handoff-read fix-handoff-read-s160 eco-fix-handoff-read-s160 \
                   fix-netlist-bench eco-fix-netlist-bench gds-layers-broken fix-patch-function-broken \
                   fix-route-broken
