@@ -7,10 +7,11 @@
 # verilator, unchanged, on a generated description, and reads its results.
 #
 # make lockstep: the current RTL in lockstep with LOCKSTEP_REF's RTL (every
-#   module renamed ref_*) on every run of the description; every output of
-#   the top is compared at each falling clk edge from the first reset on. A
-#   difference fails the run with "BENCH FAIL lockstep: ...". Fails when a
-#   run fails or was not run, or compared no cycle. build/lockstep/FUNCTION/
+#   module renamed ref_*, its own parameter defaults) on every run of the
+#   description; the outputs named by LOCKSTEP_COMPARE are compared at each
+#   falling clk edge from the first reset on. A difference fails the run with
+#   "BENCH FAIL lockstep: ...". Fails when a run fails or was not run, or
+#   compared no cycle. build/lockstep/FUNCTION/
 # make lockstep-broken: the same on a copy of the current RTL in which
 #   LOCKSTEP_BREAK (FILE:GATE-INSTANCE:TERM) drops one term of a clock gate's
 #   enable; passes only when the bench fails with the lockstep message.
@@ -24,12 +25,17 @@
 
 .PHONY: lockstep lockstep-broken enable-mutants enable-mutants-broken
 
-LOCKSTEP_REF              ?= d66b583
-LOCKSTEP_REF_NAME         ?= release 1.2
+LOCKSTEP_REF              ?= f70e388
+LOCKSTEP_REF_NAME         ?= release 1.3
 LOCKSTEP_FUNCTIONS        ?= base fix1
-# An event counter's gate without the clear: a clear with no event is lost
-LOCKSTEP_BREAK            ?= rtl/lmx_counter.sv:u_count_gate:clear
-LOCKSTEP_BROKEN_FUNCTIONS ?= base
+# Release 1.4's pipelines move the link words, the stream ready outputs and
+# most read data in time, so only the outputs of the AXI4-Lite handshake and
+# responses, and the scan outputs, are compared (design review, section 9)
+LOCKSTEP_COMPARE          ?= s_axil_awready,s_axil_wready,s_axil_bvalid,s_axil_bresp,s_axil_arready,s_axil_rvalid,s_axil_rresp,scan_out
+# The control group's gate without the enable write: STREAM_ENABLE keeps 0, so
+# the reload check answers OKAY where the bench expects SLVERR (fixed function)
+LOCKSTEP_BREAK            ?= rtl/lmx_regs.sv:u_control_gate:hit_enable
+LOCKSTEP_BROKEN_FUNCTIONS ?= fix1
 ENABLE_MUTANT_FUNCTIONS   ?= base fix1
 LOCKSTEP_JOBS             ?= 4
 
@@ -48,12 +54,13 @@ endef
 lockstep:
 	$(call each_function,$(LOCKSTEP_FUNCTIONS),python3 tests/lockstep.py --design $(call lockstep_json,$$function) \
 	    --name $$function --out build/lockstep/$$function --ref $(LOCKSTEP_REF) --ref-name "$(LOCKSTEP_REF_NAME)" \
-	    --jobs $(LOCKSTEP_JOBS),lockstep)
+	    --compare $(LOCKSTEP_COMPARE) --jobs $(LOCKSTEP_JOBS),lockstep)
 
 lockstep-broken:
 	$(call each_function,$(LOCKSTEP_BROKEN_FUNCTIONS),python3 tests/lockstep.py --design $(call lockstep_json,$$function) \
 	    --name broken_$$function --out build/lockstep/broken_$$function --ref $(LOCKSTEP_REF) \
-	    --ref-name "$(LOCKSTEP_REF_NAME)" --jobs $(LOCKSTEP_JOBS) --break $(LOCKSTEP_BREAK) --expect-fail,lockstep-broken)
+	    --ref-name "$(LOCKSTEP_REF_NAME)" --compare $(LOCKSTEP_COMPARE) --jobs $(LOCKSTEP_JOBS) \
+	    --break $(LOCKSTEP_BREAK) --expect-fail,lockstep-broken)
 
 enable-mutants:
 	$(call each_function,$(ENABLE_MUTANT_FUNCTIONS),python3 tests/enable_mutants.py --design $(call lockstep_json,$$function) \

@@ -91,7 +91,7 @@ def plant_break(text, path, spec):
     return text[:gate.en_start + 1] + new + text[gate.en_end:], note
 
 
-def wrapper(top, params, ports, ref_params, ref_ports, clock, reset, active, ref_name, design, compare):
+def wrapper(top, params, ports, ref_ports, clock, reset, active, ref_name, design, compare):
     ref_port_names = {p["name"]: p for p in ref_ports}
     for p in ports:
         r = ref_port_names.get(p["name"])
@@ -102,10 +102,6 @@ def wrapper(top, params, ports, ref_params, ref_ports, clock, reset, active, ref
     extra = set(ref_port_names) - {p["name"] for p in ports}
     if extra:
         fail(f"reference ports missing now: {', '.join(sorted(extra))}")
-    ref_param_names = {p["name"] for p in ref_params}
-    missing = [p["name"] for p in params if p["name"] not in ref_param_names]
-    if missing:
-        fail(f"parameters missing in the reference: {', '.join(missing)}")
     names = [p["name"] for p in ports]
     if clock not in names or reset not in names:
         fail(f"clock {clock} or reset {reset} is not a port of {top}")
@@ -265,9 +261,9 @@ def generate(args):
         fail(f"module {DUT_PREFIX + top} already declared")
 
     params, ports = rtl_gates.top_interface(cur_top_text, top)
-    ref_params, ref_ports = rtl_gates.top_interface(ref_top_text, top)
+    _, ref_ports = rtl_gates.top_interface(ref_top_text, top)
     clock = design["clocks"][0]["port"]
-    wrap = wrapper(top, params, ports, ref_params, ref_ports, clock, design["reset"]["port"],
+    wrap = wrapper(top, params, ports, ref_ports, clock, design["reset"]["port"],
                    design["reset"]["active"], args.ref_name, args.design, args.compare.split(","))
     wrap_path = os.path.join(out, "lmx_lockstep.sv")
     with open(wrap_path, "w") as f:
