@@ -457,7 +457,7 @@ include tests/grade_check.mk
 # and the project's own checks, with the check that the grades' figures
 # agree everywhere and the reports of
 # the cells by class, the repair buffers by net class, the lockstep run
-# against release 1.2's RTL and the mutants on the clock gate enables, the
+# against release 1.3's RTL and the mutants on the clock gate enables, the
 # load and enable rates, the clock network's power by part and the spare
 # cells, each behind its test on faulty copies. Each step
 # runs even after an earlier one fails, so one run lists every miss.

@@ -655,9 +655,9 @@ None fails a check, and each is left as it is for the reason given.
        cap less or plus 16 bytes), and bit 6 of the byte sum with a carry
        held at 1 (a count below 512 bytes that crosses a multiple of 8
        bytes upward gains 512 bytes, and the next refill clamps it to the
-       cap). A third, the control settings' toggle held at 1, loads the
-       copies in every cycle; they then hold the register file's values
-       one cycle late, as with the gate, so it is equivalent.
+       cap). A third, the control settings' toggle read as 1 in its pulse,
+       makes every second write to the control group act one cycle late
+       and changes the function too (section 9.3, with its case).
      - Case for the bench's next unlocking, for both: ``TOKEN_CAP`` 48 and
        ``TOKEN_RATE`` 256 (one byte per cycle), the bucket emptied by a
        ``ctl`` burst, 40 idle cycles, then a burst of 6-byte ``ctl``
@@ -774,3 +774,268 @@ the test or run that covers it.
      - Clock report at every corner (slew at every pin of the trees);
        sign-off timing.
      - closed
+
+9. Review of release 1.4
+========================
+
+Release 1.4 adds the 160 MHz grade: a head stage and an output FIFO,
+``clk`` copies of the scheduler's settings, registered credit returns, and
+a refill of three cycles from registered macro inputs with prefetch depth
+3 (specification, sections 16.1 to 16.3). The link words, the stream ready
+outputs and most register read data move in time against release 1.3, and
+the control latency measured by the workload run grows from 8 to 10
+cycles. Release 1.3's RTL therefore stays a cycle-exact reference only for
+the outputs whose logic and inputs the release leaves alone, and the locked
+bench and its model judge the rest at 7.142 and 6.25 ns.
+
+9.1 Lockstep scope
+------------------
+
+``make lockstep`` runs the RTL of the checkout beside release 1.3's
+(commit f70e388, with its own parameter defaults) on the eleven bench runs
+of each function, and compares the outputs that ``LOCKSTEP_COMPARE`` names
+(``tests/lockstep.mk``) at every falling ``clk`` edge. Each output was
+placed by what it depends on in the RTL of both releases. A diagnostic run
+then compared every output: ``tests/lockstep.py --compare '*'`` built the
+pair, and each run of that build was repeated with Verilator's error limit
+raised, so that every differing cycle was counted. The base and the fixed
+function differ in the same outputs and runs. Once a ready output differs,
+the two RTLs take different input beats, so the later differences include
+consequences of the first.
+
+The table below gives each output's dependence and the result of the
+diagnostic run.
+
+.. list-table:: Outputs against release 1.3
+   :header-rows: 1
+   :widths: 20 40 26 14
+
+   * - output
+     - depends on
+     - runs with a difference, first difference
+     - compared
+   * - ``link_valid``, ``link_data``
+     - the head stage and output FIFO, grants that use the settings'
+       copies and the registered returns, and the refill pipeline
+     - 11 of 11; 807 ns (``+test=errors``, ``+test=reset``)
+     - no
+   * - ``vid0_tready`` to ``ctl_tready``
+     - the fill of the stream's queue or region, whose reads follow the
+       grant, the three-cycle refill and the prefetch depth (3, was 2), so a
+       full queue frees an entry in other cycles
+     - 8 of 11, all but ``+test=errors``, ``+test=registers`` and
+       ``+test=reset``; 1,985 ns (``ctl``, ``+test=random +seed=1``)
+     - no
+   * - ``s_axil_rdata``
+     - ``CREDIT_COUNT_N``, ``CREDIT_ERROR``, ``STATUS`` and the event
+       counters follow the grants, returns and read side; the other
+       registers keep their timing but share the port
+     - 8 of 11, all but ``+test=credit``, ``+test=registers`` and
+       ``+test=reload``; 1,093 ns (``+test=errors``)
+     - no
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_arready``, ``s_axil_rvalid``
+     - ``lmx_axil`` alone, unchanged since release 1.3, on the AXI4-Lite
+       inputs
+     - none
+     - yes
+   * - ``s_axil_rresp``
+     - the decode of the read address
+     - none
+     - yes
+   * - ``s_axil_bresp``
+     - the decode of the write address, the strobes and the value checks,
+       ``STREAM_ENABLE`` (credit limit check, reload check of the fixed
+       function) and the region check, which reads the streams' empty flags
+     - none
+     - yes, see below
+   * - ``scan_out``
+     - tied to 0 in both RTLs (the chains are stitched in the netlist)
+     - none
+     - yes
+
+``s_axil_bresp`` is compared only because no run of the locked bench
+exercises its one difference. The region check reads the empty flags of
+``STATUS``, which follow the read side, and a stream that has just been
+disabled can hold words in one release and none in the other, since the
+two grant it in different cycles and ``STREAM_ENABLE`` reaches the
+scheduler one cycle later in release 1.4. A region write in those cycles
+answers SLVERR in one release and OKAY in the other. The bench writes
+regions only while their streams are stopped and empty, or while ``aud0``
+holds words that neither release grants (``+test=registers``,
+"REGION_AUD0 kept while not empty"). A bench that adds such a write must
+take ``s_axil_bresp`` out of ``LOCKSTEP_COMPARE``.
+
+With these eight outputs (17 bits), ``make lockstep`` passes 11 of 11 runs
+of each function: 74,151 cycles compared on the base function and 74,309
+on the fixed function. The same two builds run by hand with
+``+period_ns=6.25`` show no difference either. ``make lockstep`` itself
+runs at 7.142 ns, because the script reads the reference's design
+description at the reference commit, which has no 160 MHz description.
+
+``make lockstep-broken`` drops ``hit_enable`` from the enable of the
+register file's control gate (``lmx_regs``, ``u_control_gate``), so
+``STREAM_ENABLE`` keeps 0. The handshake outputs come from flip-flops with
+no gate. The two responses come from the address and data registers
+behind the AXI4-Lite gates, whose surviving faults need a master that the
+bench does not have (section 7), and ``s_axil_bresp`` also from the
+register file's settings
+and the empty flags, so a gate fault that the lockstep can see must reach
+``s_axil_bresp`` before the bench sees anything else. This one does so in
+the fixed function, whose reload check reads ``STREAM_ENABLE``. A reload of an enabled stream then answers OKAY where
+release 1.3 answers SLVERR, and ``+test=credit`` and ``+test=reload`` fail
+with "BENCH FAIL lockstep: s_axil_bresp current 0 release 1.3 2" (at 5,735
+and 2,278 ns) ahead of the bench's own checks. The other nine runs fail on
+the bench's checks. In the base function the bench sees the missing link
+words, or reads ``STREAM_ENABLE`` back, before any response depends on the
+register (all 11 runs fail, none on the lockstep), so the test runs on the
+fixed function. Release 1.3's fault, an event counter's gate without its
+clear, shows only on the read data, which is no longer compared.
+
+9.2 Checks of the retired outputs
+---------------------------------
+
+The outputs taken out of the lockstep are checked by the locked bench
+against its model, at both clock periods (``make bench``, ``make
+bench-fix``, ``make bench-s160`` and ``make bench-fix-s160``, 11 of 11 runs
+each). The table below names the checks that now cover each of them.
+
+.. list-table:: Checks of the outputs that the lockstep no longer compares
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - output
+     - why the lockstep no longer applies
+     - checked by
+   * - ``link_valid``, ``link_data``
+     - the head stage adds a cycle, the settings and credit returns reach
+       the grant one cycle later, and the refill takes three cycles
+     - The scoreboard takes every transferred word and checks it against
+       the model (stream, sequence, flags, fill and corrected payload), in
+       order for each stream; a word must stay unchanged while
+       ``phy_ready`` is low. ``+test=sched`` checks the grant order in its
+       saturated windows against the model's order. A word sent without
+       credit fails at once, and ``+test=credit`` and ``+test=reload``
+       check exhaustion, refill and reloads. The workload run measures
+       ``ctrl_latency_cycles`` 10 (at most 12), ``grant_loop_cycles`` 1,
+       ``lone_stream_pct`` and ``link_busy_pct`` 100.0.
+   * - ``vid0_tready`` to ``ctl_tready``
+     - a queue's fill follows its reads, which move with the refill
+       pipeline and the prefetch depth
+     - Every accepted beat must reach the link once and in order, and no
+       word may leave before its beat was accepted. ``+test=reset`` checks
+       ready low during reset and through the first edges after its
+       release, and high from the edge that the specification gives, also
+       in ``test_mode``. Ready must be known in every cycle, and the random
+       runs must see backpressure on every stream.
+   * - ``s_axil_rdata``
+     - the credit counts, ``CREDIT_ERROR``, ``STATUS`` and the event
+       counters follow the grants, returns and read side
+     - ``+test=registers`` reads every register's reset value, written
+       values, ranges and the zero data of SLVERR reads. After each drain
+       the bench reads every word counter, ``NULL_BEATS``, ``CORRECTED``,
+       ``UNCORRECTABLE``, ``CREDIT_ERROR``, every ``CREDIT_COUNT_N`` and
+       ``STATUS`` against its own counts (the workload, the random runs,
+       ``+test=sched``, ``+test=credit`` and ``+test=errors``).
+       ``+test=credit`` and ``+test=reload`` read the credit counts after
+       returns and reloads, and ``+test=errors`` a counter clear in
+       mid-traffic against its window.
+
+9.3 Mutants
+-----------
+
+``make enable-mutants`` plants 153 mutants on the 29 clock gate enables of
+each function (stuck at 0, stuck at 1, inverted and each term dropped) and
+runs the eleven bench runs on each. Both functions give the same verdicts:
+100 killed and 53 surviving, 20 of them gates held open
+(``build/enable_mutants/FUNCTION/summary.txt``). Sixteen survivors change
+the function. Ten are the AXI4-Lite gates' and one the scheduler's stream
+gate without its clear term, as in release 1.3 (section 7). Two more drop
+one half of that clear term, which release 1.4 writes as a positive and a
+negative deficit, and three invert the gates of the new settings' copies.
+The other 37 are equivalent.
+
+The sign-off's mutant check (``signoff run signoff/lmx.toml --only
+design,bench,coverage,mutants``, and the same with ``lmx_s160.toml`` at
+6.25 ns, on commit eefc6d7) catches 26 of 30 mutants of its draw and 20 of
+20 control mutants, against 30 of 30 and 20 of 20 at release 1.3. Coverage
+is 100% of lines (786) and 98.8% of branches (325 of 329) in both grades.
+Three survivors are those of section 7 (the two token bucket mutants and
+the head's syndrome bit). The fourth, the control settings' toggle read as
+1 in the pulse (``lmx_toggle_pulse``, ``toggle ^ toggle_q``), is not
+equivalent, as section 7 had it: the pulse is then the inverse of the
+delayed toggle, so the copies load in every cycle while the toggle is 0 and
+never while it is 1. A write that returns the toggle to 0 reaches the
+copies one cycle late, at E+2. A simulation of ``lmx_settings`` with four
+writes showed the copy of ``STREAM_ENABLE`` taking writes 2 and 4 one edge
+late, and every write with the control gate inverted.
+
+The table below gives the survivors of release 1.4 that change the
+function, with a case for the bench's next unlocking. E is the rising edge
+at which the register file takes the write, the edge at which
+``s_axil_bvalid`` rises. The design and the bench are left as they are.
+
+.. list-table:: Survivors that change the function
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - mutant
+     - effect
+     - case for the bench's next unlocking
+   * - ``lmx_settings`` ``u_control_gate`` inverted (enable mutants);
+       the control toggle read as 1 in its pulse (sign-off draw)
+     - ``STREAM_ENABLE``, ``TOKEN_RATE`` and ``TOKEN_CAP`` act on the
+       decisions of the cycle that ends at E+3, not E+2 (interface
+       specification, section 6.2); with the toggle mutant, only the
+       writes that return the toggle to 0
+     - ``vid0`` alone, backlogged with credit and granted in every cycle,
+       disabled by a write at E: its last word is the one granted in the
+       cycle that ends at E+1, and the mutants send one more. The same
+       stream enabled again must send its first word as many cycles after
+       E as after a write of ``QUANTUM_0`` from 0 to 6, which also acts at
+       E+2. Two disable and enable pairs cover both toggle values.
+   * - ``lmx_settings`` ``u_quantum_gate`` inverted
+     - ``QUANTUM_N`` acts at E+3
+     - ``vid0`` alone, backlogged, enabled and with credit, but with
+       ``QUANTUM_0`` 0, which keeps it out of the round-robin; ``QUANTUM_0``
+       written 6 at E. Its first grant is decided in the cycle that ends
+       at E+2, the same offset as for the enable above; the mutant grants
+       one cycle later.
+   * - ``lmx_settings`` ``u_limit_gate`` inverted
+     - ``CREDIT_LIMIT_N`` acts at E+3
+     - ``vid0`` disabled at its limit of 10 with words still in the receive
+       buffer; ``CREDIT_LIMIT_0`` written 20 at E and one return sampled
+       at edge E+1. The count must read 11 with no error; the mutant
+       compares the return with the old limit, holds 10 and sets bit 0 of
+       ``CREDIT_ERROR``.
+   * - ``lmx_sched`` stream gate without ``deficit_positive[i]`` or
+       without ``deficit[i][12]`` in its clear term
+     - an empty stream that is not eligible keeps a positive deficit
+       (first) or a negative one (second) and starts its next backlog with
+       it, like the mutant without the whole clear term (section 7)
+     - Section 7's case, run twice: the stream empties once right after a
+       grant that leaves its deficit above 0, and once after one that
+       leaves it below 0, then refills, and its byte share is checked over
+       the next window.
+
+The equivalent survivors of the changed units are these. A single-port
+bank's address gate held open, or with any of its four AND terms dropped,
+loads the address in cycles that start no access. The macro uses the
+address only when one of its enable registers is set, and an enable
+register is set only in a cycle that also loads the address. Its data gate without ``accept`` loads the
+input word while no word is accepted, but only while the write index points
+at that bank, and a word that waits for its bank is written in the cycle
+after its accept moved the index to the other bank, so the register still
+holds it. The two-port queue's port A gate held open loads address and data
+that ``a_wen`` low leaves unused. The settings' gates held open load the
+register file's values in every cycle, and those change only at the edge
+that also flips the toggle, so the copies take every value at the same edge
+as with the gates; the command register loads the pulse and mask, which are
+0 outside the pulse. The scheduler's error, stream and token gates held
+open, and the stream gate without ``stream_empty[i]`` or without the
+deficit test in its clear term, open for groups that hold their value
+themselves. The head stage gate held open is equivalent (section 7). The
+remaining equivalent survivors are in units that release 1.4 leaves as they
+were (the input registers, the encoder, the AXI4-Lite gates without their
+valid term, the register file's gates, the injection and null-beat gates),
+with the reasons of section 7.
