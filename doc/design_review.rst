@@ -1003,11 +1003,11 @@ at which the register file takes the write, the edge at which
        one cycle later.
    * - ``lmx_settings`` ``u_limit_gate`` inverted
      - ``CREDIT_LIMIT_N`` acts at E+3
-     - ``vid0`` disabled at its limit of 10 with words still in the receive
-       buffer; ``CREDIT_LIMIT_0`` written 20 at E and one return sampled
-       at edge E+1. The count must read 11 with no error; the mutant
-       compares the return with the old limit, holds 10 and sets bit 0 of
-       ``CREDIT_ERROR``.
+     - ``vid0`` disabled with its count at its limit of 10;
+       ``CREDIT_LIMIT_0`` written 20 at E and one return driven on
+       ``crd_inc[0]`` and sampled at edge E+1. The count must read 11 with
+       no error; the mutant compares the return with the old limit, holds
+       10 and sets bit 0 of ``CREDIT_ERROR``.
    * - ``lmx_sched`` stream gate without ``deficit_positive[i]`` or
        without ``deficit[i][12]`` in its clear term
      - an empty stream that is not eligible keeps a positive deficit
