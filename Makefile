@@ -305,8 +305,10 @@ $(RECOVER_DIR)/$(DESIGN).odb: $(RECOVER_DIR)/inputs.md5
 # ----------------------------------------------------------------------------
 final: $(FINAL_DIR)/$(DESIGN).gds $(ROUTE_DIR)/$(DESIGN).png
 
-$(FINAL_DIR)/$(DESIGN).def: $(RECOVER_DIR)/$(DESIGN).odb flow/final.tcl flow/common.tcl flow/phy_margin.sdc flow/config.mk
+$(FINAL_DIR)/$(DESIGN).def: $(RECOVER_DIR)/$(DESIGN).odb flow/final.tcl flow/common.tcl flow/phy_margin.sdc flow/config.mk \
+                            flow/def_wire_order.py
 	$(call timed,$(FINAL_DIR),INPUT_ODB=$(RECOVER_DIR)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) $(RUN_PNR) flow/final.tcl)
+	python3 flow/def_wire_order.py $@ $@
 	@cat $(FINAL_DIR)/timing/summary.rpt $(FINAL_DIR)/timing/phy.rpt
 
 # The kit's cell and macro GDS are merged in by KLayout, with a run-time

@@ -54,9 +54,11 @@ $(ECO_REPAIR_DIR)/$(DESIGN).odb: $(ECO_REPAIR_DIR)/inputs.md5
 # ----------------------------------------------------------------------------
 # 3. Final DEF, netlist and GDS
 # ----------------------------------------------------------------------------
-$(ECO_FINAL_DIR)/$(DESIGN).def: $(ECO_REPAIR_DIR)/$(DESIGN).odb eco/final.tcl eco/common.tcl flow/common.tcl $(ECO_SDC) flow/config.mk
+$(ECO_FINAL_DIR)/$(DESIGN).def: $(ECO_REPAIR_DIR)/$(DESIGN).odb eco/final.tcl eco/common.tcl flow/common.tcl $(ECO_SDC) flow/config.mk \
+                                flow/def_wire_order.py
 	$(call timed,$(ECO_FINAL_DIR),INPUT_ODB=$(ECO_REPAIR_DIR)/$(DESIGN).odb STAGE_DIR=$(ECO_FINAL_DIR) $(ECO_ENV) \
 	    $(RUN_PNR) eco/final.tcl)
+	python3 flow/def_wire_order.py $@ $@
 	@cat $(ECO_FINAL_DIR)/timing/summary.rpt
 
 $(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_FINAL_DIR)/$(DESIGN).def

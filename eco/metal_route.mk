@@ -76,6 +76,7 @@ eco-route:
 	    $(RUN_PNR) eco/metal_route.tcl)
 	@grep '^metal-route' $(ECO_ROUTE_DIR)/route/log.txt
 	python3 eco/metal_patch.py splice $(ECO_ROUTE_DIR) $(ECO_ROUTE_DIR)/routed.def $(ECO_ROUTE_DIR)/$(DESIGN).def
+	python3 flow/def_wire_order.py $(ECO_ROUTE_DIR)/$(DESIGN).def $(ECO_ROUTE_DIR)/$(DESIGN).def
 	ECO_LAYERS=$(ECO_LAYERS) python3 eco/metal_patch.py verify $(START_DEF) $(ECO_ROUTE_DIR)/$(DESIGN).def \
 	    $(ECO_ROUTE_DIR) $(ECO_LEFS)
 	$(call metal_check,$(START_DEF),$(ECO_ROUTE_DIR)/check_start,0)
