@@ -170,15 +170,18 @@ module lmx #(
   logic             corrected_pulse;
   logic             uncorrectable_pulse;
 
+  // Held write data of the AXI4-Lite slave, which the register file and the
+  // settings' clk registers load from
+  logic [31:0]      wr_data;
+
   // Register file outputs
-  logic             control_toggle;
+  logic             setting_toggle;
+  logic             select_control;
+  logic             select_rate;
+  logic             select_cap;
+  logic [7:0]       select_quantum;
+  logic [7:0]       select_limit;
   logic [7:0]       enable;
-  logic             quantum_toggle;
-  logic [7:0][11:0] quantum;
-  logic             limit_toggle;
-  logic [7:0][9:0]  credit_limit;
-  logic [15:0]      token_rate;
-  logic [11:0]      token_cap;
   logic [2:0][7:0]  region_base;
   logic [2:0][8:0]  region_size;
   logic             credit_reload_toggle;
@@ -192,9 +195,13 @@ module lmx #(
   logic [5:0]       inject_bit_b;
   logic             inject_two;
 
-  // Scheduler status
+  // Scheduler status, and the settings' clk registers that the register file reads
   logic [7:0][10:0] credit_count;
   logic [7:0]       credit_error;
+  logic [15:0]      token_rate;
+  logic [11:0]      token_cap;
+  logic [7:0][11:0] quantum;
+  logic [7:0][9:0]  credit_limit;
 
   // ==========================================================================
   // Write side: input register, segmenter, encoder
@@ -453,14 +460,14 @@ module lmx #(
     .clk                  (clk),
     .rst_n                (clk_rst_n),
     .scan_en              (scan_en),
-    .control_toggle       (control_toggle),
+    .setting_toggle       (setting_toggle),
+    .select_control       (select_control),
+    .select_rate          (select_rate),
+    .select_cap           (select_cap),
+    .select_quantum       (select_quantum),
+    .select_limit         (select_limit),
+    .wr_data              (wr_data[15:0]),
     .enable_reg           (enable),
-    .token_rate_reg       (token_rate),
-    .token_cap_reg        (token_cap),
-    .quantum_toggle       (quantum_toggle),
-    .quantum_reg          (quantum),
-    .limit_toggle         (limit_toggle),
-    .credit_limit_reg     (credit_limit),
     .credit_reload_toggle (credit_reload_toggle),
     .credit_reload_mask   (credit_reload_mask),
     .error_clear_toggle   (error_clear_toggle),
@@ -472,7 +479,11 @@ module lmx #(
     .room                 (room),
     .grant                (grant),
     .credit_count         (credit_count),
-    .credit_error         (credit_error)
+    .credit_error         (credit_error),
+    .token_rate           (token_rate),
+    .token_cap            (token_cap),
+    .quantum              (quantum),
+    .credit_limit         (credit_limit)
   );
 
   lmx_head u_head (
@@ -567,7 +578,6 @@ module lmx #(
 
   logic        wr_en;
   logic [11:0] wr_addr;
-  logic [31:0] wr_data;
   logic [3:0]  wr_strb;
   logic        wr_err;
   logic [11:0] rd_addr;
@@ -617,11 +627,14 @@ module lmx #(
     .rd_addr              (rd_addr),
     .rd_data              (rd_data),
     .rd_err               (rd_err),
-    .control_toggle       (control_toggle),
+    .setting_toggle       (setting_toggle),
+    .select_control       (select_control),
+    .select_rate          (select_rate),
+    .select_cap           (select_cap),
+    .select_quantum       (select_quantum),
+    .select_limit         (select_limit),
     .enable               (enable),
-    .quantum_toggle       (quantum_toggle),
     .quantum              (quantum),
-    .limit_toggle         (limit_toggle),
     .credit_limit         (credit_limit),
     .token_rate           (token_rate),
     .token_cap            (token_cap),

@@ -17,14 +17,17 @@ module lmx_regs (
   input  logic [11:0]        rd_addr,
   output logic [31:0]        rd_data,
   output logic               rd_err,
-  output logic               control_toggle,
+  output logic               setting_toggle,
+  output logic               select_control,
+  output logic               select_rate,
+  output logic               select_cap,
+  output logic [7:0]         select_quantum,
+  output logic [7:0]         select_limit,
   output logic [7:0]         enable,
-  output logic               quantum_toggle,
-  output logic [7:0][11:0]   quantum,
-  output logic               limit_toggle,
-  output logic [7:0][9:0]    credit_limit,
-  output logic [15:0]        token_rate,
-  output logic [11:0]        token_cap,
+  input  logic [7:0][11:0]   quantum,
+  input  logic [7:0][9:0]    credit_limit,
+  input  logic [15:0]        token_rate,
+  input  logic [11:0]        token_cap,
   output logic [2:0][7:0]    region_base,
   output logic [2:0][8:0]    region_size,
   output logic               credit_reload_toggle,
@@ -77,9 +80,6 @@ module lmx_regs (
 
   // Reset values
   localparam logic [31:0]     ID_VALUE      = 32'h4C4D_5801;
-  localparam logic [15:0]     RATE_RESET    = 16'h0100;
-  localparam logic [11:0]     CAP_RESET     = 12'h030;
-  localparam logic [11:0]     QUANTUM_RESET = 12'h060;
   localparam logic [2:0][7:0] BASE_RESET    = {8'd192, 8'd96, 8'd0};
   localparam logic [2:0][8:0] SIZE_RESET    = {9'd64, 9'd96, 9'd96};
 
@@ -112,8 +112,6 @@ module lmx_regs (
   logic       region_overlap;
 
   logic       control_clk;
-  logic       quantum_clk;
-  logic       limit_clk;
   logic       region_clk;
 
   // Write decode
@@ -170,21 +168,38 @@ module lmx_regs (
 
   assign write = wr_en & ~wr_err;
 
+  // Scheduler settings
+  // TOKEN_RATE, TOKEN_CAP, QUANTUM_N and CREDIT_LIMIT_N are stored only in
+  // clk registers beside the scheduler (lmx_settings), and STREAM_ENABLE
+  // has a clk copy there. An accepted write of any of them flips the
+  // setting toggle; the selects below, decoded from the held write address,
+  // name the register that the clk side loads from the held write data.
+  // Address and data stay held until the write's response is taken, so
+  // both are steady in the clk cycle after the write.
+  assign select_control = hit_enable | hit_rate | hit_cap;
+  assign select_rate    = hit_rate;
+  assign select_cap     = hit_cap;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      select_quantum[n] = hit_quantum & wr_index == 3'(n);
+      select_limit[n]   = hit_limit & wr_index == 3'(n);
+    end
+  end
+
   // Control group
   lmx_clkgate u_control_gate (
     .clk     (aclk),
     .en      (write & (hit_enable | hit_reload | hit_clear | hit_error | hit_rate | hit_cap |
-                       hit_inject)),
+                       hit_inject | hit_quantum | hit_limit)),
     .test_en (scan_en),
     .gclk    (control_clk)
   );
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      control_toggle       <= 1'b0;
+      setting_toggle       <= 1'b0;
       enable               <= 8'h00;
-      token_rate           <= RATE_RESET;
-      token_cap            <= CAP_RESET;
       credit_reload_toggle <= 1'b0;
       credit_reload_mask   <= 8'h00;
       counter_clear_toggle <= 1'b0;
@@ -196,17 +211,11 @@ module lmx_regs (
       inject_bit_b         <= 6'd0;
       inject_two           <= 1'b0;
     end else begin
-      if (write && (hit_enable || hit_rate || hit_cap)) begin
-        control_toggle <= ~control_toggle;
+      if (write && (hit_enable || hit_rate || hit_cap || hit_quantum || hit_limit)) begin
+        setting_toggle <= ~setting_toggle;
       end
       if (write && hit_enable) begin
         enable <= wr_data[7:0];
-      end
-      if (write && hit_rate) begin
-        token_rate <= wr_data[15:0];
-      end
-      if (write && hit_cap) begin
-        token_cap <= wr_data[11:0];
       end
       if (write && hit_reload) begin
         credit_reload_toggle <= ~credit_reload_toggle;
@@ -226,58 +235,6 @@ module lmx_regs (
         inject_two    <= wr_data[30];
         if (wr_data[31]) begin
           inject_toggle <= ~inject_toggle;
-        end
-      end
-    end
-  end
-
-  // Quantum group
-  lmx_clkgate u_quantum_gate (
-    .clk     (aclk),
-    .en      (write & hit_quantum),
-    .test_en (scan_en),
-    .gclk    (quantum_clk)
-  );
-
-  always_ff @(posedge quantum_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quantum_toggle <= 1'b0;
-      for (int n = 0; n < 8; n++) begin
-        quantum[n] <= QUANTUM_RESET;
-      end
-    end else begin
-      if (write && hit_quantum) begin
-        quantum_toggle <= ~quantum_toggle;
-      end
-      for (int n = 0; n < 8; n++) begin
-        if (write && hit_quantum && wr_index == 3'(n)) begin
-          quantum[n] <= wr_data[11:0];
-        end
-      end
-    end
-  end
-
-  // Credit limit group
-  lmx_clkgate u_limit_gate (
-    .clk     (aclk),
-    .en      (write & hit_limit),
-    .test_en (scan_en),
-    .gclk    (limit_clk)
-  );
-
-  always_ff @(posedge limit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      limit_toggle <= 1'b0;
-      for (int n = 0; n < 8; n++) begin
-        credit_limit[n] <= 10'd0;
-      end
-    end else begin
-      if (write && hit_limit) begin
-        limit_toggle <= ~limit_toggle;
-      end
-      for (int n = 0; n < 8; n++) begin
-        if (write && hit_limit && wr_index == 3'(n)) begin
-          credit_limit[n] <= wr_data[9:0];
         end
       end
     end
@@ -308,6 +265,9 @@ module lmx_regs (
   end
 
   // Read multiplexer
+  // The quanta, credit limits, token rate and token cap are read from their
+  // clk registers across the synchronous crossing; they load in the clk
+  // cycle after the write, before any later read can sample them.
   // The arm bit of ERROR_INJECT is a command, so it reads 0 like the
   // write-only registers.
   logic [9:0] rd_word;

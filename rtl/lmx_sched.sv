@@ -6,14 +6,14 @@ module lmx_sched (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic             control_toggle,
+  input  logic             setting_toggle,
+  input  logic             select_control,
+  input  logic             select_rate,
+  input  logic             select_cap,
+  input  logic [7:0]       select_quantum,
+  input  logic [7:0]       select_limit,
+  input  logic [15:0]      wr_data,
   input  logic [7:0]       enable_reg,
-  input  logic [15:0]      token_rate_reg,
-  input  logic [11:0]      token_cap_reg,
-  input  logic             quantum_toggle,
-  input  logic [7:0][11:0] quantum_reg,
-  input  logic             limit_toggle,
-  input  logic [7:0][9:0]  credit_limit_reg,
   input  logic             credit_reload_toggle,
   input  logic [7:0]       credit_reload_mask,
   input  logic             error_clear_toggle,
@@ -25,20 +25,21 @@ module lmx_sched (
   input  logic             room,
   output logic [7:0]       grant,
   output logic [7:0][10:0] credit_count,
-  output logic [7:0]       credit_error
+  output logic [7:0]       credit_error,
+  output logic [15:0]      token_rate,
+  output logic [11:0]      token_cap,
+  output logic [7:0][11:0] quantum,
+  output logic [7:0][9:0]  credit_limit
 );
 
   localparam int CTL = 7;
 
-  // Settings, clk-side copies
+  // Settings: the clk copy of the enables, and values derived from the
+  // settings' clk registers
   logic [7:0]              enable;
-  logic [15:0]             token_rate;
-  logic [11:0]             token_cap;
   logic [21:0]             cap_less_rate;
   logic [10:0]             cap_less_rate_high_next;
-  logic [7:0][11:0]        quantum;
   logic [7:0]              quantum_set;
-  logic [7:0][9:0]         credit_limit;
   logic [7:0]              credit_reload;
   logic [7:0]              error_clear;
 
@@ -139,14 +140,14 @@ module lmx_sched (
     .clk                     (clk),
     .rst_n                   (rst_n),
     .scan_en                 (scan_en),
-    .control_toggle          (control_toggle),
+    .setting_toggle          (setting_toggle),
+    .select_control          (select_control),
+    .select_rate             (select_rate),
+    .select_cap              (select_cap),
+    .select_quantum          (select_quantum),
+    .select_limit            (select_limit),
+    .wr_data                 (wr_data),
     .enable_reg              (enable_reg),
-    .token_rate_reg          (token_rate_reg),
-    .token_cap_reg           (token_cap_reg),
-    .quantum_toggle          (quantum_toggle),
-    .quantum_reg             (quantum_reg),
-    .limit_toggle            (limit_toggle),
-    .credit_limit_reg        (credit_limit_reg),
     .credit_reload_toggle    (credit_reload_toggle),
     .credit_reload_mask      (credit_reload_mask),
     .error_clear_toggle      (error_clear_toggle),
