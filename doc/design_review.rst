@@ -688,6 +688,31 @@ None fails a check, and each is left as it is for the reason given.
        that would read it, so no FIFO entry, output register or event
        pulse takes it. The seven other mutants of the head's five gates
        are caught.
+   * - With the scheduler's settings stored only in ``clk`` registers
+       (specification, section 16.2), the sign-off's draw (``signoff run
+       signoff/lmx_s160.toml --only design,bench,coverage,mutants`` on
+       commit c762e8f, 27 of 30 and 20 of 20 caught) leaves one survivor
+       in ``lmx_settings`` that changes the function: bit 18 of 256 times
+       the cap less the rate stuck at 1. For a cap below 1,024 bytes that
+       bit is 0, so the cap test's comparison at the level of bits 21 to 11
+       (``high_level`` in ``lmx_sched``) never holds, while the one at that
+       level plus one keeps its own register. A refill that starts from a
+       count whose bits 19 to 11 equal those of 256 times the cap less the
+       rate, and passes the cap, is then not clamped: the bucket holds up
+       to one rate step more than its cap for one cycle, and the next
+       refill clamps it. With integer byte rates and counts the clamp and
+       the sum agree, so only a rate with a fraction shows it. The other
+       two survivors are the head decode's (above) and bit 6 of the token
+       bucket's high byte sum plus one stuck at 1.
+     - Case for the bench's next unlocking: ``TOKEN_CAP`` 48 and
+       ``TOKEN_RATE`` 0x180 (1.5 bytes a cycle), the bucket emptied by a
+       ``ctl`` burst and left idle until a refill takes it from 47.5 to
+       49 bytes where the model clamps it to 48, and a ``ctl`` burst of
+       6-byte payloads with ``vid0`` backlogged whose first grant falls in
+       that cycle; the count of priority grants then differs by one where
+       the extra byte carries the bucket over a payload's 6 bytes. The
+       model must confirm the cycle and the count before the case is
+       written. The design and the draw are left as they are.
 
 8. Clock gating review (release 1.3)
 ====================================

@@ -426,7 +426,9 @@ free.
 6. Registers
 ============
 
-The register file sits in ``aclk``. Registers are 32 bits wide at
+The register file sits in ``aclk``; ``TOKEN_RATE``, ``TOKEN_CAP``,
+``QUANTUM_N`` and ``CREDIT_LIMIT_N`` are stored in ``clk`` registers beside
+the scheduler (section 6.2). Registers are 32 bits wide at
 word-aligned byte addresses. Bits not listed read as 0 and ignore writes.
 
 .. table:: Register map
@@ -501,18 +503,24 @@ arming of ``ERROR_INJECT`` are commands from ``aclk`` to ``clk``. Each is a
 toggle in ``aclk`` that ``clk`` turns into a pulse of exactly one cycle, so
 a command issued once acts once.
 
-The scheduler reads ``clk`` copies of its settings (``STREAM_ENABLE``,
-``TOKEN_RATE``, ``TOKEN_CAP``, ``QUANTUM_N`` and ``CREDIT_LIMIT_N``), and
-the credit reload and error clear reach it through ``clk`` registers. The
-table below gives the ``clk`` edge at which each write first changes the
-block's state, counted from the rising edge E (an edge of both clocks) at
-which the register file takes the write. A setting is used by the decisions
-of the cycle that ends at E+2, one cycle later than the register that
-software reads, which holds the new value from E. The reload and the error
-clear act one cycle after their pulse, the same delay that a credit return
-has (section 3.5), so a return sampled at edge E+1 meets a reload or a clear
-at E+2 in the same cycle (section 7), and one sampled at E or earlier counts
-before it.
+``TOKEN_RATE``, ``TOKEN_CAP``, ``QUANTUM_N`` and ``CREDIT_LIMIT_N`` are
+stored only in ``clk`` registers beside the scheduler, which reads them
+there and which software reads across the synchronous crossing.
+``STREAM_ENABLE`` is stored in the register file, and the scheduler reads
+a ``clk`` copy of it. The credit reload and error clear reach the scheduler
+through ``clk`` registers. The table below gives the ``clk`` edge at which
+each write first changes the block's state, counted from the rising edge E
+(an edge of both clocks) at which the register file takes the write. A
+setting's ``clk`` register, and the copy of ``STREAM_ENABLE``, load at E+1
+from the write's data, which the slave holds until the write's response is
+taken, and are used by the decisions of the cycle that ends at E+2. The
+``aclk`` register of ``STREAM_ENABLE`` holds the new value from E. Reads
+take their data at ``aclk`` edges only, so a read sees the new value of any
+of these registers from E+2 on and the old one at E (section 7). The reload
+and the error clear act one cycle after their pulse, the same delay that a
+credit return has (section 3.5), so a return sampled at edge E+1 meets a
+reload or a clear at E+2 in the same cycle (section 7), and one sampled at
+E or earlier counts before it.
 
 .. table:: Edge at which a write first acts
 

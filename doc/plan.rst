@@ -2583,32 +2583,51 @@ paths end at the register's ``D`` pin and nothing else. No region holds the
 eight registers, and the placement puts them between the pins and the
 scheduler, 0.47 to 0.90 mm west of the east edge.
 
-The scheduler reads ``clk`` copies of its settings, kept in ``lmx_settings``
-inside the scheduler region. A write proceeds as follows.
+The scheduler's settings are stored in ``clk`` registers in
+``lmx_settings`` inside the scheduler region. ``TOKEN_RATE``,
+``TOKEN_CAP``, ``QUANTUM_N`` and ``CREDIT_LIMIT_N`` are stored there only;
+the register file keeps their address decode, write checks, responses and
+read-back, and its read multiplexer reads the ``clk`` registers across the
+synchronous crossing. ``STREAM_ENABLE`` keeps its ``aclk`` register in the
+register file, which the write checks and the fixed levels' metal-only
+patch read (``u_regs.enable``), and has a ``clk`` copy beside the
+scheduler. A write proceeds as follows.
 
-1. At edge E, an edge of both clocks, the register file takes the write and
-   flips the toggle of the register's group: one for ``STREAM_ENABLE``,
-   ``TOKEN_RATE`` and ``TOKEN_CAP``, one for the quanta and one for the
-   credit limits.
+1. At edge E, an edge of both clocks, the register file takes the write.
+   When the write is accepted and names ``STREAM_ENABLE``, ``TOKEN_RATE``,
+   ``TOKEN_CAP``, a quantum or a credit limit, it flips the setting
+   toggle, a flip-flop of the register file's control group.
 2. In the cycle that ends at E+1 the toggle differs from its ``clk``
-   register, and that difference is the enable of the group's clock gate.
-   The copies load at E+1 from the register file, which holds the new
-   value for the whole cycle.
+   register. That difference, with the register file's select of the
+   written register (decoded from the held write address), is the enable
+   of that register's clock gate: one gate for each quantum, one for each
+   credit limit, and one for the enables, rate, cap and the cap test's
+   values. The register loads at E+1 from the held write data: the
+   AXI4-Lite slave holds the write's address and data until its response
+   is taken, and the response can transfer at E+2 at the earliest. The
+   copy of ``STREAM_ENABLE`` loads from the register file's ``aclk``
+   register, which holds the new value from E.
 3. The decisions of the cycle that ends at E+2 use the new values, one
-   cycle later than in release 1.3.
+   cycle later than in release 1.3, as when the settings were copies of
+   ``aclk`` registers.
 
-Along with the copies, each quantum's test for 0 and two values of the
-token bucket's cap test are loaded: 256 times the cap less the rate, and
-bits 21 to 11 of that value plus one. These are functions of the settings
-alone, so loading them with the copies keeps the one-cycle delay of every
-setting. ``CREDIT_RELOAD`` and the clear of ``CREDIT_ERROR`` keep their
-toggle and pulse (the pulse fills the cycle that ends at E+1) and then load
-a register of eight bits each at E+1, which acts in the cycle that ends at
+Reads take their data at ``aclk`` edges. A read accepted with the write
+takes it at E and returns the old value, and any later read takes it at
+E+2 or later and returns the new one, as when the register file held the
+settings. Along with the rate and the cap, two values of the token
+bucket's cap test are loaded: 256 times the cap less the rate, and bits 21
+to 11 of that value plus one, computed from the written value and the
+other setting's register. Along with each quantum, its test for 0 is
+loaded. These are functions of the settings alone, so loading them with
+the settings keeps the one-cycle delay of every setting.
+``CREDIT_RELOAD`` and the clear of ``CREDIT_ERROR`` keep their toggle and
+pulse (the pulse fills the cycle that ends at E+1) and then load a
+register of eight bits each at E+1, which acts in the cycle that ends at
 E+2. Those registers have a clock gate that opens for the pulse and for
-the cycle after it. The reload and the clear are thus delayed exactly as
-much as a credit return, and a return and a command meet in the same cycle
-as in release 1.3. The counter clear and the error injection are not
-scheduler inputs and keep their timing.
+the cycle after it. The reload and the error clear are therefore delayed
+exactly as much as a credit return, and a return and a command meet in the
+same cycle as in release 1.3. The counter clear and the error injection
+are not scheduler inputs and keep their timing.
 
 The grant loop stays one cycle, and its arithmetic is shortened without
 change of function.
@@ -2661,6 +2680,52 @@ field and at the output buffer's room, outside the scheduler.
 The registers add 283 flip-flops and 4 clock gates to the synthesized
 netlist (5,668 flip-flops and 88 gates against 5,385 and 84 for release
 1.3's RTL synthesized for 6.25 ns), with 28,968 cells against 28,927.
+
+In the first form of this change the ``clk`` registers were copies of
+``aclk`` registers in the register file, loaded at E+1 from them, so the
+quanta, credit limits, rate and cap were stored twice. The first full
+layout of release 1.4's RTL (commit f9000ed, ``make final`` and ``make
+spares``) missed the area bars of the spare report: 38,650 placed cells
+other than spares with 751,465 um² against 745,000 um², and 764,637 um² of
+all cells against 760,000 um². Storing those settings once removes 204
+``aclk`` flip-flops and the quantum and limit groups' two ``aclk`` clock
+gates, and one toggle and pulse replaces three, for 14 more ``clk`` gates.
+Every ``STREAM_ENABLE`` and setting flip-flop has a clock gate as before.
+
+.. table:: Storage of the settings once, against commit f9000ed (160 MHz flow)
+
+   ===================================  ============  ==================
+   figure                               f9000ed       commit c762e8f
+   ===================================  ============  ==================
+   synthesized cells                    28,524        27,915
+   flip-flops                           6,815         6,607
+   clock gates                          121           133
+   placed cells other than spares       38,650        37,243
+   area of cells other than spares      751,465 um²   731,294 um²
+   area of all cells                    764,637 um²   744,027 um²
+   ===================================  ============  ==================
+
+The figures of commit c762e8f are those of ``make THREADS=4 final`` and
+``make spares`` (base) on that commit; the synthesized counts of commit
+f9000ed are those of ``make synth`` on it. The final stage's timing
+summary of that build reads setup +0.339 ns at the slow corner and hold
+-0.003 ns at the fast corner, at the output port ``vid0_tready`` from its
+ready register against the port budgets' reference register (not traced
+to a cause; the routed repair aims 0.01 ns of hold at every end). The ECO
+revision (``make eco``) on it has 37,245 placed cells other than spares
+with 731,308 um², all cells 744,042 um², setup +0.339 ns and hold
++0.009 ns.
+In the path table of that build (``make path-table``, slow corner, 6.25 ns)
+the worst path from an ``aclk`` register into the settings' registers
+(the held write address through the rate's select into bits 21 to 11 of
+the cap less the rate plus one) has +0.571 ns, into their clock gates'
+enables +2.054 ns, and from the settings' registers to the read data
+register +1.138 ns. A lockstep run of the RTL against commit f9000ed's
+(``tests/lockstep.py --ref f9000ed``, every output of the top compared at
+every falling ``clk`` edge) passed every run of ``design.json``,
+``design_fix1.json``, ``design_s160.json`` and ``design_fix1_s160.json``,
+and failed three runs of ``design.json`` with the settings' control gate
+enable reduced to its select.
 
 16.3 Refill pipeline
 --------------------
