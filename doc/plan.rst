@@ -2714,7 +2714,9 @@ ready register against the port budgets' reference register (not traced
 to a cause; the routed repair aims 0.01 ns of hold at every end). The ECO
 revision (``make eco``) on it has 37,245 placed cells other than spares
 with 731,308 um², all cells 744,042 um², setup +0.339 ns and hold
-+0.009 ns.
++0.009 ns. The sign-off's power check on the base (``signoff run
+signoff/lmx_s160.toml --only power`` on that build) reads 38.512 mW in the
+workload at 160 MHz, against the bar of 40.0 mW.
 In the path table of that build (``make path-table``, slow corner, 6.25 ns)
 the worst path from an ``aclk`` register into the settings' registers
 (the held write address through the rate's select into bits 21 to 11 of
