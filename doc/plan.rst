@@ -2711,7 +2711,10 @@ f9000ed are those of ``make synth`` on it. The final stage's timing
 summary of that build reads setup +0.339 ns at the slow corner and hold
 -0.003 ns at the fast corner, at the output port ``vid0_tready`` from its
 ready register against the port budgets' reference register (not traced
-to a cause; the routed repair aims 0.01 ns of hold at every end). The ECO
+to a cause; the routed repair aims 0.01 ns of hold at every end). The
+sign-off's slack check on the same layout passes: setup +0.333 ns and hold
++0.004 ns at 160 MHz (``signoff run signoff/lmx_s160.toml --only slack``),
+setup +1.225 ns and hold +0.004 ns at 140 MHz (``signoff/lmx.toml``). The ECO
 revision (``make eco``) on it has 37,245 placed cells other than spares
 with 731,308 um², all cells 744,042 um², setup +0.339 ns and hold
 +0.009 ns. The sign-off's power check on the base (``signoff run
