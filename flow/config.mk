@@ -116,6 +116,11 @@ PORT_HOLD_MARGIN    := 0.06
 # missed by 0.131 ns; a lead of 0.85 ns leaves it about 0.5 ns, and the
 # registered inputs then have 6.25 - 0.85 ns less their setup (at most
 # 0.97 ns, slow Liberty) to reach the pins from beside the channel.
-MACRO_LEAD     := 0.85
+# The tree's estimate is read on placement wires: on the routed layout the
+# channels' registers came 0.10 to 0.25 ns later and the macro taps, chains
+# of strong buffers, hardly later, so a lead of 0.85 ns at the tree read
+# 0.955 to 1.100 ns at the final stage (build of commit aac9827). The tree
+# aims 0.68 ns so that the routed leads fall inside the window.
+MACRO_LEAD     := 0.68
 export CLOCK_MIN_LEAD := 0.75
 export CLOCK_MAX_LEAD := 0.95
