@@ -23,6 +23,8 @@ set corner        $::env(CORNER)
 set max_insertion [limit CLOCK_MAX_INSERTION 3.0]
 set max_skew      [limit CLOCK_MAX_SKEW      0.6]
 set min_lead      [limit CLOCK_MIN_LEAD      0.3]
+set min_lead_2p   [limit CLOCK_MIN_LEAD_TWO_PORT $min_lead]
+set min_lead_wr   [limit CLOCK_MIN_LEAD_WRITE    $min_lead]
 set max_lead      [limit CLOCK_MAX_LEAD      0.5]
 set max_slew      [limit CLOCK_MAX_SLEW      0.150]
 set lead_corner   [limit CLOCK_LEAD_CORNER   slow]
@@ -185,8 +187,19 @@ foreach clock_pin [get_pins -of_objects $macros -filter "lib_pin_name =~ ?_CLK"]
     }
     lassign [spread [dict values $channel]] first mean last
     set lead [expr {$mean - [arrival $clock_pin]}]
+    # The lead's floor is set by the read into the channel (LMX specification,
+    # section 16.3): CLOCK_MIN_LEAD on a single-port macro, CLOCK_MIN_LEAD_TWO_PORT
+    # on a two-port macro's read port; a port that only writes is held to
+    # CLOCK_MIN_LEAD_WRITE, where its inputs keep their hold.
+    if {[llength $outputs] == 0} {
+        set floor $min_lead_wr
+    } elseif {[string match *_2P_* [get_property $cell ref_name]]} {
+        set floor $min_lead_2p
+    } else {
+        set floor $min_lead
+    }
     if {$corner eq $lead_corner} {
-        set verdict [list [judge "$name lead" $lead $min_lead min] [judge "$name lead" $lead $max_lead max]]
+        set verdict [list [judge "$name lead" $lead $floor min] [judge "$name lead" $lead $max_lead max]]
         set verdict [expr {"FAIL" in $verdict ? "FAIL" : "ok"}]
     } else {
         set verdict "limit at $lead_corner"

@@ -119,8 +119,17 @@ PORT_HOLD_MARGIN    := 0.06
 # The tree's estimate is read on placement wires: on the routed layout the
 # channels' registers came 0.10 to 0.25 ns later and the macro taps, chains
 # of strong buffers, hardly later, so a lead of 0.85 ns at the tree read
-# 0.955 to 1.100 ns at the final stage (build of commit aac9827). The tree
-# aims 0.68 ns so that the routed leads fall inside the window.
-MACRO_LEAD     := 0.68
+# 0.955 to 1.100 ns at the final stage (build of commit aac9827); an aim of
+# 0.68 ns gave 0.70 to 0.89 ns on the single-port macros and 0.61 to
+# 0.78 ns on the two-port ones (build of commit ef7298f). The tree aims
+# 0.74 ns.
+MACRO_LEAD     := 0.74
 export CLOCK_MIN_LEAD := 0.75
 export CLOCK_MAX_LEAD := 0.95
+# The plan's floors for the read into the channel: about 0.75 ns on the
+# single-port macros (release 1.0's worst read, run r10) and 0.55 ns on a
+# two-port macro's read port. A two-port macro's write port feeds no
+# channel register; it keeps release 1.3's lead of 0.41 ns as its floor,
+# at which its registered inputs kept their hold.
+export CLOCK_MIN_LEAD_TWO_PORT := 0.55
+export CLOCK_MIN_LEAD_WRITE    := 0.41
