@@ -478,8 +478,15 @@ class Scheduler:
         return grant, priority
 
 
+# Refill loop (specification, section 6): a read requested in the cycle of
+# a grant loads the queue's macro input registers at the edge that ends it,
+# the macro reads at the next edge, and the word is in its entry, grantable,
+# at the edge after that.
+REFILL_CYCLES = 3
+
+
 class Prefetch:
-    """Prefetch buffer of one stream: a granted entry's refill is grantable two cycles later."""
+    """Prefetch buffer of one stream: a granted entry's refill is grantable three cycles later."""
 
     def __init__(self, depth, fills):
         self.depth    = depth
@@ -497,7 +504,7 @@ class Prefetch:
         self.held.extend(fill for due, fill in self.arriving if due == 1)
         self.arriving = [(due - 1, fill) for due, fill in self.arriving if due > 1]
         while len(self.held) + len(self.arriving) < self.depth and self.next < len(self.fills):
-            self.arriving.append((1, self.fills[self.next]))
+            self.arriving.append((REFILL_CYCLES - 1, self.fills[self.next]))
             self.next += 1
 
 
@@ -827,8 +834,9 @@ def self_check(seed):
     assert fixed_reloads and all(responses == ["SLVERR", "OKAY"] for responses in fixed_reloads)
     assert fixed_order == base_order
 
-    assert lone_stream_share(2) == 100.0 and lone_stream_share(1) == 50.0
-    assert link_busy_share(2) == 100.0
+    assert lone_stream_share(3) == 100.0 and lone_stream_share(4) == 100.0
+    assert abs(lone_stream_share(2) - 200 / 3) < 0.1 and abs(lone_stream_share(1) - 100 / 3) < 0.1
+    assert link_busy_share(3) == 100.0
     print("model self check passed")
 
 
