@@ -13,6 +13,9 @@ const
   ENABLE_LOADS  : 0;
   RELOAD_RULE   : 1;
   RETURN_CHECK  : 1;
+  RETURN_REG    : 1;
+  RELOAD_DELAY  : 1;
+  RELOAD_IDLE   : 1;
   FAULT         : 0;
 
   -- Function switches of release 1.2
@@ -26,8 +29,14 @@ const
 -- flight, and 1 also requires that no word of the stream waits in the output
 -- buffer or on the link. RETURN_CHECK 0 lets a return beyond the limit
 -- saturate without an error, as the hardware does, so that a wrong count
--- shows as an overflow. FAULT 1 drops a return that meets a grant of its
--- stream.
+-- shows as an overflow. RETURN_REG 1 samples crd_inc into a register at the
+-- ports and counts it in a later event, as release 1.4 does; 0 counts it
+-- directly, as release 1.3 did. RELOAD_DELAY 1 lets a reload act in a later
+-- event than its write, as release 1.4 does, with grants of the stream
+-- possible between; a setting written after the reload acts after it, as
+-- both are delayed alike. RELOAD_IDLE 1 adds to the reload rule that the
+-- stream is disabled or at a count of 0, so that it cannot be granted before
+-- the reload acts. FAULT 1 drops a return that meets a grant of its stream.
 --
 -- RELOAD_CHECK 0 is release 1.1's function, in which every reload loads the
 -- count; 1 is the reload check of the fixed levels, which refuses a reload
@@ -78,6 +87,14 @@ var
   returns        : array [stream_t] of credit_t;
   returns_old    : array [stream_t] of credit_t;
 
+  -- crd_inc register: a return sampled and not yet counted, and whether its
+  -- word was sent before the last reset
+  registered     : array [stream_t] of boolean;
+  registered_old : array [stream_t] of boolean;
+
+  -- A reload written and not yet acted on
+  reload_pending : array [stream_t] of boolean;
+
 -- Words of one stream between LMX and the drain
 
 function on_its_way(s : stream_t) : 0..OUTPUT_DEPTH + LINK_DEPTH;
@@ -104,14 +121,17 @@ end;
 
 function outstanding(s : stream_t) : 0..OUTPUT_DEPTH + LINK_DEPTH + 4 * BUFFER;
 begin
-  return on_its_way(s) + held[s] + returns[s] + returns_old[s];
+  return on_its_way(s) + held[s] + returns[s] + returns_old[s] + (registered[s] ? 1 : 0);
 end;
 
 -- Reload permission
 
 function reload_allowed(s : stream_t) : boolean;
 begin
-  if held[s] != 0 | returns[s] + returns_old[s] != 0 then
+  if held[s] != 0 | returns[s] + returns_old[s] != 0 | registered[s] | reload_pending[s] then
+    return false;
+  end;
+  if RELOAD_IDLE = 1 & enabled[s] & credit[s] != 0 then
     return false;
   end;
   if RELOAD_RULE = 1 & on_its_way(s) != 0 then
@@ -145,6 +165,31 @@ begin
   return false;
 end;
 
+-- A return ready to be counted: in the register, or on crd_inc without it
+
+function return_ready(s : stream_t) : boolean;
+begin
+  if RETURN_REG = 1 then
+    return registered[s];
+  end;
+  return returns[s] + returns_old[s] > 0;
+end;
+
+-- Take the return that is counted next
+
+function count_return(s : stream_t) : boolean;
+var
+  old : boolean;
+begin
+  if RETURN_REG = 1 then
+    old := registered_old[s];
+    registered[s] := false;
+    undefine registered_old[s];
+    return old;
+  end;
+  return take_return(s);
+end;
+
 -- Apply a return to the count
 
 procedure credit_return(s : stream_t; old : boolean);
@@ -173,6 +218,9 @@ begin
     expected[s]    := 0;
     returns[s]     := 0;
     returns_old[s] := 0;
+    registered[s]  := false;
+    undefine registered_old[s];
+    reload_pending[s] := false;
   end;
   undefine output;
   output_count := 0;
@@ -192,24 +240,32 @@ ruleset s : stream_t do
     grant_word(s);
   end;
 
+  rule "sample return"
+    RETURN_REG = 1 & !registered[s] & returns[s] + returns_old[s] > 0
+  ==>
+  begin
+    registered_old[s] := take_return(s);
+    registered[s] := true;
+  end;
+
   rule "return"
-    returns[s] + returns_old[s] > 0
+    return_ready(s)
   ==>
   var
     old : boolean;
   begin
-    old := take_return(s);
+    old := count_return(s);
     credit_return(s, old);
   end;
 
   rule "grant and return in one cycle"
     enabled[s] & credit[s] > 0 & output_count < OUTPUT_DEPTH &
-    returns[s] + returns_old[s] > 0
+    return_ready(s)
   ==>
   var
     old : boolean;
   begin
-    old := take_return(s);
+    old := count_return(s);
     if FAULT = 1 then
       credit[s] := credit[s] - 1;
     end;
@@ -234,14 +290,14 @@ ruleset s : stream_t do
   -- Software
 
   rule "disable"
-    enabled[s]
+    enabled[s] & !reload_pending[s]
   ==>
   begin
     enabled[s] := false;
   end;
 
   rule "enable"
-    !enabled[s]
+    !enabled[s] & !reload_pending[s]
   ==>
   begin
     enabled[s] := true;
@@ -253,7 +309,7 @@ ruleset s : stream_t do
 
   -- A limit is written only while the stream is disabled
   rule "write limit"
-    !enabled[s] & limit[s] = 0
+    !enabled[s] & limit[s] = 0 & !reload_pending[s]
   ==>
   begin
     limit[s] := BUFFER;
@@ -266,31 +322,59 @@ ruleset s : stream_t do
   ==>
   begin
     if RELOAD_CHECK = 0 | !enabled[s] then
-      credit[s] := limit[s];
-      loaded[s] := limit[s] = BUFFER;
+      if RELOAD_DELAY = 1 then
+        reload_pending[s] := true;
+      else
+        credit[s] := limit[s];
+        loaded[s] := limit[s] = BUFFER;
+      end;
     end;
   end;
 
   rule "reload of an enabled stream"
-    RELOAD_ENABLED = 1 & enabled[s]
+    RELOAD_ENABLED = 1 & enabled[s] & !reload_pending[s]
   ==>
   begin
     if RELOAD_CHECK = 0 then
-      credit[s] := limit[s];
-      loaded[s] := limit[s] = BUFFER;
+      if RELOAD_DELAY = 1 then
+        reload_pending[s] := true;
+      else
+        credit[s] := limit[s];
+        loaded[s] := limit[s] = BUFFER;
+      end;
     end;
+  end;
+
+  rule "reload acts"
+    reload_pending[s]
+  ==>
+  begin
+    credit[s] := limit[s];
+    loaded[s] := limit[s] = BUFFER;
+    reload_pending[s] := false;
   end;
 
   -- With the reload check a reload never meets a grant of its stream,
   -- because it loads only a disabled stream
   rule "reload and grant in one cycle"
-    RELOAD_CHECK = 0 &
+    RELOAD_CHECK = 0 & RELOAD_DELAY = 0 &
     reload_allowed(s) & enabled[s] & credit[s] > 0 & limit[s] > 0 &
     output_count < OUTPUT_DEPTH
   ==>
   begin
     credit[s] := limit[s] - 1;
     loaded[s] := limit[s] = BUFFER;
+    grant_word(s);
+  end;
+
+  rule "reload acts with a grant in one cycle"
+    reload_pending[s] & enabled[s] & credit[s] > 0 & limit[s] > 0 &
+    output_count < OUTPUT_DEPTH
+  ==>
+  begin
+    credit[s] := limit[s] - 1;
+    loaded[s] := limit[s] = BUFFER;
+    reload_pending[s] := false;
     grant_word(s);
   end;
 
@@ -340,7 +424,8 @@ begin
   end;
 end;
 
--- Reset of LMX alone: the PHY, the link and the receive buffer keep their words
+-- Reset of LMX alone: the PHY, the link and the receive buffer keep their
+-- words, and a return in the crd_inc register is lost
 
 rule "reset"
   true
@@ -356,6 +441,9 @@ begin
     held_old[s]    := held[s];
     returns_old[s] := returns_old[s] + returns[s];
     returns[s]     := 0;
+    registered[s]  := false;
+    undefine registered_old[s];
+    reload_pending[s] := false;
   end;
   undefine output;
   output_count := 0;

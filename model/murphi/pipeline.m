@@ -1,22 +1,36 @@
 -- ============================================================================
--- pipeline.m: grant, refill and output buffer, cycle by cycle
+-- pipeline.m: grant, refill, head stage and output buffer, cycle by cycle
 -- ============================================================================
 
 const
   STREAMS       : 2;
-  DEPTH         : 2;
+  DEPTH         : 3;
   PORT          : 0;
-  LIMIT         : 1;
-  OUTPUT_DEPTH  : 4;
+  FIFO_ENTRIES  : 4;
+  ROOM_MAX      : 3;
+  LONE          : 0;
+  WARMUP        : 3;
   ID_MOD        : 16;
+  OWNED_CHECK   : 1;
   FAULT         : 0;
 
 -- DEPTH is PREFETCH_DEPTH. PORT 0 gives each stream its own single-port
 -- queue, PORT 1 puts an audio stream (0) and ctl (1) on port B of the
--- two-port queue, PORT 2 puts two audio streams there. FAULT selects a
--- deliberate error: 1 counts room from the words held only, 2 leaves the
--- landing read out of the read request, 3 lets the head stage read the slot
--- at the present head pointer, 4 lets a word be granted in its landing cycle.
+-- two-port queue, PORT 2 puts two audio streams there. The output buffer is
+-- the output register and FIFO_ENTRIES entries behind it, and room for the
+-- next cycle is words held plus head stage plus registered grant at most
+-- ROOM_MAX. LONE 1 backlogs stream 0 alone with phy_ready high, the
+-- scheduler grants it whenever it is eligible, and it must be eligible in
+-- every cycle from cycle WARMUP on. OWNED_CHECK 0 leaves out
+-- the invariant on the words owned, so that a wrong room rule shows as an
+-- overflow. FAULT selects a deliberate error: 2 leaves the read whose word
+-- is on DOUT out of the read request, 3 lets the head select read the slot
+-- at the present head pointer, 4 lets a word be granted in the cycle in
+-- which it is on DOUT.
+
+-- Credits are left out. A grant that a count of 0 holds back is a cycle
+-- without a grant, which the scheduler may choose in any cycle here, and
+-- the credit model checks the counts and the crd_inc register.
 
 -- An entry's id is its place in its stream counted from the next entry that
 -- the receiver expects, so every id of a stream falls by one when one of its
@@ -27,10 +41,11 @@ type
   choice_t : 0..STREAMS;
   slot_t   : 0..DEPTH-1;
   id_t     : 0..ID_MOD-1;
+  count_t  : 0..FIFO_ENTRIES+1;
 
   read_t : record
-    outstanding : boolean;
-    id          : id_t;
+    valid : boolean;
+    id    : id_t;
   end;
 
   grant_t : record
@@ -40,43 +55,58 @@ type
     id     : id_t;
   end;
 
+  stage_t : record
+    valid  : boolean;
+    stream : stream_t;
+    id     : id_t;
+  end;
+
   word_t : record
     stream : stream_t;
     id     : id_t;
   end;
 
 var
-  -- Scheduler
-  credit       : array [stream_t] of 0..LIMIT;
-
   -- Queues
   queued       : array [stream_t] of boolean;
   next_id      : array [stream_t] of id_t;
   waited       : array [stream_t] of boolean;
   turn         : stream_t;
 
+  -- Reads in flight: in the macro input registers, then on DOUT
+  issued       : array [stream_t] of read_t;
+  landing      : array [stream_t] of read_t;
+
   -- Prefetch buffers
   slot         : array [stream_t] of array [slot_t] of id_t;
   head         : array [stream_t] of slot_t;
   held         : array [stream_t] of 0..DEPTH;
-  read         : array [stream_t] of read_t;
 
-  -- Head stage and output buffer
+  -- Registered grant, head stage, room register and output buffer;
+  -- output[0] is the output register, which drives the link
   granted      : grant_t;
-  output       : array [0..OUTPUT_DEPTH-1] of word_t;
-  output_count : 0..OUTPUT_DEPTH;
+  stage        : stage_t;
+  full         : boolean;
+  output       : array [0..FIFO_ENTRIES] of word_t;
+  output_count : count_t;
 
--- Output buffer room, from registers
+  -- Cycles from reset, counted up to WARMUP
+  cycles       : 0..WARMUP;
 
-function room() : boolean;
+-- Words owned by the head: output buffer, head stage and registered grant
+
+function owned() : 0..FIFO_ENTRIES+3;
 var
-  in_flight : 0..1;
+  count : 0..FIFO_ENTRIES+3;
 begin
-  in_flight := 0;
-  if granted.valid & FAULT != 1 then
-    in_flight := 1;
+  count := output_count;
+  if stage.valid then
+    count := count + 1;
   end;
-  return output_count + in_flight < OUTPUT_DEPTH;
+  if granted.valid then
+    count := count + 1;
+  end;
+  return count;
 end;
 
 -- Head valid, from the prefetch registers
@@ -84,24 +114,45 @@ end;
 function head_valid(s : stream_t) : boolean;
 begin
   if FAULT = 4 then
-    return held[s] > 0 | read[s].outstanding;
+    return held[s] > 0 | landing[s].valid;
   end;
   return held[s] > 0;
 end;
 
 function eligible(s : stream_t) : boolean;
 begin
-  return head_valid(s) & credit[s] > 0 & room();
+  return head_valid(s) & !full;
 end;
 
--- Reads acked and not yet written
+-- Reads acked and not yet in their slot
 
-function outstanding(s : stream_t) : 0..1;
+function outstanding(s : stream_t) : 0..2;
+var
+  count : 0..2;
 begin
-  if read[s].outstanding & FAULT != 2 then
-    return 1;
+  count := 0;
+  if issued[s].valid then
+    count := count + 1;
   end;
-  return 0;
+  if landing[s].valid & FAULT != 2 then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+-- Inputs of a cycle that the configuration allows. A lone stream's queue
+-- never empties, phy_ready is high, and the stream is granted whenever it
+-- is eligible.
+
+function inputs_allowed(grant : choice_t; write_0 : boolean; write_1 : boolean;
+                        phy_ready : boolean) : boolean;
+begin
+  if LONE = 1 then
+    return (eligible(0) ? grant = 0 : grant = STREAMS) &
+           !write_0 & !write_1 & phy_ready;
+  end;
+  return (grant = STREAMS | eligible(grant)) &
+         (!phy_ready | output_count > 0);
 end;
 
 -- Count a stream's ids from its next expected entry again
@@ -113,8 +164,11 @@ begin
       slot[s][i] := (slot[s][i] + ID_MOD - 1) % ID_MOD;
     end;
   end;
-  if read[s].outstanding then
-    read[s].id := (read[s].id + ID_MOD - 1) % ID_MOD;
+  if issued[s].valid then
+    issued[s].id := (issued[s].id + ID_MOD - 1) % ID_MOD;
+  end;
+  if landing[s].valid then
+    landing[s].id := (landing[s].id + ID_MOD - 1) % ID_MOD;
   end;
   next_id[s] := (next_id[s] + ID_MOD - 1) % ID_MOD;
   if granted.valid then
@@ -122,7 +176,12 @@ begin
       granted.id := (granted.id + ID_MOD - 1) % ID_MOD;
     end;
   end;
-  for i : 0..OUTPUT_DEPTH-1 do
+  if stage.valid then
+    if stage.stream = s then
+      stage.id := (stage.id + ID_MOD - 1) % ID_MOD;
+    end;
+  end;
+  for i : 0..FIFO_ENTRIES do
     if i < output_count then
       if output[i].stream = s then
         output[i].id := (output[i].id + ID_MOD - 1) % ID_MOD;
@@ -134,42 +193,45 @@ end;
 startstate "reset"
 begin
   for s : stream_t do
-    credit[s]   := 0;
     queued[s]   := false;
     next_id[s]  := 0;
     waited[s]   := false;
     head[s]     := 0;
     held[s]     := 0;
-    read[s].outstanding := false;
-    undefine read[s].id;
+    issued[s].valid  := false;
+    undefine issued[s].id;
+    landing[s].valid := false;
+    undefine landing[s].id;
     undefine slot[s];
+  end;
+  if LONE = 1 then
+    queued[0] := true;
   end;
   turn := 0;
   granted.valid := false;
   undefine granted.stream;
   undefine granted.slot;
   undefine granted.id;
+  stage.valid := false;
+  undefine stage.stream;
+  undefine stage.id;
+  full := false;
   undefine output;
   output_count := 0;
+  cycles := 0;
 end;
 
 -- One clk cycle. The inputs of the cycle are the rule's parameters: the
--- grant (STREAMS for none), a queue write and a crd_inc bit per stream, and
--- phy_ready.
+-- grant (STREAMS for none), a queue write per stream, and phy_ready.
 
 ruleset grant : choice_t;
         write_0 : boolean; write_1 : boolean;
-        return_0 : boolean; return_1 : boolean;
         phy_ready : boolean do
 rule "cycle"
-  (grant = STREAMS | eligible(grant)) &
-  (!return_0 | credit[0] < LIMIT | grant = 0) &
-  (!return_1 | credit[1] < LIMIT | grant = 1) &
-  (!phy_ready | output_count > 0)
+  inputs_allowed(grant, write_0, write_1, phy_ready)
 ==>
 var
   write      : array [stream_t] of boolean;
-  returned   : array [stream_t] of boolean;
   request    : array [stream_t] of boolean;
   candidate  : array [stream_t] of boolean;
   ack        : array [stream_t] of boolean;
@@ -181,21 +243,20 @@ var
   word       : id_t;
   leaving    : word_t;
   new_slot   : array [stream_t] of array [slot_t] of id_t;
+  rotated    : array [slot_t] of id_t;
   new_head   : array [stream_t] of slot_t;
   new_held   : array [stream_t] of 0..DEPTH;
-  new_output : array [0..OUTPUT_DEPTH-1] of word_t;
-  new_count  : 0..OUTPUT_DEPTH;
+  new_output : array [0..FIFO_ENTRIES] of word_t;
+  new_count  : count_t;
+  new_stage  : stage_t;
   keep       : boolean;
   sent       : boolean;
 begin
-  write[0]    := write_0;
-  write[1]    := write_1;
-  returned[0] := return_0;
-  returned[1] := return_1;
+  write[0] := write_0;
+  write[1] := write_1;
 
   -- Grant checks
   if grant != STREAMS then
-    assert credit[grant] > 0 "grant at zero credit";
     assert held[grant] > 0 & !isundefined(slot[grant][head[grant]])
       "grant of an entry that has not landed";
     granted_id := slot[grant][head[grant]];
@@ -252,15 +313,16 @@ begin
     end;
   end;
 
-  -- Prefetch: a landing word goes behind the held entries, a grant frees the head
+  -- Prefetch: the word on DOUT goes behind the held entries, a grant frees
+  -- the head
   new_slot := slot;
   for s : stream_t do
     new_head[s] := head[s];
     new_held[s] := held[s];
-    if read[s].outstanding then
+    if landing[s].valid then
       assert held[s] < DEPTH "prefetch overflow";
       tail := (head[s] + held[s]) % DEPTH;
-      new_slot[s][tail] := read[s].id;
+      new_slot[s][tail] := landing[s].id;
       new_held[s] := new_held[s] + 1;
     end;
     if grant = s then
@@ -269,21 +331,30 @@ begin
     end;
   end;
 
-  -- Link transfer
+  -- Link transfer from the output register
   new_output := output;
   new_count := output_count;
   sent := output_count > 0 & phy_ready;
   if sent then
     leaving := output[0];
     assert leaving.id = 0 "entry out of order, lost or sent twice";
-    for i : 0..OUTPUT_DEPTH-2 do
+    for i : 0..FIFO_ENTRIES-1 do
       new_output[i] := output[i + 1];
     end;
-    undefine new_output[OUTPUT_DEPTH-1];
+    undefine new_output[FIFO_ENTRIES];
     new_count := output_count - 1;
   end;
 
-  -- Head stage reads the slot granted in the cycle before
+  -- Decode: the head stage's word goes to the output register, or behind
+  -- it into the FIFO
+  if stage.valid then
+    assert new_count <= FIFO_ENTRIES "output buffer overflow";
+    new_output[new_count].stream := stage.stream;
+    new_output[new_count].id := stage.id;
+    new_count := new_count + 1;
+  end;
+
+  -- Head select reads the slot granted in the cycle before
   if granted.valid then
     if FAULT = 3 then
       index := head[granted.stream];
@@ -291,14 +362,20 @@ begin
       index := granted.slot;
     end;
     assert !isundefined(slot[granted.stream][index])
-      "head stage reads an empty slot";
+      "head select reads an empty slot";
     word := slot[granted.stream][index];
-    assert word = granted.id "head stage reads another entry";
-    assert output_count < OUTPUT_DEPTH "output buffer overflow";
-    new_output[new_count].stream := granted.stream;
-    new_output[new_count].id := word;
-    new_count := new_count + 1;
+    assert word = granted.id "head select reads another entry";
+    new_stage.valid  := true;
+    new_stage.stream := granted.stream;
+    new_stage.id     := word;
+  else
+    new_stage.valid := false;
+    undefine new_stage.stream;
+    undefine new_stage.id;
   end;
+
+  -- Room for the next cycle, from registers of this cycle alone
+  full := owned() > ROOM_MAX;
 
   -- Registered grant
   if grant != STREAMS then
@@ -312,8 +389,9 @@ begin
     undefine granted.slot;
     undefine granted.id;
   end;
+  stage := new_stage;
 
-  -- Free slots keep their word only for the head stage's read
+  -- Free slots keep their word only for the head select's read
   for s : stream_t do
     for i : slot_t do
       keep := (i + DEPTH - new_head[s]) % DEPTH < new_held[s];
@@ -330,20 +408,43 @@ begin
   slot := new_slot;
   head := new_head;
   held := new_held;
+
+  -- Slots renamed so that the head is slot 0 again. Every slot operation is
+  -- relative to the head, so the renaming changes no behaviour and keeps
+  -- one state per pattern of entries.
+  for s : stream_t do
+    if head[s] != 0 then
+      for i : slot_t do
+        if isundefined(slot[s][(i + head[s]) % DEPTH]) then
+          undefine rotated[i];
+        else
+          rotated[i] := slot[s][(i + head[s]) % DEPTH];
+        end;
+      end;
+      slot[s] := rotated;
+      if granted.valid then
+        if granted.stream = s then
+          granted.slot := (granted.slot + DEPTH - head[s]) % DEPTH;
+        end;
+      end;
+      head[s] := 0;
+    end;
+  end;
   output := new_output;
   output_count := new_count;
 
   -- Queue and read registers
   for s : stream_t do
-    queued[s] := (queued[s] & !ack[s]) | write[s];
+    queued[s] := (queued[s] & !ack[s]) | write[s] | (LONE = 1 & s = 0);
     waited[s] := candidate[s] & !ack[s];
+    landing[s] := issued[s];
     if ack[s] then
-      read[s].outstanding := true;
-      read[s].id := next_id[s];
+      issued[s].valid := true;
+      issued[s].id := next_id[s];
       next_id[s] := (next_id[s] + 1) % ID_MOD;
     else
-      read[s].outstanding := false;
-      undefine read[s].id;
+      issued[s].valid := false;
+      undefine issued[s].id;
     end;
   end;
   if by_turn then
@@ -355,13 +456,8 @@ begin
     renumber(leaving.stream);
   end;
 
-  -- Credit counts
-  for s : stream_t do
-    if grant = s & !returned[s] then
-      credit[s] := credit[s] - 1;
-    elsif grant != s & returned[s] & credit[s] < LIMIT then
-      credit[s] := credit[s] + 1;
-    end;
+  if LONE = 1 & cycles < WARMUP then
+    cycles := cycles + 1;
   end;
 end;
 end;
@@ -373,11 +469,14 @@ invariant "prefetch and reads within the depth"
     held[s] + outstanding(s) <= DEPTH
   end;
 
-invariant "output buffer and grant within the buffer"
-  output_count + (granted.valid ? 1 : 0) <= OUTPUT_DEPTH;
+invariant "words owned within the output buffer"
+  OWNED_CHECK = 0 | owned() <= FIFO_ENTRIES + 1;
+
+invariant "lone stream granted in every cycle"
+  LONE = 0 | cycles < WARMUP | eligible(0);
 
 liveness "stream 0 reaches the link"
   output_count > 0 & output[0].stream = 0;
 
 liveness "stream 1 reaches the link"
-  output_count > 0 & output[0].stream = 1;
+  LONE = 1 | (output_count > 0 & output[0].stream = 1);
