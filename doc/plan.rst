@@ -37,7 +37,8 @@ The main targets are listed below.
    uncertainty                 200 ps setup, 50 ps hold
    size                        about 30,000 cells at the first synthesis
                                (30,379 at depth 2) and 12 SRAM macros; 40,931
-                               placed, fill excluded (section 13.1)
+                               placed, fill excluded (section 13.1); release
+                               1.4: 28,524 synthesized at depth 3 (section 13)
    grant loop                  one cycle
    control latency             12 cycles from input beat to link word, idle link
                                with credit
@@ -69,38 +70,49 @@ The write side of one stream has four stages.
    and spare bits. It puts out at most one payload per cycle. A beat with no
    kept byte is dropped and counted.
 3. The encoder (``lmx_secded_enc``) forms the Hsiao codeword and loads it
-   into the write register, which drives the macros' data pins. Error
-   injection flips the requested bits as a word is loaded.
-4. The queue writes the codeword into its SRAM. A single-port write that
-   meets a refill read on its bank waits one cycle (section 4.1), and a
-   write to the shared two-port queue waits for its turn on port A
-   (section 4.2).
+   into its write register. Error injection flips the requested bits as a
+   word is loaded.
+4. The queue accepts the codeword and loads it into a macro input register
+   at the edge that ends that cycle: the data register of its single-port
+   bank, or the port A data register of the shared two-port queue. The
+   macro writes it at the next edge. A single-port write that meets a
+   refill read on its bank waits one more cycle in its data register
+   (section 4.1), and a write to the shared two-port queue waits for its
+   turn on port A (section 4.2).
 
 2.2 Read side
 -------------
 
-The read side has six stages.
+The read side has seven stages.
 
 1. The refill read is requested by the prefetch buffer whenever the entries
    it holds and the reads it has outstanding, less the grant of this cycle,
-   are fewer than ``PREFETCH_DEPTH``. The queue raises ``REN`` in the same
-   cycle, and the macro reads at the edge that ends it.
-2. The macro output is valid in the next cycle. The prefetch buffer
-   (``lmx_prefetch``) selects it by a registered bank bit and stores it at
-   the edge that ends that cycle. The head's valid bit and fill field come
-   from flip-flops.
-3. The scheduler (``lmx_sched``) grants at most one stream per cycle
-   (section 5). The grant is combinational, and it is registered at the
-   edge that ends the cycle by the head and by the granted prefetch buffer.
-4. In the cycle after the grant, the head (``lmx_head``) selects the granted
-   entry among the eight prefetch buffers, with its stream and sequence
-   numbers, and stores them in the head stage register.
-5. In the next cycle the head decodes and corrects the word and builds the
-   header (``lmx_head_decode``), and pushes the link word into the output
-   buffer (``lmx_link_fifo``).
-6. The output register drives ``link_valid`` and ``link_data`` from its
-   flip-flops. The word stays there until a cycle with ``phy_ready`` high.
-   A FIFO of four entries holds the words behind it (section 16.1).
+   are fewer than its depth (``PREFETCH_DEPTH`` for video and Ethernet,
+   ``TWO_PORT_PREFETCH_DEPTH`` for audio and control, both 3). The queue
+   acknowledges the read in the same cycle and loads its macro input
+   registers (``REN`` and address of the bank, or of port B) at the edge
+   that ends it. 2. In the next cycle those registers drive the macro pins.
+   The macro clock leads the channel's flip-flops (section 7.2), and the
+   macro reads at its edge ahead of the edge that ends the cycle. 3. The
+   macro output is valid in the cycle after that. The prefetch buffer
+   (``lmx_prefetch``) takes it when the queue's registered ``rd_valid`` is
+   high, on a single-port queue through the bank select of a registered bank
+   bit, and stores it at the edge that ends that cycle. The head's valid bit
+   and fill field come from flip-flops. 4. The scheduler (``lmx_sched``)
+   grants at most one stream per cycle (section 5). The grant is
+   combinational, and it is registered at the edge that ends the cycle by
+   the head and by the granted prefetch buffer. 5. In the cycle after the
+   grant, the head (``lmx_head``) selects the granted entry among the eight
+   prefetch buffers, with its stream and sequence numbers, and stores them
+   in the head stage register. 6. In the next cycle the head decodes and
+   corrects the word and builds the header (``lmx_head_decode``), and pushes
+   the link word into the output buffer (``lmx_link_fifo``). 7. The output
+   register drives ``link_valid`` and ``link_data`` from its flip-flops. The
+   word stays there until a cycle with ``phy_ready`` high. A FIFO of four
+   entries holds the words behind it (section 16.1).
+
+A read requested in the cycle of a grant lands in its entry at the third
+edge after the grant, so the refill loop takes three cycles (section 6).
 
 2.3 Latency
 -----------
@@ -117,24 +129,30 @@ loaded at that edge.
    ====  ================  ====================================================
    0     input             entry of the input register
    1     segment           payload register of the segmenter
-   2     encode            write register at the macros' port A pins
-   3     write             SRAM entry, through port A of the shared queue
-   4     refill read       SRAM read through port B, output valid after the
-                           edge
-   5     prefetch          prefetch entry, head valid
-   6     grant             grant register of the head
-   7     select            head stage register
-   8     decode            output register, which drives the link,
+   2     encode            write register of the encoder
+   3     port A            port A enable, address and data registers of the
+                           shared queue; the queue's count, so the word can
+                           be read in the next cycle
+   4     write, port B     SRAM entry, through port A (macro clock edge);
+                           port B enable and address registers of the read
+                           acknowledged in the cycle before
+   5     refill read       SRAM read through port B (macro clock edge),
+                           output valid after the edge; ``rd_valid``
+   6     prefetch          prefetch entry, head valid
+   7     grant             grant register of the head
+   8     select            head stage register
+   9     decode            output register, which drives the link,
                            ``link_valid`` high
-   9     link              none, the word transfers with ``link_valid`` and
+   10    link              none, the word transfers with ``link_valid`` and
                            ``phy_ready`` high
    ====  ================  ====================================================
 
-The word transfers at edge 9, 9 cycles after the input beat, against the
-limit of 12. The workload run measures 9 cycles, the longest over its three
-phases (idle link, empty token bucket and saturating audio). One of the
-remaining 3 cycles covers a port B read that waits behind a read that lost
-the cycle before.
+The word transfers at edge 10, 10 cycles after the input beat, against the
+limit of 12. The workload run measures 10 cycles, the longest over its three
+phases (idle link, empty token bucket and saturating audio), at both clock
+periods (``make bench`` at 7.142 ns and ``make bench-s160`` at 6.25 ns on
+commit eefc6d7). One of the remaining 2 cycles covers a port B read that
+waits behind a read that lost the cycle before.
 
 3. Units
 ========
@@ -164,9 +182,13 @@ estimates made before synthesis.
 Synthesis buffering brings the first synthesis to 30,379 cells at depth 2.
 Placement, the clock trees and timing repair bring the final layout to
 40,931 placed cells, fill excluded, as section 13.1 breaks down; the hold
-delay cells on the macro pins come to 1,020 of those. ``PREFETCH_DEPTH`` is
-2 by default and accepted from 1 to 4. Each step of depth adds about 1,000
-cells. The depth is set from the first synthesis as section 13 describes.
+delay cells on the macro pins come to 1,020 of those. The prefetch depth is
+set by two parameters of ``lmx``, ``PREFETCH_DEPTH`` for the video and
+Ethernet streams and ``TWO_PORT_PREFETCH_DEPTH`` for the audio and control
+streams. Both are 3 by default and accepted from 1 to 4, and each step of
+depth adds about 1,000 cells. Depth 3 is the smallest at which the
+three-cycle refill loop grants a lone stream in every cycle (sections 6 and
+13).
 
 4. Memories
 ===========
@@ -179,12 +201,21 @@ Each of ``vid0`` to ``vid3`` and ``eth`` has a 512-entry queue in two
 is stored at address n/2 of bank n mod 2, so the reads of one stream
 alternate between its banks.
 
-A bank does one read or one write per cycle. The refill read takes its
-bank, and a write that needs the same bank waits one cycle in the queue's
-write holding register. The stream's next read goes to the other bank, so
-the write then finds its bank free. The queue's ready toward the encoder
-comes from flip-flops and never from the read request, so the grant does
-not reach back into the write side.
+Every input of a bank comes from a register of the queue with no logic
+between the register and the pin: ``REN`` and ``WEN``, the address, and a
+data register of its own. The read and the write decided in a cycle are
+loaded into these registers at the edge that ends it, and the bank acts on
+them at the next edge (section 16.3). A bank does one read or one write per
+cycle. The refill read takes its bank, and a word accepted for the same bank
+stays in that bank's data register for one more cycle, while the queue's
+holding register keeps its bank and address. The stream's next read goes to
+the other bank, so the write then finds its bank free. A word accepted in
+one cycle can be read from the next, because its write reaches the macro
+one edge before that read. A word that waits shares its bank's parity with
+the read that made it wait, so it is at least two entries past that read
+and is never read before it is written. The queue's ready toward the
+encoder comes from flip-flops and never from the read request, so the grant
+does not reach back into the write side.
 
 Write priority was rejected. With gaps in the input, it puts the read and
 write pointers in one bank again and again, and a backlogged stream loses
@@ -213,9 +244,14 @@ Port A takes one write per cycle, ``ctl`` first and then the audio streams
 in turn. Port B takes one read per cycle in this order: a read that lost the
 cycle before, a ``ctl`` prefetch fill, the refill of the stream granted in
 this cycle, then the other fills in turn. ``ctl`` is therefore never held
-behind saturating audio. A region may be changed only while its stream is
-disabled and empty, and a write that breaks this rule is answered as the
-LMX interface specification, section 6.1, states.
+behind saturating audio. The write and the read chosen in a cycle are loaded
+into the port A enable, address and data registers and the port B enable and
+address registers at the edge that ends it, and the macros act at the next
+edge, so a word written in one cycle can be read in the next. The read data
+is valid in the cycle after the macros read it, marked by the queue's
+registered ``rd_valid`` of its stream. A region may be changed only while
+its stream is disabled and empty, and a write that breaks this rule is
+answered as the LMX interface specification, section 6.1, states.
 
 4.3 Macro wrappers
 ------------------
@@ -238,8 +274,11 @@ that ties its unused pins as listed below.
 A macro with ``REN`` and ``WEN`` low does nothing and draws no clock power,
 so the macros are not clock-gated. A read (``MEN`` and ``REN`` high at a
 rising edge) puts the data on ``DOUT`` after that edge, and ``DOUT`` holds
-while ``REN`` stays low. The grant reaches only ``REN``, ``WEN`` and the
-address select.
+while ``REN`` stays low. Every ``REN``, ``WEN``, address and data pin is
+driven by a register of its queue, and the enable registers load in every
+cycle, so they return to 0 after each access. The grant reaches only the
+next values of the enable registers and the address select in front of the
+address registers.
 
 4.4 Conflicts
 -------------
@@ -259,8 +298,9 @@ LMX interface specification, section 7.
                                     refill, other fills
    two-port entry                   write and read of one entry            cannot meet, since an entry is read only after its
                                                                            write has completed
-   prefetch entry                   head read of a granted entry and its   the head reads the old word in the cycle after the
-                                    refill                                 grant, and the refill lands at the edge that ends it
+   prefetch entry                   head read of a granted entry and a     the head reads the old word in the cycle after the
+                                    landing word                           grant, and no word lands in the entry before the
+                                                                           third edge after the grant (section 6)
    output buffer                    grant and ``phy_ready``                every grant counts against the room until its word is
                                                                            in the buffer, ``phy_ready`` reaches only the output
                                                                            register and the read pointer (section 16.1)
@@ -306,60 +346,78 @@ A cycle t proceeds as follows.
    credit with and without the grant, token count with each byte count).
    The selected values are written at the edge that ends cycle t.
 
-Because the grant also starts the refill read (section 6), its arrival time
-sets both the grant loop and the refill enable path. The longest wires of
-the loop run to the fill fields of ``eth`` and ``vid3``. In the floorplan
-of section 10 their ``DOUT`` pins 48 to 50 lie about 0.66 mm east of the
-scheduler region's centre and 0.49 mm from the middle band's centre line,
-which gives about 1.15 mm of wire to the scheduler. The fill fields of the
-west column lie about 0.40 mm west of the region's centre, or 0.89 mm of
-wire. The longest refill enable runs to the ``REN`` pins of the ``vid0``
-and ``vid2`` macros, about 1.11 mm from the region's centre.
+Because the grant also decides the refill read (section 6), its arrival time
+sets both the grant loop and the paths into the queues' macro input
+registers, which sit in the channels beside the macro pins. The longest
+wires of the loop run to the fill fields of ``eth`` and ``vid3``. In the
+floorplan of section 10 their ``DOUT`` pins 48 to 50 lie about 0.66 mm east
+of the scheduler region's centre and 0.49 mm from the middle band's centre
+line, which gives about 1.15 mm of wire to the scheduler. The fill fields of
+the west column lie about 0.40 mm west of the region's centre, or 0.89 mm of
+wire. The longest path from the grant to a macro input register runs into
+the ``vid0`` and ``vid2`` channels, whose ``REN`` pins lie about 1.11 mm
+from the region's centre.
 
 6. Refill loop and head path
 ============================
 
-The refill read of a granted entry is issued in the grant's own cycle,
-lands at the edge that ends the next cycle, and can be granted again in the
-cycle after that. A lone backlogged stream at ``PREFETCH_DEPTH`` 1 is
-therefore granted in every other cycle, as the table below shows for words
-w0, w1 and w2.
-
-.. table:: Lone stream at depth 1
-
-   =====  =======  =====  =============  ================
-   cycle  head     grant  read issued    ``DOUT`` valid
-   =====  =======  =====  =============  ================
-   t      w0       w0     w1
-   t+1    none                           w1
-   t+2    w1       w1     w2
-   t+3    none                           w2
-   =====  =======  =====  =============  ================
-
-At depth 2 the second entry covers the cycle in which the first is being
-refilled, so the stream is granted in every cycle, as shown below.
+The refill read of a granted entry is requested and acknowledged in the
+grant's own cycle t. The queue loads its macro input registers at edge t+1,
+the macro reads at its clock edge ahead of edge t+2, the word is on
+``DOUT`` in cycle t+2 and lands in its entry at edge t+3, and the entry can
+be granted in cycle t+3. A stream has up to two reads outstanding, one in
+the macro input registers and one on ``DOUT``, besides the entries it
+holds. A lone backlogged stream at depth 2 is therefore granted in two
+cycles of three, as the table below shows for words w0 to w5, starting
+with two entries held and no read outstanding.
 
 .. table:: Lone stream at depth 2
 
-   =====  =======  =====  =============  ================
-   cycle  head     grant  read issued    ``DOUT`` valid
-   =====  =======  =====  =============  ================
+   =====  =======  =====  ==============  ================  ================
+   cycle  head     grant  read            read in the       ``DOUT`` valid
+                          acknowledged    macro input
+                                          registers
+   =====  =======  =====  ==============  ================  ================
    t      w0       w0     w2
-   t+1    w1       w1     w3             w2
-   t+2    w2       w2     w4             w3
-   t+3    w3       w3     w5             w4
-   =====  =======  =====  =============  ================
+   t+1    w1       w1     w3              w2
+   t+2    none                            w3                w2
+   t+3    w2       w2     w4                                w3
+   t+4    w3       w3     w5              w4
+   t+5    none                            w5                w4
+   =====  =======  =====  ==============  ================  ================
+
+At depth 3 the third entry covers the cycle in which the word is on
+``DOUT``, so the stream is granted in every cycle, as shown below. At
+depth 1 it is granted in one cycle of three.
+
+.. table:: Lone stream at depth 3
+
+   =====  =======  =====  ==============  ================  ================
+   cycle  head     grant  read            read in the       ``DOUT`` valid
+                          acknowledged    macro input
+                                          registers
+   =====  =======  =====  ==============  ================  ================
+   t      w0       w0     w3              w2                w1
+   t+1    w1       w1     w4              w3                w2
+   t+2    w2       w2     w5              w4                w3
+   t+3    w3       w3     w6              w5                w4
+   =====  =======  =====  ==============  ================  ================
 
 The reads alternate between the two banks of a single-port queue, so a
-stream's own refills never meet on one bank. Depths 3 and 4 add entries that
-ride out gaps in the queue's writes and lost port B reads.
+stream's own refills never meet on one bank. Depth 4 adds an entry that
+rides out gaps in the queue's writes and lost port B reads. The reference
+model gives the lone stream's share at each depth (``python3
+model/lmx_model.py figures``: 33.4, 66.7, 100.0 and 100.0% of 1,000 cycles
+at depths 1 to 4), and the pipeline model checks it at depths 2 and 3
+(LMX credit and pipeline protocol models, section 1.2).
 
 The head path starts at the granted entry. The prefetch buffer presents the
 entry granted in the cycle before through a registered slot index, and the
-entry keeps its word for that whole cycle, since its refill lands only at the
-edge that ends it. In that cycle the head selects the word by its registered
-grant and stores it in the head stage register. The decode, the correction
-and the header follow in the next cycle (section 16.1).
+entry keeps its word for that whole cycle: the grant frees it at the edge
+that ends the grant's cycle, and no word lands in a freed entry before the
+third edge after the grant. In that cycle the head selects the word by its
+registered grant and stores it in the head stage register. The decode, the
+correction and the header follow in the next cycle (section 16.1).
 
 7. Clocks
 =========
@@ -407,10 +465,12 @@ The two modes are set by the test inputs as listed below.
 7.2 Clock trees
 ---------------
 
-The ``clk`` tree reaches about 5,000 flip-flops, 76 clock gates and the 14
-macro clock pins (``A_CLK`` of each single-port macro, ``A_CLK`` and
-``B_CLK`` of each two-port macro). The ``aclk`` tree reaches the register
-file with its 4 clock gates and the AXI4-Lite slave with its 4. Both trees are built to one target insertion
+The ``clk`` tree reaches about 6,400 flip-flops, 113 clock gates and the
+14 macro clock pins (``A_CLK`` of each single-port macro, ``A_CLK`` and
+``B_CLK`` of each two-port macro) in release 1.4 (section 13; release 1.3:
+about 5,000 flip-flops and 76 gates). The ``aclk`` tree reaches the
+register file with its 4 clock gates and the AXI4-Lite slave with its 4,
+about 400 flip-flops. Both trees are built to one target insertion
 delay of at most 3.0 ns, with skew of at most 0.6 ns within each tree and
 between them. The clock tree stage builds them in the four steps below.
 
@@ -449,13 +509,16 @@ between them. The clock tree stage builds them in the four steps below.
    that keeps the edge at the pins it drives under 120 ps on the placement
    estimate. A chain that comes too late then has its slowest stage made
    one size larger at a time. Of the 60 best-ranked feeds and lengths, the
-   chain whose macros all see the clock within 0.02 ns of 0.41 ns before
-   the mean arrival at the channel flip-flops, and that draws the least
-   power at the clock's activity, is kept; where none comes within
-   0.02 ns, the nearest. A chain more than 0.03 ns off that aim once the
-   other chains are in place is chosen again, for up to five rounds. The
-   extracted chains land within about 0.07 ns of their estimate, which
-   keeps the routed leads inside the window of 0.3 to 0.5 ns.
+   chain whose macros all see the clock within 0.02 ns of the aim
+   (``MACRO_LEAD``) before the mean arrival at the channel flip-flops, and
+   that draws the least power at the clock's activity, is kept; where none
+   comes within 0.02 ns, the nearest. A chain more than 0.03 ns off that
+   aim once the other chains are in place is chosen again, for up to five
+   rounds. Release 1.3 aimed at 0.41 ns, and its extracted chains landed
+   within about 0.07 ns of their estimate, which kept the routed leads
+   inside its window of 0.3 to 0.5 ns. Release 1.4 aims at 0.85 ns, and the
+   clock report holds each lead to its window of 0.75 to 0.95 ns at the
+   slow corner (``flow/config.mk``).
 4. Buffers are added at the ``aclk`` root, beside its port, until the mean
    arrival at the ``aclk`` registers is within half a buffer delay of the
    mean arrival at the ``clk`` registers. The two ports can then be driven
@@ -467,9 +530,11 @@ on the extracted routed layout (section 10.5). The stage writes the lead of
 every macro in a report.
 
 The early clock adds its lead to the SRAM read path and takes it from the
-hold requirement at the address and data pins. The refill enable path, from
-the scheduler to ``REN``, loses the same time and has the margin for it
-(section 12.1).
+hold requirement at the address and data pins. Every macro input comes
+from a register of its queue beside the channel (section 16.3), so the
+paths that lose the lead are the short ones from those registers to the
+pins; the grant's paths end at the registers' inputs and are timed against
+the channel's own clock.
 
 7.3 Clock gating
 ----------------
@@ -498,7 +563,7 @@ stream, a readable queue), which loads the group in more cycles than it
 must, never in fewer. The gates are sinks of the register trees, and their
 enable paths are timed and repaired against that earlier clock.
 
-.. table:: Clock gates (enable rates per 100 cycles of the gate's clock, ``make gate-rate`` on commit 6add319's RTL)
+.. table:: Clock gates of release 1.4 (enable rates per 100 cycles of the gate's clock, ``make gate-rate`` on the RTL of commit eefc6d7)
 
    ===================================  =====  ============================================  ===========
    gated registers                      gates  enable                                        enable rate
@@ -506,51 +571,102 @@ enable paths are timed and repaired against that earlier clock.
    input register storage (head,        16     ``head_load``, ``spare_load``                 2.1 to 11.7
    spare entry)
    segmenter holding register           8      ``hold_load``                                 7.3 to 16.4
-   prefetch entry storage               16     ``rd_valid`` at the entry's write slot        2.8 to 7.8
+   prefetch entry storage, 3 entries    24     ``rd_valid`` at the entry's write slot        1.9 to 5.2
+   a stream
    register file groups (control,       4      a write that hits the group                   0.0 to 0.4
    quanta, credit limits, regions)
    encoder output word, 64 bits         8      ``load``: a payload accepted                  5.6 to 15.6
    event counters, 32 bits              10     ``clear | inc``                               0.0 to 15.6
    null-beat counter, 32 bits           1      ``clear_pulse`` or a dropped beat             0.0
    injection flags, 8 bits              1      ``inject_pulse`` or an injection done         0.0
-   queue write index and holding        5      ``accept``: a word accepted                   7.3 to 15.6
-   register, 82 bits
-   output buffer entry 3, 64 bits       1      a push with three words held                  0.6
-   credit and deficit of a stream,      8      a reload, a return, an eligible stream,       20.3 to 56.1
-   25 bits                                     or an empty stream with a deficit             (mean 45.8)
-   token bucket, 20 bits                1      an eligible control stream or a bucket        33.1
+   queue write index and held           5      ``accept``: a word accepted                   7.3 to 15.6
+   write's bank and address, 18 bits
+   single-port bank data register,      10     a word accepted for the bank                  3.6 to 7.8
+   64 bits
+   single-port bank address register,   10     a readable word on the bank, a write for      10.6 to 89.0
+   8 bits                                      it, or a held write
+   port A address and data of the       1      a write granted on port A                     18.5
+   two-port queue, 72 bits
+   head stage, 73 bits                  1      a grant in the cycle before                   65.5
+   output FIFO entry, 64 bits           4      a push with the output register full, at the  16.1 each
+                                               entry's write pointer
+   credit and deficit of a stream,      8      a reload, a return, an eligible stream,       20.1 to 56.0
+   25 bits                                     or an empty stream with a deficit             (mean 45.5)
+   token bucket, 20 bits                1      an eligible control stream or a bucket        33.0
                                                below its cap
    credit error flags, 8 bits           1      an error clear or a return at the limit       0.0
+   scheduler settings copies (control,  3      the group's write pulse                       0.1 to 0.2
+   quanta, credit limits)
+   credit reload and error clear        1      a command pulse, or a command held            0.1
+   commands, 16 bits
    AXI4-Lite write address, 12 bits     1      ``aw_take``                                   1.0
    AXI4-Lite write data and strobes,    1      ``w_take``                                    1.0
    36 bits
    AXI4-Lite read address, 12 bits      1      ``ar_take``                                   0.7
    AXI4-Lite read data and response,    1      ``ar_held``                                   0.7
    33 bits
-   all                                  84
+   all                                  121
    ===================================  =====  ============================================  ===========
 
-The first four rows are release 1.2's 44 gates. The holding register of a
-queue loaded every cycle in release 1.2; it is read only in the cycle after
-a collision, whose word was accepted, so it now loads with each accepted
-word. The credit gates of streams 5 and 6 open in 56 cycles of 100: the
-group is gated as one, its mean rate being 45.8.
+The gates per module, counted from the ``lmx_clkgate`` instances of the RTL
+and equal to the 121 gates of its synthesis at depth 3 (section 13), are
+listed below.
+
+.. table:: Clock gates per module, release 1.4
+
+   ======================  =========  ==============  =====
+   module                  instances  gates each      gates
+   ======================  =========  ==============  =====
+   ``lmx_in_skid``         8          2               16
+   ``lmx_seg``             8          1               8
+   ``lmx_secded_enc``      8          1               8
+   ``lmx_queue_sp``        5          5               25
+   ``lmx_queue_tp``        1          1               1
+   ``lmx_prefetch``        8          3 (depth)       24
+   ``lmx_sched``           1          10              10
+   ``lmx_settings``        1          4               4
+   ``lmx_head``            1          1               1
+   ``lmx_link_fifo``       1          4               4
+   ``lmx_counter``         10         1               10
+   ``lmx`` (top)           1          2               2
+   ``lmx_axil``            1          4               4
+   ``lmx_regs``            1          4               4
+   all                                                121
+   ======================  =========  ==============  =====
+
+Release 1.2 had 44 gates: those of the input registers, the segmenters,
+the prefetch entries (16 at depth 2) and the register file groups. Release
+1.3 added 40, among them the gate of entry 3 of the four-entry output
+buffer, for 84 in all. Release 1.4 adds 8 for the third prefetch entry of
+each stream, 20 on the data and address registers of the single-port
+banks, 1 on port A, 4 in ``lmx_settings`` (section 16.2), and the head
+stage and the four FIFO entries in place of the output buffer's gate
+(section 16.1): 121 in all. The holding register of a queue loaded every
+cycle in release 1.2; it is read only in the cycle after a collision,
+whose word was accepted, so it loads with each accepted word, and since
+release 1.4 it holds the waiting word's bank and address while the word
+stays in its bank's data register. The address register of a single-port
+bank opens in up to 89 cycles of 100: a backlogged queue has a readable
+word on the bank of its next read in most cycles, whether or not a read
+follows. The credit gates of streams 5 and 6 open in 56 cycles of 100:
+the group is gated as one, its mean rate being 45.5.
 
 Register groups of 8 bits or more that no gate serves are listed below
-with their load rate (``make load-rate``, release 1.2's groups) and their
-reason.
+with their load rate (``make load-rate``, release 1.2's groups; a dash for
+groups added since) and their reason.
 
 .. table:: Register groups of 8 bits or more without a clock gate
 
    ===============================  =====  ==========  ====================================================
    registers                        bits   load rate   reason
    ===============================  =====  ==========  ====================================================
-   output buffer entries 0 to 2     192    66          load with every push and every pop: most cycles
+   output register (``link_valid``  65     \-          loads when it is empty or its word transfers; the
+   and ``link_data``)                                  load follows ``phy_ready``, too late for a gate's
+                                                       enable (section 16.1)
    sequence counts                  48     8.3         6 bits a stream, under 8; one gate for all 48 would
                                                        open with every push, 66 cycles of 100
    grant of the cycle before        8      14.1        loads every cycle; its load condition is the grant
                                                        itself, at the end of the grant loop
-   sent pulses                      8      67.4        load every cycle: most cycles
    queue stored, occupied and       145    9.5 to      change with the read acknowledge, which follows the
    read index                              16.3        grant; the flop-based condition (a readable queue)
                                                        is true in 88 to 95 cycles of 100
@@ -559,18 +675,26 @@ reason.
                                                        94 and 41 cycles of 100
    round-robin pointer              8      62.1        moves with the round-robin grant; a competing
                                                        stream, its flop-based condition, in 66 of 100
-   prefetch counts, slots and       64     0.2 to 9.9  1 or 2 bits a stream, under 8
-   head valid
+   prefetch counts, slots and       112    \-          1 to 3 bits each, a stream, under 8 (64 bits and
+   head valid                                          0.2 to 9.9 at release 1.2's depth 2)
+   port B enable, address and       12     \-          loads every cycle: the read follows the grant, and
+   read stream                                         its condition known from flip-flops, a readable
+                                                       stream, holds in 94 of 100 cycles
+   credit return register           8      \-          loads every cycle from ``crd_inc``
    input register flags             24     5.6 to 8.3  1 bit a stream, under 8
    encoder valid flags              8      53.0        1 bit a stream, under 8
    ===============================  =====  ==========  ====================================================
 
-The reset synchronizers and the toggle synchronizers of the register file's
-commands stay on the clock, and so do the spare flip-flops (section 10.7).
-In the sign-off of the base (``make clock-power`` on the sign-off run of
-``make record`` on a build of commit 33e0bcc) the 645 registers without a
-gate, spare flip-flops apart, draw 3.752 mW, against a limit of 4.0 mW
-(release 1.2: 2,307 registers, 12.99 mW).
+The word count pulses are decoded from a 1-bit pulse and a 3-bit stream
+number since release 1.4 (section 16.1), where release 1.3 had 8 pulse
+registers. The reset synchronizers and the toggle synchronizers of the
+register file's commands stay on the clock, and so do the spare flip-flops
+(section 10.7). In release 1.3's sign-off of the base (``make clock-power``
+on the sign-off run of ``make record`` on a build of commit 33e0bcc) the
+645 registers without a gate, spare flip-flops apart, draw 3.752 mW,
+against a limit of 4.0 mW (release 1.2: 2,307 registers, 12.99 mW). No
+layout of release 1.4's RTL has been signed off yet, so its figure is not
+measured.
 
 7.4 Clock power
 ---------------
@@ -707,7 +831,7 @@ serves, spare flip-flops apart. The sign-off command measures the power but
 holds it to no bar; ``make power-targets`` compares each level's figure and
 the clock power report's ungated total with them.
 
-Release 1.3 gates the groups of section 7.3. On the build above the
+Release 1.3 has 84 of the gates of section 7.3. On the build above the
 clock network draws 7.830 mW in the workload and the sequential group
 9.539 mW, against 10.418 and 16.892 mW in release 1.2 (run r14): the leaf
 buffers fell from 543 to 253 and from 5.020 to 1.998 mW, the buffers
@@ -933,14 +1057,15 @@ The logic outside the channels sits in the four areas listed below.
    spine           270 um, 352 um       ``lmx_sched`` beside the two-port pair, and the
                    beside the two-port  wires between the bands and the north strip
                    pair
-   east strip      260 um               ``lmx_head`` with the output buffer that drives
-                                        the link, facing the link pins, and the
-                                        ``crd_inc`` input registers below it
+   east strip      260 um               ``lmx_head`` with the output register and FIFO
+                                        that drive the link, facing the link pins
    north strip     179.6 um             input registers of ``ctl`` (west end) and
                                         ``eth`` (north-east corner), ``lmx_axil``
    ==============  ===================  ===================================================
 
-The west strip holds no segmenter, because the bottom band alone would fill
+The ``crd_inc`` registers have no region, and the placer puts them between
+the pins and the scheduler (section 16.2). The west strip holds no
+segmenter, because the bottom band alone would fill
 it to over 95% with two video streams. The register file has no area of its
 own. Most of its outputs (enables, quanta, limits and token settings) go to
 the scheduler, so the placer is left to put it between the AXI4-Lite slave
@@ -1132,8 +1257,8 @@ in the points listed below.
      - about 350 um
      - 260 um
      - It gave the spine 100 um. It holds the head's region (239 um by
-       523 um, about 2,500 cells), the credit input registers and, in the
-       north-east corner, the Ethernet input registers.
+       523 um, about 2,500 cells) and, in the north-east corner, the
+       Ethernet input registers.
    * - gaps between the bands
      - not given
      - 60 um, from 30 um
@@ -1451,6 +1576,14 @@ and the header into the output buffer. Without the early macro clock the
 SRAM read would keep only about 0.5 ns, which is why the macros are clocked
 early.
 
+The table derives release 1.3's budgets at 7.142 ns. Since release 1.4 the
+grant ends at the queues' macro input registers and every macro input comes
+from such a register (section 16.3). The refill enable path therefore ends
+at those registers, timed against the channel's own clock, and a short
+path from each register to its macro pin takes the macro clock's lead,
+0.75 to 0.95 ns. The head path ends at the head stage register (section
+16.1). Section 16 gives these paths at 6.25 ns.
+
 The routed layout of run r09 has the worst path of each group at the slow
 corner, on the extracted wires, as listed below (``make timing-final``).
 
@@ -1481,11 +1614,13 @@ budgets, at the slow corner in the flow's own timing.
 
 The macros' address and data pins need 0.85 to 1.05 ns of hold at the slow
 corner at the expected slews, about two and a half times their need at the
-fast corner. The early macro clock takes 0.3 to 0.5 ns of it, and the launching
-flip-flop's clock to output time covers part of the rest. What remains, up
-to about 0.6 ns, is padded with at most one delay cell (about 0.7 ns at the
-slow corner) on each of the 816 address and data pins, within the 1,000 hold
-delay cells of section 3.
+fast corner. The early macro clock takes 0.3 to 0.5 ns of it in release 1.3
+and 0.75 to 0.95 ns since release 1.4, and the launching flip-flop's clock
+to output time covers part of the rest. What remains, up to about 0.6 ns
+with release 1.3's lead, is padded with at most one delay cell (about
+0.7 ns at the slow corner) on each of the 816 address and data pins, within
+the 1,000 hold delay cells of section 3. The longer lead of release 1.4
+leaves less to pad.
 
 12.3 Other budgets
 ------------------
@@ -1498,25 +1633,27 @@ The remaining budgets are listed below.
    budget                     plan                                    limit
    =========================  ======================================  ==================================
    cells                      about 25,000 before buffering, 30,379   60,000 on the synthesized count
-                              synthesized, 40,931 placed (13.1)
-   control latency            8 cycles                                12 cycles
+                              synthesized, 40,931 placed (13.1);
+                              release 1.4: 28,524 synthesized (13)
+   control latency            10 cycles                               12 cycles
    grant loop                 1 cycle                                 1 cycle
-   lone stream                every cycle at depth 2                  every cycle
+   lone stream                every cycle at depth 3                  every cycle
    clock insertion delay      one target for both trees               3.0 ns
    clock skew                 within and between the trees            0.6 ns
-   macro clock window         0.3 to 0.5 ns before the channel        set by the SRAM read and hold
+   macro clock window         0.75 to 0.95 ns before the channel      set by the SRAM read and hold
    static IR drop                                                     3% per rail
    =========================  ======================================  ==================================
 
 13. Cell count and prefetch depth
 =================================
 
-The first synthesis of the committed RTL was run at depths 2, 3 and 4, at
-the slow corner with every register kept. Depth 1 is accepted by the RTL
-but not considered, because it grants a lone stream only every other cycle
-(section 6). The counts are listed below.
+The first synthesis of the RTL at its freeze was run at depths 2, 3 and 4,
+at the slow corner with every register kept. Depth 1 is accepted by the RTL
+but was not considered, because the two-cycle refill loop of releases 1.0
+to 1.3 granted a lone stream only every other cycle at depth 1. The counts are
+listed below.
 
-.. table:: Cell count by prefetch depth
+.. table:: Cell count by prefetch depth, RTL freeze
 
    ==================  ========  ===============  ==========  ===========  ============  =======
    ``PREFETCH_DEPTH``  cells     without          flip-flops  clock gates  placed cells  chosen
@@ -1527,14 +1664,42 @@ but not considered, because it grants a lone stream only every other cycle
    4                   32,899    31,765           6,449       60           not placed    no
    ==================  ========  ===============  ==========  ===========  ============  =======
 
-Depth 2 is chosen. It comes nearest 30,000 cells, and it is the smallest
-depth that meets the lone-stream target. Each further step of depth adds
-about 1,100 to 1,500 cells, of which some 530 are the flip-flops of the
-added prefetch entries.
+Depth 2 was chosen. It came nearest 30,000 cells, and it was the smallest
+depth that met the lone-stream target with the two-cycle refill loop. Each
+further step of depth added about 1,100 to 1,500 cells, of which some 530
+were the flip-flops of the added prefetch entries.
+
+Release 1.4 refills in three cycles (section 6), so depth 3 is the smallest
+depth that grants a lone stream in every cycle, and ``PREFETCH_DEPTH`` and
+``TWO_PORT_PREFETCH_DEPTH`` are both 3. The two-port streams need it too: a
+backlog held in the shared queue is read once per cycle, and at depth 2 such
+a stream is granted in two cycles of three. The first synthesis of release
+1.4's RTL at each single-port depth, with ``TWO_PORT_PREFETCH_DEPTH`` at 3,
+is listed below (``make synth-depths THREADS=4`` on the RTL of commit
+eefc6d7, for 6.25 ns; ``runs/cell_counts.txt``). These counts come from a
+later synthesis setup and period than the table above and are not comparable
+with it.
+
+.. table:: Cell count by prefetch depth, release 1.4
+
+   ==================  ========  ===============  ==========  ===========  ===================
+   ``PREFETCH_DEPTH``  cells     without          flip-flops  clock gates  chosen
+                                 buffers
+   ==================  ========  ===============  ==========  ===========  ===================
+   2                   27,866    27,008           6,480       116          no, lone stream in
+                                                                           two cycles of three
+   3                   28,524    27,614           6,815       121          yes
+   4                   29,705    28,647           7,160       126          no
+   ==================  ========  ===============  ==========  ===========  ===================
+
+A step of depth on the five single-port streams adds 658 to 1,181 cells, 335
+to 345 flip-flops and 5 clock gates. Of the 6,815 flip-flops, 401 are in the
+``aclk`` domain (register file, AXI4-Lite slave and its reset synchronizer).
 
 The synthesized count is an estimate of the block's size. The placed count
-of the table is that of the first whole sign-off run. Section 13.1 gives
-the final layout's count by class.
+of the first table is that of the first whole sign-off run. Section 13.1
+gives the final layout's count by class for the releases that were
+placed.
 
 13.1 Placed cells by class
 --------------------------
@@ -2495,8 +2660,9 @@ output register full therefore finds at most three entries used. With
 room never falls and a backlogged link carries a word in every cycle
 (``link_busy_pct`` 100.0 in the workload run at both clock periods).
 
-The head stage adds one cycle: the control latency of section 2.3 is 9
-cycles. The sequence count of a stream still advances with its registered
+The head stage adds one cycle: the control latency was 9 cycles with release
+1.3's refill, and is 10 with the refill pipeline of section 16.3 (section
+2.3). The sequence count of a stream still advances with its registered
 grant, and the corrected and uncorrectable pulses follow the push by one
 cycle, as the word count pulses follow the transfer.
 
@@ -2666,13 +2832,13 @@ netlist (5,668 flip-flops and 88 gates against 5,385 and 84 for release
 --------------------
 
 At the slow corner the macros' clock to output is 5.04 to 5.57 ns in the
-kit's Liberty, before derate, so at 6.25 ns a refill cannot both reach the macro pins in the grant's
-cycle and take ``DOUT`` into the prefetch entry in the next. Every macro
-input is therefore driven by a register of its queue, with no logic between
-the register and the pin, and the refill loop takes three cycles. This
-pipeline replaces the two-cycle refill of sections 2.2 and 6 in both
-grades. The steps of a refill started by a grant in cycle t are listed
-below.
+kit's Liberty, before derate, so at 6.25 ns a refill cannot both reach the
+macro pins in the grant's cycle and take ``DOUT`` into the prefetch entry in
+the next. Every macro input is therefore driven by a register of its queue,
+with no logic between the register and the pin, and the refill loop takes
+three cycles. This pipeline replaces release 1.3's two-cycle refill in both
+grades, and sections 2.2 and 6 describe it. The steps of a refill started by
+a grant in cycle t are listed below.
 
 .. table:: Refill pipeline
 
@@ -2709,7 +2875,8 @@ so ``PREFETCH_DEPTH`` (video and Ethernet) and ``TWO_PORT_PREFETCH_DEPTH``
 fill at most two cycles in three, but a backlog already held in the shared
 queue is read once per cycle, and at depth 2 such a stream is granted in at
 most two cycles in three. The bench's results at each pair of depths are
-listed below (``tb/run_bench.sh``, 7.142 ns).
+listed below (``tb/run_bench.sh``, 7.142 ns, on commit 03219f5, whose head
+and scheduler are release 1.3's).
 
 .. table:: Bench results by prefetch depth
 
@@ -2725,9 +2892,13 @@ listed below (``tb/run_bench.sh``, 7.142 ns).
    ===============  ===============  ===============================================================
 
 At depths 3 and 3 every run also passes at 6.25 ns with the same figures,
-and so does every run of the fixed function (``design_fix1.json``). A
-control payload takes 9 cycles from input to link, one more than in section
-2.3, through the port A and port B registers.
+and so does every run of the fixed function (``design_fix1.json``). There
+a control payload took 9 cycles from input to link, one more than release
+1.3's 8, through the port A and port B registers. With the head stage of
+section 16.1 it takes 10 (section 2.3): every run passes with
+``ctrl_latency_cycles`` 10, ``lone_stream_pct`` and ``link_busy_pct``
+100.0 at 7.142 and 6.25 ns (``make bench`` and ``make bench-s160`` on
+commit eefc6d7).
 
 The enable registers load every cycle, since they follow the grant, which
 comes too late for a clock gate's enable, and they must return to 0 after
