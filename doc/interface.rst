@@ -256,9 +256,13 @@ its limit. A reload is safe only while no word of the stream is on its way:
 the stream's part of the receive buffer is empty, no return is in flight,
 and no word of the stream waits in the output buffer, in the PHY or on the
 link. A reload while a granted word is still on its way overflows the
-receive buffer by that word. Enabling or disabling a stream leaves the count
-unchanged, so words still held by the receive buffer are never sent twice
-into it.
+receive buffer by that word. A reload written at edge E loads the count at
+E+2 (section 6.2), and a grant of the stream in the cycle that ends at E+1
+is not counted against the loaded count. A reload is therefore safe only
+for a stream that cannot be granted in that cycle: one disabled by an
+earlier write, or one with a count of 0. Enabling or disabling a stream
+leaves the count unchanged, so words still held by the receive buffer are
+never sent twice into it.
 
 How that rule is kept depends on the level:
 
@@ -391,15 +395,17 @@ and ``ctl`` with a quantum of 0 is then served only by priority.
 5.4 Refill and latency
 ----------------------
 
-The read that refills a granted prefetch entry is issued in the grant's own
-cycle, and the word can be granted again two cycles later. With
-``PREFETCH_DEPTH`` entries a lone backlogged stream is granted in
-``PREFETCH_DEPTH``/2 of the cycles, capped at every cycle.
+The read that refills a granted prefetch entry is requested in the grant's
+own cycle, and the word can be granted again three cycles later. With D
+entries (``PREFETCH_DEPTH`` for the video and Ethernet streams,
+``TWO_PORT_PREFETCH_DEPTH`` for the audio and control streams, both 3) a
+lone backlogged stream is granted in D/3 of the cycles, capped at every
+cycle.
 
 On an idle link with credit, a control payload leaves ``link_data`` (the
 cycle in which ``link_valid`` and ``phy_ready`` are high) at most 12 cycles
 after the rising edge at which the input beat that completes it (its sixth
-byte or its ``tlast`` beat) transfers. The pipeline gives 9.
+byte or its ``tlast`` beat) transfers. The pipeline gives 10.
 
 5.5 Shared queue arbitration
 ----------------------------
@@ -419,9 +425,9 @@ up to and including the cycle in which their word lands, so a prefetch
 buffer never requests more words than it has entries.
 
 On each single-port bank pair, a refill read takes its bank, and a write
-that needs the same bank waits one cycle in its write register. Because
-reads of one stream alternate between banks, the write then finds its bank
-free.
+that needs the same bank waits one cycle in its bank's data register.
+Because reads of one stream alternate between banks, the write then finds
+its bank free.
 
 6. Registers
 ============
@@ -596,9 +602,10 @@ follows.
        same cycle (the reload's cycle ends at E+2, the return is sampled
        at E+1, section 6.2)
      - the count becomes the limit less that cycle's grant; a return of
-       that cycle is ignored. With the reload check a reload names only
-       disabled streams, so no grant of the same stream can meet it; a
-       return can, where software breaks the rule of section 3.5
+       that cycle is ignored, and a grant in the cycle that ends at E+1
+       is not counted (section 3.5). With the reload check a reload names
+       only disabled streams, so no grant of the same stream can meet it;
+       a return can, where software breaks the rule of section 3.5
    * - ``STREAM_ENABLE`` cleared with words queued
      - grants stop; the input still fills the queue; words stay queued
        until the stream is enabled
