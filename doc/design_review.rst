@@ -15,7 +15,7 @@ worked concrete cases through it step by step, recomputed its budgets and
 reported only the faults that they could show, each with its failing case.
 Findings R1 to R10 come from that review. Cases C1 to C4 come from a second
 review, which worked the credit and scheduling rules through again, and
-finding M1 comes from the model checks of the credit protocol. Findings P1
+findings M1 and M2 come from the model checks of the credit protocol. Findings P1
 to P8 come from a review of the floorplan change of run r09 (wider spine
 and gaps, narrower east and north strips), made the same way on the
 requirements and the changed design specification alone. Every fix is now
@@ -282,10 +282,10 @@ decision is stated in the LMX interface specification, section 5 or 3.5.
 4. Protocol model
 =================
 
-The finding of the model checks is listed below. The models and their runs
-are described in the LMX credit and pipeline protocol models.
+The findings of the model checks are listed below. The models and their
+runs are described in the LMX credit and pipeline protocol models.
 
-.. list-table:: Finding of the model checks
+.. list-table:: Findings of the model checks
    :header-rows: 1
    :widths: 5 24 8 24 31 8
 
@@ -305,8 +305,23 @@ are described in the LMX credit and pipeline protocol models.
      - The reload is allowed only while no word of the stream is on its
        way as well. LMX interface specification, section 3.5.
      - The credit model (``make model``): no error with the rule, 608,372
-       states, and the counterexample ``credit_reload_in_flight`` with the
-       rule taken out.
+       states (release 1.3's timing, ``credit_release13``), and the
+       counterexample ``credit_reload_in_flight`` with the rule taken out.
+     - closed
+   * - M2
+     - Release 1.4 loads the count two cycles after the ``CREDIT_RELOAD``
+       write. An enabled stream with credit and a head word, with nothing
+       on its way at the write, was granted in the cycle between; that
+       grant was not counted against the loaded limit, and its word
+       overflowed the receive buffer.
+     - medium
+     - The reload is allowed only for a stream disabled by an earlier
+       write or at a count of 0 as well. LMX interface specification,
+       section 3.5. The restart order and the reload check keep the rule;
+       the RTL is unchanged.
+     - The credit model with release 1.4's timing (``make model``): no
+       error with the rule, 992,836 states (``credit``), and the
+       counterexample ``credit_reload_window`` with it taken out.
      - closed
 
 5. Floorplan review
