@@ -120,7 +120,7 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | `make power-targets`, `make power-targets-broken` | each level's power in its grade's workload (the sign-off's figure) against its target (35.0 and 35.15 mW at 140 MHz, 40.0 and 40.17 mW at 160 MHz) and the registers without a clock gate against 4.0 mW (`flow/power_targets.py`); the test shows it failing on a power over its limit, on an unread table and on the 160 MHz base's bar |
 | `make views-gap`, `make views-gap-broken` | both revisions' hand-off views' worst slacks in each grade against the last sign-off run's of that grade, split by cause (the SPEF that each reads, its RC corner, the port budgets' reference registers), timing the hand-off netlist with one input changed at a time; fails on a missing or unread input, and the test shows it failing on five faulty copies |
 | `make signoff-excerpt` | the verdicts and worst paths of the last sign-off run of the eight configurations, as kept in `runs/` |
-| `make model` | the Murphi models of the credit protocol and the refill pipeline |
+| `make model` | the Murphi models of the credit protocol (with the `crd_inc` register and the delayed reload) and of the refill and head pipeline, and the reference model's self check, each beside faulty copies that must fail |
 | `make clock-report`, `make scan-flush`, `make xcheck`, `make equiv-final` | the project's own checks of the clock trees, the scan chains, unknown outputs after reset, and equivalence of the final netlist |
 | `make netlist-bench`, `make eco-netlist-bench` | the bench's workload run on the final netlist of each revision (four-state, the kit's cell and SRAM models): control latency and grant loop against their limits, written to `build/netlist_bench/<revision>/figures.txt`; `make netlist-bench-broken` shows the check failing on a copy with one link bit tied low |
 | `make timing-final` | the worst routed path of each path group of the plan (grant loop, refill enable, SRAM read, head path) |
