@@ -201,12 +201,7 @@ centre_gates 2
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# Long clock wires are buffered every 150 um at most: on the routed layout
-# of commit ef7298f, with the buffer's own choice of length, a trunk
-# sg13g2_buf_16 that drove two branch buffers 330 and 450 um away gave the
-# far one a 0.201 ns edge at the typical corner, and a settings gate whose
-# two leaf buffers lay 200 um apart gave 0.194 ns (limit 0.150 ns).
-repair_clock_nets -max_wire_length 150
+repair_clock_nets
 estimate_parasitics -placement
 
 # Rising-edge clock arrival at a pin
