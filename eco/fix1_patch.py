@@ -52,15 +52,25 @@
 #          A0 low (S ? A1 : A0)
 #   nand   sg13g2_nand2_1 (A, B), sg13g2_a21oi_1 (A1, A2; B1 low) or
 #          sg13g2_o21ai_1 (A1, B1; A2 low)
-#   inv    sg13g2_inv_1, sg13g2_nor2_1 (A; B low) or sg13g2_a21oi_1 (B1;
-#          A1 and A2 low)
+#   inv    sg13g2_inv_4, sg13g2_inv_1, sg13g2_nor2_1 (A; B low) or
+#          sg13g2_a21oi_1 (B1; A1 and A2 low)
+#   buf    sg13g2_buf_4, sg13g2_buf_1, sg13g2_or2_1 (A; B low) or
+#          sg13g2_mux2_1 (A0; S and A1 low)
 #   aoi21, oai21, nor, xor, or: the cell of that name alone.
+# A master that the layout's spare plan lacks (sg13g2_buf_4, sg13g2_inv_4)
+# is simply not found. A buf is a repeater: each net of REPEATABLE, the
+# late chain's nets with one load, is driven either directly or through a
+# buffer beside its driver, whichever gives the lower estimate.
 # Each form is checked against its function over every input value when
 # this script starts (cell functions as in the kit's Liberty, CELLS below).
 #
 # An existing signal may be taken from its own net or from a net that a
-# chain of buffers (sg13g2_buf_*, sg13g2_dlygate*) drives from it: the same
-# value. Each input takes the one of those nets that lies nearest to it.
+# chain of buffers (sg13g2_buf_*, sg13g2_dlygate*) and an even number of
+# inverters (sg13g2_inv_*) drives from it: the same value. The write data
+# reach the register block through such chains, where the repair and
+# rebuffering steps put inverter pairs as often as buffers. Each input takes
+# the one of those nets that lies nearest to it, a register's own output
+# net counting WEIGHT_REGISTER times its length (below).
 #
 # A spare cell is free only if the router can reach its pins: some Metal1
 # shape of each pin touches no other net's Metal1 and has room on Metal2,
@@ -71,19 +81,25 @@
 # centre to the nearest pin of a net that it joins, to the cell that drives
 # it on a new net, and to the pin that an output takes over; between two
 # spare cells of one group (spare_gNN_...) the Manhattan distance. The
-# estimate of the patch is the sum of these lengths, each weighted: the
-# length of a net that carries a late signal (LATE_SIGNALS, the D-side nets
-# that settle late in the cycle, and every patch net that they reach)
-# counts WEIGHT_LATE times for each taken pin that its value reaches, any
-# other length once. The gates are placed one by one in the order of the
-# logic, each on the free spare cell, in any of its function's forms, that
-# adds least to the estimate; then moves of a gate to a free cell, swaps of
-# two gates' cells and moves of a gate with one that it drives or loads
-# into one group's free cells are made while they lower it. Each pair is
-# made as aoi21 first; then each pair's way is changed while that lowers
-# the estimate. Exits 1 if a named instance or pin is missing, if a gate
-# finds no free spare cell, or if a spare cell is not as placed: inputs on
-# a tie net, output open.
+# estimate of the patch is the sum of these lengths, each weighted as a
+# measure of delay: the length of a net that carries a late signal
+# (LATE_SIGNALS, the D-side nets that settle late in the cycle, and every
+# patch net that they reach) counts WEIGHT_LATE times for each taken pin
+# that its value reaches, times its spare driver's drive resistance against
+# an sg13g2_inv_1's (DRIVE), and a repeater on a late net adds its stage
+# delay as STAGE_UM of such wire; a branch on a register's own output net
+# counts WEIGHT_REGISTER times; any other length once. The gate that drives
+# a taken pin may stand only within TAKEN_REACH_UM of the nearest cell that
+# can take it, beside its pin. The gates are placed one by one, those that
+# drive taken pins first and then in the order of the logic, each on the
+# free spare cell, in any of its function's forms, that adds least to the
+# estimate; then moves of a gate to a free cell, swaps of two gates' cells
+# and moves of a gate with one that it drives or loads into one group's
+# free cells are made while they lower it. Each pair is made as aoi21 and
+# each repeatable net directly first; then each pair's way and each net's
+# connection is changed while that lowers the estimate. Exits 1 if a named
+# instance or pin is missing, if a gate finds no free spare cell, or if a
+# spare cell is not as placed: inputs on a tie net, output open.
 
 import array
 import collections
@@ -99,6 +115,7 @@ import eco_def  # noqa: E402
 SPARE_PREFIX = "spare_"
 PATCH_NET_PREFIX = "eco_fix1_"
 BUFFER_PREFIXES = ("sg13g2_buf_", "sg13g2_dlygate")
+INVERTER_PREFIXES = ("sg13g2_inv_",)
 TIE_LOW = ("sg13g2_tielo", "L_LO")
 GRID_UM = 10.0
 # Signals that settle late in the cycle (D-side nets, driven by logic, not
@@ -107,6 +124,52 @@ GRID_UM = 10.0
 # path through it
 LATE_SIGNALS = ("toggle_d", "gate_en", "b_error_d")
 WEIGHT_LATE = 4
+# A branch on a register's own output net (pins REGISTER_OUTPUTS of
+# SIGNALS) weighs WEIGHT_REGISTER per length against one on a net of the
+# same value behind buffers or inverters. The registers that the patch reads
+# are size-1 flip-flops whose outputs already run several hundred microns
+# to their loads; a branch there adds to every path from the register and,
+# at some 0.24 fF per micron at the slow corner, about 100 fF per 400 um, a
+# third of the output's 300 fF limit. A buffered or inverted copy of the
+# value lies beside its loads, in the register block, where the check's
+# pairs are made.
+REGISTER_OUTPUTS = ("Q",)
+WEIGHT_REGISTER = 4
+
+# The gate that drives a taken pin stands on a cell within TAKEN_REACH_UM
+# of the route length from the pin to the nearest cell that can take that
+# gate: the pin's old net, the existing late signal that the gate takes in,
+# then keeps the length for which its driver was sized, and the patch's new
+# wire to the pin stays as short as the spare grid allows. The late chain's
+# long run, if any, is then a patch net, whose driver the estimate weighs
+# (DRIVE below).
+TAKEN_REACH_UM = 60
+
+# Drive resistance of each spare master's output in ns/pF: the slope of
+# the kit's slow-corner Liberty (sg13g2_stdcell_slow_1p08V_125C) delay
+# tables over their largest loads, the worse of rise and fall. A late net's
+# length weighs by its driver's against DRIVE_REFERENCE, as its delay grows
+# with the product: a 650 um net costs 1.4 ns on sg13g2_nor2_1's rise
+# (two series p-devices) and 0.7 ns on sg13g2_inv_1's.
+DRIVE = {
+    "sg13g2_and2_1": 4.33,
+    "sg13g2_a21oi_1": 9.08,
+    "sg13g2_nand2_1": 6.77,
+    "sg13g2_nor2_1": 9.04,
+    "sg13g2_xor2_1": 9.07,
+    "sg13g2_o21ai_1": 10.57,
+    "sg13g2_inv_1": 4.33,
+    "sg13g2_or2_1": 4.33,
+    "sg13g2_mux2_1": 4.33,
+    "sg13g2_buf_1": 4.34,
+    "sg13g2_buf_4": 1.09,
+    "sg13g2_inv_4": 1.08,
+}
+DRIVE_REFERENCE = "sg13g2_inv_1"
+# The delay of a repeater stage, about 0.25 ns at the slow corner, as the
+# length of wire that DRIVE_REFERENCE drives in that time (some 0.24 fF per
+# micron)
+STAGE_UM = 250
 
 # Existing signals: name -> (instance, pin)
 # The write data registers sit behind a clock gate since release 1.3, so
@@ -150,12 +213,21 @@ def pair_logic(pair, way):
     raise ValueError(way)
 
 
+# Late nets of the logic that may be driven through a repeater: a spare
+# buffer (function buf) beside the net's driver, which takes over the net's
+# load; each is made "direct" first and changed to "repeater" where that
+# lowers the estimate (the repeater's own delay counts as STAGE_UM of wire)
+REPEATABLE = ("reload", "refused")
+CONNECTIONS = ("direct", "repeater")
+
+
 def build_logic(ways):
-    """The patch's gates with the given way of making each pair"""
+    """The patch's gates with the given way of making each pair (ways[0:4])
+    and of driving each net of REPEATABLE (ways[4:])"""
     logic = []
-    for pair, way in enumerate(ways):
+    for pair, way in enumerate(ways[:4]):
         logic += pair_logic(pair, way)
-    return logic + [
+    logic += [
         ("low", "nand", ("pair_n_0", "pair_n_1"), "conflict_low"),
         ("high", "nand", ("pair_n_2", "pair_n_3"), "conflict_high"),
         ("reload", "xor", ("toggle_d", "toggle_q"), "reload"),
@@ -164,6 +236,14 @@ def build_logic(ways):
         ("refused", "inv", ("refused_n",), "refused"),
         ("error", "or", ("b_error_d", "refused"), "b_error_d_new"),
     ]
+    for net, connection in zip(REPEATABLE, ways[4:]):
+        if connection == "direct":
+            continue
+        logic = [(gate, function, tuple(f"{net}_r" if signal == net else signal for signal in inputs), output)
+                 for gate, function, inputs, output in logic]
+        index = next(index for index, item in enumerate(logic) if item[3] == net)
+        logic.insert(index + 1, (f"repeat_{net}", "buf", (net,), f"{net}_r"))
+    return logic
 
 
 FUNCTIONS = {
@@ -175,6 +255,7 @@ FUNCTIONS = {
     "oai21": lambda a1, a2, b1: 1 - ((a1 | a2) & b1),
     "inv": lambda a: 1 - a,
     "or": lambda a, b: a | b,
+    "buf": lambda a: a,
 }
 
 # Spare masters: inputs, output and function, as the kit's Liberty gives it
@@ -188,6 +269,9 @@ CELLS = {
     "sg13g2_inv_1": (("A",), "Y", lambda p: 1 - p["A"]),
     "sg13g2_or2_1": (("A", "B"), "X", lambda p: p["A"] | p["B"]),
     "sg13g2_mux2_1": (("A0", "A1", "S"), "X", lambda p: p["A1"] if p["S"] else p["A0"]),
+    "sg13g2_buf_1": (("A",), "X", lambda p: p["A"]),
+    "sg13g2_buf_4": (("A",), "X", lambda p: p["A"]),
+    "sg13g2_inv_4": (("A",), "Y", lambda p: 1 - p["A"]),
 }
 
 # Forms of each function: (master, the pins of the function's inputs in
@@ -199,8 +283,11 @@ FORMS = {
     "nand": [("sg13g2_nand2_1", ("A", "B")), ("sg13g2_a21oi_1", ("A1", "A2")), ("sg13g2_o21ai_1", ("A1", "B1"))],
     "xor": [("sg13g2_xor2_1", ("A", "B"))],
     "oai21": [("sg13g2_o21ai_1", ("A1", "A2", "B1"))],
-    "inv": [("sg13g2_inv_1", ("A",)), ("sg13g2_nor2_1", ("A",)), ("sg13g2_a21oi_1", ("B1",))],
+    "inv": [("sg13g2_inv_4", ("A",)), ("sg13g2_inv_1", ("A",)), ("sg13g2_nor2_1", ("A",)),
+            ("sg13g2_a21oi_1", ("B1",))],
     "or": [("sg13g2_or2_1", ("A", "B"))],
+    "buf": [("sg13g2_buf_4", ("A",)), ("sg13g2_buf_1", ("A",)), ("sg13g2_or2_1", ("A",)),
+            ("sg13g2_mux2_1", ("A0",))],
 }
 
 
@@ -211,6 +298,8 @@ def fail(message):
 def check_forms():
     """Every form computes its function, with the cell's other inputs low,
     over every value of the function's inputs"""
+    if set(DRIVE) != set(CELLS):
+        fail(f"the drive table does not list the spare masters: {sorted(set(DRIVE) ^ set(CELLS))}")
     for function, forms in FORMS.items():
         for master, pins in forms:
             inputs, _, cell = CELLS[master]
@@ -360,20 +449,26 @@ def pin_centre(geometry, inst, pin):
 
 
 def equal_nets(design, pin_nets, net):
-    """The net and the nets that chains of buffers drive from it"""
-    found = [net]
+    """The net and the nets of the same value that chains of buffers and
+    inverters drive from it: a net behind an even number of inverters"""
+    found = [(net, 0)]
     index = 0
     while index < len(found):
-        for inst, pin in design.nets[found[index]].connections:
+        current, inverted = found[index]
+        for inst, pin in design.nets[current].connections:
             if inst == "PIN" or pin != "A":
                 continue
             master = design.components[inst][0]
             if master.startswith(BUFFER_PREFIXES):
-                out = pin_nets.get((inst, "X"))
-                if out is not None and out not in found:
-                    found.append(out)
+                out, parity = pin_nets.get((inst, "X")), inverted
+            elif master.startswith(INVERTER_PREFIXES):
+                out, parity = pin_nets.get((inst, "Y")), 1 - inverted
+            else:
+                continue
+            if out is not None and all(out != other for other, _ in found):
+                found.append((out, parity))
         index += 1
-    return found
+    return [name for name, inverted in found if not inverted]
 
 
 def main(arguments):
@@ -428,6 +523,9 @@ def main(arguments):
                 fail(f"net {net} of signal {signal} keeps no instance pin")
             net_points[net] = points
     taken = {signal: pin_centre(geometry, escaped(inst), pin) for (inst, pin), signal in TAKEN.items()}
+    # a register's own output net: the signal's first net where the signal is
+    # a register's output pin
+    register_nets = {signal_nets[signal][0] for signal, (inst, pin) in SIGNALS.items() if pin in REGISTER_OUTPUTS}
 
     # Spare cells by master, each checked as placed: inputs tied, output open
     tie_nets = {net for (inst, pin), net in pin_nets.items() if pin in ("L_LO", "L_HI")}
@@ -483,10 +581,14 @@ def main(arguments):
         return grid.length(field, spares[one][1])
 
     def input_net(signal, point):
-        """The net of an existing signal nearest to a point, and its length"""
+        """The net of an existing signal that a branch to a point loads
+        least, and the branch's length weighted by its driver (WEIGHT_REGISTER
+        for a register's output net)"""
         best = None
         for net in signal_nets[signal]:
             length = grid.length(grid.field(("net", net), net_points[net]), point)
+            if net in register_nets:
+                length *= WEIGHT_REGISTER
             if best is None or length < best[1]:
                 best = (net, length)
         return best
@@ -502,9 +604,16 @@ def main(arguments):
             candidates[gate] = [name for name in sorted(spares) if name not in shut and forms_on(function, name)]
             if not candidates[gate]:
                 fail(f"no free spare cell with reachable pins for gate {gate} ({function})")
+            if output in taken:
+                # the last gate beside its taken pin
+                field = grid.field(("taken", output), [taken[output]])
+                nearest = min(grid.length(field, spares[name][1]) for name in candidates[gate])
+                candidates[gate] = [name for name in candidates[gate]
+                                    if grid.length(field, spares[name][1]) <= nearest + TAKEN_REACH_UM * units]
         driver = {output: gate for gate, function, inputs, output in logic}
         gate_inputs = {gate: inputs for gate, function, inputs, output in logic}
         gate_output = {gate: output for gate, function, inputs, output in logic}
+        gate_function = {gate: function for gate, function, inputs, output in logic}
         edges = [(driver[signal], gate) for gate, function, inputs, output in logic for signal in inputs
                  if signal in driver]
         place = {}
@@ -525,8 +634,14 @@ def main(arguments):
             reach[signal] = set().union(*(reach[output] for gate, function, inputs, output in logic
                                           if signal in inputs))
 
-        def weight(signal, weighted=True):
-            return WEIGHT_LATE * len(reach[signal]) if weighted and signal in late else 1
+        def weight(signal, weighted=True, driver=None):
+            """The weight of a net's length: for a late net, WEIGHT_LATE for
+            each taken pin that it reaches, times the drive resistance of
+            the spare cell that drives it (driver) against DRIVE_REFERENCE"""
+            if not weighted or signal not in late:
+                return 1
+            factor = DRIVE[spares[driver][0]] / DRIVE[DRIVE_REFERENCE] if driver is not None else 1
+            return WEIGHT_LATE * len(reach[signal]) * factor
 
         def fixed_cost(gate, name, weighted=True):
             """Lengths from a gate on a spare cell to existing nets and taken pins"""
@@ -534,8 +649,11 @@ def main(arguments):
             total = sum(weight(signal, weighted) * input_net(signal, point)[1]
                         for signal in gate_inputs[gate] if signal in signal_nets)
             output = gate_output[gate]
+            if weighted and gate_function[gate] == "buf":
+                total += weight(output, weighted) * STAGE_UM * units
             if output in taken:
-                total += weight(output, weighted) * grid.length(grid.field(("taken", output), [taken[output]]), point)
+                total += weight(output, weighted, name) * grid.length(grid.field(("taken", output),
+                                                                                 [taken[output]]), point)
             return total
 
         def gate_cost(gate, name):
@@ -545,9 +663,9 @@ def main(arguments):
             total = fixed_cost(gate, name)
             for one, other in edges:
                 if one == gate and other in place and place[other] != name:
-                    total += weight(gate_output[one]) * between(name, place[other])
+                    total += weight(gate_output[one], driver=name) * between(name, place[other])
                 elif other == gate and one in place and place[one] != name:
-                    total += weight(gate_output[one]) * between(place[one], name)
+                    total += weight(gate_output[one], driver=place[one]) * between(place[one], name)
             return total
 
         def estimate(weighted=True):
@@ -555,10 +673,11 @@ def main(arguments):
             length from the driver) and the pins that outputs take over, each
             length weighted unless told otherwise"""
             return (sum(fixed_cost(gate, place[gate], weighted) for gate in place)
-                    + sum(weight(gate_output[one], weighted) * between(place[one], place[other])
+                    + sum(weight(gate_output[one], weighted, place[one]) * between(place[one], place[other])
                           for one, other in edges))
 
-        for gate, function, inputs, output in logic:
+        # the gates that drive taken pins first, as their cells are few
+        for gate, function, inputs, output in sorted(logic, key=lambda item: item[3] not in taken):
             used = set(place.values())
             free = [name for name in candidates[gate] if name not in used]
             if not free:
@@ -618,14 +737,14 @@ def main(arguments):
 
     # The way of each pair: all as aoi21 first, then each pair's way changed
     # while that lowers the estimate
-    ways = ["aoi21"] * 4
+    ways = ["aoi21"] * 4 + ["direct"] * len(REPEATABLE)
     result = place_logic(build_logic(ways))
     tried = 1
     changed = True
     while changed:
         changed = False
-        for pair in range(4):
-            for way in PAIRS:
+        for pair in range(len(ways)):
+            for way in (PAIRS if pair < 4 else CONNECTIONS):
                 if way == ways[pair]:
                     continue
                 trial = list(ways)
@@ -667,7 +786,7 @@ def main(arguments):
         out.write(f"# reload check on spare cells; written by eco/fix1_patch.py from {def_path}\n")
         out.write(f"spare cells: {len(spares)} of the forms' masters, {len(shut)} with a pin that other nets' "
                   f"wires shut off\n")
-        out.write(f"pairs made as: {', '.join(ways)} ({tried} placements tried)\n")
+        out.write(f"pairs made as: {', '.join(ways[:4])}; {', '.join(f'{net} {way}' for net, way in zip(REPEATABLE, ways[4:]))} ({tried} placements tried)\n")
         out.write(f"{'gate':<12} {'function':<8} {'master':<16} {'pins':<10} {'spare cell':<22} {'x um':>9} "
                   f"{'y um':>9} {'route um':>9}\n")
         for gate, function, master, pins, name, point, length in mapping:
@@ -683,7 +802,7 @@ def main(arguments):
                   f"{first / units:.1f} um weighted, {rounds} rounds of moves and swaps)\n")
     print(f"fix1_patch: {len(mapping)} spare cells rewired, {len(new_nets)} new nets, "
           f"{wire / units:.1f} um of estimated wire ({total / units:.1f} um weighted); {len(shut)} spare cells "
-          f"shut off; pairs as {', '.join(ways)}")
+          f"shut off; pairs as {', '.join(ways[:4])}; {', '.join(f'{net} {way}' for net, way in zip(REPEATABLE, ways[4:]))}")
 
 if __name__ == "__main__":
     main(sys.argv[1:])

@@ -24,8 +24,9 @@
 # The value of each net is traced through the patched connections: a
 # signal's net is its variable; a net driven by a cell is the cell's
 # Liberty function of its input nets (spare cells, tie cells, and the
-# buffers through which fix1_patch.py may take a signal from a copy of its
-# net). A net driven by anything else, a loop, a cell without a Liberty
+# buffers and inverters through which fix1_patch.py may take a signal from
+# a copy of its net; an inverter's output is traced as its Liberty function,
+# the inverse of its input). A net driven by anything else, a loop, a cell without a Liberty
 # function or a patch that reconnects a pin other than spare cells' pins
 # and the two taken pins fails the proof. Exits 1 on any difference, with
 # the first input values that show it.
@@ -288,9 +289,10 @@ def main(argv):
         if len(drivers) != 1:
             fail(f"net {net} has {len(drivers)} drivers with a Liberty function: {drivers}")
         inst, pin, master = drivers[0]
-        if inst not in touched and not master.startswith(("sg13g2_tie", "sg13g2_buf_", "sg13g2_dlygate")):
+        if inst not in touched and not master.startswith(("sg13g2_tie", "sg13g2_buf_", "sg13g2_dlygate",
+                                                            "sg13g2_inv_")):
             fail(f"net {net} is driven by {inst} ({master}), which is neither a spare cell of the patch, "
-                 f"a tie cell nor a buffer of a signal")
+                 f"a tie cell nor a buffer or inverter of a signal")
         key = (master, pin)
         if key not in functions:
             functions[key] = Function(cells[master]["outputs"][pin])
