@@ -74,7 +74,10 @@ import sys
 # ----------------------------------------------------------------------------
 # (type in the instance name, master, count). The gates suit a metal-only
 # change of about 20 gates, as the one planned in the aclk register block,
-# from two neighbouring groups.
+# from two neighbouring groups. The size-4 buffer is a repeater for such a
+# change's long nets: a size-1 output drives 650 um (some 180 fF) in about
+# 0.9 ns at the slow corner, a size-4 in about 0.3 ns (slow Liberty, 4.3
+# and 1.1 ns/pF).
 GROUP = [
     ("nand2",  "sg13g2_nand2_1",  2),
     ("nor2",   "sg13g2_nor2_1",   2),
@@ -82,6 +85,7 @@ GROUP = [
     ("or2",    "sg13g2_or2_1",    1),
     ("inv",    "sg13g2_inv_1",    2),
     ("buf",    "sg13g2_buf_1",    1),
+    ("buf4",   "sg13g2_buf_4",    1),
     ("mux2",   "sg13g2_mux2_1",   1),
     ("a21oi",  "sg13g2_a21oi_1",  2),
     ("o21ai",  "sg13g2_o21ai_1",  1),
