@@ -38,13 +38,18 @@ fix-synth:
 # ----------------------------------------------------------------------------
 # 2. The patch of each revision on its spare cells
 # ----------------------------------------------------------------------------
+# The cells' drive resistance, which weighs the late nets' lengths, from the
+# slow corner's Liberty, where setup is closed
+FIX_DRIVE_LIB = $(firstword $(SLOW_LIBS))
+
 # $(1) fixed level's build folder, $(2) the revision's final folder
 define fix_patch
 $(1)/1_patch/inputs.md5: $(2)/$(DESIGN).def FORCE
-	$$(call stamp,$(2)/$(DESIGN).def eco/fix1_patch.py eco/eco_def.py tests/fix1_function.py,$(ECO_LEFS))
+	$$(call stamp,$(2)/$(DESIGN).def eco/fix1_patch.py eco/eco_def.py tests/fix1_function.py,$(FIX_DRIVE_LIB) $(ECO_LEFS))
 
 $(1)/1_patch/patch.json: $(1)/1_patch/inputs.md5
-	python3 eco/fix1_patch.py $(2)/$(DESIGN).def $(1)/1_patch/patch.new.json $(1)/1_patch/mapping.txt $(ECO_LEFS)
+	python3 eco/fix1_patch.py $(2)/$(DESIGN).def $(1)/1_patch/patch.new.json $(1)/1_patch/mapping.txt \
+	    $(FIX_DRIVE_LIB) $(ECO_LEFS)
 	@cat $(1)/1_patch/mapping.txt
 	$$(call fix_function,$(2)/$(DESIGN).def,$(1)/1_patch/patch.new.json) > $(1)/1_patch/function.txt 2>&1 || \
 	    { cat $(1)/1_patch/function.txt; exit 1; }

@@ -1,7 +1,7 @@
 # ============================================================================
 # fix1_patch.py: the reload check of release 1.2, mapped onto spare cells
 # ============================================================================
-# Usage: fix1_patch.py DEF PATCH REPORT LEF...
+# Usage: fix1_patch.py DEF PATCH REPORT LIBERTY LEF...
 #
 # Reads a routed DEF of lmx (the base's or the ECO revision's final layout)
 # and writes the connection changes that make the reload check of the LMX
@@ -85,9 +85,10 @@
 # measure of delay: the length of a net that carries a late signal
 # (LATE_SIGNALS, the D-side nets that settle late in the cycle, and every
 # patch net that they reach) counts WEIGHT_LATE times for each taken pin
-# that its value reaches, times its spare driver's drive resistance against
-# an sg13g2_inv_1's (DRIVE), and a repeater on a late net adds its stage
-# delay as STAGE_UM of such wire; a branch on a register's own output net
+# that its value reaches, times its driver's drive resistance against an
+# sg13g2_inv_1's (DRIVE, from the given Liberty), and a repeater on a late
+# net adds its stage delay (STAGE) as the length of such wire that an
+# sg13g2_inv_1 drives in that time; a branch on a register's own output net
 # counts WEIGHT_REGISTER times; any other length once. The gate that drives
 # a taken pin may stand only within TAKEN_REACH_UM of the nearest cell that
 # can take it, beside its pin. The gates are placed one by one, those that
@@ -145,31 +146,23 @@ WEIGHT_REGISTER = 4
 # (DRIVE below).
 TAKEN_REACH_UM = 60
 
-# Drive resistance of each spare master's output in ns/pF: the slope of
-# the kit's slow-corner Liberty (sg13g2_stdcell_slow_1p08V_125C) delay
-# tables over their largest loads, the worse of rise and fall. A late net's
-# length weighs by its driver's against DRIVE_REFERENCE, as its delay grows
-# with the product: a 650 um net costs 1.4 ns on sg13g2_nor2_1's rise
-# (two series p-devices) and 0.7 ns on sg13g2_inv_1's.
-DRIVE = {
-    "sg13g2_and2_1": 4.33,
-    "sg13g2_a21oi_1": 9.08,
-    "sg13g2_nand2_1": 6.77,
-    "sg13g2_nor2_1": 9.04,
-    "sg13g2_xor2_1": 9.07,
-    "sg13g2_o21ai_1": 10.57,
-    "sg13g2_inv_1": 4.33,
-    "sg13g2_or2_1": 4.33,
-    "sg13g2_mux2_1": 4.33,
-    "sg13g2_buf_1": 4.34,
-    "sg13g2_buf_4": 1.09,
-    "sg13g2_inv_4": 1.08,
-}
+# Drive resistance of a cell's output in ns/pF (read_drive): the slope of
+# its delay over the two largest loads of the Liberty tables given to the
+# script (the slow corner's), at the second input slew of the table, the
+# worst of its arcs, rise and fall. A late net's length weighs by its
+# driver's against DRIVE_REFERENCE's, a spare cell's or the existing cell
+# that drives a late signal of the design, as its delay grows with the
+# product: a 650 um net costs about 1.4 ns on sg13g2_nor2_1's rise (two
+# series p-devices, 9.0 ns/pF) and 0.7 ns on sg13g2_inv_1's (4.3 ns/pF).
+DRIVE = {}
 DRIVE_REFERENCE = "sg13g2_inv_1"
-# The delay of a repeater stage, about 0.25 ns at the slow corner, as the
-# length of wire that DRIVE_REFERENCE drives in that time (some 0.24 fF per
-# micron)
-STAGE_UM = 250
+# A repeater's own delay (STAGE, its master's delay at the smallest load of
+# the same tables, 0.115 ns for sg13g2_buf_1) counts as the length of wire
+# that DRIVE_REFERENCE drives in that time, at WIRE_FF_PER_UM (the routed
+# capacitance of the first fixed level's long patch nets at the slow
+# corner: 183 fF on a net of some 750 um)
+STAGE = {}
+WIRE_FF_PER_UM = 0.24
 
 # Existing signals: name -> (instance, pin)
 # The write data registers sit behind a clock gate since release 1.3, so
@@ -213,11 +206,13 @@ def pair_logic(pair, way):
     raise ValueError(way)
 
 
-# Late nets of the logic that may be driven through a repeater: a spare
-# buffer (function buf) beside the net's driver, which takes over the net's
-# load; each is made "direct" first and changed to "repeater" where that
-# lowers the estimate (the repeater's own delay counts as STAGE_UM of wire)
-REPEATABLE = ("reload", "refused")
+# Late nets that the patch may take through a repeater: a spare buffer
+# (function buf) beside the net's driver, which takes over the patch's
+# loads of the net (for the design's toggle_d, whose driver then sees the
+# buffer's input instead of the patch's wire); each is made "direct" first
+# and changed to "repeater" where that lowers the estimate (the repeater's
+# own delay counts as wire, STAGE below)
+REPEATABLE = ("toggle_d", "reload", "refused")
 CONNECTIONS = ("direct", "repeater")
 
 
@@ -241,7 +236,9 @@ def build_logic(ways):
             continue
         logic = [(gate, function, tuple(f"{net}_r" if signal == net else signal for signal in inputs), output)
                  for gate, function, inputs, output in logic]
-        index = next(index for index, item in enumerate(logic) if item[3] == net)
+        # after the gate that drives the net, or first for a signal of the
+        # design
+        index = next((index for index, item in enumerate(logic) if item[3] == net), -1)
         logic.insert(index + 1, (f"repeat_{net}", "buf", (net,), f"{net}_r"))
     return logic
 
@@ -295,11 +292,52 @@ def fail(message):
     sys.exit(f"fix1_patch: FAIL: {message}")
 
 
+def read_drive(path, masters):
+    """Drive resistance (ns/pF) and stage delay (ns) of each master's outputs
+    from a Liberty file: the worst slope of its cell_rise and cell_fall
+    tables over their two largest loads, and the worst delay at their
+    smallest load, at the tables' second input slew"""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"can't read the Liberty {path}: {error}")
+    templates = {}
+    for match in re.finditer(r"lu_table_template\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\}", text, re.S):
+        body = match.group(2)
+        variables = dict(re.findall(r"(variable_\d)\s*:\s*(\w+)", body))
+        indexes = dict(re.findall(r"(index_\d)\s*\(\s*\"([^\"]+)\"", body))
+        templates[match.group(1)] = (variables, indexes)
+    starts = [(match.group(1), match.start()) for match in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text)]
+    drive = {}
+    for index, (name, start) in enumerate(starts):
+        if name not in masters:
+            continue
+        body = text[start:starts[index + 1][1] if index + 1 < len(starts) else len(text)]
+        slopes = []
+        for match in re.finditer(r"cell_(?:rise|fall)\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\}", body, re.S):
+            variables, indexes = templates.get(match.group(1), ({}, {}))
+            table = match.group(2)
+            indexes = dict(indexes, **dict(re.findall(r"(index_\d)\s*\(\s*\"([^\"]+)\"", table)))
+            if variables.get("variable_2") != "total_output_net_capacitance":
+                fail(f"{path}: {name}'s delay table {match.group(1)} is not indexed by load second")
+            loads = [float(value) for value in indexes["index_2"].split(",")]
+            rows = [[float(value) for value in row.split(",")]
+                    for row in re.findall(r"\"([^\"]+)\"", re.search(r"values\s*\((.*?)\)\s*;", table, re.S).group(1))]
+            row = rows[1] if len(rows) > 1 else rows[0]
+            slopes.append(((row[-1] - row[-2]) / (loads[-1] - loads[-2]), row[0]))
+        if not slopes:
+            fail(f"{path}: no delay table for {name}")
+        drive[name] = (max(slope for slope, _ in slopes), max(delay for _, delay in slopes))
+    missing = sorted(set(masters) - set(drive))
+    if missing:
+        fail(f"{path}: no cell {', '.join(missing)}")
+    return drive
+
+
 def check_forms():
     """Every form computes its function, with the cell's other inputs low,
     over every value of the function's inputs"""
-    if set(DRIVE) != set(CELLS):
-        fail(f"the drive table does not list the spare masters: {sorted(set(DRIVE) ^ set(CELLS))}")
     for function, forms in FORMS.items():
         for master, pins in forms:
             inputs, _, cell = CELLS[master]
@@ -472,12 +510,12 @@ def equal_nets(design, pin_nets, net):
 
 
 def main(arguments):
-    if len(arguments) < 4:
-        fail("usage: fix1_patch.py DEF PATCH REPORT LEF...")
+    if len(arguments) < 5:
+        fail("usage: fix1_patch.py DEF PATCH REPORT LIBERTY LEF...")
     check_forms()
-    def_path, patch_path, report_path = arguments[:3]
+    def_path, patch_path, report_path, liberty_path = arguments[:4]
     try:
-        tech = eco_def.read_lef(arguments[3:])
+        tech = eco_def.read_lef(arguments[4:])
         design = eco_def.Def(def_path)
     except eco_def.EcoError as error:
         fail(error)
@@ -523,6 +561,17 @@ def main(arguments):
                 fail(f"net {net} of signal {signal} keeps no instance pin")
             net_points[net] = points
     taken = {signal: pin_centre(geometry, escaped(inst), pin) for (inst, pin), signal in TAKEN.items()}
+    # drive resistance of the spare masters and of the cells that drive the
+    # design's late signals
+    late_drivers = {}
+    for signal in LATE_SIGNALS:
+        for inst, pin in design.nets[signal_nets[signal][0]].connections:
+            macro = tech.macros.get(components[inst][0]) if inst != "PIN" else None
+            if macro is not None and macro.pins.get(pin, {}).get("direction") == "OUTPUT":
+                late_drivers[signal] = macro.name
+    for master, (resistance, delay) in read_drive(liberty_path, set(CELLS) | set(late_drivers.values())).items():
+        DRIVE[master] = resistance
+        STAGE[master] = delay
     # a register's own output net: the signal's first net where the signal is
     # a register's output pin
     register_nets = {signal_nets[signal][0] for signal, (inst, pin) in SIGNALS.items() if pin in REGISTER_OUTPUTS}
@@ -640,7 +689,8 @@ def main(arguments):
             the spare cell that drives it (driver) against DRIVE_REFERENCE"""
             if not weighted or signal not in late:
                 return 1
-            factor = DRIVE[spares[driver][0]] / DRIVE[DRIVE_REFERENCE] if driver is not None else 1
+            master = spares[driver][0] if driver is not None else late_drivers.get(signal)
+            factor = DRIVE[master] / DRIVE[DRIVE_REFERENCE] if master is not None else 1
             return WEIGHT_LATE * len(reach[signal]) * factor
 
         def fixed_cost(gate, name, weighted=True):
@@ -650,7 +700,8 @@ def main(arguments):
                         for signal in gate_inputs[gate] if signal in signal_nets)
             output = gate_output[gate]
             if weighted and gate_function[gate] == "buf":
-                total += weight(output, weighted) * STAGE_UM * units
+                stage_um = STAGE[spares[name][0]] / (DRIVE[DRIVE_REFERENCE] * WIRE_FF_PER_UM / 1000)
+                total += weight(output, weighted) * stage_um * units
             if output in taken:
                 total += weight(output, weighted, name) * grid.length(grid.field(("taken", output),
                                                                                  [taken[output]]), point)
@@ -795,6 +846,9 @@ def main(arguments):
         out.write(f"route um: weighted route length around the macros on a {GRID_UM:g} um grid from the cell to "
                   f"what it joins (a new net between two cells counts for both), each net that carries a late signal "
                   f"({', '.join(late)}) {WEIGHT_LATE} times for each taken pin that it reaches\n")
+        out.write("drive ns/pF (stage delay) (Liberty " + os.path.basename(liberty_path) + "): " + ", ".join(
+            f"{master} {DRIVE[master]:.2f} ({STAGE[master]:.3f} ns)" for master in sorted(DRIVE)) + "; late signals' drivers: " + ", ".join(
+            f"{signal} {master}" for signal, master in sorted(late_drivers.items())) + "\n")
         for signal, nets in signal_nets.items():
             out.write(f"signal {signal}: {', '.join(eco_def.unescape(net) for net in nets)}\n")
         out.write(f"{len(mapping)} spare cells rewired, {len(new_nets)} new nets, {len(connect)} pin connections, "
