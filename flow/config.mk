@@ -121,9 +121,12 @@ PORT_HOLD_MARGIN    := 0.06
 # of strong buffers, hardly later, so a lead of 0.85 ns at the tree read
 # 0.955 to 1.100 ns at the final stage (build of commit aac9827); an aim of
 # 0.68 ns gave 0.70 to 0.89 ns on the single-port macros and 0.61 to
-# 0.78 ns on the two-port ones (build of commit ef7298f). The tree aims
-# 0.74 ns.
-MACRO_LEAD     := 0.74
+# 0.78 ns on the two-port ones (build of commit ef7298f); 0.74 ns gave
+# 0.69 to 0.88 ns single-port, and each single-port macro's write data
+# then needed about 60 hold delay cells (616 in all, against 69 with the
+# leads of 0.95 to 1.10 ns), which took the cells other than spares over
+# their area bar (build of commit 63f904d). The tree aims 0.80 ns.
+MACRO_LEAD     := 0.80
 export CLOCK_MIN_LEAD := 0.75
 export CLOCK_MAX_LEAD := 0.95
 # The plan's floors for the read into the channel: about 0.75 ns on the
