@@ -101,11 +101,13 @@ SETUP_MARGIN   := 0.30
 ROUTED_SETUP_MARGIN := 0.35
 HOLD_MARGIN         := 0.01
 MACRO_HOLD_MARGIN   := 0.06
-# At the 160 MHz grade the Ethernet data inputs' registers sit on a branch
-# 0.107 ns behind the mean arrival at the fast corner, and with 0.03 ns
-# they read -0.003 ns at minimum RC (first build of release 1.4's RTL,
-# eth_tdata[35] to its input register): port ends aim 0.06 ns.
-PORT_HOLD_MARGIN    := 0.06
+# On the first build of release 1.4's RTL the Ethernet data inputs read
+# -0.003 ns at the fast corner at minimum RC with 0.03 ns: the repair had
+# read the constraints before any extraction and timed the port budgets
+# from a reference register 0.107 ns off the mean (flow/hold_margin.tcl
+# now reads them again on the extraction). With that mended, port ends
+# keep their 0.03 ns.
+PORT_HOLD_MARGIN    := 0.03
 
 # Macro clock window (LMX specification, speed grade 160 MHz): every macro
 # input comes from a flip-flop beside its channel, so the macros are clocked
