@@ -1177,7 +1177,7 @@ in the points listed below.
 
 Both revisions carry groups of spare cells from placement on, so that a
 later functional change can be made in metal only (LMX architecture plan,
-section 10). A group holds the cells listed below, 21 cells and 219.5 um².
+section 10). A group holds the cells listed below, 23 cells and 241.3 um².
 
 .. table:: Cells of a spare group
 
@@ -1190,6 +1190,8 @@ section 10). A group holds the cells listed below, 21 cells and 219.5 um².
    or2         ``sg13g2_or2_1``      1      inputs tied low, output open
    inv         ``sg13g2_inv_1``      2      input tied low, output open
    buf         ``sg13g2_buf_1``      1      input tied low, output open
+   buf4        ``sg13g2_buf_4``      1      input tied low, output open; a repeater for a
+                                            change's long net
    mux2        ``sg13g2_mux2_1``     1      inputs and select tied low, output open
    a21oi       ``sg13g2_a21oi_1``    2      inputs tied low, output open
    o21ai       ``sg13g2_o21ai_1``    1      inputs tied low, output open
@@ -1197,7 +1199,7 @@ section 10). A group holds the cells listed below, 21 cells and 219.5 um².
    dfrbpq      ``sg13g2_dfrbpq_1``   1      ``D`` tied low, ``RESET_B`` tied high (inactive,
                                             not on ``rst_n``), ``Q`` open, ``CLK`` on a leaf
                                             of its clock's tree
-   tielo       ``sg13g2_tielo``      4      the 32 low inputs, at most 8 a cell (the kit's
+   tielo       ``sg13g2_tielo``      5      the 33 low inputs, at most 8 a cell (the kit's
                                             fan-out limit)
    tiehi       ``sg13g2_tiehi``      1      the flip-flop's reset
    ==========  ====================  =====  ==================================================
@@ -2258,9 +2260,11 @@ allowed list (Metal1 to Metal4, Via1 to Via3) changed.
 - An anchor via in whose place the router put a via of its own is not put
   back (it would overlap or crowd that via's cut); the joint of the held
   wiring then rests on the overlap of their pads.
-- ``eco/fix1_patch.py`` knows no drive strength and no timing beyond its
-  weights; the spare cells are all of size 1, and the stage's timing at
-  the corners is the judge of a patch.
+- ``eco/fix1_patch.py`` times nothing: its weights stand for delay (route
+  length, the drivers' drive resistance and stage delay from the slow
+  Liberty, the late nets), and the stage's timing at the corners is the
+  judge of a patch. A layout whose spare groups hold only cells of size 1
+  has no strong driver for a long late net (section 15.5).
 - A branch that meets the net's held wiring joins it by overlapping metal,
   not at a wire's end: the piece check of ``verify`` follows such joints,
   as a trace of the metal does, while the router's ``check_wiring`` counts
@@ -2343,9 +2347,9 @@ gate enable becomes ``gate_en & ~refused`` and the response flag's D input
 each gate function in one or more forms on the spare masters: an and also
 as a mux2 with A0 left on its tie-low net, a nand also as an a21oi or an
 o21ai with one input left low, an inverter also as a nor2 or an a21oi. A
-signal may be taken from a net that a chain of buffers drives from its
-own, so the write data bits, whose registers lie in the north strip, come
-from their buffered copies in the register block. Lengths are route lengths
+signal may be taken from a net that a chain of buffers and an even number
+of inverters drives from its own, so the write data bits, whose registers
+lie in the north strip, come from their copies in the register block. Lengths are route lengths
 around the macros on a 10 um grid; the nets of the late reload path (from
 the toggle register's D net to the two taken pins) weigh four times for
 each taken pin that they reach. The gates go one by one to the free spare
@@ -2423,6 +2427,67 @@ branch of ``u_regs.enable[3]`` from the load pin ``_28910_/B1`` to a spare
 input 294 um away broke the antenna rule on Metal4 (cumulative area ratio
 205.7 against 200); the branch now starts at the driver where it lies at
 most 100 um further (``ANCHOR_DRIVER_UM`` in ``eco/metal_patch.py``).
+
+15.5 The reload check at 160 MHz
+--------------------------------
+
+The fixed levels are signed off at both grades on the layout closed at
+160 MHz. The first patch on that layout missed setup at the response flag
+``u_axil.b_error`` by 1.837 ns (``aclk`` 12.5 ns, slow corner, sign-off
+of ``lmx_s160_fix1``): the write data bits came from the registers' own
+outputs in the north strip, and ``u_axil.w_data[2]``'s output, a size-1
+flip-flop, carried a branch to the register block, 420.7 fF against its
+300 fF limit, slew 2.63 ns, which slowed the existing path to
+``toggle_d`` as well; the refused flag then ran 650 um on the rise of an
+``sg13g2_nor2_1`` to the response flag (183 fF, 1.83 ns). The clock gate's
+enable missed by 0.214 ns, and five pins exceeded the slew limit.
+
+``eco/fix1_patch.py`` now weighs what sets those delays:
+
+- a signal is also taken from a net behind an even number of inverters,
+  and a branch on a register's own output weighs four times its length,
+  so each write data bit comes from its copy beside the register block;
+- the length of a late net weighs by its driver's drive resistance, the
+  slope of the slow Liberty's delay tables (``sg13g2_inv_1`` 4.3 ns/pF,
+  ``sg13g2_nor2_1`` 9.0, ``sg13g2_o21ai_1`` 10.6), the design's cell that
+  drives ``toggle_d``, ``gate_en`` or ``b_error_d`` included;
+- the late nets ``toggle_d``, ``reload`` and ``refused`` may each be taken
+  through a spare buffer beside the driver, which counts its own delay
+  (0.117 ns for ``sg13g2_buf_1``) as wire; the patch on this layout uses
+  two, one beside ``toggle_d``'s size-1 driver and one that drives the
+  refused flag's run to the north strip;
+- the gate that drives a taken pin stands within 60 um of the nearest cell
+  that can take it.
+
+The spare plan adds one ``sg13g2_buf_4`` to each group (section 10.7,
+1.1 ns/pF) for such a run; the layout of these figures was built before
+it and has only size-1 spares.
+
+.. table:: Reload check on the 160 MHz layout, slow corner, ``aclk`` 12.5 ns
+
+   ===================================  ===================  ===================
+   item                                 first patch          this patch
+   ===================================  ===================  ===================
+   spare cells rewired                  19                   19 (2 repeaters)
+   response flag, stage timing          -1.652 ns            +0.296 ns
+   response flag, sign-off at 160 MHz   -1.837 ns            +0.266 ns
+   clock gate enable, sign-off          -0.214 ns            +0.980 ns
+   ``w_data[2]`` output load            420.7 fF             no patch branch (a
+                                                             copy after two
+                                                             inverters)
+   slew and capacitance violations      6 and 2 (stage)      none (stage,
+                                                             sign-off)
+   ECO revision's fixed level, stage    -1.665 ns            +0.277 ns
+   ===================================  ===================  ===================
+
+Stage timing is ``make eco-route``'s report at the slow corner; the
+sign-off is ``signoff run signoff/lmx_s160_fix1.toml``, whose worst setup
+slack is then +0.219 ns and hold +0.024 ns, with every slack, slew and
+capacitance item passed. An intermediate
+patch with the first two changes and a repeater on the refused flag alone
+gave -0.045 ns in stage timing and -0.089 ns at sign-off, the
+``toggle_d`` driver then driving the patch's 250 um branch (71 fF,
+0.88 ns).
 
 16. Speed grade 160 MHz
 =======================
