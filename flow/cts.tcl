@@ -20,7 +20,7 @@ set report_dir $::env(STAGE_DIR)
 # scheduler, and the tree's root on that net saw 0.18 ns of slew at the
 # typical corner. Each gate moves to the centre of the registers that it
 # clocks; the enable is a timed data path and can take the distance.
-proc centre_gates {min_loads {max_move_um 0}} {
+proc centre_gates {min_loads} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
             continue
@@ -36,16 +36,8 @@ proc centre_gates {min_loads {max_move_um 0}} {
             lappend ys $y
         }
         if {[llength $xs] >= $min_loads} {
-            set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-            set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            lassign [$inst getLocation] ox oy
-            set reach [expr {abs($cx - $ox) + abs($cy - $oy)}]
-            set limit [ord::microns_to_dbu $max_move_um]
-            if {$max_move_um > 0 && $reach > $limit} {
-                set cx [expr {round($ox + ($cx - $ox) * double($limit) / $reach)}]
-                set cy [expr {round($oy + ($cy - $oy) * double($limit) / $reach)}]
-            }
-            $inst setLocation $cx $cy
+            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                              [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
         }
     }
 }
@@ -204,12 +196,8 @@ clock_tree_synthesis \
 # drives the other branch alone: an sg13g2_slgcp_1 with a branch 244 um away
 # gave that buffer a 0.179 ns edge at the typical corner (build of the gated
 # RTL before this change). Each gate moves to the centre of the cells that
-# it now drives. The move is held to 125 um, since the gate's own clock
-# input then runs from where the tree left it: on the routed layout of
-# commit f572daa a prefetch entry's gate sat 480 um from the leaf buffer
-# that drives its clock pin, which saw a 0.197 ns edge at the typical
-# corner (the branch case above needed a move of 122 um).
-centre_gates 2 125.0
+# it now drives.
+centre_gates 2
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
