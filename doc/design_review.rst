@@ -828,6 +828,88 @@ cycles. Release 1.3's RTL therefore stays a cycle-exact reference only for
 the outputs whose logic and inputs the release leaves alone, and the locked
 bench and its model judge the rest at 7.142 and 6.25 ns.
 
+9.0 Findings S1 to S5
+---------------------
+
+The review of the 160 MHz plan (LMX architecture plan, section 12) found
+five faults, S1 to S5. The table gives each one's fix as built and the run
+or test that shows it. "Before" is release 1.3's routed layout (run r15,
+commit f70e388) re-timed at 6.25 ns by ``make path-table`` and recorded in
+``runs/r15_paths_s160.txt``; "after" is the same table on the build of
+commit 1e939e4 (``make path-table``, slow corner, maximum RC, OCV and
+uncertainty, clock gate enable checks included). The release run's own
+table and sign-off verdicts are in its run record.
+
+.. list-table:: Findings S1 to S5 of the 160 MHz plan
+   :header-rows: 1
+   :widths: 6 26 30 38
+
+   * - id
+     - finding
+     - fix as built
+     - shown by
+   * - S1
+     - The SRAM read does not close at 6.25 ns with a 0.3 to 0.5 ns macro
+       clock lead, and the two-cycle refill loop cannot close.
+     - Registered refill with every macro input from a register beside
+       its channel; three-cycle refill loop; prefetch depth 3 for all
+       eight streams (the two-port streams failed the bench's
+       back-to-back grants at depth 2); macro clock window 0.75 to
+       0.95 ns at the slow corner, aimed at 0.80 ns by the tree
+       (specification, sections 16.3 and 13).
+     - Path table: SRAM read -0.131 ns before, +0.198 ns after; refill
+       to the macro inputs -0.286 ns before, +2.426 ns after (the grant
+       no longer reaches a macro pin). ``make clock-report`` gives each
+       macro's lead against its channel. ``lone_stream_pct`` 100.0 at
+       7.142 and 6.25 ns (``make bench``, ``make bench-s160``);
+       ``make model`` fails a lone stream at depth 2.
+   * - S2
+     - ``phy_ready`` and ``crd_inc`` miss the ECO revision's 3.6 ns
+       budgets at 160 MHz, and the ECO may not change logic.
+     - ``crd_inc`` registered at the ports (a return counts one cycle
+       later); output buffer as a FIFO behind an output register, so
+       ``phy_ready`` only selects between precomputed next states.
+     - Path table, base at 2.9/3.2 ns and ECO at 3.6 ns: ``crd_inc``
+       +0.194 / -0.206 ns before, +1.309 / +0.909 ns after;
+       ``phy_ready`` +0.591 / -0.109 ns before, +1.261 / +0.561 ns
+       after; ``link_*`` +1.676 / +0.976 ns before, +1.560 / +0.860 ns
+       after. The sign-off of ``lmx_s160_eco`` and ``lmx_s160_eco_fix1``.
+   * - S3
+     - One shared SDC and one design description cannot sign one layout
+       at two periods.
+     - ``constraints/lmx_func.sdc`` reads the grade's periods and reset
+       bound from three variables; mode files and design descriptions
+       per grade; ``constraints/grades.mk`` for the flow.
+     - Each configuration's report gives its own ``period_ns`` (7.142 or
+       6.25 ns); ``make grades`` and ``make grades-broken`` (six faulty
+       copies fail); ``make power-targets`` and
+       ``make power-targets-broken`` on both grades' bars.
+   * - S4
+     - The fixed levels were to be signed off at 140 MHz only, though
+       their masks serve the 160 MHz grade too.
+     - ``lmx_s160_fix1`` and ``lmx_s160_eco_fix1`` with the same frozen
+       tables; the metal-only stage weighs late nets by their drivers'
+       drive resistance, takes each write data bit from a copy beside
+       the register block, and may drive a late net through a spare
+       ``sg13g2_buf_4``, one of which each spare group now holds
+       (specification, section 10.7).
+     - The first sign-off of ``lmx_s160_fix1`` on the new layout failed
+       with -1.837 ns on the response flag and a 420.7 fF load on a
+       write data register; SIGNOFF PASS of both fixed levels in both
+       grades is the release run's.
+   * - S5
+     - The ``aclk`` settings reach the scheduler over about 0.7 mm within
+       one ``clk`` period.
+     - The scheduler's settings are stored in ``clk`` registers beside it
+       (``lmx_settings``), loaded from the held write data one ``clk``
+       cycle after the write's ``aclk`` edge, and read back from there;
+       the interface specification, section 6.2, gives when each write
+       acts.
+     - Path table: register file to scheduler -0.103 ns before, +3.877 ns
+       after; the grant loop -0.009 ns before, +0.467 ns after. The
+       bench's register runs (``+test=registers``, ``+test=sched``,
+       ``+test=credit``) pass at 6.25 ns.
+
 9.1 Lockstep scope
 ------------------
 

@@ -516,9 +516,22 @@ between them. The clock tree stage builds them in the four steps below.
    aim once the other chains are in place is chosen again, for up to five
    rounds. Release 1.3 aimed at 0.41 ns, and its extracted chains landed
    within about 0.07 ns of their estimate, which kept the routed leads
-   inside its window of 0.3 to 0.5 ns. Release 1.4 aims at 0.85 ns, and the
-   clock report holds each lead to its window of 0.75 to 0.95 ns at the
-   slow corner (``flow/config.mk``).
+   inside its window of 0.3 to 0.5 ns. Release 1.4's window is 0.75 to
+   0.95 ns at the slow corner, with the floor set by the read into the
+   channel: 0.75 ns on a single-port macro, 0.55 ns on a two-port macro's
+   read port (``B_CLK``), and release 1.3's 0.41 ns on a two-port write
+   port (``A_CLK``), which feeds no channel register (``make
+   clock-report``, ``flow/config.mk``). The routed leads came out 0.10 to
+   0.25 ns above the tree's placement estimate, since routing delays the
+   channels' register trees and hardly the chains of strong buffers, and
+   the spread between macros grew to about 0.2 ns: an aim of 0.85 ns gave
+   0.955 to 1.100 ns, and 0.74 ns gave 0.69 to 0.88 ns, at which the
+   single-port write data needed 616 hold delay cells and the cells other
+   than spares exceeded their area bar. The tree aims at 0.80 ns; on the
+   build of commit 1e939e4 the leads are 0.790 to 1.006 ns on the
+   single-port macros, 0.936 and 0.949 ns on the two-port read ports and
+   0.671 ns on their write ports, so one single-port macro (``g_queue_sp[4]``, bank 1, 1.006 ns)
+   lies above the window, which the clock report marks as failed.
 4. Buffers are added at the ``aclk`` root, beside its port, until the mean
    arrival at the ``aclk`` registers is within half a buffer delay of the
    mean arrival at the ``clk`` registers. The two ports can then be driven
