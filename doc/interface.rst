@@ -38,20 +38,26 @@ Stream numbers are used in the header, in the registers and on ``crd_inc``.
 2. Clocks and reset
 ===================
 
-The clocks are listed in the table below. ``aclk`` is derived from the same
-source as ``clk`` at the top level, and its rising edges coincide with every
-other rising edge of ``clk``. The two clocks are timed together and the
-crossings between them carry no synchronizers.
+The clocks are listed in the table below, for each of the two speed
+grades; one block serves both. ``aclk`` is derived from the same source as
+``clk`` at the top level, runs at exactly half its frequency in either
+grade, and its rising edges coincide with every other rising edge of
+``clk``. The two clocks are timed together and the crossings between them
+carry no synchronizers, so no other ratio is allowed: a 70 MHz ``aclk``
+beside a 160 MHz ``clk`` is not a grade. Behaviour counted in cycles (the
+latencies, delays and rates of this specification) is the same in both
+grades.
 
 .. table:: Clocks
 
-   =========  ===========  ==========  ====================================
-   port       frequency    period      domain
-   =========  ===========  ==========  ====================================
-   ``clk``    140 MHz      7.142 ns    streams, queues, scheduler, link,
-                                       counters, credit and token state
-   ``aclk``   70 MHz       14.284 ns   AXI4-Lite slave and register file
-   =========  ===========  ==========  ====================================
+   =========  ===================  ===================  ====================================
+   port       140 MHz grade        160 MHz grade        domain
+   =========  ===================  ===================  ====================================
+   ``clk``    140 MHz, 7.142 ns    160 MHz, 6.25 ns     streams, queues, scheduler, link,
+                                                        counters, credit and token state,
+                                                        the scheduler's settings
+   ``aclk``   70 MHz, 14.284 ns    80 MHz, 12.5 ns      AXI4-Lite slave and register file
+   =========  ===================  ===================  ====================================
 
 ``rst_n`` is the only reset. It is active low and asserts asynchronously in
 both domains at once. Each domain releases it through its own two-stage

@@ -429,15 +429,19 @@ The clocks are listed below.
 
 .. table:: Clocks
 
-   ===========  ===========  ==========  ==========  ===============================================
-   clock        port         period      mode        domain
-   ===========  ===========  ==========  ==========  ===============================================
-   ``clk``      ``clk``      7.142 ns    ``func``    streams, queues, prefetch, scheduler, head,
-                                                     link, counters
-   ``aclk``     ``aclk``     14.284 ns   ``func``    AXI4-Lite slave and register file
-   ``clk``      ``clk``      40 ns       ``shift``   scan chains 0 to 6
-   ``aclk``     ``aclk``     40 ns       ``shift``   scan chain 7
-   ===========  ===========  ==========  ==========  ===============================================
+   ===========  ===========  ===================  ==========  ===============================================
+   clock        port         period               mode        domain
+   ===========  ===========  ===================  ==========  ===============================================
+   ``clk``      ``clk``      7.142 ns (140 MHz    ``func``    streams, queues, prefetch, scheduler and its
+                             grade), 6.25 ns                  settings, head, link, counters
+                             (160 MHz grade)
+   ``aclk``     ``aclk``     14.284 ns, 12.5 ns   ``func``    AXI4-Lite slave and register file
+   ``clk``      ``clk``      40 ns                ``shift``   scan chains 0 to 6
+   ``aclk``     ``aclk``     40 ns                ``shift``   scan chain 7
+   ===========  ===========  ===================  ==========  ===============================================
+
+The flow closes the layout at the 160 MHz grade, and each level is signed
+off at both (section 16; ``constraints/grades.mk``).
 
 ``aclk`` comes from the same source as ``clk`` at the top level, and its
 rising edges coincide with every other rising edge of ``clk``. Both clocks
