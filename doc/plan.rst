@@ -2483,7 +2483,11 @@ it and has only size-1 spares.
 Stage timing is ``make eco-route``'s report at the slow corner; the
 sign-off is ``signoff run signoff/lmx_s160_fix1.toml``, whose worst setup
 slack is then +0.219 ns and hold +0.024 ns, with every slack, slew and
-capacitance item passed. An intermediate
+capacitance item passed. The same level at 140 MHz (``signoff/lmx_fix1.toml``)
+has +1.158 ns at the response flag and +1.111 ns worst setup; the ECO
+revision's fixed level at 160 MHz (``signoff/lmx_s160_eco_fix1.toml``)
++0.251 ns at the response flag and +0.219 ns worst setup, both with the
+slack and electrical items passed. An intermediate
 patch with the first two changes and a repeater on the refused flag alone
 gave -0.045 ns in stage timing and -0.089 ns at sign-off, the
 ``toggle_d`` driver then driving the patch's 250 um branch (71 fF,
