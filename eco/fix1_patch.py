@@ -642,6 +642,9 @@ def main(arguments):
                 best = (net, length)
         return best
 
+    # A logic for which some gate finds no free cell
+    NO_PLACE = (float("inf"), float("inf"), {}, {}, float("inf"), 0, [])
+
     def place_logic(logic):
         """Places the gates of a logic on free spare cells: one by one, each
         where it adds least, then moves, swaps and moves of joined pairs
@@ -649,16 +652,34 @@ def main(arguments):
         estimate, the places, each gate's weighted share, the first
         placement's weighted estimate, the rounds and the late nets"""
         candidates = {}
+        every = {}
         for gate, function, inputs, output in logic:
             candidates[gate] = [name for name in sorted(spares) if name not in shut and forms_on(function, name)]
             if not candidates[gate]:
-                fail(f"no free spare cell with reachable pins for gate {gate} ({function})")
+                return NO_PLACE
+            every[gate] = list(candidates[gate])
             if output in taken:
                 # the last gate beside its taken pin
                 field = grid.field(("taken", output), [taken[output]])
                 nearest = min(grid.length(field, spares[name][1]) for name in candidates[gate])
                 candidates[gate] = [name for name in candidates[gate]
                                     if grid.length(field, spares[name][1]) <= nearest + TAKEN_REACH_UM * units]
+
+        def widen(gate, used):
+            """A taken pin's gate whose cells within TAKEN_REACH_UM of the
+            nearest are all taken by other gates stands within TAKEN_REACH_UM
+            of the nearest free one instead (on the layout of commit 7e9ef0b
+            the three cells beside the control gate's enable all went to
+            the gates placed before it)"""
+            output = gate_output[gate]
+            free = [name for name in every[gate] if name not in used]
+            if output not in taken or not free:
+                return []
+            field = grid.field(("taken", output), [taken[output]])
+            nearest = min(grid.length(field, spares[name][1]) for name in free)
+            candidates[gate] = [name for name in every[gate]
+                                if grid.length(field, spares[name][1]) <= nearest + TAKEN_REACH_UM * units]
+            return [name for name in candidates[gate] if name not in used]
         driver = {output: gate for gate, function, inputs, output in logic}
         gate_inputs = {gate: inputs for gate, function, inputs, output in logic}
         gate_output = {gate: output for gate, function, inputs, output in logic}
@@ -732,7 +753,9 @@ def main(arguments):
             used = set(place.values())
             free = [name for name in candidates[gate] if name not in used]
             if not free:
-                fail(f"no free spare cell with reachable pins left for gate {gate} ({function})")
+                free = widen(gate, used)
+            if not free:
+                return NO_PLACE
             place[gate] = min(free, key=lambda name: (gate_cost(gate, name), name))
         first = estimate()
         gates = [item[0] for item in logic]
@@ -787,7 +810,10 @@ def main(arguments):
         return estimate(), estimate(weighted=False), dict(place), shares, first, rounds, sorted(late)
 
     # The way of each pair: all as aoi21 first, then each pair's way changed
-    # while that lowers the estimate
+    # while that lowers the estimate. A logic that finds no free cell for a
+    # gate costs without bound, so another way is taken: on the layout of
+    # commit 7e9ef0b other nets' wires shut off a pin of 113 of the
+    # 116 spare sg13g2_a21oi_1 cells, too few for four pairs as aoi21
     ways = ["aoi21"] * 4 + ["direct"] * len(REPEATABLE)
     result = place_logic(build_logic(ways))
     tried = 1
@@ -808,7 +834,8 @@ def main(arguments):
     total, wire, place, shares, first, rounds, late = result
     logic = build_logic(ways)
     if total == float("inf"):
-        fail("a gate's cell can't be reached around the macros")
+        fail("no way of making the pairs finds a free spare cell with reachable pins for every gate, "
+             "or a gate's cell can't be reached around the macros")
 
     # Connections: spare inputs to their signals' nets, spare outputs to new
     # nets, and the taken-over pins to the new nets
