@@ -723,3 +723,66 @@ periods and the ``rst_n`` bound; the Liberty models of the two grades agree
 to within 0.00001 ns. The figures of the 160 MHz grade (slack, insertion
 delay, power) are given here once a layout closed at 160 MHz has been
 signed off.
+
+
+13. Release 1.4 for the top level
+=================================
+
+Release 1.4 closes every level at the 160 MHz grade of section 12 and
+signs each one off in both grades. The ports, their names, widths and
+budgets, the pin places and order, the outline, the supply straps, the
+modes and the function of every level are those of release 1.3. The
+pipeline is new (LMX design specification, section 16), and with it some
+behaviour that the top level and its software see in cycles.
+
+- Credit returns. ``crd_inc`` is registered at the ports, so a return
+  counts one ``clk`` cycle after the edge at which it is sampled
+  (interface specification, section 3.5). A deserializer that returns a
+  credit for each word taken sees the credit back one cycle later than
+  with release 1.3; its credit loop and buffer sizing are unchanged in
+  words, since the credit limit and the counts are.
+- Register settings. ``STREAM_ENABLE``, ``TOKEN_RATE``, ``TOKEN_CAP``,
+  ``QUANTUM_N`` and ``CREDIT_LIMIT_N`` first act in the ``clk`` cycle that
+  ends two ``clk`` edges after the write's ``aclk`` edge, and a credit
+  reload or an error clear at that edge too: one ``clk`` cycle later than
+  with release 1.3 (interface specification, section 6.2). Every write has
+  acted by the edge at which its response can transfer, so software that
+  waits for the write response before it counts on the setting needs no
+  change. A credit reload is safe only for a stream that an earlier write
+  has disabled or whose count is 0 (interface specification, section
+  3.5), as the restart order already has it.
+- Latency. The control latency measured by the bench's workload run is 10
+  ``clk`` cycles (release 1.3: 8; the specification's bound is 12), from
+  the refill of three cycles and the head stage. A lone backlogged stream
+  still gets the link in every cycle, and all eight backlogged keep it
+  busy in every cycle.
+- Link output. ``link_valid`` and ``link_data`` come straight from an
+  output register, and ``phy_ready`` reaches only that register's load,
+  the read pointer of the output FIFO and the word count pulse; the
+  protocol on the link is unchanged.
+- Clock trees. Insertion delay at the registers, from the clock ports, on
+  the extracted base layout of the build of commit 1e939e4 (``make
+  clock-report``); the 140 MHz grade has the same trees:
+
+  .. table:: Clock insertion delay by corner, release 1.4, base
+
+     ========  =============  =====  =====  =====  =====
+     clock     corner         min    mean   max    skew
+     ========  =============  =====  =====  =====  =====
+     ``clk``   slow           1.944  2.155  2.495  0.551
+     ``aclk``  slow           2.053  2.078  2.091  0.038
+     ``clk``   typical        1.272  1.399  1.640  0.368
+     ``aclk``  typical        1.282  1.299  1.317  0.035
+     ``clk``   fast           0.870  0.961  1.150  0.280
+     ``aclk``  fast           0.858  0.872  0.890  0.032
+     ========  =============  =====  =====  =====  =====
+
+  All figures are in ns. The mean arrival is about 0.19 ns later than
+  release 1.3's at the slow corner; the two clock ports are still meant to
+  be driven with coincident edges, and each grade's hand-off Liberty
+  models carry the delays. The macros are clocked 0.67 to 1.01 ns ahead of
+  their channels (specification, section 7.2).
+- Masks. The fixed levels of release 1.4 are metal-only changes of release
+  1.4's revisions, with one more spare cell in each group (a
+  ``sg13g2_buf_4``, specification section 10.7): release 1.3's masks take
+  no release 1.4 level.
