@@ -11,7 +11,9 @@
 # workload run alone, runs the locked bench on it (tb/run_bench.sh verilator
 # workload; its build goes to build/bench/load_rate/verilator) and writes
 # build/load_rate/groups.tsv: each register group's load cycles per 100
-# cycles of its clock, by unit and register. make clock-power
+# cycles of its clock, by unit and register. It then does the same on the
+# checkout's RTL with flow/load_rate_binds_current.sv, the ungated groups
+# that release 1.2 does not have, and appends their rows. make clock-power
 # CLOCK_POWER_LOAD_RATES=build/load_rate/groups.tsv adds them to the table
 # of ungated registers.
 #
@@ -32,6 +34,7 @@ LOAD_RATE_SRC     := $(LOAD_RATE_BUILD)/src
 LOAD_RATE_JOBS    ?= 4
 LOAD_RATE_BINDS   := flow/load_rate_binds.sv
 LOAD_RATE_GATES   := flow/load_rate_gate_binds.sv
+LOAD_RATE_CURRENT := flow/load_rate_binds_current.sv
 LOAD_RATE_GROUPS  := $(LOAD_RATE_BUILD)/groups.tsv
 LOAD_RATE_NETWORK ?= $(CLOCK_POWER_DIR)/network.tsv
 LOAD_RATE_OUT     ?= $(LOAD_RATE_BUILD)/clock_power
@@ -56,7 +59,15 @@ load-rate:
 	    $(LOAD_RATE_BUILD) groups_rows.txt flow/load_rate_probe.sv $(LOAD_RATE_BINDS)
 	$(call load_rate_bench,$(LOAD_RATE_SRC)/load_rate.json,groups_rows.txt)
 	python3 flow/load_rate.py groups "make load-rate on the RTL of commit $$(git rev-parse --short $(LOAD_RATE_COMMIT))" \
-	    $(LOAD_RATE_BUILD)/groups_rows.txt $(LOAD_RATE_BINDS) $(LOAD_RATE_SRC)/design.json $(LOAD_RATE_GROUPS)
+	    $(LOAD_RATE_BUILD)/groups_rows.txt $(LOAD_RATE_BINDS) $(LOAD_RATE_SRC)/design.json $(LOAD_RATE_BUILD)/groups_base.tsv
+	python3 flow/load_rate.py describe design.json . $(LOAD_RATE_BUILD)/load_rate_current.json \
+	    $(LOAD_RATE_BUILD) current_rows.txt flow/load_rate_probe.sv $(LOAD_RATE_CURRENT)
+	$(call load_rate_bench,$(LOAD_RATE_BUILD)/load_rate_current.json,current_rows.txt)
+	python3 flow/load_rate.py groups "make load-rate on the RTL of the checkout at commit $$(git rev-parse --short HEAD)" \
+	    $(LOAD_RATE_BUILD)/current_rows.txt $(LOAD_RATE_CURRENT) design.json $(LOAD_RATE_BUILD)/groups_current.tsv
+	{ cat $(LOAD_RATE_BUILD)/groups_base.tsv; \
+	  echo "# rows below: the groups of flow/load_rate_binds_current.sv, from $$(head -1 $(LOAD_RATE_BUILD)/groups_current.tsv | sed 's/^# //')"; \
+	  grep -v '^#' $(LOAD_RATE_BUILD)/groups_current.tsv | tail -n +2; } > $(LOAD_RATE_GROUPS)
 
 gate-rate:
 	@mkdir -p $(LOAD_RATE_BUILD)
@@ -71,8 +82,9 @@ load-rate-report:
 	    $(CLOCK_POWER_SIGNOFF) $(LOAD_RATE_OUT) $(LOAD_RATE_RTL)
 
 # The checks failing on bad copies: the rates of make load-rate with the line
-# of lmx_head buffer left out (a group that no gate serves since release
-# 1.3), and with no rates file at all, in the report of flow/clock_power.py;
+# of lmx_link_fifo link_data left out (release 1.4's output register, which
+# no gate serves), and with no rates file at all, in the report of
+# flow/clock_power.py on the checkout's RTL;
 # the probe lines with the line of a probe left out, and with an aclk
 # probe's period made that of clk, in load_rate.py's table
 LOAD_RATE_BROKEN := $(LOAD_RATE_BUILD)/broken
@@ -80,12 +92,12 @@ LOAD_RATE_BROKEN := $(LOAD_RATE_BUILD)/broken
 load-rate-broken:
 	@rm -rf $(LOAD_RATE_BROKEN); mkdir -p $(LOAD_RATE_BROKEN)
 	@test -s $(LOAD_RATE_GROUPS) || { echo "load-rate-broken: FAIL: run make load-rate first"; exit 1; }
-	grep -v -P '^lmx_head\tbuffer\t' $(LOAD_RATE_GROUPS) > $(LOAD_RATE_BROKEN)/groups.tsv
+	grep -v -P '^lmx_link_fifo\tlink_data\t' $(LOAD_RATE_GROUPS) > $(LOAD_RATE_BROKEN)/groups.tsv
 	! LOAD_RATES=$(LOAD_RATE_BROKEN)/groups.tsv python3 flow/clock_power.py broken $(LOAD_RATE_NETWORK) \
-	    $(CLOCK_POWER_SIGNOFF) $(LOAD_RATE_BROKEN)/out $(LOAD_RATE_RTL) > $(LOAD_RATE_BROKEN)/missing_row.log 2>&1
-	@grep '^FAIL no load rate for lmx_head buffer clk (192 bits)' $(LOAD_RATE_BROKEN)/missing_row.log
+	    $(CLOCK_POWER_SIGNOFF) $(LOAD_RATE_BROKEN)/out $(RTL) > $(LOAD_RATE_BROKEN)/missing_row.log 2>&1
+	@grep '^FAIL no load rate for lmx_link_fifo link_data clk (64 bits)' $(LOAD_RATE_BROKEN)/missing_row.log
 	! LOAD_RATES=$(LOAD_RATE_BROKEN)/none.tsv python3 flow/clock_power.py broken $(LOAD_RATE_NETWORK) \
-	    $(CLOCK_POWER_SIGNOFF) $(LOAD_RATE_BROKEN)/out $(LOAD_RATE_RTL) > $(LOAD_RATE_BROKEN)/missing_file.log 2>&1
+	    $(CLOCK_POWER_SIGNOFF) $(LOAD_RATE_BROKEN)/out $(RTL) > $(LOAD_RATE_BROKEN)/missing_file.log 2>&1
 	@grep "^clock_power: cannot read $(LOAD_RATE_BROKEN)/none.tsv" $(LOAD_RATE_BROKEN)/missing_file.log
 	grep -v 'u_load_rate_enc_word_valid' $(LOAD_RATE_BUILD)/groups_rows.txt > $(LOAD_RATE_BROKEN)/short_rows.txt
 	! python3 flow/load_rate.py groups broken $(LOAD_RATE_BROKEN)/short_rows.txt $(LOAD_RATE_BINDS) \
