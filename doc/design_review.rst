@@ -1066,98 +1066,285 @@ each). The table below names the checks that now cover each of them.
 9.3 Mutants
 -----------
 
-``make enable-mutants`` plants 153 mutants on the 29 clock gate enables of
-each function (stuck at 0, stuck at 1, inverted and each term dropped) and
-runs the eleven bench runs on each. Both functions give the same verdicts:
-100 killed and 53 surviving, 20 of them gates held open
-(``build/enable_mutants/FUNCTION/summary.txt``). Sixteen survivors change
-the function. Ten are the AXI4-Lite gates' and one the scheduler's stream
-gate without its clear term, as in release 1.3 (section 7). Two more drop
-one half of that clear term, which release 1.4 writes as a positive and a
-negative deficit, and three invert the gates of the new settings' copies.
-The other 37 are equivalent.
+``make enable-mutants`` on a build of commit a06b60c planted 151 mutants on
+the 27 clock gates of each function (stuck at 0, stuck at 1, inverted and
+each term of the enable dropped) and ran the bench's eleven runs on each
+(``build/enable_mutants/FUNCTION/summary.txt`` and ``mutants.tsv``; the
+numbers below are the mutant numbers there, the same in both functions).
+Both functions give the same verdicts: 109 killed, 15 gates held open that
+survive and 27 other survivors. In ``lmx_settings``, all ten mutants of the
+quantum and credit limit gates are killed, four of the five of the control
+gate and six of the seven of the command gate. The script does not judge
+which survivors are equivalent; the table below does, by reading each
+group's RTL. Of the 42 survivors, 31 are equivalent and 11 change the
+function.
 
-The sign-off's mutant check (``signoff run signoff/lmx.toml --only
-design,bench,coverage,mutants``, and the same with ``lmx_s160.toml`` at
-6.25 ns, on commit eefc6d7) catches 26 of 30 mutants of its draw and 20 of
-20 control mutants, against 30 of 30 and 20 of 20 at release 1.3. Coverage
-is 100% of lines (786) and 98.8% of branches (325 of 329) in both grades.
-Three survivors are those of section 7 (the two token bucket mutants and
-the head's syndrome bit). The fourth, the control settings' toggle read as
-1 in the pulse (``lmx_toggle_pulse``, ``toggle ^ toggle_q``), is not
-equivalent, as section 7 had it: the pulse is then the inverse of the
-delayed toggle, so the copies load in every cycle while the toggle is 0 and
-never while it is 1. A write that returns the toggle to 0 reaches the
-copies one cycle late, at E+2. A simulation of ``lmx_settings`` with four
-writes showed the copy of ``STREAM_ENABLE`` taking writes 2 and 4 one edge
-late, and every write with the control gate inverted.
+Two verdicts differ from section 7: the read address gate of ``lmx_axil``
+held open (116) and without ``ar_ready`` (119) are equivalent. A simulation
+of ``lmx_axil`` alone, not part of the repository, ran the RTL and each
+AXI4-Lite mutant side by side for 200,000 ``aclk`` cycles against a random
+master that keeps each payload steady from valid to handshake and changes it
+in every other cycle, with read data that changes in every cycle. It found no
+difference at the AXI4-Lite ports, or at the register file's write port in
+the write's cycle and the one after, for 108, 113, 116, 118 and 119, and a
+difference for each of the eight AXI4-Lite mutants that the table gives as
+changing the function.
 
-The table below gives the survivors of release 1.4 that change the
-function, with a case for the bench's next unlocking. E is the rising edge
-at which the register file takes the write, the edge at which
-``s_axil_bvalid`` rises. The design and the bench are left as they are.
-
-.. list-table:: Survivors that change the function
+.. list-table:: Survivors of ``make enable-mutants`` (both functions)
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 14 58
 
-   * - mutant
-     - effect
-     - case for the bench's next unlocking
-   * - ``lmx_settings`` ``u_control_gate`` inverted (enable mutants);
-       the control toggle read as 1 in its pulse (sign-off draw)
-     - ``STREAM_ENABLE``, ``TOKEN_RATE`` and ``TOKEN_CAP`` act on the
-       decisions of the cycle that ends at E+3, not E+2 (interface
-       specification, section 6.2); with the toggle mutant, only the
-       writes that return the toggle to 0
-     - ``vid0`` alone, backlogged with credit and granted in every cycle,
-       disabled by a write at E: its last word is the one granted in the
-       cycle that ends at E+1, and the mutants send one more. The same
-       stream enabled again must send its first word as many cycles after
-       E as after a write of ``QUANTUM_0`` from 0 to 6, which also acts at
-       E+2. Two disable and enable pairs cover both toggle values.
-   * - ``lmx_settings`` ``u_quantum_gate`` inverted
-     - ``QUANTUM_N`` acts at E+3
-     - ``vid0`` alone, backlogged, enabled and with credit, but with
-       ``QUANTUM_0`` 0, which keeps it out of the round-robin; ``QUANTUM_0``
-       written 6 at E. Its first grant is decided in the cycle that ends
-       at E+2, the same offset as for the enable above; the mutant grants
-       one cycle later.
-   * - ``lmx_settings`` ``u_limit_gate`` inverted
-     - ``CREDIT_LIMIT_N`` acts at E+3
-     - ``vid0`` disabled with its count at its limit of 10;
-       ``CREDIT_LIMIT_0`` written 20 at E and one return driven on
-       ``crd_inc[0]`` and sampled at edge E+1. The count must read 11 with
-       no error; the mutant compares the return with the old limit, holds
-       10 and sets bit 0 of ``CREDIT_ERROR``.
-   * - ``lmx_sched`` stream gate without ``deficit_positive[i]`` or
-       without ``deficit[i][12]`` in its clear term
-     - an empty stream that is not eligible keeps a positive deficit
-       (first) or a negative one (second) and starts its next backlog with
-       it, like the mutant without the whole clear term (section 7)
-     - Section 7's case, run twice: the stream empties once right after a
-       grant that leaves its deficit above 0, and once after one that
-       leaves it below 0, then refills, and its byte share is checked over
-       the next window.
+   * - mutants
+     - verdict
+     - reason
+   * - 10: ``lmx_in_skid`` ``u_head_gate`` without
+       ``(spare_valid | accept)``
+     - equivalent
+     - The head register also loads when ``head_free`` holds and no beat is
+       taken or waiting in the spare; ``head_valid`` falls to 0 at that edge.
+       ``lmx_seg`` reads the beat only with ``in_valid`` (``take``,
+       ``null_beat``), and its ``in_ready`` reaches ``head_free`` only while
+       ``head_valid`` is set. A beat that sets ``head_valid`` again is loaded
+       by the gate's own enable.
+   * - 16: ``lmx_in_skid`` ``u_spare_gate`` without ``~head_free``
+     - equivalent
+     - The spare also loads a beat accepted into the head, and
+       ``spare_valid`` stays 0. The spare is read only while ``spare_valid``
+       is set, which needs a load with ``~head_free & accept``; while it is
+       set ``s_tready`` is low, so no beat is accepted and the spare holds.
+   * - 26: ``lmx_secded_enc`` ``u_word_gate`` without ``in_valid``
+     - equivalent
+     - ``word`` also loads in cycles with ``in_ready`` and no payload, and
+       ``word_valid`` falls to 0 at that edge. The queues read ``wr_data``
+       only with an accepted word (``din_load`` of ``lmx_queue_sp`` needs
+       ``accept``; the port A data of ``lmx_queue_tp`` is masked by
+       ``write_grant``, which needs ``wr_valid``). ``inj_done`` keeps its
+       own term, ``load & inj_en``.
+   * - 29: ``lmx_queue_sp`` ``addr_gate`` held open; 32, 33, 36, 37: the
+       same without ``readable``, ``read_index[0] == k``, ``hold_valid`` or
+       ``hold_bank == k``
+     - equivalent
+     - A bank uses its address only in a cycle with ``bank_ren[k]`` or
+       ``bank_wen[k]`` set. Both load in every cycle from ``ren_next[k]``
+       and ``wen_next[k]``, and each of those implies ``addr_load[k]``
+       (``ren_next`` needs ``rd_ack``, so ``readable``, on that bank;
+       ``wen_next`` needs the holding register on that bank or an accept
+       on it, which is ``din_load[k]``). Every access therefore uses the
+       address loaded at the edge that set its enable; the extra loads
+       precede cycles without an access, and the kit's model keeps
+       ``A_DOUT`` without ``A_REN``.
+   * - 41: ``lmx_queue_sp`` ``din_gate`` without ``accept``
+     - equivalent
+     - ``bank_din[k]`` is written only in a cycle with ``bank_wen[k]``: the
+       cycle after the accept, with the word loaded at the accept's edge,
+       or, after a collision, the cycle after ``hold_valid``. The accept's
+       edge moves ``write_index`` to the other bank, so in the
+       ``hold_valid`` cycle the widened enable ``write_index[0] == k`` is
+       low and the data register holds the waiting word until its write.
+   * - 49: ``lmx_queue_tp`` ``u_write_gate`` held open
+     - equivalent
+     - ``a_addr`` and ``a_din`` also load the select of the granted stream,
+       0 without a grant. The macros write only with ``a_wen``, which loads
+       ``write_load`` in every cycle, so each write uses the values loaded
+       at the edge that set ``a_wen``.
+   * - 58: ``lmx_settings`` ``u_control_gate`` without ``select_control``
+     - equivalent
+     - The control group also loads at the pulse of a quantum or credit
+       limit write. ``token_rate_next`` and ``token_cap_next`` then keep
+       ``token_rate`` and ``token_cap`` (``select_rate`` and ``select_cap``
+       are low), ``cap_less_rate`` and ``cap_less_rate_high_next`` are the
+       same functions of them (their reset values are those of
+       ``RATE_RESET`` and ``CAP_RESET``), and ``enable`` loads
+       ``enable_reg``, the register file's ``STREAM_ENABLE``, which changes
+       only with a write whose own pulse loads the copy (``select_control``
+       includes ``hit_enable``, and one write is in flight at a time).
+   * - 70: ``lmx_settings`` ``u_command_gate`` held open
+     - equivalent
+     - With ``command_load`` low, both pulses are low and ``credit_reload``
+       and ``error_clear`` are 0 (a value other than 0 opens the gate for
+       the next edge, which loads 0 unless a new pulse comes). The next
+       values, ``{8{reload_pulse}} & credit_reload_mask`` and
+       ``{8{error_pulse}} & error_clear_mask``, are then 0 too.
+   * - 77: ``lmx_sched`` ``u_error_gate`` held open
+     - equivalent
+     - With ``error_load`` low, ``error_clear`` is 0 and no return comes at
+       the limit, so the next value of ``credit_error`` is
+       ``credit_error``.
+   * - 82: ``lmx_sched`` stream gate ``u_gate`` held open; 88: without
+       ``stream_empty[i]``; 89: without
+       ``(deficit_positive[i] | deficit[i][12])``
+     - equivalent
+     - With ``stream_load[i]`` low the stream has no reload, no return and
+       is not eligible, so it has no grant and no top-up (both need
+       ``eligible[i]``). ``count`` then loads ``credit_if_idle``, which is
+       ``credit``, and ``available`` loads ``|credit``, which it holds
+       already (every load sets it to whether the loaded count is above 0).
+       The deficit holds, or on an empty stream loads 0.
+       ``deficit_positive`` is stored as "the loaded deficit is above 0",
+       so an empty stream that the gate leaves closed has a deficit of 0.
+       88 also opens the gate for a stream that is not empty and has a
+       deficit (it holds), 89 for an empty stream whose deficit is 0 (it
+       loads 0).
+   * - 87: stream gate without
+       ``(stream_empty[i] & (deficit_positive[i] | deficit[i][12]))``
+     - changes the function
+     - An empty stream that is not eligible keeps its deficit until a
+       return, a reload or its next eligible cycle, and starts its next
+       backlog with it (section 7; case below).
+   * - 90: stream gate without ``deficit_positive[i]`` in the clear term
+     - changes the function
+     - An empty stream keeps a deficit above 0 in the same way (case
+       below).
+   * - 91: stream gate without ``deficit[i][12]`` in the clear term
+     - changes the function
+     - An empty stream keeps a deficit below 0 in the same way (case
+       below).
+   * - 93: ``lmx_sched`` ``u_tokens_gate`` held open
+     - equivalent
+     - With ``tokens_load`` low, ``eligible[CTL]`` is low, so there is no
+       priority grant, and the bucket is ``{token_cap, 8'd0}``. The
+       register then loads ``tokens_next[0]``, which is the clamp
+       ``{token_cap, 8'd0}``: the cap plus the rate passes the cap, and the
+       register file refuses a rate of 0.
+   * - 103: ``lmx_head`` ``u_stage_gate`` held open
+     - equivalent
+     - The stage also loads the select's zero in cycles without a grant,
+       while ``stage_valid`` falls to 0. The output FIFO pushes only with
+       ``stage_valid``, and ``corrected`` and ``uncorrectable`` are ANDed
+       with it.
+   * - 106: ``lmx_axil`` ``u_aw_gate`` held open; 107: inverted; 109:
+       without ``aw_ready``
+     - changes the function
+     - The write address register loads in cycles other than the handshake
+       (section 7). Since release 1.4 the settings also read the held
+       address in the ``clk`` cycle after the write, so with 106 a setting
+       loads from a changed address even when the write's address and data
+       are taken in the same cycle.
+   * - 108: ``u_aw_gate`` without ``s_axil_awvalid``
+     - equivalent
+     - ``aw_ready`` is low from the take until the response is taken (it
+       loads ``~aw_held_next & ~b_valid_next``), which covers every cycle
+       in which ``wr_addr`` is read: the ``wr_en`` cycle and the settings'
+       load in the ``clk`` cycle after it. The extra loads fall while the
+       channel holds no address, and the take loads it again.
+   * - 111: ``u_w_gate`` held open; 112: inverted; 114: without
+       ``w_ready``
+     - changes the function
+     - The write data register loads in cycles other than the handshake
+       (section 7); with 111 the settings read the changed data in the
+       ``clk`` cycle after the write.
+   * - 113: ``u_w_gate`` without ``s_axil_wvalid``
+     - equivalent
+     - As for 108, with ``w_ready``, which is low while ``wr_data`` and
+       ``wr_strb`` are read.
+   * - 116: ``u_ar_gate`` held open; 119: without ``ar_ready``
+     - equivalent
+     - ``rd_addr`` is read only by the register file's read multiplexer,
+       whose result loads into ``r_data`` only at the edge that ends the
+       cycle after the take (``u_r_gate``, enable ``ar_held``, which is the
+       take of the cycle before). In that cycle ``ar_addr`` holds the
+       address loaded at the take's edge whatever the gate does; a load at
+       the end of that cycle or later is not read before the next take
+       loads the address again. Section 7 counts both as changing the
+       function.
+   * - 117: ``u_ar_gate`` inverted
+     - changes the function
+     - The read address register skips the take's edge and keeps the
+       address of the cycle before the handshake (section 7).
+   * - 118: ``u_ar_gate`` without ``s_axil_arvalid``
+     - equivalent
+     - ``ar_ready`` is low in the cycle after the take, in which ``rd_addr``
+       is read; the extra loads fall while no read is held.
+   * - 121: ``u_r_gate`` held open
+     - changes the function
+     - The read data register follows the addressed register until the
+       response is taken (section 7).
+   * - 124: ``lmx_regs`` ``u_control_gate`` held open; 126: without
+       ``write``; 127: without the address hits
+     - equivalent
+     - Every register of the group loads under its own condition
+       (``write && hit_enable``, ``write && hit_reload`` and so on; the
+       setting toggle under ``write`` and a setting's hit), so it holds
+       whatever the gate does.
+   * - 138: ``lmx_regs`` ``u_region_gate`` held open; 140: without
+       ``write``; 141: without ``hit_region``
+     - equivalent
+     - ``region_base[r]`` and ``region_size[r]`` load only under
+       ``write && hit_region && wr_region == r``.
+   * - 143: ``lmx`` ``u_inject_gate`` held open
+     - equivalent
+     - ``inject_pending[s]`` changes only with ``inject_pulse`` for its
+       stream or ``inj_done[s]``, and both are 0 while the enable is low.
+   * - 148: ``lmx`` ``u_null_gate`` held open
+     - equivalent
+     - With the enable low, ``clear_pulse`` and every ``null_beat`` are 0,
+       so ``null_sum`` is 0 and ``null_count`` loads ``null_count + 0``.
 
-The equivalent survivors of the changed units are these. A single-port
-bank's address gate held open, or with any of its four AND terms dropped,
-loads the address in cycles that start no access. The macro uses the
-address only when one of its enable registers is set, and an enable
-register is set only in a cycle that also loads the address. Its data gate without ``accept`` loads the
-input word while no word is accepted, but only while the write index points
-at that bank, and a word that waits for its bank is written in the cycle
-after its accept moved the index to the other bank, so the register still
-holds it. The two-port queue's port A gate held open loads address and data
-that ``a_wen`` low leaves unused. The settings' gates held open load the
-register file's values in every cycle, and those change only at the edge
-that also flips the toggle, so the copies take every value at the same edge
-as with the gates; the command register loads the pulse and mask, which are
-0 outside the pulse. The scheduler's error, stream and token gates held
-open, and the stream gate without ``stream_empty[i]`` or without the
-deficit test in its clear term, open for groups that hold their value
-themselves. The head stage gate held open is equivalent (section 7). The
-remaining equivalent survivors are in units that release 1.4 leaves as they
-were (the input registers, the encoder, the AXI4-Lite gates without their
-valid term, the register file's gates, the injection and null-beat gates),
-with the reasons of section 7.
+The cases below are for the bench's next unlocking. The design and the
+bench are left as they are.
+
+.. list-table:: Cases for the survivors that change the function
+   :header-rows: 1
+   :widths: 25 75
+
+   * - mutants
+     - case
+   * - 106, 107, 109, 111, 112, 114, 117, 121 (``lmx_axil``)
+     - Section 7's case: masters that change ``awaddr``, ``wdata`` and
+       ``araddr`` in every cycle in which their valid is low, so also in
+       the cycle after each handshake and in the cycle before valid rises
+       with ready high (117 keeps the address of that cycle), that present
+       the next write's address and data while the slave holds the
+       previous one, and that hold ``rready`` low while the read register
+       changes. For the settings of release 1.4, a write of ``QUANTUM_0``
+       with address and data taken in the same cycle, after which the
+       master drives the address of ``CREDIT_LIMIT_0`` and other data with
+       valid low: ``QUANTUM_0`` must read the written value and
+       ``CREDIT_LIMIT_0`` its old one.
+   * - 87, 90 (deficit above 0 kept)
+     - After reset, with credit for all their payloads loaded into
+       ``vid0`` and ``vid1`` by a reload, ``vid0`` alone enabled, with
+       ``QUANTUM_0`` 96, sends one 6-byte payload: the top-up and the grant
+       leave its deficit at 90. Once it is empty, ``STREAM_ENABLE`` is
+       written 0, ``vid0`` and ``vid1`` are filled with 20 payloads each,
+       and one write enables both. No return on ``crd_inc[0]`` and no
+       reload of ``vid0`` may come between its grant and the enable: each
+       opens the gate, and the empty stream then clears its deficit in the
+       mutants too. The model clears ``vid0``'s deficit when it empties and
+       tops both streams up at once, so their words alternate; the mutants
+       send 15 payloads of ``vid0`` before the first of ``vid1``. The bench
+       checks the order of the link words after the enable against the
+       model.
+   * - 87, 91 (deficit below 0 kept)
+     - The same with ``QUANTUM_0`` and ``QUANTUM_1`` 8 and a first frame of
+       two 6-byte payloads on ``vid0``: its grants leave 2 and then -4. In
+       the first round after the enable the model gives each stream two
+       payloads; the mutants top ``vid0`` up to 4 and give it one.
+
+The sign-off's mutant check, in the sign-off runs of ``make signoff`` on the
+same build (``signoff run signoff/lmx.toml`` and ``signoff/lmx_s160.toml``
+with ``--record``), caught 27 of 30 mutants of its draw (90%) and 20 of 20
+control mutants, and the same in all eight configurations
+(``build/signoff/CONFIG/mutants/mutants.csv``); one more mutant, an encoder
+word that is never reset, was proved equivalent, and one, ``b_ren`` of the
+two-port macros stuck at 1, was set aside by rule. Coverage is 100% of lines
+(761 of 761) and 99.4% of branches (315 of 317) in both grades. The three
+survivors change the function and are those of section 7, with their cases
+there: bit 18 of ``cap_less_rate_next`` stuck at 1 (``lmx_settings``, line
+86), bit 0 of the syndrome stuck at 0 in its comparison with a column
+(``lmx_head_decode``, line 61), and bit 6 of ``bytes_high_more`` stuck at 1
+where a candidate's byte count takes it (``lmx_sched``, line 264).
+
+Section 7 refers here for the case of a survivor of an earlier draw, the
+settings' toggle read as 1 in its pulse (``lmx_toggle_pulse``,
+``toggle ^ toggle_q``); this draw does not hold it. On the RTL of commit
+a06b60c one toggle serves all settings, and the mutant makes
+``setting_load`` the inverse of the delayed toggle. While the toggle rests
+at 0, the register that the held write address selects reloads from the
+held write data in every cycle: a write of a setting that the register file
+refuses still reaches the settings, a write that sets the toggle acts from
+the edges that take its address and data, and one that returns the toggle
+to 0 acts one cycle late. Case: after reset, a write of 3 to ``QUANTUM_0``,
+which takes SLVERR; ``QUANTUM_0`` must still read 0x060. A simulation of
+``lmx_axil``, ``lmx_regs`` and ``lmx_settings`` with the mutant, not part of
+the repository, read 3.
