@@ -645,7 +645,11 @@ None fails a check, and each is left as it is for the reason given.
        register file's groups, the stream, token and error gates of
        ``lmx_sched``, the null-beat and injection gates); they are
        equivalent. The script does not judge which held-open survivors are
-       equivalent; that is done here, by reading each group's RTL.
+       equivalent; that is done here, by reading each group's RTL. Release
+       1.4's reading (section 9.3) finds the read address gate held open or
+       without ``arready`` equivalent, as ``ar_addr`` is read only in the
+       cycle after the handshake that loads it; the inverted read address
+       gate still changes the function.
    * - The spare flip-flops draw 0.926 mW in release 1.3 (0.386 mW of
        their own, 0.529 mW in 91 clock buffers that serve them alone and
        0.011 mW of shared leaves; release 1.2: 0.249 mW): with most
