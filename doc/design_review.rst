@@ -1352,3 +1352,48 @@ to 0 acts one cycle late. Case: after reset, a write of 3 to ``QUANTUM_0``,
 which takes SLVERR; ``QUANTUM_0`` must still read 0x060. A simulation of
 ``lmx_axil``, ``lmx_regs`` and ``lmx_settings`` with the mutant, not part of
 the repository, read 3.
+
+9.4 Known weaknesses of release 1.4
+-----------------------------------
+
+None of the items below fails the sign-off; the first two fail the
+project's own clock report (``make signoff-clocks``), which release run
+r17 lists among its steps.
+
+- One single-port macro's clock lead, ``g_queue_sp[4]`` bank 1, is
+  1.006 ns at the slow corner, above the window's 0.95 ns (the others
+  0.790 to 0.949 ns; specification, section 7.2). The tree aims the leads
+  on placement wires, and routing moved them by 0.10 to 0.25 ns, by
+  different amounts per macro; aims of 0.85, 0.68, 0.74 and 0.80 ns were
+  built (run record r16). A lead this size shortens only the registered
+  macro inputs' time, which keeps +2.4 ns.
+- The clock pin of a prefetch entry's gate, ``g_prefetch[1]`` entry 2, sees
+  a 0.197 ns edge at the typical corner against the clock report's 0.150 ns
+  at every pin of the trees: the tree builder hung it on a leaf buffer
+  480 um away. The sign-off's clock check, which holds register clock pins
+  to 150 ps, reads 75 ps. Five ways of buffering long tree wires after the
+  tree broke the tree's balance (run record r16); an ECO on the routed
+  database that buffers only this wire was not written.
+- Margins are thin: hold +0.020 ns at the fast corner (+0.018 ns in the
+  hand-off views), and the ECO revision's cells other than spares take
+  744,666 of their 745,000 um2.
+- The global route before detailed routing kept an overflow of 153 tracks
+  on 189 gcell edges, mostly on Metal3 and Metal5 around the two-port
+  macros and the scheduler (release 1.3: 6 tracks); detailed routing
+  closed it with no violation.
+- The lockstep against release 1.3 compares only the AXI4-Lite handshake
+  and response outputs (section 9.1); the locked bench and its model judge
+  the rest.
+- Eleven enable mutants and three of the sign-off's draw change the
+  function and survive the locked bench (sections 7 and 9.3), with their
+  cases for its next unlocking; the sign-off's draw caught 27 of 30, where
+  release 1.3's caught 30 of 30.
+- A credit reload of an enabled stream with credit and a waiting word can
+  lose one grant's count (finding M2, protocol model); the interface
+  specification (section 3.5) states the rule that avoids it.
+- The fixed levels' patch found 113 of the 116 spare ``sg13g2_a21oi_1``
+  cells with a pin shut off by other nets' wires on this layout, and makes
+  its pairs from NAND and NOR cells instead.
+- The prefetch depth of 4 lies nearer the estimate of 30,000 cells at first
+  synthesis (29,705 against 28,524 at depth 3 on commit eefc6d7); depth 3
+  is the plan's and keeps the area bars.

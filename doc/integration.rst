@@ -720,9 +720,8 @@ level takes the folder of its grade. Written by ``make handoff`` from a
 copy of release run r15's base layout, the 140 MHz views are byte for byte
 that run's, and the 160 MHz constraints differ from them only in the two
 periods and the ``rst_n`` bound; the Liberty models of the two grades agree
-to within 0.00001 ns. The figures of the 160 MHz grade (slack, insertion
-delay, power) are given here once a layout closed at 160 MHz has been
-signed off.
+to within 0.00001 ns. Release 1.4's figures in both grades are in section
+13.
 
 
 13. Release 1.4 for the top level
@@ -761,8 +760,9 @@ behaviour that the top level and its software see in cycles.
   the read pointer of the output FIFO and the word count pulse; the
   protocol on the link is unchanged.
 - Clock trees. Insertion delay at the registers, from the clock ports, on
-  the extracted base layout of the build of commit 1e939e4 (``make
-  clock-report``); the 140 MHz grade has the same trees:
+  the extracted base layout of the build of commit 1e939e4, whose layout
+  release run r17 rebuilt byte for byte (``make clock-report``); the
+  140 MHz grade has the same trees:
 
   .. table:: Clock insertion delay by corner, release 1.4, base
 
@@ -782,6 +782,15 @@ behaviour that the top level and its software see in cycles.
   be driven with coincident edges, and each grade's hand-off Liberty
   models carry the delays. The macros are clocked 0.67 to 1.01 ns ahead of
   their channels (specification, section 7.2).
+- Timing and power. Setup slack at the slow corner is +0.207 ns at
+  160 MHz and +1.099 ns at 140 MHz (base and ECO revision; +0.209 and
+  +1.101 ns on the fixed levels), hold +0.020 ns at the fast corner in both
+  grades, and +0.018 ns in the base's hand-off views (+0.020 ns in the ECO
+  revision's). The workload draws 38.49 mW (base) and 38.76 mW (ECO
+  revision) at 160 MHz and 33.69 and 33.92 mW at 140 MHz (release 1.3:
+  31.70 and 31.85 mW), from the sign-off runs of the build above; the top
+  level's power budget and IR drop analysis take the figure of its grade,
+  and the block's own static drop is under 0.1%.
 - Masks. The fixed levels of release 1.4 are metal-only changes of release
   1.4's revisions, with one more spare cell in each group (a
   ``sg13g2_buf_4``, specification section 10.7): release 1.3's masks take

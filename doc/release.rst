@@ -11,6 +11,8 @@ LMX releases
    =======  ========  =====  ==========================================================
    release  commit    run    what it is
    =======  ========  =====  ==========================================================
+   1.4      59d3c0d   r17    a 160 MHz speed grade on the same layouts: all four levels
+                             re-closed at 160 MHz and signed off in both grades
    1.3      f70e388   r15    clock gating of the registers that load in a minority of
                              cycles, all four levels re-closed on the gated RTL
    1.2      d66b583   r14    spare cells, hand-off views that meet hold, and the reload
@@ -28,7 +30,140 @@ of 7d1df4b rebuilt so, during the work on release 1.2, gave those of run
 r13 (md5 a45518e7 for the base, 38f6526c for the ECO revision), and a
 checkout of d66b583 rebuilt with ``make final eco fix eco-fix``, during the
 work on release 1.3, gave the four of run r14 (md5 cc14b73b, 113ab4d7,
-4a18e157 and df0ab4da).
+4a18e157 and df0ab4da), and a checkout of f70e388 rebuilt so, during the
+work on release 1.4, gave the four of run r15 (md5 cdddd70e, 547fce48,
+3315fc14 and 1d6b4172).
+
+Release 1.4
+===========
+
+Release 1.4 is commit 59d3c0d. It adds the 160 MHz speed grade (``clk``
+6.25 ns, ``aclk`` 12.5 ns) on the same layouts as the 140 MHz grade: the
+flow closes each revision at 160 MHz, and each of the four levels' final
+DEF and GDS is signed off at 140 MHz by its present configuration and at
+160 MHz by a new one (integration notes, section 12). The bench is release
+1.3's, locked, and judges the function at both periods. The run record is
+``runs/r17_release.rst``; the builds that closed the layout are in
+``runs/r16_closure.rst``.
+
+1. Verdicts
+-----------
+
+The run took 6,312 s from a clean checkout of 59d3c0d, after the
+install step alone (``rumur`` removed from the machine first and installed
+again by it), with an empty build folder.
+
+.. table:: Verdicts of run r17
+
+   ======================  =====================================  ==========================  ============================
+   level                   configuration                          verdict                     checks
+   ======================  =====================================  ==========================  ============================
+   ``lmx``                 ``signoff/lmx.toml``                   SIGNOFF PASS, release bars  30 passed
+   ``lmx_eco``             ``signoff/lmx_eco.toml``               SIGNOFF PASS, release bars  31 passed
+   ``lmx_fix1``            ``signoff/lmx_fix1.toml``              SIGNOFF PASS, release bars  31 passed
+   ``lmx_eco_fix1``        ``signoff/lmx_eco_fix1.toml``          SIGNOFF PASS, release bars  31 passed
+   ``lmx`` at 160 MHz      ``signoff/lmx_s160.toml``              SIGNOFF PASS, release bars  30 passed
+   ``lmx_eco`` at 160      ``signoff/lmx_s160_eco.toml``          SIGNOFF PASS, release bars  31 passed
+   ``lmx_fix1`` at 160     ``signoff/lmx_s160_fix1.toml``         SIGNOFF PASS, release bars  31 passed
+   ``lmx_eco_fix1`` at     ``signoff/lmx_s160_eco_fix1.toml``     SIGNOFF PASS, release bars  31 passed
+   160
+   all steps               ``make release``                       51 passed, 1 failed         the eight sign-off runs and
+                                                                                              the project checks and
+                                                                                              reports
+   ======================  =====================================  ==========================  ============================
+
+Checks not applicable in each run: rebuilt, levels and faults, and frozen
+on the two base configurations. Release 1.3's commit f70e388 stays named:
+a checkout of it, rebuilt with ``make final eco fix eco-fix`` during this
+work, gave run r15's four final DEF files byte for byte (md5 cdddd70e,
+547fce48, 3315fc14 and 1d6b4172).
+
+2. Figures
+----------
+
+The figures are the sign-off command's from the runs of ``make signoff
+SIGNOFF_FLAGS=--record`` on a build of commit a06b60c, whose layouts the
+release run rebuilt byte for byte, and ``make spares``, ``make clock-power``
+and ``make clock-report`` on that build. Release 1.3's are in brackets.
+
+.. table:: Figures of the four levels in both grades, release 1.4
+
+   ======================================  ======================  ==============  ==============  ==============  ==============
+   figure                                  limit                   ``lmx``         ``lmx_eco``     ``lmx_fix1``    ``lmx_eco_``
+                                                                                                                   ``fix1``
+   ======================================  ======================  ==============  ==============  ==============  ==============
+   setup slack, 160 MHz                    >= 0                    +0.207 ns       +0.207 ns       +0.209 ns       +0.209 ns
+   setup slack, 140 MHz                    >= +0.45 ns             +1.099 ns       +1.099 ns       +1.101 ns       +1.101 ns
+                                                                   (+0.620)        (+0.620)        (+0.615)        (+0.615)
+   hold slack, fast corner, both grades    >= 0                    +0.020 ns       +0.020 ns       +0.021 ns       +0.021 ns
+   hold in the hand-off views, fast        >= 0                    +0.018 ns       +0.020 ns       +0.018 ns       +0.021 ns
+   power, workload, 160 MHz                <= 40.0 mW (base),      38.49 mW        38.76 mW        38.50 mW        38.76 mW
+                                           <= 40.17 mW (ECO)
+   power, workload, 140 MHz                <= 35.0 mW (base),      33.69 mW        33.92 mW        33.69 mW        33.92 mW
+                                           <= 35.15 mW (ECO)       (31.70)         (31.85)         (31.72)         (31.86)
+   registers without a gate, 140 MHz       <= 4.0 mW               3.235 mW
+                                                                   (3.752)
+   clock latency, mean, slow corner        <= 3.0 ns               2.05 ns         2.05 ns         2.05 ns         2.05 ns
+   clock skew                              <= 0.6 ns               0.52 ns         0.52 ns         0.52 ns         0.52 ns
+   cell area, all cells (spare report)     <= 760,000 um²          756,984 um²     758,662 um²     756,984 um²     758,662 um²
+   cells other than spares                 <= 45,000,              38,571,         38,802,         as ``lmx``      as ``lmx_eco``
+                                           <= 745,000 um²          742,988 um²     744,666 um²
+   changed against the revision's start    <= 1,500 (ECO);                         231 added,      none            none
+                                           none (fixed)                            136 moved
+   nets rerouted against the start                                                 815             55              55
+   static IR drop, 160 MHz                 <= 3%                   0.082%          0.082%          0.082%          0.082%
+   ======================================  ======================  ==============  ==============  ==============  ==============
+
+Spare cells (``make spares``, both revisions): 58 groups of 23 cells, each
+with a ``sg13g2_buf_4`` since this release, 1,334 cells and 1.84% of the
+standard-cell area (limit 1% to 3%); every standard cell within 219.3 um
+of a spare cell (limit 250 um). The fixed levels change Metal1 to Metal4
+and Via1 to Via3 and use 21 spare cells each. On the RTL at 7.142 and
+6.25 ns and on the final netlists (the sign-off's netlist runs in both
+grades): control latency 10 cycles (limit 12), grant loop 1 cycle, lone
+stream and link busy 100.0%. Coverage 100% of lines and 99.37% of
+branches; the sign-off's mutants 27 of 30 and 20 of 20 in control logic
+(release 1.3: 30 and 20); the survivors are in the design review, sections
+7 and 9.3.
+
+3. What changed
+---------------
+
+- Measurement first: ``make path-table`` times a final layout group by
+  group at a grade's periods; release 1.3's layout at 6.25 ns
+  (``runs/r15_paths_s160.txt``) set the RTL changes (design review,
+  section 9.0, with the table after).
+- RTL (specification, section 16): a head stage and an output FIFO behind
+  an output register; the scheduler's settings stored once, in ``clk``
+  registers beside it, loaded one ``clk`` cycle after the write; credit
+  returns registered at the ports; a refill of three cycles with every
+  macro input from a register; prefetch depth 3 for all eight streams.
+- Constraints by grade: the functional SDC takes the periods and the reset
+  release bound from three variables (``constraints/grades.mk``, the mode
+  files), with design descriptions, configurations, hand-off views and
+  power targets for each grade; ``make grades`` checks that they agree.
+- Flow: the routed repair picks the port budgets' reference register on
+  its extraction; routed setup aims 0.35 ns; the macro clock window is
+  re-planned for the registered inputs; the final DEFs write each net's
+  vias ahead of its wires, which the sign-off's extraction needs; the
+  metal-only stage maps the fixed levels' patch for delay, with a
+  ``sg13g2_buf_4`` in every spare group as a repeater.
+- Checks: ``make lockstep`` now compares with release 1.3's RTL on the
+  outputs that the new pipeline leaves in time (design review, section
+  9.1); ``make load-rate`` also measures release 1.4's new ungated groups.
+
+4. Open
+-------
+
+- ``make signoff-clocks``, the project's clock report, fails on two items
+  (design review, section 9.4): the clock lead of one single-port macro,
+  ``g_queue_sp[4]`` bank 1, is 1.006 ns, above the window's 0.95 ns, and
+  the clock pin of one prefetch entry's gate sees a 0.197 ns edge at the
+  typical corner, where the report holds every pin of the trees to
+  0.150 ns. The sign-off's clock check passes (75 ps at the register
+  clock pins). ``signoff/pending`` lists no item.
+- Known weaknesses that fail no check are in the design review, sections 7
+  and 9.4.
 
 Release 1.3
 ===========

@@ -185,6 +185,30 @@ from the flow's own reports; the others come from the sign-off command.
      - 0 deck
      - 52.07
      - 671,497
+   * - r16
+     - eefc6d7 to a06b60c
+     - builds toward the 160 MHz layout; the last recorded by ``make
+       signoff SIGNOFF_FLAGS=--record`` (eight configurations)
+     - +0.207 at 160 MHz, +1.099 at 140 MHz (base, ECO); +0.209, +1.101
+       (fixed)
+     - 0
+     - +0.020 (base, ECO), +0.021 (fixed)
+     - 153 tracks on 189 edges, 0 short
+     - 0 deck
+     - 54.55
+     - 756,984
+   * - r17
+     - 59d3c0d
+     - release run, four levels in two grades, eight configurations,
+       release bars (release 1.4, 160 MHz grade)
+     - +0.207 at 160 MHz, +1.099 at 140 MHz (base, ECO); +0.209, +1.101
+       (fixed)
+     - 0
+     - +0.020 (base, ECO), +0.021 (fixed)
+     - 153 tracks on 189 edges, 0 short
+     - 0 deck
+     - 54.55
+     - 756,984
 
 The records:
 
@@ -286,13 +310,29 @@ Report excerpts kept beside the records:
   rate, run r15.
 * ``r15_fix1.txt``: the reload check's mapping onto spare cells of both
   fixed levels and the notes of the metal-only stage, run r15.
+* ``r15_paths_s160.txt``: release 1.3's routed base and ECO revision
+  re-timed at 160 MHz group by group (``make path-table``), the table that
+  set release 1.4's RTL changes.
+* ``r16_closure.rst``: the builds that closed release 1.4's layout at
+  160 MHz, what each showed and the change made for the next.
+* ``r17_release.rst``: release 1.4, one ``make release`` from a clean
+  checkout of 59d3c0d after the install step alone, the eight
+  configurations at the release bars, then ``make record``.
+* ``r17_signoff.txt``, ``r17_clock_report.txt``, ``r17_paths_s160.txt``:
+  the verdicts and worst paths of the eight configurations in run r17
+  (``make signoff-excerpt``), the clock report of both revisions at every
+  corner, and the path table of the plan's groups at 160 MHz.
+* ``r17_cell_classes.txt``, ``r17_spares.txt``, ``r17_clock_power.txt``,
+  ``r17_fix1.txt``: both revisions' placed cells by class, the spare cells,
+  the clock network's power with the ungated registers' load rates, and the
+  fixed levels' mapping, run r17.
 * ``r11_clock_report.txt``: the clock report of the base at the slow,
   typical and fast corners, run r11.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 level; the sign-off command writes it with ``--record``. The pictures are
-of the base of release 1.2 (the layouts of run r14, byte for byte those of
-the build they were drawn from): ``lmx_placed.png`` (placement), ``lmx_layout.png``
+of the base of release 1.4 (the layouts of run r17, byte for byte those of
+the build of run r16 they were drawn from): ``lmx_placed.png`` (placement), ``lmx_layout.png``
 (routed) and ``lmx_congestion.png`` (estimated routing demand over the
 routed layout). They were written by ``flow/image.tcl`` from the stages'
 DEF files.

@@ -1,78 +1,94 @@
 # LMX, link multiplexer and scheduler
 
-LMX is the link multiplexer and scheduler of an automotive video serializer, in IHP SG13G2 at
-140 MHz. It takes eight valid/ready streams (four 64-bit video lines, 64-bit Ethernet, two 32-bit
-audio streams and a 32-bit control stream), cuts them into 6-byte payloads protected by a (64,56)
-SEC-DED code, queues them in twelve SRAM macros, and sends one 64-bit link word per cycle to the PHY.
-Control goes first under a token bucket, the other streams share the link by deficit-weighted
-round-robin in payload bytes, and every stream is gated by credits from the deserializer. An
-AXI4-Lite slave at 70 MHz sets weights, rates and limits.
+LMX is the link multiplexer and scheduler of an automotive video serializer, in IHP SG13G2, in two speed
+grades on one layout: 160 MHz (`aclk` 80 MHz) and 140 MHz (`aclk` 70 MHz). It takes eight valid/ready streams
+(four 64-bit video lines, 64-bit Ethernet, two 32-bit audio streams and a 32-bit control stream), cuts them into
+6-byte payloads protected by a (64,56) SEC-DED code, queues them in twelve SRAM macros, and sends one 64-bit link
+word per cycle to the PHY. Control goes first under a token bucket, the other streams share the link by
+deficit-weighted round-robin in payload bytes, and every stream is gated by credits from the deserializer. An
+AXI4-Lite slave at half the core clock sets weights, rates and limits.
 
 ![routed layout](runs/lmx_layout.png)
 
 ## Status
 
-Release 1.3 is commit f70e388 (run r15, [runs/r15_release.rst](runs/r15_release.rst)): the clock gating of the
-register groups that load in a minority of the workload's cycles, for power, with release 1.2's function, bench and
-four levels. Release 1.2 is commit d66b583, release 1.1 commit 7d1df4b and release 1.0 commit 43e7995; a checkout of
-each rebuilt on this machine gave the final DEF files of its release run byte for byte. Release 1.3 holds four levels:
+Release 1.4 is commit 59d3c0d (run r17, [runs/r17_release.rst](runs/r17_release.rst)): the 160 MHz grade. The
+refill takes three cycles from registered macro inputs with prefetch depth 3, the head has a stage of its own and
+an output register, the scheduler keeps its settings in `clk` registers beside it, and credit returns are
+registered at the ports (LMX design specification, section 16). One layout per revision serves both grades: the
+flow closes it at 160 MHz, and each level's final DEF and GDS is signed off at 140 MHz by the present
+configurations and at 160 MHz by four new ones. Release 1.3 is commit f70e388, release 1.2 d66b583, release 1.1
+7d1df4b and release 1.0 43e7995.
 
-| level | revision | function | sign-off configuration |
-|---|---|---|---|
-| `lmx` | base, present budgets | release 1.1's | `signoff/lmx.toml` |
-| `lmx_eco` | ECO revision, revised PHY budgets | release 1.1's | `signoff/lmx_eco.toml` |
-| `lmx_fix1` | base | **reload check**, made in metal only on `lmx` | `signoff/lmx_fix1.toml` |
-| `lmx_eco_fix1` | ECO revision | **reload check**, made in metal only on `lmx_eco` | `signoff/lmx_eco_fix1.toml` |
+| level | revision | function | 140 MHz configuration | 160 MHz configuration |
+|---|---|---|---|---|
+| `lmx` | base, present budgets | release 1.1's | `signoff/lmx.toml` | `signoff/lmx_s160.toml` |
+| `lmx_eco` | ECO revision, revised PHY budgets | release 1.1's | `signoff/lmx_eco.toml` | `signoff/lmx_s160_eco.toml` |
+| `lmx_fix1` | base | **reload check**, in metal only on `lmx` | `signoff/lmx_fix1.toml` | `signoff/lmx_s160_fix1.toml` |
+| `lmx_eco_fix1` | ECO revision | **reload check**, in metal only on `lmx_eco` | `signoff/lmx_eco_fix1.toml` | `signoff/lmx_s160_eco_fix1.toml` |
 
-The fixed levels carry the reload check: a write to `CREDIT_RELOAD` that names an enabled stream answers SLVERR
-and reloads no stream (LMX interface specification, section 3.5). They differ from their revision only in Metal1 to
-Metal4 and Via1 to Via3, with 17 spare cells rewired. Release 1.3's layouts are new, so its fixed levels are not a
-metal-only change of release 1.2's masks (integration notes, section 11). The 84 clock gates, the groups left
-ungated with their load rates and reasons, and the lockstep run that shows the function unchanged are in the
-specification, section 7.3. The release note is [doc/release.rst](doc/release.rst).
+The fixed levels carry the reload check: a write to `CREDIT_RELOAD` that names an enabled stream answers SLVERR and
+reloads no stream (LMX interface specification, section 3.5). They differ from their revision only in Metal1 to
+Metal4 and Via1 to Via3, with 21 spare cells rewired. For the top level (integration notes, sections 12 and 13):
+`aclk` must be exactly half `clk`; a credit return counts one `clk` cycle after it is sampled, and a register
+setting acts one `clk` cycle later than in release 1.3; the control latency is 10 cycles (release 1.3: 8).
 
-Closed: one `make release` from a clean checkout of f70e388, after the install step alone and with an empty build
-folder (run r15), rebuilt the four levels from the RTL to GDS and their hand-off views; the sign-off command gave
-**SIGNOFF PASS at the release bars** for `lmx` (30 passed), `lmx_eco`, `lmx_fix1` and `lmx_eco_fix1` (31 passed
-each), and all 49 steps of the run passed: the four sign-off runs and the project's own checks and reports, each
-with its test on faulty copies where it has one ([runs/r15_signoff.txt](runs/r15_signoff.txt)). Every target in the
-table below is met. Open: nothing; [signoff/pending](signoff/pending) lists no item. Known weaknesses, none of which
-fails a check, are in [doc/design_review.rst](doc/design_review.rst), section 7: among them eleven mutants on the new
-gate enables that the locked bench does not kill, the spare flip-flops' own clock branches (0.53 mW), the thin hold at
-the fast corner (+0.023 ns), and the metal-only ECO stage's test on release 1.1's layout, which is not in
-`make signoff`.
+Closed: one `make release` from a clean checkout of 59d3c0d, after the install step alone and with an empty build
+folder (run r17), rebuilt the four levels from the RTL to GDS and their hand-off views in both grades; the sign-off
+command gave **SIGNOFF PASS at the release bars for all eight configurations**: `lmx` and `lmx_s160` (30 passed
+each), `lmx_eco`, `lmx_fix1`, `lmx_eco_fix1`, `lmx_s160_eco`, `lmx_s160_fix1` and `lmx_s160_eco_fix1` (31 passed
+each), with setup +0.207 ns at 160 MHz and +1.099 ns at 140 MHz, hold met at every corner, and the power targets
+of both grades met ([runs/r17_signoff.txt](runs/r17_signoff.txt)). Of the run's 52 steps 51 passed, in 6,312 s; the one that failed is the project's clock report. Open: the project's own clock
+report (`make signoff-clocks`) fails on two items, one single-port macro's clock lead of 1.006 ns above its
+0.75 to 0.95 ns window and one clock gate's clock pin with a 0.197 ns edge at the typical corner against the
+report's 0.150 ns at every pin of the trees (the sign-off's clock check passes at 75 ps); [signoff/pending](signoff/pending)
+lists no item. Release 1.3's commit f70e388 stays named: a checkout of it rebuilt run r15's four final DEF files
+byte for byte. Known weaknesses, none of which fails the sign-off, are in
+[doc/design_review.rst](doc/design_review.rst), sections 7 and 9.4: thin hold (+0.020 ns) and area margins, eleven
+enable mutants and three of the sign-off's draw that the locked bench does not kill, and a lockstep that now
+covers only the AXI4-Lite handshakes.
 
 ## Targets and results
 
-Every figure is from `make record` on a build of commit 33e0bcc, with `make power-targets`, `make clock-power` and
-`make spares` on it; run r15 (commit f70e388) rebuilt the four final DEF files byte for byte and its sign-off gave
-the same figures. Release 1.2's (run r14) are in brackets where release 1.3 changed them.
+Every figure is from the sign-off runs of `make signoff SIGNOFF_FLAGS=--record` on a build of commit a06b60c
+(run r16, [runs/r16_closure.rst](runs/r16_closure.rst)), with `make spares`, `make clock-power`, `make clock-report`
+and `make path-table` on it; release run r17 rebuilt the same final DEF files byte for byte (its record). Where a
+figure differs by grade, the 140 MHz one comes first; slack is at the slow corner with 5% OCV and the clock
+uncertainty, clock gate enable checks included.
 
 | target | limit | `lmx` | `lmx_eco` | `lmx_fix1` | `lmx_eco_fix1` |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| power, workload | at most 35.0 mW (base), 35.15 mW (ECO) | 31.70 mW (41.42) | 31.85 mW (41.56) | 31.72 mW (41.43) | 31.86 mW (41.57) |
-| registers without a clock gate, spare flip-flops apart | at most 4.0 mW | 645 bits, 3.75 mW (2,307, 12.99) | | | |
-| setup, slow corner (1.08 V, 125 C, 5% OCV), gate enable checks included | at least +0.45 ns | +0.620 ns | +0.620 ns | +0.615 ns | +0.615 ns |
-| hold, fast / typical / slow corner, both modes | at least 0 | +0.025 / +0.073 / +0.112 ns | +0.025 / +0.073 / +0.112 ns | +0.023 / +0.071 / +0.112 ns | +0.023 / +0.071 / +0.112 ns |
-| hold in the hand-off views, fast corner (`make handoff-read` and the fixed levels' readings) | at least 0 | +0.024 ns | +0.024 ns | +0.023 ns | +0.023 ns |
-| clock insertion, skew (sign-off) | at most 3.0 ns, 0.6 ns | 1.86 ns, 0.30 ns | 1.86 ns, 0.30 ns | 1.90 ns, 0.30 ns | 1.90 ns, 0.30 ns |
-| spare cells | 1% to 3% of the standard-cell area; every cell within 250 um | 1.90%, 222.5 um | the same | the same | the same |
-| cells other than spares | at most 39,200 placed, 668,000 um2 | 37,849, 658,763 um2 | the same | the same | the same |
-| all cells | at most 680,000 um2 | 671,497 um2 | the same | the same | the same |
-| changed against the start | ECO at most 1,500; fixed: none added, removed, moved or resized | | 76 moved | none; 49 nets rerouted | none; 49 nets rerouted |
+| sign-off, 140 / 160 MHz | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS |
+| setup, 140 MHz | at least +0.45 ns | +1.099 ns | +1.099 ns | +1.101 ns | +1.101 ns |
+| setup, 160 MHz | at least 0 | +0.207 ns | +0.207 ns | +0.209 ns | +0.209 ns |
+| hold, fast / typical / slow corner, both modes and grades | at least 0 | +0.020 / +0.069 / +0.069 ns | +0.020 / +0.069 / +0.069 ns | +0.021 / +0.070 / +0.069 ns | +0.021 / +0.070 / +0.069 ns |
+| hold in the hand-off views, fast corner, both grades | at least 0 | +0.018 ns | +0.020 ns | +0.018 ns | +0.021 ns |
+| power, workload, 140 MHz | at most 35.0 mW (base), 35.15 mW (ECO) | 33.69 mW | 33.92 mW | 33.69 mW | 33.92 mW |
+| power, workload, 160 MHz | at most 40.0 mW (base), 40.17 mW (ECO) | 38.49 mW | 38.76 mW | 38.50 mW | 38.76 mW |
+| registers without a clock gate, spare flip-flops apart, 140 MHz | at most 4.0 mW | 552 bits, 3.235 mW | | | |
+| clock insertion, skew (sign-off) | at most 3.0 ns, 0.6 ns | 2.05 ns, 0.52 ns | 2.05 ns, 0.52 ns | 2.05 ns, 0.52 ns | 2.05 ns, 0.52 ns |
+| clock insertion (latest register), skew (`make clock-report`, slow corner) | at most 3.0 ns, 0.6 ns | 2.50 ns, 0.551 ns | 2.50 ns, 0.551 ns | | |
+| macro clock lead (`make clock-report`) | 0.75 to 0.95 ns (two-port read port from 0.55, write port from 0.41) | 0.790 to **1.006** ns single-port, 0.936 and 0.949 two-port read, 0.671 write | the same | the same | the same |
+| spare cells | 1% to 3% of the standard-cell area; every cell within 250 um | 1.84%, 219.3 um | the same | the same | the same |
+| cells other than spares | at most 45,000 placed, 745,000 um2 | 38,571, 742,988 um2 | 38,802, 744,666 um2 | as `lmx` | as `lmx_eco` |
+| all cells | at most 760,000 um2 | 756,984 um2 | 758,662 um2 | as `lmx` | as `lmx_eco` |
+| changed against the start | ECO at most 1,500; fixed: none added, removed, moved or resized | | 231 added, 136 moved | none; 55 nets | none; 55 nets |
 | changed masks | Metal1 to Metal4, Via1 to Via3 at most | | | Metal1-4, Via1-3 | Metal1-4, Via1-3 |
-| control latency, grant loop, final netlist | at most 12 cycles, 1 cycle | 8, 1 | 8, 1 | 8, 1 | 8, 1 |
-| outline | at most 3,528,000 um2 | 3,527,777 um2, 52.07% utilization | the same | the same | the same |
-| static IR drop | at most 3% (block 1%) | 0.09% | 0.09% | 0.09% | 0.09% |
+| control latency, grant loop, lone stream, link busy, RTL at 7.142 and 6.25 ns | at most 12 cycles, 1 cycle, at least 99%, 99% | 10, 1, 100.0%, 100.0% | 10, 1, 100.0%, 100.0% | 10, 1, 100.0%, 100.0% | 10, 1, 100.0%, 100.0% |
+| outline, utilization | at most 3,528,000 um2 | 3,527,777 um2, 54.55% | 3,527,777 um2, 54.60% | the same | the same |
+| static IR drop, 140 / 160 MHz | at most 3% | 0.072% / 0.082% | 0.072% / 0.082% | 0.072% / 0.082% | 0.072% / 0.082% |
 | DRC, LVS, antennas | no marker | pass | pass | pass | pass |
-| coverage, mutants | at least 90%; 85% and 70% | 100% lines, 99.3% branches; 100%, 100% | the same | the same, with the reload check | the same |
-| function against release 1.2 | no output differs | `make lockstep`: 11 of 11 runs, 72,591 cycles | | 11 of 11 runs, 72,751 cycles | |
+| coverage, mutants (sign-off) | at least 90%; 85% and 70% (release 1.3: 100%, 100%) | 100% lines, 99.37% branches; 27 of 30, 20 of 20 | the same | the same, with the reload check | the same |
+| lockstep against release 1.3 (AXI4-Lite handshake and response outputs) | no output differs | `make lockstep`: 11 of 11 runs, 74,151 cycles | | 11 of 11 runs, 74,309 cycles | |
 
-Runs are described in [runs/README.rst](runs/README.rst); the sign-off figures of the four levels are in
-[runs/signoff.csv](runs/signoff.csv). The prefetch depth is 2: it is the depth nearest 30,000 cells at the first
-synthesis (30,379; depth 3 gave 31,443 and depth 4 32,899) and the smallest that meets the lone-stream target; the
-gated RTL synthesizes to 28,780 cells at depth 2.
+The path table of the plan's groups at 160 MHz, release 1.3's layout against this one, is in the design review,
+section 9.0, and `runs/r15_paths_s160.txt`. Runs are described in [runs/README.rst](runs/README.rst); the sign-off
+figures of the eight configurations are in [runs/signoff.csv](runs/signoff.csv). The prefetch depth is 3 for all
+eight streams: the three-cycle refill needs three entries for a lone stream to be granted in every cycle, and the
+two-port streams failed the bench's back-to-back grants at depth 2 (specification, section 16.3). Release 1.4's
+RTL synthesizes to 27,915 cells at depth 3 (`runs/cell_counts.txt`); depth 4, nearer 30,000 cells at its first
+synthesis (29,705 on commit eefc6d7), would add about 350 flip-flops and take the cells other than spares over
+their area bar.
 
 ## Building
 
@@ -123,6 +139,7 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | `make model` | the Murphi models of the credit protocol (with the `crd_inc` register and the delayed reload) and of the refill and head pipeline, and the reference model's self check, each beside faulty copies that must fail |
 | `make clock-report`, `make scan-flush`, `make xcheck`, `make equiv-final` | the project's own checks of the clock trees, the scan chains, unknown outputs after reset, and equivalence of the final netlist |
 | `make netlist-bench`, `make eco-netlist-bench` | the bench's workload run on the final netlist of each revision (four-state, the kit's cell and SRAM models): control latency and grant loop against their limits, written to `build/netlist_bench/<revision>/figures.txt`; `make netlist-bench-broken` shows the check failing on a copy with one link bit tied low |
+| `make path-table` | the worst path of each of the plan's path groups (grant loop, refill to the macro inputs, SRAM read, head path, register file to scheduler and to the `clk` registers, clock gate enables, every port group) of the final base and ECO revision at the grade's periods (`GRADE`, default `s160`; `PATH_FINAL` and `PATH_ECO_FINAL` name another build), with the macros' clock to output and input setup from their Liberty |
 | `make timing-final` | the worst routed path of each path group of the plan (grant loop, refill enable, SRAM read, head path) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed; without it the
@@ -133,7 +150,7 @@ flow writes into a plain `build/` folder.
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, pipeline and budgets
 - [doc/interface.rst](doc/interface.rst): ports, link word, registers and every conflict's outcome
 - [doc/integration.rst](doc/integration.rst): notes for the chip integrator, memory test and the hand-off views
-- [doc/release.rst](doc/release.rst): releases 1.0, 1.1 and 1.2, the levels' verdicts and figures, and what changed
+- [doc/release.rst](doc/release.rst): releases 1.0 to 1.4, the levels' verdicts and figures, and what changed
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the runs that cover them
 - [doc/protocol_model.rst](doc/protocol_model.rst): the model-checked credit protocol
 - [runs/README.rst](runs/README.rst): the table of runs and the record of each run that decided something
