@@ -22,6 +22,7 @@ TIMING_DIR     := $(PLACE_DIR)/timing
 CTS_DIR        := $(BUILD)/4_cts
 ROUTE_DIR      := $(BUILD)/5_route
 RECOVER_DIR    := $(BUILD)/5_recover
+CLOCK_ECO_DIR  := $(BUILD)/5_clock_eco
 FINAL_DIR      := $(BUILD)/6_final
 HANDOFF_DIR    := build/handoff/$(DESIGN)
 
@@ -43,7 +44,7 @@ define timed
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-depths floorplan place timing timing-cts timing-final cts route recover final handoff bench model early clean versions FORCE
+.PHONY: all synth synth-depths floorplan place timing timing-cts timing-final cts route recover clock-eco final handoff bench model early clean versions FORCE
 all: timing
 
 # ----------------------------------------------------------------------------
@@ -301,13 +302,73 @@ $(RECOVER_DIR)/$(DESIGN).odb: $(RECOVER_DIR)/inputs.md5
 	@cat $(RECOVER_DIR)/report.txt
 
 # ----------------------------------------------------------------------------
+# Clock slew and macro leads mended on the routed layout
+# ----------------------------------------------------------------------------
+# flow/clock_eco.tcl mends the clock pins that the clock report would fail
+# or hold too near its limits, in rounds (CLOCK_ECO_ROUNDS): a lead round
+# resizes buffers of the macros' tap chains at the slow corner, a slew
+# round resizes, splits or adds tree buffers for the pins over
+# CLOCK_ECO_SLEW_MAX at the typical corner. Each round chooses its edits on
+# the extraction of the layout before it and makes them on that layout,
+# legalizing the changed cells alone and routing their nets again; an edit
+# moves the figures of pins beside it, which the next round reads. The
+# stage fails unless the clock report passes on its result at every corner.
+clock-eco: $(CLOCK_ECO_DIR)/$(DESIGN).odb
+
+CLOCK_ECO_SETTINGS = CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) CLOCK_ECO_SLEW_MAX=$(CLOCK_ECO_SLEW_MAX) \
+                     CLOCK_ECO_REACH=$(CLOCK_ECO_REACH) CLOCK_ECO_FEED_WINDOW=$(CLOCK_ECO_FEED_WINDOW) \
+                     CLOCK_ECO_LEAD=$(CLOCK_ECO_LEAD) CLOCK_ECO_LEAD_MARGIN=$(CLOCK_ECO_LEAD_MARGIN) \
+                     "CLOCK_ECO_SIZES=$(CLOCK_ECO_SIZES)" CLOCK_ECO_BUFFER=$(CLOCK_ECO_BUFFER)
+
+$(CLOCK_ECO_DIR)/inputs.md5: $(RECOVER_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(RECOVER_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/clock_lib.tcl flow/clock_eco.tcl \
+	             flow/clock_report.tcl flow/hold_margin.tcl flow/phy_margin.sdc,$(CLOCK_ECO_ROUNDS) $(CLOCK_ECO_SETTINGS) \
+	             $(PNR_DONT_USE) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) $(FAST_LIBS) \
+	             $(CLOCK_MAX_SLEW) $(CLOCK_MIN_LEAD) \
+	             $(CLOCK_MAX_LEAD) $(CLOCK_MIN_LEAD_TWO_PORT) $(CLOCK_MIN_LEAD_WRITE) $(SLOW_LIBS) $(TYP_LIBS) $(RCX_RULES) \
+	             $(RC_SCALES) $(GRADE_SETTINGS))
+
+$(CLOCK_ECO_DIR)/$(DESIGN).odb: $(CLOCK_ECO_DIR)/inputs.md5
+	@rm -rf $(CLOCK_ECO_DIR)/round_*
+	@input=$(RECOVER_DIR)/$(DESIGN).odb; round=0; start=$$(date +%s); \
+	for step in $(CLOCK_ECO_ROUNDS); do \
+	    round=$$((round + 1)); dir=$(CLOCK_ECO_DIR)/round_$$round; mkdir -p $$dir; \
+	    env INPUT_ODB=$$input STEP=$$step EDITS=$$dir/edits.txt $(CLOCK_ECO_SETTINGS) $(RUN_PNR) flow/clock_eco.tcl \
+	        > $$dir/choose.log 2>&1 || { tail -20 $$dir/choose.log; exit 1; }; \
+	    echo "clock-eco: round $$round ($$step): $$(wc -l < $$dir/edits.txt) edits"; \
+	    grep '^clock_eco: ' $$dir/choose.log; \
+	    if [ -s $$dir/edits.txt ]; then \
+	        env INPUT_ODB=$$input STAGE_DIR=$$dir STEP=apply EDITS=$$dir/edits.txt $(CLOCK_ECO_SETTINGS) \
+	            $(RUN_PNR) flow/clock_eco.tcl > $$dir/log.txt 2>&1 || { tail -20 $$dir/log.txt; exit 1; }; \
+	        input=$$dir/$(DESIGN).odb; \
+	    fi; \
+	    rm -f $$dir/*.spef; \
+	done; \
+	dir=$(CLOCK_ECO_DIR)/repair; mkdir -p $$dir; \
+	env INPUT_ODB=$$input STAGE_DIR=$$dir STEP=repair "DONT_USE=$(PNR_DONT_USE)" ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
+	    HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
+	    $(RUN_PNR) flow/clock_eco.tcl > $$dir/log.txt 2>&1 || { tail -20 $$dir/log.txt; exit 1; }; \
+	grep -h '^hold_margin\|RSZ-00[0-9][0-9]\]' $$dir/log.txt | head -20; \
+	cp $$dir/$(DESIGN).odb $@.new; \
+	echo "$$(( $$(date +%s) - start ))" > $(CLOCK_ECO_DIR)/runtime.txt
+	@status=0; for corner in slow fast typ; do \
+	    INPUT_ODB=$@.new CORNER=$$corner REPORT=$(CLOCK_ECO_DIR)/clock_$$corner.rpt \
+	        $(RUN_PNR) flow/clock_report.tcl > $(CLOCK_ECO_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	    rm -f $(CLOCK_ECO_DIR)/clock_$$corner.rpt*.spef; \
+	    grep -h 'FAIL\|CLOCKS' $(CLOCK_ECO_DIR)/clock_$$corner.rpt || echo "clock-eco: no report at the $$corner corner"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "clock-eco: the clock report fails on the result ($(CLOCK_ECO_DIR)/$@.new kept)"; exit 1; fi
+	mv $@.new $@
+	@echo "5_clock_eco: $$(cat $(CLOCK_ECO_DIR)/runtime.txt) s"
+
+# ----------------------------------------------------------------------------
 # 6. Final DEF, netlist and GDS
 # ----------------------------------------------------------------------------
 final: $(FINAL_DIR)/$(DESIGN).gds $(ROUTE_DIR)/$(DESIGN).png
 
-$(FINAL_DIR)/$(DESIGN).def: $(RECOVER_DIR)/$(DESIGN).odb flow/final.tcl flow/common.tcl flow/phy_margin.sdc flow/config.mk \
+$(FINAL_DIR)/$(DESIGN).def: $(CLOCK_ECO_DIR)/$(DESIGN).odb flow/final.tcl flow/common.tcl flow/phy_margin.sdc flow/config.mk \
                             flow/def_wire_order.py
-	$(call timed,$(FINAL_DIR),INPUT_ODB=$(RECOVER_DIR)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) $(RUN_PNR) flow/final.tcl)
+	$(call timed,$(FINAL_DIR),INPUT_ODB=$(CLOCK_ECO_DIR)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) $(RUN_PNR) flow/final.tcl)
 	python3 flow/def_wire_order.py $@ $@
 	@cat $(FINAL_DIR)/timing/summary.rpt $(FINAL_DIR)/timing/phy.rpt
 

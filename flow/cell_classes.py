@@ -17,7 +17,7 @@ CLASSES = [
     ("hold delay cells", r"hold\d+$"),
     ("repair buffers and inverters", r"(rebuffer|load_slew|fanout|max_cap|max_length|split|wire|clone|remap)\d+$"),
     ("scan-enable tree buffers", r"scan_enable_tree_\d+_\d+$"),
-    ("clock tree buffers", r"(clkbuf|clkload|cts)_.*|aclk_delay.*"),
+    ("clock tree buffers", r"(clkbuf|clkload|cts|clock_eco)_.*|aclk_delay.*"),
     ("macro clock taps", r"macro_clock_tap_.*"),
     ("clock gate enable buffers", r"gate_enable\d+$"),
     ("port buffers", r"(input|output)\d+$"),

@@ -138,3 +138,33 @@ export CLOCK_MAX_LEAD := 0.95
 # at which its registered inputs kept their hold.
 export CLOCK_MIN_LEAD_TWO_PORT := 0.55
 export CLOCK_MIN_LEAD_WRITE    := 0.41
+
+# Clock ECO on the routed layout (flow/clock_eco.tcl)
+# The build of commit a06b60c left nine clock tree pins over the clock
+# report's 0.150 ns at the typical corner, the worst a prefetch entry gate
+# 480 um from its leaf buffer (0.197 ns), most of them on wires that go round
+# the end of a macro row; and one single-port macro with a lead of 1.006 ns
+# (window 0.75 to 0.95 ns). The stage holds the pins to CLOCK_ECO_SLEW_MAX,
+# 5 ps inside the report's limit, aiming resizes at CLOCK_ECO_SLEW, and
+# feeds a pin from a net of its branch in sight of it that is clocked at most
+# CLOCK_ECO_FEED_WINDOW ahead, within CLOCK_ECO_REACH. The slew rounds
+# come first, since their edits move the channels' registers and so the
+# leads. A lead within CLOCK_ECO_LEAD_MARGIN of its window's ends or outside
+# it is brought to CLOCK_ECO_LEAD, near the window's top, and any other is
+# left: a macro clocked later takes hold from its write data, which the
+# SRAM's 0.35 to 0.40 ns hold time at the fast corner makes dear. With
+# leads held 0.02 ns inside the window and aimed at 0.85 ns, the window's
+# centre, the repair after the edits took 101 hold delay cells, 73 of them
+# on one single-port queue's write data; with no margin, a two-port read
+# lead left at 0.949 ns read 0.950 ns once the stage was done (builds of
+# this stage's drafts). New buffers are CLOCK_ECO_BUFFER.
+export CLOCK_MAX_SLEW := 0.150
+CLOCK_ECO_ROUNDS      := slew slew lead
+CLOCK_ECO_SLEW        := 0.120
+CLOCK_ECO_SLEW_MAX    := 0.145
+CLOCK_ECO_REACH       := 400
+CLOCK_ECO_FEED_WINDOW := 0.30
+CLOCK_ECO_LEAD        := 0.93
+CLOCK_ECO_LEAD_MARGIN := 0.01
+CLOCK_ECO_SIZES       := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CLOCK_ECO_BUFFER      := sg13g2_buf_8

@@ -22,6 +22,14 @@ foreach corner [lmap corner [sta::corners] {$corner name}] {
     corner_spef $nominal $corner $stage_dir/$::env(DESIGN).$corner.spef
     read_spef -corner $corner $stage_dir/$::env(DESIGN).$corner.spef
 }
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read: read again on the
+# extraction, they pick it from the routed wires, as the repair and the
+# sign-off do (flow/hold_margin.tcl). Read before it, they put the outputs'
+# hold 0.12 ns below the repair's reading on the build of the clock ECO
+# stage's first release.
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 report_corners $stage_dir/timing
 
 # PHY paths at the functional budgets and at those of the ECO revision
