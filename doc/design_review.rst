@@ -1356,27 +1356,28 @@ the repository, read 3.
 9.4 Known weaknesses of release 1.4
 -----------------------------------
 
-None of the items below fails the sign-off; the first two fail the
-project's own clock report (``make signoff-clocks``), which release run
-r17 lists among its steps.
+None of the items below fails the sign-off. The first two failed the
+project's own clock report (``make signoff-clocks``) in release run r17 on
+commit 59d3c0d; the clock ECO stage of section 9.5 mends both on the
+layouts of release run r18.
 
-- One single-port macro's clock lead, ``g_queue_sp[4]`` bank 1, is
+- One single-port macro's clock lead, ``g_queue_sp[4]`` bank 1, was
   1.006 ns at the slow corner, above the window's 0.95 ns (the others
   0.790 to 0.949 ns; specification, section 7.2). The tree aims the leads
   on placement wires, and routing moved them by 0.10 to 0.25 ns, by
   different amounts per macro; aims of 0.85, 0.68, 0.74 and 0.80 ns were
-  built (run record r16). A lead this size shortens only the registered
-  macro inputs' time, which keeps +2.4 ns.
-- The clock pin of a prefetch entry's gate, ``g_prefetch[1]`` entry 2, sees
+  built (run record r16). Mended after routing (section 9.5).
+- The clock pin of a prefetch entry's gate, ``g_prefetch[1]`` entry 2, saw
   a 0.197 ns edge at the typical corner against the clock report's 0.150 ns
   at every pin of the trees: the tree builder hung it on a leaf buffer
-  480 um away. The sign-off's clock check, which holds register clock pins
-  to 150 ps, reads 75 ps. Five ways of buffering long tree wires after the
-  tree broke the tree's balance (run record r16); an ECO on the routed
-  database that buffers only this wire was not written.
-- Margins are thin: hold +0.020 ns at the fast corner (+0.018 ns in the
-  hand-off views), and the ECO revision's cells other than spares take
-  744,666 of their 745,000 um2.
+  480 um away, round a macro row. The report names only the worst pin;
+  eight more were over 0.150 ns. Five ways of buffering long tree wires
+  after the tree broke the tree's balance (run record r16). Mended after
+  routing (section 9.5).
+- Margins are thin: hold +0.012 ns at the fast corner in the sign-off's
+  timing of the 160 MHz base after the clock ECO (run r18; +0.020 ns in
+  run r17), and the cells other than spares take 744,231 (base) and
+  744,577 um2 (ECO revision) of their 745,000 um2.
 - The global route before detailed routing kept an overflow of 153 tracks
   on 189 gcell edges, mostly on Metal3 and Metal5 around the two-port
   macros and the scheduler (release 1.3: 6 tracks); detailed routing
@@ -1397,3 +1398,71 @@ r17 lists among its steps.
 - The prefetch depth of 4 lies nearer the estimate of 30,000 cells at first
   synthesis (29,705 against 28,524 at depth 3 on commit eefc6d7); depth 3
   is the plan's and keeps the area bars.
+
+9.5 Clock ECO after routing
+---------------------------
+
+Release run r17 (commit 59d3c0d) passed the sign-off of all eight
+configurations and failed one of its 52 steps, the project's clock report,
+on one macro lead and one clock pin's slew (section 9.4). Release 1.4 is
+built again from commit e8431d7, which adds a clock ECO stage between the
+recovery of hold delay cells and the final stage (``make clock-eco``,
+``flow/clock_eco.tcl``; specification, section 7.2).
+
+Cause. The clock report named only its worst pin; read pin by pin on the
+layout of run r17, nine pins of the trees were over 0.150 ns at the typical
+corner (0.153 to 0.197 ns). Each lay on a wire from one channel of the
+floorplan to the next, round the end of the macro row between them: the
+prefetch entry gate of section 9.4 on a leaf net of 1,608 um, three gated
+subtrees of the stream 4 prefetch entries whose root buffers, in the
+channel between the two-port macros and the stream 4 queue, drive loads on
+both sides, and two gates whose output nets run 204 and 268 um to their
+subtrees. The latest registers of the tree, the head's, hung on the same
+leaf net as that gate. The macro lead moves with the channel's registers,
+which the same subtrees clock.
+
+Drafts. Each draft was built on the recovered layout that run r17 builds
+(``build/lmx/5_recover``) and read with the clock report at the three
+corners; none was committed.
+
+.. table:: Drafts of the clock ECO stage
+
+   ======================================================  ==============================================
+   draft                                                   result
+   ======================================================  ==============================================
+   a buffer halfway between driver and pin, per pin        the wire round the macro row came out 944 um
+                                                           long after the buffer; skew 0.92 to 1.09 ns
+   wider and wider-spaced wires on the worst nets          slew at the pin 0.173 to 0.259 ns (0.255 ns
+                                                           with width alone)
+   the driver moved to the point nearest its loads         the gate's own output net longer: 0.188 ns at
+   round the macros                                        the moved buffer, skew 0.706 ns
+   leads aimed at 0.85 ns and held 0.02 ns inside the      every figure in its limits; 101 hold delay
+   window, lead round first                                cells after the edits, 73 on the stream 4
+                                                           queue's write data
+   the stage as committed (two slew rounds, one lead       clock report passes at every corner; 48 hold
+   round, then repair)                                     delay cells
+   ======================================================  ==============================================
+
+Result on the base of release run r18 (``build/lmx/5_clock_eco``): 22 edits
+in three rounds. The gate of section 9.4 is fed from the tree net above its
+old leaf, in its own channel, by a new buffer beside it; the two gate nets
+get a buffer beside their gate; four drivers keep the loads on their side
+of the macro row and a copy of each, beside it, takes the others; five
+buffers take a larger size; one more pin is fed from a net of its own
+subtree; nine tap chain buffers of five macros are resized. The repair then
+added 48 hold delay cells. The worst pin of the trees reads 0.143 ns at the
+typical corner; every lead lies in its window (0.861 to 0.944 ns on the
+single-port macros, 0.915 and 0.937 ns on the two-port read ports, 0.635
+and 0.671 ns on their write ports); skew 0.550 ns at the slow corner. The
+cells other than spares grow by 56 to 38,627 and by 1,243 um2 to
+744,231 um2 (ECO revision 38,634 and 744,577 um2). The sign-off's figures
+of the four levels are in run record r18.
+
+The stage reads the timer on the extraction of the layout before each
+round, but the changed nets are routed again, and the next round reads what
+the routes made of them: after the first round of the committed stage, a
+pin that no edit had touched read 0.168 ns (``clkbuf_7_3_0_clk``, under
+0.120 ns before; the cause was not traced), and a split pin read 0.163 ns
+(0.173 ns before); the second round mended both.
+A stage whose rounds end with a pin over its limit fails, and the flow
+stops there.

@@ -760,28 +760,29 @@ behaviour that the top level and its software see in cycles.
   the read pointer of the output FIFO and the word count pulse; the
   protocol on the link is unchanged.
 - Clock trees. Insertion delay at the registers, from the clock ports, on
-  the extracted base layout of the build of commit 1e939e4, whose layout
-  release run r17 rebuilt byte for byte (``make clock-report``); the
-  140 MHz grade has the same trees:
+  the extracted base layout of the build of commit e8431d7, after the
+  clock ECO stage, whose layout release run r18 rebuilt byte for byte
+  (``make clock-report``); the 140 MHz grade has the same trees:
 
   .. table:: Clock insertion delay by corner, release 1.4, base
 
      ========  =============  =====  =====  =====  =====
      clock     corner         min    mean   max    skew
      ========  =============  =====  =====  =====  =====
-     ``clk``   slow           1.944  2.155  2.495  0.551
+     ``clk``   slow           1.944  2.151  2.494  0.550
      ``aclk``  slow           2.053  2.078  2.091  0.038
-     ``clk``   typical        1.272  1.399  1.640  0.368
+     ``clk``   typical        1.271  1.395  1.624  0.353
      ``aclk``  typical        1.282  1.299  1.317  0.035
-     ``clk``   fast           0.870  0.961  1.150  0.280
+     ``clk``   fast           0.870  0.958  1.116  0.246
      ``aclk``  fast           0.858  0.872  0.890  0.032
      ========  =============  =====  =====  =====  =====
 
   All figures are in ns. The mean arrival is about 0.19 ns later than
   release 1.3's at the slow corner; the two clock ports are still meant to
   be driven with coincident edges, and each grade's hand-off Liberty
-  models carry the delays. The macros are clocked 0.67 to 1.01 ns ahead of
-  their channels (specification, section 7.2).
+  models carry the delays. The macros are clocked 0.64 to 0.94 ns ahead of
+  their channels (specification, section 7.2), and every pin of the trees
+  sees at most 0.143 ns of slew at the typical corner.
 - Timing and power. Setup slack at the slow corner is +0.207 ns at
   160 MHz and +1.099 ns at 140 MHz (base and ECO revision; +0.209 and
   +1.101 ns on the fixed levels), hold +0.020 ns at the fast corner in both

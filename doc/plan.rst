@@ -535,7 +535,8 @@ between them. The clock tree stage builds them in the four steps below.
    build of commit 1e939e4 the leads are 0.790 to 1.006 ns on the
    single-port macros, 0.936 and 0.949 ns on the two-port read ports and
    0.671 ns on their write ports, so one single-port macro (``g_queue_sp[4]``, bank 1, 1.006 ns)
-   lies above the window, which the clock report marks as failed.
+   lies above the window. The clock ECO stage after routing (below) brings
+   every lead inside the window.
 4. Buffers are added at the ``aclk`` root, beside its port, until the mean
    arrival at the ``aclk`` registers is within half a buffer delay of the
    mean arrival at the ``clk`` registers. The two ports can then be driven
@@ -552,6 +553,46 @@ from a register of its queue beside the channel (section 16.3), so the
 paths that lose the lead are the short ones from those registers to the
 pins; the grant's paths end at the registers' inputs and are timed against
 the channel's own clock.
+
+The routed tree is mended by a clock ECO stage after the recovery of hold
+delay cells (``make clock-eco``, ``flow/clock_eco.tcl``; settings in
+``flow/config.mk``). The wires of the built tree that run from one channel
+of the floorplan to the next go round the end of the macro row between them,
+since the macros take the routing layers below Metal5. On the build of
+commit a06b60c nine pins of the trees had more than the clock report's
+0.150 ns of slew at the typical corner, the worst a prefetch entry's gate
+480 um from its leaf buffer round a macro row (0.197 ns), and one lead lay
+above the window. The stage runs in rounds; each reads the timer on the
+extraction of the layout before it, chooses its edits, makes them with every
+other cell locked and routes the changed nets again:
+
+- Two slew rounds at the typical corner, worst pin first, for each pin over
+  0.145 ns: a clock gate's output net gets a buffer beside the gate; a tree
+  buffer takes the smallest larger size that brings its pins within
+  0.120 ns; otherwise the pin is fed by a new buffer beside it from a net of
+  its own branch (behind the same gate, or none) whose driver sees it with
+  no macro between them and is clocked at most 0.30 ns ahead of it, within
+  400 um; otherwise a copy of the driver beside it takes the pin and the
+  loads that the pin sees, so that each drives the wire round one side of a
+  macro row.
+- One lead round at the slow corner: a macro port within 0.01 ns of its
+  window's ends, or outside it, gets one or two of its tap chain's buffers
+  resized, the choice that the timer reads as leaving the least lead outside
+  the windows of all macro ports, then the lead nearest 0.93 ns. The aim
+  lies near the window's top because a macro clocked later takes hold from
+  its write data: the SRAM's hold time at the fast corner is 0.35 to
+  0.40 ns, and a draft of the stage that aimed at the window's centre took
+  101 hold delay cells.
+- Hold and setup are then repaired on the extraction with the routing
+  stage's aims (section 10.5), since the edits move the clock at the
+  registers behind them and at the ports' reference register.
+
+The stage fails unless the clock report passes on its result at every
+corner. In drafts of the stage, wider wires on the long clock nets raised
+the slew that they were meant to lower (0.173 to 0.259 ns at one pin), and
+buffers halfway along the wires round the macros raised the skew to 0.64 to
+0.92 ns; neither is in the stage. Its figures on the release build are in
+run record r18.
 
 7.3 Clock gating
 ----------------

@@ -116,7 +116,7 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | `make lockstep`, `make lockstep-broken` | the RTL of the checkout in lockstep with release 1.3's (commit f70e388) on every run of the bench, both functions, the AXI4-Lite handshake and response outputs and `scan_out` compared at every falling `clk` edge (`tests/lockstep.py`; the outputs that release 1.4's pipelines move in time are left to the bench, LMX design review, section 9); the test drops the enable write from the register file's control gate and must see the fixed function's bench fail on the lockstep |
 | `make enable-mutants`, `make enable-mutants-broken` | mutants on every clock gate enable (stuck at 0 and 1, inverted, each term dropped), each run through the whole bench on both functions, with the survivors listed (`tests/enable_mutants.py`, `build/enable_mutants/`) |
 | `make load-rate`, `make gate-rate`, `make load-rate-broken` | the load rate of every register group of 8 bits or more in the workload, on release 1.2's RTL (`build/load_rate/groups.tsv`), and the enable rate of every clock gate of the checkout (`build/load_rate/gates.tsv`); `make clock-power` adds the load rates to its table of ungated registers |
-| `make final` | synthesis, floorplan, grid, scan, placement, clock trees, routing, recovery of hold delay cells (`make recover`, `build/lmx/5_recover/report.txt`) and GDS into `build/lmx/` |
+| `make final` | synthesis, floorplan, grid, scan, placement, clock trees, routing, recovery of hold delay cells (`make recover`, `build/lmx/5_recover/report.txt`), the clock ECO that mends clock slew and macro leads on the routed layout (`make clock-eco`, its rounds' edits in `build/lmx/5_clock_eco/round_*/edits.txt` and its clock report beside them) and GDS into `build/lmx/` |
 | `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC by mode into `build/handoff/lmx/` (140 MHz) and `build/handoff/lmx_s160/` (160 MHz), each with its grade's constraints |
 | `make eco`, `make eco-handoff` | the ECO revision on the base's routed database, and its hand-off views in both grades |
 | `make fix`, `make eco-fix` | release 1.2's reload check in metal only on each revision's layout: the fixed RTL's synthesis, the patch on the spare cells (`eco/fix1_patch.py`, proved against the check's formula over all 2^20 values of its signals by `tests/fix1_function.py`) and its route (`make eco-route`); `make fix-patch-function-broken` shows the proof failing on two faulty copies of a patch, `make fix-route-broken` the route's checks failing on a wire across a macro, on an anchor cut off and on nets left without global routing guides |
