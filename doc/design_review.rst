@@ -1395,6 +1395,12 @@ layouts of release run r18.
 - The fixed levels' patch found 113 of the 116 spare ``sg13g2_a21oi_1``
   cells with a pin shut off by other nets' wires on this layout, and makes
   its pairs from NAND and NOR cells instead.
+- The clock ECO stage (section 9.5) holds its worst pin 7 ps under the
+  clock report's limit (0.143 against 0.150 ns), and its route step
+  repeats the last lines of ``flow/route.tcl`` and ``flow/recover.tcl``
+  (fill, supply connection, detailed route): a shared procedure belongs in
+  ``flow/common.tcl``, which every stage's stamp reads, so moving it there
+  rebuilds every stage from the floorplan on.
 - The prefetch depth of 4 lies nearer the estimate of 30,000 cells at first
   synthesis (29,705 against 28,524 at depth 3 on commit eefc6d7); depth 3
   is the plan's and keeps the area bars.
@@ -1404,10 +1410,11 @@ layouts of release run r18.
 
 Release run r17 (commit 59d3c0d) passed the sign-off of all eight
 configurations and failed one of its 52 steps, the project's clock report,
-on one macro lead and one clock pin's slew (section 9.4). Release 1.4 is
-built again from commit e8431d7, which adds a clock ECO stage between the
-recovery of hold delay cells and the final stage (``make clock-eco``,
-``flow/clock_eco.tcl``; specification, section 7.2).
+on one macro lead and one clock pin's slew (section 9.4). Commit e8431d7
+adds a clock ECO stage between the recovery of hold delay cells and the
+final stage (``make clock-eco``, ``flow/clock_eco.tcl``; specification,
+section 7.2), and release 1.4 is built again from commit 954dc24, which
+records its layouts' figures (run r18).
 
 Cause. The clock report named only its worst pin; read pin by pin on the
 layout of run r17, nine pins of the trees were over 0.150 ns at the typical

@@ -783,15 +783,17 @@ behaviour that the top level and its software see in cycles.
   models carry the delays. The macros are clocked 0.64 to 0.94 ns ahead of
   their channels (specification, section 7.2), and every pin of the trees
   sees at most 0.143 ns of slew at the typical corner.
-- Timing and power. Setup slack at the slow corner is +0.207 ns at
-  160 MHz and +1.099 ns at 140 MHz (base and ECO revision; +0.209 and
-  +1.101 ns on the fixed levels), hold +0.020 ns at the fast corner in both
-  grades, and +0.018 ns in the base's hand-off views (+0.020 ns in the ECO
-  revision's). The workload draws 38.49 mW (base) and 38.76 mW (ECO
-  revision) at 160 MHz and 33.69 and 33.92 mW at 140 MHz (release 1.3:
+- Timing and power. Setup slack at the slow corner is +0.310 ns at
+  160 MHz and +1.202 ns at 140 MHz (base; +0.311 and +1.203 ns in the ECO
+  revision, +0.310 and +1.202 ns on the fixed levels), hold +0.012 ns at
+  the fast corner in both grades (+0.011 ns in the ECO revision), and
+  +0.012 ns in the base's hand-off views (+0.008 ns in the ECO
+  revision's). The workload draws 38.63 mW (base) and 38.80 mW (ECO
+  revision) at 160 MHz and 33.80 and 33.96 mW at 140 MHz (release 1.3:
   31.70 and 31.85 mW), from the sign-off runs of the build above; the top
   level's power budget and IR drop analysis take the figure of its grade,
-  and the block's own static drop is under 0.1%.
+  and the block's own static drop is under 0.1%. The hold margins are thin
+  (design review, section 9.4).
 - Masks. The fixed levels of release 1.4 are metal-only changes of release
   1.4's revisions, with one more spare cell in each group (a
   ``sg13g2_buf_4``, specification section 10.7): release 1.3's masks take

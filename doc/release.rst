@@ -11,7 +11,7 @@ LMX releases
    =======  ========  =====  ==========================================================
    release  commit    run    what it is
    =======  ========  =====  ==========================================================
-   1.4      59d3c0d   r17    a 160 MHz speed grade on the same layouts: all four levels
+   1.4      954dc24   r18    a 160 MHz speed grade on the same layouts: all four levels
                              re-closed at 160 MHz and signed off in both grades
    1.3      f70e388   r15    clock gating of the registers that load in a minority of
                              cycles, all four levels re-closed on the gated RTL
@@ -37,23 +37,31 @@ work on release 1.4, gave the four of run r15 (md5 cdddd70e, 547fce48,
 Release 1.4
 ===========
 
-Release 1.4 is commit 59d3c0d. It adds the 160 MHz speed grade (``clk``
+Release 1.4 is commit 954dc24. It adds the 160 MHz speed grade (``clk``
 6.25 ns, ``aclk`` 12.5 ns) on the same layouts as the 140 MHz grade: the
 flow closes each revision at 160 MHz, and each of the four levels' final
 DEF and GDS is signed off at 140 MHz by its present configuration and at
 160 MHz by a new one (integration notes, section 12). The bench is release
 1.3's, locked, and judges the function at both periods. The run record is
-``runs/r17_release.rst``; the builds that closed the layout are in
+``runs/r18_release.rst``; the builds that closed the layout are in
 ``runs/r16_closure.rst``.
+
+The first release run of the grade, r17 on commit 59d3c0d
+(``runs/r17_release.rst``), passed the sign-off of all eight
+configurations at the release bars and failed one of its 52 steps, the
+project's clock report, on one macro lead and one clock pin's slew.
+Commit e8431d7 adds a clock ECO stage after routing that mends both, and
+954dc24 records its layouts' sign-off figures (design review, section
+9.5).
 
 1. Verdicts
 -----------
 
-The run took 6,312 s from a clean checkout of 59d3c0d, after the
-install step alone (``rumur`` removed from the machine first and installed
-again by it), with an empty build folder.
+The run took 6,623 s from a clean checkout of 954dc24, after the install
+step alone (``rumur`` removed from the machine first and installed again by
+it), with an empty build folder.
 
-.. table:: Verdicts of run r17
+.. table:: Verdicts of run r18
 
    ======================  =====================================  ==========================  ============================
    level                   configuration                          verdict                     checks
@@ -67,24 +75,25 @@ again by it), with an empty build folder.
    ``lmx_fix1`` at 160     ``signoff/lmx_s160_fix1.toml``         SIGNOFF PASS, release bars  31 passed
    ``lmx_eco_fix1`` at     ``signoff/lmx_s160_eco_fix1.toml``     SIGNOFF PASS, release bars  31 passed
    160
-   all steps               ``make release``                       51 passed, 1 failed         the eight sign-off runs and
+   all steps               ``make release``                       52 passed, 0 failed         the eight sign-off runs and
                                                                                               the project checks and
                                                                                               reports
    ======================  =====================================  ==========================  ============================
 
 Checks not applicable in each run: rebuilt, levels and faults, and frozen
 on the two base configurations. Release 1.3's commit f70e388 stays named:
-a checkout of it, rebuilt with ``make final eco fix eco-fix`` during this
-work, gave run r15's four final DEF files byte for byte (md5 cdddd70e,
-547fce48, 3315fc14 and 1d6b4172).
+a checkout of it, rebuilt with ``make final eco fix eco-fix`` during the
+work on release 1.4, gave run r15's four final DEF files byte for byte
+(md5 cdddd70e, 547fce48, 3315fc14 and 1d6b4172).
 
 2. Figures
 ----------
 
 The figures are the sign-off command's from the runs of ``make signoff
-SIGNOFF_FLAGS=--record`` on a build of commit a06b60c, whose layouts the
-release run rebuilt byte for byte, and ``make spares``, ``make clock-power``
-and ``make clock-report`` on that build. Release 1.3's are in brackets.
+SIGNOFF_FLAGS=--record`` on a build of commit e8431d7, whose flow is
+954dc24's and whose layouts the release run rebuilt byte for byte, and
+``make spares``, ``make clock-power`` and ``make clock-report`` on that
+build. Run r17's are in brackets where they differ.
 
 .. table:: Figures of the four levels in both grades, release 1.4
 
@@ -92,39 +101,51 @@ and ``make clock-report`` on that build. Release 1.3's are in brackets.
    figure                                  limit                   ``lmx``         ``lmx_eco``     ``lmx_fix1``    ``lmx_eco_``
                                                                                                                    ``fix1``
    ======================================  ======================  ==============  ==============  ==============  ==============
-   setup slack, 160 MHz                    >= 0                    +0.207 ns       +0.207 ns       +0.209 ns       +0.209 ns
-   setup slack, 140 MHz                    >= +0.45 ns             +1.099 ns       +1.099 ns       +1.101 ns       +1.101 ns
-                                                                   (+0.620)        (+0.620)        (+0.615)        (+0.615)
-   hold slack, fast corner, both grades    >= 0                    +0.020 ns       +0.020 ns       +0.021 ns       +0.021 ns
-   hold in the hand-off views, fast        >= 0                    +0.018 ns       +0.020 ns       +0.018 ns       +0.021 ns
-   power, workload, 160 MHz                <= 40.0 mW (base),      38.49 mW        38.76 mW        38.50 mW        38.76 mW
-                                           <= 40.17 mW (ECO)
-   power, workload, 140 MHz                <= 35.0 mW (base),      33.69 mW        33.92 mW        33.69 mW        33.92 mW
-                                           <= 35.15 mW (ECO)       (31.70)         (31.85)         (31.72)         (31.86)
+   setup slack, 160 MHz                    >= 0                    +0.310 ns       +0.311 ns       +0.310 ns       +0.310 ns
+                                                                   (+0.207)        (+0.207)        (+0.209)        (+0.209)
+   setup slack, 140 MHz                    >= +0.45 ns             +1.202 ns       +1.203 ns       +1.202 ns       +1.202 ns
+                                                                   (+1.099)        (+1.099)        (+1.101)        (+1.101)
+   hold slack, fast corner, both grades    >= 0                    +0.012 ns       +0.011 ns       +0.012 ns       +0.011 ns
+                                                                   (+0.020)        (+0.020)        (+0.021)        (+0.021)
+   hold in the hand-off views, fast        >= 0                    +0.012 ns       +0.008 ns       +0.009 ns       +0.008 ns
+                                                                   (+0.018)        (+0.020)        (+0.018)        (+0.021)
+   power, workload, 160 MHz                <= 40.0 mW (base),      38.63 mW        38.80 mW        38.63 mW        38.81 mW
+                                           <= 40.17 mW (ECO)       (38.49)         (38.76)         (38.50)         (38.76)
+   power, workload, 140 MHz                <= 35.0 mW (base),      33.80 mW        33.96 mW        33.81 mW        33.96 mW
+                                           <= 35.15 mW (ECO)       (33.69)         (33.92)         (33.69)         (33.92)
    registers without a gate, 140 MHz       <= 4.0 mW               3.235 mW
-                                                                   (3.752)
-   clock latency, mean, slow corner        <= 3.0 ns               2.05 ns         2.05 ns         2.05 ns         2.05 ns
+   clock latency, mean, slow corner        <= 3.0 ns               2.04 ns         2.04 ns         2.04 ns         2.04 ns
    clock skew                              <= 0.6 ns               0.52 ns         0.52 ns         0.52 ns         0.52 ns
-   cell area, all cells (spare report)     <= 760,000 um²          756,984 um²     758,662 um²     756,984 um²     758,662 um²
-   cells other than spares                 <= 45,000,              38,571,         38,802,         as ``lmx``      as ``lmx_eco``
-                                           <= 745,000 um²          742,988 um²     744,666 um²
-   changed against the revision's start    <= 1,500 (ECO);                         231 added,      none            none
-                                           none (fixed)                            136 moved
-   nets rerouted against the start                                                 815             55              55
+   cell area, all cells (spare report)     <= 760,000 um²          758,227 um²     758,573 um²     758,227 um²     758,573 um²
+   cells other than spares                 <= 45,000,              38,627,         38,634,         as ``lmx``      as ``lmx_eco``
+                                           <= 745,000 um²          744,231 um²     744,577 um²
+                                                                   (38,571,        (38,802,
+                                                                   742,988)        744,666)
+   changed against the revision's start    <= 1,500 (ECO);                         7 added,        none            none
+                                           none (fixed)                            51 resized,
+                                                                                   115 moved
+   nets rerouted against the start                                                 457             56              56
    static IR drop, 160 MHz                 <= 3%                   0.082%          0.082%          0.082%          0.082%
    ======================================  ======================  ==============  ==============  ==============  ==============
 
-Spare cells (``make spares``, both revisions): 58 groups of 23 cells, each
-with a ``sg13g2_buf_4`` since this release, 1,334 cells and 1.84% of the
-standard-cell area (limit 1% to 3%); every standard cell within 219.3 um
-of a spare cell (limit 250 um). The fixed levels change Metal1 to Metal4
-and Via1 to Via3 and use 21 spare cells each. On the RTL at 7.142 and
-6.25 ns and on the final netlists (the sign-off's netlist runs in both
-grades): control latency 10 cycles (limit 12), grant loop 1 cycle, lone
-stream and link busy 100.0%. Coverage 100% of lines and 99.37% of
-branches; the sign-off's mutants 27 of 30 and 20 of 20 in control logic
-(release 1.3: 30 and 20); the survivors are in the design review, sections
-7 and 9.3.
+The hand-off views' hold is ``make handoff-read``'s reading of each
+level's views in both grades, which fails on a negative slack. The
+project's clock report (``make
+clock-report``) passes on both revisions at every corner: every pin of the
+trees within 0.143 ns of slew at the typical corner (limit 0.150 ns), skew
+0.550 ns at the slow corner, and the macro leads 0.861 to 0.944 ns on the
+single-port macros, 0.915 and 0.937 ns on the two-port read ports and
+0.635 and 0.671 ns on their write ports (``runs/r18_clock_report.txt``).
+Spare cells (``make spares``, both revisions): 58 groups of 23 cells,
+1,334 cells and 1.85% of the standard-cell area (limit 1% to 3%); every
+standard cell within 219.3 um of a spare cell (limit 250 um). The fixed
+levels change Metal1 to Metal4 and Via1 to Via3 and use 21 spare cells
+each. On the RTL at 7.142 and 6.25 ns and on the final netlists (the
+sign-off's netlist runs in both grades): control latency 10 cycles (limit
+12), grant loop 1 cycle, lone stream and link busy 100.0%. Coverage 100% of
+lines and 99.37% of branches; the sign-off's mutants 27 of 30 and 20 of 20
+in control logic (release 1.3: 30 and 20); the survivors are in the design
+review, sections 7 and 9.3.
 
 3. What changed
 ---------------
@@ -144,7 +165,10 @@ branches; the sign-off's mutants 27 of 30 and 20 of 20 in control logic
   power targets for each grade; ``make grades`` checks that they agree.
 - Flow: the routed repair picks the port budgets' reference register on
   its extraction; routed setup aims 0.35 ns; the macro clock window is
-  re-planned for the registered inputs; the final DEFs write each net's
+  re-planned for the registered inputs; a clock ECO stage after routing
+  mends clock slew and macro leads on the routed layout (specification,
+  section 7.2; design review, section 9.5), and the final stage reads the
+  constraints again on its extraction; the final DEFs write each net's
   vias ahead of its wires, which the sign-off's extraction needs; the
   metal-only stage maps the fixed levels' patch for delay, with a
   ``sg13g2_buf_4`` in every spare group as a repeater.
@@ -155,13 +179,8 @@ branches; the sign-off's mutants 27 of 30 and 20 of 20 in control logic
 4. Open
 -------
 
-- ``make signoff-clocks``, the project's clock report, fails on two items
-  (design review, section 9.4): the clock lead of one single-port macro,
-  ``g_queue_sp[4]`` bank 1, is 1.006 ns, above the window's 0.95 ns, and
-  the clock pin of one prefetch entry's gate sees a 0.197 ns edge at the
-  typical corner, where the report holds every pin of the trees to
-  0.150 ns. The sign-off's clock check passes (75 ps at the register
-  clock pins). ``signoff/pending`` lists no item.
+- ``signoff/pending`` lists no item, and every step of the release run
+  passed.
 - Known weaknesses that fail no check are in the design review, sections 7
   and 9.4.
 

@@ -200,7 +200,7 @@ from the flow's own reports; the others come from the sign-off command.
    * - r17
      - 59d3c0d
      - release run, four levels in two grades, eight configurations,
-       release bars (release 1.4, 160 MHz grade)
+       release bars; project clock report failed
      - +0.207 at 160 MHz, +1.099 at 140 MHz (base, ECO); +0.209, +1.101
        (fixed)
      - 0
@@ -209,6 +209,18 @@ from the flow's own reports; the others come from the sign-off command.
      - 0 deck
      - 54.55
      - 756,984
+   * - r18
+     - 954dc24
+     - release run, four levels in two grades, eight configurations,
+       release bars (release 1.4, 160 MHz grade, with the clock ECO)
+     - +0.310 at 160 MHz, +1.202 at 140 MHz (base); +0.311, +1.203 (ECO);
+       +0.310, +1.202 (fixed)
+     - 0
+     - +0.012 (base), +0.011 (ECO), +0.012 and +0.011 (fixed)
+     - 153 tracks on 189 edges, 0 short
+     - 0 deck
+     - 54.59
+     - 758,227
 
 The records:
 
@@ -326,13 +338,28 @@ Report excerpts kept beside the records:
   ``r17_fix1.txt``: both revisions' placed cells by class, the spare cells,
   the clock network's power with the ungated registers' load rates, and the
   fixed levels' mapping, run r17.
+* ``r18_release.rst``: release 1.4, one ``make release`` from a clean
+  checkout of 954dc24 after the install step alone, the eight
+  configurations at the release bars, then ``make record``; the clock ECO
+  stage's result.
+* ``r18_signoff.txt``, ``r18_clock_report.txt``, ``r18_paths_s160.txt``,
+  ``r18_clock_eco.txt``: the verdicts and worst paths of the eight
+  configurations in run r18 (``make signoff-excerpt``), the clock report of
+  both revisions at every corner, the path table of the plan's groups at
+  160 MHz, and the clock ECO stage's choices and edits by round.
+* ``r18_cell_classes.txt``, ``r18_spares.txt``, ``r18_clock_power.txt``,
+  ``r18_fix1.txt``: both revisions' placed cells by class, the spare cells,
+  the clock network's power with the ungated registers' load rates, and the
+  fixed levels' mapping, run r18.
 * ``r11_clock_report.txt``: the clock report of the base at the slow,
   typical and fast corners, run r11.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 level; the sign-off command writes it with ``--record``. The pictures are
-of the base of release 1.4 (the layouts of run r17, byte for byte those of
-the build of run r16 they were drawn from): ``lmx_placed.png`` (placement), ``lmx_layout.png``
+of the base of release 1.4 up to routing (the layouts of run r17, byte for
+byte those of the build of run r16 they were drawn from; run r18's stages up
+to routing are the same, and its clock ECO makes 22 edits on the trees and adds
+48 hold delay cells after them): ``lmx_placed.png`` (placement), ``lmx_layout.png``
 (routed) and ``lmx_congestion.png`` (estimated routing demand over the
 routed layout). They were written by ``flow/image.tcl`` from the stages'
 DEF files.

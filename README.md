@@ -12,13 +12,14 @@ AXI4-Lite slave at half the core clock sets weights, rates and limits.
 
 ## Status
 
-Release 1.4 is commit 59d3c0d (run r17, [runs/r17_release.rst](runs/r17_release.rst)): the 160 MHz grade. The
+Release 1.4 is commit 954dc24 (run r18, [runs/r18_release.rst](runs/r18_release.rst)): the 160 MHz grade. The
 refill takes three cycles from registered macro inputs with prefetch depth 3, the head has a stage of its own and
 an output register, the scheduler keeps its settings in `clk` registers beside it, and credit returns are
 registered at the ports (LMX design specification, section 16). One layout per revision serves both grades: the
 flow closes it at 160 MHz, and each level's final DEF and GDS is signed off at 140 MHz by the present
-configurations and at 160 MHz by four new ones. Release 1.3 is commit f70e388, release 1.2 d66b583, release 1.1
-7d1df4b and release 1.0 43e7995.
+configurations and at 160 MHz by four new ones. A clock ECO stage after routing mends the clock pins whose wires
+run round the macro rows and the macro leads outside their window (specification, section 7.2). Release 1.3 is
+commit f70e388, release 1.2 d66b583, release 1.1 7d1df4b and release 1.0 43e7995.
 
 | level | revision | function | 140 MHz configuration | 160 MHz configuration |
 |---|---|---|---|---|
@@ -33,49 +34,50 @@ Metal4 and Via1 to Via3, with 21 spare cells rewired. For the top level (integra
 `aclk` must be exactly half `clk`; a credit return counts one `clk` cycle after it is sampled, and a register
 setting acts one `clk` cycle later than in release 1.3; the control latency is 10 cycles (release 1.3: 8).
 
-Closed: one `make release` from a clean checkout of 59d3c0d, after the install step alone and with an empty build
-folder (run r17), rebuilt the four levels from the RTL to GDS and their hand-off views in both grades; the sign-off
-command gave **SIGNOFF PASS at the release bars for all eight configurations**: `lmx` and `lmx_s160` (30 passed
-each), `lmx_eco`, `lmx_fix1`, `lmx_eco_fix1`, `lmx_s160_eco`, `lmx_s160_fix1` and `lmx_s160_eco_fix1` (31 passed
-each), with setup +0.207 ns at 160 MHz and +1.099 ns at 140 MHz, hold met at every corner, and the power targets
-of both grades met ([runs/r17_signoff.txt](runs/r17_signoff.txt)). Of the run's 52 steps 51 passed, in 6,312 s; the one that failed is the project's clock report. Open: the project's own clock
-report (`make signoff-clocks`) fails on two items, one single-port macro's clock lead of 1.006 ns above its
-0.75 to 0.95 ns window and one clock gate's clock pin with a 0.197 ns edge at the typical corner against the
-report's 0.150 ns at every pin of the trees (the sign-off's clock check passes at 75 ps); [signoff/pending](signoff/pending)
-lists no item. Release 1.3's commit f70e388 stays named: a checkout of it rebuilt run r15's four final DEF files
-byte for byte. Known weaknesses, none of which fails the sign-off, are in
-[doc/design_review.rst](doc/design_review.rst), sections 7 and 9.4: thin hold (+0.020 ns) and area margins, eleven
-enable mutants and three of the sign-off's draw that the locked bench does not kill, and a lockstep that now
-covers only the AXI4-Lite handshakes.
+Closed: one `make release` from a clean checkout of 954dc24, after the install step alone and with an empty build
+folder (run r18), rebuilt the four levels from the RTL to GDS and their hand-off views in both grades; the sign-off
+command gave **SIGNOFF PASS at the release bars for all eight configurations**: `lmx` and `lmx_s160`
+(30 passed each), `lmx_eco`, `lmx_fix1`, `lmx_eco_fix1`, `lmx_s160_eco`, `lmx_s160_fix1` and `lmx_s160_eco_fix1`
+(31 passed each), with setup
++0.310 ns at 160 MHz and +1.202 ns at 140 MHz, hold met at every corner, and the power targets of both grades met
+([runs/r18_signoff.txt](runs/r18_signoff.txt)). All 52 steps of the run passed, in 6,623 s. The project's clock report passes on both revisions at
+every corner. The first release run of the grade, r17 on commit 59d3c0d, had failed that report on one macro lead
+(1.006 ns) and one clock pin's slew (0.197 ns); the clock ECO stage of commit e8431d7 mends both (design review,
+section 9.5). Open: nothing; [signoff/pending](signoff/pending) lists no item. Release 1.3's commit f70e388 stays
+named: a checkout of it rebuilt run r15's four final DEF files byte for byte. Known weaknesses, none of which fails
+the sign-off, are in [doc/design_review.rst](doc/design_review.rst), sections 7 and 9.4: thin hold (+0.011 ns) and
+area margins, eleven enable mutants and three of the sign-off's draw that the locked bench does not kill, and a
+lockstep that now covers only the AXI4-Lite handshakes.
 
 ## Targets and results
 
-Every figure is from the sign-off runs of `make signoff SIGNOFF_FLAGS=--record` on a build of commit a06b60c
-(run r16, [runs/r16_closure.rst](runs/r16_closure.rst)), with `make spares`, `make clock-power`, `make clock-report`
-and `make path-table` on it; release run r17 rebuilt the same final DEF files byte for byte (its record). Where a
+Every figure is from the sign-off runs of `make signoff SIGNOFF_FLAGS=--record` on a build of commit e8431d7 (the flow of 954dc24),
+with `make spares`, `make clock-power`, `make clock-report` and `make path-table` on it; release run r18 rebuilt the
+same final DEF files byte for byte ([runs/r18_release.rst](runs/r18_release.rst)). Where a
 figure differs by grade, the 140 MHz one comes first; slack is at the slow corner with 5% OCV and the clock
 uncertainty, clock gate enable checks included.
 
 | target | limit | `lmx` | `lmx_eco` | `lmx_fix1` | `lmx_eco_fix1` |
 |---|---|---|---|---|---|
 | sign-off, 140 / 160 MHz | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS |
-| setup, 140 MHz | at least +0.45 ns | +1.099 ns | +1.099 ns | +1.101 ns | +1.101 ns |
-| setup, 160 MHz | at least 0 | +0.207 ns | +0.207 ns | +0.209 ns | +0.209 ns |
-| hold, fast / typical / slow corner, both modes and grades | at least 0 | +0.020 / +0.069 / +0.069 ns | +0.020 / +0.069 / +0.069 ns | +0.021 / +0.070 / +0.069 ns | +0.021 / +0.070 / +0.069 ns |
-| hold in the hand-off views, fast corner, both grades | at least 0 | +0.018 ns | +0.020 ns | +0.018 ns | +0.021 ns |
-| power, workload, 140 MHz | at most 35.0 mW (base), 35.15 mW (ECO) | 33.69 mW | 33.92 mW | 33.69 mW | 33.92 mW |
-| power, workload, 160 MHz | at most 40.0 mW (base), 40.17 mW (ECO) | 38.49 mW | 38.76 mW | 38.50 mW | 38.76 mW |
+| setup, 140 MHz | at least +0.45 ns | +1.202 ns | +1.203 ns | +1.202 ns | +1.202 ns |
+| setup, 160 MHz | at least 0 | +0.310 ns | +0.311 ns | +0.310 ns | +0.310 ns |
+| hold, fast / typical / slow corner, both modes and grades | at least 0 | +0.012 / +0.069 / +0.069 ns | +0.011 / +0.069 / +0.069 ns | +0.012 / +0.070 / +0.069 ns | +0.011 / +0.070 / +0.069 ns |
+| hold in the hand-off views, fast corner, both grades | at least 0 | +0.012 ns | +0.008 ns | +0.009 ns | +0.008 ns |
+| power, workload, 140 MHz | at most 35.0 mW (base), 35.15 mW (ECO) | 33.80 mW | 33.96 mW | 33.81 mW | 33.96 mW |
+| power, workload, 160 MHz | at most 40.0 mW (base), 40.17 mW (ECO) | 38.63 mW | 38.80 mW | 38.63 mW | 38.81 mW |
 | registers without a clock gate, spare flip-flops apart, 140 MHz | at most 4.0 mW | 552 bits, 3.235 mW | | | |
-| clock insertion, skew (sign-off) | at most 3.0 ns, 0.6 ns | 2.05 ns, 0.52 ns | 2.05 ns, 0.52 ns | 2.05 ns, 0.52 ns | 2.05 ns, 0.52 ns |
-| clock insertion (latest register), skew (`make clock-report`, slow corner) | at most 3.0 ns, 0.6 ns | 2.50 ns, 0.551 ns | 2.50 ns, 0.551 ns | | |
-| macro clock lead (`make clock-report`) | 0.75 to 0.95 ns (two-port read port from 0.55, write port from 0.41) | 0.790 to **1.006** ns single-port, 0.936 and 0.949 two-port read, 0.671 write | the same | the same | the same |
-| spare cells | 1% to 3% of the standard-cell area; every cell within 250 um | 1.84%, 219.3 um | the same | the same | the same |
-| cells other than spares | at most 45,000 placed, 745,000 um2 | 38,571, 742,988 um2 | 38,802, 744,666 um2 | as `lmx` | as `lmx_eco` |
-| all cells | at most 760,000 um2 | 756,984 um2 | 758,662 um2 | as `lmx` | as `lmx_eco` |
-| changed against the start | ECO at most 1,500; fixed: none added, removed, moved or resized | | 231 added, 136 moved | none; 55 nets | none; 55 nets |
+| clock insertion, skew (sign-off) | at most 3.0 ns, 0.6 ns | 2.04 ns, 0.52 ns | 2.04 ns, 0.52 ns | 2.04 ns, 0.52 ns | 2.04 ns, 0.52 ns |
+| clock insertion (latest register), skew (`make clock-report`, slow corner) | at most 3.0 ns, 0.6 ns | 2.49 ns, 0.550 ns | 2.49 ns, 0.550 ns | | |
+| clock slew at every pin of the trees (`make clock-report`, typical corner) | at most 0.150 ns | 0.143 ns | 0.143 ns | | |
+| macro clock lead (`make clock-report`) | 0.75 to 0.95 ns (two-port read port from 0.55, write port from 0.41) | 0.861 to 0.944 ns single-port, 0.915 and 0.937 two-port read, 0.635 and 0.671 write | 0.861 to 0.945 ns, the others as `lmx` | | |
+| spare cells | 1% to 3% of the standard-cell area; every cell within 250 um | 1.85%, 219.3 um | the same | the same | the same |
+| cells other than spares | at most 45,000 placed, 745,000 um2 | 38,627, 744,231 um2 | 38,634, 744,577 um2 | as `lmx` | as `lmx_eco` |
+| all cells | at most 760,000 um2 | 758,227 um2 | 758,573 um2 | as `lmx` | as `lmx_eco` |
+| changed against the start | ECO at most 1,500; fixed: none added, removed, moved or resized | | 7 added, 51 resized, 115 moved | none; 56 nets | none; 56 nets |
 | changed masks | Metal1 to Metal4, Via1 to Via3 at most | | | Metal1-4, Via1-3 | Metal1-4, Via1-3 |
 | control latency, grant loop, lone stream, link busy, RTL at 7.142 and 6.25 ns | at most 12 cycles, 1 cycle, at least 99%, 99% | 10, 1, 100.0%, 100.0% | 10, 1, 100.0%, 100.0% | 10, 1, 100.0%, 100.0% | 10, 1, 100.0%, 100.0% |
-| outline, utilization | at most 3,528,000 um2 | 3,527,777 um2, 54.55% | 3,527,777 um2, 54.60% | the same | the same |
+| outline, utilization | at most 3,528,000 um2 | 3,527,777 um2, 54.59% | 3,527,777 um2, 54.60% | the same | the same |
 | static IR drop, 140 / 160 MHz | at most 3% | 0.072% / 0.082% | 0.072% / 0.082% | 0.072% / 0.082% | 0.072% / 0.082% |
 | DRC, LVS, antennas | no marker | pass | pass | pass | pass |
 | coverage, mutants (sign-off) | at least 90%; 85% and 70% (release 1.3: 100%, 100%) | 100% lines, 99.37% branches; 27 of 30, 20 of 20 | the same | the same, with the reload check | the same |
