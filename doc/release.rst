@@ -59,7 +59,9 @@ Commit e8431d7 adds a clock ECO stage after routing that mends both, and
 
 The run took 6,623 s from a clean checkout of 954dc24, after the install
 step alone (``rumur`` removed from the machine first and installed again by
-it), with an empty build folder.
+it), with an empty build folder. ``make -j4 record SIGNOFF_JOBS=4`` then ran the
+eight sign-off runs on the same build with ``--record``: SIGNOFF PASS for
+all eight, and ``runs/signoff.csv`` came out equal to the committed file.
 
 .. table:: Verdicts of run r18
 

@@ -70,6 +70,11 @@ plan's groups at 160 MHz, ``r18_paths_s160.txt``; the cells by class,
 network's power with the load rates of the ungated registers,
 ``r18_clock_power.txt``; the fixed levels' mapping and proof,
 ``r18_fix1.txt``.
+``make -j4 record SIGNOFF_JOBS=4``'s eight sign-off runs then ran on the
+same build after the release run, in 2,398 s: SIGNOFF PASS for ``lmx`` and
+``lmx_s160`` (29 passed each) and the other six (30 passed each), the
+record check not applicable while recording, and ``runs/signoff.csv`` came
+out equal to the committed file, so it is unchanged.
 
 Clock ECO
 =========
