@@ -508,6 +508,7 @@ include flow/load_rate.mk
 include flow/spares.mk
 include tests/lockstep.mk
 include tests/grade_check.mk
+include tests/mutant_checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of both revisions in both grades
@@ -520,7 +521,8 @@ include tests/grade_check.mk
 # and the project's own checks, with the check that the grades' figures
 # agree everywhere and the reports of
 # the cells by class, the repair buffers by net class, the lockstep run
-# against release 1.3's RTL and the mutants on the clock gate enables, the
+# against release 1.3's RTL and the mutants on the clock gate enables (with
+# lmx_axil's enable mutants side by side with its RTL), the
 # load and enable rates, the clock network's power by part and the spare
 # cells, each behind its test on faulty copies. Each step
 # runs even after an earlier one fails, so one run lists every miss.
@@ -531,7 +533,7 @@ SIGNOFF_CHECKS := signoff-runs grades grades-broken \
                   equiv-final signoff-targets check-place model eco-frozen eco-frozen-broken \
                   netlist-bench eco-netlist-bench netlist-bench-broken \
                   cell-classes cell-classes-broken repair-classes repair-classes-broken \
-                  lockstep lockstep-broken enable-mutants enable-mutants-broken \
+                  lockstep lockstep-broken enable-mutants enable-mutants-broken axil-side axil-side-broken \
                   load-rate gate-rate clock-power clock-power-broken load-rate-broken spares spares-broken
 
 .PHONY: signoff signoff-base signoff-eco signoff-base-s160 signoff-eco-s160 signoff-clocks signoff-targets
