@@ -13,6 +13,8 @@ and plants on its enable connection:
   same file), each term dropped at every level of the expression.
 A mutant in a module applies to every instance of that module and, in a
 generate loop, to every generated gate.
+--only N,N,... plants and runs only the listed mutants, numbered as in the
+full list (tests/plant_mutants.py plants single mutants with it).
 
 One Verilator build: an instrumented copy of the files that hold clock
 gates, where each enable connection selects its mutant by a variable that an
@@ -116,10 +118,28 @@ def mutants_of(gates):
     return out
 
 
+def select(mutants, only):
+    """The mutants whose numbers are listed in only (numbers as in the full list)."""
+    if not only:
+        return mutants
+    ids = set()
+    for part in only.split(","):
+        if not re.fullmatch(r"\d+", part.strip()):
+            fail(f"--only: '{part}' is not a mutant number")
+        ids.add(int(part))
+    known = {m[0] for m in mutants}
+    unknown = sorted(ids - known)
+    if unknown:
+        fail(f"--only: no mutant {', '.join(map(str, unknown))} (1 to {len(mutants)})")
+    return [m for m in mutants if m[0] in ids]
+
+
 def instrument(texts, gates, mutants, out_dir):
     by_file = {}
+    chosen = {id(m[1]) for m in mutants}
     for g in gates:
-        by_file.setdefault(g.path, []).append(g)
+        if id(g) in chosen:
+            by_file.setdefault(g.path, []).append(g)
     written = {}
     for path, file_gates in by_file.items():
         text = texts[path]
@@ -190,6 +210,7 @@ def main():
     ap.add_argument("--jobs", type=int, default=4)
     ap.add_argument("--timeout", type=int, default=300, help="seconds per run")
     ap.add_argument("--break", dest="break_", default="", help="FILE:INSTANCE:TERM planted in every build")
+    ap.add_argument("--only", default="", help="mutant numbers N,N,... to plant and run (default: all)")
     args = ap.parse_args()
     if not os.path.isfile("tb/run_bench.sh"):
         fail("run from the repository root")
@@ -198,7 +219,7 @@ def main():
     pre, period = bench_command()
     try:
         texts, gates = collect(design, args.break_)
-        mutants = mutants_of(gates)
+        mutants = select(mutants_of(gates), args.only)
         os.makedirs(args.out, exist_ok=True)
         written = instrument(texts, gates, mutants, args.out)
     except rtl_gates.ParseError as e:
