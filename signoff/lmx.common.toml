@@ -67,6 +67,20 @@ names  = ["s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wd
 reason = "no register of the map holds write data bits 29 to 25, and writes ignore unlisted bits (LMX interface specification, section 6)"
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+# lmx_seg, line 96: a slot below the bytes left of a payload going out has a
+# slot six above it. The count never passes SLOTS (a beat is taken with at
+# most 5 bytes left, or none behind a packet end), a full payload leaves the
+# count less 6 (at most SLOTS - 6) and a packet end's payload of 5 bytes or
+# fewer leaves none, so the else arm of s + 6 < SLOTS is never taken
+# (design review, section 9.3).
+[[coverage.exclude]]
+module = "lmx_seg"
+text   = ["end else if (s + 6 < SLOTS) begin"]
+reason = "with a payload out the bytes left are at most SLOTS - 6 (the count is at most SLOTS and a full payload takes 6, a packet end's payload all), so every slot below them has s + 6 < SLOTS"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 # The flow platform's copy of the single-port Liberty gives A_DOUT a load limit
