@@ -1084,15 +1084,33 @@ group's RTL. Of the 42 survivors, 31 are equivalent and 11 change the
 function.
 
 Two verdicts differ from section 7: the read address gate of ``lmx_axil``
-held open (116) and without ``ar_ready`` (119) are equivalent. A simulation
-of ``lmx_axil`` alone, not part of the repository, ran the RTL and each
-AXI4-Lite mutant side by side for 200,000 ``aclk`` cycles against a random
-master that keeps each payload steady from valid to handshake and changes it
-in every other cycle, with read data that changes in every cycle. It found no
-difference at the AXI4-Lite ports, or at the register file's write port in
-the write's cycle and the one after, for 108, 113, 116, 118 and 119, and a
-difference for each of the eight AXI4-Lite mutants that the table gives as
-changing the function.
+held open (116) and without ``ar_ready`` (119) are equivalent. ``make
+axil-side`` (``tests/axil_side.py`` and ``tests/axil_side_tb.sv``, one of
+the checks of ``make signoff``) tests the table's verdicts on the thirteen
+AXI4-Lite survivors. It plants each mutant in a copy of ``lmx_axil`` with
+the module renamed, and runs the copies, one copy without a mutant and the
+RTL side by side for 200,000 ``aclk`` cycles under one random AXI4-Lite
+master. The master keeps each payload steady from valid to handshake,
+changes it in every cycle in which its valid is low, raises valid whatever
+ready is, gives a write's address and data in either order or together, and
+holds ``bready`` and ``rready`` for random spans; each copy's read data,
+read error and write error are functions of its own addresses and of a
+value that changes in every cycle. The comparison is of what the rest of
+the design and the master read: the ready and valid outputs and ``wr_en``
+in every cycle, ``bresp`` while ``bvalid`` is high, ``rdata`` and ``rresp``
+while ``rvalid`` is high, ``wr_addr``, ``wr_data`` and ``wr_strb`` in the
+write's cycle and in the cycle after it (in whose first ``clk`` cycle the
+settings load), and ``rd_addr`` in the cycle after the read handshake. On
+commit a764155, with seed 1 (33,767 writes: 3,668 with the address first,
+3,454 with the data first and 26,645 with both together; 37,799 reads), it
+found no difference for 108, 113, 116, 118, 119 and the copy without a
+mutant, and a difference for each of the eight AXI4-Lite mutants that the
+table gives as changing the function, all within the first 13 ``aclk``
+cycles (``build/axil_side/summary.txt``): at the write port in the cycle
+after the write for 106, 109, 111 and 114, in the write's cycle for 107 and
+112, at ``rd_addr`` for 117 and at ``rdata`` while ``rvalid`` is high for
+121. The target fails on any other outcome; ``make axil-side-broken``, which
+lists 106 as equivalent, fails on 106.
 
 .. list-table:: Survivors of ``make enable-mutants`` (both functions)
    :header-rows: 1
@@ -1338,6 +1356,29 @@ there: bit 18 of ``cap_less_rate_next`` stuck at 1 (``lmx_settings``, line
 86), bit 0 of the syndrome stuck at 0 in its comparison with a column
 (``lmx_head_decode``, line 61), and bit 6 of ``bytes_high_more`` stuck at 1
 where a candidate's byte count takes it (``lmx_sched``, line 264).
+
+Release 1.5's bench reaches one of the two branches that coverage missed,
+and the other is unreachable. The then arm of the guard in ``lmx_sched``,
+line 202 (a reload's candidate count for a grant at a credit limit of 0), is
+taken by a case in the credit run: ``vid0`` is reloaded at a limit of 0, in
+the base function while it sends a word in every cycle on the credit of a
+limit of 100 (it must stop within the write, and its count reads 0), and in
+the fixed function while it is disabled, as the reload check refuses the
+reload of an enabled stream. On a copy of ``lmx_sched`` without the guard
+the credit run fails, its count reading 0x3FF. The else arm of ``s + 6 <
+SLOTS`` in ``lmx_seg``, line 96, is never taken: with a payload out, every
+slot below the bytes left has a slot six above it. The count never passes
+``SLOTS``: a beat is taken only with at most 5 bytes left, or with none
+behind a packet end, and adds at most ``LANES`` bytes, ``SLOTS - 5``. A full
+payload takes 6 bytes and leaves at most ``SLOTS - 6``; a packet end's
+payload of 5 bytes or fewer takes them all. ``signoff/lmx.common.toml``
+excludes that line from the coverage with this reason (the exclusion,
+matched on the line's text, leaves out its 2 points). ``signoff run
+signoff/lmx.toml --only design,bench,coverage`` and the same on
+``signoff/lmx_s160.toml``, on commit 312b414, give 100% of lines (759 of
+759) and of branches (315 of 315); with the credit case and without the
+exclusion, ``signoff/lmx.toml`` gave 761 of 761 lines and 316 of 317
+branches.
 
 Section 7 refers here for the case of a survivor of an earlier draw, the
 settings' toggle read as 1 in its pulse (``lmx_toggle_pulse``,

@@ -15,7 +15,9 @@ The mutants:
   a  lmx_settings: bit 18 of cap_less_rate_next stuck at 1
   b  lmx_head_decode: bit 0 of the syndrome stuck at 0 in its comparison
      with the column of bit 55 (0xE0) alone
-  c  lmx_sched: bit 6 of bytes_high_more stuck at 1
+  c  lmx_sched: bit 6 of bytes_high_more stuck at 1, planted in its
+     assignment (line 235); its one reader is a candidate's byte count
+     (line 264), so this is the sign-off's survivor there
   d  lmx_toggle_pulse: the toggle read as 1 in the pulse toggle ^ toggle_q,
      for the settings' toggle alone (u_setting_pulse of lmx_settings): a copy
      of the module, renamed lmx_toggle_pulse_setting, serves that instance,

@@ -117,6 +117,8 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | `make reload-broken` (`tests/reload_break.sh`) | the bench's own test of release 1.2's reload check: the fixed bench on the register block with the check switched off, the base bench on the block with it switched on, the fixed bench on a check that ignores `STREAM_ENABLE` and on a `CREDIT_RELOAD` decode that also answers at 0x408, must each fail with every reload check named in the script; so must a reload run allowed too few random pairs for its coverage goal |
 | `make lockstep`, `make lockstep-broken` | the RTL of the checkout in lockstep with release 1.3's (commit f70e388) on every run of the bench, both functions, the AXI4-Lite handshake and response outputs and `scan_out` compared at every falling `clk` edge (`tests/lockstep.py`; the outputs that release 1.4's pipelines move in time are left to the bench, LMX design review, section 9); the test drops the enable write from the register file's control gate and must see the fixed function's bench fail on the lockstep |
 | `make enable-mutants`, `make enable-mutants-broken` | mutants on every clock gate enable (stuck at 0 and 1, inverted, each term dropped), each run through the whole bench on both functions, with the survivors listed (`tests/enable_mutants.py`, `build/enable_mutants/`) |
+| `make axil-side`, `make axil-side-broken` | `rtl/lmx_axil.sv` beside a renamed copy for each of its thirteen enable mutants that survive the bench, and one copy without a mutant, under one random AXI4-Lite master for 200,000 `aclk` cycles, comparing what the design and the master read (`tests/axil_side.py`, `tests/axil_side_tb.sv`, `build/axil_side/summary.txt`); fails unless 108, 113, 116, 118 and 119 show no difference and 106, 107, 109, 111, 112, 114, 117 and 121 one (LMX design review, section 9.3); the test lists 106 as equivalent and must fail on it |
+| `make plant-mutants`, `make plant-mutants-broken` | fifteen mutants (enable mutants 87, 90, 91 and the eight function-changing `lmx_axil` ones, and four text changes in `lmx_settings`, `lmx_head_decode`, `lmx_sched` and the settings' toggle pulse), each planted in a copy of a description and run through the whole bench for each of the four descriptions (`PLANT_DESIGNS`, `PLANT_ONLY`), with a table of verdicts in `build/plant_mutants/table.tsv` (`tests/plant_mutants.py`); survivors are listed, not failed; the test plants a text mutant on a description that already holds it and must fail on the text match |
 | `make load-rate`, `make gate-rate`, `make load-rate-broken` | the load rate of every register group of 8 bits or more in the workload, on release 1.2's RTL (`build/load_rate/groups.tsv`), and the enable rate of every clock gate of the checkout (`build/load_rate/gates.tsv`); `make clock-power` adds the load rates to its table of ungated registers |
 | `make final` | synthesis, floorplan, grid, scan, placement, clock trees, routing, recovery of hold delay cells (`make recover`, `build/lmx/5_recover/report.txt`), the clock ECO that mends clock slew and macro leads on the routed layout (`make clock-eco`, its rounds' edits in `build/lmx/5_clock_eco/round_*/edits.txt` and its clock report beside them) and GDS into `build/lmx/` |
 | `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC by mode into `build/handoff/lmx/` (140 MHz) and `build/handoff/lmx_s160/` (160 MHz), each with its grade's constraints |
