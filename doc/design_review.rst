@@ -1394,6 +1394,29 @@ which takes SLVERR; ``QUANTUM_0`` must still read 0x060. A simulation of
 ``lmx_axil``, ``lmx_regs`` and ``lmx_settings`` with the mutant, not part of
 the repository, read 3.
 
+``make plant-mutants`` (``tests/plant_mutants.py``) plants fifteen mutants,
+each in a copy of a description, and runs the whole bench on each in the
+four descriptions: the enable mutants 87, 90 and 91 and the eight
+AXI4-Lite mutants that change the function (planted as ``make
+enable-mutants`` plants them), the three survivors of the sign-off's draw
+above (a: bit 18 of ``cap_less_rate_next`` stuck at 1; b: bit 0 of the
+syndrome stuck at 0 in its comparison with the column of bit 55, 0xE0, alone;
+c: bit 6 of ``bytes_high_more`` stuck at 1, in its assignment, whose one
+reader is line 264) and the settings' toggle read as 1 in its pulse (d).
+The paragraph above concerns the settings' toggle alone, so d is planted in a
+renamed copy of ``lmx_toggle_pulse`` that serves ``u_setting_pulse`` of
+``lmx_settings``; the reload, error clear, injection and counter clear
+pulses keep the module as written. Each text change must match exactly once.
+On commit f7765e7 (the bench of commit 752ec60) the bench kills d in all
+four descriptions, in the registers run: a write of ``CREDIT_LIMIT_1``
+while its stream is enabled, which takes SLVERR, still reaches the setting,
+which reads 7 where the bench expects 0x3FF. The other fourteen survive in
+all four descriptions (``build/plant_mutants/table.tsv``, 60 bench builds in
+1,667 s with four at a time). The registers run of release 1.4's bench fails
+on d in the same way (base description). The script lists survivors and
+fails only when a plant, a build or a run's result fails, so that it serves
+the bench's next extensions as they are merged.
+
 9.4 Known weaknesses of release 1.4
 -----------------------------------
 
