@@ -1,0 +1,589 @@
+#!/usr/bin/env python3
+"""Per-stream transaction comparison of the current RTL against a release.
+
+Usage (from the repository root):
+  tests/txn_compare.py --design design.json --name base --out build/txn/base
+  tests/txn_compare.py --design design.json --name broken --out build/txn/broken \\
+      --break payload:5 --break header:start,end --expect-fail
+
+Two simulations of the present bench (tb/lmx_tb.sv) run every run of the
+description's bench plusargs, each with +txn (the bench prints every link
+word as it transfers and every stream beat as it is accepted, on lines that
+begin with "- txn") and +max_failures=MAX_FAILURES (a failing check of the
+bench does not end the run):
+  reference  the reference commit's RTL, its own file list from the
+             description of the same name at that commit, files read with
+             git show into OUT/ref/; the defines must be those of the current
+             description (the same function)
+  current    the current RTL of the description; with --break, a faulty copy
+             of it in OUT/current_N/ (never in rtl/)
+Each simulation has its own sources, PHY and credit-return model reacting to
+its own handshakes, from the same seed. Each is run by tb/run_bench.sh
+verilator, unchanged, on a generated description OUT/txn_*_NAME.json, whose
+name sets its bench folder build/bench/txn_*_NAME/verilator.
+
+The bench's transactions are grouped by epoch (the resets of the run,
+counted from 1), stream and kind (link words, accepted beats). A link word
+is compared whole: stream, sequence, start, end, frame mark, error, fill and
+payload (LMX interface specification, section 4); a beat by its data, keep,
+last and user bits as they reach the port. The edge of a transfer is never
+compared. In every group the two lists are compared up to the shorter one
+(prefix); in the groups that FULL names they must also have the same length
+(full). Both simulations must see the same number of epochs, and every run
+must compare at least one word.
+
+Full comparisons (test name, epochs, kinds, reason), from the bench's runs:
+
+  ======== ======= ===== =====================================================
+  test     epochs  kinds reason
+  ======== ======= ===== =====================================================
+  sched    all     words each case resets, loads fixed credits with the
+                         returns held and ends at the model's last grant, so
+                         each stream sends its credits and no more; the
+                         number of beats taken before the next reset follows
+                         the queues' fill (prefix)
+  errors   1       both  every source runs to the end of its part and the
+                         run drains before the next reset
+  ======== ======= ===== =====================================================
+
+Left out (test name, what, reason):
+
+  ======== ================ ==================================================
+  test     what             reason
+  ======== ================ ==================================================
+  (none)   register reads   counters, CREDIT_COUNT_N, CREDIT_ERROR and STATUS
+                            read in mid-traffic follow the grants and returns
+                            (design review, section 9.1); the comparison
+                            reads link words and beats only
+  ======== ================ ==================================================
+
+Every other group is compared as a prefix: its sources stop where the bench
+stops them after a number of cycles (stop_source, workload, random, credit,
+registers, reset and reload runs), or a reload in mid-traffic (base function,
+credit and reload runs) sets the number of words, so the two lists may end
+at different counts. No header field is left out: the sequence number counts
+the words of the stream since reset, and the error flag follows an
+injection, which the bench arms only while its stream's source waits before
+the named beat, so that the injected codeword is fixed (specification,
+section 6.2).
+
+Writes OUT/runs.tsv (per run, epoch-summed per stream: words and beats
+compared, prefix or full) and OUT/first_difference.txt on a difference.
+Prints "txn-compare: PASS: ..." or "txn-compare: FAIL: ..."; a difference is
+reported as "txn-compare: FAIL: transactions differ: ...". With
+--expect-fail, passes only when every faulty copy fails with that message.
+Anything that can't be read fails.
+"""
+
+import argparse
+import collections
+import fnmatch
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+SCRIPT = "tests/txn_compare.py"
+MAX_FAILURES = 1000000
+PLUSARGS = f"+txn +max_failures={MAX_FAILURES}"
+DIFFER = "transactions differ"
+
+# (test name pattern, items, reason): items are header fields of FIELDS,
+# "payload", or "words" or "beats" for a whole kind; none at present
+EXCLUDE = []
+
+# layout of the model's index file (model/lmx_model.py, the bench's
+# INDEX_STRIDE): per stream and part, beat base, beats, word base, words
+INDEX_LAYOUT = "per stream and part: beat base, beats, word base, words"
+INDEX_STRIDE = 16
+INDEX_PARTS = 3
+
+KIND_NAME = {"w": "word", "b": "beat"}
+STREAM_NAMES = ["vid0", "vid1", "vid2", "vid3", "eth", "aud0", "aud1", "ctl"]
+
+# header fields of a link word (specification, section 4): name -> (high, low)
+FIELDS = {
+    "stream": (63, 61),
+    "sequence": (60, 55),
+    "start": (54, 54),
+    "end": (53, 53),
+    "mark": (52, 52),
+    "error": (51, 51),
+    "fill": (50, 48),
+}
+
+
+class Failure(Exception):
+    pass
+
+
+def fail(message):
+    raise Failure(message)
+
+
+def git_show(ref, path):
+    r = subprocess.run(["git", "show", f"{ref}:{path}"], capture_output=True, text=True)
+    if r.returncode != 0:
+        fail(f"git show {ref}:{path}: {r.stderr.strip()}")
+    return r.stdout
+
+
+def run_name(args):
+    """The run's name as tb/run_bench.sh forms it from the plusargs."""
+    name = re.sub(r"^\+", "", args)
+    return re.sub(r" \+", ",", name)
+
+
+def test_of(plusargs):
+    m = re.search(r"(?:^|\s)\+test=(\S+)", plusargs)
+    return m.group(1) if m else "workload"
+
+
+# ----------------------------------------------------------------------------
+# Faulty copies of the top level
+# ----------------------------------------------------------------------------
+
+def plant_break(text, top, spec):
+    """Route the top's link_data through one fault; returns text and a note."""
+    kind, _, arg = spec.partition(":")
+    sites = list(re.finditer(r"\.link_data(\s*)\(\s*link_data\s*\)", text))
+    if len(sites) != 1:
+        fail(f"break: {len(sites)} connections '.link_data (link_data)' in the top {top}")
+    if kind == "payload":
+        if not arg.isdigit() or int(arg) > 47:
+            fail(f"break '{spec}': payload bit 0 to 47 expected")
+        bit = int(arg)
+        expr = f"txn_fault_data ^ 64'h{1 << bit:016X}"
+        note = f"payload bit {bit} of link_data inverted"
+    elif kind == "header":
+        names = arg.split(",")
+        if len(names) != 2 or any(n not in FIELDS for n in names):
+            fail(f"break '{spec}': two of {', '.join(FIELDS)} expected")
+        (ah, al), (bh, bl) = FIELDS[names[0]], FIELDS[names[1]]
+        if ah - al != bh - bl:
+            fail(f"break '{spec}': fields of different widths")
+        # source bit of each output bit, high to low, the two fields exchanged
+        source = list(range(64))
+        for offset in range(ah - al + 1):
+            source[al + offset], source[bl + offset] = bl + offset, al + offset
+        parts = []
+        bit = 63
+        while bit >= 0:
+            low = bit
+            while low > 0 and source[low - 1] == source[low] - 1:
+                low -= 1
+            parts.append(f"txn_fault_data[{source[bit]}:{source[low]}]")
+            bit = low - 1
+        expr = "{" + ", ".join(parts) + "}"
+        note = f"header fields {names[0]} and {names[1]} of link_data exchanged"
+    else:
+        fail(f"break '{spec}' is not payload:BIT or header:FIELD,FIELD")
+    site = sites[0]
+    # the instance that drives link_data: its first line, above the connection
+    heads = list(re.finditer(r"^[ \t]*\w+\s+(?:#\s*\(.*\)\s*)?\w+\s*\(\s*$", text[:site.start()], re.M))
+    if not heads:
+        fail(f"break: no instance found above '.link_data (link_data)' in the top {top}")
+    head = heads[-1].start()
+    insert = ("  // fault planted by " + SCRIPT + ": " + note + "\n"
+              "  logic [63:0] txn_fault_data;\n"
+              f"  assign link_data = {expr};\n\n")
+    text = (text[:head] + insert + text[head:site.start()] + f".link_data{site.group(1)}(txn_fault_data)"
+            + text[site.end():])
+    return text, note
+
+
+# ----------------------------------------------------------------------------
+# Descriptions and runs
+# ----------------------------------------------------------------------------
+
+def describe(design, files, label, source, out, name):
+    desc = dict(design)
+    desc["files"] = files
+    desc["bench"] = dict(design["bench"])
+    desc["bench"]["plusargs"] = [f"{p} {PLUSARGS}" for p in design["bench"]["plusargs"]]
+    desc["generated_by"] = f"{SCRIPT}: {label} from {source}"
+    path = os.path.join(out, f"txn_{name}.json")
+    with open(path, "w") as f:
+        json.dump(desc, f, indent=2)
+        f.write("\n")
+    return path
+
+
+def reference(args, design, out):
+    ref_design = json.loads(git_show(args.ref, args.design))
+    if ref_design["top"] != design["top"]:
+        fail(f"top {ref_design['top']} at {args.ref}, {design['top']} now")
+    for scope, ref_scope in ((design, ref_design), (design["bench"], ref_design["bench"])):
+        if sorted(scope.get("defines") or []) != sorted(ref_scope.get("defines") or []):
+            fail(f"the defines of {args.design} differ from {args.ref}'s: not the same function")
+    os.makedirs(os.path.join(out, "ref"), exist_ok=True)
+    files = []
+    for path in ref_design["files"]:
+        dest = os.path.join(out, "ref", os.path.basename(path))
+        with open(dest, "w") as f:
+            f.write(f"// Generated by {SCRIPT}: {path} at {args.ref}\n")
+            f.write(git_show(args.ref, path))
+        files.append(dest)
+    # the present bench, the reference's own defines (checked equal above)
+    return describe(design, files, f"{args.ref}'s RTL ({args.ref_name})", f"{args.design} at {args.ref}",
+                    out, f"ref_{args.name}")
+
+
+def current(args, design, out, index, spec):
+    if not spec:
+        return describe(design, list(design["files"]), "the current RTL", args.design, out, f"cur_{args.name}"), None
+    folder = os.path.join(out, f"current_{index}")
+    os.makedirs(folder, exist_ok=True)
+    top = design["top"]
+    files = []
+    note = None
+    for path in design["files"]:
+        text = open(path).read()
+        if re.search(rf"^\s*module\s+{re.escape(top)}\b", text, re.M):
+            text, note = plant_break(text, top, spec)
+            head = f"// Generated by {SCRIPT}: {path} of the working tree; fault planted: {note}\n"
+        else:
+            head = f"// Generated by {SCRIPT}: {path} of the working tree, unchanged\n"
+        dest = os.path.join(folder, os.path.basename(path))
+        with open(dest, "w") as f:
+            f.write(head + text)
+        files.append(dest)
+    if note is None:
+        fail(f"break: top {top} not found in {args.design}'s files")
+    path = describe(design, files, f"the current RTL with a fault ({note})", args.design, out,
+                    f"cur_{args.name}_{index}")
+    return path, note
+
+
+def bench_folder(json_path):
+    """The folder in which tb/run_bench.sh runs a description."""
+    return os.path.join("build", "bench", os.path.splitext(os.path.basename(json_path))[0], "verilator")
+
+
+def run_bench(json_path, jobs, out, label):
+    env = dict(os.environ, BENCH_DESIGN=json_path, JOBS=str(jobs))
+    start = time.time()
+    r = subprocess.run(["tb/run_bench.sh", "verilator"], env=env, capture_output=True, text=True)
+    seconds = time.time() - start
+    with open(os.path.join(out, f"bench_{label}.log"), "w") as f:
+        f.write(r.stdout + r.stderr)
+    if "build failed" in r.stdout:
+        print(r.stdout[-3000:])
+        fail(f"the {label} build failed ({json_path})")
+    bench = bench_folder(json_path)
+    results_path = os.path.join(bench, "results.txt")
+    if not os.path.isfile(results_path):
+        fail(f"the bench wrote no results ({results_path})")
+    return bench, seconds
+
+
+# ----------------------------------------------------------------------------
+# Transactions
+# ----------------------------------------------------------------------------
+
+TXN = re.compile(r"^- txn (\d+) (\d+) ([wb]) (\d+) (.*) (\d+)$")
+RESET = re.compile(r"^- txn (\d+) reset (\d+)$")
+
+
+def read_log(path, label):
+    """Groups {(epoch, stream, kind): [(fields, edge)]}, epochs, verdict."""
+    if not os.path.isfile(path):
+        fail(f"no log {path} ({label})")
+    groups = collections.defaultdict(list)
+    epochs = 0
+    verdict = None
+    for line in open(path, errors="replace"):
+        line = line.rstrip("\n")
+        if line.startswith("- txn "):
+            m = TXN.match(line)
+            if m:
+                epoch, stream, kind, index = int(m.group(1)), int(m.group(2)), m.group(3), int(m.group(4))
+                group = groups[(epoch, stream, kind)]
+                if index != len(group):
+                    fail(f"{path}: {KIND_NAME[kind]} {index} of epoch {epoch} stream {stream} out of order")
+                group.append((m.group(5), int(m.group(6))))
+                continue
+            m = RESET.match(line)
+            if m:
+                epochs = int(m.group(1))
+                continue
+            fail(f"{path}: unread line: {line}")
+        elif line == "BENCH PASS":
+            verdict = "PASS"
+        elif line.startswith("BENCH FAIL") and verdict is None:
+            verdict = "FAIL"
+    if verdict is None:
+        fail(f"{path}: the run ended without a bench verdict ({label}): crash or time-out")
+    if epochs == 0:
+        fail(f"{path}: no reset seen ({label}): was +txn read?")
+    return groups, epochs, verdict
+
+
+def read_hex(path):
+    """{address: value} of a $readmemh file, and its first comment line."""
+    if not os.path.isfile(path):
+        fail(f"no vector file {path}")
+    memory = {}
+    address = 0
+    header = ""
+    for line in open(path):
+        if line.startswith("//") and not header:
+            header = line
+        line = line.split("//")[0].strip()
+        for token in line.split():
+            if token.startswith("@"):
+                address = int(token[1:], 16)
+                continue
+            memory[address] = int(token, 16)
+            address += 1
+    return memory, header
+
+
+def vector_parts(design):
+    """Per stream, the parts of the model's vectors: (beat items, word items).
+
+    Items are formatted as the bench prints them, so that a list can be
+    matched against a whole part."""
+    data = {os.path.basename(p): p for p in design["bench"].get("data") or []}
+    for name in ("lmx_index.hex", "lmx_beats.hex", "lmx_words.hex"):
+        if name not in data:
+            fail(f"{name} is not among the bench's data files")
+    index, header = read_hex(data["lmx_index.hex"])
+    if INDEX_LAYOUT not in header:
+        fail(f"{data['lmx_index.hex']}: layout not '{INDEX_LAYOUT}'")
+    beats, _ = read_hex(data["lmx_beats.hex"])
+    words, _ = read_hex(data["lmx_words.hex"])
+    parts = {}
+    for stream in range(8):
+        narrow = stream >= 5
+        parts[stream] = []
+        for part in range(INDEX_PARTS):
+            base = stream * INDEX_STRIDE + part * 4
+            try:
+                beat_base, beat_count, word_base, word_count = (index[base + i] for i in range(4))
+                beat_items = []
+                for i in range(beat_count):
+                    e = beats[beat_base + i]
+                    data_bits = e & ((1 << 32) - 1 if narrow else (1 << 64) - 1)
+                    keep = (e >> 64) & (0xF if narrow else 0xFF)
+                    user = 0 if narrow else (e >> 73) & 1
+                    beat_items.append(f"{data_bits:016x} {keep:02x} {(e >> 72) & 1} {user}")
+                word_items = [f"{words[word_base + i] & ((1 << 64) - 1):016x}" for i in range(word_count)]
+            except KeyError as e:
+                fail(f"vectors: address {e} missing (stream {stream}, part {part})")
+            parts[stream].append((beat_items, word_items))
+    return parts
+
+
+def whole_part(items, stream, kind, parts):
+    """True when the list is one whole part of the stream's vectors."""
+    for beat_items, word_items in parts[stream]:
+        part = beat_items if kind == "b" else word_items
+        if part and len(part) == len(items) and all(a[0] == b for a, b in zip(items, part)):
+            return True
+    return False
+
+
+def mask_of(test):
+    """Bits of a link word left out, and the kinds left out whole, for a test."""
+    bits = 0
+    kinds = set()
+    for pattern, what, _reason in EXCLUDE:
+        if fnmatch.fnmatchcase(test, pattern):
+            for item in what:
+                if item in FIELDS:
+                    high, low = FIELDS[item]
+                    bits |= ((1 << (high - low + 1)) - 1) << low
+                elif item == "payload":
+                    bits |= (1 << 48) - 1
+                elif item in ("words", "beats"):
+                    kinds.add(item[0])
+                else:
+                    fail(f"EXCLUDE: unknown item {item}")
+    return bits, kinds
+
+
+def describe_item(kind, fields):
+    if kind == "w":
+        word = int(fields, 16)
+        return (f"{fields} (seq {(word >> 55) & 63} start {(word >> 54) & 1} end {(word >> 53) & 1} "
+                f"mark {(word >> 52) & 1} error {(word >> 51) & 1} fill {(word >> 48) & 7} "
+                f"payload {word & ((1 << 48) - 1):012x})")
+    data, keep, last, user = fields.split()
+    return f"data {data} keep {keep} last {last} user {user}"
+
+
+def same(kind, a, b, bits):
+    if kind == "w" and bits:
+        return int(a, 16) & ~bits == int(b, 16) & ~bits
+    return a == b
+
+
+def compare_run(test, cur, ref, ref_name, parts):
+    """Per stream and kind: [compared, compared in full groups, left out]; or the first difference."""
+    cur_groups, cur_epochs, _ = cur
+    ref_groups, ref_epochs, _ = ref
+    if cur_epochs != ref_epochs:
+        return None, f"{cur_epochs} epochs (resets) in the current RTL's run, {ref_epochs} in {ref_name}'s"
+    bits, left_out = mask_of(test)
+    counts = {(s, k): [0, 0, False] for s in range(8) for k in "wb"}
+    for epoch in range(1, cur_epochs + 1):
+        for stream in range(8):
+            for kind in "wb":
+                if kind in left_out:
+                    counts[(stream, kind)][2] = True
+                    continue
+                a = cur_groups.get((epoch, stream, kind), [])
+                b = ref_groups.get((epoch, stream, kind), [])
+                full = whole_part(b, stream, kind, parts)
+                n = min(len(a), len(b))
+                for i in range(n):
+                    if not same(kind, a[i][0], b[i][0], bits):
+                        return None, (f"epoch {epoch} {STREAM_NAMES[stream]} {KIND_NAME[kind]} {i}: "
+                                      f"current {describe_item(kind, a[i][0])} at edge {a[i][1]}, "
+                                      f"{ref_name} {describe_item(kind, b[i][0])} at edge {b[i][1]}")
+                if full and len(a) != len(b):
+                    return None, (f"epoch {epoch} {STREAM_NAMES[stream]}: {len(a)} {KIND_NAME[kind]}s in the "
+                                  f"current RTL's run, {len(b)} (a whole part of the vectors) in {ref_name}'s")
+                counts[(stream, kind)][0] += n
+                if full:
+                    counts[(stream, kind)][1] += n
+    return counts, None
+
+
+def evaluate(args, design, parts, ref_bench, cur_bench, label):
+    rows = []
+    differ = []
+    totals = [0, 0, 0, 0]
+    for plusargs in design["bench"]["plusargs"]:
+        name = run_name(f"{plusargs} {PLUSARGS}")
+        short = run_name(plusargs)
+        test = test_of(plusargs)
+        cur = read_log(os.path.join(cur_bench, "logs", f"{name}.log"), f"{label}, {short}")
+        ref = read_log(os.path.join(ref_bench, "logs", f"{name}.log"), f"{args.ref_name}, {short}")
+        counts, difference = compare_run(test, cur, ref, args.ref_name, parts)
+        if difference:
+            differ.append((short, difference))
+            rows.append((short, cur[2], ref[2], cur[1], None, difference))
+            continue
+        words = sum(counts[(s, "w")][0] for s in range(8))
+        if words == 0 and not any(counts[(s, "w")][2] for s in range(8)):
+            fail(f"run {short}: no link word compared")
+        totals[0] += words
+        totals[1] += sum(counts[(s, "w")][1] for s in range(8))
+        totals[2] += sum(counts[(s, "b")][0] for s in range(8))
+        totals[3] += sum(counts[(s, "b")][1] for s in range(8))
+        rows.append((short, cur[2], ref[2], cur[1], counts, ""))
+    return rows, differ, totals
+
+
+def mode(c):
+    if c[2]:
+        return "left out"
+    if c[0] == 0:
+        return "none"
+    return "full" if c[1] == c[0] else ("prefix" if c[1] == 0 else "full and prefix")
+
+
+def write_table(path, rows, json_cur):
+    with open(path, "w") as f:
+        f.write(f"# generated by {SCRIPT}: runs of {json_cur}; per run and stream, summed over the run's epochs: "
+                "items compared, of which in groups compared in full\n")
+        f.write("run\tbench_current\tbench_reference\tepochs\tstream\twords\twords_full\twords_mode\t"
+                "beats\tbeats_full\tbeats_mode\tdifference\n")
+        for short, cur_verdict, ref_verdict, epochs, counts, difference in rows:
+            if counts is None:
+                f.write(f"{short}\t{cur_verdict}\t{ref_verdict}\t{epochs}\t-\t-\t-\t-\t-\t-\t-\t{difference}\n")
+                continue
+            for s in range(8):
+                w, b = counts[(s, "w")], counts[(s, "b")]
+                f.write(f"{short}\t{cur_verdict}\t{ref_verdict}\t{epochs}\t{STREAM_NAMES[s]}\t{w[0]}\t{w[1]}\t"
+                        f"{mode(w)}\t{b[0]}\t{b[1]}\t{mode(b)}\t\n")
+
+
+def print_rows(rows):
+    for short, cur_verdict, ref_verdict, epochs, counts, difference in rows:
+        if counts is None:
+            print(f"  {short:<26} DIFFER: {difference}")
+            continue
+        words = sum(counts[(s, "w")][0] for s in range(8))
+        beats = sum(counts[(s, "b")][0] for s in range(8))
+        print(f"  {short:<26} {epochs:>2} epochs, {words:>5} words, {beats:>5} beats compared "
+              f"(bench: current {cur_verdict}, reference {ref_verdict})")
+        cells = []
+        for s in range(8):
+            w, b = counts[(s, "w")], counts[(s, "b")]
+            cells.append(f"{STREAM_NAMES[s]} {w[0]}/{b[0]}" + ("" if not w[1] and not b[1] else f" ({w[1]}/{b[1]} full)"))
+        print("    words/beats: " + ", ".join(cells))
+
+
+def main():
+    ap = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    ap.add_argument("--design", default="design.json")
+    ap.add_argument("--ref", default="f70e388")
+    ap.add_argument("--ref-name", default="release 1.3")
+    ap.add_argument("--out", required=True)
+    ap.add_argument("--name", required=True, help="unique name of the function (bench folders)")
+    ap.add_argument("--break", dest="breaks", action="append", default=[],
+                    help="payload:BIT or header:FIELD,FIELD, planted in a copy of the top level")
+    ap.add_argument("--expect-fail", action="store_true")
+    ap.add_argument("--jobs", default="4")
+    ap.add_argument("--logs-only", action="store_true",
+                    help="compare the logs of an earlier run of the same --name again, without building")
+    args = ap.parse_args()
+    try:
+        if not os.path.isfile("tb/run_bench.sh"):
+            fail("run from the repository root")
+        if args.expect_fail and not args.breaks:
+            fail("--expect-fail needs --break")
+        os.makedirs(args.out, exist_ok=True)
+        design = json.load(open(args.design))
+        parts = vector_parts(design)
+        ref_json = reference(args, design, args.out)
+        if args.logs_only:
+            ref_bench = bench_folder(ref_json)
+        else:
+            ref_bench, seconds = run_bench(ref_json, args.jobs, args.out, "reference")
+            print(f"txn-compare: {args.name}: {args.ref_name} ({args.ref}) built and run on the present bench "
+                  f"in {seconds:.0f} s")
+        outcomes = []
+        for index, spec in enumerate(args.breaks or [""]):
+            cur_json, note = current(args, design, args.out, index, spec)
+            label = f"current RTL with a fault ({note})" if note else "current RTL"
+            if args.logs_only:
+                cur_bench = bench_folder(cur_json)
+            else:
+                cur_bench, seconds = run_bench(cur_json, args.jobs, args.out, f"current_{index}")
+                print(f"txn-compare: {args.name}: {label} built and run in {seconds:.0f} s")
+            rows, differ, totals = evaluate(args, design, parts, ref_bench, cur_bench, label)
+            print_rows(rows)
+            write_table(os.path.join(args.out, f"runs_{index}.tsv" if spec else "runs.tsv"), rows, cur_json)
+            if differ:
+                with open(os.path.join(args.out, f"differences_{index}.txt" if spec else "differences.txt"), "w") as f:
+                    for short, difference in differ:
+                        f.write(f"{short}: {difference}\n")
+            outcomes.append((note, rows, differ, totals))
+        if args.expect_fail:
+            for note, rows, differ, totals in outcomes:
+                if not differ:
+                    fail(f"fault not caught ({note}): {len(rows)} runs, {totals[0]} words and {totals[2]} beats "
+                         f"agree with {args.ref_name}")
+                print(f"txn-compare: {args.name}: fault caught ({note}): txn-compare: FAIL: {DIFFER} in "
+                      f"{len(differ)} of {len(rows)} runs; first: {differ[0][0]}: {differ[0][1]}")
+            print(f"txn-compare: PASS: {args.name}: every faulty copy ({len(outcomes)}) failed the comparison")
+            return 0
+        note, rows, differ, totals = outcomes[0]
+        if differ:
+            fail(f"{DIFFER} in {len(differ)} of {len(rows)} runs; first: {differ[0][0]}: {differ[0][1]}")
+        print(f"txn-compare: PASS: {args.name}: {len(rows)} runs agree with {args.ref_name} ({args.ref}): "
+              f"{totals[0]} words ({totals[1]} in full) and {totals[2]} beats ({totals[3]} in full) compared")
+        return 0
+    except Failure as e:
+        print(f"txn-compare: FAIL: {e}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
