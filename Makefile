@@ -507,6 +507,7 @@ include flow/path_table.mk
 include flow/load_rate.mk
 include flow/spares.mk
 include tests/lockstep.mk
+include tests/txn_compare.mk
 include tests/grade_check.mk
 
 # ----------------------------------------------------------------------------

@@ -285,15 +285,22 @@ def run_bench(json_path, jobs, out, label):
 
 TXN = re.compile(r"^- txn (\d+) (\d+) ([wb]) (\d+) (.*) (\d+)$")
 RESET = re.compile(r"^- txn (\d+) reset (\d+)$")
+FINISH = re.compile(r"^- \S+: Verilog \$finish$")
 
 
 def read_log(path, label):
-    """Groups {(epoch, stream, kind): [(fields, edge)]}, epochs, verdict."""
+    """Groups {(epoch, stream, kind): [(fields, edge)]}, epochs, bench verdict.
+
+    The run must have ended at the bench's $finish (Verilator prints
+    "- FILE:LINE: Verilog $finish"); the verdict is the pass rule of
+    tb/run_bench.sh: BENCH PASS and no BENCH FAIL."""
     if not os.path.isfile(path):
         fail(f"no log {path} ({label})")
     groups = collections.defaultdict(list)
     epochs = 0
-    verdict = None
+    finished = False
+    passed = False
+    failed = False
     for line in open(path, errors="replace"):
         line = line.rstrip("\n")
         if line.startswith("- txn "):
@@ -301,24 +308,26 @@ def read_log(path, label):
             if m:
                 epoch, stream, kind, index = int(m.group(1)), int(m.group(2)), m.group(3), int(m.group(4))
                 group = groups[(epoch, stream, kind)]
-                if index != len(group):
+                if index != len(group) or epoch != epochs:
                     fail(f"{path}: {KIND_NAME[kind]} {index} of epoch {epoch} stream {stream} out of order")
                 group.append((m.group(5), int(m.group(6))))
                 continue
             m = RESET.match(line)
-            if m:
-                epochs = int(m.group(1))
+            if m and int(m.group(1)) == epochs + 1:
+                epochs += 1
                 continue
             fail(f"{path}: unread line: {line}")
+        elif FINISH.match(line):
+            finished = True
         elif line == "BENCH PASS":
-            verdict = "PASS"
-        elif line.startswith("BENCH FAIL") and verdict is None:
-            verdict = "FAIL"
-    if verdict is None:
-        fail(f"{path}: the run ended without a bench verdict ({label}): crash or time-out")
+            passed = True
+        elif "BENCH FAIL" in line:
+            failed = True
+    if not finished:
+        fail(f"{path}: the run did not end at the bench's $finish ({label}): crash or time-out")
     if epochs == 0:
         fail(f"{path}: no reset seen ({label}): was +txn read?")
-    return groups, epochs, verdict
+    return groups, epochs, "PASS" if passed and not failed else "FAIL"
 
 
 def read_hex(path):
