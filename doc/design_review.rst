@@ -1473,3 +1473,176 @@ pin that no edit had touched read 0.168 ns (``clkbuf_7_3_0_clk``, under
 (0.173 ns before); the second round mended both.
 A stage whose rounds end with a pin over its limit fails, and the flow
 stops there.
+
+9.6 Transaction comparison against release 1.3
+----------------------------------------------
+
+The lockstep of section 9.1 drives both RTLs from one bench, which reacts
+to the current RTL's handshakes only. Compared on that shared stimulus, the
+link words and stream beats of release 1.3 would differ on correct RTL: its
+``tready`` and link timing differ, so it would take a beat twice, and the
+credit returns for release 1.4's words would reach it early and be clipped.
+``make txn-compare`` (``tests/txn_compare.py``, ``tests/txn_compare.mk``)
+therefore runs each RTL in a simulation of its own, and compares what each
+stream carries, not when.
+
+- Reference: release 1.3's RTL (commit f70e388), with its own file list from
+  the description of the same name at that commit, built with the present
+  bench (``tb/lmx_tb.sv``) as top. It has its own sources, PHY and
+  credit-return model, which react to its own handshakes, from the same
+  seed. Its defines must equal the current description's: the fixed
+  function is ``LMX_RELOAD_CHECK`` at f70e388 as now.
+- Current: the RTL of the description, in a second simulation of the same
+  bench.
+- Both run every run of the description's bench plusargs through
+  ``tb/run_bench.sh``, unchanged, with two more plusargs. ``+txn`` makes the
+  bench print each link word as it transfers and each accepted beat, with
+  its epoch (resets counted from 1), stream and index, on lines that begin
+  with ``- txn``, which the bench's pass rule ignores; without it the
+  sign-off's runs print nothing more. ``+max_failures=1000000`` (the bench's
+  own plusarg) keeps a failing check from ending the run: on release 1.3, a
+  check of timing that release 1.4 changed must not stop the reference,
+  which is judged only by the comparison; on the current RTL, a failing
+  check must not cut its lists short. On the present bench release 1.3
+  passes all eleven runs of both functions anyway.
+
+Per run, epoch and stream, the link words are compared whole (stream,
+sequence, start, end, frame mark, error, fill and payload; LMX interface
+specification, section 4) and the beats by the data, keep, last and user
+bits that reach the port. Every list is compared up to the shorter one.
+Where release 1.3's list is one whole part of the model's vectors for the
+stream, its length is fixed by the vectors, and the current list must have
+the same length. The two runs must see the same number of epochs, each run
+must compare at least one word and end at the bench's ``$finish``. The
+random runs send every word of the mixed part on ``vid0`` to ``eth``,
+``ctl`` and one audio stream, and ``+test=sched +first=4 +last=8`` ends
+with a case that drains the mixed part on ``vid0`` to ``eth``: those groups
+are compared in full. The other groups are prefixes: the workload, sched,
+credit, errors, registers, reset and reload runs stop their sources after a
+number of cycles or at the reset that ends a scheduling case, and a reload
+in mid-traffic sets the number of words in the base function's credit and
+reload runs.
+
+.. list-table:: Left out of the transaction comparison
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - what
+     - runs
+     - reason
+   * - the edge of each transfer
+     - all
+     - the head stage, output FIFO, registered returns and three-cycle
+       refill move the link words and ready outputs in time (section 9.1);
+       the edge is printed only to report a difference
+   * - register read data
+     - all
+     - the counters, ``CREDIT_COUNT_N``, ``CREDIT_ERROR`` and ``STATUS``
+       read in mid-traffic follow the grants, returns and read side
+       (section 9.1); no register read is compared
+   * - words and beats past the shorter list
+     - the prefix groups above
+     - a source stopped after a number of cycles, or a reload in
+       mid-traffic (specification, sections 3.5 and 6.2), ends the lists at
+       counts that depend on time
+
+No header field is left out. The sequence number counts the stream's words
+since reset; fill and flags follow the bytes, ``tlast`` and ``tuser`` of
+the beats; and the error flag follows an injection, which hits the next
+codeword that the stream's encoder writes after the arm (specification,
+section 6.2). The bench arms each injection only while its stream's source
+waits before the named beat (``+test=errors``), so the codeword hit is
+fixed. A run that arms one in mid-traffic of its stream would make the
+error flag and the payload of the hit word depend on time, and needs an
+entry in the script's ``EXCLUDE`` table.
+
+``make txn-compare`` on the bench and script of commit 1c30a07 passes on
+both functions. The table gives the words and beats compared in each run,
+with the part compared in full in brackets.
+
+.. list-table:: Transactions compared with release 1.3
+   :header-rows: 1
+   :widths: 26 8 22 22 22
+
+   * - run
+     - epochs
+     - words, base (full)
+     - words, fixed (full)
+     - beats, base / fixed (full)
+   * - ``+test=workload``
+     - 1
+     - 5,905 (0)
+     - 5,905 (0)
+     - 5,679 / 5,679 (0)
+   * - ``+test=random +seed=1``
+     - 1
+     - 2,526 (2,331)
+     - 2,526 (2,331)
+     - 4,792 / 4,792 (4,243)
+   * - ``+test=random +seed=2``
+     - 1
+     - 2,424 (2,311)
+     - 2,424 (2,311)
+     - 4,527 / 4,527 (4,228)
+   * - ``+test=random +seed=3``
+     - 1
+     - 2,453 (2,311)
+     - 2,453 (2,311)
+     - 4,603 / 4,603 (4,228)
+   * - ``+test=sched +first=0 +last=3``
+     - 5
+     - 3,723 (0)
+     - 3,723 (0)
+     - 7,621 / 7,621 (0)
+   * - ``+test=sched +first=4 +last=8``
+     - 5
+     - 5,165 (1,870)
+     - 5,165 (1,870)
+     - 14,771 / 14,796 (6,032)
+   * - ``+test=credit``
+     - 2
+     - 782 (0)
+     - 734 (0)
+     - 1,366 / 1,330 (0)
+   * - ``+test=errors``
+     - 2
+     - 2,313 (0)
+     - 2,313 (0)
+     - 3,391 / 3,391 (0)
+   * - ``+test=registers``
+     - 2
+     - 1,338 (0)
+     - 1,338 (0)
+     - 2,605 / 2,605 (0)
+   * - ``+test=reset``
+     - 63
+     - 5,444 (0)
+     - 5,444 (0)
+     - 7,840 / 7,840 (0)
+   * - ``+test=reload``
+     - 2
+     - 1,037 (0)
+     - 1,017 (0)
+     - 778 / 763 (0)
+
+In all, 33,110 words (8,823 in full) and 57,973 beats (18,731 in full) on
+the base function, 33,042 words and 57,947 beats on the fixed function.
+``build/txn/FUNCTION/runs.tsv`` gives the same per stream.
+
+``make txn-compare-broken`` builds two faulty copies of the current top in
+``build/txn/broken`` (never in ``rtl/``): payload bit 5 of ``link_data``
+inverted, and the start and end fields of the header exchanged. Each fails
+the comparison in 11 of 11 runs with "txn-compare: FAIL: transactions
+differ", first at ``vid0``'s word 0 of ``+test=workload``; the target passes
+only when both do. The length check of the full groups and the comparison
+of a header field were each seen to fail once on a log with one word taken
+out and one with a sequence bit changed.
+
+Limits: only the groups where release 1.3's source ran to the end of its
+part, or sent every word of it, are compared in full. The scheduling cases
+before the last one of each sched run send a fixed number of words (their
+credits, with the returns held) and end at a reset, but the vectors do not
+give that number, so they are compared as prefixes. The comparison runs at
+7.142 ns only, since release 1.3 has no 160 MHz description; the bench
+counts its waits in ``clk`` cycles, so the period does not change what it
+sends. Each function builds the bench twice.

@@ -26,53 +26,66 @@ The bench's transactions are grouped by epoch (the resets of the run,
 counted from 1), stream and kind (link words, accepted beats). A link word
 is compared whole: stream, sequence, start, end, frame mark, error, fill and
 payload (LMX interface specification, section 4); a beat by its data, keep,
-last and user bits as they reach the port. The edge of a transfer is never
-compared. In every group the two lists are compared up to the shorter one
-(prefix); in the groups that FULL names they must also have the same length
-(full). Both simulations must see the same number of epochs, and every run
-must compare at least one word.
+last and user bits as they reach the port. In every group the two lists are
+compared up to the shorter one (prefix). Where release 1.3's list is one
+whole part of the model's vectors for that stream (tests/cases/lmx_index.hex:
+the source ran to the end of its part, or every word of the part was sent),
+its length is fixed by the vectors, not by time, and the current list must
+have the same length (full). Both simulations must see the same number of
+epochs, every run must compare at least one link word, and every run must
+end at the bench's $finish.
 
-Full comparisons (test name, epochs, kinds, reason), from the bench's runs:
+Full and prefix, by run (bench of commit 1c30a07, both functions): the
+random runs take every beat of the mixed part and send every word of it on
+vid0 to eth and ctl, and on aud0 (seed 1) or aud1 (seeds 2 and 3): those
+groups are full, the other audio stream's is a prefix, since the episodes
+end when the coverage goals are met. +test=sched +first=4 +last=8 ends with
+a case on the mixed part that drains it on vid0 to eth: that epoch's groups
+are full. Every other group is a prefix: the workload, sched, credit,
+errors, registers, reset and reload runs stop their sources after a number
+of cycles (stop_source and the drain) or at the end of a scheduling case,
+and a reload in mid-traffic (base function, +test=credit and +test=reload)
+sets the number of words sent, so the two lists may end at different
+counts.
 
-  ======== ======= ===== =====================================================
-  test     epochs  kinds reason
-  ======== ======= ===== =====================================================
-  sched    all     words each case resets, loads fixed credits with the
-                         returns held and ends at the model's last grant, so
-                         each stream sends its credits and no more; the
-                         number of beats taken before the next reset follows
-                         the queues' fill (prefix)
-  errors   1       both  every source runs to the end of its part and the
-                         run drains before the next reset
-  ======== ======= ===== =====================================================
+Left out (what, runs, reason):
 
-Left out (test name, what, reason):
+  ==================== ======== ==============================================
+  what                 runs     reason
+  ==================== ======== ==============================================
+  edge of a transfer   all      release 1.4's head stage, output FIFO,
+                                registered returns and refill move the link
+                                words and stream ready outputs in time
+                                (design review, section 9.1); the edge is
+                                printed for the report of a difference only
+  register read data   all      counters, CREDIT_COUNT_N, CREDIT_ERROR and
+                                STATUS read in mid-traffic follow the grants,
+                                returns and read side (design review, section
+                                9.1); no register read is a transaction here
+  count of words and   see      where a source stops after a number of cycles,
+  beats past the       above    or a reload in mid-traffic loads a count
+  shorter list                  (specification, sections 3.5 and 6.2), the
+                                lists are compared as prefixes only
+  ==================== ======== ==============================================
 
-  ======== ================ ==================================================
-  test     what             reason
-  ======== ================ ==================================================
-  (none)   register reads   counters, CREDIT_COUNT_N, CREDIT_ERROR and STATUS
-                            read in mid-traffic follow the grants and returns
-                            (design review, section 9.1); the comparison
-                            reads link words and beats only
-  ======== ================ ==================================================
+No header field is left out. The sequence number counts the stream's words
+since reset (specification, section 4), fill and flags follow the bytes,
+tlast and tuser of the beats (section 3.2), and the error flag follows an
+injection, which hits the next codeword that the stream's encoder writes
+after the arm (section 6.2): the bench arms each one only while its stream's
+source waits before the named beat (+test=errors), so the codeword hit is
+fixed. A run that arms an injection in mid-traffic of its stream makes the
+error flag and the hit payload depend on time: such a run gets an entry in
+EXCLUDE (test name, items: header fields, "payload", "words" or "beats";
+reason), which masks those bits or leaves that kind out.
 
-Every other group is compared as a prefix: its sources stop where the bench
-stops them after a number of cycles (stop_source, workload, random, credit,
-registers, reset and reload runs), or a reload in mid-traffic (base function,
-credit and reload runs) sets the number of words, so the two lists may end
-at different counts. No header field is left out: the sequence number counts
-the words of the stream since reset, and the error flag follows an
-injection, which the bench arms only while its stream's source waits before
-the named beat, so that the injected codeword is fixed (specification,
-section 6.2).
-
-Writes OUT/runs.tsv (per run, epoch-summed per stream: words and beats
-compared, prefix or full) and OUT/first_difference.txt on a difference.
-Prints "txn-compare: PASS: ..." or "txn-compare: FAIL: ..."; a difference is
-reported as "txn-compare: FAIL: transactions differ: ...". With
---expect-fail, passes only when every faulty copy fails with that message.
-Anything that can't be read fails.
+Writes OUT/runs.tsv (OUT/runs_N.tsv for the faulty copies): per run and
+stream, summed over the run's epochs, the words and beats compared, of which
+in full groups; OUT/differences.txt on a difference. Prints "txn-compare:
+PASS: ..." or "txn-compare: FAIL: ..."; a difference is reported as
+"txn-compare: FAIL: transactions differ ...". With --expect-fail, passes only
+when every faulty copy fails with that message. Anything that can't be read
+fails.
 """
 
 import argparse

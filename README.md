@@ -116,6 +116,7 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | `make grades`, `make grades-broken` | each speed grade's clock periods and reset bound (`constraints/grades.mk`) against its locked limits, mode variables, design descriptions and bench run periods, and each configuration's grade files and power workload (`tests/grades.py`); the test shows it failing on six faulty copies |
 | `make reload-broken` (`tests/reload_break.sh`) | the bench's own test of release 1.2's reload check: the fixed bench on the register block with the check switched off, the base bench on the block with it switched on, the fixed bench on a check that ignores `STREAM_ENABLE` and on a `CREDIT_RELOAD` decode that also answers at 0x408, must each fail with every reload check named in the script; so must a reload run allowed too few random pairs for its coverage goal |
 | `make lockstep`, `make lockstep-broken` | the RTL of the checkout in lockstep with release 1.3's (commit f70e388) on every run of the bench, both functions, the AXI4-Lite handshake and response outputs and `scan_out` compared at every falling `clk` edge (`tests/lockstep.py`; the outputs that release 1.4's pipelines move in time are left to the bench, LMX design review, section 9); the test drops the enable write from the register file's control gate and must see the fixed function's bench fail on the lockstep |
+| `make txn-compare`, `make txn-compare-broken` | each stream's link words and accepted beats of the checkout's RTL against release 1.3's (commit f70e388), each built with the present bench in a simulation of its own, on every run of the bench, both functions (`tests/txn_compare.py`, bench plusarg `+txn`): compared per reset epoch up to the shorter list, and in full where release 1.3 took a whole part of the vectors (LMX design review, section 9.6; `build/txn/FUNCTION/runs.tsv`); the test builds two faulty copies of the top (a payload bit of `link_data` inverted, two header fields exchanged) in `build/txn/broken` and must see each fail the comparison |
 | `make enable-mutants`, `make enable-mutants-broken` | mutants on every clock gate enable (stuck at 0 and 1, inverted, each term dropped), each run through the whole bench on both functions, with the survivors listed (`tests/enable_mutants.py`, `build/enable_mutants/`) |
 | `make load-rate`, `make gate-rate`, `make load-rate-broken` | the load rate of every register group of 8 bits or more in the workload, on release 1.2's RTL (`build/load_rate/groups.tsv`), and the enable rate of every clock gate of the checkout (`build/load_rate/gates.tsv`); `make clock-power` adds the load rates to its table of ungated registers |
 | `make final` | synthesis, floorplan, grid, scan, placement, clock trees, routing, recovery of hold delay cells (`make recover`, `build/lmx/5_recover/report.txt`), the clock ECO that mends clock slew and macro leads on the routed layout (`make clock-eco`, its rounds' edits in `build/lmx/5_clock_eco/round_*/edits.txt` and its clock report beside them) and GDS into `build/lmx/` |
