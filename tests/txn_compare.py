@@ -233,6 +233,8 @@ def reference(args, design, out):
             fail(f"the defines of {args.design} differ from {args.ref}'s: not the same function")
     os.makedirs(os.path.join(out, "ref"), exist_ok=True)
     files = []
+    if len({os.path.basename(p) for p in ref_design["files"]}) != len(ref_design["files"]):
+        fail(f"two files of {args.design} at {args.ref} share a name")
     for path in ref_design["files"]:
         dest = os.path.join(out, "ref", os.path.basename(path))
         with open(dest, "w") as f:
@@ -249,6 +251,8 @@ def current(args, design, out, index, spec):
         return describe(design, list(design["files"]), "the current RTL", args.design, out, f"cur_{args.name}"), None
     folder = os.path.join(out, f"current_{index}")
     os.makedirs(folder, exist_ok=True)
+    if len({os.path.basename(p) for p in design["files"]}) != len(design["files"]):
+        fail(f"two files of {args.design} share a name")
     top = design["top"]
     files = []
     note = None
@@ -475,14 +479,32 @@ def compare_run(test, cur, ref, ref_name, parts):
     return counts, None
 
 
+def results(bench):
+    """Run names of the bench folder's last results."""
+    path = os.path.join(bench, "results.txt")
+    if not os.path.isfile(path):
+        fail(f"no results {path}")
+    names = set()
+    for line in open(path):
+        m = re.match(r"(PASS|FAIL) (\S+)", line)
+        if not m:
+            fail(f"{path}: unread result line: {line.strip()}")
+        names.add(m.group(2))
+    return names
+
+
 def evaluate(args, design, parts, ref_bench, cur_bench, label):
     rows = []
     differ = []
     totals = [0, 0, 0, 0]
+    ran = {ref_bench: results(ref_bench), cur_bench: results(cur_bench)}
     for plusargs in design["bench"]["plusargs"]:
         name = run_name(f"{plusargs} {PLUSARGS}")
         short = run_name(plusargs)
         test = test_of(plusargs)
+        for bench, side in ((ref_bench, args.ref_name), (cur_bench, label)):
+            if name not in ran[bench]:
+                fail(f"run {short} was not run ({side}, {bench})")
         cur = read_log(os.path.join(cur_bench, "logs", f"{name}.log"), f"{label}, {short}")
         ref = read_log(os.path.join(ref_bench, "logs", f"{name}.log"), f"{args.ref_name}, {short}")
         counts, difference = compare_run(test, cur, ref, args.ref_name, parts)
