@@ -1556,8 +1556,8 @@ fixed. A run that arms one in mid-traffic of its stream would make the
 error flag and the payload of the hit word depend on time, and needs an
 entry in the script's ``EXCLUDE`` table.
 
-``make txn-compare`` on the bench and script of commit 1c30a07 passes on
-both functions. The table gives the words and beats compared in each run,
+``make txn-compare`` on commit db93ee0 passes on both functions (the
+same figures as on commit 1c30a07). The table gives the words and beats compared in each run,
 with the part compared in full in brackets.
 
 .. list-table:: Transactions compared with release 1.3
@@ -1645,4 +1645,10 @@ credits, with the returns held) and end at a reset, but the vectors do not
 give that number, so they are compared as prefixes. The comparison runs at
 7.142 ns only, since release 1.3 has no 160 MHz description; the bench
 counts its waits in ``clk`` cycles, so the period does not change what it
-sends. Each function builds the bench twice.
+sends.
+
+Time: ``make txn-compare`` took 258 s on commit db93ee0 from empty bench
+folders: four Verilator builds of 61 to 67 s, the runs themselves a few
+seconds. With the builds up to date it took 7 s, since Verilator skips a
+build whose inputs are unchanged. ``make txn-compare-broken`` took 221 s
+on commit db93ee0 from empty bench folders (three builds).
