@@ -52,7 +52,8 @@
       "tests/cases/lmx_index.hex",
       "tests/cases/lmx_inject.hex",
       "tests/cases/lmx_order.hex",
-      "tests/cases/lmx_sched.hex"
+      "tests/cases/lmx_sched.hex",
+      "tests/cases/lmx_sweep.hex"
     ],
     "seconds": 2,
     "timescale": "1ns/1ps",

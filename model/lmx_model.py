@@ -680,6 +680,116 @@ def write_hex(path, header, sections, digits):
                 handle.write(f"{value:0{digits}x}\n")
 
 
+# ============================================================================
+# Decoder sweep (LMX interface specification, sections 3.3 and 6.2)
+# ============================================================================
+
+# Every codeword bit alone, then every data bit (0 to 55) with every check
+# bit (56 to 63), both bit fields of ERROR_INJECT. A double error of data bit
+# j and check bit k gives the syndrome h[j] XOR (1 << k), one bit away from
+# column h[j], so every column comparison of the decoder meets each syndrome
+# next to its own column.
+SWEEP_STRIDE = 2048
+SWEEP_OFFSET = POOL_STRIDE - 512
+
+
+def sweep_pairs():
+    """(first bit, second bit, two) of each sweep injection, in the order of the sweep."""
+    singles = [(bit, bit, 0) for bit in range(64)]
+    doubles = [(data, check, 1) for data in range(56) for check in range(56, 64)]
+    return singles + doubles
+
+
+def sweep_beats(stream, rng, count):
+    """One-beat packets, each of which completes one word: 1 to 6 kept bytes, tlast, tuser drawn."""
+    lanes = BEAT_BYTES[stream]
+    masks = [keep for keep in range(1, 1 << lanes) if bin(keep).count("1") <= PAYLOAD_BYTES]
+    return [(rng.getrandbits(8 * lanes), rng.choice(masks), 1, rng.getrandbits(1)) for _ in range(count)]
+
+
+def sweep_stream(stream, rng):
+    """Beats, expected link words and per-injection outcomes of one stream's sweep."""
+    pairs   = sweep_pairs()
+    beats   = sweep_beats(stream, rng, len(pairs))
+    masks   = {index: injection_mask(*pair) for index, pair in enumerate(pairs)}
+    words, sources, counts = expected_words(stream, beats, masks)
+    if sources != list(range(len(pairs))):
+        raise SystemExit(f"{STREAM_NAMES[stream]}: a sweep beat does not complete exactly one word")
+    segmenter = Segmenter(stream)
+    outcomes  = []
+    for index, beat in enumerate(beats):
+        info, = segmenter.push(*beat)
+        outcomes.append(decode(encode(info) ^ masks[index])[1])
+    if [outcomes.count("corrected"), outcomes.count("uncorrectable")] != [counts["corrected"],
+                                                                        counts["uncorrectable"]]:
+        raise SystemExit(f"{STREAM_NAMES[stream]}: sweep outcomes disagree with the word counts")
+    return pairs, beats, words, outcomes, counts
+
+
+def write_sweep(out_dir, seed, generator, index_entries):
+    """lmx_sweep.hex: per stream at stream * SWEEP_STRIDE a header, then one triple per injection.
+
+    The bench copies the beats and words to SWEEP_OFFSET of the stream's pool
+    of lmx_beats.hex and lmx_words.hex, which the other parts must leave free.
+    """
+    rng      = random.Random(f"decoder sweep {seed}")
+    sections = []
+    summary  = []
+    for address, values in index_entries:
+        stream, slot = divmod(address, INDEX_STRIDE)
+        if slot in (0, 4, 8) and (values[0] + values[1] > stream * POOL_STRIDE + SWEEP_OFFSET or
+                                  values[2] + values[3] > stream * POOL_STRIDE + SWEEP_OFFSET):
+            raise SystemExit(f"{STREAM_NAMES[stream]}: part {slot // 4} reaches the sweep's pool offset")
+    for stream in range(8):
+        pairs, beats, words, outcomes, counts = sweep_stream(stream, rng)
+        header = ((1 << 64) | (stream << 48) | (len(pairs) << 32) | (counts["corrected"] << 16) |
+                  counts["uncorrectable"])
+        values = [header]
+        for index, ((first, second, two), beat, word, outcome) in enumerate(zip(pairs, beats, words, outcomes)):
+            flags = (2 if outcome == "uncorrectable" else 1 if outcome == "corrected" else 0) << 13
+            values += [beat_entry(beat), word_entry(word, index), flags | (two << 12) | (first << 6) | second]
+        sections.append((stream * SWEEP_STRIDE, values))
+        summary.append(f"{STREAM_NAMES[stream]:5s} decoder sweep {len(pairs)} injections, "
+                       f"{counts['corrected']} corrected {counts['uncorrectable']} uncorrectable")
+    write_hex(os.path.join(out_dir, "lmx_sweep.hex"), generator +
+              "; decoder sweep per stream: header {valid, stream, injections, corrected, uncorrectable}, then "
+              "per injection beat {tuser, tlast, tkeep, tdata}, word {beat, link word} and injection "
+              "{uncorrectable, corrected, two, first bit, second bit}", sections, 20)
+    return summary
+
+
+def sweep_self_check():
+    """Singles are corrected, doubles are not; a decoder with one bit of one column comparison
+    inverted, or stuck at 0 or 1, decodes some sweep codeword otherwise."""
+    pairs = sweep_pairs()
+    assert len(pairs) == 64 + 56 * 8
+    syndromes = []
+    for first, second, two in pairs:
+        mask = injection_mask(first, second, two)
+        outcome = decode(encode(0) ^ mask)[1]
+        assert outcome == ("uncorrectable" if two else "corrected")
+        syndromes.append((mask >> 56) ^ check_bits(mask & ((1 << 56) - 1)))
+
+    def outcome(syndrome, column, bit, kind):
+        seen = syndrome
+        if kind == "stuck0":
+            seen &= ~(1 << bit)
+        elif kind == "stuck1":
+            seen |= 1 << bit
+        else:
+            seen ^= 1 << bit
+        matches = [j for j in range(56) if (seen if j == column else syndrome) == HSIAO_COLUMNS[j]]
+        if matches:
+            return "corrected", matches
+        return ("corrected" if bin(syndrome).count("1") == 1 else "uncorrectable"), matches
+
+    for column in range(56):
+        for bit in range(8):
+            for kind in ("stuck0", "stuck1", "inverted"):
+                assert any(outcome(syndrome, column, bit, kind) != outcome(syndrome, None, bit, kind)
+                           for syndrome in syndromes), (column, bit, kind)
+
+
 def build_vectors(out_dir, seed, command):
     rng = random.Random(seed)
     generator = f"generated by model/lmx_model.py {command}"
@@ -777,6 +887,7 @@ def build_vectors(out_dir, seed, command):
     write_hex(os.path.join(out_dir, "lmx_sched.hex"), generator +
               "; per case: enable, rate, cap, grants, stall after, stall cycles, prefill, mixed part, quanta, limits",
               schedule_entries, 8)
+    summary.extend(write_sweep(out_dir, seed, generator, index_entries))
     return summary
 
 
@@ -837,6 +948,7 @@ def self_check(seed):
     assert lone_stream_share(3) == 100.0 and lone_stream_share(4) == 100.0
     assert abs(lone_stream_share(2) - 200 / 3) < 0.1 and abs(lone_stream_share(1) - 100 / 3) < 0.1
     assert link_busy_share(3) == 100.0
+    sweep_self_check()
     print("model self check passed")
 
 
