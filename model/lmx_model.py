@@ -760,7 +760,8 @@ def write_sweep(out_dir, seed, generator, index_entries):
 
 def sweep_self_check():
     """Singles are corrected, doubles are not; a decoder with one bit of one column comparison
-    inverted, or stuck at 0 or 1, decodes some sweep codeword otherwise."""
+    inverted, or stuck at 0 or 1, decodes some sweep codeword otherwise; every syndrome of weight
+    one (a check bit) and of weight two (one pair of the test for an uncorrectable syndrome) occurs."""
     pairs = sweep_pairs()
     assert len(pairs) == 64 + 56 * 8
     syndromes = []
@@ -769,6 +770,7 @@ def sweep_self_check():
         outcome = decode(encode(0) ^ mask)[1]
         assert outcome == ("uncorrectable" if two else "corrected")
         syndromes.append((mask >> 56) ^ check_bits(mask & ((1 << 56) - 1)))
+    assert all(value in syndromes for value in range(256) if bin(value).count("1") in (1, 2))
 
     def outcome(syndrome, column, bit, kind):
         seen = syndrome
