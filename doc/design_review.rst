@@ -700,6 +700,18 @@ None fails a check, and each is left as it is for the reason given.
        uncorrectable flag and count one uncorrectable error, not a
        corrected one. The design and the draw are left as they are; the
        draw still catches 29 of 30 and 20 of 20 control mutants.
+
+       Release 1.5's bench takes the case in the decoder sweep of
+       ``+test=errors``: on each of the eight streams, every codeword bit
+       alone and every data bit (0 to 55) with every check bit (56 to 63),
+       512 words whose link words and counters the model gives
+       (``tests/cases/lmx_sweep.hex``). A copy of ``lmx_head_decode`` with
+       this mutant fails the errors run at 7.142 and 6.25 ns on both
+       functions with "vid0 word 311 differs from the model" (data bit 30
+       and check bit 63, syndrome 0xE1: error flag 0 on the link, 1 in the
+       model); release 1.4's bench passes all eleven runs on the same copy.
+       The other copies with a column comparison bit or a pair of the
+       uncorrectable test changed are listed in section 9.3.
    * - The held-open mutant of the head stage's clock gate (``make
        enable-mutants``, both functions) survives.
      - It is equivalent: the head stage then loads the select's zero in
@@ -1352,6 +1364,60 @@ to 0 acts one cycle late. Case: after reset, a write of 3 to ``QUANTUM_0``,
 which takes SLVERR; ``QUANTUM_0`` must still read 0x060. A simulation of
 ``lmx_axil``, ``lmx_regs`` and ``lmx_settings`` with the mutant, not part of
 the repository, read 3.
+
+Decoder mutants and the decoder sweep of release 1.5's bench: copies of
+``lmx_head_decode`` with one change each, in the build folder and in a
+copy of the design description that lists them (``rtl/`` unchanged), were
+run through the eleven runs of the bench of release 1.4 (commit bf3a252)
+and of release 1.5's bench with the decoder sweep (``tb/run_bench.sh`` at
+7.142 ns, then the same binary at 6.25 ns as the 160 MHz descriptions run
+it; base function, and the fixed function for the first). Word N of the
+sweep is injection N: bit N alone below 64, else data bit (N - 64) / 8 with
+check bit 56 + (N - 64) mod 8. Only ``+test=errors`` failed, with the
+same first failure at both periods.
+
+.. list-table:: Decoder mutants against the benches of releases 1.4 and 1.5
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - mutant
+     - release 1.4
+     - release 1.5, first failure of ``+test=errors``
+   * - comparison with column 55 (0xE0), syndrome bit 0 stuck at 0 (the
+       sign-off's survivor, section 7)
+     - 11 of 11 pass, both functions
+     - vid0 word 311 (data bit 30, check bit 63; syndrome 0xE1), error
+       flag 0 against 1, both functions
+   * - comparison with column 0 (0x07), syndrome bit 7 stuck at 0
+     - 11 of 11 pass
+     - vid0 word 71 (data bit 0, check bit 63; syndrome 0x87), error
+       flag 0 against 1 and payload bit 0 flipped
+   * - comparison with column 0 (0x07), syndrome bit 0 stuck at 1
+     - 11 of 11 pass
+     - vid0 word 64 (data bit 0, check bit 56; syndrome 0x06), error
+       flag 0 against 1 and payload bit 0 flipped
+   * - the uncorrectable test without its pair of syndrome bits 1 and 6
+     - 11 of 11 pass
+     - vid0 word 224 (data bit 20, check bit 56; syndrome 0x42), error
+       flag 0 against 1
+   * - the uncorrectable test without its pair of syndrome bits 2 and 5
+     - errors run fails (aud0 word 58 of the injection plan)
+     - the same failure, ahead of the sweep
+   * - comparison with column 20 (0x43), syndrome bit 6 stuck at 1
+     - errors run fails (vid2 word 56 of the injection plan)
+     - the same failure, ahead of the sweep
+   * - comparison with column 33, syndrome bit 2 inverted
+     - errors run fails (ctl word 25 of the injection plan)
+     - the same failure, ahead of the sweep
+
+Over all column comparison mutants of this kind (each of 8 bits of each
+of 56 comparisons inverted, stuck at 0 or stuck at 1), the model
+(``model/lmx_model.py vectors --seed 1``, whose summary prints the figures;
+its self check requires the first pair) finds that the 162 syndromes of the
+sweep show all 1,344 in a link word or a counter and hold all 28 syndromes
+of weight two, each the only case of one pair of the uncorrectable test;
+the 80 syndromes of the injection plan (``lmx_inject.hex``) show 978 and
+hold 9.
 
 9.4 Known weaknesses of release 1.4
 -----------------------------------

@@ -726,7 +726,7 @@ def sweep_stream(stream, rng):
     return pairs, beats, words, outcomes, counts
 
 
-def write_sweep(out_dir, seed, generator, index_entries):
+def write_sweep(out_dir, seed, generator, index_entries, inject_entries):
     """lmx_sweep.hex: per stream at stream * SWEEP_STRIDE a header, then one triple per injection.
 
     The bench copies the beats and words to SWEEP_OFFSET of the stream's pool
@@ -751,6 +751,12 @@ def write_sweep(out_dir, seed, generator, index_entries):
         sections.append((stream * SWEEP_STRIDE, values))
         summary.append(f"{STREAM_NAMES[stream]:5s} decoder sweep {len(pairs)} injections, "
                        f"{counts['corrected']} corrected {counts['uncorrectable']} uncorrectable")
+    plan = [syndrome_of(injection_mask((entry >> 6) & 63, entry & 63, (entry >> 12) & 1)) for entry in inject_entries]
+    sweep = [syndrome_of(injection_mask(*pair)) for pair in sweep_pairs()]
+    for name, syndromes in (("decoder sweep", sweep), ("injection plan", plan)):
+        mutants, pairs = separated(syndromes)
+        summary.append(f"{name}: {len(set(syndromes))} syndromes, show {mutants} of {56 * 8 * 3} column comparison "
+                       f"mutants, hold {pairs} of 28 syndromes of weight two")
     write_hex(os.path.join(out_dir, "lmx_sweep.hex"), generator +
               "; decoder sweep per stream: header {valid, stream, injections, corrected, uncorrectable}, then "
               "per injection beat {tuser, tlast, tkeep, tdata}, word {beat, link word} and injection "
@@ -758,10 +764,39 @@ def write_sweep(out_dir, seed, generator, index_entries):
     return summary
 
 
+def syndrome_of(mask):
+    return (mask >> 56) ^ check_bits(mask & ((1 << 56) - 1))
+
+
+def decoder_view(syndrome, column=None, bit=0, kind=None):
+    """What the link word and the counters show of a syndrome: (flag, counted as corrected, data bits
+    flipped in the link word), for the decoder or for one with bit `bit` of its comparison with
+    column `column` stuck at 0 (stuck0), stuck at 1 (stuck1) or inverted."""
+    seen = syndrome
+    if kind == "stuck0":
+        seen &= ~(1 << bit)
+    elif kind == "stuck1":
+        seen |= 1 << bit
+    elif kind == "inverted":
+        seen ^= 1 << bit
+    matches = [j for j in range(56) if (seen if j == column else syndrome) == HSIAO_COLUMNS[j]]
+    single  = bool(matches) or bin(syndrome).count("1") == 1
+    return syndrome != 0 and not single, single, tuple(j for j in matches if j < 54)
+
+
+def separated(syndromes):
+    """Column comparison mutants that some syndrome shows, out of 56 * 8 * 3, and syndromes of
+    weight two (each one pair of the test for an uncorrectable syndrome) held, out of 28."""
+    values  = set(syndromes)
+    mutants = sum(1 for column in range(56) for bit in range(8) for kind in ("stuck0", "stuck1", "inverted")
+                  if any(decoder_view(value, column, bit, kind) != decoder_view(value) for value in values))
+    pairs   = sum(1 for value in range(256) if bin(value).count("1") == 2 and value in values)
+    return mutants, pairs
+
+
 def sweep_self_check():
-    """Singles are corrected, doubles are not; a decoder with one bit of one column comparison
-    inverted, or stuck at 0 or 1, decodes some sweep codeword otherwise; every syndrome of weight
-    one (a check bit) and of weight two (one pair of the test for an uncorrectable syndrome) occurs."""
+    """Singles are corrected, doubles are not; the sweep shows every column comparison mutant and
+    holds every syndrome of weight one (a check bit) and two."""
     pairs = sweep_pairs()
     assert len(pairs) == 64 + 56 * 8
     syndromes = []
@@ -769,27 +804,9 @@ def sweep_self_check():
         mask = injection_mask(first, second, two)
         outcome = decode(encode(0) ^ mask)[1]
         assert outcome == ("uncorrectable" if two else "corrected")
-        syndromes.append((mask >> 56) ^ check_bits(mask & ((1 << 56) - 1)))
-    assert all(value in syndromes for value in range(256) if bin(value).count("1") in (1, 2))
-
-    def outcome(syndrome, column, bit, kind):
-        seen = syndrome
-        if kind == "stuck0":
-            seen &= ~(1 << bit)
-        elif kind == "stuck1":
-            seen |= 1 << bit
-        else:
-            seen ^= 1 << bit
-        matches = [j for j in range(56) if (seen if j == column else syndrome) == HSIAO_COLUMNS[j]]
-        if matches:
-            return "corrected", matches
-        return ("corrected" if bin(syndrome).count("1") == 1 else "uncorrectable"), matches
-
-    for column in range(56):
-        for bit in range(8):
-            for kind in ("stuck0", "stuck1", "inverted"):
-                assert any(outcome(syndrome, column, bit, kind) != outcome(syndrome, None, bit, kind)
-                           for syndrome in syndromes), (column, bit, kind)
+        syndromes.append(syndrome_of(mask))
+    assert all(value in syndromes for value in range(256) if bin(value).count("1") == 1)
+    assert separated(syndromes) == (56 * 8 * 3, 28)
 
 
 def build_vectors(out_dir, seed, command):
@@ -889,7 +906,7 @@ def build_vectors(out_dir, seed, command):
     write_hex(os.path.join(out_dir, "lmx_sched.hex"), generator +
               "; per case: enable, rate, cap, grants, stall after, stall cycles, prefill, mixed part, quanta, limits",
               schedule_entries, 8)
-    summary.extend(write_sweep(out_dir, seed, generator, index_entries))
+    summary.extend(write_sweep(out_dir, seed, generator, index_entries, inject_entries))
     return summary
 
 
