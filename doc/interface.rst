@@ -507,6 +507,18 @@ Fields above a register's width are ignored, not checked. A read answers
 SLVERR with data 0 when the address is not in the map or not word-aligned,
 and OKAY otherwise, write-only registers reading 0.
 
+A read takes its data and response at the ``aclk`` edge that ends the cycle
+after its address handshake, and holds both unchanged while ``rvalid`` is
+high and ``rready`` low (AMBA AXI protocol specification, section A3.2.1: a
+source keeps its information stable until the transfer): a write that
+completes while the read data waits does not change them. A read therefore
+returns the value left by the writes whose address and data were both taken
+at an edge before the read's address handshake, and does not see a write
+whose address or data is taken at the same edge as the read's address or
+later (section 7); this holds for the ``clk`` registers of section 6.2 too.
+A read issued after a write's response has been taken returns that write's
+value.
+
 6.2 Commands across the clocks
 ------------------------------
 
