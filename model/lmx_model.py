@@ -539,13 +539,39 @@ SCHEDULE_CASES = [
      "quantum": [29, 47, 60, 35, 52, 18, 21, 96], "limit": [1023] * 8},
 ]
 
+
+# Cases across idle spans and for the token bucket's cap test and byte carry
+# (LMX design review, sections 7 and 9.3). A case with phases starts from
+# reset with every stream disabled and credit for all its payloads loaded;
+# each phase fills the streams named by its word counts while they are
+# disabled, writes its enable mask, and ends when those words have left, so
+# a stream that empties stays empty through the span until the next phase.
+# Each case names the mutants of the RTL that must change its order
+# (CaseScheduler); the vector writer fails if one does not.
+SCHEDULE_CASES += [
+    {"name": "deficit_above_zero_across_idle_span", "enable": 0x03, "rate": 256, "cap": 48, "grants": 41,
+     "quantum": [96, 96, 96, 96, 96, 96, 96, 96], "limit": [40, 40, 0, 0, 0, 0, 0, 0],
+     "phases": [(0x01, [1, 0, 0, 0, 0, 0, 0, 0]), (0x03, [20, 20, 0, 0, 0, 0, 0, 0])],
+     "mutants": ["clear_term_dropped", "clear_above_zero_dropped"]},
+    {"name": "deficit_below_zero_across_idle_span", "enable": 0x03, "rate": 256, "cap": 48, "grants": 42,
+     "quantum": [8, 8, 96, 96, 96, 96, 96, 96], "limit": [40, 40, 0, 0, 0, 0, 0, 0],
+     "phases": [(0x01, [2, 0, 0, 0, 0, 0, 0, 0]), (0x03, [20, 20, 0, 0, 0, 0, 0, 0])],
+     "mutants": ["clear_term_dropped", "clear_below_zero_dropped"]},
+    {"name": "bucket_near_cap_after_round_robin_grant", "enable": 0xFF, "rate": 0x140, "cap": 6, "grants": 450,
+     "part": "mixed", "quantum": [96, 96, 96, 96, 96, 96, 96, 0], "limit": [1023] * 8,
+     "mutants": ["cap_less_rate_bit18_stuck_1"]},
+    {"name": "bucket_crosses_eight_bytes_upward", "enable": 0x81, "rate": 0x280, "cap": 48, "grants": 600,
+     "quantum": [96, 96, 96, 96, 96, 96, 96, 96], "limit": [1023] * 8,
+     "mutants": ["bytes_high_more_bit6_stuck_1"]},
+]
+
 ORDER_STRIDE  = 2048
 ORDER_RELOAD  = 0x80
 ORDER_END     = 0xFF
 PREFILL_CYCLES = 400
 
 
-def schedule_order(case, fills, reload_check=RELOAD_CHECK_BASE):
+def schedule_order(case, fills, reload_check=RELOAD_CHECK_BASE, scheduler=None):
     """Grant order of a directed case for saturated streams (heads always valid, room always).
 
     fills: per stream, the scheduling byte count of each word of the part
@@ -556,8 +582,12 @@ def schedule_order(case, fills, reload_check=RELOAD_CHECK_BASE):
     leaves every count at 0, so no stream can be granted; the bench then
     restarts the streams in the order of section 3.5: disable, reload,
     enable. Returns the order and, per reload, the responses of the writes.
+    scheduler: a CaseScheduler to run instead of the model's own.
     """
-    scheduler = Scheduler(case["quantum"], case["limit"], case["rate"], case["cap"], case["enable"])
+    if "phases" in case:
+        return span_order(case, fills, scheduler)
+    if scheduler is None:
+        scheduler = Scheduler(case["quantum"], case["limit"], case["rate"], case["cap"], case["enable"])
     scheduler.tokens = case["cap"] * 256
     for stream in range(8):
         scheduler.credit[stream] = case["limit"][stream]
@@ -594,6 +624,170 @@ def schedule_order(case, fills, reload_check=RELOAD_CHECK_BASE):
         position[grant] += 1
         grants += 1
     return order, reloads
+
+
+# ============================================================================
+# Cases across idle spans, and mutants of the RTL that they must catch
+# ============================================================================
+
+def bucket_by_parts(tokens, rate, cap, charge, stuck=None):
+    """The token bucket's next count as rtl/lmx_sched.sv builds it, in 1/256 byte.
+
+    The cap test compares the count with 256 * cap - rate by parts (bits
+    [19:11] against [21:11] of that difference and against those plus one,
+    then a 3-bit difference and the fraction), and the sum is chosen from
+    three sums of bits [19:11] by a short sum of bits [10:8]. charge is the
+    priority grant's byte count, 0 without one. stuck names a mutant:
+    "cap_less_rate_bit18_stuck_1" (lmx_settings, cap_less_rate_next) or
+    "bytes_high_more_bit6_stuck_1" (lmx_sched, bytes_high_more). Without a
+    mutant the result is the model's min(count + rate - charge, 256 * cap).
+    """
+    cap_less_rate = ((cap << 8) - rate) & ((1 << 22) - 1)
+    if stuck == "cap_less_rate_bit18_stuck_1":
+        cap_less_rate |= 1 << 18
+    high_plus_one = (((cap << 8) + 0x800 - rate) >> 11) & 0x7FF
+    high, low, fraction = (tokens >> 11) & 0x1FF, (tokens >> 8) & 7, tokens & 0xFF
+    high_above = high > (high_plus_one - 0x800 if high_plus_one & 0x400 else high_plus_one)
+    high_next = high == high_plus_one
+    high_level = high == cap_less_rate >> 11
+    low_difference = (low - ((cap_less_rate >> 8) & 7)) & 31
+    low_more = (low_difference + 8) & 31
+    over = (high_above or (high_next and low_more > charge)
+            or (high_level and not low_difference & 16 and low_difference > charge))
+    at = (high_next and low_more == charge) or (high_level and low_difference == charge)
+    if over or (at and fraction > (cap_less_rate & 0xFF)):
+        return cap << 8
+
+    fraction_sum = fraction + (rate & 0xFF)
+    low_sum = low + ((rate >> 8) & 7)
+    high_sum = (high + (rate >> 11)) & 0x1FF
+    high_more = (high_sum + 1) & 0x1FF
+    if stuck == "bytes_high_more_bit6_stuck_1":
+        high_more |= 1 << 6
+    high_less = (high_sum - 1) & 0x1FF
+    low_charged = (low_sum - charge + (1 if fraction_sum & 0x100 else 0)) & 31
+    if low_charged & 16:
+        high_part = high_less
+    elif low_charged & 8:
+        high_part = high_more
+    else:
+        high_part = high_sum
+    return (((high_part << 3) | (low_charged & 7)) << 8) | (fraction_sum & 0xFF)
+
+
+# Stream gate of lmx_sched (u_gate): enable credit_reload | credit_return |
+# eligible | (stream_empty & (deficit_positive | deficit[12])). Each mutant
+# drops part of the last term; the gate of an empty stream that has no
+# reload, no return and no head then stays closed and the deficit is kept.
+# The numbers are those of make enable-mutants.
+GATE_MUTANTS = {
+    "clear_term_dropped":       lambda deficit: True,         # 87
+    "clear_above_zero_dropped": lambda deficit: deficit > 0,  # 90
+    "clear_below_zero_dropped": lambda deficit: deficit < 0,  # 91
+}
+
+MUTANT_NUMBERS = {
+    "clear_term_dropped": "87", "clear_above_zero_dropped": "90", "clear_below_zero_dropped": "91",
+    "cap_less_rate_bit18_stuck_1": "cap_less_rate_next[18] stuck at 1",
+    "bytes_high_more_bit6_stuck_1": "bytes_high_more[6] stuck at 1",
+}
+
+
+class CaseScheduler(Scheduler):
+    """The model's scheduler for one case, counting priority grants, or one mutant of the RTL."""
+
+    def __init__(self, case, mutant=None):
+        super().__init__(case["quantum"], case["limit"], case["rate"], case["cap"], case["enable"])
+        self.mutant = mutant
+        self.priority_grants = 0
+
+    def step(self, head_fill, room=True, returns=0, reload=0, empty=0):
+        tokens = self.tokens
+        if self.mutant in GATE_MUTANTS:
+            for stream in range(8):
+                closed = not ((reload | returns) >> stream) & 1 and head_fill[stream] is None
+                if (empty >> stream) & 1 and closed and GATE_MUTANTS[self.mutant](self.deficit[stream]):
+                    empty &= ~(1 << stream)
+        grant, priority = super().step(head_fill, room, returns, reload, empty)
+        if priority:
+            self.priority_grants += 1
+        if self.mutant is not None and self.mutant not in GATE_MUTANTS:
+            self.tokens = bucket_by_parts(tokens, self.token_rate, self.token_cap,
+                                          head_fill[CTL] if priority else 0, self.mutant)
+        return grant, priority
+
+
+def span_order(case, fills, scheduler=None):
+    """Grant order of a case with phases; its streams are never short of credit.
+
+    The bench fills the bucket to its cap and loads every credit count of the
+    case before the first phase. Within a phase the filled words wait in
+    their queues, so a stream's head is valid until its last word is
+    granted; from the next cycle the stream is empty and its deficit is
+    cleared. Between phases every stream is disabled and no grant is made.
+    """
+    if scheduler is None:
+        scheduler = CaseScheduler(case)
+    scheduler.enable = 0
+    scheduler.tokens = case["cap"] * 256
+    scheduler.credit = list(case["limit"])
+    filled = [0] * 8
+    position = [0] * 8
+    order = []
+    for enable, words in case["phases"]:
+        empty = sum(1 << stream for stream in range(8) if position[stream] == filled[stream])
+        scheduler.enable = 0
+        scheduler.step([None] * 8, empty=empty)
+        filled = [filled[stream] + words[stream] for stream in range(8)]
+        scheduler.enable = enable
+        while any(position[stream] < filled[stream] for stream in range(8) if (enable >> stream) & 1):
+            head = [fills[stream][position[stream]] if position[stream] < filled[stream] else None
+                    for stream in range(8)]
+            empty = sum(1 << stream for stream in range(8) if head[stream] is None)
+            grant, _ = scheduler.step(head, empty=empty)
+            if grant is None:
+                raise SystemExit(f"case {case['name']}: no grant with words waiting")
+            order.append(grant)
+            position[grant] += 1
+    if len(order) != case["grants"]:
+        raise SystemExit(f"case {case['name']}: {len(order)} grants, the case gives {case['grants']}")
+    return order, []
+
+
+def case_fields(case, fills):
+    """Words 24 to 31 of a case in lmx_sched.hex: 0 for the first nine cases.
+
+    Then: 1 for a case with phases, else 2; the first phase's enable mask;
+    the words of the first phase, then of the second, one byte per stream
+    (streams 0 to 3, then 4 to 7); the model's count of priority grants.
+    """
+    if "mutants" not in case:
+        return [0] * 8
+    scheduler = CaseScheduler(case)
+    schedule_order(case, fills, RELOAD_CHECK_BASE, scheduler)
+    phases = case.get("phases", [(0, [0] * 8), (0, [0] * 8)])
+
+    def packed(words, first):
+        return sum(words[first + index] << (8 * index) for index in range(4))
+
+    return [1 if "phases" in case else 2, phases[0][0],
+            packed(phases[0][1], 0), packed(phases[0][1], 4), packed(phases[1][1], 0), packed(phases[1][1], 4),
+            scheduler.priority_grants, 0]
+
+
+def mutant_lines(number, case, fills, order):
+    """Where each mutant that a case names first changes its order; none may leave it unchanged."""
+    lines = []
+    for mutant in case.get("mutants", []):
+        changed, _ = schedule_order(case, fills, RELOAD_CHECK_BASE, CaseScheduler(case, mutant))
+        if changed == order:
+            raise SystemExit(f"case {case['name']}: mutant {mutant} leaves the grant order unchanged")
+        first = next(index for index in range(len(order) + 1)
+                     if index >= len(changed) or index >= len(order) or changed[index] != order[index])
+        lines.append(f"case {number} mutant {MUTANT_NUMBERS[mutant]}: first differs at grant {first}, "
+                     f"model {STREAM_NAMES[order[first]] if first < len(order) else 'end'}, "
+                     f"mutant {STREAM_NAMES[changed[first]] if first < len(changed) else 'end'}")
+    return lines
 
 
 # Words of a shared two-port queue stream are written at a third of the
@@ -751,10 +945,11 @@ def build_vectors(out_dir, seed, command):
         order_sections.append((number * ORDER_STRIDE, order + [ORDER_END]))
         fields = [case["enable"], case["rate"], case["cap"], case["grants"],
                   case.get("stall_after", 0), case.get("stall_cycles", 0), PREFILL_CYCLES, 1 if mixed else 0]
-        schedule_entries.append((number * 32, fields + case["quantum"] + case["limit"] + [0] * 8))
+        schedule_entries.append((number * 32, fields + case["quantum"] + case["limit"] + case_fields(case, fills)))
         counts = [order.count(stream) for stream in range(8)]
         summary.append(f"case {number} {case['name']}: {len(order)} entries, grants per stream {counts}, "
                        f"reloads {order.count(ORDER_RELOAD)}")
+        summary.extend(mutant_lines(number, case, fills, order))
         if order.count(ORDER_RELOAD):
             summary.append(f"case {number} reload writes: release 1.1 {'/'.join(r[0] for r in base_reloads)}; "
                            f"reload check {'/'.join(','.join(r) for r in fixed_reloads)} "
@@ -833,6 +1028,15 @@ def self_check(seed):
     assert base_reloads and all(responses == ["OKAY"] for responses in base_reloads)
     assert fixed_reloads and all(responses == ["SLVERR", "OKAY"] for responses in fixed_reloads)
     assert fixed_order == base_order
+
+    # The bucket by parts, which the mutants of the token bucket change, is
+    # the model's refill and clamp without a mutant
+    for _ in range(20000):
+        cap = rng.choice([6, 8, 48, 511, 1023, 1024, 4095, rng.randint(6, 4095)])
+        rate = rng.choice([1, 0x140, 0x280, 0x400, 0xFFFF, rng.randint(1, 0xFFFF)])
+        charge = rng.randint(0, 6)
+        tokens = rng.randint(charge * 256, cap * 256)
+        assert bucket_by_parts(tokens, rate, cap, charge) == min(tokens + rate - charge * 256, cap * 256)
 
     assert lone_stream_share(3) == 100.0 and lone_stream_share(4) == 100.0
     assert abs(lone_stream_share(2) - 200 / 3) < 0.1 and abs(lone_stream_share(1) - 100 / 3) < 0.1
