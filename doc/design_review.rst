@@ -685,6 +685,27 @@ None fails a check, and each is left as it is for the reason given.
        to the round-robin. The first mutant holds
        the bucket at 48 bytes and gives every payload priority, the second
        fills it to 48 bytes by the ninth idle cycle and gives 9.
+       A script (not part of the repository) that steps release 1.5's
+       reference model (``CaseScheduler`` with ``bytes_high_more[6]`` stuck
+       at 1) through such spans confirms the second for a burst of 9 grants
+       and 38 to 42 idle cycles (8 priority grants against 9), and gives
+       equal counts from 45 idle cycles on; the bench can't set
+       the length of an idle span to the cycle at the ports, so it runs a
+       saturated window instead: scheduling case 12
+       (``bucket_crosses_eight_bytes_upward``, run ``+test=sched +first=9
+       +last=12``), ``vid0`` and ``ctl`` backlogged with 6-byte payloads,
+       ``TOKEN_RATE`` 0x280 (2.5 bytes a cycle), ``TOKEN_CAP`` 48, 600
+       grants. ``ctl``'s burst takes the bucket from 48 to 2.5 bytes in 13
+       priority grants; round-robin grants to ``vid0`` then refill it, and
+       at grant 19 a refill takes it from 5.5 to 8 bytes, across a multiple
+       of 8. The model gives ``vid0`` grant 21; the mutant's count jumps to
+       520 bytes, is clamped to 48 at the next refill, and ``ctl`` takes
+       grants 20 to 33, 14 in a row, by priority. The model gives 257
+       priority grants in the case, and the bench compares its own count
+       with that. With the mutant planted by hand in a copy of ``lmx_sched``
+       (the RTL left as it is), that run fails, and no other, in all four
+       descriptions: "case 12: grant 21 went to ctl, the scheduling model
+       gives vid0" (edge 3850).
 
    * - The sign-off's mutant draw on the head of release 1.4 (``signoff run
        signoff/lmx.toml --only design,bench,coverage,mutants`` on commit
@@ -723,15 +744,45 @@ None fails a check, and each is left as it is for the reason given.
        the sum agree, so only a rate with a fraction shows it. The other
        two survivors are the head decode's (above) and bit 6 of the token
        bucket's high byte sum plus one stuck at 1.
-     - Case for the bench's next unlocking: ``TOKEN_CAP`` 48 and
-       ``TOKEN_RATE`` 0x180 (1.5 bytes a cycle), the bucket emptied by a
-       ``ctl`` burst and left idle until a refill takes it from 47.5 to
-       49 bytes where the model clamps it to 48, and a ``ctl`` burst of
-       6-byte payloads with ``vid0`` backlogged whose first grant falls in
-       that cycle; the count of priority grants then differs by one where
-       the extra byte carries the bucket over a payload's 6 bytes. The
-       model must confirm the cycle and the count before the case is
-       written. The design and the draw are left as they are.
+     - Case, in the bench since release 1.5: scheduling case 11 of the
+       reference model (``bucket_near_cap_after_round_robin_grant``, run
+       ``+test=sched +first=9 +last=12``). The mutant loses the clamp when
+       the count before a refill lies above 256 times the cap less the rate,
+       plus the charge, and below the cap, at the level of bits 21 to 11;
+       one level up the other comparison catches it. For ``TOKEN_CAP`` 48
+       and ``TOKEN_RATE`` 0x400 (4 bytes a cycle) that is 44 bytes plus the
+       charge to 48: from 46 bytes with no ``ctl`` charge the model clamps
+       the refill to 48 and the mutant holds 50. From 50 the next refill is
+       clamped to 48 unless it pays a priority grant of 5 or 6 bytes (the
+       mutant then holds 48 where the model has 47 or 46), so the excess
+       lasts only where such a grant follows. The earlier text of this row, ``TOKEN_CAP``
+       48 and ``TOKEN_RATE`` 0x180 with 6-byte payloads, never brings the
+       count into it: in a saturated window the count falls from 48 bytes by
+       4.5 bytes a priority grant and does not come back near the cap while
+       ``ctl`` has payloads. A search with the reference model (a script
+       not part of the repository) over saturated windows with cap 48,
+       rates of 1 to 5.75 bytes a cycle in steps of 0.25, both parts of the
+       vectors, four enable masks and ``ctl`` quanta 0, 6 and 96 finds the
+       order changed only on the mixed part at rates of 4.25 to 5.25 bytes
+       a cycle, first at grant 50 to 105, while the model's backlog check
+       (the words of ``ctl`` surely queued when granted) holds only to
+       grant 54 to 61: a few grants at 4.25 and 4.5 bytes a cycle, none at
+       the higher rates. With a cap of a few bytes the count stays near the
+       cap, and case 11 takes that instead:
+       all eight streams, the mixed part (fills 1 to 6), ``QUANTUM_7`` 0
+       (``ctl`` served by priority alone), the other quanta 96,
+       ``TOKEN_RATE`` 0x140 (1.25 bytes a cycle), ``TOKEN_CAP`` 6, 450
+       grants. At grant 6 of the model's order ``vid0`` is granted with the
+       count at 5.5 bytes; the refill gives 6.75 bytes, which the model
+       clamps to 6. The mutant keeps 6.75 (with a cap below 8 bytes every
+       count below 8 bytes is at that level, so nothing is clamped there),
+       stays 0.75 bytes ahead, and gives ``ctl`` a priority grant at grant
+       16, where the model gives ``vid0``. The model gives 98 priority
+       grants, and the bench compares its own count with that. With the
+       mutant planted by hand in a copy of ``lmx_settings`` (the RTL left
+       as it is), that run fails, and no other, in all four descriptions:
+       "case 11: grant 16 went to ctl, the scheduling model gives vid0"
+       (edge 2785). The design and the draw are left as they are.
 
 8. Clock gating review (release 1.3)
 ====================================
@@ -1284,8 +1335,9 @@ changing the function.
      - With the enable low, ``clear_pulse`` and every ``null_beat`` are 0,
        so ``null_sum`` is 0 and ``null_count`` loads ``null_count + 0``.
 
-The cases below are for the bench's next unlocking. The design and the
-bench are left as they are.
+The cases below were written for the bench's next unlocking. Release 1.5's
+bench runs those for 87, 90 and 91 (scheduling cases 9 and 10 of the
+reference model); the design is left as it is.
 
 .. list-table:: Cases for the survivors that change the function
    :header-rows: 1
@@ -1306,24 +1358,46 @@ bench are left as they are.
        valid low: ``QUANTUM_0`` must read the written value and
        ``CREDIT_LIMIT_0`` its old one.
    * - 87, 90 (deficit above 0 kept)
-     - After reset, with credit for all their payloads loaded into
-       ``vid0`` and ``vid1`` by a reload, ``vid0`` alone enabled, with
-       ``QUANTUM_0`` 96, sends one 6-byte payload: the top-up and the grant
-       leave its deficit at 90. Once it is empty, ``STREAM_ENABLE`` is
-       written 0, ``vid0`` and ``vid1`` are filled with 20 payloads each,
-       and one write enables both. No return on ``crd_inc[0]`` and no
-       reload of ``vid0`` may come between its grant and the enable: each
-       opens the gate, and the empty stream then clears its deficit in the
-       mutants too. The model clears ``vid0``'s deficit when it empties and
-       tops both streams up at once, so their words alternate; the mutants
-       send 15 payloads of ``vid0`` before the first of ``vid1``. The bench
-       checks the order of the link words after the enable against the
-       model.
+     - In the bench since release 1.5: scheduling case 9 of the reference
+       model (``deficit_above_zero_across_idle_span``), run by ``+test=sched
+       +first=9 +last=12`` in all four design descriptions. After reset,
+       with credit for all their payloads (limit 40) loaded into ``vid0``
+       and ``vid1`` by a reload while both are disabled, ``vid0`` alone
+       enabled, with ``QUANTUM_0`` 96, sends one 6-byte payload: the top-up
+       and the grant leave its deficit at 90. Once it is empty,
+       ``STREAM_ENABLE`` is written 0, ``vid0`` and ``vid1`` are filled with
+       20 payloads each, and one write enables both. No return on
+       ``crd_inc[0]`` and no reload of ``vid0`` may come between its grant
+       and the enable: each opens the gate, and the empty stream then clears
+       its deficit in the mutants too. The model clears ``vid0``'s deficit
+       when it empties. At the enable it tops both streams up to 96, and the
+       pointer, which stays on ``vid0``, gives ``vid0`` 16 payloads while its
+       deficit is above 0, then ``vid1`` its 20 (16, then 4 after the next
+       top-up, with the pointer on ``vid1``), then ``vid0`` its last 4. The
+       mutants keep 90 on the empty ``vid0``, which then needs no top-up,
+       and send all 20 payloads of ``vid0`` first: the order differs at the
+       17th payload after the enable. An earlier text of this row had the
+       words alternate and the mutants send 15 payloads of ``vid0`` first;
+       the model gives neither, and a check written from it fails the RTL.
+       The bench checks the stream of every link word of the case, from the
+       first phase on, against the model's order (``lmx_order.hex``).
+       With 87 or 90 planted by hand in a copy of ``lmx_sched`` (the RTL
+       left as it is), that run fails, and no other, in all four
+       descriptions: "case 9: grant 17 went to vid0, the scheduling model
+       gives vid1" (edge 1045).
    * - 87, 91 (deficit below 0 kept)
-     - The same with ``QUANTUM_0`` and ``QUANTUM_1`` 8 and a first frame of
-       two 6-byte payloads on ``vid0``: its grants leave 2 and then -4. In
-       the first round after the enable the model gives each stream two
-       payloads; the mutants top ``vid0`` up to 4 and give it one.
+     - Scheduling case 10 (``deficit_below_zero_across_idle_span``), in the
+       same run: the same with ``QUANTUM_0`` and ``QUANTUM_1`` 8 and a first
+       phase of two 6-byte payloads on ``vid0``: its grants leave 2 and then
+       -4. After the enable the model tops both streams up to 8 and gives
+       ``vid0`` two payloads, then ``vid1`` three (two, and one more after
+       the next top-up, with the pointer on ``vid1``). The mutants top
+       ``vid0`` up from -4 to 4 and give it one, so the order differs at the
+       second payload after the enable. With 91 planted, the run fails in
+       all four descriptions: "case 10: grant 3 went to vid1, the
+       scheduling model gives vid0" (edge 2104); case 10 run alone fails
+       the same way with 87 and passes with 90, and case 9 alone passes
+       with 91.
 
 The sign-off's mutant check, in the sign-off runs of ``make signoff`` on the
 same build (``signoff run signoff/lmx.toml`` and ``signoff/lmx_s160.toml``

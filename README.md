@@ -112,7 +112,7 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, the lockstep run against release 1.3's RTL, the speed grades' check and its test, the sign-off's lock, design, bench, coverage and mutant checks (design and bench of `lmx_s160` too), the flow through placement, the placed-database check, the early constraint check in both grades, equivalence of the placed netlist and the floorplan and scan target check; ends with `N passed, N failed` |
-| `make bench` | the eleven bench runs of `design.json` in Verilator (`tb/run_bench.sh simulator` for the event-driven simulator; `make bench-fix` for the fixed levels' function, release 1.2's reload check; `make bench-s160` and `make bench-fix-s160` run both functions at the 160 MHz grade's 6.25 ns, from `design_s160.json` and `design_fix1_s160.json`) |
+| `make bench` | the twelve bench runs of `design.json` in Verilator (`tb/run_bench.sh simulator` for the event-driven simulator; `make bench-fix` for the fixed levels' function, release 1.2's reload check; `make bench-s160` and `make bench-fix-s160` run both functions at the 160 MHz grade's 6.25 ns, from `design_s160.json` and `design_fix1_s160.json`) |
 | `make grades`, `make grades-broken` | each speed grade's clock periods and reset bound (`constraints/grades.mk`) against its locked limits, mode variables, design descriptions and bench run periods, and each configuration's grade files and power workload (`tests/grades.py`); the test shows it failing on six faulty copies |
 | `make reload-broken` (`tests/reload_break.sh`) | the bench's own test of release 1.2's reload check: the fixed bench on the register block with the check switched off, the base bench on the block with it switched on, the fixed bench on a check that ignores `STREAM_ENABLE` and on a `CREDIT_RELOAD` decode that also answers at 0x408, must each fail with every reload check named in the script; so must a reload run allowed too few random pairs for its coverage goal |
 | `make lockstep`, `make lockstep-broken` | the RTL of the checkout in lockstep with release 1.3's (commit f70e388) on every run of the bench, both functions, the AXI4-Lite handshake and response outputs and `scan_out` compared at every falling `clk` edge (`tests/lockstep.py`; the outputs that release 1.4's pipelines move in time are left to the bench, LMX design review, section 9); the test drops the enable write from the register file's control gate and must see the fixed function's bench fail on the lockstep |
