@@ -759,7 +759,9 @@ None fails a check, and each is left as it is for the reason given.
        48 and ``TOKEN_RATE`` 0x180 with 6-byte payloads, never brings the
        count into it: in a saturated window the count falls from 48 bytes by
        4.5 bytes a priority grant and does not come back near the cap while
-       ``ctl`` has payloads. A search with the reference model (a script
+       ``ctl`` has payloads, and after an idle span the burst's first grant
+       must fall in the one cycle after the refill that passes the cap,
+       which the bench can't place at the ports. A search with the reference model (a script
        not part of the repository) over saturated windows with cap 48,
        rates of 1 to 5.75 bytes a cycle in steps of 0.25, both parts of the
        vectors, four enable masks and ``ctl`` quanta 0, 6 and 96 finds the
