@@ -720,8 +720,10 @@ class CaseScheduler(Scheduler):
 def span_order(case, fills, scheduler=None):
     """Grant order of a case with phases; its streams are never short of credit.
 
-    The bench fills the bucket to its cap and loads every credit count of the
-    case before the first phase. Within a phase the filled words wait in
+    The bench loads every credit count of the case before the first phase;
+    the bucket has reached its cap by then, as the writes that configure the
+    case take more cycles than its refill from empty (the cases with phases
+    leave ctl disabled). Within a phase the filled words wait in
     their queues, so a stream's head is valid until its last word is
     granted; from the next cycle the stream is empty and its deficit is
     cleared. Between phases every stream is disabled and no grant is made.
