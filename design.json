@@ -63,7 +63,7 @@
       "+test=random +seed=3",
       "+test=sched +first=0 +last=3",
       "+test=sched +first=4 +last=8",
-      "+test=sched +first=9 +last=12",
+      "+test=sched +first=9 +last=13",
       "+test=credit",
       "+test=errors",
       "+test=registers",

@@ -563,6 +563,9 @@ SCHEDULE_CASES += [
     {"name": "bucket_crosses_eight_bytes_upward", "enable": 0x81, "rate": 0x280, "cap": 48, "grants": 600,
      "quantum": [96, 96, 96, 96, 96, 96, 96, 96], "limit": [1023] * 8,
      "mutants": ["bytes_high_more_bit6_stuck_1"]},
+    {"name": "bucket_crosses_eight_bytes_on_four_byte_charge", "enable": 0x83, "rate": 0x520, "cap": 16,
+     "grants": 56, "part": "mixed", "quantum": [96, 96, 96, 96, 96, 96, 96, 0], "limit": [1023] * 8,
+     "mutants": ["bytes_high_more_bit6_stuck_1", "bytes_high_more_bit6_stuck_1_candidate_5"]},
 ]
 
 ORDER_STRIDE  = 2048
@@ -637,10 +640,14 @@ def bucket_by_parts(tokens, rate, cap, charge, stuck=None):
     [19:11] against [21:11] of that difference and against those plus one,
     then a 3-bit difference and the fraction), and the sum is chosen from
     three sums of bits [19:11] by a short sum of bits [10:8]. charge is the
-    priority grant's byte count, 0 without one. stuck names a mutant:
-    "cap_less_rate_bit18_stuck_1" (lmx_settings, cap_less_rate_next) or
-    "bytes_high_more_bit6_stuck_1" (lmx_sched, bytes_high_more). Without a
-    mutant the result is the model's min(count + rate - charge, 256 * cap).
+    priority grant's byte count, 0 without one. The sum is candidate n of
+    the RTL, n = charge + 1 less the fraction's carry. stuck names a mutant:
+    "cap_less_rate_bit18_stuck_1" (lmx_settings, cap_less_rate_next),
+    "bytes_high_more_bit6_stuck_1" (lmx_sched, bytes_high_more, for every
+    candidate) or "bytes_high_more_bit6_stuck_1_candidate_5" (the same bit
+    at the select of candidate 5 alone, which the sign-off's mutant draw
+    holds). Without a mutant the result is the model's
+    min(count + rate - charge, 256 * cap).
     """
     cap_less_rate = ((cap << 8) - rate) & ((1 << 22) - 1)
     if stuck == "cap_less_rate_bit18_stuck_1":
@@ -662,10 +669,12 @@ def bucket_by_parts(tokens, rate, cap, charge, stuck=None):
     low_sum = low + ((rate >> 8) & 7)
     high_sum = (high + (rate >> 11)) & 0x1FF
     high_more = (high_sum + 1) & 0x1FF
-    if stuck == "bytes_high_more_bit6_stuck_1":
-        high_more |= 1 << 6
     high_less = (high_sum - 1) & 0x1FF
     low_charged = (low_sum - charge + (1 if fraction_sum & 0x100 else 0)) & 31
+    candidate = charge + (0 if fraction_sum & 0x100 else 1)
+    if stuck == "bytes_high_more_bit6_stuck_1" or (stuck == "bytes_high_more_bit6_stuck_1_candidate_5"
+                                                   and candidate == 5):
+        high_more |= 1 << 6
     if low_charged & 16:
         high_part = high_less
     elif low_charged & 8:
@@ -690,6 +699,7 @@ MUTANT_NUMBERS = {
     "clear_term_dropped": "87", "clear_above_zero_dropped": "90", "clear_below_zero_dropped": "91",
     "cap_less_rate_bit18_stuck_1": "cap_less_rate_next[18] stuck at 1",
     "bytes_high_more_bit6_stuck_1": "bytes_high_more[6] stuck at 1",
+    "bytes_high_more_bit6_stuck_1_candidate_5": "bytes_high_more[6] stuck at 1 in candidate 5",
 }
 
 
