@@ -693,7 +693,7 @@ None fails a check, and each is left as it is for the reason given.
        the length of an idle span to the cycle at the ports, so it runs a
        saturated window instead: scheduling case 12
        (``bucket_crosses_eight_bytes_upward``, run ``+test=sched +first=9
-       +last=12``), ``vid0`` and ``ctl`` backlogged with 6-byte payloads,
+       +last=13``), ``vid0`` and ``ctl`` backlogged with 6-byte payloads,
        ``TOKEN_RATE`` 0x280 (2.5 bytes a cycle), ``TOKEN_CAP`` 48, 600
        grants. ``ctl``'s burst takes the bucket from 48 to 2.5 bytes in 13
        priority grants; round-robin grants to ``vid0`` then refill it, and
@@ -706,6 +706,24 @@ None fails a check, and each is left as it is for the reason given.
        (the RTL left as it is), that run fails, and no other, in all four
        descriptions: "case 12: grant 21 went to ctl, the scheduling model
        gives vid0" (edge 3850).
+       That mutant sets the bit in ``bytes_high_more`` itself, so every
+       candidate of the sum takes it. The sign-off's draw (section 9.3) holds
+       the bit at the select of candidate 5 alone (line 264), which a
+       refill takes only with a priority grant that charges 4 bytes, or 5
+       with the fraction's carry; case 12 charges 0 or 6 bytes, and the
+       model gives its order unchanged under that mutant. Scheduling case
+       13 (``bucket_crosses_eight_bytes_on_four_byte_charge``, same run)
+       reaches it: ``vid0``, ``vid1`` and ``ctl`` enabled, the mixed part,
+       ``QUANTUM_7`` 0, the other quanta 96, ``TOKEN_RATE`` 0x520 (5.125
+       bytes a cycle), ``TOKEN_CAP`` 16, 56 grants (the model's backlog
+       check holds to grant 58). At grant 30 a 5-byte ``ctl`` payload,
+       granted with the count at 7.875 bytes, leaves 8 bytes with the
+       fraction's carry, across a multiple of 8 in candidate 5; the
+       mutant's count jumps to 520 bytes and is clamped to 16 at the next
+       refill, and ``ctl`` takes grant 37, where the model gives ``vid0``.
+       With that mutant planted by hand in a copy of ``lmx_sched``, the
+       run fails, and no other, in all four descriptions: "case 13: grant
+       37 went to ctl, the scheduling model gives vid0" (edge 5076).
 
    * - The sign-off's mutant draw on the head of release 1.4 (``signoff run
        signoff/lmx.toml --only design,bench,coverage,mutants`` on commit
@@ -746,7 +764,7 @@ None fails a check, and each is left as it is for the reason given.
        bucket's high byte sum plus one stuck at 1.
      - Case, in the bench since release 1.5: scheduling case 11 of the
        reference model (``bucket_near_cap_after_round_robin_grant``, run
-       ``+test=sched +first=9 +last=12``). The mutant loses the clamp when
+       ``+test=sched +first=9 +last=13``). The mutant loses the clamp when
        the count before a refill lies above 256 times the cap less the rate,
        plus the charge, and below the cap, at the level of bits 21 to 11;
        one level up the other comparison catches it. For ``TOKEN_CAP`` 48
@@ -1362,7 +1380,7 @@ reference model); the design is left as it is.
    * - 87, 90 (deficit above 0 kept)
      - In the bench since release 1.5: scheduling case 9 of the reference
        model (``deficit_above_zero_across_idle_span``), run by ``+test=sched
-       +first=9 +last=12`` in all four design descriptions. After reset,
+       +first=9 +last=13`` in all four design descriptions. After reset,
        with credit for all their payloads (limit 40) loaded into ``vid0``
        and ``vid1`` by a reload while both are disabled, ``vid0`` alone
        enabled, with ``QUANTUM_0`` 96, sends one 6-byte payload: the top-up
@@ -1414,6 +1432,12 @@ there: bit 18 of ``cap_less_rate_next`` stuck at 1 (``lmx_settings``, line
 86), bit 0 of the syndrome stuck at 0 in its comparison with a column
 (``lmx_head_decode``, line 61), and bit 6 of ``bytes_high_more`` stuck at 1
 where a candidate's byte count takes it (``lmx_sched``, line 264).
+Release 1.5's bench run ``+test=sched +first=9 +last=13`` catches the two in
+the token bucket: ``signoff run signoff/lmx.toml --only
+design,bench,coverage,mutants`` and the same with ``signoff/lmx_s160.toml``,
+on the tree of commit bd2f12c, caught 29 of 30 mutants of the draw and 20 of
+20 control mutants, both in that run; the syndrome bit of ``lmx_head_decode``
+survives.
 
 Section 7 refers here for the case of a survivor of an earlier draw, the
 settings' toggle read as 1 in its pulse (``lmx_toggle_pulse``,
