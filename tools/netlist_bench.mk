@@ -1,11 +1,12 @@
 # ============================================================================
-# netlist_bench.mk: control latency and grant loop on the final netlists
+# netlist_bench.mk: the bench on the final netlists, with control latency and grant loop
 # ============================================================================
 # Included at the end of the Makefile, behind tools/checks.mk and eco/eco.mk.
 # The bench's +test=workload run drives each revision's final netlist through
 # the same ports as the RTL, four-state in poppy with the kit's cell and SRAM
-# models (tools/sim_check.sh). The bench holds scan_en and test_mode low in
-# this run. A check passes only when the run ends BENCH PASS and both figures
+# models (tools/sim_check.sh), and then the runs of NETLIST_BENCH_RUNS below.
+# The bench holds scan_en and test_mode low in these runs. A check passes
+# only when every run ends BENCH PASS and, in the workload run, both figures
 # are present and within the limits of the LMX design specification
 # (section 1, main targets, and section 12.3, other budgets). The checks read
 # the final netlists and never rebuild the layout; a missing netlist fails.
@@ -43,11 +44,33 @@ BROKEN_BENCH_DIR  := $(NETLIST_BENCH_DIR)/broken
 BASE_BENCH_RUN    = $(call netlist_bench,netlist-bench,$(DESIGN),$(FINAL_DIR)/$(DESIGN).v,$(BASE_BENCH_DIR))
 ECO_BENCH_RUN     = $(call netlist_bench,eco-netlist-bench,$(DESIGN)_eco,$(ECO_FINAL_DIR)/$(DESIGN).v,$(ECO_BENCH_DIR))
 
+# Further runs of the bench on the same netlists, each in a folder of its
+# own under the revision's: the runs that hold the AXI4-Lite master with
+# independent channels, the decoder's sweep of single and double errors and
+# the scheduler's cases across idle spans (run names as the bench names
+# them: the test, then its other plusargs, joined by commas)
+NETLIST_BENCH_RUNS := random,seed=1 registers errors sched,first=9,last=13
+
+# $(1) check name, $(2) revision, $(3) netlist, $(4) folder: every further run,
+# each one run even after another fails
+define netlist_bench_runs
+	@status=0; for run in $(NETLIST_BENCH_RUNS); do \
+	    $(MAKE) --no-print-directory netlist-bench-run NETLIST_RUN=$$run NETLIST_RUN_CHECK=$(1) \
+	        NETLIST_RUN_REVISION=$(2) NETLIST_RUN_NETLIST=$(3) NETLIST_RUN_DIR=$(4)/$$run || status=1; \
+	done; exit $$status
+endef
+
+.PHONY: netlist-bench-run
+netlist-bench-run:
+	$(call check_run,$(NETLIST_RUN_DIR),$(call netlist_bench,$(NETLIST_RUN_CHECK),$(NETLIST_RUN_REVISION),$(NETLIST_RUN_NETLIST),$(NETLIST_RUN_DIR)) TEST=$(NETLIST_RUN))
+
 netlist-bench:
 	$(call check_run,$(BASE_BENCH_DIR),$(BASE_BENCH_RUN))
+	$(call netlist_bench_runs,netlist-bench,$(DESIGN),$(FINAL_DIR)/$(DESIGN).v,$(BASE_BENCH_DIR))
 
 eco-netlist-bench:
 	$(call check_run,$(ECO_BENCH_DIR),$(ECO_BENCH_RUN))
+	$(call netlist_bench_runs,eco-netlist-bench,$(DESIGN)_eco,$(ECO_FINAL_DIR)/$(DESIGN).v,$(ECO_BENCH_DIR))
 
 # The check's own test: a copy of the base's final netlist with the fault
 # above fails on the bench's report of a wrong link word

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# netlist_bench.sh: the bench's workload run on a netlist, and its figures
+# netlist_bench.sh: one run of the bench on a netlist, and the workload's figures
 # ============================================================================
 # Words: check name, revision, netlist, run folder, then NAME=VALUE settings
 # (see tools/netlist_bench.mk). The run goes through tools/sim_check.sh, in
@@ -8,8 +8,9 @@
 # BENCH PASS and, in the workload run, both figures are present and within
 # their limits. The figures, the wall time and the verdict go to figures.txt
 # in the run folder. Optional settings: TEST, the bench's run (workload
-# unless given), and DEFINES, the bench's defines (the reload check of the
-# fixed levels).
+# unless given: the test's name, then its other plusargs, joined by commas
+# as in the bench's run names, such as random,seed=1), and DEFINES, the
+# bench's defines (the reload check of the fixed levels).
 
 set -uo pipefail
 name=$1
@@ -20,7 +21,15 @@ shift 4
 for word in "$@"; do
     declare "setting_${word%%=*}=${word#*=}"
 done
-test_name=${setting_TEST:-workload}
+run_name=${setting_TEST:-workload}
+test_name=${run_name%%,*}
+run_words=("+test=$test_name")
+if [ "$run_name" != "$test_name" ]; then
+    IFS=, read -r -a run_rest <<< "${run_name#*,}"
+    for word in "${run_rest[@]}"; do
+        run_words+=("+$word")
+    done
+fi
 define_words=()
 for define in ${setting_DEFINES:-}; do
     define_words+=("-D$define")
@@ -41,7 +50,7 @@ report() {
 # The figures file, written on every outcome
 write_figures() {
     {
-        echo "# $name: +test=$test_name of ${setting_BENCH} on $netlist${setting_DEFINES:+, with ${setting_DEFINES}}"
+        echo "# $name: ${run_words[*]} of ${setting_BENCH} on $netlist${setting_DEFINES:+, with ${setting_DEFINES}}"
         echo "revision             $revision"
         echo "netlist              $netlist"
         echo "netlist_md5          $( (md5sum "$netlist" 2> /dev/null || echo missing) | cut -d' ' -f1)"
@@ -73,7 +82,7 @@ read -r -a bench_files <<< "$setting_BENCH"
 start=$(date +%s%N)
 SIM_PASS='^BENCH PASS$' SIM_WALL=$setting_WALL "$(dirname "$0")/sim_check.sh" "$dir" "$setting_TOP" "$name" \
     "$netlist" "${bench_files[@]}" -- --threads "$setting_THREADS" --build-threads "$setting_THREADS" \
-    "${define_words[@]}" +test="$test_name" +period_ns="$setting_PERIOD_NS" > "$dir/sim_check.txt" 2>&1
+    "${define_words[@]}" "${run_words[@]}" +period_ns="$setting_PERIOD_NS" > "$dir/sim_check.txt" 2>&1
 status=$?
 tenths=$(( ($(date +%s%N) - start) / 100000000 ))
 wall="$((tenths / 10)).$((tenths % 10))"
@@ -122,8 +131,10 @@ elif [ "$grant_loop" -ne "$setting_GRANT_LOOP" ]; then
     problems+=("grant_loop_cycles $grant_loop, not $setting_GRANT_LOOP")
 fi
 
-report "ctrl_latency_cycles ${latency:-missing}, grant_loop_cycles ${grant_loop:-missing}"
-report "$test_name run: ${cycles:-no} bench cycles, $wall s wall"
+if [ "$test_name" = workload ]; then
+    report "ctrl_latency_cycles ${latency:-missing}, grant_loop_cycles ${grant_loop:-missing}"
+fi
+report "$run_name run: ${cycles:-no} bench cycles, $wall s wall"
 if [ ${#problems[@]} -gt 0 ]; then
     fail "$(printf '%s; ' "${problems[@]}" | sed 's/; $//')"
 fi
