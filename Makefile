@@ -617,6 +617,10 @@ include eco/fix.mk
 # The power targets of the four levels, once their sign-off runs are done
 SIGNOFF_CHECKS += power-targets power-targets-broken
 
+# make ci also runs the side-by-side test of the AXI4-Lite enable mutants
+# (tests/mutant_checks.mk), about half a minute, after the lockstep
+CI_STEPS := $(patsubst lockstep,lockstep axil-side,$(CI_STEPS))
+
 versions:
 	@$(TOOL_VERSIONS)
 
