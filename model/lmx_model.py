@@ -568,6 +568,30 @@ SCHEDULE_CASES += [
      "mutants": ["bytes_high_more_bit6_stuck_1", "bytes_high_more_bit6_stuck_1_candidate_5"]},
 ]
 
+# The token bucket's clamp after exactly one cycle without a ctl grant (LMX
+# design review, section 7): TOKEN_RATE 0x400 (4 bytes a cycle), TOKEN_CAP
+# 48, bucket full, vid0 and ctl filled while disabled, ctl's count 1 (a
+# reload at a limit of 1, then the limit raised to 1023 while ctl is
+# disabled, which leaves the count). One STREAM_ENABLE write starts both:
+# cycle 1 of the case is the one that ends at E+2, where E is the edge at
+# which the register file takes the write (LMX interface specification,
+# section 6.2). ctl's priority grant there takes the count to 0 and the
+# bucket to 46 bytes. ctl's returns, one a cycle, are sampled from edge
+# E+2 on, so the first counts in cycle 2 (section 3.5), in which ctl has a
+# count of 0 and vid0 is granted: the refill to 50 bytes is clamped to 48,
+# which the mutant keeps. From cycle 3 on the return and the grant of each
+# cycle leave ctl's count at 1 or above. ctl's quantum of 0 leaves it out
+# of the round-robin (section 5.3), so each of its grants is a priority
+# grant. "returns" gives the cycle in which the first return counts and
+# the number of returns, one a cycle; "counts" the credit counts at the
+# enable where they differ from the limits.
+SCHEDULE_CASES += [
+    {"name": "bucket_clamp_after_one_idle_ctl_cycle", "enable": 0x81, "rate": 0x400, "cap": 48, "grants": 64,
+     "quantum": [96, 96, 96, 96, 96, 96, 96, 0], "limit": [1023] * 8,
+     "words": [24, 0, 0, 0, 0, 0, 0, 40], "counts": {CTL: 1}, "returns": (2, 39),
+     "mutants": ["cap_less_rate_bit18_stuck_1"]},
+]
+
 ORDER_STRIDE  = 2048
 ORDER_RELOAD  = 0x80
 ORDER_END     = 0xFF
@@ -587,6 +611,8 @@ def schedule_order(case, fills, reload_check=RELOAD_CHECK_BASE, scheduler=None):
     enable. Returns the order and, per reload, the responses of the writes.
     scheduler: a CaseScheduler to run instead of the model's own.
     """
+    if "returns" in case:
+        return return_order(case, fills, scheduler)
     if "phases" in case:
         return span_order(case, fills, scheduler)
     if scheduler is None:
@@ -766,6 +792,78 @@ def span_order(case, fills, scheduler=None):
     return order, []
 
 
+def return_order(case, fills, scheduler=None):
+    """Grant order of a case with credit returns of ctl from a fixed cycle.
+
+    The streams of the case's enable mask are filled with the words that
+    "words" gives while every stream is disabled; the bucket is at its cap
+    and the credit counts are the limits, except for those that "counts"
+    gives. One write enables the mask; cycle 1 is the first whose grants it
+    decides. The returns of ctl count in the cycles that "returns" gives.
+    The filled words wait in their queues, so a stream's head is valid
+    until its last word is granted. The case ends when every filled word
+    has been granted. Returns the order and no reloads; the scheduler
+    records the bucket's count before each cycle (tokens_seen) and each
+    grant's priority (priority_seen).
+    """
+    if scheduler is None:
+        scheduler = CaseScheduler(case)
+    scheduler.enable = case["enable"]
+    scheduler.tokens = case["cap"] * 256
+    scheduler.credit = list(case["limit"])
+    for stream, count in case["counts"].items():
+        scheduler.credit[stream] = count
+    first, count = case["returns"]
+    scheduler.tokens_seen = []
+    scheduler.priority_seen = []
+    position = [0] * 8
+    order = []
+    cycle = 1
+    while any(position[stream] < case["words"][stream] for stream in range(8)):
+        head = [fills[stream][position[stream]] if position[stream] < case["words"][stream] else None
+                for stream in range(8)]
+        returns = 1 << CTL if first <= cycle < first + count else 0
+        scheduler.tokens_seen.append(scheduler.tokens)
+        grant, priority = scheduler.step(head, returns=returns)
+        if grant is None:
+            raise SystemExit(f"case {case['name']}: no grant with words waiting in cycle {cycle}")
+        if scheduler.credit_error:
+            raise SystemExit(f"case {case['name']}: a return above the limit in cycle {cycle}")
+        scheduler.priority_seen.append(priority)
+        order.append(grant)
+        position[grant] += 1
+        cycle += 1
+    if len(order) != case["grants"]:
+        raise SystemExit(f"case {case['name']}: {len(order)} grants, the case gives {case['grants']}")
+    return order, []
+
+
+def burst_priority_grants(scheduler):
+    """Priority grants from the first cycle without one to the next cycle without one."""
+    idle = [cycle for cycle, priority in enumerate(scheduler.priority_seen) if not priority]
+    if len(idle) < 2:
+        raise SystemExit("the case has no burst of priority grants between two cycles without one")
+    return idle[1] - idle[0] - 1
+
+
+def return_fields(case, fills):
+    """Words 24 to 31 of a case with returns of ctl.
+
+    3; the count of ctl at the enable; the words, one byte per stream
+    (streams 0 to 3, then 4 to 7); the cycle in which the first return of
+    ctl counts (1 is the cycle that ends at E+2) and the number of returns,
+    one a cycle; the model's priority grants in the burst between the first
+    two cycles without one, and in the whole case.
+    """
+    scheduler = CaseScheduler(case)
+    return_order(case, fills, scheduler)
+    words = case["words"]
+    first, count = case["returns"]
+    return [3, case["counts"][CTL], sum(words[index] << (8 * index) for index in range(4)),
+            sum(words[4 + index] << (8 * index) for index in range(4)), first, count,
+            burst_priority_grants(scheduler), scheduler.priority_grants]
+
+
 def case_fields(case, fills):
     """Words 24 to 31 of a case in lmx_sched.hex: 0 for the first nine cases.
 
@@ -775,6 +873,8 @@ def case_fields(case, fills):
     """
     if "mutants" not in case:
         return [0] * 8
+    if "returns" in case:
+        return return_fields(case, fills)
     scheduler = CaseScheduler(case)
     schedule_order(case, fills, RELOAD_CHECK_BASE, scheduler)
     phases = case.get("phases", [(0, [0] * 8), (0, [0] * 8)])
@@ -1179,6 +1279,24 @@ def self_check(seed):
         charge = rng.randint(0, 6)
         tokens = rng.randint(charge * 256, cap * 256)
         assert bucket_by_parts(tokens, rate, cap, charge) == min(tokens + rate - charge * 256, cap * 256)
+
+    # The clamp after one cycle without a ctl grant: with ctl's first return
+    # in cycle 2 the bucket is 48 bytes before cycle 3, 50 with the mutant of
+    # cap_less_rate_next[18], which wins one more priority grant in the
+    # burst; a return in cycle 1 (no such cycle) or in cycle 3 (two, the
+    # second of which clamps the mutant too) leaves its order unchanged
+    case = next(case for case in SCHEDULE_CASES if case["name"] == "bucket_clamp_after_one_idle_ctl_cycle")
+    fills = [[6] * 64 for _ in range(8)]
+    for first in (1, 2, 3):
+        placed = dict(case, returns=(first, case["returns"][1] + max(0, 2 - first)))
+        schedulers = [CaseScheduler(placed), CaseScheduler(placed, "cap_less_rate_bit18_stuck_1")]
+        orders = [return_order(placed, fills, scheduler)[0] for scheduler in schedulers]
+        if first == 2:
+            assert [scheduler.tokens_seen[2] for scheduler in schedulers] == [48 * 256, 50 * 256]
+            bursts = [burst_priority_grants(scheduler) for scheduler in schedulers]
+            assert bursts[1] == bursts[0] + 1 and orders[0] != orders[1]
+        else:
+            assert orders[0] == orders[1]
 
     assert lone_stream_share(3) == 100.0 and lone_stream_share(4) == 100.0
     assert abs(lone_stream_share(2) - 200 / 3) < 0.1 and abs(lone_stream_share(1) - 100 / 3) < 0.1
