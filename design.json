@@ -64,7 +64,7 @@
       "+test=random +seed=3",
       "+test=sched +first=0 +last=3",
       "+test=sched +first=4 +last=8",
-      "+test=sched +first=9 +last=13",
+      "+test=sched +first=9 +last=14",
       "+test=credit",
       "+test=errors",
       "+test=registers",
