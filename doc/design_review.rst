@@ -693,7 +693,7 @@ None fails a check, and each is left as it is for the reason given.
        the length of an idle span to the cycle at the ports, so it runs a
        saturated window instead: scheduling case 12
        (``bucket_crosses_eight_bytes_upward``, run ``+test=sched +first=9
-       +last=13``), ``vid0`` and ``ctl`` backlogged with 6-byte payloads,
+       +last=14``), ``vid0`` and ``ctl`` backlogged with 6-byte payloads,
        ``TOKEN_RATE`` 0x280 (2.5 bytes a cycle), ``TOKEN_CAP`` 48, 600
        grants. ``ctl``'s burst takes the bucket from 48 to 2.5 bytes in 13
        priority grants; round-robin grants to ``vid0`` then refill it, and
@@ -776,7 +776,8 @@ None fails a check, and each is left as it is for the reason given.
        bucket's high byte sum plus one stuck at 1.
      - Case, in the bench since release 1.5: scheduling case 11 of the
        reference model (``bucket_near_cap_after_round_robin_grant``, run
-       ``+test=sched +first=9 +last=13``). The mutant loses the clamp when
+       ``+test=sched +first=9 +last=14``), and case 14 for the level of
+       this row's own figures, below. The mutant loses the clamp when
        the count before a refill lies above 256 times the cap less the rate,
        plus the charge, and below the cap, at the level of bits 21 to 11;
        one level up the other comparison catches it. For ``TOKEN_CAP`` 48
@@ -787,11 +788,12 @@ None fails a check, and each is left as it is for the reason given.
        mutant then holds 48 where the model has 47 or 46), so the excess
        lasts only where such a grant follows. The earlier text of this row, ``TOKEN_CAP``
        48 and ``TOKEN_RATE`` 0x180 with 6-byte payloads, never brings the
-       count into it: in a saturated window the count falls from 48 bytes by
-       4.5 bytes a priority grant and does not come back near the cap while
-       ``ctl`` has payloads, and after an idle span the burst's first grant
-       must fall in the one cycle after the refill that passes the cap,
-       which the bench can't place at the ports. A search with the reference model (a script
+       count into it: at 1.5 bytes a cycle with 6-byte charges the count
+       stays a multiple of 1.5 bytes from a full bucket, and none lies
+       between 46.5 bytes (the cap less the rate) and the cap; in a
+       saturated window the count falls from 48 bytes by 4.5 bytes a
+       priority grant and does not come back near the cap while ``ctl`` has
+       payloads. A search with the reference model (a script
        not part of the repository) over saturated windows with cap 48,
        rates of 1 to 5.75 bytes a cycle in steps of 0.25, both parts of the
        vectors, four enable masks and ``ctl`` quanta 0, 6 and 96 finds the
@@ -814,7 +816,59 @@ None fails a check, and each is left as it is for the reason given.
        mutant planted by hand in a copy of ``lmx_settings`` (the RTL left
        as it is), that run fails, and no other, in all four descriptions:
        "case 11: grant 16 went to ctl, the scheduling model gives vid0"
-       (edge 2785). The design and the draw are left as they are.
+       (edge 2785).
+
+       Scheduling case 14 (``bucket_clamp_after_one_idle_ctl_cycle``, same
+       run) takes the level with this row's figures, ``TOKEN_RATE`` 0x400
+       and ``TOKEN_CAP`` 48, and places the one cycle without a ``ctl``
+       charge by the timing of credit returns (LMX interface
+       specification, sections 3.5 and 6.2). After reset, ``QUANTUM_0`` 96
+       and ``QUANTUM_7`` 0 (each ``ctl`` grant is then a priority grant,
+       section 5.3), both streams are reloaded with ``CREDIT_LIMIT_0``
+       1,023 and ``CREDIT_LIMIT_7`` 1, and ``CREDIT_LIMIT_7`` is then
+       written 1,023 while ``ctl`` is disabled, which leaves its count at 1
+       (the bench reads it back). ``vid0`` and ``ctl`` are filled while disabled
+       with 24 and 40 payloads of 6 bytes (the bulk part), and the bucket is
+       at its cap. One ``STREAM_ENABLE`` write on the fixed-timing master
+       starts both: its address and data transfer at ``clk`` edge A, the
+       register file takes it at E = A+2, and the first grants are those of
+       the cycle that ends at E+2: ``ctl`` by priority, its count 1 to 0,
+       the bucket 48 to 46 bytes. The bench drives ``crd_inc[7]``, timed
+       from edge A and from nothing inside the design, so that it is first
+       sampled at E+2 and then at each edge for 39 returns; the first
+       counts in the cycle that ends at E+3, in which ``ctl`` has a count
+       of 0 and is not eligible. ``vid0`` is granted, and the refill from
+       46 bytes passes the cap: the model clamps it to 48 bytes, the mutant
+       holds 50. From E+3 on each cycle's return and grant leave ``ctl``'s
+       count at 1 or more, and ``ctl`` takes every cycle while the bucket
+       covers a payload: 22 priority grants in the model (48 to 4 bytes),
+       23 with the mutant (50 to 4), which takes grant 24 where the model
+       gives ``vid0``. The model gives 64 grants, 24 to ``vid0`` and 40 to
+       ``ctl``, all 40 by priority. The model's self check places the
+       first return one cycle earlier (no cycle without a ``ctl`` grant)
+       and one cycle later (two such cycles; the second refill clamps the
+       mutant's 50 bytes too) and finds the mutant's order unchanged in
+       both, so the span must be exactly one cycle. The bench checks that
+       the return is first sampled at E+2, the stream of all 64 link words
+       against the model's order, and that the 22 ``ctl`` words between
+       the first two ``vid0`` words leave in consecutive cycles, the
+       model's count of priority grants in the burst. On the RTL with the
+       first return moved to E+3 or E+1 (the case's word 28 changed in a
+       copy of ``lmx_sched.hex``) the case fails at grant 2 ("grant 2 went
+       to vid0, the scheduling model gives ctl") or grant 1, so the RTL
+       takes the return at the edge that the specification gives; a copy
+       of the bench that requests the return one edge late fails the
+       bench's own check of that edge ("ctl's first return sampled at edge
+       9, expected E + 2 = 8", edges counted from the write's start). With
+       the mutant planted by hand in a copy of ``lmx_settings`` (line 86,
+       the RTL left as it is), case 14 run alone (``+test=sched +first=14
+       +last=14``) fails at 7.142 and 6.25 ns on both functions: "case 14:
+       grant 24 went to ctl, the scheduling model gives vid0" (edge 729 in
+       all four descriptions); the whole run ``+test=sched +first=9
+       +last=14`` fails on it as well, first in case 11 (edge 3119). On the
+       RTL that run passes in all four descriptions (``make bench``,
+       ``bench-fix``, ``bench-s160`` and ``bench-fix-s160``, 48 of 48
+       runs). The design and the draw are left as they are.
 
 8. Clock gating review (release 1.3)
 ====================================
@@ -1410,7 +1464,7 @@ reference model); the design is left as it is.
    * - 87, 90 (deficit above 0 kept)
      - In the bench since release 1.5: scheduling case 9 of the reference
        model (``deficit_above_zero_across_idle_span``), run by ``+test=sched
-       +first=9 +last=13`` in all four design descriptions. After reset,
+       +first=9 +last=14`` in all four design descriptions. After reset,
        with credit for all their payloads (limit 40) loaded into ``vid0``
        and ``vid1`` by a reload while both are disabled, ``vid0`` alone
        enabled, with ``QUANTUM_0`` 96, sends one 6-byte payload: the top-up
@@ -1462,8 +1516,8 @@ there: bit 18 of ``cap_less_rate_next`` stuck at 1 (``lmx_settings``, line
 86), bit 0 of the syndrome stuck at 0 in its comparison with a column
 (``lmx_head_decode``, line 61), and bit 6 of ``bytes_high_more`` stuck at 1
 where a candidate's byte count takes it (``lmx_sched``, line 264).
-Release 1.5's bench run ``+test=sched +first=9 +last=13`` catches the two in
-the token bucket: ``signoff run signoff/lmx.toml --only
+Release 1.5's bench run ``+test=sched +first=9 +last=14`` (``+last=13`` on
+that tree, before case 14 was added) catches the two in the token bucket: ``signoff run signoff/lmx.toml --only
 design,bench,coverage,mutants`` and the same with ``signoff/lmx_s160.toml``,
 on the tree of commit bd2f12c, caught 29 of 30 mutants of the draw and 20 of
 20 control mutants, both in that run; the syndrome bit of ``lmx_head_decode``
