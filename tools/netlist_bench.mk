@@ -49,7 +49,7 @@ ECO_BENCH_RUN     = $(call netlist_bench,eco-netlist-bench,$(DESIGN)_eco,$(ECO_F
 # independent channels, the decoder's sweep of single and double errors and
 # the scheduler's cases across idle spans (run names as the bench names
 # them: the test, then its other plusargs, joined by commas)
-NETLIST_BENCH_RUNS := random,seed=1 registers errors sched,first=9,last=13
+NETLIST_BENCH_RUNS := random,seed=1 registers errors sched,first=9,last=14
 
 # $(1) check name, $(2) revision, $(3) netlist, $(4) folder: every further run,
 # each one run even after another fails
