@@ -617,6 +617,11 @@ include eco/fix.mk
 # The power targets of the four levels, once their sign-off runs are done
 SIGNOFF_CHECKS += power-targets power-targets-broken
 
+# Each stream's link words and accepted beats against release 1.3's RTL, in
+# separate simulations (tests/txn_compare.mk), and the comparison's test on
+# faulty copies
+SIGNOFF_CHECKS += txn-compare txn-compare-broken
+
 versions:
 	@$(TOOL_VERSIONS)
 

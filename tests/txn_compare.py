@@ -158,9 +158,47 @@ def test_of(plusargs):
 # Faulty copies of the top level
 # ----------------------------------------------------------------------------
 
+def plant_tail(text, top, spec, arg):
+    """Route the top's link_valid through a fault that ends one stream early.
+
+    From word K of each reset on (rst_n low clears the count), the stream's
+    words still leave the design at phy_ready, but link_valid stays low for
+    them: the link shows the first K words only. Every list of that stream
+    is then a prefix of the correct one."""
+    names = arg.split(",")
+    if len(names) != 2 or names[0] not in STREAM_NAMES or not names[1].isdigit():
+        fail(f"break '{spec}': tail:STREAM,WORDS expected (stream one of {', '.join(STREAM_NAMES)})")
+    stream = STREAM_NAMES.index(names[0])
+    kept = int(names[1])
+    sites = list(re.finditer(r"\.link_valid(\s*)\(\s*link_valid\s*\)", text))
+    if len(sites) != 1:
+        fail(f"break: {len(sites)} connections '.link_valid (link_valid)' in the top {top}")
+    for port in ("clk", "rst_n", "phy_ready", "link_data"):
+        if not re.search(rf"^\s*(input|output)\s+logic\b[^;]*?\b{port}\s*,?\s*$", text, re.M):
+            fail(f"break '{spec}': port {port} not found in the top {top}")
+    note = f"{names[0]}'s words from word {kept} of each reset on taken from the design but not shown on the link"
+    insert = ("  // fault planted by " + SCRIPT + ": " + note + "\n"
+              "  logic        txn_fault_valid;\n"
+              "  logic [15:0] txn_fault_words;\n"
+              "  logic        txn_fault_stream;\n"
+              f"  assign txn_fault_stream = link_data[63:61] == 3'd{stream};\n"
+              "  always_ff @(posedge clk or negedge rst_n) begin\n"
+              "    if (!rst_n) begin\n"
+              "      txn_fault_words <= 16'd0;\n"
+              "    end else if (txn_fault_valid && phy_ready && txn_fault_stream && txn_fault_words != 16'hFFFF) begin\n"
+              "      txn_fault_words <= txn_fault_words + 16'd1;\n"
+              "    end\n"
+              "  end\n"
+              f"  assign link_valid = txn_fault_valid && !(txn_fault_stream && txn_fault_words >= 16'd{kept});\n\n")
+    return insert, sites[0], f".link_valid{sites[0].group(1)}(txn_fault_valid)", note
+
+
 def plant_break(text, top, spec):
-    """Route the top's link_data through one fault; returns text and a note."""
+    """Route the top's link_data or link_valid through one fault; returns text and a note."""
     kind, _, arg = spec.partition(":")
+    if kind == "tail":
+        insert, site, connection, note = plant_tail(text, top, spec, arg)
+        return plant_at(text, top, site, insert, connection), note
     sites = list(re.finditer(r"\.link_data(\s*)\(\s*link_data\s*\)", text))
     if len(sites) != 1:
         fail(f"break: {len(sites)} connections '.link_data (link_data)' in the top {top}")
@@ -192,30 +230,43 @@ def plant_break(text, top, spec):
         expr = "{" + ", ".join(parts) + "}"
         note = f"header fields {names[0]} and {names[1]} of link_data exchanged"
     else:
-        fail(f"break '{spec}' is not payload:BIT or header:FIELD,FIELD")
-    site = sites[0]
-    # the instance that drives link_data: its first line, above the connection
-    heads = list(re.finditer(r"^[ \t]*\w+\s+(?:#\s*\(.*\)\s*)?\w+\s*\(\s*$", text[:site.start()], re.M))
-    if not heads:
-        fail(f"break: no instance found above '.link_data (link_data)' in the top {top}")
-    head = heads[-1].start()
+        fail(f"break '{spec}' is not payload:BIT, header:FIELD,FIELD or tail:STREAM,WORDS")
     insert = ("  // fault planted by " + SCRIPT + ": " + note + "\n"
               "  logic [63:0] txn_fault_data;\n"
               f"  assign link_data = {expr};\n\n")
-    text = (text[:head] + insert + text[head:site.start()] + f".link_data{site.group(1)}(txn_fault_data)"
-            + text[site.end():])
-    return text, note
+    return plant_at(text, top, sites[0], insert, f".link_data{sites[0].group(1)}(txn_fault_data)"), note
+
+
+def plant_at(text, top, site, insert, connection):
+    """The fault's lines above the instance that holds the connection at site, which becomes connection."""
+    # the instance: its first line, above the connection
+    heads = list(re.finditer(r"^[ \t]*\w+\s+(?:#\s*\(.*\)\s*)?\w+\s*\(\s*$", text[:site.start()], re.M))
+    if not heads:
+        fail(f"break: no instance found above '{site.group(0)}' in the top {top}")
+    head = heads[-1].start()
+    return text[:head] + insert + text[head:site.start()] + connection + text[site.end():]
 
 
 # ----------------------------------------------------------------------------
 # Descriptions and runs
 # ----------------------------------------------------------------------------
 
-def describe(design, files, label, source, out, name):
+def all_runs(design, fixed_runs):
+    """The description's runs and the fixed-count runs, in that order."""
+    return list(design["bench"]["plusargs"]) + list(fixed_runs)
+
+
+def beat_count_of(plusargs):
+    """N of +txn_beats=N, or None."""
+    m = re.search(r"(?:^|\s)\+txn_beats=(\d+)(?:\s|$)", plusargs)
+    return int(m.group(1)) if m else None
+
+
+def describe(design, files, label, source, out, name, fixed_runs):
     desc = dict(design)
     desc["files"] = files
     desc["bench"] = dict(design["bench"])
-    desc["bench"]["plusargs"] = [f"{p} {PLUSARGS}" for p in design["bench"]["plusargs"]]
+    desc["bench"]["plusargs"] = [f"{p} {PLUSARGS}" for p in all_runs(design, fixed_runs)]
     desc["generated_by"] = f"{SCRIPT}: {label} from {source}"
     path = os.path.join(out, f"txn_{name}.json")
     with open(path, "w") as f:
@@ -243,12 +294,13 @@ def reference(args, design, out):
         files.append(dest)
     # the present bench, the reference's own defines (checked equal above)
     return describe(design, files, f"{args.ref}'s RTL ({args.ref_name})", f"{args.design} at {args.ref}",
-                    out, f"ref_{args.name}")
+                    out, f"ref_{args.name}", args.fixed_runs)
 
 
 def current(args, design, out, index, spec):
     if not spec:
-        return describe(design, list(design["files"]), "the current RTL", args.design, out, f"cur_{args.name}"), None
+        return (describe(design, list(design["files"]), "the current RTL", args.design, out, f"cur_{args.name}",
+                         args.fixed_runs), None)
     folder = os.path.join(out, f"current_{index}")
     os.makedirs(folder, exist_ok=True)
     if len({os.path.basename(p) for p in design["files"]}) != len(design["files"]):
@@ -270,7 +322,7 @@ def current(args, design, out, index, spec):
     if note is None:
         fail(f"break: top {top} not found in {args.design}'s files")
     path = describe(design, files, f"the current RTL with a fault ({note})", args.design, out,
-                    f"cur_{args.name}_{index}")
+                    f"cur_{args.name}_{index}", args.fixed_runs)
     return path, note
 
 
@@ -447,8 +499,12 @@ def same(kind, a, b, bits):
     return a == b
 
 
-def compare_run(test, cur, ref, ref_name, parts):
-    """Per stream and kind: [compared, compared in full groups, left out]; or the first difference."""
+def compare_run(test, cur, ref, ref_name, parts, beats=None):
+    """Per stream and kind: [compared, compared in full groups, left out]; or the first difference.
+
+    With beats (a fixed-count run, +txn_beats=N), every group is compared in
+    full, and each beat list must hold N beats or one whole part of the
+    vectors: else the bench did not stop its sources at the count."""
     cur_groups, cur_epochs, _ = cur
     ref_groups, ref_epochs, _ = ref
     if cur_epochs != ref_epochs:
@@ -463,7 +519,12 @@ def compare_run(test, cur, ref, ref_name, parts):
                     continue
                 a = cur_groups.get((epoch, stream, kind), [])
                 b = ref_groups.get((epoch, stream, kind), [])
-                full = whole_part(b, stream, kind, parts)
+                full = beats is not None or whole_part(b, stream, kind, parts)
+                # the reference's beats show that the bench stopped at the count
+                # (a different count in the current RTL's run is a difference)
+                if beats is not None and kind == "b" and len(b) != beats and not whole_part(b, stream, kind, parts):
+                    fail(f"epoch {epoch} {STREAM_NAMES[stream]}: {len(b)} beats in {ref_name}'s run of {test} with "
+                         f"+txn_beats={beats}, neither {beats} nor a whole part of the vectors")
                 n = min(len(a), len(b))
                 for i in range(n):
                     if not same(kind, a[i][0], b[i][0], bits):
@@ -471,8 +532,9 @@ def compare_run(test, cur, ref, ref_name, parts):
                                       f"current {describe_item(kind, a[i][0])} at edge {a[i][1]}, "
                                       f"{ref_name} {describe_item(kind, b[i][0])} at edge {b[i][1]}")
                 if full and len(a) != len(b):
+                    how = f"+txn_beats={beats}, after the drain" if beats is not None else "a whole part of the vectors"
                     return None, (f"epoch {epoch} {STREAM_NAMES[stream]}: {len(a)} {KIND_NAME[kind]}s in the "
-                                  f"current RTL's run, {len(b)} (a whole part of the vectors) in {ref_name}'s")
+                                  f"current RTL's run, {len(b)} ({how}) in {ref_name}'s")
                 counts[(stream, kind)][0] += n
                 if full:
                     counts[(stream, kind)][1] += n
@@ -498,20 +560,26 @@ def evaluate(args, design, parts, ref_bench, cur_bench, label):
     differ = []
     totals = [0, 0, 0, 0]
     ran = {ref_bench: results(ref_bench), cur_bench: results(cur_bench)}
-    for plusargs in design["bench"]["plusargs"]:
+    for plusargs in all_runs(design, args.fixed_runs):
         name = run_name(f"{plusargs} {PLUSARGS}")
         short = run_name(plusargs)
         test = test_of(plusargs)
+        beats = beat_count_of(plusargs)
         for bench, side in ((ref_bench, args.ref_name), (cur_bench, label)):
             if name not in ran[bench]:
                 fail(f"run {short} was not run ({side}, {bench})")
         cur = read_log(os.path.join(cur_bench, "logs", f"{name}.log"), f"{label}, {short}")
         ref = read_log(os.path.join(ref_bench, "logs", f"{name}.log"), f"{args.ref_name}, {short}")
-        counts, difference = compare_run(test, cur, ref, args.ref_name, parts)
+        counts, difference = compare_run(test, cur, ref, args.ref_name, parts, beats)
         if difference:
             differ.append((short, difference))
             rows.append((short, cur[2], ref[2], cur[1], None, difference))
             continue
+        # a fixed-count run is whole only when its drain ended and the bench passed
+        if beats is not None:
+            for verdict, side in ((cur[2], label), (ref[2], args.ref_name)):
+                if verdict != "PASS":
+                    fail(f"run {short}: the bench failed ({side}), so its lists may not have been drained")
         words = sum(counts[(s, "w")][0] for s in range(8))
         if words == 0 and not any(counts[(s, "w")][2] for s in range(8)):
             fail(f"run {short}: no link word compared")
@@ -572,6 +640,8 @@ def main():
     ap.add_argument("--name", required=True, help="unique name of the function (bench folders)")
     ap.add_argument("--break", dest="breaks", action="append", default=[],
                     help="payload:BIT or header:FIELD,FIELD, planted in a copy of the top level")
+    ap.add_argument("--fixed-run", dest="fixed_runs", action="append", default=[],
+                    help="plusargs of a run with +txn_beats=N, compared in full, besides the description's runs")
     ap.add_argument("--expect-fail", action="store_true")
     ap.add_argument("--jobs", default="4")
     ap.add_argument("--logs-only", action="store_true",
@@ -582,6 +652,9 @@ def main():
             fail("run from the repository root")
         if args.expect_fail and not args.breaks:
             fail("--expect-fail needs --break")
+        for plusargs in args.fixed_runs:
+            if not beat_count_of(plusargs) or beat_count_of(plusargs) <= 0:
+                fail(f"--fixed-run '{plusargs}': +txn_beats=N with N above 0 expected")
         os.makedirs(args.out, exist_ok=True)
         design = json.load(open(args.design))
         parts = vector_parts(design)
