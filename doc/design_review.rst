@@ -1624,17 +1624,37 @@ stream carries, not when.
   function is ``LMX_RELOAD_CHECK`` at f70e388 as now.
 - Current: the RTL of the description, in a second simulation of the same
   bench.
-- Both run every run of the description's bench plusargs through
-  ``tb/run_bench.sh``, unchanged, with two more plusargs. ``+txn`` makes the
-  bench print each link word as it transfers and each accepted beat, with
+- Both run every run of the description's bench plusargs, and three
+  fixed-count runs (below), through ``tb/run_bench.sh``, unchanged, with
+  two more plusargs. ``+txn`` makes the bench print each link word as it transfers and each accepted beat, with
   its epoch (resets counted from 1), stream and index, on lines that begin
   with ``- txn``, which the bench's pass rule ignores; without it the
   sign-off's runs print nothing more. ``+max_failures=1000000`` (the bench's
   own plusarg) keeps a failing check from ending the run: on release 1.3, a
   check of timing that release 1.4 changed must not stop the reference,
   which is judged only by the comparison; on the current RTL, a failing
-  check must not cut its lists short. On the present bench release 1.3
-  passes all eleven runs of both functions anyway.
+  check must not cut its lists short. On the bench of commit 38561fa
+  release 1.3 passes all fourteen runs of both functions anyway.
+- Fixed-count runs: ``+test=random`` with seeds 1, 2 and 3 and
+  ``+txn_beats=500`` (``TXN_BEATS`` and ``TXN_BEATS_SEEDS`` in
+  ``tests/txn_compare.mk``). With ``+txn_beats=N`` the bench stops every
+  source after exactly N accepted beats in each epoch, or at the end of its
+  part when the part is shorter. Its drain at the end of the test does not
+  stop the sources where they are: it lets each one run on to that count,
+  with the link always ready, every stream enabled and the credits
+  returned at once, and ends only when every source has reached the count,
+  every word of the accepted beats has left and every receive buffer is
+  empty. The number of words of each stream is then fixed by the model's
+  vectors, not by time. The plusarg is read by ``+test=random`` only (any
+  other test fails with it, seen on ``+test=workload +txn_beats=5``); the
+  sign-off's runs (the descriptions' plusargs) do not use it, and their
+  sources and drain are unchanged. In these runs the bench's own checks
+  pass on the current RTL of both functions (scoreboard against the
+  model's words, counters after the drain, coverage goals). On the bench
+  of commit dff6b93, 400 beats missed one observed coverage bin with
+  seeds 1 and 2 (on commit 38561fa all three pass at 400), so 500 was
+  taken; every part of the mixed vectors is longer (600 to 621 beats), so
+  the count, not the end of the part, stops every source.
 
 Per run, epoch and stream, the link words are compared whole (stream,
 sequence, start, end, frame mark, error, fill and payload; LMX interface
@@ -1642,12 +1662,17 @@ specification, section 4) and the beats by the data, keep, last and user
 bits that reach the port. Every list is compared up to the shorter one.
 Where release 1.3's list is one whole part of the model's vectors for the
 stream, its length is fixed by the vectors, and the current list must have
-the same length. The two runs must see the same number of epochs, each run
-must compare at least one word and end at the bench's ``$finish``. The
-random runs send every word of the mixed part on ``vid0`` to ``eth``,
-``ctl`` and one audio stream, and ``+test=sched +first=4 +last=8`` ends
-with a case that drains the mixed part on ``vid0`` to ``eth``: those groups
-are compared in full. The other groups are prefixes: the workload, sched,
+the same length. In the fixed-count runs every list is compared in full,
+same length and content, after the drain; release 1.3's run must show N
+beats on every stream (or a whole part), and both benches must pass, else
+the script fails, since a drain that did not end leaves the lists short.
+The two runs must see the same number of epochs, each run must compare at
+least one word and end at the bench's ``$finish``. In the description's
+runs, the random runs send every word of the mixed part on ``vid0`` to
+``eth`` and ``ctl``, and on ``aud1`` with seeds 2 and 3;
+``+test=sched +first=4 +last=8`` ends with a case that drains the mixed
+part on ``vid0`` to ``eth``; and one epoch of ``+test=errors`` sends the
+mixed part on ``eth``: those groups are compared in full. The other groups are prefixes: the workload, sched,
 credit, errors, registers, reset and reload runs stop their sources after a
 number of cycles or at the reset that ends a scheduling case, and a reload
 in mid-traffic sets the number of words in the base function's credit and
@@ -1671,7 +1696,7 @@ reload runs.
        read in mid-traffic follow the grants, returns and read side
        (section 9.1); no register read is compared
    * - words and beats past the shorter list
-     - the prefix groups above
+     - the prefix groups of the description's runs
      - a source stopped after a number of cycles, or a reload in
        mid-traffic (specification, sections 3.5 and 6.2), ends the lists at
        counts that depend on time
@@ -1686,11 +1711,11 @@ fixed. A run that arms one in mid-traffic of its stream would make the
 error flag and the payload of the hit word depend on time, and needs an
 entry in the script's ``EXCLUDE`` table.
 
-``make txn-compare`` on commit db93ee0 passes on both functions (the
-same figures as on commit 1c30a07). The table gives the words and beats compared in each run,
-with the part compared in full in brackets.
+``make txn-compare`` on commit 38561fa passes on both functions. The
+table gives the words and beats compared in each run, with the part
+compared in full in brackets.
 
-.. list-table:: Transactions compared with release 1.3
+.. list-table:: Transactions compared with release 1.3 (commit 38561fa)
    :header-rows: 1
    :widths: 26 8 22 22 22
 
@@ -1701,75 +1726,155 @@ with the part compared in full in brackets.
      - beats, base / fixed (full)
    * - ``+test=workload``
      - 1
-     - 5,905 (0)
-     - 5,905 (0)
-     - 5,679 / 5,679 (0)
+     - 5,935 (0)
+     - 5,935 (0)
+     - 5,716 / 5,716 (0)
    * - ``+test=random +seed=1``
      - 1
-     - 2,526 (2,331)
-     - 2,526 (2,331)
-     - 4,792 / 4,792 (4,243)
+     - 2,441 (2,095)
+     - 2,441 (2,095)
+     - 4,569 / 4,569 (3,622)
    * - ``+test=random +seed=2``
      - 1
-     - 2,424 (2,311)
-     - 2,424 (2,311)
-     - 4,527 / 4,527 (4,228)
+     - 2,442 (2,311)
+     - 2,442 (2,311)
+     - 4,572 / 4,572 (4,228)
    * - ``+test=random +seed=3``
      - 1
-     - 2,453 (2,311)
-     - 2,453 (2,311)
-     - 4,603 / 4,603 (4,228)
+     - 2,455 (2,311)
+     - 2,455 (2,311)
+     - 4,608 / 4,608 (4,228)
    * - ``+test=sched +first=0 +last=3``
      - 5
-     - 3,723 (0)
-     - 3,723 (0)
-     - 7,621 / 7,621 (0)
+     - 3,733 (0)
+     - 3,733 (0)
+     - 7,639 / 7,639 (0)
    * - ``+test=sched +first=4 +last=8``
      - 5
      - 5,165 (1,870)
      - 5,165 (1,870)
-     - 14,771 / 14,796 (6,032)
+     - 14,780 / 14,796 (6,032)
    * - ``+test=credit``
      - 2
-     - 782 (0)
+     - 824 (0)
      - 734 (0)
-     - 1,366 / 1,330 (0)
+     - 1,398 / 1,330 (0)
    * - ``+test=errors``
-     - 2
-     - 2,313 (0)
-     - 2,313 (0)
-     - 3,391 / 3,391 (0)
+     - 3
+     - 6,682 (366)
+     - 6,682 (366)
+     - 8,000 / 8,000 (604)
    * - ``+test=registers``
-     - 2
-     - 1,338 (0)
-     - 1,338 (0)
-     - 2,605 / 2,605 (0)
+     - 3
+     - 1,462 (0)
+     - 1,462 (0)
+     - 2,832 / 2,832 (0)
    * - ``+test=reset``
      - 63
-     - 5,444 (0)
-     - 5,444 (0)
-     - 7,840 / 7,840 (0)
+     - 5,705 (0)
+     - 5,705 (0)
+     - 8,232 / 8,232 (0)
    * - ``+test=reload``
      - 2
-     - 1,037 (0)
-     - 1,017 (0)
-     - 778 / 763 (0)
+     - 1,075 (0)
+     - 1,052 (0)
+     - 807 / 789 (0)
+   * - ``+test=random +seed=1 +txn_beats=500``
+     - 1
+     - 2,108 (2,108)
+     - 2,108 (2,108)
+     - 4,000 / 4,000 (4,000)
+   * - ``+test=random +seed=2 +txn_beats=500``
+     - 1
+     - 2,108 (2,108)
+     - 2,108 (2,108)
+     - 4,000 / 4,000 (4,000)
+   * - ``+test=random +seed=3 +txn_beats=500``
+     - 1
+     - 2,108 (2,108)
+     - 2,108 (2,108)
+     - 4,000 / 4,000 (4,000)
 
-In all, 33,110 words (8,823 in full) and 57,973 beats (18,731 in full) on
-the base function, 33,042 words and 57,947 beats on the fixed function.
-``build/txn/FUNCTION/runs.tsv`` gives the same per stream.
+In all, 44,243 words (15,277 in full) and 75,153 beats (30,714 in full) on
+the base function, 44,130 words (15,277 in full) and 75,083 beats (30,714
+in full) on the fixed function. Each fixed-count run compares, on both
+functions and every seed, the same lists in full:
 
-``make txn-compare-broken`` builds two faulty copies of the current top in
-``build/txn/broken`` (never in ``rtl/``): payload bit 5 of ``link_data``
-inverted, and the start and end fields of the header exchanged. Each fails
-the comparison in 11 of 11 runs with "txn-compare: FAIL: transactions
-differ", first at ``vid0``'s word 0 of ``+test=workload``; the target passes
-only when both do. The length check of the full groups and the comparison
-of a header field were each seen to fail once on a log with one word taken
-out and one with a sequence bit changed.
+.. list-table:: Fixed-count runs (``+txn_beats=500``), per stream, commit 38561fa
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
 
-Limits: only the groups where release 1.3's source ran to the end of its
-part, or sent every word of it, are compared in full. The scheduling cases
+   * - stream
+     - ``vid0``
+     - ``vid1``
+     - ``vid2``
+     - ``vid3``
+     - ``eth``
+     - ``aud0``
+     - ``aud1``
+     - ``ctl``
+   * - words
+     - 297
+     - 316
+     - 318
+     - 322
+     - 301
+     - 189
+     - 178
+     - 187
+   * - beats
+     - 500
+     - 500
+     - 500
+     - 500
+     - 500
+     - 500
+     - 500
+     - 500
+
+``build/txn/FUNCTION/runs.tsv`` gives the same per run and stream. Against
+the figures of commit db93ee0 the description's runs changed with the
+bench merged since: ``+test=errors`` now has three epochs, one of which
+sends the whole mixed part on ``eth``, and ``+test=random +seed=1`` no
+longer sends the whole mixed part on ``aud0``. The fixed-count runs' lists
+do not depend on such changes of timing: on commit dff6b93, whose bench
+ordered the processes at a rising ``clk`` edge differently (the
+description's runs changed; see below), they had the same lengths.
+
+``make txn-compare-broken`` builds three faulty copies of the current top
+in ``build/txn/broken`` (never in ``rtl/``) and runs the description's runs
+and the fixed-count runs on each; on commit 38561fa:
+
+- payload bit 5 of ``link_data`` inverted: fails 14 of 14 runs, first at
+  ``vid0``'s word 0 of ``+test=workload``;
+- the start and end fields of the header exchanged: fails 14 of 14 runs,
+  first at the same word;
+- ``aud1``'s words from word 177 of each reset on kept off the link
+  (``link_valid`` held low for them while the design still sees
+  ``phy_ready``, so that the words are lost): every ``aud1`` list is then
+  a prefix of the correct one, which no prefix comparison can see. It fails
+  5 of 14 runs, all on the length of a list compared in full: the three
+  fixed-count runs (177 words against release 1.3's 178) and
+  ``+test=random +seed=2`` and ``+seed=3`` (177 against a whole part of
+  216). The nine other runs pass with it, ``+test=random +seed=1``
+  included, whose ``aud1`` group is a prefix.
+
+The target passes only when each copy fails the comparison with
+"txn-compare: FAIL: transactions differ". The length check of the full
+groups and the comparison of a header field were each seen to fail once on
+a log with one word taken out and one with a sequence bit changed; on
+commit 38561fa, with release 1.3's log of ``+test=random +seed=1
++txn_beats=500`` edited, the script failed on one ``aud1`` beat taken out
+(499 beats, neither the count nor a whole part), on its verdict changed to
+BENCH FAIL, and on one ``aud1`` word taken out (178 words against 177).
+
+Limits: in the description's runs, only the groups where release 1.3's
+source ran to the end of its part, or sent every word of it, are compared
+in full; the fixed-count runs add full lists of every stream, but only for
+the random test. The workload stops and restarts its sources at the times
+of its phases (the lone stream, the credit limit, the control latency
+phases), so a fixed count would need a count of its own in each phase; its
+groups stay prefixes. The scheduling cases
 before the last one of each sched run send a fixed number of words (their
 credits, with the returns held) and end at a reset, but the vectors do not
 give that number, so they are compared as prefixes. The comparison runs at
@@ -1777,8 +1882,24 @@ give that number, so they are compared as prefixes. The comparison runs at
 counts its waits in ``clk`` cycles, so the period does not change what it
 sends.
 
-Time: ``make txn-compare`` took 258 s on commit db93ee0 from empty bench
-folders: four Verilator builds of 61 to 67 s, the runs themselves a few
-seconds. With the builds up to date it took 7 s, since Verilator skips a
-build whose inputs are unchanged. ``make txn-compare-broken`` took 221 s
-on commit db93ee0 from empty bench folders (three builds).
+Order of processes: a first version of the plusarg's check (commit
+dff6b93) waited for a rising ``clk`` edge in an ``initial`` block of its
+own. With it, the description's runs, which do not give ``+txn_beats``,
+printed other lines than the bench of commit 1474a6d in all eleven runs
+(``+test=credit``'s reload while granted at edge 2831 instead of 2849),
+with ``+verilator+seed+7`` and ``+8`` alike, so not through Verilator's
+random initial values: the bench's results depend on the order in which
+Verilator runs the processes woken at one ``clk`` edge. The
+cause in the bench was not traced. On commit 38561fa the check fails at
+time 0, without waiting, and all eleven runs of ``design.json`` print the
+same lines as on commit 1474a6d (Verilator's own lines aside).
+
+Time: ``make txn-compare`` took 267 s on commit 38561fa from empty bench
+folders (258 s on commit db93ee0, without the fixed-count runs): four
+Verilator builds and their fourteen runs of 63 to 70 s, of which the runs
+take a few seconds (each fixed-count run under 0.2 s). With the builds up
+to date it took 18 s, since Verilator skips a build whose inputs are
+unchanged. ``make txn-compare-broken`` took 258 s on commit 38561fa from
+empty bench folders (four builds: release 1.3 and the three faulty
+copies). Both are in ``make signoff``'s checks (``SIGNOFF_CHECKS``), not in
+``make ci``.

@@ -2,12 +2,14 @@
 """Per-stream transaction comparison of the current RTL against a release.
 
 Usage (from the repository root):
-  tests/txn_compare.py --design design.json --name base --out build/txn/base
+  tests/txn_compare.py --design design.json --name base --out build/txn/base \\
+      --fixed-run "+test=random +seed=1 +txn_beats=500"
   tests/txn_compare.py --design design.json --name broken --out build/txn/broken \\
-      --break payload:5 --break header:start,end --expect-fail
+      --break payload:5 --break header:start,end --break tail:aud1,177 --expect-fail
 
 Two simulations of the present bench (tb/lmx_tb.sv) run every run of the
-description's bench plusargs, each with +txn (the bench prints every link
+description's bench plusargs and every fixed-count run (--fixed-run, each
+with +txn_beats=N), each with +txn (the bench prints every link
 word as it transfers and every stream beat as it is accepted, on lines that
 begin with "- txn") and +max_failures=MAX_FAILURES (a failing check of the
 bench does not end the run):
@@ -35,18 +37,30 @@ have the same length (full). Both simulations must see the same number of
 epochs, every run must compare at least one link word, and every run must
 end at the bench's $finish.
 
-Full and prefix, by run (bench of commit 1c30a07, both functions): the
-random runs take every beat of the mixed part and send every word of it on
-vid0 to eth and ctl, and on aud0 (seed 1) or aud1 (seeds 2 and 3): those
-groups are full, the other audio stream's is a prefix, since the episodes
-end when the coverage goals are met. +test=sched +first=4 +last=8 ends with
-a case on the mixed part that drains it on vid0 to eth: that epoch's groups
-are full. Every other group is a prefix: the workload, sched, credit,
-errors, registers, reset and reload runs stop their sources after a number
-of cycles (stop_source and the drain) or at the end of a scheduling case,
-and a reload in mid-traffic (base function, +test=credit and +test=reload)
-sets the number of words sent, so the two lists may end at different
-counts.
+Fixed-count runs (make txn-compare: +test=random with seeds 1, 2 and 3 and
++txn_beats=500): the bench stops every source after exactly N accepted beats
+(or at the end of its part), and its drain lets each source run to that
+count and every word of those beats leave, with the link always ready and
+the credits returned at once, before the run ends. The number of words is
+then fixed by the vectors, so every group of these runs is compared in full:
+same length and content. In release 1.3's run each stream must show N beats
+(or a whole part), and both benches must pass, else the script fails (the
+drain did not end).
+
+Full and prefix, by run (bench of commit 38561fa, both functions): each
+fixed-count run compares 2,108 words (vid0 297, vid1 316, vid2 318, vid3
+322, eth 301, aud0 189, aud1 178, ctl 187) and 4,000 beats (500 a stream),
+all in full. The random runs of the description take every beat of the
+mixed part and send every word of it on vid0 to eth and ctl, and on aud1
+(seeds 2 and 3): those groups are full; the other audio streams' groups are
+prefixes, since the episodes end when the coverage goals are met. +test=sched +first=4 +last=8 ends with a case on the mixed part that
+drains it on vid0 to eth, and one epoch of +test=errors sends the whole
+mixed part on eth: those groups are full. Every other group of the
+description's runs is a prefix: the workload, sched, credit, errors,
+registers, reset and reload runs stop their sources after a number of
+cycles (stop_source and the drain) or at the end of a scheduling case, and
+a reload in mid-traffic (base function, +test=credit and +test=reload) sets
+the number of words sent, so the two lists may end at different counts.
 
 Left out (what, runs, reason):
 
@@ -65,7 +79,8 @@ Left out (what, runs, reason):
   count of words and   see      where a source stops after a number of cycles,
   beats past the       above    or a reload in mid-traffic loads a count
   shorter list                  (specification, sections 3.5 and 6.2), the
-                                lists are compared as prefixes only
+                                lists are compared as prefixes only; the
+                                fixed-count runs compare every list in full
   ==================== ======== ==============================================
 
 No header field is left out. The sequence number counts the stream's words
@@ -78,6 +93,15 @@ fixed. A run that arms an injection in mid-traffic of its stream makes the
 error flag and the hit payload depend on time: such a run gets an entry in
 EXCLUDE (test name, items: header fields, "payload", "words" or "beats";
 reason), which masks those bits or leaves that kind out.
+
+Faulty copies (--break, make txn-compare-broken): payload:BIT inverts a
+payload bit of link_data; header:A,B exchanges two header fields;
+tail:STREAM,K keeps the stream's words from word K of each reset on off the
+link (link_valid low for them, while the design still sees phy_ready), so
+that every list of the stream is a prefix of the correct one and only a
+comparison in full can see it (on commit 38561fa, tail:aud1,177 fails 5 of
+14 runs: the three fixed-count runs, 177 words against 178, and
++test=random +seed=2 and 3, whose aud1 group is a whole part of 216 words).
 
 Writes OUT/runs.tsv (OUT/runs_N.tsv for the faulty copies): per run and
 stream, summed over the run's epochs, the words and beats compared, of which

@@ -116,7 +116,7 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | `make grades`, `make grades-broken` | each speed grade's clock periods and reset bound (`constraints/grades.mk`) against its locked limits, mode variables, design descriptions and bench run periods, and each configuration's grade files and power workload (`tests/grades.py`); the test shows it failing on six faulty copies |
 | `make reload-broken` (`tests/reload_break.sh`) | the bench's own test of release 1.2's reload check: the fixed bench on the register block with the check switched off, the base bench on the block with it switched on, the fixed bench on a check that ignores `STREAM_ENABLE` and on a `CREDIT_RELOAD` decode that also answers at 0x408, must each fail with every reload check named in the script; so must a reload run allowed too few random pairs for its coverage goal |
 | `make lockstep`, `make lockstep-broken` | the RTL of the checkout in lockstep with release 1.3's (commit f70e388) on every run of the bench, both functions, the AXI4-Lite handshake and response outputs and `scan_out` compared at every falling `clk` edge (`tests/lockstep.py`; the outputs that release 1.4's pipelines move in time are left to the bench, LMX design review, section 9); the test drops the enable write from the register file's control gate and must see the fixed function's bench fail on the lockstep |
-| `make txn-compare`, `make txn-compare-broken` | each stream's link words and accepted beats of the checkout's RTL against release 1.3's (commit f70e388), each built with the present bench in a simulation of its own, on every run of the bench, both functions (`tests/txn_compare.py`, bench plusarg `+txn`): compared per reset epoch up to the shorter list, and in full where release 1.3 took a whole part of the vectors (LMX design review, section 9.6; `build/txn/FUNCTION/runs.tsv`); the test builds two faulty copies of the top (a payload bit of `link_data` inverted, two header fields exchanged) in `build/txn/broken` and must see each fail the comparison |
+| `make txn-compare`, `make txn-compare-broken` | each stream's link words and accepted beats of the checkout's RTL against release 1.3's (commit f70e388), each built with the present bench in a simulation of its own, on every run of the bench and three fixed-count runs (`+test=random`, seeds 1 to 3, `+txn_beats=500`), both functions (`tests/txn_compare.py`, bench plusargs `+txn` and `+txn_beats=N`): compared per reset epoch up to the shorter list, in full where release 1.3 took a whole part of the vectors, and in full in the fixed-count runs (LMX design review, section 9.6; `build/txn/FUNCTION/runs.tsv`); the test builds three faulty copies of the top (a payload bit of `link_data` inverted, two header fields exchanged, aud1's words after word 177 kept off the link) in `build/txn/broken` and must see each fail the comparison; both are in `make signoff`'s checks |
 | `make enable-mutants`, `make enable-mutants-broken` | mutants on every clock gate enable (stuck at 0 and 1, inverted, each term dropped), each run through the whole bench on both functions, with the survivors listed (`tests/enable_mutants.py`, `build/enable_mutants/`) |
 | `make axil-side`, `make axil-side-broken` | `rtl/lmx_axil.sv` beside a renamed copy for each of its thirteen enable mutants that survive the bench, and one copy without a mutant, under one random AXI4-Lite master for 200,000 `aclk` cycles, comparing what the design and the master read (`tests/axil_side.py`, `tests/axil_side_tb.sv`, `build/axil_side/summary.txt`); fails unless 108, 113, 116, 118 and 119 show no difference and 106, 107, 109, 111, 112, 114, 117 and 121 one (LMX design review, section 9.3); the test lists 106 as equivalent and must fail on it |
 | `make plant-mutants`, `make plant-mutants-broken` | fifteen mutants (enable mutants 87, 90, 91 and the eight function-changing `lmx_axil` ones, and four text changes in `lmx_settings`, `lmx_head_decode`, `lmx_sched` and the settings' toggle pulse), each planted in a copy of a description and run through the whole bench for each of the four descriptions (`PLANT_DESIGNS`, `PLANT_ONLY`), with a table of verdicts in `build/plant_mutants/table.tsv` (`tests/plant_mutants.py`); survivors are listed, not failed; the test plants a text mutant on a description that already holds it and must fail on the text match |
