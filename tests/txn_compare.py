@@ -122,6 +122,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from lockstep import run_name  # noqa: E402  (the bench script's run names)
+
 SCRIPT = "tests/txn_compare.py"
 MAX_FAILURES = 1000000
 PLUSARGS = f"+txn +max_failures={MAX_FAILURES}"
@@ -165,12 +168,6 @@ def git_show(ref, path):
     if r.returncode != 0:
         fail(f"git show {ref}:{path}: {r.stderr.strip()}")
     return r.stdout
-
-
-def run_name(args):
-    """The run's name as tb/run_bench.sh forms it from the plusargs."""
-    name = re.sub(r"^\+", "", args)
-    return re.sub(r" \+", ",", name)
 
 
 def test_of(plusargs):
