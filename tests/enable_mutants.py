@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mutants on the enables of the clock gates, run on the locked bench.
+"""Mutants on the enables of the clock gates, run on the bench.
 
 Usage (from the repository root):
   tests/enable_mutants.py --design design.json --name base --out build/enable_mutants/base

@@ -3,7 +3,7 @@
 # ============================================================================
 # Included at the end of the Makefile. Each function is a design description:
 # base is design.json, NAME is design_NAME.json (fix1: design_fix1.json, with
-# LMX_RELOAD_CHECK). Every check runs the locked bench, tb/run_bench.sh
+# LMX_RELOAD_CHECK). Every check runs the bench, tb/run_bench.sh
 # verilator, unchanged, on a generated description, and reads its results.
 #
 # make lockstep: the current RTL in lockstep with LOCKSTEP_REF's RTL (every

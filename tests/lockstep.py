@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lockstep of the current RTL against a reference release on the locked bench.
+"""Lockstep of the current RTL against a reference release on the bench.
 
 Usage (from the repository root):
   tests/lockstep.py --design design.json --ref d66b583 --out build/lockstep/base

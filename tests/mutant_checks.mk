@@ -15,7 +15,7 @@
 #   as equivalent; passes only when the script fails on that mutant.
 # make plant-mutants: tests/plant_mutants.py: fifteen mutants (eleven enable
 #   mutants and four text changes), each planted in a copy of a description
-#   and run on the locked bench, for each of PLANT_DESIGNS; writes
+#   and run on the bench, for each of PLANT_DESIGNS; writes
 #   build/plant_mutants/table.tsv. Survivors are listed, not failed.
 # make plant-mutants-broken: planting a text mutant on a description that
 #   already holds it must fail (its text matches 0 times).

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fifteen planted mutants, each run on the locked bench for each description.
+"""Fifteen planted mutants, each run on the bench for each description.
 
 Usage (from the repository root):
   tests/plant_mutants.py --out build/plant_mutants [--designs design.json,...] [--only 87,a] [--jobs 4]
