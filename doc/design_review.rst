@@ -1516,36 +1516,6 @@ there: bit 18 of ``cap_less_rate_next`` stuck at 1 (``lmx_settings``, line
 86), bit 0 of the syndrome stuck at 0 in its comparison with a column
 (``lmx_head_decode``, line 61), and bit 6 of ``bytes_high_more`` stuck at 1
 where a candidate's byte count takes it (``lmx_sched``, line 264).
-Release 1.5's bench run ``+test=sched +first=9 +last=14`` (``+last=13`` on
-that tree, before case 14 was added) catches the two in the token bucket: ``signoff run signoff/lmx.toml --only
-design,bench,coverage,mutants`` and the same with ``signoff/lmx_s160.toml``,
-on the tree of commit bd2f12c, caught 29 of 30 mutants of the draw and 20 of
-20 control mutants, both in that run; the syndrome bit of ``lmx_head_decode``
-survives.
-
-Release 1.5's bench reaches one of the two branches that coverage missed,
-and the other is unreachable. The then arm of the guard in ``lmx_sched``,
-line 202 (a reload's candidate count for a grant at a credit limit of 0), is
-taken by a case in the credit run: ``vid0`` is reloaded at a limit of 0, in
-the base function while it sends a word in every cycle on the credit of a
-limit of 100 (it must stop within the write, and its count reads 0), and in
-the fixed function while it is disabled, as the reload check refuses the
-reload of an enabled stream. On a copy of ``lmx_sched`` without the guard
-the credit run fails, its count reading 0x3FF. The else arm of ``s + 6 <
-SLOTS`` in ``lmx_seg``, line 96, is never taken: with a payload out, every
-slot below the bytes left has a slot six above it. The count never passes
-``SLOTS``: a beat is taken only with at most 5 bytes left, or with none
-behind a packet end, and adds at most ``LANES`` bytes, ``SLOTS - 5``. A full
-payload takes 6 bytes and leaves at most ``SLOTS - 6``; a packet end's
-payload of 5 bytes or fewer takes them all. ``signoff/lmx.common.toml``
-excludes that line from the coverage with this reason (the exclusion,
-matched on the line's text, leaves out its 2 points). ``signoff run
-signoff/lmx.toml --only design,bench,coverage`` and the same on
-``signoff/lmx_s160.toml``, on commit 312b414, give 100% of lines (759 of
-759) and of branches (315 of 315); with the credit case and without the
-exclusion, ``signoff/lmx.toml`` gave 761 of 761 lines and 316 of 317
-branches.
-
 Section 7 refers here for the case of a survivor of an earlier draw, the
 settings' toggle read as 1 in its pulse (``lmx_toggle_pulse``,
 ``toggle ^ toggle_q``); this draw does not hold it. On the RTL of commit
@@ -1556,86 +1526,8 @@ held write data in every cycle: a write of a setting that the register file
 refuses still reaches the settings, a write that sets the toggle acts from
 the edges that take its address and data, and one that returns the toggle
 to 0 acts one cycle late. Case: after reset, a write of 3 to ``QUANTUM_0``,
-which takes SLVERR; ``QUANTUM_0`` must still read 0x060. A simulation of
-``lmx_axil``, ``lmx_regs`` and ``lmx_settings`` with the mutant, not part of
-the repository, read 3.
-
-``make plant-mutants`` (``tests/plant_mutants.py``) plants fifteen mutants,
-each in a copy of a description, and runs the whole bench on each in the
-four descriptions: the enable mutants 87, 90 and 91 and the eight
-AXI4-Lite mutants that change the function (planted as ``make
-enable-mutants`` plants them), the three survivors of the sign-off's draw
-above (a: bit 18 of ``cap_less_rate_next`` stuck at 1; b: bit 0 of the
-syndrome stuck at 0 in its comparison with the column of bit 55, 0xE0, alone;
-c: bit 6 of ``bytes_high_more`` stuck at 1, in its assignment, whose one
-reader is line 264) and the settings' toggle read as 1 in its pulse (d).
-The paragraph above concerns the settings' toggle alone, so d is planted in a
-renamed copy of ``lmx_toggle_pulse`` that serves ``u_setting_pulse`` of
-``lmx_settings``; the reload, error clear, injection and counter clear
-pulses keep the module as written. Each text change must match exactly once.
-On commit f7765e7 (the bench of commit 752ec60) the bench kills d in all
-four descriptions, in the registers run: a write of ``CREDIT_LIMIT_1``
-while its stream is enabled, which takes SLVERR, still reaches the setting,
-which reads 7 where the bench expects 0x3FF. The other fourteen survive in
-all four descriptions (``build/plant_mutants/table.tsv``, 60 bench builds in
-1,667 s with four at a time). The registers run of release 1.4's bench fails
-on d in the same way (base description). The script lists survivors and
-fails only when a plant, a build or a run's result fails, so that it serves
-the bench's next extensions as they are merged.
-
-Decoder mutants and the decoder sweep of release 1.5's bench: copies of
-``lmx_head_decode`` with one change each, in the build folder and in a
-copy of the design description that lists them (``rtl/`` unchanged), were
-run through the eleven runs of the bench of release 1.4 (commit bf3a252)
-and of release 1.5's bench with the decoder sweep (``tb/run_bench.sh`` at
-7.142 ns, then the same binary at 6.25 ns as the 160 MHz descriptions run
-it; base function, and the fixed function for the first). Word N of the
-sweep is injection N: bit N alone below 64, else data bit (N - 64) / 8 with
-check bit 56 + (N - 64) mod 8. Only ``+test=errors`` failed, with the
-same first failure at both periods.
-
-.. list-table:: Decoder mutants against the benches of releases 1.4 and 1.5
-   :header-rows: 1
-   :widths: 36 14 50
-
-   * - mutant
-     - release 1.4
-     - release 1.5, first failure of ``+test=errors``
-   * - comparison with column 55 (0xE0), syndrome bit 0 stuck at 0 (the
-       sign-off's survivor, section 7)
-     - 11 of 11 pass, both functions
-     - vid0 word 311 (data bit 30, check bit 63; syndrome 0xE1), error
-       flag 0 against 1, both functions
-   * - comparison with column 0 (0x07), syndrome bit 7 stuck at 0
-     - 11 of 11 pass
-     - vid0 word 71 (data bit 0, check bit 63; syndrome 0x87), error
-       flag 0 against 1 and payload bit 0 flipped
-   * - comparison with column 0 (0x07), syndrome bit 0 stuck at 1
-     - 11 of 11 pass
-     - vid0 word 64 (data bit 0, check bit 56; syndrome 0x06), error
-       flag 0 against 1 and payload bit 0 flipped
-   * - the uncorrectable test without its pair of syndrome bits 1 and 6
-     - 11 of 11 pass
-     - vid0 word 224 (data bit 20, check bit 56; syndrome 0x42), error
-       flag 0 against 1
-   * - the uncorrectable test without its pair of syndrome bits 2 and 5
-     - errors run fails (aud0 word 58 of the injection plan)
-     - the same failure, ahead of the sweep
-   * - comparison with column 20 (0x43), syndrome bit 6 stuck at 1
-     - errors run fails (vid2 word 56 of the injection plan)
-     - the same failure, ahead of the sweep
-   * - comparison with column 33, syndrome bit 2 inverted
-     - errors run fails (ctl word 25 of the injection plan)
-     - the same failure, ahead of the sweep
-
-Over all column comparison mutants of this kind (each of 8 bits of each
-of 56 comparisons inverted, stuck at 0 or stuck at 1), the model
-(``model/lmx_model.py vectors --seed 1``, whose summary prints the figures;
-its self check requires the first pair) finds that the 162 syndromes of the
-sweep show all 1,344 in a link word or a counter and hold all 28 syndromes
-of weight two, each the only case of one pair of the uncorrectable test;
-the 80 syndromes of the injection plan (``lmx_inject.hex``) show 978 and
-hold 9.
+which takes SLVERR; ``QUANTUM_0`` must still read 0x060. Release 1.5's bench runs that case in
+``+test=registers`` (section 10.2).
 
 9.4 Known weaknesses of release 1.4
 -----------------------------------
@@ -1668,11 +1560,13 @@ layouts of release run r18.
   closed it with no violation.
 - The lockstep against release 1.3 compares only the AXI4-Lite handshake
   and response outputs (section 9.1); the locked bench and its model judge
-  the rest.
+  the rest. Release 1.5 adds a per-stream comparison of the link words and
+  accepted beats in separate simulations (section 10.6).
 - Eleven enable mutants and three of the sign-off's draw change the
   function and survive the locked bench (sections 7 and 9.3), with their
   cases for its next unlocking; the sign-off's draw caught 27 of 30, where
-  release 1.3's caught 30 of 30.
+  release 1.3's caught 30 of 30. Release 1.5's bench kills all fourteen
+  and the settings' toggle mutant (section 10).
 - A credit reload of an enabled stream with credit and a waiting word can
   lose one grant's count (finding M2, protocol model); the interface
   specification (section 3.5) states the rule that avoids it.
@@ -1758,8 +1652,411 @@ pin that no edit had touched read 0.168 ns (``clkbuf_7_3_0_clk``, under
 A stage whose rounds end with a pin over its limit fails, and the flow
 stops there.
 
-9.6 Transaction comparison against release 1.3
-----------------------------------------------
+10. Review of release 1.5
+=========================
+
+Release 1.5 changes the bench, its reference model, the project's tests and
+the documents; the RTL, constraints, flow, ECO scripts and the layouts of
+release 1.4 (commit 954dc24) stay as they are: ``git diff 954dc24 -- rtl
+constraints flow eco`` is empty, and the release run's final DEF files are
+byte for byte those of run r18. From this release on the bench is the
+project's own: the sign-off's lock holds the limits of both grades only. The
+release answers the survivors of sections 7 and 9.3: eleven clock gate
+enable mutants and three mutants of the sign-off's draw that change the
+function, and the settings' toggle mutant of an earlier draw. Each new test
+is derived from the LMX interface specification, not from a mutant, and each
+expected order, word and count comes from the reference model.
+
+10.1 Findings V1 to V5
+----------------------
+
+The review of the plan for this release (LMX architecture plan, section 13)
+found five ways in which the plan as first written would go wrong. The table
+gives each finding's fix as built and the test or run that shows it.
+
+.. list-table:: Findings of the release 1.5 plan review
+   :header-rows: 1
+   :widths: 6 28 36 30
+
+   * - id
+     - finding
+     - fix as built
+     - test or run that shows it
+   * - V1
+     - A comparison with release 1.3 on shared stimulus fails on correct
+       RTL: the bench reacts to the current RTL's handshakes, and the two
+       releases' ready and link timing differ.
+     - ``make txn-compare`` (section 10.6): release 1.3's RTL (commit
+       f70e388) and the current RTL each run the bench in a simulation of
+       their own, with their own sources, PHY and credit returns, from the
+       same seed; each stream's link words and accepted beats are compared
+       per reset epoch up to the shorter list, and in full where the
+       sources stop at a fixed beat count and drain (``+txn_beats=500`` on
+       three random seeds) or took a whole part of the vectors. The
+       handshake lockstep of section 9.1 stays.
+     - ``make txn-compare`` passes on both functions, and
+       ``make txn-compare-broken`` sees the comparison fail on a copy with
+       one payload bit flipped, one with two header fields exchanged and one
+       that drops a stream's last words (section 10.6, with the release
+       run's figures).
+   * - V2
+     - Single-bit injections cannot kill the decoder survivor (syndrome bit
+       0 stuck at 0 in the comparison with column 0xE0); only a syndrome of
+       0xE1 shows it.
+     - The decoder sweep in ``+test=errors``: on each of the eight streams,
+       every codeword bit alone (64) and every data bit with every check bit
+       (448 pairs, both bit fields of ``ERROR_INJECT``), each link word and
+       the ``CORRECTED`` and ``UNCORRECTABLE`` counters after each word
+       against the model (``tests/cases/lmx_sweep.hex``).
+     - Mutant b of section 10.2 fails the errors run in all four
+       descriptions: "vid0 word 311 differs from the model" (data bit 30
+       with check bit 63, syndrome 0xE1, error flag 0 on the link and 1 in
+       the model).
+   * - V3
+     - The design review's token bucket case (cap 48, 1.5 bytes a cycle)
+       never reaches the compared level.
+     - Scheduling case 14 (``bucket_clamp_after_one_idle_ctl_cycle``):
+       ``TOKEN_RATE`` 0x400, ``TOKEN_CAP`` 48, the bucket full, ``ctl``
+       with a credit count of 1 and ``vid0`` backlogged. The
+       ``STREAM_ENABLE`` write taken at edge E gives ``ctl`` a priority
+       grant in the cycle that ends at E+2 (48 to 46 bytes); ``crd_inc[7]``,
+       timed from the write's handshake, is first sampled at E+2, so
+       ``ctl`` has no credit in the cycle that ends at E+3 (specification,
+       sections 3.5 and 6.2), ``vid0`` is granted there and the refill
+       from 46 bytes is clamped to 48; from E+3 ``ctl`` is granted while the
+       bucket covers it. The model gives 22 priority grants in the burst,
+       and 23 with the mutant (50 bytes kept). Section 7's row is corrected.
+     - Mutant a of section 10.2 fails case 14 alone in all four
+       descriptions: "case 14: grant 24 went to ctl, the scheduling model
+       gives vid0"; the whole run fails first on case 11 (a cap of 6 bytes).
+       The model's run of the mutant differs at grant 24, and the vector
+       writer fails unless each case's named mutant changes its order.
+   * - V4
+     - Random ``rready`` stalls do not reach the read data gate held open:
+       one transfer at a time, so no write completes while a read waits.
+     - The bench's AXI4-Lite master drives the five channels from separate
+       processes (section 10.5); in ``+test=registers`` a read of
+       ``QUANTUM_0`` is held by ``rready`` while a write of new data to
+       ``QUANTUM_0`` completes, and must return the old value; a sweep
+       places the read's address from 3 cycles before to 2 after the write
+       on three registers. The interface specification, section 6.1, now
+       states when a read takes its data.
+     - Mutant 121 of section 10.2 fails the registers run in all four
+       descriptions.
+   * - V5
+     - The expected order of the deficit case in section 9.3 was wrong: the
+       pointer stays on a stream with a positive deficit.
+     - Scheduling cases 9 and 10 (run ``+test=sched +first=9 +last=14``)
+       take their order from the model (``span_order``): after the enable
+       ``vid0`` 16 payloads, ``vid1`` 20, ``vid0`` 4 in case 9; section
+       9.3's cases are corrected to the model's orders.
+     - Mutants 87 and 90 fail case 9 ("case 9: grant 17 went to vid0, the
+       scheduling model gives vid1") and 91 case 10, in all four
+       descriptions.
+
+10.2 The fifteen mutants
+------------------------
+
+``make plant-mutants`` (``tests/plant_mutants.py``) plants each of fifteen
+mutants in a copy of a design description and runs the whole bench on it
+(``tb/run_bench.sh``, unchanged), for each of the four descriptions: both
+functions at 7.142 ns (``design.json``, ``design_fix1.json``) and at
+6.25 ns (``design_s160.json``, ``design_fix1_s160.json``). The enable
+mutants are planted as ``make enable-mutants`` plants them (its numbers,
+``--only``); the four others are text changes of a copied RTL file, each of
+which must match exactly once (``make plant-mutants-broken`` shows that
+check failing on a description that already holds the change). The settings'
+toggle mutant (d) is planted in a renamed copy of ``lmx_toggle_pulse`` that
+serves ``u_setting_pulse`` alone, as section 9.3 describes it; ``rtl/`` is
+left as it is. Mutant c sets bit 6 in ``bytes_high_more`` itself, so every
+candidate of the sum takes it; the sign-off's draw holds the bit at the
+select of candidate 5 alone (``lmx_sched``, line 264), which scheduling case
+13 catches in the sign-off's mutant check (section 10.3).
+
+On the bench of the release commit, the script killed all fifteen in all
+four descriptions: 60 of 60 (``make plant-mutants LOCKSTEP_JOBS=3`` on a
+clean checkout of commit 1d45623 beside release run r20, 2,438 s with three
+runs at a time; the table is ``runs/r20_plant_mutants.tsv``). On the bench
+of commit 8bb8fbd, whose AXI4-Lite channels also drew their timing before
+the first reset, it killed 60 of 60 too (1,880 s, four at a time), with
+other first lines for 109, 111, 114, 121 and d. Each mutant fails the same runs with the
+same first line in all four descriptions; only the time of the edge differs
+with the period. The table gives the failing runs and the first failing line
+of the first run that fails.
+
+.. list-table:: The fifteen mutants on release 1.5's bench (both functions, 7.142 and 6.25 ns)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - mutant
+     - runs that fail (of 12)
+     - first failing line, clk edge
+   * - 87: ``lmx_sched`` stream gate without
+       ``(stream_empty[i] & (deficit_positive[i] | deficit[i][12]))``
+     - 1: ``sched,first=9,last=14``
+     - "case 9: grant 17 went to vid0, the scheduling model gives vid1",
+       edge 1145
+   * - 90: the same without ``deficit_positive[i]`` in the clear term
+     - 1: ``sched,first=9,last=14``
+     - "case 9: grant 17 went to vid0, the scheduling model gives vid1",
+       edge 1145
+   * - 91: the same without ``deficit[i][12]`` in the clear term
+     - 1: ``sched,first=9,last=14``
+     - "case 10: grant 3 went to vid1, the scheduling model gives vid0",
+       edge 2372
+   * - 106: ``lmx_axil`` ``u_aw_gate`` held open
+     - 11: all but the workload
+     - random, seed 1: "write 040 = 00000060 strobe 1111 answered SLVERR,
+       expected OKAY", edge 34
+   * - 107: ``u_aw_gate`` inverted
+     - 11: all but the workload
+     - the same, edge 34
+   * - 109: ``u_aw_gate`` without ``aw_ready``
+     - 4: the three random runs and registers
+     - random, seed 1: "write 041 = 79c202da strobe 1111 answered OKAY,
+       expected SLVERR", edge 134
+   * - 111: ``u_w_gate`` held open
+     - 11: all but the workload
+     - random, seed 1: "write 064 = 00000027 strobe 1111 answered SLVERR,
+       expected OKAY", edge 58
+   * - 112: ``u_w_gate`` inverted
+     - 11: all but the workload
+     - random, seed 1: "write 040 = 00000060 strobe 1111 answered SLVERR,
+       expected OKAY", edge 34
+   * - 114: ``u_w_gate`` without ``w_ready``
+     - 4: the three random runs and registers
+     - random, seed 1: "read 018 with its address taken at edge 854
+       returned 00000004, expected 00000030", edge 858
+   * - 117: ``u_ar_gate`` inverted
+     - 11: all but the workload
+     - random, seed 1: "read 060 answered SLVERR with 00000000, expected
+       OKAY", edge 32
+   * - 121: ``u_r_gate`` held open
+     - 3: random with seed 1, errors and registers
+     - random, seed 1: "read 018: data withdrawn or changed before rready:
+       00000030 OKAY, then valid 1 00000038 OKAY", edge 350
+   * - a: bit 18 of ``cap_less_rate_next`` stuck at 1 (``lmx_settings``)
+     - 1: ``sched,first=9,last=14``
+     - "case 11: grant 16 went to ctl, the scheduling model gives vid0",
+       edge 3213; case 14 alone: "case 14: grant 24 went to ctl, the
+       scheduling model gives vid0", edge 729
+   * - b: syndrome bit 0 stuck at 0 in the comparison with the column of
+       bit 55, 0xE0 (``lmx_head_decode``)
+     - 1: errors
+     - "vid0 word 311 differs from the model" (data bit 30 with check bit
+       63, syndrome 0xE1), edge 24979
+   * - c: bit 6 of ``bytes_high_more`` stuck at 1 (``lmx_sched``)
+     - 1: ``sched,first=9,last=14``
+     - "case 12: grant 21 went to ctl, the scheduling model gives vid0",
+       edge 4392
+   * - d: the settings' toggle read as 1 in its pulse
+       (``lmx_toggle_pulse`` of ``u_setting_pulse``)
+     - 10: all but the workload and reset
+     - random, seed 1: "read 040 with its address taken at edge 280
+       returned 000002da, expected 00000060", edge 284; registers: the
+       case of section 9.3, "QUANTUM_0 after a refused write of 3 after
+       reset: register 040 reads 00000003, expected 00000060"
+
+The registers line of mutant d is from the bench's run of the base function
+with the mutant planted by hand (the same planting) on the tree of commit
+9305620; the table's own first lines are those of the random run, which the
+script reports first.
+
+Other decoder mutants against the decoder sweep: copies of
+``lmx_head_decode`` with one change each, in the build folder and in a
+copy of the design description that lists them (``rtl/`` unchanged), were
+run through the eleven runs of the bench of release 1.4 (commit bf3a252)
+and of release 1.5's bench with the decoder sweep (``tb/run_bench.sh`` at
+7.142 ns, then the same binary at 6.25 ns as the 160 MHz descriptions run
+it; base function, and the fixed function for the first). Word N of the
+sweep is injection N: bit N alone below 64, else data bit (N - 64) / 8 with
+check bit 56 + (N - 64) mod 8. Only ``+test=errors`` failed, with the
+same first failure at both periods.
+
+.. list-table:: Decoder mutants against the benches of releases 1.4 and 1.5
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - mutant
+     - release 1.4
+     - release 1.5, first failure of ``+test=errors``
+   * - comparison with column 55 (0xE0), syndrome bit 0 stuck at 0 (the
+       sign-off's survivor, section 7)
+     - 11 of 11 pass, both functions
+     - vid0 word 311 (data bit 30, check bit 63; syndrome 0xE1), error
+       flag 0 against 1, both functions
+   * - comparison with column 0 (0x07), syndrome bit 7 stuck at 0
+     - 11 of 11 pass
+     - vid0 word 71 (data bit 0, check bit 63; syndrome 0x87), error
+       flag 0 against 1 and payload bit 0 flipped
+   * - comparison with column 0 (0x07), syndrome bit 0 stuck at 1
+     - 11 of 11 pass
+     - vid0 word 64 (data bit 0, check bit 56; syndrome 0x06), error
+       flag 0 against 1 and payload bit 0 flipped
+   * - the uncorrectable test without its pair of syndrome bits 1 and 6
+     - 11 of 11 pass
+     - vid0 word 224 (data bit 20, check bit 56; syndrome 0x42), error
+       flag 0 against 1
+   * - the uncorrectable test without its pair of syndrome bits 2 and 5
+     - errors run fails (aud0 word 58 of the injection plan)
+     - the same failure, ahead of the sweep
+   * - comparison with column 20 (0x43), syndrome bit 6 stuck at 1
+     - errors run fails (vid2 word 56 of the injection plan)
+     - the same failure, ahead of the sweep
+   * - comparison with column 33, syndrome bit 2 inverted
+     - errors run fails (ctl word 25 of the injection plan)
+     - the same failure, ahead of the sweep
+
+Over all column comparison mutants of this kind (each of 8 bits of each
+of 56 comparisons inverted, stuck at 0 or stuck at 1), the model
+(``model/lmx_model.py vectors --seed 1``, whose summary prints the figures;
+its self check requires the first pair) finds that the 162 syndromes of the
+sweep show all 1,344 in a link word or a counter and hold all 28 syndromes
+of weight two, each the only case of one pair of the uncorrectable test;
+the 80 syndromes of the injection plan (``lmx_inject.hex``) show 978 and
+hold 9.
+
+10.3 The sign-off's draw and coverage
+-------------------------------------
+
+The sign-off's mutant check draws the same mutants as in release 1.4, since
+the RTL is unchanged. Release 1.5's bench catches the three survivors of
+section 9.3: bit 18 of ``cap_less_rate_next`` stuck at 1 and bit 6 of
+``bytes_high_more`` stuck at 1 at the select of candidate 5 in the
+scheduling run ``+test=sched +first=9 +last=14`` (cases 11 and 13), and the
+syndrome bit of ``lmx_head_decode`` in the decoder sweep of
+``+test=errors``. In the release run (r20) every configuration's check
+caught 30 of 30 mutants of the draw and 20 of 20 control mutants (one more
+proved equivalent and one set aside by rule, as in release 1.4), where
+release 1.4's bench caught 27 of 30.
+
+Release 1.5's bench reaches one of the two branches that coverage missed in
+release 1.4, and the other is unreachable. The then arm of the guard in
+``lmx_sched``, line 202 (a reload's candidate count for a grant at a credit
+limit of 0), is taken by a case in the credit run: ``vid0`` is reloaded at a
+limit of 0, in the base function while it sends a word in every cycle on the
+credit of a limit of 100 (it must stop within the write, and its count reads
+0), and in the fixed function while it is disabled, as the reload check
+refuses the reload of an enabled stream. On a copy of ``lmx_sched`` without
+the guard the credit run fails, its count reading 0x3FF. The else arm of
+``s + 6 < SLOTS`` in ``lmx_seg``, line 96, is never taken: with a payload
+out, every slot below the bytes left has a slot six above it. The count
+never passes ``SLOTS``: a beat is taken only with at most 5 bytes left, or
+with none behind a packet end, and adds at most ``LANES`` bytes,
+``SLOTS - 5``. A full payload takes 6 bytes and leaves at most
+``SLOTS - 6``; a packet end's payload of 5 bytes or fewer takes them all.
+``signoff/lmx.common.toml`` excludes that line from the coverage with this
+reason; the exclusion, matched on the line's text, leaves out both of its
+points, the covered then arm too. With the credit case and without the
+exclusion, ``signoff/lmx.toml`` gave 761 of 761 lines and 316 of 317
+branches (commit 752ec60), and on the merged bench of commit 7886194
+``signoff run signoff/lmx.toml --only lock,design,bench,coverage,mutants``
+gave 759 of 759 lines and 315 of 315 branches.
+
+In the release run (r20, commit 1d45623) the coverage is 757 of 759 lines
+(99.74%) and 314 of 315 branches (99.68%) in every configuration, above the
+sign-off's bar of 90% but short of the release's aim of every line and at
+least release 1.4's 315 branches. The branch missed is the else arm at line
+152 of ``lmx_queue_tp`` and the two lines under it: port B's arbitration
+when both audio streams ask for a fill read in the same cycle, neither of
+them a granted refill, so that the read turn decides. No directed case
+aims at it. Release 1.4's bench reached it by the timing of its runs, and
+so did the benches of commits 7886194, 359d867 and 8bb8fbd (``signoff run
+signoff/lmx.toml --only design,bench,coverage`` on a clean checkout of each:
+100% of lines and branches). Commit 1d45623 stops the AXI4-Lite channels
+from drawing their random timing before the first reset, which shifts the
+channels' timing in every run that uses them, and with it no run reaches
+the branch. It is listed in section 10.8; the fix is a directed case of two
+fill reads in one cycle.
+
+10.4 Enable mutants
+-------------------
+
+``make enable-mutants`` on the bench of release 1.5 (commit 1d45623, in the
+checkout that holds release run r18's layouts; its runs are twelve now)
+kills 120 of the 151 mutants in each function, where release 1.4's bench
+killed 109 (``build/enable_mutants/FUNCTION/summary.txt``; base 181 s,
+fixed function 211 s). The eleven mutants that section 9.3 gives as
+changing the function are killed. Both functions leave the same 31
+survivors, each of which section 9.3's table of survivors gives as
+equivalent, with the reading of its group's RTL:
+
+- held open (12): 29, 49, 70, 77, 82, 93, 103, 116, 124, 138, 143 and 148;
+- an enable widened by a dropped term (19): 10, 16, 26, 32, 33, 36, 37, 41,
+  58, 88, 89, 108, 113, 118, 119, 126, 127, 140 and 141.
+
+The equivalence of the five ``lmx_axil`` survivors (108, 113, 116, 118 and
+119) is also tested: ``make axil-side`` (``tests/axil_side.py``,
+``tests/axil_side_tb.sv``) runs ``lmx_axil`` beside a renamed copy with each
+of its thirteen surviving enable mutants of release 1.4 and a copy without a
+mutant, for 200,000 ``aclk`` cycles under one random AXI4-Lite master, and
+finds no difference for these five and a difference for each of the eight
+that change the function (section 9.3 gives its design and figures). No
+test shows the others' equivalence: it rests on the reading in section 9.3.
+
+10.5 AXI4-Lite master
+---------------------
+
+The bench's AXI4-Lite master drives the write address, write data, write
+response, read address and read data channels from five processes, fed by
+one request queue for writes and one for reads, so that a write can complete
+while a read response waits and the other way round. Each channel draws its
+timing from its own generator, seeded from ``+seed``: a run repeats exactly.
+
+- ``awaddr``, ``wdata``, ``wstrb`` and ``araddr`` take a new random value in
+  every ``aclk`` cycle in which their valid is low, the cycle after each
+  handshake and the cycle before valid rises included.
+- An address or data item waits 0 to 5 cycles before its valid rises (0 in
+  half the draws), so address and data come in the same cycle or in either
+  order, and valid rises with ready high or low.
+- A queued request raises its valid as soon as the channel has handed over
+  the one before, while the slave still holds that one.
+- ``bready`` and ``rready`` are high or low for spans of 1 to 6 cycles.
+- Once valid is high, it and its payload hold until the handshake (AMBA AXI
+  protocol specification, section A3.2.1).
+
+The channels drive a quarter ``clk`` period after the rising ``aclk`` edge,
+as the bench's other stimulus does. In the random runs a background process
+reads ``ID``, ``STREAM_ENABLE``, ``TOKEN_RATE``, ``TOKEN_CAP``,
+``QUANTUM_N``, ``CREDIT_LIMIT_N`` and the three regions between the main
+process's writes, checks each value against a copy of the registers kept
+from the bench's own writes by the rule of the interface specification,
+section 6.1, and issues writes that the slave must refuse. Each random run
+also counts eleven channel situations (valid rising with ready high, a
+valid waiting behind a held transfer, address and data together and in
+either order, a write response taken while a read waits and the reverse),
+and fails if one of them never occurred.
+
+The register tasks of every run go through these channels, with four
+exceptions that keep the fixed-timing loops of release 1.4's bench (valid
+from the first cycle, response taken at once), each because the
+specification fixes an edge that the check counts from:
+
+- the sweep of a ``CREDIT_ERROR`` clear against an over-return in
+  ``+test=credit``, which places each return at a fixed offset from the
+  clear's edge (section 6.2);
+- the sweep of a reset against a command crossing in ``+test=reset``;
+- in ``+test=credit`` and ``+test=reload``, the write responses are taken at
+  once (``bready`` high, the other channels random), since the checks count
+  a stream's words from the return of the write that enables or reloads it;
+- ``+test=workload``, which gives the block's figures (control latency,
+  grant loop, link use) and the sign-off's power activity: its writes and
+  reads keep the fixed-timing loops and the port holds its payloads between
+  transfers, so its figures and the power stay those of release 1.4
+  (``FIGURE cycles 9028``; with the random channels the run took 9,372
+  cycles).
+
+Directed cases in ``+test=registers``: a write of ``QUANTUM_0`` with address
+and data taken in one cycle, after which the master drives the address of
+``CREDIT_LIMIT_0`` and other data with valid low (``QUANTUM_0`` must read the
+written value and ``CREDIT_LIMIT_0`` its old one); the held read of V4 and
+its sweep; a write of 3 to ``QUANTUM_0`` after reset, which answers SLVERR
+and must leave 0x060 (the settings' toggle case of section 9.3); data four
+cycles before its address and the reverse; and eight writes queued at once,
+one of them refused.
+
+10.6 Transaction comparison against release 1.3
+-----------------------------------------------
 
 The lockstep of section 9.1 drives both RTLs from one bench, which reacts
 to the current RTL's handshakes only. Compared on that shared stimulus, the
@@ -1864,6 +2161,17 @@ waits before the named beat (``+test=errors``), so the codeword hit is
 fixed. A run that arms one in mid-traffic of its stream would make the
 error flag and the payload of the hit word depend on time, and needs an
 entry in the script's ``EXCLUDE`` table.
+
+On the release commit 1d45623, whose bench has twelve runs (the scheduling
+run of cases 9 to 14 added), ``make txn-compare`` passes on both functions
+with fifteen runs each (the twelve and the three fixed-count runs): 45,408
+words (15,513 in full) and 81,833 beats (34,351 in full) on the base
+function, 45,276 words (15,513 in full) and 81,752 beats (34,351 in full)
+on the fixed function, in 307 s from empty bench folders; ``make
+txn-compare-broken`` sees all three faulty copies fail (15, 15 and 5 of
+15 runs), in 297 s (both in the checkout that holds run r18's layouts,
+before the release run; the release run's own results are in its record).
+The figures below are of commit 38561fa, before the twelfth run.
 
 ``make txn-compare`` on commit 38561fa passes on both functions. The
 table gives the words and beats compared in each run, with the part
@@ -2057,3 +2365,85 @@ unchanged. ``make txn-compare-broken`` took 258 s on commit 38561fa from
 empty bench folders (four builds: release 1.3 and the three faulty
 copies). Both are in ``make signoff``'s checks (``SIGNOFF_CHECKS``), not in
 ``make ci``.
+
+10.7 Netlists and continuous integration
+----------------------------------------
+
+``make netlist-bench`` and ``make eco-netlist-bench`` run, after the
+workload, the runs that hold the new stimulus on each revision's final
+netlist (four-state in the event-driven simulator with the kit's cell and
+SRAM models, no cell delays): ``+test=random +seed=1`` (the AXI4-Lite master
+with independent channels), ``+test=registers`` (its directed cases),
+``+test=errors`` (the decoder sweep) and ``+test=sched +first=9 +last=14``
+(the cases across idle spans and of the token bucket). On the final netlists
+of release run r18's layouts, which the release run rebuilds byte for byte,
+all five runs pass on both revisions: the errors run takes 228,317 cycles
+and 5 to 6 s, each other run about 1 s. The sign-off's own simulation of the
+netlists runs all twelve runs on the synthesized and final netlists of every
+configuration from three random starts and from all ones.
+
+Time of ``make ci``: the test command of commit 954dc24 and of commit
+1d45623 (which adds ``make axil-side`` to its steps, the twelfth bench run,
+the longer errors run and the AXI4-Lite master) were run side by side, each
+from a clean checkout with an empty build folder, on the same machine while
+a release run was building: 568.4 s before and 555.1 s after, 12 and 13
+steps passed. A run of 954dc24 earlier the same day took 559.5 s. The
+difference lies within the spread of the machine's load; the new runs
+stay far within the quarter above the old time that the plan allows.
+``make txn-compare``, ``make txn-compare-broken`` and ``make plant-mutants``
+are not in ``make ci``: the first two are in ``make signoff``.
+
+10.8 Known weaknesses of release 1.5
+------------------------------------
+
+None of the items below fails the sign-off or a check of ``make signoff``.
+The items of section 9.4 that concern the layout (thin hold and area
+margins, the clock ECO's 7 ps of slew in hand, the global route's overflow
+before detailed routing, the spare cell patch) stand unchanged, since the
+layouts are release 1.4's.
+
+- Coverage in the release run is 757 of 759 lines and 314 of 315
+  branches: the read turn of ``lmx_queue_tp``'s port B between two fill
+  reads of the audio streams (line 152) is reached by no run of the release
+  commit's bench (section 10.3). The sign-off's bar is met; the release's
+  aim of every line and release 1.4's 315 branches is not.
+- The bench's results depend on the order in which Verilator runs the
+  processes that one ``clk`` edge wakes: a first version of the
+  ``+txn_beats`` check that waited for a ``clk`` edge in an ``initial`` block
+  of its own moved the timing of all eleven sign-off runs (the reload of
+  ``+test=credit`` at edge 2831 instead of 2849), with Verilator's seeds 7
+  and 8 alike. The cause was not traced; the check now acts at time 0.
+- ``+test=random`` with seeds 5, 8, 10 and 11 misses one of its coverage
+  goals and fails, as release 1.4's bench does on the same seeds; the
+  design descriptions run seeds 1 to 3.
+- Four tests keep the fixed-timing AXI4-Lite loops or take write responses
+  at once (section 10.5), so the master with independent channels does not
+  reach the workload, the clear sweep, the reset sweep, or the write
+  responses of the credit and reload runs.
+- The five channel processes of the AXI4-Lite master repeat one structure
+  (``duplicates`` pairs the write address and read address processes over
+  58 lines); they drive different ports, which the bench's tasks cannot take
+  by reference. The side-by-side test's master (``tests/axil_side_tb.sv``)
+  repeats the bench's in shape, and ``tests/txn_compare.py`` and
+  ``tests/axil_side.py`` repeat small helpers of ``tests/lockstep.py``; each
+  bench and script reads alone.
+- Scheduling case 13 is short: 56 grants, the first difference under its
+  mutant at grant 37, because the model's check that ``ctl``'s words are
+  surely queued when granted holds only to grant 58. Section 7's idle-span
+  case with a rate of 1 byte a cycle is not run as written; cases 12 and 13
+  reach its mutants in saturated windows.
+- The transaction comparison runs at 7.142 ns only: release 1.3 has no
+  160 MHz description. The bench's own verdict on release 1.3 does not
+  count. No fault that only cuts a stream's last words is caught by the
+  fixed-count runs alone, since each stream also has a whole-part list in a
+  random run.
+- The decoder sweep's failure names the stream and word number, not the
+  injected bits; the bench's comment and section 10.2 give the mapping. The
+  errors run grew from 6,064 to about 229,000 cycles (about 2 s in
+  Verilator).
+- ``make plant-mutants`` is not part of ``make signoff`` (60 bench builds,
+  about 31 minutes with four at a time); its table is the record of a run
+  on a clean checkout of the release's bench commit.
+- ``flow/load_rate.mk`` and ``constraints/grades.mk`` still call the bench
+  locked in their comments; they stay as released with the flow and the
+  constraints.

@@ -11,6 +11,9 @@ LMX releases
    =======  ========  =====  ==========================================================
    release  commit    run    what it is
    =======  ========  =====  ==========================================================
+   1.5      1d45623   r20    a verification release: a bench that kills every mutant
+                             that survived release 1.4's and changes the function;
+                             release 1.4's RTL and layouts
    1.4      954dc24   r18    a 160 MHz speed grade on the same layouts: all four levels
                              re-closed at 160 MHz and signed off in both grades
    1.3      f70e388   r15    clock gating of the registers that load in a minority of
@@ -33,6 +36,103 @@ work on release 1.3, gave the four of run r14 (md5 cc14b73b, 113ab4d7,
 4a18e157 and df0ab4da), and a checkout of f70e388 rebuilt so, during the
 work on release 1.4, gave the four of run r15 (md5 cdddd70e, 547fce48,
 3315fc14 and 1d6b4172).
+
+Release 1.5
+===========
+
+Release 1.5 is commit 1d45623. It changes the bench, its reference model,
+the project's tests and the documents; the RTL, constraints, flow, ECO
+scripts and layouts are release 1.4's (``git diff 954dc24 -- rtl
+constraints flow eco`` is empty), and the release run rebuilt run r18's
+four final DEF files byte for byte (md5 eec0f6b4, 540fd5f0, 7b98e3f0 and
+1afd4af8). The bench is no longer locked: the sign-off's lock holds the
+limits of both grades only. The run record is ``runs/r20_release.rst``;
+the design review, section 10, gives each new test, the review findings V1
+to V5 and the mutants each test kills.
+
+1. What changed
+---------------
+
+- An AXI4-Lite master whose write address, write data, write response, read
+  address and read data channels run as separate processes, with random
+  payloads in every cycle in which valid is low, random valid delays and
+  ``bready`` and ``rready`` spans, in the random runs of both functions and
+  in directed cases of ``+test=registers`` (design review, section 10.5).
+  The interface specification, section 6.1, now states when a read takes
+  its data: at the ``aclk`` edge that ends the cycle after its address
+  handshake, held while ``rready`` is low.
+- Scheduling cases 9 to 14 in a twelfth bench run, ``+test=sched +first=9
+  +last=14``: a positive and a negative deficit across an idle span, the
+  token bucket's clamp after one idle ``ctl`` cycle placed by the edge
+  timing of credit returns, and bucket counts that cross a multiple of 8
+  bytes, each order from the reference model.
+- A decoder sweep in ``+test=errors``: on each stream every codeword bit
+  alone and every data bit with every check bit, each word and the error
+  counters against the model (``tests/cases/lmx_sweep.hex``).
+- ``make txn-compare`` and ``make txn-compare-broken``: each stream's link
+  words and accepted beats against release 1.3's RTL in a simulation of its
+  own, with fixed-count runs compared in full.
+- ``make axil-side`` and ``make axil-side-broken``: the AXI4-Lite slave
+  beside each of its surviving enable mutants; ``make plant-mutants``: the
+  fifteen mutants of the review planted and run through the whole bench in
+  both functions at both periods.
+- The credit run reloads a stream at a credit limit of 0 (a branch that
+  release 1.4's bench missed); the sign-off's coverage excludes one
+  unreachable branch of ``lmx_seg`` with its reason.
+- ``make netlist-bench`` and ``make eco-netlist-bench`` run the new
+  stimulus on the final netlists; ``make ci`` adds ``make axil-side``.
+
+2. Verdicts
+-----------
+
+The run took 7,651 s from a clean checkout of 1d45623, after the install
+step alone (``rumur`` removed from the machine first and installed again by
+it), with an empty build folder: SIGNOFF PASS at the release bars for all
+eight configurations (``lmx`` and ``lmx_s160`` 30 passed, the six others 31
+passed) and 56 of 56 steps of ``make release`` passed, the four new ones
+(``make axil-side``, ``make txn-compare`` and their tests) among them. The
+verdicts and worst paths are run r18's line for line
+(``runs/r20_signoff.txt``), and the figures of release 1.4's tables below
+stand for release 1.5. ``make -j8 record SIGNOFF_JOBS=2`` then ran the
+eight sign-off runs on the same build with ``--record`` (run record).
+
+.. table:: Checks of the bench in run r20 and beside it
+
+   ==========================================  ==============================================================
+   check                                       result
+   ==========================================  ==============================================================
+   sign-off mutants, every configuration       30 of 30 of the draw, 20 of 20 control (release 1.4: 27 of 30)
+   sign-off coverage, every configuration      757 of 759 lines, 314 of 315 branches (section 3 below)
+   ``make enable-mutants``, both functions     120 of 151 killed, 31 survivors, each equivalent (design
+                                               review, section 9.3)
+   ``make plant-mutants``, beside the run      60 of 60: fifteen mutants, two functions, two periods
+   ``make axil-side``                          no difference for 108, 113, 116, 118, 119; a difference for
+                                               the eight that change the function
+   ``make txn-compare``, both functions        15 runs each agree with release 1.3: 45,408 and 45,276
+                                               words, 15,513 in full
+   ``make lockstep``, both functions           12 of 12 runs, 313,180 and 313,314 cycles
+   ``make netlist-bench``, eco, fix, eco-fix   every run passes on each final netlist
+   ``make ci``, side by side with 954dc24      555.1 s against 568.4 s
+   ==========================================  ==============================================================
+
+The first start of the release, r19 on commit 8bb8fbd, was stopped after
+the sign-off of ``lmx`` and ``lmx_eco`` failed the simulation of the
+netlists: the new master judged ``bvalid`` before the first reset
+(``runs/r20_release.rst``).
+
+3. Open
+-------
+
+Coverage in the release run is 757 of 759 lines and 314 of 315 branches,
+above the sign-off's bar of 90% and short of the release's aim of every
+line and release 1.4's 315 branches: no run of the release commit's bench
+reaches the read turn between two fill reads of the audio streams in
+``lmx_queue_tp`` (line 152). The bench of commit 8bb8fbd reached it by
+the timing of its random runs; the release commit stops the AXI4-Lite
+channels from drawing their timing before the first reset, which moved that
+timing (design review, section 10.3). The fix is a directed case, for a
+later release. No check of the sign-off fails, so ``signoff/pending`` lists
+no item.
 
 Release 1.4
 ===========

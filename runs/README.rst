@@ -221,6 +221,31 @@ from the flow's own reports; the others come from the sign-off command.
      - 0 deck
      - 54.59
      - 758,227
+   * - r19
+     - 8bb8fbd
+     - release start, stopped after the sign-off of ``lmx`` and ``lmx_eco``
+       failed the simulation of the netlists (a bench check before the
+       first reset)
+     - +1.202 at 140 MHz (base, ECO)
+     - 0
+     - +0.012 (base), +0.011 (ECO)
+     - 153 tracks on 189 edges, 0 short
+     - 0 deck
+     - 54.59
+     - 758,227
+   * - r20
+     - 1d45623
+     - release run, four levels in two grades, eight configurations,
+       release bars (release 1.5, the bench's surviving mutants; release
+       1.4's layouts byte for byte)
+     - +0.310 at 160 MHz, +1.202 at 140 MHz (base); +0.311, +1.203 (ECO);
+       +0.310, +1.202 (fixed)
+     - 0
+     - +0.012 (base), +0.011 (ECO), +0.012 and +0.011 (fixed)
+     - 153 tracks on 189 edges, 0 short
+     - 0 deck
+     - 54.59
+     - 758,227
 
 The records:
 
@@ -351,6 +376,16 @@ Report excerpts kept beside the records:
   ``r18_fix1.txt``: both revisions' placed cells by class, the spare cells,
   the clock network's power with the ungated registers' load rates, and the
   fixed levels' mapping, run r18.
+* ``r20_release.rst``: release 1.5, one ``make release`` from a clean
+  checkout of 1d45623 after the install step alone, the eight
+  configurations at the release bars, then ``make record``; the first start
+  r19 on 8bb8fbd and why it was stopped.
+* ``r20_signoff.txt``: the verdicts and worst paths of the eight
+  configurations in run r20 (``make signoff-excerpt``), the same as run
+  r18's below their header.
+* ``r20_plant_mutants.tsv``: ``make plant-mutants`` on a clean checkout of
+  1d45623 beside run r20, the fifteen mutants in the four descriptions
+  (written by ``tests/plant_mutants.py``).
 * ``r11_clock_report.txt``: the clock report of the base at the slow,
   typical and fast corners, run r11.
 

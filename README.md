@@ -12,14 +12,22 @@ AXI4-Lite slave at half the core clock sets weights, rates and limits.
 
 ## Status
 
-Release 1.4 is commit 954dc24 (run r18, [runs/r18_release.rst](runs/r18_release.rst)): the 160 MHz grade. The
-refill takes three cycles from registered macro inputs with prefetch depth 3, the head has a stage of its own and
-an output register, the scheduler keeps its settings in `clk` registers beside it, and credit returns are
-registered at the ports (LMX design specification, section 16). One layout per revision serves both grades: the
-flow closes it at 160 MHz, and each level's final DEF and GDS is signed off at 140 MHz by the present
-configurations and at 160 MHz by four new ones. A clock ECO stage after routing mends the clock pins whose wires
-run round the macro rows and the macro leads outside their window (specification, section 7.2). Release 1.3 is
-commit f70e388, release 1.2 d66b583, release 1.1 7d1df4b and release 1.0 43e7995.
+Release 1.5 is commit 1d45623 (run r20, [runs/r20_release.rst](runs/r20_release.rst)): a verification release. Its
+bench, reference model and tests kill every mutant that survived release 1.4's bench and changes the function:
+an AXI4-Lite master whose five channels run apart with random timing and payloads, scheduling cases across idle
+spans and of the token bucket, a decoder sweep of every single error and every data bit with every check bit, a
+per-stream comparison of the link words with release 1.3's RTL in a simulation of its own, and a side-by-side test
+of the AXI4-Lite slave's enable mutants (LMX design review, section 10). The RTL, constraints, flow, ECO scripts
+and layouts are release 1.4's: `git diff 954dc24 -- rtl constraints flow eco` is empty, and the release run
+rebuilt run r18's four final DEF files byte for byte. The bench is the project's own; the sign-off's lock holds the
+limits of both grades. Release 1.4 is commit 954dc24 (run r18): the 160 MHz grade. The refill takes three cycles
+from registered macro inputs with prefetch depth 3, the head has a stage of its own and an output register, the
+scheduler keeps its settings in `clk` registers beside it, and credit returns are registered at the ports (LMX
+design specification, section 16). One layout per revision serves both grades: the flow closes it at 160 MHz, and
+each level's final DEF and GDS is signed off at 140 MHz by the present configurations and at 160 MHz by four new
+ones. A clock ECO stage after routing mends the clock pins whose wires run round the macro rows and the macro leads
+outside their window (specification, section 7.2). Release 1.3 is commit f70e388, release 1.2 d66b583, release 1.1
+7d1df4b and release 1.0 43e7995.
 
 | level | revision | function | 140 MHz configuration | 160 MHz configuration |
 |---|---|---|---|---|
@@ -34,26 +42,41 @@ Metal4 and Via1 to Via3, with 21 spare cells rewired. For the top level (integra
 `aclk` must be exactly half `clk`; a credit return counts one `clk` cycle after it is sampled, and a register
 setting acts one `clk` cycle later than in release 1.3; the control latency is 10 cycles (release 1.3: 8).
 
-Closed: one `make release` from a clean checkout of 954dc24, after the install step alone and with an empty build
-folder (run r18), rebuilt the four levels from the RTL to GDS and their hand-off views in both grades; the sign-off
-command gave **SIGNOFF PASS at the release bars for all eight configurations**: `lmx` and `lmx_s160`
-(30 passed each), `lmx_eco`, `lmx_fix1`, `lmx_eco_fix1`, `lmx_s160_eco`, `lmx_s160_fix1` and `lmx_s160_eco_fix1`
-(31 passed each), with setup
-+0.310 ns at 160 MHz and +1.202 ns at 140 MHz, hold met at every corner, and the power targets of both grades met
-([runs/r18_signoff.txt](runs/r18_signoff.txt)). All 52 steps of the run passed, in 6,623 s. The project's clock report passes on both revisions at
-every corner. The first release run of the grade, r17 on commit 59d3c0d, had failed that report on one macro lead
-(1.006 ns) and one clock pin's slew (0.197 ns); the clock ECO stage of commit e8431d7 mends both (design review,
-section 9.5). Open: nothing; [signoff/pending](signoff/pending) lists no item. Release 1.3's commit f70e388 stays
-named: a checkout of it rebuilt run r15's four final DEF files byte for byte. Known weaknesses, none of which fails
-the sign-off, are in [doc/design_review.rst](doc/design_review.rst), sections 7 and 9.4: thin hold (+0.011 ns) and
-area margins, eleven enable mutants and three of the sign-off's draw that the locked bench does not kill, and a
-lockstep that now covers only the AXI4-Lite handshakes.
+Closed: one `make release` from a clean checkout of 1d45623, after the install step alone and with an empty build
+folder (run r20), rebuilt the four levels from the RTL to GDS and their hand-off views in both grades, with final
+DEF files byte for byte those of run r18; the sign-off command gave **SIGNOFF PASS at the release bars for all
+eight configurations**: `lmx` and `lmx_s160` (30 passed each), the six others (31 passed each), with setup
++0.310 ns at 160 MHz and +1.202 ns at 140 MHz, hold met at every corner, the power targets of both grades met, and
+the sign-off's mutant check catching 30 of 30 of its draw and 20 of 20 control mutants in every configuration
+(release 1.4: 27 of 30) ([runs/r20_signoff.txt](runs/r20_signoff.txt)). All 56 steps of the run passed, in 7,651 s, the project's clock report on both revisions at every corner among them. `make plant-mutants` on a clean
+checkout of 1d45623 killed all fifteen mutants that survived release 1.4's bench, in both functions at 7.142 and
+6.25 ns (60 of 60, [runs/r20_plant_mutants.tsv](runs/r20_plant_mutants.tsv)); `make enable-mutants` kills 120 of
+151 in each function, and each of the 31 survivors has its equivalence reason in the design review, section 9.3.
+`make txn-compare` agrees with release 1.3's RTL on every run of both functions. `make ci` took 555 s against
+568 s at 954dc24, run side by side. `signoff lock` passes.
+
+Open: coverage in the release run is 757 of 759 lines and 314 of 315 branches (99.7%), above the sign-off's bar
+but short of this release's aim of every line and release 1.4's 315 branches: the read turn between two fill reads
+of the audio streams in the shared queue (`lmx_queue_tp`, line 152) is reached by no run of 1d45623's bench. The
+bench of 8bb8fbd reached it by the timing of its random runs; 1d45623 stopped the AXI4-Lite channels from drawing
+their timing before the first reset, which moved that timing (design review, section 10.3). A directed case is the
+fix, for a later release. [signoff/pending](signoff/pending) lists no item, since no check of the sign-off fails.
+The first release start of 1.5, r19 on commit 8bb8fbd, was stopped after its first two sign-off runs failed the
+sign-off's simulation of the netlists: the new master judged `bvalid` before the first reset, which a netlist
+started from all ones shows high. Release 1.4's commit 954dc24 stays named: run r20 rebuilt its four final DEF
+files byte for byte. Known weaknesses, none of which fails the sign-off, are in
+[doc/design_review.rst](doc/design_review.rst), sections 7, 9.4 and 10.8: thin hold (+0.011 ns) and area margins,
+a bench whose timing depends on Verilator's order of processes, and four tests that keep the fixed-timing
+AXI4-Lite loops.
 
 ## Targets and results
 
-Every figure is from the sign-off runs of `make signoff SIGNOFF_FLAGS=--record` on a build of commit e8431d7 (the flow of 954dc24),
-with `make spares`, `make clock-power`, `make clock-report` and `make path-table` on it; release run r18 rebuilt the
-same final DEF files byte for byte ([runs/r18_release.rst](runs/r18_release.rst)). Where a
+The layout figures are from the sign-off runs of `make signoff SIGNOFF_FLAGS=--record` on a build of commit e8431d7
+(the flow of 954dc24), with `make spares`, `make clock-power`, `make clock-report` and `make path-table` on it;
+release runs r18 and r20 rebuilt the same final DEF files byte for byte, and run r20's sign-off gave the same
+timing, power and area ([runs/r20_release.rst](runs/r20_release.rst)). The bench's rows are from run r20 (commit
+1d45623), `make plant-mutants` beside it, and `make lockstep`, `make txn-compare` and `make enable-mutants` on
+1d45623 (the release run's own are in its record). Where a
 figure differs by grade, the 140 MHz one comes first; slack is at the slow corner with 5% OCV and the clock
 uncertainty, clock gate enable checks included.
 
@@ -80,8 +103,12 @@ uncertainty, clock gate enable checks included.
 | outline, utilization | at most 3,528,000 um2 | 3,527,777 um2, 54.59% | 3,527,777 um2, 54.60% | the same | the same |
 | static IR drop, 140 / 160 MHz | at most 3% | 0.072% / 0.082% | 0.072% / 0.082% | 0.072% / 0.082% | 0.072% / 0.082% |
 | DRC, LVS, antennas | no marker | pass | pass | pass | pass |
-| coverage, mutants (sign-off) | at least 90%; 85% and 70% (release 1.3: 100%, 100%) | 100% lines, 99.37% branches; 27 of 30, 20 of 20 | the same | the same, with the reload check | the same |
-| lockstep against release 1.3 (AXI4-Lite handshake and response outputs) | no output differs | `make lockstep`: 11 of 11 runs, 74,151 cycles | | 11 of 11 runs, 74,309 cycles | |
+| coverage, mutants (sign-off) | at least 90%; 85% and 70% (release 1.4: 100% lines, 315 of 317 branches; 27 of 30, 20 of 20) | 99.74% lines (757 of 759), 99.68% branches (314 of 315); 30 of 30, 20 of 20 | the same | the same, with the reload check | the same |
+| lockstep against release 1.3 (AXI4-Lite handshake and response outputs) | no output differs | `make lockstep`: 12 of 12 runs, 313,180 cycles | | 12 of 12 runs, 313,314 cycles | |
+| link words and beats per stream against release 1.3, separate simulations | no difference; full where sources stop at a fixed count | `make txn-compare`: 15 runs, 45,408 words (15,513 in full), 81,833 beats (34,351 in full) | | 15 runs, 45,276 words (15,513 in full), 81,752 beats (34,351 in full) | |
+| mutants that survived release 1.4's bench (`make plant-mutants`) | every one killed, both functions, 7.142 and 6.25 ns | 15 of 15 at both periods | | 15 of 15 at both periods | |
+| clock gate enable mutants (`make enable-mutants`) | every survivor equivalent | 120 of 151 killed, 31 survivors, all equivalent (design review, section 9.3) | | the same | |
+| `make ci` time, side by side with release 1.4's | at most 25% above | 555.1 s against 568.4 s | | | |
 
 The path table of the plan's groups at 160 MHz, release 1.3's layout against this one, is in the design review,
 section 9.0, and `runs/r15_paths_s160.txt`. Runs are described in [runs/README.rst](runs/README.rst); the sign-off
@@ -111,12 +138,12 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, the lockstep run against release 1.3's RTL, the speed grades' check and its test, the sign-off's lock, design, bench, coverage and mutant checks (design and bench of `lmx_s160` too), the flow through placement, the placed-database check, the early constraint check in both grades, equivalence of the placed netlist and the floorplan and scan target check; ends with `N passed, N failed` |
+| `make ci` | the test command: bench, the lockstep run against release 1.3's RTL, the side-by-side test of the AXI4-Lite enable mutants (`make axil-side`), the speed grades' check and its test, the sign-off's lock, design, bench, coverage and mutant checks (design and bench of `lmx_s160` too), the flow through placement, the placed-database check, the early constraint check in both grades, equivalence of the placed netlist and the floorplan and scan target check; ends with `N passed, N failed` |
 | `make bench` | the twelve bench runs of `design.json` in Verilator (`tb/run_bench.sh simulator` for the event-driven simulator; `make bench-fix` for the fixed levels' function, release 1.2's reload check; `make bench-s160` and `make bench-fix-s160` run both functions at the 160 MHz grade's 6.25 ns, from `design_s160.json` and `design_fix1_s160.json`) |
 | `make grades`, `make grades-broken` | each speed grade's clock periods and reset bound (`constraints/grades.mk`) against its locked limits, mode variables, design descriptions and bench run periods, and each configuration's grade files and power workload (`tests/grades.py`); the test shows it failing on six faulty copies |
 | `make reload-broken` (`tests/reload_break.sh`) | the bench's own test of release 1.2's reload check: the fixed bench on the register block with the check switched off, the base bench on the block with it switched on, the fixed bench on a check that ignores `STREAM_ENABLE` and on a `CREDIT_RELOAD` decode that also answers at 0x408, must each fail with every reload check named in the script; so must a reload run allowed too few random pairs for its coverage goal |
 | `make lockstep`, `make lockstep-broken` | the RTL of the checkout in lockstep with release 1.3's (commit f70e388) on every run of the bench, both functions, the AXI4-Lite handshake and response outputs and `scan_out` compared at every falling `clk` edge (`tests/lockstep.py`; the outputs that release 1.4's pipelines move in time are left to the bench, LMX design review, section 9); the test drops the enable write from the register file's control gate and must see the fixed function's bench fail on the lockstep |
-| `make txn-compare`, `make txn-compare-broken` | each stream's link words and accepted beats of the checkout's RTL against release 1.3's (commit f70e388), each built with the present bench in a simulation of its own, on every run of the bench and three fixed-count runs (`+test=random`, seeds 1 to 3, `+txn_beats=500`), both functions (`tests/txn_compare.py`, bench plusargs `+txn` and `+txn_beats=N`): compared per reset epoch up to the shorter list, in full where release 1.3 took a whole part of the vectors, and in full in the fixed-count runs (LMX design review, section 9.6; `build/txn/FUNCTION/runs.tsv`); the test builds three faulty copies of the top (a payload bit of `link_data` inverted, two header fields exchanged, aud1's words after word 177 kept off the link) in `build/txn/broken` and must see each fail the comparison; both are in `make signoff`'s checks |
+| `make txn-compare`, `make txn-compare-broken` | each stream's link words and accepted beats of the checkout's RTL against release 1.3's (commit f70e388), each built with the present bench in a simulation of its own, on every run of the bench and three fixed-count runs (`+test=random`, seeds 1 to 3, `+txn_beats=500`), both functions (`tests/txn_compare.py`, bench plusargs `+txn` and `+txn_beats=N`): compared per reset epoch up to the shorter list, in full where release 1.3 took a whole part of the vectors, and in full in the fixed-count runs (LMX design review, section 10.6; `build/txn/FUNCTION/runs.tsv`); the test builds three faulty copies of the top (a payload bit of `link_data` inverted, two header fields exchanged, aud1's words after word 177 kept off the link) in `build/txn/broken` and must see each fail the comparison; both are in `make signoff`'s checks |
 | `make enable-mutants`, `make enable-mutants-broken` | mutants on every clock gate enable (stuck at 0 and 1, inverted, each term dropped), each run through the whole bench on both functions, with the survivors listed (`tests/enable_mutants.py`, `build/enable_mutants/`) |
 | `make axil-side`, `make axil-side-broken` | `rtl/lmx_axil.sv` beside a renamed copy for each of its thirteen enable mutants that survive the bench, and one copy without a mutant, under one random AXI4-Lite master for 200,000 `aclk` cycles, comparing what the design and the master read (`tests/axil_side.py`, `tests/axil_side_tb.sv`, `build/axil_side/summary.txt`); fails unless 108, 113, 116, 118 and 119 show no difference and 106, 107, 109, 111, 112, 114, 117 and 121 one (LMX design review, section 9.3); the test lists 106 as equivalent and must fail on it |
 | `make plant-mutants`, `make plant-mutants-broken` | fifteen mutants (enable mutants 87, 90, 91 and the eight function-changing `lmx_axil` ones, and four text changes in `lmx_settings`, `lmx_head_decode`, `lmx_sched` and the settings' toggle pulse), each planted in a copy of a description and run through the whole bench for each of the four descriptions (`PLANT_DESIGNS`, `PLANT_ONLY`), with a table of verdicts in `build/plant_mutants/table.tsv` (`tests/plant_mutants.py`); survivors are listed, not failed; the test plants a text mutant on a description that already holds it and must fail on the text match |
@@ -143,7 +170,7 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | `make signoff-excerpt` | the verdicts and worst paths of the last sign-off run of the eight configurations, as kept in `runs/` |
 | `make model` | the Murphi models of the credit protocol (with the `crd_inc` register and the delayed reload) and of the refill and head pipeline, and the reference model's self check, each beside faulty copies that must fail |
 | `make clock-report`, `make scan-flush`, `make xcheck`, `make equiv-final` | the project's own checks of the clock trees, the scan chains, unknown outputs after reset, and equivalence of the final netlist |
-| `make netlist-bench`, `make eco-netlist-bench` | the bench's workload run on the final netlist of each revision (four-state, the kit's cell and SRAM models): control latency and grant loop against their limits, written to `build/netlist_bench/<revision>/figures.txt`; `make netlist-bench-broken` shows the check failing on a copy with one link bit tied low |
+| `make netlist-bench`, `make eco-netlist-bench` | the bench's workload run on the final netlist of each revision (four-state, the kit's cell and SRAM models): control latency and grant loop against their limits, written to `build/netlist_bench/<revision>/figures.txt`; then the runs with the AXI4-Lite master with independent channels (`random,seed=1`), its directed cases (`registers`), the decoder sweep (`errors`) and the scheduling cases across idle spans (`sched,first=9,last=14`), each in its own folder (`NETLIST_BENCH_RUNS`); `make netlist-bench-broken` shows the check failing on a copy with one link bit tied low |
 | `make path-table` | the worst path of each of the plan's path groups (grant loop, refill to the macro inputs, SRAM read, head path, register file to scheduler and to the `clk` registers, clock gate enables, every port group) of the final base and ECO revision at the grade's periods (`GRADE`, default `s160`; `PATH_FINAL` and `PATH_ECO_FINAL` name another build), with the macros' clock to output and input setup from their Liberty |
 | `make timing-final` | the worst routed path of each path group of the plan (grant loop, refill enable, SRAM read, head path) |
 
@@ -155,7 +182,7 @@ flow writes into a plain `build/` folder.
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, pipeline and budgets
 - [doc/interface.rst](doc/interface.rst): ports, link word, registers and every conflict's outcome
 - [doc/integration.rst](doc/integration.rst): notes for the chip integrator, memory test and the hand-off views
-- [doc/release.rst](doc/release.rst): releases 1.0 to 1.4, the levels' verdicts and figures, and what changed
+- [doc/release.rst](doc/release.rst): releases 1.0 to 1.5, the levels' verdicts and figures, and what changed
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the runs that cover them
 - [doc/protocol_model.rst](doc/protocol_model.rst): the model-checked credit protocol
 - [runs/README.rst](runs/README.rst): the table of runs and the record of each run that decided something
