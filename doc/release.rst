@@ -94,7 +94,10 @@ passed) and 56 of 56 steps of ``make release`` passed, the four new ones
 verdicts and worst paths are run r18's line for line
 (``runs/r20_signoff.txt``), and the figures of release 1.4's tables below
 stand for release 1.5. ``make -j8 record SIGNOFF_JOBS=2`` then ran the
-eight sign-off runs on the same build with ``--record`` (run record).
+eight sign-off runs on the same build with ``--record``; two of them were
+stopped by the kernel when the eight together ran out of memory and were run
+again two at a time: SIGNOFF PASS for all eight, and ``runs/signoff.csv``
+came out equal to the committed file (run record).
 
 .. table:: Checks of the bench in run r20 and beside it
 

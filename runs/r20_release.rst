@@ -17,7 +17,15 @@ under ``/var/cache``. Murphi's ``rumur`` was removed from the machine first;
 levels from the RTL to GDS and their hand-off views in both grades, ran
 ``signoff run --release`` on the eight configurations, two at a time, and
 ran the project's own checks and reports, now with ``make axil-side``,
-``make txn-compare`` and their tests. @@RECORD@@
+``make txn-compare`` and their tests. ``make -j8 record SIGNOFF_JOBS=2`` then ran the
+sign-off command on the eight configurations of the same build with
+``--record``, eight at a time: six ended SIGNOFF PASS, and the machine's
+memory ran out under the eight together, so that the kernel stopped the
+runs of ``lmx_fix1`` and ``lmx_s160_fix1`` (1,840 s). Those two were run
+again with ``--record``, two at a time (``make -j2 signoff-fix
+signoff-fix-s160 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6``): SIGNOFF PASS for both (624 s). All eight
+configurations thus passed with ``--record`` on the release build, and
+``runs/signoff.csv`` came out equal to the committed file.
 
 Beside it, ``make plant-mutants LOCKSTEP_JOBS=3`` ran on another clean
 checkout of 1d45623 (``r20_plant_mutants.tsv``), and ``make ci`` of commits
