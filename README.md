@@ -52,8 +52,9 @@ the sign-off's mutant check catching 30 of 30 of its draw and 20 of 20 control m
 checkout of 1d45623 killed all fifteen mutants that survived release 1.4's bench, in both functions at 7.142 and
 6.25 ns (60 of 60, [runs/r20_plant_mutants.tsv](runs/r20_plant_mutants.tsv)); `make enable-mutants` kills 120 of
 151 in each function, and each of the 31 survivors has its equivalence reason in the design review, section 9.3.
-`make txn-compare` agrees with release 1.3's RTL on every run of both functions. `make ci` took 555 s against
-568 s at 954dc24, run side by side. `signoff lock` passes.
+`make txn-compare` agrees with release 1.3's RTL on every run of both functions. `make record` on the release build
+gave SIGNOFF PASS for all eight configurations with `runs/signoff.csv` unchanged. `make ci` took 555 s against
+568 s at 954dc24, run side by side, and `.ci/run` on 1d45623 passed 13 of 13 steps. `signoff lock` passes.
 
 Open: coverage in the release run is 757 of 759 lines and 314 of 315 branches (99.7%), above the sign-off's bar
 but short of this release's aim of every line and release 1.4's 315 branches: the read turn between two fill reads
