@@ -1782,7 +1782,10 @@ the first reset, it killed 60 of 60 too (1,880 s, four at a time), with
 other first lines for 109, 111, 114, 121 and d. Each mutant fails the same runs with the
 same first line in all four descriptions; only the time of the edge differs
 with the period. The table gives the failing runs and the first failing line
-of the first run that fails.
+of the first run that fails. On commit c4b5d58 (release 1.5.1), whose
+scheduling run of cases 0 to 3 ends with the read-turn case of section
+10.3, ``make plant-mutants`` beside release run r21 gave the same table
+line for line (1,414 s, four at a time).
 
 .. list-table:: The fifteen mutants on release 1.5's bench (both functions, 7.142 and 6.25 ns)
    :header-rows: 1
@@ -1953,21 +1956,46 @@ branches (commit 752ec60), and on the merged bench of commit 7886194
 ``signoff run signoff/lmx.toml --only lock,design,bench,coverage,mutants``
 gave 759 of 759 lines and 315 of 315 branches.
 
-In the release run (r20, commit 1d45623) the coverage is 757 of 759 lines
-(99.74%) and 314 of 315 branches (99.68%) in every configuration, above the
-sign-off's bar of 90% but short of the release's aim of every line and at
-least release 1.4's 315 branches. The branch missed is the else arm at line
-152 of ``lmx_queue_tp`` and the two lines under it: port B's arbitration
-when both audio streams ask for a fill read in the same cycle, neither of
-them a granted refill, so that the read turn decides. No directed case
-aims at it. Release 1.4's bench reached it by the timing of its runs, and
-so did the benches of commits 7886194, 359d867 and 8bb8fbd (``signoff run
-signoff/lmx.toml --only design,bench,coverage`` on a clean checkout of each:
-100% of lines and branches). Commit 1d45623 stops the AXI4-Lite channels
-from drawing their random timing before the first reset, which shifts the
-channels' timing in every run that uses them, and with it no run reaches
-the branch. It is listed in section 10.8; the fix is a directed case of two
-fill reads in one cycle.
+In run r20 (release 1.5, commit 1d45623) the coverage was 757 of 759
+lines (99.74%) and 314 of 315 branches (99.68%) in every configuration,
+above the sign-off's bar of 90% but short of the release's aim of every
+line and at least release 1.4's 315 branches. The branch missed was the
+else arm at line 152 of ``lmx_queue_tp`` and the two lines under it: port
+B's arbitration when both audio streams ask for a fill read in the same
+cycle, neither of them a granted refill, so that the read turn decides.
+Release 1.4's bench reached it by the timing of its runs, and so did the
+benches of commits 7886194, 359d867 and 8bb8fbd (``signoff run
+signoff/lmx.toml --only design,bench,coverage`` on a clean checkout of
+each: 100% of lines and branches). Commit 1d45623 stops the AXI4-Lite
+channels from drawing their random timing before the first reset, which
+shifts the channels' timing in every run that uses them, and with it no run
+reached the branch.
+
+Commit c4b5d58 (release 1.5.1) adds a directed case for it,
+``check_shared_read_turns``, at the end of ``+test=sched +first=0
++last=3`` after the write-turn case. The turn decides only in a cycle in
+which both audio prefetch buffers wait for a fill, their queues hold a
+word each, no ``ctl`` read competes and the cycle's grant refills neither
+audio stream. The case gives ``aud1`` a backlog of 60 cycles of input,
+offers ``aud0`` a beat in two cycles of three, so that its queue runs
+empty and its buffer waits for each new word, and enables ``ctl`` with an
+input faster than its share of the link, at quanta of 300 bytes for the
+audio streams and credit limits of 1023, for 400 cycles before the drain. A
+``ctl`` refill then takes port B in a cycle in which both audio fills ask;
+both lose and wait, and when the next grant is ``ctl``'s again they meet in
+the turn. The scoreboard checks every word of the three streams and the
+counter check their counts. A probe outside the repository, a copy of the
+bench with a counter on ``read_candidates`` and ``rd_refill`` of
+``u_queue_tp`` by hierarchical reference (which the netlist simulations
+cannot take, so the bench has none), counted 10 cycles in which the turn
+decides in this case at both periods, and none in any of the twelve runs of
+1d45623's bench; of ``+test=random`` with seeds 4 to 15, seeds 6 and 14
+reach it. With the case, ``signoff run --only
+design,bench,coverage,mutants`` gave 759 of 759 lines and 315 of 315
+branches, 30 of 30 and 20 of 20, on ``lmx``, ``lmx_fix1``, ``lmx_s160``
+and ``lmx_s160_fix1``, and ``--only gatesim`` on ``lmx`` passed 24 of 24.
+The release run of 1.5.1 (r21) gave 759 of 759 lines and 315 of 315
+branches, and 30 of 30 and 20 of 20 mutants, in every configuration.
 
 10.4 Enable mutants
 -------------------
@@ -1993,6 +2021,10 @@ mutant, for 200,000 ``aclk`` cycles under one random AXI4-Lite master, and
 finds no difference for these five and a difference for each of the eight
 that change the function (section 9.3 gives its design and figures). No
 test shows the others' equivalence: it rests on the reading in section 9.3.
+
+In release run r21 (commit c4b5d58) ``make enable-mutants`` killed 120 of
+151 in each function again, with the same 31 survivors (base 186 s, fixed
+function 194 s).
 
 10.5 AXI4-Lite master
 ---------------------
@@ -2171,7 +2203,12 @@ on the fixed function, in 307 s from empty bench folders; ``make
 txn-compare-broken`` sees all three faulty copies fail (15, 15 and 5 of
 15 runs), in 297 s (both in the checkout that holds run r18's layouts,
 before the release run; the release run's own results are in its record).
-The figures below are of commit 38561fa, before the twelfth run.
+On commit c4b5d58 (release 1.5.1, run r21), whose scheduling run of cases
+0 to 3 ends with the read-turn case of section 10.3, the fifteen runs
+compare 45,907 words and 82,583 beats on the base function and 45,775 words
+and 82,502 beats on the fixed function, the words and beats in full
+unchanged; the three faulty copies fail as before. The figures below are of
+commit 38561fa, before the twelfth run.
 
 ``make txn-compare`` on commit 38561fa passes on both functions. The
 table gives the words and beats compared in each run, with the part
@@ -2390,11 +2427,16 @@ a release run was building: 568.4 s before and 555.1 s after, 12 and 13
 steps passed. A run of 954dc24 earlier the same day took 559.5 s. The
 difference lies within the spread of the machine's load; the new runs
 stay far within the quarter above the old time that the plan allows.
-``make txn-compare``, ``make txn-compare-broken`` and ``make plant-mutants``
-are not in ``make ci``: the first two are in ``make signoff``.
+For release 1.5.1 the test commands of 954dc24 and c4b5d58 were run side
+by side again, each from a clean checkout with an empty build folder and an
+empty home folder, after release run r21 had ended and with nothing else
+running: 411.4 s before and 417.3 s after (1.4% above), 12 and 13 steps
+passed. ``make txn-compare``, ``make txn-compare-broken`` and ``make
+plant-mutants`` are not in ``make ci``: the first two are in ``make
+signoff``.
 
-10.8 Known weaknesses of release 1.5
-------------------------------------
+10.8 Known weaknesses of release 1.5.1
+--------------------------------------
 
 None of the items below fails the sign-off or a check of ``make signoff``.
 The items of section 9.4 that concern the layout (thin hold and area
@@ -2402,11 +2444,12 @@ margins, the clock ECO's 7 ps of slew in hand, the global route's overflow
 before detailed routing, the spare cell patch) stand unchanged, since the
 layouts are release 1.4's.
 
-- Coverage in the release run is 757 of 759 lines and 314 of 315
-  branches: the read turn of ``lmx_queue_tp``'s port B between two fill
-  reads of the audio streams (line 152) is reached by no run of the release
-  commit's bench (section 10.3). The sign-off's bar is met; the release's
-  aim of every line and release 1.4's 315 branches is not.
+- The read-turn case of section 10.3 reaches its branch through the
+  scheduler's grant timing, and the bench sees only the words and counts of
+  the three streams, not port B's choice: a change of the scheduler's
+  timing could move the case off the branch, which only the sign-off's
+  coverage would show, and a fault that gives the turn to the other audio
+  stream keeps every stream's order and is not shown to be caught.
 - The bench's results depend on the order in which Verilator runs the
   processes that one ``clk`` edge wakes: a first version of the
   ``+txn_beats`` check that waited for a ``clk`` edge in an ``initial`` block

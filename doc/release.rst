@@ -11,6 +11,8 @@ LMX releases
    =======  ========  =====  ==========================================================
    release  commit    run    what it is
    =======  ========  =====  ==========================================================
+   1.5.1    c4b5d58   r21    release 1.5's bench with a directed case of the shared
+                             queue's read turn: coverage of every line and branch
    1.5      1d45623   r20    a verification release: a bench that kills every mutant
                              that survived release 1.4's and changes the function;
                              release 1.4's RTL and layouts
@@ -36,6 +38,59 @@ work on release 1.3, gave the four of run r14 (md5 cc14b73b, 113ab4d7,
 4a18e157 and df0ab4da), and a checkout of f70e388 rebuilt so, during the
 work on release 1.4, gave the four of run r15 (md5 cdddd70e, 547fce48,
 3315fc14 and 1d6b4172).
+
+Release 1.5.1
+=============
+
+Release 1.5.1 is commit c4b5d58. It adds one directed case to release
+1.5's bench and changes nothing else that builds: the RTL, constraints,
+flow, ECO scripts and layouts are release 1.4's (``git diff 954dc24 -- rtl
+constraints flow eco`` is empty), and the release run r21 rebuilt run r18's
+four final DEF files byte for byte. The run record is
+``runs/r21_release.rst``.
+
+1. What changed
+---------------
+
+- ``+test=sched +first=0 +last=3`` ends with a case of the shared queue's
+  read turn (``check_shared_read_turns``): ``aud1`` backlogged, ``aud0``
+  offered a beat in two cycles of three, and ``ctl`` enabled with an input
+  faster than its share of the link, so that a ``ctl`` refill leaves both
+  audio fills waiting and the next ``ctl`` grant lets the read turn decide
+  (design review, section 10.3). No run of release 1.5's bench reached that
+  branch (``lmx_queue_tp``, line 152).
+
+2. Verdicts
+-----------
+
+The run took 6,780 s from a clean checkout of c4b5d58, after the install
+step alone (``rumur`` removed first and installed again by it), with an
+empty build folder: SIGNOFF PASS at the release bars for all eight
+configurations (``lmx`` and ``lmx_s160`` 30 passed, the six others 31
+passed) and 56 of 56 steps of ``make release`` passed. The verdicts and
+worst paths are run r20's line for line (``runs/r21_signoff.txt``), and the
+figures of release 1.4's tables below stand for release 1.5.1.
+``make -j4 record SIGNOFF_JOBS=4`` then ran the eight sign-off runs on
+the same build with ``--record``, four at a time, in 2,132 s: SIGNOFF PASS
+for all eight, and ``runs/signoff.csv`` came out equal to the committed
+file (run record).
+
+.. table:: Checks of the bench in run r21 and beside it
+
+   ==========================================  ==============================================================
+   check                                       result
+   ==========================================  ==============================================================
+   sign-off coverage, every configuration      759 of 759 lines, 315 of 315 branches
+   sign-off mutants, every configuration       30 of 30 of the draw, 20 of 20 control
+   ``make enable-mutants``, both functions     120 of 151 killed, 31 survivors, each equivalent (design
+                                               review, section 9.3)
+   ``make plant-mutants``, beside the run      60 of 60, the table of run r20 line for line
+   ``make txn-compare``, both functions        15 runs each agree with release 1.3: 45,907 and 45,775
+                                               words, 15,513 in full
+   ``make lockstep``, both functions           12 of 12 runs, 314,120 and 314,254 cycles
+   ``make netlist-bench``, eco, fix, eco-fix   every run passes on each final netlist
+   ``make ci``, side by side with 954dc24      417.3 s against 411.4 s
+   ==========================================  ==============================================================
 
 Release 1.5
 ===========
@@ -133,8 +188,7 @@ reaches the read turn between two fill reads of the audio streams in
 ``lmx_queue_tp`` (line 152). The bench of commit 8bb8fbd reached it by
 the timing of its random runs; the release commit stops the AXI4-Lite
 channels from drawing their timing before the first reset, which moved that
-timing (design review, section 10.3). The fix is a directed case, for a
-later release. No check of the sign-off fails, so ``signoff/pending`` lists
+timing (design review, section 10.3). Release 1.5.1 adds that case. No check of the sign-off fails, so ``signoff/pending`` lists
 no item.
 
 Release 1.4

@@ -246,6 +246,19 @@ from the flow's own reports; the others come from the sign-off command.
      - 0 deck
      - 54.59
      - 758,227
+   * - r21
+     - c4b5d58
+     - release run, four levels in two grades, eight configurations,
+       release bars (release 1.5.1, the shared queue's read turn; release
+       1.4's layouts byte for byte)
+     - +0.310 at 160 MHz, +1.202 at 140 MHz (base); +0.311, +1.203 (ECO);
+       +0.310, +1.202 (fixed)
+     - 0
+     - +0.012 (base), +0.011 (ECO), +0.012 and +0.011 (fixed)
+     - 153 tracks on 189 edges, 0 short
+     - 0 deck
+     - 54.59
+     - 758,227
 
 The records:
 
@@ -386,6 +399,13 @@ Report excerpts kept beside the records:
 * ``r20_plant_mutants.tsv``: ``make plant-mutants`` on a clean checkout of
   1d45623 beside run r20, the fifteen mutants in the four descriptions
   (written by ``tests/plant_mutants.py``).
+* ``r21_release.rst``: release 1.5.1, one ``make release`` from a clean
+  checkout of c4b5d58 after the install step alone, the eight
+  configurations at the release bars, then ``make record``; why the
+  read-turn case was added and the function checks against run r20.
+* ``r21_signoff.txt``: the verdicts and worst paths of the eight
+  configurations in run r21 (``make signoff-excerpt``), the same as run
+  r20's below their header.
 * ``r11_clock_report.txt``: the clock report of the base at the slow,
   typical and fast corners, run r11.
 

@@ -12,14 +12,16 @@ AXI4-Lite slave at half the core clock sets weights, rates and limits.
 
 ## Status
 
-Release 1.5 is commit 1d45623 (run r20, [runs/r20_release.rst](runs/r20_release.rst)): a verification release. Its
-bench, reference model and tests kill every mutant that survived release 1.4's bench and changes the function:
+Release 1.5.1 is commit c4b5d58 (run r21, [runs/r21_release.rst](runs/r21_release.rst)): release 1.5's bench with a
+directed case of the shared queue's read turn, which brings coverage to every line and branch. Release 1.5 is commit
+1d45623 (run r20, [runs/r20_release.rst](runs/r20_release.rst)): a verification release. Its bench, reference model
+and tests kill every mutant that survived release 1.4's bench and changes the function:
 an AXI4-Lite master whose five channels run apart with random timing and payloads, scheduling cases across idle
 spans and of the token bucket, a decoder sweep of every single error and every data bit with every check bit, a
 per-stream comparison of the link words with release 1.3's RTL in a simulation of its own, and a side-by-side test
 of the AXI4-Lite slave's enable mutants (LMX design review, section 10). The RTL, constraints, flow, ECO scripts
-and layouts are release 1.4's: `git diff 954dc24 -- rtl constraints flow eco` is empty, and the release run
-rebuilt run r18's four final DEF files byte for byte. The bench is the project's own; the sign-off's lock holds the
+and layouts are release 1.4's: `git diff 954dc24 -- rtl constraints flow eco` is empty, and the release runs
+r20 and r21 rebuilt run r18's four final DEF files byte for byte. The bench is the project's own; the sign-off's lock holds the
 limits of both grades. Release 1.4 is commit 954dc24 (run r18): the 160 MHz grade. The refill takes three cycles
 from registered macro inputs with prefetch depth 3, the head has a stage of its own and an output register, the
 scheduler keeps its settings in `clk` registers beside it, and credit returns are registered at the ports (LMX
@@ -42,42 +44,41 @@ Metal4 and Via1 to Via3, with 21 spare cells rewired. For the top level (integra
 `aclk` must be exactly half `clk`; a credit return counts one `clk` cycle after it is sampled, and a register
 setting acts one `clk` cycle later than in release 1.3; the control latency is 10 cycles (release 1.3: 8).
 
-Closed: one `make release` from a clean checkout of 1d45623, after the install step alone and with an empty build
-folder (run r20), rebuilt the four levels from the RTL to GDS and their hand-off views in both grades, with final
-DEF files byte for byte those of run r18; the sign-off command gave **SIGNOFF PASS at the release bars for all
-eight configurations**: `lmx` and `lmx_s160` (30 passed each), the six others (31 passed each), with setup
-+0.310 ns at 160 MHz and +1.202 ns at 140 MHz, hold met at every corner, the power targets of both grades met, and
-the sign-off's mutant check catching 30 of 30 of its draw and 20 of 20 control mutants in every configuration
-(release 1.4: 27 of 30) ([runs/r20_signoff.txt](runs/r20_signoff.txt)). All 56 steps of the run passed, in 7,651 s, the project's clock report on both revisions at every corner among them. `make plant-mutants` on a clean
-checkout of 1d45623 killed all fifteen mutants that survived release 1.4's bench, in both functions at 7.142 and
-6.25 ns (60 of 60, [runs/r20_plant_mutants.tsv](runs/r20_plant_mutants.tsv)); `make enable-mutants` kills 120 of
-151 in each function, and each of the 31 survivors has its equivalence reason in the design review, section 9.3.
-`make txn-compare` agrees with release 1.3's RTL on every run of both functions. `make record` on the release build
-gave SIGNOFF PASS for all eight configurations with `runs/signoff.csv` unchanged. `make ci` took 555 s against
-568 s at 954dc24, run side by side, and `.ci/run` on 1d45623 passed 13 of 13 steps. `signoff lock` passes.
+Closed: one `make release` from a clean checkout of c4b5d58, after the install step alone and with an empty build
+folder (run r21), rebuilt the four levels from the RTL to GDS and their hand-off views in both grades, with final
+DEF files byte for byte those of runs r18 and r20; the sign-off command gave **SIGNOFF PASS at the release bars for
+all eight configurations**: `lmx` and `lmx_s160` (30 passed each), the six others (31 passed each), with setup
++0.310 ns at 160 MHz and +1.202 ns at 140 MHz, hold met at every corner, the power targets of both grades met,
+coverage of 759 of 759 lines and 315 of 315 branches, and the sign-off's mutant check catching 30 of 30 of its draw
+and 20 of 20 control mutants in every configuration (release 1.4: 27 of 30)
+([runs/r21_signoff.txt](runs/r21_signoff.txt)). All 56 steps of the run passed, in 6,780 s, the project's clock
+report on both revisions at every corner among them. `make plant-mutants` on a clean checkout of c4b5d58 killed all
+fifteen mutants that survived release 1.4's bench, in both functions at 7.142 and 6.25 ns (60 of 60, the table of
+[runs/r20_plant_mutants.tsv](runs/r20_plant_mutants.tsv) line for line); `make enable-mutants` kills 120 of 151 in
+each function, and each of the 31 survivors has its equivalence reason in the design review, section 9.3.
+`make txn-compare` agrees with release 1.3's RTL on every run of both functions. `make record` on the release build gave SIGNOFF PASS for all eight configurations with `runs/signoff.csv`
+unchanged. `make ci` took
+417.3 s on c4b5d58 (13 steps passed) against 411.4 s at 954dc24 (12 passed), run side by side from clean
+checkouts with an empty home folder. `signoff lock` passes.
 
-Open: coverage in the release run is 757 of 759 lines and 314 of 315 branches (99.7%), above the sign-off's bar
-but short of this release's aim of every line and release 1.4's 315 branches: the read turn between two fill reads
-of the audio streams in the shared queue (`lmx_queue_tp`, line 152) is reached by no run of 1d45623's bench. The
-bench of 8bb8fbd reached it by the timing of its random runs; 1d45623 stopped the AXI4-Lite channels from drawing
-their timing before the first reset, which moved that timing (design review, section 10.3). A directed case is the
-fix, for a later release. [signoff/pending](signoff/pending) lists no item, since no check of the sign-off fails.
-The first release start of 1.5, r19 on commit 8bb8fbd, was stopped after its first two sign-off runs failed the
-sign-off's simulation of the netlists: the new master judged `bvalid` before the first reset, which a netlist
-started from all ones shows high. Release 1.4's commit 954dc24 stays named: run r20 rebuilt its four final DEF
-files byte for byte. Known weaknesses, none of which fails the sign-off, are in
+Open: nothing of release 1.5.1's aims. [signoff/pending](signoff/pending) lists no item. Release 1.5 (run r20)
+missed one branch of that aim, the read turn of `lmx_queue_tp` (line 152), which run r21 covers; the first start
+of 1.5, r19 on commit 8bb8fbd, was stopped after the sign-off's simulation of the netlists failed on a bench check
+before the first reset. Release 1.4's commit 954dc24 stays named: runs r20 and r21 rebuilt its four final DEF files
+byte for byte. Known weaknesses, none of which fails the sign-off, are in
 [doc/design_review.rst](doc/design_review.rst), sections 7, 9.4 and 10.8: thin hold (+0.011 ns) and area margins,
-a bench whose timing depends on Verilator's order of processes, and four tests that keep the fixed-timing
-AXI4-Lite loops.
+a bench whose timing depends on Verilator's order of processes, a read-turn case that reaches its branch through
+the scheduler's timing with no check of port B's choice, and four tests that keep the fixed-timing AXI4-Lite
+loops.
 
 ## Targets and results
 
 The layout figures are from the sign-off runs of `make signoff SIGNOFF_FLAGS=--record` on a build of commit e8431d7
 (the flow of 954dc24), with `make spares`, `make clock-power`, `make clock-report` and `make path-table` on it;
-release runs r18 and r20 rebuilt the same final DEF files byte for byte, and run r20's sign-off gave the same
-timing, power and area ([runs/r20_release.rst](runs/r20_release.rst)). The bench's rows are from run r20 (commit
-1d45623), `make plant-mutants` beside it, and `make lockstep`, `make txn-compare` and `make enable-mutants` on
-1d45623 (the release run's own are in its record). Where a
+release runs r18, r20 and r21 rebuilt the same final DEF files byte for byte, and run r21's sign-off gave the same
+timing, power and area ([runs/r21_release.rst](runs/r21_release.rst)). The bench's rows are from run r21 (commit
+c4b5d58): its sign-off runs, `make lockstep`, `make txn-compare` and `make enable-mutants` in it, `make
+plant-mutants` beside it, and `make ci` after it. Where a
 figure differs by grade, the 140 MHz one comes first; slack is at the slow corner with 5% OCV and the clock
 uncertainty, clock gate enable checks included.
 
@@ -104,12 +105,12 @@ uncertainty, clock gate enable checks included.
 | outline, utilization | at most 3,528,000 um2 | 3,527,777 um2, 54.59% | 3,527,777 um2, 54.60% | the same | the same |
 | static IR drop, 140 / 160 MHz | at most 3% | 0.072% / 0.082% | 0.072% / 0.082% | 0.072% / 0.082% | 0.072% / 0.082% |
 | DRC, LVS, antennas | no marker | pass | pass | pass | pass |
-| coverage, mutants (sign-off) | at least 90%; 85% and 70% (release 1.4: 100% lines, 315 of 317 branches; 27 of 30, 20 of 20) | 99.74% lines (757 of 759), 99.68% branches (314 of 315); 30 of 30, 20 of 20 | the same | the same, with the reload check | the same |
-| lockstep against release 1.3 (AXI4-Lite handshake and response outputs) | no output differs | `make lockstep`: 12 of 12 runs, 313,180 cycles | | 12 of 12 runs, 313,314 cycles | |
-| link words and beats per stream against release 1.3, separate simulations | no difference; full where sources stop at a fixed count | `make txn-compare`: 15 runs, 45,408 words (15,513 in full), 81,833 beats (34,351 in full) | | 15 runs, 45,276 words (15,513 in full), 81,752 beats (34,351 in full) | |
+| coverage, mutants (sign-off) | at least 90%; 85% and 70% (release 1.4: 100% lines, 315 of 317 branches; 27 of 30, 20 of 20) | 100% lines (759 of 759), 100% branches (315 of 315); 30 of 30, 20 of 20 | the same | the same, with the reload check | the same |
+| lockstep against release 1.3 (AXI4-Lite handshake and response outputs) | no output differs | `make lockstep`: 12 of 12 runs, 314,120 cycles | | 12 of 12 runs, 314,254 cycles | |
+| link words and beats per stream against release 1.3, separate simulations | no difference; full where sources stop at a fixed count | `make txn-compare`: 15 runs, 45,907 words (15,513 in full), 82,583 beats (34,351 in full) | | 15 runs, 45,775 words (15,513 in full), 82,502 beats (34,351 in full) | |
 | mutants that survived release 1.4's bench (`make plant-mutants`) | every one killed, both functions, 7.142 and 6.25 ns | 15 of 15 at both periods | | 15 of 15 at both periods | |
 | clock gate enable mutants (`make enable-mutants`) | every survivor equivalent | 120 of 151 killed, 31 survivors, all equivalent (design review, section 9.3) | | the same | |
-| `make ci` time, side by side with release 1.4's | at most 25% above | 555.1 s against 568.4 s | | | |
+| `make ci` time, side by side with release 1.4's | at most 25% above | 417.3 s against 411.4 s (1.4% above) | | | |
 
 The path table of the plan's groups at 160 MHz, release 1.3's layout against this one, is in the design review,
 section 9.0, and `runs/r15_paths_s160.txt`. Runs are described in [runs/README.rst](runs/README.rst); the sign-off
