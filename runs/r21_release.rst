@@ -110,9 +110,6 @@ were::
 
 and ``runs/signoff.csv`` came out equal to the committed file.
 
-Not run
-=======
-
-``.ci/run`` itself (the install step and ``make ci``) was not run on
-c4b5d58 outside the landing; ``make ci`` above ran without the install
-step, on the machine's installed tools.
+``.ci/run`` (the install step and ``make ci``) on a clean clone of commit
+a57e4b8, the release's documents on c4b5d58, with an empty home folder
+passed 13 of 13 steps in 534.9 s.

@@ -59,7 +59,8 @@ each function, and each of the 31 survivors has its equivalence reason in the de
 `make txn-compare` agrees with release 1.3's RTL on every run of both functions. `make record` on the release build gave SIGNOFF PASS for all eight configurations with `runs/signoff.csv`
 unchanged. `make ci` took
 417.3 s on c4b5d58 (13 steps passed) against 411.4 s at 954dc24 (12 passed), run side by side from clean
-checkouts with an empty home folder. `signoff lock` passes.
+checkouts with an empty home folder, and `.ci/run` on a57e4b8 (c4b5d58 with these documents) passed 13 of 13
+steps. `signoff lock` passes.
 
 Open: nothing of release 1.5.1's aims. [signoff/pending](signoff/pending) lists no item. Release 1.5 (run r20)
 missed one branch of that aim, the read turn of `lmx_queue_tp` (line 152), which run r21 covers; the first start
