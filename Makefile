@@ -12,8 +12,13 @@ include constraints/grades.mk
 include tools/tools.mk
 
 BUILD          := build/$(DESIGN)
-RTL            := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
-                          2>/dev/null || ls rtl/*.sv)
+RTL            := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+ifeq ($(RTL),)
+$(error no source files read from $(DESIGN_JSON))
+endif
+# The design description's defines (lmx_q1k: the reload check and the
+# 512-word macro wrappers); the fixed levels' synthesis gives its own
+SYNTH_DEFINES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines", [])))')
 
 SYNTH_DIR      := $(BUILD)/1_synth
 FLOORPLAN_DIR  := $(BUILD)/2_floorplan

@@ -16,7 +16,15 @@
 # the bench runs' periods of each grade's configurations.
 
 GRADES            := s140 s160
-GRADE             ?= s160
+# The flow closes lmx at the 160 MHz grade; lmx_q1k has the 140 MHz grade
+# alone (LMX architecture plan, section 14: a read of its 512-word macros
+# would need a second cycle at 6.25 ns)
+FLOW_GRADE_lmx     := s160
+FLOW_GRADE_lmx_q1k := s140
+GRADE             ?= $(FLOW_GRADE_$(DESIGN))
+ifeq ($(DESIGN)$(GRADE),lmx_q1ks160)
+$(error lmx_q1k has no 160 MHz grade)
+endif
 
 GRADE_CLK_s140    := 7.142
 GRADE_ACLK_s140   := 14.284

@@ -5,7 +5,18 @@
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
+# The released base, lmx, by default; the derivative with deeper queues
+# (LMX architecture plan, section 14) with DESIGN=lmx_q1k on make's command
+# line. Each reads its design description for its sources and defines, and
+# takes its own memories.
 DESIGN         := lmx
+DESIGNS        := lmx lmx_q1k
+ifeq ($(filter $(DESIGN),$(DESIGNS)),)
+$(error DESIGN=$(DESIGN) is not a design of this flow; the designs are $(DESIGNS))
+endif
+DESIGN_JSON_lmx     := design.json
+DESIGN_JSON_lmx_q1k := design_q1k.json
+DESIGN_JSON    := $(DESIGN_JSON_$(DESIGN))
 THREADS        := 8
 PREFETCH_DEPTH ?= 3
 SDC_FUNC       := constraints/lmx_func.sdc
@@ -23,7 +34,9 @@ SDC_HELPER_DIR := /opt/signoff
 KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
 view            = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(3)) $(KIT)/$(2)/$(1)/$(3))
-MACROS         := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACROS_lmx     := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACROS_lmx_q1k := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+MACROS         := $(MACROS_$(DESIGN))
 TECH_LEF       := $(call view,lef,sg13g2_stdcell,sg13g2_tech.lef)
 CELL_LEF       := $(call view,lef,sg13g2_stdcell,sg13g2_stdcell.lef)
 CELL_GDS       := $(call view,gds,sg13g2_stdcell,sg13g2_stdcell.gds)

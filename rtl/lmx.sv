@@ -3,8 +3,14 @@
 // ============================================================================
 
 module lmx #(
-  parameter int PREFETCH_DEPTH          = 3,
-  parameter int TWO_PORT_PREFETCH_DEPTH = 3
+  parameter int          PREFETCH_DEPTH          = 3,
+  parameter int          TWO_PORT_PREFETCH_DEPTH = 3,
+  // Entries of each single-port queue and of the shared two-port queue, and
+  // the ID register's value: release 1.4's by default, lmx_q1k's there
+  parameter int          SP_ENTRIES              = 512,
+  parameter int          TP_ENTRIES              = 256,
+  parameter logic [31:0] ID_VALUE                = 32'h4C4D_5801,
+  localparam int         REGION_W                = $clog2(TP_ENTRIES)
 ) (
   input  logic        clk,
   input  logic        aclk,
@@ -182,8 +188,8 @@ module lmx #(
   logic [7:0]       select_quantum;
   logic [7:0]       select_limit;
   logic [7:0]       enable;
-  logic [2:0][7:0]  region_base;
-  logic [2:0][8:0]  region_size;
+  logic [2:0][REGION_W-1:0] region_base;
+  logic [2:0][REGION_W:0]   region_size;
   logic             credit_reload_toggle;
   logic [7:0]       credit_reload_mask;
   logic             counter_clear_toggle;
@@ -370,7 +376,9 @@ module lmx #(
   // ==========================================================================
 
   for (genvar s = 0; s < 5; s++) begin : g_queue_sp
-    lmx_queue_sp u_queue (
+    lmx_queue_sp #(
+      .ENTRIES (SP_ENTRIES)
+    ) u_queue (
       .clk      (clk),
       .rst_n    (clk_rst_n),
       .scan_en  (scan_en),
@@ -385,7 +393,9 @@ module lmx #(
     );
   end
 
-  lmx_queue_tp u_queue_tp (
+  lmx_queue_tp #(
+    .ENTRIES (TP_ENTRIES)
+  ) u_queue_tp (
     .clk         (clk),
     .rst_n       (clk_rst_n),
     .scan_en     (scan_en),
@@ -615,7 +625,10 @@ module lmx #(
     .rd_err         (rd_err)
   );
 
-  lmx_regs u_regs (
+  lmx_regs #(
+    .TP_ENTRIES (TP_ENTRIES),
+    .ID_VALUE   (ID_VALUE)
+  ) u_regs (
     .aclk                 (aclk),
     .rst_n                (aclk_rst_n),
     .scan_en              (scan_en),

@@ -1,8 +1,15 @@
 // ============================================================================
-// lmx_queue_sp.sv: 512-entry queue over two single-port SRAM banks
+// lmx_queue_sp.sv: queue over two single-port SRAM banks
 // ============================================================================
+// ENTRIES is 512 (two banks of 256 words, lmx) or 1,024 (two banks of 512
+// words, lmx_q1k). The bank macro follows LMX_MACROS_512: a generate branch
+// would add a scope to the macro's instance name and change the released
+// levels' layout, so the wrapper is picked by the define, and elaboration
+// stops if the define and ENTRIES disagree.
 
-module lmx_queue_sp (
+module lmx_queue_sp #(
+  parameter int ENTRIES = 512
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -16,29 +23,42 @@ module lmx_queue_sp (
   output logic        empty
 );
 
+  localparam int INDEX_W = $clog2(ENTRIES);
+  localparam int ADDR_W  = INDEX_W - 1;
+  localparam int COUNT_W = INDEX_W + 1;
+`ifdef LMX_MACROS_512
+  localparam int BANK_WORDS = 512;
+`else
+  localparam int BANK_WORDS = 256;
+`endif
+
+  if (ENTRIES != 2 * BANK_WORDS) begin : g_bank_check
+    $error("lmx_queue_sp: ENTRIES %0d needs two banks of %0d words", ENTRIES, ENTRIES / 2);
+  end
+
   // Pointers and count
-  logic [8:0]       write_index;
-  logic [8:0]       read_index;
-  logic [9:0]       occupied;
-  logic [9:0]       occupied_after;
+  logic [INDEX_W-1:0] write_index;
+  logic [INDEX_W-1:0] read_index;
+  logic [COUNT_W-1:0] occupied;
+  logic [COUNT_W-1:0] occupied_after;
   logic             readable;
   logic             read_bank;
 
   // Write holding register
   logic             hold_valid;
   logic             hold_bank;
-  logic [7:0]       hold_address;
+  logic [ADDR_W-1:0] hold_address;
   logic             write_clk;
 
   // Macro input registers and their next values
   logic [1:0]       bank_ren;
   logic [1:0]       bank_wen;
-  logic [1:0][7:0]  bank_addr;
+  logic [1:0][ADDR_W-1:0] bank_addr;
   logic [1:0][63:0] bank_din;
   logic [1:0][63:0] bank_dout;
   logic [1:0]       ren_next;
   logic [1:0]       wen_next;
-  logic [1:0][7:0]  addr_next;
+  logic [1:0][ADDR_W-1:0] addr_next;
   logic [1:0]       din_load;
   logic [1:0]       din_clock;
   logic [1:0]       addr_load;
@@ -69,7 +89,7 @@ module lmx_queue_sp (
         addr_next[k] = hold_address;
       end else begin
         wen_next[k]  = accept & ~ren_next[k] & (write_index[0] == 1'(k));
-        addr_next[k] = ren_next[k] ? read_index[8:1] : write_index[8:1];
+        addr_next[k] = ren_next[k] ? read_index[INDEX_W-1:1] : write_index[INDEX_W-1:1];
       end
       din_load[k]  = accept & (write_index[0] == 1'(k));
       addr_load[k] = (readable & (read_index[0] == 1'(k))) | din_load[k] | (hold_valid & (hold_bank == 1'(k)));
@@ -94,7 +114,7 @@ module lmx_queue_sp (
   // register loads only with a word accepted for its bank, and holds that
   // word while its write waits.
   for (genvar k = 0; k < 2; k++) begin : g_bank
-    logic [7:0]  address;
+    logic [ADDR_W-1:0] address;
     logic [63:0] data;
 
     lmx_clkgate addr_gate (
@@ -130,7 +150,11 @@ module lmx_queue_sp (
     assign bank_addr[k] = address;
     assign bank_din[k]  = data;
 
+`ifdef LMX_MACROS_512
+    lmx_sram_sp512x64 bank (
+`else
     lmx_sram_sp256x64 bank (
+`endif
       .clk  (clk),
       .ren  (bank_ren[k]),
       .wen  (bank_wen[k]),
@@ -165,9 +189,9 @@ module lmx_queue_sp (
       hold_bank    <= 1'b0;
       hold_address <= '0;
     end else begin
-      write_index  <= write_index + 9'd1;
+      write_index  <= write_index + INDEX_W'(1);
       hold_bank    <= write_index[0];
-      hold_address <= write_index[8:1];
+      hold_address <= write_index[INDEX_W-1:1];
     end
   end
 
@@ -178,7 +202,7 @@ module lmx_queue_sp (
   // is at least two entries past that read and is not read before its write.
   // The read acknowledge arrives late in the cycle, so it only selects
   // between values computed before it.
-  assign occupied_after = occupied + {9'd0, accept};
+  assign occupied_after = occupied + {(COUNT_W-1)'(0), accept};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,14 +212,14 @@ module lmx_queue_sp (
       wr_ready   <= 1'b0;
     end else begin
       if (rd_ack) begin
-        read_index <= read_index + 9'd1;
-        occupied   <= occupied_after - 10'd1;
-        readable   <= occupied_after > 10'd1;
+        read_index <= read_index + INDEX_W'(1);
+        occupied   <= occupied_after - COUNT_W'(1);
+        readable   <= occupied_after > COUNT_W'(1);
         wr_ready   <= 1'b1;
       end else begin
         occupied   <= occupied_after;
         readable   <= |occupied_after;
-        wr_ready   <= occupied_after != 10'd512;
+        wr_ready   <= occupied_after != COUNT_W'(ENTRIES);
       end
     end
   end

@@ -1,8 +1,14 @@
 // ============================================================================
 // lmx_queue_tp.sv: shared two-port queue for audio and control
 // ============================================================================
+// ENTRIES is 256 (two 256x32 macros, lmx) or 512 (two 512x32 macros,
+// lmx_q1k). As in lmx_queue_sp, the macro follows LMX_MACROS_512, and
+// elaboration stops if the define and ENTRIES disagree.
 
-module lmx_queue_tp (
+module lmx_queue_tp #(
+  parameter int ENTRIES = 256,
+  localparam int ADDR_W = $clog2(ENTRIES)
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -15,29 +21,38 @@ module lmx_queue_tp (
   output logic [2:0]       rd_valid,
   output logic [63:0]      rd_data,
   output logic [2:0]       empty,
-  input  logic [2:0][7:0]  region_base,
-  input  logic [2:0][8:0]  region_size
+  input  logic [2:0][ADDR_W-1:0] region_base,
+  input  logic [2:0][ADDR_W:0]   region_size
 );
 
   localparam int CTL = 2;
+`ifdef LMX_MACROS_512
+  localparam int MACRO_WORDS = 512;
+`else
+  localparam int MACRO_WORDS = 256;
+`endif
+
+  if (ENTRIES != MACRO_WORDS) begin : g_macro_check
+    $error("lmx_queue_tp: ENTRIES %0d needs macros of %0d words", ENTRIES, ENTRIES);
+  end
 
   // Per-stream offsets in the region, and counts
-  logic [2:0][7:0]  write_offset;
-  logic [2:0][7:0]  read_offset;
-  logic [2:0][7:0]  write_address;
-  logic [2:0][7:0]  read_address;
-  logic [2:0][8:0]  count;
-  logic [2:0][8:0]  count_if_idle;
-  logic [2:0][8:0]  count_if_read;
+  logic [2:0][ADDR_W-1:0] write_offset;
+  logic [2:0][ADDR_W-1:0] read_offset;
+  logic [2:0][ADDR_W-1:0] write_address;
+  logic [2:0][ADDR_W-1:0] read_address;
+  logic [2:0][ADDR_W:0]   count;
+  logic [2:0][ADDR_W:0]   count_if_idle;
+  logic [2:0][ADDR_W:0]   count_if_read;
   logic [2:0]       drained_if_idle;
   logic [2:0]       drained_if_read;
-  logic [2:0][7:0]  write_offset_step;
-  logic [2:0][7:0]  read_offset_step;
-  logic [2:0][7:0]  write_offset_if_idle;
-  logic [2:0][7:0]  write_offset_if_read;
-  logic [2:0][7:0]  read_offset_if_idle;
-  logic [2:0][7:0]  read_offset_if_read;
-  logic [2:0][8:0]  region_last;
+  logic [2:0][ADDR_W-1:0] write_offset_step;
+  logic [2:0][ADDR_W-1:0] read_offset_step;
+  logic [2:0][ADDR_W-1:0] write_offset_if_idle;
+  logic [2:0][ADDR_W-1:0] write_offset_if_read;
+  logic [2:0][ADDR_W-1:0] read_offset_if_idle;
+  logic [2:0][ADDR_W-1:0] read_offset_if_read;
+  logic [2:0][ADDR_W:0]   region_last;
   logic [2:0]       readable;
   logic [2:0]       has_room;
 
@@ -47,7 +62,7 @@ module lmx_queue_tp (
   logic             write_turn;
   logic             write_load;
   logic             write_clk;
-  logic [7:0]       addr_a_next;
+  logic [ADDR_W-1:0] addr_a_next;
   logic [63:0]      din_a_next;
 
   // Port B
@@ -56,15 +71,15 @@ module lmx_queue_tp (
   logic [2:0]       waited_active;
   logic [2:0]       read_candidates;
   logic             read_turn;
-  logic [7:0]       addr_b_next;
+  logic [ADDR_W-1:0] addr_b_next;
   logic [2:0]       read_stream;
 
   // Macro input registers
   logic             a_wen;
-  logic [7:0]       a_addr;
+  logic [ADDR_W-1:0] a_addr;
   logic [63:0]      a_din;
   logic             b_ren;
-  logic [7:0]       b_addr;
+  logic [ADDR_W-1:0] b_addr;
 
   // A ctl fill always comes before a granted refill, so the ctl refill bit is not needed
   logic             ctl_refill_unused;
@@ -72,7 +87,7 @@ module lmx_queue_tp (
   // Region addresses
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      region_last[i]   = region_size[i] - 9'd1;
+      region_last[i]   = region_size[i] - (ADDR_W+1)'(1);
       write_address[i] = region_base[i] + write_offset[i];
       read_address[i]  = region_base[i] + read_offset[i];
       has_room[i]      = count[i] < region_size[i];
@@ -99,7 +114,7 @@ module lmx_queue_tp (
     addr_a_next = '0;
     din_a_next  = '0;
     for (int i = 0; i < 3; i++) begin
-      addr_a_next = addr_a_next | ({8{write_grant[i]}} & write_address[i]);
+      addr_a_next = addr_a_next | ({ADDR_W{write_grant[i]}} & write_address[i]);
       din_a_next  = din_a_next | ({64{write_grant[i]}} & wr_data[i]);
     end
   end
@@ -162,7 +177,7 @@ module lmx_queue_tp (
   always_comb begin
     addr_b_next = '0;
     for (int i = 0; i < 3; i++) begin
-      addr_b_next = addr_b_next | ({8{rd_ack[i]}} & read_address[i]);
+      addr_b_next = addr_b_next | ({ADDR_W{rd_ack[i]}} & read_address[i]);
     end
   end
 
@@ -186,7 +201,11 @@ module lmx_queue_tp (
   end
 
   // Macros: bits [31:0] and [63:32] of one codeword at one address
+`ifdef LMX_MACROS_512
+  lmx_sram_tp512x32 memory_low (
+`else
   lmx_sram_tp256x32 memory_low (
+`endif
     .clk    (clk),
     .a_wen  (a_wen),
     .a_addr (a_addr),
@@ -196,7 +215,11 @@ module lmx_queue_tp (
     .b_dout (rd_data[31:0])
   );
 
+`ifdef LMX_MACROS_512
+  lmx_sram_tp512x32 memory_high (
+`else
   lmx_sram_tp256x32 memory_high (
+`endif
     .clk    (clk),
     .a_wen  (a_wen),
     .a_addr (a_addr),
@@ -211,19 +234,19 @@ module lmx_queue_tp (
   // the macros one edge before that read.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      count_if_idle[i]   = count[i] + {8'd0, write_grant[i]};
-      count_if_read[i]   = count[i] + {8'd0, write_grant[i]} - 9'd1;
-      drained_if_idle[i] = count_if_idle[i] == 9'd0;
-      drained_if_read[i] = count_if_read[i] == 9'd0;
-      read_offset_step[i]  = ({1'b0, read_offset[i]} == region_last[i]) ? 8'd0 : read_offset[i] + 8'd1;
+      count_if_idle[i]   = count[i] + {ADDR_W'(0), write_grant[i]};
+      count_if_read[i]   = count[i] + {ADDR_W'(0), write_grant[i]} - (ADDR_W+1)'(1);
+      drained_if_idle[i] = count_if_idle[i] == (ADDR_W+1)'(0);
+      drained_if_read[i] = count_if_read[i] == (ADDR_W+1)'(0);
+      read_offset_step[i]  = ({1'b0, read_offset[i]} == region_last[i]) ? ADDR_W'(0) : read_offset[i] + ADDR_W'(1);
       write_offset_step[i] = write_offset[i];
       if (write_grant[i]) begin
-        write_offset_step[i] = ({1'b0, write_offset[i]} == region_last[i]) ? 8'd0 : write_offset[i] + 8'd1;
+        write_offset_step[i] = ({1'b0, write_offset[i]} == region_last[i]) ? ADDR_W'(0) : write_offset[i] + ADDR_W'(1);
       end
-      write_offset_if_idle[i] = drained_if_idle[i] ? 8'd0 : write_offset_step[i];
-      write_offset_if_read[i] = drained_if_read[i] ? 8'd0 : write_offset_step[i];
-      read_offset_if_idle[i]  = drained_if_idle[i] ? 8'd0 : read_offset[i];
-      read_offset_if_read[i]  = drained_if_read[i] ? 8'd0 : read_offset_step[i];
+      write_offset_if_idle[i] = drained_if_idle[i] ? ADDR_W'(0) : write_offset_step[i];
+      write_offset_if_read[i] = drained_if_read[i] ? ADDR_W'(0) : write_offset_step[i];
+      read_offset_if_idle[i]  = drained_if_idle[i] ? ADDR_W'(0) : read_offset[i];
+      read_offset_if_read[i]  = drained_if_read[i] ? ADDR_W'(0) : read_offset_step[i];
     end
   end
 
@@ -239,10 +262,10 @@ module lmx_queue_tp (
     end else begin
       // An AND-OR select keeps synthesis from moving the acknowledge in front of the adders
       for (int i = 0; i < 3; i++) begin
-        count[i]        <= ({9{rd_ack[i]}} & count_if_read[i]) | ({9{~rd_ack[i]}} & count_if_idle[i]);
+        count[i]        <= ({(ADDR_W+1){rd_ack[i]}} & count_if_read[i]) | ({(ADDR_W+1){~rd_ack[i]}} & count_if_idle[i]);
         readable[i]     <= (rd_ack[i] & ~drained_if_read[i]) | (~rd_ack[i] & ~drained_if_idle[i]);
-        write_offset[i] <= ({8{rd_ack[i]}} & write_offset_if_read[i]) | ({8{~rd_ack[i]}} & write_offset_if_idle[i]);
-        read_offset[i]  <= ({8{rd_ack[i]}} & read_offset_if_read[i]) | ({8{~rd_ack[i]}} & read_offset_if_idle[i]);
+        write_offset[i] <= ({ADDR_W{rd_ack[i]}} & write_offset_if_read[i]) | ({ADDR_W{~rd_ack[i]}} & write_offset_if_idle[i]);
+        read_offset[i]  <= ({ADDR_W{rd_ack[i]}} & read_offset_if_read[i]) | ({ADDR_W{~rd_ack[i]}} & read_offset_if_idle[i]);
       end
     end
   end

@@ -2,13 +2,20 @@
 // lmx_regs.sv: register file, write checks and read multiplexer
 // ============================================================================
 
-module lmx_regs (
+module lmx_regs #(
+  // Entries of the shared queue (LMX interface specification, section 6:
+  // the region fields are as wide as its addresses and counts)
+  parameter int          TP_ENTRIES = 256,
+  // Value of the ID register
+  parameter logic [31:0] ID_VALUE   = 32'h4C4D_5801,
+  localparam int         BASE_W     = $clog2(TP_ENTRIES)
+) (
   input  logic               aclk,
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               wr_en,
   input  logic [11:0]        wr_addr,
-  // No register holds write data bits 29 to 25
+  // No register holds write data bits 29 to 25 (29 to 26 in lmx_q1k)
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]        wr_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -28,8 +35,8 @@ module lmx_regs (
   input  logic [7:0][9:0]    credit_limit,
   input  logic [15:0]        token_rate,
   input  logic [11:0]        token_cap,
-  output logic [2:0][7:0]    region_base,
-  output logic [2:0][8:0]    region_size,
+  output logic [2:0][BASE_W-1:0] region_base,
+  output logic [2:0][BASE_W:0]   region_size,
   output logic               credit_reload_toggle,
   output logic [7:0]         credit_reload_mask,
   output logic               counter_clear_toggle,
@@ -78,10 +85,16 @@ module lmx_regs (
   localparam bit RELOAD_CHECK = 1'b0;
 `endif
 
-  // Reset values
-  localparam logic [31:0]     ID_VALUE      = 32'h4C4D_5801;
-  localparam logic [2:0][7:0] BASE_RESET    = {8'd192, 8'd96, 8'd0};
-  localparam logic [2:0][8:0] SIZE_RESET    = {9'd64, 9'd96, 9'd96};
+  // Region fields: base, size and end (base plus size) widths
+  localparam int SIZE_W = BASE_W + 1;
+  localparam int END_W  = BASE_W + 2;
+
+  // Reset regions: three eighths of the shared queue each for aud0 and aud1,
+  // a quarter for ctl (0-95, 96-191, 192-255 of 256 entries)
+  localparam int AUD_SIZE = TP_ENTRIES * 3 / 8;
+  localparam int CTL_SIZE = TP_ENTRIES / 4;
+  localparam logic [2:0][BASE_W-1:0] BASE_RESET = {BASE_W'(2 * AUD_SIZE), BASE_W'(AUD_SIZE), BASE_W'(0)};
+  localparam logic [2:0][SIZE_W-1:0] SIZE_RESET = {SIZE_W'(CTL_SIZE), SIZE_W'(AUD_SIZE), SIZE_W'(AUD_SIZE)};
 
   logic [9:0] wr_word;
   logic [2:0] wr_index;
@@ -105,9 +118,9 @@ module lmx_regs (
   logic       region_err;
   logic       write;
 
-  logic [7:0] new_base;
-  logic [8:0] new_size;
-  logic [9:0] new_end;
+  logic [BASE_W-1:0] new_base;
+  logic [SIZE_W-1:0] new_size;
+  logic [END_W-1:0]  new_end;
   logic       region_busy;
   logic       region_overlap;
 
@@ -141,9 +154,9 @@ module lmx_regs (
   assign reload_err  = RELOAD_CHECK & hit_reload & |(wr_data[7:0] & enable);
 
   // Region checks against the other two regions
-  assign new_base    = wr_data[7:0];
-  assign new_size    = wr_data[24:16];
-  assign new_end     = 10'(new_base) + 10'(new_size);
+  assign new_base    = wr_data[BASE_W-1:0];
+  assign new_size    = wr_data[16+SIZE_W-1:16];
+  assign new_end     = END_W'(new_base) + END_W'(new_size);
 
   always_comb begin
     region_busy    = 1'b0;
@@ -152,8 +165,8 @@ module lmx_regs (
       if (wr_region == 2'(r)) begin
         region_busy = enable[5+r] | ~stream_empty[5+r];
       end else begin
-        if (10'(new_base) < 10'(region_base[r]) + 10'(region_size[r]) &&
-            10'(region_base[r]) < new_end) begin
+        if (END_W'(new_base) < END_W'(region_base[r]) + END_W'(region_size[r]) &&
+            END_W'(region_base[r]) < new_end) begin
           region_overlap = 1'b1;
         end
       end
@@ -161,7 +174,7 @@ module lmx_regs (
   end
 
   assign region_err = hit_region &
-                      (region_busy | new_size == 9'd0 | new_end > 10'd256 | region_overlap);
+                      (region_busy | new_size == SIZE_W'(0) | new_end > END_W'(TP_ENTRIES) | region_overlap);
 
   assign wr_err = wr_addr[1:0] != 2'b00 | wr_strb != 4'hF | ~writable |
                   rate_err | cap_err | quantum_err | limit_err | reload_err | region_err;
@@ -289,8 +302,8 @@ module lmx_regs (
     end else if (rd_word[9:3] == ADDR_WORDS) begin
       rd_data = words[rd_index];
     end else if (rd_word[9:2] == ADDR_REGION && rd_word[1:0] != 2'd3) begin
-      rd_data[7:0]   = region_base[rd_word[1:0]];
-      rd_data[24:16] = region_size[rd_word[1:0]];
+      rd_data[BASE_W-1:0]    = region_base[rd_word[1:0]];
+      rd_data[16+SIZE_W-1:16] = region_size[rd_word[1:0]];
     end else begin
       case (rd_word)
         ADDR_ID:            rd_data = ID_VALUE;
