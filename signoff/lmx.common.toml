@@ -1,10 +1,13 @@
 # ============================================================================
 # lmx.common.toml: sign-off settings shared by every level of lmx
 # ============================================================================
-# Included by the eight configurations, four levels in each speed grade
-# (lmx, lmx_eco, lmx_fix1, lmx_eco_fix1 at 140 MHz; lmx_s160, lmx_s160_eco,
-# lmx_s160_fix1, lmx_s160_eco_fix1 at 160 MHz), beside the grade's locked
-# limits, the modes of their grade and revision, and their layout.
+# Included by the nine configurations: the eight of the base, four levels in
+# each speed grade (lmx, lmx_eco, lmx_fix1, lmx_eco_fix1 at 140 MHz;
+# lmx_s160, lmx_s160_eco, lmx_s160_fix1, lmx_s160_eco_fix1 at 160 MHz),
+# beside the grade's locked limits, lmx.base.toml, the modes of their grade
+# and revision, and their layout; and lmx_q1k, the derivative with deeper
+# queues (lmx_q1k.toml). The base's memories and the write data bits that
+# its register map leaves unread are in lmx.base.toml.
 
 # clk and aclk share one source and keep a fixed phase; every crossing between
 # them is a timed synchronous path with no synchronizer
@@ -61,11 +64,6 @@ what   = "constant_output"
 names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0 (LMX interface specification, section 3)"
 
-[[allow]]
-what   = "unread_input"
-names  = ["s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]"]
-reason = "no register of the map holds write data bits 29 to 25, and writes ignore unlisted bits (LMX interface specification, section 6)"
-
 # ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
@@ -79,19 +77,6 @@ reason = "no register of the map holds write data bits 29 to 25, and writes igno
 module = "lmx_seg"
 text   = ["end else if (s + 6 < SLOTS) begin"]
 reason = "with a payload out the bytes left are at most SLOTS - 6 (the count is at most SLOTS and a full payload takes 6, a packet end's payload all), so every slot below them has s + 6 < SLOTS"
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-# The flow platform's copy of the single-port Liberty gives A_DOUT a load limit
-# of 6.4e-14 pF, the kit's 0.064 pF written in farads; the kit's own files
-# are taken for both macros.
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
 # Power

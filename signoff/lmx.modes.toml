@@ -1,6 +1,6 @@
 # ============================================================================
 # lmx.modes.toml: modes of the base revision's levels at 140 MHz (lmx,
-# lmx_fix1)
+# lmx_fix1) and of lmx_q1k
 # ============================================================================
 # The grade's clock periods and reset release bound (constraints/grades.mk,
 # grade s140) are passed to the functional constraints as mode variables;

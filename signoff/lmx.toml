@@ -5,6 +5,6 @@
 # against the locked limits of release 1.3. The same layout is signed off
 # at 160 MHz by lmx_s160.toml.
 
-include = ["signoff/lmx.limits.toml", "signoff/lmx.common.toml", "signoff/lmx.modes.toml",
-           "signoff/lmx.layout.toml"]
+include = ["signoff/lmx.limits.toml", "signoff/lmx.common.toml", "signoff/lmx.base.toml",
+           "signoff/lmx.modes.toml", "signoff/lmx.layout.toml"]
 design  = "design.json"

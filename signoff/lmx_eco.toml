@@ -5,6 +5,7 @@
 # its revised port budgets. The same layout is signed off at 160 MHz by
 # lmx_s160_eco.toml.
 
-include = ["signoff/lmx.limits.toml", "signoff/lmx.common.toml", "signoff/lmx_eco.modes.toml",
+include = ["signoff/lmx.limits.toml", "signoff/lmx.common.toml", "signoff/lmx.base.toml",
+           "signoff/lmx_eco.modes.toml",
            "signoff/lmx_eco.ports.toml", "signoff/lmx_eco.layout.toml"]
 design  = "design.json"

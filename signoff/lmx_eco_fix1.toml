@@ -7,6 +7,7 @@
 # (design_fix1.json). The same layout is signed off at 160 MHz by
 # lmx_s160_eco_fix1.toml.
 
-include = ["signoff/lmx.limits.toml", "signoff/lmx.common.toml", "signoff/lmx_eco.modes.toml",
+include = ["signoff/lmx.limits.toml", "signoff/lmx.common.toml", "signoff/lmx.base.toml",
+           "signoff/lmx_eco.modes.toml",
            "signoff/lmx_eco.ports.toml", "signoff/lmx_eco_fix1.layout.toml"]
 design  = "design_fix1.json"

@@ -6,6 +6,6 @@
 # sets the reload check (design_fix1.json). The same layout is signed off
 # at 160 MHz by lmx_s160_fix1.toml.
 
-include = ["signoff/lmx.limits.toml", "signoff/lmx.common.toml", "signoff/lmx.modes.toml",
-           "signoff/lmx_fix1.layout.toml"]
+include = ["signoff/lmx.limits.toml", "signoff/lmx.common.toml", "signoff/lmx.base.toml",
+           "signoff/lmx.modes.toml", "signoff/lmx_fix1.layout.toml"]
 design  = "design_fix1.json"

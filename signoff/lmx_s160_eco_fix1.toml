@@ -7,6 +7,7 @@
 # the same silicon in either grade. Its design sets the reload check at the
 # grade's period (design_fix1_s160.json).
 
-include = ["signoff/lmx_s160.limits.toml", "signoff/lmx.common.toml", "signoff/lmx_s160_eco.modes.toml",
+include = ["signoff/lmx_s160.limits.toml", "signoff/lmx.common.toml", "signoff/lmx.base.toml",
+           "signoff/lmx_s160_eco.modes.toml",
            "signoff/lmx_eco.ports.toml", "signoff/lmx_eco_fix1.layout.toml"]
 design  = "design_fix1_s160.json"

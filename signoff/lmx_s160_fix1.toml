@@ -5,6 +5,6 @@
 # aclk 12.5 ns): its masks are the same silicon in either grade. Its design
 # sets the reload check at the grade's period (design_fix1_s160.json).
 
-include = ["signoff/lmx_s160.limits.toml", "signoff/lmx.common.toml", "signoff/lmx_s160.modes.toml",
-           "signoff/lmx_fix1.layout.toml"]
+include = ["signoff/lmx_s160.limits.toml", "signoff/lmx.common.toml", "signoff/lmx.base.toml",
+           "signoff/lmx_s160.modes.toml", "signoff/lmx_fix1.layout.toml"]
 design  = "design_fix1_s160.json"
