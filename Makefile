@@ -248,12 +248,12 @@ $(CTS_DIR)/timing/summary.rpt: $(CTS_DIR)/$(DESIGN).odb flow/timing.tcl $(SDC_FU
 cts: $(CTS_DIR)/$(DESIGN).odb
 
 $(CTS_DIR)/inputs.md5: $(PLACE_DIR)/$(DESIGN).odb FORCE
-	$(call stamp,$(PLACE_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/cts.tcl flow/phy_margin.sdc,$(MACRO_LEAD) $(PNR_DONT_USE) \
+	$(call stamp,$(PLACE_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/cts.tcl flow/phy_margin.sdc,$(MACRO_LEAD) $(CLOCK_ROOT_MEAN) $(MACRO_TAP_RANGE) $(MACRO_TAP_SPINE) $(MACRO_TAP_REACH) $(PNR_DONT_USE) \
 	        $(GRADE_SETTINGS))
 
 $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.md5
 	$(call timed,$(CTS_DIR),INPUT_ODB=$(PLACE_DIR)/$(DESIGN).odb STAGE_DIR=$(CTS_DIR) \
-	    MACRO_LEAD=$(MACRO_LEAD) "DONT_USE=$(PNR_DONT_USE)" $(RUN_PNR) flow/cts.tcl)
+	    MACRO_LEAD=$(MACRO_LEAD) CLOCK_ROOT_MEAN=$(CLOCK_ROOT_MEAN) MACRO_TAP_RANGE=$(MACRO_TAP_RANGE) MACRO_TAP_SPINE=$(MACRO_TAP_SPINE) MACRO_TAP_REACH=$(MACRO_TAP_REACH) "DONT_USE=$(PNR_DONT_USE)" $(RUN_PNR) flow/cts.tcl)
 
 # ----------------------------------------------------------------------------
 # 5. Routing
@@ -261,7 +261,7 @@ $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.md5
 route: $(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).png
 
 $(ROUTE_DIR)/inputs.md5: $(CTS_DIR)/$(DESIGN).odb FORCE
-	$(call stamp,$(CTS_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/route.tcl flow/hold_margin.tcl flow/phy_margin.sdc,$(PNR_DONT_USE) \
+	$(call stamp,$(CTS_DIR)/$(DESIGN).odb $(SDC_FUNC) flow/common.tcl flow/route.tcl flow/global_route.tcl flow/hold_margin.tcl flow/phy_margin.sdc,$(PNR_DONT_USE) \
 	        $(MAX_TRANSITION) $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(MACRO_HOLD_MARGIN) $(PORT_HOLD_MARGIN) $(FAST_LIBS) $(RCX_RULES) $(RC_SCALES) \
 	        $(GRADE_SETTINGS))
 
@@ -273,6 +273,25 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.md5
 
 $(ROUTE_DIR)/$(DESIGN).png: $(ROUTE_DIR)/$(DESIGN).odb flow/image.tcl
 	IMAGE_DEF=$(ROUTE_DIR)/$(DESIGN).def IMAGE_PNG=$@ IMAGE_CONGESTION=1 $(RUN_VIEW) flow/image.tcl > $(ROUTE_DIR)/image.log 2>&1
+
+# A floorplan judged at global route: the clock tree stage's layout routed
+# globally, repaired and routed globally again as route.tcl does, without a
+# detailed route (flow/global_route_trial.tcl). overflow.txt gives the last
+# overflow of each of the two global routes (GRT-9038); the target fails if
+# either line is missing.
+GRT_DIR := $(BUILD)/5_global_route_trial
+.PHONY: global-route-trial
+global-route-trial: $(CTS_DIR)/$(DESIGN).odb
+	$(call timed,$(GRT_DIR),INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb STAGE_DIR=$(GRT_DIR) \
+	    "DONT_USE=$(PNR_DONT_USE)" MAX_TRANSITION=$(MAX_TRANSITION) SETUP_MARGIN=$(SETUP_MARGIN) \
+	    ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) \
+	    PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) $(RUN_PNR) flow/global_route_trial.tcl)
+	@awk '/GRT-9038\] Overflow of the first routes/ { if (last != "") print "global route " ++n ": " last; last = "" } \
+	      /GRT-9038\] Overflow/ { last = $$0 } END { if (last != "") print "global route " ++n ": " last }' \
+	    $(GRT_DIR)/log.txt | sed 's/\[INFO GRT-9038\] //' > $(GRT_DIR)/overflow.txt
+	@test $$(grep -c '^global route [12]: ' $(GRT_DIR)/overflow.txt) -eq 2 || \
+	    { echo "global-route-trial: FAIL: no overflow line of two global routes in $(GRT_DIR)/log.txt"; exit 1; }
+	@cat $(GRT_DIR)/overflow.txt $(GRT_DIR)/timing/summary.rpt
 
 # ----------------------------------------------------------------------------
 # Hold delay cells recovered on the routed layout

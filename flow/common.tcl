@@ -158,3 +158,16 @@ proc report_corners {dir} {
     report_checks -corner $hold_corner -path_delay min -group_path_count 50 -format end -digits 3 > $dir/hold_ends.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $dir/electrical.rpt
 }
+
+# Hierarchy above the units in instance names: none in lmx, "u_core." in
+# lmx_q1k, whose top module holds lmx. Found from the scheduler's registers.
+proc unit_prefix {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        set at [string first u_sched. $name]
+        if {$at >= 0} {
+            return [string range $name 0 [expr {$at - 1}]]
+        }
+    }
+    error "no instance of the scheduler (u_sched) in the design"
+}

@@ -141,16 +141,52 @@ PORT_HOLD_MARGIN    := 0.03
 # then needed about 60 hold delay cells (616 in all, against 69 with the
 # leads of 0.95 to 1.10 ns), which took the cells other than spares over
 # their area bar (build of commit 63f904d). The tree aims 0.80 ns.
-MACRO_LEAD     := 0.80
-export CLOCK_MIN_LEAD := 0.75
-export CLOCK_MAX_LEAD := 0.95
+MACRO_LEAD_lmx     := 0.80
+CLOCK_MIN_LEAD_lmx := 0.75
+CLOCK_MAX_LEAD_lmx := 0.95
 # The plan's floors for the read into the channel: about 0.75 ns on the
 # single-port macros (release 1.0's worst read, run r10) and 0.55 ns on a
 # two-port macro's read port. A two-port macro's write port feeds no
 # channel register; it keeps release 1.3's lead of 0.41 ns as its floor,
 # at which its registered inputs kept their hold.
-export CLOCK_MIN_LEAD_TWO_PORT := 0.55
-export CLOCK_MIN_LEAD_WRITE    := 0.41
+CLOCK_MIN_LEAD_TWO_PORT_lmx := 0.55
+CLOCK_MIN_LEAD_WRITE_lmx    := 0.41
+
+# lmx_q1k (LMX architecture plan, section 14): the 512-word macros' clock
+# to output is 1.33 to 1.37 ns longer than the 256-word ones' at the slow
+# corner with the 5% derate, so a read into the channel keeps about the
+# lead less 1.07 ns, and the level's setup margin of 0.20 ns needs a lead
+# of at least about 1.27 ns. The window is 1.30 to 1.60 ns on the
+# single-port macros and the two-port read ports, and the tree aims at its
+# middle. The two-port write ports feed no channel register; their floor
+# stays the base's 0.41 ns, at which their registered inputs kept hold.
+# Release 1.4's tree could not give such a lead under the 3.0 ns insertion
+# cap, so the register trees are delayed at the clock root to a mean of
+# CLOCK_ROOT_MEAN on placement wires and the macro taps branch above that
+# delay (flow/cts.tcl); lmx leaves CLOCK_ROOT_MEAN empty.
+MACRO_LEAD_lmx_q1k              := 1.38
+CLOCK_MIN_LEAD_lmx_q1k          := 1.30
+CLOCK_MAX_LEAD_lmx_q1k          := 1.60
+CLOCK_MIN_LEAD_TWO_PORT_lmx_q1k := 1.30
+CLOCK_MIN_LEAD_WRITE_lmx_q1k    := 0.41
+CLOCK_ROOT_MEAN_lmx             :=
+CLOCK_ROOT_MEAN_lmx_q1k         := 2.47
+MACRO_TAP_RANGE_lmx             := 2000
+MACRO_TAP_RANGE_lmx_q1k         := 4500
+MACRO_TAP_SPINE_lmx             := 0
+MACRO_TAP_SPINE_lmx_q1k         := 1
+MACRO_TAP_REACH_lmx             := 350
+MACRO_TAP_REACH_lmx_q1k         := 600
+
+MACRO_LEAD                     := $(MACRO_LEAD_$(DESIGN))
+CLOCK_ROOT_MEAN                := $(CLOCK_ROOT_MEAN_$(DESIGN))
+MACRO_TAP_RANGE                := $(MACRO_TAP_RANGE_$(DESIGN))
+MACRO_TAP_SPINE                := $(MACRO_TAP_SPINE_$(DESIGN))
+MACRO_TAP_REACH                := $(MACRO_TAP_REACH_$(DESIGN))
+export CLOCK_MIN_LEAD          := $(CLOCK_MIN_LEAD_$(DESIGN))
+export CLOCK_MAX_LEAD          := $(CLOCK_MAX_LEAD_$(DESIGN))
+export CLOCK_MIN_LEAD_TWO_PORT := $(CLOCK_MIN_LEAD_TWO_PORT_$(DESIGN))
+export CLOCK_MIN_LEAD_WRITE    := $(CLOCK_MIN_LEAD_WRITE_$(DESIGN))
 
 # Clock ECO on the routed layout (flow/clock_eco.tcl)
 # The build of commit a06b60c left nine clock tree pins over the clock
@@ -177,7 +213,11 @@ CLOCK_ECO_SLEW        := 0.120
 CLOCK_ECO_SLEW_MAX    := 0.145
 CLOCK_ECO_REACH       := 400
 CLOCK_ECO_FEED_WINDOW := 0.30
-CLOCK_ECO_LEAD        := 0.93
+# The lead aim is near each design's window top: 0.93 ns for lmx, 1.55 ns
+# for lmx_q1k (window 1.30 to 1.60 ns).
+CLOCK_ECO_LEAD_lmx     := 0.93
+CLOCK_ECO_LEAD_lmx_q1k := 1.55
+CLOCK_ECO_LEAD        := $(CLOCK_ECO_LEAD_$(DESIGN))
 CLOCK_ECO_LEAD_MARGIN := 0.01
 CLOCK_ECO_SIZES       := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CLOCK_ECO_BUFFER      := sg13g2_buf_8

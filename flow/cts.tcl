@@ -246,6 +246,44 @@ proc register_pins {clock} {
     return $pins
 }
 
+# Register trees delayed at the clock root (lmx_q1k)
+# Where CLOCK_ROOT_MEAN is set, buffers go onto the clk port's net at the
+# port until the clk registers' mean arrival on placement wires is within
+# half a buffer of it. The macro taps below may then branch from the port's
+# net above that delay: lmx_q1k's 512-word macros need a lead of 1.30 to
+# 1.60 ns over their channels, and on release 1.4's tree the taps arrived
+# at 1.23 to 1.43 ns, so such a lead would put the channels' registers over
+# the 3.0 ns insertion cap (LMX architecture plan, section 14). lmx leaves
+# it empty.
+set root_delay_cells {}
+if {[info exists ::env(CLOCK_ROOT_MEAN)] && $::env(CLOCK_ROOT_MEAN) ne ""} {
+    estimate_parasitics -placement
+    set clk_port [$block findBTerm clk]
+    set port_box [$clk_port getBBox]
+    set port_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}] \
+                            [expr {([$port_box yMin] + [$port_box yMax]) / 2000.0}]]
+    set clk_mean [mean_arrival [register_pins clk]]
+    set stage_delay 0.1
+    while {$::env(CLOCK_ROOT_MEAN) - $clk_mean > $stage_delay / 2} {
+        if {[llength [get_cells -quiet clk_root_delay*]] >= 12} {
+            error "cts: 12 root buffers leave the clk registers at $clk_mean ns, short of $::env(CLOCK_ROOT_MEAN) ns"
+        }
+        insert_buffer \
+            -net         [get_nets [[$clk_port getNet] getName]] \
+            -buffer_cell sg13g2_buf_8 \
+            -location    $port_location \
+            -buffer_name clk_root_delay \
+            -net_name    clk_root_delay
+        estimate_parasitics -placement
+        set previous $clk_mean
+        set clk_mean [mean_arrival [register_pins clk]]
+        set stage_delay [expr {$clk_mean - $previous}]
+    }
+    set root_delay_cells [get_cells -quiet clk_root_delay*]
+    puts [format "cts: %d clk root buffers, clk registers at a mean of %.3f ns" [llength $root_delay_cells] $clk_mean]
+    detailed_placement
+}
+
 # Channel of a macro
 # The clk flip-flops that write the macro's data inputs or take its data
 # outputs.
@@ -317,19 +355,151 @@ proc driver_point {net} {
 # the tree's upper levels from every macro: the vid3 pair, in the core's
 # south-east corner, lies 500 um and more from any net early enough, and
 # with a range of 700 um its leads stayed at 0.13 to 0.17 ns (run r09).
+# MACRO_TAP_RANGE is 2,000 um in lmx; in lmx_q1k it reaches the clock port
+# from every macro, so that the port's net above the root delay is always
+# among the feeds.
 # Buffers are placed at most 350 um apart; chains of sg13g2_buf_16 at that
 # spacing are fast enough to reach the vid2 and vid3 pairs from there, and
 # each chain is then sized down stage by stage (tap search below).
+# MACRO_TAP_REACH is 350 um in lmx. In lmx_q1k, whose south pairs lie
+# 2,400 um of chain from the clock port, chains at 300 to 330 um a stage
+# took 0.13 to 0.14 ns a stage with edges of 0.04 to 0.06 ns at the slow
+# corner on placement wires, and gave those pairs leads of 0.83 to 0.94 ns
+# (build of the plan of section 14); fewer, longer stages trade the spare
+# edge for delay.
 set macro_lead     $::env(MACRO_LEAD)
 set lead_tolerance 0.03
-set tap_reach      350000
-set tap_range      2000000
+set tap_reach      [expr {round($::env(MACRO_TAP_REACH) * 1000)}]
+set tap_range      [expr {round($::env(MACRO_TAP_RANGE) * 1000)}]
 set tap_stage      0.17
 set tap_master     [[ord::get_db] findMaster sg13g2_buf_16]
 
-proc chain_length {feed x y} {
+# Tap paths
+# A chain runs on a straight line from its feed to the macros' clock pins.
+# Where MACRO_TAP_SPINE is 1 (lmx_q1k), a chain whose straight line would
+# cross a macro runs along the spine instead: across to the spine's centre
+# line, along it to the level of the macros' pins, and along their channel
+# to the pins. The spine and the channels hold no macro, so its buffers stay
+# where the chain puts them; on a straight line over the macros of the west
+# column, lmx_q1k's legalized chains to the vid2 pair gave 0.16 ns a stage
+# against 0.12 ns on free rows (build of the plan of section 14 before
+# this change). The spine's centre line lies midway between the west
+# column's macros and the east column's single-port macros.
+set tap_spine [expr {[info exists ::env(MACRO_TAP_SPINE)] && $::env(MACRO_TAP_SPINE) eq "1"}]
+if {$tap_spine} {
+    set die_box [$block getDieArea]
+    set die_centre [expr {([$die_box xMin] + [$die_box xMax]) / 2}]
+    set west_edge {}
+    set east_edge {}
+    foreach inst [dict keys $macros] {
+        set box [$inst getBBox]
+        if {([$box xMin] + [$box xMax]) / 2 < $die_centre} {
+            lappend west_edge [$box xMax]
+        } elseif {[string match *_1P_* [[$inst getMaster] getName]]} {
+            lappend east_edge [$box xMin]
+        }
+    }
+    set spine_x [expr {([tcl::mathfunc::max {*}$west_edge] + [tcl::mathfunc::min {*}$east_edge]) / 2}]
+    puts [format "cts: macro taps along the spine at x = %.1f um" [expr {$spine_x / 1000.0}]]
+}
+
+proc crosses_macro {x0 y0 x1 y1} {
+    set steps [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / 10000))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+        foreach inst [dict keys $::macros] {
+            set box [$inst getBBox]
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc tap_path {feed x y} {
     lassign [driver_point $feed] feed_x feed_y
-    return [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+    if {!$::tap_spine || ![crosses_macro $feed_x $feed_y $x $y]} {
+        return [list [list $feed_x $feed_y] [list $x $y]]
+    }
+    return [list [list $feed_x $feed_y] [list $::spine_x $feed_y] [list $::spine_x $y] [list $x $y]]
+}
+
+proc path_length {path} {
+    set length 0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $length
+}
+
+# Point at a share of a path's length
+proc path_point {path share} {
+    set left [expr {$share * [path_length $path]}]
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set part [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$left <= $part && $part > 0} {
+            return [list [expr {$ax + ($bx - $ax) * $left / double($part)}] [expr {$ay + ($by - $ay) * $left / double($part)}]]
+        }
+        set left [expr {$left - $part}]
+    }
+    return [lindex $path end]
+}
+
+proc chain_length {feed x y} {
+    if {!$::tap_spine} {
+        lassign [driver_point $feed] feed_x feed_y
+        return [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+    }
+    return [path_length [tap_path $feed $x $y]]
+}
+
+# Macro clock trunk (lmx_q1k)
+# With MACRO_TAP_SPINE, the taps branch from a trunk of their own: a chain
+# of sg13g2_buf_16 from the clk port, across the north strip to the spine's
+# centre line and down it to the level of the lowest macro clock pin, a
+# buffer every trunk_reach. The port's net then drives the register tree's
+# root and the trunk's first buffer only, and every macro's tap feeds from
+# the trunk net nearest its channel (place_tap), so that a macro sees the
+# clock early without a chain of its own from the root: the macros' pins lie
+# up to 2,400 um from the port, and chains from the register tree's upper
+# nets brought the south pairs' leads to 0.84 to 0.90 ns at most (build of
+# the plan of section 14 before this change).
+set trunk_reach $tap_reach
+set trunk_nets {}
+if {$tap_spine} {
+    set clk_port [$block findBTerm clk]
+    set port_box [$clk_port getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {[$port_box yMin] - 5000}]
+    set lowest {}
+    dict for {inst iterms} $macros {
+        foreach iterm $iterms {
+            set box [$iterm getBBox]
+            lappend lowest [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set trunk_path [list [list $port_x $port_y] [list $spine_x $port_y] [list $spine_x [tcl::mathfunc::min {*}$lowest]]]
+    set trunk_stages [expr {1 + int(ceil([path_length $trunk_path] / double($trunk_reach)))}]
+    set net [$clk_port getNet]
+    for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $tap_master macro_clock_trunk_$stage]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block macro_clock_trunk_${stage}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        lassign [path_point $trunk_path [expr {($stage - 1) / double($trunk_stages - 1)}]] x y
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        lappend trunk_nets $net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "cts: macro clock trunk of %d buffers over %.0f um" $trunk_stages \
+        [expr {[path_length $trunk_path] / 1000.0}]]
 }
 
 proc chain_stages {feed x y} {
@@ -338,6 +508,7 @@ proc chain_stages {feed x y} {
 
 proc build_chain {name feed extra iterms x y} {
     lassign [driver_point $feed] feed_x feed_y
+    set path [tap_path $feed $x $y]
     set stages [expr {[chain_stages $feed $x $y] + $extra}]
     set buffers {}
     set net $feed
@@ -348,8 +519,13 @@ proc build_chain {name feed extra iterms x y} {
         $net setSigType CLOCK
         [$buffer findITerm X] connect $net
         set share [expr {($stage - 1) / double($stages - 1)}]
-        $buffer setLocation [expr {round($feed_x + $share * ($x - $feed_x))}] \
-                            [expr {round($feed_y + $share * ($y - $feed_y))}]
+        if {$::tap_spine} {
+            lassign [path_point $path $share] point_x point_y
+            $buffer setLocation [expr {round($point_x)}] [expr {round($point_y)}]
+        } else {
+            $buffer setLocation [expr {round($feed_x + $share * ($x - $feed_x))}] \
+                                [expr {round($feed_y + $share * ($y - $feed_y))}]
+        }
         $buffer setPlacementStatus PLACED
         lappend buffers $buffer
     }
@@ -493,7 +669,17 @@ proc place_tap {members} {
         error "cts: no channel flip-flops at [$inst getName]"
     }
     set arrivals [dict create]
-    foreach pin $channel {
+    if {$::tap_spine} {
+        foreach net $::trunk_nets {
+            if {[load_count $net] < 8} {
+                dict set arrivals $net [clock_arrival [timing_pin [driver_of $net]]]
+            }
+        }
+        set channel_feeds {}
+    } else {
+        set channel_feeds $channel
+    }
+    foreach pin $channel_feeds {
         foreach net [ungated_nets_above [sta::sta_to_db_pin $pin]] {
             if {[load_count $net] < 8 && ![dict exists $arrivals $net]} {
                 set driver [driver_of $net]
@@ -601,6 +787,18 @@ for {set round 0} {$round < 5} {incr round} {
     }
 }
 
+# Trunk buffers below the last tap serve no macro
+while {[llength $trunk_nets] > 0 && [load_count [lindex $trunk_nets end]] == 0} {
+    set net [lindex $trunk_nets end]
+    set buffer [[driver_of $net] getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set trunk_nets [lrange $trunk_nets 0 end-1]
+}
+if {$tap_spine} {
+    puts "cts: [llength $trunk_nets] macro clock trunk buffers feed the taps"
+}
+
 # aclk to the insertion delay of clk
 # Buffers at the aclk root until its registers' mean arrival is within half
 # a buffer of that of the clk registers.
@@ -696,6 +894,10 @@ dict for {members entry} $taps {
     }
 }
 puts $window [format "%-48s %8s %8.3f" "clk registers" "" [mean_arrival [register_pins clk]]]
+if {[llength $root_delay_cells] > 0} {
+    puts $window [format "%-48s %8s %8.3f" "clk root buffers: [llength $root_delay_cells]" "" \
+        [mean_arrival [register_pins clk]]]
+}
 puts $window [format "%-48s %8s %8.3f" "aclk registers, [llength $delay_cells] root buffers" "" \
     [mean_arrival [register_pins aclk]]]
 close $window
@@ -707,7 +909,7 @@ close $window
 # delay cells) and at global route (1,255), put in at least 1,367 of the
 # 1,679 cells whose paths meet hold without them at every corner of the
 # extracted layout (LMX design specification, section 13.1).
-set_dont_touch [concat $delay_cells [get_cells macro_clock_*]]
+set_dont_touch [concat $delay_cells $root_delay_cells [get_cells macro_clock_*]]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 read_sdc $::env(FLOW_DIR)/phy_margin.sdc

@@ -1,6 +1,13 @@
 # ============================================================================
-# floorplan.py: outline, macro slots and pin order for lmx
+# floorplan.py: outline, macro slots and pin order for lmx and lmx_q1k
 # ============================================================================
+# Usage: floorplan.py FACTS.json PLAN.tcl PINS.tcl
+# FACTS.json (from floorplan.tcl) names the design, its macros' sizes and its
+# ports. Both designs keep the one data flow: three bands of macro pairs
+# facing their channels, the west strip of input registers, the spine with
+# the scheduler beside the two-port pair, the east strip with the head, and
+# the north strip under the register file's pins. Their figures differ
+# (PLANS).
 
 import json
 import math
@@ -10,21 +17,45 @@ import sys
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-# The outline is frozen at RTL freeze. CELL_AREA is the routed cell area of
-# the first full pass at that point (the sign-off's cell_area_um2: cells with
-# the clock tree and the repair buffers, no fill), so later netlists of the
-# same RTL keep the same core.
+# lmx: the outline is frozen at RTL freeze. CELL_AREA is the routed cell area
+# of the first full pass at that point (the sign-off's cell_area_um2: cells
+# with the clock tree and the repair buffers, no fill), so later netlists of
+# the same RTL keep the same core.
 CELL_AREA     = 705558.0  # um2, routed cells at RTL freeze
 UTILIZATION   = 0.53      # routed cells and macros over the core
 ASPECT        = 1.4       # width over height
-WEST_STRIP    = 100.0     # input registers of video and audio
-SPINE         = 270.0     # scheduler, and the wires around the macros' ends
-CHANNEL       = 150.0     # between the two macros of a single-port pair
-CHANNEL_DUAL  = 200.0     # two-port pair: three streams' channel logic
-SOUTH_MARGIN  = 20.0      # no pins here, only routing and the grid
-BAND_GAP      = 60.0      # between bands, where no macro pins face; carries
-                          # the wires that pass the macros' backs
 CORE_MARGIN   = 10.0      # die edge to core edge, room for pin access
+
+# Strips, channels and gaps of each design, in um:
+# - core: None to size the core from CELL_AREA, UTILIZATION and ASPECT, or
+#   the frozen core's width and height;
+# - west_strip: input registers of video and audio;
+# - spine: scheduler, and the wires around the macros' ends;
+# - channel: between the two macros of a single-port pair;
+# - channel_dual: two-port pair, three streams' channel logic;
+# - south_margin: no pins there, only routing and the grid;
+# - band_gap: between bands, where no macro pins face; carries the wires
+#   that pass the macros' backs.
+# The east and north strips take what is left, and must keep east_min and
+# north_min.
+#
+# lmx_q1k (LMX architecture plan, section 14): the core is frozen on the site
+# and row grid at 5,420 sites by 491 rows, so that the die stays under the
+# locked 4,925,000 um2. Its 512-word macros take 1,205 um of the core's
+# 1,856 um height, so the channels narrow to 130 and 180 um and the band
+# gaps to 20 um, which leaves the north strip its 150 um; the core's extra
+# width of about 400 um over the base's strips goes to the spine and the
+# east strip, the two crowded parts of the base's global route.
+PLANS = {
+    "lmx": {
+        "core": None, "west_strip": 100.0, "spine": 270.0, "channel": 150.0, "channel_dual": 200.0,
+        "south_margin": 20.0, "band_gap": 60.0, "east_min": 250.0, "north_min": 150.0,
+    },
+    "lmx_q1k": {
+        "core": (2601.60, 1855.98), "west_strip": 100.0, "spine": 470.0, "channel": 130.0, "channel_dual": 200.0,
+        "south_margin": 8.0, "band_gap": 16.0, "east_min": 250.0, "north_min": 150.0,
+    },
+}
 SITE_WIDTH    = 0.48
 ROW_HEIGHT    = 3.78
 TRACK_X       = 0.48      # vertical layers (Metal2, Metal4)
@@ -84,7 +115,7 @@ def spread(count, low, high, step):
 
 
 def core_size(single, dual):
-    """Frozen core width and height on the site and row grid."""
+    """lmx's core width and height on the site and row grid."""
     macro_area = 10 * single["width"] * single["height"] + 2 * dual["width"] * dual["height"]
     core_area = (CELL_AREA + macro_area) / UTILIZATION
     core_width = math.sqrt(core_area * ASPECT)
@@ -99,18 +130,33 @@ def main():
 
     single = facts["macros"]["single_port"]
     dual = facts["macros"]["two_port"]
+    if facts.get("design") not in PLANS:
+        raise SystemExit("floorplan.py: no plan for design %s" % facts.get("design"))
+    plan = PLANS[facts["design"]]
+    west_strip = plan["west_strip"]
+    spine = plan["spine"]
+    channel_single = plan["channel"]
+    channel_dual = plan["channel_dual"]
+    south_margin = plan["south_margin"]
+    band_gap = plan["band_gap"]
 
-    # Core from the frozen area and aspect ratio, then the strips across it
-    core_width, core_height = core_size(single, dual)
-    east_strip = core_width - WEST_STRIP - 2 * single["width"] - SPINE
-    if east_strip < 250.0:
+    # Core from the frozen area and aspect ratio, or as frozen on the grid,
+    # then the strips across it
+    if plan["core"] is None:
+        core_width, core_height = core_size(single, dual)
+    else:
+        core_width, core_height = plan["core"]
+        if snap(core_width, SITE_WIDTH) != core_width or snap(core_height, ROW_HEIGHT) != core_height:
+            raise SystemExit("floorplan.py: core %.2f by %.2f um is off the site and row grid" % plan["core"])
+    east_strip = core_width - west_strip - 2 * single["width"] - spine
+    if east_strip < plan["east_min"]:
         raise SystemExit("floorplan.py: east strip %.1f um is too small" % east_strip)
 
-    pair_single = 2 * single["height"] + CHANNEL
-    pair_dual = 2 * dual["height"] + CHANNEL_DUAL
+    pair_single = 2 * single["height"] + channel_single
+    pair_dual = 2 * dual["height"] + channel_dual
     band_heights = [pair_single, max(pair_single, pair_dual), pair_single]
-    north_strip = core_height - SOUTH_MARGIN - sum(band_heights) - 2 * BAND_GAP
-    if north_strip < 150.0:
+    north_strip = core_height - south_margin - sum(band_heights) - 2 * band_gap
+    if north_strip < plan["north_min"]:
         raise SystemExit("floorplan.py: north strip %.1f um is too small" % north_strip)
 
     core_x0 = snap(CORE_MARGIN, SITE_WIDTH)
@@ -126,8 +172,8 @@ def main():
     out.write("set plan_east_strip  %.1f\n" % east_strip)
 
     # Macro slots: the channel of each band sits at the band's centre line
-    west_x = core_x0 + snap(WEST_STRIP, SITE_WIDTH)
-    east_x = west_x + snap(single["width"] + SPINE, SITE_WIDTH)
+    west_x = core_x0 + snap(west_strip, SITE_WIDTH)
+    east_x = west_x + snap(single["width"] + spine, SITE_WIDTH)
     band_top = core_y0 + core_height - north_strip
     for band, (west, east) in enumerate(BANDS):
         height = band_heights[band]
@@ -135,7 +181,7 @@ def main():
         out.write("set plan_band(%d) {%.3f %.3f}\n" % (band, band_top - height, band_top))
         for stream, x in ((west, west_x), (east, east_x)):
             size = dual if stream == "tp" else single
-            channel = CHANNEL_DUAL if stream == "tp" else CHANNEL
+            channel = channel_dual if stream == "tp" else channel_single
             # The shorter two-port pair keeps the east column's east edge, so
             # the spine widens beside it and holds the scheduler
             if stream == "tp":
@@ -147,7 +193,7 @@ def main():
             out.write("set plan_slot(%s,lower) {%.3f %.3f MX}\n" % (stream, x, lower_y))
             out.write("set plan_channel(%s) {%.3f %.3f %.3f %.3f}\n"
                       % (stream, x, lower_y + size["height"], x + size["width"], upper_y))
-        band_top -= height + BAND_GAP
+        band_top -= height + band_gap
     out.write("set plan_spine {%.3f %.3f}\n" % (west_x + single["width"], east_x))
     out.write("set plan_tp_x %.3f\n" % (east_x + snap(single["width"] - dual["width"], SITE_WIDTH)))
     out.write("set plan_east_x %.3f\n" % (east_x + single["width"]))
@@ -174,7 +220,7 @@ def main():
         # North to south, so the first port of the band is its highest pin
         for port, y in zip(band_ports, reversed(spread(len(band_ports), band_top - height, band_top, TRACK_Y))):
             emit(port, "Metal3", pin_depth / 2, y, pin_depth, pin_width)
-        band_top -= height + BAND_GAP
+        band_top -= height + band_gap
 
     # North edge, Metal4: ctl at the west end, AXI4-Lite, clocks and test at the centre, eth at the east end
     def by_prefix(prefixes):
@@ -191,8 +237,8 @@ def main():
     west_end = core_x0
     mid = core_x0 + core_width / 2
     east_end = core_x0 + core_width
-    for group, low, high in ((ctl, west_end, west_end + WEST_STRIP + 200.0),
-                             (axil, west_end + WEST_STRIP + 250.0, mid - 150.0),
+    for group, low, high in ((ctl, west_end, west_end + west_strip + 200.0),
+                             (axil, west_end + west_strip + 250.0, mid - 150.0),
                              (centre, mid - 60.0, mid + 60.0),
                              (eth, east_end - east_strip - single["width"] / 2, east_end)):
         for port, x in zip(group, spread(len(group), low, high, TRACK_X)):

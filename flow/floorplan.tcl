@@ -15,6 +15,8 @@ set block [ord::get_db_block]
 source $::env(FLOW_DIR)/scan_swap.tcl
 
 # Design facts for the plan
+# The single-port and two-port masters are the design's own (256-word in
+# lmx, 512-word in lmx_q1k), each found by its port kind in the name.
 set macro_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -23,14 +25,24 @@ foreach inst [$block getInsts] {
             [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
     }
 }
-set single [dict get $macro_masters RM_IHPSG13_1P_256x64_c2_bm_bist]
-set dual   [dict get $macro_masters RM_IHPSG13_2P_256x32_c2_bm_bist]
+proc macro_master {kind} {
+    set names [lsearch -all -inline -glob [dict keys $::macro_masters] RM_IHPSG13_${kind}_*]
+    if {[llength $names] != 1} {
+        error "floorplan: [llength $names] macro masters of kind $kind: $names"
+    }
+    return [lindex $names 0]
+}
+set single_master [macro_master 1P]
+set dual_master   [macro_master 2P]
+set single [dict get $macro_masters $single_master]
+set dual   [dict get $macro_masters $dual_master]
 set ports {}
 foreach bterm [$block getBTerms] {
     lappend ports [format {{"name": "%s", "direction": "%s"}} [$bterm getName] [$bterm getIoType]]
 }
 set facts [open $stage_dir/facts.json w]
-puts $facts [format "\{\"macros\": \{\"single_port\": \{\"width\": %s, \"height\": %s\}," {*}$single]
+puts $facts [format "\{\"design\": \"%s\"," $::env(DESIGN)]
+puts $facts [format "\"macros\": \{\"single_port\": \{\"width\": %s, \"height\": %s\}," {*}$single]
 puts $facts [format "\"two_port\": \{\"width\": %s, \"height\": %s\}\}," {*}$dual]
 puts $facts "\"ports\": \[[join $ports ",\n"]\]\}"
 close $facts
@@ -64,9 +76,9 @@ proc macro_stream {name} {
 set pairs [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    if {$master eq $single_master} {
         dict lappend pairs [macro_stream [$inst getName]] [$inst getName]
-    } elseif {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    } elseif {$master eq $dual_master} {
         dict lappend pairs tp [$inst getName]
     }
 }

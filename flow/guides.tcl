@@ -5,10 +5,12 @@
 # a unit's registers by name and the gates that serve those registers alone,
 # found by tracing back from them. The placer keeps other cells out of a
 # region, so a unit whose logic stayed outside would crowd the region's
-# edges. Patterns write the generate indexes in parentheses.
+# edges. Patterns write the generate indexes in parentheses, and name the
+# units below the hierarchy that holds them (unit_prefix, common.tcl).
 
 set block [ord::get_db_block]
 set halo  6.0
+set unit_prefix [unit_prefix]
 
 # Logic of a unit: the gates whose every path forward ends at the unit's
 # registers, traced back from their data inputs to other registers, macros,
@@ -97,7 +99,7 @@ proc add_guide {name box patterns} {
         }
         set plain [string map {\\ "" [ ( ] )} [$inst getName]]
         foreach pattern $patterns {
-            if {[string match $pattern $plain]} {
+            if {[string match $::unit_prefix$pattern $plain]} {
                 lappend registers $inst
                 break
             }

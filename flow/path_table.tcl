@@ -26,6 +26,8 @@ set macros [get_cells -filter "ref_name =~ RM_IHPSG13*" *]
 proc macro_pins {filter} {
     return [get_pins -of_objects $::macros -filter $filter]
 }
+# Units below the top module's hierarchy (none in lmx, u_core. in lmx_q1k)
+set prefix [unit_prefix]
 proc register_pins {pattern pin} {
     return [get_pins -quiet -hierarchical $pattern/$pin]
 }
@@ -33,10 +35,10 @@ proc ports {patterns} {
     return [get_ports $patterns]
 }
 set prefetch_clocks [register_pins *u_prefetch* CLK]
-set sched_clocks    [register_pins u_sched* CLK]
-set sched_data      [register_pins u_sched* D]
-set head_data       [register_pins u_head* D]
-set regs_clocks     [register_pins u_regs* CLK]
+set sched_clocks    [register_pins ${prefix}u_sched* CLK]
+set sched_data      [register_pins ${prefix}u_sched* D]
+set head_data       [register_pins ${prefix}u_head* D]
+set regs_clocks     [register_pins ${prefix}u_regs* CLK]
 set macro_clocks    [concat [macro_pins "lib_pin_name == A_CLK"] [macro_pins "lib_pin_name == B_CLK"]]
 set macro_inputs    [macro_pins "direction == input && lib_pin_name !~ *_CLK && lib_pin_name !~ *_DLY"]
 set gate_enables    [get_pins -quiet -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "lib_pin_name == GATE"]

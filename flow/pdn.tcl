@@ -31,9 +31,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Macro grid
 # Metal5 at 25.2 um per net puts at least one strap of each net on the
-# 38.8 um VDD! and 73.3 um VDDARRAY! spans of every macro.
+# 38.8 um VDD! and 73.3 um VDDARRAY! spans of every macro, of the 256-word
+# macros of lmx and of the 512-word ones of lmx_q1k alike. The grid takes
+# the design's own macro masters (floorplan.tcl), single-port first.
 define_pdn_grid -macro -name sram -voltage_domains CORE -halo {2 2 2 2} \
-    -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+    -cells [list $single_master $dual_master]
 add_pdn_stripe  -grid sram -layer Metal5 -width 1.80 -pitch 25.20 -spacing 10.80 -offset 5.00
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

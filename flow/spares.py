@@ -128,6 +128,15 @@ class InputError(Exception):
     pass
 
 
+def unit_prefix(flops):
+    """Hierarchy above the units in the registers' names, from the scheduler's."""
+    for flop in flops:
+        at = flop[2].find("u_sched.")
+        if at >= 0:
+            return flop[2][:at]
+    raise InputError("no register of the scheduler (u_sched.) in the layout")
+
+
 # ----------------------------------------------------------------------------
 # LEF and DEF
 # ----------------------------------------------------------------------------
@@ -478,11 +487,15 @@ def plan(layout, rows):
         raise InputError("the layout has no flip-flop")
 
     # Units: their registers, their clock, and the tiles of the dense grid
-    # that their registers fill
+    # that their registers fill. The units' names follow the hierarchy that
+    # holds them: none in lmx, u_core in lmx_q1k (unit_prefix).
+    above = unit_prefix(flops)
+    units = [(unit_name, tuple(above + prefix for prefix in prefixes), own_clock)
+             for unit_name, prefixes, own_clock in UNITS]
     unit_registers = {unit_name: [flop[0] for flop in flops if flop[2].startswith(prefixes)]
-                      for unit_name, prefixes, _ in UNITS}
+                      for unit_name, prefixes, _ in units}
     unit_clock = {}
-    for unit_name, prefixes, _ in UNITS:
+    for unit_name, prefixes, _ in units:
         votes = collections.Counter(flop[1] for flop in flops if flop[2].startswith(prefixes))
         if not votes:
             raise InputError(f"no register of the {unit_name} ({', '.join(prefixes)}) in the layout")
@@ -495,7 +508,7 @@ def plan(layout, rows):
         anchors = []
         for point in dense_points:
             counts = []
-            for unit_name, prefixes, own_clock in UNITS:
+            for unit_name, prefixes, own_clock in units:
                 count = sum(1 for cx, cy in unit_registers[unit_name]
                             if abs(cx - point[0]) <= step_x / 2 and abs(cy - point[1]) <= step_y / 2)
                 counts.append((count, unit_name, own_clock))
@@ -518,7 +531,7 @@ def plan(layout, rows):
 
     # Clock of each group: the register file's in its tiles and where it
     # has a share of the nearest flip-flops, else that of most of them
-    own_clocks = [(unit_name, unit_clock[unit_name]) for unit_name, _, own_clock in UNITS if own_clock]
+    own_clocks = [(unit_name, unit_clock[unit_name]) for unit_name, _, own_clock in units if own_clock]
     for anchor in anchors:
         if anchor["own_clock"]:
             anchor["clock"] = unit_clock[anchor["unit"]]

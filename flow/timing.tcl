@@ -37,20 +37,22 @@ set macros [get_cells -filter "ref_name =~ RM_IHPSG13*" *]
 proc macro_pins {filter} {
     return [get_pins -of_objects $::macros -filter $filter]
 }
+# Units below the top module's hierarchy (none in lmx, u_core. in lmx_q1k)
+set prefix [unit_prefix]
 proc register_pins {pattern pin} {
     return [get_pins -quiet $pattern/$pin]
 }
 set prefetch_clocks [register_pins *u_prefetch* CLK]
-set sched_clocks    [register_pins u_sched* CLK]
+set sched_clocks    [register_pins ${prefix}u_sched* CLK]
 set queue_clocks    [register_pins *u_queue* CLK]
 set path_groups [list \
-    grant_loop    [concat $prefetch_clocks $sched_clocks] [register_pins u_sched* D] \
+    grant_loop    [concat $prefetch_clocks $sched_clocks] [register_pins ${prefix}u_sched* D] \
     refill_enable $sched_clocks [register_pins *u_queue* D] \
     macro_inputs  $queue_clocks [concat [macro_pins "lib_pin_name =~ *_REN"] [macro_pins "lib_pin_name =~ *_WEN"] \
                                         [macro_pins "lib_pin_name =~ *_ADDR*"] [macro_pins "lib_pin_name =~ *_DIN*"]] \
     sram_read     [concat [macro_pins "lib_pin_name == A_CLK"] [macro_pins "lib_pin_name == B_CLK"]] \
                   [register_pins *u_prefetch* D] \
-    head_path     $prefetch_clocks [register_pins u_head* D]]
+    head_path     $prefetch_clocks [register_pins ${prefix}u_head* D]]
 
 set groups [open $report_dir/groups.rpt w]
 foreach {group from_pins to_pins} $path_groups {
