@@ -276,21 +276,27 @@ $(ROUTE_DIR)/$(DESIGN).png: $(ROUTE_DIR)/$(DESIGN).odb flow/image.tcl
 
 # A floorplan judged at global route: the clock tree stage's layout routed
 # globally, repaired and routed globally again as route.tcl does, without a
-# detailed route (flow/global_route_trial.tcl). overflow.txt gives the last
-# overflow of each of the two global routes (GRT-9038); the target fails if
-# either line is missing.
+# detailed route (flow/global_route_trial.tcl). overflow.txt gives the
+# overflow of each of the two global routes from its final congestion
+# report (GRT-0096: the Total row's overflow, the most on one horizontal
+# and one vertical edge): the router prints no overflow line after an extra
+# iteration that leaves none, so the last such line is no measurement. The
+# target fails unless both reports are found. The folder is emptied first,
+# since the router writes no congestion report where none is left.
 GRT_DIR := $(BUILD)/5_global_route_trial
 .PHONY: global-route-trial
 global-route-trial: $(CTS_DIR)/$(DESIGN).odb
+	@rm -rf $(GRT_DIR)
 	$(call timed,$(GRT_DIR),INPUT_ODB=$(CTS_DIR)/$(DESIGN).odb STAGE_DIR=$(GRT_DIR) \
 	    "DONT_USE=$(PNR_DONT_USE)" MAX_TRANSITION=$(MAX_TRANSITION) SETUP_MARGIN=$(SETUP_MARGIN) \
 	    ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) \
 	    PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) $(RUN_PNR) flow/global_route_trial.tcl)
-	@awk '/GRT-9038\] Overflow of the first routes/ { if (last != "") print "global route " ++n ": " last; last = "" } \
-	      /GRT-9038\] Overflow/ { last = $$0 } END { if (last != "") print "global route " ++n ": " last }' \
-	    $(GRT_DIR)/log.txt | sed 's/\[INFO GRT-9038\] //' > $(GRT_DIR)/overflow.txt
+	@awk '/GRT-0096\] Final congestion report/ { report = 1 } \
+	      report && /^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ +\/ +[0-9]+ +\/ +[0-9]+$$/ { \
+	          report = 0; print "global route " ++n ": overflow " $$9 " tracks, at most " $$5 " on a horizontal and " \
+	              $$7 " on a vertical gcell edge" }' $(GRT_DIR)/log.txt > $(GRT_DIR)/overflow.txt
 	@test $$(grep -c '^global route [12]: ' $(GRT_DIR)/overflow.txt) -eq 2 || \
-	    { echo "global-route-trial: FAIL: no overflow line of two global routes in $(GRT_DIR)/log.txt"; exit 1; }
+	    { echo "global-route-trial: FAIL: no final congestion report of two global routes in $(GRT_DIR)/log.txt"; exit 1; }
 	@cat $(GRT_DIR)/overflow.txt $(GRT_DIR)/timing/summary.rpt
 
 # ----------------------------------------------------------------------------
@@ -467,7 +473,9 @@ handoff_dir = build/handoff/$(call grade_level,$(1),$(2))
 
 handoff: $(FINAL_DIR)/$(DESIGN).gds
 	$(call handoff_views,$(FINAL_DIR),$(call handoff_dir,s140,base),$(SDC_FUNC),s140)
+ifneq ($(filter s160,$(HANDOFF_GRADES_$(DESIGN))),)
 	$(call handoff_views,$(FINAL_DIR),$(call handoff_dir,s160,base),$(SDC_FUNC),s160)
+endif
 
 # ----------------------------------------------------------------------------
 # Checks and benches
@@ -649,6 +657,9 @@ SIGNOFF_CHECKS += txn-compare txn-compare-broken
 # make ci also runs the side-by-side test of the AXI4-Lite enable mutants
 # (tests/mutant_checks.mk), about half a minute, after the lockstep
 CI_STEPS := $(patsubst lockstep,lockstep axil-side,$(CI_STEPS))
+
+# lmx_q1k, the derivative, with its sign-off run and its checks
+include flow/derivative.mk
 
 versions:
 	@$(TOOL_VERSIONS)

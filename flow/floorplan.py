@@ -49,11 +49,11 @@ CORE_MARGIN   = 10.0      # die edge to core edge, room for pin access
 PLANS = {
     "lmx": {
         "core": None, "west_strip": 100.0, "spine": 270.0, "channel": 150.0, "channel_dual": 200.0,
-        "south_margin": 20.0, "band_gap": 60.0, "east_min": 250.0, "north_min": 150.0,
+        "south_margin": 20.0, "band_gap": 60.0, "east_min": 250.0, "north_min": 150.0, "dual_align": "east",
     },
     "lmx_q1k": {
-        "core": (2601.60, 1855.98), "west_strip": 100.0, "spine": 470.0, "channel": 130.0, "channel_dual": 200.0,
-        "south_margin": 8.0, "band_gap": 16.0, "east_min": 250.0, "north_min": 150.0,
+        "core": (2601.60, 1855.98), "west_strip": 100.0, "spine": 470.0, "channel": 130.0, "channel_dual": 196.0,
+        "south_margin": 12.0, "band_gap": 16.0, "east_min": 250.0, "north_min": 150.0, "dual_align": "centre",
     },
 }
 SITE_WIDTH    = 0.48
@@ -175,6 +175,8 @@ def main():
     west_x = core_x0 + snap(west_strip, SITE_WIDTH)
     east_x = west_x + snap(single["width"] + spine, SITE_WIDTH)
     band_top = core_y0 + core_height - north_strip
+    dual_offset = snap(single["width"] - dual["width"], SITE_WIDTH) * {"east": 1.0, "centre": 0.5, "west": 0.0}[plan["dual_align"]]
+    dual_offset = snap(dual_offset, SITE_WIDTH)
     for band, (west, east) in enumerate(BANDS):
         height = band_heights[band]
         centre = band_top - height / 2
@@ -182,10 +184,11 @@ def main():
         for stream, x in ((west, west_x), (east, east_x)):
             size = dual if stream == "tp" else single
             channel = channel_dual if stream == "tp" else channel_single
-            # The shorter two-port pair keeps the east column's east edge, so
-            # the spine widens beside it and holds the scheduler
+            # The shorter two-port pair keeps one edge of the east column
+            # (dual_align); the other edge's width goes to the spine or to
+            # the channel's mouth at the east strip
             if stream == "tp":
-                x += snap(single["width"] - dual["width"], SITE_WIDTH)
+                x += dual_offset
             # Lower edges on the row grid
             upper_y = core_y0 + snap(centre + channel / 2 - core_y0, ROW_HEIGHT)
             lower_y = core_y0 + snap(centre - channel / 2 - size["height"] - core_y0, ROW_HEIGHT)
@@ -195,7 +198,7 @@ def main():
                       % (stream, x, lower_y + size["height"], x + size["width"], upper_y))
         band_top -= height + band_gap
     out.write("set plan_spine {%.3f %.3f}\n" % (west_x + single["width"], east_x))
-    out.write("set plan_tp_x %.3f\n" % (east_x + snap(single["width"] - dual["width"], SITE_WIDTH)))
+    out.write("set plan_tp_x %.3f\n" % (east_x + dual_offset))
     out.write("set plan_east_x %.3f\n" % (east_x + single["width"]))
 
     # Pins
