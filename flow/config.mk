@@ -17,6 +17,11 @@ endif
 DESIGN_JSON_lmx     := design.json
 DESIGN_JSON_lmx_q1k := design_q1k.json
 DESIGN_JSON    := $(DESIGN_JSON_$(DESIGN))
+# Designs with an ECO revision and metal-only fixed levels: lmx alone
+ECO_DESIGNS    := lmx
+# Speed grades of each design's hand-off views (constraints/grades.mk)
+HANDOFF_GRADES_lmx     := s140 s160
+HANDOFF_GRADES_lmx_q1k := s140
 THREADS        := 8
 PREFETCH_DEPTH ?= 3
 SDC_FUNC       := constraints/lmx_func.sdc

@@ -3,7 +3,8 @@
 # ============================================================================
 # Included at the end of the Makefile, behind eco/eco.mk. make spares runs
 # flow/spare_report.py on the final DEF of the base and of the ECO
-# revision: the spare cells by type, their share of the standard-cell area,
+# revision (a design without an ECO revision, lmx_q1k, has the base's
+# alone): the spare cells by type, their share of the standard-cell area,
 # the farthest standard cell from a spare cell, and the checks of the
 # groups, their tied inputs, open outputs and clocks (LMX design
 # specification, section 10.7). It reruns no stage; a missing DEF fails.
@@ -24,9 +25,9 @@ spares:
 	@status=0; \
 	$(call spare_report,$(DESIGN) base,$(FINAL_DIR)/$(DESIGN).def) > $(FINAL_DIR)/spares.txt || status=1; \
 	cat $(FINAL_DIR)/spares.txt; echo; \
-	mkdir -p $(ECO_FINAL_DIR); \
+	$(if $(filter $(DESIGN),$(ECO_DESIGNS)),mkdir -p $(ECO_FINAL_DIR); \
 	$(call spare_report,$(DESIGN) ECO revision,$(ECO_FINAL_DIR)/$(DESIGN).def) > $(ECO_FINAL_DIR)/spares.txt || status=1; \
-	cat $(ECO_FINAL_DIR)/spares.txt; \
+	cat $(ECO_FINAL_DIR)/spares.txt;) \
 	exit $$status
 
 spares-broken:

@@ -49,7 +49,8 @@ endef
 # On a copy of the final netlist of commit f3820b1 (tag study-spares) with a spare NAND2's
 # output on a register's data input, eqcheck answered NOT-EQUIVALENT.
 EQUIV_SETTINGS = "LIBS=$(SLOW_LIBS)" "RTL=$(RTL)" TOP=$(DESIGN) PARAMETERS=PREFETCH_DEPTH=$(PREFETCH_DEPTH) \
-                 "CLOCKS=$(CHECK_CLOCKS)" HINTS=$(SYNTH_DIR)/stages WALL=$(EQUIV_WALL) THREADS=$(THREADS)
+                 "CLOCKS=$(CHECK_CLOCKS)" HINTS=$(SYNTH_DIR)/stages WALL=$(EQUIV_WALL) THREADS=$(THREADS) \
+                 $(if $(SYNTH_DEFINES),"DEFINES=$(SYNTH_DEFINES)")
 
 equiv:
 	$(call place_netlist,$(EQUIV_DIR)/place,equiv)

@@ -1,0 +1,80 @@
+# ============================================================================
+# derivative.mk: lmx_q1k beside the released levels
+# ============================================================================
+# Included at the end of the Makefile. lmx_q1k (LMX architecture plan,
+# section 14) goes through the same flow stages as lmx with DESIGN=lmx_q1k,
+# in build/lmx_q1k/, at its one grade, 140 MHz (constraints/grades.mk); its
+# hand-off views go to build/handoff/lmx_q1k/. It has no ECO revision and no
+# metal-only level. From the base's make (DESIGN=lmx):
+#   make q1k                its final layout and hand-off views
+#   make signoff-q1k        its sign-off configuration, signoff/lmx_q1k.toml,
+#                           output in build/signoff/lmx_q1k/ (make signoff
+#                           runs it with the eight others, make record too)
+# and the project's checks on it, which make signoff runs after its own:
+#   q1k-clocks              the clock report on the final layout at every corner
+#   q1k-check-place         legal placement, fixed macros, connected supplies
+#   q1k-equiv               eqcheck of the final netlist against the RTL
+#   q1k-handoff-read        the hand-off views read as a top level reads them
+#   q1k-spares              the spare cells of the final layout
+#   q1k-targets             the level's own bars on the sign-off's figures and
+#                           the views' hold (flow/level_targets.py), and
+#                           q1k-targets-broken, its test on faulty copies
+# Each runs the base's target in a make of its own with DESIGN=lmx_q1k, and
+# where the base's target writes to a folder shared by all levels, with a
+# folder of lmx_q1k's own.
+
+Q1K            := lmx_q1k
+Q1K_BUILD      := build/$(Q1K)
+Q1K_MAKE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) DESIGN=$(Q1K) GRADE=s140
+Q1K_CHECKS     := q1k-clocks q1k-check-place q1k-equiv q1k-handoff-read q1k-spares q1k-targets q1k-targets-broken
+
+.PHONY: q1k signoff-q1k $(Q1K_CHECKS)
+
+q1k:
+	$(Q1K_MAKE) final handoff
+
+signoff-q1k:
+	signoff run signoff/$(Q1K).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(Q1K)
+
+# make signoff builds lmx_q1k with the released levels, and its sign-off
+# run goes with theirs (signoff-runs, SIGNOFF_PARALLEL at a time) and with
+# make record's
+signoff: q1k
+SIGNOFF_RUNS += signoff-q1k
+
+.PHONY: signoff-q1k-logged
+signoff-q1k-logged:
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory signoff-q1k > build/signoff/signoff-q1k.log 2>&1; status=$$?; \
+	echo "signoff-q1k: $$(grep '^SIGNOFF ' build/signoff/signoff-q1k.log | tail -1 || echo 'no verdict line')"; exit $$status
+
+q1k-clocks:
+	$(Q1K_MAKE) clock-report CLOCK_STAGE=$(Q1K_BUILD)/6_final
+
+q1k-check-place:
+	$(Q1K_MAKE) check-place
+
+q1k-equiv:
+	$(Q1K_MAKE) equiv-final EQUIV_DIR=$(Q1K_BUILD)/checks/equiv
+
+q1k-handoff-read:
+	$(Q1K_MAKE) handoff-read VIEWS_READ=$(Q1K_BUILD)/checks/views_read
+
+q1k-spares:
+	$(Q1K_MAKE) spares
+
+# The level's own bars (LMX architecture plan, section 14; the plan's
+# section 17.7 in the project's documents): setup and hold margins at the
+# sign-off, hold in the hand-off views at every corner, and the cell, area
+# and power bars set from the level's first full pass.
+Q1K_SETUP_MIN_NS   := 0.20
+Q1K_HOLD_MIN_NS    := 0.020
+Q1K_TARGETS         = python3 flow/level_targets.py --level $(Q1K) \
+                      --setup-min $(Q1K_SETUP_MIN_NS) --hold-min $(Q1K_HOLD_MIN_NS) \
+                      --cells-max $(Q1K_CELLS_MAX) --cell-area-max $(Q1K_CELL_AREA_MAX_UM2) \
+                      --power-max $(Q1K_POWER_MAX_MW)
+
+q1k-targets:
+	$(Q1K_TARGETS) --report build/signoff/$(Q1K)/report.json --views-log $(Q1K_BUILD)/checks/views_read/$(Q1K)/func.log
+
+SIGNOFF_CHECKS += $(Q1K_CHECKS)
