@@ -35,7 +35,9 @@ of the flow run at commit be5ddc3.
    ======================  ====================================================
 
 Both revisions of section 9 have the same outline and the same supply pins,
-so either one fits the same place in the top level.
+so either one fits the same place in the top level. Release 1.6 adds a
+block of its own, ``lmx_q1k``, with deeper queues and a larger outline,
+which does not fit the place of ``lmx`` (section 14).
 
 2. Clocks
 =========
@@ -798,3 +800,218 @@ behaviour that the top level and its software see in cycles.
   1.4's revisions, with one more spare cell in each group (a
   ``sg13g2_buf_4``, specification section 10.7): release 1.3's masks take
   no release 1.4 level.
+
+
+14. Derivative level ``lmx_q1k`` (release 1.6)
+==============================================
+
+``lmx_q1k`` is a derivative of LMX for chips whose sources deliver longer
+bursts than the queues of ``lmx`` hold: each video and Ethernet queue has
+1,024 entries and the shared audio and control queue 512. It is a new
+tape-out with a layout, an outline and views of its own, so a top level
+takes it as another block, not as a revision of ``lmx``. Its plan is in the
+LMX design specification, section 17. The figures below that a run of the
+derivative will measure are targets; its results are given in the release
+note of release 1.6.
+
+14.1 Names, function and views
+------------------------------
+
+.. table:: ``lmx_q1k`` for the top level
+
+   ========================  ===========================================================
+   item                      ``lmx_q1k``
+   ========================  ===========================================================
+   level, top module and     ``lmx_q1k``; no cell or view of it shares a name with
+   GDS cell                  ``lmx``
+   sign-off configuration    ``signoff/lmx_q1k.toml``
+   design description        ``design_q1k.json``
+   locked limits             ``signoff/lmx_q1k.limits.toml``
+   hand-off folder           ``build/handoff/lmx_q1k/``
+   grade                     140 MHz alone (section 14.5)
+   revisions                 one; no ECO revision and no metal-only fixed level
+   function                  ``lmx_fix1``'s, with the reload check in its RTL, and
+                             the deeper queues
+   registers                 ``lmx_fix1``'s map but for the region fields and the
+                             ``ID`` value 0x4C4D5131 (LMX interface specification,
+                             section 6.3)
+   ========================  ===========================================================
+
+Software tells the two blocks apart by the ``ID`` register: 0x4C4D5131
+(ASCII "LMQ1") in ``lmx_q1k``, 0x4C4D5801 in the base's levels. The
+restart order of the LMX interface specification, section 3.5, runs on both;
+region writes must use the wider fields and the limit of 512 entries.
+
+The hand-off folder holds the files of section 8, named ``lmx_q1k`` in
+place of ``lmx``: the GDS, the LEF, the Liberty model and the SPEF file of
+each corner, the netlist, the constraints of the functional and the shift
+mode, and the pin list. Hold is to be met at the fast corner in the views
+as in the sign-off, by at least +0.020 ns.
+
+The block keeps groups of spare cells for a later metal-only change, as
+the base does (section 10); release 1.6 makes no such change.
+
+14.2 Outline
+------------
+
+The outline is frozen on the site and row grid, so that the die stays
+within the locked limits' 4,925,000 um². These are the layout's figures by
+construction, not results of a run.
+
+.. table:: Outline of ``lmx_q1k``
+
+   ======================  ====================================================
+   item                    value
+   ======================  ====================================================
+   die                     2,621.76 um by 1,877.40 um (4,922,092 um²), aspect
+                           1.3965
+   core                    2,601.60 um by 1,855.98 um, 5,420 sites by 491 rows
+   macros inside           10 single-port ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+                           and 2 two-port ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+                           SRAMs, 1,802,324 um²
+   signal pins             west, north and east edges, none on the south
+                           edge, on Metal3 and Metal4
+   signal routing          Metal2 to Metal5
+   supply pins             ``VDD`` and ``VSS``, straps on TopMetal1
+   free for the top level  TopMetal2 over the whole block
+   ======================  ====================================================
+
+The die is 403.2 um wider and 287.28 um taller than that of ``lmx``
+(2,218.56 um by 1,590.12 um).
+
+14.3 Ports and pins
+-------------------
+
+The ports, their names, widths and clocks, the modes, and the budgets of
+the base revision in section 4 are those of ``lmx``. The pins keep the
+base revision's edges, layers, groups and order (section 5): 0.3 um wide
+and 1 um deep at the die edge, each interface ordered as ``tvalid``,
+``tlast``, ``tuser``, ``tkeep``, ``tdata`` and ``tready`` with bus bits in
+rising order. Their spans follow the derivative's bands and core by the
+same rule as in the base, as listed below.
+
+.. list-table:: Pin placement rule of ``lmx_q1k``
+   :header-rows: 1
+   :widths: 34 10 10 24 22
+
+   * - pins
+     - edge
+     - layer
+     - span
+     - order
+   * - ``vid0_*``
+     - west
+     - Metal3
+     - the top band's height
+     - north to south
+   * - ``vid1_*``, ``aud0_*``, ``aud1_*``
+     - west
+     - Metal3
+     - the middle band's height
+     - north to south
+   * - ``vid2_*``, ``vid3_*``
+     - west
+     - Metal3
+     - the bottom band's height
+     - north to south
+   * - ``ctl_*``
+     - north
+     - Metal4
+     - west end
+     - west to east
+   * - ``s_axil_*``
+     - north
+     - Metal4
+     - between ``ctl_*`` and the centre group
+     - write address, write data, write response, read address, read data
+   * - ``scan_in``, ``rst_n``, ``test_mode``, ``clk``, ``aclk``, ``scan_en``, ``scan_out``
+     - north
+     - Metal4
+     - the centre of the edge
+     - in that order, west to east
+   * - ``eth_*``
+     - north
+     - Metal4
+     - east end, from above the middle of the east single-port column
+     - west to east
+   * - ``link_valid``, ``link_data``, ``phy_ready``
+     - east
+     - Metal3
+     - middle third of the core's height
+     - north to south
+   * - ``crd_inc``
+     - east
+     - Metal3
+     - lower third of the core's height
+     - north to south
+
+No pin sits on the upper third of the east edge or on the south edge. The
+LEF carries the layer and position of every pin.
+
+Pin coordinates: build/handoff/lmx_q1k/lmx_q1k.pins.txt, written by make from the final DEF
+
+14.4 Clock trees and macro clock window
+---------------------------------------
+
+The clocks, their relation and the modes are those of section 2 at the
+140 MHz grade: ``clk`` at 7.142 ns and ``aclk`` at 14.284 ns from the same
+source, with coincident rising edges, and both clock ports at 25 MHz in
+scan shift. The trees are built to the targets below at the slow corner,
+judged by the project's clock report; they are targets of the plan, and
+the routed figures come with the release.
+
+.. table:: Clock targets of ``lmx_q1k``
+
+   ==================================  =====================================================
+   item                                target
+   ==================================  =====================================================
+   insertion delay                     at most 3.0 ns to the latest register
+   skew                                at most 0.6 ns, within and between the trees
+   slew                                at most 0.150 ns at every clock pin
+   mean arrival at the registers       about 2.4 to 2.6 ns (release 1.4's base: 2.151 ns,
+                                       section 13)
+   macro clock taps                    branched from the trunk near the clock root,
+                                       arriving at about 1.0 ns or earlier
+   macro clock lead                    about 1.30 to 1.60 ns before the channel's
+                                       registers, on every single-port macro and on the
+                                       two-port macros' read ports; the two-port write
+                                       ports' window from their own paths
+   ``aclk`` root                       delayed to the mean arrival at the ``clk``
+                                       registers, so that both ports are driven with
+                                       coincident edges
+   ==================================  =====================================================
+
+The mean arrival is later than the base's because the macros' lead grows
+from at most 0.94 ns in release 1.4 (section 13) to about 1.3 to 1.6 ns,
+while the macro taps are to arrive at about 1.0 ns. The hand-off Liberty models carry the
+insertion delay, and the top level balances the block against them as
+for ``lmx``.
+
+14.5 No 160 MHz grade
+---------------------
+
+``lmx_q1k`` has the 140 MHz grade alone. At the slow corner the kit's
+Liberty gives its 512-word SRAMs a clock to output of 6.42 to 6.56 ns
+(single-port) and 6.56 to 6.70 ns (two-port), 1.27 to 1.31 ns more than
+the 256-word SRAMs of ``lmx``. At 6.25 ns the clock to output alone is
+longer than the period, so a refill read would need a second cycle, which
+the block's refill pipeline does not have. The flow refuses the 160 MHz
+grade for this level (``constraints/grades.mk``), and no configuration,
+constraint set or hand-off folder of a 160 MHz grade is made for it. A top
+level that runs ``clk`` at 160 MHz takes ``lmx`` (section 12).
+
+14.6 Timing, power and memory test
+----------------------------------
+
+- Timing. The sign-off holds setup slack to at least 0 at the slow corner
+  with 5% OCV and the 0.2 ns uncertainty, and the project holds this level
+  to +0.20 ns at 140 MHz (the released levels: +0.45 ns); hold at least
+  +0.020 ns at the fast corner in the sign-off and in the views.
+- Power. The workload's power at 140 MHz is given with the release,
+  against the base's 33.80 mW (section 13) and with the macros' share
+  apart. The static IR drop is limited to 3% per rail, of which the block
+  takes at most 1%, as in section 6.
+- Memory test. As in section 7, with every ``*_BIST_*`` input of the twelve
+  512-word macros tied to 0. A test through the functional ports fills
+  1,024 entries on each video and Ethernet stream and the 512 entries of
+  the shared queue, which the regions after reset cover whole.

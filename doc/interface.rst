@@ -22,18 +22,28 @@ Stream numbers are used in the header, in the registers and on ``crd_inc``.
 
 .. table:: Stream numbers
 
-   ======  ========  =========  ===========  ===========
-   number  name      data bits  input edge   queue
-   ======  ========  =========  ===========  ===========
-   0       ``vid0``  64         west         512 entries, two single-port banks
-   1       ``vid1``  64         west         512 entries, two single-port banks
-   2       ``vid2``  64         west         512 entries, two single-port banks
-   3       ``vid3``  64         west         512 entries, two single-port banks
-   4       ``eth``   64         north        512 entries, two single-port banks
-   5       ``aud0``  32         west         region of the shared two-port queue
-   6       ``aud1``  32         west         region of the shared two-port queue
-   7       ``ctl``   32         north        region of the shared two-port queue
-   ======  ========  =========  ===========  ===========
+   ======  ========  =========  ===========  ===================================  ===================================
+   number  name      data bits  input edge   queue, base's four levels            queue, ``lmx_q1k``
+   ======  ========  =========  ===========  ===================================  ===================================
+   0       ``vid0``  64         west         512 entries, two single-port banks   1,024 entries, two single-port banks
+   1       ``vid1``  64         west         512 entries, two single-port banks   1,024 entries, two single-port banks
+   2       ``vid2``  64         west         512 entries, two single-port banks   1,024 entries, two single-port banks
+   3       ``vid3``  64         west         512 entries, two single-port banks   1,024 entries, two single-port banks
+   4       ``eth``   64         north        512 entries, two single-port banks   1,024 entries, two single-port banks
+   5       ``aud0``  32         west         region of the shared two-port        region of the shared two-port
+                                             queue of 256 entries                 queue of 512 entries
+   6       ``aud1``  32         west         region of the shared two-port        region of the shared two-port
+                                             queue of 256 entries                 queue of 512 entries
+   7       ``ctl``   32         north        region of the shared two-port        region of the shared two-port
+                                             queue of 256 entries                 queue of 512 entries
+   ======  ========  =========  ===========  ===================================  ===================================
+
+The base's four levels are ``lmx``, its ECO revision ``lmx_eco`` and their
+fixed levels ``lmx_fix1`` and ``lmx_eco_fix1``. Release 1.6 adds the
+derivative level ``lmx_q1k`` with the deeper queues of the last column.
+Its ports, stream numbers, link word and scheduling are the base's, and it
+carries the reload check of section 3.5. Its register map differs from the
+base's in the region fields and the ``ID`` value (section 6.3).
 
 2. Clocks and reset
 ===================
@@ -46,7 +56,8 @@ grade, and its rising edges coincide with every other rising edge of
 carry no synchronizers, so no other ratio is allowed: a 70 MHz ``aclk``
 beside a 160 MHz ``clk`` is not a grade. Behaviour counted in cycles (the
 latencies, delays and rates of this specification) is the same in both
-grades.
+grades. ``lmx_q1k`` has the 140 MHz grade alone (LMX integration notes,
+section 14).
 
 .. table:: Clocks
 
@@ -273,7 +284,8 @@ never sent twice into it.
 How that rule is kept depends on the level:
 
 * Levels built with the reload check, release 1.2's fixed levels
-  ``lmx_fix1`` and ``lmx_eco_fix1``, refuse a reload of an enabled stream.
+  ``lmx_fix1`` and ``lmx_eco_fix1`` and release 1.6's ``lmx_q1k``, which
+  carries it in its RTL, refuse a reload of an enabled stream.
   A write to ``CREDIT_RELOAD`` that has bit N set while bit N of
   ``STREAM_ENABLE`` is set answers SLVERR and reloads no stream: a mask
   that names enabled and disabled streams is refused whole (section 6.1).
@@ -448,7 +460,8 @@ word-aligned byte addresses. Bits not listed read as 0 and ignore writes.
    =========  ======================  ======  ============  ========================================
    address    name                    access  reset         fields and range
    =========  ======================  ======  ============  ========================================
-   0x000      ``ID``                  RO      0x4C4D5801    block and version
+   0x000      ``ID``                  RO      0x4C4D5801    block and version; ``lmx_q1k``:
+                                                            0x4C4D5131 (section 6.3)
    0x004      ``STREAM_ENABLE``       RW      0x00          bit N enables stream N
    0x008      ``CREDIT_RELOAD``       WO      0x00          bit N written 1 loads stream N's count
                                                             with its limit; reads 0; with the
@@ -470,9 +483,12 @@ word-aligned byte addresses. Bits not listed read as 0 and ignore writes.
    0x040+4N   ``QUANTUM_N``           RW      0x060         [11:0] bytes, 0 or 6 to 4,095
    0x060+4N   ``CREDIT_LIMIT_N``      RW      0x000         [9:0] words, 0 to 1,023
    0x080+4N   ``CREDIT_COUNT_N``      RO      0x000         [10:0] present credit count
-   0x0A0      ``REGION_AUD0``         RW      0x00600000    [7:0] base, [24:16] size
-   0x0A4      ``REGION_AUD1``         RW      0x00600060    [7:0] base, [24:16] size
-   0x0A8      ``REGION_CTL``          RW      0x004000C0    [7:0] base, [24:16] size
+   0x0A0      ``REGION_AUD0``         RW      0x00600000    [7:0] base, [24:16] size; ``lmx_q1k``:
+                                                            section 6.3
+   0x0A4      ``REGION_AUD1``         RW      0x00600060    [7:0] base, [24:16] size; ``lmx_q1k``:
+                                                            section 6.3
+   0x0A8      ``REGION_CTL``          RW      0x004000C0    [7:0] base, [24:16] size; ``lmx_q1k``:
+                                                            section 6.3
    0x100+4N   ``WORDS_N``             RO      0             words of stream N sent on the link
    0x120      ``CORRECTED``           RO      0             corrected errors
    0x124      ``UNCORRECTABLE``       RO      0             uncorrectable errors
@@ -495,13 +511,14 @@ A write answers SLVERR and changes nothing when:
 * a ``CREDIT_LIMIT_N`` is written while stream N is enabled;
 * ``CREDIT_RELOAD`` is written with bit N set while stream N is enabled,
   on levels built with the reload check (release 1.2's fixed levels
-  ``lmx_fix1`` and ``lmx_eco_fix1``, section 3.5). No stream is reloaded,
-  not even a disabled one that the same write names. On levels without the
-  check (release 1.1's function, base levels ``lmx`` and ``lmx_eco``) such
-  a write answers OKAY and reloads every stream that it names;
+  ``lmx_fix1`` and ``lmx_eco_fix1``, and ``lmx_q1k``, section 3.5). No
+  stream is reloaded, not even a disabled one that the same write names.
+  On levels without the check (release 1.1's function, base levels
+  ``lmx`` and ``lmx_eco``) such a write answers OKAY and reloads every
+  stream that it names;
 * a region is written while its stream is enabled or not empty, or with a
-  size of 0, a base plus size above 256, or an overlap with another
-  stream's region.
+  size of 0, a base plus size above 256 (above 512 in ``lmx_q1k``), or an
+  overlap with another stream's region.
 
 Fields above a register's width are ignored, not checked. A read answers
 SLVERR with data 0 when the address is not in the map or not word-aligned,
@@ -573,6 +590,55 @@ after ``STATUS[8]`` has fallen: one set of bits serves every stream, so a
 second arm while one is pending replaces the pending injection's bits.
 The arm bit reads 0.
 
+6.3 Registers of ``lmx_q1k``
+----------------------------
+
+The register map of ``lmx_q1k`` is that of the base's four levels but for
+the items below. Its region fields are as wide as the addresses and
+counts of its shared queue of 512 entries, and its ``ID`` value differs
+from the base's, so that software can tell the two register maps apart.
+
+.. list-table:: Registers of the base's levels and of ``lmx_q1k``
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - base's four levels
+     - ``lmx_q1k``
+   * - ``ID`` (0x000), reset and only value
+     - 0x4C4D5801 (ASCII "LMX", then 0x01)
+     - 0x4C4D5131 (ASCII "LMQ1")
+   * - fields of each region register
+     - [7:0] base, [24:16] size
+     - [8:0] base, [25:16] size
+   * - ``REGION_AUD0`` (0x0A0) reset
+     - 0x00600000: entries 0 to 95
+     - 0x00C00000: entries 0 to 191
+   * - ``REGION_AUD1`` (0x0A4) reset
+     - 0x00600060: entries 96 to 191
+     - 0x00C000C0: entries 192 to 383
+   * - ``REGION_CTL`` (0x0A8) reset
+     - 0x004000C0: entries 192 to 255
+     - 0x00800180: entries 384 to 511
+   * - region write answered SLVERR (section 6.1)
+     - stream enabled or not empty, size 0, base plus size above 256, or an
+       overlap with another stream's region
+     - stream enabled or not empty, size 0, base plus size above 512, or an
+       overlap with another stream's region
+   * - write data bits of a region write that are ignored
+     - 31 to 25 and 15 to 8
+     - 31 to 26 and 15 to 9
+   * - write data bits that no register reads
+     - 29 to 25
+     - 29 to 26
+
+On every level, bits 31 and 30 of the write data are read by
+``ERROR_INJECT``, and bits 24 to 16 by the region sizes (21 to 16 also by
+``ERROR_INJECT``); bit 25 is read only by the region sizes of
+``lmx_q1k``. Every other register, field, reset value, access, response
+and timing of sections 6 to 6.2 is in ``lmx_q1k`` as in ``lmx_fix1``,
+whose reload check it carries.
+
 7. Conflicts
 ============
 
@@ -615,7 +681,8 @@ follows.
      - SLVERR, nothing changes
    * - ``CREDIT_RELOAD`` that names a stream whose bit of
        ``STREAM_ENABLE`` is set
-     - with the reload check (``lmx_fix1``, ``lmx_eco_fix1``): SLVERR, and
+     - with the reload check (``lmx_fix1``, ``lmx_eco_fix1``,
+       ``lmx_q1k``): SLVERR, and
        no stream is reloaded, the disabled streams that the write names
        included; without it (release 1.1's function, ``lmx``,
        ``lmx_eco``): OKAY, and every named stream is reloaded (section 3.5)

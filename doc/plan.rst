@@ -21,7 +21,8 @@ and every stream is gated by credits from the deserializer's receive buffer.
 The block is one flat level, the module ``lmx``, in IHP SG13G2. Its ports,
 link word, registers and scheduling rules are given in the LMX interface
 specification. This specification gives the implementation that meets them.
-The main targets are listed below.
+Section 17 gives the plan of ``lmx_q1k``, the derivative level with deeper
+queues of release 1.6. The main targets of ``lmx`` are listed below.
 
 .. table:: Main targets
 
@@ -3105,3 +3106,367 @@ on a word accepted for it. The port A address and data are gated on a
 write. The port B address loads every cycle, since its only condition known
 from flip-flops, a readable stream, holds in 94 of 100 cycles of the
 workload.
+
+17. Derivative level ``lmx_q1k``
+================================
+
+Release 1.6 adds a derivative level, ``lmx_q1k``, for chips whose sources
+deliver longer bursts than the queues of ``lmx`` hold (LMX architecture
+plan, section 14). Its queues are twice as deep, and it is a new tape-out
+with a layout of its own. This section gives its plan. Where a figure will
+come from a run of the derivative, the section gives the target, and the
+result goes to the release note of release 1.6; the only figures of the
+derivative measured so far are those of its first synthesis (section
+17.8).
+
+17.1 Names and function
+-----------------------
+
+The derivative's names are listed below. Its GDS cell and its views never
+share a name with those of ``lmx``, so that a top level can hold both.
+
+.. table:: Names of the derivative
+
+   ==========================  ====================================================
+   item                        name
+   ==========================  ====================================================
+   level and top module        ``lmx_q1k`` (``rtl/lmx_q1k.sv``), which holds ``lmx``
+                               as ``u_core``
+   GDS cell and views          ``lmx_q1k``
+   design description          ``design_q1k.json``
+   sign-off configuration      ``signoff/lmx_q1k.toml``
+   locked limits               ``signoff/lmx_q1k.limits.toml``
+   flow                        ``DESIGN=lmx_q1k`` on make's command line
+   hand-off folder             ``build/handoff/lmx_q1k/``
+   ==========================  ====================================================
+
+The clocks ``clk`` and ``aclk``, the modes ``func`` and ``shift``, the port
+names and prefixes, the stream numbers, the pin edges and the base
+revision's port budgets are the base's. The derivative has no ECO revision
+and no metal-only fixed level. It carries the reload check (LMX interface
+specification, section 3.5) in its RTL, as ``design_q1k.json`` defines
+``LMX_RELOAD_CHECK``, so its function is that of ``lmx_fix1``. The base's
+levels took the check as a metal-only change of their layouts (section
+15.4); the derivative is a new tape-out and takes it in its RTL. It holds
+spare cells as the base does (section 17.11).
+
+Apart from the queue depths, the derivative's function differs from
+``lmx_fix1``'s only in the region fields and the ``ID`` value of the
+register map (section 17.3).
+
+17.2 Memories
+-------------
+
+Each of ``vid0`` to ``vid3`` and ``eth`` has a queue of 1,024 entries in
+two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks (784.48 um by 191.34 um),
+which makes ten macros. ``aud0``, ``aud1`` and ``ctl`` share two
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros (685.49 um by 219.77 um), side by
+side, addressed together and holding bits 31:0 and 63:32 of one codeword,
+512 entries in all. The macros are compared with the base's below.
+
+.. table:: Memories of the base and of the derivative
+
+   ==========================  ================================  ================================
+   item                        ``lmx``                           ``lmx_q1k``
+   ==========================  ================================  ================================
+   single-port macro           ``RM_IHPSG13_1P_256x64_c2_bm_``   ``RM_IHPSG13_1P_512x64_c2_bm_``
+                               ``bist``, 784.48 um by 118.78 um  ``bist``, 784.48 um by 191.34 um
+   entries of each             512                               1,024
+   single-port queue
+   two-port macro              ``RM_IHPSG13_2P_256x32_c2_bm_``   ``RM_IHPSG13_2P_512x32_c2_bm_``
+                               ``bist``, 702.83 um by 136.97 um  ``bist``, 685.49 um by 219.77 um
+   entries of the shared       256                               512
+   queue
+   regions after reset         0 to 95, 96 to 191, 192 to 255    0 to 191, 192 to 383, 384 to 511
+   macro area                  1,124,339 um²                     1,802,324 um²
+   ==========================  ================================  ================================
+
+The wrappers (``lmx_sram_sp512x64``, ``lmx_sram_tp512x32``) tie the
+macros' unused pins as the base's do (section 4.3). The bank rules, the
+write that waits one cycle in its bank's data register, the port order of
+the shared queue and the conflicts of sections 4.1, 4.2 and 4.4 are the
+base's. The pointers, counts, addresses and region fields are one bit
+wider.
+
+In the RTL the queue depths and the ``ID`` value are parameters of ``lmx``
+(``SP_ENTRIES``, ``TP_ENTRIES`` and ``ID_VALUE``), whose defaults are
+release 1.4's (512, 256 and 32'h4C4D_5801); ``lmx_q1k`` sets them to
+1,024, 512 and 32'h4C4D_5131. The wrappers of the 512-word macros are
+picked by the define ``LMX_MACROS_512`` and not by a generate branch on the
+parameters: a generate branch around the macro would add a scope to the
+instance names of the base's macros and change the released layouts, whose
+final DEF files must stay byte for byte those of run r18 (section 17.15).
+Elaboration stops if the define and the depth parameters disagree
+(``g_bank_check`` in ``lmx_queue_sp``, ``g_macro_check`` in
+``lmx_queue_tp``).
+
+17.3 Registers
+--------------
+
+The base of each ``REGION_N`` register widens by one bit to bits 8:0, and
+its size by one bit to bits 25:16. After reset ``aud0`` holds entries 0 to
+191, ``aud1`` 192 to 383 and ``ctl`` 384 to 511. A region write answers
+SLVERR when its base plus its size is above 512, and by the base's other
+region rules. No register reads write data bits 29 to 26 (29 to 25 in the
+base). The ``ID`` register reads 32'h4C4D_5131 (ASCII "LMQ1"), against the
+base's 32'h4C4D_5801, so that software can tell the two register maps
+apart. The LMX interface specification, section 6.3, gives these fields.
+
+17.4 Grade and the SRAM read
+----------------------------
+
+The derivative has one grade, 140 MHz (``clk`` 7.142 ns, ``aclk``
+14.284 ns), and the flow closes it there (``FLOW_GRADE_lmx_q1k`` in
+``constraints/grades.mk``, which stops on ``GRADE=s160`` with
+``DESIGN=lmx_q1k``).
+
+At the slow corner the kit's Liberty gives the 512-entry macros a clock to
+output of 6.42 to 6.56 ns on the single-port macro and 6.56 to 6.70 ns on
+the two-port macro, 1.27 to 1.31 ns more than the 256-entry macros, or
+1.33 to 1.37 ns with the 5% derate. The SRAM read of the derivative is set
+against release 1.4's, as below.
+
+.. table:: SRAM read at 140 MHz, slow corner (ns)
+
+   ================================================  ====================
+   item                                              value
+   ================================================  ====================
+   release 1.4's worst path at 140 MHz: ``eth``'s    +1.202
+   bank 1 ``A_DOUT[9]`` to its prefetch entry
+   that macro's clock lead                           0.944
+   the same read without the lead                    +0.258
+   longer clock to output of the 512-word macro,     1.33 to 1.37
+   derated
+   the derivative's read                             about the lead less
+                                                     1.07
+   ================================================  ====================
+
+The worst path and its slack are those of the sign-off of ``lmx`` at
+140 MHz in run r18 (``runs/r18_signoff.txt``, ``g_queue_sp[4]``), and the
+lead that of run r18's clock report (``runs/r18_clock_report.txt``). The
+read therefore needs a lead of about 1.07 ns to keep zero slack, and the
+window of section 17.5 gives it more.
+
+At 6.25 ns the clock to output alone exceeds the period, so the read would
+need a second cycle, which the refill pipeline of section 16.3 does not
+have. There is therefore no 160 MHz grade of the derivative.
+
+17.5 Macro clock window
+-----------------------
+
+Each single-port macro and each two-port macro's read port (``B_CLK``) is
+to be clocked about 1.30 to 1.60 ns before the mean arrival at its
+channel's registers, at the slow corner (release 1.4: 0.75 to 0.95 ns,
+section 7.2). The window's floor is the read's setup bar of section 17.7,
+a lead of at least about 1.27 ns, from the Liberty's clock to output. Its
+width takes the shift of 0.10 to 0.25 ns by which the routed lead of
+release 1.4's macros came out above the tree's placement estimate
+(section 7.2). The
+two-port write ports (``A_CLK``) feed no channel register, and their
+window comes from their own paths: the setup and hold of the port A
+registers' paths to the pins.
+
+Every macro input comes from a register of its queue with no logic between
+the register and the pin (section 16.3), which leaves the write and
+address side room for such a lead. The macros' setup time at ``WEN``,
+``REN`` and ``MEN`` is 0.31 to 0.97 ns at the slow corner, and the budget
+takes it: at a lead of 1.60 ns, 0.97 ns of setup and the 0.2 ns
+uncertainty, a path from a macro input register to its pin keeps more than
+4 ns of the 7.142 ns period. The lead is also taken from the hold need at
+the address pins (0.85 ns at the slow corner) and the data pins (1.05 ns)
+(section 12.2), so the hold padding there shrinks.
+
+The clock report (``make clock-report``) gives each macro's lead, and the
+release note gives each routed lead against this window.
+
+17.6 Clock tree
+---------------
+
+Release 1.4's tree feeds each macro's tap chain from an ungated net above
+its channel's flip-flops (section 7.2), and its macro taps arrive at 1.23
+to 1.43 ns at the slow corner (run r18's clock report). A lead of 1.5 ns on
+that tree would put the channel's registers at a mean of 2.73 to 2.93 ns
+and its last registers at about 3.1 ns, over the 3.0 ns cap on insertion
+delay.
+
+The derivative's macro tap chains therefore branch from the trunk near the
+clock root and are to reach the macros at about 1.0 ns or earlier at the
+slow corner, while the register trees bring the registers to a mean of
+about 2.4 to 2.6 ns. Insertion delay, skew and slew keep the base's
+limits, which the project's clock report reads, as it gives each macro's
+lead.
+
+.. table:: Clock tree targets of the derivative
+
+   ==================================  ==============================================
+   item                                target
+   ==================================  ==============================================
+   insertion delay                     at most 3.0 ns to the latest register
+   skew                                at most 0.6 ns, within and between the trees
+   slew                                at most 0.150 ns at every clock pin
+   macro taps                          about 1.0 ns or earlier, slow corner
+   registers                           mean arrival about 2.4 to 2.6 ns, slow corner
+   macro clock lead                    section 17.5
+   ``aclk`` root                       delayed to the ``clk`` registers' mean, as in
+                                       step 4 of section 7.2
+   ==================================  ==============================================
+
+17.7 Setup and hold bars
+------------------------
+
+The sign-off's bar is setup slack of at least 0 with the 5% OCV and the
+0.2 ns uncertainty, as for every level. The project's own margin for this
+level is +0.20 ns of setup slack at 140 MHz, which on the SRAM read of
+section 17.4 means a lead of at least about 1.27 ns. The released levels
+keep their +0.45 ns at 140 MHz (LMX releases, release 1.4, section 2); on
+the derivative's read that margin would need a lead of about 1.52 ns,
+near the top of the window. Hold slack is to be at least +0.020 ns at the
+fast corner, in the sign-off and in the hand-off views.
+
+17.8 Sizing
+-----------
+
+The prefetch depth is 3 for all eight streams (``PREFETCH_DEPTH`` and
+``TWO_PORT_PREFETCH_DEPTH``): the refill loop is the base's three cycles
+(section 6), and the deeper queues lie behind it.
+
+Against release 1.4 the derivative adds about 47 scan flip-flops for the
+wider pointers, addresses and region fields (about 3,200 um²), and the
+larger core about 14 more spare groups at the 240 um pitch of section 10.7
+(about 3,400 um²). On release 1.4's 758,227 um² of all cells (LMX
+releases, release 1.4, section 2) that gives about 765,000 um².
+
+The first synthesis of commit ce772ed (``make synth DESIGN=lmx_q1k``) has
+28,692 cells and 6,655 registers, 2,344,291.6 um² with the macros; the
+base on the same commit has 27,927 cells and 6,607 registers. These counts
+include the 12 macros, which the counts of sections 13 and 16.2 leave out.
+
+The derivative's cell bars come from its own first full pass; the base's
+bars of 745,000 um² on the cells other than spares and 760,000 um² on all
+cells do not bind it. The ceiling of the locked limits is 60,000 cells.
+
+17.9 Outline
+------------
+
+The locked limits hold the die to at most 4,925,000 um²
+(``die_area_um2``). The project's rule of section 10.1, 53% utilization at
+1.4:1, applied to 760,000 um² of cells rounds to 492 rows and a die of
+4,932,002 um², over that goal. The outline is therefore frozen on the site
+and row grid before the first full pass, as derived below.
+
+.. table:: Outline of the derivative
+
+   ===============================  =================================  ==================
+   item                             basis                              value
+   ===============================  =================================  ==================
+   single-port macros               10 x 784.48 um x 191.34 um         1,501,024 um²
+   two-port macros                  2 x 685.49 um x 219.77 um          301,300 um²
+   macros                                                              1,802,324 um²
+   core on the site and row grid    5,420 sites of 0.48 um,            2,601.60 um by
+                                    491 rows of 3.78 um                1,855.98 um
+   core area                                                           4,828,518 um²
+   die                              the base's margins                 2,621.76 um by
+                                                                       1,877.40 um
+   die area                         at most 4,925,000 um²              4,922,092 um²
+   die aspect                                                          1.3965
+   cells and macros over the core   760,000 um² of cells               53.1%
+                                    765,000 um² of cells               about 53.2%
+   ===============================  =================================  ==================
+
+17.10 Floorplan
+---------------
+
+The base's data flow stays (section 10.2): three bands of macro pairs, each
+pair facing its channel, ``lmx_sched`` in the spine at the middle band
+beside the two-port pair, ``lmx_head`` in the east strip facing the link
+pins, and the input registers at their pins in the west and north strips.
+The floorplan script is to find the macros by master and stream as for
+the base, with the strips, channels and gaps below as its figures.
+
+The macros take 1,205 um of the core's 1,856 um height (base: 749 um of
+1,568.70 um), which leaves 651 um for the channels, the band gaps, the
+south margin and the north strip (base: 820 um). The heights are set as
+follows.
+
+- Channels are sized from the area of the channel logic and its pin
+  access. The first estimate is 130 um for a single-port channel and
+  180 um for the two-port channel (base: 150 um and 200 um).
+- The band gaps are as narrow as the row grid and the routes past the
+  macros' backs allow. With the first estimate of the channels the bands
+  take 1,644.9 um, and the 20 um south margin and a 150 um north strip
+  leave about 41 um for the two gaps (base: 60 um each).
+- The north strip keeps at least 150 um, the floorplan script's minimum,
+  and has no slack.
+
+Across the core, the two single-port columns keep their 784.48 um, and the
+core is 403.2 um wider than the base's: about 400 um of spare width goes
+to the spine and the east strip. The two-port macros are 98.99 um narrower
+than the single-port ones, so the spine widens beside their pair.
+
+Each choice is judged by the overflow of its global route before detailed
+routing. In the larger floorplan the grant loop's wires grow by about
+0.1 mm each way. Against that, the grant loop's worst path keeps
++0.465 ns at 6.25 ns in run r18's path table
+(``runs/r18_paths_s160.txt``), about 1.36 ns at 7.142 ns.
+
+17.11 Grid and test
+-------------------
+
+The power grid is the base's (section 11): Metal1 rails, Metal5 straps
+over the macros at a pitch of 25.2 um per net, which are to cross every
+``VDD!`` and ``VDDARRAY!`` pin span of the new macros, and TopMetal1 straps
+over the whole core height. In the kit's LEF the Metal4 spans of ``VDD!``
+and ``VDDARRAY!`` are at least 38.8 um and 145.9 um high on the
+single-port macro and 47.1 um and 166.4 um on the two-port macro, each
+more than the pitch. The static IR drop is at most 3% per rail, of which the
+block takes at most 1%.
+
+Test is the base's (section 9): eight scan chains, ``clk`` on chains 0 to 6
+and ``aclk`` on chain 7, the clock gates of the RTL with their test enable
+on ``scan_en``, and the macros outside the chains. Spare cells are placed as
+in section 10.7, at 1% to 3% of the standard-cell area, with every standard
+cell within 250 um of a spare gate or flip-flop (``make spares``).
+
+17.12 Power
+-----------
+
+The workload run of ``design_q1k.json`` at 140 MHz gives the derivative's
+power, which is reported against the base's 33.80 mW (``lmx`` at 140 MHz,
+run r18's sign-off) with the macros' share given apart. Its bar is set from
+the first full pass.
+
+17.13 Verification
+------------------
+
+- The bench, the reference model and the project's tests run on
+  ``design_q1k.json`` at 7.142 ns, with cases that depend on the depths: a
+  single-port queue filled to 1,024 entries, ``tready`` low at a full
+  queue, regions at the new sizes and their SLVERR rule, the wider region
+  fields and the ``ID`` value.
+- A transaction comparison with the base's fixed function (``lmx_fix1``'s
+  RTL), each in a simulation of its own, compares each stream's link words
+  and accepted beats, in full in fixed-count runs, as the comparison with
+  release 1.3 does (LMX design review, section 10.6).
+- The netlist bench runs on the derivative's final netlist.
+- The sign-off's function checks (design, bench, coverage, mutants,
+  gatesim) run on ``lmx_q1k``.
+
+17.14 Hand-off
+--------------
+
+The hand-off views are the base's (LMX integration notes, section 8): the
+netlist, a Liberty model and a SPEF file for each corner, the LEF, the
+constraints of both modes, the GDS and the pin list, named ``lmx_q1k`` and
+written into ``build/handoff/lmx_q1k/``, with hold met at the fast corner
+(section 17.7). The LMX integration notes, section 14, give the
+derivative's outline and pin map.
+
+17.15 Released levels
+---------------------
+
+The released levels, ``lmx``, ``lmx_eco``, ``lmx_fix1`` and
+``lmx_eco_fix1`` in both grades, stay as released: their RTL (the
+parameters at their defaults and ``LMX_MACROS_512`` undefined), their
+configurations, limits and bars, and their layouts. Their final DEF files
+must stay byte for byte those of run r18, which the release run of release
+1.6 is to show as release runs r20 and r21 did.
