@@ -7,10 +7,12 @@
 # poppy with the kit's cell and SRAM models. It passes when the run ends
 # BENCH PASS and, in the workload run, both figures are present and within
 # their limits. The figures, the wall time and the verdict go to figures.txt
-# in the run folder. Optional settings: TEST, the bench's run (workload
-# unless given: the test's name, then its other plusargs, joined by commas
-# as in the bench's run names, such as random,seed=1), and DEFINES, the
-# bench's defines (the reload check of the fixed levels).
+# in the run folder. MACROS names the design's macros, whose kit models
+# the run reads (the design description's "macros"). Optional settings:
+# TEST, the bench's run (workload unless given: the test's name, then its
+# other plusargs, joined by commas as in the bench's run names, such as
+# random,seed=1), and DEFINES, the bench's defines (the reload check of the
+# fixed levels; the reload check and the 512-word macros of lmx_q1k).
 
 set -uo pipefail
 name=$1
@@ -50,18 +52,19 @@ report() {
 # The figures file, written on every outcome
 write_figures() {
     {
-        echo "# $name: ${run_words[*]} of ${setting_BENCH} on $netlist${setting_DEFINES:+, with ${setting_DEFINES}}"
+        echo "# $name: ${run_words[*]} of ${setting_BENCH:-missing} on $netlist${setting_DEFINES:+, with ${setting_DEFINES}}"
         echo "revision             $revision"
         echo "netlist              $netlist"
         echo "netlist_md5          $( (md5sum "$netlist" 2> /dev/null || echo missing) | cut -d' ' -f1)"
         echo "simulator            $(poppy --version 2> /dev/null || echo missing), kit cell and SRAM models," \
-             "no specify blocks, ${setting_THREADS} threads"
+             "no specify blocks, ${setting_THREADS:-missing} threads"
+        echo "sram_models          ${setting_MACROS:-missing}"
         echo "ctrl_latency_cycles  ${latency:-missing}"
-        echo "ctrl_latency_limit   at most ${setting_LATENCY_MAX}"
+        echo "ctrl_latency_limit   at most ${setting_LATENCY_MAX:-missing}"
         echo "grant_loop_cycles    ${grant_loop:-missing}"
-        echo "grant_loop_limit     exactly ${setting_GRANT_LOOP}"
+        echo "grant_loop_limit     exactly ${setting_GRANT_LOOP:-missing}"
         echo "bench_cycles         ${cycles:-missing}"
-        echo "wall_s               ${wall:-missing} (hard stop ${setting_WALL} s)"
+        echo "wall_s               ${wall:-missing} (hard stop ${setting_WALL:-missing} s)"
         echo "verdict              $1"
     } > "$figures"
 }
@@ -74,13 +77,17 @@ fail() {
 
 mkdir -p "$dir"
 rm -f "$log" "$figures" "$dir/sim_check.txt"
+for setting in TOP BENCH PERIOD_NS THREADS WALL LATENCY_MAX GRANT_LOOP MACROS; do
+    variable=setting_$setting
+    [ -n "${!variable:-}" ] || fail "no $setting setting"
+done
 [ -s "$netlist" ] || fail "no netlist $netlist"
 
 # The bench's own verdict line is the pass line of the run
 bench_files=()
 read -r -a bench_files <<< "$setting_BENCH"
 start=$(date +%s%N)
-SIM_PASS='^BENCH PASS$' SIM_WALL=$setting_WALL "$(dirname "$0")/sim_check.sh" "$dir" "$setting_TOP" "$name" \
+SIM_PASS='^BENCH PASS$' SIM_WALL=$setting_WALL SIM_MACROS=$setting_MACROS "$(dirname "$0")/sim_check.sh" "$dir" "$setting_TOP" "$name" \
     "$netlist" "${bench_files[@]}" -- --threads "$setting_THREADS" --build-threads "$setting_THREADS" \
     "${define_words[@]}" "${run_words[@]}" +period_ns="$setting_PERIOD_NS" > "$dir/sim_check.txt" 2>&1
 status=$?

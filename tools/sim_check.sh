@@ -6,7 +6,11 @@
 # The kit's cell and SRAM models run without their specify blocks. A run
 # passes on exit 0 with the line "NAME: PASS" in its log, or with a line that
 # matches SIM_PASS (a grep pattern) where the bench has a verdict of its own.
-# SIM_WALL sets the hard stop, 900 s unless given.
+# SIM_WALL sets the hard stop, 900 s unless given. SIM_MACROS names the
+# design's macros (a design description's "macros"), the macros of
+# design.json, the base's, unless given; the run reads the kit's model of
+# each, after the behavioral core model of its kind (single-port or
+# two-port, with BIST). A macro of another kind fails the run.
 
 set -uo pipefail
 dir=$1
@@ -30,9 +34,26 @@ fail() {
 command -v poppy > /dev/null || fail "poppy is not on the path"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
-for sram in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
-            RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_2P_256x32_c2_bm_bist; do
-    models+=("$kit/sg13g2_sram/verilog/$sram.v")
+if [ -n "${SIM_MACROS+set}" ]; then
+    macros=$SIM_MACROS
+else
+    description=$(dirname "$0")/../design.json
+    macros=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("macros") or []))' \
+        "$description") || fail "no macros read from $description"
+fi
+[ -n "${macros// }" ] || fail "no macros named"
+for macro in $macros; do
+    case $macro in
+        RM_IHPSG13_1P_*_bm_bist) core=RM_IHPSG13_1P_core_behavioral_bm_bist ;;
+        RM_IHPSG13_2P_*_bm_bist) core=RM_IHPSG13_2P_core_behavioral_bm_bist_ideal ;;
+        *) fail "$macro is not a single-port or two-port macro of the kit with BIST" ;;
+    esac
+    for sram in $core $macro; do
+        case " ${models[*]} " in
+            *" $kit/sg13g2_sram/verilog/$sram.v "*) ;;
+            *) models+=("$kit/sg13g2_sram/verilog/$sram.v") ;;
+        esac
+    done
 done
 for file in "${models[@]}" "${sources[@]}"; do
     [ -s "$file" ] || fail "no file $file"
