@@ -404,8 +404,12 @@ $(FINAL_DIR)/$(DESIGN).def: $(CLOCK_ECO_DIR)/$(DESIGN).odb flow/final.tcl flow/c
 
 # The kit's cell and macro GDS are merged in by KLayout, with a run-time
 # copy of the platform's technology file that names the LEF views. Four
-# edge and corner cells of each SRAM are empty in the kit's own GDS.
-GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)
+# edge and corner cells of each 256-word SRAM are empty in the kit's own GDS,
+# and in the 512-word SRAMs of lmx_q1k four tap and power cells more (read
+# in KLayout: each cell holds no shape).
+GDS_ALLOW_EMPTY_lmx     := RM_IHPSG13_[12]P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)
+GDS_ALLOW_EMPTY_lmx_q1k := RM_IHPSG13_[12]P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr|TAP|TAP_LR|LE_con_tap_lr|POWER_ramtap)
+GDS_ALLOW_EMPTY         := $(GDS_ALLOW_EMPTY_$(DESIGN))
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \

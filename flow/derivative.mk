@@ -14,6 +14,9 @@
 #   q1k-clocks              the clock report on the final layout at every corner
 #   q1k-check-place         legal placement, fixed macros, connected supplies
 #   q1k-equiv               eqcheck of the final netlist against the RTL
+#   q1k-scan-flush          each scan chain's flush on the final netlist
+#   q1k-netlist-bench       the bench on the final netlist (tools/netlist_bench.mk),
+#                           and q1k-netlist-bench-broken, its test on a faulty copy
 #   q1k-handoff-read        the hand-off views read as a top level reads them
 #   q1k-spares              the spare cells of the final layout
 #   q1k-targets             the level's own bars on the sign-off's figures and
@@ -26,7 +29,8 @@
 Q1K            := lmx_q1k
 Q1K_BUILD      := build/$(Q1K)
 Q1K_MAKE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) DESIGN=$(Q1K) GRADE=s140
-Q1K_CHECKS     := q1k-clocks q1k-check-place q1k-equiv q1k-handoff-read q1k-spares q1k-targets q1k-targets-broken
+Q1K_CHECKS     := q1k-clocks q1k-check-place q1k-equiv q1k-scan-flush q1k-netlist-bench q1k-netlist-bench-broken q1k-handoff-read \
+                  q1k-spares q1k-targets q1k-targets-broken
 
 .PHONY: q1k signoff-q1k $(Q1K_CHECKS)
 
@@ -57,24 +61,67 @@ q1k-check-place:
 q1k-equiv:
 	$(Q1K_MAKE) equiv-final EQUIV_DIR=$(Q1K_BUILD)/checks/equiv
 
+# The scan flush of tools/checks.mk on the final netlist, in lmx_q1k's
+# folder, with its macros' models and the define under which the flush
+# bench takes lmx_q1k
+q1k-scan-flush:
+	$(Q1K_MAKE) q1k-scan-flush-final
+
+.PHONY: q1k-scan-flush-final
+q1k-scan-flush-final: export SIM_MACROS = $(MACROS)
+q1k-scan-flush-final: export SIM_DEFINES = $(SYNTH_DEFINES)
+q1k-scan-flush-final:
+	$(call check_run,$(Q1K_BUILD)/checks/scanflush,$(call scan_flush,$(FINAL_DIR)/$(DESIGN).v,$(Q1K_BUILD)/checks/scanflush))
+
+q1k-netlist-bench:
+	$(Q1K_MAKE) netlist-bench
+
+q1k-netlist-bench-broken:
+	$(Q1K_MAKE) netlist-bench-broken
+
 q1k-handoff-read:
 	$(Q1K_MAKE) handoff-read VIEWS_READ=$(Q1K_BUILD)/checks/views_read
 
 q1k-spares:
 	$(Q1K_MAKE) spares
 
-# The level's own bars (LMX architecture plan, section 14; the plan's
-# section 17.7 in the project's documents): setup and hold margins at the
-# sign-off, hold in the hand-off views at every corner, and the cell, area
-# and power bars set from the level's first full pass.
-Q1K_SETUP_MIN_NS   := 0.20
-Q1K_HOLD_MIN_NS    := 0.020
-Q1K_TARGETS         = python3 flow/level_targets.py --level $(Q1K) \
-                      --setup-min $(Q1K_SETUP_MIN_NS) --hold-min $(Q1K_HOLD_MIN_NS) \
-                      --cells-max $(Q1K_CELLS_MAX) --cell-area-max $(Q1K_CELL_AREA_MAX_UM2) \
-                      --power-max $(Q1K_POWER_MAX_MW)
+# The level's own bars (LMX architecture plan, section 14, and the
+# project's plan, section 17.7): setup and hold margins at the sign-off,
+# hold in the hand-off views at every corner, and the cell, area and power
+# bars set from the level's first full pass (section 17.8 and 17.12).
+Q1K_SETUP_MIN_NS      := 0.20
+Q1K_HOLD_MIN_NS       := 0.020
+Q1K_CELLS_MAX         := CELLS_TBD
+Q1K_CELL_AREA_MAX_UM2 := AREA_TBD
+Q1K_POWER_MAX_MW      := POWER_TBD
+Q1K_REPORT            := build/signoff/$(Q1K)/report.json
+Q1K_VIEWS_LOG         := $(Q1K_BUILD)/checks/views_read/$(Q1K)/func.log
+Q1K_BARS               = --bar 'setup_slack_ns >= $(Q1K_SETUP_MIN_NS)' --bar 'hold_slack_ns >= $(Q1K_HOLD_MIN_NS)' \
+                         --bar 'synth_cells <= $(Q1K_CELLS_MAX)' --bar 'cell_area_um2 <= $(Q1K_CELL_AREA_MAX_UM2)' \
+                         --bar 'power_mw <= $(Q1K_POWER_MAX_MW)'
+q1k_targets            = python3 flow/level_targets.py --level $(Q1K) --report $(1) $(Q1K_BARS) \
+                         --views-log $(2) --views-hold-min $(Q1K_HOLD_MIN_NS)
 
 q1k-targets:
-	$(Q1K_TARGETS) --report build/signoff/$(Q1K)/report.json --views-log $(Q1K_BUILD)/checks/views_read/$(Q1K)/func.log
+	$(call q1k_targets,$(Q1K_REPORT),$(Q1K_VIEWS_LOG))
+
+# The check's own test: copies of the report with the setup slack at
+# 0.199 ns and with no power figure, and a copy of the views' log without
+# its fast corner's line; each must fail with its own line
+Q1K_TARGETS_BROKEN := $(Q1K_BUILD)/checks/targets_broken
+q1k-targets-broken:
+	@rm -rf $(Q1K_TARGETS_BROKEN); mkdir -p $(Q1K_TARGETS_BROKEN)
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["setup_slack_ns"] = 0.199; \
+	    json.dump(r, open(sys.argv[2], "w"))' $(Q1K_REPORT) $(Q1K_TARGETS_BROKEN)/setup.json
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); del r["figures"]["power_mw"]; \
+	    json.dump(r, open(sys.argv[2], "w"))' $(Q1K_REPORT) $(Q1K_TARGETS_BROKEN)/power.json
+	grep -v ': fast corner: worst setup' $(Q1K_VIEWS_LOG) > $(Q1K_TARGETS_BROKEN)/func.log
+	! $(call q1k_targets,$(Q1K_TARGETS_BROKEN)/setup.json,$(Q1K_VIEWS_LOG)) > $(Q1K_TARGETS_BROKEN)/setup.log
+	@grep -q '^FAIL $(Q1K): setup_slack_ns 0.199 (>= 0.2;' $(Q1K_TARGETS_BROKEN)/setup.log
+	! $(call q1k_targets,$(Q1K_TARGETS_BROKEN)/power.json,$(Q1K_VIEWS_LOG)) > $(Q1K_TARGETS_BROKEN)/power.log
+	@grep -q '^level-targets: FAIL: .*: no figure power_mw$$' $(Q1K_TARGETS_BROKEN)/power.log
+	! $(call q1k_targets,$(Q1K_REPORT),$(Q1K_TARGETS_BROKEN)/func.log) > $(Q1K_TARGETS_BROKEN)/views.log
+	@grep -q '^level-targets: FAIL: .*: no timing line of the fast corner$$' $(Q1K_TARGETS_BROKEN)/views.log
+	@echo "q1k-targets-broken: PASS: 3 of 3 faulty copies failed with their lines"
 
 SIGNOFF_CHECKS += $(Q1K_CHECKS)

@@ -45,7 +45,9 @@ import spares  # noqa: E402
 SHARE_MIN       = 1.0          # percent of the standard-cell area
 SHARE_MAX       = 3.0
 REACH           = 250.0        # um, Manhattan
-# Release 1.4's bars, for the layout that serves both speed grades
+# Release 1.4's bars, for the layout that serves both speed grades; a
+# design with bars of its own gives them in SPARE_BARS as three numbers, in
+# this order (flow/spares.mk: lmx_q1k's, from its first full pass)
 OTHER_CELLS_MAX = 45000        # placed cells other than spares, fill apart
 OTHER_AREA_MAX  = 745000.0     # um2
 ALL_AREA_MAX    = 760000.0     # um2, spares included
@@ -90,7 +92,23 @@ def nearest(cells, targets, metric):
     return worst
 
 
+def read_bars():
+    """The cell bars: the defaults above, or SPARE_BARS's three numbers."""
+    global OTHER_CELLS_MAX, OTHER_AREA_MAX, ALL_AREA_MAX
+    text = os.environ.get("SPARE_BARS")
+    if text is None:
+        return
+    words = text.split()
+    try:
+        if len(words) != 3:
+            raise ValueError
+        OTHER_CELLS_MAX, OTHER_AREA_MAX, ALL_AREA_MAX = int(words[0]), float(words[1]), float(words[2])
+    except ValueError:
+        fail(f"bars: cannot read SPARE_BARS '{text}' (cells, um2 of the other cells, um2 of all cells)")
+
+
 def main():
+    read_bars()
     if len(sys.argv) < 4:
         fail("input: usage: spare_report.py TITLE FINAL.def LEF...")
     title, path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]

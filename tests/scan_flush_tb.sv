@@ -63,7 +63,13 @@ module scan_flush_tb;
   logic        phy_ready;
   logic [7:0]  crd_inc;
 
+  // lmx_q1k's netlist where the run defines LMX_MACROS_512, else lmx's;
+  // both have lmx's ports
+`ifdef LMX_MACROS_512
+  lmx_q1k dut (.*);
+`else
   lmx dut (.*);
+`endif
 
   // Shift clocks: both ports in phase, each stopped on its own while low
   logic shift_clock;

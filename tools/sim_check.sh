@@ -10,7 +10,9 @@
 # design's macros (a design description's "macros"), the macros of
 # design.json, the base's, unless given; the run reads the kit's model of
 # each, after the behavioral core model of its kind (single-port or
-# two-port, with BIST). A macro of another kind fails the run.
+# two-port, with BIST). A macro of another kind fails the run. SIM_DEFINES
+# names defines for the sources (lmx_q1k's LMX_MACROS_512, under which the
+# project's benches take lmx_q1k as their design), none unless given.
 
 set -uo pipefail
 dir=$1
@@ -63,6 +65,9 @@ done
 mkdir -p "$dir"
 {
     echo "-DFUNCTIONAL"
+    for define in ${SIM_DEFINES:-}; do
+        echo "+define+$define"
+    done
     printf '%s\n' "${models[@]}" "${sources[@]}"
 } > "$dir/files.f"
 
