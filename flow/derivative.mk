@@ -15,6 +15,7 @@
 #   q1k-check-place         legal placement, fixed macros, connected supplies
 #   q1k-equiv               eqcheck of the final netlist against the RTL
 #   q1k-scan-flush          each scan chain's flush on the final netlist
+#   q1k-paths               the worst path of each path group of the plan
 #   q1k-netlist-bench       the bench on the final netlist (tools/netlist_bench.mk),
 #                           and q1k-netlist-bench-broken, its test on a faulty copy
 #   q1k-handoff-read        the hand-off views read as a top level reads them
@@ -29,7 +30,7 @@
 Q1K            := lmx_q1k
 Q1K_BUILD      := build/$(Q1K)
 Q1K_MAKE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) DESIGN=$(Q1K) GRADE=s140
-Q1K_CHECKS     := q1k-clocks q1k-check-place q1k-equiv q1k-scan-flush q1k-netlist-bench q1k-netlist-bench-broken q1k-handoff-read \
+Q1K_CHECKS     := q1k-clocks q1k-check-place q1k-equiv q1k-scan-flush q1k-paths q1k-netlist-bench q1k-netlist-bench-broken q1k-handoff-read \
                   q1k-spares q1k-targets q1k-targets-broken
 
 .PHONY: q1k signoff-q1k $(Q1K_CHECKS)
@@ -75,6 +76,21 @@ q1k-scan-flush-final:
 
 q1k-netlist-bench:
 	$(Q1K_MAKE) netlist-bench
+
+# The worst path of each path group of the plan on the final layout at
+# 140 MHz, slow corner (flow/path_table.tcl), with the SRAM read and the
+# macro inputs among them
+Q1K_PATHS := $(Q1K_BUILD)/checks/paths
+q1k-paths:
+	$(Q1K_MAKE) q1k-paths-final
+
+.PHONY: q1k-paths q1k-paths-final
+q1k-paths-final:
+	@mkdir -p $(Q1K_PATHS)
+	INPUT_ODB=$(FINAL_DIR)/$(DESIGN).odb SPEF=$(FINAL_DIR)/$(DESIGN).slow.spef FAST_LIBS= REPORT_DIR=$(Q1K_PATHS) \
+	    TABLE=$(Q1K_PATHS)/table.txt $(RUN_PNR) flow/path_table.tcl > $(Q1K_PATHS)/log.txt 2>&1 \
+	    || { tail -5 $(Q1K_PATHS)/log.txt; exit 1; }
+	@cat $(Q1K_PATHS)/table.txt
 
 q1k-netlist-bench-broken:
 	$(Q1K_MAKE) netlist-bench-broken
