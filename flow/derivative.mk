@@ -104,12 +104,14 @@ q1k-spares:
 # The level's own bars (LMX architecture plan, section 14, and the
 # project's plan, section 17.7): setup and hold margins at the sign-off,
 # hold in the hand-off views at every corner, and the cell, area and power
-# bars set from the level's first full pass (section 17.8 and 17.12).
+# bars set from the level's first full pass (sections 17.8 and 17.12), run
+# r22: 28,680 synthesized cells, 769,870 um2 of cells and 41.898 mW, each
+# bar 0.4% to 1.5% above (the same area bar as make spares', flow/spares.mk)
 Q1K_SETUP_MIN_NS      := 0.20
 Q1K_HOLD_MIN_NS       := 0.020
-Q1K_CELLS_MAX         := CELLS_TBD
-Q1K_CELL_AREA_MAX_UM2 := AREA_TBD
-Q1K_POWER_MAX_MW      := POWER_TBD
+Q1K_CELLS_MAX         := 28800
+Q1K_CELL_AREA_MAX_UM2 := 773000
+Q1K_POWER_MAX_MW      := 42.5
 Q1K_REPORT            := build/signoff/$(Q1K)/report.json
 Q1K_VIEWS_LOG         := $(Q1K_BUILD)/checks/views_read/$(Q1K)/func.log
 Q1K_BARS               = --bar 'setup_slack_ns >= $(Q1K_SETUP_MIN_NS)' --bar 'hold_slack_ns >= $(Q1K_HOLD_MIN_NS)' \
