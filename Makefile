@@ -639,9 +639,10 @@ signoff-clocks:
 
 # Verdicts and worst paths of the last sign-off run, for runs/
 .PHONY: signoff-excerpt
+SIGNOFF_EXCERPT_CONFIGS = $(GRADE_CONFIGS)
 signoff-excerpt:
 	python3 flow/signoff_excerpt.py "make signoff at commit $$(git rev-parse --short HEAD)" \
-	    $(foreach name,$(GRADE_CONFIGS),build/signoff/$(name)/report.json) > build/signoff/excerpt.txt
+	    $(foreach name,$(SIGNOFF_EXCERPT_CONFIGS),build/signoff/$(name)/report.json) > build/signoff/excerpt.txt
 	@cat build/signoff/excerpt.txt
 
 signoff-targets:

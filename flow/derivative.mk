@@ -46,6 +46,7 @@ signoff-q1k:
 # make record's
 signoff: q1k
 SIGNOFF_RUNS += signoff-q1k
+SIGNOFF_EXCERPT_CONFIGS += $(Q1K)
 
 .PHONY: signoff-q1k-logged
 signoff-q1k-logged:

@@ -259,6 +259,17 @@ from the flow's own reports; the others come from the sign-off command.
      - 0 deck
      - 54.59
      - 758,227
+   * - r22
+     - 1286564
+     - ``lmx_q1k``, first full pass at 140 MHz: floorplan trials at global
+       route, then GDS, hand-off views and the whole sign-off
+     - +0.365
+     - 0
+     - +0.028
+     - 0 in both global routes (trial E)
+     - 0 deck
+     - 53.27
+     - 769,870
 
 The records:
 
@@ -406,6 +417,16 @@ Report excerpts kept beside the records:
 * ``r21_signoff.txt``: the verdicts and worst paths of the eight
   configurations in run r21 (``make signoff-excerpt``), the same as run
   r20's below their header.
+* ``r22_lmx_q1k.rst``: the first full pass of ``lmx_q1k``: its first
+  synthesis, the floorplan trials and their global-route overflow, the
+  clock tree, routing, the project's checks and the sign-off.
+* ``r22_signoff.txt``, ``r22_clock_report.txt``, ``r22_paths.txt``: the
+  verdicts and worst paths of that sign-off run (``flow/signoff_excerpt.py``),
+  the clock report of its final layout at three corners and its path table
+  at 140 MHz.
+* ``lmx_q1k_placed_trial_a.png`` and ``lmx_q1k_layout.png``: the first
+  placement of ``lmx_q1k`` (floorplan trial A) and its routed layout in run
+  r22, drawn by ``flow/image.tcl`` from the stages' DEF files.
 * ``r11_clock_report.txt``: the clock report of the base at the slow,
   typical and fast corners, run r11.
 
