@@ -3296,6 +3296,35 @@ about 2.4 to 2.6 ns. Insertion delay, skew and slew keep the base's
 limits, which the project's clock report reads, as it gives each macro's
 lead.
 
+As built (``flow/cts.tcl``, settings in ``flow/config.mk``), the clock
+structure of the derivative has three parts, and the base's tree is
+unchanged by them (its settings leave each part out):
+
+- Register trees delayed at the root. The tree builder builds the
+  register trees as for the base; then ``sg13g2_buf_8`` buffers
+  (``clk_root_delay*``) go onto the ``clk`` port's net ahead of the trees'
+  root until the mean arrival at the ``clk`` registers on placement wires
+  reaches ``CLOCK_ROOT_MEAN``, 2.47 ns: four buffers in run r22 (2.458 ns).
+  The ``aclk`` root is delayed to the same mean, as in step 4 of section 7.2.
+- A macro clock trunk. A chain of ``sg13g2_buf_16`` buffers
+  (``macro_clock_trunk_*``) runs from the ``clk`` port, ahead of the root
+  delay, west along the north strip to the spine's centre line (the middle
+  between the west column's east edge and the east column's west edge,
+  x = 1,129.5 um) and down it, one buffer every 600 um of path. Five
+  buffers were placed over 1,839 um in run r22, and the two at the tail
+  that fed no tap were removed.
+- Macro taps from the trunk. Each macro's tap chain feeds from the trunk
+  net nearest its channel, and routes round the macros along the spine
+  where a straight line would cross one; the chain is sized to the
+  lead's aim of 1.38 ns on placement wires (``MACRO_LEAD``), low in the
+  window, since routed leads come out later than the estimate.
+
+After routing, the clock ECO stage (section 7.2) holds the leads inside
+the window at 1.55 ns (``CLOCK_ECO_LEAD``). Run r22's routed leads are
+1.305 to 1.434 ns, the macro taps arrive at 1.025 to 1.149 ns and the
+registers at a mean of 2.445 ns, with insertion 2.674 ns and skew
+0.362 ns at the slow corner (``runs/r22_clock_report.txt``).
+
 .. table:: Clock tree targets of the derivative
 
    ==================================  ==============================================
@@ -3389,19 +3418,55 @@ south margin and the north strip (base: 820 um). The heights are set as
 follows.
 
 - Channels are sized from the area of the channel logic and its pin
-  access. The first estimate is 130 um for a single-port channel and
+  access. The first estimate was 130 um for a single-port channel and
   180 um for the two-port channel (base: 150 um and 200 um).
 - The band gaps are as narrow as the row grid and the routes past the
   macros' backs allow. With the first estimate of the channels the bands
-  take 1,644.9 um, and the 20 um south margin and a 150 um north strip
+  take 1,644.9 um, and a 20 um south margin and a 150 um north strip
   leave about 41 um for the two gaps (base: 60 um each).
 - The north strip keeps at least 150 um, the floorplan script's minimum,
   and has no slack.
 
 Across the core, the two single-port columns keep their 784.48 um, and the
-core is 403.2 um wider than the base's: about 400 um of spare width goes
-to the spine and the east strip. The two-port macros are 98.99 um narrower
-than the single-port ones, so the spine widens beside their pair.
+core is 403.2 um wider than the base's: the spine takes 470 um (base:
+270 um) and the east strip the remaining 462.6 um (base: about 260 um).
+The two-port macros are 98.99 um narrower than the single-port ones.
+
+The floorplan as built (``flow/floorplan.py``, run r22) came from five
+trials, each judged by the overflow of its two global routes (the run
+record of r22 gives each trial's figures and where its overflow lay):
+
+.. table:: Floorplan of lmx_q1k as built
+
+   ==============================  ==========================================
+   item                            value
+   ==============================  ==========================================
+   single-port channels            130 um
+   two-port channel                196 um
+   band gaps                       16 um each
+   south margin                    12 um
+   north strip                     151.1 um (minimum 150 um)
+   west strip                      100 um
+   spine                           470 um; 519.5 um beside the two-port pair
+   two-port pair                   centred in the east column: 49.5 um of
+                                   open width at each end of its channel
+   east strip                      462.6 um
+   global-route overflow           0 and 0 tracks (run r22)
+   ==============================  ==========================================
+
+The first trial (130 and 180 um channels, 20 um gaps and margin) kept the
+base's rule that the two-port pair keeps the east column's east edge, so
+that the spine widens beside it for the scheduler. It overflowed at both
+mouths of the two-port channel: the placement puts ``vid1``'s prefetch
+entries inside that channel, and their 192 entry wires to the head, with
+the two-port streams' own, leave by its east mouth straight into the
+head's cells. A wider two-port channel moved little of it; the pair
+against the spine cleared the east mouth and left one track at the west
+mouth, where the scheduler's region then met the channel. With the pair
+centred, both mouths have 49.5 um of open width before the spine's
+scheduler and the east strip's head, and neither global route overflows.
+The spine, twice the base's width, holds the scheduler without the
+widening.
 
 Each choice is judged by the overflow of its global route before detailed
 routing. In the larger floorplan the grant loop's wires grow by about
