@@ -2490,3 +2490,114 @@ layouts are release 1.4's.
 - ``flow/load_rate.mk`` and ``constraints/grades.mk`` still call the bench
   locked in their comments; they stay as released with the flow and the
   constraints.
+
+11. Review of release 1.6
+=========================
+
+Release 1.6 adds the derivative level ``lmx_q1k`` (LMX design
+specification, section 17): queues of 1,024 entries for the video and
+Ethernet streams, a shared queue of 512 entries, the kit's 512-word
+macros, its own outline and the 140 MHz grade alone. The released levels
+keep their RTL (the new parameters at their defaults), configurations,
+limits and layouts. The review of the release 1.6 plan (LMX architecture
+plan, section 14) found the three faults Q1 to Q3 and noted the risks of
+section 11.2. Figures below are those of run r22 (``runs/r22_lmx_q1k.rst``),
+the first full pass of the level, unless a row names another run.
+
+11.1 Findings Q1 to Q3
+----------------------
+
+.. list-table:: Findings of the release 1.6 plan review
+   :header-rows: 1
+   :widths: 6 28 36 30
+
+   * - id
+     - finding
+     - fix as built
+     - test or run that shows it
+   * - Q1
+     - The outline that the project's own rule gives on the site and row
+       grid (53% utilization at 1.4:1 on 760,000 um² of cells) is 492 rows
+       high and 4,932,002 um², over the locked 4,925,000 um².
+     - The core is frozen on the grid at 2,601.60 by 1,855.98 um (5,420
+       sites, 491 rows) in ``flow/floorplan.py`` (``PLANS``), not
+       recomputed from the cells: die 2,621.76 by 1,877.40 um. The strips,
+       channels and gaps were sized in five trials judged at global route
+       (specification, section 17.10).
+     - Run r22: the sign-off's ``die_area_um2`` 4,922,092 um² (at most
+       4,925,000); utilization (769,870 um² of cells and 1,802,324 um² of
+       macros over 4,828,518 um² of core) 53.27%, above the plan's 53.1 to
+       53.2% by the cells' 4,870 um² over its 765,000 um² estimate; both
+       global routes without overflow.
+   * - Q2
+     - A macro clock lead of 1.0 to 1.3 ns fails or barely passes the
+       512-word macros' read at 140 MHz, and release 1.4's tree cannot
+       give a larger lead under the 3.0 ns insertion cap.
+     - A window of 1.30 to 1.60 ns (``CLOCK_MIN_LEAD`` and
+       ``CLOCK_MAX_LEAD`` of ``lmx_q1k``); register trees delayed at the
+       root to a mean of 2.47 ns on placement wires; a macro clock trunk
+       from the clock port down the spine, the taps fed from it; the clock
+       ECO's lead aim 1.55 ns; the level's own setup bar +0.20 ns
+       (specification, sections 17.5 to 17.7).
+     - Run r22's clock report: insertion 2.674 ns, skew 0.362 ns, leads
+       1.305 to 1.434 ns, taps at 1.025 to 1.149 ns, registers at a mean
+       of 2.445 ns, slew 0.120 ns (``runs/r22_clock_report.txt``); the
+       SRAM read +0.354 ns and the refill to the macro inputs +3.094 ns
+       (``runs/r22_paths.txt``); sign-off setup +0.365 ns.
+   * - Q3
+     - The derivative's cells exceed the base's 760,000 um² bar: wider
+       pointers and fields, and more spare groups on the larger core.
+     - The level's cell bars come from its first full pass: 45,000 cells
+       and 750,000 um² other than spares and 773,000 um² of all cells
+       (``flow/spares.mk``), 28,800 synthesized cells and 773,000 um² of
+       cells on the sign-off's figures, and a power bar of 42.5 mW
+       (``flow/derivative.mk``).
+     - Run r22: first synthesis 28,680 cells and 6,655 registers; 95
+       spare groups, 2.98% of the standard-cell area; 38,227 other cells
+       on 746,945 um², 769,870 um² in all (``make q1k-spares``); the
+       sign-off's ``cell_area_um2`` 769,870 um² (``make q1k-targets``).
+
+11.2 Noted risks
+----------------
+
+- The north strip's zero slack. The band heights take the frozen core's
+  height but for a north strip of 151.1 um against the floorplan script's
+  150 um minimum, in every trial of run r22; no height can grow without
+  another shrinking. The strip held the register file's cells and the
+  trunk's first buffers without overflow in run r22.
+- The byte-identical rebuild of the released levels. The new parameters,
+  the wrappers of the 512-word macros and the flow's per-design figures
+  touch RTL and scripts that the released levels build from. A generate
+  branch on the depth parameters around the macro instance would add a
+  scope to the base's macro instance names and change its layouts, so the
+  wrapper is chosen by the define ``LMX_MACROS_512``, which
+  ``design_q1k.json`` sets, and elaboration stops where the define and the
+  depth parameters disagree (``g_bank_check``, ``g_macro_check``). The
+  macro choice is therefore a define, not a parameter. The base's
+  synthesized netlist of commit ce772ed was byte for byte run r21's, and
+  ``make final eco fix eco-fix`` on the flow of commit d4cad12 rebuilt the
+  four final DEF files byte for byte run r18's (md5 eec0f6b4, 540fd5f0,
+  7b98e3f0, 1afd4af8).
+- The ``ID`` register. Software tells the two register maps apart by it:
+  0x4C4D5131 in ``lmx_q1k`` against 0x4C4D5801 (LMX interface
+  specification, section 6.3). The bench reads it back on
+  ``design_q1k.json``; no check keeps a later level from reusing either
+  value.
+
+11.3 Known weaknesses of release 1.6
+------------------------------------
+
+- Utilization is 53.27%, above the plan's 53.1 to 53.2%, and the spare
+  cells take 2.98% of the standard-cell area against a 3% ceiling: a
+  further spare group would exceed it.
+- Hold at the fast corner keeps +0.028 ns in the sign-off and +0.027 ns
+  in the views, 7 to 8 ps above the level's +0.020 ns bar; the worst hold
+  path is an input port's register (``vid0_tdata[62]``).
+- The two-port macros' write-port leads came out of the routed layout at
+  1.282 and 1.290 ns, under the window, and the clock ECO stage brought
+  them to 1.305 and 1.345 ns; the lowest routed lead keeps 5 ps above the
+  window's floor.
+- The mutant check of run r22 left survivors 23 (``lmx_sched``, line
+  204), 92 (``lmx_sched``, line 181) and 103 (``lmx_toggle_pulse``, line
+  14) of ``lmx_q1k``'s draw on the bench as it then stood (29 of 30 and
+  18 of 20, above the bars of 85% and 70%).
