@@ -144,3 +144,9 @@ q1k-targets-broken:
 	@echo "q1k-targets-broken: PASS: 3 of 3 faulty copies failed with their lines"
 
 SIGNOFF_CHECKS += $(Q1K_CHECKS)
+
+# The workload's power by part, lmx_q1k against lmx, and the macros' share
+# from their Liberty (flow/macro_power.mk), on both sign-off runs of make
+# signoff
+include flow/macro_power.mk
+SIGNOFF_CHECKS += macro-power macro-power-broken
