@@ -86,3 +86,11 @@ GRADE_FIX_DESIGN_s160  := design_fix1_s160.json
 grade_level        = $(GRADE_NAME_$(1))$(LEVEL_SUFFIX_$(2))
 # Every level of every grade, the 140 MHz grade's first
 GRADE_CONFIGS     := $(foreach grade,$(GRADES),$(foreach level,$(GRADE_LEVELS),$(call grade_level,$(grade),$(level))))
+
+# Derivative levels: one configuration each, at one grade, with limits and
+# a design description of its own (lmx_q1k, LMX architecture plan, section
+# 14); make grades holds them to their grade's figures as the levels above
+DERIVATIVES               := lmx_q1k
+DERIVATIVE_GRADE_lmx_q1k  := $(FLOW_GRADE_lmx_q1k)
+DERIVATIVE_LIMITS_lmx_q1k := signoff/lmx_q1k.limits.toml
+DERIVATIVE_DESIGN_lmx_q1k := design_q1k.json

@@ -9,7 +9,9 @@
 #   design descriptions' clocks and every bench run's period, and checks
 #   that each configuration includes its grade's limits, modes and design
 #   descriptions, a power workload that names the description's workload
-#   run, and the same shared files as its twin in the other grade.
+#   run, and the same shared files as its twin in the other grade. A
+#   derivative level (DERIVATIVES, lmx_q1k) is held to its one grade's
+#   figures with its own limits and design description.
 # make grades-broken: the check on copies of those files, each with one
 #   fault; a case passes only if the check passes on the intact copy and
 #   fails on the faulty one with the line that the fault makes. Each faulty
@@ -22,7 +24,7 @@ GRADES_BROKEN := build/grades_broken
 # The files the check reads, copied for each case
 GRADES_FILES   = flow/config.mk constraints/grades.mk $(wildcard signoff/*.toml) $(wildcard design*.json) \
                  tb/run_bench.sh
-GRADES_CASES  := mode-vars run-period aclk workload design-clock function
+GRADES_CASES  := mode-vars run-period aclk workload design-clock function derivative-clock
 
 grades:
 	python3 tests/grades.py
@@ -48,6 +50,11 @@ GRADES_EXPECT_workload     := signoff/lmx_s160.toml: power workload .test=worklo
 GRADES_FILE_design-clock   := design_s160.json
 GRADES_BREAK_design-clock  := 0,/"period_ns": 6.25,/s//"period_ns": 7.142,/
 GRADES_EXPECT_design-clock := design_s160.json: clk period_ns 7.142, the grade s160 gives 6.25
+# lmx_q1k's design description with the 160 MHz clk period, at its one
+# grade of 140 MHz
+GRADES_FILE_derivative-clock   := design_q1k.json
+GRADES_BREAK_derivative-clock  := 0,/"period_ns": 7.142,/s//"period_ns": 6.25,/
+GRADES_EXPECT_derivative-clock := design_q1k.json: clk period_ns 6.25, the grade s140 gives 7.142
 # The 160 MHz design description without one RTL file of design.json
 GRADES_FILE_function       := design_s160.json
 GRADES_BREAK_function      := /"rtl\/lmx_head.sv",/d

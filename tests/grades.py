@@ -49,7 +49,10 @@ PRINT_RULE = (
     '"SDC_FUNC $(SDC_FUNC)" "LEVELS $(GRADE_LEVELS)" '
     '$(foreach g,$(GRADES),"GRADE_$(g) $(GRADE_CLK_$(g)) $(GRADE_ACLK_$(g)) $(GRADE_RST_$(g)) '
     '$(GRADE_LIMITS_$(g)) $(GRADE_DESIGN_$(g)) $(GRADE_FIX_DESIGN_$(g)) '
-    '$(foreach l,$(GRADE_LEVELS),$(l)=$(call grade_level,$(g),$(l)))")'
+    '$(foreach l,$(GRADE_LEVELS),$(l)=$(call grade_level,$(g),$(l)))") '
+    '"DERIVATIVES $(DERIVATIVES)" '
+    '$(foreach d,$(DERIVATIVES),"DERIVATIVE_$(d) $(DERIVATIVE_GRADE_$(d)) $(DERIVATIVE_LIMITS_$(d)) '
+    '$(DERIVATIVE_DESIGN_$(d))")'
 )
 
 
@@ -132,7 +135,16 @@ def read_grades(check):
         levels = dict(word.split("=", 1) for word in words[6:])
         grades[grade] = {"clk": clk, "aclk": aclk, "rst": rst, "limits": words[3], "design": words[4],
                          "fix_design": words[5], "levels": levels}
-    return grades, table["GRADE"][0], table["DESIGN"][0], table["SDC_FUNC"][0], table["LEVELS"]
+    derivatives = {}
+    for name in table.get("DERIVATIVES", []):
+        words = table.get(f"DERIVATIVE_{name}", [])
+        if len(words) != 3:
+            raise CannotRun(f"constraints/grades.mk: derivative {name}: grade, limits or design description "
+                            f"missing ({' '.join(words)})")
+        if words[0] not in grades:
+            raise CannotRun(f"constraints/grades.mk: derivative {name}: {words[0]} is not a grade")
+        derivatives[name] = {"grade": words[0], "limits": words[1], "design": words[2]}
+    return grades, table["GRADE"][0], table["DESIGN"][0], table["SDC_FUNC"][0], table["LEVELS"], derivatives
 
 
 def check_grades_mk(check, grades, flow_grade):
@@ -318,8 +330,8 @@ def check_config(check, grade, figures, level, config_name, design_name, runs, s
     return shared
 
 
-def check_stray_configs(check, grades):
-    known = {name for figures in grades.values() for name in figures["levels"].values()}
+def check_stray_configs(check, grades, derivatives):
+    known = {name for figures in grades.values() for name in figures["levels"].values()} | set(derivatives)
     folder = check.path("signoff")
     try:
         names = sorted(os.listdir(folder))
@@ -340,7 +352,7 @@ def main(argv):
     args = parser.parse_args(argv)
     check = Check(args.root)
     try:
-        grades, flow_grade, top, sdc_func, levels = read_grades(check)
+        grades, flow_grade, top, sdc_func, levels, derivatives = read_grades(check)
         check_grades_mk(check, grades, flow_grade)
         bench_period = script_period(check)
         first = next(iter(grades))
@@ -366,7 +378,16 @@ def main(argv):
                                 f"signoff/{shared_files[level][0]}.toml shares {', '.join(shared_files[level][1])}")
                 shared_files.setdefault(level, (name, shared))
             print(f"grades: {grade}: configurations {' '.join(figures['levels'].values())}")
-        check_stray_configs(check, grades)
+        # Each derivative: its own limits and design description at its
+        # grade's figures, and its configuration as a level of that grade's
+        for name, derivative in derivatives.items():
+            grade = derivative["grade"]
+            figures = dict(grades[grade], limits=derivative["limits"])
+            check_limits(check, grade, figures)
+            _, runs = check_design(check, grade, figures, derivative["design"], bench_period)
+            check_config(check, grade, figures, name, name, derivative["design"], runs, sdc_func)
+            print(f"grades: {grade}: derivative {name}")
+        check_stray_configs(check, grades, derivatives)
     except CannotRun as error:
         print(f"grades: FAIL: cannot run: {error}")
         return 1
