@@ -72,6 +72,24 @@ lmx_fix1,setup_slack_ns,1.20218
 lmx_fix1,synth_cells,27812
 lmx_fix1,timed_endpoints,41826
 lmx_fix1,wire_length_um,4.32936e+06
+lmx_q1k,bench_ctrl_latency_cycles,10
+lmx_q1k,bench_cycles,11528
+lmx_q1k,bench_grant_loop_cycles,1
+lmx_q1k,bench_link_busy_pct,100
+lmx_q1k,bench_lone_stream_pct,100
+lmx_q1k,cell_area_um2,769870
+lmx_q1k,core_area_um2,4.82852e+06
+lmx_q1k,die_area_um2,4.92209e+06
+lmx_q1k,excepted_endpoints,13322
+lmx_q1k,exceptions,8
+lmx_q1k,hold_slack_ns,0.027685
+lmx_q1k,max_delays_ns,23.5
+lmx_q1k,period_ns,7.142
+lmx_q1k,power_mw,41.8979
+lmx_q1k,setup_slack_ns,0.364585
+lmx_q1k,synth_cells,28680
+lmx_q1k,timed_endpoints,42142
+lmx_q1k,wire_length_um,4.2261e+06
 lmx_s160,bench_ctrl_latency_cycles,10
 lmx_s160,bench_cycles,9028
 lmx_s160,bench_grant_loop_cycles,1
