@@ -666,6 +666,31 @@ CI_STEPS := $(patsubst lockstep,lockstep axil-side,$(CI_STEPS))
 # lmx_q1k, the derivative, with its sign-off run and its checks
 include flow/derivative.mk
 
+# ----------------------------------------------------------------------------
+# Bench and transaction comparison of lmx_q1k
+# ----------------------------------------------------------------------------
+# The bench on design_q1k.json (build/bench/design_q1k/) and its depth cases
+# failing on faulty copies of lmx_q1k's RTL, and lmx_q1k's link words and
+# accepted beats against lmx_fix1's RTL with the comparison's test on faulty
+# copies (tests/txn_compare.mk), which make signoff runs
+.PHONY: bench-q1k bench-q1k-broken
+bench-q1k:
+	BENCH_DESIGN=design_q1k.json tb/run_bench.sh
+
+bench-q1k-broken:
+	tests/q1k_break.sh
+
+SIGNOFF_CHECKS += bench-q1k-broken txn-compare-q1k txn-compare-q1k-broken
+
+# make ci also takes lmx_q1k's design description and bench through the
+# sign-off command, as for the 160 MHz grade; coverage and mutants of the
+# shared RTL are those of ci-signoff
+.PHONY: ci-signoff-q1k
+ci-signoff-q1k:
+	signoff run signoff/lmx_q1k.toml --only design,bench -j 4 --out build/signoff/ci_q1k
+
+CI_STEPS += ci-signoff-q1k
+
 versions:
 	@$(TOOL_VERSIONS)
 

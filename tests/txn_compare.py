@@ -6,6 +6,9 @@ Usage (from the repository root):
       --fixed-run "+test=random +seed=1 +txn_beats=500"
   tests/txn_compare.py --design design.json --name broken --out build/txn/broken \\
       --break payload:5 --break header:start,end --break tail:aud1,177 --expect-fail
+  tests/txn_compare.py --design design_q1k.json --name q1k --out build/txn/q1k \\
+      --ref HEAD --ref-name lmx_fix1 --ref-design design_fix1.json --depth-define LMX_MACROS_512 \\
+      --fixed-run "+test=random +seed=1 +txn_beats=500"
 
 Two simulations of the present bench (tb/lmx_tb.sv) run every run of the
 description's bench plusargs and every fixed-count run (--fixed-run, each
@@ -18,7 +21,15 @@ bench does not end the run):
              git show into OUT/ref/; the defines must be those of the current
              description (the same function)
   current    the current RTL of the description; with --break, a faulty copy
-             of it in OUT/current_N/ (never in rtl/)
+             of it in OUT/current_N/ (never in rtl/), the fault planted in
+             the top or in the module named by --break-module
+With --ref-design, the reference is another level of the same function:
+its description of that name at the reference commit gives its files, top,
+macros and defines (LMX_RELOAD_CHECK for lmx_fix1), and the current
+description gives the bench, its data and the runs. The two descriptions'
+defines may differ only by those named with --depth-define (LMX_MACROS_512,
+which selects lmx_q1k's 512-word macros, depths and register fields in the
+RTL and the bench); every other define must be in both.
 Each simulation has its own sources, PHY and credit-return model reacting to
 its own handshakes, from the same seed. Each is run by tb/run_bench.sh
 verilator, unchanged, on a generated description OUT/txn_*_NAME.json, whose
@@ -29,7 +40,7 @@ counted from 1), stream and kind (link words, accepted beats). A link word
 is compared whole: stream, sequence, start, end, frame mark, error, fill and
 payload (LMX interface specification, section 4); a beat by its data, keep,
 last and user bits as they reach the port. In every group the two lists are
-compared up to the shorter one (prefix). Where release 1.3's list is one
+compared up to the shorter one (prefix). Where the reference's list is one
 whole part of the model's vectors for that stream (tests/cases/lmx_index.hex:
 the source ran to the end of its part, or every word of the part was sent),
 its length is fixed by the vectors, not by time, and the current list must
@@ -43,7 +54,7 @@ Fixed-count runs (make txn-compare: +test=random with seeds 1, 2 and 3 and
 count and every word of those beats leave, with the link always ready and
 the credits returned at once, before the run ends. The number of words is
 then fixed by the vectors, so every group of these runs is compared in full:
-same length and content. In release 1.3's run each stream must show N beats
+same length and content. In the reference's run each stream must show N beats
 (or a whole part), and both benches must pass, else the script fails (the
 drain did not end).
 
@@ -170,6 +181,15 @@ def git_show(ref, path):
     return r.stdout
 
 
+def ref_label(ref):
+    """The reference as given, with its commit where it is a name such as HEAD."""
+    r = subprocess.run(["git", "rev-parse", "--short", f"{ref}^{{commit}}"], capture_output=True, text=True)
+    if r.returncode != 0:
+        fail(f"git rev-parse {ref}: {r.stderr.strip()}")
+    commit = r.stdout.strip()
+    return ref if commit.startswith(ref) else f"{ref}, commit {commit}"
+
+
 def test_of(plusargs):
     m = re.search(r"(?:^|\s)\+test=(\S+)", plusargs)
     return m.group(1) if m else "workload"
@@ -193,10 +213,10 @@ def plant_tail(text, top, spec, arg):
     kept = int(names[1])
     sites = list(re.finditer(r"\.link_valid(\s*)\(\s*link_valid\s*\)", text))
     if len(sites) != 1:
-        fail(f"break: {len(sites)} connections '.link_valid (link_valid)' in the top {top}")
+        fail(f"break: {len(sites)} connections '.link_valid (link_valid)' in module {top}")
     for port in ("clk", "rst_n", "phy_ready", "link_data"):
         if not re.search(rf"^\s*(input|output)\s+logic\b[^;]*?\b{port}\s*,?\s*$", text, re.M):
-            fail(f"break '{spec}': port {port} not found in the top {top}")
+            fail(f"break '{spec}': port {port} not found in module {top}")
     note = f"{names[0]}'s words from word {kept} of each reset on taken from the design but not shown on the link"
     insert = ("  // fault planted by " + SCRIPT + ": " + note + "\n"
               "  logic        txn_fault_valid;\n"
@@ -222,7 +242,7 @@ def plant_break(text, top, spec):
         return plant_at(text, top, site, insert, connection), note
     sites = list(re.finditer(r"\.link_data(\s*)\(\s*link_data\s*\)", text))
     if len(sites) != 1:
-        fail(f"break: {len(sites)} connections '.link_data (link_data)' in the top {top}")
+        fail(f"break: {len(sites)} connections '.link_data (link_data)' in module {top}")
     if kind == "payload":
         if not arg.isdigit() or int(arg) > 47:
             fail(f"break '{spec}': payload bit 0 to 47 expected")
@@ -263,7 +283,7 @@ def plant_at(text, top, site, insert, connection):
     # the instance: its first line, above the connection
     heads = list(re.finditer(r"^[ \t]*\w+\s+(?:#\s*\(.*\)\s*)?\w+\s*\(\s*$", text[:site.start()], re.M))
     if not heads:
-        fail(f"break: no instance found above '{site.group(0)}' in the top {top}")
+        fail(f"break: no instance found above '{site.group(0)}' in module {top}")
     head = heads[-1].start()
     return text[:head] + insert + text[head:site.start()] + connection + text[site.end():]
 
@@ -297,25 +317,42 @@ def describe(design, files, label, source, out, name, fixed_runs):
 
 
 def reference(args, design, out):
-    ref_design = json.loads(git_show(args.ref, args.design))
-    if ref_design["top"] != design["top"]:
+    ref_path = args.ref_design or args.design
+    ref_design = json.loads(git_show(args.ref, ref_path))
+    if not args.ref_design and ref_design["top"] != design["top"]:
         fail(f"top {ref_design['top']} at {args.ref}, {design['top']} now")
+    # the same function: equal defines, but for the depth defines of another level
+    depth = set(args.depth_defines)
     for scope, ref_scope in ((design, ref_design), (design["bench"], ref_design["bench"])):
-        if sorted(scope.get("defines") or []) != sorted(ref_scope.get("defines") or []):
-            fail(f"the defines of {args.design} differ from {args.ref}'s: not the same function")
+        defines = set(scope.get("defines") or [])
+        ref_defines = set(ref_scope.get("defines") or [])
+        if defines - depth != ref_defines - depth:
+            fail(f"the defines of {args.design} ({', '.join(sorted(defines)) or 'none'}) differ from those of "
+                 f"{ref_path} at {args.ref} ({', '.join(sorted(ref_defines)) or 'none'}) by more than the depth "
+                 f"defines ({', '.join(sorted(depth)) or 'none'}): not the same function")
     os.makedirs(os.path.join(out, "ref"), exist_ok=True)
     files = []
     if len({os.path.basename(p) for p in ref_design["files"]}) != len(ref_design["files"]):
-        fail(f"two files of {args.design} at {args.ref} share a name")
+        fail(f"two files of {ref_path} at {args.ref} share a name")
     for path in ref_design["files"]:
         dest = os.path.join(out, "ref", os.path.basename(path))
         with open(dest, "w") as f:
             f.write(f"// Generated by {SCRIPT}: {path} at {args.ref}\n")
             f.write(git_show(args.ref, path))
         files.append(dest)
-    # the present bench, the reference's own defines (checked equal above)
-    return describe(design, files, f"{args.ref}'s RTL ({args.ref_name})", f"{args.design} at {args.ref}",
-                    out, f"ref_{args.name}", args.fixed_runs)
+    if not args.ref_design:
+        # the present bench, the reference's own defines (checked equal above)
+        return describe(design, files, f"{args.ref}'s RTL ({args.ref_name})", f"{args.design} at {args.ref}",
+                        out, f"ref_{args.name}", args.fixed_runs)
+    # another level: its own top, defines and macros, with the present bench,
+    # its data and the current description's runs
+    level = dict(design)
+    for key in ("top", "defines", "macros"):
+        level[key] = ref_design.get(key)
+    level["bench"] = dict(design["bench"])
+    level["bench"]["defines"] = ref_design["bench"].get("defines")
+    return describe(level, files, f"{args.ref}'s RTL ({args.ref_name})",
+                    f"{ref_path} at {args.ref}, runs of {args.design}", out, f"ref_{args.name}", args.fixed_runs)
 
 
 def current(args, design, out, index, spec):
@@ -326,7 +363,7 @@ def current(args, design, out, index, spec):
     os.makedirs(folder, exist_ok=True)
     if len({os.path.basename(p) for p in design["files"]}) != len(design["files"]):
         fail(f"two files of {args.design} share a name")
-    top = design["top"]
+    top = args.break_module or design["top"]
     files = []
     note = None
     for path in design["files"]:
@@ -341,7 +378,7 @@ def current(args, design, out, index, spec):
             f.write(head + text)
         files.append(dest)
     if note is None:
-        fail(f"break: top {top} not found in {args.design}'s files")
+        fail(f"break: module {top} not found in {args.design}'s files")
     path = describe(design, files, f"the current RTL with a fault ({note})", args.design, out,
                     f"cur_{args.name}_{index}", args.fixed_runs)
     return path, note
@@ -579,7 +616,7 @@ def results(bench):
 def evaluate(args, design, parts, ref_bench, cur_bench, label):
     rows = []
     differ = []
-    totals = [0, 0, 0, 0]
+    totals = [0, 0, 0, 0, 0]
     ran = {ref_bench: results(ref_bench), cur_bench: results(cur_bench)}
     for plusargs in all_runs(design, args.fixed_runs):
         name = run_name(f"{plusargs} {PLUSARGS}")
@@ -608,6 +645,7 @@ def evaluate(args, design, parts, ref_bench, cur_bench, label):
         totals[1] += sum(counts[(s, "w")][1] for s in range(8))
         totals[2] += sum(counts[(s, "b")][0] for s in range(8))
         totals[3] += sum(counts[(s, "b")][1] for s in range(8))
+        totals[4] += beats is not None
         rows.append((short, cur[2], ref[2], cur[1], counts, ""))
     return rows, differ, totals
 
@@ -657,6 +695,12 @@ def main():
     ap.add_argument("--design", default="design.json")
     ap.add_argument("--ref", default="f70e388")
     ap.add_argument("--ref-name", default="release 1.3")
+    ap.add_argument("--ref-design", default=None,
+                    help="the reference's description at --ref, when it is another level's (default: --design)")
+    ap.add_argument("--depth-define", dest="depth_defines", action="append", default=[],
+                    help="a define that only one of the two descriptions may set (queue depths, not function)")
+    ap.add_argument("--break-module", default=None,
+                    help="the module of the faulty copies' fault (default: the top)")
     ap.add_argument("--out", required=True)
     ap.add_argument("--name", required=True, help="unique name of the function (bench folders)")
     ap.add_argument("--break", dest="breaks", action="append", default=[],
@@ -684,7 +728,7 @@ def main():
             ref_bench = bench_folder(ref_json)
         else:
             ref_bench, seconds = run_bench(ref_json, args.jobs, args.out, "reference")
-            print(f"txn-compare: {args.name}: {args.ref_name} ({args.ref}) built and run on the present bench "
+            print(f"txn-compare: {args.name}: {args.ref_name} ({ref_label(args.ref)}) built and run on the present bench "
                   f"in {seconds:.0f} s")
         outcomes = []
         for index, spec in enumerate(args.breaks or [""]):
@@ -715,8 +759,9 @@ def main():
         note, rows, differ, totals = outcomes[0]
         if differ:
             fail(f"{DIFFER} in {len(differ)} of {len(rows)} runs; first: {differ[0][0]}: {differ[0][1]}")
-        print(f"txn-compare: PASS: {args.name}: {len(rows)} runs agree with {args.ref_name} ({args.ref}): "
-              f"{totals[0]} words ({totals[1]} in full) and {totals[2]} beats ({totals[3]} in full) compared")
+        print(f"txn-compare: PASS: {args.name}: {len(rows)} runs agree with {args.ref_name} ({ref_label(args.ref)}): "
+              f"{totals[0]} words ({totals[1]} in full) and {totals[2]} beats ({totals[3]} in full) compared; "
+              f"{totals[4]} fixed-count runs, every list in full")
         return 0
     except Failure as e:
         print(f"txn-compare: FAIL: {e}")
