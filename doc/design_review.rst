@@ -2597,7 +2597,82 @@ the first full pass of the level, unless a row names another run.
   1.282 and 1.290 ns, under the window, and the clock ECO stage brought
   them to 1.305 and 1.345 ns; the lowest routed lead keeps 5 ps above the
   window's floor.
-- The mutant check of run r22 left survivors 23 (``lmx_sched``, line
-  204), 92 (``lmx_sched``, line 181) and 103 (``lmx_toggle_pulse``, line
-  14) of ``lmx_q1k``'s draw on the bench as it then stood (29 of 30 and
-  18 of 20, above the bars of 85% and 70%).
+- The transaction comparison with ``lmx_fix1`` (``make txn-compare-q1k``)
+  compares the ``+fill`` epochs only up to ``lmx_fix1``'s 535 words per
+  single-port stream; words 536 to 1,047 of ``lmx_q1k`` are checked by the
+  bench's own scoreboard alone. Its reference is ``lmx_fix1``'s RTL at
+  ``HEAD``, so it follows every commit, and uncommitted RTL changes reach
+  only the ``lmx_q1k`` side.
+- The ``+fill`` case runs in the registers run only, since the design
+  descriptions already hold twelve runs. ``tests/q1k_break.sh`` plants its
+  six faults by exact RTL lines and expects exact message counts: a change
+  of those lines makes it fail, not pass.
+- The top-up case of section 11.4 checks the order of the grants against
+  section 5.3 of the LMX design specification, not their cycles, and
+  relies on the bulk part's 6-byte heads (its guard fails if they change).
+- ``flow/cts.tcl`` delays the ``clk`` register trees' root with a loop of
+  the same shape as the ``aclk`` root delay's; folding both into one
+  procedure would touch the base's tree script, whose output must stay
+  byte for byte, and was left.
+
+11.4 Mutants of ``lmx_q1k``'s draw
+----------------------------------
+
+The sign-off's mutant check draws its mutants from each configuration's
+own design, so ``lmx_q1k``'s draw differs from ``lmx``'s. On the bench of
+commit 1c5a7a4 (run r22's sign-off) three of them survived: 23 of the
+whole draw and 92 and 103 of the control draw, 29 of 30 and 18 of 20
+caught, above the bars of 85% and 70%. Each was worked through on the RTL
+and on hand-made copies of it with the mutant; the sign-off's own runs
+give the verdicts below.
+
+- 92, ``lmx_sched`` line 181: bit 11 of ``eth``'s top-up-and-charge sum
+  less 8 stuck at 0. It changes ``eth``'s deficit by 2,048 bytes when
+  ``eth`` is granted in a top-up cycle and the charge borrows from the low
+  three bits, which needs a quantum of at most 12 (the sum less 8 below 0)
+  or a sum less 8 of 2,048 or more; the bench's quanta for ``eth`` had been
+  6 with 6-byte heads, which never borrow, or 23 and more. The bench now
+  ends ``+test=sched +first=9 +last=14`` with ``check_topup_borrow``:
+  ``vid0`` and ``eth`` filled while disabled, started by one enable write,
+  and the order of the first grants compared with section 5.3 of the LMX
+  design specification, at quanta 7 and 7 (64 grants) and 6 and 2,064
+  (400 grants). On copies with the mutant it fails on all three design
+  descriptions ("top-up with a borrow, quanta 7 and 7: grant 8 went to
+  vid0, section 5.3 gives eth"); the sign-off's run on ``lmx_q1k`` with
+  this bench counts 92 caught (19 of 20 control, 29 of 30 of the whole
+  draw), and on ``lmx`` 30 of 30 and 20 of 20.
+- 23, ``lmx_sched`` line 204: ``|credit_limit[i][9:1]`` stuck at 0, the
+  available flag after a credit reload and a grant in the same cycle. The
+  mutated value is selected only when ``credit_reload[i]`` and
+  ``grant[i]`` are both 1 in one ``clk`` cycle. In the base's function a
+  reload of an enabled stream is taken, and the bench kills the mutant on
+  ``lmx`` (``+test=credit``: "reload while granted: 69 words in all,
+  expected 151 to 173"; ``+test=reload``). In the fixed function of
+  ``lmx_fix1`` and ``lmx_q1k`` it is equivalent: a reload write taken at
+  ``aclk`` edge E sets ``credit_reload[i]`` for the one ``clk`` cycle that
+  ends at E+2, and is refused if ``STREAM_ENABLE`` bit i is 1 before E;
+  the ``clk`` copy of the enables loads one ``clk`` edge after each write
+  of ``STREAM_ENABLE``, ``TOKEN_RATE`` or ``TOKEN_CAP``, and the slave
+  takes one write at a time, so in the reload's cycle the copy's bit i is
+  the value that the check read. A refused reload leaves
+  ``credit_reload[i]`` at 0; an accepted one has bit i at 0, so
+  ``eligible[i]`` and ``grant[i]`` are 0. The same holds with ``scan_en``
+  high (the copy reloads every cycle with the same value) and through
+  reset (both enable registers clear together). No test can kill it
+  within the LMX interface specification.
+- 103, ``lmx_toggle_pulse`` line 14: the error injection's ``toggle_q``
+  never reset. During a reset the ``aclk`` toggle is held at 0, so the
+  unreset ``toggle_q`` takes 0 at the first ``clk`` edge in reset and
+  equals the original's from then on; until that edge the pulse's only
+  loads, ``inject_pending`` and its clock gate's enable, are held by the
+  ``clk`` reset. The state after release is the same whenever the reset
+  lasts at least one ``clk`` edge, which the specification's reset of at
+  least 8 ``clk`` cycles with the clocks running gives. A unit run of the
+  toggle pulse (outside the repository) saw no pulse after an 8-cycle
+  reset with or without the mutant, and one pulse only without it after a
+  3 ns reset between two ``clk`` edges, a reset that the specification
+  does not allow. No test within the specification can kill it.
+
+23 and 103 therefore stay survivors of ``lmx_q1k``'s draw, and of
+``lmx_fix1``'s where drawn, with the reasons above; the sign-off counts
+them as survivors, not as equivalent.

@@ -3504,17 +3504,28 @@ the first full pass.
 ------------------
 
 - The bench, the reference model and the project's tests run on
-  ``design_q1k.json`` at 7.142 ns, with cases that depend on the depths: a
-  single-port queue filled to 1,024 entries, ``tready`` low at a full
-  queue, regions at the new sizes and their SLVERR rule, the wider region
-  fields and the ``ID`` value.
+  ``design_q1k.json`` at 7.142 ns (``make bench-q1k``), with cases that
+  depend on the depths, in the registers run (``+fill``): every
+  single-port queue filled to 1,024 entries and drained, ``tready`` low
+  at a full queue and its stages, the shared queue's regions filled at
+  192, 192 and 128 entries and at 200, 300 and 12, the wider region fields
+  and their SLVERR rules at 512, and the ``ID`` value.
+  ``make bench-q1k-broken`` plants six faults in copies of the RTL (the
+  base's ``ID``, a size field one bit short, the limit at 256, the base's
+  reset regions, a single-port queue full at 512, region room from 8 bits)
+  and sees each fail its case.
 - A transaction comparison with the base's fixed function (``lmx_fix1``'s
   RTL), each in a simulation of its own, compares each stream's link words
   and accepted beats, in full in fixed-count runs, as the comparison with
-  release 1.3 does (LMX design review, section 10.6).
-- The netlist bench runs on the derivative's final netlist.
+  release 1.3 does (LMX design review, section 10.6): ``make
+  txn-compare-q1k``, and ``make txn-compare-q1k-broken`` on three faulty
+  copies.
+- The netlist bench runs on the derivative's final netlist (``make
+  q1k-netlist-bench``), with the scan flush, the equivalence of the final
+  netlist and the reading of its views (``flow/derivative.mk``).
 - The sign-off's function checks (design, bench, coverage, mutants,
-  gatesim) run on ``lmx_q1k``.
+  gatesim) run on ``lmx_q1k``; ``make ci`` runs its design and bench
+  checks (``ci-signoff-q1k``).
 
 17.14 Hand-off
 --------------
