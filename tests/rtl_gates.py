@@ -294,6 +294,10 @@ def top_interface(text, top):
         p_open = masked.index("(", i)
         p_close = close_paren(masked, p_open)
         for item in split_commas(masked[p_open + 1:p_close]):
+            # A local parameter of the list (lmx's REGION_W) is no setting
+            # of the module: an instance can't override it
+            if re.match(r"\s*localparam\b", item):
+                continue
             pm = re.fullmatch(r"(?:parameter\s+)?(.*?)\b([A-Za-z_]\w*)\s*=\s*(.+)", item, re.S)
             if not pm:
                 raise ParseError(f"parameter not parsed: {item}")
