@@ -2610,6 +2610,11 @@ the first full pass of the level, unless a row names another run.
 - The top-up case of section 11.4 checks the order of the grants against
   section 5.3 of the LMX design specification, not their cycles, and
   relies on the bulk part's 6-byte heads (its guard fails if they change).
+- The bench's region checks of the two register maps
+  (``check_regions_256`` and ``check_regions_512``) repeat one sequence of
+  writes and reads with each map's values written out (``duplicates``
+  pairs them over about 70 lines), so that each expected value can be read
+  against its table in the LMX interface specification, section 6.3.
 - ``flow/cts.tcl`` delays the ``clk`` register trees' root with a loop of
   the same shape as the ``aclk`` root delay's; folding both into one
   procedure would touch the base's tree script, whose output must stay

@@ -11,6 +11,9 @@ LMX releases
    =======  ========  =====  ==========================================================
    release  commit    run    what it is
    =======  ========  =====  ==========================================================
+   1.6      a80bb18   r23    the derivative ``lmx_q1k``: queues of 1,024 and 512
+                             entries, 512-word macros, its own outline, 140 MHz;
+                             the eight released configurations unchanged
    1.5.1    c4b5d58   r21    release 1.5's bench with a directed case of the shared
                              queue's read turn: coverage of every line and branch
    1.5      1d45623   r20    a verification release: a bench that kills every mutant
@@ -38,6 +41,97 @@ work on release 1.3, gave the four of run r14 (md5 cc14b73b, 113ab4d7,
 4a18e157 and df0ab4da), and a checkout of f70e388 rebuilt so, during the
 work on release 1.4, gave the four of run r15 (md5 cdddd70e, 547fce48,
 3315fc14 and 1d6b4172).
+
+Release 1.6
+===========
+
+Release 1.6 is to be commit a80bb18. It adds the derivative level ``lmx_q1k``
+(LMX design specification, section 17; integration notes, section 14)
+beside the released levels, whose RTL (the new parameters at release 1.4's
+defaults), configurations, limits and layouts stay as released. The run
+record is ``runs/r23_release.rst``; the derivative's first full pass is
+run r22 (``runs/r22_lmx_q1k.rst``).
+
+1. What changed
+---------------
+
+- RTL: ``lmx`` takes the queue depths and the ``ID`` value as parameters
+  (``SP_ENTRIES`` 512, ``TP_ENTRIES`` 256, ``ID_VALUE`` 32'h4C4D_5801 by
+  default); wrappers of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
+  ``RM_IHPSG13_2P_512x32_c2_bm_bist``, picked by the define
+  ``LMX_MACROS_512``; the top ``lmx_q1k`` holds ``lmx`` as ``u_core`` with
+  1,024, 512 and 32'h4C4D_5131, and ``design_q1k.json`` defines
+  ``LMX_RELOAD_CHECK`` and ``LMX_MACROS_512``.
+- Flow: each design's figures (``DESIGN=lmx_q1k``): the frozen core and
+  its strips, channels and gaps, the register trees' root delay, the macro
+  clock trunk and taps, the macro clock window and the clock ECO's aim;
+  ``make global-route-trial`` judges a floorplan by its two global routes;
+  ``make q1k`` builds the derivative's layout and its views at 140 MHz
+  (``flow/derivative.mk``), and ``make signoff`` and ``make record`` take
+  its sign-off run with the eight others.
+- Checks on the derivative: the clock report, placement, equivalence, scan
+  flush, path table, netlist bench and its faulty copy, views reading,
+  spares with the level's cell bars, ``make q1k-targets`` (the level's own
+  bars, with its test), ``make macro-power`` (power by part and the
+  macros' share from their Liberty), ``make bench-q1k-broken``, ``make
+  txn-compare-q1k`` and its test, and ``make grades`` on its grade.
+- Bench: the depth cases on ``design_q1k.json`` (``+fill``), the region
+  and ``ID`` checks of both register maps, and a scheduling case of the
+  top-up with a borrow, which kills mutant 92 of ``lmx_q1k``'s draw
+  (design review, section 11.4).
+- ``make lockstep`` reads the top's interface without its local
+  parameters (it had failed to build since the parameters came in).
+
+2. Verdicts
+-----------
+
+Release run r23 started from a clean checkout of a80bb18, after the
+install step alone (``rumur`` removed first), with an empty build folder.
+When this was written its sign-off runs were in progress; its flow stages
+had rebuilt the four released levels' final DEF files byte for byte run
+r18's (md5 eec0f6b4, 540fd5f0, 7b98e3f0, 1afd4af8) and ``lmx_q1k``'s byte
+for byte run r22's (md5 41693bb8). Its verdicts are not recorded here
+yet.
+
+.. table:: lmx_q1k at 140 MHz, run r22 (first full pass); run r23 rebuilt the same layout
+
+   ==============================================  ====================================  ===================
+   figure                                          result                                bar
+   ==============================================  ====================================  ===================
+   setup, slow corner, OCV and uncertainty         +0.365 ns                             at least +0.20 ns
+   hold, fast corner, sign-off / views             +0.028 / +0.027 ns                    at least +0.020 ns
+   clock insertion, skew (clock report, slow)      2.674 ns, 0.362 ns                    3.0 ns, 0.6 ns
+   macro clock leads (slow)                        1.305 to 1.434 ns                     1.30 to 1.60 ns
+   clock slew (typical)                            0.120 ns                              0.150 ns
+   die, utilization                                4,922,092 um², 53.27%                 4,925,000 um²
+   cells: synthesized, all, other than spares      28,680; 769,870 um²; 38,227 on        28,800; 773,000;
+                                                   746,945 um²                           45,000 and 750,000
+   spare cells                                     2.98%, 235.0 um                       1% to 3%, 250 um
+   power, workload                                 41.898 mW (macros 15.591 mW)          42.5 mW
+   static IR drop                                  0.086%, 0.087%                        3%
+   control latency, grant loop, lone, busy         10, 1, 100%, 100%                     12, 1, 99%, 99%
+   ==============================================  ====================================  ===================
+
+3. Power
+--------
+
+The workload at 140 MHz takes 41.898 mW in ``lmx_q1k`` against 33.805 mW in
+``lmx`` (``make macro-power``, ``runs/r22_power.txt``). The macros take
+15.591 mW of it (37.2%) against 10.781 mW, 4.810 mW more: 3.334 mW from
+the 512-word macros' energy per access in their Liberty (80.0 against
+63.4 pJ a write and 68.9 against 49.6 pJ a read on the single-port macro,
+42.3 against 33.4 and 36.0 against 26.0 pJ on the two-port one, typical
+corner) and 1.541 mW from the access rate, since the workload runs 11,528
+``clk`` cycles on the deeper queues against 9,028 and moves more words
+through the single-port queues per second. A cycle without an access
+costs the macros nothing in their Liberty, and their leakage is a few
+microwatts. The sign-off weighs the single-port macros' write-and-read
+state by the product of the enables' duties, although no bank is read and
+written in one cycle, which puts their power 0.258 mW under what separate
+writes and reads would give. The clock tree takes 1.523 mW more (the root
+delay, the trunk and the larger core), the registers 0.957 mW and the
+spare cells 0.278 mW. The level's power bar, 42.5 mW, is set from this
+first pass.
 
 Release 1.5.1
 =============

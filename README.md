@@ -1,7 +1,8 @@
 # LMX, link multiplexer and scheduler
 
 LMX is the link multiplexer and scheduler of an automotive video serializer, in IHP SG13G2, in two speed
-grades on one layout: 160 MHz (`aclk` 80 MHz) and 140 MHz (`aclk` 70 MHz). It takes eight valid/ready streams
+grades on one layout: 160 MHz (`aclk` 80 MHz) and 140 MHz (`aclk` 70 MHz), and, from release 1.6, a derivative
+block `lmx_q1k` with queues twice as deep, on a layout of its own at 140 MHz. It takes eight valid/ready streams
 (four 64-bit video lines, 64-bit Ethernet, two 32-bit audio streams and a 32-bit control stream), cuts them into
 6-byte payloads protected by a (64,56) SEC-DED code, queues them in twelve SRAM macros, and sends one 64-bit link
 word per cycle to the PHY. Control goes first under a token bucket, the other streams share the link by
@@ -12,24 +13,23 @@ AXI4-Lite slave at half the core clock sets weights, rates and limits.
 
 ## Status
 
-Release 1.5.1 is commit c4b5d58 (run r21, [runs/r21_release.rst](runs/r21_release.rst)): release 1.5's bench with a
-directed case of the shared queue's read turn, which brings coverage to every line and branch. Release 1.5 is commit
-1d45623 (run r20, [runs/r20_release.rst](runs/r20_release.rst)): a verification release. Its bench, reference model
-and tests kill every mutant that survived release 1.4's bench and changes the function:
-an AXI4-Lite master whose five channels run apart with random timing and payloads, scheduling cases across idle
-spans and of the token bucket, a decoder sweep of every single error and every data bit with every check bit, a
-per-stream comparison of the link words with release 1.3's RTL in a simulation of its own, and a side-by-side test
-of the AXI4-Lite slave's enable mutants (LMX design review, section 10). The RTL, constraints, flow, ECO scripts
-and layouts are release 1.4's: `git diff 954dc24 -- rtl constraints flow eco` is empty, and the release runs
-r20 and r21 rebuilt run r18's four final DEF files byte for byte. The bench is the project's own; the sign-off's lock holds the
-limits of both grades. Release 1.4 is commit 954dc24 (run r18): the 160 MHz grade. The refill takes three cycles
-from registered macro inputs with prefetch depth 3, the head has a stage of its own and an output register, the
-scheduler keeps its settings in `clk` registers beside it, and credit returns are registered at the ports (LMX
-design specification, section 16). One layout per revision serves both grades: the flow closes it at 160 MHz, and
-each level's final DEF and GDS is signed off at 140 MHz by the present configurations and at 160 MHz by four new
-ones. A clock ECO stage after routing mends the clock pins whose wires run round the macro rows and the macro leads
-outside their window (specification, section 7.2). Release 1.3 is commit f70e388, release 1.2 d66b583, release 1.1
-7d1df4b and release 1.0 43e7995.
+Release 1.6 is to be commit a80bb18, whose release run r23 was still running when this was written: the derivative
+`lmx_q1k` for chips whose sources deliver longer bursts, beside the eight released configurations. Its video and
+Ethernet queues hold 1,024 entries and its shared audio and control queue 512, in ten
+`RM_IHPSG13_1P_512x64_c2_bm_bist` and two `RM_IHPSG13_2P_512x32_c2_bm_bist` macros; its function is `lmx_fix1`'s
+(the reload check, in its RTL), its region fields are one bit wider and its `ID` reads 0x4C4D5131 (LMX interface
+specification, section 6.3). It has one grade, 140 MHz: at 6.25 ns the 512-word macros' clock to output alone is
+longer than the period. Its core is frozen at 2,601.60 by 1,855.98 um, its floorplan keeps the released data flow
+with the two-port pair centred in its column, and its clock tree delays the register trees at the root and feeds the
+macro taps from a trunk down the spine, so that each macro sees its clock 1.30 to 1.60 ns before its channel
+(LMX design specification, section 17; integration notes, section 14). In the RTL the queue depths and `ID` are
+parameters of `lmx` with release 1.4's defaults; the 512-word macro wrappers are picked by the define
+`LMX_MACROS_512`, not by a parameter, since a generate branch would rename the released levels' macros (design
+review, section 11.2). The released levels' RTL, configurations and layouts stay as released: their final DEF files
+are byte for byte run r18's. Release 1.5.1 is commit c4b5d58 (run r21): release 1.5's bench with a directed case of
+the shared queue's read turn. Release 1.5 is commit 1d45623 (run r20), a verification release; release 1.4 is
+commit 954dc24 (run r18), the 160 MHz grade; release 1.3 is commit f70e388, release 1.2 d66b583, release 1.1
+7d1df4b and release 1.0 43e7995 ([doc/release.rst](doc/release.rst)).
 
 | level | revision | function | 140 MHz configuration | 160 MHz configuration |
 |---|---|---|---|---|
@@ -37,6 +37,7 @@ outside their window (specification, section 7.2). Release 1.3 is commit f70e388
 | `lmx_eco` | ECO revision, revised PHY budgets | release 1.1's | `signoff/lmx_eco.toml` | `signoff/lmx_s160_eco.toml` |
 | `lmx_fix1` | base | **reload check**, in metal only on `lmx` | `signoff/lmx_fix1.toml` | `signoff/lmx_s160_fix1.toml` |
 | `lmx_eco_fix1` | ECO revision | **reload check**, in metal only on `lmx_eco` | `signoff/lmx_eco_fix1.toml` | `signoff/lmx_s160_eco_fix1.toml` |
+| `lmx_q1k` | derivative, 1,024-entry queues, own outline | **reload check**, in its RTL | `signoff/lmx_q1k.toml` | none (140 MHz alone) |
 
 The fixed levels carry the reload check: a write to `CREDIT_RELOAD` that names an enabled stream answers SLVERR and
 reloads no stream (LMX interface specification, section 3.5). They differ from their revision only in Metal1 to
@@ -44,33 +45,27 @@ Metal4 and Via1 to Via3, with 21 spare cells rewired. For the top level (integra
 `aclk` must be exactly half `clk`; a credit return counts one `clk` cycle after it is sampled, and a register
 setting acts one `clk` cycle later than in release 1.3; the control latency is 10 cycles (release 1.3: 8).
 
-Closed: one `make release` from a clean checkout of c4b5d58, after the install step alone and with an empty build
-folder (run r21), rebuilt the four levels from the RTL to GDS and their hand-off views in both grades, with final
-DEF files byte for byte those of runs r18 and r20; the sign-off command gave **SIGNOFF PASS at the release bars for
-all eight configurations**: `lmx` and `lmx_s160` (30 passed each), the six others (31 passed each), with setup
-+0.310 ns at 160 MHz and +1.202 ns at 140 MHz, hold met at every corner, the power targets of both grades met,
-coverage of 759 of 759 lines and 315 of 315 branches, and the sign-off's mutant check catching 30 of 30 of its draw
-and 20 of 20 control mutants in every configuration (release 1.4: 27 of 30)
-([runs/r21_signoff.txt](runs/r21_signoff.txt)). All 56 steps of the run passed, in 6,780 s, the project's clock
-report on both revisions at every corner among them. `make plant-mutants` on a clean checkout of c4b5d58 killed all
-fifteen mutants that survived release 1.4's bench, in both functions at 7.142 and 6.25 ns (60 of 60, the table of
-[runs/r20_plant_mutants.tsv](runs/r20_plant_mutants.tsv) line for line); `make enable-mutants` kills 120 of 151 in
-each function, and each of the 31 survivors has its equivalence reason in the design review, section 9.3.
-`make txn-compare` agrees with release 1.3's RTL on every run of both functions. `make record` on the release build gave SIGNOFF PASS for all eight configurations with `runs/signoff.csv`
-unchanged. `make ci` took
-417.3 s on c4b5d58 (13 steps passed) against 411.4 s at 954dc24 (12 passed), run side by side from clean
-checkouts with an empty home folder, and `.ci/run` on a57e4b8 (c4b5d58 with these documents) passed 13 of 13
-steps. `signoff lock` passes.
+Closed for release 1.6 (runs r22 and r23): `lmx_q1k` from its RTL to GDS and hand-off views, with both global
+routes free of overflow before detailed routing, and `signoff run signoff/lmx_q1k.toml --record` on run r22's
+layout gave **SIGNOFF PASS** (29 passed) with setup +0.365 ns, hold +0.028 ns, clock insertion 2.674 ns, skew
+0.362 ns and macro leads of 1.305 to 1.434 ns in the project's clock report, die 4,922,092 um2, IR drop 0.087%,
+DRC, LVS and antennas clean, coverage 759 of 759 lines and 315 of 315 branches
+([runs/r22_signoff.txt](runs/r22_signoff.txt)); the project's checks on that layout pass (`make q1k-clocks`,
+`q1k-equiv`, `q1k-scan-flush`, `q1k-netlist-bench`, `q1k-handoff-read`, `q1k-spares`, `q1k-targets`), and so
+do `make bench-q1k-broken` (6 of 6 faulty copies fail), `make txn-compare-q1k` against `lmx_fix1`'s RTL (15 runs,
+50,531 words) and its test (3 of 3). Release run r23 (clean checkout of a80bb18, install step alone, empty build
+folder) rebuilt the four released levels' final DEF files byte for byte run r18's and `lmx_q1k`'s byte for byte
+run r22's. `make ci` on a80bb18 passed 14 of 14 steps in 1,131.9 s against 1,019.3 s for c4b5d58 run side by
+side from clean checkouts with an empty home folder, both beside the release run (11.0% above; c4b5d58 now fails
+the lock check, whose lock holds `lmx_q1k`'s limits). `signoff lock` passes. Release 1.5.1 (commit c4b5d58, run
+r21) gave SIGNOFF PASS at the release bars for all eight configurations, with the figures of the table below.
 
-Open: nothing of release 1.5.1's aims. [signoff/pending](signoff/pending) lists no item. Release 1.5 (run r20)
-missed one branch of that aim, the read turn of `lmx_queue_tp` (line 152), which run r21 covers; the first start
-of 1.5, r19 on commit 8bb8fbd, was stopped after the sign-off's simulation of the netlists failed on a bench check
-before the first reset. Release 1.4's commit 954dc24 stays named: runs r20 and r21 rebuilt its four final DEF files
-byte for byte. Known weaknesses, none of which fails the sign-off, are in
-[doc/design_review.rst](doc/design_review.rst), sections 7, 9.4 and 10.8: thin hold (+0.011 ns) and area margins,
-a bench whose timing depends on Verilator's order of processes, a read-turn case that reaches its branch through
-the scheduler's timing with no check of port B's choice, and four tests that keep the fixed-timing AXI4-Lite
-loops.
+Open: the verdicts of release run r23 at the release bars and `make record` after it were not yet recorded when
+this was written. [signoff/pending](signoff/pending) lists no item. Two mutants of `lmx_q1k`'s sign-off draw
+survive, 23 (equivalent under the fixed function's reload check) and 103 (equivalent under a reset the
+specification allows); the design review, section 11.4, gives each argument. Utilization is 53.27%, above the
+plan's 53.1 to 53.2%, and the spare cells take 2.98% against a 3% ceiling. Known weaknesses, none of which fails
+the sign-off, are in [doc/design_review.rst](doc/design_review.rst), sections 7, 9.4, 10.8 and 11.3.
 
 ## Targets and results
 
@@ -113,6 +108,31 @@ uncertainty, clock gate enable checks included.
 | clock gate enable mutants (`make enable-mutants`) | every survivor equivalent | 120 of 151 killed, 31 survivors, all equivalent (design review, section 9.3) | | the same | |
 | `make ci` time, side by side with release 1.4's | at most 25% above | 417.3 s against 411.4 s (1.4% above) | | | |
 
+`lmx_q1k` at 140 MHz: the figures are from run r22, its first full pass (flow of commit 1286564,
+[runs/r22_lmx_q1k.rst](runs/r22_lmx_q1k.rst)), and release run r23 rebuilt its final DEF byte for byte (md5 41693bb8); slack is at the
+slow corner with 5% OCV and the clock uncertainty.
+
+| target | limit | `lmx_q1k` |
+|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 29 passed (r22, `--record`); release bars: run r23, not yet recorded |
+| setup, 140 MHz | at least +0.20 ns (the level's bar; sign-off at least 0) | +0.365 ns, the SRAM read (`eth` bank 0 to its prefetch entry) |
+| hold, fast corner, sign-off / hand-off views | at least +0.020 ns | +0.028 ns / +0.027 ns |
+| clock insertion to the latest register, skew (`make q1k-clocks`, slow corner) | at most 3.0 ns, 0.6 ns | 2.674 ns, 0.362 ns (sign-off latency 2.33 ns) |
+| macro clock lead (`make q1k-clocks`, slow corner) | 1.30 to 1.60 ns | 1.305 to 1.434 ns; taps at 1.025 to 1.149 ns |
+| clock slew at every pin of the trees (typical corner) | at most 0.150 ns | 0.120 ns |
+| die, utilization | at most 4,925,000 um2 | 4,922,092 um2 (2,621.76 by 1,877.40 um), 53.27% |
+| global-route overflow before detailed routing | none | 0 and 0 tracks (floorplan trial E; trials A to D 10 to 2 tracks) |
+| static IR drop | at most 3% | 0.086%, 0.087% |
+| cells (first full pass sets the bars) | 28,800 synthesized; 773,000 um2 of cells; 45,000 and 750,000 um2 other than spares | 28,680; 769,870 um2; 38,227 and 746,945 um2 |
+| spare cells | 1% to 3% of the standard-cell area; every cell within 250 um | 2.98%, 235.0 um (95 groups) |
+| power, workload, 140 MHz | at most 42.5 mW (from the first pass) | 41.898 mW against `lmx`'s 33.805 mW; macros 15.591 mW (37%) against 10.781 mW ([runs/r22_power.txt](runs/r22_power.txt)) |
+| control latency, grant loop, lone stream, link busy | at most 12 cycles, 1 cycle, at least 99%, 99% | 10, 1, 100%, 100% |
+| DRC, LVS, antennas | no marker | pass |
+| coverage, mutants (sign-off) | at least 90%; 85% and 70% | 759 of 759 lines, 315 of 315 branches; 29 of 30 and 19 of 20 on the release bench, survivors 23 and 103 equivalent under the specification (design review, section 11.4) |
+| link words and beats per stream against `lmx_fix1`'s RTL, separate simulations | no difference; in full in fixed-count runs | `make txn-compare-q1k`: 15 runs, 50,531 words (15,513 in full), 87,637 beats (34,351 in full) |
+| depth cases, `design_q1k.json` | fail on each faulty copy | `+fill`: 1,024-entry fills with `tready` low at full, regions at the new sizes, SLVERR at 512, `ID`; `make bench-q1k-broken` 6 of 6 |
+| netlist bench, scan, equivalence, views (final layout) | pass | `make q1k-netlist-bench` (latency 10, grant loop 1), 8 scan chains flushed, `equiv: PASS`, views read with hold met |
+
 The path table of the plan's groups at 160 MHz, release 1.3's layout against this one, is in the design review,
 section 9.0, and `runs/r15_paths_s160.txt`. Runs are described in [runs/README.rst](runs/README.rst); the sign-off
 figures of the eight configurations are in [runs/signoff.csv](runs/signoff.csv). The prefetch depth is 3 for all
@@ -141,7 +161,7 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, the lockstep run against release 1.3's RTL, the side-by-side test of the AXI4-Lite enable mutants (`make axil-side`), the speed grades' check and its test, the sign-off's lock, design, bench, coverage and mutant checks (design and bench of `lmx_s160` too), the flow through placement, the placed-database check, the early constraint check in both grades, equivalence of the placed netlist and the floorplan and scan target check; ends with `N passed, N failed` |
+| `make ci` | the test command: bench, the lockstep run against release 1.3's RTL, the side-by-side test of the AXI4-Lite enable mutants (`make axil-side`), the speed grades' check and its test, the sign-off's lock, design, bench, coverage and mutant checks (design and bench of `lmx_s160` too), the flow through placement, the placed-database check, the early constraint check in both grades, equivalence of the placed netlist and the floorplan and scan target check, then `lmx_q1k`'s design and bench checks in the sign-off command (`ci-signoff-q1k`, about 55 s); `lmx_q1k`'s layout, views and the rest of its sign-off run in `make signoff`; ends with `N passed, N failed` |
 | `make bench` | the twelve bench runs of `design.json` in Verilator (`tb/run_bench.sh simulator` for the event-driven simulator; `make bench-fix` for the fixed levels' function, release 1.2's reload check; `make bench-s160` and `make bench-fix-s160` run both functions at the 160 MHz grade's 6.25 ns, from `design_s160.json` and `design_fix1_s160.json`) |
 | `make grades`, `make grades-broken` | each speed grade's clock periods and reset bound (`constraints/grades.mk`) against its locked limits, mode variables, design descriptions and bench run periods, and each configuration's grade files and power workload (`tests/grades.py`); the test shows it failing on six faulty copies |
 | `make reload-broken` (`tests/reload_break.sh`) | the bench's own test of release 1.2's reload check: the fixed bench on the register block with the check switched off, the base bench on the block with it switched on, the fixed bench on a check that ignores `STREAM_ENABLE` and on a `CREDIT_RELOAD` decode that also answers at 0x408, must each fail with every reload check named in the script; so must a reload run allowed too few random pairs for its coverage goal |
@@ -159,9 +179,14 @@ platform are there, and fails naming any that is missing (`tools/install.sh --ch
 | `make fix-masks`, `make eco-fix-masks` | each fixed level's GDS against its revision's, layer by layer (`eco/gds_layers.py`): fails on a moved or changed cell or on a changed layer other than Metal1 to Metal4 and Via1 to Via3, and lists the changed masks; `make gds-layers-broken` shows it failing on a moved Metal5 shape and a moved cell |
 | `make fix-netlist-bench`, `make eco-fix-netlist-bench` | the bench's workload run (control latency, grant loop) and reload run (the refused reload among its cases) on each fixed level's final netlist, with the bench's reload check |
 | `make handoff-read`, `make eco-handoff-read` (`make handoff-read-s160`, `make eco-handoff-read-s160`) | each revision's hand-off views of the 140 MHz (160 MHz) grade read as the top level reads them: LEF and pin order against the routed DEF in OpenROAD, the Liberty models against the netlist and against each other in OpenSTA, each mode's SDC with the netlist and each corner's SPEF in OpenSTA, failing on a negative slack, the GDS in KLayout; `make handoff-read-broken` runs the reader on faulty copies |
-| `make signoff` | every level from a clean checkout to GDS, the ECO revision and both fixed levels included, with their hand-off views in both grades, then the sign-off command on the four levels in each grade (eight configurations: `lmx`, `lmx_eco`, `lmx_fix1`, `lmx_eco_fix1` at 140 MHz, `lmx_s160`, `lmx_s160_eco`, `lmx_s160_fix1`, `lmx_s160_eco_fix1` at 160 MHz; `make signoff-base`, `signoff-base-s160` and so on run one) and the project's own checks and reports, each report behind its test on faulty copies |
+| `make signoff` | every level from a clean checkout to GDS, the ECO revision, both fixed levels and `lmx_q1k` included, with their hand-off views in their grades, then the sign-off command on the four levels in each grade and on `lmx_q1k` (nine configurations: `lmx`, `lmx_eco`, `lmx_fix1`, `lmx_eco_fix1` at 140 MHz, `lmx_s160`, `lmx_s160_eco`, `lmx_s160_fix1`, `lmx_s160_eco_fix1` at 160 MHz, `lmx_q1k` at 140 MHz; `make signoff-base`, `signoff-base-s160`, `signoff-q1k` and so on run one) and the project's own checks and reports, each report behind its test on faulty copies |
+| `make q1k` | `lmx_q1k`'s layout from synthesis to GDS in `build/lmx_q1k/` and its hand-off views at 140 MHz in `build/handoff/lmx_q1k/` (`make DESIGN=lmx_q1k GRADE=s140 final handoff`; any stage alone with `DESIGN=lmx_q1k`; `flow/derivative.mk`) |
+| `make signoff-q1k`, `make q1k-clocks`, `q1k-check-place`, `q1k-equiv`, `q1k-scan-flush`, `q1k-paths`, `q1k-netlist-bench`, `q1k-netlist-bench-broken`, `q1k-handoff-read`, `q1k-spares`, `q1k-targets`, `q1k-targets-broken` | `lmx_q1k`'s sign-off run (`build/signoff/lmx_q1k/`) and the project's checks on its final layout; `q1k-targets` holds the sign-off's figures and the views' hold to the level's own bars (`flow/level_targets.py`), and its test fails on three faulty copies |
+| `make global-route-trial` | a floorplan judged at global route: the clock tree stage's layout routed globally, repaired and routed globally again, each route's overflow from its final congestion report (`build/DESIGN/5_global_route_trial/overflow.txt`) |
+| `make bench-q1k`, `make bench-q1k-broken`, `make txn-compare-q1k`, `make txn-compare-q1k-broken` | the bench on `design_q1k.json`, its depth cases failing on six faulty copies of `lmx_q1k`'s RTL (`tests/q1k_break.sh`), and each stream's link words and beats of `lmx_q1k` against `lmx_fix1`'s RTL in separate simulations with the comparison's test on three faulty copies (`tests/txn_compare.mk`) |
+| `make macro-power`, `make macro-power-broken` | the workload's power by part of `lmx` and `lmx_q1k` from their sign-off runs, and the macros' internal power worked out from the kit's Liberty and each macro's accesses (`flow/macro_power.py`, `build/macro_power/power.txt`) |
 | `make release` | `make signoff` with the sign-off command at the release bars (`--release`), which compare the figures with `runs/signoff.csv` |
-| `make record` | the sign-off command on the eight configurations of the built layouts with `--record`, which renews their rows of `runs/signoff.csv` |
+| `make record` | the sign-off command on the nine configurations of the built layouts with `--record`, which renews their rows of `runs/signoff.csv` |
 | `make eco-frozen`, `make eco-frozen-broken` | the ECO's twelve macros and supply wiring against the base's final DEF, and the same comparison failing on a macro moved by one site and on a shortened strap |
 | `make cell-classes`, `make cell-classes-broken` | both revisions' placed cells by origin, and the hold paths that the hold delay cells serve at every corner of both modes, with the cells whose paths meet hold without them everywhere (surplus), and the spare cells as a class of their own; the test shows the hold report failing on a table cut short and on a missing mode |
 | `make repair-classes` | the base's repair buffers by the net that each serves (reset and scan-enable trees, ports, SRAM pins, each unit's datapath), with count, area, loads, distance, slack and slew; fails if a repair tree reaches a spare cell; `make repair-classes-broken` shows it failing on figures with a cell left out or a line that cannot be read, and on a layout with a spare input on a repair buffer's net |
@@ -185,7 +210,7 @@ flow writes into a plain `build/` folder.
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, pipeline and budgets
 - [doc/interface.rst](doc/interface.rst): ports, link word, registers and every conflict's outcome
 - [doc/integration.rst](doc/integration.rst): notes for the chip integrator, memory test and the hand-off views
-- [doc/release.rst](doc/release.rst): releases 1.0 to 1.5, the levels' verdicts and figures, and what changed
+- [doc/release.rst](doc/release.rst): releases 1.0 to 1.6, the levels' verdicts and figures, and what changed
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the runs that cover them
 - [doc/protocol_model.rst](doc/protocol_model.rst): the model-checked credit protocol
 - [runs/README.rst](runs/README.rst): the table of runs and the record of each run that decided something
