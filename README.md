@@ -135,7 +135,7 @@ slow corner with 5% OCV and the clock uncertainty.
 
 The path table of the plan's groups at 160 MHz, release 1.3's layout against this one, is in the design review,
 section 9.0, and `runs/r15_paths_s160.txt`. Runs are described in [runs/README.rst](runs/README.rst); the sign-off
-figures of the eight configurations are in [runs/signoff.csv](runs/signoff.csv). The prefetch depth is 3 for all
+figures of the nine configurations are in [runs/signoff.csv](runs/signoff.csv). The prefetch depth is 3 for all
 eight streams: the three-cycle refill needs three entries for a lone stream to be granted in every cycle, and the
 two-port streams failed the bench's back-to-back grants at depth 2 (specification, section 16.3). Release 1.4's
 RTL synthesizes to 27,915 cells at depth 3 (`runs/cell_counts.txt`); depth 4, nearer 30,000 cells at its first
