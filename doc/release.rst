@@ -11,9 +11,10 @@ LMX releases
    =======  ========  =====  ==========================================================
    release  commit    run    what it is
    =======  ========  =====  ==========================================================
-   1.6      a80bb18   r23    the derivative ``lmx_q1k``: queues of 1,024 and 512
-                             entries, 512-word macros, its own outline, 140 MHz;
-                             the eight released configurations unchanged
+   1.6      a80bb18   r23    candidate, not yet named: the derivative ``lmx_q1k``
+                             with queues of 1,024 and 512 entries, 512-word
+                             macros, its own outline, 140 MHz; the eight released
+                             configurations unchanged
    1.5.1    c4b5d58   r21    release 1.5's bench with a directed case of the shared
                              queue's read turn: coverage of every line and branch
    1.5      1d45623   r20    a verification release: a bench that kills every mutant
@@ -45,7 +46,7 @@ work on release 1.4, gave the four of run r15 (md5 cdddd70e, 547fce48,
 Release 1.6
 ===========
 
-Release 1.6 is to be commit a80bb18. It adds the derivative level ``lmx_q1k``
+Release 1.6 is not yet named; its candidate is commit a80bb18. It adds the derivative level ``lmx_q1k``
 (LMX design specification, section 17; integration notes, section 14)
 beside the released levels, whose RTL (the new parameters at release 1.4's
 defaults), configurations, limits and layouts stay as released. The run
@@ -85,13 +86,19 @@ run r22 (``runs/r22_lmx_q1k.rst``).
 2. Verdicts
 -----------
 
-Release run r23 started from a clean checkout of a80bb18, after the
-install step alone (``rumur`` removed first), with an empty build folder.
-When this was written its sign-off runs were in progress; its flow stages
-had rebuilt the four released levels' final DEF files byte for byte run
+Release run r23 ran from a clean checkout of a80bb18, after the install
+step alone (``rumur`` removed first), with an empty build folder. Its flow
+stages rebuilt the four released levels' final DEF files byte for byte run
 r18's (md5 eec0f6b4, 540fd5f0, 7b98e3f0, 1afd4af8) and ``lmx_q1k``'s byte
-for byte run r22's (md5 41693bb8). Its verdicts are not recorded here
-yet.
+for byte run r22's (md5 41693bb8), and the sign-off command gave SIGNOFF
+PASS at the release bars for all nine configurations (``lmx``,
+``lmx_s160`` and ``lmx_q1k`` 30 passed, the six others 31), the eight
+released ones with run r21's verdicts and worst paths line for line
+(``runs/r23_signoff.txt``). The session ended the run after 24 of the 72
+steps of ``make signoff`` had passed and none had failed, and ended
+``make record`` after four of its nine sign-off runs, each SIGNOFF PASS;
+the run record gives the steps not reached. Release 1.6 is therefore not
+named, and its release run is to be repeated.
 
 .. table:: lmx_q1k at 140 MHz, run r22 (first full pass); run r23 rebuilt the same layout
 

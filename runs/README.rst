@@ -270,6 +270,17 @@ from the flow's own reports; the others come from the sign-off command.
      - 0 deck
      - 53.27
      - 769,870
+   * - r23
+     - a80bb18
+     - release run, nine configurations at the release bars (release 1.6
+       candidate); ended by the session after 24 of 72 steps
+     - +0.310 at 160 MHz, +1.202 at 140 MHz (base); +0.365 (``lmx_q1k``)
+     - 0
+     - +0.012 (base), +0.011 (ECO); +0.028 (``lmx_q1k``)
+     - base as r21; 0 (``lmx_q1k``)
+     - 0 deck
+     - 54.59; 53.27
+     - 758,227; 769,870
 
 The records:
 
@@ -417,6 +428,13 @@ Report excerpts kept beside the records:
 * ``r21_signoff.txt``: the verdicts and worst paths of the eight
   configurations in run r21 (``make signoff-excerpt``), the same as run
   r20's below their header.
+* ``r23_release.rst``: the release run of release 1.6's candidate a80bb18:
+  one ``make release`` from a clean checkout after the install step alone,
+  the nine sign-off runs at the release bars, the steps it reached before
+  the session ended it, and ``make record`` beside it.
+* ``r23_signoff.txt``: the verdicts and worst paths of the nine
+  configurations in run r23 (``flow/signoff_excerpt.py``); the eight
+  released ones are run r21's line for line below the header.
 * ``r22_lmx_q1k.rst``: the first full pass of ``lmx_q1k``: its first
   synthesis, the floorplan trials and their global-route overflow, the
   clock tree, routing, the project's checks and the sign-off.

@@ -13,7 +13,7 @@ AXI4-Lite slave at half the core clock sets weights, rates and limits.
 
 ## Status
 
-Release 1.6 is to be commit a80bb18, whose release run r23 was still running when this was written: the derivative
+Release 1.6 is not yet named. Its candidate is commit a80bb18, whose release run r23 ([runs/r23_release.rst](runs/r23_release.rst)) passed its nine sign-off runs at the release bars but was ended by the session after 24 of its 72 steps: the derivative
 `lmx_q1k` for chips whose sources deliver longer bursts, beside the eight released configurations. Its video and
 Ethernet queues hold 1,024 entries and its shared audio and control queue 512, in ten
 `RM_IHPSG13_1P_512x64_c2_bm_bist` and two `RM_IHPSG13_2P_512x32_c2_bm_bist` macros; its function is `lmx_fix1`'s
@@ -46,26 +46,32 @@ Metal4 and Via1 to Via3, with 21 spare cells rewired. For the top level (integra
 setting acts one `clk` cycle later than in release 1.3; the control latency is 10 cycles (release 1.3: 8).
 
 Closed for release 1.6 (runs r22 and r23): `lmx_q1k` from its RTL to GDS and hand-off views, with both global
-routes free of overflow before detailed routing, and `signoff run signoff/lmx_q1k.toml --record` on run r22's
-layout gave **SIGNOFF PASS** (29 passed) with setup +0.365 ns, hold +0.028 ns, clock insertion 2.674 ns, skew
-0.362 ns and macro leads of 1.305 to 1.434 ns in the project's clock report, die 4,922,092 um2, IR drop 0.087%,
-DRC, LVS and antennas clean, coverage 759 of 759 lines and 315 of 315 branches
-([runs/r22_signoff.txt](runs/r22_signoff.txt)); the project's checks on that layout pass (`make q1k-clocks`,
-`q1k-equiv`, `q1k-scan-flush`, `q1k-netlist-bench`, `q1k-handoff-read`, `q1k-spares`, `q1k-targets`), and so
-do `make bench-q1k-broken` (6 of 6 faulty copies fail), `make txn-compare-q1k` against `lmx_fix1`'s RTL (15 runs,
-50,531 words) and its test (3 of 3). Release run r23 (clean checkout of a80bb18, install step alone, empty build
-folder) rebuilt the four released levels' final DEF files byte for byte run r18's and `lmx_q1k`'s byte for byte
-run r22's. `make ci` on a80bb18 passed 14 of 14 steps in 1,131.9 s against 1,019.3 s for c4b5d58 run side by
+routes free of overflow before detailed routing. Release run r23 (clean checkout of a80bb18, install step alone,
+empty build folder) rebuilt the four released levels' final DEF files byte for byte run r18's and `lmx_q1k`'s byte
+for byte run r22's, and the sign-off command gave **SIGNOFF PASS at the release bars for all nine
+configurations**: the eight released ones with run r21's verdicts and worst paths line for line, and `lmx_q1k` (30
+passed) with setup +0.365 ns, hold +0.028 ns, die 4,922,092 um2, IR drop 0.087%, DRC, LVS and antennas clean,
+coverage 759 of 759 lines and 315 of 315 branches ([runs/r23_signoff.txt](runs/r23_signoff.txt)). The project's
+clock report on `lmx_q1k` gives insertion 2.674 ns, skew 0.362 ns and macro leads of 1.305 to 1.434 ns; its checks
+on the same layout pass in the main checkout (`make q1k-clocks`, `q1k-equiv`, `q1k-scan-flush`,
+`q1k-netlist-bench`, `q1k-handoff-read`, `q1k-spares`, `q1k-targets`; run r22), and so do `make bench-q1k-broken`
+(6 of 6 faulty copies fail), `make txn-compare-q1k` against `lmx_fix1`'s RTL (15 runs, 50,531 words) and its test
+(3 of 3). `make ci` on a80bb18 passed 14 of 14 steps in 1,131.9 s against 1,019.3 s for c4b5d58 run side by
 side from clean checkouts with an empty home folder, both beside the release run (11.0% above; c4b5d58 now fails
-the lock check, whose lock holds `lmx_q1k`'s limits). `signoff lock` passes. Release 1.5.1 (commit c4b5d58, run
-r21) gave SIGNOFF PASS at the release bars for all eight configurations, with the figures of the table below.
+the lock check, whose lock holds `lmx_q1k`'s limits), and `.ci/run` on b90be16 passed 14 of 14. `signoff lock`
+passes. Release 1.5.1 (commit c4b5d58, run r21) gave SIGNOFF PASS at the release bars for all eight configurations,
+with the figures of the table below.
 
-Open: the verdicts of release run r23 at the release bars and `make record` after it were not yet recorded when
-this was written. [signoff/pending](signoff/pending) lists no item. Two mutants of `lmx_q1k`'s sign-off draw
-survive, 23 (equivalent under the fixed function's reload check) and 103 (equivalent under a reset the
-specification allows); the design review, section 11.4, gives each argument. Utilization is 53.27%, above the
-plan's 53.1 to 53.2%, and the spare cells take 2.98% against a 3% ceiling. Known weaknesses, none of which fails
-the sign-off, are in [doc/design_review.rst](doc/design_review.rst), sections 7, 9.4, 10.8 and 11.3.
+Open: release run r23 was ended after 24 of the 72 steps of `make signoff` had passed and none had failed: the
+views' reading, `views-gap`, the power targets, both transaction comparisons, the `q1k-*` checks and
+`macro-power` were not reached in it (they ran in the main checkout on the same layouts), and `make record` after
+it ran four of its nine sign-off runs (all SIGNOFF PASS) before it too was ended; so release 1.6 is not named, and
+the release run is to be repeated. [signoff/pending](signoff/pending) lists no item. Two mutants of `lmx_q1k`'s
+sign-off draw survive, 23 (equivalent under the fixed function's reload check) and 103 (equivalent under a reset
+the specification allows); the design review, section 11.4, gives each argument. Utilization is 53.27%, above the
+plan's 53.1 to 53.2%, and the spare cells take 2.98% against a 3% ceiling. The 512-word macro wrappers are picked
+by a define, not a parameter. Known weaknesses, none of which fails the sign-off, are in
+[doc/design_review.rst](doc/design_review.rst), sections 7, 9.4, 10.8 and 11.3.
 
 ## Targets and results
 
@@ -109,12 +115,12 @@ uncertainty, clock gate enable checks included.
 | `make ci` time, side by side with release 1.4's | at most 25% above | 417.3 s against 411.4 s (1.4% above) | | | |
 
 `lmx_q1k` at 140 MHz: the figures are from run r22, its first full pass (flow of commit 1286564,
-[runs/r22_lmx_q1k.rst](runs/r22_lmx_q1k.rst)), and release run r23 rebuilt its final DEF byte for byte (md5 41693bb8); slack is at the
+[runs/r22_lmx_q1k.rst](runs/r22_lmx_q1k.rst)), and release run r23 rebuilt its final DEF byte for byte (md5 41693bb8) with the same sign-off figures; slack is at the
 slow corner with 5% OCV and the clock uncertainty.
 
 | target | limit | `lmx_q1k` |
 |---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 29 passed (r22, `--record`); release bars: run r23, not yet recorded |
+| sign-off | SIGNOFF PASS | PASS, 29 passed (r22, `--record`); at the release bars PASS, 30 passed (r23) |
 | setup, 140 MHz | at least +0.20 ns (the level's bar; sign-off at least 0) | +0.365 ns, the SRAM read (`eth` bank 0 to its prefetch entry) |
 | hold, fast corner, sign-off / hand-off views | at least +0.020 ns | +0.028 ns / +0.027 ns |
 | clock insertion to the latest register, skew (`make q1k-clocks`, slow corner) | at most 3.0 ns, 0.6 ns | 2.674 ns, 0.362 ns (sign-off latency 2.33 ns) |
