@@ -85,10 +85,12 @@ flight when the reset asserted.
 While a domain is in reset, every ready output of the ports behind it is
 low and every valid output is low, so no transfer completes. The stream
 ``tready`` outputs and ``link_valid`` belong to ``clk``, the AXI4-Lite
-ready and valid outputs to ``aclk``. In the first cycle after its release a
-domain can accept a transfer: the stream ``tready`` outputs rise at the
-first ``clk`` edge after release, and the AXI4-Lite ``awready``, ``wready``
-and ``arready`` rise at the first ``aclk`` edge after release.
+ready and valid outputs to ``aclk``. The stream ``tready`` outputs rise at
+the first ``clk`` edge after release, so the first beat transfers at the
+second ``clk`` edge after release (the fourth rising ``clk`` edge after
+``rst_n`` rises). The AXI4-Lite ``awready``, ``wready`` and ``arready``
+rise at the first ``aclk`` edge after release, so the first handshake is at
+the second ``aclk`` edge after release.
 
 A reset returns every register to the value in section 6, empties every
 queue, prefetch buffer and output buffer, clears every credit count,
@@ -186,8 +188,10 @@ clock except where stated.
 A beat transfers at a rising ``clk`` edge where ``tvalid`` and ``tready``
 are both high. ``tready`` comes from a flip-flop and may be high while
 ``tvalid`` is low. A source must keep ``tvalid`` and the beat stable until
-it transfers. Each input has a two-entry register at the pins, so one
-stalled cycle of the segmenter does not lower ``tready`` at once.
+it transfers. Each input has a two-entry register at the pins: a beat that
+transfers in a cycle in which the segmenter stalls waits in the second
+entry, and ``tready`` is low from the next cycle for as long as that entry
+is full.
 
 Kept bytes are those whose ``tkeep`` bit is high. They are taken in order
 of ascending byte lane, and null bytes are dropped, so any ``tkeep``
@@ -263,7 +267,8 @@ in a cycle returns one. The return is registered at the port, so it counts
 one cycle after the edge that samples it: a return sampled at rising edge k
 takes part in the cycle that edge k+1 ends and changes the count, and the
 eligibility of section 5.1, from edge k+1 on. A grant and a return of the
-same stream that count in the same cycle leave the count unchanged. A return
+same stream that count in the same cycle leave the count unchanged and set
+no error bit, also above a lowered limit. A return
 that would take the count above ``CREDIT_LIMIT`` leaves the count at the
 limit and sets the stream's bit of ``CREDIT_ERROR``. A stream with a count
 of 0 is never granted.
@@ -312,7 +317,8 @@ The restart order of a stream is the same on every level:
 6. Set the stream's bit of ``STREAM_ENABLE``.
 
 A limit written below the present count leaves the count as it is. The next
-return then sets the count to the new limit and sets the error bit.
+return that meets no grant then sets the count to the new limit and sets
+the error bit.
 
 After a reset of LMX alone, returns for words sent before the reset arrive
 while the count and the limit are 0. They are dropped and set
@@ -496,7 +502,14 @@ word-aligned byte addresses. Bits not listed read as 0 and ignore writes.
    =========  ======================  ======  ============  ========================================
 
 Counters are 32 bits, count in ``clk`` beside their events, and wrap at
-2^32. Reads see them across the synchronous crossing without loss.
+2^32. Reads see them across the synchronous crossing without loss. Each
+counts at the ``clk`` edge after its event: ``WORDS_N`` after the edge at
+which the word transfers on the link; ``CORRECTED`` and ``UNCORRECTABLE``
+after the edge at which the word enters the output buffer; ``NULL_BEATS``
+after the edge at which the null beat reaches the segmenter, one edge after
+its transfer unless beats ahead of it wait, and long after it while the
+queue is full. An event counted at the edge at which a clear acts (E+1,
+section 6.2) counts after the clear.
 
 6.1 Responses
 -------------
@@ -583,9 +596,10 @@ can transfer, and a read issued after the response returns the state that
 the write left.
 
 ``ERROR_INJECT`` flips the named bits of the next codeword that the
-stream's encoder writes into its queue after the command arrives. Bits are
-numbered 0 to 63 in the codeword ``{c, d}``. ``STATUS[8]`` is high from the
-write until that codeword is written. Software arms a new injection only
+stream's encoder forms after the command arrives. Bits are numbered 0 to 63
+in the codeword ``{c, d}``; a bit named as both first and second bit, with
+bit 30 set, is flipped once. ``STATUS[8]`` is high from the write until
+that codeword is formed. Software arms a new injection only
 after ``STATUS[8]`` has fallen: one set of bits serves every stream, so a
 second arm while one is pending replaces the pending injection's bits.
 The arm bit reads 0.

@@ -64,8 +64,9 @@ and the head. Registers are named below by the module that holds them.
 The write side of one stream has four stages.
 
 1. The input register (``lmx_in_skid``) holds two beats at the pins.
-   ``tready`` comes from a flip-flop, so one stalled cycle of the segmenter
-   does not lower ``tready`` at once.
+   ``tready`` comes from a flip-flop: a beat that transfers in a cycle in
+   which the segmenter stalls waits in the second entry, and ``tready`` is
+   low from the next cycle for as long as that entry is full.
 2. The segmenter (``lmx_seg``) compacts the kept bytes in lane order, cuts
    them into payloads of up to 6 bytes and adds fill, start, end, frame mark
    and spare bits. It puts out at most one payload per cycle. A beat with no
