@@ -70,8 +70,9 @@ puts "port cells moved: $moved"
 follow_edits -detailed -extract_args -exact
 
 # Slew and load of the longer nets
-# The flow holds every net to 0.75 ns at the slow corner, as at placement.
-# On extracted wires only the nets that the move made longer break it.
+# The flow holds every net to MAX_TRANSITION (1.5 ns, flow/config.mk) at the
+# slow corner, as at placement. On extracted wires only the nets that the
+# move made longer break it.
 set_max_transition $::env(MAX_TRANSITION) [current_design]
 repair_design
 follow_edits -detailed -extract_args -exact

@@ -42,8 +42,9 @@ CORE_MARGIN   = 10.0      # die edge to core edge, room for pin access
 # lmx_q1k (LMX architecture plan, section 14): the core is frozen on the site
 # and row grid at 5,420 sites by 491 rows, so that the die stays under the
 # locked 4,925,000 um2. Its 512-word macros take 1,205 um of the core's
-# 1,856 um height, so the channels narrow to 130 and 180 um and the band
-# gaps to 20 um, which leaves the north strip its 150 um; the core's extra
+# 1,856 um height, so the single-port channels narrow to 130 um, the
+# two-port channel to 196 um and the band gaps to 16 um, which leaves the
+# north strip its 150 um; the core's extra
 # width of about 400 um over the base's strips goes to the spine and the
 # east strip, the two crowded parts of the base's global route.
 PLANS = {
