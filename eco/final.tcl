@@ -20,4 +20,11 @@ foreach corner [lmap corner [sta::corners] {$corner name}] {
     corner_spef $nominal $corner $stage_dir/$::env(DESIGN).$corner.spef
     read_spef -corner $corner $stage_dir/$::env(DESIGN).$corner.spef
 }
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read: read again on the
+# extraction, they pick it from the routed wires, as flow/final.tcl and the
+# sign-off do
+read_sdc $::env(SDC_FUNC)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 report_corners $stage_dir/timing

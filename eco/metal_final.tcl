@@ -33,4 +33,14 @@ foreach corner [lmap corner [sta::corners] {$corner name}] {
     corner_spef $nominal $corner $stage_dir/$design.$corner.spef
     read_spef -corner $corner $stage_dir/$design.$corner.spef
 }
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read: read again on the
+# extraction, they pick it from the routed wires, as flow/final.tcl and the
+# sign-off do. Read on the database alone, the fixed base level's report put
+# the audio tready outputs' hold at -0.022 ns where the sign-off read
+# +0.019 ns.
+foreach sdc $::env(ECO_ROUTE_SDC) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 report_corners $stage_dir/timing
