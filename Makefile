@@ -488,8 +488,10 @@ bench:
 	tb/run_bench.sh
 
 # The bench on the fixed levels' function (design_fix1.json, with the reload
-# check), and the bench's reload checks failing on the wrong function
-.PHONY: bench-fix bench-s160 bench-fix-s160 reload-broken
+# check), the bench's reload checks failing on the wrong function, and its
+# region write against a beat failing on a region check that misses the
+# encoder's codeword (lmx and lmx_q1k)
+.PHONY: bench-fix bench-s160 bench-fix-s160 reload-broken region-edge-broken
 bench-fix:
 	BENCH_DESIGN=$(GRADE_FIX_DESIGN_s140) tb/run_bench.sh
 
@@ -505,6 +507,9 @@ bench-fix-s160:
 
 reload-broken:
 	tests/reload_break.sh
+
+region-edge-broken:
+	tests/region_edge_break.sh
 
 model:
 	model/run_models.sh
@@ -658,6 +663,10 @@ SIGNOFF_CHECKS += power-targets power-targets-broken
 # separate simulations (tests/txn_compare.mk), and the comparison's test on
 # faulty copies
 SIGNOFF_CHECKS += txn-compare txn-compare-broken
+
+# The bench's region write against a beat failing on a region check that
+# misses the encoder's codeword (tests/region_edge_break.sh)
+SIGNOFF_CHECKS += region-edge-broken
 
 # make ci also runs the side-by-side test of the AXI4-Lite enable mutants
 # (tests/mutant_checks.mk), about half a minute, after the lockstep

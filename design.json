@@ -68,6 +68,7 @@
       "+test=credit",
       "+test=errors",
       "+test=registers",
+      "+test=region_edge",
       "+test=reset",
       "+test=reload"
     ]

@@ -529,8 +529,9 @@ A write answers SLVERR and changes nothing when:
   On levels without the check (release 1.1's function, base levels
   ``lmx`` and ``lmx_eco``) such a write answers OKAY and reloads every
   stream that it names;
-* a region is written while its stream is enabled or not empty, or with a
-  size of 0, a base plus size above 256 (above 512 in ``lmx_q1k``), or an
+* a region is written while its stream is enabled or not empty (``STATUS[N]``
+  low, or a codeword of the stream formed in its encoder and not yet
+  written into its queue), or with a size of 0, a base plus size above 256 (above 512 in ``lmx_q1k``), or an
   overlap with another stream's region.
 
 Fields above a register's width are ignored, not checked. A read answers

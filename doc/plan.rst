@@ -253,7 +253,12 @@ edge, so a word written in one cycle can be read in the next. The read data
 is valid in the cycle after the macros read it, marked by the queue's
 registered ``rd_valid`` of its stream. A region may be changed only while
 its stream is disabled and empty, and a write that breaks this rule is
-answered as the LMX interface specification, section 6.1, states.
+answered as the LMX interface specification, section 6.1, states. Port A
+forms a write address from the region base in the cycle that grants the
+write, and the stream's count changes at the edge that ends that cycle, so
+the register file's check counts a codeword held in the stream's encoder
+as a word of the stream: a region write taken at that edge would otherwise
+move the region under a word written at the old base.
 
 4.3 Macro wrappers
 ------------------

@@ -666,6 +666,7 @@ module lmx #(
     .credit_count         (credit_count),
     .credit_error         (credit_error),
     .stream_empty         (stream_empty),
+    .region_word_held     (enc_valid[7:5]),
     .inject_pending       (|inject_pending),
     .words                (words_count),
     .corrected            (corrected_count),

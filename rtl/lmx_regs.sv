@@ -50,6 +50,9 @@ module lmx_regs #(
   input  logic [7:0][10:0]   credit_count,
   input  logic [7:0]         credit_error,
   input  logic [7:0]         stream_empty,
+  // Codeword formed and held in the encoder of each shared-queue stream
+  // (aud0, aud1, ctl): port A may grant it in this clk cycle
+  input  logic [2:0]         region_word_held,
   input  logic               inject_pending,
   input  logic [7:0][31:0]   words,
   input  logic [31:0]        corrected,
@@ -153,7 +156,13 @@ module lmx_regs #(
   assign limit_err   = hit_limit & enable[wr_index];
   assign reload_err  = RELOAD_CHECK & hit_reload & |(wr_data[7:0] & enable);
 
-  // Region checks against the other two regions
+  // Region checks: the stream's own state, then the other two regions.
+  // A stream is busy while enabled, while its queue or prefetch buffer holds
+  // a word, or while its encoder holds a codeword. Port A forms a write
+  // address from the region base in the cycle that grants a held codeword,
+  // while the stream's count changes only at the edge that ends that cycle,
+  // so without the held codeword a write taken at that edge would move the
+  // region under a word written at the old base.
   assign new_base    = wr_data[BASE_W-1:0];
   assign new_size    = wr_data[16+SIZE_W-1:16];
   assign new_end     = END_W'(new_base) + END_W'(new_size);
@@ -163,7 +172,7 @@ module lmx_regs #(
     region_overlap = 1'b0;
     for (int r = 0; r < 3; r++) begin
       if (wr_region == 2'(r)) begin
-        region_busy = enable[5+r] | ~stream_empty[5+r];
+        region_busy = enable[5+r] | ~stream_empty[5+r] | region_word_held[r];
       end else begin
         if (END_W'(new_base) < END_W'(region_base[r]) + END_W'(region_size[r]) &&
             END_W'(region_base[r]) < new_end) begin

@@ -38,6 +38,12 @@ LOCKSTEP_BREAK            ?= rtl/lmx_regs.sv:u_control_gate:hit_enable
 LOCKSTEP_BROKEN_FUNCTIONS ?= fix1
 ENABLE_MUTANT_FUNCTIONS   ?= base fix1
 LOCKSTEP_JOBS             ?= 4
+# Release 1.3 takes a region write at the edge at which port A writes a
+# codeword of the stream from the old region base, and loses the payload;
+# the current region check answers SLVERR there (LMX interface
+# specification, section 6.1). The bench's run of that case, region_edge,
+# is therefore not compared with release 1.3.
+LOCKSTEP_LEAVE_OUT        ?= region_edge
 
 # Description of a function: base is design.json, NAME is design_NAME.json
 lockstep_json = $$( [ $(1) = base ] && echo design.json || echo design_$(1).json )
@@ -54,13 +60,14 @@ endef
 lockstep:
 	$(call each_function,$(LOCKSTEP_FUNCTIONS),python3 tests/lockstep.py --design $(call lockstep_json,$$function) \
 	    --name $$function --out build/lockstep/$$function --ref $(LOCKSTEP_REF) --ref-name "$(LOCKSTEP_REF_NAME)" \
-	    --compare $(LOCKSTEP_COMPARE) --jobs $(LOCKSTEP_JOBS),lockstep)
+	    --compare $(LOCKSTEP_COMPARE) --jobs $(LOCKSTEP_JOBS) \
+	    $(addprefix --leave-out ,$(LOCKSTEP_LEAVE_OUT)),lockstep)
 
 lockstep-broken:
 	$(call each_function,$(LOCKSTEP_BROKEN_FUNCTIONS),python3 tests/lockstep.py --design $(call lockstep_json,$$function) \
 	    --name broken_$$function --out build/lockstep/broken_$$function --ref $(LOCKSTEP_REF) \
 	    --ref-name "$(LOCKSTEP_REF_NAME)" --compare $(LOCKSTEP_COMPARE) --jobs $(LOCKSTEP_JOBS) \
-	    --break $(LOCKSTEP_BREAK) --expect-fail,lockstep-broken)
+	    $(addprefix --leave-out ,$(LOCKSTEP_LEAVE_OUT)) --break $(LOCKSTEP_BREAK) --expect-fail,lockstep-broken)
 
 enable-mutants:
 	$(call each_function,$(ENABLE_MUTANT_FUNCTIONS),python3 tests/enable_mutants.py --design $(call lockstep_json,$$function) \

@@ -63,6 +63,33 @@ def git_show(ref, path):
     return r.stdout
 
 
+def test_name(plusargs):
+    """The +test= name of a run's plusargs (the bench's default: workload)."""
+    m = re.search(r"(?:^|\s)\+test=(\S+)", plusargs)
+    return m.group(1) if m else "workload"
+
+
+def leave_out(design, tests, script):
+    """The description with the bench runs of the +test= names given left
+    out, each named on a line; a name that no run has fails, so that a
+    mistyped name leaves nothing out unseen."""
+    if not tests:
+        return design
+    plusargs = design["bench"]["plusargs"]
+    for test in tests:
+        if not any(test_name(a) == test for a in plusargs):
+            print(f"{script}: FAIL: --leave-out {test}: no run of the description has +test={test}")
+            sys.exit(1)
+    kept = [a for a in plusargs if test_name(a) not in tests]
+    for a in plusargs:
+        if a not in kept:
+            print(f"{script}: left out: run {run_name(a)} (--leave-out {test_name(a)})")
+    design = dict(design)
+    design["bench"] = dict(design["bench"])
+    design["bench"]["plusargs"] = kept
+    return design
+
+
 def run_name(args):
     """The run's name as tb/run_bench.sh forms it from the plusargs."""
     name = re.sub(r"^\+", "", args)
@@ -186,7 +213,7 @@ def wrapper(top, params, ports, ref_ports, clock, reset, active, ref_name, desig
 
 
 def generate(args):
-    design = json.load(open(args.design))
+    design = leave_out(json.load(open(args.design)), args.leave_out, "lockstep")
     top = design["top"]
     ref_design = json.loads(git_show(args.ref, args.design))
     if ref_design["top"] != top:
@@ -372,6 +399,8 @@ def main():
     ap.add_argument("--break", dest="break_", default="")
     ap.add_argument("--expect-fail", action="store_true")
     ap.add_argument("--jobs", default="4")
+    ap.add_argument("--leave-out", action="append", default=[],
+                    help="a +test= name whose runs the reference is not compared on (the caller gives the reason)")
     ap.add_argument("--compare", default="*",
                     help="comma-separated shell patterns of the outputs compared (default: all)")
     args = ap.parse_args()

@@ -39,20 +39,23 @@ TXN_BROKEN     := build/txn/broken
 TXN_BEATS      ?= 500
 TXN_BEATS_SEEDS ?= 1 2 3
 TXN_FIXED_RUNS := $(foreach seed,$(TXN_BEATS_SEEDS),--fixed-run "+test=random +seed=$(seed) +txn_beats=$(TXN_BEATS)")
+# The run of the region write against a beat is not compared with release
+# 1.3, which loses the payload there (LOCKSTEP_LEAVE_OUT, tests/lockstep.mk)
+TXN_LEAVE_OUT  ?= $(addprefix --leave-out ,$(LOCKSTEP_LEAVE_OUT))
 
 txn-compare:
 	@status=0; for function in $(TXN_FUNCTIONS); do \
 	    start=$$(date +%s); \
 	    design=$$( [ $$function = base ] && echo design.json || echo design_$$function.json ); \
 	    python3 tests/txn_compare.py --design $$design --name $$function --out build/txn/$$function \
-	        --ref $(TXN_REF) --ref-name "$(TXN_REF_NAME)" --jobs $(TXN_JOBS) $(TXN_FIXED_RUNS) || status=1; \
+	        --ref $(TXN_REF) --ref-name "$(TXN_REF_NAME)" --jobs $(TXN_JOBS) $(TXN_FIXED_RUNS) $(TXN_LEAVE_OUT) || status=1; \
 	    echo "txn-compare $$function: $$(( $$(date +%s) - start )) s"; \
 	done; exit $$status
 
 txn-compare-broken:
 	@mkdir -p $(TXN_BROKEN)
 	python3 tests/txn_compare.py --design design.json --name broken --out $(TXN_BROKEN) \
-	    --ref $(TXN_REF) --ref-name "$(TXN_REF_NAME)" --jobs $(TXN_JOBS) $(TXN_FIXED_RUNS) \
+	    --ref $(TXN_REF) --ref-name "$(TXN_REF_NAME)" --jobs $(TXN_JOBS) $(TXN_FIXED_RUNS) $(TXN_LEAVE_OUT) \
 	    $(foreach fault,$(TXN_BREAKS),--break $(fault)) --expect-fail > $(TXN_BROKEN)/run.log 2>&1 \
 	    || { tail -20 $(TXN_BROKEN)/run.log; echo "txn-compare-broken: FAIL: a faulty copy passed or the script failed"; exit 1; }
 	@caught=$$(grep -c '^txn-compare: broken: fault caught (.*): txn-compare: FAIL: transactions differ' $(TXN_BROKEN)/run.log); \

@@ -134,6 +134,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import lockstep  # noqa: E402  (the bench's test names, runs left out)
 from lockstep import run_name  # noqa: E402  (the bench script's run names)
 
 SCRIPT = "tests/txn_compare.py"
@@ -191,8 +192,7 @@ def ref_label(ref):
 
 
 def test_of(plusargs):
-    m = re.search(r"(?:^|\s)\+test=(\S+)", plusargs)
-    return m.group(1) if m else "workload"
+    return lockstep.test_name(plusargs)
 
 
 # ----------------------------------------------------------------------------
@@ -707,6 +707,8 @@ def main():
                     help="payload:BIT or header:FIELD,FIELD, planted in a copy of the top level")
     ap.add_argument("--fixed-run", dest="fixed_runs", action="append", default=[],
                     help="plusargs of a run with +txn_beats=N, compared in full, besides the description's runs")
+    ap.add_argument("--leave-out", action="append", default=[],
+                    help="a +test= name whose runs the reference is not compared on (the caller gives the reason)")
     ap.add_argument("--expect-fail", action="store_true")
     ap.add_argument("--jobs", default="4")
     ap.add_argument("--logs-only", action="store_true",
@@ -721,7 +723,7 @@ def main():
             if not beat_count_of(plusargs) or beat_count_of(plusargs) <= 0:
                 fail(f"--fixed-run '{plusargs}': +txn_beats=N with N above 0 expected")
         os.makedirs(args.out, exist_ok=True)
-        design = json.load(open(args.design))
+        design = lockstep.leave_out(json.load(open(args.design)), args.leave_out, "txn-compare")
         parts = vector_parts(design)
         ref_json = reference(args, design, args.out)
         if args.logs_only:
