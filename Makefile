@@ -523,6 +523,19 @@ early-s160: $(PLACE_DIR)/$(DESIGN).def
 	signoff run signoff/$(call grade_level,s160,base).toml --early $(PLACE_DIR)/$(DESIGN).def \
 	    --out build/signoff/$(call grade_level,s160,base).early
 
+# The ECO revision's constraints (its revised port budgets over the base's
+# functional constraints) in both grades, on the base's placed layout: the
+# revision moves port cells and pins of that layout, and keeps its ports,
+# clocks and registers, which are all that the early check reads
+.PHONY: early-eco early-eco-s160
+early-eco: $(PLACE_DIR)/$(DESIGN).def
+	signoff run signoff/$(call grade_level,s140,eco).toml --early $(PLACE_DIR)/$(DESIGN).def \
+	    --out build/signoff/$(call grade_level,s140,eco).early
+
+early-eco-s160: $(PLACE_DIR)/$(DESIGN).def
+	signoff run signoff/$(call grade_level,s160,eco).toml --early $(PLACE_DIR)/$(DESIGN).def \
+	    --out build/signoff/$(call grade_level,s160,eco).early
+
 # Legal placement, fixed macros and connected supplies of the placed stage
 .PHONY: check-place
 check-place: $(PLACE_DIR)/$(DESIGN).odb
@@ -699,6 +712,14 @@ ci-signoff-q1k:
 	signoff run signoff/lmx_q1k.toml --only design,bench -j 4 --out build/signoff/ci_q1k
 
 CI_STEPS += ci-signoff-q1k
+
+# lmx_q1k's constraints and taps held to its locked limits on its placed
+# layout (synthesis, floorplan and placement, about a minute); make ci runs
+# it in ci-early-levels (constraints/ci.mk)
+.PHONY: early-q1k
+early-q1k:
+	$(Q1K_MAKE) place
+	signoff run signoff/$(Q1K).toml --early $(Q1K_BUILD)/3_place/$(Q1K).def --out build/signoff/$(Q1K).early
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -5,7 +5,7 @@
 # is broken; the target fails if any step failed.
 
 CI_STEPS        := bench lockstep grades grades-broken ci-signoff ci-signoff-s160 place check-place early early-s160 \
-                   equiv ci-targets
+                   ci-early-levels equiv ci-targets
 CI_MAKEFILE     := $(firstword $(MAKEFILE_LIST))
 CI_SIGNOFF_OUT  := build/signoff/ci
 CI_S160_OUT     := build/signoff/ci_s160
@@ -36,6 +36,14 @@ ci-signoff:
 # function, coverage and mutants are the same as at 140 MHz
 ci-signoff-s160:
 	signoff run signoff/$(call grade_level,s160,base).toml --only design,bench -j 4 --out $(CI_S160_OUT)
+
+# The early constraint check of the levels that CI does not place as the
+# base: the ECO revision in both grades on the base's placed layout, and
+# lmx_q1k on its own placement; three runs of about 70 s side by side, each
+# run's output kept together (-O), every run made even after one fails
+.PHONY: ci-early-levels
+ci-early-levels:
+	$(MAKE) --no-print-directory -k -j3 -O -f $(CI_MAKEFILE) early-eco early-eco-s160 early-q1k
 
 # The target check's own test, then the targets on the placed layout
 ci-targets:
