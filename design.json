@@ -67,8 +67,7 @@
       "+test=sched +first=9 +last=14",
       "+test=credit",
       "+test=errors",
-      "+test=registers",
-      "+test=region_edge",
+      "+test=registers +region_edge",
       "+test=reset",
       "+test=reload"
     ]

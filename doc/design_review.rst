@@ -2615,18 +2615,21 @@ the first full pass of the level, unless a row names another run.
   writes and reads with each map's values written out (``duplicates``
   pairs them over about 70 lines), so that each expected value can be read
   against its table in the LMX interface specification, section 6.3.
-- The bench's run ``+test=region_edge`` (a region write of ``aud0``,
-  ``aud1`` and ``ctl`` against a beat of the stream at each edge from E-8
-  to E+6) judges the write from outside the block: an OKAY, the region
+- The bench's case ``+region_edge`` of the registers run (a region write
+  of ``aud0``, ``aud1`` and ``ctl`` against a beat of the stream at each
+  edge from E-8 to E+6) judges the write from outside the block: an OKAY, the region
   read back and the payload's word leaving intact stand for the word
   having been written into the new region, since the bench reads no queue
   entry. It requires SLVERR at some offset of each sweep and OKAY at every
   offset after E, not SLVERR at a given offset before E. Its faulty copy
   (``make region-edge-broken``) expects exact messages that name word 37
   of each stream, which follow from the case's 32 old payloads. ``make
-  lockstep``, ``make txn-compare`` and ``make txn-compare-broken`` leave
-  the run out, since release 1.3 loses the payload there
-  (``LOCKSTEP_LEAVE_OUT``); ``make txn-compare-q1k`` compares it.
+  lockstep``, ``make txn-compare`` and ``make txn-compare-broken`` take
+  ``+region_edge`` out of the registers run, since release 1.3 loses the
+  payload there (``LOCKSTEP_LEAVE_OUT``); ``make txn-compare-q1k``
+  compares the case. The sign-off command holds a design description to
+  12 bench runs, so the case is a plusarg of an existing run, as ``+fill``
+  is.
 - ``flow/cts.tcl`` delays the ``clk`` register trees' root with a loop of
   the same shape as the ``aclk`` root delay's; folding both into one
   procedure would touch the base's tree script, whose output must stay

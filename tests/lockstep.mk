@@ -41,8 +41,9 @@ LOCKSTEP_JOBS             ?= 4
 # Release 1.3 takes a region write at the edge at which port A writes a
 # codeword of the stream from the old region base, and loses the payload;
 # the current region check answers SLVERR there (LMX interface
-# specification, section 6.1). The bench's run of that case, region_edge,
-# is therefore not compared with release 1.3.
+# specification, section 6.1). The bench's case of that write, which
+# +region_edge adds to the registers run, is therefore taken out of the
+# runs compared with release 1.3.
 LOCKSTEP_LEAVE_OUT        ?= region_edge
 
 # Description of a function: base is design.json, NAME is design_NAME.json

@@ -69,21 +69,24 @@ def test_name(plusargs):
     return m.group(1) if m else "workload"
 
 
-def leave_out(design, tests, script):
-    """The description with the bench runs of the +test= names given left
-    out, each named on a line; a name that no run has fails, so that a
-    mistyped name leaves nothing out unseen."""
-    if not tests:
+def leave_out(design, flags, script):
+    """The description with the bench plusargs +FLAG of the names given
+    taken out of every run, each change named on a line; a name that no run
+    has fails, so that a mistyped name leaves nothing out unseen."""
+    if not flags:
         return design
     plusargs = design["bench"]["plusargs"]
-    for test in tests:
-        if not any(test_name(a) == test for a in plusargs):
-            print(f"{script}: FAIL: --leave-out {test}: no run of the description has +test={test}")
-            sys.exit(1)
-    kept = [a for a in plusargs if test_name(a) not in tests]
+    kept = []
     for a in plusargs:
-        if a not in kept:
-            print(f"{script}: left out: run {run_name(a)} (--leave-out {test_name(a)})")
+        words = a.split()
+        left = [w for w in words if w.lstrip("+").split("=")[0] in flags]
+        if left:
+            print(f"{script}: left out: {' '.join(left)} of run {run_name(a)}")
+        kept.append(" ".join(w for w in words if w not in left))
+    for flag in flags:
+        if not any(w.lstrip("+").split("=")[0] == flag for a in plusargs for w in a.split()):
+            print(f"{script}: FAIL: --leave-out {flag}: no run of the description has +{flag}")
+            sys.exit(1)
     design = dict(design)
     design["bench"] = dict(design["bench"])
     design["bench"]["plusargs"] = kept
@@ -400,7 +403,7 @@ def main():
     ap.add_argument("--expect-fail", action="store_true")
     ap.add_argument("--jobs", default="4")
     ap.add_argument("--leave-out", action="append", default=[],
-                    help="a +test= name whose runs the reference is not compared on (the caller gives the reason)")
+                    help="a bench plusarg (+NAME) taken out of every run for the comparison (the caller gives the reason)")
     ap.add_argument("--compare", default="*",
                     help="comma-separated shell patterns of the outputs compared (default: all)")
     args = ap.parse_args()

@@ -3,7 +3,8 @@
 # region_edge_break.sh: the bench's region write against a beat fails on a
 # region check that misses the encoder's codeword
 # ============================================================================
-# The bench's +test=region_edge sweeps a region write of aud0, aud1 and ctl
+# The bench's +region_edge (in the registers run of every design
+# description) sweeps a region write of aud0, aud1 and ctl
 # against a beat of the stream at each edge from E-8 to E+6, E being the
 # edge at which the register file takes the write (LMX interface
 # specification, sections 6.1 and 6.2). The bad input is a copy of
@@ -16,12 +17,12 @@
 #            of the new region, which holds an old payload
 # built with tb/run_bench.sh in Verilator from a copy of design.json
 # (held_base) and of design_q1k.json (held_q1k) whose register block is
-# that copy, and run as +test=region_edge +max_failures=200, so that one
-# failed check does not hide the next. Each run must fail, and its log must
+# that copy, and run as +test=registers +region_edge +max_failures=200, so
+# that one failed check does not hide the next. Each run must fail, and its log must
 # hold each message listed below on a BENCH FAIL line: one stale word on
 # each of the three streams, from the trial whose beat transfers at E-3.
 # The unchanged RTL, on the same two descriptions (base, q1k), must pass
-# +test=region_edge. Exits 0 only then.
+# +test=registers +region_edge. Exits 0 only then.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -58,7 +59,7 @@ EOF
 expect_fail() {
     local name=$1
     shift
-    local log=build/bench/region_edge_break_$name/verilator/logs/test=region_edge,max_failures=200.log
+    local log=build/bench/region_edge_break_$name/verilator/logs/test=registers,region_edge,max_failures=200.log
     if BENCH_DESIGN=$out/$name/region_edge_break_$name.json JOBS=${JOBS:-4} tb/run_bench.sh verilator \
             > "$out/$name/bench.txt" 2>&1; then
         echo "region-edge-break: FAIL: $name: the run passed"
@@ -95,10 +96,10 @@ expect_pass() {
 }
 
 held="s/region_busy = enable\[5+r\] | ~stream_empty\[5+r\] | region_word_held\[r\];/region_busy = enable[5+r] | ~stream_empty[5+r];/"
-make_copy held_base design.json "$held" "+test=region_edge +max_failures=200" || exit 1
-make_copy held_q1k design_q1k.json "$held" "+test=region_edge +max_failures=200" || exit 1
-make_copy base design.json "" "+test=region_edge" || exit 1
-make_copy q1k design_q1k.json "" "+test=region_edge" || exit 1
+make_copy held_base design.json "$held" "+test=registers +region_edge +max_failures=200" || exit 1
+make_copy held_q1k design_q1k.json "$held" "+test=registers +region_edge +max_failures=200" || exit 1
+make_copy base design.json "" "+test=registers +region_edge" || exit 1
+make_copy q1k design_q1k.json "" "+test=registers +region_edge" || exit 1
 
 for name in held_base held_q1k; do
     expect_fail $name \

@@ -39,8 +39,9 @@ TXN_BROKEN     := build/txn/broken
 TXN_BEATS      ?= 500
 TXN_BEATS_SEEDS ?= 1 2 3
 TXN_FIXED_RUNS := $(foreach seed,$(TXN_BEATS_SEEDS),--fixed-run "+test=random +seed=$(seed) +txn_beats=$(TXN_BEATS)")
-# The run of the region write against a beat is not compared with release
-# 1.3, which loses the payload there (LOCKSTEP_LEAVE_OUT, tests/lockstep.mk)
+# The case of the region write against a beat is taken out of the runs
+# compared with release 1.3, which loses the payload there
+# (LOCKSTEP_LEAVE_OUT, tests/lockstep.mk)
 TXN_LEAVE_OUT  ?= $(addprefix --leave-out ,$(LOCKSTEP_LEAVE_OUT))
 
 txn-compare:

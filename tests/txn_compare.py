@@ -134,7 +134,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import lockstep  # noqa: E402  (the bench's test names, runs left out)
+import lockstep  # noqa: E402  (the bench's test names, plusargs left out)
 from lockstep import run_name  # noqa: E402  (the bench script's run names)
 
 SCRIPT = "tests/txn_compare.py"
@@ -708,7 +708,7 @@ def main():
     ap.add_argument("--fixed-run", dest="fixed_runs", action="append", default=[],
                     help="plusargs of a run with +txn_beats=N, compared in full, besides the description's runs")
     ap.add_argument("--leave-out", action="append", default=[],
-                    help="a +test= name whose runs the reference is not compared on (the caller gives the reason)")
+                    help="a bench plusarg (+NAME) taken out of every run for the comparison (the caller gives the reason)")
     ap.add_argument("--expect-fail", action="store_true")
     ap.add_argument("--jobs", default="4")
     ap.add_argument("--logs-only", action="store_true",
