@@ -2587,16 +2587,19 @@ the first full pass of the level, unless a row names another run.
 11.3 Known weaknesses of release 1.6
 ------------------------------------
 
-- Utilization is 53.27%, above the plan's 53.1 to 53.2%, and the spare
-  cells take 2.98% of the standard-cell area against a 3% ceiling: a
-  further spare group would exceed it.
-- Hold at the fast corner keeps +0.028 ns in the sign-off and +0.027 ns
-  in the views, 7 to 8 ps above the level's +0.020 ns bar; the worst hold
-  path is an input port's register (``vid0_tdata[62]``).
-- The two-port macros' write-port leads came out of the routed layout at
-  1.282 and 1.290 ns, under the window, and the clock ECO stage brought
-  them to 1.305 and 1.345 ns; the lowest routed lead keeps 5 ps above the
-  window's floor.
+- Utilization is 53.08% in run r24 (53.27% in run r22), against the
+  plan's 53.1 to 53.2%, and the spare cells take 2.98% of the
+  standard-cell area against a 3% ceiling: a further spare group would
+  exceed it.
+- Hold at the fast corner keeps +0.030 ns in the sign-off and +0.029 ns
+  in the views in run r24, within 10 ps of the level's +0.020 ns bar.
+- The clock ECO stage's lead round mends macro leads that come out of the
+  routed layout under the window (run r22: the two-port write port; run
+  r24: two tap buffers of ``vid1``'s bank 0); in run r24 the lowest lead
+  keeps 35 ps above the window's floor.
+- The global routes of run r24 overflow by 5 and 6 tracks at scattered
+  places, where run r22's netlist on the same floorplan gave none;
+  detailed routing closes them, and the floorplan was not tried again.
 - The transaction comparison with ``lmx_fix1`` (``make txn-compare-q1k``)
   compares the ``+fill`` epochs only up to ``lmx_fix1``'s 535 words per
   single-port stream; words 536 to 1,047 of ``lmx_q1k`` are checked by the
@@ -2630,6 +2633,10 @@ the first full pass of the level, unless a row names another run.
   compares the case. The sign-off command holds a design description to
   12 bench runs, so the case is a plusarg of an existing run, as ``+fill``
   is.
+- ``tests/region_edge_break.sh`` and ``tests/q1k_break.sh`` each hold a
+  function that requires listed messages on the failing run's BENCH FAIL
+  lines (``duplicates`` pairs them over 13 lines); they were not merged
+  into one file.
 - ``flow/cts.tcl`` delays the ``clk`` register trees' root with a loop of
   the same shape as the ``aclk`` root delay's; folding both into one
   procedure would touch the base's tree script, whose output must stay

@@ -1008,10 +1008,54 @@ level that runs ``clk`` at 160 MHz takes ``lmx`` (section 12).
   to +0.20 ns at 140 MHz (the released levels: +0.45 ns); hold at least
   +0.020 ns at the fast corner in the sign-off and in the views.
 - Power. The workload's power at 140 MHz is given with the release,
-  against the base's 33.80 mW (section 13) and with the macros' share
+  against the base's in the same release note and with the macros' share
   apart. The static IR drop is limited to 3% per rail, of which the block
   takes at most 1%, as in section 6.
 - Memory test. As in section 7, with every ``*_BIST_*`` input of the twelve
   512-word macros tied to 0. A test through the functional ports fills
   1,024 entries on each video and Ethernet stream and the 512 entries of
   the shared queue, which the regions after reset cover whole.
+
+
+15. Release 1.6's released levels for the top level
+====================================================
+
+Release 1.6 lays the four released levels out again, in both grades, from
+RTL whose region check refuses one more write. Their ports, names, widths
+and budgets, pin places and order, outline, supply straps, modes, grades
+and hand-off folders are those of sections 12 and 13; the ECO revision is
+made again from the new base by the same stages, and the fixed levels are
+metal-only changes of the new revisions. Their timing, power and area are
+in the release note of release 1.6.
+
+- Region writes. A write of ``REGION_AUD0``, ``REGION_AUD1`` or
+  ``REGION_CTL`` also answers SLVERR while the stream's encoder holds a
+  codeword that is not yet in the shared queue (interface specification,
+  section 6.1), which ``STATUS`` does not show. Such a write changes
+  nothing, and the codeword goes into the region as it was. Software that
+  changes a region keeps the stream's source idle from the disable on, as
+  the restart order implies; after an SLVERR it drains the stream and
+  writes the region again.
+- Clock trees. Insertion delay at the registers, from the clock ports, on
+  the extracted base layout of run r24 (``make clock-report``); the ECO
+  revision's trees are the base's cells and places, within 0.001 ns:
+
+  .. table:: Clock insertion delay by corner, release 1.6, base
+
+     ========  =============  =====  =====  =====  =====
+     clock     corner         min    mean   max    skew
+     ========  =============  =====  =====  =====  =====
+     ``clk``   slow           2.071  2.237  2.597  0.527
+     ``aclk``  slow           2.231  2.258  2.284  0.053
+     ``clk``   typical        1.324  1.434  1.659  0.335
+     ``aclk``  typical        1.400  1.418  1.431  0.030
+     ``clk``   fast           0.890  0.971  1.116  0.226
+     ``aclk``  fast           0.943  0.962  0.975  0.033
+     ========  =============  =====  =====  =====  =====
+
+  All figures are in ns. The mean arrival is 0.086 ns later than release
+  1.4's at the slow corner; each grade's hand-off Liberty models carry the
+  delays. The single-port macros are clocked 0.782 to 0.929 ns ahead of
+  their channels, the two-port pair's read port 0.880 and 0.924 ns and its
+  write port 0.731 and 0.744 ns (specification, section 7.2), and every
+  pin of the trees sees at most 0.138 ns of slew at the typical corner.

@@ -3502,8 +3502,8 @@ cell within 250 um of a spare gate or flip-flop (``make spares``).
 -----------
 
 The workload run of ``design_q1k.json`` at 140 MHz gives the derivative's
-power, which is reported against the base's 33.80 mW (``lmx`` at 140 MHz,
-run r18's sign-off) with the macros' share given apart. Its bar is set from
+power, which is reported against the base's (``lmx`` at 140 MHz, from the
+same run's sign-off) with the macros' share given apart. Its bar is set from
 the first full pass.
 
 17.13 Verification
@@ -3547,8 +3547,10 @@ derivative's outline and pin map.
 ---------------------
 
 The released levels, ``lmx``, ``lmx_eco``, ``lmx_fix1`` and
-``lmx_eco_fix1`` in both grades, stay as released: their RTL (the
-parameters at their defaults and ``LMX_MACROS_512`` undefined), their
-configurations, limits and bars, and their layouts. Their final DEF files
-must stay byte for byte those of run r18, which the release run of release
-1.6 is to show as release runs r20 and r21 did.
+``lmx_eco_fix1`` in both grades, keep their configurations, limits and
+bars, and their floorplan, grid, clock structure and flow settings; their
+RTL takes the parameters at their defaults with ``LMX_MACROS_512``
+undefined. Release 1.6's region check (section 4.2) changes the RTL of
+every level, so their layouts are made again by the same stages (run
+r24): the ECO revision from the new base, and the fixed levels in metal
+only on the new revisions.

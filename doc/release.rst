@@ -11,10 +11,11 @@ LMX releases
    =======  ========  =====  ==========================================================
    release  commit    run    what it is
    =======  ========  =====  ==========================================================
-   1.6      a80bb18   r23    candidate, not yet named: the derivative ``lmx_q1k``
+   1.6      5431218   r24    candidate, not yet named: the derivative ``lmx_q1k``
                              with queues of 1,024 and 512 entries, 512-word
-                             macros, its own outline, 140 MHz; the eight released
-                             configurations unchanged
+                             macros, its own outline, 140 MHz; the region check
+                             counts the encoder's codeword, and the eight released
+                             configurations are laid out again
    1.5.1    c4b5d58   r21    release 1.5's bench with a directed case of the shared
                              queue's read turn: coverage of every line and branch
    1.5      1d45623   r20    a verification release: a bench that kills every mutant
@@ -46,12 +47,14 @@ work on release 1.4, gave the four of run r15 (md5 cdddd70e, 547fce48,
 Release 1.6
 ===========
 
-Release 1.6 is not yet named; its candidate is commit a80bb18. It adds the derivative level ``lmx_q1k``
-(LMX design specification, section 17; integration notes, section 14)
-beside the released levels, whose RTL (the new parameters at release 1.4's
-defaults), configurations, limits and layouts stay as released. The run
-record is ``runs/r23_release.rst``; the derivative's first full pass is
-run r22 (``runs/r22_lmx_q1k.rst``).
+Release 1.6 is not yet named; its candidate is commit 5431218. It adds
+the derivative level ``lmx_q1k`` (LMX design specification, section 17;
+integration notes, section 14) beside the released levels, and lays the
+released levels out again, in both grades, from RTL whose region check
+refuses a region write that meets the stream's own queue write (LMX
+interface specification, section 6.1; integration notes, section 15). The
+run record is ``runs/r24_region_check.rst``; the derivative's first full
+pass is run r22 (``runs/r22_lmx_q1k.rst``).
 
 1. What changed
 ---------------
@@ -63,13 +66,23 @@ run r22 (``runs/r22_lmx_q1k.rst``).
   ``LMX_MACROS_512``; the top ``lmx_q1k`` holds ``lmx`` as ``u_core`` with
   1,024, 512 and 32'h4C4D_5131, and ``design_q1k.json`` defines
   ``LMX_RELOAD_CHECK`` and ``LMX_MACROS_512``.
+- RTL, every level: the register file's region check counts a codeword
+  held in the stream's encoder (``region_word_held``, the encoders' valid
+  flip-flops of ``aud0``, ``aud1`` and ``ctl``) as a word of the stream,
+  so that no region write is taken at the edge at which port A writes a
+  word of the stream from the old region base.
 - Flow: each design's figures (``DESIGN=lmx_q1k``): the frozen core and
   its strips, channels and gaps, the register trees' root delay, the macro
   clock trunk and taps, the macro clock window and the clock ECO's aim;
   ``make global-route-trial`` judges a floorplan by its two global routes;
   ``make q1k`` builds the derivative's layout and its views at 140 MHz
   (``flow/derivative.mk``), and ``make signoff`` and ``make record`` take
-  its sign-off run with the eight others.
+  its sign-off run with the eight others. The ECO and metal-only final
+  stages read the constraints again on their extraction before their
+  timing reports, as the base's final stage does.
+- CI: ``ci-early-levels`` runs the sign-off's early constraint check on
+  the ECO revision in both grades and on ``lmx_q1k`` (``early-eco``,
+  ``early-eco-s160``, ``early-q1k``), beside the base's in both grades.
 - Checks on the derivative: the clock report, placement, equivalence, scan
   flush, path table, netlist bench and its faulty copy, views reading,
   spares with the level's cell bars, ``make q1k-targets`` (the level's own
@@ -77,68 +90,95 @@ run r22 (``runs/r22_lmx_q1k.rst``).
   macros' share from their Liberty), ``make bench-q1k-broken``, ``make
   txn-compare-q1k`` and its test, and ``make grades`` on its grade.
 - Bench: the depth cases on ``design_q1k.json`` (``+fill``), the region
-  and ``ID`` checks of both register maps, and a scheduling case of the
+  and ``ID`` checks of both register maps, a scheduling case of the
   top-up with a borrow, which kills mutant 92 of ``lmx_q1k``'s draw
-  (design review, section 11.4).
+  (design review, section 11.4), and ``+region_edge`` in the registers
+  run: a region write of each shared-queue stream against a beat of it at
+  each edge from E-8 to E+6, with its faulty copy (``make
+  region-edge-broken``). ``make lockstep`` and ``make txn-compare`` take
+  ``+region_edge`` out of the runs that they compare with release 1.3,
+  which loses the payload there.
 - ``make lockstep`` reads the top's interface without its local
   parameters (it had failed to build since the parameters came in).
 
 2. Verdicts
 -----------
 
-Release run r23 ran from a clean checkout of a80bb18, after the install
-step alone (``rumur`` removed first), with an empty build folder. Its flow
-stages rebuilt the four released levels' final DEF files byte for byte run
-r18's (md5 eec0f6b4, 540fd5f0, 7b98e3f0, 1afd4af8) and ``lmx_q1k``'s byte
-for byte run r22's (md5 41693bb8), and the sign-off command gave SIGNOFF
-PASS at the release bars for all nine configurations (``lmx``,
-``lmx_s160`` and ``lmx_q1k`` 30 passed, the six others 31), the eight
-released ones with run r21's verdicts and worst paths line for line
-(``runs/r23_signoff.txt``). The session ended the run after 24 of the 72
-steps of ``make signoff`` had passed and none had failed, and ended
-``make record`` after four of its nine sign-off runs, each SIGNOFF PASS;
-the run record gives the steps not reached. Release 1.6 is therefore not
-named, and its release run is to be repeated.
+Run r24 built every level from its RTL to GDS and its hand-off views in
+the main checkout, from an empty build folder, and then ran ``make
+signoff SIGNOFF_FLAGS=--record`` at commit 5431218: the sign-off command
+gave SIGNOFF PASS for all nine configurations (``lmx``, ``lmx_s160`` and
+``lmx_q1k`` 29 passed, the six others 30, ``record`` not applicable as the
+run writes ``runs/signoff.csv``), and all 73 steps of ``make signoff`` passed: the first 57 (the sign-off runs to ``region-edge-broken``) in that run, and the last 16 (``lmx_q1k``'s checks, ``macro-power``, ``bench-q1k-broken`` and ``txn-compare-q1k``, each with its test) by the same make targets at the same commit in two processes beside it, one after the other in each, so that the run ended within the session; the ``make signoff`` run was stopped as it reached them. No release run, a clean
+checkout's ``make release`` at the release bars, has been made of the
+candidate, so release 1.6 is not named. The verdicts and worst paths are
+in ``runs/r24_signoff.txt``.
 
-.. table:: lmx_q1k at 140 MHz, run r22 (first full pass); run r23 rebuilt the same layout
+.. table:: Released levels, run r24 (base / ECO revision / fixed base / fixed ECO)
+
+   ==============================================  ===========================================  ======================
+   figure                                          result                                       bar
+   ==============================================  ===========================================  ======================
+   setup, 140 MHz                                  +1.188 / +1.188 / +1.187 / +1.187 ns         at least +0.45 ns
+   setup, 160 MHz                                  +0.296 / +0.296 / +0.295 / +0.295 ns         at least 0
+   hold, fast corner, both grades                  +0.019 / +0.019 / +0.019 / +0.019 ns         at least 0
+   hold in the hand-off views, fast corner         +0.021 ns on each, both grades               at least 0
+   power, workload, 140 MHz                        33.92 / 34.06 / 33.92 / 34.06 mW             35.0, 35.15 mW
+   power, workload, 160 MHz                        38.76 / 38.92 / 38.76 / 38.92 mW             40.0, 40.17 mW
+   clock latency, skew (sign-off)                  2.14 ns, 0.51 ns                             3.0 ns, 0.6 ns
+   cells other than spares (base / ECO)            37,879 and 736,556 um²; 37,888 and           45,000, 745,000 um²
+                                                   736,668 um²
+   all cells (base / ECO)                          751,276 / 751,388 um²                        760,000 um²
+   ECO revision against the base                   9 added, 11 resized, 79 moved; 355 nets      1,500
+   fixed levels                                    no cell changed; 52 nets                     none changed
+   spare cells                                     1.96%, 218.8 um                              1% to 3%, 250 um
+   utilization, static IR drop (140 / 160 MHz)     54.39%; 0.075% / 0.085%                      3%
+   coverage, mutants                               759 of 759 lines, 315 of 315 branches;       90%; 85%, 70%
+                                                   30 of 30, 20 of 20
+   ==============================================  ===========================================  ======================
+
+.. table:: lmx_q1k at 140 MHz, run r24
 
    ==============================================  ====================================  ===================
    figure                                          result                                bar
    ==============================================  ====================================  ===================
-   setup, slow corner, OCV and uncertainty         +0.365 ns                             at least +0.20 ns
-   hold, fast corner, sign-off / views             +0.028 / +0.027 ns                    at least +0.020 ns
-   clock insertion, skew (clock report, slow)      2.674 ns, 0.362 ns                    3.0 ns, 0.6 ns
-   macro clock leads (slow)                        1.305 to 1.434 ns                     1.30 to 1.60 ns
-   clock slew (typical)                            0.120 ns                              0.150 ns
-   die, utilization                                4,922,092 um², 53.27%                 4,925,000 um²
-   cells: synthesized, all, other than spares      28,680; 769,870 um²; 38,227 on        28,800; 773,000;
-                                                   746,945 um²                           45,000 and 750,000
-   spare cells                                     2.98%, 235.0 um                       1% to 3%, 250 um
-   power, workload                                 41.898 mW (macros 15.591 mW)          42.5 mW
-   static IR drop                                  0.086%, 0.087%                        3%
+   setup, slow corner, OCV and uncertainty         +0.373 ns                             at least +0.20 ns
+   hold, fast corner, sign-off / views             +0.030 / +0.029 ns                    at least +0.020 ns
+   clock insertion, skew (clock report, slow)      2.821 ns, 0.429 ns                    3.0 ns, 0.6 ns
+   macro clock leads (slow)                        1.335 to 1.473 ns                     1.30 to 1.60 ns
+   clock slew (typical)                            0.144 ns                              0.150 ns
+   die, utilization                                4,922,092 um², 53.08%                 4,925,000 um²
+   cells: synthesized, all, other than spares      28,499; 760,829 um²; 38,251 on        28,800; 773,000;
+                                                   738,145 um²                           45,000 and 750,000
+   spare cells                                     2.98%, 227.4 um                       1% to 3%, 250 um
+   power, workload                                 40.226 mW (macros 15.589 mW)          42.5 mW
+   static IR drop                                  0.058%, 0.090%                        3%
+   coverage, mutants                               759 of 759, 315 of 315; 29 of 30,     90%; 85%, 70%
+                                                   19 of 20 (survivors 23 and 103)
    control latency, grant loop, lone, busy         10, 1, 100%, 100%                     12, 1, 99%, 99%
    ==============================================  ====================================  ===================
 
 3. Power
 --------
 
-The workload at 140 MHz takes 41.898 mW in ``lmx_q1k`` against 33.805 mW in
-``lmx`` (``make macro-power``, ``runs/r22_power.txt``). The macros take
-15.591 mW of it (37.2%) against 10.781 mW, 4.810 mW more: 3.334 mW from
-the 512-word macros' energy per access in their Liberty (80.0 against
-63.4 pJ a write and 68.9 against 49.6 pJ a read on the single-port macro,
-42.3 against 33.4 and 36.0 against 26.0 pJ on the two-port one, typical
-corner) and 1.541 mW from the access rate, since the workload runs 11,528
-``clk`` cycles on the deeper queues against 9,028 and moves more words
-through the single-port queues per second. A cycle without an access
-costs the macros nothing in their Liberty, and their leakage is a few
-microwatts. The sign-off weighs the single-port macros' write-and-read
-state by the product of the enables' duties, although no bank is read and
-written in one cycle, which puts their power 0.258 mW under what separate
-writes and reads would give. The clock tree takes 1.523 mW more (the root
-delay, the trunk and the larger core), the registers 0.957 mW and the
-spare cells 0.278 mW. The level's power bar, 42.5 mW, is set from this
-first pass.
+The workload at 140 MHz takes 40.226 mW in ``lmx_q1k`` against 33.919 mW in
+``lmx`` (``make macro-power``, ``runs/r24_power.txt``). The macros take
+15.589 mW of it (38.8%) against 10.780 mW, 4.809 mW more: the 512-word
+macros' energy per access in their Liberty is 1.26 to 1.39 times the
+256-word macros' (80.0 against 63.4 pJ a write and 68.9 against 49.6 pJ a
+read on the single-port macro, 42.3 against 33.4 and 36.0 against 26.0 pJ
+on the two-port one, typical corner), and the workload runs 11,528 ``clk``
+cycles on the deeper queues against 9,028 and moves more words through the
+single-port queues per second. A cycle without an access costs the macros
+nothing in their Liberty, and their leakage is a few microwatts. The
+sign-off weighs the single-port macros' write-and-read state by the
+product of the enables' duties, although no bank is read and written in
+one cycle; section 6 of the file gives each macro's power both ways. The
+registers take 0.944 mW more, the flow's buffers and delay cells 0.311 mW
+and the spare cells 0.241 mW, while the clock tree buffers take 0.124 mW
+less than ``lmx``'s (run r22's layout: 1.523 mW more; the cause of the
+change was not traced). The level's power bar, 42.5 mW, was set from its
+first full pass (run r22, 41.898 mW).
 
 Release 1.5.1
 =============

@@ -281,6 +281,19 @@ from the flow's own reports; the others come from the sign-off command.
      - 0 deck
      - 54.59; 53.27
      - 758,227; 769,870
+   * - r24
+     - 36a34d0 (layouts), 5431218 (sign-off)
+     - every level laid out again with the region check mend, nine
+       configurations signed off with ``make signoff
+       SIGNOFF_FLAGS=--record``
+     - +0.296 at 160 MHz, +1.188 at 140 MHz (base, ECO); +0.295, +1.187
+       (fixed); +0.373 (``lmx_q1k``)
+     - 0
+     - +0.019 (every released level); +0.030 (``lmx_q1k``)
+     - 139 and 162 tracks (base), 5 and 6 (``lmx_q1k``), 0 short
+     - 0 deck
+     - 54.39; 53.08
+     - 751,276; 760,829
 
 The records:
 
@@ -435,6 +448,16 @@ Report excerpts kept beside the records:
 * ``r23_signoff.txt``: the verdicts and worst paths of the nine
   configurations in run r23 (``flow/signoff_excerpt.py``); the eight
   released ones are run r21's line for line below the header.
+* ``r24_region_check.rst``: every level laid out again from the RTL with
+  the region check that counts the encoder's codeword, and the nine
+  configurations signed off (``make signoff SIGNOFF_FLAGS=--record``),
+  with the figures against release 1.4's and run r22's.
+* ``r24_signoff.txt``, ``r24_clock_report.txt``,
+  ``r24_clock_report_q1k.txt``, ``r24_power.txt``: the verdicts and worst
+  paths of run r24's sign-off runs (``make signoff-excerpt``), the clock
+  reports of its final base, ECO revision and ``lmx_q1k`` at three corners,
+  and the workload's power by part of ``lmx`` and ``lmx_q1k`` (``make
+  macro-power``).
 * ``r22_lmx_q1k.rst``: the first full pass of ``lmx_q1k``: its first
   synthesis, the floorplan trials and their global-route overflow, the
   clock tree, routing, the project's checks and the sign-off.
@@ -442,18 +465,19 @@ Report excerpts kept beside the records:
   verdicts and worst paths of that sign-off run (``flow/signoff_excerpt.py``),
   the clock report of its final layout at three corners and its path table
   at 140 MHz.
-* ``lmx_q1k_placed_trial_a.png`` and ``lmx_q1k_layout.png``: the first
-  placement of ``lmx_q1k`` (floorplan trial A) and its routed layout in run
-  r22, drawn by ``flow/image.tcl`` from the stages' DEF files.
+* ``lmx_q1k_placed_trial_a.png``: the first placement of ``lmx_q1k``
+  (floorplan trial A) in run r22, drawn by ``flow/image.tcl`` from the
+  stage's DEF file.
 * ``r11_clock_report.txt``: the clock report of the base at the slow,
   typical and fast corners, run r11.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
-level; the sign-off command writes it with ``--record``. The pictures are
-of the base of release 1.4 up to routing (the layouts of run r17, byte for
+level, run r24's; the sign-off command writes it with ``--record``.
+``lmx_layout.png`` and ``lmx_q1k_layout.png`` are run r24's routed final
+layouts, drawn by ``flow/image.tcl`` from the final DEF files and scaled
+down. The other pictures are of the base of release 1.4 up to routing (the layouts of run r17, byte for
 byte those of the build of run r16 they were drawn from; run r18's stages up
 to routing are the same, and its clock ECO makes 22 edits on the trees and adds
-48 hold delay cells after them): ``lmx_placed.png`` (placement), ``lmx_layout.png``
-(routed) and ``lmx_congestion.png`` (estimated routing demand over the
-routed layout). They were written by ``flow/image.tcl`` from the stages'
+48 hold delay cells after them): ``lmx_placed.png`` (placement) and
+``lmx_congestion.png`` (estimated routing demand over the routed layout). They were written by ``flow/image.tcl`` from the stages'
 DEF files.
