@@ -1033,9 +1033,8 @@ in the release note of release 1.6.
   codeword that is not yet in the shared queue (interface specification,
   section 6.1), which ``STATUS`` does not show. Such a write changes
   nothing, and the codeword goes into the region as it was. Software that
-  changes a region keeps the stream's source idle from the disable on, as
-  the restart order implies; after an SLVERR it drains the stream and
-  writes the region again.
+  changes a region keeps the stream's source idle while it does so; after
+  an SLVERR it drains the stream and writes the region again.
 - Clock trees. Insertion delay at the registers, from the clock ports, on
   the extracted base layout of run r24 (``make clock-report``); the ECO
   revision's trees are the base's cells and places, within 0.001 ns:
